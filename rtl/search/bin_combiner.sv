@@ -9,196 +9,124 @@ module bin_combiner (
 
   import scanner_consts_pkg::ROT_C22;
   import scanner_consts_pkg::ROT_S22;
+  import scanner_consts_pkg::ROT_C45;
 
   localparam logic signed [15:0] C22 = 16'(ROT_C22);
   localparam logic signed [15:0] S22 = 16'(ROT_S22);
-
-  function automatic logic signed [29:0] widen(input logic signed [11:0] value);
-    return 30'(value);
-  endfunction
+  localparam logic signed [15:0] C45 = 16'(ROT_C45);
 
   // Q14 scaling with the rounding constant in the empty low bits
-  function automatic logic signed [29:0] scaled(input logic signed [11:0] value, input logic round);
-    return {{4{value[11]}}, value, round, 13'd0};
-  endfunction
-
-  function automatic logic signed [29:0] scaled13(input logic signed [12:0] value, input logic round);
+  function automatic logic signed [29:0] scaled(input logic signed [12:0] value, input logic round);
     return {{3{value[12]}}, value, round, 13'd0};
   endfunction
 
-  logic signed [11:0] s_i [8];
-  logic signed [11:0] s_q [8];
-  for (genvar g = 0; g < 8; g++) begin : g_unpack
-    assign s_i[g] = segment_i[g];
-    assign s_q[g] = segment_q[g];
-  end
+  // The weights of bins +1 and +2 are symmetric in the segment index, so
+  // segments that share a weight are added or subtracted before the product:
+  //   A1 = 16384 S0 + C22 (S1 - S7) + C45 (S2 - S6) + S22 (S3 - S5)
+  //   B1 = 16384 S4 + S22 (S1 + S7) + C45 (S2 + S6) + C22 (S3 + S5)
+  //   A2 = 16384 (S0 - S4) + C45 (S1 - S3 - S5 + S7)
+  //   B2 = 16384 (S2 - S6) + C45 (S1 + S3 - S5 - S7)
+  // Every sum is exact modulo 2^30, so the result equals the sum of the
+  // single-segment products that the numerics define.
+  typedef struct packed {
+    logic signed [29:0] a1, b1, a2, b2;
+  } sums_t;
 
-  // delay the sums feeding the multipliers and the direct terms
-  logic signed [11:0] hold1_i [8], hold1_q [8];
-  logic signed [11:0] hold2_i [8], hold2_q [8];
-  logic signed [11:0] s0_i, s0_q, s4_i, s4_q;
-  logic signed [12:0] diff04_i [3], diff04_q [3], diff26_i [3], diff26_q [3];
+  function automatic logic signed [12:0] wide(input logic [11:0] value);
+    return 13'(signed'(value));
+  endfunction
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      hold1_i[g] <= s_i[g];
-      hold1_q[g] <= s_q[g];
-      hold2_i[g] <= hold1_i[g];
-      hold2_q[g] <= hold1_q[g];
+  sums_t sums_i, sums_q;
+  logic signed [14:0] plain_i, plain_q;
+
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic signed [11:0] s [8];
+
+    for (genvar g = 0; g < 8; g++) begin : g_unpack
+      assign s[g] = part == 0 ? segment_i[g] : segment_q[g];
     end
-    s0_i <= hold2_i[0];
-    s0_q <= hold2_q[0];
-    s4_i <= hold2_i[4];
-    s4_q <= hold2_q[4];
 
-    diff04_i[0] <= 13'(s_i[0]) - 13'(s_i[4]);
-    diff04_q[0] <= 13'(s_q[0]) - 13'(s_q[4]);
-    diff26_i[0] <= 13'(s_i[2]) - 13'(s_i[6]);
-    diff26_q[0] <= 13'(s_q[2]) - 13'(s_q[6]);
-    diff04_i[1] <= diff04_i[0];
-    diff04_q[1] <= diff04_q[0];
-    diff26_i[1] <= diff26_i[0];
-    diff26_q[1] <= diff26_q[0];
-    diff04_i[2] <= diff04_i[1];
-    diff04_q[2] <= diff04_q[1];
-    diff26_i[2] <= diff26_i[1];
-    diff26_q[2] <= diff26_q[1];
-  end
+    // pair the segments
+    logic signed [12:0] d17, e17, d35, e35, d26, e26, d04, s0, s4;
 
-  // products by ROT_C22 and ROT_S22 on odd segments, one multiplier each
-  logic signed [29:0] c22_i [4], s22_i [4], c22_q [4], s22_q [4];
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      c22_i[k] <= hold2_i[2*k+1] * C22;
-      s22_i[k] <= hold2_i[2*k+1] * S22;
-      c22_q[k] <= hold2_q[2*k+1] * C22;
-      s22_q[k] <= hold2_q[2*k+1] * S22;
+    always_ff @(posedge clk) begin
+      d17 <= wide(s[1]) - wide(s[7]);
+      e17 <= wide(s[1]) + wide(s[7]);
+      d35 <= wide(s[3]) - wide(s[5]);
+      e35 <= wide(s[3]) + wide(s[5]);
+      d26 <= wide(s[2]) - wide(s[6]);
+      e26 <= wide(s[2]) + wide(s[6]);
+      d04 <= wide(s[0]) - wide(s[4]);
+      s0  <= wide(s[0]);
+      s4  <= wide(s[4]);
     end
-  end
 
-  // Products by ROT_C45 are built as 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1 (11585)
-  // to keep them out of the multiplier blocks. The value is fixed by the numerics.
-  logic signed [29:0] c45_i [8], c45_q [8];
+    // products, one multiplier each
+    logic signed [29:0] p_c22_d17, p_s22_d35, p_c45_d26, p_s22_e17, p_c45_e26, p_c22_e35;
+    logic signed [13:0] m_a2, m_b2;
+    logic signed [12:0] s0_2, s4_2, d04_2, d26_2;
 
-  for (genvar g = 0; g < 8; g++) begin : g_c45
-    if (g != 0 && g != 4) begin : g_used
-      logic signed [29:0] high_i, middle_i, low_i, high_q, middle_q, low_q;
-      logic signed [29:0] upper_i, upper_q, rest_i, rest_q;
-
-      always_ff @(posedge clk) begin
-        high_i   <= (widen(s_i[g]) <<< 13) + (widen(s_i[g]) <<< 11);
-        middle_i <= (widen(s_i[g]) <<< 10) + (widen(s_i[g]) <<< 8);
-        low_i    <= (widen(s_i[g]) <<< 6) + widen(s_i[g]);
-        high_q   <= (widen(s_q[g]) <<< 13) + (widen(s_q[g]) <<< 11);
-        middle_q <= (widen(s_q[g]) <<< 10) + (widen(s_q[g]) <<< 8);
-        low_q    <= (widen(s_q[g]) <<< 6) + widen(s_q[g]);
-
-        upper_i <= high_i + middle_i;
-        rest_i  <= low_i;
-        upper_q <= high_q + middle_q;
-        rest_q  <= low_q;
-
-        c45_i[g] <= upper_i + rest_i;
-        c45_q[g] <= upper_q + rest_q;
-      end
-    end else begin : g_unused
-      assign c45_i[g] = '0;
-      assign c45_q[g] = '0;
+    always_ff @(posedge clk) begin
+      p_c22_d17 <= d17 * C22;
+      p_s22_d35 <= d35 * S22;
+      p_c45_d26 <= d26 * C45;
+      p_s22_e17 <= e17 * S22;
+      p_c45_e26 <= e26 * C45;
+      p_c22_e35 <= e35 * C22;
+      m_a2      <= 14'(e17) - 14'(e35);
+      m_b2      <= 14'(d17) + 14'(d35);
+      s0_2      <= s0;
+      s4_2      <= s4;
+      d04_2     <= d04;
+      d26_2     <= d26;
     end
-  end
 
-  // bin 0 needs no rotation and no rounding
-  logic signed [12:0] plain1_i [4], plain1_q [4];
-  logic signed [13:0] plain2_i [2], plain2_q [2];
-  logic signed [14:0] plain3_i, plain3_q;
-  logic signed [14:0] plain4_i, plain4_q, plain5_i, plain5_q, plain6_i, plain6_q;
+    // first sums and the products of bin 2
+    logic signed [29:0] a1_x, a1_y, b1_x, b1_y, p_c45_a2, p_c45_b2;
+    logic signed [12:0] d04_3, d26_3;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      plain1_i[k] <= 13'(s_i[2*k]) + 13'(s_i[2*k+1]);
-      plain1_q[k] <= 13'(s_q[2*k]) + 13'(s_q[2*k+1]);
+    always_ff @(posedge clk) begin
+      a1_x     <= scaled(s0_2, 1'b1) + p_c22_d17;
+      a1_y     <= p_s22_d35 + p_c45_d26;
+      b1_x     <= scaled(s4_2, 1'b0) + p_s22_e17;
+      b1_y     <= p_c45_e26 + p_c22_e35;
+      p_c45_a2 <= m_a2 * C45;
+      p_c45_b2 <= m_b2 * C45;
+      d04_3    <= d04_2;
+      d26_3    <= d26_2;
     end
-    for (int k = 0; k < 2; k++) begin
-      plain2_i[k] <= 14'(plain1_i[2*k]) + 14'(plain1_i[2*k+1]);
-      plain2_q[k] <= 14'(plain1_q[2*k]) + 14'(plain1_q[2*k+1]);
+
+    // A and B of bins 1 and 2
+    sums_t sums;
+
+    always_ff @(posedge clk) begin
+      sums.a1 <= a1_x + a1_y;
+      sums.b1 <= b1_x + b1_y;
+      sums.a2 <= scaled(d04_3, 1'b1) + p_c45_a2;
+      sums.b2 <= scaled(d26_3, 1'b0) + p_c45_b2;
     end
-    plain3_i <= 15'(plain2_i[0]) + 15'(plain2_i[1]);
-    plain3_q <= 15'(plain2_q[0]) + 15'(plain2_q[1]);
-    plain4_i <= plain3_i;
-    plain4_q <= plain3_q;
-    plain5_i <= plain4_i;
-    plain5_q <= plain4_q;
-    plain6_i <= plain5_i;
-    plain6_q <= plain5_q;
-  end
 
-  // A = sum of C S and B = sum of D S for bins +1 and +2
-  logic signed [29:0] a1_i [4], a1_q [4], b1_i [4], b1_q [4];
-  logic signed [29:0] a2_i [3], a2_q [3], b2_i [3], b2_q [3];
-  logic signed [29:0] a1_i_2 [2], a1_q_2 [2], b1_i_2 [2], b1_q_2 [2];
-  logic signed [29:0] a2_i_2 [2], a2_q_2 [2], b2_i_2 [2], b2_q_2 [2];
-  logic signed [29:0] a1_i_3, a1_q_3, b1_i_3, b1_q_3, a2_i_3, a2_q_3, b2_i_3, b2_q_3;
+    // bin 0 needs no rotation and no rounding
+    logic signed [12:0] plain1 [4];
+    logic signed [13:0] plain2 [2];
+    logic signed [14:0] plain3, plain4;
 
-  always_ff @(posedge clk) begin
-    a1_i[0] <= scaled(s0_i, 1'b1) + c22_i[0];
-    a1_i[1] <= c45_i[2] - c45_i[6];
-    a1_i[2] <= s22_i[1] - s22_i[2];
-    a1_i[3] <= c22_i[3];
-    a1_q[0] <= scaled(s0_q, 1'b1) + c22_q[0];
-    a1_q[1] <= c45_q[2] - c45_q[6];
-    a1_q[2] <= s22_q[1] - s22_q[2];
-    a1_q[3] <= c22_q[3];
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 4; k++)
+        plain1[k] <= wide(s[2*k]) + wide(s[2*k+1]);
+      for (int k = 0; k < 2; k++)
+        plain2[k] <= 14'(plain1[2*k]) + 14'(plain1[2*k+1]);
+      plain3 <= 15'(plain2[0]) + 15'(plain2[1]);
+      plain4 <= plain3;
+    end
 
-    b1_i[0] <= s22_i[0] + s22_i[3];
-    b1_i[1] <= c45_i[2] + c45_i[6];
-    b1_i[2] <= c22_i[1] + c22_i[2];
-    b1_i[3] <= scaled(s4_i, 1'b0);
-    b1_q[0] <= s22_q[0] + s22_q[3];
-    b1_q[1] <= c45_q[2] + c45_q[6];
-    b1_q[2] <= c22_q[1] + c22_q[2];
-    b1_q[3] <= scaled(s4_q, 1'b0);
-
-    a2_i[0] <= scaled13(diff04_i[2], 1'b1) + c45_i[1];
-    a2_i[1] <= c45_i[7] - c45_i[3];
-    a2_i[2] <= c45_i[5];
-    a2_q[0] <= scaled13(diff04_q[2], 1'b1) + c45_q[1];
-    a2_q[1] <= c45_q[7] - c45_q[3];
-    a2_q[2] <= c45_q[5];
-
-    b2_i[0] <= scaled13(diff26_i[2], 1'b0) + c45_i[1];
-    b2_i[1] <= c45_i[3] - c45_i[5];
-    b2_i[2] <= c45_i[7];
-    b2_q[0] <= scaled13(diff26_q[2], 1'b0) + c45_q[1];
-    b2_q[1] <= c45_q[3] - c45_q[5];
-    b2_q[2] <= c45_q[7];
-
-    a1_i_2[0] <= a1_i[0] + a1_i[1];
-    a1_i_2[1] <= a1_i[2] - a1_i[3];
-    a1_q_2[0] <= a1_q[0] + a1_q[1];
-    a1_q_2[1] <= a1_q[2] - a1_q[3];
-    b1_i_2[0] <= b1_i[0] + b1_i[1];
-    b1_i_2[1] <= b1_i[2] + b1_i[3];
-    b1_q_2[0] <= b1_q[0] + b1_q[1];
-    b1_q_2[1] <= b1_q[2] + b1_q[3];
-
-    a2_i_2[0] <= a2_i[0] + a2_i[1];
-    a2_i_2[1] <= a2_i[2];
-    a2_q_2[0] <= a2_q[0] + a2_q[1];
-    a2_q_2[1] <= a2_q[2];
-    b2_i_2[0] <= b2_i[0] + b2_i[1];
-    b2_i_2[1] <= b2_i[2];
-    b2_q_2[0] <= b2_q[0] + b2_q[1];
-    b2_q_2[1] <= b2_q[2];
-
-    a1_i_3 <= a1_i_2[0] + a1_i_2[1];
-    a1_q_3 <= a1_q_2[0] + a1_q_2[1];
-    b1_i_3 <= b1_i_2[0] + b1_i_2[1];
-    b1_q_3 <= b1_q_2[0] + b1_q_2[1];
-    a2_i_3 <= a2_i_2[0] - a2_i_2[1];
-    a2_q_3 <= a2_q_2[0] - a2_q_2[1];
-    b2_i_3 <= b2_i_2[0] - b2_i_2[1];
-    b2_q_3 <= b2_q_2[0] - b2_q_2[1];
+    if (part == 0) begin : g_in_phase
+      assign sums_i  = sums;
+      assign plain_i = plain4;
+    end else begin : g_quadrature
+      assign sums_q  = sums;
+      assign plain_q = plain4;
+    end
   end
 
   // P = A -+ jB without its 14 fraction bits, bins -2 to +2
@@ -206,28 +134,57 @@ module bin_combiner (
   logic signed [15:0] y_i [5], y_q [5];
 
   always_comb begin
-    rotated_i[0] = 31'(a2_i_3) - 31'(b2_q_3);
-    rotated_q[0] = 31'(a2_q_3) + 31'(b2_i_3);
-    rotated_i[1] = 31'(a1_i_3) - 31'(b1_q_3);
-    rotated_q[1] = 31'(a1_q_3) + 31'(b1_i_3);
+    rotated_i[0] = 31'(sums_i.a2) - 31'(sums_q.b2);
+    rotated_q[0] = 31'(sums_q.a2) + 31'(sums_i.b2);
+    rotated_i[1] = 31'(sums_i.a1) - 31'(sums_q.b1);
+    rotated_q[1] = 31'(sums_q.a1) + 31'(sums_i.b1);
     rotated_i[2] = '0;
     rotated_q[2] = '0;
-    rotated_i[3] = 31'(a1_i_3) + 31'(b1_q_3);
-    rotated_q[3] = 31'(a1_q_3) - 31'(b1_i_3);
-    rotated_i[4] = 31'(a2_i_3) + 31'(b2_q_3);
-    rotated_q[4] = 31'(a2_q_3) - 31'(b2_i_3);
+    rotated_i[3] = 31'(sums_i.a1) + 31'(sums_q.b1);
+    rotated_q[3] = 31'(sums_q.a1) - 31'(sums_i.b1);
+    rotated_i[4] = 31'(sums_i.a2) + 31'(sums_q.b2);
+    rotated_q[4] = 31'(sums_q.a2) - 31'(sums_i.b2);
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 5; k++) begin
       if (k == 2) begin
-        y_i[k] <= 16'(plain6_i);
-        y_q[k] <= 16'(plain6_q);
+        y_i[k] <= 16'(plain_i);
+        y_q[k] <= 16'(plain_q);
       end else begin
         y_i[k] <= rotated_i[k][29:14];
         y_q[k] <= rotated_q[k][29:14];
       end
     end
+  end
+
+  // squares, one multiplier each
+  // The extra copy of Y lets the placer put a register next to each multiplier.
+  logic signed [15:0] near_i [5], near_q [5];
+  logic signed [31:0] square_i [5], square_q [5];
+  logic [30:0] power [5];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) begin
+      near_i[k]   <= y_i[k];
+      near_q[k]   <= y_q[k];
+      square_i[k] <= near_i[k] * near_i[k];
+      square_q[k] <= near_q[k] * near_q[k];
+      power[k]    <= square_i[k][30:0] + square_q[k][30:0];
+    end
+  end
+
+  // Take the best bin before the shift. The shift and the clip never
+  // decrease a value, so the energy equals the best of the clipped bins.
+  logic [30:0] best01, best23, best4, best0123, best4_2, best;
+
+  always_ff @(posedge clk) begin
+    best01   <= (power[0] > power[1]) ? power[0] : power[1];
+    best23   <= (power[2] > power[3]) ? power[2] : power[3];
+    best4    <= power[4];
+    best0123 <= (best01 > best23) ? best01 : best23;
+    best4_2  <= best4;
+    best     <= (best0123 > best4_2) ? best0123 : best4_2;
   end
 
   // Keep a local copy of the shift in every lane. It only changes between
@@ -238,36 +195,12 @@ module bin_combiner (
   (* keep *)
   always_ff @(posedge clk) shift <= energy_shift;
 
-  // squares, one multiplier each
-  // The extra copy of Y lets the placer put a register next to each multiplier.
-  logic signed [15:0] near_i [5], near_q [5];
-  logic signed [31:0] square_i [5], square_q [5];
-  logic [30:0] power [5];
-  logic [30:0] shifted [5];
-  logic [13:0] clipped [5];
+  // shift and clip
+  logic [30:0] shifted;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++) begin
-      near_i[k]   <= y_i[k];
-      near_q[k]   <= y_q[k];
-      square_i[k] <= near_i[k] * near_i[k];
-      square_q[k] <= near_q[k] * near_q[k];
-      power[k]    <= square_i[k][30:0] + square_q[k][30:0];
-      shifted[k]  <= power[k] >> shift;
-      clipped[k]  <= (|shifted[k][30:14]) ? 14'h3fff : shifted[k][13:0];
-    end
-  end
-
-  // best of five
-  logic [13:0] best01, best23, best4, best0123, best4_2;
-
-  always_ff @(posedge clk) begin
-    best01   <= (clipped[0] > clipped[1]) ? clipped[0] : clipped[1];
-    best23   <= (clipped[2] > clipped[3]) ? clipped[2] : clipped[3];
-    best4    <= clipped[4];
-    best0123 <= (best01 > best23) ? best01 : best23;
-    best4_2  <= best4;
-    energy   <= (best0123 > best4_2) ? best0123 : best4_2;
+    shifted <= best >> shift;
+    energy  <= (|shifted[30:14]) ? 14'h3fff : shifted[13:0];
   end
 
 endmodule

@@ -7,7 +7,7 @@ package search_pkg;
   // pipeline depths
   localparam int READ_LATENCY       = 4;
   localparam int CORRELATOR_LATENCY = 2;
-  localparam int COMBINER_LATENCY   = 15;
+  localparam int COMBINER_LATENCY   = 13;
   localparam int LANE_LATENCY       = CORRELATOR_LATENCY + COMBINER_LATENCY;
 
   // visit schedule
