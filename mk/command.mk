@@ -2,7 +2,7 @@
 
 COMMAND_DIR    := $(BUILD)/command
 COMMAND_FILES  := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/common/sync_bits.sv \
-                  rtl/common/pulse_sync.sv $(shell cat rtl/host/sources.f)
+                  rtl/common/pulse_sync.sv rtl/common/dual_port_ram.sv $(shell cat rtl/host/sources.f)
 COMMAND_TB     := rtl/common/reset_sync.sv rtl/top/clock_supervisor.sv tb/unit/command/tb_command.sv
 COMMAND_DEVICE := --85k --package CABGA554 --speed 7
 COMMAND_SEED   ?= 1

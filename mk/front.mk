@@ -2,7 +2,8 @@
 
 FRONT_BUILD := $(BUILD)/front
 FRONT_TB    := tb/unit/channelizer
-FRONT_FILES  = rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv $(shell cat rtl/front/sources.f)
+FRONT_FILES  = rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/common/dual_port_ram.sv \
+               $(shell cat rtl/front/sources.f)
 FRONT_SIM   := verilator --binary --timing -O2 -j 1 -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: front-unit front-lint ooc-front front-consts front-multipliers

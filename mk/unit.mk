@@ -6,7 +6,7 @@ UNIT_SIM   := verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno
 UNIT_PKG   := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv
 
 # testbenches and their sources
-UNIT_FRONT  = $(UNIT_PKG) $(shell cat rtl/front/sources.f) tb/unit/channelizer_rate/tb_channelizer_rate.sv
+UNIT_FRONT  = $(UNIT_PKG) rtl/common/dual_port_ram.sv $(shell cat rtl/front/sources.f) tb/unit/channelizer_rate/tb_channelizer_rate.sv
 UNIT_SEARCH = $(UNIT_PKG) $(shell cat rtl/search/sources.f) tb/unit/lib/tb_search_engine.sv
 UNIT_GRID   = $(UNIT_PKG) rtl/common/dual_port_ram.sv $(shell cat rtl/grid/sources.f) tb/unit/lib/tb_grid_array.sv
 UNIT_ETH    = $(shell cat rtl/common/sources.f rtl/eth/sources.f) sim/ecp5/ODDRX1F.sv \

@@ -77,17 +77,23 @@ module channelizer
 
   // four frame buffers between the filters and the FFT
   // The odd-frame shift by 16 branches is applied on the write address.
-  (* ram_style = "distributed" *)
-  logic [33:0] frame_mem [128];
   logic [2:0]  frames_started, frames_done, frames_fed, frames_freed;
   logic [1:0]  write_buffer;
+  logic [6:0]  frame_read_addr;
+  logic [33:0] frame_read_data;
 
   assign write_buffer = frames_done[1:0];
 
-  always_ff @(posedge clk) begin
-    if (branch_valid)
-      frame_mem[{write_buffer, branch[4] ^ branch_odd, branch[3:0]}] <= {branch_i, branch_q};
-  end
+  dual_port_ram #(.ADDR_BITS(9), .DATA_BITS(34)) frame_mem (
+    .write_clk  (clk),
+    .write_en   (branch_valid),
+    .write_addr ({2'b00, write_buffer, branch[4] ^ branch_odd, branch[3:0]}),
+    .write_data ({branch_i, branch_q}),
+    .read_clk   (clk),
+    .read_en    (1'b1),
+    .read_addr  ({2'b00, frame_read_addr}),
+    .read_data  (frame_read_data)
+  );
 
   // start_ok is registered for timing and held low on the clock after a
   // start, so it never acts on a count that has not caught up yet.
@@ -136,18 +142,19 @@ module channelizer
       read_buffer <= frames_fed[1:0];
   end
 
-  // read the frame buffer through an address register of its own
-  // The read lags the slot by one clock. A freed buffer is written again no
-  // sooner than one pass of the branch pipeline later, so the lag is safe.
-  logic [6:0] read_addr;
+  // Read the frame buffer through the block RAM's address and output
+  // registers. The word leaves two clocks after its slot position. A freed
+  // buffer is written again no sooner than one pass of the branch pipeline
+  // later, so the lag is safe.
   logic [4:0] read_pos;
   logic       read_valid;
 
+  assign frame_read_addr = {read_buffer, slot_pos};
+  assign fft_in_word     = frame_read_data;
+
   always_ff @(posedge clk) begin
-    read_addr   <= {read_buffer, slot_pos};
-    read_pos    <= slot_pos;
-    fft_in_pos  <= read_pos;
-    fft_in_word <= frame_mem[read_addr];
+    read_pos   <= slot_pos;
+    fft_in_pos <= read_pos;
   end
 
   always_ff @(posedge clk) begin

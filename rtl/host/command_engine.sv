@@ -130,24 +130,33 @@ module command_engine
   // of the last request and the other taking the next request
   localparam int WORD_BITS = 52;
 
-  // Keep the buffer in LUT RAM, because a block RAM without its output
-  // register is too slow for clk_eth. A read that meets a write of the same
-  // word is never used, so the read-during-write bypass is left out.
-  (* ram_style = "distributed", no_rw_check *) logic [WORD_BITS-1:0] op_memory [2 * MAX_OPERATIONS];
+  // Read the buffer through the block RAM's output register, two edges after
+  // the address. A read that meets a write of the same word is never used.
   logic                 op_write;
   logic [6:0]           op_write_address, op_read_address;
-  logic [6:0]           op_read_held;
   logic [WORD_BITS-1:0] op_write_data, op_read_data;
 
-  always_ff @(posedge clk_eth) begin
-    if (op_write) op_memory[op_write_address] <= op_write_data;
-  end
+  dual_port_ram #(.ADDR_BITS(9), .DATA_BITS(36)) op_memory_low (
+    .write_clk  (clk_eth),
+    .write_en   (op_write),
+    .write_addr (9'(op_write_address)),
+    .write_data (op_write_data[35:0]),
+    .read_clk   (clk_eth),
+    .read_en    (1'b1),
+    .read_addr  (9'(op_read_address)),
+    .read_data  (op_read_data[35:0])
+  );
 
-  // register the read address and the read data
-  always_ff @(posedge clk_eth) begin
-    op_read_held <= op_read_address;
-    op_read_data <= op_memory[op_read_held];
-  end
+  dual_port_ram #(.ADDR_BITS(10), .DATA_BITS(WORD_BITS - 36)) op_memory_high (
+    .write_clk  (clk_eth),
+    .write_en   (op_write),
+    .write_addr (10'(op_write_address)),
+    .write_data (op_write_data[WORD_BITS-1:36]),
+    .read_clk   (clk_eth),
+    .read_en    (1'b1),
+    .read_addr  (10'(op_read_address)),
+    .read_data  (op_read_data[WORD_BITS-1:36])
+  );
 
   // register bus
   logic        bus_request, bus_answer;
