@@ -20,7 +20,7 @@ command-lint:
 	@mkdir -p $(COMMAND_DIR)
 	iverilog -g2012 -s command_engine -o $(COMMAND_DIR)/lint.vvp $(COMMAND_FILES)
 	@echo "command-lint: slang elaboration"
-	yosys -q -p "read_slang -DSYNTHESIS $(COMMAND_FILES) --top command_engine; hierarchy -top command_engine"
+	yosys -q -p "read_slang -DSYNTHESIS $(COMMAND_FILES) $(ECP5_CELLS) --top command_engine; hierarchy -top command_engine"
 	@echo "command-lint: ok"
 
 $(COMMAND_DIR)/obj/tb: $(COMMAND_FILES) $(COMMAND_TB) mk/command.mk
@@ -63,7 +63,7 @@ command-selftest: $(COMMAND_DIR)/obj/tb
 ooc-command:
 	@mkdir -p $(COMMAND_DIR)/ooc
 	@echo "ooc-command: synth_ecp5 of command_engine"
-	yosys -q -l $(COMMAND_DIR)/ooc/synth.log -p "read_slang -DSYNTHESIS $(COMMAND_FILES) --top command_engine; \
+	yosys -q -l $(COMMAND_DIR)/ooc/synth.log -p "read_slang -DSYNTHESIS $(COMMAND_FILES) $(ECP5_CELLS) --top command_engine; \
 	    synth_ecp5 -top command_engine; stat; write_json $(COMMAND_DIR)/ooc/command_engine.json" > /dev/null
 	python3 tools/synth_summary.py $(COMMAND_DIR)/ooc/synth.log
 	@test "$$(awk '$$2 == "DP16KD" {wide = $$1} $$2 == "PDPW16KD" {pseudo = $$1} END {print wide + pseudo}' $(COMMAND_DIR)/ooc/synth.log)" = 1 \

@@ -2,7 +2,7 @@
 
 FRONT_BUILD := $(BUILD)/front
 FRONT_TB    := tb/unit/channelizer
-FRONT_FILES  = rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/common/dual_port_ram.sv \
+FRONT_FILES  = rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/common/dual_port_ram.sv rtl/common/multiplier.sv \
                $(shell cat rtl/front/sources.f)
 FRONT_SIM   := verilator --binary --timing -O2 -j 1 -Wno-fatal -Wno-lint -Wno-style
 
@@ -70,7 +70,7 @@ front-multipliers: $(OOC_UNITS:%=$(OOC_DIR)/%.json)
 $(OOC_DIR)/%.json: $(FRONT_FILES) rtl/front/sources.f | front-consts
 	@mkdir -p $(@D)
 	@echo "ooc-front: synth_ecp5 of $*"
-	yosys -l $(@D)/$*.synth.log -q -p "read_slang -DSYNTHESIS $(FRONT_FILES) --top $(OOC_TOP_$*) $(OOC_ARGS_$*); \
+	yosys -l $(@D)/$*.synth.log -q -p "read_slang -DSYNTHESIS $(FRONT_FILES) $(ECP5_CELLS) --top $(OOC_TOP_$*) $(OOC_ARGS_$*); \
 	    synth_ecp5 -top $(OOC_TOP_$*) -json $@"
 
 # nextpnr exits non-zero on a timing failure, so its log is judged here instead

@@ -22,7 +22,7 @@ ooc-search: ooc-search-lane ooc-search-engine
 ooc-search-lane: $(SEARCH_DIR)/search.f
 	@echo "ooc: synth_ecp5 of search_lane"
 	cd $(SEARCH_DIR) && yosys -l lane_synth.log -q -p \
-	    "read_slang -DSYNTHESIS -F search.f --top search_lane; hierarchy -top search_lane; \
+	    "read_slang -DSYNTHESIS -F search.f $(ECP5_CELLS) --top search_lane; hierarchy -top search_lane; \
 	     synth_ecp5 -top search_lane -json lane.json; tee -o lane_stat.txt stat" > /dev/null
 	python3 tools/synth_summary.py $(SEARCH_DIR)/lane_synth.log
 	@echo "ooc: nextpnr-ecp5 of search_lane at $(SEARCH_FREQ) MHz"
@@ -34,7 +34,7 @@ ooc-search-lane: $(SEARCH_DIR)/search.f
 ooc-search-engine: $(SEARCH_DIR)/search.f
 	@echo "ooc: synth_ecp5 of search_engine, $(NUM_RASTERS) rasters"
 	cd $(SEARCH_DIR) && yosys -l engine_synth.log -q -p \
-	    "read_slang -DSYNTHESIS -F search.f --top search_engine -G NUM_RASTERS=$(NUM_RASTERS); \
+	    "read_slang -DSYNTHESIS -F search.f $(ECP5_CELLS) --top search_engine -G NUM_RASTERS=$(NUM_RASTERS); \
 	     hierarchy -top search_engine; synth_ecp5 -top search_engine -json engine.json; \
 	     tee -o engine_stat.txt stat" > /dev/null
 	python3 tools/synth_summary.py $(SEARCH_DIR)/engine_synth.log

@@ -63,7 +63,7 @@ sequencer-selftest: $(SEQ_BUILD)/tb/tb
 
 # dc_iq_correct against the model across three dwell loads, and once with
 # the second load expected a frame late, which must fail
-SEQ_CORRECTION := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/front/dc_iq_correct.sv \
+SEQ_CORRECTION := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/common/multiplier.sv rtl/front/dc_iq_correct.sv \
                   $(SEQ_TB)/tb_correction_switch.sv
 
 $(SEQ_BUILD)/correction/tb: $(SEQ_CORRECTION) mk/sequencer.mk

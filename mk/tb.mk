@@ -78,8 +78,8 @@ tb-full-length:
 	@grep -h -E '\[tb\] (rate|datagrams|SPI frames|simulated)' $(FULL_DIR)/scenarios/$(basename $(notdir $(FULL_CASE)))/sim.log \
 	    || { echo "tb-full-length: the full run left no figures"; exit 1; }
 
-# The DP16KD model of the netlist testbench, with and without its output
-# register. The run with a latency of one edge must fail.
+# The DP16KD and MULT18X18D models of the netlist testbench, with and
+# without their registers. The runs with a latency one edge short must fail.
 CELL_TEST_DIR ?= $(BUILD)/netlist-cells
 
 .PHONY: netlist-cell-test
@@ -96,7 +96,18 @@ netlist-cell-test:
 	    && echo "netlist-cell-test: the wrong latency fails, as it must" \
 	    || { echo "netlist-cell-test: the wrong latency passed"; echo "netlist-cell-test: 0 passed, 1 failed"; exit 1; }
 	@grep -Eq "^tb_dp16kd: [1-9][0-9]* passed, 0 failed$$" $(CELL_TEST_DIR)/run.log \
-	    && echo "netlist-cell-test: 2 passed, 0 failed" || { echo "netlist-cell-test: 1 passed, 1 failed"; exit 1; }
+	    || { echo "netlist-cell-test: 1 passed, 1 failed"; exit 1; }
+	@echo "netlist-cell-test: verilating tb_mult18x18d"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_mult18x18d -Mdir $(CELL_TEST_DIR)/mult \
+	    -o tb tb/netlist/MULT18X18D.v tb/netlist/tb_mult18x18d.sv > $(CELL_TEST_DIR)/mult_build.log 2>&1 \
+	    || { grep -A3 "%Error" $(CELL_TEST_DIR)/mult_build.log | head -n 20; echo "netlist-cell-test: 2 passed, 1 failed"; exit 1; }
+	@$(CELL_TEST_DIR)/mult/tb | tee $(CELL_TEST_DIR)/mult_run.log | grep "^tb_mult18x18d:"
+	@$(CELL_TEST_DIR)/mult/tb +wrong_latency > $(CELL_TEST_DIR)/mult_wrong.log 2>&1; \
+	    grep -Eq "^tb_mult18x18d: [0-9]+ passed, [1-9][0-9]* failed$$" $(CELL_TEST_DIR)/mult_wrong.log \
+	    && echo "netlist-cell-test: the early multiplier product fails, as it must" \
+	    || { echo "netlist-cell-test: the early multiplier product passed"; echo "netlist-cell-test: 2 passed, 1 failed"; exit 1; }
+	@grep -Eq "^tb_mult18x18d: [1-9][0-9]* passed, 0 failed$$" $(CELL_TEST_DIR)/mult_run.log \
+	    && echo "netlist-cell-test: 4 passed, 0 failed" || { echo "netlist-cell-test: 3 passed, 1 failed"; exit 1; }
 
 # the second release's 22 rasters at the top level, outside CI
 .PHONY: tb-scenarios-22

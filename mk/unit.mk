@@ -3,7 +3,7 @@
 UNIT_DIR   := $(BUILD)/unit
 UNIT_JOBS  ?= 4
 UNIT_SIM   := verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style -j 1
-UNIT_PKG   := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv
+UNIT_PKG   := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/common/multiplier.sv
 
 # testbenches and their sources
 UNIT_FRONT  = $(UNIT_PKG) rtl/common/dual_port_ram.sv $(shell cat rtl/front/sources.f) tb/unit/channelizer_rate/tb_channelizer_rate.sv

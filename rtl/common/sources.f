@@ -6,3 +6,4 @@ rtl/common/pulse_sync.sv
 rtl/common/stream_register.sv
 rtl/common/cdc_fifo.sv
 rtl/common/dual_port_ram.sv
+rtl/common/multiplier.sv

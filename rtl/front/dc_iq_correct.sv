@@ -69,37 +69,19 @@ module dc_iq_correct
     end
   end
 
-  // register the operands, one register set per multiplier
-  // The keep stops yosys merging the two copies of each sample, so every
-  // MULT18X18D has input registers of its own to be placed beside it.
-  logic signed [15:0] coef_a, coef_b, coef_c, coef_d;
-  logic signed [16:0] op_ai, op_bq, op_ci, op_dq;
+  // form the four products in the multipliers' own registers, two clocks
+  // after their operands
   logic               op_valid, op_pps;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    coef_a <= y_a;
-    coef_b <= y_b;
-    coef_c <= y_c;
-    coef_d <= y_d;
-    op_ai  <= y_i;
-    op_bq  <= y_q;
-    op_ci  <= y_i;
-    op_dq  <= y_q;
-  end
-
-  always_ff @(posedge clk)
-    op_pps <= y_pps;
-
-  // form the four products
   logic signed [32:0] prod_ai, prod_bq, prod_ci, prod_dq;
   logic               prod_valid, prod_pps;
 
+  multiplier #(.A_BITS(17), .B_BITS(16)) mult_ai (.clk, .a(y_i), .b(y_a), .product(prod_ai));
+  multiplier #(.A_BITS(17), .B_BITS(16)) mult_bq (.clk, .a(y_q), .b(y_b), .product(prod_bq));
+  multiplier #(.A_BITS(17), .B_BITS(16)) mult_ci (.clk, .a(y_i), .b(y_c), .product(prod_ci));
+  multiplier #(.A_BITS(17), .B_BITS(16)) mult_dq (.clk, .a(y_q), .b(y_d), .product(prod_dq));
+
   always_ff @(posedge clk) begin
-    prod_ai  <= coef_a * op_ai;
-    prod_bq  <= coef_b * op_bq;
-    prod_ci  <= coef_c * op_ci;
-    prod_dq  <= coef_d * op_dq;
+    op_pps   <= y_pps;
     prod_pps <= op_pps;
   end
 

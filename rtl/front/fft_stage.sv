@@ -121,33 +121,14 @@ module fft_stage #(
       op_sin <= twiddle_sin(bfly_sum ? 0 : int'(bfly_index));
     end
 
-    // copy the operands, one register set per multiplier
-    // The copies are placed beside their own MULT18X18D, so the route from the
-    // shared operand gets a whole cycle. The keep stops yosys merging them.
-    logic signed [17:0] data_cos_i, data_sin_q, data_sin_i, data_cos_q;
-    logic signed [15:0] twiddle_cos_i, twiddle_sin_q, twiddle_sin_i, twiddle_cos_q;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      data_cos_i    <= op_i;
-      data_sin_q    <= op_q;
-      data_sin_i    <= op_i;
-      data_cos_q    <= op_q;
-      twiddle_cos_i <= op_cos;
-      twiddle_sin_q <= op_sin;
-      twiddle_sin_i <= op_sin;
-      twiddle_cos_q <= op_cos;
-    end
-
-    // form the four products
+    // form the four products in the multipliers' own registers, two clocks
+    // after the operand and its twiddle
     logic signed [33:0] p_cos_i, p_sin_q, p_sin_i, p_cos_q;
 
-    always_ff @(posedge clk) begin
-      p_cos_i <= data_cos_i * twiddle_cos_i;
-      p_sin_q <= data_sin_q * twiddle_sin_q;
-      p_sin_i <= data_sin_i * twiddle_sin_i;
-      p_cos_q <= data_cos_q * twiddle_cos_q;
-    end
+    multiplier #(.A_BITS(18), .B_BITS(16)) mult_cos_i (.clk, .a(op_i), .b(op_cos), .product(p_cos_i));
+    multiplier #(.A_BITS(18), .B_BITS(16)) mult_sin_q (.clk, .a(op_q), .b(op_sin), .product(p_sin_q));
+    multiplier #(.A_BITS(18), .B_BITS(16)) mult_sin_i (.clk, .a(op_i), .b(op_sin), .product(p_sin_i));
+    multiplier #(.A_BITS(18), .B_BITS(16)) mult_cos_q (.clk, .a(op_q), .b(op_cos), .product(p_cos_q));
 
     // carry the products away from the multipliers
     logic signed [33:0] held_cos_i, held_sin_q, held_sin_i, held_cos_q;

@@ -260,24 +260,14 @@ module polyphase_bank (
       tap_hold <= tap_delay;
     end
 
-    // register the operands, one register set per multiplier
-    logic signed [15:0] sample_i, sample_q;
-    logic signed [17:0] tap_i, tap_q;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      sample_i <= $signed(word[31:16]);
-      sample_q <= $signed(word[15:0]);
-      tap_i    <= tap_hold;
-      tap_q    <= tap_hold;
-    end
-
-    // multiply, then carry the products away from the multipliers
+    // multiply in the multipliers' own registers, then carry the products
+    // away from the multipliers
     logic signed [33:0] raw_i, raw_q;
 
+    multiplier #(.A_BITS(16), .B_BITS(18)) mult_i (.clk, .a($signed(word[31:16])), .b(tap_hold), .product(raw_i));
+    multiplier #(.A_BITS(16), .B_BITS(18)) mult_q (.clk, .a($signed(word[15:0])), .b(tap_hold), .product(raw_q));
+
     always_ff @(posedge clk) begin
-      raw_i        <= sample_i * tap_i;
-      raw_q        <= sample_q * tap_q;
       product_i[k] <= raw_i;
       product_q[k] <= raw_q;
     end

@@ -47,53 +47,67 @@ module bin_combiner (
     end
 
     // pair the segments
-    logic signed [12:0] d17, e17, d35, e35, d26, e26, d04, s0, s4;
+    logic signed [12:0] pair_d17, pair_d35, pair_d26, pair_e17, pair_e35, pair_e26;
+    logic signed [12:0] d17, e17, d35, e35, d26, d04, s0, s4;
+
+    assign pair_d17 = wide(s[1]) - wide(s[7]);
+    assign pair_e17 = wide(s[1]) + wide(s[7]);
+    assign pair_d35 = wide(s[3]) - wide(s[5]);
+    assign pair_e35 = wide(s[3]) + wide(s[5]);
+    assign pair_d26 = wide(s[2]) - wide(s[6]);
+    assign pair_e26 = wide(s[2]) + wide(s[6]);
 
     always_ff @(posedge clk) begin
-      d17 <= wide(s[1]) - wide(s[7]);
-      e17 <= wide(s[1]) + wide(s[7]);
-      d35 <= wide(s[3]) - wide(s[5]);
-      e35 <= wide(s[3]) + wide(s[5]);
-      d26 <= wide(s[2]) - wide(s[6]);
-      e26 <= wide(s[2]) + wide(s[6]);
+      d17 <= pair_d17;
+      e17 <= pair_e17;
+      d35 <= pair_d35;
+      e35 <= pair_e35;
+      d26 <= pair_d26;
       d04 <= wide(s[0]) - wide(s[4]);
       s0  <= wide(s[0]);
       s4  <= wide(s[4]);
     end
 
-    // products, one multiplier each
-    logic signed [29:0] p_c22_d17, p_s22_d35, p_c45_d26, p_s22_e17, p_c45_e26, p_c22_e35;
+    // Form the products in the multipliers' own registers, two clocks after
+    // their operands, as the pairs above and a product register would.
+    logic signed [28:0] p_c22_d17, p_s22_d35, p_c45_d26, p_s22_e17, p_c45_e26, p_c22_e35;
+    logic signed [29:0] p_c45_a2, p_c45_b2;
+
+    multiplier #(.A_BITS(13), .B_BITS(16)) mult_c22_d17 (.clk, .a(pair_d17), .b(C22), .product(p_c22_d17));
+    multiplier #(.A_BITS(13), .B_BITS(16)) mult_s22_d35 (.clk, .a(pair_d35), .b(S22), .product(p_s22_d35));
+    multiplier #(.A_BITS(13), .B_BITS(16)) mult_c45_d26 (.clk, .a(pair_d26), .b(C45), .product(p_c45_d26));
+    multiplier #(.A_BITS(13), .B_BITS(16)) mult_s22_e17 (.clk, .a(pair_e17), .b(S22), .product(p_s22_e17));
+    multiplier #(.A_BITS(13), .B_BITS(16)) mult_c45_e26 (.clk, .a(pair_e26), .b(C45), .product(p_c45_e26));
+    multiplier #(.A_BITS(13), .B_BITS(16)) mult_c22_e35 (.clk, .a(pair_e35), .b(C22), .product(p_c22_e35));
+
+    // bin 2 pairs the pairs
     logic signed [13:0] m_a2, m_b2;
     logic signed [12:0] s0_2, s4_2, d04_2, d26_2;
 
+    assign m_a2 = 14'(e17) - 14'(e35);
+    assign m_b2 = 14'(d17) + 14'(d35);
+
+    multiplier #(.A_BITS(14), .B_BITS(16)) mult_c45_a2 (.clk, .a(m_a2), .b(C45), .product(p_c45_a2));
+    multiplier #(.A_BITS(14), .B_BITS(16)) mult_c45_b2 (.clk, .a(m_b2), .b(C45), .product(p_c45_b2));
+
     always_ff @(posedge clk) begin
-      p_c22_d17 <= d17 * C22;
-      p_s22_d35 <= d35 * S22;
-      p_c45_d26 <= d26 * C45;
-      p_s22_e17 <= e17 * S22;
-      p_c45_e26 <= e26 * C45;
-      p_c22_e35 <= e35 * C22;
-      m_a2      <= 14'(e17) - 14'(e35);
-      m_b2      <= 14'(d17) + 14'(d35);
-      s0_2      <= s0;
-      s4_2      <= s4;
-      d04_2     <= d04;
-      d26_2     <= d26;
+      s0_2  <= s0;
+      s4_2  <= s4;
+      d04_2 <= d04;
+      d26_2 <= d26;
     end
 
-    // first sums and the products of bin 2
-    logic signed [29:0] a1_x, a1_y, b1_x, b1_y, p_c45_a2, p_c45_b2;
+    // first sums
+    logic signed [29:0] a1_x, a1_y, b1_x, b1_y;
     logic signed [12:0] d04_3, d26_3;
 
     always_ff @(posedge clk) begin
-      a1_x     <= scaled(s0_2, 1'b1) + p_c22_d17;
-      a1_y     <= p_s22_d35 + p_c45_d26;
-      b1_x     <= scaled(s4_2, 1'b0) + p_s22_e17;
-      b1_y     <= p_c45_e26 + p_c22_e35;
-      p_c45_a2 <= m_a2 * C45;
-      p_c45_b2 <= m_b2 * C45;
-      d04_3    <= d04_2;
-      d26_3    <= d26_2;
+      a1_x  <= scaled(s0_2, 1'b1) + 30'(p_c22_d17);
+      a1_y  <= 30'(p_s22_d35) + 30'(p_c45_d26);
+      b1_x  <= scaled(s4_2, 1'b0) + 30'(p_s22_e17);
+      b1_y  <= 30'(p_c45_e26) + 30'(p_c22_e35);
+      d04_3 <= d04_2;
+      d26_3 <= d26_2;
     end
 
     // A and B of bins 1 and 2
@@ -158,20 +172,18 @@ module bin_combiner (
     end
   end
 
-  // squares, one multiplier each
-  // The extra copy of Y lets the placer put a register next to each multiplier.
-  logic signed [15:0] near_i [5], near_q [5];
+  // squares, one multiplier each, two clocks after Y
   logic signed [31:0] square_i [5], square_q [5];
   logic [30:0] power [5];
 
+  for (genvar k = 0; k < 5; k++) begin : g_square
+    multiplier #(.A_BITS(16), .B_BITS(16)) mult_i (.clk, .a(y_i[k]), .b(y_i[k]), .product(square_i[k]));
+    multiplier #(.A_BITS(16), .B_BITS(16)) mult_q (.clk, .a(y_q[k]), .b(y_q[k]), .product(square_q[k]));
+  end
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++) begin
-      near_i[k]   <= y_i[k];
-      near_q[k]   <= y_q[k];
-      square_i[k] <= near_i[k] * near_i[k];
-      square_q[k] <= near_q[k] * near_q[k];
-      power[k]    <= square_i[k][30:0] + square_q[k][30:0];
-    end
+    for (int k = 0; k < 5; k++)
+      power[k] <= square_i[k][30:0] + square_q[k][30:0];
   end
 
   // Take the best bin before the shift. The shift and the clip never

@@ -1,8 +1,9 @@
 // ECP5 18 x 18 multiplier model
 
-// cells_sim.v has no model of this cell. Only the combinational form that
-// synth_ecp5 emits (every register NONE, no cascade) is modelled, and any
-// other setting stops the build.
+// cells_sim.v has no model of this cell. The combinational form that
+// synth_ecp5 emits and the form with CLK0 input and output registers that
+// rtl/common/multiplier.sv instantiates are modelled, without cascade, and
+// any other setting stops the build.
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
 module MULT18X18D (
@@ -57,22 +58,55 @@ module MULT18X18D (
   parameter RESETMODE        = "SYNC";
 
   // refuse settings that the model does not cover
-  if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE" ||
-      REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE" || MULT_BYPASS != "DISABLED") begin : g_unsupported
-    $error("MULT18X18D: registered or bypassed multiplier is not modelled");
+  if ((REG_INPUTA_CLK != "NONE" && REG_INPUTA_CLK != "CLK0") ||
+      (REG_INPUTB_CLK != "NONE" && REG_INPUTB_CLK != "CLK0") ||
+      (REG_OUTPUT_CLK != "NONE" && REG_OUTPUT_CLK != "CLK0") ||
+      REG_INPUTC_CLK != "NONE" || REG_PIPELINE_CLK != "NONE" || MULT_BYPASS != "DISABLED" ||
+      (REG_INPUTA_CLK == "CLK0" && (REG_INPUTA_CE != "CE0" || REG_INPUTA_RST != "RST0")) ||
+      (REG_INPUTB_CLK == "CLK0" && (REG_INPUTB_CE != "CE0" || REG_INPUTB_RST != "RST0")) ||
+      (REG_OUTPUT_CLK == "CLK0" && (REG_OUTPUT_CE != "CE0" || REG_OUTPUT_RST != "RST0"))) begin : g_unsupported
+    $error("MULT18X18D: only CLK0 input and output registers or none are modelled");
   end
 
-  wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-  wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+  wire [17:0] a_pin = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+  wire [17:0] b_pin = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+
+  // input registers on CLK0, with CE0 and a synchronous RST0
+  reg [17:0] a_reg, b_reg;
+
+  always @(posedge CLK0) begin
+    if (RST0) begin
+      a_reg <= 18'd0;
+      b_reg <= 18'd0;
+    end else if (CE0) begin
+      a_reg <= a_pin;
+      b_reg <= b_pin;
+    end
+  end
+
+  wire [17:0] a = REG_INPUTA_CLK == "CLK0" ? a_reg : a_pin;
+  wire [17:0] b = REG_INPUTB_CLK == "CLK0" ? b_reg : b_pin;
 
   // extend each operand by its sign input, then multiply
   wire signed [18:0] a_wide = {SIGNEDA & a[17], a};
   wire signed [18:0] b_wide = {SIGNEDB & b[17], b};
-  wire signed [37:0] product = a_wide * b_wide;
+  wire signed [37:0] full_product = a_wide * b_wide;
+
+  // output register on CLK0
+  reg [35:0] p_reg;
+
+  always @(posedge CLK0) begin
+    if (RST0)
+      p_reg <= 36'd0;
+    else if (CE0)
+      p_reg <= full_product[35:0];
+  end
+
+  wire [35:0] product = REG_OUTPUT_CLK == "CLK0" ? p_reg : full_product[35:0];
 
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24,
           P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12,
-          P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product[35:0];
+          P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product;
   assign SIGNEDP = SIGNEDA | SIGNEDB;
 
   // the cascade outputs pass the operands on
