@@ -43,10 +43,10 @@ Clocks
      - 8.000 ns
      - RGMII TXC only, through an ``ODDRX1F``
    * - clk_rx
-     - PHY RGMII RXC pin
+     - PHY RGMII RXC pin, primary clock net
      - 125 MHz
      - 8.000 ns
-     - MAC receive up to its FIFO
+     - IDDR capture behind a fixed data delay, MAC receive up to its FIFO
    * - clk_ref
      - 25 MHz board oscillator, no PLL
      - 25 MHz

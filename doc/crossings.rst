@@ -42,11 +42,11 @@ in which no crossing was found.
 ``make crossings-selftest`` runs the check on two routed test circuits and
 on the cut-down designs in ``tests/cases/crossings_*``, and takes about ten
 seconds. ``make crossings-io`` synthesizes, places and routes the I/O-only
-top level of ``make pins-pnr`` again with a timing report and checks it. It
-failed when it was last run, because the Ethernet stand-in in
-``rtl/top/io_only`` passes a 32-bit word from clk_dp to clk_eth with no
-synchronizer. That run predates the clock skew terms below and has not been
-repeated.
+top level of ``make pins-pnr`` again with a timing report and checks it.
+Only the clk_dp units of the signal path are stand-ins there, so the design
+holds every crossing of the image. The target stops before the check when
+nextpnr reports a missed clock, as clk_eth does today (run record *I/O-only
+place and route with the real units*).
 
 Clocks
 ------

@@ -239,10 +239,19 @@ RGMII receive
 
 The PHY adds its receive internal delay, so RXC arrives centred in the data
 at the pins of bank 3. RXC enters on PCLKT3_0 and clocks the ``IDDRX1F``
-cells of RXD and RX_CTL as clk_rx through the primary clock network.
-``rgmii_rx`` puts no delay in the data path, so the cells sample later than
-the pins by the delay of that network. The database gives the input buffers
-but not the network, so its delay is assumed to lie between 1.0 and 2.5 ns.
+cells of RXD and RX_CTL as clk_rx through the primary clock network, so the
+cells sample later than the pins by the delay of that network. The database
+gives the input buffers but not the network, so its delay is assumed to lie
+between 1.0 and 2.5 ns. To balance it, ``rgmii_rx`` passes RXD and RX_CTL
+through a ``DELAYG`` in each input cell before the ``IDDRX1F``.
+
+The ``DELAYG`` is set to ``DEL_MODE`` USER_DEFINED and ``DEL_VALUE`` 67.
+nextpnr-ecp5 writes the value into the 7-bit ``DELAY.DEL_VALUE`` word of the
+IOLOGIC, where the Trellis database keeps the delay code of these tiles. The
+database gives no delay per code, so the step is assumed to be 25 ps as for
+``DELAYF``, and the delay at code 0 is assumed to be zero. The named modes
+are not used. nextpnr-ecp5 turns them into fixed codes (``SCLK_CENTERED`` is
+code 39, about 0.98 ns), and none of them covers the assumed network range.
 
 .. list-table::
    :header-rows: 1
@@ -271,23 +280,35 @@ but not the network, so its delay is assumed to lie between 1.0 and 2.5 ns.
      - +1.000
      - -2.500
      - assumed
+   * - ``DELAYG`` on RXD and RX_CTL, 67 codes of 25 ps
+     - -1.675
+     - +1.675
+     - assumed
    * - Margin
-     - 1.714
-     - -1.648
+     - 0.039
+     - 0.027
      - derived
 
-This budget fails. Without the network delay the margins would be 0.714
-and 0.852, so the hold is lost for any network delay above 0.85 ns. To
-close it, delay RXD and RX_CTL in their input cells by a fixed amount that
-matches the network delay to within -0.85 to +0.71 ns (for example the
-``SCLK_CENTERED`` mode of the input delay, which is made for a clock
-centred at the pins). The receive window is only 1.57 ns wide. A single
-delay of 1.65 to 1.71 ns would just cover the whole assumed range, with no
-more than 0.03 ns to spare, so take the delay from the data-sheet figure of
-the network. The PHY model of the
-top-level testbench has no clock network, so simulation does not show this
-fault. In the routed design the ``IDDRX1F`` outputs reach the fabric in 1.21
-to 4.89 ns, against the 8 ns of clk_rx.
+Without the network and the delay the window is 1.566 ns (0.714 ns of setup
+and 0.852 ns of hold), only 0.066 ns wider than the assumed network range. A
+fixed delay D closes the budget when it lies between the largest network
+delay less 0.852 and the smallest network delay plus 0.714, here 1.648 to
+1.714 ns. Code 67 is the code nearest the middle of that range (1.681 ns).
+The margins are thin. A step 0.4 ps shorter than assumed uses up the hold
+margin, and a step 0.6 ps longer or 39 ps of delay at code 0 uses up the
+setup margin. When the data sheet gives the network delay (Cmin to Cmax) and
+the step, take the code nearest to (Cmin + Cmax - 0.138) / 2 divided by the
+step, and recompute the margins with the new figures. The budget cannot
+close with any fixed code if the network range (Cmax less Cmin) exceeds
+1.566 ns.
+
+The ``DELAYG`` model in ``sim/ecp5`` delays the data by the same 1.675 ns.
+The PHY models of the unit and top-level testbenches change the data
+halfway between RXC edges and have no clock network, so the delayed data
+settle 0.325 ns before the edge that takes them. Simulation therefore shows
+that the delay keeps the right edge, but not the hold fault that the delay
+removes. In the routed design the ``IDDRX1F`` outputs reach the fabric in
+1.21 to 4.89 ns, against the 8 ns of clk_rx.
 
 SRAM
 ----
@@ -539,7 +560,7 @@ Interface             Worst margin  Limited by
 ====================  ============  ==============================================
 ADC capture           1.30          needs an ADC clock centred in the data
 RGMII transmit        0.14          setup, assumed clock network skew
-RGMII receive         -1.65         hold fails, no data delay against the network
+RGMII receive         0.03          hold, assumed network delay and delay step
 SRAM                  4.70          data driver on before the write edge
 Tuner and ADC SPI     60.8          CS# setup and hold
 Configuration flash   42.7          read data setup
@@ -555,5 +576,6 @@ synchronizers, or the outputs that are held constant in this release (MDC
 and MDIO, the ADC and tuner resets, the front-end power enable and the test
 points). They take no account of signal integrity (ringing, crosstalk,
 termination), which the board simulation must cover. Every clock network
-figure is assumed, and the RGMII receive budget cannot close until that
-figure comes from the data sheet.
+figure is assumed. The RGMII receive budget closes on the assumed figures
+with only 0.03 ns, so its delay code must be recomputed once the data sheet
+gives the network delay and the delay step.

@@ -60,6 +60,11 @@ B      25 MHz  625 MHz  125 MHz  125 MHz  1, 5, 5, 5 with INT_OP, CLKOS 90 degre
 which is inside the 400 to 800 MHz range and gives the same output
 frequencies.
 
+``rgmii_rxc`` reaches the receive cells only through the primary clock
+network. The fixed delay that balances it is set in the IOLOGIC of each RXD
+and RX_CTL pin (*External interface timing*, section RGMII receive), and the
+routed design of ``make pins-pnr`` carries it on all five pins.
+
 LVDS pairs
 ----------
 
@@ -240,7 +245,11 @@ Each bad input is named after the fault it must raise, and the self-test
 fails unless the check reports that fault for it.
 
 ``make pins-pnr`` synthesizes the top level with empty stand-ins for the
-signal-path units (``rtl/top/io_only``), packs it, places and routes it, and
-then checks the PLL corners and the reference routes in the routed design.
-The stand-ins must follow the unit instances in ``scanner_top`` whenever the
-wiring changes.
+four signal-path units of clk_dp (``dc_iq_correct``, ``channelizer``,
+``search_engine`` and ``grid_array``, in ``rtl/top/io_only``) and the real
+units everywhere else, so every I/O cell of the image is present. It packs
+the design, places and routes it, and then checks the PLL corners and the
+reference routes in the routed design. nextpnr stops the target with an
+error when a clock misses its frequency, and the routed checks then do not
+run. The stand-ins must follow the unit instances in ``scanner_top``
+whenever the wiring changes.

@@ -270,3 +270,72 @@ in turn.
 later, registered at every stage, as ``{valid, raster, interval, sequence,
 timing, value}``. The subband stream and the interval descriptors reach
 ``live_stream`` and ``grid_stream`` as they reach the search engine.
+
+Transmit frame path
+~~~~~~~~~~~~~~~~~~~
+
+Inside ``eth_tx`` every source offers only a payload and its destination,
+and one framer (``udp_framer``) builds the header of every frame that
+leaves. The sources are served in the fixed order below, lowest first. The
+three stream types share one source and take turns within it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Source
+     - Frame
+     - Destination
+   * - 0
+     - report record buffer
+     - UDP
+     - host MAC and IP address, report port
+   * - 1
+     - dwell status buffer
+     - UDP
+     - host MAC and IP address, report port
+   * - 2
+     - answer buffer
+     - UDP
+     - ``answer_mac``, ``answer_ip``, ``answer_port``
+   * - 3
+     - ARP request from ``eth_rx``
+     - ARP reply, no payload
+     - ``arp_mac``, ``arp_ip``
+   * - 4
+     - ICMP echo reply from ``eth_rx``
+     - IPv4 with protocol 1, no UDP header
+     - ``echo_mac``, ``echo_ip``
+   * - 5
+     - snapshot readback, grid stream and live subband
+     - UDP
+     - host MAC and IP address, report port
+
+A registered one-hot select picks the lowest source with a payload while
+the framer is free and holds it until the framer has handed on the frame's
+last byte. The framer samples the destination, the payload length and the
+frame kind when it starts. It then forms the IPv4 header checksum in five
+cycles and shifts the 42-byte header (34 bytes for ICMP) out of an
+eight-byte window ahead of the payload. An ARP reply is a
+42-byte header alone, which the MAC pads to the minimum frame.
+
+The IPv4 identification is a single counter from power-up that the framer
+takes at the start of each UDP or ICMP datagram, so consecutive datagrams
+on the wire carry consecutive values. ARP replies take none, and a
+datagram whose frame a pipeline reset discards before it is granted leaves
+a gap of one.
+
+The framer's output passes a register slice and the frame arbiter, which
+grants no new frame before the MAC reports the previous one sent. The
+framer therefore picks and prepares the next frame while the previous one
+is still leaving, and frames follow each other with the minimum gap. The
+sent pulse goes to the source that owned the frame. A source that becomes
+ready after the pick waits for that frame, which adds at most one largest
+frame (12.3 us) to its latency. An ARP request is framed once and then
+waits for its sent pulse rather than for ``arp_valid`` to fall.
+
+The device and host addresses reach ``clk_eth`` through one
+``settings_sync`` of 192 bits that every source shares. Its output is held
+while the framer is busy, so the framer needs no copy of the device
+addresses, and an address written while a frame is built applies from the
+next frame.

@@ -80,8 +80,9 @@ crossings-selftest: $(CROSSINGS_DIR)/fifo4/routed.json $(CROSSINGS_DIR)/fifo9/ro
 	@echo "crossings-selftest: all inputs judged as expected"
 
 # Synthesize, place and route the I/O-only top level of make pins-pnr again,
-# with a timing report. It holds the real sample FIFO and reset crossings.
-CROSSINGS_IO_LISTS := rtl/common/sources.f rtl/gen/sources.f rtl/top/sources.f
+# with a timing report. It holds every crossing of the image, because only
+# the clk_dp units of the signal path are stand-ins.
+CROSSINGS_IO_LISTS := $(filter-out rtl/front/% rtl/search/% rtl/grid/%,$(RTL_LISTS))
 
 $(CROSSINGS_DIR)/io_only/io_only.json: $(CROSSINGS_IO_LISTS) $(shell cat $(CROSSINGS_IO_LISTS) 2>/dev/null) \
         rtl/top/io_only/standin_units.sv

@@ -2,7 +2,7 @@
 
 ETH_DIR     := $(BUILD)/eth
 ETH_FILES   := rtl/common/sync_bits.sv rtl/common/pulse_sync.sv rtl/common/dual_port_ram.sv $(shell cat rtl/eth/sources.f)
-ETH_MODELS  := sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv
+ETH_MODELS  := sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv sim/ecp5/DELAYG.sv
 ETH_DEVICE  := --85k --package CABGA554 --speed 7
 ETH_SEED    ?= 1
 

@@ -3,7 +3,7 @@
 ETH_RX_DIR    := $(BUILD)/eth_rx
 ETH_RX_TB     := tb/unit/eth_rx
 ETH_RX_FILES   = $(shell cat rtl/common/sources.f rtl/eth/sources.f) sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv \
-                 $(ETH_RX_TB)/tb_eth_rx.sv
+                 sim/ecp5/DELAYG.sv $(ETH_RX_TB)/tb_eth_rx.sv
 ETH_RX_SIM    := verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2
 ETH_RX_SEED   ?= 1
 
@@ -46,15 +46,15 @@ eth-rx-tests: $(ETH_RX_DIR)/obj20/tb $(ETH_RX_DIR)/obj22/tb
 	[ $$failed -eq 0 ]
 
 
-# The frame FIFO and the echo buffer must map to block RAM. IDDRX1F sits
-# only on a package pin, so the five cells are removed and their outputs
-# tied low before the out-of-context run.
+# The frame FIFO and the echo buffer must map to block RAM. IDDRX1F and
+# DELAYG sit only on a package pin, so the five pairs are removed and their
+# outputs tied low before the out-of-context run.
 ooc-eth-rx:
 	@mkdir -p $(ETH_RX_DIR)/ooc
 	@echo "ooc: synth_ecp5 of eth_rx"
 	yosys -q -l $(ETH_RX_DIR)/ooc/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
 	    read_slang -DSYNTHESIS $(ETH_FILES) --top eth_rx; \
-	    synth_ecp5 -top eth_rx; stat; delete t:IDDRX1F; setundef -undriven -zero; \
+	    synth_ecp5 -top eth_rx; stat; delete t:IDDRX1F t:DELAYG; setundef -undriven -zero; \
 	    write_json $(ETH_RX_DIR)/ooc/eth_rx.json" > /dev/null
 	python3 tools/synth_summary.py $(ETH_RX_DIR)/ooc/synth.log
 	@test "$$(awk '$$2 == "DP16KD" {wide = $$1} $$2 == "PDPW16KD" {pseudo = $$1} END {print wide + pseudo}' $(ETH_RX_DIR)/ooc/synth.log)" = 2 \

@@ -2,7 +2,8 @@
 
 ETH_VERIFY_DIR   := $(BUILD)/eth_verify
 ETH_VERIFY_SIM   := verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2
-ETH_VERIFY_FILES  = $(shell cat rtl/common/sources.f rtl/eth/sources.f) sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv
+ETH_VERIFY_FILES  = $(shell cat rtl/common/sources.f rtl/eth/sources.f) sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv \
+                     sim/ecp5/DELAYG.sv
 
 # each run: testbench, options and the checks that a planted wrong
 # expectation must make fail

@@ -1,7 +1,7 @@
 # Pin plan check and the I/O-only place and route
 
 PINS_DIR    := $(BUILD)/pins
-PINS_LISTS  := rtl/common/sources.f rtl/gen/sources.f rtl/top/sources.f
+PINS_LISTS  := $(filter-out rtl/front/% rtl/search/% rtl/grid/%,$(RTL_LISTS))
 PINS_RTL     = $(shell cat $(PINS_LISTS)) rtl/top/io_only/standin_units.sv
 PINS_CELLS   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 PINS_DEVICE := --85k --package CABGA554 --speed 7
@@ -35,7 +35,8 @@ pins-selftest: $(PINS_DIR)/ports.json
 	done; \
 	echo "pins-selftest: all $$(echo $$cases | wc -w) bad inputs caught"
 
-# synthesis with empty signal-path units, pack, then place and route
+# synthesis with empty signal-path units and every other unit real, pack,
+# then place and route
 $(PINS_DIR)/io_only.json: $(PINS_LISTS) $(shell cat $(PINS_LISTS) 2>/dev/null) rtl/top/io_only/standin_units.sv
 	@mkdir -p $(PINS_DIR)
 	@echo "pins-pnr: synth_ecp5 of the I/O-only top level"

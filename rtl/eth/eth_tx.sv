@@ -148,11 +148,14 @@ module eth_tx #(
   logic [31:0] local_device_ip, local_host_ip;
   logic [15:0] local_source_port, local_report_port;
 
+  logic framer_busy;
+
   settings_sync #(.WIDTH(192)) settings (
-    .clk (clk_eth),
-    .d   ({device_mac, device_ip, source_port, host_mac, host_ip, report_port}),
-    .q   ({local_device_mac, local_device_ip, local_source_port,
-           local_host_mac, local_host_ip, local_report_port})
+    .clk  (clk_eth),
+    .hold (framer_busy),
+    .d    ({device_mac, device_ip, source_port, host_mac, host_ip, report_port}),
+    .q    ({local_device_mac, local_device_ip, local_source_port,
+            local_host_mac, local_host_ip, local_report_port})
   );
 
   // report source
@@ -196,85 +199,11 @@ module eth_tx #(
     .out_ready (report_ready)
   );
 
-  // frame sources, each registered before the arbiter
-  logic [SOURCES-1:0]      framer_valid, framer_last, framer_ready;
-  logic [SOURCES-1:0][7:0] framer_data;
-  logic [SOURCES-1:0]      source_valid, source_last, source_ready, source_sent;
-  logic [SOURCES-1:0][7:0] source_data;
-
-  for (genvar k = 0; k < SOURCES; k++) begin : g_source
-    stream_slice slice (
-      .clk       (clk_eth),
-      .rst       (rst_framers),
-      .in_valid  (framer_valid[k]),
-      .in_data   (framer_data[k]),
-      .in_last   (framer_last[k]),
-      .in_ready  (framer_ready[k]),
-      .out_valid (source_valid[k]),
-      .out_data  (source_data[k]),
-      .out_last  (source_last[k]),
-      .out_ready (source_ready[k])
-    );
-  end
-
-  // IPv4 identification, counted from power-up. Framers that start in the
-  // same cycle take consecutive values, offered a cycle later. The counts
-  // of earlier takers are registered, so each offer is one adder behind
-  // flops.
-  localparam int FRAMERS = 5;
-
-  logic [15:0]              ident;
-  logic [FRAMERS-1:0]       ident_taken;
-  logic [FRAMERS-1:0][15:0] ident_offer;
-  logic [FRAMERS-1:0][2:0]  ident_before;
-  logic [2:0]               ident_step;
-
-  initial begin
-    ident        = '0;
-    ident_before = '0;
-    ident_step   = '0;
-  end
-
-  function automatic logic [2:0] takers(input logic [FRAMERS-1:0] taken, input int below);
-    logic [2:0] count = '0;
-    for (int j = 0; j < FRAMERS; j++)
-      if (j < below) count += 3'(taken[j]);
-    return count;
-  endfunction
-
-  always_ff @(posedge clk_eth) begin
-    for (int k = 0; k < FRAMERS; k++) ident_before[k] <= takers(ident_taken, k);
-    ident_step <= takers(ident_taken, FRAMERS);
-  end
-
-  for (genvar k = 0; k < FRAMERS; k++) begin : g_offer
-    assign ident_offer[k] = ident + 16'(ident_before[k]);
-  end
-
-  always_ff @(posedge clk_eth)
-    ident <= ident + 16'(ident_step);
-
-  udp_framer report_framer (
-    .clk              (clk_eth),
-    .rst              (rst_framers),
-    .device_mac       (local_device_mac),
-    .device_ip        (local_device_ip),
-    .source_port      (local_source_port),
-    .host_mac         (local_host_mac),
-    .host_ip          (local_host_ip),
-    .destination_port (local_report_port),
-    .ident            (ident_offer[0]),
-    .ident_taken      (ident_taken[0]),
-    .payload_valid    (report_valid),
-    .payload_length   (payload_length),
-    .payload_data     (report_data),
-    .payload_last     (report_last),
-    .payload_ready    (report_ready),
-    .frame_valid      (framer_valid[REPORTS]),
-    .frame_data       (framer_data[REPORTS]),
-    .frame_last       (framer_last[REPORTS]),
-    .frame_ready      (framer_ready[REPORTS])
-  );
+  // Datagram sources, first served first. One framer builds the header of
+  // every frame, so each source offers only its payload and destination.
+  logic [SOURCES-1:0]       source_valid, source_last, source_ready, source_sent;
+  logic [SOURCES-1:0][7:0]  source_data;
+  logic [SOURCES-1:0][15:0] source_length;
 
   assign payload_sent = source_sent[REPORTS];
 
@@ -338,28 +267,6 @@ module eth_tx #(
     .out_ready (status_payload_ready)
   );
 
-  udp_framer status_framer (
-    .clk              (clk_eth),
-    .rst              (rst_framers),
-    .device_mac       (local_device_mac),
-    .device_ip        (local_device_ip),
-    .source_port      (local_source_port),
-    .host_mac         (local_host_mac),
-    .host_ip          (local_host_ip),
-    .destination_port (local_report_port),
-    .ident            (ident_offer[1]),
-    .ident_taken      (ident_taken[1]),
-    .payload_valid    (status_payload_valid),
-    .payload_length   (status_out_length),
-    .payload_data     (status_payload_data),
-    .payload_last     (status_payload_last),
-    .payload_ready    (status_payload_ready),
-    .frame_valid      (framer_valid[STATUS]),
-    .frame_data       (framer_data[STATUS]),
-    .frame_last       (framer_last[STATUS]),
-    .frame_ready      (framer_ready[STATUS])
-  );
-
   // answer source, addressed as its request
   logic                 answer_out_valid, answer_out_last, answer_out_ready, answer_stored;
   logic [7:0]           answer_out_data;
@@ -386,13 +293,24 @@ module eth_tx #(
     .sent       (source_sent[ANSWERS])
   );
 
-  always_ff @(posedge clk_eth)
-    if (answer_valid && answer_ready && answer_last) begin
+  // Follow the held destination until the buffer holds the whole answer,
+  // then keep it until the answer is sent. The flag mirrors the buffer's own
+  // full flag, so the enables of the 112 flops come straight from a flop.
+  logic answer_held;
+
+  initial answer_held = 1'b0;
+
+  always_ff @(posedge clk_eth) begin
+    if (answer_valid && answer_ready && answer_last) answer_held <= 1'b1;
+    else if (source_sent[ANSWERS] && !rst_buffers)   answer_held <= 1'b0;
+
+    if (!answer_held) begin
       answer_to_mac  <= answer_mac;
       answer_to_ip   <= answer_ip;
       answer_to_port <= answer_port;
       answer_count   <= answer_length;
     end
+  end
 
 `ifndef SYNTHESIS
   always @(posedge clk_eth)
@@ -403,81 +321,21 @@ module eth_tx #(
   // the buffers count the bytes themselves
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{answer_index, status_length, answer_count};
+  assign unused = ^{answer_index, status_length, answer_count, source_ready[ARP]};
   /* verilator lint_on UNUSEDSIGNAL */
-
-  udp_framer answer_framer (
-    .clk              (clk_eth),
-    .rst              (rst_framers),
-    .device_mac       (local_device_mac),
-    .device_ip        (local_device_ip),
-    .source_port      (local_source_port),
-    .host_mac         (answer_to_mac),
-    .host_ip          (answer_to_ip),
-    .destination_port (answer_to_port),
-    .ident            (ident_offer[2]),
-    .ident_taken      (ident_taken[2]),
-    .payload_valid    (answer_out_valid),
-    .payload_length   (answer_out_length),
-    .payload_data     (answer_out_data),
-    .payload_last     (answer_out_last),
-    .payload_ready    (answer_out_ready),
-    .frame_valid      (framer_valid[ANSWERS]),
-    .frame_data       (framer_data[ANSWERS]),
-    .frame_last       (framer_last[ANSWERS]),
-    .frame_ready      (framer_ready[ANSWERS])
-  );
 
   assign answer_sent = source_sent[ANSWERS];
 
-  // ARP replies
-  arp_framer arp_reply (
-    .clk           (clk_eth),
-    .rst           (rst_framers),
-    .device_mac    (local_device_mac),
-    .device_ip     (local_device_ip),
-    .request_valid (arp_valid),
-    .target_mac    (arp_mac),
-    .target_ip     (arp_ip),
-    .sent          (source_sent[ARP]),
-    .frame_valid   (framer_valid[ARP]),
-    .frame_data    (framer_data[ARP]),
-    .frame_last    (framer_last[ARP]),
-    .frame_ready   (framer_ready[ARP])
-  );
+  // ARP replies, whose addresses eth_rx holds until arp_done. The reply is
+  // framed once and then waits for its sent pulse, not for arp_valid to fall.
+  logic arp_framed;
 
   assign arp_done = source_sent[ARP];
 
   // ICMP echo replies, whose message eth_rx has already written. The
   // addresses and length are held until echo_done. The reply goes straight
-  // into its framer, which takes no byte before its frame is granted, so a
+  // into the framer, which takes no byte before its frame is granted, so a
   // pipeline reset never takes a byte of it.
-  logic echo_payload_ready;
-
-  assign echo_ready = echo_payload_ready && !rst_framers;
-
-  udp_framer #(.UDP(1'b0), .PROTOCOL(8'd1)) echo_framer (
-    .clk              (clk_eth),
-    .rst              (rst_framers),
-    .device_mac       (local_device_mac),
-    .device_ip        (local_device_ip),
-    .source_port      (local_source_port),
-    .host_mac         (echo_mac),
-    .host_ip          (echo_ip),
-    .destination_port (local_report_port),
-    .ident            (ident_offer[3]),
-    .ident_taken      (ident_taken[3]),
-    .payload_valid    (echo_valid),
-    .payload_length   (echo_length),
-    .payload_data     (echo_data),
-    .payload_last     (echo_last),
-    .payload_ready    (echo_payload_ready),
-    .frame_valid      (framer_valid[ECHO]),
-    .frame_data       (framer_data[ECHO]),
-    .frame_last       (framer_last[ECHO]),
-    .frame_ready      (framer_ready[ECHO])
-  );
-
   assign echo_done = source_sent[ECHO];
 
   // stream payloads, served in turn from the snapshot readback
@@ -580,42 +438,150 @@ module eth_tx #(
     if (stream_index[3:2] == 2'b01) stream_data = stream_word[8 * (3 - 32'(stream_index[1:0])) +: 8];
   end
 
-  udp_framer stream_framer (
+  // gather the sources
+  assign source_valid  = {stream_valid, echo_valid, arp_valid && !arp_framed,
+                          answer_out_valid, status_payload_valid, report_valid};
+  assign source_data   = {stream_data, echo_data, 8'h00,
+                          answer_out_data, status_payload_data, report_data};
+  assign source_last   = {stream_last, echo_last, 1'b0,
+                          answer_out_last, status_payload_last, report_last};
+  assign source_length = {stream_length, echo_length, 16'h0000,
+                          answer_out_length, status_out_length, payload_length};
+
+  assign report_ready         = source_ready[REPORTS];
+  assign status_payload_ready = source_ready[STATUS];
+  assign answer_out_ready     = source_ready[ANSWERS];
+  assign echo_ready           = source_ready[ECHO];
+  assign stream_ready         = source_ready[STREAMS];
+
+  // pick the lowest source with a payload
+  logic [SOURCES-1:0] select, first, owner;
+
+  always_comb begin
+    first = '0;
+    for (int s = SOURCES - 1; s >= 0; s--)
+      if (source_valid[s]) first = SOURCES'(1) << s;
+  end
+
+  // Hold the pick from the framer's start to its last byte. Each source
+  // holds valid until its last byte is taken, so the registered select
+  // stands for the valid.
+  logic        framer_valid, framer_last, framer_ready, framer_done;
+  logic [7:0]  framer_data;
+  logic        payload_take_ready;
+
+  assign framer_done = framer_valid && framer_ready && framer_last;
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_framers)       select <= '0;
+    else if (select == '0) select <= first;
+    else if (framer_done)  select <= '0;
+  end
+
+  // Route the sent pulse to the source whose frame the framer handed over
+  // last. No frame is granted before the one ahead of it has been sent.
+  logic frame_done;
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_mac)          owner <= '0;
+    else if (framer_done) owner <= select;
+  end
+
+  assign source_sent = owner & {SOURCES{frame_done}};
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_framers || source_sent[ARP]) arp_framed <= 1'b0;
+    else if (framer_done && select[ARP]) arp_framed <= 1'b1;
+  end
+
+  // steer the selected payload and its destination into the framer
+  logic        selected_valid, selected_last;
+  logic [7:0]  selected_data;
+  logic [15:0] selected_length, selected_port;
+  logic [47:0] selected_mac;
+  logic [31:0] selected_ip;
+  logic        own_host;
+
+  assign own_host = select[REPORTS] || select[STATUS] || select[STREAMS];
+
+  always_comb begin
+    selected_valid  = 1'b0;
+    selected_last   = 1'b0;
+    selected_data   = '0;
+    selected_length = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      selected_valid  = selected_valid | (select[s] & source_valid[s]);
+      selected_last   = selected_last | (select[s] & source_last[s]);
+      selected_data   = selected_data | ({8{select[s]}} & source_data[s]);
+      selected_length = selected_length | ({16{select[s]}} & source_length[s]);
+    end
+
+    selected_mac  = ({48{own_host}} & local_host_mac) | ({48{select[ANSWERS]}} & answer_to_mac)
+                  | ({48{select[ARP]}} & arp_mac) | ({48{select[ECHO]}} & echo_mac);
+    selected_ip   = ({32{own_host}} & local_host_ip) | ({32{select[ANSWERS]}} & answer_to_ip)
+                  | ({32{select[ARP]}} & arp_ip) | ({32{select[ECHO]}} & echo_ip);
+    selected_port = select[ANSWERS] ? answer_to_port : local_report_port;
+  end
+
+  // The framer takes payload only inside a granted frame, and a pipeline
+  // reset starts only while no frame is in flight, so rst_eth alone has to
+  // close the readies.
+  assign source_ready = select & {SOURCES{payload_take_ready && !rst_eth}};
+
+  udp_framer framer (
     .clk              (clk_eth),
-    .rst              (rst_streams),
+    .rst              (rst_framers),
     .device_mac       (local_device_mac),
     .device_ip        (local_device_ip),
     .source_port      (local_source_port),
-    .host_mac         (local_host_mac),
-    .host_ip          (local_host_ip),
-    .destination_port (local_report_port),
-    .ident            (ident_offer[4]),
-    .ident_taken      (ident_taken[4]),
-    .payload_valid    (stream_valid),
-    .payload_length   (stream_length),
-    .payload_data     (stream_data),
-    .payload_last     (stream_last),
-    .payload_ready    (stream_ready),
-    .frame_valid      (framer_valid[STREAMS]),
-    .frame_data       (framer_data[STREAMS]),
-    .frame_last       (framer_last[STREAMS]),
-    .frame_ready      (framer_ready[STREAMS])
+    .busy             (framer_busy),
+    .host_mac         (selected_mac),
+    .host_ip          (selected_ip),
+    .destination_port (selected_port),
+    .payload_icmp     (select[ECHO]),
+    .payload_arp      (select[ARP]),
+    .payload_valid    (selected_valid),
+    .payload_length   (selected_length),
+    .payload_data     (selected_data),
+    .payload_last     (selected_last),
+    .payload_ready    (payload_take_ready),
+    .frame_valid      (framer_valid),
+    .frame_data       (framer_data),
+    .frame_last       (framer_last),
+    .frame_ready      (framer_ready)
+  );
+
+  // register the frame before the arbiter
+  logic       sliced_valid, sliced_last, sliced_ready;
+  logic [7:0] sliced_data;
+
+  stream_slice framer_slice (
+    .clk       (clk_eth),
+    .rst       (rst_framers),
+    .in_valid  (framer_valid),
+    .in_data   (framer_data),
+    .in_last   (framer_last),
+    .in_ready  (framer_ready),
+    .out_valid (sliced_valid),
+    .out_data  (sliced_data),
+    .out_last  (sliced_last),
+    .out_ready (sliced_ready)
   );
 
   // arbiter and MAC
   logic       frame_valid, frame_last, frame_ready, frame_sent;
   logic [7:0] frame_data;
 
-  tx_arbiter #(.SOURCES(SOURCES)) arbiter (
+  tx_arbiter #(.SOURCES(1)) arbiter (
     .clk          (clk_eth),
     .rst          (rst_mac),
     .hold         (reset_pending || pipeline_reset),
     .idle         (arbiter_idle),
-    .source_valid (source_valid),
-    .source_data  (source_data),
-    .source_last  (source_last),
-    .source_ready (source_ready),
-    .source_sent  (source_sent),
+    .source_valid (sliced_valid),
+    .source_data  (sliced_data),
+    .source_last  (sliced_last),
+    .source_ready (sliced_ready),
+    .source_sent  (frame_done),
     .frame_valid  (frame_valid),
     .frame_data   (frame_data),
     .frame_last   (frame_last),

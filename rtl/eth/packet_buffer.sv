@@ -28,13 +28,14 @@ module packet_buffer #(
   // The stored packet and the write position are set only at power-up. A
   // clk_eth reset stalls the writer and sends the stored packet again.
   logic               full;
-  logic [ADDR_BITS:0] write_addr, length, last_index;
+  logic [ADDR_BITS:0] write_addr, length, last_index, before_last;
 
   initial begin
-    full       = 1'b0;
-    write_addr = '0;
-    length     = '0;
-    last_index = '0;
+    full        = 1'b0;
+    write_addr  = '0;
+    length      = '0;
+    last_index  = '0;
+    before_last = '0;
   end
 
   assign in_ready = !rst && !full;
@@ -43,11 +44,12 @@ module packet_buffer #(
     stored <= 1'b0;
     if (in_valid && in_ready) begin
       if (in_last) begin
-        full       <= 1'b1;
-        length     <= write_addr + 1'b1;
-        last_index <= write_addr;
-        write_addr <= '0;
-        stored     <= 1'b1;
+        full        <= 1'b1;
+        length      <= write_addr + 1'b1;
+        last_index  <= write_addr;
+        before_last <= write_addr - 1'b1;
+        write_addr  <= '0;
+        stored      <= 1'b1;
       end else begin
         write_addr <= write_addr + 1'b1;
       end
@@ -72,9 +74,13 @@ module packet_buffer #(
   // Read every cycle and let the reader count which reads are its own,
   // which keeps the reader's compares off the RAM's enable. A packet is read
   // only once it is whole, so there is no collision logic.
+  //
+  // Leave the reset out of the write enable. A byte written during a reset
+  // lands at the write address, which does not move and is written again by
+  // the next byte taken, and a full buffer takes no write.
   dual_port_ram #(.ADDR_BITS(ADDR_BITS), .DATA_BITS(8)) ram (
     .write_clk  (clk),
-    .write_en   (in_valid && in_ready),
+    .write_en   (in_valid && !full),
     .write_addr (write_addr[ADDR_BITS-1:0]),
     .write_data (in_data),
     .read_clk   (clk),
@@ -133,7 +139,9 @@ module packet_buffer #(
   );
 
   // Count the bytes handed out and flag the last one a cycle ahead, because
-  // the address compare behind the reader's queue is too slow for stop.
+  // the address compare behind the reader's queue is too slow for stop. The
+  // count is compared with the index before the last, so no adder sits
+  // ahead of the compare.
   logic take;
 
   assign take = out_valid && out_ready;
@@ -144,7 +152,7 @@ module packet_buffer #(
       out_last  <= (last_index == '0);
     end else if (take) begin
       out_index <= out_index + 1'b1;
-      out_last  <= (out_index + 1'b1 == last_index);
+      out_last  <= (out_index == before_last);
     end
   end
 

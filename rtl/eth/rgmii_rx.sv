@@ -11,14 +11,28 @@ module rgmii_rx (
   output logic       rx_er
 );
 
-  logic [3:0] data_rise, data_fall;
-  logic       ctl_rise, ctl_fall;
+  // The PHY centres RXC in the data at the pins, but RXC reaches the cells
+  // through the primary clock network and would sample late enough to lose
+  // hold. Delay the data to match. Code 67 (1.675 ns at the assumed step)
+  // is the middle of what the receive budget allows, so change it only
+  // together with that budget.
+  localparam int DATA_DELAY_CODE = 67;
 
-  // The PHY adds its own receive delay, so RXC samples the middle of the
-  // data eye and the cells need no DELAYF.
+  logic [3:0] data_delayed, data_rise, data_fall;
+  logic       ctl_delayed, ctl_rise, ctl_fall;
+
+  // delay and capture the data nibble
   for (genvar i = 0; i < 4; i++) begin : g_data
+    DELAYG #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (DATA_DELAY_CODE)
+    ) data_delay (
+      .A (rgmii_rxd[i]),
+      .Z (data_delayed[i])
+    );
+
     IDDRX1F data_cell (
-      .D    (rgmii_rxd[i]),
+      .D    (data_delayed[i]),
       .SCLK (clk_rx),
       .RST  (1'b0),
       .Q0   (data_rise[i]),
@@ -26,8 +40,17 @@ module rgmii_rx (
     );
   end
 
+  // delay and capture RX_CTL
+  DELAYG #(
+    .DEL_MODE  ("USER_DEFINED"),
+    .DEL_VALUE (DATA_DELAY_CODE)
+  ) ctl_delay (
+    .A (rgmii_rx_ctl),
+    .Z (ctl_delayed)
+  );
+
   IDDRX1F ctl_cell (
-    .D    (rgmii_rx_ctl),
+    .D    (ctl_delayed),
     .SCLK (clk_rx),
     .RST  (1'b0),
     .Q0   (ctl_rise),

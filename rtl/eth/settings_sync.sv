@@ -5,13 +5,16 @@ module settings_sync #(
   parameter logic [WIDTH-1:0]  RESET_VALUE = '0
 ) (
   input  logic             clk,
+  input  logic             hold = 1'b0,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
 
   // The settings are held for a long time between writes but change as a
   // bus, so the local copy follows only a value that has been seen unchanged
-  // for four cycles after the synchronizer.
+  // for four cycles after the synchronizer. While hold is set the copy keeps
+  // its value, so a consumer can use it across a frame without a copy of its
+  // own.
   localparam int CHUNKS = (WIDTH + 15) / 16;
 
   logic [WIDTH-1:0]    synced, previous, held;
@@ -47,7 +50,7 @@ module settings_sync #(
       differs[k] <= synced_wide[16*k +: 16] != previous_wide[16*k +: 16];
     if (|differs)             steady <= '0;
     else if (steady != 2'd3)  steady <= steady + 1'b1;
-    if (steady == 2'd3)       q <= held;
+    if (steady == 2'd3 && !hold) q <= held;
   end
 
 endmodule

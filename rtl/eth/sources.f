@@ -5,7 +5,6 @@ rtl/eth/ram_reader.sv
 rtl/eth/packet_buffer.sv
 rtl/eth/report_buffer.sv
 rtl/eth/udp_framer.sv
-rtl/eth/arp_framer.sv
 rtl/eth/tx_arbiter.sv
 rtl/eth/stream_slice.sv
 rtl/eth/mac_tx.sv

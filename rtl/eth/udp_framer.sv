@@ -1,24 +1,21 @@
-// UDP/IPv4 framer
+// IPv4 and ARP framer
 
-module udp_framer #(
-  parameter bit         UDP      = 1'b1,
-  parameter logic [7:0] PROTOCOL = 8'd17
-) (
+module udp_framer (
   input  logic        clk,
   input  logic        rst,
 
-  // addresses, held by the register file
+  // addresses, held while busy is set
   input  logic [47:0] device_mac,
   input  logic [31:0] device_ip,
   input  logic [15:0] source_port,
+  output logic        busy,
+
+  // the offered payload's destination and kind, held with payload_valid
   input  logic [47:0] host_mac,
   input  logic [31:0] host_ip,
   input  logic [15:0] destination_port,
-
-  // IPv4 identification, shared by every datagram source and offered the
-  // cycle after ident_taken
-  input  logic [15:0] ident,
-  output logic        ident_taken,
+  input  logic        payload_icmp,
+  input  logic        payload_arp,
 
   // payload, gapless once the first byte is taken
   input  logic        payload_valid,
@@ -34,59 +31,69 @@ module udp_framer #(
   input  logic        frame_ready
 );
 
-  // Without UDP the payload follows the IPv4 header directly (ICMP).
-  localparam int          HEADER_BYTES = UDP ? 42 : 34;
-  localparam logic [15:0] IP_OVERHEAD  = UDP ? 16'd28 : 16'd20;
-
-  // version and IHL, flags, TTL and protocol folded into one constant
-  localparam logic [15:0] FIXED_WORDS = 16'h4500 + 16'h4000 + {8'd64, PROTOCOL};
+  localparam int HEADER_BYTES = 42;
 
   typedef enum logic [1:0] {IDLE, PREPARE, HEADER, PAYLOAD} state_t;
 
   state_t      state;
+  logic        in_payload;
   logic [2:0]  step;
   logic [5:0]  index;
 
-  // The addresses come from another clock domain and are held between
-  // writes, so they are sampled once per frame and never while it is sent.
-  logic [47:0] frame_device_mac, frame_host_mac;
-  logic [31:0] frame_device_ip, frame_host_ip;
-  logic [15:0] frame_source_port, frame_destination_port;
-  logic [15:0] frame_ident, frame_length;
+  // The device addresses are held by their synchronizer while the framer
+  // is busy. The destination, length and kind follow the offer while the
+  // framer is idle, so the start cycle's values are kept without the start
+  // on the enables of 130 flops.
+  logic [47:0] frame_host_mac;
+  logic [31:0] frame_host_ip;
+  logic [15:0] frame_destination_port;
+  logic [15:0] ident, frame_ident, frame_length;
+  logic        frame_icmp, frame_arp;
   logic [15:0] total_length, udp_length, checksum;
   logic [19:0] sum_address, sum_other, sum_all;
   logic [16:0] folded;
+  logic        start;
 
-  assign ident_taken = !rst && (state == IDLE) && payload_valid;
+  initial ident = '0;
+
+  assign start = !rst && (state == IDLE) && payload_valid;
 
   always_ff @(posedge clk) begin
-    if (ident_taken) begin
-      frame_device_mac       <= device_mac;
-      frame_device_ip        <= device_ip;
-      frame_source_port      <= source_port;
+    if (state == IDLE) begin
       frame_host_mac         <= host_mac;
       frame_host_ip          <= host_ip;
       frame_destination_port <= destination_port;
       frame_length           <= payload_length;
+      frame_icmp             <= payload_icmp;
+      frame_arp              <= payload_arp;
+      frame_ident            <= ident;
     end
   end
 
-  // The shared counter offers the identification one cycle after it is taken.
+  // IPv4 identification, counted from power-up over every IPv4 datagram in
+  // the order in which they are framed
   always_ff @(posedge clk)
-    if (state == PREPARE && step == 3'd0) frame_ident <= ident;
+    if (start && !payload_arp) ident <= ident + 1'b1;
+
+  // version and IHL, flags, TTL and protocol folded into one constant
+  logic [7:0]  protocol;
+  logic [15:0] fixed_words;
+
+  assign protocol    = frame_icmp ? 8'd1 : 8'd17;
+  assign fixed_words = 16'h4500 + 16'h4000 + {8'd64, protocol};
 
   // Form the header checksum over five cycles.
   always_ff @(posedge clk) begin
     case (step)
       3'd0: begin
-        total_length <= frame_length + IP_OVERHEAD;
+        total_length <= frame_length + (frame_icmp ? 16'd20 : 16'd28);
         udp_length   <= frame_length + 16'd8;
-        sum_address  <= 20'(frame_device_ip[31:16]) + 20'(frame_device_ip[15:0]);
+        sum_address  <= 20'(device_ip[31:16]) + 20'(device_ip[15:0]);
         sum_other    <= 20'(frame_host_ip[31:16]) + 20'(frame_host_ip[15:0]);
       end
       3'd1: begin
         sum_address <= sum_address + sum_other;
-        sum_other   <= 20'(total_length) + 20'(frame_ident) + 20'(FIXED_WORDS);
+        sum_other   <= 20'(total_length) + 20'(frame_ident) + 20'(fixed_words);
       end
       3'd2: sum_all  <= sum_address + sum_other;
       3'd3: folded   <= 17'(sum_all[15:0]) + 17'(sum_all[19:16]);
@@ -101,12 +108,28 @@ module udp_framer #(
   // header spread one enable over 336 flops, and neither met clk_eth.
   localparam int GROUPS = (HEADER_BYTES + 7) / 8;
 
-  logic [HEADER_BYTES*8-1:0] header;
+  logic [HEADER_BYTES*8-1:0] header, ip_header, arp_header;
   logic [GROUPS*64-1:0]      header_groups;
   logic [63:0]               window, window_next;
   logic [2:0]                group, window_byte;
   logic                      header_last;
 
+  // ICMP stops after the first 34 bytes, and its payload follows directly
+  assign ip_header = {
+    frame_host_mac, device_mac, 16'h0800,
+    8'h45, 8'h00, total_length, frame_ident, 16'h4000, 8'd64, protocol, checksum,
+    device_ip, frame_host_ip,
+    source_port, frame_destination_port, udp_length, 16'h0000
+  };
+
+  // An ARP reply is all header. The MAC pads it to the minimum frame.
+  assign arp_header = {
+    frame_host_mac, device_mac, 16'h0806,
+    16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
+    device_mac, device_ip, frame_host_mac, frame_host_ip
+  };
+
+  assign header        = frame_arp ? arp_header : ip_header;
   assign header_groups = {header, (GROUPS * 64 - HEADER_BYTES * 8)'(0)};
 
   // pick the group after the window's next one
@@ -118,32 +141,14 @@ module udp_framer #(
       if (32'(group) == g) group_bytes = header_groups[(GROUPS - 1 - g) * 64 +: 64];
   end
 
-  if (UDP) begin : g_udp
-    assign header = {
-      frame_host_mac, frame_device_mac, 16'h0800,
-      8'h45, 8'h00, total_length, frame_ident, 16'h4000, 8'd64, PROTOCOL, checksum,
-      frame_device_ip, frame_host_ip,
-      frame_source_port, frame_destination_port, udp_length, 16'h0000
-    };
-  end else begin : g_ip
-    assign header = {
-      frame_host_mac, frame_device_mac, 16'h0800,
-      8'h45, 8'h00, total_length, frame_ident, 16'h4000, 8'd64, PROTOCOL, checksum,
-      frame_device_ip, frame_host_ip
-    };
-
-    // ports and UDP length have no field here
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic unused;
-    assign unused = ^{frame_source_port, frame_destination_port, udp_length};
-    /* verilator lint_on UNUSEDSIGNAL */
-  end
-
+  // Keep a flag of the payload state, so the sources' readies are a single
+  // gate from flops.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
-      step  <= '0;
-      index <= '0;
+      state      <= IDLE;
+      in_payload <= 1'b0;
+      step       <= '0;
+      index      <= '0;
     end else begin
       case (state)
         IDLE:
@@ -156,15 +161,18 @@ module udp_framer #(
           step <= step + 1'b1;
           if (step == 3'd5) begin
             state       <= HEADER;
-            index       <= 6'(HEADER_BYTES - 2);
+            index       <= frame_icmp ? 6'd32 : 6'(HEADER_BYTES - 2);
             header_last <= 1'b0;
           end
         end
 
         HEADER:
           if (frame_ready) begin
-            if (header_last) begin
-              state <= PAYLOAD;
+            if (header_last && frame_arp) begin
+              state <= IDLE;
+            end else if (header_last) begin
+              state      <= PAYLOAD;
+              in_payload <= 1'b1;
             end else begin
               header_last <= (index == '0);
               index       <= index - 1'b1;
@@ -172,7 +180,10 @@ module udp_framer #(
           end
 
         PAYLOAD:
-          if (payload_valid && payload_ready && payload_last) state <= IDLE;
+          if (payload_valid && payload_ready && payload_last) begin
+            state      <= IDLE;
+            in_payload <= 1'b0;
+          end
 
         default: state <= IDLE;
       endcase
@@ -215,9 +226,10 @@ module udp_framer #(
     end
   end
 
+  assign busy          = (state != IDLE);
   assign frame_valid   = (state == HEADER) || (state == PAYLOAD && payload_valid);
   assign frame_data    = (state == PAYLOAD) ? payload_data : window[63:56];
-  assign frame_last    = (state == PAYLOAD) && payload_last;
-  assign payload_ready = (state == PAYLOAD) && frame_ready;
+  assign frame_last    = (state == PAYLOAD) ? payload_last : (frame_arp && header_last);
+  assign payload_ready = in_payload && frame_ready;
 
 endmodule

@@ -1,7 +1,9 @@
-// Empty units for the pin and clock proof
+// Empty signal-path units for the pin and clock proof
 
-// These stand-ins only keep the capture path and the PLL outputs loaded, so
-// lint rules about unused inputs and file names do not apply to them.
+// These stand-ins replace the four clk_dp units of the signal path and only
+// keep their neighbours loaded, so lint rules about unused inputs and file
+// names do not apply to them. Every other unit is the real one, because the
+// I/O cells and the clock crossings live there.
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
@@ -75,6 +77,7 @@ module search_engine
   output bcast_t          bcast,
   output logic            interval_valid,
   output interval_desc_t  interval_desc,
+  output logic            interval_cancel,
   output logic            dwell_started,
   output logic [31:0]     start_dwell,
   output logic [31:0]     start_sample,
@@ -91,13 +94,14 @@ module search_engine
     interval_valid       <= dwell_load;
   end
 
-  assign interval_desc = '0;
-  assign dwell_started = 1'b0;
-  assign start_dwell   = '0;
-  assign start_sample  = '0;
-  assign dwell_ended   = 1'b0;
-  assign end_dwell     = '0;
-  assign end_sample    = '0;
+  assign interval_desc   = '0;
+  assign interval_cancel = 1'b0;
+  assign dwell_started   = 1'b0;
+  assign start_dwell     = '0;
+  assign start_sample    = '0;
+  assign dwell_ended     = 1'b0;
+  assign end_dwell       = '0;
+  assign end_sample      = '0;
 
 endmodule
 
@@ -111,76 +115,30 @@ module grid_array
   input  bcast_t                    bcast,
   input  logic                      interval_valid,
   input  interval_desc_t            interval_desc,
+  input  logic                      interval_cancel,
   input  logic [31:0]               c0,
   output logic                      record_valid,
   output logic [31:0]               record_data,
   output logic                      record_last,
   input  logic                      record_ready,
-  output logic [NUM_RASTERS*48-1:0] grid_tap
+  output logic [NUM_RASTERS*48-1:0] grid_tap,
+  input  logic [RASTER_BITS-1:0]    stream_raster,
+  output logic [52:0]               stream_tap
 );
+
+  // Count through every field of the stream tap, so no lane of the grid
+  // stream's FIFO is left with a constant write enable and removed.
+  logic [46:0] scan;
 
   always_ff @(posedge clk) begin
     record_valid <= !rst && bcast.kind == BCAST_UPDATE;
-    record_data  <= 32'(bcast.energy[0]) ^ c0 ^ 32'(interval_valid) ^ 32'(interval_desc.dwell);
+    record_data  <= 32'(bcast.energy[0]) ^ c0 ^ 32'(interval_valid) ^ 32'(interval_desc.dwell)
+                    ^ 32'(interval_cancel);
     record_last  <= record_ready;
+    scan         <= rst ? '0 : scan + 47'(bcast.energy[0]) + 1'b1;
+    stream_tap   <= {!rst && bcast.kind == BCAST_UPDATE, stream_raster, scan};
   end
 
   assign grid_tap = '0;
-
-endmodule
-
-module eth_tx #(
-  parameter int NUM_RASTERS = 20
-) (
-  input  logic        clk_dp,
-  input  logic        rst_dp,
-  input  logic        record_valid,
-  input  logic [31:0] record_data,
-  input  logic        record_last,
-  output logic        record_ready,
-  input  logic        clk_eth,
-  input  logic        rst_eth,
-  input  logic        clk_eth90,
-  output logic        rgmii_txc,
-  output logic [3:0]  rgmii_txd,
-  output logic        rgmii_tx_ctl,
-  input  logic [47:0] device_mac,
-  input  logic [31:0] device_ip,
-  input  logic [15:0] source_port,
-  input  logic [47:0] host_mac,
-  input  logic [31:0] host_ip,
-  input  logic [15:0] report_port,
-  output logic [31:0] reports_sent,
-  output logic [31:0] records_dropped
-);
-
-  // Cross the record word by a plain register, which is good enough to keep
-  // the capture path alive. Forward TXC from the shifted clock with ODDRX1F.
-  logic [31:0] word_dp, word_eth;
-
-  always_ff @(posedge clk_dp)
-    if (record_valid) word_dp <= record_data ^ 32'(record_last) ^ 32'(rst_dp);
-
-  always_ff @(posedge clk_eth)
-    word_eth <= rst_eth ? '0 : word_dp ^ device_ip ^ host_ip ^ 32'(device_mac ^ host_mac)
-                               ^ 32'(source_port) ^ 32'(report_port);
-
-  assign record_ready    = 1'b1;
-  assign reports_sent    = '0;
-  assign records_dropped = '0;
-
-  ODDRX1F txc_out (.SCLK(clk_eth90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
-
-  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_txd
-    ODDRX1F txd_out (
-      .SCLK (clk_eth),
-      .RST  (1'b0),
-      .D0   (^word_eth[8*bit_index +: 4]),
-      .D1   (^word_eth[8*bit_index + 4 +: 4]),
-      .Q    (rgmii_txd[bit_index])
-    );
-  end
-
-  ODDRX1F ctl_out (.SCLK(clk_eth), .RST(1'b0), .D0(word_eth[31]), .D1(word_eth[30]), .Q(rgmii_tx_ctl));
 
 endmodule

@@ -136,6 +136,10 @@ def main():
           f"{len(reports)} reports, {len(status)} status")
     check(len(set(idents)) == len(idents), "an IPv4 identification repeats")
 
+    # count the identifications from 0 in the order the datagrams leave
+    wrong = [k for k, ident in enumerate(idents) if ident != k & 0xFFFF]
+    check(not wrong, f"datagram {wrong[0]} on the wire carries IPv4 identification {idents[wrong[0]]}" if wrong else "")
+
     # command datagrams and their answers, in order
     want = expect["commands"]
     check(len(log["cmd"]) == len(want), f"{len(log['cmd'])} command datagrams, {len(want)} expected")
