@@ -182,8 +182,8 @@ Accumulator grid
 ----------------
 
 Each raster holds ``G[s][t]`` for three sequences and 2000 timings, 18 bits
-unsigned, stored in RAM ``2s + (t >= 1024)`` at address ``t mod 1024``. For
-every in-dwell sample:
+unsigned, stored at address ``t`` of the two 2,048 x 9 RAMs of sequence
+``s``. For every in-dwell sample:
 
 .. code-block:: text
 

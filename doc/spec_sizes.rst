@@ -86,7 +86,11 @@ Block RAMs
    * - Accumulator grids
      - 120
      - 132
-     - 3 x 2,000 words of 18 bits, two RAMs per sequence
+     - 3 x 2,000 words of 18 bits, two 2,048 x 9 RAMs per sequence
+   * - Ranker result buffers
+     - 20
+     - 22
+     - 11 words of 32 bits per raster in 512 x 36
    * - Report record buffer
      - 1
      - 1
@@ -105,8 +109,8 @@ Block RAMs
      - 1
      - 512 x 36
    * - Total of 208
-     - 164
-     - 178
+     - 184
+     - 200
      -
 
 Multipliers

@@ -146,9 +146,10 @@ Accumulator grids
 
 The broadcast bus carries ``{raster, timing, u, three energies}`` through
 registered fan-out stages to 20 accumulators. Each accumulator owns six
-block RAMs (sequence ``s``, timing ``t`` in RAM ``2s + (t >= 1024)``). The
-update with ``u = 0`` writes, every other adds and saturates, so the grid is
-never cleared. A timing recurs only 2,000 samples later, so the
+block RAMs (sequence ``s``, timing ``t`` at address ``t`` of two 2,048 x 9
+RAMs that hold the low and high nine bits). The update with ``u = 0``
+writes, every other adds and saturates, so the grid is never cleared. A
+timing recurs only 2,000 samples later, so the
 read-modify-write pipeline needs no bypass at any depth.
 
 Scanners and rankers

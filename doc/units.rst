@@ -112,6 +112,54 @@ count must survive datapath resets.
 word has been written. A datapath reset in the middle of a record drops the
 partial record.
 
+Grid tiles
+----------
+
+``grid_array`` holds one ``grid_raster`` tile per raster and one
+``report_builder``. A tile contains the accumulator, the scanner and the
+ranker, and its memories are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Module
+     - Shape
+     - Cells per tile
+   * - Grid, two 9-bit slices per sequence
+     - ``accumulator``
+     - 2,048 x 9
+     - 6 DP16KD
+   * - Result buffer, 11 of its words used
+     - ``ranker``
+     - 512 x 36
+     - 1 DP16KD
+   * - Candidate queue
+     - ``ranker``
+     - 16 x 32
+     - 8 TRELLIS_DPR16X4
+   * - Slots
+     - ``ranker``
+     - 8 x 31
+     - 8 TRELLIS_DPR16X4
+
+Each sequence keeps timing ``t`` at address ``t`` of its own pair of
+slices, so the RAM outputs feed the adders and the scanner with no bank
+select behind them, and the scanner only picks the sequence of its item.
+
+The report builder reads the result buffers with one word address for all
+tiles. The address passes the group register of ``grid_array`` and one
+register in the tile, and the block RAM adds its address and output
+registers, so a word reaches ``result_data`` four clocks after it is
+issued. The builder picks the read raster's word within each group of five
+tiles as it arrives and registers that group word twice before it selects
+the group, because the tiles are spread over the die.
+
+The release clears ``result_full`` in the clock in which the builder's last
+read of the tile passes the RAM address register. A ranker writes its
+result buffer only once the flag is clear (simulation flags a close that
+comes while it is set), so a read and a write never meet on one address.
+
 Host side
 ---------
 

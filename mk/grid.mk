@@ -26,8 +26,8 @@ ooc-grid-raster:
 	@echo "ooc: synth_ecp5 of grid_raster"
 	yosys -q -l $(GRID_DIR)/synth_raster.log \
 	    -p "read_slang -DSYNTHESIS $(GRID_FILES) --top grid_raster; synth_ecp5 -top grid_raster -json $(GRID_DIR)/grid_raster.json; stat" > /dev/null
-	@test "$$(awk '$$2 == "DP16KD" {n = $$1} END {print n + 0}' $(GRID_DIR)/synth_raster.log)" = 6 \
-	    || { echo "ooc: grid_raster does not map to six DP16KD"; exit 1; }
+	@test "$$(awk '$$2 == "DP16KD" {n = $$1} END {print n + 0}' $(GRID_DIR)/synth_raster.log)" = 7 \
+	    || { echo "ooc: grid_raster does not map to seven DP16KD"; exit 1; }
 	@echo "ooc: nextpnr-ecp5 grid_raster at $(GRID_FREQ) MHz, seed $(GRID_SEED)"
 	nextpnr-ecp5 $(GRID_DEVICE) --out-of-context --freq $(GRID_FREQ) --seed $(GRID_SEED) \
 	    --json $(GRID_DIR)/grid_raster.json --report $(GRID_DIR)/pnr_raster.json \
@@ -51,8 +51,8 @@ $(GRID_DIR)/grid_array.json: $(GRID_FILES) rtl/grid/sources.f
 	@echo "ooc: synth_ecp5 of grid_array, NUM_RASTERS=$(NUM_RASTERS)"
 	yosys -q -l $(GRID_DIR)/synth_array.log \
 	    -p "read_slang -DSYNTHESIS $(GRID_FILES) --top grid_array -G NUM_RASTERS=$(NUM_RASTERS); hierarchy -top grid_array; delete -port grid_array/grid_tap; synth_ecp5 -top grid_array -json $@; stat" > /dev/null
-	@test "$$(awk '$$2 == "DP16KD" {n = $$1} END {print n + 0}' $(GRID_DIR)/synth_array.log)" = $$((6 * $(NUM_RASTERS))) \
-	    || { rm -f $@; echo "ooc: grid_array does not map to six DP16KD per raster"; exit 1; }
+	@test "$$(awk '$$2 == "DP16KD" {n = $$1} END {print n + 0}' $(GRID_DIR)/synth_array.log)" = $$((7 * $(NUM_RASTERS))) \
+	    || { rm -f $@; echo "ooc: grid_array does not map to seven DP16KD per raster"; exit 1; }
 
 # nextpnr exits non-zero on a missed clock, so the log is judged instead
 $(GRID_DIR)/array.seed%.pass: $(GRID_DIR)/grid_array.json

@@ -13,7 +13,7 @@ module accumulator
   input  logic                                  scan_read,
   input  logic [TIMING_BITS-1:0]                scan_timing,
   output logic                                  read_busy,
-  output logic [2*SEQUENCES-1:0][GRID_BITS-1:0] read_data,
+  output logic [SEQUENCES-1:0][GRID_BITS-1:0]   read_data,
 
   output logic                                  visit_done,
   output logic                                  visit_final,
@@ -22,7 +22,7 @@ module accumulator
   output logic [15:0]                           final_interval
 );
 
-  localparam int ADDRESS_BITS = 10;
+  localparam int ADDRESS_BITS = TIMING_BITS;
   localparam logic [GRID_BITS-1:0] GRID_MAX = '1;
 
   typedef logic [SEQUENCES-1:0][ENERGY_BITS-1:0] energies_t;
@@ -70,7 +70,7 @@ module accumulator
   logic [ADDRESS_BITS-1:0] read_address;
 
   assign read_busy    = s1_update;
-  assign read_address = s1_update ? s1_timing[ADDRESS_BITS-1:0] : scan_timing[ADDRESS_BITS-1:0];
+  assign read_address = s1_update ? s1_timing : scan_timing;
 
   // track the cells this visit finalises
   logic                   tracking;
@@ -124,7 +124,6 @@ module accumulator
   logic [TIMING_BITS-1:0] s3_timing;
   logic                   s3_first;
   energies_t              s3_energy;
-  logic [2*SEQUENCES-1:0][GRID_BITS-1:0] ram_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -138,9 +137,6 @@ module accumulator
     s3_first  <= s2_first;
     s3_energy <= s2_energy;
   end
-
-  // The grid RAMs register their own output, two edges after the address.
-  assign read_data = ram_data;
 
   // add with saturation
   logic                                s4_update, s4_end;
@@ -157,10 +153,8 @@ module accumulator
     end
     s4_timing <= s3_timing;
     for (int s = 0; s < SEQUENCES; s++) begin
-      logic [GRID_BITS-1:0] old_value;
-      logic [GRID_BITS:0]   total;
-      old_value = s3_timing[ADDRESS_BITS] ? read_data[2*s+1] : read_data[2*s];
-      total     = {1'b0, old_value} + (GRID_BITS+1)'(s3_energy[s]);
+      logic [GRID_BITS:0] total;
+      total = {1'b0, read_data[s]} + (GRID_BITS+1)'(s3_energy[s]);
       if (s3_first)
         s4_sum[s] <= GRID_BITS'(s3_energy[s]);
       else if (total[GRID_BITS])
@@ -170,15 +164,16 @@ module accumulator
     end
   end
 
-  // store sequence s, timing t in RAM 2s + (t >= 1024)
-  for (genvar ram = 0; ram < 2*SEQUENCES; ram++) begin : g_ram
+  // Store sequence s, timing t at address t of grid RAM s. The RAMs
+  // register their own output, two edges after the address.
+  for (genvar s = 0; s < SEQUENCES; s++) begin : g_ram
     grid_ram #(.WIDTH(GRID_BITS), .DEPTH(1 << ADDRESS_BITS)) u_ram (
       .clk           (clk),
-      .write_enable  (s4_update && s4_timing[ADDRESS_BITS] == ram[0]),
-      .write_address (s4_timing[ADDRESS_BITS-1:0]),
-      .write_data    (s4_sum[ram/2]),
+      .write_enable  (s4_update),
+      .write_address (s4_timing),
+      .write_data    (s4_sum[s]),
       .read_address  (read_address),
-      .read_data     (ram_data[ram])
+      .read_data     (read_data[s])
     );
   end
 

@@ -21,7 +21,7 @@ module grid_raster
 
   logic                                  scan_read, read_busy;
   logic [TIMING_BITS-1:0]                scan_timing;
-  logic [2*SEQUENCES-1:0][GRID_BITS-1:0] read_data;
+  logic [SEQUENCES-1:0][GRID_BITS-1:0]   read_data;
   logic                                  visit_done, visit_final;
   logic [TIMING_BITS-1:0]                final_first, final_last;
   logic [15:0]                           final_interval;

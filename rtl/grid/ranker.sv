@@ -188,22 +188,32 @@ module ranker
     end
   end
 
-  // Hold the finished interval here so that the slots are free for the
-  // next one while the report builder reads this one.
-  logic [31:0] result [16];
-  logic [3:0]  read_near, read_address;
+  // Hold the finished interval in a block RAM so that the slots are free
+  // for the next one while the report builder reads this one. The address
+  // register here and the RAM's own two read registers are the three tile
+  // registers that the report builder allows for.
+  logic [3:0] read_near;
 
   assign writing    = state == RANK_OUTPUT;
   assign write_data = index < 4'(SEQUENCES) ? 32'(noise_sum[index[1:0]])
                     : {1'b0, slot_read.sequence_id, slot_read.timing, slot_read.value};
 
-  always_ff @(posedge clk) begin
-    if (writing)
-      result[index] <= write_data;
-    read_near    <= read_word;
-    read_address <= read_near;
-    result_data  <= result[read_address];
-  end
+  always_ff @(posedge clk)
+    read_near <= read_word;
+
+  dual_port_ram #(
+    .ADDR_BITS (9),
+    .DATA_BITS (32)
+  ) u_result (
+    .write_clk  (clk),
+    .write_en   (writing),
+    .write_addr ({5'd0, index}),
+    .write_data (write_data),
+    .read_clk   (clk),
+    .read_en    (1'b1),
+    .read_addr  ({5'd0, read_near}),
+    .read_data  (result_data)
+  );
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin

@@ -218,12 +218,13 @@ module report_builder
     endcase
   end
 
-  // Follow the result read through the group register of the word address,
-  // three tile registers and the first capture register here.
-  localparam int READ_LATENCY = 5;
+  // Follow the result read through the group register of the word address
+  // and the three tile registers, to the clock in which result_data holds
+  // the word.
+  localparam int READ_LATENCY = 4;
 
   tag_t [READ_LATENCY-1:0] tag_read;
-  tag_t                    tag_select;
+  tag_t                    tag_pick, tag_select;
   // the member index is spent by the group select
   /* verilator lint_off UNUSEDSIGNAL */
   tag_t                    tag_group;
@@ -231,30 +232,31 @@ module report_builder
 
   always_ff @(posedge clk) begin
     tag_read   <= {tag_read[READ_LATENCY-2:0], tag_issue};
-    tag_select <= tag_read[READ_LATENCY-1];
+    tag_pick   <= tag_read[READ_LATENCY-1];
+    tag_select <= tag_pick;
     tag_group  <= tag_select;
     if (rst) begin
       tag_read        <= '0;
+      tag_pick.kind   <= WORD_NONE;
       tag_select.kind <= WORD_NONE;
       tag_group.kind  <= WORD_NONE;
     end
   end
 
-  // Capture every raster's word twice on its way here, because the tiles
-  // are spread over the die, then select in two steps.
-  logic [NUM_RASTERS-1:0][31:0] result_near, result_captured;
-  logic [GROUPS-1:0][31:0]      group_data;
+  // Pick the read raster's word within each group as it arrives, then
+  // register the group word twice on its way across the die.
+  logic [GROUPS-1:0][31:0] group_pick, group_near, group_data;
 
   always_ff @(posedge clk) begin
-    result_near     <= result_data;
-    result_captured <= result_near;
     for (int g = 0; g < GROUPS; g++) begin
-      group_data[g] <= '0;
+      group_pick[g] <= '0;
       for (int m = 0; m < GROUP_SIZE; m++) begin
-        if (g * GROUP_SIZE + m < NUM_RASTERS && tag_select.member == MEMBER_BITS'(m))
-          group_data[g] <= result_captured[g * GROUP_SIZE + m];
+        if (g * GROUP_SIZE + m < NUM_RASTERS && tag_read[READ_LATENCY-1].member == MEMBER_BITS'(m))
+          group_pick[g] <= result_data[g * GROUP_SIZE + m];
       end
     end
+    group_near <= group_pick;
+    group_data <= group_near;
   end
 
   // take the word, or a header field

@@ -15,7 +15,7 @@ module scanner
   input  logic [15:0]                           final_interval,
 
   input  logic                                  read_busy,
-  input  logic [2*SEQUENCES-1:0][GRID_BITS-1:0] read_data,
+  input  logic [SEQUENCES-1:0][GRID_BITS-1:0]   read_data,
   output logic                                  scan_read,
   output logic [TIMING_BITS-1:0]                scan_timing,
 
@@ -143,9 +143,9 @@ module scanner
     item.sequence_id <= tag_data.sequence_id;
     item.timing      <= tag_data.timing;
     case (tag_data.sequence_id)
-      2'd0:    value <= read_data[{2'd0, tag_data.timing[10]}];
-      2'd1:    value <= read_data[{2'd1, tag_data.timing[10]}];
-      default: value <= read_data[{2'd2, tag_data.timing[10]}];
+      2'd0:    value <= read_data[0];
+      2'd1:    value <= read_data[1];
+      default: value <= read_data[2];
     endcase
   end
 
