@@ -408,8 +408,8 @@ until the RTL follows the rule. F9 and F14 are kept as stated limits.
        reaches the domain after it has left reset. Fixed in the
        specification, and the register file does this.
      - ``make dwell-control-test`` (reset in the first cycle after each
-       reset ends). ``tests/cases/top_domain_resets.toml``, not written
-       yet
+       reset ends). ``tests/cases/reset_pll_a_unlock.toml`` (``make
+       tb-resets``, a read in the first clk_ref cycle after the hold)
    * - F16
      - The receive-side MAC frame-pipeline reset resets clk_rx, where
        ``RX_FRAMES`` and ``RX_ERRORS`` live, but the interface said that
@@ -420,8 +420,8 @@ until the RTL follows the rule. F9 and F14 are kept as stated limits.
        specification, and ``eth_rx`` does this.
      - ``make eth-verify`` (the receive pipeline reset inside and between
        frames, the PHY reset, both counters read through the register
-       port). ``tests/cases/top_mac_reset_counters.toml``, not written
-       yet
+       port). ``tests/cases/reset_rx_pipeline.toml`` and
+       ``tests/cases/reset_phy.toml`` (``make tb-resets``)
    * - F17
      - With the clock-loss trigger disabled, a dropout was both not a
        trigger and a stop of the ring. A register reset cleared the SRAM
@@ -524,9 +524,13 @@ work goes on with it.
        stopped only by a 1PPS edge or a clock loss, because a register
        trigger has no effect and a new arm is refused with ``BUSY``.
      - major
-     - Open: add an unconditional stop (``SNAP_CONTROL`` bit 2, cause
-       register).
-     - none yet
+     - ``SNAP_CONTROL`` bit 2 stops a running or triggered ring at once,
+       whatever the sources, and ``SNAP_STATUS`` bit 6 records the stop.
+       The model predicts the answers and refuses to predict a readback
+       after a stop.
+     - ``make snapshot-test`` (case register stop: sources 0b100, a
+       trigger with no effect, the stop, a stop during a readback and one
+       after a trigger), ``model/tests/test_snapshot_stop.py``
    * - U3
      - A reset of one side of a stream or readback FIFO that cleared its
        Gray count would let the other side see stale packets.
@@ -552,25 +556,35 @@ work goes on with it.
        release, which withholds samples for 0.63 ms, so the restart takes
        about 2,440 us against the 2 ms limit.
      - major
-     - Open: keep the last codes and leave the training pending until it
-       is requested again, or run it within the hold.
-     - none yet
+     - A cut training is dropped once codes have been trained, the cells
+       take the kept codes at the release, and ``DESKEW_STATUS`` bit 14
+       asks for a new request. A cut start-up training still runs again
+       and misses 2 ms, a stated limit.
+     - ``make deskew-smoke`` (first sample within 20 us of the release,
+       no second sweep), ``make deskew-test`` (cut, kept codes, new
+       request)
    * - U6
      - ``RESTART_UPDATE`` stops at event 1, but the 2 ms limit runs to the
        last raster's first update, 326 us later (339 us with 22 rasters).
      - major
-     - Open: stop the timer at the last raster's first update, or state
-       the check as 1,674 us (1,661 us with 22 rasters).
-     - ``make sequencer-smoke`` reads both registers
+     - Stated. The update happens in the grid array in clk_dp, which the
+       timer cannot see, so the check is ``RESTART_UPDATE`` at most
+       1,674 us (1,661 us with 22 rasters), in the restart arithmetic and
+       the register table.
+     - ``make sequencer-smoke`` checks the bound, and its self-test fails
+       a 1,719 us restart that the old 2 ms check passed
    * - U7
      - Setting ``SEQ_CONTROL`` bit 0 again during an endless dwell sends
        the new tuner word at once, and the dwell is cut only at the next
        load, so the interval before the cut is reported with retuned
        samples.
      - major
-     - Open: end the running dwell at its next block boundary before the
-       tuner word is sent.
-     - none yet
+     - Stated as a limit, because only a load ends a dwell and ending it
+       at a block boundary needs a change of the dwell timer. The
+       interface gives the outcome and tells the host to discard the
+       running dwell's later reports or use a finite dwell.
+     - ``make sequencer-smoke`` (tuner word sent while the endless dwell
+       runs, which ends at the new ``n_dwell``)
    * - U8
      - The units section said that a transmit frame-pipeline reset
        empties the status buffer and drops waiting readback packets,
@@ -608,16 +622,23 @@ work goes on with it.
      - Deskew training withholds about 20,000 samples with no flag in the
        ring.
      - minor
-     - Open: flag the first word after a training.
-     - none yet
+     - ``adc_capture`` sets ``sample_gap`` on the first sample after
+       cycles without a write, and the snapshot sets the dropout flag on
+       its word.
+     - ``make snapshot-test`` (case training gap), ``make deskew-smoke``
+       (one marked sample, the first after the training)
    * - U13
      - A flash that ignores an erase or program (block protection)
        clears its write-in-progress bit at once, and the command counts
        as done.
      - minor
-     - Open: require the write-enable bit set after 0x06 and clear once
-       the write ends, or set ``FLASH_STATUS`` bit 1.
-     - none yet
+     - The status is read after 0x06 and the command goes on only with
+       the latch set, and the latch must be clear once the write ends.
+       Otherwise the command ends refused (``FLASH_STATUS`` bits 1 and 2,
+       not counted), after write disable. A flash that clears its latch
+       when it ignores a command is not caught.
+     - ``make spi-test`` (an erase of a protected block, a program with
+       the latch held clear), ``make spi-smoke``
    * - U14
      - The SPI clock and the chip-select gap were given twice with
        different values, and ``BUSY`` was defined for the snapshot only.

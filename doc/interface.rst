@@ -228,8 +228,10 @@ answers ``NO_REGISTER``.
      - 0x8000
      - clk_adc
      - bits 13:0 lanes without an eye in the last training, kept through
-       datapath resets, bit 15 training pending or running (set from
-       power-up until the start-up training has written its codes back)
+       datapath resets, bit 14 a requested training was dropped by a
+       datapath reset (cleared by the next write of ``DESKEW_CONTROL``),
+       bit 15 training pending or running (set from power-up until the
+       start-up training has written its codes back)
    * - 0x0050 to 0x0053
      - ``CORR_A`` to ``CORR_D``
      - 16
@@ -247,11 +249,13 @@ answers ``NO_REGISTER``.
        is held at zero. Sent with the next dwell load, like the matrix
    * - 0x0060
      - ``SNAP_CONTROL``
-     - 2
+     - 3
      - W
      - 0
      - clk_sram
-     - bit 0 arm the ring, bit 1 register trigger
+     - bit 0 arm the ring, bit 1 register trigger, bit 2 stop the ring at
+       once whatever ``SNAP_TRIGGER_SOURCE`` holds (bits 0 and 1 are then
+       ignored)
    * - 0x0061
      - ``SNAP_TRIGGER_SOURCE``
      - 3
@@ -272,8 +276,9 @@ answers ``NO_REGISTER``.
      - R
      - 0
      - clk_sram
-     - bits 2:0 state (stopped, running, post-trigger, readback), bits 5:3
-       trigger cause (register, 1PPS, clock loss)
+     - bits 2:0 state (stopped, running, post-trigger, readback), bits 6:3
+       cause of the last stop (register trigger, 1PPS, clock loss, stop
+       bit), cleared by the arm
    * - 0x0064
      - ``SNAP_STOP_ADDRESS``
      - 21
@@ -381,7 +386,9 @@ answers ``NO_REGISTER``.
      - 0
      - clk_ref
      - for the last dropout, microseconds from the clock's return to the
-       start (event 1) of the restarted dwell
+       start (event 1) of the restarted dwell. The last raster's first
+       update follows 326 us later (339 us with 22 rasters), so the 2 ms
+       restart limit is met when this reads at most 1,674 (1,661)
    * - 0x0080
      - ``FLASH_ADDRESS``
      - 24
@@ -404,8 +411,9 @@ answers ``NO_REGISTER``.
      - R
      - 0
      - clk_ref
-     - bit 0 busy, bit 1 last command refused, bits 15:8 the flash status
-       register as last read, bits 31:16 commands completed
+     - bit 0 busy, bit 1 last command refused, by the checks below or by
+       the flash, bit 2 last command refused by the flash, bits 15:8 the
+       flash status register as last read, bits 31:16 commands completed
    * - 0x0083
      - ``FLASH_ID``
      - 24
@@ -630,8 +638,11 @@ Configuration flash
 The flash holds 16 MB. The fallback image occupies 0x000000 to 0x3fffff and
 a primary image may be written from 0x400000. A command runs when
 ``FLASH_COMMAND`` is written and sets ``FLASH_STATUS`` bit 0 until it ends.
-Erase and program send write enable first and then poll the status register
-until its write-in-progress bit clears. Read fills the whole buffer from
+Erase and program send write enable first and read the status register,
+and they go on only when its write-enable latch (bit 1) is set. After the
+opcode they poll the status register until its write-in-progress bit
+(bit 0) clears, and the latch must then be clear as well, because a
+finished write clears it. Read fills the whole buffer from
 ``FLASH_ADDRESS``. Program writes the whole buffer to the page that contains
 ``FLASH_ADDRESS``, whose low byte must be zero.
 
@@ -649,6 +660,12 @@ until its write-in-progress bit clears. Read fills the whole buffer from
        outside 1 to 5
      - ``VALUE_REFUSED``, nothing is sent, and bit 1 of ``FLASH_STATUS`` is
        set until the next command
+   * - Erase or program after which the flash shows its write-enable latch
+       clear, or still set once the write-in-progress bit has cleared (a
+       protected block ignores the command)
+     - the command ends refused. Bits 1 and 2 of ``FLASH_STATUS`` are set
+       until the next command, and it is not counted. A latch left set is
+       cleared with write disable (0x04)
    * - ``FLASH_ADDRESS`` or ``FLASH_UNLOCK`` write while a command runs
      - accepted. The running command keeps the address and the lock state
        that it started with
@@ -1025,7 +1042,9 @@ addresses wrap at 2^21.
    * - 16
      - 5 per word
      - the 36-bit word in the low bits of 40: I in 35:22, Q in 21:8, flags in
-       7:0 (dropout, trigger, 1PPS, retune in bits 7 to 4)
+       7:0 (dropout, trigger, 1PPS, retune in bits 7 to 4, bits 3:0 zero).
+       The dropout flag marks the first word after samples are missing,
+       from a reset, a clock loss, a full FIFO or a deskew training
 
 ARP and ICMP
 ~~~~~~~~~~~~
@@ -1068,16 +1087,28 @@ Requests that meet
      - no further dwell is loaded. A finite dwell runs on to its end, and an
        endless dwell runs on until bit 0 is set again, which loads
        ``SEQ_FIRST``, or until a datapath reset
+   * - Setting ``SEQ_CONTROL`` bit 0 again while a dwell runs
+     - the tuner word of ``SEQ_FIRST`` is sent at once, and the running
+       dwell goes on until the new dwell's ``n_dwell``. Its samples from the
+       end of the tuner frame on are retuned, and an interval that
+       completes in that time is reported as usual. Only the interval cut at
+       ``n_dwell`` is withdrawn. If the running dwell is endless, discard
+       its reports that arrive after the write, or use a finite dwell
    * - Snapshot arm or readback start while a readback runs
      - refused with ``BUSY``, and the readback goes on
    * - Readback start while the ring runs
-     - refused with ``BUSY``. Stop the ring with a register trigger first
+     - refused with ``BUSY``. Stop the ring first (``SNAP_CONTROL`` bit 2)
    * - Snapshot arm while the ring runs or waits for its post-trigger words
      - refused with ``BUSY``, and the ring goes on
    * - Register trigger while the ring is stopped or already triggered, or
        with ``SNAP_TRIGGER_SOURCE`` bit 0 clear
      - no effect, answered ``OK``. During a readback it is refused with
        ``BUSY``
+   * - Stop (``SNAP_CONTROL`` bit 2) while the ring runs or waits for its
+       post-trigger words
+     - the ring stops at once, with cause bit 6 set, and the stop address
+       follows the last word written. Stopped already, it has no effect and
+       is answered ``OK``. During a readback it is refused with ``BUSY``
    * - Readback start just after a readback
      - ``SNAP_STATUS`` reads readback until the last packet has been handed
        to the transmitter, so the start is refused with ``BUSY`` until then
@@ -1120,9 +1151,13 @@ Requests that meet
    * - Write to ``DESKEW_CONTROL`` while a training is pending or runs
      - answered ``OK``, and no second training starts
    * - Datapath reset during a training
-     - the training stops and the test pattern is switched off. The training
-       starts again from the beginning once the reset has ended and the ADC
-       is programmed
+     - the training stops and the test pattern is switched off. After the
+       reset the cells take the codes of ``DESKEW_CODE`` (the last trained
+       or written codes), and no training runs until ``DESKEW_CONTROL`` is
+       written again. ``DESKEW_STATUS`` bit 14 shows the dropped training.
+       Only the start-up training starts again from the beginning once the
+       reset has ended and the ADC is programmed, and a dropout during it
+       therefore restarts later than 2 ms
    * - Write to ``DESKEW_CODE``
      - the cell takes the code at the next datapath reset or at the end of
        the next training. A training overwrites the code of every lane with

@@ -538,6 +538,17 @@ has a default, and an unknown table or key is an error.
      - 1, 20
      - identical copies, ``gap_us`` apart (retries and duplicates)
    * -
+     - ``lost``
+     - false
+     - the frame arrives while clk_rx is in reset, so it has no answer and
+       no effect and is not counted in ``RX_FRAMES``
+   * -
+     - ``after_rx_reset``
+     - false
+     - the harness holds the frame from ``time_us`` on and sends it in the
+       first clk_rx cycle after the next receive reset ends (a single frame
+       only)
+   * -
      - ``target_ip``
      - device address
      - ``arp``: the address asked for, dotted
@@ -557,7 +568,9 @@ has a default, and an unknown table or key is an error.
      - ``session``, ``sequence``, ``operations``
      - current session
      - ``request``: numbers and 1 to 64 operations, each ``{read =
-       address}`` or ``{write = address, data = value}``
+       address}``, ``{write = address, data = value}`` or ``{read = address,
+       unchecked = true}``, whose status and value the model leaves to the
+       harness
    * -
      - ``nonce``
      - that of the session
@@ -600,6 +613,16 @@ has a default, and an unknown table or key is an error.
      - ``pll_lock_us``, ``adc_ppm``, ``adc_drift_period_us``, ``ref_ppm``, ``phy_ppm``
      -
      - read by the testbench harness only
+   * -
+     - ``pll_a_unlock_us``, ``pll_a_unlock_for_us``
+     - none, 10
+     - PLL A loses lock at this time for this long, with the ADC clock
+       running on. The model counts it as one more datapath epoch
+   * -
+     - ``tx_resets``, ``rx_resets``, ``rx_domain_resets``, ``datapath_holds``,
+       ``tx_waits``, ``tx_first_offer``, ``first_access_cycles``
+     - not checked
+     - the resets that the harness must see (see *Testbench harness*)
 
 ``[sequence]`` sends two frames as host 0: an open with the nonce
 0x53455131 at ``time_us`` and, 30 us later, request 1 of that session with
@@ -712,17 +735,17 @@ first returning edge, so ``cycle`` is always counted from the start or the
 last return of the clock. ``adc_cycles`` is the total over all segments.
 
 A datapath epoch runs from the release of one datapath reset to the next
-one. The run has one epoch for power-up, one for each dropout and one for
-each executed request that sets bit 0 of ``RESET_CONTROL``. Every epoch has
-its own ``c0`` (in the numbering of its clock segment) and ``n_dwell``.
-After a register-requested reset the ADC cycle count runs on, because only
-a dropout restarts it. The reports and the dwell status packets of an epoch
-carry its ``c0``, and the testbench aligns the model to both values of
-every epoch by reading them from the probe run (see *Command line*). The
-model does not assume ``n_dwell = 768`` after a reset but takes it from the
-dwell status packet that started the epoch, so that the check holds whether
-the restarted dwell is loaded at frame 0 or after its settle time. Without a
-status packet it uses 768.
+one. The run has one epoch for power-up, one for each dropout, one for each
+executed request that sets bit 0 of ``RESET_CONTROL`` and one for a loss of
+lock in PLL A. Every epoch has its own ``c0`` (in the numbering of its clock
+segment) and ``n_dwell``. After a register-requested reset the ADC cycle
+count runs on, because only a dropout restarts it. The reports and the dwell
+status packets of an epoch carry its ``c0``, and the testbench aligns the
+model to both values of every epoch by reading them from the probe run (see
+*Command line*). The model does not assume ``n_dwell = 768`` after a reset
+but takes it from the dwell status packet that started the epoch, so that
+the check holds whether the restarted dwell is loaded at frame 0 or after
+its settle time. Without a status packet it uses 768.
 
 The signal of a clock segment follows the ``signal`` key of the dropout
 before it:
@@ -837,18 +860,21 @@ The model answers every frame in time order, as the device would:
 The register file of the model is limited to what it can know. A scenario
 that reads a counter, a snapshot or status register, ``SEQ_STATUS``, or a
 deskew code before writing it, or that writes a read-only register, is
-refused with an error. ``CURRENT_DWELL`` and ``DROPOUTS`` may be read only
-3 ms or more away from a dropout or a reset, ``CURRENT_DWELL`` only while
-the sequencer is never started, ``SECONDS`` only without 1PPS edges (a read
-then returns the last value written, because the count never runs), and the
-MAC frame-pipeline resets, a register trigger of the snapshot and a deskew
-training may not be requested. ``SNAP_CONTROL`` and ``SNAP_READ_GO`` are
-answered from a model of the ring's state (stopped, running, reading back),
-which a clock loss stops when bit 2 of the trigger sources was set at the
-arm. They may not be written in the first 2,500 us or within 3 ms of a
-dropout, because clk_sram may then be in reset. The dwell table holds the
-scenario's dwell settings, which are the reset values that the testbench
-builds the image with.
+refused with an error. ``CURRENT_DWELL`` and ``DROPOUTS`` may be read only 3
+ms or more away from a dropout or a reset, ``CURRENT_DWELL`` only while the
+sequencer is never started, ``SECONDS`` only without 1PPS edges (a read then
+returns the last value written, because the count never runs), and a
+register trigger of the snapshot and a deskew training may not be requested.
+A MAC frame-pipeline reset is answered ``OK`` and changes nothing that the
+model predicts. ``RX_FRAMES`` counts every frame sent that is not ``lost``,
+the request's own frame included, so a scenario must not send frames between
+such a read and its execution. ``RX_ERRORS`` reads 0. ``SNAP_CONTROL`` and
+``SNAP_READ_GO`` are answered from a model of the ring's state (stopped,
+running, reading back), which a clock loss stops when bit 2 of the trigger
+sources was set at the arm. They may not be written in the first 2,500 us or
+within 3 ms of a dropout, because clk_sram may then be in reset. The dwell
+table holds the scenario's dwell settings, which are the reset values that
+the testbench builds the image with.
 
 Streams and snapshot
 --------------------
@@ -1069,6 +1095,15 @@ the deskew codes.
    * - ``bench requests``
      - the bench's own requests (below) are not answered with session 1
        and status ``OK`` for every write
+   * - ``domain resets``
+     - a frame-pipeline reset lasts other than four cycles, a stream or
+       echo port of ``eth_tx`` is ready or a byte enters the receive frame
+       FIFO while the logic behind it is in reset, an answer offered into
+       an empty answer buffer is refused in the first cycle after a
+       transmit reset, a clk_adc or clk_sram register answers
+       ``DOMAIN_IN_RESET`` other than exactly while the datapath hold is
+       set, a held frame starts later than one RXC period after its reset
+       ends or never, or a count from ``[bench]`` is not met
 
 The run also prints the rates: ADC samples taken per second and the number
 dropped, SRAM words written per second, the live subband samples per
@@ -1094,6 +1129,62 @@ cuts a tuner frame short, ``sample_skip`` hides one sample from the tap,
 the request in a session that was never opened, and ``sram_rate`` expects
 two SRAM words per sample). It runs four cases at a time and prints ``N
 passed, M failed``.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+The wrapper watches the transmit and receive frame-pipeline resets inside
+``eth_tx`` and ``eth_rx``, the clk_rx reset and the datapath hold, and
+passes every edge, every port rule broken, the ports that offer a byte in
+the first clk_eth cycle after a transmit reset, and every answer of the
+clk_adc and clk_sram register slaves with the hold at its request. Cycle 0
+after a hold is the first clk_ref cycle in which the hold is clear. For a
+loss of lock the wrapper calls ``drop_lock`` of the PLL model, which clears
+``LOCK`` and locks again ``pll_lock_us`` after the given time while the
+outputs run on. Run the scenarios with ``make tb-resets``, which is kept
+out of CI because the four take about 5.5 minutes of CPU.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Contents
+   * - ``reset_tx_pipeline``
+     - both streams on, a transmit reset requested inside a burst of grid
+       stream packets (it waits for the packet in flight, and the next one
+       waits through the reset) and one requested while a report is on the
+       wire, each followed back to back by a read
+   * - ``reset_rx_pipeline``
+     - echo and register requests back to back, the second request a
+       receive reset that waits for the frame arriving, the fourth request
+       held for the first clk_rx cycle after the reset, and a later read of
+       ``RX_FRAMES`` that still counts every frame
+   * - ``reset_phy``
+     - an echo request, an open and a request lost in the PHY reset at
+       power-up, an open held for its first clk_rx cycle that gets session
+       1, and ``RX_FRAMES`` counting only the frames after it
+   * - ``reset_pll_a_unlock``
+     - PLL A unlocked for 20 us in dwell 0, reads of ``DESKEW_STATUS``
+       before, during and after the hold, one of them timed to reach the
+       register file in cycle 0 after the hold, and a dwell table word read
+       back
+
+The image drives ``phy_reset_n`` low only during its power-up reset, so
+the PHY reset cannot be asserted later in a run. ``reset_phy`` therefore
+sends its traffic through the power-up PHY reset and checks that clk_rx is
+not reset again. A read during the PHY reset cannot be made, because
+clk_eth and clk_ref are still in reset then.
+
+``tb/top/reset_selftest.py --binary BINARY --build DIR`` shows that the
+reset checks fail on bad inputs. It takes the stimulus of three of the
+scenarios from the model and runs the harness on them, once as a control
+that must pass and then with five cycles expected per frame-pipeline
+reset, the port rules turned around (``+plant=reset_ports`` and
+``reset_fifo``), the held frame one byte late (``held_late``) or due after
+the reset, two receive resets expected, both transmit resets expected to
+wait for a frame in flight, a first-cycle offer expected before any
+transmit reset, the hold turned around for the register answers
+(``reset_status``) and the timed read moved 1.7 us later.
 
 Full-length run
 ~~~~~~~~~~~~~~~

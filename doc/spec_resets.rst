@@ -21,7 +21,9 @@ holds for that domain on its own as well.
    * - clk_adc
      - power-up, dropout, PLL A unlocked, datapath reset bit
      - capture registers, write side of the sample FIFO, a training or
-       code load in progress (a cut training starts again after the reset)
+       code load in progress (a cut start-up training starts again after
+       the reset, and any later cut training is dropped with
+       ``DESKEW_STATUS`` bit 14 set)
      - the clock detector divider (never reset), the ADC cycle counter
        (restarted only when the clock starts or returns), the deskew codes
        (held in the register file and reloaded into the ``DELAYF`` cells

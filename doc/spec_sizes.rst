@@ -291,6 +291,13 @@ and the dwell starts at ``n_dwell = 768``.
      - 1,810 us
      - 1,823 us
 
+``RESTART_UPDATE`` measures the restart up to the dwell's start (event 1),
+because the accumulator update happens in clk_dp inside the grid array,
+which the restart timer in clk_ref cannot see. The last two rows follow
+event 1 by a fixed 326 us (339 us with 22 rasters), so the restart meets the
+limit when ``RESTART_UPDATE`` reads at most 1,674 us (1,661 us with 22
+rasters), and the sequencer test checks that bound.
+
 In general the total is ``max(t_lock + 55 us, 60 us + settle)`` plus 750 us
 with 20 rasters (763 us with 22). The 2 ms limit therefore holds for a lock
 time of at most 1,195 us with 20 rasters and 1,182 us with 22, and for a

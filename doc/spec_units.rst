@@ -41,8 +41,12 @@ ended and ``adc_ready`` shows that the ADC is programmed, so when the ADC is
 ready first, the first datapath sample already uses trained codes.
 Otherwise the samples run on the codes of ``DESKEW_CODE`` until the ADC is
 ready, and the training then stops them as a write of ``DESKEW_CONTROL``
-would. A datapath reset during a training switches the pattern off, and the
-training starts again after the reset.
+would. A datapath reset during a training switches the pattern off. The
+start-up training then starts again after the reset, because no codes have
+been trained yet. Any later training is dropped instead, so the restart
+after a dropout is not held up by a new sweep. The cells take the codes of
+``DESKEW_CODE`` after the reset, ``DESKEW_STATUS`` bit 14 is set, and you
+request the training again when it suits you.
 
 A load takes the codes of ``DESKEW_CODE`` after every datapath reset and
 after every training, and no sample is written while it runs. When the
@@ -209,6 +213,8 @@ A ring of 2^21 words in the external SRAM takes every ADC sample as a 36-bit
 word (14-bit I, 14-bit Q and eight flags: dropout, trigger, 1PPS, retune).
 It runs until a trigger (register, 1PPS edge or ADC clock loss, as enabled
 in ``SNAP_TRIGGER_SOURCE``), goes on for the post-trigger count and stops.
+A stop (``SNAP_CONTROL`` bit 2) ends a running or triggered ring at once,
+whatever the trigger sources, with no further word written.
 The ring pointer, stop address, state and trigger cause are outside the
 datapath reset. ``SNAP_STOP_ADDRESS`` is the address after the last word
 whose data cycle has completed at the SRAM pins. The up to two words
@@ -234,12 +240,17 @@ carries the 1PPS flag, which is then the first post-trigger word. The first
 post-trigger word carries the trigger flag, and the ring stops after
 ``SNAP_POST_COUNT`` post-trigger words. With a count of 0 the ring stops at
 the trigger, and no word carries the trigger flag. A write with both bits set
-arms the ring and, with source bit 0 set, triggers it at once. The cause bits of ``SNAP_STATUS``
-follow the bit order of ``SNAP_TRIGGER_SOURCE``.
+arms the ring and, with source bit 0 set, triggers it at once. A write with
+bit 2 set only stops, and its other bits are ignored. The first three cause
+bits of ``SNAP_STATUS`` follow the bit order of ``SNAP_TRIGGER_SOURCE``, and
+the fourth records a stop, so a ring stopped during its post-trigger words
+shows both the trigger and the stop.
 
 The dropout flag marks the first word after any gap in the samples: a
-datapath reset, a reset of clk_sram alone or a sample dropped at a full
-FIFO. The retune flag marks the first word captured after the tuner word
+datapath reset, a reset of clk_sram alone, a sample dropped at a full
+FIFO or the samples that the capture withholds during a deskew training.
+The capture marks the first sample after a training with ``sample_gap``,
+because a training resets nothing that the snapshot could see. The retune flag marks the first word captured after the tuner word
 frame has ended, also when the frame ended while the datapath was held in
 reset.
 
@@ -278,7 +289,11 @@ It moves on from a finite dwell when the search engine reports the dwell's
 end (``n_end``), and only then sends the next tuner word, so a retune never
 falls inside a dwell. Setting ``SEQ_CONTROL`` bit 0 after it was clear
 prepares ``SEQ_FIRST`` at once, which cuts a running dwell at the new
-dwell's ``n_dwell``. Without bit 1 the walk stops after ``SEQ_LAST`` and
+dwell's ``n_dwell``. Its tuner word is sent at once as well, so a running
+endless dwell takes retuned samples from the end of that frame to the new
+``n_dwell``, which comes after the settle time and the load. The sequencer cannot
+end a dwell without a load, so this is a stated limit (section Requests
+that meet of *Ports, registers and packets*). Without bit 1 the walk stops after ``SEQ_LAST`` and
 ``SEQ_STATUS`` bit 8 clears. Clearing bit 0 while an entry is being
 prepared cancels its load, but a tuner word that was already sent stays in
 the tuner.
@@ -304,10 +319,15 @@ clears them. The flash holds a fallback image and field updates.
 ``spi_control`` runs each master at clk_ref divided by four (6.25 MHz), and
 every clock, select and data output comes from a flip-flop. A master moves
 1 to 32 bits per transfer and can keep chip select low between transfers.
-Erase and program send write enable as a frame of its own. The opcode and
-its three address bytes then go out as one 32-bit transfer, followed for
+Erase and program send write enable as a frame of its own and read the
+status register, and they go on only when its write-enable latch (bit 1) is
+set. The opcode and its three address bytes then go out as one 32-bit
+transfer, followed for
 read and program by 64 word transfers of the page in the same frame, and
-erase and program end with status polls of one frame each. The page buffer
+erase and program end with status polls of one frame each. A finished
+write clears the latch, so a latch still set once the write-in-progress bit
+has cleared shows that the flash ignored the command (a protected block).
+The engine then sends write disable (0x04) and ends the command as refused. The page buffer
 is one 64 x 32 block RAM. The bus and the flash engine share its read port,
 and a bus read takes it first, because the engine needs a word only every
 128 cycles. The 16 ``ADC_SETUP`` words sit in LUT RAM and take their reset

@@ -289,26 +289,33 @@ failing once on a corrupted expectation.
    * - ``make sequencer-smoke``
      - the walk of the dwell table with loop and stop, a host rewrite of an
        entry while the sequencer waits to read it, a dropout with the ADC
-       programmed again and the cut dwell restarted, a register reset, two
-       open dwells, and the correction switch against the model
+       programmed again and the cut dwell restarted with ``RESTART_UPDATE``
+       within 1,674 us, a register reset, two open dwells, run set again
+       during an endless dwell (U7), and the correction switch against the
+       model
    * - ``make spi-smoke`` and ``make spi-test``
      - the ADC setup words in order, tuner frames, flash ID, read, erase,
        program with status polling, an erase and a program of a fallback
        sector refused while ``FLASH_UNLOCK`` is closed and accepted after it
-       is opened, ``BUSY`` while a command runs, and mode 0 timing on all
-       three buses against the device models of ``tb/models``
+       is opened, an erase that a protected block ignores and a program
+       without the write-enable latch, both refused (U13), ``BUSY`` while a
+       command runs, and mode 0 timing on all three buses against the
+       device models of ``tb/models``
    * - ``make deskew-smoke`` and ``make deskew-test``
      - training on the ADC test pattern with every lane given its own skew
        and transition window: every code inside its eye, error-free capture
        on the pattern and on ordinary data, a lane without an eye reported,
-       and the codes kept through a datapath reset and a dropout (R1)
+       the codes kept through a datapath reset and a dropout (R1), a cut
+       training dropped with the kept codes loaded (U5), and the first
+       sample after a training marked (U12)
    * - ``make snapshot-smoke`` and ``make snapshot-test``
      - the ring against a ZBT SRAM model that fails on any access outside
        its protocol: every sample written at 32M words/s, the register,
        1PPS and clock-loss triggers, the post-trigger count, the stop
        address, the pause on a clock loss and a datapath reset, readback bit
        for bit including across the ring's end and just before a clock-loss
-       trigger, ``BUSY`` and ``DOMAIN_IN_RESET`` (R4)
+       trigger, the register stop (U2), the dropout flag after a training
+       gap (U12), ``BUSY`` and ``DOMAIN_IN_RESET`` (R4)
    * - ``make eth-smoke``
      - the three stream payload ports taking turns after reports, a clk_dp
        stop inside a record, eight transmit pipeline resets, and the

@@ -57,7 +57,9 @@ Sample stream into clk_dp
 one every three clk_dp cycles. ``pps`` is set on the sample of the ADC cycle
 in which the 1PPS input was first seen high. ``c0`` holds the ADC cycle
 number of datapath sample 0 and is stable from that sample until the next
-datapath reset.
+datapath reset. ``sample_gap`` is set with the first sample written after
+ADC cycles in which the capture wrote none (a deskew training or a code
+load), and the snapshot controller marks that word with the dropout flag.
 
 Subband stream
 --------------

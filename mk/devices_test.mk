@@ -47,7 +47,8 @@ spi-test: $(DEVICES_BUILD)/spi/tb
 	    "bad_reset=^spi: FAIL access during reset answered OP_DOMAIN_IN_RESET$$" \
 	    "bad_busy=^spi: FAIL command while busy: write 0x0081 status OP_BUSY, expected OP_OK$$" \
 	    "bad_tuner=^spi: FAIL tuner word 0x12345678$$" \
-	    "bad_program=^spi: FAIL page 0x400200 programmed from the buffer$$"
+	    "bad_program=^spi: FAIL page 0x400200 programmed from the buffer$$" \
+	    "bad_refusal=^spi: FAIL FLASH_STATUS 0x[0-9a-f]+ after the ignored erase"
 
 deskew-test: $(DEVICES_BUILD)/deskew/tb
 	@$(DEVICES_RUN) deskew $< $(DEVICES_BUILD)/deskew \

@@ -46,7 +46,7 @@ sequencer-run: $(SEQ_BUILD)/tb/tb
 	grep -E "scenario .* (ok|FAILED)$$|FAIL at|entries loaded|checks passed" $(SEQ_BUILD)/run.log; \
 	if [ $$status -ne 0 ] || ! grep -Eq "^tb_sequencer: [1-9][0-9]* checks passed, 0 failed$$" $(SEQ_BUILD)/run.log \
 	    || ! grep -q "^tb_sequencer: PASS$$" $(SEQ_BUILD)/run.log \
-	    || [ $$(grep -c "scenario .* ok$$" $(SEQ_BUILD)/run.log) -ne 7 ]; then \
+	    || [ $$(grep -c "scenario .* ok$$" $(SEQ_BUILD)/run.log) -ne 8 ]; then \
 	    echo "sequencer: FAIL, see $(SEQ_BUILD)/run.log"; exit 1; fi
 	@echo "sequencer: PASS"
 
@@ -60,6 +60,18 @@ sequencer-selftest: $(SEQ_BUILD)/tb/tb
 	grep -q "FAIL at .*walk: entries loaded 1 2 3, expected 1 2 3 4" $(SEQ_BUILD)/selftest.log \
 	    || { echo "sequencer-selftest: failed for another reason"; exit 1; }
 	@echo "sequencer-selftest: the bad input was caught"
+	@for plant in "slow_restart=RESTART_UPDATE [0-9]+ us is over the 1674 us" \
+	              "bad_retune=dwell [0-9]+ still ran when the tuner word was sent"; do \
+	    log=$(SEQ_BUILD)/selftest_$${plant%%=*}.log; \
+	    echo "sequencer-selftest: +$${plant%%=*}"; \
+	    timeout 600 $(SEQ_BUILD)/tb/tb +$${plant%%=*} > $$log 2>&1; \
+	    grep -E "FAIL at" $$log | head -n 3; \
+	    if grep -q "^tb_sequencer: PASS$$" $$log; then \
+	        echo "sequencer-selftest: +$${plant%%=*} passed, so the check is blind"; exit 1; fi; \
+	    grep -Eq "FAIL at .*$${plant#*=}" $$log \
+	        || { echo "sequencer-selftest: +$${plant%%=*} failed for another reason"; exit 1; }; \
+	done
+	@echo "sequencer-selftest: the slow restart and the early retune were caught"
 
 # dc_iq_correct against the model across three dwell loads, and once with
 # the second load expected a frame late, which must fail

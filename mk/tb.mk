@@ -46,6 +46,19 @@ tb-scenarios: tb-build
 	$(PYTHON) tools/run_scenario.py --binary $(TB_DIR)/Vtb_top --build $(TB_DIR)/scenarios \
 	    --jobs $(TB_JOBS) --misses tests/cases/known_misses.toml $(TB_CASES)
 
+# Resets of single domains in mid-traffic (tests/cases/reset_*.toml), outside
+# CI because together they take about 5.5 minutes of CPU, then the reset
+# checks of the harness on bad inputs.
+RESET_CASES := $(sort $(wildcard tests/cases/reset_*.toml))
+
+.PHONY: tb-resets
+
+tb-resets: tb-build
+	$(PYTHON) tools/run_scenario.py --binary $(TB_DIR)/Vtb_top --build $(TB_DIR)/resets \
+	    --jobs $(TB_JOBS) $(RESET_CASES)
+	$(PYTHON) tb/top/reset_selftest.py --binary $(TB_DIR)/Vtb_top --build $(TB_DIR)/reset-selftest \
+	    --jobs $(TB_JOBS)
+
 # four-state run of the whole image, about 200 us after the datapath leaves reset
 tb-icarus-smoke: $(TB_SOURCES) tb/top/tb_icarus.sv tb/top/icarus.f
 	@mkdir -p $(TB_DIR)/icarus

@@ -18,7 +18,7 @@ chains=(
     "spi-smoke devices-test"
     "snapshot-smoke snapshot-test"
     "deskew-smoke stream-smoke"
-    "tb-scenarios tb-selftest"
+    "tb-scenarios tb-selftest tb-resets"
     "coverage-selftest release-selftest netlist-cell-test"
     "synth pack"
     "mutants"

@@ -16,6 +16,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH_KEYS = ("pll_lock_us", "adc_ppm", "adc_drift_period_us", "ref_ppm", "phy_ppm")
+# optional [bench] keys: a loss of lock in PLL A and the resets of single domains that the harness counts
+RESET_KEYS = ("pll_a_unlock_us", "pll_a_unlock_for_us", "tx_resets", "rx_resets", "rx_domain_resets",
+              "datapath_holds", "tx_first_offer", "tx_waits", "first_access_cycles")
 DWELL_PARAMETERS = ("RESET_REQUANT_SHIFT", "RESET_ENERGY_SHIFT", "RESET_BURSTS", "RESET_INTERVALS",
                     "RESET_THRESHOLD")
 # [bench] keys that set image parameters, with the image's defaults
@@ -178,7 +181,8 @@ def bench_arguments(bench):
     missing = [key for key in BENCH_KEYS if key not in bench]
     if missing:
         raise ScenarioError(f"bench.toml lacks {', '.join(missing)}")
-    return [f"+{key}={float(bench[key])!r}" for key in BENCH_KEYS]
+    return [f"+{key}={float(bench[key])!r}" for key in BENCH_KEYS] + \
+        [f"+{key}={float(bench[key])!r}" for key in RESET_KEYS if key in bench]
 
 
 def event_files(folder):

@@ -557,14 +557,19 @@ def check_host(tally, host_plan, frames):
     def compare_answer(tally, index, entry, frame):
         want = entry[0]
         payload = frame[42:]
+        data = bytearray(want.data)
+        for k in want.unchecked:
+            if k < min(len(data), len(payload)):
+                data[k] = payload[k]
+        data = bytes(data)
         pairs = [("destination MAC", frame[0:6], want.destination_mac), ("source MAC", frame[6:12], want.source_mac),
                  ("source IP", frame[26:30], want.source_ip), ("destination IP", frame[30:34], want.destination_ip),
                  ("source port", int.from_bytes(frame[34:36], "big"), want.source_port),
                  ("destination port", int.from_bytes(frame[36:38], "big"), want.destination_port)]
-        if payload != want.data:
-            k = next((k for k in range(min(len(payload), len(want.data))) if payload[k] != want.data[k]),
-                     min(len(payload), len(want.data)))
-            pairs.append((f"payload byte {k} of {len(payload)}", payload[k:k + 1], want.data[k:k + 1]))
+        if payload != data:
+            k = next((k for k in range(min(len(payload), len(data))) if payload[k] != data[k]),
+                     min(len(payload), len(data)))
+            pairs.append((f"payload byte {k} of {len(payload)}", payload[k:k + 1], data[k:k + 1]))
         differ(f"answer {index} ({want.label})", pairs)
 
     def icmp_key(want, frame, index):
@@ -615,12 +620,13 @@ def command_check(args):
                      f"c0: the image gives {c0}, the scenario assumes {scenario.expected_c0} "
                      f"within {scenario.c0_tolerance} cycles")
 
-    # one epoch per reset: power-up, each dropout and each datapath reset request
+    # one epoch per reset: power-up, each dropout, each datapath reset request and a loss of lock in PLL A
     if busy:
-        want = 1 + len(scenario.dropouts) + len(host_plan.resets_us)
+        unlocks = int("pll_a_unlock_us" in scenario.bench)
+        want = 1 + len(scenario.dropouts) + len(host_plan.resets_us) + unlocks
         tally.record(len(epochs) == want, f"datapath epochs: {len(epochs)} seen, model {want} (power-up, "
                                           f"{len(scenario.dropouts)} dropouts, {len(host_plan.resets_us)} reset "
-                                          "requests)")
+                                          f"requests, {unlocks} losses of lock)")
         epochs = epochs[:want]
     run_plan = plan_run(scenario, epochs, segment_cycles)
     results = simulate_epochs(scenario, epochs, segment_cycles, progress=say, run_plan=run_plan,

@@ -114,13 +114,17 @@ def register_map(scenario):
     for lane in range(14):
         registers[0x0040 + lane] = Register(f"DESKEW_CODE[{lane}]", 7, "RW", 0)
 
+    # Frames received with a good FCS since power-up, the request's own
+    # frame included. A frame sent while clk_rx is in reset is not counted.
+    registers[0x0070] = Register("RX_FRAMES", 32, "R", 0)
+    registers[0x0071] = Register("RX_ERRORS", 32, "R", 0)
+
     # registers whose value the model cannot know
-    registers[0x0060] = Register("SNAP_CONTROL", 2, "W", 0)
+    registers[0x0060] = Register("SNAP_CONTROL", 3, "W", 0)
     registers[0x0067] = Register("SNAP_READ_GO", 1, "W", 0)
     for address, name in ((0x0005, "SEQ_STATUS"), (0x0031, "TIMEBASE_STATUS"), (0x004e, "DESKEW_CONTROL"),
                           (0x004f, "DESKEW_STATUS"), (0x0063, "SNAP_STATUS"),
-                          (0x0064, "SNAP_STOP_ADDRESS"), (0x0070, "RX_FRAMES"),
-                          (0x0071, "RX_ERRORS"), (0x0072, "RX_OVERFLOWS"), (0x0073, "TX_FRAMES"),
+                          (0x0064, "SNAP_STOP_ADDRESS"), (0x0072, "RX_OVERFLOWS"), (0x0073, "TX_FRAMES"),
                           (0x0074, "REPORTS_SENT"), (0x0077, "DATAPATH_STATUS")):
         registers[address] = Register(name, 32, "R", 0, predicted=False)
 
@@ -147,6 +151,7 @@ class Expected:
     source_port: int = 0
     destination_port: int = 0
     required: bool = True
+    unchecked: tuple = ()     # payload bytes whose value the model leaves open
 
 
 @dataclass
@@ -163,6 +168,7 @@ class HostPlan:
     frames: list = field(default_factory=list)      # (time in ps, frame bytes)
     expected: list = field(default_factory=list)
     resets_us: list = field(default_factory=list)   # datapath resets requested, by request time
+    pipeline_resets: list = field(default_factory=list)  # (request time in us, RESET_CONTROL bits 2:1)
     writes: list = field(default_factory=list)      # (time in us, address, data) of every executed write
     arms: list = field(default_factory=list)        # (time in us, trigger source) of every snapshot arm
     readbacks: list = field(default_factory=list)   # (time in us, first word, count) of every readback
@@ -188,6 +194,9 @@ class Device:
         self.snapshot_until = 0.0
         self.trigger_source = 0b101
         self.armed_us = 0.0
+        self.stopped_by_register = False
+        self.frames_received = 0
+        self.unchecked = []
         self.walking = scenario.sequence is not None and scenario.sequence.run or any(
             "write" in operation and operation["write"] == 0x0002 and operation["data"] & 1
             for entry in scenario.host if entry.kind == "request" for operation in entry.operations)
@@ -238,6 +247,10 @@ class Device:
                 raise HostError(f"{label}: SECONDS is predicted only without 1PPS edges")
             if register.name == "REQUESTS_REFUSED":
                 return OK, self.refused
+            if register.name == "RX_FRAMES":
+                return OK, self.frames_received
+            if register.name == "RX_ERRORS":
+                return OK, 0
             return OK, self.values[address]
 
         # writes
@@ -245,8 +258,6 @@ class Device:
             raise HostError(f"{label}: the response to a write of read-only {register.name} is not specified")
         if data >> register.bits:
             raise HostError(f"{label}: {data:#x} does not fit the {register.bits} bits of {register.name}")
-        if register.name == "RESET_CONTROL" and data & 6:
-            raise HostError(f"{label}: the MAC frame-pipeline resets are not modelled")
         if register.name == "ADC_SETUP_COUNT" and data > 16:
             return VALUE_REFUSED, 0
         if register.name == "SNAP_READ_COUNT" and data > 1 << 21:
@@ -260,6 +271,8 @@ class Device:
         if register.name == "RESET_CONTROL":
             if data & 1:
                 self.plan.resets_us.append(self.request_us)
+            if data & 6:
+                self.plan.pipeline_resets.append((self.request_us, data >> 1 & 3))
             return OK, 0
         self.values[address] = data
         self.written.add(address)
@@ -277,6 +290,14 @@ class Device:
         if self.snapshot == "readback" and time_us >= self.snapshot_until:
             self.snapshot = "stopped"
         if name == "SNAP_CONTROL":
+            # The stop ends a running ring whatever its sources, and the other bits are ignored.
+            if data & 4:
+                if self.snapshot == "readback":
+                    return BUSY, 0
+                if self.snapshot == "running":
+                    self.snapshot = "stopped"
+                    self.stopped_by_register = True
+                return OK, 0
             if data & 2 and not data & 1:
                 raise HostError(f"{label}: a register trigger is not modelled")
             if data & 1:
@@ -285,6 +306,7 @@ class Device:
                 if data & 2:
                     raise HostError(f"{label}: a register trigger is not modelled")
                 self.snapshot = "running"
+                self.stopped_by_register = False
                 self.armed_us = time_us
                 self.trigger_source = self.values[0x0061]
                 self.plan.arms.append((time_us, self.trigger_source))
@@ -294,6 +316,8 @@ class Device:
         if self.snapshot != "stopped":
             return BUSY, 0
         count = self.values[0x0066]
+        if count and self.stopped_by_register:
+            raise HostError(f"{label}: the end of a record stopped by SNAP_CONTROL bit 2 is not modelled")
         if count:
             self.snapshot = "readback"
             self.snapshot_until = time_us + READBACK_US_PER_WORD * count + 100.0
@@ -340,7 +364,13 @@ class Device:
         # execute in order, a failed operation changing nothing
         records = []
         success = True
+        self.unchecked = []
         for index, (kind, address, data) in enumerate(operations):
+            if kind == "unchecked":
+                # status and value open, left to the testbench's own checks
+                self.unchecked += [16 + 8 * index + 1] + [16 + 8 * index + k for k in range(4, 8)]
+                records.append(struct.pack(">BBHI", 0, OK, address, 0))
+                continue
             status, value = self.operate(kind, address, data, self.now_us + OPERATION_US * index, label)
             success &= status == OK
             records.append(struct.pack(">BBHI", int(kind == "write"), status, address, value))
@@ -387,6 +417,9 @@ def plan(scenario):
         label = f"host {order} ({entry.kind}) copy {copy}" + (f" ping {index}" if entry.kind == "ping" else "")
         source_mac, source_ip, source_port = host_mac(entry.host), host_ip(entry.host), host_port(entry.host)
         ident = identification.get(entry.host, 0)
+        expected_before = len(device.plan.expected)
+        if not entry.lost:
+            device.frames_received += 1
 
         if entry.kind == "arp":
             target = ip_bytes(entry.target_ip) if entry.target_ip else device.ip
@@ -413,34 +446,39 @@ def plan(scenario):
             device_mac, device_ip, device_port = device.mac, device.ip, device.port
             if entry.kind == "open":
                 payload = struct.pack(">HBBIIB", MAGIC, VERSION, TYPE_OPEN, entry.nonce, 0, 0)
-                session, refused = device.open_answer(entry.nonce)
+                session, refused = device.open_answer(entry.nonce) if not entry.lost else (0, 0)
                 answer = struct.pack(">HBBIIB", MAGIC, VERSION, TYPE_OPEN_ANSWER, entry.nonce, session, refused)
                 note = f"session {session}" if not refused else "refused"
             else:
                 session = entry.session
                 if session is None:
                     session = device.current.number if device.current else 0
-                operations = [("read", op["read"], 0) if "read" in op else ("write", op["write"], op["data"])
-                              for op in entry.operations]
+                operations = [("unchecked" if op.get("unchecked") else "read", op["read"], 0) if "read" in op
+                              else ("write", op["write"], op["data"]) for op in entry.operations]
                 nonce = entry.nonce if entry.nonce is not None else device.nonce_of(session)
                 payload = struct.pack(">HBBIHHI", MAGIC, VERSION, TYPE_REQUEST, session, entry.sequence,
                                       len(operations), nonce)
                 payload += b"".join(struct.pack(">BBHI", int(kind == "write"), 0, address, data)
                                     for kind, address, data in operations)
-                device.request_us = time_us
-                device.now_us = time_us + BYTE_US * (8 + 14 + 20 + 8 + len(payload) + 4) + COMMAND_US
-                answer, note = device.request_answer(session, entry.sequence, operations, time_us, label, nonce)
+                answer, note = b"", "lost"
+                if not entry.lost:
+                    device.request_us = time_us
+                    device.now_us = time_us + BYTE_US * (8 + 14 + 20 + 8 + len(payload) + 4) + COMMAND_US
+                    answer, note = device.request_answer(session, entry.sequence, operations, time_us, label, nonce)
             frame = ethernet_frame(device_mac, source_mac, 0x0800, ipv4_packet(
                 source_ip, device_ip, 17, udp_segment(source_ip, device_ip, source_port, device_port, payload),
                 ident))
             identification[entry.host] = ident + 1
             device.plan.expected.append(Expected(
                 "udp", f"{label}: {note}", answer, source_mac, source_ip, device_mac, device_ip, device_port,
-                source_port))
+                source_port, unchecked=tuple(device.unchecked) if note == "executed" else ()))
 
-        device.plan.frames.append((round(time_us * 1e6), frame))
+        # a frame lost in a clk_rx reset has no answer
+        if entry.lost:
+            del device.plan.expected[expected_before:]
+        device.plan.frames.append((round(time_us * 1e6), frame, entry.after_rx_reset))
     return device.plan
 
 
 def host_frames_text(host_plan):
-    return "".join(f"{time_ps} {frame.hex()}\n" for time_ps, frame in host_plan.frames)
+    return "".join(f"{time_ps} {frame.hex()}{' rx' if held else ''}\n" for time_ps, frame, held in host_plan.frames)

@@ -49,6 +49,8 @@ class HostEntry:
     nonce: int = 0
     session: int = None
     operations: list = field(default_factory=list)
+    lost: bool = False            # sent while clk_rx is in reset, so it has no answer and no effect
+    after_rx_reset: bool = False  # held for the first clk_rx cycle after the next receive reset ends
 
 
 @dataclass
@@ -145,7 +147,7 @@ HOST_KINDS = {
     "open": {"nonce"},
     "request": {"session", "sequence", "operations", "nonce"},
 }
-HOST_COMMON = {"time_us", "kind", "host", "copies", "gap_us"}
+HOST_COMMON = {"time_us", "kind", "host", "copies", "gap_us", "lost", "after_rx_reset"}
 # the shortest dropout that the supervisor must see (2 us without an edge)
 MIN_DROPOUT_US = 10.0
 CELL_KEYS = {"raster", "sequence", "timing", "freq_hz", "snr_db", "amplitude", "first_burst", "last_burst", "dwell"}
@@ -278,6 +280,11 @@ def parse(text, name="scenario"):
         _checked(f"{name}: host {index} copies", host.copies, 1, 16)
         _checked(f"{name}: host {index} count", host.count, 1, 100_000)
         _checked(f"{name}: host {index} data_bytes", host.data_bytes, 0, 1400)
+        for flag in ("lost", "after_rx_reset"):
+            if not isinstance(getattr(host, flag), bool):
+                raise ScenarioError(f"{name}: host {index} {flag} must be true or false")
+        if host.after_rx_reset and (host.copies != 1 or host.count != 1):
+            raise ScenarioError(f"{name}: host {index} is held for a receive reset, so it must be a single frame")
         if kind == "open" or kind == "request" and "nonce" in entry:
             _checked(f"{name}: host {index} nonce", host.nonce, 1, (1 << 32) - 1)
         if kind == "request" and "nonce" not in entry:
@@ -290,10 +297,12 @@ def parse(text, name="scenario"):
                 raise ScenarioError(f"{name}: host {index} needs 1 to 64 operations")
             for number, operation in enumerate(host.operations):
                 keys = set(operation) if isinstance(operation, dict) else set()
-                if keys not in ({"read"}, {"write", "data"}):
-                    raise ScenarioError(f"{name}: host {index} operation {number} must be {{read = address}} or "
-                                        "{write = address, data = value}")
-                for key in keys:
+                if keys not in ({"read"}, {"read", "unchecked"}, {"write", "data"}):
+                    raise ScenarioError(f"{name}: host {index} operation {number} must be {{read = address}}, "
+                                        "{read = address, unchecked = true} or {write = address, data = value}")
+                if "unchecked" in keys and operation["unchecked"] is not True:
+                    raise ScenarioError(f"{name}: host {index} operation {number} unchecked must be true")
+                for key in keys - {"unchecked"}:
                     _checked(f"{name}: host {index} operation {number} {key}", operation[key], 0,
                              0xFFFF if key != "data" else 0xFFFFFFFF)
         scenario.host.append(host)

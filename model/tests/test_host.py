@@ -60,13 +60,30 @@ def test_sessions_close_and_refuse():
 def test_unpredictable_register_is_refused():
     with pytest.raises(host.HostError):
         answers(entries({"time_us": 1.0, "kind": '"open"', "nonce": 1},
-                        {"time_us": 2.0, "kind": '"request"', "sequence": 1, "operations": "[{read = 0x70}]"}))
+                        {"time_us": 2.0, "kind": '"request"', "sequence": 1, "operations": "[{read = 0x72}]"}))
+
+
+def test_frames_lost_in_a_receive_reset_have_no_effect():
+    text = entries(
+        {"time_us": 1.0, "kind": '"open"', "nonce": 0x11, "lost": "true"},
+        {"time_us": 8.0, "kind": '"open"', "nonce": 0x22, "after_rx_reset": "true"},
+        {"time_us": 300.0, "kind": '"request"', "sequence": 1,
+         "operations": "[{read = 0x70}, {read = 0x71}, {write = 0x01, data = 6}, {read = 0x4f, unchecked = true}]"})
+    plan = host.plan(scenario.parse(small_scenario(cycles=CYCLES) + text))
+    opened, executed = (e for e in plan.expected if e.kind == "udp")
+    assert opened.data == struct.pack(">HBBIIB", 0x5353, 1, 0x11, 0x22, 1, 0)
+    assert executed.data[16:32] == bytes([0, 0, 0, 0x70, 0, 0, 0, 2, 0, 0, 0, 0x71, 0, 0, 0, 0])
+    assert executed.data[32:36] == bytes([1, 0, 0, 1])
+    assert executed.unchecked == (41, 44, 45, 46, 47)
+    assert plan.pipeline_resets and plan.pipeline_resets[0][1] == 3 and not plan.resets_us
+    assert [held for _, _, held in plan.frames] == [False, True, False]
+    assert host.host_frames_text(plan).splitlines()[1].endswith(" rx")
 
 
 def test_host_frames_are_well_formed():
     plan = host.plan(scenario.parse(small_scenario(cycles=CYCLES) + SESSION))
     assert len(plan.frames) == 6
-    for time_ps, frame in plan.frames:
+    for time_ps, frame, held in plan.frames:
         assert len(frame) >= 64
         if frame[12:14] == b"\x08\x00":
             assert ones_complement_sum(frame[14:34]) == 0xFFFF
@@ -133,6 +150,17 @@ def test_scenario_files_plan():
         assert plan.frames
     resets = host.plan(scenario.load(ROOT / "tests/cases/top_register_resets.toml")).resets_us
     assert resets == [2700.0]
+
+
+def test_reset_scenarios_plan():
+    held = {}
+    for path in sorted((ROOT / "tests/cases").glob("reset_*.toml")):
+        plan = host.plan(scenario.load(path))
+        print(path.stem, len(plan.frames), "frames,", len(plan.expected), "answers, pipeline resets",
+              plan.pipeline_resets)
+        assert plan.expected and not plan.resets_us
+        held[path.stem] = sum(1 for _, _, after in plan.frames if after)
+    assert held == {"reset_phy": 1, "reset_pll_a_unlock": 0, "reset_rx_pipeline": 1, "reset_tx_pipeline": 0}
 
 
 def test_requests_carry_the_session_nonce():

@@ -9,6 +9,7 @@ module snapshot
   input  logic        rst_dp,
   input  logic        sample_valid,
   input  adc_sample_t sample,
+  input  logic        sample_gap,
 
   // SRAM
   input  logic        clk_sram,
@@ -70,7 +71,7 @@ module snapshot
   );
 
   // format one word per sample
-  logic                 capture_valid, capture_full, capture_written;
+  logic                 capture_valid, capture_full, capture_written, capture_gap;
   logic [WORD_BITS-1:0] capture_word;
   logic                 lost, retune_pending;
 
@@ -81,14 +82,16 @@ module snapshot
 
   always_ff @(posedge clk_dp) begin
     capture_valid <= sample_valid && !rst_dp;
+    capture_gap   <= sample_gap;
     capture_word  <= {sample.i, sample.q, 8'd0};
     capture_word[FLAG_PPS] <= sample.pps;
   end
 
   assign capture_written = capture_valid && !capture_full;
 
-  // Mark the first word after any gap, whether from a reset of either side
-  // or a full FIFO, as a dropout.
+  // Mark the first word after any gap, whether from a reset of either side,
+  // a full FIFO or samples that the capture withheld (deskew training), as
+  // a dropout.
   always_ff @(posedge clk_dp) begin
     if (rst_dp)             lost <= 1'b1;
     else if (capture_valid) lost <= capture_full;
@@ -101,7 +104,7 @@ module snapshot
 
   always_comb begin
     fifo_word               = capture_word;
-    fifo_word[FLAG_DROPOUT] = lost;
+    fifo_word[FLAG_DROPOUT] = lost || capture_gap;
     fifo_word[FLAG_RETUNE]  = retune_pending;
   end
 

@@ -17,10 +17,13 @@ package snapshot_pkg;
     RING_READBACK     = 3'd3
   } ring_state_t;
 
-  // trigger sources, in the bit order of SNAP_TRIGGER_SOURCE
+  // trigger sources, in the bit order of SNAP_TRIGGER_SOURCE, and the
+  // register stop, which is the fourth bit of the cause
   localparam int SOURCE_REGISTER   = 0;
   localparam int SOURCE_PPS        = 1;
   localparam int SOURCE_CLOCK_LOSS = 2;
+  localparam int CAUSE_STOP        = 3;
+  localparam int CAUSE_BITS        = 4;
 
   // word flags
   localparam int FLAG_DROPOUT = 7;
@@ -40,6 +43,7 @@ package snapshot_pkg;
     command_kind_t           kind;
     logic                    arm;
     logic                    trigger;
+    logic                    stop;
     logic                    read_go;
     logic [2:0]              trigger_source;
     logic [ADDRESS_BITS-1:0] post_count;

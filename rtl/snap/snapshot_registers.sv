@@ -175,6 +175,7 @@ module snapshot_registers
             command.kind           <= launch_kind;
             command.arm            <= reg_request_data[0];
             command.trigger        <= reg_request_data[1];
+            command.stop           <= reg_request_data[2];
             command.read_go        <= reg_request_data[0];
             command.trigger_source <= trigger_source;
             command.post_count     <= post_count;

@@ -47,7 +47,7 @@ module snapshot_ring
   ring_state_t             state;
   logic [ADDRESS_BITS-1:0] ring_pointer;
   logic [ADDRESS_BITS-1:0] stop_address;
-  logic [2:0]              cause;
+  logic [CAUSE_BITS-1:0]   cause;
   logic [2:0]              source;
   logic [ADDRESS_BITS-1:0] post_count;
   logic [ADDRESS_BITS-1:0] post_remaining;
@@ -187,8 +187,17 @@ module snapshot_ring
               packet_left  <= '0;
             end
           end
+          // A stop ends a running or triggered ring at once, whatever the
+          // trigger sources, and takes precedence over arm and trigger.
           default: begin
-            if ((command.arm || command.trigger) && state == RING_READBACK
+            if (command.stop) begin
+              if (state == RING_READBACK) begin
+                reply_status <= OP_BUSY;
+              end else if (ring_open) begin
+                state             <= RING_STOPPED;
+                cause[CAUSE_STOP] <= 1'b1;
+              end
+            end else if ((command.arm || command.trigger) && state == RING_READBACK
                 || command.arm && state != RING_STOPPED) begin
               reply_status <= OP_BUSY;
             end else if (command.arm) begin

@@ -124,6 +124,7 @@ module spi_control
   logic             flash_busy, flash_start;
   logic [23:0]      flash_id;
   logic [7:0]       flash_status_register;
+  logic             flash_refused;
   logic [15:0]      flash_commands;
   logic             buffer_write, buffer_read;
   logic [31:0]      buffer_read_data;
@@ -158,7 +159,8 @@ module spi_control
       end
 
       TARGET_FLASH_STATUS: begin
-        value = {flash_commands, flash_status_register, 6'd0, last_refused, flash_busy};
+        value = {flash_commands, flash_status_register, 5'd0, flash_refused, last_refused || flash_refused,
+                 flash_busy};
         if (write) status = OP_NO_REGISTER;
       end
 
@@ -459,6 +461,7 @@ module spi_control
     .busy               (flash_busy),
     .flash_id           (flash_id),
     .status_register    (flash_status_register),
+    .flash_refused      (flash_refused),
     .commands_completed (flash_commands),
     .buffer_write       (buffer_write),
     .buffer_read        (buffer_read),

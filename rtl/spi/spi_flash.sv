@@ -12,6 +12,7 @@ module spi_flash
   output logic           busy,
   output logic [23:0]    flash_id,
   output logic [7:0]     status_register,
+  output logic           flash_refused,
   output logic [15:0]    commands_completed,
 
   // page buffer port of the register slave, reads served first
@@ -38,11 +39,13 @@ module spi_flash
     ENGINE_FINISH
   } engine_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     STEP_ENABLE,
+    STEP_CHECK,
     STEP_OPEN,
     STEP_DATA,
-    STEP_POLL
+    STEP_POLL,
+    STEP_DISABLE
   } engine_step_t;
 
   engine_state_t  state;
@@ -84,7 +87,10 @@ module spi_flash
 
   // Write enable, the opening frame, the page data and the status polls go
   // out one transfer at a time. Read and program keep the flash selected
-  // from the opcode to the last data word.
+  // from the opcode to the last data word. A finished write clears the
+  // write-enable latch, so a latch still set once the write is over means
+  // that the flash ignored the command, as a protected block does. The
+  // command then ends refused, after write disable.
   always_ff @(posedge clk) begin
     if (rst) begin
       state              <= ENGINE_IDLE;
@@ -95,6 +101,7 @@ module spi_flash
       busy               <= 1'b0;
       flash_id           <= '0;
       status_register    <= '0;
+      flash_refused      <= 1'b0;
       commands_completed <= '0;
       transfer_bits      <= '0;
       transfer_data      <= '0;
@@ -103,11 +110,12 @@ module spi_flash
       case (state)
         ENGINE_IDLE: begin
           if (command_valid) begin
-            busy    <= 1'b1;
-            running <= command;
-            address <= command_address;
-            word    <= '0;
-            state   <= ENGINE_SEND;
+            busy          <= 1'b1;
+            flash_refused <= 1'b0;
+            running       <= command;
+            address       <= command_address;
+            word          <= '0;
+            state         <= ENGINE_SEND;
             if (command == FLASH_ERASE || command == FLASH_PROGRAM) begin
               step          <= STEP_ENABLE;
               transfer_bits <= 6'd8;
@@ -158,11 +166,26 @@ module spi_flash
 
             case (step)
               STEP_ENABLE: begin
-                step          <= STEP_OPEN;
-                transfer_bits <= 6'd32;
-                transfer_hold <= running == FLASH_PROGRAM;
-                transfer_data <= running == FLASH_PROGRAM ? {OPCODE_PROGRAM, address[23:8], 8'd0}
-                                                          : {OPCODE_ERASE, address};
+                step          <= STEP_CHECK;
+                transfer_bits <= 6'd16;
+                transfer_data <= {OPCODE_READ_STATUS, 24'd0};
+                transfer_hold <= 1'b0;
+              end
+
+              // A flash that did not set its write-enable latch will ignore
+              // the write, so the command ends here as refused.
+              STEP_CHECK: begin
+                status_register <= received[7:0];
+                if (received[STATUS_WRITE_ENABLED]) begin
+                  step          <= STEP_OPEN;
+                  transfer_bits <= 6'd32;
+                  transfer_hold <= running == FLASH_PROGRAM;
+                  transfer_data <= running == FLASH_PROGRAM ? {OPCODE_PROGRAM, address[23:8], 8'd0}
+                                                            : {OPCODE_ERASE, address};
+                end else begin
+                  flash_refused <= 1'b1;
+                  state         <= ENGINE_FINISH;
+                end
               end
 
               STEP_OPEN: begin
@@ -209,18 +232,28 @@ module spi_flash
                 end
               end
 
-              default: begin
+              STEP_POLL: begin
                 status_register <= received[7:0];
-                if (!received[0]) state <= ENGINE_FINISH;
+                if (!received[STATUS_WRITE_IN_PROGRESS] && received[STATUS_WRITE_ENABLED]) begin
+                  flash_refused <= 1'b1;
+                  step          <= STEP_DISABLE;
+                  transfer_bits <= 6'd8;
+                  transfer_data <= {OPCODE_WRITE_DISABLE, 24'd0};
+                  transfer_hold <= 1'b0;
+                end else if (!received[STATUS_WRITE_IN_PROGRESS]) begin
+                  state <= ENGINE_FINISH;
+                end
               end
+
+              default: state <= ENGINE_FINISH;
             endcase
           end
         end
 
         ENGINE_FINISH: begin
-          busy               <= 1'b0;
-          commands_completed <= commands_completed + 1'b1;
-          state              <= ENGINE_IDLE;
+          busy  <= 1'b0;
+          state <= ENGINE_IDLE;
+          if (!flash_refused) commands_completed <= commands_completed + 1'b1;
         end
 
         default: state <= ENGINE_IDLE;

@@ -27,11 +27,16 @@ package spi_pkg;
   } flash_command_t;
 
   // serial NOR opcodes
-  localparam logic [7:0] OPCODE_READ_ID      = 8'h9f;
-  localparam logic [7:0] OPCODE_READ_STATUS  = 8'h05;
-  localparam logic [7:0] OPCODE_WRITE_ENABLE = 8'h06;
-  localparam logic [7:0] OPCODE_READ         = 8'h03;
-  localparam logic [7:0] OPCODE_PROGRAM      = 8'h02;
-  localparam logic [7:0] OPCODE_ERASE        = 8'h20;
+  localparam logic [7:0] OPCODE_READ_ID       = 8'h9f;
+  localparam logic [7:0] OPCODE_READ_STATUS   = 8'h05;
+  localparam logic [7:0] OPCODE_WRITE_ENABLE  = 8'h06;
+  localparam logic [7:0] OPCODE_WRITE_DISABLE = 8'h04;
+  localparam logic [7:0] OPCODE_READ          = 8'h03;
+  localparam logic [7:0] OPCODE_PROGRAM       = 8'h02;
+  localparam logic [7:0] OPCODE_ERASE         = 8'h20;
+
+  // flash status register bits
+  localparam int STATUS_WRITE_IN_PROGRESS = 0;
+  localparam int STATUS_WRITE_ENABLED     = 1;
 
 endpackage

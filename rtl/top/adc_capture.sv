@@ -16,6 +16,7 @@ module adc_capture
   input  logic                  rst_dp,
   output logic                  sample_valid,
   output adc_sample_t           sample,
+  output logic                  sample_gap,
   output logic [31:0]           c0 /*verilator public_flat_rd*/,
 
   // deskew registers, SPI requests and codes in clk_ref
@@ -155,22 +156,30 @@ module adc_capture
   always_ff @(posedge clk_adc)
     sample_word <= {rise_bits, fall_bits, pps_edge, cycle};
 
+  // mark the first word written after cycles without a write
+  logic skipped;
+
+  initial skipped = 1'b1;
+
+  always_ff @(posedge clk_adc)
+    skipped <= !capture_enable;
+
   // Write every cycle in which no code load or training runs. The FIFO
   // refuses writes while either side is in reset and never fills, because
   // clk_dp reads three times faster.
-  logic [WORD_BITS-1:0] dp_word;
-  logic                 dp_valid;
+  logic [WORD_BITS:0] dp_word;
+  logic               dp_valid;
 
   /* verilator lint_off PINCONNECTEMPTY */
   cdc_fifo #(
-    .DATA_BITS (WORD_BITS),
+    .DATA_BITS (WORD_BITS + 1),
     .ADDR_BITS (4),
     .FWFT      (1'b1)
   ) sample_fifo (
     .wr_clk         (clk_adc),
     .wr_rst         (rst_adc),
     .wr_en          (capture_enable),
-    .wr_data        (sample_word),
+    .wr_data        ({skipped, sample_word}),
     .wr_full        (),
     .wr_almost_full (),
     .wr_count       (),
@@ -192,7 +201,7 @@ module adc_capture
   end
 
   always_ff @(posedge clk_dp)
-    if (dp_valid) sample <= dp_word[WORD_BITS-1:32];
+    if (dp_valid) {sample_gap, sample} <= dp_word[WORD_BITS:32];
 
   // keep the cycle of datapath sample 0
   always_ff @(posedge clk_dp) begin

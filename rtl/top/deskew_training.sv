@@ -47,7 +47,7 @@ module deskew_training
   localparam int          CHECK_BITS      = $clog2(CHECK_CYCLES + 1);
   localparam int          SETTLE_BITS     = $clog2(SETTLE_CYCLES + 1);
 
-  logic                  pending;
+  logic                  pending, trained, cut;
   logic [LANES-1:0]      failed_lanes;
   logic                  start_write;
 
@@ -71,7 +71,7 @@ module deskew_training
           else                                        reg_answer_status <= OP_NO_REGISTER;
         end else if (reg_request_kind == BUS_READ) begin
           if (reg_request_address == ADDRESS_STATUS)
-            reg_answer_data <= {16'd0, pending, 1'b0, failed_lanes};
+            reg_answer_data <= {16'd0, pending, cut, failed_lanes};
           else if (reg_request_address != ADDRESS_CONTROL)
             reg_answer_status <= OP_NO_REGISTER;
         end
@@ -142,6 +142,8 @@ module deskew_training
     if (rst_ref) begin
       ref_state        <= REF_HELD;
       pending          <= 1'b1;
+      trained          <= 1'b0;
+      cut              <= 1'b0;
       halt_pulse       <= 1'b0;
       sweep_pulse      <= 1'b0;
       load_pulse       <= 1'b0;
@@ -157,11 +159,24 @@ module deskew_training
       adc_word_request <= 1'b0;
       deskew_write     <= 1'b0;
 
-      if (start_write) pending <= 1'b1;
+      if (start_write) begin
+        pending <= 1'b1;
+        cut     <= 1'b0;
+      end
 
       case (ref_state)
-        REF_HELD:
+        // A training that a reset meets is dropped once the codes have been
+        // trained, because training again after the release would withhold
+        // samples for 0.63 ms and miss the 2 ms restart. The cells take the
+        // register file's codes, and the host asks again. Only the start-up
+        // training runs again.
+        REF_HELD: begin
+          if (pending && trained) begin
+            pending <= 1'b0;
+            cut     <= 1'b1;
+          end
           if (!datapath_hold) ref_state <= REF_RELEASE;
+        end
 
         // clk_adc waits with its samples held off until the first command
         REF_RELEASE:
@@ -223,6 +238,7 @@ module deskew_training
         REF_WRITE_BACK: begin
           deskew_write <= 1'b1;
           pending      <= 1'b0;
+          trained      <= 1'b1;
           ref_state    <= REF_WRITE_WAIT;
         end
 
@@ -240,7 +256,7 @@ module deskew_training
             ref_state  <= REF_IDLE;
           end
 
-        // The pattern is switched off before a cut training starts again.
+        // switch the pattern off before serving the hold
         REF_CUT:
           if (adc_word_done) ref_state <= REF_HELD;
 

@@ -278,7 +278,7 @@ module scanner_top
   logic [31:0] tuner_word;
 
   // capture the ADC
-  logic        sample_valid;
+  logic        sample_valid, sample_gap;
   adc_sample_t sample;
   logic [31:0] c0 /*verilator public_flat_rd*/;
 
@@ -292,6 +292,7 @@ module scanner_top
     .rst_dp              (rst_dp_capture),
     .sample_valid        (sample_valid),
     .sample              (sample),
+    .sample_gap          (sample_gap),
     .c0                  (c0),
     .clk_ref             (clk_ref),
     .rst_ref             (rst_ref),
@@ -852,6 +853,7 @@ module scanner_top
     .rst_dp              (rst_dp_snapshot),
     .sample_valid        (sample_valid),
     .sample              (sample),
+    .sample_gap          (sample_gap),
     .clk_sram            (clk_sram),
     .rst_sram            (rst_sram),
     .sram_a              (sram_a),

@@ -6,7 +6,7 @@
 // exact number of cycles per reference period and follows a drifting
 // reference with no slip. Edges are placed to the build's time precision,
 // which must be 1 ps or finer. The lock time comes from +pll_lock_us
-// (default 50).
+// (default 50). A testbench can drop lock with the task drop_lock.
 // Dynamic phase stepping, the ENCLK enables and CLKFB are not modelled.
 
 // The model is written as ordered behavioural code, so blocking assignments
@@ -199,6 +199,13 @@ module EHXPLLL #(
       end
     end
   end
+
+  // Drop lock with the reference still running, for a testbench. The
+  // outputs run on, and lock returns lock_us after the given time.
+  task automatic drop_lock(input real unlocked_us);
+    locked  = 1'b0;
+    lock_at = now_ns() + (unlocked_us + lock_us) * 1000.0;
+  endtask
 
   always @(posedge hold) begin
     running   = 1'b0;

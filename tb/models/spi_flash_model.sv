@@ -60,6 +60,18 @@ module spi_flash_model #(
   logic [7:0] commands [$];
   int         erases   = 0;
   int         programs = 0;
+  int         ignored  = 0;
+
+  // Block protection: an erase or program that touches the range is ignored
+  // and leaves the write-enable latch set. With ignore_write_enable the
+  // latch never sets, as with the write-protect pin held low.
+  int protect_start       = 0;
+  int protect_end         = 0;
+  bit ignore_write_enable = 1'b0;
+
+  function automatic bit is_protected(input logic [23:0] at, input int bytes);
+    return int'(at) < protect_end && int'(at) + bytes > protect_start;
+  endfunction
 
   function automatic logic [7:0] status();
     return {6'b0, write_enabled, write_in_progress};
@@ -108,7 +120,7 @@ module spi_flash_model #(
       case (value)
         8'h9f:        next_out = JEDEC_ID[23:16];
         8'h05:        next_out = status();
-        8'h06, 8'h03: ;
+        8'h06, 8'h04, 8'h03: ;
         8'h02, 8'h20: if (!write_enabled)
                         violation($sformatf("command 0x%02h without write enable", value));
         default: begin
@@ -159,19 +171,31 @@ module spi_flash_model #(
       8'h9f: if (bytes != 4) violation($sformatf("ID read of %0d bytes, expected 4", bytes));
       8'h05: if (bytes < 2) violation("status read without a data byte");
       8'h06:
-        if (bytes != 1) violation($sformatf("write enable of %0d bytes, expected 1", bytes));
-        else            write_enabled = 1'b1;
+        if (bytes != 1)                violation($sformatf("write enable of %0d bytes, expected 1", bytes));
+        else if (!ignore_write_enable) write_enabled = 1'b1;
+      8'h04:
+        if (bytes != 1) violation($sformatf("write disable of %0d bytes, expected 1", bytes));
+        else            write_enabled = 1'b0;
       8'h03: if (bytes < 5) violation($sformatf("read of %0d bytes, expected at least 5", bytes));
       8'h20:
         if (bytes != 4) violation($sformatf("erase of %0d bytes, expected 4", bytes));
+        else if (write_enabled && !write_in_progress && is_protected({address[23:12], 12'h000}, 4096))
+          ignore(address);
         else if (write_enabled && !write_in_progress) erase_sector(address);
       8'h02:
         if (bytes < 5 || bytes > 260) violation($sformatf("program of %0d bytes", bytes));
+        else if (write_enabled && !write_in_progress && is_protected(address, page_data.size()))
+          ignore(address);
         else if (write_enabled && !write_in_progress) program_page(address);
       default: ;
     endcase
     commands.push_back(command);
     $display("%s: command 0x%02h, %0d bytes at %0t", NAME, command, bytes, $realtime);
+  endtask
+
+  task automatic ignore(input logic [23:0] at);
+    ignored++;
+    $display("%s: command 0x%02h at 0x%06h ignored, the block is protected", NAME, command, at);
   endtask
 
   task automatic erase_sector(input logic [23:0] at);

@@ -44,6 +44,14 @@ struct Options {
     double probe_limit_us = 10000.0;
     double progress_us = 250.0;
     double setup_us = 0.0;
+    // resets of single domains expected after power-up, -1 when not checked
+    int tx_resets = -1;
+    int rx_resets = -1;
+    int rx_domain_resets = -1;
+    int datapath_holds = -1;
+    bool tx_first_offer = false;
+    int tx_waits = -1;  // transmit resets that must wait for a frame in flight
+    int first_access_cycles = -1;  // latest clk_ref cycle after a hold for the first datapath register access
 };
 
 [[noreturn]] void fail_setup(const std::string& message) {
@@ -103,6 +111,14 @@ Options parse_options(int argc, char** argv) {
         else if (key == "progress_us") options.progress_us = parse_number(key, value);
         else if (key == "setup_us") options.setup_us = parse_number(key, value);
         else if (key == "pll_lock_us") parse_number(key, value);  // read by the PLL model
+        else if (key == "pll_a_unlock_us" || key == "pll_a_unlock_for_us") parse_number(key, value);  // wrapper
+        else if (key == "tx_resets") options.tx_resets = static_cast<int>(parse_number(key, value));
+        else if (key == "rx_resets") options.rx_resets = static_cast<int>(parse_number(key, value));
+        else if (key == "rx_domain_resets") options.rx_domain_resets = static_cast<int>(parse_number(key, value));
+        else if (key == "datapath_holds") options.datapath_holds = static_cast<int>(parse_number(key, value));
+        else if (key == "tx_first_offer") options.tx_first_offer = parse_number(key, value) != 0.0;
+        else if (key == "tx_waits") options.tx_waits = static_cast<int>(parse_number(key, value));
+        else if (key == "first_access_cycles") options.first_access_cycles = static_cast<int>(parse_number(key, value));
         else if (key == "plant_us") parse_number(key, value);     // read by the wrapper
         else if (key == "plant") options.plant = value;  // also read by the wrapper
         else fail_setup("unknown option +" + key);
@@ -125,6 +141,7 @@ struct ClockStop {
 struct HostFrame {
     uint64_t time_ps;
     std::vector<uint8_t> bytes;  // destination MAC to FCS
+    bool after_rx_reset = false;  // held for the first clk_rx cycle after a receive reset ends
 };
 
 struct Stimulus {
@@ -160,6 +177,14 @@ struct Stimulus {
                 const unsigned long long time_ps = std::strtoull(line, &end, 10);
                 if (end == line || *end != ' ') fail_setup(std::string("unparsed line in ") + options.host_file);
                 HostFrame frame{time_ps, {}};
+                // a trailing " rx" holds the frame for the end of a receive reset
+                char* marker = std::strstr(end + 1, " rx");
+                if (marker) {
+                    if (marker[3] && marker[3] != '\n' && marker[3] != '\r')
+                        fail_setup(std::string("unparsed line in ") + options.host_file);
+                    frame.after_rx_reset = true;
+                    *marker = '\0';
+                }
                 for (char* p = end + 1; *p && *p != '\n' && *p != '\r'; p += 2) {
                     unsigned value = 0;
                     if (!p[1] || std::sscanf(p, "%2x", &value) != 1)
@@ -361,6 +386,13 @@ struct RxPhy {
     uint64_t change_at = std::numeric_limits<uint64_t>::max();
     uint64_t sent = 0;
 
+    // a held frame starts at the first byte after a receive reset ends
+    bool released = false;
+    uint64_t released_ps = 0;
+    uint64_t period_ps = 8000;
+    bool start_late = false;  // +plant=held_late lets one more byte pass first
+    std::string held_fault;
+
     // pins as a receiver samples them at the RXC edges
     bool seen_valid = false;
     unsigned seen_low = 0;
@@ -405,7 +437,18 @@ struct RxPhy {
         }
 
         // start the next byte of the frame, or idle
-        if (!in_frame && idle >= GAP_BYTES && next_frame < frames.size() && frames[next_frame].time_ps <= now) {
+        const bool held = next_frame < frames.size() && frames[next_frame].after_rx_reset;
+        const bool due = next_frame < frames.size() && frames[next_frame].time_ps <= now &&
+                         (held ? released && (!start_late || now - released_ps > period_ps) : idle >= GAP_BYTES);
+        if (!in_frame && due) {
+            if (held) {
+                std::printf("[tb] %9.1f us  host frame %zu starts %.1f ns after the receive reset ended\n", now / 1e6,
+                            next_frame, (now - released_ps) / 1e3);
+                if (now - released_ps > period_ps && held_fault.empty())
+                    held_fault = "host frame " + std::to_string(next_frame) + " started " +
+                                 std::to_string((now - released_ps) / 1000) + " ns after the receive reset ended";
+                released = false;
+            }
             wire.assign(7, 0x55);
             wire.push_back(0xd5);
             wire.insert(wire.end(), frames[next_frame].bytes.begin(), frames[next_frame].bytes.end());
@@ -593,6 +636,54 @@ std::vector<std::vector<int>> trainings;
 FILE* spi_log = nullptr;
 uint64_t spi_frames[2] = {0, 0};
 
+// resets of single domains, from the wrapper's monitors
+const char* const DOMAIN_NAMES[4] = {"transmit frame pipeline", "receive frame pipeline", "clk_rx",
+                                     "datapath hold"};
+const char* const TX_PORT_NAMES[6] = {"status", "answer", "echo", "live", "grid", "snapshot"};
+constexpr int IN_RESET = 1;
+
+struct DomainResets {
+    int started[4] = {0, 0, 0, 0};
+    int ended[4] = {0, 0, 0, 0};
+    int requests = 0;
+    int waited = 0;
+    uint64_t frames_at_request = 0;
+    int first_offers = 0;
+    int answer_offers = 0;
+    uint64_t answers_handed = 0;
+    uint64_t answers_on_wire = 0;
+    uint64_t slave_answers = 0;
+    uint64_t slave_refused = 0;
+    int64_t hold_end_ps = -1;
+    bool access_after_hold = false;
+    std::vector<int64_t> first_access_cycles;  // per hold, -1 until an access follows it
+    std::vector<std::string> faults;
+    std::vector<uint64_t> fault_ps;
+
+    void fault(const std::string& text) {
+        faults.push_back(text);
+        fault_ps.push_back(Verilated::threadContextp()->time());
+        if (faults.size() <= 5) std::printf("[tb] reset fault at %.3f us: %s\n", fault_ps.back() / 1e6, text.c_str());
+    }
+};
+
+DomainResets domain_resets;
+RxPhy* receive_phy = nullptr;
+std::string planted = "none";
+bool tx_frame_on_wire = false;
+uint64_t tx_frames_finished = 0;
+std::string tx_last_kind = "none";
+
+// let a held host frame go once its time has come
+void release_held_frame(uint64_t now) {
+    RxPhy* rx = receive_phy;
+    if (!rx || rx->next_frame >= rx->frames.size()) return;
+    const HostFrame& frame = rx->frames[rx->next_frame];
+    if (!frame.after_rx_reset || frame.time_ps > now) return;
+    rx->released = true;
+    rx->released_ps = now;
+}
+
 uint64_t ratio_cycles = 0;
 uint64_t ratio_faults = 0;
 int ratio_first_dp = 0;
@@ -662,6 +753,128 @@ void tb_spi_frame(int device, int bits, long long word) {
 void tb_last_raster_update() {
     if (!epochs.empty() && epochs.back().update_ps < 0)
         epochs.back().update_ps = static_cast<int64_t>(Verilated::threadContextp()->time());
+}
+
+// a reset of one domain starts or ends, with the cycles it lasted
+void tb_reset_edge(int domain, int asserted, int cycles) {
+    const uint64_t now = Verilated::threadContextp()->time();
+    DomainResets& resets = domain_resets;
+    if (domain < 0 || domain > 3) return;
+    if (asserted) {
+        ++resets.started[domain];
+        std::string note;
+        if (domain == 0 && tx_frames_finished > resets.frames_at_request) {
+            ++resets.waited;
+            note = ", after the " + tx_last_kind + " frame in flight at the request";
+        }
+        if (domain == 0 && tx_frame_on_wire) note += ", a frame still on the pins";
+        std::printf("[tb] %11.3f us  %s reset starts%s\n", now / 1e6, DOMAIN_NAMES[domain], note.c_str());
+        return;
+    }
+    ++resets.ended[domain];
+    std::printf("[tb] %11.3f us  %s reset ends after %d cycles\n", now / 1e6, DOMAIN_NAMES[domain], cycles);
+    // +plant=reset_cycles expects five cycles
+    const int wanted_cycles = planted == "reset_cycles" ? 5 : 4;
+    if ((domain == 0 || domain == 1) && cycles != wanted_cycles)
+        resets.fault(std::string(DOMAIN_NAMES[domain]) + " reset lasted " + std::to_string(cycles) + " cycles, " +
+                     std::to_string(wanted_cycles) + " expected");
+    if (domain == 1 || domain == 2) release_held_frame(now);
+    if (domain == 3) {
+        resets.hold_end_ps = static_cast<int64_t>(now);
+        resets.access_after_hold = false;
+        resets.first_access_cycles.push_back(-1);
+    }
+}
+
+// a frame-pipeline reset request reaches eth_tx (0) or clk_rx (1), busy
+// when the receive MAC is inside a frame
+void tb_reset_request(int domain, int busy) {
+    const uint64_t now = Verilated::threadContextp()->time();
+    if (domain == 0) {
+        ++domain_resets.requests;
+        domain_resets.frames_at_request = tx_frames_finished;
+        std::printf("[tb] %11.3f us  transmit reset requested, %s\n", now / 1e6,
+                    tx_frame_on_wire ? "a frame on the pins" : "the pins idle");
+    } else {
+        std::printf("[tb] %11.3f us  receive reset requested, %s\n", now / 1e6,
+                    busy ? "a frame arriving" : "no frame arriving");
+    }
+}
+
+// a port took a transfer while the logic behind it was in reset
+void tb_port_in_reset(int domain, int ports) {
+    std::string names;
+    if (domain == 0) {
+        for (int k = 0; k < 4; ++k)
+            if (ports >> k & 1) names += std::string(names.empty() ? "" : ", ") + TX_PORT_NAMES[k + 2];
+        domain_resets.fault(names.empty() ? "every port closed in the transmit frame-pipeline reset"
+                                          : "ready of the " + names + " port high in the transmit frame-pipeline reset");
+    } else {
+        domain_resets.fault("a byte entered the receive frame FIFO while its writer was in reset");
+    }
+}
+
+// ports offering a byte in the first clk_eth cycle after the transmit reset
+void tb_first_cycle(int domain, int offered, int taken) {
+    if (domain != 0) return;
+    DomainResets& resets = domain_resets;
+    std::string names;
+    for (int k = 0; k < 6; ++k)
+        if (offered >> k & 1)
+            names += std::string(names.empty() ? "" : ", ") + TX_PORT_NAMES[k] + (taken >> k & 1 ? " taken" : " held");
+    std::printf("[tb] first cycle after the transmit reset: %s\n", names.empty() ? "no port offers" : names.c_str());
+    if (offered) ++resets.first_offers;
+
+    // an answer offered into an empty answer buffer must be taken at once
+    if ((offered & 2) && resets.answers_handed == resets.answers_on_wire) {
+        ++resets.answer_offers;
+        if (!(taken & 2)) resets.fault("answer port refused a byte in the first cycle after the transmit reset");
+    }
+}
+
+// the first transfer that a port takes after the transmit reset
+void tb_first_taken(int taken, int cycles) {
+    std::string names;
+    for (int k = 0; k < 6; ++k)
+        if (taken >> k & 1) names += std::string(names.empty() ? "" : ", ") + TX_PORT_NAMES[k];
+    std::printf("[tb] %s port takes its first byte in clk_eth cycle %d after the transmit reset\n", names.c_str(),
+                cycles);
+}
+
+// the last byte of an answer entered eth_tx
+void tb_answer_handed() { ++domain_resets.answers_handed; }
+
+// answer of the clk_adc or clk_sram register slave
+void tb_register_answer(int slave, int status, int held_at_request, int held_now) {
+    const uint64_t now = Verilated::threadContextp()->time();
+    // +plant=reset_status expects the answers of the other side of the hold
+    if (planted == "reset_status") {
+        held_at_request = !held_at_request;
+        held_now = !held_now;
+    }
+    DomainResets& resets = domain_resets;
+    ++resets.slave_answers;
+    if (status == IN_RESET) ++resets.slave_refused;
+    const std::string name = slave == 3 ? "clk_adc" : "clk_sram";
+    if (held_at_request && status != IN_RESET)
+        resets.fault(name + " register answered status " + std::to_string(status) + " while the datapath hold was set");
+    if (!held_at_request && !held_now && status == IN_RESET)
+        resets.fault(name + " register answered DOMAIN_IN_RESET with the datapath hold clear");
+    std::printf("[tb] %11.3f us  %s register answered status %d, hold %s at the request\n", now / 1e6, name.c_str(),
+                status, held_at_request ? "set" : "clear");
+}
+
+// a request to the clk_adc or clk_sram register slave, cycle 0 being the
+// first clk_ref cycle after a datapath hold
+void tb_register_request(int slave, int held) {
+    const uint64_t now = Verilated::threadContextp()->time();
+    DomainResets& resets = domain_resets;
+    if (held || resets.hold_end_ps < 0 || resets.access_after_hold) return;
+    resets.access_after_hold = true;
+    const int64_t cycles = std::llround((now - resets.hold_end_ps) / 40000.0);
+    resets.first_access_cycles.back() = cycles;
+    std::printf("[tb] %11.3f us  first %s register request in clk_ref cycle %lld after the datapath hold\n",
+                now / 1e6, slave == 3 ? "clk_adc" : "clk_sram", static_cast<long long>(cycles));
 }
 
 namespace {
@@ -760,6 +973,7 @@ struct Phy {
                 if (good + bad > 0 && idle_bytes < MIN_GAP_BYTES)
                     gap.fail(now, "gap of " + std::to_string(idle_bytes) + " bytes before a frame");
                 in_frame = true;
+                tx_frame_on_wire = true;
                 frame_error = false;
                 bytes.clear();
             }
@@ -775,14 +989,30 @@ struct Phy {
 
     void finish(uint64_t now, uint32_t c0) {
         in_frame = false;
+        tx_frame_on_wire = false;
         idle_bytes = 0;
         const std::string fault = frame_error ? "TX_ER during the frame" : parse(now, c0);
+        ++tx_frames_finished;
+        tx_last_kind = kind_of();
         if (fault.empty()) {
             ++good;
         } else {
             ++bad;
             frames.fail(now, "frame " + std::to_string(good + bad) + ": " + fault);
         }
+    }
+
+    // what a finished frame carried, for the reset log
+    std::string kind_of() const {
+        static const char* const TYPES[6] = {"answer", "report", "status", "live", "grid", "snapshot"};
+        if (bytes.size() < 8 + 14 + 20 + 8 + 4) return "short";
+        const uint8_t* f = bytes.data() + 8;
+        if (be16(f + 12) == 0x0806) return "ARP";
+        if (be16(f + 12) != 0x0800) return "other";
+        if (f[23] == 1) return "echo reply";
+        const uint8_t* payload = f + 42;
+        const unsigned type = be16(f + 36) == 5001 && payload[3] >= 1 && payload[3] <= 5 ? payload[3] : 0;
+        return TYPES[type];
     }
 
     std::string parse(uint64_t now, uint32_t c0) {
@@ -840,6 +1070,7 @@ struct Phy {
         std::fprintf(udp, "\n");
 
         if (be16(udp_header + 2) == 6000) answers.emplace_back(payload, payload + payload_length);
+        if (be16(udp_header) == 5000 && be16(udp_header + 2) != 5001) ++domain_resets.answers_on_wire;
         const bool ours = payload_length >= 16 && be16(payload) == 0x5353 && payload[2] == 1;
         const unsigned type = ours && payload[3] >= 1 && payload[3] <= 5 ? payload[3] : 0;
         ++by_type[type];
@@ -921,7 +1152,7 @@ int main(int argc, char** argv) {
     spi_log = std::fopen((out + "spi.txt").c_str(), "w");
     if (!udp || !frame_log || !spi_log) fail_setup("cannot write to " + options.out_dir);
 
-    std::vector<Check> checks(15);
+    std::vector<Check> checks(16);
     Check& frames = checks[0];
     Check& gap = checks[1];
     Check& timing = checks[2];
@@ -937,6 +1168,7 @@ int main(int argc, char** argv) {
     Check& samples = checks[12];
     Check& deskew = checks[13];
     Check& setup = checks[14];
+    Check& resets = checks[15];
     frames.name = "frames";
     gap.name = "inter-frame gap";
     timing.name = "RGMII setup and hold";
@@ -952,17 +1184,22 @@ int main(int argc, char** argv) {
     samples.name = "ADC samples";
     deskew.name = "deskew codes";
     setup.name = "bench requests";
+    resets.name = "domain resets";
 
     std::vector<uint64_t> adc_rise;
     std::vector<uint64_t> adc_fall;
     Phy phy(frames, gap, timing, clock, latency, report_c0, udp, frame_log, adc_fall, options.ref_ppm);
     RxPhy rx(stimulus.frames);
+    receive_phy = &rx;
+    planted = options.plant;
+    rx.start_late = options.plant == "held_late";
 
     // clock sources, started at unrelated phases
     AdcClock adc(100e-9, options.adc_ppm, options.adc_drift_period_us);
     PlainClock ref(13e-9, 25e6, options.ref_ppm);
     PlainClock rxc(3e-9, 125e6, options.phy_ppm);
     const uint64_t rx_quarter_ps = to_ps(rxc.half / 2);
+    rx.period_ps = to_ps(2 * rxc.half);
 
     // quiet board
     top->adc_clk = 0;
@@ -1300,6 +1537,59 @@ int main(int argc, char** argv) {
         if (!executed) setup.fail(now, "the bench's register request did not run both writes with status OK");
         setup.detail = "session 1 opened, snapshot ring armed, live and grid streams started";
     }
+
+    // Resets of single domains: the rules at the ports and the register
+    // file, the counts that the scenario asks for, and the held frames.
+    const DomainResets& seen = domain_resets;
+    for (size_t k = 0; k < seen.faults.size(); ++k) resets.fail(seen.fault_ps[k], seen.faults[k]);
+    if (!rx.held_fault.empty()) resets.fail(now, rx.held_fault);
+    for (size_t k = rx.next_frame; !probe && k < stimulus.frames.size(); ++k)
+        if (stimulus.frames[k].after_rx_reset) {
+            resets.fail(now, "host frame " + std::to_string(k) + " waited for a receive reset that never ended");
+            break;
+        }
+    const struct {
+        const char* what;
+        int wanted;
+        int domain;
+        int power_up;
+    } counts[] = {{"transmit frame-pipeline resets", options.tx_resets, 0, 0},
+                  {"receive frame-pipeline resets", options.rx_resets, 1, 0},
+                  {"clk_rx resets after power-up", options.rx_domain_resets, 2, 1},
+                  {"datapath holds after power-up", options.datapath_holds, 3, 1}};
+    for (const auto& count : counts) {
+        const int got = seen.ended[count.domain] - count.power_up;
+        if (!probe && count.wanted >= 0 && got != count.wanted)
+            resets.fail(now, std::string(count.what) + ": " + std::to_string(got) + " seen, " +
+                                 std::to_string(count.wanted) + " expected");
+    }
+    if (!probe && options.tx_resets >= 0 && seen.requests != options.tx_resets)
+        resets.fail(now, std::to_string(seen.requests) + " transmit reset requests reached eth_tx, " +
+                             std::to_string(options.tx_resets) + " expected");
+    if (!probe && options.tx_waits >= 0 && seen.waited < options.tx_waits)
+        resets.fail(now, std::to_string(seen.waited) + " transmit resets waited for a frame in flight, " +
+                             std::to_string(options.tx_waits) + " expected");
+    if (!probe && options.tx_first_offer && seen.first_offers == 0)
+        resets.fail(now, "no port offered a transfer in the first cycle after a transmit reset");
+    std::string nearest = "none";
+    if (!seen.first_access_cycles.empty() && seen.first_access_cycles.back() >= 0) {
+        // the latest hold is the one that the scenario times its access for
+        const int64_t best = seen.first_access_cycles.back();
+        nearest = "cycle " + std::to_string(best);
+        if (!probe && options.first_access_cycles >= 0 && best > options.first_access_cycles)
+            resets.fail(now, "the first datapath register access after a hold came in clk_ref cycle " +
+                                 std::to_string(best) + ", the scenario needs cycle " +
+                                 std::to_string(options.first_access_cycles) + " or earlier");
+    } else if (!probe && options.first_access_cycles >= 0) {
+        resets.fail(now, "no datapath register access followed the latest datapath hold");
+    }
+    resets.detail = "transmit " + std::to_string(seen.ended[0]) + " (" + std::to_string(seen.waited) +
+                    " after a frame in flight), receive " + std::to_string(seen.ended[1]) +
+                    ", clk_rx " + std::to_string(seen.ended[2]) + ", datapath " + std::to_string(seen.ended[3]) +
+                    " ended; " + std::to_string(seen.first_offers) + " first-cycle offers (" +
+                    std::to_string(seen.answer_offers) + " answers); " + std::to_string(seen.slave_answers) +
+                    " datapath register answers, " + std::to_string(seen.slave_refused) +
+                    " DOMAIN_IN_RESET, first access after the latest hold in " + nearest;
 
     // rates of the whole run
     const double live_span = (phy.live_last_ps - phy.live_first_ps) / 1e12;

@@ -173,6 +173,20 @@ module tb_top #(
     .plant_sample_skip (plant_sample_skip)
   );
 
+  // Drop the lock of PLL A for +pll_a_unlock_for_us at +pll_a_unlock_us,
+  // with the ADC clock running on.
+  initial begin
+    real unlock_us, unlocked_us;
+    if ($value$plusargs("pll_a_unlock_us=%f", unlock_us)) begin
+      if (!$value$plusargs("pll_a_unlock_for_us=%f", unlocked_us)) unlocked_us = 10.0;
+      /* verilator lint_off ZERODLY */
+      #(unlock_us * 1us);
+      /* verilator lint_on ZERODLY */
+      $display("[tb] %0.1f us  PLL A loses lock for %0.1f us", $realtime / 1us, unlocked_us);
+      dut.pll_a.drop_lock(unlocked_us);
+    end
+  end
+
   // taps: bit 0 ADC samples, bit 1 SPI frames, bit 2 deskew codes
 `ifdef __ICARUS__
   assign bench_taps = 8'b0000_0000;
@@ -265,6 +279,122 @@ module tb_top #(
   always @(posedge dut.clk_ref)
     if (dut.deskew_write)
       for (int lane = 0; lane < 14; lane++) tb_deskew_code(lane, int'(dut.deskew_trained[lane]));
+
+  // Watch the resets of single domains for the harness. Domains are 0 the
+  // transmit frame pipeline, 1 the receive frame pipeline, 2 clk_rx
+  // (power-up and PHY reset) and 3 the datapath hold in clk_ref. Each edge
+  // is passed with the clock cycles that the reset lasted.
+  import "DPI-C" function void tb_reset_edge(input int domain, input int asserted, input int cycles);
+  import "DPI-C" function void tb_reset_request(input int domain, input int busy);
+  import "DPI-C" function void tb_port_in_reset(input int domain, input int ports);
+  import "DPI-C" function void tb_first_cycle(input int domain, input int offered, input int taken);
+  import "DPI-C" function void tb_answer_handed();
+  import "DPI-C" function void tb_first_taken(input int taken, input int cycles);
+  import "DPI-C" function void tb_register_request(input int slave, input int held);
+  import "DPI-C" function void tb_register_answer(input int slave, input int status, input int held_at_request,
+                                                  input int held_now);
+
+  bit tx_reset_seen, rx_reset_seen, rx_domain_seen, hold_seen, tx_after;
+  bit plant_ports, plant_fifo;
+  int tx_reset_cycles, rx_reset_cycles, rx_domain_cycles, hold_cycles, tx_since;
+  bit [7:0] held_at_request;
+
+  initial begin
+    tx_reset_seen    = 1'b0;
+    rx_reset_seen    = 1'b0;
+    rx_domain_seen   = 1'b1;
+    hold_seen        = 1'b1;
+    tx_after         = 1'b0;
+    tx_reset_cycles  = 0;
+    rx_reset_cycles  = 0;
+    rx_domain_cycles = 0;
+    hold_cycles      = 0;
+    tx_since         = -1;
+    held_at_request  = '0;
+  end
+
+  // The planted faults reset_ports and reset_fifo turn the port rules
+  // around, so that a closed port counts as a fault.
+  initial begin
+    string plant;
+    if (!$value$plusargs("plant=%s", plant)) plant = "none";
+    plant_ports = plant == "reset_ports";
+    plant_fifo  = plant == "reset_fifo";
+  end
+
+  // transmit side: echo and stream ports stay closed in the reset, and the
+  // ports that offer a byte in the first cycle after it are passed on
+  logic [5:0] tx_offered, tx_taken;
+
+  assign tx_offered = {dut.ethernet.snap_valid, dut.ethernet.grid_valid, dut.ethernet.live_valid,
+                       dut.ethernet.echo_valid, dut.ethernet.answer_valid, dut.ethernet.status_valid};
+  assign tx_taken   = tx_offered & {dut.ethernet.snap_ready, dut.ethernet.grid_ready, dut.ethernet.live_ready,
+                                    dut.ethernet.echo_ready, dut.ethernet.answer_ready, dut.ethernet.status_ready};
+
+  always @(posedge dut.clk_eth) begin
+    if (dut.ethernet.tx_pipeline_reset) tb_reset_request(0, 0);
+    if (dut.ethernet.answer_valid && dut.ethernet.answer_ready && dut.ethernet.answer_last) tb_answer_handed();
+    if (dut.ethernet.pipeline_reset) begin
+      if (!tx_reset_seen) tb_reset_edge(0, 1, 0);
+      tx_reset_cycles <= tx_reset_seen ? tx_reset_cycles + 1 : 1;
+      if (({dut.ethernet.snap_ready, dut.ethernet.grid_ready, dut.ethernet.live_ready, dut.ethernet.echo_ready} != 0)
+          != plant_ports)
+        tb_port_in_reset(0, int'({dut.ethernet.snap_ready, dut.ethernet.grid_ready, dut.ethernet.live_ready,
+                                  dut.ethernet.echo_ready}));
+    end else if (tx_reset_seen) begin
+      tb_reset_edge(0, 0, tx_reset_cycles);
+    end
+    if (tx_after) tb_first_cycle(0, int'(tx_offered), int'(tx_taken));
+
+    // count the cycles until a port that waited through the reset takes a byte
+    if (tx_after) tx_since <= tx_taken != 0 || tx_offered == 0 ? -1 : 1;
+    else if (tx_since >= 0) tx_since <= tx_taken != 0 ? -1 : tx_since + 1;
+    if (tx_taken != 0 && (tx_after || tx_since >= 0)) tb_first_taken(int'(tx_taken), tx_after ? 0 : tx_since);
+    tx_after      <= tx_reset_seen && !dut.ethernet.pipeline_reset;
+    tx_reset_seen <= dut.ethernet.pipeline_reset;
+  end
+
+  // receive side: no byte enters the frame FIFO while its writer is in reset
+  always @(posedge dut.clk_rx) begin
+    if (dut.receive.pipeline_request) tb_reset_request(1, int'(!dut.receive.mac_idle));
+    if (dut.receive.rst_pipeline && (dut.receive.byte_valid != plant_fifo)) tb_port_in_reset(1, 1);
+    if (dut.receive.pipeline_reset) begin
+      if (!rx_reset_seen) tb_reset_edge(1, 1, 0);
+      rx_reset_cycles <= rx_reset_seen ? rx_reset_cycles + 1 : 1;
+    end else if (rx_reset_seen) begin
+      tb_reset_edge(1, 0, rx_reset_cycles);
+    end
+    rx_reset_seen <= dut.receive.pipeline_reset;
+    if (dut.rst_rx) begin
+      if (!rx_domain_seen) tb_reset_edge(2, 1, 0);
+      rx_domain_cycles <= rx_domain_seen ? rx_domain_cycles + 1 : 1;
+    end else if (rx_domain_seen) begin
+      tb_reset_edge(2, 0, rx_domain_cycles);
+    end
+    rx_domain_seen <= dut.rst_rx;
+  end
+
+  // datapath hold, and the answers of the clk_adc and clk_sram register
+  // slaves, which must say DOMAIN_IN_RESET exactly while the hold is set
+  always @(posedge dut.clk_ref) begin
+    if (dut.datapath_hold) begin
+      if (!hold_seen) tb_reset_edge(3, 1, 0);
+      hold_cycles <= hold_seen ? hold_cycles + 1 : 1;
+    end else if (hold_seen) begin
+      tb_reset_edge(3, 0, hold_cycles);
+    end
+    hold_seen <= dut.datapath_hold;
+    for (int s = int'(register_map_pkg::SLAVE_DESKEW); s <= int'(register_map_pkg::SLAVE_SNAPSHOT); s++) begin
+      bit held;
+      held = dut.slave_request_valid[s] ? dut.datapath_hold : held_at_request[s];
+      if (dut.slave_request_valid[s]) begin
+        held_at_request[s] <= dut.datapath_hold;
+        tb_register_request(s, int'(dut.datapath_hold));
+      end
+      if (dut.slave_answer_valid[s])
+        tb_register_answer(s, int'(dut.slave_answer_status[s]), int'(held), int'(dut.datapath_hold));
+    end
+  end
 
   always @(posedge dut.clk_dp) begin
     for (int r = 0; r < NUM_RASTERS; r++) begin

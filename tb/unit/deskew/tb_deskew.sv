@@ -394,8 +394,9 @@ module tb_deskew;
     check_codes('0, "after a dropout");
     watch_samples(WATCH_DATA, 2000, "ordinary data after a dropout");
 
-    // A datapath reset in the middle of a sweep switches the pattern off,
-    // and the training runs again from the start after the reset.
+    // A datapath reset in the middle of a sweep switches the pattern off and
+    // drops the training. The cells take the kept codes, and the next
+    // request trains from the start.
     $display("deskew: datapath reset during training");
     frames = adc.frames.size();
     @(negedge clk_ref);
@@ -408,14 +409,28 @@ module tb_deskew;
     check(!adc_pattern, "test pattern off after the reset cut the sweep");
     @(negedge clk_ref);
     datapath_hold = 1'b0;
-    wait_training(3_000, value);
-    check(value[13:0] == '0, $sformatf("DESKEW_STATUS 0x%04h after a cut training", value[15:0]));
-    check(writes_back == 2, "codes written back once by the training after the cut");
-    check(adc.frames.size() == frames + 4 && adc.frames[frames + 1] == 24'h000d00,
-          "pattern switched off at the cut and again after the new sweep");
-    pattern_words(frames + 2, "training after a cut");
-    check_codes('0, "training after a cut");
+    #20us;
+    @(negedge clk_ref);
+    access(BUS_READ, ADDRESS_STATUS, '0, status, value);
+    check(status == OP_OK && value[15:0] == 16'h4000,
+          $sformatf("DESKEW_STATUS 0x%04h 20 us after a cut training, expected 0x4000", value[15:0]));
+    check(writes_back == 1, "no codes written back after the cut");
+    check(adc.frames.size() == frames + 2 && adc.frames[frames + 1] == 24'h000d00,
+          "pattern switched off at the cut and not switched on again");
+    check_codes('0, "kept after a cut");
     watch_samples(WATCH_DATA, 2000, "ordinary data after a cut training");
+
+    $display("deskew: training requested again after the cut");
+    frames = adc.frames.size();
+    @(negedge clk_ref);
+    access(BUS_WRITE, ADDRESS_CONTROL, 32'h1, status, value);
+    wait_training(3_000, value);
+    check(value[15:0] == 16'h0000, $sformatf("DESKEW_STATUS 0x%04h after the training that followed a cut",
+                                             value[15:0]));
+    check(writes_back == 2, "codes written back once by the requested training");
+    pattern_words(frames, "training after a cut");
+    check_codes('0, "training after a cut");
+    watch_samples(WATCH_DATA, 2000, "ordinary data after the new training");
 
     // a lane with no eye fails and the others train again
     $display("deskew: lane 9 without an eye");

@@ -131,7 +131,7 @@ module tb_deskew_smoke
   logic [31:0] reg_answer_data;
   logic        adc_ready = 1'b0, adc_word_request, adc_word_done = 1'b0;
   logic [23:0] adc_word;
-  logic        sample_valid;
+  logic        sample_valid, sample_gap;
   adc_sample_t sample;
   logic [31:0] c0;
 
@@ -147,6 +147,7 @@ module tb_deskew_smoke
     .rst_dp              (rst_dp),
     .sample_valid        (sample_valid),
     .sample              (sample),
+    .sample_gap          (sample_gap),
     .c0                  (c0),
     .clk_ref             (clk_ref),
     .rst_ref             (rst_ref),
@@ -198,9 +199,17 @@ module tb_deskew_smoke
   logic [13:0] last_i;
   time         last_sample_at, gap_start, longest_gap;
 
-  // measure the longest pause in the sample stream
+  // measure the longest pause in the sample stream, and count the samples
+  // that the capture marks as following withheld samples
+  int  gap_flags = 0;
+  time gap_flag_at;
+
   always @(posedge clk_dp)
     if (sample_valid) begin
+      if (sample_gap) begin
+        gap_flags++;
+        gap_flag_at = $time;
+      end
       if ($time - last_sample_at > longest_gap) begin
         longest_gap = $time - last_sample_at;
         gap_start   = last_sample_at;
@@ -332,7 +341,7 @@ module tb_deskew_smoke
   endtask
 
   initial begin
-    int          writes, words, samples, loadn;
+    int          writes, words, samples, loadn, flags;
     logic [31:0] status_value;
     op_status_t  status;
 
@@ -436,6 +445,7 @@ module tb_deskew_smoke
     writes  = write_backs;
     words   = spi_words.size();
     samples = dp_samples;
+    flags   = gap_flags;
     longest_gap = 0;
     if (plant_leak) force dut.capture_enable = 1'b1;
     expect_access(BUS_WRITE, 16'h004e, 1, OP_OK, 0);
@@ -448,10 +458,14 @@ module tb_deskew_smoke
     repeat (1000) @(negedge clk_ref);
     check(dp_samples - samples > 500, "samples did not resume after training");
     $display("deskew_smoke: samples stopped for %0d ns from %0d ns", longest_gap, gap_start);
+    check(gap_flags - flags == 1 && gap_flag_at == gap_start + longest_gap,
+          $sformatf("%0d samples marked after a gap during the training, expected the one at %0d ns",
+                    gap_flags - flags, gap_start + longest_gap));
     expect_cells("while running");
 
-    // a reset in the middle of the sweep switches the pattern off and
-    // trains again after the reset
+    // A reset in the middle of the sweep switches the pattern off, and the
+    // cells take the kept codes at once. No training runs until the next
+    // request, which trains from the start.
     step_phase("training cut by a datapath reset");
     writes = write_backs;
     words  = spi_words.size();
@@ -459,13 +473,26 @@ module tb_deskew_smoke
     repeat (5000) @(negedge clk_ref);
     check(write_backs == writes, "training ended before the reset");
     hold_for(40);
-    expect_access(BUS_READ, 16'h004f, 0, OP_OK, 32'h0000_a000);
-    expect_training(writes, "cut");
-    expect_words(words, '{24'h000d04, 24'h000d00, 24'h000d04, 24'h000d00}, "cut");
     repeat (1000) @(negedge clk_ref);
+    check(sample_seen && first_sample_at - released_at < 20_000,
+          sample_seen ? $sformatf("first sample %0d ns after the release that cut the training, expected within 20 us",
+                                  first_sample_at - released_at)
+                      : "no sample within 40 us of the release that cut the training");
+    check(write_backs == writes, "the cut training ran again after the reset");
+    expect_words(words, '{24'h000d04, 24'h000d00}, "cut");
+    expect_access(BUS_READ, 16'h004f, 0, OP_OK, 32'h0000_6000);
     expect_cells("cut");
-    expect_access(BUS_READ, 16'h004f, 0, OP_OK, 32'h0000_2000);
     check(!pattern_on, "the ADC was left in test-pattern mode");
+
+    step_phase("training requested again after the cut");
+    words = spi_words.size();
+    expect_access(BUS_WRITE, 16'h004e, 1, OP_OK, 0);
+    expect_access(BUS_READ,  16'h004f, 0, OP_OK, 32'h0000_a000);
+    expect_training(writes, "after the cut");
+    expect_words(words, '{24'h000d04, 24'h000d00}, "after the cut");
+    repeat (1000) @(negedge clk_ref);
+    expect_cells("after the cut");
+    expect_access(BUS_READ, 16'h004f, 0, OP_OK, 32'h0000_2000);
 
     // one answer for every request
     repeat (20) @(negedge clk_ref);

@@ -12,6 +12,12 @@ module tb_sequencer
   localparam int TUNER_CYCLES   = 140;
   localparam int ADC_CYCLES     = 220;
 
+  // The last raster's first update follows event 1 by the fill of the first
+  // block and a round of visits, so RESTART_UPDATE must stay this far below
+  // the 2 ms limit.
+  localparam int LAST_UPDATE_US = NUM_RASTERS == 22 ? 339 : 326;
+  localparam int UPDATE_LIMIT_US = 2000 - LAST_UPDATE_US;
+
   // clocks
   logic clk_ref = 1'b0, clk_eth = 1'b0, clk_adc = 1'b0, clk_dp = 1'b0;
   logic adc_on  = 1'b0;
@@ -142,6 +148,8 @@ module tb_sequencer
   logic [31:0] tuner_word;
   int          tuner_wait = -1, adc_wait = -1, adc_runs = 0;
   logic [31:0] tuner_sent[$], tuner_since_adc[$];
+  int          tuner_frame = -1;
+  bit          tuner_during_dwell;
 
   always @(posedge clk_ref) begin
     tuner_done       <= tuner_wait == 0;
@@ -149,6 +157,8 @@ module tb_sequencer
     if (tuner_wait >= 0) tuner_wait <= tuner_wait - 1;
     if (adc_wait >= 0)   adc_wait   <= adc_wait - 1;
     if (tuner_request) begin
+      tuner_frame        = frame_now;
+      tuner_during_dwell = running_started && !running_ended;
       tuner_wait <= TUNER_CYCLES;
       tuner_sent.push_back(tuner_word);
       tuner_since_adc.push_back(tuner_word);
@@ -390,7 +400,7 @@ module tb_sequencer
 
   // checks
   int passed = 0, failed = 0, max_errors = 1000;
-  bit bad_input;
+  bit bad_input, slow_restart, bad_retune;
 
   function automatic void check(input bit ok, input string what);
     if (ok) begin
@@ -536,7 +546,11 @@ module tb_sequencer
     int          expected_walk[$];
     logic [31:0] status;
 
-    bad_input = $test$plusargs("bad_input");
+    bad_input    = $test$plusargs("bad_input");
+    slow_restart = $test$plusargs("slow_restart");
+    bad_retune   = $test$plusargs("bad_retune");
+    if (slow_restart) $display("tb_sequencer: bad input, entry 3 settles for 1,300 us");
+    if (bad_retune) $display("tb_sequencer: bad input, the endless dwell expected to end before the retune");
     if ($value$plusargs("max_errors=%d", max_errors)) ;
     if (bad_input) $display("tb_sequencer: bad input, entry 4 expected after entry 3");
 
@@ -619,6 +633,7 @@ module tb_sequencer
     // programmed again, and the cut dwell's entry restarts under the next
     // number.
     begin_scenario("dropout and restart");
+    if (slow_restart) write_entry(3, 32'h0000_0103, 32'h7000_0003, 3, 1300);
     write_one(16'h0003, 32'd3);
     write_one(16'h0004, 32'd3);
     write_one(16'h0002, 32'd0);
@@ -655,7 +670,9 @@ module tb_sequencer
       check(int'(update_us) >= int'((started_at - returned_at) / 1000.0) - 3 &&
             int'(update_us) <= int'((started_at - returned_at) / 1000.0) + 1,
             $sformatf("RESTART_UPDATE %0d us", update_us));
-      check(update_us < 32'd2000, "restart slower than 2 ms");
+      check(int'(update_us) <= UPDATE_LIMIT_US,
+            $sformatf("RESTART_UPDATE %0d us is over the %0d us that leave %0d us for the last raster's first update",
+                      update_us, UPDATE_LIMIT_US, LAST_UPDATE_US));
     end
     end_scenario();
 
@@ -735,6 +752,50 @@ module tb_sequencer
     end
     write_one(16'h0002, 32'd0);
     report_latency = 60;
+    end_scenario();
+
+    // Setting run again during an endless dwell retunes at once. The dwell
+    // runs on until the new dwell's n_dwell and takes retuned samples.
+    begin_scenario("run set again during an endless dwell");
+    write_entry(5, 32'h0000_0105, 32'h7000_0005, 5, 50);
+    write(16'h1000 + 16'd22, word_2(0));
+    finish_request();
+    write_entry(6, 32'h0000_0106, 32'h7000_0006, 6, 200);
+    write_one(16'h0003, 32'd5);
+    write_one(16'h0004, 32'd5);
+    write_one(16'h0002, 32'd1);
+    wait_loads(1, 3_000);
+    wait (running_started);
+    write_one(16'h0002, 32'd0);
+    #3_000_000;
+    begin
+      int number, ended_at;
+      expect_loads("endless", '{5});
+      check(running_started && !running_ended, "the endless dwell ended with run clear");
+      number = int'(current_dwell);
+      tuner_sent.delete();
+      write_one(16'h0003, 32'd6);
+      write_one(16'h0004, 32'd6);
+      write_one(16'h0002, 32'd1);
+      wait_loads(1, 3_000);
+      ended_at = -1;
+      for (int waited = 0; waited < 200_000 && ended_at < 0; waited++) begin
+        @(posedge clk_dp);
+        if (dwell_ended && int'(end_dwell) == number) ended_at = int'(end_sample);
+      end
+      expect_loads("set again", '{6});
+      check(tuner_sent.size() == 1 && tuner_sent[0] == 32'h7000_0006, "tuner word of entry 6");
+      $display("tb_sequencer: tuner word sent in frame %0d, dwell %0d ended at sample %0d", tuner_frame, number,
+               ended_at);
+      check(ended_at >= 0, $sformatf("dwell %0d did not end at the new dwell's start", number));
+      if (bad_retune)
+        check(!tuner_during_dwell && ended_at <= tuner_frame,
+              $sformatf("dwell %0d still ran when the tuner word was sent", number));
+      else
+        check(tuner_during_dwell && ended_at > tuner_frame,
+              $sformatf("tuner word in frame %0d, dwell %0d ended at %0d", tuner_frame, number, ended_at));
+    end
+    write_one(16'h0002, 32'd0);
     end_scenario();
 
     $display("tb_sequencer: %0d checks passed, %0d failed", passed, failed);

@@ -27,6 +27,7 @@ module tb_snapshot;
   localparam int CAUSE_REGISTER   = 1;
   localparam int CAUSE_PPS        = 2;
   localparam int CAUSE_CLOCK_LOSS = 4;
+  localparam int CAUSE_STOP       = 8;
 
   // clocks, clk_dp and clk_sram gated by PLL A
   logic clk_ref = 1'b0, clk_eth = 1'b0, clk_dp = 1'b0, clk_sram = 1'b0;
@@ -149,10 +150,12 @@ module tb_snapshot;
   endfunction
 
   // ADC samples, one every three clk_dp cycles
-  bit          adc_running = 1'b1;
+  // The capture marks the first sample after samples it withheld, as after
+  // a deskew training, with sample_gap.
+  bit          adc_running = 1'b1, gap_next = 1'b0;
   int          sample_count = 0;
   int          sample_phase = 0;
-  logic        sample_valid = 1'b0;
+  logic        sample_valid = 1'b0, sample_gap = 1'b0;
   adc_sample_t sample;
 
   always @(posedge clk_dp) begin
@@ -164,6 +167,8 @@ module tb_snapshot;
       sample_valid <= sample_phase == 0;
       if (sample_phase == 0) begin
         sample       <= sample_of(sample_count);
+        sample_gap   <= gap_next;
+        gap_next     = 1'b0;
         sample_count <= sample_count + 1;
       end
     end
@@ -200,6 +205,7 @@ module tb_snapshot;
     .rst_dp              (rst_dp),
     .sample_valid        (sample_valid),
     .sample              (sample),
+    .sample_gap          (sample_gap),
     .clk_sram            (clk_sram),
     .rst_sram            (rst_sram),
     .sram_a              (sram_a),
@@ -315,7 +321,7 @@ module tb_snapshot;
   task automatic status_expect(input int state, input int cause);
     logic [31:0] value;
     read_expect(SNAP_STATUS, OP_OK, value);
-    check(value[2:0] === 3'(state) && (cause < 0 || value[5:3] === 3'(cause)),
+    check(value[2:0] === 3'(state) && (cause < 0 || value[6:3] === 4'(cause)),
           $sformatf("SNAP_STATUS 0x%0h, expected state %0d cause %0d", value, state, cause));
   endtask
 
@@ -350,7 +356,7 @@ module tb_snapshot;
   bit          record_open = 1'b0;    // the ring may write
   bit          segment_open = 1'b0;   // the next word continues the segment
   bit          record_started = 1'b0;
-  bit          after_clock_loss = 1'b0;
+  bit          after_clock_loss = 1'b0, after_training = 1'b0;
   bit          stray_phase = 1'b0;
   int          stray_allowance = 0;
   int          arm_sample = 0, highest_sample = -1;
@@ -443,6 +449,10 @@ module tb_snapshot;
         if (after_clock_loss)
           check(flags[7] == !plant_dropout,
                 $sformatf("first word after the clock returned (0x%06h) has dropout flag %b", address, flags[7]));
+        if (after_training)
+          check(flags[7] == 1'b1,
+                $sformatf("first word after the training gap (0x%06h) has dropout flag %b", address, flags[7]));
+        after_training = 1'b0;
         $display("tb_snapshot: ring goes on at 0x%06h with sample %0d, %0d samples lost, dropout flag %b",
                  address, number, number - last_sample - 1, flags[7]);
       end
@@ -687,6 +697,7 @@ module tb_snapshot;
     record_started     = 1'b0;
     segment_open       = 1'b0;
     after_clock_loss   = 1'b0;
+    after_training     = 1'b0;
     arm_sample         = sample_count;
     record_open        = 1'b1;
     write_expect(SNAP_CONTROL, 32'd1, OP_OK);
@@ -761,7 +772,7 @@ module tb_snapshot;
     #1;
     if (plant_first) state++;
     check(!outstanding && answer_status == OP_OK && answer_data[2:0] === 3'(state) &&
-          (cause < 0 || answer_data[5:3] === 3'(cause)),
+          (cause < 0 || answer_data[6:3] === 4'(cause)),
           $sformatf("status read in the first cycle after the hold: %s 0x%0h, expected state %0d",
                     answer_status.name(), answer_data, state));
     outstanding = 1'b0;
@@ -908,6 +919,64 @@ module tb_snapshot;
     register_trigger();
     expect_stop(CAUSE_REGISTER);
     readback((segment_address[segment_address.size() - 1] - 400 + RING_WORDS) % RING_WORDS, 800);
+
+    // Samples withheld by a deskew training leave no reset behind, so only
+    // sample_gap marks the first word after them.
+    case_name = "training gap";
+    $display("tb_snapshot: case %s", case_name);
+    arm(1, 1500);
+    wait_samples(1500);
+    @(negedge clk_dp);
+    adc_running = 1'b0;
+    #20000;
+    @(negedge clk_dp);
+    segment_open   = 1'b0;
+    after_training = 1'b1;
+    sample_count   = sample_count + 600;
+    gap_next       = 1'b1;
+    adc_running    = 1'b1;
+    wait_samples(1000);
+    check(!after_training, "no word written after the training gap");
+    register_trigger();
+    expect_stop(CAUSE_REGISTER);
+    readback((segment_address[segment_address.size() - 1] - 300 + RING_WORDS) % RING_WORDS, 600);
+
+    // With SNAP_TRIGGER_SOURCE bit 0 clear the register trigger does nothing,
+    // and only the stop bit ends the ring.
+    case_name = "register stop";
+    $display("tb_snapshot: case %s", case_name);
+    write_expect(SNAP_CONTROL, 32'd4, OP_OK);
+    status_expect(STATE_STOPPED, CAUSE_REGISTER);
+    arm(4, 1048576);
+    wait_samples(1500);
+    register_trigger();
+    wait_samples(200);
+    status_expect(STATE_RUNNING, 0);
+    write_expect(SNAP_CONTROL, 32'd1, OP_BUSY);
+    write_expect(SNAP_CONTROL, 32'd7, OP_OK);
+    record_open = 1'b0;
+    status_expect(STATE_STOPPED, CAUSE_STOP);
+    check(trigger_address < 0, "a word carries the trigger flag after a register stop");
+    read_value(SNAP_STOP_ADDRESS, 32'(21'(last_address + 1)), "SNAP_STOP_ADDRESS after the register stop");
+    wait_samples(500);
+    stop_address = int'(last_address) + 1;
+    start_readback((stop_address - 1500 + RING_WORDS) % RING_WORDS, 1500);
+    #3000;
+    write_expect(SNAP_CONTROL, 32'd4, OP_BUSY);
+    wait_readback(400);
+    status_expect(STATE_STOPPED, CAUSE_STOP);
+
+    // a stop after the trigger cuts the post-trigger words short
+    arm(1, 1048576);
+    wait_samples(1000);
+    register_trigger();
+    wait_samples(500);
+    write_expect(SNAP_CONTROL, 32'd4, OP_OK);
+    record_open = 1'b0;
+    status_expect(STATE_STOPPED, CAUSE_REGISTER + CAUSE_STOP);
+    check(trigger_address >= 0 && post_words > 400 && post_words < post_count,
+          $sformatf("%0d post-trigger words before the stop", post_words));
+    read_value(SNAP_STOP_ADDRESS, 32'(21'(last_address + 1)), "SNAP_STOP_ADDRESS after the stop");
 
     // clock loss with bit 2 set: the ring stops with no post-trigger words
     case_name = "clock loss trigger";

@@ -33,7 +33,7 @@ module tb_snapshot_smoke;
   logic datapath_hold = 1'b1, clock_lost = 1'b0, retune = 1'b0;
 
   // design under test
-  logic        sample_valid = 1'b0;
+  logic        sample_valid = 1'b0, sample_gap = 1'b0;
   adc_sample_t sample;
 
   wire  [35:0] sram_dq;

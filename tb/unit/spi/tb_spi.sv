@@ -194,13 +194,18 @@ module tb_spi;
     check(flash.commands.size() == logged, $sformatf("%s: nothing sent to the flash", what));
   endtask
 
-  // The tail of the flash log must be the opcodes given, then status polls
-  // up to the last one, which shows the write finished.
-  task automatic check_write_sequence(input int start, input logic [7:0] opcode, input string what);
-    bit ok = flash.commands.size() >= start + 3 && flash.commands[start] == 8'h06
-             && flash.commands[start + 1] == opcode;
-    for (int k = start + 2; ok && k < flash.commands.size(); k++) ok &= flash.commands[k] == 8'h05;
-    check(ok, $sformatf("%s: write enable, opcode 0x%02h and status polls", what, opcode));
+  // The tail of the flash log must be write enable, the status read that
+  // shows its latch, the opcode given, then status polls up to the last one,
+  // which shows the write finished. An ignored write ends with write disable.
+  task automatic check_write_sequence(input int start, input logic [7:0] opcode, input string what,
+                                      input bit ignored = 1'b0);
+    int  polls_end = flash.commands.size() - int'(ignored);
+    bit  ok = polls_end >= start + 4 && flash.commands[start] == 8'h06
+              && flash.commands[start + 1] == 8'h05 && flash.commands[start + 2] == opcode;
+    for (int k = start + 3; ok && k < polls_end; k++) ok &= flash.commands[k] == 8'h05;
+    if (ignored) ok &= flash.commands[polls_end] == 8'h04;
+    check(ok, $sformatf("%s: write enable, status, opcode 0x%02h and status polls%s", what, opcode,
+                        ignored ? ", then write disable" : ""));
     check(!flash.write_in_progress, $sformatf("%s: flash idle at the end", what));
   endtask
 
@@ -421,6 +426,38 @@ module tb_spi;
     check(flash.programs == 1, "one program");
     check_write_sequence(start, 8'h02, "program");
 
+    // A protected block ignores the erase and keeps the latch set, so the
+    // command ends refused and is not counted.
+    $display("spi: erase ignored by a protected flash block");
+    flash.protect_start = 32'h500000;
+    flash.protect_end   = 32'h510000;
+    flash.write_byte(32'h500010, 8'h3c);
+    start = flash.commands.size();
+    write_ok(ADDRESS_FLASH_ADDRESS, 32'h500000);
+    flash_run(FLASH_ERASE, 400, "erase of a protected block");
+    check(flash.ignored == 1 && flash.read_byte(32'h500010) == 8'h3c, "protected byte kept");
+    check_write_sequence(start, 8'h20, "erase of a protected block", 1'b1);
+    check(!flash.write_enabled, "latch clear after the ignored erase");
+    read(ADDRESS_FLASH_STATUS, value);
+    check(value[2:1] == ($test$plusargs("bad_refusal") ? 2'b00 : 2'b11) && value[31:16] == 16'(completed),
+          $sformatf("FLASH_STATUS 0x%08h after the ignored erase, expected bits 2:1 set and %0d commands",
+                    value, completed));
+
+    // without the latch the program opcode is never sent
+    $display("spi: program with the write-enable latch held clear");
+    flash.ignore_write_enable = 1'b1;
+    start = flash.commands.size();
+    write_ok(ADDRESS_FLASH_ADDRESS, 32'h500100);
+    flash_run(FLASH_PROGRAM, 400, "program without the latch");
+    check(flash.commands.size() == start + 2 && flash.commands[start] == 8'h06 && flash.commands[start + 1] == 8'h05,
+          $sformatf("program without the latch: %0d frames, expected write enable and one status read",
+                    flash.commands.size() - start));
+    read(ADDRESS_FLASH_STATUS, value);
+    check(value[2:1] == 2'b11 && value[15:8] == 8'h00 && value[31:16] == 16'(completed),
+          $sformatf("FLASH_STATUS 0x%08h after the program without the latch", value));
+    flash.ignore_write_enable = 1'b0;
+    flash.protect_end         = 0;
+
     // refused commands
     $display("spi: refused commands");
     write_ok(ADDRESS_FLASH_ADDRESS, 32'h400201);
@@ -456,7 +493,7 @@ module tb_spi;
     completed++;
     check(flash.read_byte(32'h001234) == 8'hff, "fallback sector erased after FLASH_UNLOCK");
     read(ADDRESS_FLASH_STATUS, value);
-    check(!value[1], "FLASH_STATUS bit 1 cleared by the next command");
+    check(value[2:1] == 2'b00, "FLASH_STATUS bits 2:1 cleared by the next command");
     write_ok(ADDRESS_FLASH_ADDRESS, 32'h3fff00);
     flash_run(FLASH_PROGRAM, 400, "program of the fallback page");
     completed++;

@@ -147,8 +147,9 @@ module tb_spi_smoke;
   spi_frame_recorder #(.NAME("flash")) flash_bus (.sclk(flash_clock),    .cs_n(flash_cs_n),     .mosi(flash_d0));
 
   // Answer on d1 from the falling edge after the opcode or the address, as
-  // a serial NOR flash does. Byte a of the array reads a[7:0] ^ 0x5a. Erase
-  // and program keep the write-in-progress bit set for two status reads.
+  // a serial NOR flash does. Byte a of the array reads a[7:0] ^ 0x5a. Write
+  // enable sets the latch, and erase and program keep the write-in-progress
+  // bit set for two status reads and clear the latch with it.
   int          flash_bits;
   logic [31:0] flash_incoming;
   logic [7:0]  flash_opcode;
@@ -157,6 +158,7 @@ module tb_spi_smoke;
   logic [7:0]  flash_page [256];
   logic [7:0]  flash_value;
   int          flash_page_bytes = 0, flash_busy_reads = 0;
+  logic        flash_latch = 1'b0;
 
   assign flash_d1 = flash_drive ? flash_out : 1'bz;
 
@@ -171,7 +173,11 @@ module tb_spi_smoke;
 
   always @(posedge flash_cs_n) begin
     flash_drive = 1'b0;
-    if (flash_opcode == 8'h05 && flash_bits >= 16 && flash_busy_reads > 0) flash_busy_reads--;
+    if (flash_opcode == 8'h06 && flash_bits == 8) flash_latch = 1'b1;
+    if (flash_opcode == 8'h05 && flash_bits >= 16 && flash_busy_reads > 0) begin
+      flash_busy_reads--;
+      if (flash_busy_reads == 0) flash_latch = 1'b0;
+    end
     if ((flash_opcode == 8'h02 || flash_opcode == 8'h20) && flash_bits >= 32) flash_busy_reads = 2;
   end
 
@@ -196,7 +202,7 @@ module tb_spi_smoke;
         flash_out   = FLASH_ID_VALUE[31 - flash_bits];
       end else if (flash_opcode == 8'h05 && flash_bits >= 8) begin
         flash_drive = 1'b1;
-        flash_out   = flash_bits % 8 == 7 && flash_busy_reads > 0;
+        flash_out   = (flash_bits % 8 == 7 && flash_busy_reads > 0) || (flash_bits % 8 == 6 && flash_latch);
       end else if (flash_opcode == 8'h03 && flash_bits >= 32) begin
         flash_value = flash_byte(flash_address + 24'((flash_bits - 32) / 8));
         flash_drive = 1'b1;
@@ -457,11 +463,12 @@ module tb_spi_smoke;
     expect_write(16'h0080, 32'h40_0200, OP_OK);
     expect_write(16'h0081, 32'd4, OP_OK);
     wait_flash_idle();
-    check("flash frames after the program", flash_bus.frames, 7);
+    check("flash frames after the program", flash_bus.frames, 8);
     check_frame("flash", 2, 8, 64'h06, flash_bus.frame_bits[2], flash_bus.frame_value[2]);
-    check("flash program frame length", flash_bus.frame_bits[3], 32 + 2048);
-    check_frame("flash", 4, 16, 64'h0500, flash_bus.frame_bits[4], flash_bus.frame_value[4]);
-    check_frame("flash", 6, 16, 64'h0500, flash_bus.frame_bits[6], flash_bus.frame_value[6]);
+    check_frame("flash", 3, 16, 64'h0500, flash_bus.frame_bits[3], flash_bus.frame_value[3]);
+    check("flash program frame length", flash_bus.frame_bits[4], 32 + 2048);
+    check_frame("flash", 5, 16, 64'h0500, flash_bus.frame_bits[5], flash_bus.frame_value[5]);
+    check_frame("flash", 7, 16, 64'h0500, flash_bus.frame_bits[7], flash_bus.frame_value[7]);
     check("flash program address", flash_address, 24'h40_0200);
     check("flash program bytes", flash_page_bytes, 256);
     for (int b = 0; b < 256; b++) begin
@@ -477,9 +484,10 @@ module tb_spi_smoke;
     expect_write(16'h0081, 32'd3, OP_OK);
     wait_flash_idle();
     expect_write(16'h0084, 32'h0, OP_OK);
-    check("flash frames after the erase", flash_bus.frames, 12);
-    check_frame("flash", 7, 8, 64'h06, flash_bus.frame_bits[7], flash_bus.frame_value[7]);
-    check_frame("flash", 8, 32, 64'h2000_1000, flash_bus.frame_bits[8], flash_bus.frame_value[8]);
+    check("flash frames after the erase", flash_bus.frames, 14);
+    check_frame("flash", 8, 8, 64'h06, flash_bus.frame_bits[8], flash_bus.frame_value[8]);
+    check_frame("flash", 9, 16, 64'h0500, flash_bus.frame_bits[9], flash_bus.frame_value[9]);
+    check_frame("flash", 10, 32, 64'h2000_1000, flash_bus.frame_bits[10], flash_bus.frame_value[10]);
     expect_read(16'h0082, 32'h0004_0000);
 
     // reset in the middle of a tuner frame, then an access in its first cycle

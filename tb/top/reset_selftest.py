@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+"""Show that every reset check of the harness fails on a bad input."""
+
+import argparse
+import concurrent.futures
+import re
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "tools"))
+from run_scenario import bench_arguments  # noqa: E402
+
+SUMMARY = re.compile(r"^harness: (\d+) passed, (\d+) failed(?:, \d+ skipped)?$")
+SCENARIOS = {"receive": "reset_rx_pipeline", "transmit": "reset_tx_pipeline", "lock": "reset_pll_a_unlock"}
+
+# the held frame of reset_rx_pipeline, and the request of reset_pll_a_unlock
+# that reaches the register file in the first clk_ref cycle after the hold
+HELD_US = 2004.2
+TIMED_US = 3028.3
+
+
+def stimulus(name, folder, python):
+    """Host frames, bench settings and ADC samples of one scenario from the model."""
+    folder.mkdir(parents=True, exist_ok=True)
+    command = [python, "-m", "scanner_model", "stimulus", str(ROOT / "tests/cases" / f"{name}.toml"), "--c0", "0",
+               "--out", str(folder)]
+    print(f"reset-selftest: model stimulus for {name}", flush=True)
+    done = subprocess.run(command, capture_output=True, text=True, timeout=600, cwd=ROOT)
+    if done.returncode != 0:
+        raise SystemExit(f"reset-selftest: the model's stimulus for {name} failed:\n{done.stdout}{done.stderr}")
+    with open(folder / "bench.toml", "rb") as handle:
+        bench = tomllib.load(handle)["bench"]
+    return bench_arguments(bench)
+
+
+def moved(source, target, from_us, to_us):
+    """Copy a host file with the frame at from_us moved to to_us, kept in time order."""
+    lines = source.read_text().splitlines()
+    stamp = str(round(from_us * 1e6))
+    hits = [k for k, line in enumerate(lines) if line.split()[0] == stamp]
+    if len(hits) != 1:
+        raise SystemExit(f"reset-selftest: {source} holds {len(hits)} frames at {from_us} us")
+    fields = lines[hits[0]].split(" ", 1)
+    lines[hits[0]] = f"{round(to_us * 1e6)} {fields[1]}"
+    lines.sort(key=lambda line: int(line.split()[0]))
+    target.write_text("\n".join(lines) + "\n")
+    return target
+
+
+def run(binary, folder, arguments, name):
+    folder.mkdir(parents=True, exist_ok=True)
+    command = [binary, f"+out={folder}"] + arguments
+    print(f"reset-selftest: {name}: {' '.join(command[1:])}", flush=True)
+    done = subprocess.run(command, capture_output=True, text=True, timeout=900)
+    (folder / "harness.log").write_text(done.stdout + done.stderr)
+    failures = [line for line in done.stdout.splitlines() if line.startswith("[tb] FAIL")]
+    for line in failures:
+        print(f"reset-selftest: {name}| {line}", flush=True)
+    summary = [match for match in map(SUMMARY.match, done.stdout.splitlines()) if match]
+    return (int(summary[-1].group(2)) if summary else None), failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--jobs", type=int, default=4, help="harness runs at once")
+    parser.add_argument("--python", default=sys.executable)
+    args = parser.parse_args()
+    build = Path(args.build)
+
+    # stimulus of the three scenarios
+    bench, folders = {}, {}
+    for key, name in SCENARIOS.items():
+        folders[key] = build / "stimulus" / name
+        bench[key] = stimulus(name, folders[key], args.python)
+
+    def probe(key, until_us, host=None):
+        return ["+mode=probe", f"+probe_until_us={until_us}", f"+host={host or folders[key] / 'host.txt'}",
+                f"+clock={folders[key] / 'clock.txt'}"] + bench[key]
+
+    def full(key, cycles, host=None):
+        return ["+mode=full", f"+adc={folders[key] / 'adc.bin'}", f"+pps={folders[key] / 'pps.txt'}",
+                f"+adc_cycles={cycles}", "+c0=1", f"+host={host or folders[key] / 'host.txt'}",
+                f"+clock={folders[key] / 'clock.txt'}"] + bench[key]
+
+    late_held = moved(folders["receive"] / "host.txt", build / "host_held_late.txt", HELD_US, HELD_US + 5.0)
+    early_read = moved(folders["lock"] / "host.txt", build / "host_read_early.txt", TIMED_US, TIMED_US + 1.7)
+
+    # Each case is a name, the harness arguments and the failure it must
+    # print, or None for a run that must pass.
+    cases = [
+        ("receive reset up to the held frame", probe("receive", 2100.0), None),
+        ("receive reset of five cycles expected", probe("receive", 2100.0) + ["+plant=reset_cycles"],
+         "lasted 4 cycles, 5 expected"),
+        ("closed frame FIFO counted as a fault", probe("receive", 100.0) + ["+plant=reset_fifo"],
+         "entered the receive frame FIFO"),
+        ("held frame a byte late", probe("receive", 2100.0) + ["+plant=held_late"],
+         "ns after the receive reset ended"),
+        ("held frame due after the reset", full("receive", 70_000, late_held), "that never ended"),
+        ("two receive resets expected", full("receive", 70_000) + ["+rx_resets=2"],
+         "receive frame-pipeline resets: 1 seen, 2 expected"),
+        ("closed transmit ports counted as a fault", probe("transmit", 3560.0) + ["+plant=reset_ports"],
+         "in the transmit frame-pipeline reset"),
+        ("both transmit resets after a frame in flight", full("transmit", 141_000) + ["+tx_waits=2"],
+         "1 transmit resets waited for a frame in flight, 2 expected"),
+        ("first-cycle offer before any transmit reset",
+         full("transmit", 113_000) + ["+tx_resets=-1", "+tx_waits=-1", "+tx_first_offer=1"],
+         "no port offered a transfer"),
+        ("register answers of the other side of the hold", probe("lock", 3040.0) + ["+plant=reset_status"],
+         "while the datapath hold was set"),
+        ("first access late after the hold", full("lock", 98_000, early_read), "the scenario needs cycle 0"),
+    ]
+
+    def one(case):
+        name, arguments, wanted = case
+        failed, failures = run(args.binary, build / re.sub(r"\W+", "_", name), arguments, name)
+        return name, failed, failures, wanted
+
+    results = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        for name, failed, failures, wanted in pool.map(one, cases):
+            ok = failed is not None and (failed == 0) == (wanted is None) and \
+                (wanted is None or any("FAIL domain resets" in line and wanted in line for line in failures))
+            print(f"reset-selftest: {'PASS' if ok else 'FAIL'} {name}", flush=True)
+            results.append(ok)
+
+    passed = sum(results)
+    print(f"reset-selftest: {passed} passed, {len(results) - passed} failed", flush=True)
+    return 0 if passed == len(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -132,12 +132,15 @@ Each item is open, with its cause. Work goes on with all of them.
 - **Restart budget with a long ADC setup.** All 16 `ADC_SETUP` words and the
   tuner word take about 71 us of SPI, over the 60 us that the restart
   arithmetic allows; the two default words take about 14 us.
-- **RGMII receive hold.** The receive cells take the data with no input
-  delay, so the budget of *External interface timing* fails on hold for
-  any clock network delay above 0.85 ns, against an assumed 1.0 to 2.5 ns.
-  A fixed input delay on `rgmii_rxd` and `rgmii_rx_ctl` is the fix; the
-  testbench's PHY model has no clock network, so simulation does not show
-  it. The transmit side holds 0.14 ns on the assumed 0.6 ns skew.
+- **RGMII receive margin.** `rgmii_rxd` and `rgmii_rx_ctl` pass a fixed
+  `DELAYG` of code 67 (1.675 ns at an assumed 25 ps step) against the
+  assumed 1.0 to 2.5 ns clock network delay. The budget of *External
+  interface timing* then closes with only 0.039 ns of setup and 0.027 ns of
+  hold, because the window is just 0.066 ns wider than the assumed range.
+  The code must be recomputed from the data sheet's network delay and
+  step. The testbench's PHY model has no clock network, so simulation does
+  not show the hold fault. The transmit side holds 0.14 ns on the assumed
+  0.6 ns skew.
 - **Clock-tree skew.** The Trellis database has no delays for the clock
   tree, so the crossing check applies an assumed 0.600 ns between any two
   flops of one clock, in the worst sign, in place of the data sheet's
@@ -149,22 +152,25 @@ Each item is open, with its cause. Work goes on with all of them.
 - **Training during a dwell.** A `DESKEW_CONTROL` write stops the samples for
   about 0.63 ms, and the running dwell no longer matches the model. This is
   documented in the interface.
-- **Not wired:** `DATAPATH_STATUS` reads 0, the stream counts are not
-  readable as registers, and `rtl/top/io_only` (the stand-ins of
-  `make pins-pnr` and `make crossings-io`) lacks the ports of the new
-  units, so those two targets do not build.
+- **Not wired:** `DATAPATH_STATUS` reads 0, and the stream counts are not
+  readable as registers.
+- **I/O-only route.** `make pins-pnr` and `make crossings-io` build again,
+  with stand-ins for the four clk_dp signal-path units only, but both stop
+  at nextpnr because clk_eth misses 125 MHz (105 to 111 MHz on seed 1).
+  On the routed designs the PLL check and the crossing check pass when run
+  by hand (run record *I/O-only place and route with the real units*).
 - **Untested:** a bus read of the flash buffer in the same cycle as a
   program fetch; a dropout during deskew training; the flash model's
   address wrap; the readback across a ring wrap at the top level.
 - **Open rows of the review of the added units** (`doc/design_review.rst`,
   U1 to U15): a cut inside an interval's final pass is untested and its
-  partial ranker state is not cleared by rule (U1); a ring armed without
-  the register trigger cannot be stopped by register (U2); the FIFO packet
-  counts across one-sided resets are not yet stated and checked (U3); a
-  dropout during deskew training misses 2 ms (U5); `RESTART_UPDATE` stops
-  at event 1, not at the last raster's first update (U6); restarting the
-  walk during an endless dwell retunes inside it (U7); the status buffer
-  can drop an event 3 (U10); and U11 to U13 and U15.
+  partial ranker state is not cleared by rule (U1); the FIFO packet
+  counts across one-sided resets are not yet stated and checked (U3); the
+  status buffer can drop an event 3 (U10); and U11 and U15. Stated limits:
+  a dropout during the start-up deskew training misses 2 ms (U5),
+  `RESTART_UPDATE` is checked against 1,674 us because it stops at event 1
+  (U6), and restarting the walk during an endless dwell retunes inside it
+  (U7).
 - **Review rows without their top-level test.** The rows R10, F3, F4 (the
   device restart), F5, F6, F9, F12 (two open dwells), F14, F15, F16, F18
   (the run bit of an endless dwell) and F20 of `doc/design_review.rst`
