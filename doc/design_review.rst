@@ -101,7 +101,8 @@ findings are in the second table below.
      - major
      - The dwell status packet gives ``n_dwell`` and ``c0``, and the
        testbench aligns the model to them.
-     - ``tests/cases/top_ref_phase.toml``, not written yet
+     - ``tests/cases/top_ref_phase.toml`` (clk_ref started 20 ns later,
+       which moves ``c0`` by one cycle, grids and report bit for bit)
    * - R11a
      - The requantizer shift loaded at the dwell start scaled the first
        timings' history differently.
@@ -270,7 +271,9 @@ until the RTL follows the rule. F9 and F14 are kept as stated limits.
        other may have taken effect, so the host reads back, and a reset
        goes in a request of its own. Fixed in the specification. The
        Murphi model still has one operation per request.
-     - ``tests/cases/top_replay_partial_closed.toml``, not written yet
+     - ``tests/cases/top_replay_partial_closed.toml`` (a refused write
+       and then the reset bit, the reset issued once, and the retry
+       answered ``CLOSED`` with final number 1 and the success bit clear)
    * - F4
      - After a device restart the session counter starts again at 1. A
        retry from the old session 1 matches a new host's session 1 at
@@ -284,7 +287,10 @@ until the RTL follows the rule. F9 and F14 are kept as stated limits.
        counter skips 0 when it wraps.
      - ``make command-test`` (another nonce, and session 1 of a host from
        before the counter wrapped).
-       ``tests/cases/top_replay_device_restart.toml``, not written yet
+       ``tests/cases/top_replay_device_restart.toml`` (retries with the
+       old nonce before and after a new host opens session 1 get
+       ``CLOSED`` with the final number unknown and write nothing, and
+       the new host's request 1 runs)
    * - F5
      - After four newer opens a delayed copy of an open has a nonce that
        the device has forgotten, so it opens a session and closes the
@@ -293,14 +299,18 @@ until the RTL follows the rule. F9 and F14 are kept as stated limits.
      - The sentence is limited to the four sessions of the table. The
        owner learns of the loss from ``CLOSED`` and opens again. Fixed
        in the specification, and the RTL behaves so.
-     - ``tests/cases/top_replay_forgotten_nonce.toml``, not written yet
+     - ``tests/cases/top_replay_forgotten_nonce.toml`` (the delayed open
+       refused after three newer opens and served after four, and the
+       replaced owner's ``CLOSED`` with final number 1)
    * - F6
      - Sequence number 0 as the first request of a session repeats
        ``last = 0``, but no answer is stored.
      - minor
      - Sequence numbers run from 1, and 0 always gets ``RESYNC``. Fixed
        in the specification, and the RTL does this.
-     - ``tests/cases/top_replay_forgotten_nonce.toml``, not written yet
+     - ``tests/cases/top_replay_forgotten_nonce.toml`` (number 0 gets
+       ``RESYNC`` with last 0 as a session's first request and with
+       last 1 after request 1, and does not run)
    * - F7
      - The reset table cleared the ADC cycle counter with the clk_adc
        reset, and the dropout sequence started it at the reset release,
@@ -337,7 +347,9 @@ until the RTL follows the rule. F9 and F14 are kept as stated limits.
        comes at frame 0, 10 us after the release. The register accepts
        more, which is a known limit stated in the specification and the
        register table.
-     - ``tests/cases/top_dropout_long_settle.toml``, not written yet
+     - ``tests/cases/top_dropout_long_settle.toml`` (entry 0 rewritten to
+       1,190 us before a dropout in dwell 0, last raster's first update
+       1,932 us after the return with the assumed 1,000 us lock)
    * - F10
      - The crossing list had no row for the dwell settings, the dwell
        events, the status payloads into clk_eth, 1PPS into clk_ref, or
@@ -380,7 +392,9 @@ until the RTL follows the rule. F9 and F14 are kept as stated limits.
      - ``make dwell-control-test`` (dropout before and after the last
        report), ``make sequencer-smoke`` (a reset with two dwells open),
        ``tests/cases/top_dropout_after_dwell.toml``.
-       ``tests/cases/top_two_open_dwells.toml``, not written yet
+       ``tests/cases/top_two_open_dwells.toml`` (dwell 1 starts in the
+       block after dwell 0's interval 0 and the clock stops 50 us later,
+       and both invalid packets name dwell 2)
    * - F13
      - The pin plan said three pairs of bank 6 stay free. The device
        database shows 13 free pins, six pairs and W6.
@@ -396,7 +410,9 @@ until the RTL follows the rule. F9 and F14 are kept as stated limits.
      - minor
      - Stated as a known limit of the first release, because the model
        and the RTL share the handover rule.
-     - ``tests/cases/top_holdover_drift.toml``, not written yet
+     - none at the top level. Even with the testbench's 1 ms second, half
+       a second of drift takes 10 s of holdover at 50 ppm, against the
+       few milliseconds that a top-level scenario simulates
    * - F15
      - With ``DOMAIN_IN_RESET`` taken from a synchronized copy of the
        clk_dp reset, an access 80 to 120 ns after the release would
@@ -447,7 +463,8 @@ until the RTL follows the rule. F9 and F14 are kept as stated limits.
      - ``tests/cases/top_retunes.toml`` and ``top_back_to_back.toml`` (a
        load ends the running dwell, with no report for the cut interval).
        ``tests/cases/top_endless_stop.toml`` (the run bit cleared during
-       an endless dwell), not written yet
+       an endless dwell, which runs on with two intervals reported, then
+       set again, which ends it at the new load)
    * - F19
      - The model loads the reset dwell at frame 0 after every datapath
        reset, while the restart waited for SPI and the settle time and
@@ -470,8 +487,10 @@ until the RTL follows the rule. F9 and F14 are kept as stated limits.
        reported number is that count modulo 2^32. Fixed in the
        specification, and the search engine does this. The arithmetic
        document needs the same wording.
-     - ``frame_counter_wrap`` in ``make unit-tests``.
-       ``tests/cases/top_sample_wrap.toml``, not written yet
+     - ``frame_counter_wrap`` in ``make unit-tests``. No top-level
+       scenario, because the testbench cannot start the frame counter
+       near its wrap without a change to the RTL, and 2^32 samples take
+       35.8 min
    * - F21
      - A final-pass visit gives 4,608 bytes of grid data in 12 us, and
        the wire takes 9.9 us per packet, so one 512 x 36 RAM overflows.
@@ -514,11 +533,16 @@ work goes on with it.
      - blocker
      - The withdrawal is issued at the frame step that starts the new
        dwell, at least one cycle before that dwell's first descriptor,
-       and only when the cut interval is incomplete. Stated in the units
-       document. Open: a cut inside the final pass is not yet tested,
-       and the partial state of the rankers is not cleared by rule.
-     - ``tests/cases/top_retunes.toml``, ``top_back_to_back.toml``.
-       A cut inside the final pass has no test yet
+       and only when the cut interval is incomplete. Every interval's
+       first final visit starts at timing 0, so a scan that starts there
+       queues a drop item that empties the ranker's slots, behind every
+       entry of the cut interval. Both rules are stated in the units
+       document.
+     - ``tests/cases/top_retunes.toml``, ``top_back_to_back.toml``,
+       ``top_cut_final_pass.toml`` (a cut after timing 911 of the final
+       pass, which failed before the drop item with the cut interval's
+       peaks in the next report, and the cut interval's finalised cells
+       compared with the model)
    * - U2
      - With ``SNAP_TRIGGER_SOURCE`` bit 0 clear, an armed ring can be
        stopped only by a 1PPS edge or a clock loss, because a register

@@ -4,8 +4,9 @@ Floorplan
 nextpnr runs ``flow/floorplan.py`` before placement, because ``make pnr``
 passes it with ``--pre-place``. The script places the Ethernet side beside
 its pins, holds the timebase and the Ethernet synchronizer flops in small
-regions, and puts every other logic cell in a region of its own that
-covers the rest of the die. The regions split the logic sites between
+regions, puts every other logic cell in a region of its own that covers
+the rest of the die, and gives the seven block RAMs of each grid tile
+seven neighbouring sites of one block RAM row. The regions split the logic sites between
 them, so no two regions share a site. Coordinates are nextpnr tiles, with
 X growing to the right and Y growing downwards. The Ethernet region
 therefore lies at the lower right of the die, next to bank 3 (RGMII, MDIO,
@@ -45,7 +46,9 @@ tile fill is explained under Fill check.
    * - ethernet
      - X76 to X124, Y56 to Y93, less ethernet_sync
      - names beginning ``ethernet.``, ``receive.`` or ``commands.``
-       (eth_tx, eth_rx and the command engine)
+       (eth_tx, eth_rx and the command engine), and the clk_eth side of
+       the streams (``live.reader``, ``live.fifo``, ``grids.reader``,
+       ``grids.fifo``, ``snap.packets``, ``snap.readback_fifo``)
      - 8,590 of 12,712 (68%)
      - 930 of 1,589 (59%)
      - short clk_eth and clk_rx paths to the RGMII pins and PLL B
@@ -57,11 +60,24 @@ tile fill is explained under Fill check.
      - the other units, kept out of the three regions above
 
 The synchronizer rectangle lies inside the Ethernet rectangle, and its
-tiles are closed to the rest of the Ethernet side. The five block RAMs of
-the Ethernet side are held in the ethernet region.
-The block RAMs of the other units are not constrained, so they can use the
-two block RAM rows (Y70 and Y82) that cross the Ethernet rectangle.
-Multipliers, I/O cells, PLLs and clock buffers are never constrained.
+tiles are closed to the rest of the Ethernet side. Multipliers, I/O cells,
+PLLs and clock buffers are never constrained.
+
+Block RAM groups
+----------------
+
+The device has four block RAM rows (Y22, Y46, Y70 and Y82) of 52 sites.
+Without a constraint the placer spread the seven block RAMs of one grid
+tile along a whole row, and the tile's logic followed them, so the
+accumulator and ranker paths of one tile crossed the die. The script
+therefore cuts the rows into groups of seven neighbouring sites, left to
+right and row by row, skipping the sites inside the Ethernet rectangle,
+and gives tile ``k`` (cells named ``grid.g_raster[k].``) group ``k``. That
+gives seven groups each in Y22 and Y46 and four each in Y70 and Y82, 22 in
+all, so the second release's 22 tiles fit as well. Every other block RAM,
+the Ethernet side's among them, may use any site outside the groups (68
+sites for 46 block RAMs at 20 rasters). A tile's logic is not
+constrained; it follows its block RAMs.
 
 How cells are assigned
 ----------------------
@@ -127,7 +143,8 @@ All flip-flops of one tile share a clock and a set/reset net, so a region
 also needs whole tiles for each control set. The ``FF tiles`` line counts
 the tiles that the region's flip-flops need at eight to a tile for each
 control set, against the tiles of the region. The script stops nextpnr
-with an error when any count is above 85% of what its region offers, so an
+with an error when any count is above 85% of what its region offers
+(a tile's block RAM group is filled exactly and may reach 100%), so an
 overfull floorplan fails within the first minute instead of hanging in
 legalisation. The last line counts the clusters that were kept whole
 across two claiming regions.

@@ -619,6 +619,11 @@ has a default, and an unknown table or key is an error.
      - PLL A loses lock at this time for this long, with the ADC clock
        running on. The model counts it as one more datapath epoch
    * -
+     - ``ref_phase_ns``
+     - 13
+     - time of the first clk_ref edge, from 0 to below 40 ns. The ADC
+       clock starts at 100 ns
+   * -
      - ``tx_resets``, ``rx_resets``, ``rx_domain_resets``, ``datapath_holds``,
        ``tx_waits``, ``tx_first_offer``, ``first_access_cycles``
      - not checked
@@ -719,6 +724,30 @@ keeps the third report required for any ``c0`` up to 56,000.
      - the replay cases M1 to M3: a ``CLOSED`` answer with the final
        request's failure, a retry that arrives after the next request, and
        a restarted host whose old request is refused
+   * - ``top_replay_partial_closed``
+     - a refused write and the datapath reset bit in one request, the
+       session replaced, and the retry's ``CLOSED`` answer with final
+       number 1 and the success bit clear (F3)
+   * - ``top_replay_device_restart``
+     - retries of a host from before a device restart in a new session 1,
+       which get ``CLOSED`` and write nothing (F4)
+   * - ``top_replay_forgotten_nonce``
+     - a delayed open refused after three newer opens and served after
+       four, and sequence number 0 answered ``RESYNC`` (F5, F6)
+   * - ``top_endless_stop``
+     - an endless dwell of entry 1 that runs on through two intervals with
+       the run bit cleared, then is ended by the load that setting the bit
+       again starts (F18)
+   * - ``top_two_open_dwells``
+     - a clock stop 50 us after dwell 1 has started in the block that
+       ends dwell 0's interval 0, both dwells marked invalid with
+       replacement 2 (F12)
+   * - ``top_dropout_long_settle``
+     - a dropout after entry 0's settle time has been set to 1,190 us, the
+       restart within 2 ms at a 1,000 us lock (F9)
+   * - ``top_ref_phase``
+     - clk_ref started at 33 ns instead of 13 ns, two cells and one report
+       (R10)
 
 ``top_dropout_after_dwell`` sets ``intervals = 2``, so the runner builds a
 testbench variant with ``RESET_INTERVALS = 2``. A 1,000 us lock stands in
@@ -995,8 +1024,11 @@ report payload byte for byte, in order. A report datagram is one from port
 5000 to port 5001 that starts with the report magic, version and type, and
 other datagrams are ignored. An interval that ended less than 1 ms before the
 end of the run may be missing, because its report may still be on its way,
-but whatever was read of it must match. Each raster of each interval and
-each report count as one item.
+but whatever was read of it must match. An interval that a load cut inside
+its final pass is never reported, but the timings that it finalised before
+the cut (0 up to the cut) are read, and they must match too, with nothing
+missing or extra. Each raster of each interval and each report count as one
+item.
 
 With dropouts or host frames, the check also counts the epochs against the
 model (one item), and compares every dwell status packet (in any order
@@ -1141,8 +1173,9 @@ clk_adc and clk_sram register slaves with the hold at its request. Cycle 0
 after a hold is the first clk_ref cycle in which the hold is clear. For a
 loss of lock the wrapper calls ``drop_lock`` of the PLL model, which clears
 ``LOCK`` and locks again ``pll_lock_us`` after the given time while the
-outputs run on. Run the scenarios with ``make tb-resets``, which is kept
-out of CI because the four take about 5.5 minutes of CPU.
+outputs run on. Run the scenarios with ``make tb-resets``, which CI runs
+after the other scenarios on the same build. The four take about 5.5
+minutes of CPU.
 
 .. list-table::
    :header-rows: 1

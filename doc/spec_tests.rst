@@ -40,15 +40,15 @@ one of these rows.
    * - ``tests/cases/top_dropout_long_settle.toml``
      - a dropout with the entry's settle time at the limit of 1,190 us, the
        restart within 2 ms
-     - not written yet
+     - written
    * - ``tests/cases/top_two_open_dwells.toml``
      - a reset while one dwell waits for its last report and the next one
        runs, both marked invalid with the same replacement number
-     - not written yet
+     - written
    * - ``tests/cases/top_endless_stop.toml``
      - an endless dwell with run cleared, which runs on, then ended by a new
        load, with no report for the cut interval
-     - not written yet
+     - written
    * - ``tests/cases/top_snapshot_dropout.toml``
      - the ring on a planted ramp, a 5 ms dropout, the stop address and the
        65 ms before it read back word for word, once with the clock-loss
@@ -70,14 +70,14 @@ one of these rows.
    * - ``tests/cases/top_holdover_drift.toml``
      - short seconds and clk_ref far enough off that the counts drift apart
        by more than half a second, the stamps following the stated limit
-     - not written yet
+     - not written, because the drift takes about 10 s of simulated time
    * - ``tests/cases/top_back_to_back.toml``
      - dwells with zero settle and different shifts and ``B``
      - not written yet
    * - ``tests/cases/top_ref_phase.toml``
-     - one capture at two clk_ref phases gives the same reports after
-       alignment
-     - not written yet
+     - a capture with clk_ref at another phase matches the model once it is
+       aligned to ``c0`` and ``n_dwell`` of the status packet
+     - written
    * - ``tests/cases/top_requant_shift.toml``
      - two noise-only dwells with shifts 2 then 5, no peaks clustered at
        ``t < 254``
@@ -95,7 +95,7 @@ one of these rows.
      - not written yet
    * - ``tests/cases/top_sample_wrap.toml``
      - the sample counter preloaded just before its wrap
-     - not written yet
+     - not written, because the testbench cannot preload the counter
    * - ``tests/cases/top_register_resets.toml``
      - a datapath reset as the first request after power-up with one retry,
        exactly one reset and one answer, the open dwell marked invalid and
@@ -131,17 +131,17 @@ one of these rows.
      - a datapath reset and a refused write in one request, its answer lost,
        the session replaced, the retry's ``CLOSED`` answer with the final
        number equal to the request and the success bit clear
-     - not written yet
+     - written
    * - ``tests/cases/top_replay_device_restart.toml``
      - a request retried across a restart of the device, after another host
        has opened a session with the same number, which gets ``CLOSED`` and
        never runs
-     - not written yet
+     - written
    * - ``tests/cases/top_replay_forgotten_nonce.toml``
      - a delayed open arriving after four newer opens, which opens a session,
        and the replaced owner reopening after ``CLOSED``, and a request with
        sequence number 0 in a fresh session answered ``RESYNC``
-     - not written yet
+     - written
    * - ``tests/cases/top_dwell_table_race.toml``
      - a whole-entry rewrite in one request while the sequencer loads that
        entry, which must use the old or the new entry and never a mix

@@ -162,6 +162,29 @@ read of the tile passes the RAM address register. A ranker writes its
 result buffer only once the flag is clear (simulation flags a close that
 comes while it is set), so a read and a write never meet on one address.
 
+Intervals cut in their final pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ranker's slots are emptied by rule at the start of every interval's
+final scan. The final pass of an interval starts at its timing 0, and a
+visit holds fewer than 2,000 timings, so the first final visit of an
+interval is exactly the one whose scan starts at timing 0. The scanner
+queues a drop item ahead of that scan's cells, in the same candidate queue
+as the peaks and the close item, and the ranker empties its slots when the
+drop item leaves the queue. Every entry of the previous interval has been
+ranked by then, because the queue keeps its order.
+
+This matters when a load cuts an interval inside its final pass
+(``u = B - 1``), which is half of all cuts with ``B = 2``. The visits
+before the cut have been scanned and their peaks ranked, but no close item
+follows, because timing 1999 is never reached. Without the drop those peaks
+would be ranked into the new dwell's first report. The scanner's noise sums
+and its held ``v[0]`` and ``v[1]`` restart at timing 0 without help. The
+cut interval's descriptor is withdrawn (see `Interval descriptors`_), but its
+finalised timings, from 0 up to the cut, are still read. They appear on the
+grid tap, where the testbench compares them with the model, and on the grid
+stream.
+
 Host side
 ---------
 
@@ -368,6 +391,13 @@ frame kind when it starts. It then forms the IPv4 header checksum in five
 cycles and shifts the 42-byte header (34 bytes for ICMP) out of an
 eight-byte window ahead of the payload. An ARP reply is a
 42-byte header alone, which the MAC pads to the minimum frame.
+
+The three stream types come from units outside the Ethernet side, which
+may be placed across the die. Each enters ``eth_tx`` through a register
+slice of two entries that registers valid, data and ready and carries the
+payload length with every byte. The slices are reset only with ``clk_eth``
+itself, so they keep their bytes through a frame-pipeline reset as the
+stream sources do, and their readies are low while either reset runs.
 
 The IPv4 identification is a single counter from power-up that the framer
 takes at the start of each UDP or ICMP datagram, so consecutive datagrams

@@ -14,11 +14,21 @@ rectangles = {
     "ethernet": (76, 56, 124, 93),
 }
 units = {"pps_timebase.": "timebase", "ethernet.": "ethernet", "receive.": "ethernet",
-         "commands.": "ethernet"}
+         "commands.": "ethernet", "live.reader": "ethernet", "live.fifo": "ethernet",
+         "grids.reader": "ethernet", "grids.fifo": "ethernet", "snap.packets": "ethernet",
+         "snap.readback_fifo": "ethernet"}
 synchronizer = re.compile(r"\.(meta|settle)(_TRELLIS_FF_Q(_\d+)?)?$")
 
 # largest share of the sites or tiles of one region that its cells may need
 fill_limit = 0.85
+
+# Each grid tile keeps its seven block RAMs on seven neighbouring sites of
+# one block RAM row, taken left to right and row by row, and skipping the
+# sites inside the Ethernet rectangle. Spread over a whole row, a tile's
+# read-modify-write paths crossed the die. Every other block RAM may use
+# any site outside these groups.
+tile_ram = re.compile(r"^grid\.g_raster\[(\d+)\]\.")
+tile_rams = 7
 
 
 def claimed_region(name, kind):
@@ -90,6 +100,10 @@ order = list(rectangles)
 assignment = {}
 split = Counter()
 for members in clusters.values():
+    if len(members) == 1 and kinds[members[0]] == "DP16KD":
+        match = tile_ram.match(members[0])
+        assignment[members[0]] = "ram_tile%s" % match.group(1) if match else "ram_other"
+        continue
     claims = [(claimed_region(name, kinds[name]), kinds[name]) for name in members]
     registers = [region for region, kind in claims if region and kind == "TRELLIS_FF"]
     named = registers or [region for region, kind in claims if region]
@@ -108,7 +122,27 @@ for members in clusters.values():
 # one region and no region shares sites with another, because strict
 # legalisation never rips up a cell of a cluster: a region open to other
 # units fills with their clusters before its own cells are placed.
-regions = order + ["outside"]
+ram_sites = defaultdict(list)
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        x0, y0, x1, y1 = rectangles["ethernet"]
+        if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
+            ram_sites[location.y].append((location.x, location.z))
+ram_groups = []
+for row in sorted(ram_sites):
+    row_sites = sorted(ram_sites[row])
+    for first in range(0, len(row_sites) - tile_rams + 1, tile_rams):
+        ram_groups.append({(x, row, z) for x, z in row_sites[first:first + tile_rams]})
+tile_count = len({region for region in assignment.values() if region.startswith("ram_tile")})
+if tile_count > len(ram_groups):
+    raise RuntimeError("floorplan: %d grid tiles but %d block RAM groups" % (tile_count, len(ram_groups)))
+ram_group = {}
+for tile in range(tile_count):
+    for site in ram_groups[tile]:
+        ram_group[site] = "ram_tile%d" % tile
+
+regions = order + ["outside", "ram_other"] + ["ram_tile%d" % tile for tile in range(tile_count)]
 for region in regions:
     ctx.createRectangularRegion(region, 0, 0, -1, -1)
 sites = defaultdict(Counter)
@@ -118,6 +152,11 @@ for bel in ctx.getBels():
     if kind not in fabric:
         continue
     location = ctx.getBelLocation(bel)
+    if kind == "DP16KD":
+        region = ram_group.get((location.x, location.y, location.z), "ram_other")
+        ctx.addBelToRegion(region, bel)
+        sites[region][kind] += 1
+        continue
     region = "outside" if kind in logic else None
     for name, (x0, y0, x1, y1) in rectangles.items():
         if x0 <= location.x <= x1 and y0 <= location.y <= y1:
@@ -159,7 +198,7 @@ overfull = []
 def report(region, what, needed, available):
     fill = needed / max(available, 1)
     print("floorplan: region %-13s %-12s %6d of %6d (%3.0f%%)" % (region, what, needed, available, 100 * fill))
-    if fill > fill_limit:
+    if fill > (1.0 if region.startswith("ram_tile") else fill_limit):
         overfull.append("%s %s" % (region, what))
 
 

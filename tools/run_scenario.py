@@ -19,6 +19,8 @@ BENCH_KEYS = ("pll_lock_us", "adc_ppm", "adc_drift_period_us", "ref_ppm", "phy_p
 # optional [bench] keys: a loss of lock in PLL A and the resets of single domains that the harness counts
 RESET_KEYS = ("pll_a_unlock_us", "pll_a_unlock_for_us", "tx_resets", "rx_resets", "rx_domain_resets",
               "datapath_holds", "tx_first_offer", "tx_waits", "first_access_cycles")
+# optional [bench] key: the phase of the first clk_ref edge, in ns
+PHASE_KEYS = ("ref_phase_ns",)
 DWELL_PARAMETERS = ("RESET_REQUANT_SHIFT", "RESET_ENERGY_SHIFT", "RESET_BURSTS", "RESET_INTERVALS",
                     "RESET_THRESHOLD")
 # [bench] keys that set image parameters, with the image's defaults
@@ -182,7 +184,7 @@ def bench_arguments(bench):
     if missing:
         raise ScenarioError(f"bench.toml lacks {', '.join(missing)}")
     return [f"+{key}={float(bench[key])!r}" for key in BENCH_KEYS] + \
-        [f"+{key}={float(bench[key])!r}" for key in RESET_KEYS if key in bench]
+        [f"+{key}={float(bench[key])!r}" for key in RESET_KEYS + PHASE_KEYS if key in bench]
 
 
 def event_files(folder):

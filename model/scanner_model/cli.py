@@ -345,11 +345,12 @@ def read_grid(path, num_rasters):
 
 
 def grid_seen(cells, result, interval, raster):
-    """The grid read for one interval of a dwell, or None."""
+    """The grid read for one interval of a dwell, withdrawn or not, or None."""
     named = cells.get((result.index, interval.dwell, interval.index, raster))
     if named:
         return named[0]
-    earlier = sum(1 for other in result.intervals if other.index == interval.index and other.dwell != interval.dwell
+    earlier = sum(1 for other in result.intervals + result.withdrawn
+                  if other.index == interval.index and other.dwell != interval.dwell
                   and result.dwells and [d.number for d in result.dwells].index(other.dwell)
                   < [d.number for d in result.dwells].index(interval.dwell))
     grids = cells.get((result.index, None, interval.index, raster), [])
@@ -389,6 +390,26 @@ def compare_grid(tally, interval, raster, expected, seen, where=""):
             detail += f"{', ' if detail else ''}{len(wrong)} cells differ, first sequence {s} timing {t}: " \
                       f"{value}, model {want}"
         tally.record(False, f"{label}: {detail}")
+    else:
+        tally.record(True, label)
+
+
+def compare_cut_grid(tally, withdrawn, raster, seen, where=""):
+    """The timings that a cut interval finalised before the cut, and no others."""
+    label = f"{where}withdrawn interval {withdrawn.index} raster {raster} grid"
+    expected = withdrawn.cells[raster]
+    count = expected.shape[1]
+    want = {(s, t) for s in range(consts.SEQUENCES) for t in range(count)}
+    if set(seen) != want:
+        tally.record(False, f"{label}: {len(seen)} cells read, timings 0 to {count - 1} of "
+                            f"{consts.SEQUENCES} sequences expected")
+        return
+    wrong = [(s, t, value, int(expected[s, t])) for (s, t), value in sorted(seen.items())
+             if value != expected[s, t]]
+    if wrong:
+        s, t, value, want_value = wrong[0]
+        tally.record(False, f"{label}: {len(wrong)} cells differ, first sequence {s} timing {t}: {value}, "
+                            f"model {want_value}")
     else:
         tally.record(True, label)
 
@@ -635,7 +656,8 @@ def command_check(args):
     # final grids
     for (epoch, dwell, index, raster), grids in sorted(cells.items(), key=lambda item: str(item[0])):
         result = next((r for r in results if r.index == epoch), None)
-        have = [i for i in result.intervals if i.index == index and dwell in (None, i.dwell)] if result else []
+        have = [i for i in result.intervals + result.withdrawn
+                if i.index == index and dwell in (None, i.dwell)] if result else []
         if len(grids) > len(have):
             tally.record(False, f"epoch {epoch} interval {index} raster {raster} grid: read {len(grids)} times, "
                                 f"the model has {len(have)} such intervals")
@@ -650,6 +672,18 @@ def command_check(args):
                     say(f"{where}interval {interval.index} raster {raster}: ended within 1 ms of the end, not read")
                     continue
                 compare_grid(tally, interval, raster, interval.grids[raster], seen, where)
+        for withdrawn in result.withdrawn:
+            where = ("" if result.index == 0 else f"epoch {result.index} ") + f"dwell {withdrawn.dwell} "
+            for raster in range(scenario.num_rasters):
+                seen = grid_seen(cells, result, withdrawn, raster)
+                if seen is None and not withdrawn.required:
+                    say(f"{where}withdrawn interval {withdrawn.index} raster {raster}: cut near the end, not read")
+                    continue
+                if seen is None:
+                    tally.record(False, f"{where}withdrawn interval {withdrawn.index} raster {raster} grid: "
+                                        "no cells read")
+                    continue
+                compare_cut_grid(tally, withdrawn, raster, seen, where)
 
     # reports and dwell status in order
     reports = [payload for destination, source, payload in datagrams if is_report(payload)]

@@ -66,6 +66,21 @@ def final_grids(energy, dwell, samples=None):
     return [totals[j].T.copy() for j in range(count)]
 
 
+def cut_final_cells(energy, dwell, stop):
+    """Cells [3, count] of the final pass that a cut at sample `stop` leaves finalised, or None.
+
+    The image reads these timings (0 to count - 1) before the cut, although
+    the interval is withdrawn and never ranked."""
+    energy = np.asarray(energy, dtype=np.int64)
+    j = (stop - dwell.n_dwell) // dwell.interval_length
+    start = dwell.interval_start(j)
+    count = stop - start - consts.TIMINGS * (dwell.bursts - 1)
+    if count <= 0:
+        return None
+    totals = sum(energy[start + consts.TIMINGS * u:start + consts.TIMINGS * u + count] for u in range(dwell.bursts))
+    return np.minimum(totals, consts.GRID_MAX).T.copy()
+
+
 def accumulate_sequential(energy, dwell, samples=None):
     """Reference form of final_grids that follows the accumulator update rule sample by sample."""
     energy = np.asarray(energy, dtype=np.int64)

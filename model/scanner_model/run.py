@@ -131,6 +131,17 @@ class EpochResult:
     status: list
     dwells: list = field(default_factory=list)
     subbands: tuple = None       # channelizer output (yi, yq) over the epoch, when asked for
+    withdrawn: list = field(default_factory=list)
+
+
+@dataclass
+class Withdrawn:
+    """An interval that a load cut inside its final pass. It is never reported, but its
+    timings finalised before the cut are read like those of any other final grid."""
+    index: int
+    dwell: int
+    required: bool
+    cells: list                  # per raster, [3, count] for timings 0 to count - 1
 
 
 @dataclass
@@ -291,6 +302,8 @@ def simulate_epochs(scenario, epochs, segment_cycles, progress=None, run_plan=No
             progress(f"epoch {index}: clock segment {spec.segment}, c0 {spec.c0}, {described}")
         used = max([d.grid.interval_start(len(states)) for d, states in zip(dwells, outcomes) if states],
                    default=0)
+        cut = [d for d in dwells if d.cut and spec.c0 + consts.DECIMATION * d.stop <= end]
+        used = max([used] + [d.stop for d in cut])
         frames = used
         if subbands:
             frames = max(frames, (end - spec.c0) // consts.DECIMATION)
@@ -313,9 +326,17 @@ def simulate_epochs(scenario, epochs, segment_cycles, progress=None, run_plan=No
             values = timebase.stamps([consts.DECIMATION * n for n, _, _ in starts])
             stamps = {(k, j): stamp for (_, k, j), stamp in zip(starts, values)}
 
-        intervals, status = [], []
+        intervals, status, withdrawn = [], [], []
         for k, (dwell, states) in enumerate(zip(dwells, outcomes)):
             settings = dwell.entry
+            if dwell in cut:
+                cells = [grid.cut_final_cells(energy[:, r], dwell.grid, dwell.stop)
+                         for r in range(scenario.num_rasters)]
+                if cells[0] is not None:
+                    withdrawn.append(Withdrawn((dwell.stop - dwell.n_dwell) // dwell.grid.interval_length,
+                                               dwell.number,
+                                               spec.c0 + consts.DECIMATION * dwell.stop + REPORT_DEADLINE_CYCLES
+                                               < end, cells))
             per_raster = [grid.final_grids(energy[:, r], dwell.grid, dwell.grid.interval_start(len(states)))
                           for r in range(scenario.num_rasters)] if states else []
             for j, state in enumerate(states):
@@ -352,5 +373,5 @@ def simulate_epochs(scenario, epochs, segment_cycles, progress=None, run_plan=No
                                  replacement=resume, stamp=Stamp(reference=True), **fields),
                     intervals=tuple(range(committed, len(states) + 1)), label=f"dwell {dwell.number} invalid"))
         results.append(EpochResult(index, spec, dwells[0].number, dwells[0].grid, intervals, status, dwells,
-                                   subband if subbands else None))
+                                   subband if subbands else None, withdrawn))
     return results

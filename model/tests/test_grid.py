@@ -51,6 +51,24 @@ def test_block_sum_equals_sequential_updates(bursts):
     assert all((a == b).all() for a, b in zip(fast, slow))
 
 
+@pytest.mark.parametrize("bursts, cut", [(2, 2768 + 912 + 4000), (3, 768 + 4000 + 1), (2, 768 + 4000)])
+def test_cut_final_cells_follow_sequential_updates(bursts, cut):
+    rng = np.random.default_rng(cut)
+    dwell = grid.Dwell(m_load=0, bursts=bursts, intervals=0)
+    energy = rng.integers(0, 16384, (cut + 10, 3))
+    cells = grid.cut_final_cells(energy, dwell, cut)
+    count = (cut - dwell.n_dwell) % dwell.interval_length - 2000 * (bursts - 1)
+    if count <= 0:
+        assert cells is None
+        return
+    state = np.zeros((3, 2000), dtype=np.int64)
+    for n in range(dwell.n_dwell, cut):
+        t, u, _ = (int(x) for x in dwell.counters(n))
+        state[:, t] = energy[n] if u == 0 else np.minimum(state[:, t] + energy[n], consts.GRID_MAX)
+    assert cells.shape == (3, count)
+    assert (cells == state[:, :count]).all()
+
+
 def test_accumulator_saturates():
     # legal energies cannot reach the limit (16 x 16383 < 2^18 - 1), so oversized ones stand in
     dwell = grid.Dwell(m_load=0, bursts=4, intervals=0)

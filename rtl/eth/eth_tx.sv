@@ -344,13 +344,39 @@ module eth_tx #(
   logic [TYPES-1:0]       type_valid, type_last, type_ready;
   logic [TYPES-1:0][7:0]  type_data;
   logic [TYPES-1:0][15:0] type_length;
+  logic [TYPES-1:0]       offer_valid, offer_last, offer_ready;
+  logic [TYPES-1:0][7:0]  offer_data;
+  logic [TYPES-1:0][15:0] offer_length;
 
-  assign type_valid  = {live_valid, grid_valid, snap_valid};
-  assign type_last   = {live_last, grid_last, snap_last};
-  assign type_data   = {live_data, grid_data, snap_data};
-  assign type_length = {live_length, grid_length, snap_length};
+  assign offer_valid  = {live_valid, grid_valid, snap_valid};
+  assign offer_last   = {live_last, grid_last, snap_last};
+  assign offer_data   = {live_data, grid_data, snap_data};
+  assign offer_length = {live_length, grid_length, snap_length};
 
-  assign {live_ready, grid_ready, snap_ready} = type_ready;
+  assign {live_ready, grid_ready, snap_ready} = offer_ready;
+
+  // Register each stream in both directions, because its source sits in
+  // another unit, often across the die. The length travels with every byte.
+  // The slices take only rst_eth: like their sources they keep their bytes
+  // through a pipeline reset, and they take none while it runs.
+  logic [TYPES-1:0] slice_ready;
+
+  assign offer_ready = slice_ready & {TYPES{!rst_streams}};
+
+  for (genvar t = 0; t < TYPES; t++) begin : g_offer
+    stream_register #(.WIDTH(24)) slice (
+      .clk       (clk_eth),
+      .rst       (rst_eth),
+      .in_valid  (offer_valid[t] && !rst_streams),
+      .in_data   ({offer_length[t], offer_data[t]}),
+      .in_last   (offer_last[t]),
+      .in_ready  (slice_ready[t]),
+      .out_valid (type_valid[t]),
+      .out_data  ({type_length[t], type_data[t]}),
+      .out_last  (type_last[t]),
+      .out_ready (type_ready[t])
+    );
+  end
 
   // Per-type sequence numbers count sent packets from power-up, like the
   // report count, so a pipeline reset keeps them.

@@ -37,6 +37,9 @@ module ranker
     logic [TIMING_BITS-1:0] timing;
   } peak_t;
 
+  // A close entry of sequence 3 ends the interval. One of sequence 0 comes
+  // before an interval's first final visit and empties the slots, because a
+  // load that cut the previous interval in its final pass left them filled.
   typedef struct packed {
     logic  close;
     peak_t peak;
@@ -48,6 +51,7 @@ module ranker
   logic [FIFO_BITS:0]   fifo_count;
   logic                 push, pop;
   entry_t               push_entry, head;
+  logic                 drop;
 
   assign push                         = candidate_valid;
   assign push_entry.close             = candidate_close;
@@ -55,6 +59,7 @@ module ranker
   assign push_entry.peak.sequence_id  = candidate_sequence;
   assign push_entry.peak.timing       = candidate_timing;
   assign head                         = fifo[fifo_read];
+  assign drop                         = head.close && head.peak.sequence_id != 2'd3;
   assign ranker_ready                 = fifo_count < (FIFO_BITS+1)'(FIFO_LIMIT);
 
   always_ff @(posedge clk) begin
@@ -145,17 +150,21 @@ module ranker
       occupied    <= '0;
       result_full <= 1'b0;
     end else begin
+      // Mark a slot with its delayed write. The slot is read again no earlier
+      // than the next insertion, and a clear below overrides the mark.
+      if (slot_write)
+        occupied[slot_write_address] <= 1'b1;
       case (state)
         RANK_IDLE:
           if (pop) begin
-            if (head.close)
+            if (drop)
+              occupied <= '0;
+            else if (head.close)
               state <= RANK_OUTPUT;
             else
               state <= RANK_INSERT;
           end
         RANK_INSERT: begin
-          if (better)
-            occupied[index[2:0]] <= 1'b1;
           if (index == 4'(PEAKS - 1))
             state <= RANK_IDLE;
         end
@@ -217,7 +226,7 @@ module ranker
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst && pop && head.close && result_full)
+    if (!rst && pop && head.close && !drop && result_full)
       $error("ranker %0d: interval finished before the last report took its results", RASTER);
     if (!rst && push && fifo_count == (FIFO_BITS+1)'(FIFO_DEPTH))
       $error("ranker %0d: candidate queue overflow", RASTER);

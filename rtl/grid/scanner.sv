@@ -39,14 +39,17 @@ module scanner
   // Each visit is scanned sequence by sequence. A pass that reaches timing
   // 1999 is followed by two items that test 1999 and 0, whose neighbours
   // wrap around the interval, and every pass ends with an item that rotates
-  // the per-sequence state.
+  // the per-sequence state. A scan from timing 0 is the first final visit of
+  // an interval, so it starts with a drop item that clears whatever a cut
+  // interval left in the ranker.
   typedef enum logic [2:0] {
     ITEM_IDLE,
     ITEM_CELL,
     ITEM_WRAP_LATE,
     ITEM_WRAP_EARLY,
     ITEM_NEXT,
-    ITEM_CLOSE
+    ITEM_CLOSE,
+    ITEM_DROP
   } item_t;
 
   typedef struct packed {
@@ -71,10 +74,14 @@ module scanner
     if (rst) begin
       state <= ITEM_IDLE;
     end else if (state == ITEM_IDLE) begin
-      if (visit_done && visit_final)
+      if (visit_done && visit_final && final_first == '0)
+        state <= ITEM_DROP;
+      else if (visit_done && visit_final)
         state <= ITEM_CELL;
     end else if (advance) begin
       case (state)
+        ITEM_DROP:
+          state <= ITEM_CELL;
         ITEM_CELL:
           if (issue_timing == range_last) begin
             if (range_last == LAST_TIMING)
@@ -185,7 +192,8 @@ module scanner
 
   assign noise_sum = running_sum;
 
-  // find circular local maxima
+  // Find circular local maxima. The close item carries sequence 3 and the
+  // drop item sequence 0, which is how the ranker tells them apart.
   always_ff @(posedge clk) begin
     if (rst) begin
       candidate_valid <= 1'b0;
@@ -200,10 +208,12 @@ module scanner
           candidate_valid <= greater && early_peak[0];
         ITEM_CLOSE:
           candidate_valid <= range_last == LAST_TIMING;
+        ITEM_DROP:
+          candidate_valid <= 1'b1;
         default:
           candidate_valid <= 1'b0;
       endcase
-      candidate_close <= item.kind == ITEM_CLOSE;
+      candidate_close <= item.kind == ITEM_CLOSE || item.kind == ITEM_DROP;
     end
     candidate_sequence <= item.sequence_id;
     if (item.kind == ITEM_WRAP_EARLY) begin

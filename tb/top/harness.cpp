@@ -36,6 +36,7 @@ struct Options {
     double adc_drift_period_us = 0.0;
     double ref_ppm = 0.0;
     double phy_ppm = 0.0;
+    double ref_phase_ns = 13.0;  // first clk_ref edge, against the ADC clock's at 100 ns
     uint64_t adc_cycles = 0;
     std::vector<int64_t> c0_expect;
     double probe_until_us = 0.0;
@@ -100,6 +101,7 @@ Options parse_options(int argc, char** argv) {
         else if (key == "adc_drift_period_us") options.adc_drift_period_us = parse_number(key, value);
         else if (key == "ref_ppm") options.ref_ppm = parse_number(key, value);
         else if (key == "phy_ppm") options.phy_ppm = parse_number(key, value);
+        else if (key == "ref_phase_ns") options.ref_phase_ns = parse_number(key, value);
         else if (key == "adc_cycles") options.adc_cycles = static_cast<uint64_t>(parse_number(key, value));
         else if (key == "clock") options.clock_file = value;
         else if (key == "host") options.host_file = value;
@@ -130,6 +132,14 @@ Options parse_options(int argc, char** argv) {
         if (options.c0_expect.empty()) fail_setup("full run needs +c0 from the probe");
     }
     return options;
+}
+
+// Start clk_ref at another phase of its 40 ns period (+ref_phase_ns), so
+// that a scenario can show the dwell start and c0 following that phase.
+double reference_start(const Options& options) {
+    if (options.ref_phase_ns < 0.0 || options.ref_phase_ns >= 40.0)
+        fail_setup("+ref_phase_ns must be at least 0 and below the 40 ns period of clk_ref");
+    return options.ref_phase_ns / 1e9;
 }
 
 // stimulus
@@ -1196,7 +1206,7 @@ int main(int argc, char** argv) {
 
     // clock sources, started at unrelated phases
     AdcClock adc(100e-9, options.adc_ppm, options.adc_drift_period_us);
-    PlainClock ref(13e-9, 25e6, options.ref_ppm);
+    PlainClock ref(reference_start(options), 25e6, options.ref_ppm);
     PlainClock rxc(3e-9, 125e6, options.phy_ppm);
     const uint64_t rx_quarter_ps = to_ps(rxc.half / 2);
     rx.period_ps = to_ps(2 * rxc.half);

@@ -45,8 +45,9 @@ constants, the pin-plan check and its self-test, the crossing check's
 self-test, the unit tests of the signal path, the Ethernet receive, stream,
 commit and reset tests, the command engine, dwell control and sequencer
 tests, a fast subset of the timebase cases, the SPI, deskew and snapshot
-tests against their device models, the 21 top-level scenarios against the
-model, the harness's self-test, synthesis of the whole image, packing for
+tests against their device models, the 29 top-level scenarios against the
+model, the harness's self-test, the four reset scenarios (`make tb-resets`)
+with their planted faults, synthesis of the whole image, packing for
 the device, and the planted faults of `tests/cases/mutants/table.toml`. It
 prints progress and ends with a line `N passed, M failed`. A clean CI run
 takes about 20 minutes on 15 cores.
@@ -70,60 +71,53 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 ## Status
 
-Unit figures are from the synthesis of commit `4772846`; other rows name
+Unit figures are from the synthesis of commit `912a6f3`; other rows name
 their run. Logic is LUT4 plus two for each CCU2C carry cell, counted per
 unit by `make synth-units`. The customer's estimates are given for
 comparison only.
 
 | Unit | Estimate (logic / RAM / mult) | Measured (logic / RAM / mult) | State |
 |---|---|---|---|
-| ADC capture, deskew, DC and I/Q correction | 900 / 0 / 4 | 1,167 / 0 / 4 | built: deskew training, the matrix and DC_CONTROL per dwell |
-| Polyphase channelizer | 5,500 / 8 / 32 | 5,154 / 12 / 36 | built |
-| Correlators and combiners (search engine) | 25,200 / 9 / 75 | 18,785 / 20 / 78 | built |
-| Accumulator grids, scanners, rankers, report builder | 13,000 / 122 / 0 | 18,826 / 120 / 0 | built |
-| Gigabit MAC, register bus, packets | 4,500 / 8 / 0 | 9,475 / 9 / 0 | built: reports, status, answers, ARP, ICMP, live subband, grid stream, snapshot readback, frame-pipeline resets |
-| SRAM snapshot controller and trigger | 1,800 / 2 / 0 | 1,077 / 1 / 0 | built |
-| Dwell sequencer, SPI, supervisor, 1PPS timebase | 2,500 / 1 / 0 | 4,254 / 1 / 1 | built: sequencer with the dwell table, SPI masters for ADC, tuner and flash, restart timer |
-| Whole image | 53,400 / 150 / 111 | 58,802 (and 915 LUT RAM) / 163 / 119 | 65,363 flip-flops; after packing 78% of the flip-flops and 83% of the LUTs |
+| ADC capture, deskew, DC and I/Q correction | 900 / 0 / 4 | 1,133 / 0 / 4 | built: deskew training, the matrix and DC_CONTROL per dwell |
+| Polyphase channelizer | 5,500 / 8 / 32 | 4,955 / 13 / 36 | built |
+| Correlators and combiners (search engine) | 25,200 / 9 / 75 | 13,839 / 20 / 78 | built |
+| Accumulator grids, scanners, rankers, report builder | 13,000 / 122 / 0 | 16,926 / 140 / 0 | built |
+| Gigabit MAC, register bus, packets | 4,500 / 8 / 0 | 7,234 / 11 / 0 | built: reports, status, answers, ARP, ICMP, live subband, grid stream, snapshot readback, frame-pipeline resets |
+| SRAM snapshot controller and trigger | 1,800 / 2 / 0 | 1,010 / 1 / 0 | built |
+| Dwell sequencer, SPI, supervisor, 1PPS timebase | 2,500 / 1 / 0 | 4,040 / 1 / 1 | built: sequencer with the dwell table, SPI masters for ADC, tuner and flash, restart timer |
+| Whole image | 53,400 / 150 / 111 | 49,198 (and 579 LUT RAM) / 186 / 119 | 48,968 flip-flops; after packing 58% of the flip-flops and 68% of the LUTs |
 
 | Target | State | Figure and run |
 |---|---|---|
-| Grid and every report bit for bit against the model | met in simulation | 21 top-level scenarios, among them three dwells with retunes, a corrected gain and phase imbalance, both streams and a snapshot readback; see the CI row of the run that lands this commit |
+| Grid and every report bit for bit against the model | met in simulation | 29 top-level scenarios in CI, among them three dwells with retunes, a corrected gain and phase imbalance, both streams, a snapshot readback, a cut inside an interval's final pass and the replay cases of the review; 4 reset scenarios (`make tb-resets`); see the CI row of the run that lands this commit |
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
-| Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout` |
+| Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,932.4 us (`top_dropout_long_settle`) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | not met | the complete image does not place (`runs/pnr-06-complete-image`, 84% of the flip-flops); before the new units, `53f4e0e` met clk_dp on all four seeds but missed clk_eth on all four (`runs/pnr-05-kept-copies`) |
-| Every clock crossing bounded from the routed delays | met on two of four seeds of `53f4e0e` | seeds 3 and 4: every crossing; seeds 1 and 2: the receive FIFO's overflow toggle pair; the clock-tree skew is an assumed 0.6 ns |
-| Every unit out of context about a third above its clock | partly met | channelizer 147.7 to 151.1 MHz, grid array 128.6 to 131.9 MHz on three seeds with the static placer (one raster tile 134.6 to 140.4 MHz), search engine 128.6 MHz, eth_tx 165 to 180 MHz, eth_rx 161 to 176 MHz, snapshot clk_eth 129 to 145 MHz (target 167), command engine 160 MHz on one seed, each from its unit's run while it was built |
+| Every clock met on the full device, on the committed seed and one of three others | not met | `912a6f3` places (`runs/pnr-07-cut-image`): seed 4 meets clk_dp (98.95 MHz), clk_sram, rgmii_rxc, adc_clk and clk_ref but clk_eth reaches 89.17 MHz; seed 1 misses clk_dp (85.12) and clk_eth (80.68) |
+| Every clock crossing bounded from the routed delays | not run on the complete image | last met on seeds 3 and 4 of `53f4e0e`, before the new units; the clock-tree skew is an assumed 0.6 ns |
+| Every unit out of context about a third above its clock | partly met | search lane 170.7 MHz (`ffd70c0`), eth_tx 184 to 190 MHz on three seeds (`runs/ooc-eth-01-shared-framer`), one raster tile 147.2 MHz; the whole grid array 114 to 122 MHz on three seeds against 128 MHz (`runs/synth-01-grid-array`); channelizer 147.7 to 151.1 MHz, eth_rx 161 to 176 MHz, snapshot clk_eth 129 to 145 MHz (target 167), command engine 160 MHz on one seed, each from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
-| 22 raster points | met in simulation, not placed | unit tests pass at 22; `make tb-scenarios-22` (`rasters22_basic`, cells in rasters 20 and 21) matches the model bit for bit at `4bc456d` with the 22-raster scenario added; synthesized at `4772846` (177 of 208 block RAMs); place and route at 22 not run |
+| 22 raster points | met in simulation, not placed | `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d`; the grid array at 22 rasters needs 202 of 208 block RAMs (`runs/synth-01-grid-array`); place and route at 22 not run |
 | Testbench line coverage 90%, netlist smoke test, four-state run | not met for the complete image | coverage 95.2% at `82e24e4` (before the new units), not measured since; the netlist smoke test builds but reads no grid cells; the four-state Icarus run passed at `1d5381c` (no unknown output for 200 us after reset) |
 
 ## Known issues
 
 Each item is open, with its cause. Work goes on with all of them.
 
-- **The complete image does not place.** With every unit wired in, the
-  packed design needs 84% of the device's flip-flops and 81% of its LUTs
-  (`runs/pnr-06-complete-image`, `5a1210f`). The static placer's strict
-  legalisation ran for an hour without finishing, and the heap placer gave
-  up on a carry chain. Registering every second level of the correlator
-  trees (`5646c41`) saved 3,510 flip-flops but cost about 1,900 LUTs, and
-  reading the grid RAMs through their own output registers (`4772846`)
-  saved 2,160 more flip-flops: after packing, 78% of the flip-flops and 83%
-  of the LUTs, so the LUT side now binds. The image must shed logic:
-  moving the grid array's 527 LUT RAM cells into the 45 free block RAMs,
-  sharing the report builder's copies of the ranker results and the
-  settings synchronizers, and fewer adder pipeline stages where the slack
-  allows (`runs/pnr-06-complete-image` lists the largest register groups).
-  No full-device timing figure exists for the complete image.
-- **clk_eth on the full device.** Before the new units, clk_eth missed on
-  all four seeds of `53f4e0e` (69.9 to 117.3 MHz) because the placer spread
-  the Ethernet side over the die. The floorplan now legalises its regions in
-  under a minute (`runs/floorplan-01`), but on the one routed seed clk_eth
-  reached 105.65 MHz, against 117.25 MHz without it, and the capture's
-  read-side reset pair failed its crossing bound.
+- **Timing on the full device.** `912a6f3` places and routes
+  (`runs/pnr-07-cut-image`). clk_eth misses on both routed seeds (80.68 and
+  89.17 MHz) in the handshake of the live, grid and snapshot streams, whose
+  ready left `eth_tx` through logic and reached readers placed outside the
+  Ethernet region. clk_dp misses on seed 1 (85.12 MHz) inside one grid
+  tile, because its seven block RAMs, and its logic with them, were spread
+  along a whole block RAM row. The next run has a register slice on every
+  stream, the streams' clk_eth side in the Ethernet region, each tile's
+  block RAMs on neighbouring sites and the ranker's occupied flags set from
+  its registered write.
+- **Grid array out of context.** The whole array reaches 114 to 122 MHz on
+  three seeds against 128 MHz, limited by a ranker's key compare
+  (`runs/synth-01-grid-array`). One tile alone reaches 147 MHz.
 - **PLL lock time.** The data sheet's maximum lock time was not found, so the
   2 ms restart is shown only for the assumed 1,000 us lock of the
   testbench's PLL model. By the specification's arithmetic it holds for a
@@ -154,39 +148,41 @@ Each item is open, with its cause. Work goes on with all of them.
   documented in the interface.
 - **Not wired:** `DATAPATH_STATUS` reads 0, and the stream counts are not
   readable as registers.
+- **PHY reset and PLL A reset.** `phy_reset_n` is driven only from the
+  power-up reset, so a PHY reset in mid-traffic cannot happen and
+  `reset_phy` sends its traffic through the power-up reset. *Clocks and
+  resets* says that PLL A is held in reset while the ADC clock is missing,
+  but its `RST` input is tied low in `scanner_top`.
 - **I/O-only route.** `make pins-pnr` and `make crossings-io` build again,
   with stand-ins for the four clk_dp signal-path units only, but both stop
-  at nextpnr because clk_eth misses 125 MHz (105 to 111 MHz on seed 1).
-  On the routed designs the PLL check and the crossing check pass when run
-  by hand (run record *I/O-only place and route with the real units*).
+  at nextpnr because clk_eth misses 125 MHz (105 to 111 MHz on seed 1,
+  before the stream slices). On the routed designs the PLL check and the
+  crossing check pass when run by hand (`runs/io-only-01`).
 - **Untested:** a bus read of the flash buffer in the same cycle as a
-  program fetch; a dropout during deskew training; the flash model's
-  address wrap; the readback across a ring wrap at the top level.
-- **Open rows of the review of the added units** (`doc/design_review.rst`,
-  U1 to U15): a cut inside an interval's final pass is untested and its
-  partial ranker state is not cleared by rule (U1); the FIFO packet
-  counts across one-sided resets are not yet stated and checked (U3); the
-  status buffer can drop an event 3 (U10); and U11 and U15. Stated limits:
-  a dropout during the start-up deskew training misses 2 ms (U5),
-  `RESTART_UPDATE` is checked against 1,674 us because it stops at event 1
-  (U6), and restarting the walk during an endless dwell retunes inside it
-  (U7).
-- **Review rows without their top-level test.** The rows R10, F3, F4 (the
-  device restart), F5, F6, F9, F12 (two open dwells), F14, F15, F16, F18
-  (the run bit of an endless dwell) and F20 of `doc/design_review.rst`
-  still name a top-level scenario that is not written. Each has its unit
-  test or model check named in the same row where one exists.
-- **Resets at the top level.** Each reset source is tested alone in
-  mid-traffic at the unit level (`make eth-verify`, `snapshot-test`,
-  `deskew-test`, `sequencer-smoke`, `dwell-control-test`), and the
-  datapath reset bit and dropouts at the top level; the transmit and
-  receive pipeline resets, the PHY reset and a loss of lock in PLL A have
-  no top-level scenario yet.
+  program fetch; a dropout with the ADC clock stopped during deskew
+  training; the flash model's address wrap; the readback across a ring
+  wrap at the top level; the grid stream across a cut inside an interval's
+  final pass (the RTL sends the cut interval's partial visits, which the
+  model does not predict); a first-cycle access into an empty answer or
+  status buffer after a transmit reset.
+- **Open rows of the review of the added units** (`doc/design_review.rst`):
+  the FIFO packet counts across one-sided resets are not yet stated and
+  checked (U3); the status buffer can drop an event 3 (U10); U11 and U15.
+  Stated limits: a dropout during the start-up deskew training misses 2 ms
+  (U5), `RESTART_UPDATE` is checked against 1,674 us because it stops at
+  event 1 (U6), and restarting the walk during an endless dwell retunes
+  inside it (U7). A flash that clears its write-enable latch when it
+  ignores a protected command is still counted as done (U13).
+- **Review rows without their top-level test.** F14 and F20 of
+  `doc/design_review.rst` have no top-level scenario. Half a second of
+  holdover drift (F14) takes about 10 s of simulated time at 50 ppm, and
+  the testbench cannot start the frame counter near its wrap (F20), which
+  `frame_counter_wrap` covers at the unit level. F3 and F4 are emulated:
+  F4 replays frames of an old session after power-up instead of
+  restarting the device.
 - **22 raster points.** The top level matches the model at 22 rasters in
-  one scenario (`make tb-scenarios-22`, outside CI). Synthesis at 22 rasters
-  (`4772846`) gives 60,630 logic cells, 66,849 flip-flops, 177 of 208 block
-  RAMs and 119 multipliers; it has not been placed, and at 20 rasters the
-  image already does not place.
+  one scenario (`make tb-scenarios-22`, outside CI). At 22 rasters the
+  image needs 202 of 208 block RAMs; it has not been placed.
 - **Release runs.** `make release` has not been run end to end from a clean
   checkout.
 - **Equivalent planted fault.** M03 (the phase of PLL A's outputs) survives
