@@ -72,8 +72,11 @@ clk_ref    ``clk_ref25``  25 MHz     40.000 ns
 Finding the crossings
 ---------------------
 
-Every flip-flop, LUT RAM write port, block RAM port and I/O register takes
-the domain of its clock pin. The check walks back from each of their inputs
+Every flip-flop, LUT RAM write port, block RAM port, I/O register and
+multiplier register takes the domain of its clock pin. A multiplier's
+operands are state inputs when its input registers are used, and its
+product is launched by its output register, and the unused clock inputs
+of a multiplier, tied to a constant, name no domain. The check walks back from each of their inputs
 through logic to the flip-flops, RAMs, pins and PLL lock outputs that
 launch it. An input reached from another domain is a crossing, and it is
 classified by the cell that owns the capturing flop, which is read from the

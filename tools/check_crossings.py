@@ -506,6 +506,9 @@ def clock_domains(design, lpf):
             if bit is None or bit in domain_of_net:
                 continue
             raw = design.net_name.get(bit, str(bit))
+            # an unused clock input of a multiplier is tied to a constant
+            if cell["type"] in ("MULT18X18D", "ALU54B") and raw in ("$PACKER_GND_NET", "$PACKER_VCC_NET"):
+                continue
             base = re.sub(r"^\$glbnet\$", "", raw)
             base = re.sub(r"\$TRELLIS_IO_IN$", "", base)
             domain = CLOCK_ALIASES.get(base, base)
@@ -604,7 +607,25 @@ def state_pins(design, domains, name, cell):
     if kind in ("IOLOGIC", "SIOLOGIC") and design.net(name, "CLK") is not None:
         domain = domains.get(design.net(name, "CLK"))
         return [(domain, [p for p in connected if p.startswith(("TXDATA", "TSDATA"))])]
+    if kind == "MULT18X18D":
+        groups = []
+        for side in ("A", "B"):
+            clock = multiplier_clock(cell, "REG_INPUT" + side + "_CLK")
+            if clock:
+                pins = [p for p in connected if re.fullmatch(side + r"\d+", p)]
+                groups.append((domains.get(design.net(name, clock)), pins))
+        return groups or None
     return None
+
+
+def multiplier_clock(cell, parameter):
+    """Clock pin of one register of a MULT18X18D, or None when it is bypassed."""
+    value = str(cell["parameters"].get(parameter, "NONE")).strip()
+    if value == "NONE":
+        return None
+    if value not in ("CLK0", "CLK1", "CLK2", "CLK3"):
+        raise CheckError("unparsed", f"multiplier {parameter} is {value}")
+    return value
 
 
 def output_domain(design, domains, name, port):
@@ -624,6 +645,10 @@ def output_domain(design, domains, name, port):
         return "async"
     if kind in ("TRELLIS_IO", "EHXPLLL"):
         return "async"
+    if kind == "MULT18X18D" and port.startswith("P"):
+        clock = multiplier_clock(cell, "REG_OUTPUT_CLK") or multiplier_clock(cell, "REG_PIPELINE_CLK")
+        if clock:
+            return domains.get(design.net(name, clock))
     return None
 
 
