@@ -677,3 +677,125 @@ work goes on with it.
      - Open: correct the table from the synthesized image (163 block
        RAMs at ``5646c41``).
      - ``make synth`` reports the count
+
+Review of the changes for placement
+-----------------------------------
+
+The plan as changed to place the complete image (the paired combiner
+products and registered multipliers, the shared framer with its stream
+slices, the ranker result buffers in block RAM, the drop item of an
+interval cut in its final pass, the snapshot stop, the training dropped at
+a reset, the flash latch check, the RGMII receive delay and the floorplan's
+block RAM groups) was reviewed with only the requirements and the plan
+documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - V1
+     - The paired combiner products and the multipliers' own registers
+       appeared in no plan document, and the multiplier table still
+       described products by cos 45 degrees as shift-and-add.
+     - major
+     - The combiner section of the units chapter and the multiplier
+       table give the pairing, its exactness modulo 2^30 and the
+       registered multipliers (78 in the combiners, 118 in all).
+     - ``segment_saturation`` and ``block_boundary_cell`` in
+       ``make unit-tests`` (bit for bit), ``make netlist-cell-test``
+   * - V2
+     - The device and host addresses cross from clk_ref into clk_eth
+       through a 192-bit synchronizer that the crossing list does not
+       name, and nothing holds a new device address until the answer of
+       the writing request has left, as the interface promises.
+     - major
+     - Open: add the crossing to the list with its bound, state and check
+       that the register file holds the addresses until ``answer_sent``,
+       and test a ``DEVICE_IP`` write at the top level.
+     - none yet
+   * - V3
+     - Setting ``SEQ_CONTROL`` bit 0 again during an endless dwell reports
+       retuned samples as valid intervals.
+     - major
+     - Stated limit, as row U7.
+     - ``make sequencer-smoke`` (the stated outcome)
+   * - V4
+     - A dropout during the start-up training breaks the 2 ms restart.
+     - major
+     - Stated limit, as row U5; training within the settle wait is the
+       open fix.
+     - ``make deskew-smoke`` (a cut start-up training runs again)
+   * - V5
+     - The RGMII receive budget closes only for the nominal delay of the
+       ``DELAYG`` code; with a tolerance like the ADC delay cells' the
+       margins turn negative.
+     - major
+     - Open: recompute the code from the data sheet's delay step,
+       tolerance and clock network delay, all assumed today.
+     - none, the testbench PHY has no clock network
+   * - V6
+     - The block RAM groups of the grid tiles leave only 28 sites (14 at
+       22 rasters) outside the Ethernet rectangle for the 32 clk_dp
+       RAMs of the channelizer and the sample buffers, so some of them
+       sit at the lower right, away from their logic.
+     - major
+     - Open: place and route with and without the groups and keep the
+       floorplan that closes clk_dp; state where every other block RAM
+       goes at 20 and 22 rasters.
+     - ``runs/pnr-08-stream-slices``
+   * - V7
+     - The reset documents still described separate framers, and nothing
+       stated that an ARP or echo reply whose prepared frame a transmit
+       frame-pipeline reset discards is offered again.
+     - major
+     - The shared framer takes no payload byte before its grant, and the
+       reset clears the source select and the ARP flag, so such a reply
+       is framed again. Stated in the reset chapter. Open: a test that
+       resets while an ARP reply is prepared.
+     - ``tests/cases/reset_tx_pipeline.toml`` (streams and reports); the
+       ARP case has no test yet
+   * - V8
+     - A ranker that closes an interval while its result buffer is still
+       full (a clk_eth reset longer than about 3B ms) has no stated
+       outcome.
+     - minor
+     - Open: drop that interval's results and count the lost report, and
+       test a long clk_eth reset.
+     - none yet
+   * - V9
+     - The block RAM total left out the flash page buffer, and the
+       floorplan's free-site count mixed 20 and 22 rasters.
+     - minor
+     - The table gives 185 and 201 of 208 with the page buffer and the
+       reason for the rankers' 20 block RAMs, and the floorplan gives 68
+       sites for 45 block RAMs at 20 rasters and 54 for 47 at 22.
+     - ``make synth`` reports the count
+   * - V10
+     - The Ethernet region takes the streams' FIFOs whole, although the
+       floorplan said their clk_eth side, and its fill figures were of
+       an older netlist.
+     - minor
+     - The floorplan says that the FIFOs move whole, with the fill of
+       ``85bb9bb``.
+     - the fill lines of ``flow/floorplan.py`` in every ``make pnr``
+   * - V11
+     - The write-enable latch check assumes a flash that leaves the latch
+       set when it ignores a protected command, and write disable (0x04)
+       is missing from the command table.
+     - minor
+     - Open: mark the behaviour as assumed for the chosen part, add 0x04
+       to the table, and tell the host to read back a program or erase.
+     - ``make spi-test`` (the modelled behaviour)
+   * - V12
+     - After a reset cuts a training, test-pattern samples can reach the
+       datapath before the pattern-off frame ends, and the place where
+       ``DESKEW_STATUS`` bit 14 survives resets is not stated.
+     - minor
+     - Open: hold the datapath reset until the pattern-off frame has
+       ended, and list bit 14 among the kept items.
+     - none yet

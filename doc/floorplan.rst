@@ -17,7 +17,7 @@ Regions
 
 Each rectangle includes its edge tiles, and a site inside two rectangles
 belongs to the inner one. The fill counts logic cells (``TRELLIS_COMB``)
-against the logic sites of the region for the netlist of ``53f4e0e``. The
+against the logic sites of the region for the netlist of ``85bb9bb``. The
 tile fill is explained under Fill check.
 
 .. list-table::
@@ -33,30 +33,32 @@ tile fill is explained under Fill check.
      - X98 to X111, Y70 to Y79
      - flip-flops of the Ethernet side whose names end in ``meta`` or
        ``settle``
-     - 478 of 1,008 flip-flops (47%)
-     - 61 of 126 (48%)
+     - 492 of 1,008 flip-flops (49%)
+     - 64 of 126 (51%)
      - both flops of each synchronizer within 14 by 10 tiles
    * - timebase
      - X12 to X27, Y36 to Y51
      - names beginning ``pps_timebase.``
-     - 743 of 1,920 (39%)
+     - 737 of 1,920 (38%)
      - 36 of 240 (15%)
      - the flops of each clk_ref to clk_dp handover synchronizer together,
        beside the channelizer's input
    * - ethernet
      - X76 to X124, Y56 to Y93, less ethernet_sync
      - names beginning ``ethernet.``, ``receive.`` or ``commands.``
-       (eth_tx, eth_rx and the command engine), and the clk_eth side of
-       the streams (``live.reader``, ``live.fifo``, ``grids.reader``,
-       ``grids.fifo``, ``snap.packets``, ``snap.readback_fifo``)
-     - 8,590 of 12,712 (68%)
-     - 930 of 1,589 (59%)
+       (eth_tx, eth_rx and the command engine), and the streams'
+       packet readers with their dual-clock FIFOs whole
+       (``live.reader``, ``live.fifo``, ``grids.reader``, ``grids.fifo``,
+       ``snap.packets``, ``snap.readback_fifo``), whose write sides then
+       sit there as well
+     - 8,095 of 12,712 (64%)
+     - 951 of 1,589 (60%)
      - short clk_eth and clk_rx paths to the RGMII pins and PLL B
    * - outside
      - every other logic site
      - every other logic cell
-     - 50,617 of 68,000 (74%)
-     - 6,944 of 8,500 (82%)
+     - 47,956 of 68,000 (71%)
+     - 5,326 of 8,500 (63%)
      - the other units, kept out of the three regions above
 
 The synchronizer rectangle lies inside the Ethernet rectangle, and its
@@ -75,9 +77,11 @@ right and row by row, skipping the sites inside the Ethernet rectangle,
 and gives tile ``k`` (cells named ``grid.g_raster[k].``) group ``k``. That
 gives seven groups each in Y22 and Y46 and four each in Y70 and Y82, 22 in
 all, so the second release's 22 tiles fit as well. Every other block RAM,
-the Ethernet side's among them, may use any site outside the groups (68
-sites for 46 block RAMs at 20 rasters). A tile's logic is not
-constrained; it follows its block RAMs.
+the Ethernet side's among them, may use any site outside the groups: 68
+sites for 45 block RAMs at 20 rasters and 54 for 47 at 22. Because only 28
+of those sites (14 at 22 rasters) lie outside the Ethernet rectangle,
+some channelizer and sample-buffer RAMs must sit in its rows at the lower
+right. A tile's logic is not constrained; it follows its block RAMs.
 
 How cells are assigned
 ----------------------

@@ -58,7 +58,7 @@ holds for that domain on its own as well.
    * - clk_eth
      - power-up, PLL B unlocked, MAC frame-pipeline reset bit (transmit
        side)
-     - transmit arbiter, framers, MAC, the read side of the dwell status
+     - transmit arbiter, source select, framer, MAC, the read side of the dwell status
        buffer, stream and readback FIFO read sides (power-up and PLL B only)
      - command engine, session table and answer cache, report, status and
        stream sequence counters, committed report records (the read side
@@ -85,8 +85,10 @@ A register-requested reset takes effect only after the answer to its request
 has left the port. The MAC frame-pipeline reset also waits for the end of
 the frame on the wire, so no frame is cut. On the transmit side no new
 frame starts once the request has arrived, and ``eth_tx`` resets its frame
-pipeline for four clk_eth cycles after the last frame has left. The stream
-and echo framers take no payload byte before their frame is granted, the
+pipeline for four clk_eth cycles after the last frame has left. The shared
+framer takes no payload byte before its frame is granted, a reset clears
+the source select and the ARP flag, so an echo or ARP reply whose frame it
+discards is offered and framed again, the stream slices keep their bytes, the
 status and answer buffers send a whole waiting packet again and the report
 buffer rewinds, so every payload that a source has handed over is sent
 whole, and the stream sources are not reset. On the receive side the

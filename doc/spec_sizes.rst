@@ -108,10 +108,19 @@ Block RAMs
      - 1
      - 1
      - 512 x 36
+   * - Flash page buffer
+     - 1
+     - 1
+     - 64 words of 32 bits
    * - Total of 208
-     - 184
-     - 200
+     - 185
+     - 201
      -
+
+The rankers' result buffers take 20 block RAMs (22 at 22 rasters) where
+the architecture gave the rankers two, because in LUT RAM they took about
+960 LUTs of a device whose logic bound the placement. The image therefore
+needs 35 block RAMs more than the architecture's 150.
 
 Multipliers
 ~~~~~~~~~~~
@@ -138,9 +147,10 @@ Every product below fits one 18 x 18 multiplier.
        8 in stages 0 to 2
    * - Combiners
      - 78
-     - per combiner, 16 general-angle products (segments at 22.5, 67.5,
-       112.5 and 157.5 degrees of bins +-1, 4 products each) and 10 squares
-       (5 bins). The 12 products by cos 45 degrees are shift-and-add
+     - per combiner, 16 products of paired segments (for I and for Q, four
+       for bin +1 by cos 22.5, sin 22.5 and cos 45 degrees, two for bin +1
+       by cos 45 degrees and two for bin +2 by cos 45 degrees) and 10
+       squares (5 bins)
    * - Total of 156
      - 118
      -
@@ -243,8 +253,8 @@ of the report on RGMII TXD.
      - margin 614 us and 601 us
 
 A transmit frame-pipeline reset can let one more largest frame (12.3 us)
-leave ahead of a report, because the stream framer is ready again sooner
-than the report reader. That stays well inside the margin.
+leave ahead of a report, because a stream source can be picked again
+before the report reader has rewound. That stays well inside the margin.
 
 Restart after a dropout
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -139,11 +139,19 @@ generated constants package.
 Combiners, energy and best bin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each combiner forms the five bins of its correlator, shifts and clamps each
-energy to 14 bits and keeps the largest, so one energy per sequence goes
-onto the broadcast bus. Rotations by multiples of 90 degrees are free and
-the products by cos 45 degrees are shift-and-add. Negative bins reuse the
-products of the positive bins.
+Each combiner forms the five bins of its correlator and keeps the largest
+energy, shifted and clamped to 14 bits, so one energy per sequence goes
+onto the broadcast bus. Rotations by multiples of 90 degrees are free, and
+negative bins reuse the products of the positive bins. Segments ``g`` and
+``8 - g`` (and ``4 + g`` and ``4 - g``) carry equal or opposite weights in
+bins +1 and +2, so they are added or subtracted before the product, and
+eight products per part (I or Q) give the sums ``A`` and ``B`` of both
+bins. The sums are exact modulo 2^30 and only bits 29 to 14 are kept, so
+the result equals the numerics' sum of single-segment products. The shift
+and the clamp never decrease a value, so the best of the five 31-bit
+powers is taken first and only the winner is shifted and clamped. Every
+multiplier of the image uses its own input and output registers, two
+clocks from operand to product.
 
 Accumulator grids
 ~~~~~~~~~~~~~~~~~

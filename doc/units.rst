@@ -392,8 +392,8 @@ cycles and shifts the 42-byte header (34 bytes for ICMP) out of an
 eight-byte window ahead of the payload. An ARP reply is a
 42-byte header alone, which the MAC pads to the minimum frame.
 
-The three stream types come from units outside the Ethernet side, which
-may be placed across the die. Each enters ``eth_tx`` through a register
+The three stream types come from units outside the Ethernet side. Each
+enters ``eth_tx`` through a register
 slice of two entries that registers valid, data and ready and carries the
 payload length with every byte. The slices are reset only with ``clk_eth``
 itself, so they keep their bytes through a frame-pipeline reset as the
