@@ -714,10 +714,12 @@ documents.
        name, and nothing holds a new device address until the answer of
        the writing request has left, as the interface promises.
      - major
-     - Open: add the crossing to the list with its bound, state and check
-       that the register file holds the addresses until ``answer_sent``,
-       and test a ``DEVICE_IP`` write at the top level.
-     - none yet
+     - The units chapter was wrong: the command engine holds the addresses
+       in clk_eth and changes them only after ``answer_sent``, so they
+       cross no clock. The two synchronizers that ``eth_tx`` and
+       ``eth_rx`` still had for them are single registers now. Open: a
+       top-level test of a ``DEVICE_IP`` write.
+     - ``make command-test`` (addresses staged until the answer is sent)
    * - V3
      - Setting ``SEQ_CONTROL`` bit 0 again during an endless dwell reports
        retuned samples as valid intervals.

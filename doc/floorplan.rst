@@ -148,7 +148,8 @@ also needs whole tiles for each control set. The ``FF tiles`` line counts
 the tiles that the region's flip-flops need at eight to a tile for each
 control set, against the tiles of the region. The script stops nextpnr
 with an error when any count is above 85% of what its region offers
-(a tile's block RAM group is filled exactly and may reach 100%), so an
+(the block RAM regions may fill every site, because a block RAM is a
+cluster of its own and needs no control set), so an
 overfull floorplan fails within the first minute instead of hanging in
 legalisation. The last line counts the clusters that were kept whole
 across two claiming regions.

@@ -414,8 +414,9 @@ ready after the pick waits for that frame, which adds at most one largest
 frame (12.3 us) to its latency. An ARP request is framed once and then
 waits for its sent pulse rather than for ``arp_valid`` to fall.
 
-The device and host addresses reach ``clk_eth`` through one
-``settings_sync`` of 192 bits that every source shares. Its output is held
-while the framer is busy, so the framer needs no copy of the device
-addresses, and an address written while a frame is built applies from the
-next frame.
+The device and host addresses come from the command engine, which holds
+them in clk_eth and changes them only after the answer of the writing
+request has left. ``eth_tx`` keeps one copy of 192 bits that every source
+shares. The copy is held while the framer is busy, so the framer needs no
+copy of its own, and an address written while a frame is built applies
+from the next frame.

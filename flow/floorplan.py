@@ -198,7 +198,7 @@ overfull = []
 def report(region, what, needed, available):
     fill = needed / max(available, 1)
     print("floorplan: region %-13s %-12s %6d of %6d (%3.0f%%)" % (region, what, needed, available, 100 * fill))
-    if fill > (1.0 if region.startswith("ram_tile") else fill_limit):
+    if fill > (1.0 if region.startswith("ram_") else fill_limit):
         overfull.append("%s %s" % (region, what))
 
 

@@ -27,7 +27,7 @@ module eth_rx #(
   output logic [2:0]  reg_answer_status,
   output logic [31:0] reg_answer_data,
 
-  // addresses, held in clk_ref
+  // addresses, held in clk_eth by the command engine
   input  logic [47:0] device_mac,
   input  logic [31:0] device_ip,
   input  logic [15:0] device_port,
@@ -73,11 +73,9 @@ module eth_rx #(
   logic [31:0] local_ip;
   logic [15:0] local_port;
 
-  settings_sync #(.WIDTH(96)) settings (
-    .clk (clk_eth),
-    .d   ({device_mac, device_ip, device_port}),
-    .q   ({local_mac, local_ip, local_port})
-  );
+  // register the addresses, which the command engine holds in clk_eth
+  always_ff @(posedge clk_eth)
+    {local_mac, local_ip, local_port} <= {device_mac, device_ip, device_port};
 
   // pins to bytes
   logic [7:0] rxd;

@@ -22,7 +22,7 @@ module eth_tx #(
   output logic [3:0]  rgmii_txd,
   output logic        rgmii_tx_ctl,
 
-  // addresses, held in clk_ref
+  // addresses, held in clk_eth by the command engine
   input  logic [47:0] device_mac,
   input  logic [31:0] device_ip,
   input  logic [15:0] source_port,
@@ -150,13 +150,13 @@ module eth_tx #(
 
   logic framer_busy;
 
-  settings_sync #(.WIDTH(192)) settings (
-    .clk  (clk_eth),
-    .hold (framer_busy),
-    .d    ({device_mac, device_ip, source_port, host_mac, host_ip, report_port}),
-    .q    ({local_device_mac, local_device_ip, local_source_port,
-            local_host_mac, local_host_ip, local_report_port})
-  );
+  // Keep one copy of the addresses, which the command engine changes in
+  // clk_eth only after the answer of the writing request has left. The
+  // copy is held while the framer is busy, so a frame never mixes two.
+  always_ff @(posedge clk_eth)
+    if (!framer_busy)
+      {local_device_mac, local_device_ip, local_source_port, local_host_mac, local_host_ip,
+       local_report_port} <= {device_mac, device_ip, source_port, host_mac, host_ip, report_port};
 
   // report source
   logic        payload_valid, payload_last, payload_ready, payload_sent;
