@@ -333,10 +333,46 @@ module eth_tx #(
   assign arp_done = source_sent[ARP];
 
   // ICMP echo replies, whose message eth_rx has already written. The
-  // addresses and length are held until echo_done. The reply goes straight
-  // into the framer, which takes no byte before its frame is granted, so a
-  // pipeline reset never takes a byte of it.
-  assign echo_done = source_sent[ECHO];
+  // addresses and length are held until echo_done. The reply passes a
+  // register slice, so its reader's handshake never runs through the
+  // framer. Like the stream slices it takes only rst_eth, keeps its bytes
+  // through a pipeline reset and takes none while a reset runs.
+  logic       echo_in_valid, echo_in_last, echo_slice_ready;
+  logic [7:0] echo_in_data;
+
+  assign echo_done  = source_sent[ECHO];
+  assign echo_ready = echo_slice_ready && !rst_streams;
+
+  stream_register #(.WIDTH(8)) echo_slice (
+    .clk       (clk_eth),
+    .rst       (rst_eth),
+    .in_valid  (echo_valid && !rst_streams),
+    .in_data   (echo_data),
+    .in_last   (echo_last),
+    .in_ready  (echo_slice_ready),
+    .out_valid (echo_in_valid),
+    .out_data  (echo_in_data),
+    .out_last  (echo_in_last),
+    .out_ready (source_ready[ECHO])
+  );
+
+  // The answer buffer's reader gets a slice of its own as well. A pipeline
+  // reset empties it, and the buffer sends the whole answer again.
+  logic       answer_in_valid, answer_in_last;
+  logic [7:0] answer_in_data;
+
+  stream_slice answer_slice (
+    .clk       (clk_eth),
+    .rst       (rst_buffers),
+    .in_valid  (answer_out_valid),
+    .in_data   (answer_out_data),
+    .in_last   (answer_out_last),
+    .in_ready  (answer_out_ready),
+    .out_valid (answer_in_valid),
+    .out_data  (answer_in_data),
+    .out_last  (answer_in_last),
+    .out_ready (source_ready[ANSWERS])
+  );
 
   // stream payloads, served in turn from the snapshot readback
   localparam int TYPES = 3;
@@ -465,19 +501,17 @@ module eth_tx #(
   end
 
   // gather the sources
-  assign source_valid  = {stream_valid, echo_valid, arp_valid && !arp_framed,
-                          answer_out_valid, status_payload_valid, report_valid};
-  assign source_data   = {stream_data, echo_data, 8'h00,
-                          answer_out_data, status_payload_data, report_data};
-  assign source_last   = {stream_last, echo_last, 1'b0,
-                          answer_out_last, status_payload_last, report_last};
+  assign source_valid  = {stream_valid, echo_in_valid, arp_valid && !arp_framed,
+                          answer_in_valid, status_payload_valid, report_valid};
+  assign source_data   = {stream_data, echo_in_data, 8'h00,
+                          answer_in_data, status_payload_data, report_data};
+  assign source_last   = {stream_last, echo_in_last, 1'b0,
+                          answer_in_last, status_payload_last, report_last};
   assign source_length = {stream_length, echo_length, 16'h0000,
                           answer_out_length, status_out_length, payload_length};
 
   assign report_ready         = source_ready[REPORTS];
   assign status_payload_ready = source_ready[STATUS];
-  assign answer_out_ready     = source_ready[ANSWERS];
-  assign echo_ready           = source_ready[ECHO];
   assign stream_ready         = source_ready[STREAMS];
 
   // pick the lowest source with a payload

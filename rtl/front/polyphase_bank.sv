@@ -235,29 +235,28 @@ module polyphase_bank (
       tap_read  <= ROM[18*lane_cycle +: 18];
     end
 
-    // one history copy per lane, so every lane reads its own port
-    // A read never meets a write to the same word on the same clock edge (see
-    // the read limits above), so yosys is told to leave out its collision
-    // bypass, which would put a LUT behind the slow DP16KD output.
-    (* no_rw_check *)
-    logic [31:0]        history [TAPS];
-    logic [31:0]        read_word, word;
+    // One history copy per lane, so every lane reads its own port. The word
+    // leaves the RAM's own output register, two clocks after read_addr, so
+    // the slow bare RAM output never drives a route. A read never meets a
+    // write to the same word on the same clock edge (see the read limits
+    // above).
+    logic [31:0]        word;
     logic signed [17:0] tap_delay, tap_hold;
 
-    always_ff @(posedge clk) begin
-      if (lane_we)
-        history[lane_addr] <= lane_data;
-    end
+    dual_port_ram #(.ADDR_BITS(9), .DATA_BITS(32)) history (
+      .write_clk  (clk),
+      .write_en   (lane_we),
+      .write_addr (lane_addr),
+      .write_data (lane_data),
+      .read_clk   (clk),
+      .read_en    (1'b1),
+      .read_addr  (read_addr),
+      .read_data  (word)
+    );
 
     always_ff @(posedge clk) begin
-      read_word <= history[read_addr];
       tap_delay <= tap_read;
-    end
-
-    // take the word beside the RAM before it travels to the multipliers
-    always_ff @(posedge clk) begin
-      word     <= read_word;
-      tap_hold <= tap_delay;
+      tap_hold  <= tap_delay;
     end
 
     // multiply in the multipliers' own registers, then carry the products
