@@ -49,8 +49,9 @@ tile fill is explained under Fill check.
        (eth_tx, eth_rx and the command engine), and the streams'
        packet readers with their dual-clock FIFOs whole
        (``live.reader``, ``live.fifo``, ``grids.reader``, ``grids.fifo``,
-       ``snap.packets``, ``snap.readback_fifo``), whose write sides then
-       sit there as well
+       ``snap.packets``, ``snap.readback_fifo``) and the dwell status
+       packets (``dwells.output_side``), whose write sides then sit there
+       as well
      - 8,095 of 12,712 (64%)
      - 951 of 1,589 (60%)
      - short clk_eth and clk_rx paths to the RGMII pins and PLL B

@@ -16,7 +16,7 @@ rectangles = {
 units = {"pps_timebase.": "timebase", "ethernet.": "ethernet", "receive.": "ethernet",
          "commands.": "ethernet", "live.reader": "ethernet", "live.fifo": "ethernet",
          "grids.reader": "ethernet", "grids.fifo": "ethernet", "snap.packets": "ethernet",
-         "snap.readback_fifo": "ethernet"}
+         "snap.readback_fifo": "ethernet", "dwells.output_side": "ethernet"}
 synchronizer = re.compile(r"\.(meta|settle)(_TRELLIS_FF_Q(_\d+)?)?$")
 
 # largest share of the sites or tiles of one region that its cells may need
