@@ -38,7 +38,9 @@ tile fill is explained under Fill check.
      - both flops of each synchronizer within 14 by 10 tiles
    * - timebase
      - X12 to X27, Y36 to Y51
-     - names beginning ``pps_timebase.``
+     - names beginning ``pps_timebase.``, and the snapshot's retune
+       toggle synchronizer (``snap.retune_sync.``), whose two flops the
+       placer otherwise pulled apart
      - 737 of 1,920 (38%)
      - 36 of 240 (15%)
      - the flops of each clk_ref to clk_dp handover synchronizer together,

@@ -13,7 +13,7 @@ rectangles = {
     "timebase": (12, 36, 27, 51),
     "ethernet": (76, 56, 124, 93),
 }
-units = {"pps_timebase.": "timebase", "ethernet.": "ethernet", "receive.": "ethernet",
+units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "ethernet.": "ethernet", "receive.": "ethernet",
          "commands.": "ethernet", "live.reader": "ethernet", "live.fifo": "ethernet",
          "grids.reader": "ethernet", "grids.fifo": "ethernet", "snap.packets": "ethernet",
          "snap.readback_fifo": "ethernet", "dwells.output_side": "ethernet"}
