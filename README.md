@@ -71,21 +71,21 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 ## Status
 
-Unit figures are from the synthesis of commit `912a6f3`; other rows name
+Unit figures are from the synthesis of commit `1198c9b`; other rows name
 their run. Logic is LUT4 plus two for each CCU2C carry cell, counted per
 unit by `make synth-units`. The customer's estimates are given for
 comparison only.
 
 | Unit | Estimate (logic / RAM / mult) | Measured (logic / RAM / mult) | State |
 |---|---|---|---|
-| ADC capture, deskew, DC and I/Q correction | 900 / 0 / 4 | 1,133 / 0 / 4 | built: deskew training, the matrix and DC_CONTROL per dwell |
-| Polyphase channelizer | 5,500 / 8 / 32 | 4,955 / 13 / 36 | built |
-| Correlators and combiners (search engine) | 25,200 / 9 / 75 | 13,839 / 20 / 78 | built |
-| Accumulator grids, scanners, rankers, report builder | 13,000 / 122 / 0 | 16,926 / 140 / 0 | built |
-| Gigabit MAC, register bus, packets | 4,500 / 8 / 0 | 7,234 / 11 / 0 | built: reports, status, answers, ARP, ICMP, live subband, grid stream, snapshot readback, frame-pipeline resets |
-| SRAM snapshot controller and trigger | 1,800 / 2 / 0 | 1,010 / 1 / 0 | built |
-| Dwell sequencer, SPI, supervisor, 1PPS timebase | 2,500 / 1 / 0 | 4,040 / 1 / 1 | built: sequencer with the dwell table, SPI masters for ADC, tuner and flash, restart timer |
-| Whole image | 53,400 / 150 / 111 | 49,198 (and 579 LUT RAM) / 186 / 119 | 48,968 flip-flops; after packing 58% of the flip-flops and 68% of the LUTs |
+| ADC capture, deskew, DC and I/Q correction | 900 / 0 / 4 | 1,137 / 0 / 4 | built: deskew training, the matrix and DC_CONTROL per dwell |
+| Polyphase channelizer | 5,500 / 8 / 32 | 4,963 / 13 / 36 | built |
+| Correlators and combiners (search engine) | 25,200 / 9 / 75 | 13,829 / 20 / 78 | built |
+| Accumulator grids, scanners, rankers, report builder | 13,000 / 122 / 0 | 17,205 / 140 / 0 | built |
+| Gigabit MAC, register bus, packets | 4,500 / 8 / 0 | 7,031 / 11 / 0 | built: reports, status, answers, ARP, ICMP, live subband, grid stream, snapshot readback, frame-pipeline resets |
+| SRAM snapshot controller and trigger | 1,800 / 2 / 0 | 1,013 / 1 / 0 | built |
+| Dwell sequencer, SPI, supervisor, 1PPS timebase | 2,500 / 1 / 0 | 4,244 / 1 / 1 | built: sequencer with the dwell table, SPI masters for ADC, tuner and flash, restart timer |
+| Whole image | 53,400 / 150 / 111 | 49,481 (and 579 LUT RAM) / 186 / 119 | 47,968 flip-flops; after packing 57% of the flip-flops and 68% of the LUTs |
 
 | Target | State | Figure and run |
 |---|---|---|
@@ -93,28 +93,33 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,932.4 us (`top_dropout_long_settle`) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | not met | `912a6f3` places (`runs/pnr-07-cut-image`): seed 4 meets clk_dp (98.95 MHz), clk_sram, rgmii_rxc, adc_clk and clk_ref but clk_eth reaches 89.17 MHz; seed 1 misses clk_dp (85.12) and clk_eth (80.68) |
-| Every clock crossing bounded from the routed delays | not run on the complete image | last met on seeds 3 and 4 of `53f4e0e`, before the new units; the clock-tree skew is an assumed 0.6 ns |
+| Every clock met on the full device, on the committed seed and one of three others | not met | best seeds: `912a6f3` seed 4 met clk_dp (98.95 MHz), clk_sram, rgmii_rxc, adc_clk and clk_ref, with clk_eth at 89.17 MHz (`runs/pnr-07-cut-image`); `85bb9bb` seed 2 reached clk_dp 94.22 and clk_eth 106.06 MHz (`runs/pnr-08-stream-slices`) |
+| Every clock crossing bounded from the routed delays | met on one routed seed | `912a6f3` seed 4: 111 of 111; `912a6f3` seed 1 and `85bb9bb` seed 2: 110 of 111, the snapshot's retune toggle synchronizer (now held in the timebase region); the clock-tree skew is an assumed 0.6 ns |
 | Every unit out of context about a third above its clock | partly met | search lane 170.7 MHz (`ffd70c0`), eth_tx 184 to 190 MHz on three seeds (`runs/ooc-eth-01-shared-framer`), one raster tile 147.2 MHz; the whole grid array 114 to 122 MHz on three seeds against 128 MHz (`runs/synth-01-grid-array`); channelizer 147.7 to 151.1 MHz, eth_rx 161 to 176 MHz, snapshot clk_eth 129 to 145 MHz (target 167), command engine 160 MHz on one seed, each from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation, not placed | `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d`; the grid array at 22 rasters needs 202 of 208 block RAMs (`runs/synth-01-grid-array`); place and route at 22 not run |
-| Testbench line coverage 90%, netlist smoke test, four-state run | not met for the complete image | coverage 95.2% at `82e24e4` (before the new units), not measured since; the netlist smoke test builds but reads no grid cells; the four-state Icarus run passed at `1d5381c` (no unknown output for 200 us after reset) |
+| Testbench line coverage 90% | met | 90.1% at `ed29341`, 29 scenarios (`runs/coverage-01`) |
+| Netlist smoke test, four-state run | not met | the netlist smoke test builds but reads no grid cells; the four-state Icarus run passed at `1d5381c` (no unknown output for 200 us after reset), not run since |
 
 ## Known issues
 
 Each item is open, with its cause. Work goes on with all of them.
 
-- **Timing on the full device.** `912a6f3` places and routes
-  (`runs/pnr-07-cut-image`). clk_eth misses on both routed seeds (80.68 and
-  89.17 MHz) in the handshake of the live, grid and snapshot streams, whose
-  ready left `eth_tx` through logic and reached readers placed outside the
-  Ethernet region. clk_dp misses on seed 1 (85.12 MHz) inside one grid
-  tile, because its seven block RAMs, and its logic with them, were spread
-  along a whole block RAM row. The next run has a register slice on every
-  stream, the streams' clk_eth side in the Ethernet region, each tile's
-  block RAMs on neighbouring sites and the ranker's occupied flags set from
-  its registered write.
+- **Timing on the full device.** No seed has met every clock yet. The
+  image places and routes since `912a6f3` (`runs/pnr-07-cut-image`,
+  `runs/pnr-08-stream-slices`). clk_eth missed in the handshakes of
+  sources outside `eth_tx` (streams, echo reader, status packets), which
+  now pass register slices and sit in the Ethernet region; clk_dp missed
+  inside spread grid tiles, whose block RAMs the floorplan now groups, and
+  on a channelizer history RAM read through its bare output, now read
+  through its output register. With the groups, one of four seeds did not
+  converge in placement. The static placer's estimates run 20 to 30 MHz
+  below the routed figures, so seeds were judged only after routing.
+- **Block RAM sites at 22 rasters.** The tile groups leave 14 sites
+  outside the Ethernet rectangle at 22 rasters (28 at 20) for the 34 (32)
+  channelizer and sample-buffer RAMs, so some of them sit at the lower
+  right, away from the channelizer (review row V6).
 - **Grid array out of context.** The whole array reaches 114 to 122 MHz on
   three seeds against 128 MHz, limited by a ranker's key compare
   (`runs/synth-01-grid-array`). One tile alone reaches 147 MHz.
@@ -141,8 +146,10 @@ Each item is open, with its cause. Work goes on with all of them.
   primary clock skew, which was not found.
 - **Netlist smoke test.** It builds with the device models but reads no grid
   cells or reports: in the netlist the ADC test pattern turns on at
-  114.5 us instead of 1,048.9 us, so start-up differs from the RTL. Line
-  coverage has not been measured on the complete image.
+  114.5 us instead of 1,048.9 us, so start-up differs from the RTL.
+- **Coverage margin.** Line coverage is 90.1% against 90%. The reset
+  scenarios are not part of `make coverage`, and the flash engine is
+  exercised only by its unit test (20.6% at the top level).
 - **Training during a dwell.** A `DESKEW_CONTROL` write stops the samples for
   about 0.63 ms, and the running dwell no longer matches the model. This is
   documented in the interface.
@@ -165,6 +172,13 @@ Each item is open, with its cause. Work goes on with all of them.
   final pass (the RTL sends the cut interval's partial visits, which the
   model does not predict); a first-cycle access into an empty answer or
   status buffer after a transmit reset.
+- **Open rows of the review of the changes for placement**
+  (`doc/design_review.rst`, V1 to V12): the RGMII delay's tolerance (V5),
+  the block RAM sites at 22 rasters (V6), an ARP reply discarded by a
+  transmit pipeline reset has no test (V7), a ranker close with a full
+  result buffer (V8), the flash latch assumption and the missing write
+  disable in the command table (V11), and the pattern-off frame after a cut
+  training (V12).
 - **Open rows of the review of the added units** (`doc/design_review.rst`):
   the FIFO packet counts across one-sided resets are not yet stated and
   checked (U3); the status buffer can drop an event 3 (U10); U11 and U15.
