@@ -188,9 +188,13 @@ does not place yet. The targets below were run on their own.
    * - Coverage and summary self-tests
      - PASS in CI, every bad input failed for the reason in its name
    * - Netlist smoke test
-     - FAIL: the netlist of the complete image builds with the device
-       models, but reads no grid cells or reports, and its ADC test
-       pattern turns on at 114.5 us instead of 1,048.9 us as in the RTL
+     - FAIL at ``03b92c2``: no grid cells or reports, because
+       ``read_slang`` takes the ``default`` item of the ``case`` that fills
+       the dwell table in an ``initial`` block, so the table is all zero in
+       the netlist and the reset dwell has no settle time, bursts or
+       threshold. With that ``case`` written as ``if`` and ``else`` the
+       netlist matches the RTL byte for byte (22 passed, 0 failed), see
+       ``runs/netlist-smoke-01``
    * - Four-state run
      - 3 passed, 0 failed at ``1d5381c`` (datapath out of reset at
        1,662.6 us with c0 = 53,191, 200 us checked with no unknown output

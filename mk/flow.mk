@@ -8,7 +8,7 @@ ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SEEDS     ?= 1 2 3 4
 SEED      ?= 1
 
-.PHONY: filelist lint lint-verilator lint-slang synth synth-units pack pnr pnr-seeds bitstream ooc
+.PHONY: filelist lint lint-verilator lint-slang synth synth-units memory-init pack pnr pnr-seeds bitstream ooc
 
 $(BUILD)/rtl.f: $(RTL_LISTS) FORCE
 	@mkdir -p $(BUILD)
@@ -42,6 +42,11 @@ $(SYNTH_DIR)/scanner_top.json: $(BUILD)/rtl.f $(shell cat $(RTL_LISTS) 2>/dev/nu
 	cd $(SYNTH_DIR) && ECP5_CELLS=$(ECP5_CELLS) RTL_F=$(abspath $(BUILD))/rtl.f NUM_RASTERS=$(NUM_RASTERS) \
 	    yosys -l synth.log -c $(CURDIR)/flow/synth.tcl > /dev/null
 	python3 tools/synth_summary.py $(SYNTH_DIR)/synth.log
+
+# The block RAMs whose reset contents the image relies on must keep them
+# through synthesis.
+memory-init: $(SYNTH_DIR)/scanner_top.json
+	python3 tools/check_memory_init.py $<
 
 # per-unit figures of the synthesized image
 synth-units: $(SYNTH_DIR)/scanner_top.json

@@ -20,7 +20,7 @@ chains=(
     "deskew-smoke stream-smoke"
     "tb-scenarios tb-selftest tb-resets"
     "coverage-selftest release-selftest netlist-cell-test"
-    "synth pack"
+    "synth memory-init pack"
     "mutants"
 )
 if [[ -n ${CHECKS:-} ]]; then

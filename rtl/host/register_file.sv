@@ -69,13 +69,17 @@ module register_file
 
   logic [35:0] table_memory [512];
 
+  // Fill the table with if and else, not with a case: yosys's read_slang
+  // lets a case's default item win in an initial block, which left every
+  // word of the synthesized table at zero.
   initial begin
     for (int word = 0; word < 512; word++) begin
-      case (word % 4)
-        2:       table_memory[word] = RESET_WORD_2;
-        3:       table_memory[word] = RESET_WORD_3;
-        default: table_memory[word] = '0;
-      endcase
+      if (word % 4 == 2)
+        table_memory[word] = RESET_WORD_2;
+      else if (word % 4 == 3)
+        table_memory[word] = RESET_WORD_3;
+      else
+        table_memory[word] = '0;
     end
   end
 
