@@ -174,8 +174,9 @@ also checks that a scenario with three bursts is refused.
 Results
 -------
 
-``make release`` has not been run end to end, because the complete image
-does not place yet. The targets below were run on their own.
+``make release`` has not been run end to end, because no seed of the
+complete image meets every clock yet. The targets below were run on their
+own.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +184,8 @@ does not place yet. The targets below were run on their own.
    * - Check
      - Result
    * - Line coverage
-     - not measured on the complete image; 95.2 % at ``82e24e4``, before
-       the snapshot, SPI, deskew, sequencer and stream units
+     - 90.1 % at ``ed29341`` with the 29 top-level scenarios, against the
+       required 90 % (``runs/coverage-01``)
    * - Coverage and summary self-tests
      - PASS in CI, every bad input failed for the reason in its name
    * - Netlist smoke test
