@@ -189,7 +189,9 @@ own.
    * - Coverage and summary self-tests
      - PASS in CI, every bad input failed for the reason in its name
    * - Netlist smoke test
-     - FAIL at ``03b92c2``: no grid cells or reports, because
+     - PASS at ``9fa4fb8`` (22 passed, 0 failed, and the self-test judged
+       every tampered copy as it must). FAIL at ``03b92c2``: no grid cells
+       or reports, because
        ``read_slang`` takes the ``default`` item of the ``case`` that fills
        the dwell table in an ``initial`` block, so the table is all zero in
        the netlist and the reset dwell has no settle time, bursts or

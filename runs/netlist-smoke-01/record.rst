@@ -113,3 +113,16 @@ the synthesized design. The smoke test covers one two-burst interval of
 the reset dwell, so other dwell table entries, register writes and
 dropouts were not run on the netlist, and the sample and deskew taps stay
 out of reach of the netlist testbench.
+
+Run on the fixed commit
+-----------------------
+
+``make netlist-smoke netlist-selftest`` on a clean worktree of ``9fa4fb8``,
+which fills the table with ``if`` and ``else``::
+
+  [netlist_smoke] check| 22 passed, 0 failed
+  netlist-smoke: PASS in 550 s
+  netlist-selftest: untouched judged PASS (22 passed, 0 failed), expected PASS
+  netlist-selftest: report_bit_flipped judged FAIL (21 passed, 1 failed), expected FAIL
+  netlist-selftest: report_lost judged FAIL (20 passed, 1 failed), expected FAIL
+  netlist-selftest: grid_cell_changed judged FAIL (21 passed, 1 failed), expected FAIL

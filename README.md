@@ -100,7 +100,8 @@ comparison only.
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation, not placed | `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d`; the grid array at 22 rasters needs 202 of 208 block RAMs (`runs/synth-01-grid-array`); place and route at 22 not run |
 | Testbench line coverage 90% | met | 90.1% at `ed29341`, 29 scenarios (`runs/coverage-01`) |
-| Netlist smoke test, four-state run | not met | the netlist lost the dwell table's reset contents up to `03b92c2`; with the fix on a copy it matched the RTL byte for byte (`runs/netlist-smoke-01`), not yet run on a commit; the four-state Icarus run passed at `1d5381c` (no unknown output for 200 us after reset), not run since |
+| Netlist smoke test | met | `make netlist-smoke` at `9fa4fb8`: 22 passed, 0 failed, and `make netlist-selftest` judged every tampered copy as it must (`runs/netlist-smoke-01`) |
+| Four-state run | not rerun | passed at `1d5381c` (no unknown output for 200 us after reset), not run since |
 
 ## Known issues
 
@@ -150,9 +151,8 @@ Each item is open, with its cause. Work goes on with all of them.
   settle time, bursts or threshold, in the netlist and in the bitstream
   (`runs/netlist-smoke-01`). The table is now filled with `if` and `else`,
   and `make memory-init` in CI checks that synthesis keeps its contents.
-  With that change the netlist matched the RTL byte for byte in a run of
-  the smoke scenario on a copy; `make netlist-smoke` itself has not been
-  run on a commit that holds the fix.
+  `make netlist-smoke` passes at `9fa4fb8`. It covers one two-burst
+  interval and runs outside CI (about 25 minutes).
 - **Coverage margin.** Line coverage is 90.1% against 90%. The reset
   scenarios are not part of `make coverage`, and the flash engine is
   exercised only by its unit test (20.6% at the top level).
