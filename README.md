@@ -93,8 +93,8 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,932.4 us (`top_dropout_long_settle`) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | not met | best seeds: `912a6f3` seed 4 met clk_dp (98.95 MHz), clk_sram, rgmii_rxc, adc_clk and clk_ref, with clk_eth at 89.17 MHz (`runs/pnr-07-cut-image`); `85bb9bb` seed 2 reached clk_dp 94.22 and clk_eth 106.06 MHz (`runs/pnr-08-stream-slices`) |
-| Every clock crossing bounded from the routed delays | met on one routed seed | `912a6f3` seed 4: 111 of 111; `912a6f3` seed 1 and `85bb9bb` seed 2: 110 of 111, the snapshot's retune toggle synchronizer (now held in the timebase region); the clock-tree skew is an assumed 0.6 ns |
+| Every clock met on the full device, on the committed seed and one of three others | not met | best seed: `1198c9b` seed 6 meets clk_dp (101.05 MHz), clk_sram (68.72), rgmii_rxc, adc_clk and clk_ref, with clk_eth at 102.56 MHz (`runs/pnr-09-history-outreg`); `912a6f3` seed 4 met clk_dp at 98.95 with clk_eth at 89.17 (`runs/pnr-07-cut-image`) |
+| Every clock crossing bounded from the routed delays | met on the routed seeds that met clk_dp | `1198c9b` seed 6 and `912a6f3` seed 4: 111 of 111; `912a6f3` seed 1 and `85bb9bb` seed 2: 110 of 111, the snapshot's retune toggle synchronizer (now held in the timebase region); the clock-tree skew is an assumed 0.6 ns |
 | Every unit out of context about a third above its clock | partly met | search lane 170.7 MHz (`ffd70c0`), eth_tx 184 to 190 MHz on three seeds (`runs/ooc-eth-01-shared-framer`), one raster tile 147.2 MHz; the whole grid array 114 to 122 MHz on three seeds against 128 MHz (`runs/synth-01-grid-array`); channelizer 147.7 to 151.1 MHz, eth_rx 161 to 176 MHz, snapshot clk_eth 129 to 145 MHz (target 167), command engine 160 MHz on one seed, each from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
@@ -109,14 +109,18 @@ Each item is open, with its cause. Work goes on with all of them.
 
 - **Timing on the full device.** No seed has met every clock yet. The
   image places and routes since `912a6f3` (`runs/pnr-07-cut-image`,
-  `runs/pnr-08-stream-slices`). clk_eth missed in the handshakes of
+  `runs/pnr-08-stream-slices`, `runs/pnr-09-history-outreg`). On the best
+  seed (`1198c9b` seed 6) only clk_eth misses, at 102.56 MHz, on a clk_eth
+  register of the live stream placed just outside the Ethernet region. clk_eth missed in the handshakes of
   sources outside `eth_tx` (streams, echo reader, status packets), which
   now pass register slices and sit in the Ethernet region; clk_dp missed
   inside spread grid tiles, whose block RAMs the floorplan now groups, and
   on a channelizer history RAM read through its bare output, now read
-  through its output register. With the groups, one of four seeds did not
-  converge in placement. The static placer's estimates run 20 to 30 MHz
-  below the routed figures, so seeds were judged only after routing.
+  through its output register. With the groups, the static placer did not
+  converge on half of the seeds (block RAM overlap held near 20%), and the
+  heap placer fails on a clk_rx reset flop. The static placer's estimates
+  run 20 to 30 MHz below the routed figures, so seeds were judged only
+  after routing.
 - **Block RAM sites at 22 rasters.** The tile groups leave 14 sites
   outside the Ethernet rectangle at 22 rasters (28 at 20) for the 34 (32)
   channelizer and sample-buffer RAMs, so some of them sit at the lower
