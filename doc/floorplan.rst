@@ -48,12 +48,11 @@ tile fill is explained under Fill check.
    * - ethernet
      - X76 to X124, Y56 to Y93, less ethernet_sync
      - names beginning ``ethernet.``, ``receive.`` or ``commands.``
-       (eth_tx, eth_rx and the command engine), and the streams'
-       packet readers with their dual-clock FIFOs whole
-       (``live.reader``, ``live.fifo``, ``grids.reader``, ``grids.fifo``,
-       ``snap.packets``, ``snap.readback_fifo``) and the dwell status
-       packets (``dwells.output_side``), whose write sides then sit there
-       as well
+       (eth_tx, eth_rx and the command engine), the live and grid stream
+       units whole (``live.``, ``grids.``), the snapshot's readback
+       packets with their dual-clock FIFO (``snap.packets``,
+       ``snap.readback_fifo``) and the dwell status packets
+       (``dwells.output_side``), whose write sides then sit there as well
      - 8,095 of 12,712 (64%)
      - 951 of 1,589 (60%)
      - short clk_eth and clk_rx paths to the RGMII pins and PLL B
