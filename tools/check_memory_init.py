@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Check that synthesis kept the initial contents of the block RAMs that need them"""
 import argparse
-import json
 import sys
+
+from netlist_cells import top_cells
 
 # block RAMs whose reset contents the image relies on, by cell name prefix
 INITIALIZED = {
@@ -15,17 +16,10 @@ def main():
     parser.add_argument("netlist")
     args = parser.parse_args()
 
-    try:
-        modules = json.load(open(args.netlist))["modules"]
-    except (OSError, ValueError, KeyError) as error:
-        sys.exit(f"memory-init: cannot read {args.netlist}: {error}")
-    top = [name for name, module in modules.items() if module.get("attributes", {}).get("top")]
-    if len(top) != 1:
-        sys.exit("memory-init: the netlist has no single top module")
-    cells = modules[top[0]]["cells"]
+    cells = top_cells(args.netlist, "memory-init")
 
     # every listed RAM must exist and hold at least one nonzero bit
-    failed = 0
+    passed = failed = 0
     for prefix, purpose in INITIALIZED.items():
         rams = [(name, cell) for name, cell in cells.items()
                 if cell["type"] == "DP16KD" and name.startswith(prefix)]
@@ -47,7 +41,8 @@ def main():
             else:
                 ones = sum(value.count("1") for value in rows.values())
                 print(f"memory-init: PASS {name} ({purpose}): {ones} bits set")
-    print(f"memory-init: {len(INITIALIZED) - min(failed, len(INITIALIZED))} passed, {failed} failed")
+                passed += 1
+    print(f"memory-init: {passed} passed, {failed} failed")
     return 1 if failed else 0
 
 

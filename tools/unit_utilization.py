@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Cells of each unit of the top level, from the synthesized netlist"""
 import argparse
-import json
 import sys
+
+from netlist_cells import top_cells
 
 COUNTED = ("LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D")
 
@@ -12,17 +13,9 @@ def main():
     parser.add_argument("netlist")
     args = parser.parse_args()
 
-    try:
-        modules = json.load(open(args.netlist))["modules"]
-    except (OSError, ValueError, KeyError) as error:
-        sys.exit(f"unit utilization: cannot read {args.netlist}: {error}")
-    top = [name for name, module in modules.items() if module.get("attributes", {}).get("top")]
-    if len(top) != 1:
-        sys.exit("unit utilization: the netlist has no single top module")
-
     # the flattened cell names begin with the instance path of their unit
     units = {}
-    for name, cell in modules[top[0]]["cells"].items():
+    for name, cell in top_cells(args.netlist, "unit utilization").items():
         if cell["type"] not in COUNTED:
             continue
         unit = name.split(".")[0] if "." in name and not name.startswith("$") else "(top level)"
