@@ -111,7 +111,9 @@ Each item is open, with its cause. Work goes on with all of them.
   image places and routes since `912a6f3` (`runs/pnr-07-cut-image`,
   `runs/pnr-08-stream-slices`, `runs/pnr-09-history-outreg`). On the best
   seed (`1198c9b` seed 6) only clk_eth misses, at 102.56 MHz, on a clk_eth
-  register of the live stream placed just outside the Ethernet region. clk_eth missed in the handshakes of
+  register of the live stream placed just outside the Ethernet region.
+  `e0985b7` claims the live and grid stream units whole for that region;
+  its route had not finished (`runs/pnr-10-stream-units`). clk_eth missed in the handshakes of
   sources outside `eth_tx` (streams, echo reader, status packets), which
   now pass register slices and sit in the Ethernet region; clk_dp missed
   inside spread grid tiles, whose block RAMs the floorplan now groups, and
