@@ -85,6 +85,15 @@ of those sites (14 at 22 rasters) lie outside the Ethernet rectangle,
 some channelizer and sample-buffer RAMs must sit in its rows at the lower
 right. A tile's logic is not constrained; it follows its block RAMs.
 
+The script binds each tile's block RAMs to the sites of its group before
+placement, in name order, so the placer treats them as fixed. The static
+placer legalises block RAMs and multipliers only once their overlap in
+its spreading has fallen below 15%. With 186 of 208 block RAM sites in use,
+the overlap held between 18 and 20% on half of the seeds
+(``runs/pnr-09-history-outreg``, ``runs/pnr-10-stream-units``) and the
+placer never left its spreading. With the 140 tile block RAMs bound, the
+placer spreads only the other 46 over the 68 sites left.
+
 How cells are assigned
 ----------------------
 

@@ -24,8 +24,11 @@ fill_limit = 0.85
 # Each grid tile keeps its seven block RAMs on seven neighbouring sites of
 # one block RAM row, taken left to right and row by row, and skipping the
 # sites inside the Ethernet rectangle. Spread over a whole row, a tile's
-# read-modify-write paths crossed the die. Every other block RAM may use
-# any site outside these groups.
+# read-modify-write paths crossed the die. The tile's block RAMs are bound
+# to their sites here, in name order, because the static placer legalises
+# block RAMs only once their overlap falls below 15%, and with 186 of 208
+# sites in use it held near 18% on half of the seeds. Every other block
+# RAM is placed by the placer on any site outside these groups.
 tile_ram = re.compile(r"^grid\.g_raster\[(\d+)\]\.")
 tile_rams = 7
 
@@ -140,6 +143,17 @@ ram_group = {}
 for tile in range(tile_count):
     for site in ram_groups[tile]:
         ram_group[site] = "ram_tile%d" % tile
+ram_bels = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        ram_bels[(location.x, location.y, location.z)] = bel
+for tile in range(tile_count):
+    members = sorted(name for name, region in assignment.items() if region == "ram_tile%d" % tile)
+    if len(members) > tile_rams:
+        raise RuntimeError("floorplan: grid tile %d has %d block RAMs for %d sites" % (tile, len(members), tile_rams))
+    for name, site in zip(members, sorted(ram_groups[tile])):
+        ctx.bindBel(ram_bels[site], ctx.cells[name], STRENGTH_USER)
 
 regions = order + ["outside", "ram_other"] + ["ram_tile%d" % tile for tile in range(tile_count)]
 for region in regions:
