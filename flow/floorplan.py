@@ -33,9 +33,17 @@ tile_ram = re.compile(r"^grid\.g_raster\[(\d+)\]\.")
 tile_rams = 7
 
 
+# The snapshot's clk_sram flops stay with the SRAM ring even where their
+# unit is claimed for the Ethernet region. The readback FIFO's write side
+# there stretched the ring's busy logic across the die at clk_sram.
+foreign_clock = re.compile(r"clk_sram")
+
+
 def claimed_region(name, kind):
     for prefix, region in units.items():
         if name.startswith(prefix):
+            if region == "ethernet" and kind == "TRELLIS_FF" and foreign_clock.search(clocks.get(name, "")):
+                return "outside"
             if region == "ethernet" and kind == "TRELLIS_FF" and synchronizer.search(name):
                 return "ethernet_sync"
             return region
@@ -62,9 +70,14 @@ def join(first, second):
 
 
 kinds = {}
+clocks = {}
 for name, cell in ctx.cells:
     parent[name] = name
     kinds[name] = str(cell.type)
+    if kinds[name] == "TRELLIS_FF":
+        for port_name, info in cell.ports:
+            if str(port_name) == "CLK" and info.net is not None:
+                clocks[name] = str(info.net.name)
 
 # join cells tied by dedicated slice wiring (LUT to its flip-flop, carry
 # chain, wide-function multiplexers)
@@ -98,7 +111,7 @@ for name, kind in kinds.items():
 # state of the unit that owns it, while a LUT is often named after a net of
 # the unit that drives it (the command engine's write into the timebase's
 # seconds register is one such pair). Other block RAMs stay free.
-order = list(rectangles)
+order = list(rectangles) + ["outside"]
 assignment = {}
 split = Counter()
 for members in clusters.values():
@@ -155,7 +168,7 @@ for tile in range(tile_count):
     for name, site in zip(members, sorted(ram_groups[tile])):
         ctx.bindBel(ram_bels[site], ctx.cells[name], STRENGTH_USER)
 
-regions = order + ["outside", "ram_other"] + ["ram_tile%d" % tile for tile in range(tile_count)]
+regions = list(rectangles) + ["outside", "ram_other"] + ["ram_tile%d" % tile for tile in range(tile_count)]
 for region in regions:
     ctx.createRectangularRegion(region, 0, 0, -1, -1)
 sites = defaultdict(Counter)
