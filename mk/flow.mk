@@ -59,15 +59,18 @@ pack: $(SYNTH_DIR)/scanner_top.json
 	python3 tools/pnr_summary.py --pack $(SYNTH_DIR)/pack.log
 
 # full place and route, one seed; run outside CI
+# The thread count is fixed, so that a rerun of a seed places alike.
+PNR_THREADS := 2
+
 pnr: $(SYNTH_DIR)/scanner_top.json
 	@mkdir -p $(PNR_DIR)/seed$(SEED)
 	@echo "pnr: seed $(SEED)"
-	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --seed $(SEED) --placer static \
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --seed $(SEED) --placer static --threads $(PNR_THREADS) \
 	    --pre-place $(CURDIR)/flow/floorplan.py \
 	    --textcfg $(PNR_DIR)/seed$(SEED)/scanner_top.config \
 	    --report $(PNR_DIR)/seed$(SEED)/report.json --detailed-timing-report \
 	    --write $(PNR_DIR)/seed$(SEED)/routed.json \
-	    --log $(PNR_DIR)/seed$(SEED)/pnr.log > /dev/null 2>&1 || true
+	    --log $(PNR_DIR)/seed$(SEED)/pnr.log > $(PNR_DIR)/seed$(SEED)/stdout.txt 2>&1 || true
 	python3 tools/pnr_summary.py $(PNR_DIR)/seed$(SEED)/pnr.log
 
 pnr-seeds: $(SYNTH_DIR)/scanner_top.json
