@@ -10,9 +10,8 @@ Top-level ports
 ---------------
 
 Every port of ``scanner_top``, with its site, pair, bank, I/O standard,
-direction and clock domain, is listed in the pin and bank plan
-(``doc/pin_plan.rst``, section Port table). That table is frozen and is not
-repeated here.
+direction and clock domain, is listed in *Pin and bank plan* (section
+Port table). That table is frozen and is not repeated here.
 
 Addresses
 ---------
@@ -43,12 +42,50 @@ address.
 Register map
 ------------
 
-Addresses are register numbers. Access is R (read), W (write, reads return
-0) or RW. The domain is the one that owns the register's storage or
-effect. A register of clk_ref is always accessible. An access to a register
-of another domain while that domain is in reset completes at once with the
-status ``DOMAIN_IN_RESET`` and has no effect. An address with no register
-answers ``NO_REGISTER``.
+Addresses are register numbers. Access is R (read), W (write) or RW. A
+read of a W register returns 0, and a write to an R register is answered
+``NO_REGISTER`` and changes nothing, as is any access to an address with no
+register. Only the bits given in the table are stored, and the higher bits
+read as zero. The higher bits of a write are ignored, except that a value
+with a stated range (``FLASH_COMMAND``, ``ADC_SETUP_COUNT``) is compared
+whole and refused with ``VALUE_REFUSED`` when it is out of range.
+
+The domain is the one that owns the register's storage or effect. The
+command engine serves the registers marked ``engine`` itself in clk_eth and
+sends every other access over the register bus into clk_ref. An access to a
+domain in reset completes at once with the status ``DOMAIN_IN_RESET`` and
+has no effect. This check comes before every other, so a write to an R
+register of a domain in reset gets ``DOMAIN_IN_RESET`` too. The first access
+after the reset has ended is executed, and a read then returns the value
+that the domain holds just after its reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Registers
+     - Answered ``DOMAIN_IN_RESET``
+   * - clk_ref
+     - every register marked clk_ref
+     - never, because clk_ref resets only at power-up
+   * - engine
+     - ``RESET_CONTROL`` and the address fields, held by the command engine
+       in clk_eth
+     - never, because the command engine resets only at power-up
+   * - clk_eth
+     - ``RX_OVERFLOWS``, ``TX_FRAMES``, ``REPORTS_SENT``,
+       ``REQUESTS_REFUSED``
+     - while the clk_eth reset is held (power-up, PLL B unlocked). The
+       transmit frame-pipeline reset does not refuse them
+   * - clk_rx
+     - ``RX_FRAMES``, ``RX_ERRORS``
+     - while the PHY reset is held, and when RXC stands still (see below).
+       The receive frame-pipeline reset does not refuse them
+   * - clk_adc, clk_dp, clk_sram
+     - ``DESKEW_CONTROL``, ``DESKEW_STATUS``, ``SNAP_CONTROL``,
+       ``SNAP_STATUS``, ``SNAP_STOP_ADDRESS``, ``SNAP_READ_GO``,
+       ``DATAPATH_STATUS``
+     - exactly while clk_ref holds the datapath reset (``datapath_hold``)
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +109,7 @@ answers ``NO_REGISTER``.
      - 3
      - W
      - 0
-     - clk_ref
+     - engine
      - bit 0 datapath reset, bit 1 transmit frame-pipeline reset (clk_eth),
        bit 2 receive frame-pipeline reset (clk_rx), each issued after the
        answer has left
@@ -101,10 +138,11 @@ answers ``NO_REGISTER``.
      - ``SEQ_STATUS``
      - 16
      - R
-     - 0
+     - 0x0400
      - clk_ref
-     - bits 6:0 current entry, bit 8 running, bit 9 waiting for settle, bit
-       10 waiting for the clock
+     - bits 6:0 current entry, bit 8 walk running (run set and the walk not
+       yet past ``SEQ_LAST``), bit 9 waiting for the settle time, bit 10
+       waiting for the clock or for the ADC programming
    * - 0x0006
      - ``CURRENT_DWELL``
      - 32
@@ -117,56 +155,57 @@ answers ``NO_REGISTER``.
      - 16
      - RW
      - 0x025c
-     - clk_ref
+     - engine
      - bytes 0 and 1 of the device MAC address
    * - 0x0011
      - ``DEVICE_MAC_LOW``
      - 32
      - RW
      - 0xa0000001
-     - clk_ref
+     - engine
      - bytes 2 to 5
    * - 0x0012
      - ``DEVICE_IP``
      - 32
      - RW
      - 0xc0a83202
-     - clk_ref
+     - engine
      - device IP address
    * - 0x0013
      - ``DEVICE_PORT``
      - 16
      - RW
      - 5000
-     - clk_ref
+     - engine
      - command port and source port
    * - 0x0014
      - ``HOST_MAC_HIGH``
      - 16
      - RW
      - 0xffff
-     - clk_ref
+     - engine
      - bytes 0 and 1 of the host MAC address
    * - 0x0015
      - ``HOST_MAC_LOW``
      - 32
      - RW
      - 0xffffffff
-     - clk_ref
+     - engine
      - bytes 2 to 5
    * - 0x0016
      - ``HOST_IP``
      - 32
      - RW
      - 0xc0a83201
-     - clk_ref
-     - destination of reports, status and streams
+     - engine
+     - destination of reports, status and streams. A read of an address
+       field returns the value last written, also before it applies
    * - 0x0017
      - ``HOST_PORT``
      - 16
      - RW
      - 5001
-     - clk_ref
+     - engine
      - their destination port
    * - 0x0020
      - ``STREAM_CONTROL``
@@ -199,12 +238,11 @@ answers ``NO_REGISTER``.
        current second
    * - 0x0031
      - ``TIMEBASE_STATUS``
-     - 32
+     - 2
      - R
      - 0
      - clk_ref
-     - bit 0 locked, bit 1 holdover, bits 15:8 ignored edges, bits 31:16
-       counted seconds
+     - bit 0 locked, bit 1 holdover, both of the clk_ref seconds count
    * - 0x0040 + lane
      - ``DESKEW_CODE[0..13]``
      - 7
@@ -229,7 +267,8 @@ answers ``NO_REGISTER``.
      - clk_adc
      - bits 13:0 lanes without an eye in the last training, kept through
        datapath resets, bit 14 a requested training was dropped by a
-       datapath reset (cleared by the next write of ``DESKEW_CONTROL``),
+       datapath reset (cleared by the next write of ``DESKEW_CONTROL``
+       with bit 0 set),
        bit 15 training pending or running (set from power-up until the
        start-up training has written its codes back)
    * - 0x0050 to 0x0053
@@ -238,7 +277,8 @@ answers ``NO_REGISTER``.
      - RW
      - 16384, 0, 0, 16384
      - clk_ref
-     - signed Q14 correction matrix, sent with the next dwell load
+     - signed Q14 correction matrix, sent with the next dwell load. A read
+       returns the 16 bits without sign extension
    * - 0x0054
      - ``DC_CONTROL``
      - 1
@@ -276,16 +316,18 @@ answers ``NO_REGISTER``.
      - R
      - 0
      - clk_sram
-     - bits 2:0 state (stopped, running, post-trigger, readback), bits 6:3
-       cause of the last stop (register trigger, 1PPS, clock loss, stop
-       bit), cleared by the arm
+     - bits 2:0 state (0 stopped, 1 running, 2 post-trigger, 3 readback),
+       bits 6:3 causes since the last arm (register trigger, 1PPS, clock
+       loss, stop bit), cleared by the arm. A ring stopped during its
+       post-trigger words shows the trigger and the stop
    * - 0x0064
      - ``SNAP_STOP_ADDRESS``
      - 21
      - R
-     - kept
+     - 0
      - clk_sram
-     - address after the last word written
+     - address after the last word written, kept through datapath resets
+       and counted on while the ring writes
    * - 0x0065
      - ``SNAP_READ_START``
      - 21
@@ -299,8 +341,9 @@ answers ``NO_REGISTER``.
      - RW
      - 0
      - clk_ref
-     - words to read back, up to 2^21. A larger value is refused with
-       ``VALUE_REFUSED``
+     - words to read back, up to 2^21. A write whose bits 21:0 exceed 2^21
+       is refused with ``VALUE_REFUSED``. Bits 31:22 are ignored, so 2^22
+       is taken as 0
    * - 0x0067
      - ``SNAP_READ_GO``
      - 1
@@ -529,8 +572,10 @@ settle time of 1,000 us.
      - any, but a restart after a dropout meets 2 ms only up to 1,190 us
        (1,177 us with 22 rasters)
 
-A write with a field out of range (``q`` above 8, ``B`` below 2 or above 16)
-is refused with the status ``VALUE_REFUSED`` and changes nothing.
+A write of word 2 with a field out of range (``q`` above 8, ``B`` below 2
+or above 16) is refused with the status ``VALUE_REFUSED`` and changes
+nothing. Bits outside the fields are stored and read back, and the
+sequencer does not use them.
 
 Devices on the SPI buses
 ------------------------
@@ -590,16 +635,11 @@ loaded is sent, and its settle time waited, only when the tuner has not
 already settled on that word.
 
 Requests for one device are served in arrival order, one frame at a time,
-and a program run and a deskew word that arrive in the same cycle go in
-that order. A requester must wait for its done pulse before it asks again.
-A program request that arrives while another one still waits joins it and
-gets one done pulse, and a tuner request that arrives while another one
-still waits replaces its word. A run reads ``ADC_SETUP_COUNT`` when it
-starts and each ``ADC_SETUP`` word shortly before its frame, so a write
-during a run can reach the frames still to come. A run with a count of 0
-sends nothing and ends at once. A write of ``ADC_SETUP_COUNT`` above
-16 is refused with ``VALUE_REFUSED``. ``SPI_STATUS`` counts a run when it
-ends.
+and a requester must wait for its done pulse before it asks again. Requests
+that arrive together are given in the section Requests that meet. A run
+with a count of 0 sends nothing and ends at once. A write of
+``ADC_SETUP_COUNT`` above 16 is refused with ``VALUE_REFUSED``.
+``SPI_STATUS`` counts a run when it ends.
 
 .. list-table::
    :header-rows: 1
@@ -651,8 +691,6 @@ finished write clears it. Read fills the whole buffer from
 
    * - Case
      - Outcome
-   * - ``FLASH_COMMAND`` or ``FLASH_BUFFER`` write while a command runs
-     - ``BUSY``, no effect
    * - Erase or program below 0x400000 while ``FLASH_UNLOCK`` is closed
      - ``VALUE_REFUSED``, nothing is sent to the flash, and bit 1 of
        ``FLASH_STATUS`` is set until the next command
@@ -666,12 +704,6 @@ finished write clears it. Read fills the whole buffer from
      - the command ends refused. Bits 1 and 2 of ``FLASH_STATUS`` are set
        until the next command, and it is not counted. A latch left set is
        cleared with write disable (0x04)
-   * - ``FLASH_ADDRESS`` or ``FLASH_UNLOCK`` write while a command runs
-     - accepted. The running command keeps the address and the lock state
-       that it started with
-   * - ``FLASH_BUFFER`` read while a command runs
-     - the buffer as it stands, so a read command shows the words stored so
-       far
 
 Status polling has no time limit. A flash that never clears its
 write-in-progress bit keeps ``FLASH_STATUS`` bit 0 set until the next
@@ -815,10 +847,76 @@ Within the current session the device executes only sequence number
 ``last + 1``, answers a repeat of ``last`` from its stored answer without
 executing it, and answers every other number with ``RESYNC``. A request of
 another session, or with the current session number and another nonce, gets
-``CLOSED``. The operations of a request run in order,
-each with its own status, and a failed operation changes nothing. The full
-rules, and what the Murphi model checked, are in the specification (section
-Register protocol).
+``CLOSED``. The operations of a request run in order, each with its own
+status, and a failed operation changes nothing. The full rules, and what the
+Murphi model checked, are in the specification (section Register protocol).
+
+The table gives the answer to every datagram that reaches the command
+engine, so you can predict it for duplicated, reordered and replayed
+requests. The engine classifies each datagram in ``command_engine.sv``
+(signal ``outcome``, state ``ENGINE_CLASSIFY``), in the order of the rows.
+A request belongs to the current session only when both its session number
+and its nonce match. ``REQUESTS_REFUSED`` counts the ``CLOSED`` and
+``RESYNC`` answers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Datagram
+     - Answer
+     - Runs
+     - Test
+   * - Bad magic, version or type, or an open that is not 13 bytes
+     - none
+     - no
+     - ``make command-test`` (bad magic and unknown type)
+   * - Open with the nonce of the current session (a duplicate)
+     - the same session number, with ``last`` and the stored answer kept
+     - no
+     - ``make command-test`` (repeated open), ``top_host``
+   * - Open with the nonce of one of the three earlier sessions in the
+       session table (a delayed copy)
+     - refused, session number 0 and byte 12 set to 1
+     - no
+     - ``make command-test``, ``top_host``, ``top_replay_forgotten_nonce``
+   * - Open with any other nonce, also one that has left the table after
+       four newer opens
+     - a new session with ``last`` 0, which replaces the current one
+     - opens
+     - ``make command-test``, ``top_replay_forgotten_nonce``
+   * - Register request with a bad length, operation count or kind, of any
+       session
+     - ``MALFORMED``
+     - no, and no sequence number is used
+     - ``make command-test`` (malformed requests use no number)
+   * - Request of one of the three earlier sessions in the table
+     - ``CLOSED`` with that session's final number and success bit
+     - no
+     - ``make command-test`` (two hosts, M1), ``top_replay_closed_failure``,
+       ``top_replay_partial_closed``, ``top_replay_forgotten_nonce``
+   * - Request of a session older than the table or never opened, or with
+       the current session number and another nonce
+     - ``CLOSED`` with the final number unknown (byte 13 bit 1, ``last``
+       0)
+     - no
+     - ``make command-test`` (sessions older than the table, F4),
+       ``top_replay_device_restart``, ``top_replay_restart``
+   * - Request of the current session with number ``last + 1``
+     - ``EXECUTED`` with every operation, stored as the new answer
+     - yes, once
+     - ``make command-test``, every ``top_*`` scenario with host requests
+   * - Request of the current session with number ``last`` (a duplicate or
+       a retry), ``last`` not 0
+     - the stored answer, byte for byte
+     - no
+     - ``make command-test`` (repeat of last, 65535), ``top_host``,
+       ``top_replay_early_retry``
+   * - Request of the current session with any other number, also 0 and an
+       earlier number that arrives late (reordered)
+     - ``RESYNC`` with ``last``
+     - no
+     - ``make command-test`` (stale, future and 0, M2),
+       ``top_replay_early_retry``, ``top_replay_forgotten_nonce``
 
 Outgoing packets
 ----------------
@@ -831,8 +929,8 @@ Report
 ~~~~~~
 
 Type 0x01. The layout is the report record of *Arithmetic and data formats*
-(``doc/numerics.rst``, section Report record): 916 bytes with 20 rasters and
-1,004 bytes with 22. One report is sent per interval.
+(section Report record), 916 bytes with 20 rasters and 1,004 bytes with 22.
+One report is sent per interval.
 
 Dwell status
 ~~~~~~~~~~~~
@@ -981,7 +1079,7 @@ timings, counted mod 2000.
      - dwell number
    * - 12
      - 4
-     - interval ``j``
+     - interval ``j`` in bits 15:0 (counted mod 2^16), bits 31:16 zero
    * - 16
      - 1
      - raster
@@ -1053,93 +1151,210 @@ The device answers an ARP request (Ethernet type 0x0806, operation 1) for
 its IP address with an ARP reply to the requester. It learns no address
 from ARP. It answers an ICMP echo request (type 8) to its IP address with an
 echo reply (type 0) that carries the same identifier, sequence number and
-data, for data of up to 1,024 bytes. At most one reply is pending, and
-requests that arrive meanwhile are dropped. IPv4 frames with options or
-fragments are dropped. The device sends a UDP checksum of 0 and checks a
+data, for data of up to 1,024 bytes. At most one ARP reply and one echo
+reply are pending at a time, and a request of the same kind that arrives
+meanwhile is dropped. Received frames are parsed one at a time in arrival
+order, so an ARP or echo request queued behind a register request waits
+until the command engine has taken that request. IPv4 frames with options
+or fragments are dropped. The device sends a UDP checksum of 0 and checks a
 received one when it is not 0.
 
 Requests that meet
 ------------------
+
+The command engine takes one datagram at a time and runs its operations in
+order, and each operation waits for its answer before the next one is sent.
+Two register accesses therefore never meet on the bus, and a register has a
+second writer only where a unit updates it itself (``DESKEW_CODE``,
+``SECONDS`` and ``FLASH_BUFFER``). The tables below give the outcome
+wherever a request meets a unit's own activity, or two units meet on a
+shared resource. The column
+Decided in names the RTL file and the signal that sets the outcome. The
+column Test names the check that shows it, and "no test" means that no test
+checks that outcome.
+
+Register bus
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - Host write to the dwell table while the sequencer reads it
-     - The sequencer reads an entry's four words between two requests, never
-       inside one. A dwell uses the entry as it was before or after the
-       whole request, so rewrite an entry in one request.
-   * - Write to the dwell table entry or the correction matrix of the
-       running dwell
-     - takes effect only with a new dwell number, at the next load of that
-       entry or at a restart after a reset that cut a started dwell
-   * - Register access while the owning domain is in reset
-     - completes at once with ``DOMAIN_IN_RESET`` and no effect. For
-       clk_adc, clk_dp and clk_sram this holds exactly while clk_ref holds
-       the datapath reset, and the first access after it is executed. A
-       clk_ref register is always accessible
-   * - Datapath reset while a dwell is open
-     - the dwell gets event 3 and is restarted under the next number. A
-       reset between a load and the dwell's start sends nothing and loads
-       the same number again
+     - Decided in
+     - Test
+   * - Two operations on one register, in one request or in requests that
+       follow each other
+     - They run in order. A later write replaces an earlier one, and a read
+       returns what the writes before it left, for an address field the
+       value written even before it applies
+     - ``command_engine.sv``, ``state`` (``ENGINE_OP_EXECUTE`` to
+       ``ENGINE_OP_WRITE``) and ``bus_request``
+     - ``make command-test`` (a correction word written and read back in
+       one request)
+   * - Requests of two hosts or two sessions
+     - Only the current session runs requests, so the operations of two
+       hosts never interleave. The last executed write wins, and the host
+       whose session was replaced learns its final outcome from ``CLOSED``
+       (see Replay rule)
+     - ``command_engine.sv``, ``outcome`` and ``owner``
+     - ``make command-test`` (two hosts), ``top_replay_closed_failure``
+   * - Request while the previous answer is still being sent or its reset
+       waits to be issued
+     - It waits in the receive FIFO and runs when the answer has left and
+       the reset has been issued. ARP and echo requests behind it wait as
+       well. A full FIFO drops frames and counts them in ``RX_OVERFLOWS``
+     - ``command_engine.sv``, ``receiving`` (``command_ready``), and
+       ``rx_parser.sv``, state ``STREAM``
+     - ``make command-test`` (no request taken while an answer is on its
+       way). ARP and echo behind a waiting request: no test
+   * - Write of a device or host address field
+     - The engine stages the fields and applies all of them together once
+       the answer has left. A frame that the framer or the parser has
+       started keeps the addresses it started with. Write
+       both halves of a MAC address in one request, because halves written
+       in two requests apply one request apart
+     - ``command_engine.sv``, ``staged_device_mac`` to ``staged_host_port``
+       in state ``ENGINE_RESET``, ``eth_tx.sv``, ``local_host_mac`` and the
+       other copies held while ``framer_busy``, ``rx_parser.sv``,
+       ``frame_mac``, ``frame_ip`` and ``frame_port``
+     - ``make command-test`` (addresses unchanged while the answer leaves
+       and changed after it), ``top_host`` (device address moved)
+   * - ``RESET_CONTROL`` written by several operations of one request, and a
+       retry of that request
+     - The bits are combined, and each reset is issued once after the
+       answer has left. The retry gets the stored answer and resets
+       nothing. If a clk_eth reset cuts the answer, the resets are issued
+       when the engine gives the answer up
+     - ``command_engine.sv``, ``reset_request`` in states ``ENGINE_SENT``
+       and ``ENGINE_RESET``
+     - ``make command-test`` (a retried reset gives one reset of each kind,
+       bits 1 and 2 alone), ``top_register_resets``,
+       ``top_register_resets_second``. The cut answer with a reset bit: no
+       test
+   * - Access to a register whose domain is in reset
+     - ``DOMAIN_IN_RESET`` at once, as the domain table of the register map
+       gives. A snapshot request that is already on its way to clk_sram
+       when the reset begins gets ``DOMAIN_IN_RESET`` then, although it may
+       have run just before the reset, so read ``SNAP_STATUS`` once the
+       reset is over
+     - ``register_file.sv``, ``datapath_in_reset``, ``deskew_training.sv``
+       and ``snapshot_registers.sv``, ``datapath_hold``, ``eth_rx.sv``,
+       ``rx_hold`` and ``wait_count``, ``command_engine.sv``,
+       ``eth_in_reset``
+     - ``make command-test`` (during a requested reset and a dropout, and
+       the first access after), ``make deskew-test`` (during the hold and
+       in its first cycle after), ``make snapshot-test``, ``make
+       eth-smoke`` (``RX_FRAMES`` and ``RX_ERRORS``). The snapshot request
+       cut on its way: no test
+
+Dwell table, sequencer and dwell control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Decided in
+     - Test
+   * - Host write of a dwell table entry while the sequencer reads it
+     - The sequencer reads an entry's four words only between two requests.
+       Its read waits while a request that has reached the register file is
+       open, and an access that arrives during the five-cycle read waits for
+       it. A dwell uses the entry as it was before or after the whole
+       request, so rewrite an entry in one request
+     - ``register_file.sv``, ``request_open``, ``entry_pending`` and state
+       ``FILE_ENTRY``
+     - ``make command-test`` (entry read only between requests), ``make
+       sequencer-smoke`` (table write during the entry read)
+   * - Write to the dwell table entry of the running dwell
+     - The running dwell keeps the words that the sequencer read. The write
+       takes effect at the next read of the entry, which is a later load of
+       it or the restart after a reset that cut a started dwell. A dwell
+       that had not started when the reset came is loaded again with the
+       settings it had
+     - ``dwell_sequencer.sv``, ``entry_settings``, ``kept_settings`` and
+       ``keep``
+     - no test
+   * - Write to ``CORR_A`` to ``CORR_D`` or ``DC_CONTROL`` during a dwell
+     - The next load takes the five registers as they stand in the clk_ref
+       cycle in which ``dwell_control`` accepts it, not when the entry is
+       read. A request that rewrites the matrix can straddle that cycle,
+       and the dwell then gets part of the old and part of the new matrix.
+       Rewrite the matrix while ``SEQ_CONTROL`` bit 0 is clear and no
+       datapath reset is pending
+     - ``dwell_sequencer.sv``, ``load_settings``, and ``dwell_control.sv``,
+       ``load_step`` and ``held_settings``
+     - ``top_retunes`` and ``top_correction`` (matrix written between
+       loads). A straddled load: no test
+   * - Datapath reset (register bit, loss of lock in PLL A or clock loss)
+       while a dwell is open
+     - Every open dwell gets event 3, the older one first, naming the
+       number of the dwell that restarts, and the sequencer resumes from
+       the entry of the oldest cut dwell. A reset between a load and the
+       dwell's start sends no packet and loads the same number and settings
+       again. The reset is held until the dwells are judged and the next
+       load is in place, and a reset request during the hold extends it
+     - ``dwell_control.sv``, ``phase``, ``cut_step``, ``restart_keep`` and
+       ``restart_busy``, ``clock_supervisor.sv``, ``request_hold``
+     - ``top_register_resets``, ``top_register_resets_second``,
+       ``top_replay_partial_closed``, ``top_two_open_dwells``,
+       ``top_dropout_after_dwell``, ``make dwell-control-test`` (reset as a
+       dwell starts, as a report commits, and again in the first cycle
+       after the release)
+   * - Dwell events that arrive in clk_ref together (a dwell end, a dwell
+       start, a committed report, a reset cut and a load)
+     - They are judged one at a time while the status writer is idle, in
+       the order end, start, report, cut, load, and each status packet is
+       written whole. A packet that finds the status buffer full is dropped
+       and counted in ``STATUS_DROPPED``
+     - ``dwell_control.sv``, ``end_step``, ``start_step``,
+       ``report_step``, ``cut_step``, ``load_step`` and ``room``
+     - ``make dwell-control-test`` (status packets around resets). The
+       full buffer: no test
    * - Clearing ``SEQ_CONTROL`` bit 0 during a dwell
-     - no further dwell is loaded. A finite dwell runs on to its end, and an
-       endless dwell runs on until bit 0 is set again, which loads
-       ``SEQ_FIRST``, or until a datapath reset
+     - No further dwell is loaded, and a load whose settle time has not
+       ended is cancelled, while a tuner word already sent stays in the
+       tuner. A finite dwell runs on to its end, and an endless dwell runs
+       on until bit 0 is set again, which loads ``SEQ_FIRST``. Bit 0 does
+       not hold the restart after a datapath reset, which loads a dwell at
+       frame 0 as with bit 0 set (the cut dwell under a new number, or else
+       the entry that the walk had reached)
+     - ``dwell_sequencer.sv``, ``run`` and ``load_pending`` in state
+       ``SETTLE``, ``restart_wanted``
+     - ``top_endless_stop``, ``make sequencer-smoke`` (walk with loop and
+       stop). The reset with bit 0 clear: no test
    * - Setting ``SEQ_CONTROL`` bit 0 again while a dwell runs
-     - the tuner word of ``SEQ_FIRST`` is sent at once, and the running
+     - The tuner word of ``SEQ_FIRST`` is sent at once, and the running
        dwell goes on until the new dwell's ``n_dwell``. Its samples from the
        end of the tuner frame on are retuned, and an interval that
-       completes in that time is reported as usual. Only the interval cut at
-       ``n_dwell`` is withdrawn. If the running dwell is endless, discard
-       its reports that arrive after the write, or use a finite dwell
-   * - Snapshot arm or readback start while a readback runs
-     - refused with ``BUSY``, and the readback goes on
-   * - Readback start while the ring runs
-     - refused with ``BUSY``. Stop the ring first (``SNAP_CONTROL`` bit 2)
-   * - Snapshot arm while the ring runs or waits for its post-trigger words
-     - refused with ``BUSY``, and the ring goes on
-   * - Register trigger while the ring is stopped or already triggered, or
-       with ``SNAP_TRIGGER_SOURCE`` bit 0 clear
-     - no effect, answered ``OK``. During a readback it is refused with
-       ``BUSY``
-   * - Stop (``SNAP_CONTROL`` bit 2) while the ring runs or waits for its
-       post-trigger words
-     - the ring stops at once, with cause bit 6 set, and the stop address
-       follows the last word written. Stopped already, it has no effect and
-       is answered ``OK``. During a readback it is refused with ``BUSY``
-   * - Readback start just after a readback
-     - ``SNAP_STATUS`` reads readback until the last packet has been handed
-       to the transmitter, so the start is refused with ``BUSY`` until then
-       and the packets of two readbacks never mix
-   * - Datapath reset while a snapshot register request is on its way to
-       clk_sram
-     - answered ``DOMAIN_IN_RESET`` when the reset begins. The operation
-       may still have run just before the reset, so read ``SNAP_STATUS``
-       once the reset is over
-   * - Reset request and its retry
-     - the reset is issued once, after the first answer has left. The retry
-       gets the stored answer
-   * - Two hosts
-     - the latest open wins. The other host gets ``CLOSED`` with the true
-       outcome of its last request
-   * - Request while the previous answer is still being sent
-     - it waits in the receive FIFO and runs when the answer has left and
-       any reset it asked for has been issued. A full FIFO drops frames
-   * - Write to ``SECONDS``
-     - the clk_ref count takes the value as the number of its current
-       second at once. While that count is locked, the value plus one is
-       handed to clk_dp at once, so the stamps follow the written value from
-       the next second of the clk_dp count. A handover is never sent within
-       four clk_ref cycles of the previous one
-   * - Write to ``CORR_A`` to ``CORR_D`` or a stream select during a dwell
-     - the matrix applies from the next dwell load, the live raster from the
-       next frame and the grid raster from the next interval
-   * - Write to a device address field
-     - applies after the answer to its request has left
+       completes in that time is reported as usual. Only the interval cut
+       at ``n_dwell`` is withdrawn. If the running dwell is endless,
+       discard its reports that arrive after the write, or use a finite
+       dwell. A write with bit 0 set while it is already set starts
+       nothing
+     - ``dwell_sequencer.sv``, ``first_pending`` and ``take_first``
+     - ``top_endless_stop``, ``make sequencer-smoke`` (U7)
+   * - ``SEQ_FIRST`` or ``SEQ_LAST`` written during the walk
+     - The walk reads ``SEQ_FIRST`` when bit 0 is set and ``SEQ_LAST`` at
+       every step. With ``SEQ_LAST`` set below the current entry, the walk
+       steps on through entry 127 and 0 until it reaches ``SEQ_LAST``
+     - ``dwell_sequencer.sv``, ``next_entry`` and ``walk_ends``
+     - no test
+
+Deskew training
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Decided in
+     - Test
    * - Write to ``DESKEW_CONTROL`` while a dwell runs
-     - the capture writes no sample for about 0.63 ms. The datapath is not
+     - The capture writes no sample for about 0.63 ms. The datapath is not
        reset and counts samples, not ADC cycles, so the open dwell goes on
        with every later timing shifted by the gap, and the interval that
        contains the gap splits each cell's energy between two timings.
@@ -1148,32 +1363,233 @@ Requests that meet
        holdover, one gap late, until two edges realign them. Stop the
        sequencer first, or request a datapath reset after the training,
        which ends the dwell with event 3 and restarts it under a new number
+     - ``deskew_training.sv``, ``halt_pulse``, and ``adc_capture.sv``,
+       ``sample_gap``
+     - no test
    * - Write to ``DESKEW_CONTROL`` while a training is pending or runs
-     - answered ``OK``, and no second training starts
+     - Answered ``OK``. A write that comes before the codes are written
+       back joins the training in progress. A write in the cycle of the
+       write-back or later starts another training
+     - ``deskew_training.sv``, ``pending`` in state ``REF_WRITE_BACK``
+     - no test
    * - Datapath reset during a training
-     - the training stops and the test pattern is switched off. After the
+     - The training stops and the test pattern is switched off. After the
        reset the cells take the codes of ``DESKEW_CODE`` (the last trained
        or written codes), and no training runs until ``DESKEW_CONTROL`` is
        written again. ``DESKEW_STATUS`` bit 14 shows the dropped training.
        Only the start-up training starts again from the beginning once the
        reset has ended and the ADC is programmed, and a dropout during it
        therefore restarts later than 2 ms
-   * - Write to ``DESKEW_CODE``
-     - the cell takes the code at the next datapath reset or at the end of
-       the next training. A training overwrites the code of every lane with
-       an eye, also when it was written during the training
-   * - Report and register answer ready together
-     - the report goes first
+     - ``deskew_training.sv``, ``cut`` and ``pending`` in state
+       ``REF_HELD``
+     - ``make deskew-test`` (datapath reset during training, training
+       requested again after the cut)
+   * - Write to ``DESKEW_CODE``, also in the cycle in which a training
+       writes its codes back
+     - The cell takes the code at the next datapath reset or at the end of
+       the next training. At the write-back every lane takes the training's
+       code, and a lane without an eye takes the code it held when the
+       sweep ended. A host write from the end of the sweep up to and
+       including the write-back cycle is therefore lost
+     - ``register_file.sv``, ``deskew_write`` after ``write_now``, and
+       ``deskew_training.sv``, ``deskew_trained``
+     - ``top_dropout`` (codes written before the dropouts read back
+       unchanged). A write that meets the write-back: no test
+
+Snapshot
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Decided in
+     - Test
+   * - Arm, register trigger or readback start while a readback runs
+     - refused with ``BUSY``, and the readback goes on
+     - ``snapshot_ring.sv``, ``reply_status`` for ``state`` readback
+     - ``make snapshot-test`` (arm and a second start refused during a
+       readback). The trigger: no test
+   * - Readback start while the ring runs or waits for its post-trigger
+       words
+     - refused with ``BUSY``. Stop the ring first (``SNAP_CONTROL`` bit 2)
+     - ``snapshot_ring.sv``, ``command.read_go`` with ``state``
+     - ``make snapshot-test`` (register trigger case)
+   * - Arm while the ring runs or waits for its post-trigger words
+     - refused with ``BUSY``, and the ring goes on
+     - ``snapshot_ring.sv``, ``command.arm`` with ``state``
+     - ``make snapshot-test`` (register stop case)
+   * - Register trigger while the ring is stopped or already triggered, or
+       with ``SNAP_TRIGGER_SOURCE`` bit 0 clear
+     - no effect, answered ``OK``
+     - ``snapshot_ring.sv``, ``command.trigger`` with ``source``
+     - ``make snapshot-test`` (bit 0 clear). Stopped or already triggered:
+       no test
+   * - Stop (``SNAP_CONTROL`` bit 2) while the ring runs or waits for its
+       post-trigger words, also with bits 0 and 1 set
+     - The ring stops at once with cause bit 6 set, and the stop address
+       follows the last word written. Stopped already, it has no effect and
+       is answered ``OK``. During a readback it is refused with ``BUSY``
+     - ``snapshot_ring.sv``, ``command.stop``
+     - ``make snapshot-test`` (register stop case: a stop with bits 0 and 1
+       set, after a trigger, while stopped and during a readback)
+   * - Readback start just after a readback
+     - ``SNAP_STATUS`` reads readback until the last packet has been handed
+       to the transmitter, so the start is refused with ``BUSY`` until then
+       and the packets of two readbacks never mix
+     - ``snapshot_ring.sv``, ``packets_idle`` and ``packets_idle_before``
+     - no test of a start in that window
+   * - A register command and a captured word in the same clk_sram cycle
+     - The command runs first and the word waits one cycle in the FIFO. A
+       register trigger therefore wins over a word with the 1PPS flag in
+       that cycle, the cause shows the register trigger only, and that word
+       is the first post-trigger word
+     - ``snapshot_ring.sv``, ``command_new`` in ``take_word``
+     - no test
+   * - Write to ``SNAP_TRIGGER_SOURCE`` or ``SNAP_POST_COUNT`` while the ring
+       runs, or to ``SNAP_READ_START`` or ``SNAP_READ_COUNT`` during a
+       readback
+     - The running ring or readback keeps what it started with. The arm and
+       the readback start take these registers as they stand when the
+       command is sent
+     - ``snapshot_registers.sv``, ``command`` loaded in state
+       ``SLAVE_LAUNCH``
+     - no test
+   * - A retune and a snapshot trigger in one cycle
+     - They are independent, and a retune is never a trigger. The retune
+       flag goes on the first word written after the tuner frame has
+       ended, and the trigger flag on the first post-trigger word, so one
+       word can carry both. A retune that reaches clk_dp in the cycle in
+       which a word is written marks the next word
+     - ``snapshot.sv``, ``retune_pending``, and ``snapshot_ring.sv``,
+       ``mark_next`` and ``pps_hit``
+     - ``make snapshot-test`` (one retune flag near its pulse, 2,000
+       samples before the trigger). The same cycle: no test
+
+SPI masters and the flash buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Decided in
+     - Test
+   * - Bus read of ``FLASH_BUFFER`` in the cycle in which a read command
+       stores a word
+     - The read returns the buffer as it stands before that store, so the
+       word being stored reads as its old value and shows from the next
+       read on
+     - ``spi_flash.sv``, ``buffer_memory``, ``read_word`` and
+       ``store_word``
+     - no test
+   * - Bus read of ``FLASH_BUFFER`` while a program command fetches its next
+       word
+     - The bus read takes the buffer's read port first and the fetch waits
+       one cycle, which the 128-cycle word time absorbs
+     - ``spi_flash.sv``, state ``ENGINE_FETCH`` and ``buffer_read``
+     - no test
+   * - ``FLASH_COMMAND`` or ``FLASH_BUFFER`` write while a command runs
+     - refused with ``BUSY``, no effect. A buffer write never meets a store,
+       because the last word of a read is stored two cycles before busy
+       falls
+     - ``spi_control.sv``, ``flash_busy``
+     - ``make spi-test`` (a command and a buffer write while the flash ID is
+       read), ``make spi-smoke``
+   * - ``FLASH_ADDRESS`` or ``FLASH_UNLOCK`` write while a command runs
+     - accepted. The running command keeps the address and the lock state
+       that it started with
+     - ``spi_flash.sv``, ``address``, and ``spi_control.sv``,
+       ``protected_page`` checked when ``FLASH_COMMAND`` is written
+     - no test
+   * - ADC program request and deskew word request in the same cycle
+     - The program run goes first and the word follows. Otherwise the ADC
+       bus serves requests in arrival order. A program request that
+       arrives while another one waits joins it and gets one done pulse
+     - ``spi_control.sv``, ``word_first`` and ``program_waiting``
+     - ``make spi-test`` (a run and a word one cycle apart), ``make
+       spi-smoke`` (words and a run in arrival order). The same cycle: no
+       test
+   * - Tuner request while another one waits
+     - Its word replaces the waiting word, and one frame is sent
+     - ``spi_control.sv``, ``tuner_held``
+     - no test
+   * - ``ADC_SETUP`` or ``ADC_SETUP_COUNT`` written during a run
+     - The run reads the count when it starts and each word shortly before
+       its frame, so a write can reach the frames still to come
+     - ``spi_control.sv``, ``program_count`` and ``setup_read_index``
+     - no test
+
+Timebase
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Decided in
+     - Test
+   * - Write to ``SECONDS``
+     - The clk_ref count takes the value as the number of its current second
+       at once. While that count is locked, the value plus one is handed to
+       clk_dp at once, so the stamps follow the written value from the next
+       second of the clk_dp count. A handover that falls due in the cycle of
+       the write waits one cycle and carries the written value plus one, and
+       two handovers are at least four clk_ref cycles apart
+     - ``timebase_ref.sv``, ``seconds``, ``send_now`` and ``guard``
+     - ``top_seconds_write``
+   * - Write to ``SECONDS`` in the clk_ref cycle in which the count starts a
+       new second (a 1PPS edge or a counted second)
+     - The write wins and the new second is not added, so the count holds
+       the written value for the second that has just begun. A write one
+       cycle earlier is counted on to the value plus one. A write cannot be
+       placed on a clk_ref cycle, so write ``SECONDS`` well inside a second,
+       for example half a second after the 1PPS edge
+     - ``timebase_ref.sv``, ``seconds_write`` ahead of ``advance``
+     - no test (``top_seconds_write`` writes away from an edge)
+
+Transmit framer
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Decided in
+     - Test
+   * - A report, a dwell status packet, a register answer, an ARP reply, an
+       echo reply and a stream packet ready in the same clk_eth cycle
+     - One framer sends them one frame at a time in the fixed order report,
+       status, answer, ARP reply, echo reply, stream packet. A frame that has
+       started is never cut, so a report waits at most for the frame on the
+       wire
+     - ``eth_tx.sv``, ``first`` and ``select`` over the sources
+       ``REPORTS`` to ``STREAMS``
+     - No test checks the order. ``make eth-verify`` and ``top_echo_flood``
+       show every report within 1 ms under stream and echo load
    * - Snapshot readback, grid stream and live subband packets ready
        together
-     - they leave in turn, one packet each, in that order. A report,
-       status packet, answer, ARP or ICMP reply that is ready goes ahead of
-       every stream packet
+     - They leave in turn, one packet each, in that order, and the turn
+       moves on past the type just sent
+     - ``eth_tx.sv``, ``stream_pick`` and ``stream_turn``
+     - ``make eth-smoke`` (packet counts of the three types within one of
+       each other)
    * - Transmit frame-pipeline reset (``RESET_CONTROL`` bit 1) while a frame
        is sent
-     - the frame is finished, no new frame starts until the reset is over,
+     - The frame is finished, no new frame starts until the reset is over,
        and no report, status or stream packet is lost. Every sequence
        number goes on from where it was
+     - ``eth_tx.sv``, ``reset_pending`` and ``arbiter_idle``
+     - ``make eth-verify`` (each kind of frame on the wire),
+       ``tests/cases/reset_tx_pipeline.toml`` (``make tb-resets``)
    * - Receive frame-pipeline reset (``RESET_CONTROL`` bit 2) while a frame
        arrives
-     - the frame is received whole, and the reset takes place after it
+     - The frame is received whole, and the reset takes place after it
+     - ``eth_rx.sv``, ``reset_pending`` and ``mac_idle``
+     - ``make eth-verify``, ``make eth-smoke`` (the reset waits for the end
+       of a frame, which is received whole),
+       ``tests/cases/reset_rx_pipeline.toml`` (``make tb-resets``)
