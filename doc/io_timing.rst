@@ -3,12 +3,13 @@ External interface timing
 
 Every fast interface of the scanner is registered in the I/O logic of its
 pins (``IDDRX1F``, ``ODDRX1F`` or the input, output and tristate registers of
-the IOLOGIC), so its timing at the pins does not depend on placement. The SPI
-buses, the flash and 1PPS are slow enough for fabric flip-flops. nextpnr does not time a path to or from a pin, and it models
-the primary clock network as ideal, so the budgets below take the place of
-that analysis. Each budget starts from the clock period at the pins and
-subtracts the windows and skews of the devices on both sides and of the
-board. A margin below zero is a failed budget.
+the IOLOGIC), so its timing at the pins does not depend on placement. The
+SPI buses, the flash and 1PPS are slow enough for fabric flip-flops.
+nextpnr routes the pins but constrains no path to or from one, and it
+models the primary clock network as ideal, so the budgets below take the
+place of that analysis. Each budget starts from the clock period at the
+pins and subtracts the windows and skews of the devices on both sides and
+of the board. A margin below zero is a failed budget.
 
 In the tables a positive value adds to the window and a negative one takes
 from it. Times are in nanoseconds.
@@ -19,16 +20,13 @@ Sources of the figures
 Every figure carries one of these sources:
 
 routed
-   The route of commit ``53f4e0e`` on seeds 1 to 4 (run record *Route with
-   a shift copy per combiner lane*), which holds the ADC capture, both
-   RGMII directions and the 1PPS inputs but not the SRAM, SPI or deskew
-   units. For the SRAM the source is the placement run of the snapshot
-   unit alone with its SRAM pins on their sites (``make snap-pins``,
-   seed 1), made before commit ``c5c7cdd`` added the unit.
+   The route named in the table below, read by ``make io-budget``. A
+   release route is read with the same command, and only this table and
+   the routed figures change.
 database
-   The Trellis timing database for speed grade 7, cell types ``IOLOGIC``
-   and ``PIO``. Where it gives three corner values, the budget takes the
-   smallest and the largest.
+   The Trellis timing database for speed grade 7, cell types ``IOLOGIC``,
+   ``PIO`` and ``SLOGICB``. Where it gives three corner values, the budget
+   takes the smallest and the largest.
 assumed
    Everything else. The board is not laid out and the ADC, SRAM, flash,
    tuner and GPS receiver are not chosen, so each of their figures is
@@ -36,6 +34,144 @@ assumed
    assumed as well, because neither the database nor nextpnr gives it.
    Replace an assumed figure with the data-sheet or board value when you
    have it, and recompute the margin.
+
+==================  ============================================================
+Routed run          Value
+==================  ============================================================
+Run record          *Route with the channelizer history behind its output
+                    register*
+Commit and seed     ``1198c9b``, seed 6
+Command             ``make io-budget ROUTED=.../seed6/routed.json
+                    REPORT=.../seed6/report.json``
+Result              201 passed, 0 failed
+==================  ============================================================
+
+Reading the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make io-budget`` runs ``tools/io_budget.py`` on a routed design and its
+nextpnr timing report, with ``constraints/scanner.lpf`` as the pin plan
+(``ROUTED`` and ``REPORT`` default to the seed ``SEED`` of ``make pnr``).
+It prints one line per port bit and side, one line per interface, and ends
+with ``N passed, M failed``. The figures are also written to
+``io-budget/figures.json`` in the build folder.
+
+For every port bit the tool finds the I/O cell and the first or last
+register, and names its kind: ``IDDRX1F``, ``ODDRX1F``, input, output or
+tristate register of the IOLOGIC, a fabric register, a constant, an unused
+input or a clock input. The flash clock, which leaves through ``USRMCLK``
+and has no port, is read the same way. Each interface has a list of kinds
+that its pins may take, so a pin that has lost its IOLOGIC register fails
+(``off_iologic``). A port bit in no interface, a pad that reaches logic
+before its first register, a pin on another site or I/O type than the pin
+plan gives, a net without a route, and a missing file or report section
+also fail.
+
+The figure of a pin is taken without the clock network:
+
+- For an input, from the pad to the data pin of the first register: the
+  input buffer, and for a fabric register the route.
+- For an output or an enable, from the clock pin of the last register to
+  the pad: its clock-to-output, the route if the register is in the fabric,
+  and the output buffer.
+
+A route is summed pip by pip from the ``ROUTING`` attribute of the net,
+with the pip classes of the Trellis timing tools and the interconnect
+database, in the way nextpnr-ecp5 sums it (the slow corner value times
+1.1, plus the fanout term). Wherever the report holds the same route,
+the two must agree within 1.5 ps or the tool fails (``report_mismatch``).
+A pip that has no class in the database fails the check (``unknown_pip``),
+except the hops between an I/O cell and the routing next to it. The
+database has no class for those, and the tool takes nextpnr's placeholder
+of 0.050 per hop, an assumed figure. A pin path has one or two such hops.
+The budgets below assume that the database figures of the I/O cells
+already cover the hops inside an I/O tile, so they do not add them. The
+difference is the same on every pin of a bus and cancels in every
+comparison between two IOLOGIC pins.
+
+For the IOLOGIC registers the tool also gives the fabric side. For an
+input register it is the arrival at the first fabric pins, from the
+database clock-to-output and the pips. For an output or tristate register
+it is nextpnr's arrival at the IOLOGIC data pin, logic included.
+
+``make io-budget-selftest`` routes a small test circuit on the sites of the
+pin plan, writes tampered copies of it and checks that the tool passes the
+good copy and fails each bad one with its own fault. It runs in CI.
+
+Routed figures
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Register
+     - Pin figure
+     - Fabric side
+   * - ADC data, 14
+     - ``IDDRX1F``
+     - 0.515 to 0.517
+     - 1.218 to 3.826
+   * - RGMII RXD and RX_CTL, 5
+     - ``IDDRX1F``
+     - 0.907 to 0.990
+     - 1.077 to 1.591
+   * - RGMII TXD, TX_CTL and TXC, 6
+     - ``ODDRX1F``
+     - 2.802 to 2.809
+     - 1.220 to 2.036
+   * - SRAM address and control, 24
+     - output register
+     - 3.112 to 3.642
+     - 1.690 to 5.546
+   * - SRAM data out, 32 of 36
+     - output register
+     - 3.112 to 3.642
+     - 1.690 to 2.722
+   * - SRAM data enable, 36
+     - tristate register
+     - 3.106 to 3.731
+     - 3.450 to 5.603
+   * - SRAM data in, 36
+     - input register
+     - 1.006 to 1.105
+     - 1.144 to 3.085
+   * - SRAM clock
+     - ``ODDRX1F``
+     - 2.864 to 3.398
+     - constant data
+   * - Tuner SCLK, MOSI and CS#
+     - fabric register
+     - 5.071 to 6.210, 6.765 to 8.331, 5.222 to 6.391
+     -
+   * - ADC SCLK, MOSI and CS#
+     - fabric register
+     - 5.763 to 6.589, 5.438 to 6.189, 5.097 to 5.754
+     -
+   * - Flash clock to ``USRMCLK``, D0 and CS#
+     - fabric register
+     - 2.862 to 3.468, 5.257 to 6.463, 4.477 to 5.541
+     -
+   * - Flash D1
+     - fabric register
+     - 3.521 to 4.053
+     -
+   * - 1PPS, into clk_adc and clk_ref
+     - fabric register
+     - 5.463 to 6.388, 6.261 to 7.340
+     -
+   * - PHY reset, tuner lock, 4 LEDs
+     - fabric register
+     - 5.320 to 6.089, 3.872 to 4.564, 3.722 to 5.702
+     -
+
+The remaining pins are constants (SRAM ADV/LD, BW#, CKE# and ZZ, flash D2
+and D3, MDC and MDIO, the ADC and tuner resets, the front-end power enable
+and the test points), inputs without a load (both MISO pins,
+``fe_power_good`` and ``phy_int_n``) and the three clock inputs, which
+enter the primary clock network through a ``DCCA``. Every pin of an
+IOLOGIC register has the same figure as the other pins of its bus, because
+the routed design adds nothing at those pins but the hops.
 
 ECP5 figures from the database:
 
@@ -53,6 +189,7 @@ LVCMOS33 input buffer, pad to ``PADDI``                 0.956 to 1.055  PIO
 LVCMOS25 output buffer, ``PADDO`` to pad                1.841 to 1.844  PIO
 LVCMOS25 input buffer, pad to ``PADDI``                 0.857 to 0.940  PIO
 LVDS input buffer, pad to ``PADDI``                     0.465 to 0.467  PIO
+Fabric flip-flop, clock to ``Q``                        0.378 to 0.460  SLOGICB
 ======================================================  ==============  ==========
 
 Assumed figures that several budgets share:
@@ -63,14 +200,14 @@ Figure                                                      Value
 Skew between two cells on the primary clock network         0.600
 Board flight time of a signal, 50 mm                        0.3
 Board skew between signals of one bus after length match    ±0.05 or ±0.1
-Fabric route from a flip-flop to a pin or from a pin        0.5 to 9.0
+Hop between an I/O cell and the routing, per pip            0.050
 ==========================================================  ==============
 
 The clock skew is the figure that the crossing check assumes (*Clock-domain
-crossings*, section Bounds). The fabric route covers what the route of
-``53f4e0e`` shows for the LED outputs of clk_ref (4.2 to 9.1 ns from the
-flip-flop, clock-to-output included) and for the 1PPS input (5.35 to 7.26
-ns to its first flip-flops).
+crossings*, section Bounds). It is taken between the two flip-flops of
+every fabric path below as well, because the routed figures stop at the
+clock pins. The hop is nextpnr's placeholder for a pip class that the
+database lacks.
 
 ADC capture
 -----------
@@ -120,8 +257,10 @@ budget therefore needs no figure for the clock network.
      - 11.567
      - derived
 
-The routed design adds nothing at the pins. From ``IDDRX1F`` to the fabric
-the routes take 0.91 to 6.55 ns, against the 31.25 ns of clk_adc.
+The routed design adds nothing at the pins but the hops. From ``IDDRX1F``
+to the fabric the routes take 1.218 to 3.826 ns (routed), against the
+31.25 ns of clk_adc. The delay of ``DELAYF`` is not in the database, and
+the tool does not include it.
 
 A code passes the training check only when the rising-edge sample of the
 lane lies in the I bit and the falling-edge sample in the Q bit, because
@@ -229,9 +368,10 @@ data edge.
 
 Some PHY data sheets quote 1.0 ns for TholdR as well, and the budget meets
 that with 0.14 ns to spare. The margin rests mainly on the assumed network
-skew, so take the data-sheet figure for it before layout. In the routed
-design the fabric reaches the ``ODDRX1F`` data inputs in 1.49 to 3.71 ns,
-against the 8 ns of clk_eth. The PHY model of the top-level testbench checks
+skew, so take the data-sheet figure for it before layout. All six
+transmit pins leave from ``ODDRX1F`` cells with the same pin figure (2.802
+to 2.809, routed), and the fabric reaches their data inputs in 1.220 to
+2.036 ns (routed), against the 8 ns of clk_eth. The PHY model of the top-level testbench checks
 1.0 ns setup and 1.0 ns hold at the pins with no board delay.
 
 RGMII receive
@@ -307,8 +447,8 @@ The PHY models of the unit and top-level testbenches change the data
 halfway between RXC edges and have no clock network, so the delayed data
 settle 0.325 ns before the edge that takes them. Simulation therefore shows
 that the delay keeps the right edge, but not the hold fault that the delay
-removes. In the routed design the ``IDDRX1F`` outputs reach the fabric in
-1.21 to 4.89 ns, against the 8 ns of clk_rx.
+removes. The ``IDDRX1F`` outputs reach the fabric in 1.077 to 1.591 ns
+(routed), against the 8 ns of clk_rx.
 
 SRAM
 ----
@@ -319,10 +459,14 @@ the rising edge of clk_sram. It forwards the clock through an ``ODDRX1F``
 with D0 low and D1 high, so the clock rises at the SRAM with the falling
 edge, half a period after the address. The data drivers are switched by a
 tristate register in each data pin. Read data are taken by an input
-register on the falling edge of clk_sram in each data pin. The placement
-run of the unit confirms that all 61 registered SRAM pins hold their
-registers in the IOLOGIC (``check_iologic``, no failure), and clk_sram
-reaches 72.5 MHz in it.
+register on the falling edge of clk_sram in each data pin. The routed
+design holds an output register in each of the 24 address and control
+pins, an input and a tristate register in each of the 36 data pins, and
+an output register in 32 of them. Bits 0 to 3 of every snapshot word are
+zero, so synthesis removes their output registers, and those four pins
+drive a constant low whenever their tristate register enables them. Their
+write timing is therefore that of the enable. clk_sram reaches 68.72 MHz
+in the same route.
 
 The SRAM figures are those of a typical 2M x 36 pipelined synchronous SRAM
 with no bus turnaround (ZBT) of the 166 MHz class, all assumed:
@@ -438,33 +582,40 @@ fabric flip-flops in clk_ref. MOSI changes with the clk_ref edge that lowers
 SCLK, and the slave samples it on the rising edge 80 ns later. CS# falls 80
 ns before the first rising edge, rises 80 ns after the last falling edge,
 and stays high for 200 ns between frames. Both buses are write only, and
-``miso`` is not read. No routed design holds these pins yet, so the fabric
-routes are the shared assumed figure.
+``miso`` is not read.
+
+Each path compares two pins of one bus, each from its clock pin to its pad
+(routed), and takes the clock skew between their two flip-flops (0.600),
+the board skew (0.2) and the slave's figure (assumed). A later MOSI or CS#
+than SCLK costs setup, and an earlier one costs hold.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Window
-     - Delays taken
-     - Margin
+     - Delays taken, tuner bus and ADC bus
+     - Margin, tuner and ADC
    * - MOSI setup at the slave
      - 80.0
-     - skew of MOSI against SCLK 9.03 (fabric routes 0.5 to 9.0, LVCMOS33
-       spread 0.53), board 0.2, slave setup 5.0 (assumed)
-     - 65.8
+     - latest MOSI less earliest SCLK, 8.331 - 5.071 and 6.189 - 5.763,
+       slave setup 5.0
+     - 70.9, 73.8
    * - MOSI hold at the slave
      - 80.0
-     - skew 9.03, board 0.2, slave hold 5.0 (assumed)
-     - 65.8
-   * - CS# setup and hold at the slave
+     - latest SCLK less earliest MOSI, 6.210 - 6.765 and 6.589 - 5.438,
+       slave hold 5.0
+     - 74.8, 73.0
+   * - CS# setup at the slave
      - 80.0
-     - the same skew and board terms, slave CS# setup and hold 10.0
-       (assumed)
-     - 60.8
-
-The ADC bus uses LVCMOS25 on bank 6, whose output spread is smaller (0.003),
-so the tuner bus on LVCMOS33 is the worse of the two.
+     - latest CS# less earliest SCLK, 6.391 - 5.071 and 5.754 - 5.763,
+       slave CS# setup 10.0
+     - 67.9, 69.2
+   * - CS# hold at the slave
+     - 80.0
+     - latest SCLK less earliest CS#, 6.210 - 5.222 and 6.589 - 5.097,
+       slave CS# hold 10.0
+     - 68.2, 67.7
 
 Configuration flash
 -------------------
@@ -472,10 +623,10 @@ Configuration flash
 The flash master is the same ``spi_master`` at 6.25 MHz, single-bit on
 ``flash_d0`` (out) and ``flash_d1`` (in). Its clock leaves through
 ``USRMCLK`` onto the configuration clock pin of bank 8, because that pin is
-not a user pin after configuration. The database has no figure for
-``USRMCLK``, so its delay to the pin is assumed to be 2.0 to 10.0 ns. No
-routed design holds the flash pins yet, so the fabric routes are the shared
-assumed figure as well. The
+not a user pin after configuration. The routed figure of the clock ends at
+the ``USRMCLK`` cell (2.862 to 3.468). The database has no figure for
+``USRMCLK``, so its delay to the pin is assumed to be 2.0 to 10.0 ns, and
+the clock reaches the pin 4.862 to 13.468 after its clk_ref edge. The
 master samples ``flash_d1`` with the clk_ref edge that raises the clock, 80
 ns after the falling edge that made the flash launch the bit.
 
@@ -488,27 +639,27 @@ ns after the falling edge that made the flash launch the bit.
      - Margin
    * - Command and address setup at the flash
      - 80.0
-     - MOSI by 9.0 + 2.433, clock from 0.5 + 2.0 (``USRMCLK``), board 0.2,
+     - D0 by 6.463 (routed), clock from 4.862, clock skew 0.600, board 0.2,
        flash setup 2.0 (assumed)
-     - 68.9
+     - 75.6
    * - Command and address hold at the flash
      - 80.0
-     - clock by 9.0 + 10.0, MOSI from 0.5 + 1.903, board 0.2, flash hold
-       5.0 (assumed)
-     - 58.2
+     - clock by 13.468, D0 from 5.257 (routed), clock skew 0.600, board
+       0.2, flash hold 5.0 (assumed)
+     - 66.0
    * - Read data setup at the master
      - 80.0
-     - clock by 19.0, flight 0.3, flash clock to output 7.0 (assumed),
-       flight 0.3, LVCMOS33 input 1.055, fabric route 9.0, clock skew
-       0.600
-     - 42.7
+     - clock by 13.468, flight 0.3, flash clock to output 7.0 (assumed),
+       flight 0.3, D1 from the pad to its flip-flop 4.053 (routed), clock
+       skew 0.600
+     - 54.3
    * - Read data hold at the master, until the flash changes after the next
        falling edge
      - 80.0
-     - adds the shortest clock path 2.5, flight 0.6, flash output hold 1.0
-       (assumed), input 0.956 and fabric route 0.5, takes the clock skew
+     - adds the shortest clock path 4.862, flight 0.6, flash output hold
+       1.0 (assumed), D1 from the pad 3.521 (routed), takes the clock skew
        0.600
-     - 85.0
+     - 89.4
 
 1PPS
 ----
@@ -528,8 +679,9 @@ sampling window of the first flop.
    * - Input buffer, pad to ``PADDI``
      - 0.956 to 1.055
      - database
-   * - Route to the first flip-flops, seeds 1 to 4
-     - 5.35 to 7.26
+   * - Route to the first flip-flops, clk_adc 4.507 to 5.333 and clk_ref
+       5.305 to 6.285
+     - 4.507 to 6.285
      - routed
    * - Uncertainty of the flagged sample, one ADC cycle plus one for the
        synchronizer
@@ -543,7 +695,7 @@ sampling window of the first flop.
      - assumed
    * - Pulse width needed to reach both synchronizers, one clk_ref period
        plus the route spread
-     - 42.0
+     - 41.8
      - derived
 
 The stamp uncertainty of 62.5 ns is far inside the window rule, and the
@@ -562,8 +714,8 @@ ADC capture           1.30          needs an ADC clock centred in the data
 RGMII transmit        0.14          setup, assumed clock network skew
 RGMII receive         0.03          hold, assumed network delay and delay step
 SRAM                  4.70          data driver on before the write edge
-Tuner and ADC SPI     60.8          CS# setup and hold
-Configuration flash   42.7          read data setup
+Tuner and ADC SPI     67.7          CS# hold on the ADC bus
+Configuration flash   54.3          read data setup
 1PPS                  ample         asynchronous, bounded by the window rule
 ====================  ============  ==============================================
 
@@ -574,7 +726,11 @@ The budgets do not cover the status inputs (tuner lock, front-end power
 good, PHY interrupt), which are asynchronous and pass two-flop
 synchronizers, or the outputs that are held constant in this release (MDC
 and MDIO, the ADC and tuner resets, the front-end power enable and the test
-points). They take no account of signal integrity (ringing, crosstalk,
+points). The synchronized power-good and interrupt levels are not read
+yet, so synthesis removes their synchronizers and the routed design leaves
+``fe_power_good`` and ``phy_int_n`` without a load. The routed figures of
+the fabric paths stop at the clock pins of their flip-flops, and the clock
+skew between two of them is the assumed 0.600. They take no account of signal integrity (ringing, crosstalk,
 termination), which the board simulation must cover. Every clock network
 figure is assumed. The RGMII receive budget closes on the assumed figures
 with only 0.03 ns, so its delay code must be recomputed once the data sheet

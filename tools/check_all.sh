@@ -9,7 +9,7 @@ chains=(
     "lint"
     "model-test gen-check"
     "pins pins-selftest"
-    "crossings-selftest"
+    "crossings-selftest io-budget-selftest"
     "unit-tests"
     "eth-rx-tests eth-smoke eth-verify"
     "command-test"

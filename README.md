@@ -41,8 +41,9 @@ make test
 
 `make test` runs, in chains side by side (`tools/check_all.sh`), the lint
 (Verilator and slang), the model's tests, the check of the generated
-constants, the pin-plan check and its self-test, the crossing check's
-self-test, the unit tests of the signal path, the Ethernet receive, stream,
+constants, the pin-plan check and its self-test, the self-tests of the
+crossing check and the I/O budget tool, the unit tests of the signal path,
+the Ethernet receive, stream,
 commit and reset tests, the command engine, dwell control and sequencer
 tests, a fast subset of the timebase cases, the SPI, deskew and snapshot
 tests against their device models, the 29 top-level scenarios against the
@@ -59,6 +60,7 @@ Runs outside CI:
 | `make pnr SEED=n` | place and route the whole image (about 25 minutes) |
 | `make pnr-seeds` | four seeds side by side |
 | `make crossings SEED=n` | bound every clock crossing of a routed seed |
+| `make io-budget SEED=n` | pin timing of every external interface of a routed seed (or `ROUTED=... REPORT=...`) |
 | `make model` | the Murphi model of the register protocol's replay rules (needs rumur) |
 | `make ooc-front`, `ooc-eth`, `ooc-grid-raster`, `ooc-timebase` | time one unit out of context |
 | `make timebase-test` | the timebase against the model at real one-second spacing |
