@@ -47,6 +47,10 @@ Steps
    * - Clock crossings
      - ``release-crossings-1`` to ``-4``
      - ``make crossings SEED=n`` passes on the routed design of each seed
+   * - Hold
+     - ``release-hold-1`` to ``-4``
+     - ``make hold SEED=n`` passes on the routed design of each seed, see
+       below
    * - Line coverage
      - ``coverage``
      - every top-level scenario passes and the lines of ``rtl/`` are
@@ -77,15 +81,97 @@ The seed rule
 
 ``release-pnr`` runs ``make pnr-seeds``, which routes seeds 1 to 4 without
 ``--timing-allow-fail``. A seed meets timing when its log reports every
-clock at or above its target after routing, reports no hold violation,
-shows that routing finished and holds no error. The summary lists every
-clock of every seed and then applies the rule: the committed seed and at
-least one other seed must meet timing. A missing or unreadable log fails
+clock at or above its target after routing, shows that routing finished,
+holds no error and passes the hold row described below. The summary lists
+every clock of every seed and then applies the rule: the committed seed and
+at least one other seed must meet timing. A missing or unreadable log fails
 its seed.
 
-nextpnr prints a hold violation count only when it is above zero, so the
-summary reads a log without that line as 0 violations, and it reports the
-hold result as a row of its own for each seed.
+Hold
+~~~~
+
+The hold row of each seed rests on two inputs, and it passes only when
+both are present and clean:
+
+- The nextpnr log must show a timing analysis after routing (a
+  ``Critical path report`` line after ``Routing complete``) and no
+  ``Hold/min time violations`` line. nextpnr-ecp5 0.11.1 computes hold
+  slack in that analysis and prints the count and the paths only when a
+  path fails, so the path reports are the only sign that the analysis ran.
+- The log of ``make hold SEED=n`` (``build/hold/seed<n>.log``) must end with
+  ``hold: PASS``. A missing log, or one that ends with ``not analysed``,
+  fails the row.
+
+The second input is needed because nextpnr takes the primary clock tree as
+ideal. A flop on a global net gets no clock delay in its analysis, so no
+same-clock path can fail hold there, as the Trellis hold times (0.27 ns at
+most for a flop, 0.32 ns for a LUT RAM write address, 0.36 ns for a block
+RAM) are shorter than the clock-to-output of a flop (0.38 ns). nextpnr does
+count the routed delay of a clock in fabric routing, and its hold check
+then reports a violation (``tests/cases/hold/early_launch.sv``, a launch
+flop clocked through a gate). It counts only the last net of such a clock
+and the LUT delays, not the route from the pin to the gate, so a clock
+delayed in fabric is not bounded either. The hold check refuses any flop
+that is not on a primary clock net (``fabric_clock.sv``).
+
+``tools/check_hold.py`` therefore bounds hold on every same-clock
+connection of the routed design that ends at a flop, a LUT RAM write port,
+a block RAM input or a registered multiplier input, and starts at a flop, a
+LUT RAM, a block RAM output or a multiplier register. It takes the least
+arrival through the logic, which is the least clock-to-output, LUT, carry
+and mux delays of the Trellis database for speed grade 7 (the minimum of
+rise and fall over the three corners) plus the routed delay of every net,
+summed pip by pip from the ``ROUTING`` attribute with the Trellis pip
+classes. The capture pin needs its largest hold time over the corners. The
+slack is then
+
+.. math::
+
+   s = t_{data,min} - t_{hold} - t_{skew}
+
+where :math:`t_{skew}` is the assumed 0.600 ns of the primary clock tree
+(``ASSUMED_TREE_SKEW`` of the crossing check, see *Clock-domain crossings*,
+section Clock skew), because the database has no figure for the pips of
+the tree. A negative slack fails. A pip or a cell arc without a figure
+counts as zero, which only shortens the data path, and the log gives the
+number of such pips. Every flop, RAM and multiplier must be clocked from a
+primary clock net, or the check fails with ``clock_not_global``. Run it on
+one seed with::
+
+   make hold SEED=n
+
+or on any routed design with ``python3 tools/check_hold.py --routed
+<file>``. ``--clock-skew`` sets another skew figure. The log has one row per
+clock with the worst slack with and without the skew, the 20 worst
+connections and a last line of the form ``hold: FAIL, 97930 connections,
+13969 failing, worst slack -0.425 ns with clock skew, 0.175 ns without``,
+which the summary reads. The check exits non-zero on a failing
+connection, a missing file, a cell type or mode that it does not know, an
+unparsed input and a design without any same-clock connection.
+
+``make hold-selftest`` synthesizes and routes the four designs of
+``tests/cases/hold`` and takes about ten seconds on one core. nextpnr must report the
+hold violation of ``early_launch``, and the check must judge each case as
+follows:
+
+=================  ==============================================  ============================
+Case               Input                                           Expected
+=================  ==============================================  ============================
+logic_levels       flops with eight LUT levels between them        pass
+direct             flops, LUT RAM and block RAM wired directly     fail [hold]
+direct_no_skew     the same with ``--clock-skew 0``                pass
+fabric_clock       a capture flop clocked through a gate           fail [clock_not_global]
+unknown_cell       ``logic_levels`` with a flop renamed to ALU54B  fail [unparsed]
+cut_short          ``logic_levels`` cut to half its length         fail [unparsed]
+missing_file       an absent routed design                         fail [missing_file]
+missing_database   an absent timing database                       fail [missing_file]
+=================  ==============================================  ============================
+
+``make release-selftest`` feeds the summary synthetic logs and the nextpnr
+log of ``early_launch`` (``tests/cases/hold/early_launch_pnr.log``), and
+each bad case must fail with its reason: a hold violation in the nextpnr
+log, no path report after routing, and a hold check that fails, is missing
+or did not finish.
 
 Line coverage
 -------------
@@ -204,6 +290,11 @@ own.
        or driven bidirectional pin)
    * - Full-length run
      - PASS, ``runs/full-length-01``
+   * - Hold
+     - FAIL at ``1198c9b`` seed 6: 13,969 of 97,930 connections fail with
+       the assumed 0.600 ns clock skew, worst slack -0.425 ns. Every
+       connection passes without the skew, worst 0.175 ns
+       (``runs/hold-01``)
 
 What the release does not check
 -------------------------------
@@ -211,8 +302,9 @@ What the release does not check
 - The I/O timing at the pins is not analysed by any tool. The budgets in
   *External interface timing* stand in for it, and most of their figures are
   assumed until the parts are chosen.
-- Hold timing is only as good as the hold analysis of nextpnr-ecp5 on the
-  fabric, and the I/O registers are left to the budgets.
+- Hold rests on an assumed clock skew, not on a routed one, and the I/O
+  registers and the connections between clocks are left to the interface
+  budgets and the crossing check.
 - The netlist smoke test covers one two-burst interval of one dwell with no
   dropout, no 1PPS edge and no register traffic. Its netlist differs from
   the production netlist in the reset values of the dwell and 1PPS settings

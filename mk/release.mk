@@ -3,12 +3,13 @@
 RELEASE_DIR    := $(BUILD)/release
 COVERAGE_DIR   := $(BUILD)/coverage
 NETLIST_DIR    := $(BUILD)/netlist
+HOLD_DIR       := $(BUILD)/hold
 COMMITTED_SEED ?= 1
 COVERAGE_MIN   ?= 90
 COVERAGE_JOBS  ?= 2
 
 .PHONY: release release-selftest release-clean-tree release-pnr release-pack \
-        coverage coverage-selftest netlist-smoke netlist-selftest
+        coverage coverage-selftest netlist-smoke netlist-selftest hold hold-selftest
 
 # line coverage
 
@@ -118,7 +119,8 @@ netlist-selftest:
 # flow.mk depends on the phony pnr target and would route the seed again,
 # so the committed seed's routed configuration is packed here directly.
 RELEASE_STEPS := release-clean-tree test synth release-pnr $(addprefix release-crossings-,$(SEEDS)) \
-                 coverage netlist-smoke tb-icarus-smoke tb-full-length pins release-pack
+                 $(addprefix release-hold-,$(SEEDS)) coverage netlist-smoke tb-icarus-smoke tb-full-length pins \
+                 release-pack
 
 release:
 	@mkdir -p $(RELEASE_DIR)
@@ -135,7 +137,7 @@ release:
 	done
 	@set -o pipefail; $(PYTHON) tools/release_summary.py --pnr-dir $(PNR_DIR) --seeds "$(SEEDS)" \
 	    --committed $(COMMITTED_SEED) --checks $(RELEASE_DIR)/checks.txt --expect "$(RELEASE_STEPS)" \
-	    | tee $(RELEASE_DIR)/summary.txt
+	    --hold-dir $(HOLD_DIR) | tee $(RELEASE_DIR)/summary.txt
 
 release-selftest:
 	$(PYTHON) tools/release_summary.py --selftest
@@ -154,6 +156,22 @@ release-pnr:
 
 release-crossings-%:
 	$(MAKE) --no-print-directory crossings SEED=$*
+
+release-hold-%:
+	$(MAKE) --no-print-directory hold SEED=$*
+
+# hold
+
+# nextpnr takes the primary clock tree as ideal, so the routed image of one
+# seed is checked again with the assumed clock skew of the tree.
+hold:
+	@mkdir -p $(HOLD_DIR)
+	@echo "hold: seed $(SEED)"
+	set -o pipefail; $(PYTHON) tools/check_hold.py --routed $(PNR_DIR)/seed$(SEED)/routed.json \
+	    | tee $(HOLD_DIR)/seed$(SEED).log
+
+hold-selftest:
+	$(PYTHON) tools/check_hold.py --selftest $(HOLD_DIR)/selftest --cases tests/cases/hold
 
 release-pack:
 	@test -s $(PNR_DIR)/seed$(COMMITTED_SEED)/scanner_top.config \

@@ -9,6 +9,9 @@ from pathlib import Path
 
 FREQ = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
+HOLD_CHECK = re.compile(r"^hold: (PASS|FAIL), (\d+) connections, (\d+) failing, worst slack (-?[\d.]+) ns "
+                        r"with clock skew, (-?[\d.]+) ns without$", re.MULTILINE)
+PATH_REPORT = re.compile(r"Critical path report for (clock|cross-domain path)")
 ROUTED = ("Routing complete", "router2 time", "Finished routing")
 CLOCK_NAME = re.compile(r"^\$glbnet\$([^$]+)")
 
@@ -18,10 +21,37 @@ def clock_label(name):
     return match.group(1) if match else name
 
 
-def read_seed(log):
-    """Clocks after routing, hold violations and a verdict for one seed's log."""
+def read_hold(log, hold_log):
+    """Hold result of one seed from the nextpnr log and the hold check log."""
+    problems = []
+
+    # nextpnr prints the count only when it is above zero, and its path
+    # reports after routing come from the same analysis
+    routed_at = max(log.rfind(marker) for marker in ROUTED)
+    if routed_at < 0 or not PATH_REPORT.search(log, routed_at):
+        problems.append("no nextpnr timing analysis after routing")
+    holds = [int(count) for count in HOLD.findall(log)]
+    if holds and holds[-1]:
+        problems.append(f"{holds[-1]} hold violations")
+
+    if hold_log is None or not hold_log.is_file():
+        problems.append(f"hold check not run ({hold_log or 'no log'} missing)")
+        return None, problems
+    results = HOLD_CHECK.findall(hold_log.read_text(errors="replace"))
+    if not results:
+        problems.append(f"hold check did not finish ({hold_log})")
+        return None, problems
+    verdict, connections, failing, worst, bare = results[-1]
+    if verdict != "PASS" or float(worst) < 0:
+        problems.append(f"hold check: {failing} of {connections} connections fail, worst slack {worst} ns "
+                        f"({bare} ns without clock skew)")
+    return float(worst), problems
+
+
+def read_seed(log, hold_log=None):
+    """Clocks after routing, hold slack and a verdict for one seed's log."""
     if not log.is_file():
-        return {}, None, [f"{log} is missing"]
+        return {}, None, [f"{log} is missing"], [f"{log} is missing"]
     text = log.read_text(errors="replace")
     problems = []
     clocks = {}
@@ -34,15 +64,12 @@ def read_seed(log):
         problems.append("routing did not finish")
     errors = [line for line in text.splitlines() if line.startswith("ERROR")]
     problems += errors[:3]
-    # nextpnr prints the count only when it is above zero
-    holds = [int(count) for count in HOLD.findall(text)]
-    hold = (holds[-1] if holds else 0) if clocks else None
-    if hold:
-        problems.append(f"{hold} hold violations")
+    hold, hold_problems = read_hold(text, hold_log)
+    problems += hold_problems
     for name, (fmax, target, verdict) in clocks.items():
         if verdict != "PASS" or fmax < target:
             problems.append(f"{name} at {fmax:.2f} MHz, target {target:.2f}")
-    return clocks, hold, problems
+    return clocks, hold, hold_problems, problems
 
 
 def read_checks(path, expected):
@@ -62,19 +89,21 @@ def read_checks(path, expected):
     return rows
 
 
-def summarize(pnr_dir, seeds, committed, checks_path, expected, out=print):
+def summarize(pnr_dir, seeds, committed, checks_path, expected, hold_dir=None, out=print):
     failed = False
 
-    # clocks per seed
+    # clocks per seed, with the hold slack in ns as its own row
     out("release: place and route, every clock after routing")
     out(f"release: {'seed':<6} {'clock':<24} {'Fmax MHz':>9} {'target':>8}  verdict")
     met = {}
     for seed in seeds:
-        clocks, hold, problems = read_seed(Path(pnr_dir) / f"seed{seed}" / "pnr.log")
+        hold_log = Path(hold_dir) / f"seed{seed}.log" if hold_dir else None
+        clocks, hold, hold_problems, problems = read_seed(Path(pnr_dir) / f"seed{seed}" / "pnr.log", hold_log)
         for name, (fmax, target, verdict) in sorted(clocks.items()):
             out(f"release: {seed:<6} {name:<24} {fmax:9.2f} {target:8.2f}  {verdict}")
-        if hold is not None:
-            out(f"release: {seed:<6} {'hold':<24} {hold:>9d} {'0':>8}  {'PASS' if hold == 0 else 'FAIL'}")
+        slack = f"{hold:9.3f}" if hold is not None else f"{'none':>9}"
+        out(f"release: {seed:<6} {'hold slack ns':<24} {slack} {'0.000':>8}  "
+            f"{'FAIL' if hold_problems else 'PASS'}")
         met[seed] = not problems
         note = "" if met[seed] else ": " + "; ".join(problems)
         mark = " (committed)" if seed == committed else ""
@@ -98,49 +127,74 @@ def summarize(pnr_dir, seeds, committed, checks_path, expected, out=print):
     return not failed
 
 
-# Synthetic logs must be judged as their names say.
-def selftest():
-    def log(clocks, routed=True, hold=0):
+# Synthetic logs must be judged as their names say, and fail for the reason given.
+def selftest(cases):
+    def log(clocks, routed=True, hold=0, analysed=True):
         lines = [f"Info: Max frequency for clock '$glbnet${name}': {fmax:.2f} MHz "
                  f"({'PASS' if fmax >= target else 'FAIL'} at {target:.2f} MHz)" for name, fmax, target in clocks]
+        if routed:
+            lines.insert(0, "Info: Routing complete.")
+        if analysed:
+            lines.insert(1, "Info: Critical path report for clock '$glbnet$clk_dp' (posedge -> posedge):")
         if hold:
             lines.append(f"Info: {hold} Hold/min time violations (showing 10 worst paths):")
-        if routed:
-            lines.append("Info: Routing complete.")
         return "\n".join(lines) + "\n"
+
+    def hold_log(worst=0.412, failing=0):
+        return (f"hold: {'PASS' if worst >= 0 else 'FAIL'}, 96652 connections, {failing} failing, "
+                f"worst slack {worst:.3f} ns with clock skew, {worst + 0.6:.3f} ns without\n")
 
     good = log([("clk_dp", 100.1, 96.0), ("clk_eth", 134.4, 125.0)])
     slow = log([("clk_dp", 92.3, 96.0), ("clk_eth", 134.4, 125.0)])
+    early = (Path(cases) / "early_launch_pnr.log").read_text()
+    passing = [hold_log()] * 4
     cases = {
-        "all_meet": ([good, good, good, good], True),
-        "committed_fails": ([slow, good, good, good], False),
-        "only_committed": ([good, slow, slow, slow], False),
-        "hold_violation": ([log([("clk_dp", 100.1, 96.0)], hold=3), good, good, good], False),
-        "not_routed": ([log([("clk_dp", 100.1, 96.0)], routed=False), good, slow, slow], False),
-        "no_clock_report": (["Info: Routing complete.\n", good, good, good], False),
-        "missing_log": ([None, good, good, good], False),
+        "all_meet": ([good, good, good, good], passing, True, ""),
+        "committed_fails": ([slow, good, good, good], passing, False, "clk_dp at 92.30 MHz"),
+        "only_committed": ([good, slow, slow, slow], passing, False, "others meeting: none"),
+        "hold_violation": ([log([("clk_dp", 100.1, 96.0)], hold=3), good, good, good], passing, False,
+                           "3 hold violations"),
+        "nextpnr_hold_log": ([early, good, good, good], passing, False, "1 hold violations"),
+        "hold_not_analysed": ([log([("clk_dp", 100.1, 96.0)], analysed=False), good, good, good], passing, False,
+                              "no nextpnr timing analysis after routing"),
+        "hold_check_fails": ([good] * 4, [hold_log(-0.226, 36)] + passing[1:], False,
+                             "36 of 96652 connections fail"),
+        "hold_check_missing": ([good] * 4, [None] + passing[1:], False, "hold check not run"),
+        "hold_check_unfinished": ([good] * 4, ["FAIL [unparsed] cut short\nhold: FAIL, not analysed\n"] + passing[1:],
+                                  False, "hold check did not finish"),
+        "not_routed": ([log([("clk_dp", 100.1, 96.0)], routed=False), good, slow, slow], passing, False,
+                       "routing did not finish"),
+        "no_clock_report": (["Info: Routing complete.\n", good, good, good], passing, False, "no clock frequency report"),
+        "missing_log": ([None, good, good, good], passing, False, "is missing"),
     }
     steps = ["test", "coverage"]
     wrong = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, (logs, expect) in cases.items():
+        for name, (logs, holds, expect, reason) in cases.items():
             root = Path(folder) / name
-            for seed, text in enumerate(logs, 1):
+            (root / "hold").mkdir(parents=True)
+            for seed, (text, hold_text) in enumerate(zip(logs, holds), 1):
                 (root / f"seed{seed}").mkdir(parents=True)
                 if text is not None:
                     (root / f"seed{seed}" / "pnr.log").write_text(text)
+                if hold_text is not None:
+                    (root / "hold" / f"seed{seed}.log").write_text(hold_text)
             (root / "checks.txt").write_text("test PASS 10\ncoverage PASS 20\n")
-            verdict = summarize(root, ["1", "2", "3", "4"], "1", root / "checks.txt", steps, out=lambda line: None)
-            ok = verdict == expect
+            lines = []
+            verdict = summarize(root, ["1", "2", "3", "4"], "1", root / "checks.txt", steps, root / "hold",
+                                out=lines.append)
+            ok = verdict == expect and (not reason or any(reason in line for line in lines))
             wrong += not ok
             print(f"release-selftest: {name} judged {'PASS' if verdict else 'FAIL'}, "
-                  f"expected {'PASS' if expect else 'FAIL'}: {'ok' if ok else 'WRONG'}")
+                  f"expected {'PASS' if expect else 'FAIL'}{' with ' + repr(reason) if reason else ''}: "
+                  f"{'ok' if ok else 'WRONG'}")
         # a failed or missing check fails the release
         root = Path(folder) / "all_meet"
         for text, label in (("test PASS 10\ncoverage FAIL 20\n", "failed_check"), ("test PASS 10\n", "missing_check"),
                             ("test PASS ten\ncoverage PASS 20\n", "unparsed_check")):
             (root / "checks.txt").write_text(text)
-            verdict = summarize(root, ["1", "2", "3", "4"], "1", root / "checks.txt", steps, out=lambda line: None)
+            verdict = summarize(root, ["1", "2", "3", "4"], "1", root / "checks.txt", steps, root / "hold",
+                                out=lambda line: None)
             wrong += verdict
             print(f"release-selftest: {label} judged {'PASS' if verdict else 'FAIL'}, expected FAIL: "
                   f"{'WRONG' if verdict else 'ok'}")
@@ -154,18 +208,21 @@ def main():
     parser.add_argument("--seeds", default="1 2 3 4")
     parser.add_argument("--committed", default="1")
     parser.add_argument("--checks", help="file of 'step verdict seconds' lines")
+    parser.add_argument("--hold-dir", help="folder holding the hold check log seed<N>.log of every seed")
     parser.add_argument("--expect", default="", help="steps that must appear in the checks file")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--cases", default="tests/cases/hold", help="folder of the self-test's nextpnr log")
     args = parser.parse_args()
     if args.selftest:
-        return 0 if selftest() else 1
+        return 0 if selftest(args.cases) else 1
     if not args.pnr_dir or not args.checks:
         parser.error("--pnr-dir and --checks are required")
     seeds = args.seeds.split()
     if args.committed not in seeds:
         print(f"release: committed seed {args.committed} is not among the seeds {args.seeds}")
         return 1
-    return 0 if summarize(args.pnr_dir, seeds, args.committed, args.checks, args.expect.split()) else 1
+    return 0 if summarize(args.pnr_dir, seeds, args.committed, args.checks, args.expect.split(),
+                          args.hold_dir) else 1
 
 
 if __name__ == "__main__":

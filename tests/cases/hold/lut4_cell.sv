@@ -1,0 +1,12 @@
+// ECP5 LUT4 cell, kept as a black box
+(* blackbox *)
+module LUT4 #(
+    parameter logic [15:0] INIT = 16'h0000
+) (
+    input  logic A,
+    input  logic B,
+    input  logic C,
+    input  logic D,
+    output logic Z
+);
+endmodule

@@ -1,0 +1,646 @@
+#!/usr/bin/env python3
+# Hold check of a routed design
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_crossings as crossings  # noqa: E402
+from check_crossings import ASSUMED_TREE_SKEW, SINK_TYPES, TIMING_DATABASE, CheckError, load_json  # noqa: E402
+
+# Cells that neither launch nor capture a fabric connection of their own.
+# The I/O registers are left to the interface budgets.
+BOUNDARY_TYPES = ("DCCA", "EHXPLLL", "TRELLIS_IO", "USRMCLK", "IOLOGIC", "SIOLOGIC")
+COMB_MODES = {"LOGIC": "SLOGICB", "CCU2": "SCCU2C", "DPRAM": "SDPRAME", "RAMW_BLOCK": None}
+MULTIPLIER_REGISTERS = ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT")
+WORST_SHOWN = 20
+
+
+def pin_kind(name):
+    return name.rstrip("0123456789")
+
+
+class Figures:
+    """Least delays and largest hold times of the Trellis timing database."""
+
+    def __init__(self, database):
+        self.pips = database.pips
+        self.cells = database.cells
+        self.memo = {}
+
+    def pip(self, pip_class):
+        if pip_class is None or pip_class not in self.pips:
+            return None
+        try:
+            return min(self.pips[pip_class]["delay"]) / 1000.0
+        except (KeyError, TypeError, ValueError):
+            raise CheckError("unparsed", f"pip class {pip_class} not understood")
+
+    def entries(self, variant):
+        if variant not in self.cells:
+            raise CheckError("missing_delay", f"cell timing database has no {variant}")
+        return self.cells[variant]
+
+    def path(self, variant, from_pins, to_pins):
+        """Least delay over the arcs between two groups of pins, or None."""
+        key = ("path", variant, from_pins, to_pins)
+        if key not in self.memo:
+            least = None
+            try:
+                for entry in self.entries(variant):
+                    if entry.get("type") == "IOPath" and re.fullmatch(from_pins, entry["from_pin"]) \
+                            and re.fullmatch(to_pins, entry["to_pin"]):
+                        value = min(entry["rising"] + entry["falling"]) / 1000.0
+                        least = value if least is None else min(least, value)
+            except (KeyError, TypeError, ValueError):
+                raise CheckError("unparsed", f"cell timing of {variant} not understood")
+            self.memo[key] = least
+        return self.memo[key]
+
+    def hold(self, variants, pins):
+        """Largest hold time of the pins over the variants, or None."""
+        key = ("hold", variants, pins)
+        if key not in self.memo:
+            largest = None
+            try:
+                for variant in variants:
+                    for entry in self.entries(variant):
+                        if entry.get("type") == "SetupHold" and re.fullmatch(pins, entry["pin"]):
+                            value = max(entry["hold"]) / 1000.0
+                            largest = value if largest is None else max(largest, value)
+            except (KeyError, TypeError, ValueError):
+                raise CheckError("unparsed", f"cell timing of {' '.join(variants)} not understood")
+            self.memo[key] = largest
+        return self.memo[key]
+
+    def required(self, value, what):
+        if value is None:
+            raise CheckError("missing_delay", f"cell timing database has no {what}")
+        return value
+
+
+# Trellis pip class of a routing pip, or None where the database has no class
+def span(wire):
+    if wire[:1] in ("H", "V") and wire[1:3].isdigit():
+        return f"span{wire[2]}{wire[0].lower()}{wire[3].lower()}"
+    return None
+
+
+def pip_class(source, sink, rows, columns):
+    # H06 and V06 wires are named at their third tile, H02 and V02 at their first
+    for wire in (source, sink):
+        if wire.startswith(("H06", "V06")) and not wire.endswith("03"):
+            return None
+        if wire.startswith(("H02", "V02")) and not wire.endswith("01"):
+            return None
+    if source.endswith("_SLICE") or source.startswith("MUX") or sink.endswith("_SLICE"):
+        return "slice_internal"
+    if source.endswith("_EBR") or sink.endswith("_EBR"):
+        return "ebr_internal"
+    offset = ""
+    if rows:
+        offset += f"{'n' if rows < 0 else 's'}{abs(rows)}"
+    if columns:
+        offset += f"{'w' if columns < 0 else 'e'}{abs(columns)}"
+    offset = "_" + offset if offset else ""
+    source_span, sink_span = span(source), span(sink)
+    source_output = re.match(r"J?[FQ]\d", source) is not None
+    if re.match(r"(J?[ABCDM]|CLK|LSR|CE)\d", sink):
+        if source_output:
+            return f"{source[:-1].lower()}_to_{sink[:-1].lower()}"
+        if source_span:
+            return f"{source_span}_to_{sink[:-1].lower()}{offset}"
+        return None
+    if sink_span:
+        if source_output:
+            return f"{source[:-1].lower()}_to_{sink_span}{offset}"
+        if source_span:
+            return f"{source_span}_to_{sink_span}{offset}"
+        return None
+    if source.startswith("LSR") and sink.startswith("MUXLSR"):
+        return "lsr_to_muxlsr"
+    return None
+
+
+class Route:
+    """Data route of one net from its ROUTING attribute."""
+
+    def __init__(self, name, routing, figures, pip_memo):
+        self.name = name
+        self.uphill = {}
+        fields = routing.split(";")
+        for index in range(0, len(fields) - 2, 3):
+            self.uphill[fields[index]] = fields[index + 1]
+        self.figures = figures
+        self.pip_memo = pip_memo
+        self.memo = {}
+        self.by_tile = defaultdict(list)
+        for wire in self.uphill:
+            tile, _, base = wire.rpartition("/")
+            self.by_tile[tile].append((base, wire))
+
+    def pip_delay(self, pip):
+        if pip not in self.pip_memo:
+            match = re.fullmatch(r"X-?\d+/Y-?\d+/(-?\d+)_(-?\d+)_(.+)->(-?\d+)_(-?\d+)_(.+)", pip)
+            if not match:
+                raise CheckError("unparsed", f"pip {pip} of net {self.name} not understood")
+            columns = int(match.group(4)) - int(match.group(1))
+            rows = int(match.group(5)) - int(match.group(2))
+            self.pip_memo[pip] = self.figures.pip(pip_class(match.group(3), match.group(6), rows, columns))
+        return self.pip_memo[pip]
+
+    def arrival(self, wire):
+        """Least delay from the driver to a wire, and the count of pips without a figure."""
+        chain = []
+        cursor = wire
+        while cursor not in self.memo:
+            pip = self.uphill.get(cursor)
+            if pip is None:
+                raise CheckError("unparsed", f"net {self.name} has no route to {cursor}")
+            if not pip:
+                self.memo[cursor] = (0.0, 0)
+                break
+            chain.append((cursor, pip))
+            if len(chain) > 4096:
+                raise CheckError("unparsed", f"route of net {self.name} does not end")
+            match = re.fullmatch(r"X(-?\d+)/Y(-?\d+)/(-?\d+)_(-?\d+)_(.+)->.*", pip)
+            if not match:
+                raise CheckError("unparsed", f"pip {pip} of net {self.name} not understood")
+            cursor = f"X{int(match.group(1)) + int(match.group(3))}/Y{int(match.group(2)) + int(match.group(4))}/" \
+                     f"{match.group(5)}"
+        for wire_name, pip in reversed(chain):
+            delay, unknown = self.memo[cursor]
+            pip_delay = self.pip_delay(pip)
+            self.memo[wire_name] = (delay + (pip_delay or 0.0), unknown + (pip_delay is None))
+            cursor = wire_name
+        return self.memo[wire]
+
+    def sink(self, cell, port):
+        """Least delay to a cell pin, taken over the wires of the pin's tile that
+        can be that pin, or None when no wire matches."""
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        tile = bel.rpartition("/")[0]
+        if cell["type"] == "DP16KD":
+            pattern = rf"J{port}_EBR"
+        elif cell["type"] == "MULT18X18D":
+            pattern = rf"J{port}_MULT18"
+        else:
+            pattern = rf"{pin_kind(port)}[A-D0-9]*_SLICE"
+        candidates = [self.arrival(wire) for base, wire in self.by_tile.get(tile, []) if re.fullmatch(pattern, base)]
+        return min(candidates) if candidates else None
+
+
+class HoldCheck:
+    def __init__(self, design, figures, skew):
+        self.design = design
+        self.figures = figures
+        self.skew_figure = skew
+        self.routes = {}
+        self.pip_memo = {}
+        self.unmatched = 0
+        self.unknown_arcs = Counter()
+        self.not_checked = Counter()
+
+    # clock pins of the sequential cells
+    def clock_edge(self, name, clock_port, mux_parameter):
+        cell = self.design.cells[name]
+        bit = self.design.net(name, clock_port)
+        if bit is None:
+            return None
+        attributes = self.design.net_attributes.get(bit, {})
+        if not attributes.get("ECP5_IS_GLOBAL"):
+            raise CheckError("clock_not_global", f"{name}.{clock_port} is clocked from "
+                             f"{self.design.net_name.get(bit, bit)}, which is not a primary clock net, "
+                             "so its skew is not bounded")
+        inverted = str(cell["parameters"].get(mux_parameter, "")).strip() == "INV"
+        return (bit, "negedge" if inverted else "posedge")
+
+    def connected(self, name, direction):
+        cell = self.design.cells[name]
+        return [port for port, bits in cell["connections"].items()
+                if bits and isinstance(bits[0], int) and cell["port_directions"].get(port) == direction]
+
+    def multiplier_registers(self, name, cell):
+        registers = {}
+        for register in MULTIPLIER_REGISTERS:
+            clock = crossings.multiplier_clock(cell, f"REG_{register}_CLK")
+            if clock:
+                registers[register] = clock
+        return registers
+
+    def multiplier_variant(self, registers):
+        if "INPUTA" in registers or "INPUTB" in registers:
+            return "MULT18X18D:REGS=INPUT"
+        if "PIPELINE" in registers:
+            return "MULT18X18D:REGS=PIPELINE"
+        if "OUTPUT" in registers:
+            return "MULT18X18D:REGS=OUTPUT"
+        return "MULT18X18D:REGS=NONE"
+
+    # launches: (output port, clock domain, least clock-to-output)
+    def launches(self, name, cell):
+        kind = cell["type"]
+        figures = self.figures
+        outputs = self.connected(name, "output")
+        if kind == "TRELLIS_FF":
+            domain = self.clock_edge(name, "CLK", "CLKMUX")
+            delay = figures.required(figures.path("SLOGICB", r"CLK", r"Q\d"), "SLOGICB CLK to Q")
+            return [("Q", domain, delay)] if domain and "Q" in outputs else []
+        if kind == "TRELLIS_COMB" and self.comb_mode(name, cell) == "DPRAM":
+            domain = self.clock_edge(name, "WCK", "WCKMUX")
+            delay = figures.required(figures.path("SDPRAME", r"WCK", r"F\d"), "SDPRAME WCK to F")
+            return [("F", domain, delay)] if domain and "F" in outputs else []
+        if kind == "DP16KD":
+            launched = []
+            wide = crossings.wide_block_ram(cell)
+            for port in outputs:
+                side = "B" if wide or port.startswith("DOB") else "A"
+                domain = self.clock_edge(name, "CLK" + side, f"CLK{side}MUX")
+                variant = (f"DP16KD:REGMODE_A={cell['parameters'].get('REGMODE_A', 'NOREG')},"
+                           f"REGMODE_B={cell['parameters'].get('REGMODE_B', 'NOREG')}")
+                delay = figures.required(figures.path(variant, r"CLK[AB]", r"DO[AB]\d+"), f"{variant} clock to DO")
+                if domain:
+                    launched.append((port, domain, delay))
+            return launched
+        if kind == "MULT18X18D":
+            registers = self.multiplier_registers(name, cell)
+            clock = registers.get("OUTPUT") or registers.get("PIPELINE")
+            clocks = [clock] if clock else sorted({registers[r] for r in ("INPUTA", "INPUTB") if r in registers})
+            variant = self.multiplier_variant(registers)
+            launched = []
+            for clock_port in clocks:
+                domain = self.clock_edge(name, clock_port, "")
+                delay = figures.required(figures.path(variant, r"CLK\d", r"P"), f"{variant} clock to P")
+                launched += [(port, domain, delay) for port in outputs if port.startswith("P") and domain]
+            return launched
+        return []
+
+    # captures: (input port, clock domain, largest hold)
+    def captures(self, name, cell):
+        kind = cell["type"]
+        figures = self.figures
+        inputs = self.connected(name, "input")
+        if kind == "TRELLIS_FF":
+            domain = self.clock_edge(name, "CLK", "CLKMUX")
+            pins = {"DI": r"DI\d", "M": r"M\d", "CE": r"CE", "LSR": r"LSR"}
+            return [(port, domain, figures.required(figures.hold(("SLOGICB",), pins[port]), f"SLOGICB {port} hold"))
+                    for port in inputs if port in pins and domain]
+        if kind == "TRELLIS_COMB" and self.comb_mode(name, cell) == "DPRAM":
+            domain = self.clock_edge(name, "WCK", "WCKMUX")
+            captured = []
+            for port in inputs:
+                if port == "WD" or port == "WRE" or port.startswith("WAD"):
+                    pattern = r"WD\d" if port == "WD" else port
+                    hold = figures.required(figures.hold(("SDPRAME",), pattern), f"SDPRAME {port} hold")
+                    captured.append((port, domain, hold))
+            return captured if domain else []
+        if kind == "DP16KD":
+            captured = []
+            variants = tuple(variant for variant in figures.cells if variant.startswith("DP16KD:"))
+            for side, group in zip("AB", crossings.state_pins(self.design, {}, name, cell)):
+                domain = self.clock_edge(name, "CLK" + side, f"CLK{side}MUX")
+                for port in group[1]:
+                    hold = figures.required(figures.hold(variants, port), f"DP16KD {port} hold")
+                    if domain:
+                        captured.append((port, domain, hold))
+            return captured
+        if kind == "MULT18X18D":
+            registers = self.multiplier_registers(name, cell)
+            variant = self.multiplier_variant(registers)
+            captured = {}
+            for register, clock_port in registers.items():
+                domain = self.clock_edge(name, clock_port, "")
+                if register in ("INPUTA", "INPUTB"):
+                    side = register[-1]
+                    pins = [(p, side) for p in inputs if re.fullmatch(side + r"\d+", p)]
+                    pins += [(p, p) for p in (f"SIGNED{side}", f"SOURCE{side}") if p in inputs]
+                elif "INPUTA" not in registers and "INPUTB" not in registers and \
+                        (register == "PIPELINE" or "PIPELINE" not in registers):
+                    pins = [(p, pin_kind(p)) for p in inputs if re.fullmatch(r"[AB]\d+|SIGNED[AB]", p)]
+                else:
+                    pins = []
+                for control in ("CE", "RST"):
+                    port = str(cell["parameters"].get(f"REG_{register}_{control}", "")).strip()
+                    if port in inputs:
+                        pins.append((port, control + r"\d"))
+                for port, pattern in pins:
+                    hold = figures.hold((variant,), pattern)
+                    if hold is None and pattern.startswith("SOURCE"):
+                        hold = figures.hold((variant,), pattern.replace("SOURCE", "SIGNED"))
+                    hold = figures.required(hold, f"{variant} {port} hold")
+                    if domain and captured.get((port, domain), -1.0) < hold:
+                        captured[(port, domain)] = hold
+            return [(port, domain, hold) for (port, domain), hold in captured.items()]
+        return []
+
+    def comb_mode(self, name, cell):
+        mode = str(cell["parameters"].get("MODE", "LOGIC")).strip()
+        if mode not in COMB_MODES:
+            raise CheckError("unparsed", f"cell {name} is a TRELLIS_COMB in mode {mode}, which the check "
+                             "does not understand")
+        return mode
+
+    # combinational arcs: (output port, input port, least delay or None)
+    def arcs(self, name, cell):
+        kind = cell["type"]
+        outputs = self.connected(name, "output")
+        found = []
+        if kind == "TRELLIS_COMB":
+            variant = COMB_MODES[self.comb_mode(name, cell)]
+            for output in outputs:
+                for port in crossings.logic_inputs(self.design, name, output):
+                    source = "RAD" if variant == "SDPRAME" and port in "ABCD" else pin_kind(port)
+                    delay = self.figures.path(variant, rf"{source}\d?", rf"{pin_kind(output)}\d?") if variant else None
+                    found.append((output, port, delay))
+        elif kind == "TRELLIS_RAMW":
+            for output in outputs:
+                for port in crossings.logic_inputs(self.design, name, output):
+                    found.append((output, port, self.figures.path("SRAMWB", port, rf"{pin_kind(output)}\d")))
+        elif kind == "MULT18X18D" and not self.multiplier_registers(name, cell):
+            for output in outputs:
+                for port in self.connected(name, "input"):
+                    if re.fullmatch(r"[AB]\d+|SIGNED[AB]", port):
+                        found.append((output, port, self.figures.path("MULT18X18D:REGS=NONE", pin_kind(port), "P")))
+        return found
+
+    def route(self, bit, sink, port):
+        """Least routed delay from the driver of a net to one pin."""
+        if bit not in self.routes:
+            attributes = self.design.net_attributes.get(bit, {})
+            routing = attributes.get("ROUTING", "")
+            name = self.design.net_name.get(bit, str(bit))
+            self.routes[bit] = Route(name, routing, self.figures, self.pip_memo) if routing else None
+        route = self.routes[bit]
+        if route is None:
+            return 0.0, 0
+        found = route.sink(self.design.cells[sink], port)
+        if found is None:
+            self.unmatched += 1
+            return 0.0, 0
+        return found
+
+    # bound on the clock skew between any two sinks of one clock net
+    def clock_skew(self, bit):
+        arrivals = []
+        for sink, port in self.design.sinks.get(bit, []):
+            cell = self.design.cells[sink]
+            if port not in ("CLK", "WCK", "CLKA", "CLKB") and not re.fullmatch(r"CLK\d", port):
+                continue
+            if cell["type"] not in SINK_TYPES:
+                return self.skew_figure, True
+            delay, unknown = self.design.clock_arrival(sink, port)
+            if unknown:
+                return self.skew_figure, True
+            arrivals.append(delay)
+        return (max(arrivals) - min(arrivals) if arrivals else 0.0), False
+
+    def run(self):
+        design = self.design
+        known = ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "MULT18X18D") + BOUNDARY_TYPES
+        for name, cell in design.cells.items():
+            if cell["type"] not in known:
+                raise CheckError("unparsed", f"cell {name} of type {cell['type']} is not understood by the check")
+
+        # arrivals at the launching outputs
+        print(f"hold: finding launches in {len(design.cells)} cells", flush=True)
+        arrival = defaultdict(dict)
+        captures = []
+        inputs_of = defaultdict(list)
+        for name, cell in design.cells.items():
+            if cell["type"] in BOUNDARY_TYPES:
+                if cell["type"] in ("IOLOGIC", "SIOLOGIC") and design.net(name, "CLK") is not None:
+                    self.not_checked["I/O register"] += 1
+                continue
+            for port, domain, delay in self.launches(name, cell):
+                bit = design.net(name, port)
+                if delay < arrival[bit].get(domain, (float("inf"),))[0]:
+                    arrival[bit][domain] = (delay, f"{name}.{port}", 0)
+            for port, domain, hold in self.captures(name, cell):
+                captures.append((name, port, domain, hold))
+            for output, port, delay in self.arcs(name, cell):
+                if delay is None:
+                    self.unknown_arcs[(cell["type"], pin_kind(port), pin_kind(output))] += 1
+                inputs_of[design.net(name, output)].append((design.net(name, port), name, port, delay or 0.0))
+
+        # least arrivals through the logic, in topological order
+        print(f"hold: propagating least arrivals through {len(inputs_of)} logic outputs", flush=True)
+        waiting = {bit: sum(1 for source, *_ in sources if source in inputs_of) for bit, sources in inputs_of.items()}
+        users = defaultdict(list)
+        for bit, sources in inputs_of.items():
+            for source, *_ in sources:
+                if source in inputs_of:
+                    users[source].append(bit)
+        ready = [bit for bit, count in waiting.items() if count == 0]
+        done = 0
+        while ready:
+            bit = ready.pop()
+            done += 1
+            for source, name, port, delay in inputs_of[bit]:
+                if source is None or not arrival.get(source):
+                    continue
+                wire_delay, unknown = self.route(source, name, port)
+                for domain, (time, launch, pips) in arrival[source].items():
+                    candidate = time + wire_delay + delay
+                    if candidate < arrival[bit].get(domain, (float("inf"),))[0]:
+                        arrival[bit][domain] = (candidate, launch, pips + unknown)
+            for user in users[bit]:
+                waiting[user] -= 1
+                if waiting[user] == 0:
+                    ready.append(user)
+        if done != len(inputs_of):
+            raise CheckError("unparsed", f"{len(inputs_of) - done} logic outputs lie on a combinational loop")
+
+        # slack at every capturing pin
+        print(f"hold: checking {len(captures)} capturing pins", flush=True)
+        skews = {}
+        results = []
+        for name, port, domain, hold in captures:
+            bit = design.net(name, port)
+            reaching = arrival.get(bit, {})
+            if domain not in reaching:
+                if any(other[0] == domain[0] for other in reaching):
+                    self.not_checked["opposite edge"] += 1
+                elif reaching:
+                    self.not_checked["other clock"] += 1
+                continue
+            if domain[0] not in skews:
+                skews[domain[0]] = self.clock_skew(domain[0])
+            time, launch, pips = reaching[domain]
+            wire_delay, unknown = self.route(bit, name, port)
+            data = time + wire_delay
+            results.append((data - hold - skews[domain[0]][0], data - hold, data, hold, launch, f"{name}.{port}",
+                            domain, pips + unknown))
+        return results, skews
+
+
+def clock_label(design, bit):
+    name = re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", design.net_name.get(bit, str(bit)))
+    return crossings.CLOCK_ALIASES.get(name, name)
+
+
+def check(routed_path, database_path, skew):
+    print(f"hold: reading {database_path}", flush=True)
+    database = crossings.TimingDatabase(database_path)
+    print(f"hold: reading {routed_path}", flush=True)
+    routed = load_json(routed_path, "routed design")
+
+    class RoutedDesign(crossings.Design):
+        def read_report(self, report):
+            self.arrivals = {}
+
+    design = RoutedDesign(routed, None, database)
+    checker = HoldCheck(design, Figures(database), skew)
+    results, skews = checker.run()
+    if not results:
+        raise CheckError("no_connections", "no same-clock connection found, so nothing was checked")
+
+    # per clock
+    by_clock = defaultdict(list)
+    for result in results:
+        by_clock[result[6][0]].append(result)
+    print(f"hold: {'clock':<12} {'connections':>11} {'worst ns':>9} {'no skew':>9} {'skew ns':>8}", flush=True)
+    for bit, group in sorted(by_clock.items(), key=lambda item: clock_label(design, item[0])):
+        figure, assumed = skews[bit]
+        print(f"hold: {clock_label(design, bit):<12} {len(group):>11} {min(r[0] for r in group):9.3f} "
+              f"{min(r[1] for r in group):9.3f} {figure:8.3f}{' (assumed)' if assumed else ''}", flush=True)
+
+    # worst connections
+    results.sort()
+    failing = [result for result in results if result[0] < 0]
+    for slack, bare, data, hold, launch, capture, domain, pips in (failing or results)[:WORST_SHOWN]:
+        print(f"{'FAIL' if slack < 0 else 'PASS'} hold {slack:7.3f} ns  {launch} -> {capture}  "
+              f"{clock_label(design, domain[0])} {domain[1]} (data {data:.3f}, hold {hold:.3f}, "
+              f"skew {skews[domain[0]][0]:.3f}, {pips} pips at zero){'  [hold]' if slack < 0 else ''}", flush=True)
+    if len(failing) > WORST_SHOWN:
+        print(f"hold: {len(failing) - WORST_SHOWN} more connections fail", flush=True)
+
+    # figures that the check could not take from the database
+    with_unknown = sum(1 for result in results if result[7])
+    print(f"hold: {with_unknown} connections have a pip without a figure on their least path "
+          f"({sum(result[7] for result in results)} pips counted at zero)", flush=True)
+    if checker.unmatched:
+        print(f"hold: {checker.unmatched} routed pins were not matched to a wire, so their last net counts "
+              "at zero", flush=True)
+    for (kind, source, sink), count in sorted(checker.unknown_arcs.items()):
+        print(f"hold: {count} {kind} arcs {source} to {sink} have no figure and count at zero", flush=True)
+    for reason, count in sorted(checker.not_checked.items()):
+        print(f"hold: {count} {'cells' if reason == 'I/O register' else 'pins'} not checked here ({reason})",
+              flush=True)
+    worst, bare = results[0][0], min(result[1] for result in results)
+    verdict = "PASS" if worst >= 0 else "FAIL"
+    print(f"hold: {verdict}, {len(results)} connections, {len(failing)} failing, worst slack {worst:.3f} ns "
+          f"with clock skew, {bare:.3f} ns without", flush=True)
+    return worst >= 0
+
+
+# Each test design must be judged as its case says.
+SELFTEST_CASES = [
+    ("logic_levels", "logic", [], None),
+    ("direct", "direct", [], "hold"),
+    ("direct_no_skew", "direct", ["--clock-skew", "0"], None),
+    ("fabric_clock", "fabric_clock", [], "clock_not_global"),
+    ("unknown_cell", "logic", [], "unparsed"),
+    ("cut_short", "logic", [], "unparsed"),
+    ("missing_file", None, [], "missing_file"),
+    ("missing_database", "logic", ["--timing-database", "absent"], "missing_file"),
+]
+
+
+def route_design(source, top, folder):
+    os.makedirs(folder, exist_ok=True)
+    netlist = os.path.join(folder, f"{top}.json")
+    routed = os.path.join(folder, f"{top}_routed.json")
+    lpf = os.path.join(folder, "clock.lpf")
+    with open(lpf, "w") as handle:
+        handle.write('FREQUENCY PORT "clk" 96 MHZ;\n')
+    subprocess.run(["yosys", "-q", "-l", os.path.join(folder, f"{top}_synth.log"), "-p",
+                    f"read_slang {os.path.dirname(source)}/lut4_cell.sv {source} --top {top}; "
+                    f"synth_ecp5 -top {top} -json {netlist}"],
+                   check=True, stdout=subprocess.DEVNULL)
+    log = os.path.join(folder, f"{top}_pnr.log")
+    finished = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--json", netlist,
+                               "--lpf", lpf, "--lpf-allow-unconstrained", "--threads", "1", "--seed", "1",
+                               "--write", routed, "--log", log], stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    return routed, log, finished.returncode
+
+
+def selftest(folder, cases_folder):
+    wrong = 0
+    sources = {"logic": ("logic.sv", "logic_levels"), "direct": ("direct.sv", "direct"),
+               "fabric_clock": ("fabric_clock.sv", "fabric_clock"), "early_launch": ("early_launch.sv", "early_launch")}
+    routed = {}
+    for key, (source, top) in sources.items():
+        print(f"hold-selftest: routing {source}", flush=True)
+        routed[key], log, status = route_design(os.path.join(cases_folder, source), top, folder)
+        if key == "early_launch":
+            # nextpnr must see this one itself, because its launch clock is the late one
+            text = open(log).read()
+            caught = status != 0 and "Hold/min time violation" in text
+            wrong += not caught
+            print(f"hold-selftest: nextpnr on early_launch {'reports' if caught else 'does not report'} "
+                  f"a hold violation (exit {status}): {'ok' if caught else 'WRONG'}", flush=True)
+        elif status != 0:
+            print(f"hold-selftest: nextpnr failed on {source}, see {log}", flush=True)
+            wrong += 1
+
+    # broken copies of a good design
+    good = json.load(open(routed["logic"]))
+    cells = next(iter(good["modules"].values()))["cells"]
+    next(cell for cell in cells.values() if cell["type"] == "TRELLIS_FF")["type"] = "ALU54B"
+    unknown = os.path.join(folder, "unknown_cell_routed.json")
+    json.dump(good, open(unknown, "w"))
+    cut = os.path.join(folder, "cut_short_routed.json")
+    text = open(routed["logic"]).read()
+    open(cut, "w").write(text[:len(text) // 2])
+
+    inputs = {"unknown_cell": unknown, "cut_short": cut, "missing_file": os.path.join(folder, "absent.json")}
+    for case, design, options, fault in SELFTEST_CASES:
+        path = inputs.get(case) or routed[design]
+        options = [os.path.join(folder, "absent") if option == "absent" else option for option in options]
+        finished = subprocess.run([sys.executable, os.path.abspath(__file__), "--routed", path] + options,
+                                  capture_output=True, text=True)
+        output = finished.stdout + finished.stderr
+        with open(os.path.join(folder, f"selftest_{case}.log"), "w") as handle:
+            handle.write(output)
+        if fault is None:
+            ok = finished.returncode == 0
+        else:
+            ok = finished.returncode != 0 and f"[{fault}]" in output
+        wrong += not ok
+        last = output.strip().splitlines()[-1] if output.strip() else "no output"
+        print(f"hold-selftest: {case} exit {finished.returncode}, expected "
+              f"{'PASS' if fault is None else 'FAIL [' + fault + ']'}: {'ok' if ok else 'WRONG'} ({last})",
+              flush=True)
+    print(f"hold-selftest: {'PASS' if not wrong else 'FAIL'}", flush=True)
+    return wrong == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Bound hold on the same-clock connections of a routed design")
+    parser.add_argument("--routed", help="nextpnr --write output")
+    parser.add_argument("--timing-database", default=TIMING_DATABASE,
+                        help="Trellis timing folder of the speed grade (interconnect.json, cells.json)")
+    parser.add_argument("--clock-skew", type=float, default=ASSUMED_TREE_SKEW,
+                        help="skew in ns between two sinks of one primary clock net whose route has a pip "
+                             "without a figure")
+    parser.add_argument("--selftest", metavar="FOLDER", help="route the test designs into FOLDER and check them")
+    parser.add_argument("--cases", default="tests/cases/hold", help="folder of the test designs")
+    args = parser.parse_args()
+    if args.selftest:
+        return 0 if selftest(args.selftest, args.cases) else 1
+    if not args.routed:
+        parser.error("--routed is required")
+    try:
+        return 0 if check(args.routed, args.timing_database, args.clock_skew) else 1
+    except CheckError as error:
+        print(f"FAIL [{error.fault}] {error}", flush=True)
+        print("hold: FAIL, not analysed", flush=True)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
