@@ -308,6 +308,11 @@ event 1 by a fixed 326 us (339 us with 22 rasters), so the restart meets the
 limit when ``RESTART_UPDATE`` reads at most 1,674 us (1,661 us with 22
 rasters), and the sequencer test checks that bound.
 
+The 60 us of SPI include the sequencer's 2.56 us wait before it chooses
+the entry (section Dwell sequencer). PLL A is held in
+reset until the clock is seen present, so its lock runs from the end of
+the first row.
+
 In general the total is ``max(t_lock + 55 us, 60 us + settle)`` plus 750 us
 with 20 rasters (763 us with 22). The 2 ms limit therefore holds for a lock
 time of at most 1,195 us with 20 rasters and 1,182 us with 22, and for a

@@ -316,6 +316,14 @@ reset (through ``restart_busy``) until then. Without a dropout the tuner
 word and settle time are skipped when the tuner has settled on the same
 word.
 
+Before it chooses the entry, the sequencer waits 64 clk_ref cycles
+(2.56 us), longer than the supervisor takes to find the ADC clock missing
+(2 us). PLL A drops its lock soon after its reference stops, so the
+datapath reset of a dropout can start a restart before the clock loss is
+seen. Without the wait that restart could send a tuner word while the
+front end is without its clock, and the ADC and tuner are programmed again
+after the clock returns in any case.
+
 SPI masters
 ~~~~~~~~~~~
 

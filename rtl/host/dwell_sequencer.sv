@@ -3,7 +3,8 @@ module dwell_sequencer
   import scanner_pkg::*;
   import command_pkg::*;
 #(
-  parameter int CYCLES_PER_US = 25
+  parameter int CYCLES_PER_US  = 25,
+  parameter int CONFIRM_CYCLES = 64
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -190,6 +191,22 @@ module dwell_sequencer
   assign walk_ends  = entry == last && !loop;
   assign next_entry = entry == last ? first : entry + 7'd1;
 
+  // A restart waits in PICK for longer than the supervisor takes to find
+  // the ADC clock missing. PLL A drops lock soon after its reference stops,
+  // and the restart that the unlock starts must not program the tuner
+  // before the clock loss is seen.
+  localparam int CONFIRM_BITS = $clog2(CONFIRM_CYCLES);
+
+  logic [CONFIRM_BITS-1:0] confirm;
+  logic                    confirmed;
+
+  assign confirmed = confirm == CONFIRM_BITS'(CONFIRM_CYCLES - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst || state != PICK) confirm <= '0;
+    else if (!confirmed)      confirm <= confirm + 1'b1;
+  end
+
   // the walk, and the restart after every datapath reset
   logic        keep, tuned;
   logic [31:0] tuned_word;
@@ -234,7 +251,9 @@ module dwell_sequencer
           // entry of a cut dwell, or else load the walk's entry. With no
           // load wanted, only the tuner and the settle time are done again.
           PICK:
-            if (restart_wanted && restart_keep) begin
+            if (!confirmed) begin
+              state <= PICK;
+            end else if (restart_wanted && restart_keep) begin
               keep          <= 1'b1;
               entry         <= kept_entry;
               tuner_word    <= kept_tuner;

@@ -86,7 +86,9 @@ module scanner_top
   // PLL A: 32 MHz in, VCO 768 MHz, clk_dp 96 MHz, clk_sram 64 MHz
   // Place it at the lower-left corner, because nextpnr picks the upper one
   // on its own and the floorplan keeps the ADC side at the bottom left.
+  // It is held in reset while the supervisor finds the ADC clock missing.
   logic pll_a_feedback;
+  logic clock_lost;
 
   (* BEL = "X2/Y94/EHXPLL_LL" *)
   (* FREQUENCY_PIN_CLKI = "32", FREQUENCY_PIN_CLKOP = "96", FREQUENCY_PIN_CLKOS = "64" *)
@@ -103,7 +105,8 @@ module scanner_top
     .CLKOP_FPHASE  (0),
     .CLKOS_CPHASE  (11),
     .CLKOS_FPHASE  (0),
-    .FEEDBK_PATH   ("INT_OP")
+    .FEEDBK_PATH   ("INT_OP"),
+    .PLLRST_ENA    ("ENABLED")
   ) pll_a (
     .CLKI         (clk_adc),
     .CLKFB        (pll_a_feedback),
@@ -114,7 +117,7 @@ module scanner_top
     .PHASELOADREG (1'b0),
     .STDBY        (1'b0),
     .PLLWAKESYNC  (1'b0),
-    .RST          (1'b0),
+    .RST          (clock_lost),
     .ENCLKOP      (1'b0),
     .ENCLKOS      (1'b0),
     .ENCLKOS2     (1'b0),
@@ -190,7 +193,7 @@ module scanner_top
   end
 
   // supervise the ADC clock
-  logic clock_lost, clock_missing, pll_a_stable, restart_busy;
+  logic clock_missing, pll_a_stable, restart_busy;
 
   // dwell_control reads datapath_hold in clk_ref, and the datapath reset
   // synchronizers take it as their asynchronous assert.

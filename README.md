@@ -169,11 +169,9 @@ Each item is open, with its cause. Work goes on with all of them.
   documented in the interface.
 - **Not wired:** `DATAPATH_STATUS` reads 0, and the stream counts are not
   readable as registers.
-- **PHY reset and PLL A reset.** `phy_reset_n` is driven only from the
-  power-up reset, so a PHY reset in mid-traffic cannot happen and
-  `reset_phy` sends its traffic through the power-up reset. *Clocks and
-  resets* says that PLL A is held in reset while the ADC clock is missing,
-  but its `RST` input is tied low in `scanner_top`.
+- **PHY reset.** `phy_reset_n` is driven only from the power-up reset, so
+  a PHY reset in mid-traffic cannot happen and `reset_phy` sends its
+  traffic through the power-up reset.
 - **I/O-only route.** `make pins-pnr` and `make crossings-io` build again,
   with stand-ins for the four clk_dp signal-path units only, but both stop
   at nextpnr because clk_eth misses 125 MHz (105 to 111 MHz on seed 1,
