@@ -118,23 +118,34 @@ netlist-selftest:
 # The committed seed and one other must meet every clock. bitstream in
 # flow.mk depends on the phony pnr target and would route the seed again,
 # so the committed seed's routed configuration is packed here directly.
-RELEASE_STEPS := release-clean-tree test synth release-pnr $(addprefix release-crossings-,$(SEEDS)) \
-                 $(addprefix release-hold-,$(SEEDS)) coverage netlist-smoke tb-icarus-smoke tb-full-length pins \
-                 release-pack
+# The routes and the simulations after synthesis run side by side, each
+# chain in its order, because together they take about three hours.
+RELEASE_FIRST  := release-clean-tree test synth
+RELEASE_ROUTES := release-pnr $(addprefix release-crossings-,$(SEEDS)) $(addprefix release-hold-,$(SEEDS))
+RELEASE_RUNS   := coverage netlist-smoke tb-icarus-smoke tb-full-length pins
+RELEASE_LAST   := release-pack
+RELEASE_STEPS  := $(RELEASE_FIRST) $(RELEASE_ROUTES) $(RELEASE_RUNS) $(RELEASE_LAST)
 
 release:
 	@mkdir -p $(RELEASE_DIR)
 	@rm -f $(RELEASE_DIR)/checks.txt
 	@echo "release: $(words $(RELEASE_STEPS)) steps, seeds $(SEEDS), committed seed $(COMMITTED_SEED)"
-	@for step in $(RELEASE_STEPS); do \
-	    echo "release: $$step ..."; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(RELEASE_DIR)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	    tail -n 6 $(RELEASE_DIR)/$$step.log | sed "s/^/  $$step| /"; \
-	    seconds=$$(( $$(date +%s) - start )); \
-	    echo "$$step $$verdict $$seconds" >> $(RELEASE_DIR)/checks.txt; \
-	    echo "release: $$step $$verdict in $$seconds s"; \
-	done
+	@steps() { \
+	    for step in "$$@"; do \
+	        echo "release: $$step ..."; \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step > $(RELEASE_DIR)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	        tail -n 6 $(RELEASE_DIR)/$$step.log | sed "s/^/  $$step| /"; \
+	        seconds=$$(( $$(date +%s) - start )); \
+	        echo "$$step $$verdict $$seconds" >> $(RELEASE_DIR)/checks.txt; \
+	        echo "release: $$step $$verdict in $$seconds s"; \
+	    done; \
+	}; \
+	steps $(RELEASE_FIRST); \
+	steps $(RELEASE_ROUTES) & routes=$$!; \
+	steps $(RELEASE_RUNS) & runs=$$!; \
+	wait $$routes; wait $$runs; \
+	steps $(RELEASE_LAST)
 	@set -o pipefail; $(PYTHON) tools/release_summary.py --pnr-dir $(PNR_DIR) --seeds "$(SEEDS)" \
 	    --committed $(COMMITTED_SEED) --checks $(RELEASE_DIR)/checks.txt --expect "$(RELEASE_STEPS)" \
 	    --hold-dir $(HOLD_DIR) | tee $(RELEASE_DIR)/summary.txt

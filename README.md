@@ -169,6 +169,21 @@ Each item is open, with its cause. Work goes on with all of them.
   documented in the interface.
 - **Not wired:** `DATAPATH_STATUS` reads 0, and the stream counts are not
   readable as registers.
+- **Requests that meet.** *Ports, registers and packets* (section Requests
+  that meet) gives every outcome, and these are weak: a load takes
+  `CORR_A` to `CORR_D` and `DC_CONTROL` in the cycle it is accepted, so a
+  request that rewrites them across that cycle gives the dwell a mix of old
+  and new values (the dwell table has a guard, the matrix has none); a
+  `SECONDS` write on a second boundary wins and that second is not added; a
+  `DESKEW_CODE` write between the end of a training's sweep and its
+  write-back is lost; a `SEQ_LAST` below the current entry lets the walk
+  run on through entry 127 and wrap; the grid stream's 16-bit interval
+  number wraps after about 17.5 minutes of an endless dwell; clearing
+  `SEQ_CONTROL` bit 0 cancels a load only before its settle time ends.
+  Many of these outcomes have no test (listed in that section).
+- **Unused inputs.** `fe_power_good` and `phy_int_n` are synchronized but
+  never read, so synthesis removes their logic. SRAM data bits 0 to 3 of
+  every snapshot word are always zero and drive a constant.
 - **PHY reset.** `phy_reset_n` is driven only from the power-up reset, so
   a PHY reset in mid-traffic cannot happen and `reset_phy` sends its
   traffic through the power-up reset.
