@@ -790,8 +790,10 @@ documents.
        set when it ignores a protected command, and write disable (0x04)
        is missing from the command table.
      - minor
-     - Open: mark the behaviour as assumed for the chosen part, add 0x04
-       to the table, and tell the host to read back a program or erase.
+     - Corrected in the interface document (section Configuration
+       flash): the latch behaviour is marked as assumed for the part the
+       board will carry, 0x04 is in the command table, and the host is told
+       to read back every erase and program.
      - ``make spi-test`` (the modelled behaviour)
    * - V12
      - After a reset cuts a training, test-pattern samples can reach the

@@ -603,7 +603,8 @@ and high between frames for the gap given below.
        (out) and ``flash_d1`` (in), ``flash_d2`` and ``flash_d3`` driven
        high
      - 0x9f ID (3 bytes in), 0x05 status (1 byte in, bit 0 write in
-       progress, bit 1 write enabled), 0x06 write enable, 0x03 read
+       progress, bit 1 write enabled), 0x06 write enable, 0x04 write
+       disable, 0x03 read
        (3 address bytes, then data in), 0x02 page program (3 address bytes,
        1 to 256 data bytes within one page), 0x20 erase the 4 KB sector
        (3 address bytes)
@@ -704,6 +705,13 @@ finished write clears it. Read fills the whole buffer from
      - the command ends refused. Bits 1 and 2 of ``FLASH_STATUS`` are set
        until the next command, and it is not counted. A latch left set is
        cleared with write disable (0x04)
+
+The check of the latch assumes a flash that leaves its write-enable latch
+set when it ignores a protected command and clears it when a write ends.
+This is assumed for the part that the board will carry, which is not yet
+chosen. A flash that clears the latch on an ignored command as well makes a
+refused erase or program look done, so read back every erased sector and
+programmed page before you rely on it.
 
 Status polling has no time limit. A flash that never clears its
 write-in-progress bit keeps ``FLASH_STATUS`` bit 0 set until the next

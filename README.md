@@ -203,9 +203,8 @@ Each item is open, with its cause. Work goes on with all of them.
   (`doc/design_review.rst`, V1 to V12): the RGMII delay's tolerance (V5),
   the block RAM sites at 22 rasters (V6), an ARP reply discarded by a
   transmit pipeline reset has no test (V7), a ranker close with a full
-  result buffer (V8), the flash latch assumption and the missing write
-  disable in the command table (V11), and the pattern-off frame after a cut
-  training (V12).
+  result buffer (V8) and the pattern-off frame after a cut training (V12).
+  V11 is corrected in the interface document.
 - **Open rows of the review of the added units** (`doc/design_review.rst`):
   the FIFO packet counts across one-sided resets are not yet stated and
   checked (U3); the status buffer can drop an event 3 (U10); U11 and U15.
