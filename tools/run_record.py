@@ -53,6 +53,7 @@ def placement(routed, picture):
     # count placed cells of each unit per tile
     tiles = {}
     counts = {}
+    rams = {}
     width = height = 0
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
@@ -65,6 +66,9 @@ def placement(routed, picture):
         width, height = max(width, x + 1), max(height, y + 1)
         unit, colour = unit_colour(name)
         counts[unit] = counts.get(unit, 0) + 1
+        if cell["type"] == "DP16KD" and not name.startswith("grid.g_raster["):
+            owner = re.sub(r"\[\d+\]", "[]", ".".join(name.split(".")[:2]))
+            rams.setdefault(owner, []).append((y, x))
         tile = tiles.setdefault((x, y), {})
         tile[colour] = tile.get(colour, 0) + (8 if cell["type"] in ("DP16KD", "MULT18X18D") else 1)
     if not tiles:
@@ -79,7 +83,18 @@ def placement(routed, picture):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colour
     write_png(picture, width * SCALE, height * SCALE, pixels)
     print(f"run record: wrote {picture} ({width} x {height} tiles)")
-    return counts
+    return counts, rams
+
+
+def ram_lines(rams):
+    lines = ["Block RAMs outside the grid tiles (row: columns)"]
+    for owner, sites in sorted(rams.items()):
+        rows = {}
+        for y, x in sorted(sites):
+            rows.setdefault(y, []).append(x)
+        where = ", ".join(f"Y{y}: X{min(xs)}-X{max(xs)} ({len(xs)})" for y, xs in sorted(rows.items()))
+        lines.append(f"  {owner:36s} {len(sites):3d}  {where}")
+    return lines
 
 
 def excerpt(log, lines_per_path):
@@ -136,8 +151,9 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     lines = excerpt(args.log, args.lines)
     if args.routed:
-        counts = placement(args.routed, out / "placement.png")
+        counts, rams = placement(args.routed, out / "placement.png")
         lines += ["Placed cells per unit"] + [f"  {unit:14s} {count}" for unit, count in sorted(counts.items())]
+        lines += [""] + ram_lines(rams)
     (out / "excerpt.txt").write_text("\n".join(lines) + "\n")
     print(f"run record: wrote {out / 'excerpt.txt'}")
 
