@@ -17,7 +17,7 @@ Regions
 
 Each rectangle includes its edge tiles, and a site inside two rectangles
 belongs to the inner one. The fill counts logic cells (``TRELLIS_COMB``)
-against the logic sites of the region for the netlist of ``85bb9bb``. The
+against the logic sites of the region for the netlist of ``850adcf``. The
 tile fill is explained under Fill check.
 
 .. list-table::
@@ -33,15 +33,15 @@ tile fill is explained under Fill check.
      - X98 to X111, Y70 to Y79
      - flip-flops of the Ethernet side whose names end in ``meta`` or
        ``settle``
-     - 492 of 1,008 flip-flops (49%)
-     - 64 of 126 (51%)
+     - 121 of 1,008 flip-flops (12%)
+     - 19 of 126 (15%)
      - both flops of each synchronizer within 14 by 10 tiles
    * - timebase
      - X12 to X27, Y36 to Y51
      - names beginning ``pps_timebase.``, and the snapshot's retune
        toggle synchronizer (``snap.retune_sync.``), whose two flops the
        placer otherwise pulled apart
-     - 737 of 1,920 (38%)
+     - 935 of 1,920 (49%)
      - 36 of 240 (15%)
      - the flops of each clk_ref to clk_dp handover synchronizer together,
        beside the channelizer's input
@@ -52,15 +52,16 @@ tile fill is explained under Fill check.
        units whole (``live.``, ``grids.``), the snapshot's readback
        packets with their dual-clock FIFO (``snap.packets``,
        ``snap.readback_fifo``) and the dwell status packets
-       (``dwells.output_side``), whose write sides then sit there as well
-     - 8,095 of 12,712 (64%)
-     - 951 of 1,589 (60%)
+       (``dwells.output_side``), whose write sides then sit there as well,
+       except for the snapshot's clk_sram flops
+     - 8,526 of 12,712 (67%)
+     - 985 of 1,589 (62%)
      - short clk_eth and clk_rx paths to the RGMII pins and PLL B
    * - outside
      - every other logic site
      - every other logic cell
-     - 47,956 of 68,000 (71%)
-     - 5,326 of 8,500 (63%)
+     - 47,631 of 68,000 (70%)
+     - 5,215 of 8,500 (61%)
      - the other units, kept out of the three regions above
 
 The synchronizer rectangle lies inside the Ethernet rectangle, and its
@@ -110,6 +111,13 @@ from the packed netlist and gives each cluster exactly one region:
 2. otherwise the region claimed by its other cells,
 3. otherwise outside.
 
+A flip-flop on clk_sram never claims the Ethernet region, even where its
+name does, and claims outside instead. The readback FIFO's write side and
+its pointer synchronizer then sit with the SRAM ring: in the Ethernet region
+they stretched the ring's busy logic across the die, and the worst clk_sram
+path of ``runs/pnr-09-history-outreg`` (14.55 of 15.625 ns) ran through
+them.
+
 Where two regions still compete, the one listed first in ``rectangles``
 wins. Every cell of the cluster is then constrained to that region,
 including cells that carry no unit name, such as the feed-in cells of a
@@ -120,7 +128,9 @@ Ethernet region. The command engine's write of the seconds register drives
 the timebase's seconds flops (``pps_timebase.reference.seconds``,
 ``handover_seconds``) through LUTs and a carry chain that are named after
 ``commands.registers.seconds_write``. These clusters are placed in the
-timebase region.
+timebase region. Of the other clusters named in two regions, 32 are kept in
+the Ethernet region, one in its synchronizer rectangle and seven outside
+(the clk_sram flops above).
 
 Why the regions must not overlap
 --------------------------------
