@@ -14,6 +14,7 @@ rectangles = {
     "ethernet": (76, 56, 124, 93),
 }
 units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "ethernet.": "ethernet", "receive.": "ethernet",
+         "command_register.": "ethernet", "answer_register.": "ethernet",
          "commands.": "ethernet", "live.": "ethernet", "grids.": "ethernet", "snap.packets": "ethernet",
          "snap.readback_fifo": "ethernet", "dwells.output_side": "ethernet"}
 synchronizer = re.compile(r"\.(meta|settle)(_TRELLIS_FF_Q(_\d+)?)?$")

@@ -92,7 +92,12 @@ module cdc_fifo #(
     .q   (wr_gray_at_rd)
   );
 
-  assign wr_bin_at_rd = from_gray(wr_gray_at_rd);
+  // Decode the write pointer a cycle late, which keeps the decode and the
+  // count's subtraction apart. The count only lags behind the writes.
+  always_ff @(posedge rd_clk)
+    if (rd_reset) wr_bin_at_rd <= '0;
+    else          wr_bin_at_rd <= from_gray(wr_gray_at_rd);
+
   assign rd_count     = wr_bin_at_rd - rd_bin;
   // Compare the Gray pointers for empty, which keeps the subtraction out of
   // the fetch path.

@@ -81,14 +81,22 @@ module grid_stream
   logic [TIMING_BITS-1:0] visit_first, visit_last;
   logic [15:0]            visit_interval;
   logic [31:0]            visit_dwell;
-  logic                   room, keep, adopt;
+  logic                   room, keep, adopt, differs;
 
   assign pass_start  = read_cell.sequence_id != last_sequence;
   assign visit_start = read_cell.sequence_id == 2'd0 && last_sequence != 2'd0;
   assign cell_offset = pass_start ? '0 : offset + 1'b1;
   assign visit_end   = read_cell.sequence_id == 2'd2 && read_cell.timing == visit_last;
-  assign adopt       = !in_interval && (grid_on != active_on || grid_raster != active_raster);
+  assign adopt       = !in_interval && differs;
   assign keep        = visit_start ? (read_cell.timing == '0 || in_interval) && room : collecting;
+
+  // Compare the settings one cycle ahead of their use, against the values
+  // that the raster in use will hold after this cycle, so a change is
+  // adopted once and one cycle after it arrives.
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp || adopt) differs <= 1'b0;
+    else                 differs <= grid_on != active_on || grid_raster != active_raster;
+  end
 
   logic                 commit;
   logic [2:0]           write;

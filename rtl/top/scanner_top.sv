@@ -545,6 +545,8 @@ module scanner_top
 
   logic [31:0] reports_sent, records_dropped, status_sent, tx_frames;
   logic        answer_ready, answer_sent;
+  logic        engine_answer_valid, engine_answer_last, engine_answer_ready;
+  logic [7:0]  engine_answer_data;
   logic        arp_valid, arp_done, echo_valid, echo_last, echo_ready, echo_done;
   logic [47:0] arp_mac, echo_mac;
   logic [31:0] arp_ip, echo_ip;
@@ -629,6 +631,11 @@ module scanner_top
   logic [15:0] command_length, command_source_port;
   logic [47:0] command_source_mac;
   logic [31:0] command_source_ip;
+  logic        received_valid, received_last, received_ready;
+  logic [7:0]  received_data;
+  logic [15:0] received_length, received_source_port;
+  logic [47:0] received_source_mac;
+  logic [31:0] received_source_ip;
   logic [31:0] rx_frames, rx_errors, rx_overflows, rx_dropped, replies_dropped;
   logic [2:0]  receive_answer_status;
   logic        rx_hold;
@@ -659,14 +666,14 @@ module scanner_top
     .device_mac          (device_mac),
     .device_ip           (device_ip),
     .device_port         (device_port),
-    .command_valid       (command_valid),
-    .command_data        (command_data),
-    .command_last        (command_last),
-    .command_ready       (command_ready),
-    .command_length      (command_length),
-    .command_source_mac  (command_source_mac),
-    .command_source_ip   (command_source_ip),
-    .command_source_port (command_source_port),
+    .command_valid       (received_valid),
+    .command_data        (received_data),
+    .command_last        (received_last),
+    .command_ready       (received_ready),
+    .command_length      (received_length),
+    .command_source_mac  (received_source_mac),
+    .command_source_ip   (received_source_ip),
+    .command_source_port (received_source_port),
     .arp_valid           (arp_valid),
     .arp_mac             (arp_mac),
     .arp_ip              (arp_ip),
@@ -684,6 +691,23 @@ module scanner_top
     .rx_overflows        (rx_overflows),
     .rx_dropped          (rx_dropped),
     .replies_dropped     (replies_dropped)
+  );
+
+  // Register the command datagrams, so the receive FIFO's reader and the
+  // command engine's byte steering are timed apart.
+  stream_register #(.WIDTH(120)) command_register (
+    .clk       (clk_eth),
+    .rst       (rst_eth_receive),
+    .in_valid  (received_valid),
+    .in_data   ({received_data, received_length, received_source_mac, received_source_ip,
+                 received_source_port}),
+    .in_last   (received_last),
+    .in_ready  (received_ready),
+    .out_valid (command_valid),
+    .out_data  ({command_data, command_length, command_source_mac, command_source_ip,
+                 command_source_port}),
+    .out_last  (command_last),
+    .out_ready (command_ready)
   );
 
   // walk the dwell table and program the tuner for each entry
@@ -916,10 +940,10 @@ module scanner_top
     .command_source_mac  (command_source_mac),
     .command_source_ip   (command_source_ip),
     .command_source_port (command_source_port),
-    .answer_valid        (answer_valid),
-    .answer_data         (answer_data),
-    .answer_last         (answer_last),
-    .answer_ready        (answer_ready),
+    .answer_valid        (engine_answer_valid),
+    .answer_data         (engine_answer_data),
+    .answer_last         (engine_answer_last),
+    .answer_ready        (engine_answer_ready),
     .answer_length       (answer_length),
     .answer_mac          (answer_mac),
     .answer_ip           (answer_ip),
@@ -968,6 +992,22 @@ module scanner_top
     .slave_answer_valid    (slave_answer_valid),
     .slave_answer_status   (slave_answer_status),
     .slave_answer_data     (slave_answer_data)
+  );
+
+  // Register the answer bytes, so the answer buffer's ready, which follows
+  // the transmit resets, does not reach the engine's shift register. The
+  // engine holds the answer's addresses and length until it is sent.
+  stream_register #(.WIDTH(8)) answer_register (
+    .clk       (clk_eth),
+    .rst       (rst_eth_ethernet),
+    .in_valid  (engine_answer_valid),
+    .in_data   (engine_answer_data),
+    .in_last   (engine_answer_last),
+    .in_ready  (engine_answer_ready),
+    .out_valid (answer_valid),
+    .out_data  (answer_data),
+    .out_last  (answer_last),
+    .out_ready (answer_ready)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
