@@ -136,8 +136,9 @@ Clock skew
    primary clock net (``clock_not_global``). The database has figures only
    for the pips inside a slice (``slice_internal``, 0.033 ns) and inside a
    block RAM (``ebr_internal``, zero). It has no class for the pips of the
-   tree itself (the quadrant, row, spine and branch wires and the branch to
-   the tile), so every clock route holds five or six pips without a figure.
+   tree itself (the quadrant, row, spine and branch wires, the branch to
+   the tile and the tile clock wire to the clock mux of a slice), so every
+   clock route holds five or six pips without a figure.
 
    The difference between two clock arrivals on one net is therefore
    bounded by an assumed figure of 0.600 ns, applied in the sign that

@@ -129,10 +129,35 @@ slack is then
 
    s = t_{data,min} - t_{hold} - t_{skew}
 
-where :math:`t_{skew}` is the assumed 0.600 ns of the primary clock tree
-(``ASSUMED_TREE_SKEW`` of the crossing check, see *Clock-domain crossings*,
-section Clock skew), because the database has no figure for the pips of
-the tree. A negative slack fails. A pip or a cell arc without a figure
+where :math:`t_{skew}` is the clock skew of the pair, the latest clock
+arrival at the capture pin less the earliest at the launch pin. The check
+follows the ``ROUTING`` attribute of the clock net from both clock pins back
+to the ``DCC`` buffer, with the walk of the crossing check (see
+*Clock-domain crossings*, section Clock skew), and finds the last wire that
+the two routes share. The route up to that wire reaches both pins at the
+same instant, so only the parted pips count:
+
+- If every parted pip has a figure, the skew is the sum of the largest
+  figures on the capture side less the sum of the least figures on the
+  launch side. The log gives it as ``skew 0.000 routed, common to
+  X40/Y30/CLK0_SLICE``.
+- If any parted pip has no figure, the skew is the assumed 0.600 ns of the
+  primary clock tree (``ASSUMED_TREE_SKEW`` of the crossing check). The log
+  gives it as ``skew 0.600 assumed, routes part at X40/Y30/CLK0``.
+
+The database has figures only for the pips inside a slice and inside a
+block RAM. Note that the pip from a tile clock wire to the clock mux of a
+slice (``CLK0`` to ``MUXCLK2``) has no class either, so two flops in
+different slices of one tile still get the assumed skew. Pins on one
+clock wire of a slice or block RAM share their whole route and get a
+routed skew of zero.
+
+The least arrival at each pin is found first. Where it leaves less than
+0.600 ns of slack against the skew bound of its clock, the check traces
+back every launch that reaches the pin within twice the bound of the least
+arrival and keeps the worst pair. Any other pin is reported at the bound,
+which is the assumed skew or, if larger, the largest figured clock delay of
+the net. A negative slack fails. A pip or a cell arc without a figure
 counts as zero, which only shortens the data path, and the log gives the
 number of such pips. Every flop, RAM and multiplier must be clocked from a
 primary clock net, or the check fails with ``clock_not_global``. Run it on
@@ -141,31 +166,53 @@ one seed with::
    make hold SEED=n
 
 or on any routed design with ``python3 tools/check_hold.py --routed
-<file>``. ``--clock-skew`` sets another skew figure. The log has one row per
-clock with the worst slack with and without the skew, the 20 worst
-connections and a last line of the form ``hold: FAIL, 97930 connections,
-13969 failing, worst slack -0.425 ns with clock skew, 0.175 ns without``,
-which the summary reads. The check exits non-zero on a failing
-connection, a missing file, a cell type or mode that it does not know, an
-unparsed input and a design without any same-clock connection.
+<file>``. ``--clock-skew`` sets another assumed skew. The log has one row
+per clock with the worst slack with and without the skew and the number of
+connections judged with a routed skew, the assumed skew and the bound. The
+20 worst connections follow, then the failing connections counted by the
+level of the clock tree at which their two routes part, named from the
+last shared wire:
 
-``make hold-selftest`` synthesizes and routes the four designs of
-``tests/cases/hold`` and takes about ten seconds on one core. nextpnr must report the
+=======================  ==============================================
+Level                    Last shared wire
+=======================  ==============================================
+same slice or block      ``CLK0_SLICE``, ``WCK1_SLICE``, ``JCLKA_EBR``
+same tile                ``CLK0``, ``JCLK0``
+same branch              ``L_HPBX0600``, ``R_HPBX0600``
+same spine               ``G_VPTX0600``
+same quadrant            ``G_LLPCLK6`` and the other quadrant clocks
+across quadrants         ``G_HPFE0300``, ``G_VPFS0000`` or the ``DCC``
+=======================  ==============================================
+
+The last line has the form ``hold: FAIL, 97930 connections, 12411 failing,
+worst slack -0.425 ns with clock skew, 0.175 ns without``, which the
+summary reads. The check exits non-zero on a failing connection, a missing
+file, a cell type or mode that it does not know, an unparsed input and a
+design without any same-clock connection.
+
+``make hold-selftest`` synthesizes and routes the six designs of
+``tests/cases/hold`` and takes about ten seconds on one core, so it runs
+in CI. The flops of ``parted_clock`` and ``common_clock`` are placed with
+``BEL`` attributes on a clock buffered by hand. nextpnr must report the
 hold violation of ``early_launch``, and the check must judge each case as
 follows:
 
-=================  ==============================================  ============================
-Case               Input                                           Expected
-=================  ==============================================  ============================
-logic_levels       flops with eight LUT levels between them        pass
-direct             flops, LUT RAM and block RAM wired directly     fail [hold]
-direct_no_skew     the same with ``--clock-skew 0``                pass
-fabric_clock       a capture flop clocked through a gate           fail [clock_not_global]
-unknown_cell       ``logic_levels`` with a flop renamed to ALU54B  fail [unparsed]
-cut_short          ``logic_levels`` cut to half its length         fail [unparsed]
-missing_file       an absent routed design                         fail [missing_file]
-missing_database   an absent timing database                       fail [missing_file]
-=================  ==============================================  ============================
+====================  ==============================================  =======================================
+Case                  Input                                           Expected
+====================  ==============================================  =======================================
+logic_levels          flops with eight LUT levels between them        pass
+direct                flops, LUT RAM and block RAM wired directly     fail [hold]
+direct_no_skew        the same with ``--clock-skew 0``                pass
+parted_clock          a flop feeding the next tile of its row and     fail [hold], ``skew 0.600 assumed``
+                      another slice of its tile
+parted_clock_no_skew  the same with ``--clock-skew 0``                pass
+common_clock          a flop feeding the other flop of its slice      pass, ``skew 0.000 routed``
+fabric_clock          a capture flop clocked through a gate           fail [clock_not_global]
+unknown_cell          ``logic_levels`` with a flop renamed to ALU54B  fail [unparsed]
+cut_short             ``logic_levels`` cut to half its length         fail [unparsed]
+missing_file          an absent routed design                         fail [missing_file]
+missing_database      an absent timing database                       fail [missing_file]
+====================  ==============================================  =======================================
 
 ``make release-selftest`` feeds the summary synthetic logs and the nextpnr
 log of ``early_launch`` (``tests/cases/hold/early_launch_pnr.log``), and
@@ -291,10 +338,12 @@ own.
    * - Full-length run
      - PASS, ``runs/full-length-01``
    * - Hold
-     - FAIL at ``1198c9b`` seed 6: 13,969 of 97,930 connections fail with
-       the assumed 0.600 ns clock skew, worst slack -0.425 ns. Every
-       connection passes without the skew, worst 0.175 ns
-       (``runs/hold-01``)
+     - FAIL at ``1198c9b`` seed 6: 12,411 of 97,930 connections fail with
+       the clock skew of each pair, worst slack -0.425 ns, all with the
+       assumed 0.600 ns. Every connection passes without the skew, worst
+       0.175 ns. Seeds 1, 2 and 8 of ``b5139e8`` fail in the same way
+       with 12,402 to 12,719 connections (``runs/hold-01``,
+       ``runs/hold-02``)
 
 What the release does not check
 -------------------------------

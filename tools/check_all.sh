@@ -9,7 +9,7 @@ chains=(
     "lint"
     "model-test gen-check"
     "pins pins-selftest"
-    "crossings-selftest io-budget-selftest"
+    "crossings-selftest io-budget-selftest hold-selftest"
     "unit-tests"
     "eth-rx-tests eth-smoke eth-verify"
     "command-test"

@@ -293,6 +293,7 @@ class ClockTree:
             x, y, base = parse_wire(wire)
             self.by_base[base].append((x, y, wire))
         self.memo = {}
+        self.paths = {}
 
     def resolve(self, x, y, base):
         """Bound wire that stands for a wire named in another tile."""
@@ -318,12 +319,12 @@ class ClockTree:
                 candidates.append((abs(column - x) + abs(row - y), name))
         return min(candidates)[1] if candidates else None
 
-    def arrival(self, sink):
-        """Known delay in ns from the clock buffer to a sink wire, and the
-        number of pips on the way that the database has no figure for."""
-        if sink in self.memo:
-            return self.memo[sink]
-        delay, unknown, wire = 0.0, 0, sink
+    def path(self, sink):
+        """Wires from a sink wire up to the clock buffer, each with the class of
+        the pip that drives it (None at the buffer and for the tree pips)."""
+        if sink in self.paths:
+            return self.paths[sink]
+        steps, wire = [], sink
         for _ in range(64):
             if wire is None or wire not in self.uphill:
                 raise CheckError("missing_delay", f"clock {self.name} has no routed path to {sink}")
@@ -336,20 +337,32 @@ class ClockTree:
                 if "DCC" not in base:
                     raise CheckError("missing_delay", f"clock {self.name} route to {sink} starts at {wire}, "
                                      "not at a clock buffer")
-                self.memo[sink] = (delay, unknown)
-                return delay, unknown
+                steps.append((wire, None))
+                self.paths[sink] = steps
+                return steps
             match = re.fullmatch(r"X(-?\d+)/Y(-?\d+)/(-?\d+)_(-?\d+)_(.+)->(-?\d+)_(-?\d+)_(.+)", pip)
             if not match:
                 raise CheckError("unparsed", f"clock route pip {pip} not understood")
             tile_x, tile_y = int(match.group(1)), int(match.group(2))
             source_base = match.group(5)
-            pip_delay = self.database.pip_delay(clock_pip_class(source_base, match.group(8)))
+            steps.append((wire, clock_pip_class(source_base, match.group(8))))
+            wire = self.resolve(tile_x + int(match.group(3)), tile_y + int(match.group(4)), source_base)
+        raise CheckError("unparsed", f"clock {self.name} route to {sink} does not end")
+
+    def arrival(self, sink):
+        """Known delay in ns from the clock buffer to a sink wire, and the
+        number of pips on the way that the database has no figure for."""
+        if sink in self.memo:
+            return self.memo[sink]
+        delay, unknown = 0.0, 0
+        for _, pip_class in self.path(sink)[:-1]:
+            pip_delay = self.database.pip_delay(pip_class)
             if pip_delay is None:
                 unknown += 1
             else:
                 delay += pip_delay
-            wire = self.resolve(tile_x + int(match.group(3)), tile_y + int(match.group(4)), source_base)
-        raise CheckError("unparsed", f"clock {self.name} route to {sink} does not end")
+        self.memo[sink] = (delay, unknown)
+        return delay, unknown
 
     # A tile's branch wire is driven from the branch of its row that faces it.
     def resolve_branch(self, x, y, base):

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Hold check of a routed design
 import argparse
+import heapq
 import json
 import os
 import re
@@ -10,7 +11,7 @@ from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_crossings as crossings  # noqa: E402
-from check_crossings import ASSUMED_TREE_SKEW, SINK_TYPES, TIMING_DATABASE, CheckError, load_json  # noqa: E402
+from check_crossings import ASSUMED_TREE_SKEW, TIMING_DATABASE, CheckError, load_json  # noqa: E402
 
 # Cells that neither launch nor capture a fabric connection of their own.
 # The I/O registers are left to the interface budgets.
@@ -18,6 +19,10 @@ BOUNDARY_TYPES = ("DCCA", "EHXPLLL", "TRELLIS_IO", "USRMCLK", "IOLOGIC", "SIOLOG
 COMB_MODES = {"LOGIC": "SLOGICB", "CCU2": "SCCU2C", "DPRAM": "SDPRAME", "RAMW_BLOCK": None}
 MULTIPLIER_REGISTERS = ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT")
 WORST_SHOWN = 20
+
+# Pins whose skew bound leaves more slack than this (ns) are reported at the
+# bound, without tracing their launches.
+TRACED_SLACK = 0.600
 
 
 def pin_kind(name):
@@ -31,6 +36,16 @@ class Figures:
         self.pips = database.pips
         self.cells = database.cells
         self.memo = {}
+
+    def pip_range(self, pip_class):
+        """Least and largest delay of a pip class in ns, or None without a figure."""
+        if pip_class is None or pip_class not in self.pips:
+            return None
+        try:
+            delays = self.pips[pip_class]["delay"]
+            return min(delays) / 1000.0, max(delays) / 1000.0
+        except (KeyError, TypeError, ValueError):
+            raise CheckError("unparsed", f"pip class {pip_class} not understood")
 
     def pip(self, pip_class):
         if pip_class is None or pip_class not in self.pips:
@@ -204,6 +219,8 @@ class HoldCheck:
         self.unmatched = 0
         self.unknown_arcs = Counter()
         self.not_checked = Counter()
+        self.skews = {}
+        self.least_launch = 0.0
 
     # clock pins of the sequential cells
     def clock_edge(self, name, clock_port, mux_parameter):
@@ -241,7 +258,7 @@ class HoldCheck:
             return "MULT18X18D:REGS=OUTPUT"
         return "MULT18X18D:REGS=NONE"
 
-    # launches: (output port, clock domain, least clock-to-output)
+    # launches: (output port, clock domain, least clock-to-output, clock pin)
     def launches(self, name, cell):
         kind = cell["type"]
         figures = self.figures
@@ -249,11 +266,11 @@ class HoldCheck:
         if kind == "TRELLIS_FF":
             domain = self.clock_edge(name, "CLK", "CLKMUX")
             delay = figures.required(figures.path("SLOGICB", r"CLK", r"Q\d"), "SLOGICB CLK to Q")
-            return [("Q", domain, delay)] if domain and "Q" in outputs else []
+            return [("Q", domain, delay, "CLK")] if domain and "Q" in outputs else []
         if kind == "TRELLIS_COMB" and self.comb_mode(name, cell) == "DPRAM":
             domain = self.clock_edge(name, "WCK", "WCKMUX")
             delay = figures.required(figures.path("SDPRAME", r"WCK", r"F\d"), "SDPRAME WCK to F")
-            return [("F", domain, delay)] if domain and "F" in outputs else []
+            return [("F", domain, delay, "WCK")] if domain and "F" in outputs else []
         if kind == "DP16KD":
             launched = []
             wide = crossings.wide_block_ram(cell)
@@ -264,7 +281,7 @@ class HoldCheck:
                            f"REGMODE_B={cell['parameters'].get('REGMODE_B', 'NOREG')}")
                 delay = figures.required(figures.path(variant, r"CLK[AB]", r"DO[AB]\d+"), f"{variant} clock to DO")
                 if domain:
-                    launched.append((port, domain, delay))
+                    launched.append((port, domain, delay, "CLK" + side))
             return launched
         if kind == "MULT18X18D":
             registers = self.multiplier_registers(name, cell)
@@ -275,11 +292,11 @@ class HoldCheck:
             for clock_port in clocks:
                 domain = self.clock_edge(name, clock_port, "")
                 delay = figures.required(figures.path(variant, r"CLK\d", r"P"), f"{variant} clock to P")
-                launched += [(port, domain, delay) for port in outputs if port.startswith("P") and domain]
+                launched += [(port, domain, delay, clock_port) for port in outputs if port.startswith("P") and domain]
             return launched
         return []
 
-    # captures: (input port, clock domain, largest hold)
+    # captures: (input port, clock domain, largest hold, clock pin)
     def captures(self, name, cell):
         kind = cell["type"]
         figures = self.figures
@@ -287,8 +304,8 @@ class HoldCheck:
         if kind == "TRELLIS_FF":
             domain = self.clock_edge(name, "CLK", "CLKMUX")
             pins = {"DI": r"DI\d", "M": r"M\d", "CE": r"CE", "LSR": r"LSR"}
-            return [(port, domain, figures.required(figures.hold(("SLOGICB",), pins[port]), f"SLOGICB {port} hold"))
-                    for port in inputs if port in pins and domain]
+            return [(port, domain, figures.required(figures.hold(("SLOGICB",), pins[port]), f"SLOGICB {port} hold"),
+                     "CLK") for port in inputs if port in pins and domain]
         if kind == "TRELLIS_COMB" and self.comb_mode(name, cell) == "DPRAM":
             domain = self.clock_edge(name, "WCK", "WCKMUX")
             captured = []
@@ -296,7 +313,7 @@ class HoldCheck:
                 if port == "WD" or port == "WRE" or port.startswith("WAD"):
                     pattern = r"WD\d" if port == "WD" else port
                     hold = figures.required(figures.hold(("SDPRAME",), pattern), f"SDPRAME {port} hold")
-                    captured.append((port, domain, hold))
+                    captured.append((port, domain, hold, "WCK"))
             return captured if domain else []
         if kind == "DP16KD":
             captured = []
@@ -306,7 +323,7 @@ class HoldCheck:
                 for port in group[1]:
                     hold = figures.required(figures.hold(variants, port), f"DP16KD {port} hold")
                     if domain:
-                        captured.append((port, domain, hold))
+                        captured.append((port, domain, hold, "CLK" + side))
             return captured
         if kind == "MULT18X18D":
             registers = self.multiplier_registers(name, cell)
@@ -332,9 +349,9 @@ class HoldCheck:
                     if hold is None and pattern.startswith("SOURCE"):
                         hold = figures.hold((variant,), pattern.replace("SOURCE", "SIGNED"))
                     hold = figures.required(hold, f"{variant} {port} hold")
-                    if domain and captured.get((port, domain), -1.0) < hold:
-                        captured[(port, domain)] = hold
-            return [(port, domain, hold) for (port, domain), hold in captured.items()]
+                    if domain and captured.get((port, domain, clock_port), -1.0) < hold:
+                        captured[(port, domain, clock_port)] = hold
+            return [(port, domain, hold, clock_port) for (port, domain, clock_port), hold in captured.items()]
         return []
 
     def comb_mode(self, name, cell):
@@ -383,20 +400,81 @@ class HoldCheck:
             return 0.0, 0
         return found
 
-    # bound on the clock skew between any two sinks of one clock net
-    def clock_skew(self, bit):
-        arrivals = []
-        for sink, port in self.design.sinks.get(bit, []):
-            cell = self.design.cells[sink]
-            if port not in ("CLK", "WCK", "CLKA", "CLKB") and not re.fullmatch(r"CLK\d", port):
+    # clock route of a sequential pin up to its clock buffer
+    def clock_path(self, name, clock_port):
+        design = self.design
+        cell = design.cells[name]
+        if cell["type"] == "MULT18X18D":
+            tile = cell.get("attributes", {}).get("NEXTPNR_BEL", "").rpartition("/")[0]
+            wire = f"{tile}/J{clock_port}_MULT18"
+        else:
+            wire = crossings.sink_wire(cell, name, clock_port)
+        bit = design.net(name, clock_port)
+        if bit not in design.trees:
+            routing = design.net_attributes.get(bit, {}).get("ROUTING")
+            if not routing:
+                raise CheckError("missing_delay", f"clock {clock_label(design, bit)} has no ROUTING in the routed "
+                                 "design")
+            design.trees[bit] = crossings.ClockTree(design.net_name.get(bit, str(bit)), routing, design.database)
+        return design.trees[bit].path(wire)
+
+    def pair_skew(self, launch, capture):
+        """How much later the clock can reach the capture pin than the launch
+        pin, whether that figure is assumed, and the last wire the two clock
+        routes share."""
+        key = (launch, capture)
+        if key not in self.skews:
+            launch_path = self.clock_path(*launch)
+            capture_path = self.clock_path(*capture)
+            capture_index = {wire: index for index, (wire, _) in enumerate(capture_path)}
+            common = next((index for index, (wire, _) in enumerate(launch_path) if wire in capture_index), None)
+            if common is None:
+                raise CheckError("unparsed", f"clock routes of {launch[0]} and {capture[0]} share no wire")
+            wire = launch_path[common][0]
+            launch_part = [self.figures.pip_range(kind) for _, kind in launch_path[:common]]
+            capture_part = [self.figures.pip_range(kind) for _, kind in capture_path[:capture_index[wire]]]
+
+            # The shared route reaches both pins at one instant, so only the
+            # parted pips count: capture late, launch early.
+            if None in launch_part or None in capture_part:
+                self.skews[key] = (self.skew_figure, "assumed", wire)
+            else:
+                late = sum(largest for _, largest in capture_part)
+                early = sum(least for least, _ in launch_part)
+                self.skews[key] = (late - early, "routed", wire)
+        return self.skews[key]
+
+    # largest figured clock delay to any pin, which bounds every routed skew
+    def skew_bound(self, pins):
+        largest = defaultdict(float)
+        for name, clock_port in pins:
+            bit = self.design.net(name, clock_port)
+            figures = [self.figures.pip_range(kind) for _, kind in self.clock_path(name, clock_port)]
+            largest[bit] = max(largest[bit], sum(figure[1] for figure in figures if figure))
+        return {bit: max(self.skew_figure, value) for bit, value in largest.items()}
+
+    def launch_paths(self, bit, name, port, domain, limit, launches_at, inputs_of):
+        """Launches of one domain that reach a pin within limit ns, each with
+        its least data arrival, searched backwards from the pin."""
+        wire_delay, unknown = self.route(bit, name, port)
+        heap = [(wire_delay, unknown, bit)]
+        reached = set()
+        found = []
+        while heap:
+            delay, unknown, net = heapq.heappop(heap)
+            if net in reached:
                 continue
-            if cell["type"] not in SINK_TYPES:
-                return self.skew_figure, True
-            delay, unknown = self.design.clock_arrival(sink, port)
-            if unknown:
-                return self.skew_figure, True
-            arrivals.append(delay)
-        return (max(arrivals) - min(arrivals) if arrivals else 0.0), False
+            reached.add(net)
+            if delay + self.least_launch > limit:
+                break
+            for launch_domain, launch_delay, label, pin in launches_at.get(net, ()):
+                if launch_domain == domain and delay + launch_delay <= limit:
+                    found.append((delay + launch_delay, label, pin, unknown))
+            for source, sink, sink_port, arc_delay in inputs_of.get(net, ()):
+                if source is not None and source not in reached:
+                    source_delay, source_unknown = self.route(source, sink, sink_port)
+                    heapq.heappush(heap, (delay + arc_delay + source_delay, unknown + source_unknown, source))
+        return found
 
     def run(self):
         design = self.design
@@ -409,18 +487,20 @@ class HoldCheck:
         print(f"hold: finding launches in {len(design.cells)} cells", flush=True)
         arrival = defaultdict(dict)
         captures = []
+        launches_at = defaultdict(list)
         inputs_of = defaultdict(list)
         for name, cell in design.cells.items():
             if cell["type"] in BOUNDARY_TYPES:
                 if cell["type"] in ("IOLOGIC", "SIOLOGIC") and design.net(name, "CLK") is not None:
                     self.not_checked["I/O register"] += 1
                 continue
-            for port, domain, delay in self.launches(name, cell):
+            for port, domain, delay, clock_port in self.launches(name, cell):
                 bit = design.net(name, port)
+                launches_at[bit].append((domain, delay, f"{name}.{port}", (name, clock_port)))
                 if delay < arrival[bit].get(domain, (float("inf"),))[0]:
                     arrival[bit][domain] = (delay, f"{name}.{port}", 0)
-            for port, domain, hold in self.captures(name, cell):
-                captures.append((name, port, domain, hold))
+            for port, domain, hold, clock_port in self.captures(name, cell):
+                captures.append((name, port, domain, hold, clock_port))
             for output, port, delay in self.arcs(name, cell):
                 if delay is None:
                     self.unknown_arcs[(cell["type"], pin_kind(port), pin_kind(output))] += 1
@@ -454,11 +534,17 @@ class HoldCheck:
         if done != len(inputs_of):
             raise CheckError("unparsed", f"{len(inputs_of) - done} logic outputs lie on a combinational loop")
 
+        # skew bound of every clock
+        pins = {(name, clock_port) for name, _, _, _, clock_port in captures}
+        pins |= {launch[3] for launches in launches_at.values() for launch in launches}
+        print(f"hold: following the clock routes of {len(pins)} clock pins", flush=True)
+        bounds = self.skew_bound(pins)
+        self.least_launch = min(launch[1] for launches in launches_at.values() for launch in launches)
+
         # slack at every capturing pin
         print(f"hold: checking {len(captures)} capturing pins", flush=True)
-        skews = {}
         results = []
-        for name, port, domain, hold in captures:
+        for name, port, domain, hold, clock_port in captures:
             bit = design.net(name, port)
             reaching = arrival.get(bit, {})
             if domain not in reaching:
@@ -467,19 +553,57 @@ class HoldCheck:
                 elif reaching:
                     self.not_checked["other clock"] += 1
                 continue
-            if domain[0] not in skews:
-                skews[domain[0]] = self.clock_skew(domain[0])
             time, launch, pips = reaching[domain]
             wire_delay, unknown = self.route(bit, name, port)
             data = time + wire_delay
-            results.append((data - hold - skews[domain[0]][0], data - hold, data, hold, launch, f"{name}.{port}",
-                            domain, pips + unknown))
-        return results, skews
+            bound = bounds[domain[0]]
+
+            # Trace the launches only where the bound leaves little slack. A
+            # launch later than data + 2 * bound cannot be the worst one.
+            if data - hold - bound >= TRACED_SLACK:
+                results.append((data - hold - bound, data - hold, data, hold, launch, f"{name}.{port}", domain,
+                                pips + unknown, (bound, "bound", None)))
+                continue
+            worst = None
+            for launch_data, label, pin, launch_unknown in self.launch_paths(
+                    bit, name, port, domain, data + 2 * bound + 1e-6, launches_at, inputs_of):
+                skew = self.pair_skew(pin, (name, clock_port))
+                slack = launch_data - hold - skew[0]
+                if worst is None or slack < worst[0]:
+                    worst = (slack, data - hold, launch_data, hold, label, f"{name}.{port}", domain, launch_unknown,
+                             skew)
+            if worst is None:
+                raise CheckError("unparsed", f"no launch found behind {name}.{port}, which the least arrival reaches")
+            results.append(worst)
+        return results
 
 
 def clock_label(design, bit):
     name = re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", design.net_name.get(bit, str(bit)))
     return crossings.CLOCK_ALIASES.get(name, name)
+
+
+def skew_rule(skew):
+    figure, kind, wire = skew
+    if kind == "assumed":
+        return f"skew {figure:.3f} assumed, routes part at {wire}"
+    if kind == "routed":
+        return f"skew {figure:.3f} routed, common to {wire}"
+    return f"skew {figure:.3f} bound, launches not traced"
+
+
+# Last shared clock wire, by the level of the tree it belongs to
+PARTINGS = ("same slice or block", "same tile", "same branch", "same spine", "same quadrant", "across quadrants")
+PARTING_WIRES = (r".*_(SLICE|EBR|MULT18)|MUX\w+", r"J?CLK\d", r"[LR]_HPBX\d+", r"G_VPTX\d+", r"G_[UL][LR]PCLK\d+",
+                 r"G_(HPF|VPF)\w+|.*DCC.*")
+
+
+def parting(wire):
+    base = (wire or "").rpartition("/")[2]
+    for place, pattern in zip(PARTINGS, PARTING_WIRES):
+        if re.fullmatch(pattern, base):
+            return place
+    return "elsewhere"
 
 
 def check(routed_path, database_path, skew):
@@ -494,7 +618,7 @@ def check(routed_path, database_path, skew):
 
     design = RoutedDesign(routed, None, database)
     checker = HoldCheck(design, Figures(database), skew)
-    results, skews = checker.run()
+    results = checker.run()
     if not results:
         raise CheckError("no_connections", "no same-clock connection found, so nothing was checked")
 
@@ -502,21 +626,31 @@ def check(routed_path, database_path, skew):
     by_clock = defaultdict(list)
     for result in results:
         by_clock[result[6][0]].append(result)
-    print(f"hold: {'clock':<12} {'connections':>11} {'worst ns':>9} {'no skew':>9} {'skew ns':>8}", flush=True)
+    print(f"hold: {'clock':<12} {'connections':>11} {'worst ns':>9} {'no skew':>9} {'routed':>7} {'assumed':>8} "
+          f"{'bound':>7}", flush=True)
     for bit, group in sorted(by_clock.items(), key=lambda item: clock_label(design, item[0])):
-        figure, assumed = skews[bit]
+        kinds = Counter(result[8][1] for result in group)
         print(f"hold: {clock_label(design, bit):<12} {len(group):>11} {min(r[0] for r in group):9.3f} "
-              f"{min(r[1] for r in group):9.3f} {figure:8.3f}{' (assumed)' if assumed else ''}", flush=True)
+              f"{min(r[1] for r in group):9.3f} {kinds['routed']:>7} {kinds['assumed']:>8} {kinds['bound']:>7}",
+              flush=True)
 
     # worst connections
-    results.sort()
+    results.sort(key=lambda result: result[0])
     failing = [result for result in results if result[0] < 0]
-    for slack, bare, data, hold, launch, capture, domain, pips in (failing or results)[:WORST_SHOWN]:
+    for slack, bare, data, hold, launch, capture, domain, pips, skew in (failing or results)[:WORST_SHOWN]:
         print(f"{'FAIL' if slack < 0 else 'PASS'} hold {slack:7.3f} ns  {launch} -> {capture}  "
               f"{clock_label(design, domain[0])} {domain[1]} (data {data:.3f}, hold {hold:.3f}, "
-              f"skew {skews[domain[0]][0]:.3f}, {pips} pips at zero){'  [hold]' if slack < 0 else ''}", flush=True)
+              f"{skew_rule(skew)}, {pips} pips at zero){'  [hold]' if slack < 0 else ''}", flush=True)
     if len(failing) > WORST_SHOWN:
         print(f"hold: {len(failing) - WORST_SHOWN} more connections fail", flush=True)
+
+    # where the clock routes of the failing pairs part
+    if failing:
+        split = Counter((parting(result[8][2]), result[8][1]) for result in failing)
+        print(f"hold: {'failing, routes part':<28} {'assumed':>8} {'routed':>7}", flush=True)
+        for place in PARTINGS + ("elsewhere",):
+            if any(key[0] == place for key in split):
+                print(f"hold: {place:<28} {split[(place, 'assumed')]:>8} {split[(place, 'routed')]:>7}", flush=True)
 
     # figures that the check could not take from the database
     with_unknown = sum(1 for result in results if result[7])
@@ -537,16 +671,20 @@ def check(routed_path, database_path, skew):
     return worst >= 0
 
 
-# Each test design must be judged as its case says.
+# Each test design must be judged as its case says, and its report must
+# hold the text given.
 SELFTEST_CASES = [
-    ("logic_levels", "logic", [], None),
-    ("direct", "direct", [], "hold"),
-    ("direct_no_skew", "direct", ["--clock-skew", "0"], None),
-    ("fabric_clock", "fabric_clock", [], "clock_not_global"),
-    ("unknown_cell", "logic", [], "unparsed"),
-    ("cut_short", "logic", [], "unparsed"),
-    ("missing_file", None, [], "missing_file"),
-    ("missing_database", "logic", ["--timing-database", "absent"], "missing_file"),
+    ("logic_levels", "logic", [], None, None),
+    ("direct", "direct", [], "hold", None),
+    ("direct_no_skew", "direct", ["--clock-skew", "0"], None, None),
+    ("parted_clock", "parted_clock", [], "hold", "skew 0.600 assumed, routes part at"),
+    ("parted_clock_no_skew", "parted_clock", ["--clock-skew", "0"], None, None),
+    ("common_clock", "common_clock", [], None, "skew 0.000 routed, common to X40/Y30/CLK0_SLICE"),
+    ("fabric_clock", "fabric_clock", [], "clock_not_global", None),
+    ("unknown_cell", "logic", [], "unparsed", None),
+    ("cut_short", "logic", [], "unparsed", None),
+    ("missing_file", None, [], "missing_file", None),
+    ("missing_database", "logic", ["--timing-database", "absent"], "missing_file", None),
 ]
 
 
@@ -555,10 +693,11 @@ def route_design(source, top, folder):
     netlist = os.path.join(folder, f"{top}.json")
     routed = os.path.join(folder, f"{top}_routed.json")
     lpf = os.path.join(folder, "clock.lpf")
+    cells = os.path.dirname(source)
     with open(lpf, "w") as handle:
         handle.write('FREQUENCY PORT "clk" 96 MHZ;\n')
     subprocess.run(["yosys", "-q", "-l", os.path.join(folder, f"{top}_synth.log"), "-p",
-                    f"read_slang {os.path.dirname(source)}/lut4_cell.sv {source} --top {top}; "
+                    f"read_slang {cells}/lut4_cell.sv {cells}/clock_cells.sv {source} --top {top}; "
                     f"synth_ecp5 -top {top} -json {netlist}"],
                    check=True, stdout=subprocess.DEVNULL)
     log = os.path.join(folder, f"{top}_pnr.log")
@@ -571,7 +710,8 @@ def route_design(source, top, folder):
 def selftest(folder, cases_folder):
     wrong = 0
     sources = {"logic": ("logic.sv", "logic_levels"), "direct": ("direct.sv", "direct"),
-               "fabric_clock": ("fabric_clock.sv", "fabric_clock"), "early_launch": ("early_launch.sv", "early_launch")}
+               "fabric_clock": ("fabric_clock.sv", "fabric_clock"), "parted_clock": ("parted_clock.sv", "parted_clock"),
+               "common_clock": ("common_clock.sv", "common_clock"), "early_launch": ("early_launch.sv", "early_launch")}
     routed = {}
     for key, (source, top) in sources.items():
         print(f"hold-selftest: routing {source}", flush=True)
@@ -598,7 +738,7 @@ def selftest(folder, cases_folder):
     open(cut, "w").write(text[:len(text) // 2])
 
     inputs = {"unknown_cell": unknown, "cut_short": cut, "missing_file": os.path.join(folder, "absent.json")}
-    for case, design, options, fault in SELFTEST_CASES:
+    for case, design, options, fault, wanted in SELFTEST_CASES:
         path = inputs.get(case) or routed[design]
         options = [os.path.join(folder, "absent") if option == "absent" else option for option in options]
         finished = subprocess.run([sys.executable, os.path.abspath(__file__), "--routed", path] + options,
@@ -610,6 +750,9 @@ def selftest(folder, cases_folder):
             ok = finished.returncode == 0
         else:
             ok = finished.returncode != 0 and f"[{fault}]" in output
+        if wanted and wanted not in output:
+            ok = False
+            print(f"hold-selftest: {case} report lacks \"{wanted}\"", flush=True)
         wrong += not ok
         last = output.strip().splitlines()[-1] if output.strip() else "no output"
         print(f"hold-selftest: {case} exit {finished.returncode}, expected "
