@@ -2,9 +2,9 @@ Release checks
 ==============
 
 A release of the scanner image is one make target, run outside CI from a
-clean checkout. It runs every sign-off check in order, keeps going when a
-check fails, and ends with a summary of every clock of every placement seed
-and of every check. The release passes only when every row passes.
+clean checkout. It runs every sign-off check, keeps going when a check
+fails, and ends with a summary of every clock of every placement seed and
+of every check. The release passes only when every row passes.
 
 Running the release
 -------------------
@@ -15,9 +15,13 @@ Start from a fresh clone of the commit that you want to release, then run:
 
    make release
 
-The four place-and-route runs take about 25 minutes each and run side by
-side on four cores, so plan on about 1.5 hours for the whole target. The
-logs go to ``build/release/<step>.log``, the step verdicts to
+After the clean-tree check and synthesis, two chains run side by side:
+the routes of the four seeds (side by side, two threads each) followed by
+the crossing and hold checks of each seed, and the CI checks followed by
+coverage, the netlist smoke test, the four-state run, the full-length run
+and the pin check. Each chain keeps the order of the table below, and the
+bitstream is packed when both have ended. Plan on about two hours on 15
+cores. The logs go to ``build/release/<step>.log``, the step verdicts to
 ``build/release/checks.txt`` and the summary to
 ``build/release/summary.txt``. The committed seed is 1. Set
 ``COMMITTED_SEED`` and ``SEEDS`` on the command line to change the seed

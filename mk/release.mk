@@ -118,11 +118,11 @@ netlist-selftest:
 # The committed seed and one other must meet every clock. bitstream in
 # flow.mk depends on the phony pnr target and would route the seed again,
 # so the committed seed's routed configuration is packed here directly.
-# The routes and the simulations after synthesis run side by side, each
-# chain in its order, because together they take about three hours.
-RELEASE_FIRST  := release-clean-tree test synth
+# After synthesis the routes and the checks run side by side, each chain
+# in its order, because one after the other they take about three hours.
+RELEASE_FIRST  := release-clean-tree synth
 RELEASE_ROUTES := release-pnr $(addprefix release-crossings-,$(SEEDS)) $(addprefix release-hold-,$(SEEDS))
-RELEASE_RUNS   := coverage netlist-smoke tb-icarus-smoke tb-full-length pins
+RELEASE_RUNS   := test coverage netlist-smoke tb-icarus-smoke tb-full-length pins
 RELEASE_LAST   := release-pack
 RELEASE_STEPS  := $(RELEASE_FIRST) $(RELEASE_ROUTES) $(RELEASE_RUNS) $(RELEASE_LAST)
 
