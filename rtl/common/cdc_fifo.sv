@@ -62,9 +62,15 @@ module cdc_fifo #(
     .q   (rd_gray_at_wr)
   );
 
-  assign rd_bin_at_wr   = from_gray(rd_gray_at_wr);
+  // Decide full from the Gray pointers, which keeps the decode and the
+  // subtraction out of the write path, and decode the read pointer a cycle
+  // late for the count, which can only overstate the words written.
+  always_ff @(posedge wr_clk)
+    if (wr_reset) rd_bin_at_wr <= '0;
+    else          rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+
   assign wr_count       = wr_bin - rd_bin_at_wr;
-  assign wr_full        = wr_count[ADDR_BITS] || wr_reset;
+  assign wr_full        = wr_gray == {~rd_gray_at_wr[ADDR_BITS -: 2], rd_gray_at_wr[ADDR_BITS-2:0]} || wr_reset;
   assign wr_almost_full = wr_count >= (ADDR_BITS + 1)'(ALMOST_FULL);
   assign write          = wr_en && !wr_full;
 

@@ -124,13 +124,24 @@ module search_engine
     );
   end
 
-  // select the visited raster
-  logic [1:0][4:0] data_raster;
-  logic [15:0]     selected;
+  // Select the visited raster in two registered steps, one of four buffers
+  // and then one group, because the buffers lie apart along the block RAM
+  // rows and a single wide mux crossed the die.
+  localparam int GROUPS = (NUM_RASTERS + 3) / 4;
+
+  logic [2:0][4:0]         data_raster;
+  logic [GROUPS-1:0][15:0] group_data;
+  logic [15:0]             selected;
 
   always_ff @(posedge clk) begin
-    data_raster <= {data_raster[0], read_raster};
-    selected    <= read_data[data_raster[1]];
+    data_raster <= {data_raster[1:0], read_raster};
+
+    for (int g = 0; g < GROUPS; g++)
+      for (int m = 0; m < 4; m++)
+        if (g * 4 + m < NUM_RASTERS && data_raster[1][1:0] == 2'(m)) group_data[g] <= read_data[g * 4 + m];
+
+    for (int g = 0; g < GROUPS; g++)
+      if (data_raster[2][4:2] == 3'(g)) selected <= group_data[g];
   end
 
   // delay line and the three lanes

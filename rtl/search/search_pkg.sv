@@ -5,7 +5,7 @@ package search_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // pipeline depths
-  localparam int READ_LATENCY       = 4;
+  localparam int READ_LATENCY       = 5;
   localparam int CORRELATOR_LATENCY = 2;
   localparam int COMBINER_LATENCY   = 13;
   localparam int LANE_LATENCY       = CORRELATOR_LATENCY + COMBINER_LATENCY;

@@ -99,9 +99,11 @@ module payload_reader #(
       if (shift) begin
         current  <= upcoming;
         upcoming <= queued;
+        // Rotate rather than shift in zeros, which yosys would map to the
+        // flops' set/reset input, with its longer setup, on the ready path.
         if (header_left != '0) begin
           header_left <= header_left - 1'b1;
-          header_rest <= header_rest >> 32;
+          header_rest <= ((HEADER_WORDS - 2) * 32)'({header_rest[0], header_rest} >> 32);
         end else begin
           lane <= lane == LAST_LANE ? '0 : lane + 1'b1;
         end
@@ -110,7 +112,7 @@ module payload_reader #(
           fetches_left <= fetches_left - 1'b1;
         end
       end else begin
-        current <= current << 8;
+        current <= {current[23:0], current[31:24]};
       end
     end
   end
