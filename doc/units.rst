@@ -238,7 +238,10 @@ IP address and command port, with a good FCS and IPv4 header checksum, as
 bytes with ``command_valid``, ``command_data``, ``command_last`` and
 ``command_ready`` in clk_eth. ``command_length``, ``command_source_mac``,
 ``command_source_ip`` and ``command_source_port`` are held from the first
-byte to the last. A datagram is passed whole or not at all.
+byte to the last. A datagram is passed whole or not at all. The bytes and
+the held fields pass a two-entry register slice in ``scanner_top``
+(``command_register``) on their way to the command engine, so the receive
+FIFO's reader and the engine's byte steering are timed apart.
 
 Answers
 ~~~~~~~
@@ -248,7 +251,11 @@ Answers
 held ``answer_length``, ``answer_mac``, ``answer_ip`` and ``answer_port``.
 ``eth_tx`` frames it from the device command port and pulses
 ``answer_sent`` when its last byte has left the port. Register-requested
-resets wait for that pulse.
+resets wait for that pulse. The answer bytes pass a register slice
+(``answer_register``, reset by clk_eth's reset only), so the answer
+buffer's ready, which follows the transmit resets, does not reach the
+engine. The held fields go direct, because the engine holds them until
+``answer_sent``.
 
 Status payloads
 ~~~~~~~~~~~~~~~
