@@ -14,18 +14,21 @@ COVERAGE_JOBS  ?= 2
 # line coverage
 
 # Every scenario leaves one data file from its probe and one from its full
-# run. A missing file means a run that crashed, so it fails the target.
+# run. A missing file means a run that crashed, so it fails the target. The
+# reset scenarios are top-level scenarios too and count.
+COVERAGE_CASES = $(TB_CASES) $(RESET_CASES)
+
 coverage:
 	@$(MAKE) --no-print-directory tb-build COVERAGE=1
 	@rm -rf $(COVERAGE_DIR)/scenarios
-	@echo "coverage: running $(words $(TB_CASES)) scenarios with the coverage build"
+	@echo "coverage: running $(words $(COVERAGE_CASES)) scenarios with the coverage build"
 	@status=0; \
 	COVERAGE=1 $(PYTHON) tools/run_scenario.py --binary $(COVERAGE_DIR)/tb/Vtb_top \
-	    --build $(COVERAGE_DIR)/scenarios --jobs $(COVERAGE_JOBS) $(TB_CASES) || status=1; \
+	    --build $(COVERAGE_DIR)/scenarios --jobs $(COVERAGE_JOBS) $(COVERAGE_CASES) || status=1; \
 	data=$$(find $(COVERAGE_DIR)/scenarios -name coverage.dat | sort); \
 	found=$$(echo $$data | wc -w); \
-	if [ $$found -ne $$(( 2 * $(words $(TB_CASES)) )) ]; then \
-	    echo "coverage: $$found data files, expected $$(( 2 * $(words $(TB_CASES)) ))"; status=1; fi; \
+	if [ $$found -ne $$(( 2 * $(words $(COVERAGE_CASES)) )) ]; then \
+	    echo "coverage: $$found data files, expected $$(( 2 * $(words $(COVERAGE_CASES)) ))"; status=1; fi; \
 	$(PYTHON) tools/coverage_report.py --minimum $(COVERAGE_MIN) --info $(COVERAGE_DIR)/coverage.info $$data \
 	    | tee $(COVERAGE_DIR)/report.txt; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
