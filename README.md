@@ -93,17 +93,18 @@ comparison only.
 |---|---|---|
 | Grid and every report bit for bit against the model | met in simulation | 29 top-level scenarios in CI, among them three dwells with retunes, a corrected gain and phase imbalance, both streams, a snapshot readback, a cut inside an interval's final pass and the replay cases of the review; 4 reset scenarios (`make tb-resets`); see the CI row of the run that lands this commit |
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
-| Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,932.4 us (`top_dropout_long_settle`) |
+| Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
 | Every clock met on the full device, on the committed seed and one of three others | not met | best seed: `1198c9b` seed 6 meets clk_dp (101.05 MHz), clk_sram (68.72), rgmii_rxc, adc_clk and clk_ref, with clk_eth at 102.56 MHz (`runs/pnr-09-history-outreg`); `912a6f3` seed 4 met clk_dp at 98.95 with clk_eth at 89.17 (`runs/pnr-07-cut-image`) |
 | Every clock crossing bounded from the routed delays | met on the routed seeds that met clk_dp | `1198c9b` seed 6 and `912a6f3` seed 4: 111 of 111; `912a6f3` seed 1 and `85bb9bb` seed 2: 110 of 111, the snapshot's retune toggle synchronizer (now held in the timebase region); the clock-tree skew is an assumed 0.6 ns |
+| Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,402 to 12,719 of about 98,000 connections on `b5139e8` seeds 1, 2 and 8 (worst -0.425 ns) and passes all of them with no skew (`runs/hold-02`) |
 | Every unit out of context about a third above its clock | partly met | search lane 170.7 MHz (`ffd70c0`), eth_tx 184 to 190 MHz on three seeds (`runs/ooc-eth-01-shared-framer`), one raster tile 147.2 MHz; the whole grid array 114 to 122 MHz on three seeds against 128 MHz (`runs/synth-01-grid-array`); channelizer 147.7 to 151.1 MHz, eth_rx 161 to 176 MHz, snapshot clk_eth 129 to 145 MHz (target 167), command engine 160 MHz on one seed, each from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
-| 22 raster points | met in simulation, not placed | `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d`; the grid array at 22 rasters needs 202 of 208 block RAMs (`runs/synth-01-grid-array`); place and route at 22 not run |
-| Testbench line coverage 90% | met | 90.1% at `ed29341`, 29 scenarios (`runs/coverage-01`) |
+| 22 raster points | met in simulation, placed and routed, clocks not met | `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d`; `1be3d31` at 22 rasters fits in 202 of 208 block RAMs and routes on seed 1 with clk_dp 87.43 and clk_eth 111.59 MHz (`runs/pnr-12-rasters22`) |
+| Testbench line coverage 90% | met | 90.9% at `358ca85`, 29 top-level and 4 reset scenarios (`make coverage`); 90.0% at `d43b31e` with the 29 alone |
 | Netlist smoke test | met | `make netlist-smoke` at `9fa4fb8`: 22 passed, 0 failed, and `make netlist-selftest` judged every tampered copy as it must (`runs/netlist-smoke-01`) |
-| Four-state run | not rerun | passed at `1d5381c` (no unknown output for 200 us after reset), not run since |
+| Four-state run | met | `make tb-icarus-smoke` at `d43b31e`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset |
 
 ## Known issues
 
@@ -125,10 +126,13 @@ Each item is open, with its cause. Work goes on with all of them.
   heap placer fails on a clk_rx reset flop. The static placer's estimates
   run 20 to 30 MHz below the routed figures, so seeds were judged only
   after routing.
-- **Block RAM sites at 22 rasters.** The tile groups leave 14 sites
-  outside the Ethernet rectangle at 22 rasters (28 at 20) for the 34 (32)
-  channelizer and sample-buffer RAMs, so some of them sit at the lower
-  right, away from the channelizer (review row V6).
+- **Block RAM sites of the channelizer and the sample buffers.** The tile
+  groups leave 28 sites outside the Ethernet rectangle at 20 rasters (14
+  at 22) for the 33 (35) channelizer and sample-buffer RAMs. At 20 the
+  sample buffers went to rows Y70 and Y82 inside the rectangle, away from
+  the search lanes (`runs/pnr-11-bound-rams`), and their select now has two
+  registered steps; at 22 six channelizer history RAMs went to the upper
+  right as well (`runs/pnr-12-rasters22`, review row V6).
 - **Grid array out of context.** The whole array reaches 114 to 122 MHz on
   three seeds against 128 MHz, limited by a ranker's key compare
   (`runs/synth-01-grid-array`). One tile alone reaches 147 MHz.
@@ -149,10 +153,15 @@ Each item is open, with its cause. Work goes on with all of them.
   step. The testbench's PHY model has no clock network, so simulation does
   not show the hold fault. The transmit side holds 0.14 ns on the assumed
   0.6 ns skew.
-- **Clock-tree skew.** The Trellis database has no delays for the clock
-  tree, so the crossing check applies an assumed 0.600 ns between any two
-  flops of one clock, in the worst sign, in place of the data sheet's
-  primary clock skew, which was not found.
+- **Clock-tree skew and hold.** The Trellis database has no delays for
+  the clock tree, not even for the slice clock muxes of one tile, so the
+  crossing and hold checks apply an assumed 0.600 ns between any two flops
+  whose clock routes part, in the worst sign, in place of the data sheet's
+  primary clock skew, which was not found. With it, about 12,500 direct
+  connections fail hold on every routed seed (`runs/hold-02`), half of them
+  between slices of one tile; nextpnr, with an ideal tree, finds none. The
+  release's hold row fails until the data-sheet figure replaces the
+  assumption or those connections gain delay.
 - **Netlist smoke test.** Up to `03b92c2` the synthesized dwell table was
   all zero, because yosys's `read_slang` let the `default` item of the
   `case` that filled it in an `initial` block win, so the reset dwell had no
@@ -161,9 +170,9 @@ Each item is open, with its cause. Work goes on with all of them.
   and `make memory-init` in CI checks that synthesis keeps its contents.
   `make netlist-smoke` passes at `9fa4fb8`. It covers one two-burst
   interval and runs outside CI (about 25 minutes).
-- **Coverage margin.** Line coverage is 90.1% against 90%. The reset
-  scenarios are not part of `make coverage`, and the flash engine is
-  exercised only by its unit test (20.6% at the top level).
+- **Coverage margin.** Line coverage is 90.9% against 90% with the reset
+  scenarios counted (90.0% without them). The flash engine is exercised
+  only by its unit test (20.6% at the top level).
 - **Training during a dwell.** A `DESKEW_CONTROL` write stops the samples for
   about 0.63 ms, and the running dwell no longer matches the model. This is
   documented in the interface.
@@ -221,8 +230,10 @@ Each item is open, with its cause. Work goes on with all of them.
   F4 replays frames of an old session after power-up instead of
   restarting the device.
 - **22 raster points.** The top level matches the model at 22 rasters in
-  one scenario (`make tb-scenarios-22`, outside CI). At 22 rasters the
-  image needs 202 of 208 block RAMs; it has not been placed.
+  one scenario (`make tb-scenarios-22`, outside CI). The image of `1be3d31`
+  at 22 rasters places and routes in 202 of 208 block RAMs, but misses
+  clk_dp (87.43 MHz) and clk_eth (111.59 MHz) on its one seed, before the
+  fixes of `3c022a5` and `d855e92` (`runs/pnr-12-rasters22`).
 - **Release runs.** `make release` has not been run end to end from a clean
   checkout.
 - **Equivalent planted fault.** M03 (the phase of PLL A's outputs) survives
