@@ -746,10 +746,14 @@ documents.
        RAMs of the channelizer and the sample buffers, so some of them
        sit at the lower right, away from their logic.
      - major
-     - Open: place and route with and without the groups and keep the
-       floorplan that closes clk_dp; state where every other block RAM
-       goes at 20 and 22 rasters.
-     - ``runs/pnr-08-stream-slices``
+     - Partly fixed. The tile block RAMs are now bound to their groups,
+       which lets the placer converge on every seed. Where the other block
+       RAMs go is listed in every run record: at 20 rasters the 20 sample
+       buffers sit in rows Y70 and Y82, 14 of them inside the Ethernet
+       rectangle, so their select now takes two registered steps
+       (``d855e92``); at 22 rasters six channelizer history RAMs also move
+       to the upper right. Open: clk_dp is not yet met at 22 rasters.
+     - ``runs/pnr-11-bound-rams``, ``runs/pnr-12-rasters22``
    * - V7
      - The reset documents still described separate framers, and nothing
        stated that an ARP or echo reply whose prepared frame a transmit
