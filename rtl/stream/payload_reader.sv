@@ -37,6 +37,8 @@ module payload_reader #(
   // The word after the current one waits in a register, and each entry is
   // fetched at the shift before its first word is needed. A shift comes at
   // most every four cycles, which covers the three cycles of the fetch.
+  logic                          reader_valid, reader_last, reader_ready;
+  logic [15:0]                   reader_length;
   logic [31:0]                   current, upcoming;
   logic [HEADER_WORDS-3:0][31:0] header_rest;
   logic [HEADER_BITS-1:0]        header_left;
@@ -47,11 +49,10 @@ module payload_reader #(
   logic                          accept, shift, fetch_now;
 
   // offer nothing in the first cycle of a reset
-  assign out_valid = busy && !rst;
-  assign accept    = out_valid && out_ready;
-  assign shift     = accept && byte_index == 2'd3;
-  assign out_data  = current[31:24];
-  assign done      = accept && out_last;
+  assign reader_valid = busy && !rst;
+  assign accept       = reader_valid && reader_ready;
+  assign shift        = accept && byte_index == 2'd3;
+  assign done         = accept && reader_last;
 
   // choose the word to queue at a shift, and fetch the next entry
   logic [31:0] queued;
@@ -74,27 +75,27 @@ module payload_reader #(
     if (fetch) fetch_offset <= fetch_offset + 1'b1;
 
     if (rst) begin
-      busy       <= 1'b0;
-      out_last   <= 1'b0;
-      out_length <= '0;
+      busy          <= 1'b0;
+      reader_last   <= 1'b0;
+      reader_length <= '0;
     end else if (start && !busy) begin
-      busy         <= 1'b1;
-      current      <= header[0];
-      upcoming     <= header[1];
-      header_rest  <= header[HEADER_WORDS-1:2];
-      header_left  <= HEADER_BITS'(HEADER_WORDS - 2);
-      lane         <= '0;
-      fetches_left <= entries;
-      fetch_offset <= first_offset;
-      byte_index   <= '0;
-      remaining    <= length;
-      out_last     <= length == 16'd1;
-      out_length   <= length;
+      busy          <= 1'b1;
+      current       <= header[0];
+      upcoming      <= header[1];
+      header_rest   <= header[HEADER_WORDS-1:2];
+      header_left   <= HEADER_BITS'(HEADER_WORDS - 2);
+      lane          <= '0;
+      fetches_left  <= entries;
+      fetch_offset  <= first_offset;
+      byte_index    <= '0;
+      remaining     <= length;
+      reader_last   <= length == 16'd1;
+      reader_length <= length;
     end else if (accept) begin
-      byte_index <= byte_index + 1'b1;
-      remaining  <= remaining - 1'b1;
-      out_last   <= remaining == 16'd2;
-      if (out_last) busy <= 1'b0;
+      byte_index  <= byte_index + 1'b1;
+      remaining   <= remaining - 1'b1;
+      reader_last <= remaining == 16'd2;
+      if (reader_last) busy <= 1'b0;
 
       if (shift) begin
         current  <= upcoming;
@@ -116,5 +117,24 @@ module payload_reader #(
       end
     end
   end
+
+  // Register the payload, so the stream's ready, which eth_tx closes with
+  // its resets, reaches only this slice and not the reader's counters.
+  logic slice_valid;
+
+  stream_register #(.WIDTH(24)) out_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (reader_valid),
+    .in_data   ({reader_length, current[31:24]}),
+    .in_last   (reader_last),
+    .in_ready  (reader_ready),
+    .out_valid (slice_valid),
+    .out_data  ({out_length, out_data}),
+    .out_last  (out_last),
+    .out_ready (out_ready)
+  );
+
+  assign out_valid = slice_valid && !rst;
 
 endmodule
