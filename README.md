@@ -95,7 +95,7 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | not met | best seed: `1198c9b` seed 6 meets clk_dp (101.05 MHz), clk_sram (68.72), rgmii_rxc, adc_clk and clk_ref, with clk_eth at 102.56 MHz (`runs/pnr-09-history-outreg`); `912a6f3` seed 4 met clk_dp at 98.95 with clk_eth at 89.17 (`runs/pnr-07-cut-image`) |
+| Every clock met on the full device, on the committed seed and one of three others | not met | `d855e92` seed 1 meets clk_dp (97.97 MHz), clk_sram (93.13), rgmii_rxc (137.19), adc_clk and clk_ref, with clk_eth at 113.95 MHz (`runs/pnr-13-engine-slices`); `1198c9b` seed 6 met clk_dp at 101.05 with clk_eth at 102.56 (`runs/pnr-09-history-outreg`) |
 | Every clock crossing bounded from the routed delays | met on the routed seeds that met clk_dp | `1198c9b` seed 6 and `912a6f3` seed 4: 111 of 111; `912a6f3` seed 1 and `85bb9bb` seed 2: 110 of 111, the snapshot's retune toggle synchronizer (now held in the timebase region); the clock-tree skew is an assumed 0.6 ns |
 | Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,402 to 12,719 of about 98,000 connections on `b5139e8` seeds 1, 2 and 8 (worst -0.425 ns) and passes all of them with no skew (`runs/hold-02`) |
 | Every unit out of context about a third above its clock | partly met | search lane 170.7 MHz (`ffd70c0`), eth_tx 184 to 190 MHz on three seeds (`runs/ooc-eth-01-shared-framer`), one raster tile 147.2 MHz; the whole grid array 114 to 122 MHz on three seeds against 128 MHz (`runs/synth-01-grid-array`); channelizer 147.7 to 151.1 MHz, eth_rx 161 to 176 MHz, snapshot clk_eth 129 to 145 MHz (target 167), command engine 160 MHz on one seed, each from its unit's run while it was built |
@@ -110,22 +110,19 @@ comparison only.
 
 Each item is open, with its cause. Work goes on with all of them.
 
-- **Timing on the full device.** No seed has met every clock yet. The
-  image places and routes since `912a6f3` (`runs/pnr-07-cut-image`,
-  `runs/pnr-08-stream-slices`, `runs/pnr-09-history-outreg`). On the best
-  seed (`1198c9b` seed 6) only clk_eth misses, at 102.56 MHz, on a clk_eth
-  register of the live stream placed just outside the Ethernet region.
-  `e0985b7` claims the live and grid stream units whole for that region;
-  its route had not finished (`runs/pnr-10-stream-units`). clk_eth missed in the handshakes of
-  sources outside `eth_tx` (streams, echo reader, status packets), which
-  now pass register slices and sit in the Ethernet region; clk_dp missed
-  inside spread grid tiles, whose block RAMs the floorplan now groups, and
-  on a channelizer history RAM read through its bare output, now read
-  through its output register. With the groups, the static placer did not
-  converge on half of the seeds (block RAM overlap held near 20%), and the
-  heap placer fails on a clk_rx reset flop. The static placer's estimates
-  run 20 to 30 MHz below the routed figures, so seeds were judged only
-  after routing.
+- **Timing on the full device.** No seed has met every clock yet;
+  clk_eth (125 MHz) is the clock that misses. Since the tile block RAMs
+  are bound to their groups, the static placer converges on every seed
+  (`runs/pnr-11-bound-rams`). `tools/path_survey.py` lists every failing
+  endpoint of a routed seed, and each round fixed all of them that it
+  found: on `d43b31e` 139 clk_eth endpoints failed, almost all in the
+  command engine; on `d855e92` seed 1 meets clk_dp (97.97 MHz) and 12
+  clk_eth endpoints fail, 10 of them in the live stream's reader behind the
+  stream ready (113.95 MHz, `runs/pnr-13-engine-slices`). The register
+  slice at every stream reader's output that cuts that path is in the RTL
+  after the release commit and has not been routed yet. Routing takes 75
+  to 100 minutes per seed with several seeds side by side, and the
+  static placer's estimates run 20 to 30 MHz below the routed figures.
 - **Block RAM sites of the channelizer and the sample buffers.** The tile
   groups leave 28 sites outside the Ethernet rectangle at 20 rasters (14
   at 22) for the 33 (35) channelizer and sample-buffer RAMs. At 20 the
