@@ -48,7 +48,9 @@ tile fill is explained under Fill check.
    * - ethernet
      - X76 to X124, Y56 to Y93, less ethernet_sync
      - names beginning ``ethernet.``, ``receive.`` or ``commands.``
-       (eth_tx, eth_rx and the command engine), the live and grid stream
+       (eth_tx, eth_rx and the command engine), the command engine's two
+       stream registers (``command_register.``, ``answer_register.``), the
+       live and grid stream
        units whole (``live.``, ``grids.``), the snapshot's readback
        packets with their dual-clock FIFO (``snap.packets``,
        ``snap.readback_fifo``) and the dwell status packets
