@@ -32,7 +32,8 @@ tile fill is explained under Fill check.
    * - ethernet_sync
      - X98 to X111, Y70 to Y79
      - flip-flops of the Ethernet side whose names end in ``meta`` or
-       ``settle``
+       ``settle``, and the clk_rx reset synchronizer (``reset_rx.``), whose
+       first two flops were 2.71 ns apart on ``d855e92`` seed 1
      - 121 of 1,008 flip-flops (12%)
      - 19 of 126 (15%)
      - both flops of each synchronizer within 14 by 10 tiles

@@ -16,7 +16,7 @@ rectangles = {
 units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "ethernet.": "ethernet", "receive.": "ethernet",
          "command_register.": "ethernet", "answer_register.": "ethernet",
          "commands.": "ethernet", "live.": "ethernet", "grids.": "ethernet", "snap.packets": "ethernet",
-         "snap.readback_fifo": "ethernet", "dwells.output_side": "ethernet"}
+         "snap.readback_fifo": "ethernet", "dwells.output_side": "ethernet", "reset_rx.": "ethernet_sync"}
 synchronizer = re.compile(r"\.(meta|settle)(_TRELLIS_FF_Q(_\d+)?)?$")
 
 # largest share of the sites or tiles of one region that its cells may need
