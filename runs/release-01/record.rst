@@ -77,12 +77,11 @@ Routes
      -
      -
    * - 4
-     - still routing when this record was written, after 118 minutes,
-       with 2,361 arcs left
-     -
-     -
-     -
-     -
+     - 95.62 fail
+     - 113.22 fail
+     - 91.78
+     - 140.98
+     - 94.14, 59.67
 
 The committed seed's routed configuration is byte for byte the one that
 the same seed gave outside the release (``runs/pnr-13-engine-slices``),
@@ -115,9 +114,15 @@ reader behind the stream ready, 8 in the echo reader and 2 in the status
 packets, the paths that ``d304f2c`` cuts, and one in the command engine
 (-0.17 ns).
 
-Because seed 4 had not ended, the release's crossing and hold steps and
-its summary had not run when this record was written, and no
-``summary.txt`` exists for it.
+The release's crossing check failed on every routed seed: the clk_rx
+reset synchronizer on seed 1 (110 of 111, as in the hand-run check), two
+bits of the stream settings' clk_ref to clk_dp synchronizer on seed 2
+(4.310 and 3.539 ns against 3.472 ns, 109 of 111) and the reset
+synchronizer of the status packets' FIFO on seed 4 (4.341 ns against
+2.667 ns, 110 of 111): synchronizer pairs that the placer pulled apart.
+The hold check failed on seeds 1, 2 and 4 (12,165 to 12,894 connections,
+worst -0.425 to -0.236 ns), and on seed 3, which has no route. The
+bitstream of seed 1 was packed. ``summary.txt`` is the release's summary.
 
 Verdict
 -------
@@ -129,7 +134,7 @@ clean checkout. The RTL after ``d678469`` adds a register slice at each
 stream reader's output (``d304f2c``), which cuts 10 of the 12 failing
 clk_eth endpoints of seed 1, and has not been routed yet.
 
-``checks.txt`` is the release's own step list as it stood, ``excerpt_seed1.txt``
+``checks.txt`` and ``summary.txt`` are the release's own, ``excerpt_seed1.txt``
 the committed seed's clocks and worst paths (its placement picture is the
 one of ``runs/pnr-13-engine-slices``, the same route), and
 ``crossings_seed1.txt`` and ``hold_seed1.txt`` the hand-run checks.

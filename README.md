@@ -104,7 +104,7 @@ comparison only.
 | 22 raster points | met in simulation, placed and routed, clocks not met | `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d`; `1be3d31` at 22 rasters fits in 202 of 208 block RAMs and routes on seed 1 with clk_dp 87.43 and clk_eth 111.59 MHz (`runs/pnr-12-rasters22`) |
 | Testbench line coverage 90% | met | 90.9% in the release run of `d678469`, 29 top-level and 4 reset scenarios (`runs/release-01`); 90.0% at `d43b31e` with the 29 alone |
 | Netlist smoke test | met | `make netlist-smoke` in the release run of `d678469` passed (`runs/release-01`); `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
-| Release from a clean checkout | not met | `make release` at `d678469`: every check outside the routes passed; clk_eth 113.95 MHz on the committed seed 1, hold fails with the assumed skew, crossings 110 of 111 (`runs/release-01`) |
+| Release from a clean checkout | not met | `make release` at `d678469`: every check outside the routes passed; clk_eth 113.95 MHz on the committed seed 1 (113.22 and 114.60 on seeds 4 and 2, seed 3 stopped), hold fails with the assumed skew, crossings 110 of 111 on seed 1 (`runs/release-01`) |
 | Four-state run | met | `make tb-icarus-smoke` in the release run of `d678469`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-01`) |
 
 ## Known issues
@@ -235,11 +235,14 @@ Each item is open, with its cause. Work goes on with all of them.
 - **Release run.** `make release` ran from a clean clone of `d678469`
   (`runs/release-01`). Every check outside the routes passed (CI checks,
   coverage 90.9%, netlist smoke test, four-state run, full-length run,
-  pins); the release fails on clk_eth of the committed seed (113.95 MHz)
-  and on the hold check's assumed skew, and its third seed was stopped
-  unrouted to end within the session. The committed seed's crossing check
-  failed once, on the clk_rx reset synchronizer, which `bd55002` now holds
-  in the Ethernet synchronizer rectangle.
+  pins); the release fails on clk_eth of every seed (113.22 to 114.60
+  MHz), clk_dp on seeds 2 and 4, the hold check's assumed skew and the
+  crossing check, and its third seed was stopped unrouted to end within
+  the session. The crossing check failed once per seed, each time on a
+  synchronizer pair pulled apart: the clk_rx reset synchronizer on seed 1
+  (now held in the Ethernet synchronizer rectangle, `bd55002`), two stream
+  settings bits on seed 2 and the status FIFO's reset synchronizer on
+  seed 4.
 - **Equivalent planted fault.** M03 (the phase of PLL A's outputs) survives
   every check and is listed as equivalent, because every crossing from
   adc_clk is a Gray-pointer FIFO.
