@@ -477,11 +477,17 @@ class Design:
         if not attributes.get("ECP5_IS_GLOBAL"):
             raise CheckError("clock_not_global", f"clock {name} of {cell} is not on a primary clock net, "
                              "so its skew is not bounded")
+        return self.clock_tree(bit).arrival(sink_wire(self.cells[cell], cell, port))
+
+    def clock_tree(self, bit):
+        """Routed tree of one clock net, read once."""
         if bit not in self.trees:
-            if "ROUTING" not in attributes:
+            name = self.net_name.get(bit, str(bit))
+            routing = self.net_attributes.get(bit, {}).get("ROUTING")
+            if not routing:
                 raise CheckError("missing_delay", f"clock {name} has no ROUTING in the routed design")
-            self.trees[bit] = ClockTree(name, attributes["ROUTING"], self.database)
-        return self.trees[bit].arrival(sink_wire(self.cells[cell], cell, port))
+            self.trees[bit] = ClockTree(name, routing, self.database)
+        return self.trees[bit]
 
     def clock_skew(self, late, early):
         """Bound on how much later the clock reaches pin late than pin early,

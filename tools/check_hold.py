@@ -48,12 +48,8 @@ class Figures:
             raise CheckError("unparsed", f"pip class {pip_class} not understood")
 
     def pip(self, pip_class):
-        if pip_class is None or pip_class not in self.pips:
-            return None
-        try:
-            return min(self.pips[pip_class]["delay"]) / 1000.0
-        except (KeyError, TypeError, ValueError):
-            raise CheckError("unparsed", f"pip class {pip_class} not understood")
+        figure = self.pip_range(pip_class)
+        return figure[0] if figure else None
 
     def entries(self, variant):
         if variant not in self.cells:
@@ -409,14 +405,7 @@ class HoldCheck:
             wire = f"{tile}/J{clock_port}_MULT18"
         else:
             wire = crossings.sink_wire(cell, name, clock_port)
-        bit = design.net(name, clock_port)
-        if bit not in design.trees:
-            routing = design.net_attributes.get(bit, {}).get("ROUTING")
-            if not routing:
-                raise CheckError("missing_delay", f"clock {clock_label(design, bit)} has no ROUTING in the routed "
-                                 "design")
-            design.trees[bit] = crossings.ClockTree(design.net_name.get(bit, str(bit)), routing, design.database)
-        return design.trees[bit].path(wire)
+        return design.clock_tree(design.net(name, clock_port)).path(wire)
 
     def pair_skew(self, launch, capture):
         """How much later the clock can reach the capture pin than the launch
