@@ -150,11 +150,24 @@ module scanner
     endcase
   end
 
+  // Decoded copies of the item's kind, registered beside it, select the
+  // compare's operands without a decode in front of the carry chain.
+  logic item_cell, item_cell_first, item_next, data_cell;
+
   always_ff @(posedge clk) begin
-    if (rst)
-      item.kind <= ITEM_IDLE;
-    else
-      item.kind <= tag_data.kind;
+    if (rst) begin
+      item.kind       <= ITEM_IDLE;
+      item_cell       <= 1'b0;
+      item_cell_first <= 1'b0;
+      item_next       <= 1'b0;
+      data_cell       <= 1'b0;
+    end else begin
+      item.kind       <= tag_data.kind;
+      item_cell       <= tag_data.kind == ITEM_CELL;
+      item_cell_first <= tag_data.kind == ITEM_CELL && tag_data.timing == '0;
+      item_next       <= tag_data.kind == ITEM_NEXT;
+      data_cell       <= tag_read.kind == ITEM_CELL;
+    end
     item.sequence_id <= tag_data.sequence_id;
     item.timing      <= tag_data.timing;
     value            <= fresh;
@@ -180,14 +193,14 @@ module scanner
   always_comb begin
     next_previous = previous[0];
     next_first    = first_value[0];
-    if (item.kind == ITEM_CELL) begin
+    if (item_cell) begin
       next_previous = value;
-      if (item.timing == '0) next_first = value;
-    end else if (item.kind == ITEM_NEXT) begin
+      if (item_cell_first) next_first = value;
+    end else if (item_next) begin
       next_previous = previous[1];
       next_first    = first_value[1];
     end
-    next_operand = tag_data.kind == ITEM_CELL ? fresh : next_first;
+    next_operand = data_cell ? fresh : next_first;
   end
 
   always_ff @(posedge clk) greater <= next_operand > next_previous;
@@ -262,6 +275,10 @@ module scanner
   always @(posedge clk) begin
     if (!rst && visit_done && visit_final && state != ITEM_IDLE)
       $error("scanner %0d: visit retired before the previous scan finished", RASTER);
+    if (!rst && (item_cell != (item.kind == ITEM_CELL) || item_next != (item.kind == ITEM_NEXT)
+                 || item_cell_first != (item.kind == ITEM_CELL && item.timing == '0)
+                 || data_cell != (tag_data.kind == ITEM_CELL)))
+      $error("scanner %0d: a decoded item flag disagrees with the item", RASTER);
   end
 `endif
 

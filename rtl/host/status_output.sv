@@ -74,10 +74,16 @@ module status_output
     end
   end
 
+  // A word is popped with its last byte. That byte is never the first of a
+  // packet, so the pop needs neither the start rule nor the decode of the
+  // byte index: a registered flag marks the last byte, and the FIFO's fetch
+  // sees only registers through one gate.
+  logic last_byte;
+
   assign started      = word_index != '0 || byte_index != '0;
   assign status_valid = !rst_eth && word_valid && (started || (whole && settled));
   assign accept       = status_valid && status_ready;
-  assign pop          = accept && byte_index == 2'd3;
+  assign pop          = last_byte && !rst_eth && word_valid && status_ready;
   assign status_last  = word_index == 4'(PACKET_WORDS - 1) && byte_index == 2'd3;
 
   // send the most significant byte first
@@ -88,11 +94,19 @@ module status_output
     if (rst_eth) begin
       word_index <= '0;
       byte_index <= '0;
+      last_byte  <= 1'b0;
     end else if (accept) begin
       byte_index <= byte_index + 2'd1;
+      last_byte  <= byte_index == 2'd2;
       if (status_last) word_index <= '0;
       else if (pop)    word_index <= word_index + 4'd1;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_eth)
+    if (!rst_eth && (last_byte != (byte_index == 2'd3) || pop != (accept && byte_index == 2'd3)))
+      $error("status_output: the last-byte flag or the pop disagrees with the byte index");
+`endif
 
 endmodule
