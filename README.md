@@ -241,8 +241,8 @@ Each item is open, with its cause. Work goes on with all of them.
   coverage 90.9%, netlist smoke test, four-state run, full-length run,
   pins); the release fails on clk_eth of every seed (113.22 to 114.60
   MHz), clk_dp on seeds 2 and 4, the hold check's assumed skew and the
-  crossing check, and its third seed was stopped unrouted to end within
-  the session. The crossing check failed once per seed, each time on a
+  crossing check, and its third seed was stopped unrouted after 82
+  minutes of routing with 74,000 arcs left. The crossing check failed once per seed, each time on a
   synchronizer pair pulled apart: the clk_rx reset synchronizer on seed 1
   (now held in the Ethernet synchronizer rectangle, `bd55002`), two stream
   settings bits on seed 2 and the status FIFO's reset synchronizer on
