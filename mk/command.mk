@@ -2,13 +2,13 @@
 
 COMMAND_DIR    := $(BUILD)/command
 COMMAND_FILES  := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/common/sync_bits.sv \
-                  rtl/common/pulse_sync.sv rtl/common/dual_port_ram.sv $(shell cat rtl/host/sources.f)
+                  rtl/common/pulse_sync.sv rtl/eth/dp16kd_cell.sv rtl/common/dual_port_ram.sv $(shell cat rtl/host/sources.f)
 COMMAND_TB     := rtl/common/reset_sync.sv rtl/top/clock_supervisor.sv tb/unit/command/tb_command.sv
 COMMAND_DEVICE := --85k --package CABGA554 --speed 7
 COMMAND_SEED   ?= 1
 
-# time clk_eth at 160 MHz and clk_ref at 33 MHz, above their 125 and 25 MHz
-COMMAND_PERIOD_ETH := 6.25
+# time each clock a third faster than it runs
+COMMAND_PERIOD_ETH := 6.0
 COMMAND_PERIOD_REF := 30.0
 
 .PHONY: command-lint command-test command-selftest ooc-command
@@ -57,26 +57,29 @@ command-selftest: $(COMMAND_DIR)/obj/tb
 	@grep -E "^command: (FAIL|[0-9]+ passed)" $(COMMAND_DIR)/selftest.log
 	@echo "command-selftest: the bad expectation was caught"
 
-# The dwell table must map to one block RAM. The ports of the engine stay
+COMMAND_OOC_DIR = $(COMMAND_DIR)/ooc/seed$(COMMAND_SEED)
+
+# The dwell table and the two halves of the operation buffer must take three
+# block RAMs, no more. The ports of the engine stay
 # pins, so the out-of-context run sees every path. The routed design also
 # goes through the crossing check, which must find both register buses.
 ooc-command:
-	@mkdir -p $(COMMAND_DIR)/ooc
+	@mkdir -p $(COMMAND_OOC_DIR)
 	@echo "ooc-command: synth_ecp5 of command_engine"
-	yosys -q -l $(COMMAND_DIR)/ooc/synth.log -p "read_slang -DSYNTHESIS $(COMMAND_FILES) $(ECP5_CELLS) --top command_engine; \
-	    synth_ecp5 -top command_engine; stat; write_json $(COMMAND_DIR)/ooc/command_engine.json" > /dev/null
-	python3 tools/synth_summary.py $(COMMAND_DIR)/ooc/synth.log
-	@test "$$(awk '$$2 == "DP16KD" {wide = $$1} $$2 == "PDPW16KD" {pseudo = $$1} END {print wide + pseudo}' $(COMMAND_DIR)/ooc/synth.log)" = 1 \
-	    || { echo "ooc-command: the dwell table does not map to one block RAM"; exit 1; }
+	yosys -q -l $(COMMAND_OOC_DIR)/synth.log -p "read_slang -DSYNTHESIS $(COMMAND_FILES) $(ECP5_CELLS) --top command_engine; \
+	    synth_ecp5 -top command_engine; stat; write_json $(COMMAND_OOC_DIR)/command_engine.json" > /dev/null
+	python3 tools/synth_summary.py $(COMMAND_OOC_DIR)/synth.log
+	@test "$$(awk '$$2 == "DP16KD" {wide = $$1} $$2 == "PDPW16KD" {pseudo = $$1} END {print wide + pseudo}' $(COMMAND_OOC_DIR)/synth.log)" = 3 \
+	    || { echo "ooc-command: the dwell table and the operation buffer do not map to three block RAMs"; exit 1; }
 	printf 'create_clock -period $(COMMAND_PERIOD_ETH) -name clk_eth [get_nets clk_eth]\ncreate_clock -period $(COMMAND_PERIOD_REF) -name clk_ref [get_nets clk_ref]\n' \
-	    > $(COMMAND_DIR)/ooc/clocks.sdc
+	    > $(COMMAND_OOC_DIR)/clocks.sdc
 	@echo "ooc-command: nextpnr-ecp5, clk_eth $(COMMAND_PERIOD_ETH) ns, clk_ref $(COMMAND_PERIOD_REF) ns, seed $(COMMAND_SEED)"
 	nextpnr-ecp5 $(COMMAND_DEVICE) --out-of-context --threads 1 --seed $(COMMAND_SEED) \
-	    --json $(COMMAND_DIR)/ooc/command_engine.json --sdc $(COMMAND_DIR)/ooc/clocks.sdc \
-	    --write $(COMMAND_DIR)/ooc/routed.json --report $(COMMAND_DIR)/ooc/report.json --detailed-timing-report \
-	    --log $(COMMAND_DIR)/ooc/pnr.log > /dev/null 2>&1 || true
-	python3 tools/pnr_summary.py $(COMMAND_DIR)/ooc/pnr.log
-	python3 tools/check_crossings.py --routed $(COMMAND_DIR)/ooc/routed.json --report $(COMMAND_DIR)/ooc/report.json \
-	    | tee $(COMMAND_DIR)/ooc/crossings.log
-	@test "$$(grep -c -E '^PASS held bus .*register (requests|answers)' $(COMMAND_DIR)/ooc/crossings.log)" = 2 \
+	    --json $(COMMAND_OOC_DIR)/command_engine.json --sdc $(COMMAND_OOC_DIR)/clocks.sdc \
+	    --write $(COMMAND_OOC_DIR)/routed.json --report $(COMMAND_OOC_DIR)/report.json --detailed-timing-report \
+	    --log $(COMMAND_OOC_DIR)/pnr.log > /dev/null 2>&1 || true
+	python3 tools/pnr_summary.py $(COMMAND_OOC_DIR)/pnr.log
+	python3 tools/check_crossings.py --routed $(COMMAND_OOC_DIR)/routed.json --report $(COMMAND_OOC_DIR)/report.json \
+	    | tee $(COMMAND_OOC_DIR)/crossings.log
+	@test "$$(grep -c -E '^PASS held bus .*register (requests|answers)' $(COMMAND_OOC_DIR)/crossings.log)" = 2 \
 	    || { echo "ooc-command: the crossing check did not find both register buses"; exit 1; }

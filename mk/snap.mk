@@ -4,6 +4,7 @@ SNAP_DIR    := $(BUILD)/snap
 SNAP_TB     := tb/unit/snapshot_smoke
 SNAP_FILES  := rtl/common/scanner_pkg.sv rtl/host/command_pkg.sv rtl/common/sync_bits.sv \
                rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/cdc_fifo.sv \
+               rtl/eth/dp16kd_cell.sv rtl/common/dual_port_ram.sv \
                $(shell cat rtl/snap/sources.f)
 SNAP_MODELS := sim/ecp5/ODDRX1F.sv
 SNAP_DEVICE := --85k --package CABGA554 --speed 7
@@ -92,21 +93,23 @@ snap-pins-selftest: $(SNAP_DIR)/pins/snapshot.json $(SNAP_DIR)/pins/snapshot.lpf
 	    || { cat $(SNAP_DIR)/pins/planted_check.log; echo "snap-pins-selftest: failed for another reason"; exit 1; }
 	@echo "snap-pins-selftest: the fabric register was caught"
 
+SNAP_OOC_DIR = $(SNAP_DIR)/ooc/seed$(SNAP_SEED)
+
 # nextpnr places the I/O cells only on package pins, so the out-of-context
 # netlist loses the pads and the clock cell, and its I/O registers stay in
 # the fabric, where the paths into them are timed like any other.
 ooc-snapshot:
-	@mkdir -p $(SNAP_DIR)/ooc
+	@mkdir -p $(SNAP_OOC_DIR)
 	@echo "ooc-snapshot: synth_ecp5"
-	yosys -q -l $(SNAP_DIR)/ooc/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	yosys -q -l $(SNAP_OOC_DIR)/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
 	    read_slang -DSYNTHESIS $(SNAP_FILES) --top snapshot; synth_ecp5 -top snapshot; stat; \
 	    delete t:TRELLIS_IO t:ODDRX1F; setattr -unset syn_useioff; setundef -undriven -zero; \
-	    write_json $(SNAP_DIR)/ooc/snapshot.json" > /dev/null
-	$(PYTHON) tools/synth_summary.py $(SNAP_DIR)/ooc/synth.log
+	    write_json $(SNAP_OOC_DIR)/snapshot.json" > /dev/null
+	$(PYTHON) tools/synth_summary.py $(SNAP_OOC_DIR)/synth.log
 	printf 'create_clock -period $(SNAP_PERIOD_DP) -name clk_dp [get_nets clk_dp]\ncreate_clock -period $(SNAP_PERIOD_SRAM) -name clk_sram [get_nets clk_sram]\ncreate_clock -period $(SNAP_PERIOD_ETH) -name clk_eth [get_nets clk_eth]\ncreate_clock -period $(SNAP_PERIOD_REF) -name clk_ref [get_nets clk_ref]\n' \
-	    > $(SNAP_DIR)/ooc/clocks.sdc
+	    > $(SNAP_OOC_DIR)/clocks.sdc
 	@echo "ooc-snapshot: nextpnr-ecp5, clk_dp $(SNAP_PERIOD_DP) ns, clk_sram $(SNAP_PERIOD_SRAM) ns, clk_eth $(SNAP_PERIOD_ETH) ns, seed $(SNAP_SEED)"
 	-nextpnr-ecp5 $(SNAP_DEVICE) --out-of-context --threads 1 --seed $(SNAP_SEED) \
-	    --json $(SNAP_DIR)/ooc/snapshot.json --sdc $(SNAP_DIR)/ooc/clocks.sdc \
-	    --log $(SNAP_DIR)/ooc/pnr.log > /dev/null 2>&1
-	$(PYTHON) tools/pnr_summary.py $(SNAP_DIR)/ooc/pnr.log
+	    --json $(SNAP_OOC_DIR)/snapshot.json --sdc $(SNAP_OOC_DIR)/clocks.sdc \
+	    --log $(SNAP_OOC_DIR)/pnr.log > /dev/null 2>&1
+	$(PYTHON) tools/pnr_summary.py $(SNAP_OOC_DIR)/pnr.log
