@@ -36,13 +36,10 @@ module readback_packets
     .rst_out (fill_reset)
   );
 
-  // two packet slots of 256 words
-  (* ram_style = "block", no_rw_check *)
-  logic [WORD_BITS-1:0] slots [2 * PACKET_WORDS];
-
   packet_header_t slot_header [2];
+  logic [10:0]    slot_bytes [2];
   logic [1:0]     slot_full;
-  logic           fill_slot, send_slot;
+  logic           fill_slot, send_slot, fill_full, send_full;
 
   // Fill a free slot from one header and its words. A word with no header
   // is dropped, and a new header restarts the slot.
@@ -53,15 +50,17 @@ module readback_packets
 
   assign entry_header = entry[$bits(packet_header_t)-1:0];
   assign is_header    = entry[ENTRY_HEADER];
-  assign entry_ready  = !fill_reset && (!is_header || !slot_full[fill_slot]);
+  assign entry_ready  = !fill_reset && (!is_header || !fill_full);
   assign fill_start   = entry_valid && entry_ready && is_header;
   assign fill_store   = entry_valid && entry_ready && !is_header && filling;
 
+  // Count the bytes of each packet as its header is stored, so the send
+  // side loads its count with no adder.
   always_ff @(posedge clk_eth)
-    if (fill_store) slots[{fill_slot, fill_index}] <= entry[WORD_BITS-1:0];
-
-  always_ff @(posedge clk_eth)
-    if (fill_start) slot_header[fill_slot] <= entry_header;
+    if (fill_start) begin
+      slot_header[fill_slot] <= entry_header;
+      slot_bytes[fill_slot]  <= 11'(HEADER_BYTES) + (11'(entry_header.words) << 2) + 11'(entry_header.words);
+    end
 
   always_ff @(posedge clk_eth) begin
     if (fill_reset) begin
@@ -80,26 +79,55 @@ module readback_packets
     end
   end
 
+  // Write each word a cycle after it leaves the FIFO, so the FIFO's read
+  // register need not sit beside the block RAM. A slot is read no sooner
+  // than two cycles after its last word is taken.
+  logic                 store_write;
+  logic [8:0]           store_address;
+  logic [WORD_BITS-1:0] store_word;
+
+  always_ff @(posedge clk_eth) begin
+    store_write   <= fill_store;
+    store_address <= {fill_slot, fill_index};
+    store_word    <= entry[WORD_BITS-1:0];
+  end
+
   // commit and free the slots
-  logic send_done;
+  logic       send_done, fill_slot_next, send_slot_next;
+  logic [1:0] slot_full_next;
 
   assign fill_done = fill_store && fill_one;
   assign send_done = snap_valid && snap_ready && snap_last;
 
+  always_comb begin
+    slot_full_next = slot_full;
+    fill_slot_next = fill_slot;
+    send_slot_next = send_slot;
+    if (fill_done) begin
+      slot_full_next[fill_slot] = 1'b1;
+      fill_slot_next            = !fill_slot;
+    end
+    if (send_done) begin
+      slot_full_next[send_slot] = 1'b0;
+      send_slot_next            = !send_slot;
+    end
+  end
+
+  // Keep the full flags of the fill and send slots in registers of their
+  // own, so no slot select sits in front of the FIFO read or the shift load.
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
       slot_full <= '0;
       fill_slot <= 1'b0;
       send_slot <= 1'b0;
+      fill_full <= 1'b0;
+      send_full <= 1'b0;
     end else begin
-      if (fill_done) begin
-        slot_full[fill_slot] <= 1'b1;
-        fill_slot            <= !fill_slot;
-      end
-      if (send_done) begin
-        slot_full[send_slot] <= 1'b0;
-        send_slot            <= !send_slot;
-      end
+      slot_full <= slot_full_next;
+      fill_slot <= fill_slot_next;
+      send_slot <= send_slot_next;
+      fill_full <= slot_full_next[fill_slot_next];
+      send_full <= slot_full_next[send_slot_next];
     end
   end
 
@@ -116,6 +144,7 @@ module readback_packets
   logic                 sending;
   logic [127:0]         shift;
   logic [3:0]           chunk_left;
+  logic                 chunk_end;
   logic [10:0]          bytes_left;
   logic [7:0]           fetch_index;
   logic [WORD_BITS-1:0] fetched;
@@ -125,14 +154,20 @@ module readback_packets
   assign snap_valid  = sending;
   assign snap_data   = shift[127:120];
 
-  // Register the RAM output once more, because its clock-to-output time
-  // takes most of a clk_eth period. Five bytes per word leave time for it.
-  logic [WORD_BITS-1:0] fetched_ram;
-
-  always_ff @(posedge clk_eth) begin
-    if (fetch) fetched_ram <= slots[{send_slot, fetch_index}];
-    fetched <= fetched_ram;
-  end
+  // Read the two packet slots of 256 words through the block RAM's output
+  // register, because the bare output takes about 5 ns from the clock. A
+  // word is fetched two edges before it is needed, and five bytes per word
+  // leave time for that.
+  dual_port_ram #(.ADDR_BITS(9), .DATA_BITS(WORD_BITS)) slots (
+    .write_clk  (clk_eth),
+    .write_en   (store_write),
+    .write_addr (store_address),
+    .write_data (store_word),
+    .read_clk   (clk_eth),
+    .read_en    (fetch),
+    .read_addr  ({send_slot, fetch_index}),
+    .read_data  (fetched)
+  );
 
   always_ff @(posedge clk_eth) begin
     fetch <= 1'b0;
@@ -140,14 +175,15 @@ module readback_packets
     if (rst_eth) begin
       sending <= 1'b0;
     end else if (!sending) begin
-      if (slot_full[send_slot]) begin
+      if (send_full) begin
         sending     <= 1'b1;
         shift       <= {MAGIC, VERSION, TYPE_SNAPSHOT, 32'd0, 11'd0, send_header.address,
                         7'd0, send_header.words, 15'd0, send_header.last};
         chunk_left  <= 4'(HEADER_BYTES);
-        bytes_left  <= 11'(HEADER_BYTES) + (11'(send_header.words) << 2) + 11'(send_header.words);
+        chunk_end   <= 1'b0;
+        bytes_left  <= slot_bytes[send_slot];
         snap_last   <= 1'b0;
-        snap_length <= 16'(HEADER_BYTES) + (16'(send_header.words) << 2) + 16'(send_header.words);
+        snap_length <= 16'(slot_bytes[send_slot]);
         fetch_index <= '0;
         fetch       <= 1'b1;
       end
@@ -157,14 +193,16 @@ module readback_packets
         snap_last  <= bytes_left == 11'd2;
         if (snap_last) begin
           sending <= 1'b0;
-        end else if (chunk_left == 4'd1) begin
+        end else if (chunk_end) begin
           shift       <= {4'd0, fetched, 88'd0};
           chunk_left  <= 4'd5;
+          chunk_end   <= 1'b0;
           fetch_index <= fetch_index + 1'b1;
           fetch       <= 1'b1;
         end else begin
           shift      <= shift << 8;
           chunk_left <= chunk_left - 1'b1;
+          chunk_end  <= chunk_left == 4'd2;
         end
       end
     end
