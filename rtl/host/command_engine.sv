@@ -335,10 +335,15 @@ module command_engine
   logic [12:0]         ops_received;
   logic [15:0]         executed_length;
   logic [15:0]         last_op;
-  logic [SESSIONS-1:0] nonce_match, session_match, owner_match, owner;
+  logic [SESSIONS-1:0] nonce_match, owner;
+  logic [SESSIONS-1:0][3:0] nonce_bytes, session_bytes, owner_bytes;
   logic                malformed;
   logic [15:0]         closed_last;
   logic                closed_ok;
+
+  function automatic logic [3:0] byte_matches(input logic [31:0] left, input logic [31:0] right);
+    for (int part = 0; part < 4; part++) byte_matches[part] = left[8*part +: 8] == right[8*part +: 8];
+  endfunction
 
   // final number and outcome of the matching older session
   always_comb begin
@@ -356,7 +361,7 @@ module command_engine
   logic             cache_half, all_ok, bus_used;
   logic [6:0]       cache_count;
   logic [15:0]      cache_length;
-  logic [5:0]       op_index;
+  logic [5:0]       op_index, op_fetch;
   logic [2:0]       reset_request;
 
   // registers served in clk_eth, all others go over the bus
@@ -397,6 +402,7 @@ module command_engine
   endfunction
 
   target_t          op_target;
+  logic             op_on_bus;
   logic             op_kind;
   logic [15:0]      op_address;
   logic [31:0]      op_data, result_data;
@@ -416,7 +422,7 @@ module command_engine
   logic [15:0]  send_remaining;
   logic         word_end, final_byte;
 
-  assign op_read_address = state == ENGINE_SEND ? {cache_half, send_fetch} : {!cache_half, op_index};
+  assign op_read_address = state == ENGINE_SEND ? {cache_half, send_fetch} : {!cache_half, op_fetch};
 
   assign answer_valid = state == ENGINE_SEND;
   assign answer_data  = send_word[63:56];
@@ -427,10 +433,9 @@ module command_engine
   // words follow from the stored half, fetched one word ahead. The end of a
   // word and the last byte are flagged a byte ahead, and no answer is
   // shorter than 13 bytes.
-  task automatic start_answer(input logic opened, input logic [63:0] header_low, input logic [15:0] bytes);
+  task automatic start_answer(input logic [63:0] header_low, input logic [15:0] bytes);
     answer_header_low <= header_low;
     answer_length     <= bytes;
-    send_word         <= {MAGIC, VERSION, opened ? TYPE_OPENED : TYPE_ANSWER, word};
     send_byte         <= '0;
     send_in_ops       <= 1'b0;
     send_fetch        <= '0;
@@ -444,6 +449,19 @@ module command_engine
                                                  input logic [7:0] flags, input logic [15:0] final_number);
     return {number, operations, status, flags, final_number};
   endfunction
+
+  // Load the first half of the header whenever no answer is being sent, so
+  // no outcome sits in front of the shift register's enable. Only an open
+  // that was not dropped answers with TYPE_OPENED.
+  always_ff @(posedge clk_eth) begin
+    if (state != ENGINE_SEND) begin
+      send_word <= {MAGIC, VERSION, is_open && !drop ? TYPE_OPENED : TYPE_ANSWER, word};
+    end else if (answer_ready && !eth_in_reset) begin
+      if (!word_end)         send_word <= send_word << 8;
+      else if (!send_in_ops) send_word <= answer_header_low;
+      else                   send_word <= {7'd0, op_read_data[51], 5'd0, op_read_data[50:48], op_read_data[47:0]};
+    end
+  end
 
   // Skip session 0 at the wrap, because 0 marks a refused open.
   always_ff @(posedge clk_eth)
@@ -549,12 +567,15 @@ module command_engine
           last_op         <= count - 16'd1;
           is_next     <= number == next_last;
           is_repeat   <= number == last && last != 16'd0;
+
+          // compare the session table byte by byte
           for (int entry = 0; entry < SESSIONS; entry++) begin
-            nonce_match[entry]   <= table_valid[entry] && table_nonce[entry] == word;
-            session_match[entry] <= table_valid[entry] && table_session[entry] == word;
-            owner_match[entry]   <= table_nonce[entry] == request_nonce;
+            nonce_bytes[entry]   <= byte_matches(table_nonce[entry], word);
+            session_bytes[entry] <= byte_matches(table_session[entry], word);
+            owner_bytes[entry]   <= byte_matches(table_nonce[entry], request_nonce);
           end
-          state <= ENGINE_OWNER;
+          op_fetch <= '0;
+          state    <= ENGINE_OWNER;
         end
 
         // A request belongs to a session only when its number and its nonce
@@ -562,7 +583,10 @@ module command_engine
         // new session that happens to reuse the number. Combine the flags a
         // cycle ahead of the ranking to keep it shallow.
         ENGINE_OWNER: begin
-          owner     <= session_match & owner_match;
+          for (int entry = 0; entry < SESSIONS; entry++) begin
+            nonce_match[entry] <= table_valid[entry] && &nonce_bytes[entry];
+            owner[entry]       <= table_valid[entry] && &session_bytes[entry] && &owner_bytes[entry];
+          end
           malformed <= !length_ok || !count_ok || ops_received != count[12:0];
           state     <= ENGINE_CLASSIFY;
         end
@@ -602,10 +626,10 @@ module command_engine
             end
 
             // a repeated open of the current session changes nothing
-            OUTCOME_OPEN_CURRENT: start_answer(1'b1, {sessions, 8'd0, 24'd0}, 16'd13);
+            OUTCOME_OPEN_CURRENT: start_answer({sessions, 8'd0, 24'd0}, 16'd13);
 
             // a delayed open of an earlier session is refused
-            OUTCOME_OPEN_REFUSED: start_answer(1'b1, {32'd0, 8'd1, 24'd0}, 16'd13);
+            OUTCOME_OPEN_REFUSED: start_answer({32'd0, 8'd1, 24'd0}, 16'd13);
 
             OUTCOME_OPEN_NEW: begin
               sessions      <= next_session;
@@ -614,58 +638,70 @@ module command_engine
               table_session <= {table_session[SESSIONS-2:0], next_session};
               table_last    <= {table_last[SESSIONS-2:0], 16'd0};
               table_ok      <= {table_ok[SESSIONS-2:0], 1'b0};
-              start_answer(1'b1, {next_session, 8'd0, 24'd0}, 16'd13);
+              start_answer({next_session, 8'd0, 24'd0}, 16'd13);
             end
 
             OUTCOME_MALFORMED:
-              start_answer(1'b0, request_answer(REQUEST_MALFORMED, 16'd0, 8'd0, 16'd0), 16'd16);
+              start_answer(request_answer(REQUEST_MALFORMED, 16'd0, 8'd0, 16'd0), 16'd16);
 
             // Tell a replaced session its final number and outcome. Flag the
             // number unknown once the session has left the table.
             OUTCOME_CLOSED: begin
               requests_refused <= requests_refused + 32'd1;
-              start_answer(1'b0, request_answer(REQUEST_CLOSED, 16'd0, {7'd0, closed_ok}, closed_last), 16'd16);
+              start_answer(request_answer(REQUEST_CLOSED, 16'd0, {7'd0, closed_ok}, closed_last), 16'd16);
             end
             OUTCOME_CLOSED_UNKNOWN: begin
               requests_refused <= requests_refused + 32'd1;
-              start_answer(1'b0, request_answer(REQUEST_CLOSED, 16'd0, 8'd2, 16'd0), 16'd16);
+              start_answer(request_answer(REQUEST_CLOSED, 16'd0, 8'd2, 16'd0), 16'd16);
             end
 
             OUTCOME_EXECUTE: state <= ENGINE_OP_READ;
 
             OUTCOME_REPLAY:
-              start_answer(1'b0, request_answer(REQUEST_EXECUTED, 16'(cache_count), 8'd0, 16'd0), cache_length);
+              start_answer(request_answer(REQUEST_EXECUTED, 16'(cache_count), 8'd0, 16'd0), cache_length);
 
             default: begin
               requests_refused <= requests_refused + 32'd1;
-              start_answer(1'b0, request_answer(REQUEST_RESYNC, 16'd0, 8'd0, last), 16'd16);
+              start_answer(request_answer(REQUEST_RESYNC, 16'd0, 8'd0, last), 16'd16);
             end
           endcase
         end
 
-        // run the operations in order
+        // Run the operations in order. Each word is read a cycle ahead of
+        // its turn, so the block RAM output only feeds plain registers and
+        // the address is decoded from a register of its own.
         ENGINE_OP_READ: state <= ENGINE_OP_FETCH;
 
-        ENGINE_OP_FETCH: state <= ENGINE_OP_LATCH;
-
-        // Decode the address one cycle ahead, and load the bus fields
-        // whether or not the bus is used.
-        ENGINE_OP_LATCH: begin
+        // load the bus fields whether or not the bus is used
+        ENGINE_OP_FETCH: begin
           op_kind     <= op_read_data[51];
           op_address  <= op_read_data[47:32];
           op_data     <= op_read_data[31:0];
-          op_target   <= target(op_read_data[47:32]);
           bus_address <= op_read_data[47:32];
           bus_data    <= op_read_data[31:0];
           if (op_read_data[51]) bus_kind <= BUS_WRITE;
           else                  bus_kind <= BUS_READ;
-          state       <= ENGINE_OP_EXECUTE;
+          state       <= ENGINE_OP_LATCH;
+        end
+
+        ENGINE_OP_LATCH: begin
+          op_target <= target(op_address);
+          op_on_bus <= target(op_address) == TARGET_BUS;
+          state     <= ENGINE_OP_EXECUTE;
         end
 
         ENGINE_OP_EXECUTE: begin
           result_status <= OP_OK;
           result_data   <= '0;
+          op_fetch      <= op_fetch + 6'd1;
           state         <= ENGINE_OP_WRITE;
+
+          // everything else lives in clk_ref
+          if (op_on_bus) begin
+            bus_request <= 1'b1;
+            bus_used    <= 1'b1;
+            state       <= ENGINE_OP_WAIT;
+          end
 
           case (op_target)
             TARGET_RESET_CONTROL: begin
@@ -718,12 +754,7 @@ module command_engine
               endcase
             end
 
-            // everything else lives in clk_ref
-            default: begin
-              bus_request <= 1'b1;
-              bus_used    <= 1'b1;
-              state       <= ENGINE_OP_WAIT;
-            end
+            default: ;
           endcase
         end
 
@@ -767,7 +798,7 @@ module command_engine
           cache_length  <= executed_length;
           table_last[0] <= number;
           table_ok[0]   <= all_ok;
-          start_answer(1'b0, request_answer(REQUEST_EXECUTED, count, 8'd0, 16'd0), executed_length);
+          start_answer(request_answer(REQUEST_EXECUTED, count, 8'd0, 16'd0), executed_length);
         end
 
         ENGINE_SEND: begin
@@ -780,14 +811,7 @@ module command_engine
             final_byte     <= send_remaining == 16'd2;
             if (word_end) begin
               send_in_ops <= 1'b1;
-              if (!send_in_ops) begin
-                send_word <= answer_header_low;
-              end else begin
-                send_word  <= {7'd0, op_read_data[51], 5'd0, op_read_data[50:48], op_read_data[47:0]};
-                send_fetch <= send_fetch + 6'd1;
-              end
-            end else begin
-              send_word <= send_word << 8;
+              if (send_in_ops) send_fetch <= send_fetch + 6'd1;
             end
             if (final_byte) state <= ENGINE_SENT;
           end
