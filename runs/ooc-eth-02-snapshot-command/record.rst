@@ -5,8 +5,8 @@ These runs timed the clk_eth side of the SRAM snapshot (``make
 ooc-snapshot``) and the command engine (``make ooc-command``) alone, each
 with clk_eth at 6.0 ns (166.7 MHz, a third above 125 MHz). Seeds 1, 2 and 3
 ran side by side with ``SNAP_SEED`` or ``COMMAND_SEED``. The first column
-is ``ce4ee18`` with the make changes of ``259acc4``, the second is
-``37d208a`` for the snapshot and ``772bfb7`` for the command engine.
+is ``ce4ee18`` with the make changes of ``f8d965f``, the second is
+``473209b`` for the snapshot and ``a500544`` for the command engine.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,7 @@ in front of the shift enable of ``send_word`` (seed 2)::
 Checks and what went unchecked
 ------------------------------
 
-These checks passed on ``772bfb7``:
+These checks passed on ``a500544``:
 
 .. list-table::
    :header-rows: 1
