@@ -59,13 +59,16 @@ pack: $(SYNTH_DIR)/scanner_top.json
 	python3 tools/pnr_summary.py --pack $(SYNTH_DIR)/pack.log
 
 # full place and route, one seed; run outside CI
-# The thread count is fixed, so that a rerun of a seed places alike.
+# The thread count is fixed, so that a rerun of a seed places alike. A seed
+# still routing after PNR_LIMIT seconds is stopped, and its log, which then
+# lacks the routed timing, fails the seed.
 PNR_THREADS := 2
+PNR_LIMIT   ?= 9000
 
 pnr: $(SYNTH_DIR)/scanner_top.json flow/floorplan.py flow/pair_synchronizers.py
 	@mkdir -p $(PNR_DIR)/seed$(SEED)
 	@echo "pnr: seed $(SEED)"
-	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --seed $(SEED) --placer static --threads $(PNR_THREADS) \
+	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --seed $(SEED) --placer static --threads $(PNR_THREADS) \
 	    --pre-place $(CURDIR)/flow/floorplan.py --pre-route $(CURDIR)/flow/pair_synchronizers.py \
 	    --textcfg $(PNR_DIR)/seed$(SEED)/scanner_top.config \
 	    --report $(PNR_DIR)/seed$(SEED)/report.json --detailed-timing-report \
