@@ -27,7 +27,7 @@ module ranker
   localparam int FIFO_DEPTH = 16;
   localparam int FIFO_BITS  = $clog2(FIFO_DEPTH);
 
-  // Hold the scanner back while eight entries wait. It has at most four
+  // Hold the scanner back while eight entries wait. It has at most five
   // items in flight, so the queue never overflows.
   localparam int FIFO_LIMIT = 8;
 
@@ -51,7 +51,6 @@ module ranker
   logic [FIFO_BITS:0]   fifo_count;
   logic                 push, pop;
   entry_t               push_entry, head;
-  logic                 drop;
 
   assign push                         = candidate_valid;
   assign push_entry.close             = candidate_close;
@@ -59,7 +58,6 @@ module ranker
   assign push_entry.peak.sequence_id  = candidate_sequence;
   assign push_entry.peak.timing       = candidate_timing;
   assign head                         = fifo[fifo_read];
-  assign drop                         = head.close && head.peak.sequence_id != 2'd3;
   assign ranker_ready                 = fifo_count < (FIFO_BITS+1)'(FIFO_LIMIT);
 
   always_ff @(posedge clk) begin
@@ -88,9 +86,7 @@ module ranker
 
   // Insert by carrying the candidate down the eight slots, one slot per
   // clock, and swapping it with every slot it beats. The displaced peak
-  // carries on, so the slots stay sorted, best first. Slots are read one
-  // clock ahead of the comparison into a register, and a slot is never read
-  // in the clock it is written.
+  // carries on, so the slots stay sorted, best first.
   typedef enum logic [1:0] {
     RANK_IDLE,
     RANK_INSERT,
@@ -102,34 +98,58 @@ module ranker
   logic [2:0]        slot_address;
   logic [PEAKS-1:0]  occupied;
   peak_t             carry;
-  logic              carry_valid;
+  logic              carry_valid, carry_close, loaded, load, drop;
   peak_t             slot [PEAKS];
-  peak_t             slot_read;
-  logic              slot_occupied, better;
+  peak_t             slot_ahead, slot_read;
+  logic              ahead_occupied, slot_occupied;
+  logic              wins_hold, wins_swap, better;
   logic              slot_write;
   logic [2:0]        slot_write_address;
   peak_t             slot_write_data;
   logic              writing;
   logic [31:0]       write_data;
 
-  // An empty slot reads as zero, which every real peak beats because its
-  // value is above zero. The carry is invalid outside an insertion.
-  assign pop          = state == RANK_IDLE && fifo_count != '0;
-  assign slot_address = state == RANK_IDLE   ? 3'd0
-                      : state == RANK_OUTPUT ? 3'(index - 4'd2) : 3'(index + 4'd1);
-  assign better       = carry_valid && rank_key(carry) > rank_key(slot_read);
+  // The queue head is copied into the carry a clock before its pop, so the
+  // first compare of an insertion starts at a register. A candidate that
+  // reaches an empty queue, or follows a drop or a close, therefore waits
+  // one clock longer.
+  assign load = state == RANK_IDLE && !loaded || state == RANK_INSERT && index == 4'(PEAKS - 1);
+  assign pop  = state == RANK_IDLE && loaded;
+  assign drop = carry_close && carry.sequence_id != 2'd3;
 
-  // Write the slot one clock late to keep the comparison off the RAM write
-  // port. It is read again no earlier than the next insertion.
+  // read each slot two clocks ahead of its compare
+  always_comb begin
+    case (state)
+      RANK_IDLE:   slot_address = pop ? 3'd1 : 3'd0;
+      RANK_INSERT: slot_address = index == 4'(PEAKS - 1) ? 3'd0 : 3'(index + 4'd2);
+      default:     slot_address = 3'(index - 4'd1);
+    endcase
+  end
+
+  // Write the slot one clock late to keep the compare off the RAM write
+  // port. No write reaches the slot being read, and an empty slot reads as
+  // zero, which every real peak beats because its value is above zero.
   always_ff @(posedge clk) begin
     slot_write         <= better;
     slot_write_address <= index[2:0];
     slot_write_data    <= carry;
     if (slot_write)
       slot[slot_write_address] <= slot_write_data;
-    slot_read     <= occupied[slot_address] ? slot[slot_address] : '0;
-    slot_occupied <= occupied[slot_address];
+    slot_ahead     <= occupied[slot_address] ? slot[slot_address] : '0;
+    ahead_occupied <= occupied[slot_address];
+    slot_read      <= slot_ahead;
+    slot_occupied  <= ahead_occupied;
   end
+
+  // Compare the next slot a clock early with both carries it can meet, the
+  // carry kept and the slot that a swap would take. The swap of this clock
+  // picks one, so no compare lies between the carry and its enables.
+  always_ff @(posedge clk) begin
+    wins_hold <= rank_key(carry) > rank_key(slot_ahead);
+    wins_swap <= rank_key(slot_read) > rank_key(slot_ahead);
+  end
+
+  assign better = carry_valid && (slot_write ? wins_swap : wins_hold);
 
   // register the release twice, it comes from across the die
   logic release_near, release_pending;
@@ -159,7 +179,7 @@ module ranker
           if (pop) begin
             if (drop)
               occupied <= '0;
-            else if (head.close)
+            else if (carry_close)
               state <= RANK_OUTPUT;
             else
               state <= RANK_INSERT;
@@ -186,15 +206,30 @@ module ranker
       index <= '0;
     else
       index <= index + 1'b1;
-    if (state == RANK_IDLE) begin
+    // The peak pushed out of the last slot is dropped, so the carry is
+    // free for the next head while the last slot is written.
+    if (load) begin
       carry       <= head.peak;
-      carry_valid <= pop && !head.close;
+      carry_close <= head.close;
     end else if (better) begin
       carry       <= slot_read;
-      carry_valid <= slot_occupied;
-    end else if (state == RANK_INSERT && index == 4'(PEAKS - 1)) begin
-      carry_valid <= 1'b0;
     end
+    if (state == RANK_IDLE)
+      carry_valid <= pop && !carry_close;
+    else if (load)
+      carry_valid <= 1'b0;
+    else if (better)
+      carry_valid <= slot_occupied;
+  end
+
+  // track whether the carry holds the queue head
+  always_ff @(posedge clk) begin
+    if (rst)
+      loaded <= 1'b0;
+    else if (load)
+      loaded <= fifo_count != '0;
+    else if (pop)
+      loaded <= 1'b0;
   end
 
   // Hold the finished interval in a block RAM so that the slots are free
@@ -226,7 +261,9 @@ module ranker
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst && pop && head.close && !drop && result_full)
+    if (!rst && pop && (carry != head.peak || carry_close != head.close))
+      $error("ranker %0d: carry differs from the queue head at its pop", RASTER);
+    if (!rst && pop && carry_close && !drop && result_full)
       $error("ranker %0d: interval finished before the last report took its results", RASTER);
     if (!rst && push && fifo_count == (FIFO_BITS+1)'(FIFO_DEPTH))
       $error("ranker %0d: candidate queue overflow", RASTER);

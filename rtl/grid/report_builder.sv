@@ -85,6 +85,8 @@ module report_builder
 
   // Mark a raster taken when it is released and forget the mark once its
   // full flag has dropped, so a stale flag never starts a second report.
+  // all_ready is registered from the next values of both flags, because
+  // the flags of the tiles are spread over the die.
   logic [NUM_RASTERS-1:0] full_near, full_seen, taken;
   logic                   all_ready;
 
@@ -93,14 +95,14 @@ module report_builder
       full_near <= '0;
       full_seen <= '0;
       taken     <= '0;
+      all_ready <= 1'b0;
     end else begin
       full_near <= result_full;
       full_seen <= full_near;
       taken     <= (taken & full_seen) | release_result;
+      all_ready <= &(full_near & ~((taken & full_seen) | release_result));
     end
   end
-
-  assign all_ready = &(full_seen & ~taken);
 
   // issue one word per clock while the output FIFO has room
   typedef enum logic [1:0] {
@@ -374,6 +376,8 @@ module report_builder
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
+    if (!rst && all_ready != &(full_seen & ~taken))
+      $error("report_builder: registered all_ready differs from the raster flags");
     if (!rst && interval_valid && queue_count == (QUEUE_BITS+1)'(QUEUE_DEPTH))
       $error("report_builder: interval descriptor queue overflow");
     if (!rst && push && fifo_count == (FIFO_BITS+1)'(FIFO_DEPTH) && !pop)

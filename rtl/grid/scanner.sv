@@ -119,54 +119,62 @@ module scanner
     end
   end
 
-  // follow the read latency of two clocks
-  tag_t tag_read, tag_data;
+  // follow the read latency of two clocks and the word register
+  tag_t tag_read, tag_ram, tag_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_read.kind <= ITEM_IDLE;
+      tag_ram.kind  <= ITEM_IDLE;
       tag_data.kind <= ITEM_IDLE;
     end else begin
       tag_read.kind <= ITEM_IDLE;
       if (advance)
         tag_read.kind <= state;
-      tag_data.kind <= tag_read.kind;
+      tag_ram.kind  <= tag_read.kind;
+      tag_data.kind <= tag_ram.kind;
     end
     tag_read.sequence_id <= issue_sequence;
     tag_read.timing      <= issue_timing;
-    tag_data.sequence_id <= tag_read.sequence_id;
-    tag_data.timing      <= tag_read.timing;
+    tag_ram.sequence_id  <= tag_read.sequence_id;
+    tag_ram.timing       <= tag_read.timing;
+    tag_data.sequence_id <= tag_ram.sequence_id;
+    tag_data.timing      <= tag_ram.timing;
   end
 
-  // select the cell of the tagged sequence
+  // Register the tagged sequence's word before the compare, because the
+  // six grid RAMs of a tile lie along the block RAM rows and their outputs
+  // can cross 30 columns or more to reach this logic.
   tag_t                 item;
   logic [GRID_BITS-1:0] value, fresh;
 
-  always_comb begin
-    case (tag_data.sequence_id)
-      2'd0:    fresh = read_data[0];
-      2'd1:    fresh = read_data[1];
-      default: fresh = read_data[2];
+  always_ff @(posedge clk) begin
+    case (tag_ram.sequence_id)
+      2'd0:    fresh <= read_data[0];
+      2'd1:    fresh <= read_data[1];
+      default: fresh <= read_data[2];
     endcase
   end
 
   // Decoded copies of the item's kind, registered beside it, select the
   // compare's operands without a decode in front of the carry chain.
-  logic item_cell, item_cell_first, item_next, data_cell;
+  logic item_cell, item_cell_first, item_cell_second, item_next, data_cell;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      item.kind       <= ITEM_IDLE;
-      item_cell       <= 1'b0;
-      item_cell_first <= 1'b0;
-      item_next       <= 1'b0;
-      data_cell       <= 1'b0;
+      item.kind        <= ITEM_IDLE;
+      item_cell        <= 1'b0;
+      item_cell_first  <= 1'b0;
+      item_cell_second <= 1'b0;
+      item_next        <= 1'b0;
+      data_cell        <= 1'b0;
     end else begin
-      item.kind       <= tag_data.kind;
-      item_cell       <= tag_data.kind == ITEM_CELL;
-      item_cell_first <= tag_data.kind == ITEM_CELL && tag_data.timing == '0;
-      item_next       <= tag_data.kind == ITEM_NEXT;
-      data_cell       <= tag_read.kind == ITEM_CELL;
+      item.kind        <= tag_data.kind;
+      item_cell        <= tag_data.kind == ITEM_CELL;
+      item_cell_first  <= tag_data.kind == ITEM_CELL && tag_data.timing == '0;
+      item_cell_second <= tag_data.kind == ITEM_CELL && tag_data.timing == TIMING_BITS'(1);
+      item_next        <= tag_data.kind == ITEM_NEXT;
+      data_cell        <= tag_ram.kind == ITEM_CELL;
     end
     item.sequence_id <= tag_data.sequence_id;
     item.timing      <= tag_data.timing;
@@ -205,23 +213,25 @@ module scanner
 
   always_ff @(posedge clk) greater <= next_operand > next_previous;
 
+  // The ring's enables come from the decoded flags as well, because they
+  // drive about 200 flip-flops of the ring.
   always_ff @(posedge clk) begin
-    if (item.kind == ITEM_NEXT) begin
+    if (item_next) begin
       previous    <= {previous[0], previous[2:1]};
       first_value <= {first_value[0], first_value[2:1]};
       rising      <= {rising[0], rising[2:1]};
       early_peak  <= {early_peak[0], early_peak[2:1]};
       running_sum <= {running_sum[0], running_sum[2:1]};
-    end else if (item.kind == ITEM_CELL) begin
+    end else if (item_cell) begin
       previous[0] <= value;
       rising[0]   <= greater;
-      if (item.timing == '0) begin
+      if (item_cell_first) begin
         first_value[0] <= value;
         running_sum[0] <= SUM_BITS'(value);
       end else begin
         running_sum[0] <= running_sum[0] + SUM_BITS'(value);
       end
-      if (item.timing == TIMING_BITS'(1))
+      if (item_cell_second)
         early_peak[0] <= !greater;
     end
   end
@@ -277,6 +287,7 @@ module scanner
       $error("scanner %0d: visit retired before the previous scan finished", RASTER);
     if (!rst && (item_cell != (item.kind == ITEM_CELL) || item_next != (item.kind == ITEM_NEXT)
                  || item_cell_first != (item.kind == ITEM_CELL && item.timing == '0)
+                 || item_cell_second != (item.kind == ITEM_CELL && item.timing == TIMING_BITS'(1))
                  || data_cell != (tag_data.kind == ITEM_CELL)))
       $error("scanner %0d: a decoded item flag disagrees with the item", RASTER);
   end
