@@ -3,7 +3,7 @@ Grid array compares on registers
 
 These runs brought the whole grid array to 128 MHz out of context. The
 figures before are of commit ``ce4ee18`` and the figures after of
-``540b7c6``, both from ``make ooc-grid-array`` (``NUM_RASTERS=20``, static
+``f60e292``, both from ``make ooc-grid-array`` (``NUM_RASTERS=20``, static
 placer, seeds 1 to 3) and ``make ooc-grid-raster`` (seed 1).
 
 Cause
@@ -78,7 +78,7 @@ Results
    * - Run
      - ``ce4ee18``
      - Ranker and word register only
-     - ``540b7c6``
+     - ``f60e292``
    * - ``ooc-grid-array`` seed 1
      - 116.58 MHz
      - 126.84 MHz
@@ -123,7 +123,7 @@ and the packed cells of seed 1:
 
    * - Cells
      - ``ce4ee18``
-     - ``540b7c6``
+     - ``f60e292``
    * - LUT4
      - 15,275
      - 16,657
@@ -148,7 +148,7 @@ Checks
 
 ``make unit-tests`` passed 31 of 31, ``make tb-scenarios`` passed 29 of 29
 and ``make lint`` and ``make lint-grid`` passed, on the RTL of
-``540b7c6``. Not run: a full-device route, ``tb-scenarios-22``,
+``f60e292``. Not run: a full-device route, ``tb-scenarios-22``,
 ``tb-resets``, ``netlist-smoke``, ``tb-icarus-smoke``, coverage and the
 hold check. The README and ``doc/units.rst`` still give the grid array's
 figures and latencies from before these runs.
