@@ -148,11 +148,25 @@ ranker, and its memories are listed below.
 Each sequence keeps timing ``t`` at address ``t`` of its own pair of
 slices, so the RAM outputs feed the adders and the scanner with no bank
 select behind them, and the scanner only picks the sequence of its item.
-The scanner compares each value with the previous one a clock before the
-item reaches its ring of per-sequence state, on the entries that the item
-ahead leaves behind (a cell makes its value the previous one, a next item
-turns the ring), so the 18-bit compare and the peak logic behind it are
-registered apart.
+The scanner registers the selected RAM word before its compare, so a
+scan takes one clock more than its items. It compares each value with the
+previous one a clock before the item reaches its ring of per-sequence
+state, on the entries that the item ahead leaves behind (a cell makes its
+value the previous one, a next item turns the ring), and the operand
+selects come from item flags that are registered beside the item. The
+18-bit compare and the peak logic behind it are therefore registered apart.
+The ranker reads each slot two clocks ahead and registers both compares
+that the next clock can need, one against the carry it keeps and one
+against the slot that a swap would hand it, so its ``better`` decision is
+a single LUT. A candidate that reaches an empty queue, or follows a drop or
+close item, waits one clock longer; insertion still takes nine clocks
+while the queue holds entries.
+
+The broadcast bus reaches the tiles through a root register, one register
+per group of five tiles and two registers in each tile. These copies share
+their inputs, so synthesis would merge them into one set that drives every
+tile. ``flow/broadcast_copies.ys`` marks them ``keep`` before
+``synth_ecp5``.
 
 The report builder reads the result buffers with one word address for all
 tiles. The address passes the group register of ``grid_array`` and one
