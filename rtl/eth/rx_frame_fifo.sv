@@ -156,8 +156,38 @@ module rx_frame_fifo #(
     .q   (commit_gray_eth)
   );
 
-  always_ff @(posedge clk_eth)
-    committed <= from_gray(commit_gray_eth);
+  // Decode the commit pointer in two registered steps, the upper half
+  // first, because the whole Gray decode in one clock was an eleven-LUT
+  // chain at 125 MHz. The pointer only lags by the extra clock.
+  localparam int SPLIT = (ADDR_BITS + 1) / 2;
+
+  logic [ADDR_BITS:SPLIT] commit_upper;
+  logic [SPLIT-1:0]       commit_lower_gray;
+
+  always_ff @(posedge clk_eth) begin
+    for (int k = SPLIT; k <= ADDR_BITS; k++)
+      commit_upper[k] <= ^(commit_gray_eth >> k);
+    commit_lower_gray <= commit_gray_eth[SPLIT-1:0];
+
+    committed[ADDR_BITS:SPLIT] <= commit_upper;
+    for (int k = 0; k < SPLIT; k++)
+      committed[k] <= commit_upper[SPLIT] ^ (^(commit_lower_gray >> k));
+  end
+
+`ifndef SYNTHESIS
+  pointer_t   commit_gray_late, commit_gray_later;
+  logic [1:0] commit_history;
+
+  initial commit_history = '0;
+
+  always @(posedge clk_eth) begin
+    commit_gray_late  <= commit_gray_eth;
+    commit_gray_later <= commit_gray_late;
+    if (commit_history != 2'd3) commit_history <= commit_history + 2'd1;
+    if (commit_history == 2'd3 && committed != from_gray(commit_gray_later))
+      $error("rx_frame_fifo: the two-step decode of the commit pointer disagrees with the Gray decode");
+  end
+`endif
 
   always_ff @(posedge clk_eth)
     if (free_walk != free_ptr) begin
