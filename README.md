@@ -57,12 +57,12 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr SEED=n` | place and route the whole image (about 25 minutes) |
+| `make pnr SEED=n` | place and route the whole image (about 80 minutes on a seed that converges; a seed still routing after `PNR_LIMIT` seconds, 9,000 by default, is stopped and fails) |
 | `make pnr-seeds` | four seeds side by side |
 | `make crossings SEED=n` | bound every clock crossing of a routed seed |
 | `make io-budget SEED=n` | pin timing of every external interface of a routed seed (or `ROUTED=... REPORT=...`) |
 | `make model` | the Murphi model of the register protocol's replay rules (needs rumur) |
-| `make ooc-front`, `ooc-eth`, `ooc-grid-raster`, `ooc-timebase` | time one unit out of context |
+| `make ooc-front`, `ooc-eth`, `ooc-grid-raster`, `ooc-timebase`, `ooc-snapshot`, `ooc-command` | time one unit out of context (`SNAP_SEED`, `COMMAND_SEED` pick the seed) |
 | `make timebase-test` | the timebase against the model at real one-second spacing |
 | `make tb-full-length` | two whole 16-burst intervals at the product settings, with the rates |
 | `make tb-scenarios-22` | the 22-raster scenarios (`tests/cases/rasters22_*.toml`) on a 22-raster build |
