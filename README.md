@@ -95,7 +95,7 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | not met | `e49195a` (release run): seed 2 meets every clock (clk_dp 96.53, clk_eth 129.62 MHz), seeds 1, 3 and 4 unrouted (`runs/release-04`); `dc8ddb2` seed 4: clk_dp 105.49, clk_eth 119.72 MHz on the receive FIFO's commit decode, fixed in `9b64118`, not yet routed (`runs/pnr-15-grid-and-copies`); `ce4ee18` (release run): seeds 2 and 4 meet every clock (clk_dp 99.78 and 100.82 MHz, clk_eth 128.73 and 127.99 MHz), but the committed seed 1 and seed 3 did not finish routing (`runs/release-03`); `f5f11c2` seed 3: clk_dp 87.60 and clk_eth 117.92 (`runs/release-02`) |
+| Every clock met on the full device, on the committed seed and one of three others | not met | `e49195a` (release run): seed 2 meets every clock (clk_dp 96.53, clk_eth 129.62 MHz), seeds 1, 3 and 4 unrouted (`runs/release-04`); `dc8ddb2` seed 4: clk_dp 105.49, clk_eth 119.72 MHz on the receive FIFO's commit decode, fixed in `9b64118`, whose four seeds did not finish routing (`runs/pnr-15-grid-and-copies`, `runs/pnr-16-receive-decode`); `ce4ee18` (release run): seeds 2 and 4 meet every clock (clk_dp 99.78 and 100.82 MHz, clk_eth 128.73 and 127.99 MHz), but the committed seed 1 and seed 3 did not finish routing (`runs/release-03`); `f5f11c2` seed 3: clk_dp 87.60 and clk_eth 117.92 (`runs/release-02`) |
 | Every clock crossing bounded from the routed delays | met on every routed seed of the newest release run | `e49195a` seed 2: 111 of 111, seeds 1, 3 and 4 unrouted (`runs/release-04`); `dc8ddb2` seed 4 and `1c5cc23` seed 3: 111 of 111 (`runs/pnr-15-grid-and-copies`); `ce4ee18` seeds 2 and 4: 111 of 111 each, seeds 1 and 3 unrouted (`runs/release-03`); `f5f11c2` seed 3: 111 of 111 (`runs/release-02`); `d855e92` seed 1: 110 of 111, the clk_rx reset synchronizer, since held in the Ethernet synchronizer rectangle (`runs/release-01`); the clock-tree skew is an assumed 0.6 ns |
 | Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,402 to 12,719 of about 98,000 connections on `b5139e8` seeds 1, 2 and 8 (worst -0.425 ns) and passes all of them with no skew (`runs/hold-02`); `f5f11c2` seed 3: 12,400 of 98,941 fail with the skew (worst -0.425 ns), none without it (worst +0.175 ns, `runs/release-02`); `ce4ee18` seeds 2 and 4: 12,561 and 12,618 of 99,104 fail with the skew (worst -0.425 and -0.290 ns), none without it (`runs/release-03`); `e49195a` seed 2: 12,289 of 99,275 fail with the skew (worst -0.425 ns), none without it (`runs/release-04`) |
 | Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`), eth_tx 184 to 190 MHz on three seeds (`runs/ooc-eth-01-shared-framer`); channelizer 147.7 to 151.1 MHz and eth_rx 161 to 176 MHz, each from its unit's run while it was built |
@@ -114,8 +114,8 @@ Each item is open, with its cause. Work goes on with all of them.
 - **Timing on the full device.** Seed 2 of `e49195a` meets every clock
   (`runs/release-04`), and `dc8ddb2` seed 4 reaches 105.49 MHz on clk_dp
   and misses clk_eth only on the receive FIFO's commit decode, which
-  `9b64118` splits into two registered steps (not yet routed,
-  `runs/pnr-15-grid-and-copies`). Seeds 2 and 4 of `ce4ee18` meet every
+  `9b64118` splits into two registered steps (`runs/pnr-15-grid-and-copies`);
+  no seed of `9b64118` finished routing in an hour (`runs/pnr-16-receive-decode`). Seeds 2 and 4 of `ce4ee18` meet every
   clock (`runs/release-03`), with 0.39 and 0.50 ns of clk_dp slack left at
   a scanner compare and 0.23 ns of clk_eth slack at the echo reader's
   reset. The committed seed 1 and seed 3 did not converge in routing:
@@ -133,8 +133,10 @@ Each item is open, with its cause. Work goes on with all of them.
   broadcast registers into one set that drove all 20 accumulators across
   the die (1.32 ns of slack left on `ce4ee18` seed 2, `runs/release-03`).
   Since `1c5cc23` `flow/broadcast_copies.ys` keeps every copy, at a cost of
-  6,944 flip-flops. Its one routed seed shows no gain in convergence or in
-  clk_dp yet (`runs/pnr-15-grid-and-copies`). The out-of-context grid runs
+  6,944 flip-flops. Only one of eight seeds with the kept copies finished
+  routing, and it shows no gain in clk_dp (`runs/pnr-15-grid-and-copies`,
+  `runs/pnr-16-receive-decode`); the copies may cost more in routing than
+  they save, and are next to be compared with and without on one netlist. The out-of-context grid runs
   (`make ooc-grid-array`) synthesize without it.
 - **Block RAM sites of the channelizer and the sample buffers.** The tile
   groups leave 28 sites outside the Ethernet rectangle at 20 rasters (14
