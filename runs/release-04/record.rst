@@ -19,7 +19,7 @@ Checks (``checks.txt``, seconds in brackets)
 --------------------------------------------
 
 - ``synth`` PASS (231); ``test`` PASS (888), 32 of 32; ``coverage`` PASS
-  (1337); ``netlist-smoke`` PASS (1647); ``tb-icarus-smoke`` PASS (390);
+  (1337), line coverage 91.0%; ``netlist-smoke`` PASS (1647); ``tb-icarus-smoke`` PASS (390);
   ``tb-full-length`` PASS (271); ``pins`` PASS (2).
 - ``release-pnr`` PASS (9001), judged in the summary.
 - ``release-crossings-2`` PASS, 111 of 111; seeds 1, 3 and 4 FAIL (no

@@ -102,10 +102,10 @@ comparison only.
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation, placed and routed, clocks not met | `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d`; `1be3d31` at 22 rasters fits in 202 of 208 block RAMs and routes on seed 1 with clk_dp 87.43 and clk_eth 111.59 MHz (`runs/pnr-12-rasters22`) |
-| Testbench line coverage 90% | met | 90.9% in the release run of `d678469`, 29 top-level and 4 reset scenarios (`runs/release-01`); 90.0% at `d43b31e` with the 29 alone |
-| Netlist smoke test | met | `make netlist-smoke` in the release run of `d678469` passed (`runs/release-01`); `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
+| Testbench line coverage 90% | met up to `e49195a` | 91.0% in the release run of `e49195a` (`runs/release-04`) and 90.9% in that of `ce4ee18` (`runs/release-03`); the later RTL of `f60e292` and `9b64118` has not been measured; 90.9% in the release run of `d678469`, 29 top-level and 4 reset scenarios (`runs/release-01`); 90.0% at `d43b31e` with the 29 alone |
+| Netlist smoke test | met up to `e49195a` | `make netlist-smoke` passed in the release runs of `e49195a` and `ce4ee18` (`runs/release-04`, `runs/release-03`) and of `d678469` (`runs/release-01`); not run on `f60e292` or later, nor with `flow/broadcast_copies.ys`; `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
 | Release from a clean checkout | not met | `make release` at `d678469`: every check outside the routes passed; clk_eth 113.95 MHz on the committed seed 1 (113.22 and 114.60 on seeds 4 and 2, seed 3 stopped), hold fails with the assumed skew, crossings 110 of 111 on seed 1 (`runs/release-01`); `make release` at `f5f11c2` stopped with seeds 1, 2 and 4 still routing: every check outside the routes passed but `test`, whose `model-test` found no pytest on the new machine (CI of the same commit, which installs it, passed 32 of 32); seed 3 misses clk_dp and clk_eth, crossings 111 of 111, hold fails with the assumed skew (`runs/release-02`); `make release` at `ce4ee18`: every check outside the routes passed, seeds 2 and 4 meet every clock with crossings 111 of 111, hold fails with the assumed skew, and seeds 1 (committed) and 3 did not converge and were stopped, so `release-pack` failed (`runs/release-03`); `make release` at `e49195a`: every check outside the routes passed, seed 2 meets every clock with crossings 111 of 111, hold fails with the assumed skew, seed 4 reached `PNR_LIMIT` and seeds 1 (committed) and 3 were stopped by hand by mistake, seed 3 with 391 arcs left (`runs/release-04`) |
-| Four-state run | met | `make tb-icarus-smoke` in the release run of `d678469`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-01`) |
+| Four-state run | met up to `e49195a` | `make tb-icarus-smoke` passed in the release runs of `e49195a` and `ce4ee18` (`runs/release-04`, `runs/release-03`), not run on `f60e292` or later; in the release run of `d678469`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-01`) |
 
 ## Known issues
 
@@ -117,13 +117,14 @@ Each item is open, with its cause. Work goes on with all of them.
   `9b64118` splits into two registered steps (`runs/pnr-15-grid-and-copies`);
   no seed of `9b64118` finished routing in an hour (`runs/pnr-16-receive-decode`). Seeds 2 and 4 of `ce4ee18` meet every
   clock (`runs/release-03`), with 0.39 and 0.50 ns of clk_dp slack left at
-  a scanner compare and 0.23 ns of clk_eth slack at the echo reader's
-  reset. The committed seed 1 and seed 3 did not converge in routing:
+  a scanner compare and, on seed 2, 0.23 ns of clk_eth slack at the echo
+  reader's reset. The committed seed 1 and seed 3 did not converge in routing:
   after about 70 minutes 108,576 and 169,056 arcs were still queued, where
   seeds 2 and 4 finished in 65 minutes. The router's congestion map puts
   the overuse around the north-west corner of the Ethernet rectangle,
   among the cells outside it that talk to the Ethernet side (dwell
-  control, report builder). Since `e49195a` a seed that routes longer than
+  control, report builder), on a router2 run of `ce4ee18` seed 1 that was
+  stopped after five iterations (`runs/release-03`). Since `e49195a` a seed that routes longer than
   `PNR_LIMIT` (2.5 h) is stopped and failed. `tools/path_survey.py` lists
   every failing endpoint of a routed seed, and each round fixed all of
   them that it found (`runs/pnr-13-engine-slices`, `runs/release-02`,
