@@ -36,8 +36,9 @@ line per crossing with its verdict, kind, source and destination clocks,
 figure, bound and cell, and ends with ``N passed, M failed``. The log of
 ``make crossings`` is kept in ``build/crossings/seed<n>.log``. The check
 exits non-zero on any failed bound, an unlisted crossing, an unknown clock,
-a missing or unparsed input, a missing arrival or clock route, or a design
-in which no crossing was found.
+a missing or unparsed input, a missing arrival or clock route, a fabric
+clock route with a pip that has no figure, or a design in which no
+crossing was found.
 
 ``make crossings-selftest`` runs the check on two routed test circuits and
 on the cut-down designs in ``tests/cases/crossings_*``, and takes about ten
@@ -132,8 +133,7 @@ Clock skew
    clock pin of every flop and RAM in a crossing back to the ``DCC`` buffer
    that drives the net, and looks up each pip on the way in the interconnect
    database by its Trellis pip class. A clock pin that the route does not
-   reach fails with ``missing_delay``, and so does a flop that is not on a
-   primary clock net (``clock_not_global``). The database has figures only
+   reach fails with ``missing_delay``. The database has figures only
    for the pips inside a slice (``slice_internal``, 0.033 ns) and inside a
    block RAM (``ebr_internal``, zero). It has no class for the pips of the
    tree itself (the quadrant, row, spine and branch wires, the branch to
@@ -150,6 +150,35 @@ Clock skew
    figure, the check takes the difference of the two routed arrivals
    instead. Two different clocks have no common time reference, and none of
    the bounds depends on their relative arrival.
+
+Clock on general fabric
+   A clock net without ``ECP5_IS_GLOBAL`` is routed on general fabric, as
+   nextpnr does with ``--no-promote-globals``. The check then follows the
+   ``ROUTING`` of the net from each clock pin back to the wire that has no
+   driving pip, which is the driver's output, and classes every pip as
+   Trellis classes a data route (``q_to_span2he_e1``, ``span2he_to_a`` and
+   so on). Every pip of such a route must have a figure, or the check fails
+   with ``fabric_clock_pip`` and names the pip. The assumed 0.600 ns is a
+   figure for the primary tree and is never used on fabric.
+
+   For two pins on one fabric clock, the part of their routes up to the
+   last shared wire reaches both at one instant and is left out. The late
+   pin takes the largest figure of each of its own pips and the early pin
+   the least, which is the rule of the hold check for parted routes. The
+   bound for a pin against every other pin of its net is the largest such
+   difference in either sign. The log ends with the worst routed skew of
+   each fabric clock.
+
+   The database has no class for the pip from a fabric wire into the clock
+   input of a slice tile (``span0vb_to_clk``, for example) or from there
+   to the clock mux of a slice, so a fabric clock route that reaches a
+   slice fails this rule today. The FIFO of the self-test shows it.
+
+   ``nextpnr --out-of-context`` (``make ooc-command`` and the other
+   out-of-context targets) inserts no I/O buffer and promotes no clock, so
+   the net of a clock port has no driver and no route at all. The check
+   fails such a clock with ``clock_unrouted``, because its skew is decided
+   by the design that contains the block.
 
 Gray pointer
    Each bit arrival counts from the clock edge at its source flop and has
@@ -386,7 +415,8 @@ unlisted            a crossing outside every crossing cell
 logic_before_sync   logic between a source and its first synchronizer flop
 no_second_stage     a first synchronizer flop without a second flop
 unknown_clock       a clock net, constraint or PLL output not in the table
-clock_not_global    a flop clocked from general routing, so its skew is unknown
+fabric_clock_pip    a pip on a fabric clock route that the database has no figure for
+clock_unrouted      a clock that is neither on a primary clock net nor routed
 missing_delay       an arrival, cell delay or clock route that the inputs do not give
 missing_file        a routed design, report, LPF or timing database that does not exist
 unparsed            an input or a PLL setting that the check does not understand
@@ -399,12 +429,14 @@ Self-test
 ``make crossings-selftest`` first routes ``cdc_fifo`` alone, once with
 ``ADDR_BITS=4`` (LUT RAM, as in the sample FIFO) and once with
 ``ADDR_BITS=9`` (block RAM), with its clock ports renamed to ``adc_clk``
-and ``clk_dp`` and its other pins left to the placer. Both must pass. It
-then runs the check on each pair ``tests/cases/crossings_<case>_routed.json``
-and ``_report.json``. ``tests/cases/crossings_cases.py`` cuts these down
-from the two routed FIFOs to their synchronizers, RAMs, read registers and
-the logic that feeds them, with the clock routes, in the format that
-nextpnr writes. ``make crossings-cases`` writes them again. Each bad case
+and ``clk_dp`` and its other pins left to the placer. Both must pass. The
+``ADDR_BITS=4`` netlist is routed once more with ``--no-promote-globals``,
+which leaves both clocks on fabric from their pins, and that design must
+fail with ``fabric_clock_pip``. The self-test then runs the check on each
+pair ``tests/cases/crossings_<case>_routed.json`` and ``_report.json``.
+``tests/cases/crossings_cases.py`` cuts these down from the three routed
+FIFOs to their synchronizers, RAMs, read registers and the logic that
+feeds them, with the clock routes, in the format that nextpnr writes. ``make crossings-cases`` writes them again. Each bad case
 changes one thing:
 
 ==================================  ===================================================
@@ -429,6 +461,9 @@ bad_ram_data                        the block RAM read address and enable driven
                                     flop that does not follow the pointer
 bad_unparsed                        the routed design cut short
 bad_held_bus                        one handover bit arriving at 61.3 ns
+bad_fabric_clock_pip                the FIFO routed without global clocks, unchanged
+bad_clock_unrouted                  the same with both clock routes removed, as an
+                                    out-of-context run leaves them
 ==================================  ===================================================
 
 A bad case passes the self-test only when the check fails with the fault
@@ -439,8 +474,11 @@ with ``missing_file``.
 Limits
 ------
 
-- The clock skew is an assumed figure, not a routed one, because the timing
-  database has no delay for the pips of the primary clock tree.
+- On a primary clock net the clock skew is an assumed figure, not a routed
+  one, because the timing database has no delay for the pips of the
+  primary clock tree.
+- The pip figures are taken without their fanout term, on the tree and on
+  fabric alike.
 - The routed delay from a LUT RAM output to its read register is bounded by
   the latest arrival at the read register, which also holds the read
   address path.

@@ -79,7 +79,7 @@ ooc-command:
 	    --write $(COMMAND_OOC_DIR)/routed.json --report $(COMMAND_OOC_DIR)/report.json --detailed-timing-report \
 	    --log $(COMMAND_OOC_DIR)/pnr.log > /dev/null 2>&1 || true
 	python3 tools/pnr_summary.py $(COMMAND_OOC_DIR)/pnr.log
-	python3 tools/check_crossings.py --routed $(COMMAND_OOC_DIR)/routed.json --report $(COMMAND_OOC_DIR)/report.json \
-	    | tee $(COMMAND_OOC_DIR)/crossings.log
+	set -o pipefail; python3 tools/check_crossings.py --routed $(COMMAND_OOC_DIR)/routed.json \
+	    --report $(COMMAND_OOC_DIR)/report.json | tee $(COMMAND_OOC_DIR)/crossings.log
 	@test "$$(grep -c -E '^PASS held bus .*register (requests|answers)' $(COMMAND_OOC_DIR)/crossings.log)" = 2 \
 	    || { echo "ooc-command: the crossing check did not find both register buses"; exit 1; }

@@ -32,20 +32,40 @@ $(CROSSINGS_DIR)/fifo%/routed.json: $(CROSSINGS_COMMON)
 	    || { tail -20 $(dir $@)pnr.log; exit 1; }
 	mv $@.tmp $@
 
-# Write the test inputs again from the two routed FIFOs.
-crossings-cases: $(CROSSINGS_DIR)/fifo4/routed.json $(CROSSINGS_DIR)/fifo9/routed.json
+# Route the LUT RAM FIFO again with no global promotion, which leaves both
+# clocks on general fabric from their pins.
+$(CROSSINGS_DIR)/fabric4/routed.json: $(CROSSINGS_DIR)/fifo4/routed.json
+	@mkdir -p $(dir $@)
+	@echo "crossings-selftest: routing the FIFO with ADDR_BITS=4 without global clocks"
+	nextpnr-ecp5 $(CROSSINGS_DEVICE) --lpf $(CROSSINGS_DIR)/fifo4/fifo.lpf --lpf-allow-unconstrained \
+	    --no-promote-globals --json $(CROSSINGS_DIR)/fifo4/fifo.json --seed 1 --write $@.tmp \
+	    --report $(dir $@)report.json --detailed-timing-report --log $(dir $@)pnr.log > /dev/null 2>&1 \
+	    || { tail -20 $(dir $@)pnr.log; exit 1; }
+	mv $@.tmp $@
+
+# Write the test inputs again from the three routed FIFOs.
+crossings-cases: $(CROSSINGS_DIR)/fifo4/routed.json $(CROSSINGS_DIR)/fifo9/routed.json \
+        $(CROSSINGS_DIR)/fabric4/routed.json
 	python3 tests/cases/crossings_cases.py --lut-ram $(CROSSINGS_DIR)/fifo4 --block-ram $(CROSSINGS_DIR)/fifo9 \
-	    --out tests/cases
+	    --fabric-clock $(CROSSINGS_DIR)/fabric4 --out tests/cases
 
 # Every good input must pass, and every bad input must fail with the fault
-# that its name announces, up to the first hyphen.
-crossings-selftest: $(CROSSINGS_DIR)/fifo4/routed.json $(CROSSINGS_DIR)/fifo9/routed.json
+# that its name announces, up to the first hyphen. The FIFO with its clocks
+# on fabric must fail on a clock pip without a figure, because the database
+# has no class for the pips that bring a fabric wire to a slice clock.
+crossings-selftest: $(CROSSINGS_DIR)/fifo4/routed.json $(CROSSINGS_DIR)/fifo9/routed.json \
+        $(CROSSINGS_DIR)/fabric4/routed.json
 	@set -o pipefail; \
-	for routed in $^; do \
+	for routed in $(CROSSINGS_DIR)/fifo4/routed.json $(CROSSINGS_DIR)/fifo9/routed.json; do \
 	    echo "crossings-selftest: $$routed"; \
 	    $(CROSSINGS_CHECK) --routed $$routed --report $$(dirname $$routed)/report.json \
 	        | sed 's/^/  /' || { echo "crossings-selftest: routed FIFO failed the check"; exit 1; }; \
 	done
+	@log=$(CROSSINGS_DIR)/selftest_fabric_routed.log; \
+	if $(CROSSINGS_CHECK) --routed $(CROSSINGS_DIR)/fabric4/routed.json --report $(CROSSINGS_DIR)/fabric4/report.json \
+	    > $$log 2>&1 || ! grep -q "\[fabric_clock_pip\]" $$log; then \
+	    echo "crossings-selftest: the FIFO routed on fabric clocks was not failed for a clock pip"; cat $$log; exit 1; fi; \
+	echo "crossings-selftest: fabric-routed FIFO caught ($$(grep -m1 "\[fabric_clock_pip\]" $$log))"
 	@cases="$(wildcard tests/cases/crossings_*_routed.json)"; \
 	if [ -z "$$cases" ]; then echo "crossings-selftest: no test inputs found"; exit 1; fi; \
 	for routed in $$cases; do \

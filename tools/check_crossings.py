@@ -229,6 +229,14 @@ class TimingDatabase:
         except (KeyError, TypeError, ValueError):
             raise CheckError("unparsed", f"pip class {pip_class} not understood")
 
+    def pip_range(self, pip_class):
+        """Least and largest delay of a pip class in ns, or None when the database has no such class."""
+        entry = self.pips.get(pip_class) if pip_class else None
+        try:
+            return None if entry is None else (min(entry["delay"]) / 1000.0, max(entry["delay"]) / 1000.0)
+        except (KeyError, TypeError, ValueError):
+            raise CheckError("unparsed", f"pip class {pip_class} not understood")
+
     def cell_path(self, variant, from_pin, to_pins):
         """Slowest delay of a cell arc in ns."""
         worst = None
@@ -375,8 +383,117 @@ class ClockTree:
         return min(candidates)[1] if candidates else None
 
 
+# Trellis pip class of a general routing pip, or None where the database has no class
+def span_class(wire):
+    if wire[:1] in ("H", "V") and wire[1:3].isdigit():
+        return f"span{wire[2]}{wire[0].lower()}{wire[3].lower()}"
+    return None
+
+
+def fabric_pip_class(source, sink, rows, columns):
+    # Span-6 wires are classed only under the name of their third tile, span-2 wires of their first.
+    for wire in (source, sink):
+        if wire.startswith(("H06", "V06")) and not wire.endswith("03"):
+            return None
+        if wire.startswith(("H02", "V02")) and not wire.endswith("01"):
+            return None
+    if source.endswith("_SLICE") or source.startswith("MUX") or sink.endswith("_SLICE"):
+        return "slice_internal"
+    if source.endswith("_EBR") or sink.endswith("_EBR"):
+        return "ebr_internal"
+    offset = ""
+    if rows:
+        offset += f"{'n' if rows < 0 else 's'}{abs(rows)}"
+    if columns:
+        offset += f"{'w' if columns < 0 else 'e'}{abs(columns)}"
+    offset = "_" + offset if offset else ""
+    source_span, sink_span = span_class(source), span_class(sink)
+    source_output = re.match(r"J?[FQ]\d", source) is not None
+    if re.match(r"(J?[ABCDM]|CLK|LSR|CE)\d", sink):
+        if source_output:
+            return f"{source[:-1].lower()}_to_{sink[:-1].lower()}"
+        if source_span:
+            return f"{source_span}_to_{sink[:-1].lower()}{offset}"
+        return None
+    if sink_span:
+        if source_output:
+            return f"{source[:-1].lower()}_to_{sink_span}{offset}"
+        if source_span:
+            return f"{source_span}_to_{sink_span}{offset}"
+        return None
+    if source.startswith("LSR") and sink.startswith("MUXLSR"):
+        return "lsr_to_muxlsr"
+    return None
+
+
+class FabricRoute:
+    """Route of a clock net on general fabric, taken from its ROUTING attribute."""
+
+    def __init__(self, name, routing, database):
+        self.name = name
+        self.database = database
+        self.uphill = {}
+        fields = routing.split(";")
+        for index in range(0, len(fields) - 2, 3):
+            self.uphill[fields[index]] = fields[index + 1]
+        self.paths = {}
+
+    def path(self, sink):
+        """Wires from a sink wire up to the driver, each with the least and
+        largest delay from the driver. Every pip on the way must have a figure."""
+        if sink in self.paths:
+            return self.paths[sink]
+        chain, wire = [], sink
+        while wire not in self.paths:
+            if wire not in self.uphill:
+                raise CheckError("missing_delay", f"clock {self.name} has no routed path to {sink}")
+            pip = self.uphill[wire]
+            if not pip:
+                self.paths[wire] = [(wire, 0.0, 0.0)]
+                break
+            if len(chain) > 4096:
+                raise CheckError("unparsed", f"clock {self.name} route to {sink} does not end")
+            match = re.fullmatch(r"X(-?\d+)/Y(-?\d+)/(-?\d+)_(-?\d+)_(.+)->(-?\d+)_(-?\d+)_(.+)", pip)
+            if not match:
+                raise CheckError("unparsed", f"clock route pip {pip} not understood")
+            x, y = int(match.group(1)), int(match.group(2))
+            source_x, source_y = int(match.group(3)), int(match.group(4))
+            pip_class = fabric_pip_class(match.group(5), match.group(8), int(match.group(7)) - source_y,
+                                         int(match.group(6)) - source_x)
+            figure = self.database.pip_range(pip_class)
+            if figure is None:
+                raise CheckError("fabric_clock_pip", f"clock {self.name} is routed on general fabric, and pip "
+                                 f"{pip} on its route to {sink} has no figure in the timing database "
+                                 f"(class {pip_class or 'none'}), so its skew is not bounded")
+            chain.append((wire, figure))
+            wire = f"X{x + source_x}/Y{y + source_y}/{match.group(5)}"
+
+        # sum the figures from the driver down
+        for step, (least, largest) in reversed(chain):
+            _, above_least, above_largest = self.paths[wire][0]
+            self.paths[step] = [(step, above_least + least, above_largest + largest)] + self.paths[wire]
+            wire = step
+        return self.paths[sink]
+
+    def skew(self, late, early):
+        """How much later the clock can reach sink wire late than sink wire
+        early. The shared part of the two routes reaches both at one instant,
+        so only the parted pips count, late at their largest figures and
+        early at their least."""
+        late_path, early_path = self.path(late), self.path(early)
+        early_index = {wire: index for index, (wire, _, _) in enumerate(early_path)}
+        common = next((step for step in late_path if step[0] in early_index), None)
+        if common is None:
+            raise CheckError("unparsed", f"clock {self.name} routes to {late} and {early} share no wire")
+        _, common_least, common_largest = common
+        _, _, late_largest = late_path[0]
+        _, early_least, _ = early_path[0]
+        return (late_largest - common_largest) - (early_least - common_least)
+
+
 # sequential cells whose clock route the check can follow
 SINK_TYPES = ("TRELLIS_FF", "TRELLIS_COMB", "DP16KD")
+CLOCK_PORTS = ("CLK", "WCK", "CLKA", "CLKB")
 
 
 def sink_wire(cell, name, port):
@@ -397,6 +514,9 @@ class Design:
     def __init__(self, routed, report, database):
         self.database = database
         self.trees = {}
+        self.fabric_routes = {}
+        self.fabric_skews = {}
+        self.fabric_bounds = {}
         self.assumed_skew = False
         modules = routed.get("modules") if isinstance(routed, dict) else None
         if not modules or len(modules) != 1:
@@ -470,14 +590,38 @@ class Design:
 
     # clock arrival at a sequential pin from the route of its clock net
     def clock_arrival(self, cell, port):
-        """Known clock delay in ns to a pin and the count of pips without a figure."""
+        """Known clock delay in ns to a pin on a primary clock net and the count
+        of pips without a figure."""
         bit = self.net(cell, port)
-        name = self.net_name.get(bit, str(bit))
-        attributes = self.net_attributes.get(bit, {})
-        if not attributes.get("ECP5_IS_GLOBAL"):
-            raise CheckError("clock_not_global", f"clock {name} of {cell} is not on a primary clock net, "
-                             "so its skew is not bounded")
         return self.clock_tree(bit).arrival(sink_wire(self.cells[cell], cell, port))
+
+    def on_fabric(self, cell, port):
+        return not self.net_attributes.get(self.net(cell, port), {}).get("ECP5_IS_GLOBAL")
+
+    def fabric_route(self, cell, port):
+        """Routed fabric path of the clock net of a pin, read once."""
+        bit = self.net(cell, port)
+        if bit not in self.fabric_routes:
+            name = self.net_name.get(bit, str(bit))
+            routing = self.net_attributes.get(bit, {}).get("ROUTING", "").strip()
+            if not routing:
+                raise CheckError("clock_unrouted", f"clock {name} of {cell} is not on a primary clock net and "
+                                 "has no route in the routed design, so its skew is not bounded "
+                                 "(an out-of-context run leaves the nets of its input ports unrouted)")
+            self.fabric_routes[bit] = FabricRoute(name, routing, self.database)
+        return self.fabric_routes[bit]
+
+    def fabric_skew(self, late, early):
+        """Routed skew between two pins of one fabric clock net, late at the
+        largest figures and early at the least."""
+        bit = self.net(*late)
+        if self.net(*early) != bit:
+            raise CheckError("unparsed", f"{late[0]}.{late[1]} and {early[0]}.{early[1]} are compared for "
+                             "clock skew but are on different clock nets")
+        route = self.fabric_route(*late)
+        skew = route.skew(sink_wire(self.cells[late[0]], *late), sink_wire(self.cells[early[0]], *early))
+        self.fabric_skews[bit] = max(self.fabric_skews.get(bit, 0.0), skew)
+        return skew
 
     def clock_tree(self, bit):
         """Routed tree of one clock net, read once."""
@@ -494,6 +638,8 @@ class Design:
         both (cell, port) on one clock net."""
         if late == early:
             return 0.0
+        if self.on_fabric(*late) or self.on_fabric(*early):
+            return self.fabric_skew(late, early)
         late_delay, late_unknown = self.clock_arrival(*late)
         early_delay, early_unknown = self.clock_arrival(*early)
         if late_unknown or early_unknown:
@@ -503,6 +649,8 @@ class Design:
 
     def tree_skew(self, cell, port="CLK"):
         """Bound on the clock skew between one pin and any other sink of its net."""
+        if self.on_fabric(cell, port):
+            return self.fabric_tree_skew(cell, port)
         delay, unknown = self.clock_arrival(cell, port)
         if unknown:
             self.assumed_skew = True
@@ -511,6 +659,18 @@ class Design:
         arrivals = [self.clock_arrival(sink, pin)[0] for sink, pin in self.sinks.get(bit, [])
                     if self.cells[sink]["type"] in SINK_TYPES]
         return max(delay - min(arrivals), max(arrivals) - delay)
+
+    def fabric_tree_skew(self, cell, port):
+        """Largest routed skew in either sign between a pin and any other clock
+        pin of its fabric clock net."""
+        key = (cell, port)
+        if key not in self.fabric_bounds:
+            bit = self.net(cell, port)
+            others = [(sink, pin) for sink, pin in self.sinks.get(bit, [])
+                      if self.cells[sink]["type"] in SINK_TYPES and pin in CLOCK_PORTS]
+            self.fabric_bounds[key] = max([0.0] + [max(self.fabric_skew(key, other), self.fabric_skew(other, key))
+                                                   for other in others])
+        return self.fabric_bounds[key]
 
 
 # name every clock net and give it a period
@@ -1135,6 +1295,10 @@ def main():
     if design is not None and design.assumed_skew:
         print(f"crossings: the timing database has no clock-tree pips, so every clock skew on one net "
               f"is the assumed {ASSUMED_TREE_SKEW:.3f} ns", flush=True)
+    if design is not None:
+        for bit, skew in sorted(design.fabric_skews.items()):
+            print(f"crossings: clock {design.net_name.get(bit, bit)} is routed on general fabric, "
+                  f"worst routed skew {skew:.3f} ns", flush=True)
     print(f"{passes} passed, {failures} failed", flush=True)
     return 1 if failures else 0
 

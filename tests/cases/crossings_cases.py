@@ -114,12 +114,14 @@ def cut(routed, report):
         cell["port_directions"] = {p: d for p, d in cell["port_directions"].items() if p in connections}
         cell.pop("hide_name", None)
         new_cells[name] = cell
+    clocks = {bit for cell in new_cells.values() for port, bits in cell["connections"].items()
+              if port in ("CLK", "WCK", "CLKA", "CLKB") for bit in bits}
     new_nets = {}
     for name, net in netlist.top["netnames"].items():
         if any(bit in used for bit in net["bits"]):
             attributes = net.get("attributes", {})
             kept = {k: v for k, v in attributes.items() if k in ("ECP5_IS_GLOBAL", "ROUTING")} \
-                if attributes.get("ECP5_IS_GLOBAL") else {}
+                if attributes.get("ECP5_IS_GLOBAL") or set(net["bits"]) & clocks else {}
             new_nets[name] = {"attributes": kept, "bits": net["bits"]}
     timings = []
     for net in report["detailed_net_timings"]:
@@ -219,116 +221,131 @@ def held(base, late):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test inputs of the crossing check")
-    parser.add_argument("--lut-ram", required=True, help="folder of the routed FIFO with ADDR_BITS=4")
-    parser.add_argument("--block-ram", required=True, help="folder of the routed FIFO with ADDR_BITS=9")
+    parser.add_argument("--lut-ram", help="folder of the routed FIFO with ADDR_BITS=4")
+    parser.add_argument("--block-ram", help="folder of the routed FIFO with ADDR_BITS=9")
+    parser.add_argument("--fabric-clock", help="folder of the FIFO with ADDR_BITS=4 routed without global clocks")
     parser.add_argument("--out", default="tests/cases")
     args = parser.parse_args()
 
     def load(folder):
         return cut(json.load(open(f"{folder}/routed.json")), json.load(open(f"{folder}/report.json")))
 
-    base = load(args.lut_ram)
-    save(args.out, "good_pointers", *base)
-    save(args.out, "good_held_bus", *held(base, 2.04))
-    save(args.out, "bad_held_bus", *held(base, 61.30))
+    if args.lut_ram:
+        base = load(args.lut_ram)
+        save(args.out, "good_pointers", *base)
+        save(args.out, "good_held_bus", *held(base, 2.04))
+        save(args.out, "bad_held_bus", *held(base, 61.30))
 
-    # a Gray bit with a long detour
-    routed, report = copy.deepcopy(base)
-    entry(report, "rd_gray[3]")["endpoints"][0]["delay"] = [11.62, 11.70]
-    save(args.out, "bad_gray_skew", routed, report)
+        # a Gray bit with a long detour
+        routed, report = copy.deepcopy(base)
+        entry(report, "rd_gray[3]")["endpoints"][0]["delay"] = [11.62, 11.70]
+        save(args.out, "bad_gray_skew", routed, report)
 
-    # first and second flop placed apart
-    routed, report = copy.deepcopy(base)
-    entry(report, "sync_wr_gray.meta[2]")["endpoints"][0]["delay"] = [4.05, 4.13]
-    save(args.out, "bad_settle_distance", routed, report)
+        # first and second flop placed apart
+        routed, report = copy.deepcopy(base)
+        entry(report, "sync_wr_gray.meta[2]")["endpoints"][0]["delay"] = [4.05, 4.13]
+        save(args.out, "bad_settle_distance", routed, report)
 
-    # a pair that meets its limit only while the clock skew is left out
-    routed, report = copy.deepcopy(base)
-    entry(report, "sync_wr_gray.meta[2]")["endpoints"][0]["delay"] = [3.02, 3.10]
-    save(args.out, "bad_settle_distance-clock_skew", routed, report)
+        # a pair that meets its limit only while the clock skew is left out
+        routed, report = copy.deepcopy(base)
+        entry(report, "sync_wr_gray.meta[2]")["endpoints"][0]["delay"] = [3.02, 3.10]
+        save(args.out, "bad_settle_distance-clock_skew", routed, report)
 
-    # a crossing that bypasses the synchronizers
-    routed, report = copy.deepcopy(base)
-    cells = top(routed)["cells"]
-    meta, _ = first_flop(routed, "wr_gray[2]")
-    cells["stray_TRELLIS_FF_Q"] = {
-        "attributes": {"src": "rtl/top/adc_capture.sv:150.3", "NEXTPNR_BEL": cells[meta]["attributes"]["NEXTPNR_BEL"]},
-        "connections": {"CLK": [bit_of(routed, CLK_DP)], "M": [bit_of(routed, "wr_gray[2]")], "Q": [90001]},
-        "parameters": {"REGSET": "RESET", "SD": "0 "},
-        "port_directions": {"CLK": "input", "M": "input", "Q": "output"}, "type": "TRELLIS_FF"}
-    top(routed)["netnames"]["stray"] = {"attributes": {}, "bits": [90001]}
-    entry(report, "wr_gray[2]")["endpoints"].append({"cell": "stray_TRELLIS_FF_Q", "delay": [2.31, 2.39],
-                                                      "event": "posedge " + CLK_DP, "port": "M"})
-    save(args.out, "bad_unlisted", routed, report)
+        # a crossing that bypasses the synchronizers
+        routed, report = copy.deepcopy(base)
+        cells = top(routed)["cells"]
+        meta, _ = first_flop(routed, "wr_gray[2]")
+        cells["stray_TRELLIS_FF_Q"] = {
+            "attributes": {"src": "rtl/top/adc_capture.sv:150.3",
+                           "NEXTPNR_BEL": cells[meta]["attributes"]["NEXTPNR_BEL"]},
+            "connections": {"CLK": [bit_of(routed, CLK_DP)], "M": [bit_of(routed, "wr_gray[2]")], "Q": [90001]},
+            "parameters": {"REGSET": "RESET", "SD": "0 "},
+            "port_directions": {"CLK": "input", "M": "input", "Q": "output"}, "type": "TRELLIS_FF"}
+        top(routed)["netnames"]["stray"] = {"attributes": {}, "bits": [90001]}
+        entry(report, "wr_gray[2]")["endpoints"].append({"cell": "stray_TRELLIS_FF_Q", "delay": [2.31, 2.39],
+                                                          "event": "posedge " + CLK_DP, "port": "M"})
+        save(args.out, "bad_unlisted", routed, report)
 
-    # a clock the image does not have
-    routed, report = copy.deepcopy(base)
-    nets = top(routed)["netnames"]
-    nets["$glbnet$clk_spare$TRELLIS_IO_IN"] = nets.pop(CLK_DP)
-    save(args.out, "bad_unknown_clock", routed, report)
+        # a clock the image does not have
+        routed, report = copy.deepcopy(base)
+        nets = top(routed)["netnames"]
+        nets["$glbnet$clk_spare$TRELLIS_IO_IN"] = nets.pop(CLK_DP)
+        save(args.out, "bad_unknown_clock", routed, report)
 
-    # a LUT between a Gray bit and its first flop
-    routed, report = copy.deepcopy(base)
-    meta, pin = first_flop(routed, "wr_gray[1]")
-    top(routed)["cells"][meta]["connections"][pin] = [90002]
-    top(routed)["cells"]["glitch_LUT4_Z"] = {
-        "attributes": {"src": "rtl/common/cdc_fifo.sv:80.3"},
-        "connections": {"A": [bit_of(routed, "wr_gray[1]")], "F": [90002]},
-        "parameters": {"MODE": "LOGIC", "INITVAL": "0101010101010101"},
-        "port_directions": {"A": "input", "F": "output"}, "type": "TRELLIS_COMB"}
-    top(routed)["netnames"]["glitch"] = {"attributes": {}, "bits": [90002]}
-    timing = entry(report, "wr_gray[1]")
-    timing.update({"net": "glitch", "driver": "glitch_LUT4_Z", "port": "F"})
-    for end in timing["endpoints"]:
-        end["delay"] = [end["delay"][0] + 0.4, end["delay"][1] + 0.4]
-    save(args.out, "bad_logic_before_sync", routed, report)
-
-    # an endpoint the report does not time
-    routed, report = copy.deepcopy(base)
-    report["detailed_net_timings"] = [n for n in report["detailed_net_timings"] if n["net"] != "wr_gray[3]"]
-    save(args.out, "bad_missing_delay", routed, report)
-
-    # a first flop that the clock route does not reach
-    routed, report = copy.deepcopy(base)
-    meta, _ = first_flop(routed, "wr_gray[3]")
-    tile, slot = re.fullmatch(r"(X\d+/Y\d+)/SLICE([A-D])\..*",
-                              top(routed)["cells"][meta]["attributes"]["NEXTPNR_BEL"]).groups()
-    sink = f"{tile}/CLK{'ABCD'.index(slot)}_SLICE"
-    net = top(routed)["netnames"][CLK_DP]["attributes"]
-    fields = net["ROUTING"].split(";")
-    kept = [fields[i:i + 3] for i in range(0, len(fields) - 2, 3) if fields[i] != sink]
-    net["ROUTING"] = ";".join(";".join(triple) for triple in kept) + ";"
-    save(args.out, "bad_missing_delay-clock_route", routed, report)
-
-    # a LUT RAM read that arrives late once the RAM's own delay is added
-    routed, report = copy.deepcopy(base)
-    for timing in report["detailed_net_timings"]:
+        # a LUT between a Gray bit and its first flop
+        routed, report = copy.deepcopy(base)
+        meta, pin = first_flop(routed, "wr_gray[1]")
+        top(routed)["cells"][meta]["connections"][pin] = [90002]
+        top(routed)["cells"]["glitch_LUT4_Z"] = {
+            "attributes": {"src": "rtl/common/cdc_fifo.sv:80.3"},
+            "connections": {"A": [bit_of(routed, "wr_gray[1]")], "F": [90002]},
+            "parameters": {"MODE": "LOGIC", "INITVAL": "0101010101010101"},
+            "port_directions": {"A": "input", "F": "output"}, "type": "TRELLIS_COMB"}
+        top(routed)["netnames"]["glitch"] = {"attributes": {}, "bits": [90002]}
+        timing = entry(report, "wr_gray[1]")
+        timing.update({"net": "glitch", "driver": "glitch_LUT4_Z", "port": "F"})
         for end in timing["endpoints"]:
-            if end["cell"].startswith("rd_data_TRELLIS_FF_Q"):
-                end["delay"] = [19.52, 19.60]
-    save(args.out, "bad_fifo_data", routed, report)
+            end["delay"] = [end["delay"][0] + 0.4, end["delay"][1] + 0.4]
+        save(args.out, "bad_logic_before_sync", routed, report)
 
-    # a routed design cut short
-    text, _ = compact(*base)
-    save(args.out, "bad_unparsed", *base, routed_text=text[:len(text) // 2])
+        # an endpoint the report does not time
+        routed, report = copy.deepcopy(base)
+        report["detailed_net_timings"] = [n for n in report["detailed_net_timings"] if n["net"] != "wr_gray[3]"]
+        save(args.out, "bad_missing_delay", routed, report)
 
-    # block RAM, and a block RAM read that does not wait for its pointer
-    base = load(args.block_ram)
-    save(args.out, "good_block_ram", *base)
-    routed, report = copy.deepcopy(base)
-    cells = top(routed)["cells"]
-    ram = next(name for name, cell in cells.items() if cell["type"] == "DP16KD")
-    free_run = next(name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF"
-                    and cell["connections"]["CLK"] == cells[ram]["connections"]["CLKB"] and ".meta" not in name
-                    and ".settle" not in name)
-    free_q = cells[free_run]["connections"]["Q"]
-    for port in [p for p in cells[ram]["connections"] if p.startswith(("ADB", "CEB"))]:
-        cells[ram]["connections"][port] = list(free_q)
-    cells[free_run]["connections"] = {p: b for p, b in cells[free_run]["connections"].items()
-                                      if p in ("CLK", "Q")}
-    cells[free_run]["port_directions"] = {p: d for p, d in cells[free_run]["port_directions"].items()
+        # a first flop that the clock route does not reach
+        routed, report = copy.deepcopy(base)
+        meta, _ = first_flop(routed, "wr_gray[3]")
+        tile, slot = re.fullmatch(r"(X\d+/Y\d+)/SLICE([A-D])\..*",
+                                  top(routed)["cells"][meta]["attributes"]["NEXTPNR_BEL"]).groups()
+        sink = f"{tile}/CLK{'ABCD'.index(slot)}_SLICE"
+        net = top(routed)["netnames"][CLK_DP]["attributes"]
+        fields = net["ROUTING"].split(";")
+        kept = [fields[i:i + 3] for i in range(0, len(fields) - 2, 3) if fields[i] != sink]
+        net["ROUTING"] = ";".join(";".join(triple) for triple in kept) + ";"
+        save(args.out, "bad_missing_delay-clock_route", routed, report)
+
+        # a LUT RAM read that arrives late once the RAM's own delay is added
+        routed, report = copy.deepcopy(base)
+        for timing in report["detailed_net_timings"]:
+            for end in timing["endpoints"]:
+                if end["cell"].startswith("rd_data_TRELLIS_FF_Q"):
+                    end["delay"] = [19.52, 19.60]
+        save(args.out, "bad_fifo_data", routed, report)
+
+        # a routed design cut short
+        text, _ = compact(*base)
+        save(args.out, "bad_unparsed", *base, routed_text=text[:len(text) // 2])
+
+    if args.block_ram:
+        # block RAM, and a block RAM read that does not wait for its pointer
+        base = load(args.block_ram)
+        save(args.out, "good_block_ram", *base)
+        routed, report = copy.deepcopy(base)
+        cells = top(routed)["cells"]
+        ram = next(name for name, cell in cells.items() if cell["type"] == "DP16KD")
+        free_run = next(name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF"
+                        and cell["connections"]["CLK"] == cells[ram]["connections"]["CLKB"] and ".meta" not in name
+                        and ".settle" not in name)
+        free_q = cells[free_run]["connections"]["Q"]
+        for port in [p for p in cells[ram]["connections"] if p.startswith(("ADB", "CEB"))]:
+            cells[ram]["connections"][port] = list(free_q)
+        cells[free_run]["connections"] = {p: b for p, b in cells[free_run]["connections"].items()
                                           if p in ("CLK", "Q")}
-    save(args.out, "bad_ram_data", routed, report)
+        cells[free_run]["port_directions"] = {p: d for p, d in cells[free_run]["port_directions"].items()
+                                              if p in ("CLK", "Q")}
+        save(args.out, "bad_ram_data", routed, report)
+
+    # a clock left on general fabric, whose route enters each slice through pips without a figure
+    if args.fabric_clock:
+        routed, report = load(args.fabric_clock)
+        save(args.out, "bad_fabric_clock_pip", routed, report)
+
+        # the same clocks with no route at all, as an out-of-context run leaves its ports
+        for net in top(routed)["netnames"].values():
+            if "ROUTING" in net["attributes"]:
+                net["attributes"]["ROUTING"] = ""
+        save(args.out, "bad_clock_unrouted", routed, report)
 
 
 if __name__ == "__main__":

@@ -147,10 +147,10 @@ Each item is open, with its cause. Work goes on with all of them.
   registered steps; at 22 six channelizer history RAMs went to the upper
   right as well (`runs/pnr-12-rasters22`, review row V6).
 - **Command engine out of context.** `make ooc-command` meets its clocks,
-  but its crossing step stops with `clock_not_global`, because out of
-  context nextpnr leaves the clocks on general routing and the crossing
-  check bounds skew only on a primary clock net
-  (`runs/ooc-eth-02-snapshot-command`).
+  but its crossing step stops with `clock_unrouted`. Out of context nextpnr
+  inserts no I/O buffer, so the clk_eth and clk_ref port nets have no
+  driver and no route, and there are no pips to bound their skew from
+  (`runs/ooc-eth-02-snapshot-command`, `runs/crossings-01-fabric-clock`).
 - **PLL lock time.** The data sheet's maximum lock time was not found, so the
   2 ms restart is shown only for the assumed 1,000 us lock of the
   testbench's PLL model. By the specification's arithmetic it holds for a
