@@ -44,6 +44,26 @@ module rx_frame_fifo #(
     return binary;
   endfunction
 
+  // Decode a pointer in two registered steps, the upper half first,
+  // because the whole Gray decode in one clock was an eleven-LUT chain at
+  // 125 MHz. The binary pointer then lags by one more clock.
+  localparam int SPLIT = (ADDR_BITS + 1) / 2;
+
+  typedef logic [ADDR_BITS:SPLIT] upper_t;
+  typedef logic [SPLIT-1:0]       lower_t;
+
+  function automatic upper_t upper_binary(input pointer_t gray);
+    upper_t binary;
+    for (int k = SPLIT; k <= ADDR_BITS; k++) binary[k] = ^(gray >> k);
+    return binary;
+  endfunction
+
+  function automatic lower_t lower_binary(input logic parity, input lower_t gray);
+    lower_t binary;
+    for (int k = 0; k < SPLIT; k++) binary[k] = parity ^ (^(gray >> k));
+    return binary;
+  endfunction
+
   // Each entry is a byte and a flag on the last byte of its frame.
   logic                 ram_read;
   logic [ADDR_BITS-1:0] ram_addr;
@@ -75,8 +95,29 @@ module rx_frame_fifo #(
     .q   (free_gray_rx)
   );
 
-  always_ff @(posedge clk_rx)
-    free_rx <= from_gray(free_gray_rx);
+  upper_t free_upper;
+  lower_t free_lower_gray;
+
+  always_ff @(posedge clk_rx) begin
+    free_upper      <= upper_binary(free_gray_rx);
+    free_lower_gray <= free_gray_rx[SPLIT-1:0];
+    free_rx         <= {free_upper, lower_binary(free_upper[SPLIT], free_lower_gray)};
+  end
+
+`ifndef SYNTHESIS
+  pointer_t   free_gray_late, free_gray_later;
+  logic [1:0] free_history;
+
+  initial free_history = '0;
+
+  always @(posedge clk_rx) begin
+    free_gray_late  <= free_gray_rx;
+    free_gray_later <= free_gray_late;
+    if (free_history != 2'd3) free_history <= free_history + 2'd1;
+    if (free_history == 2'd3 && free_rx != from_gray(free_gray_later))
+      $error("rx_frame_fifo: the two-step decode of the free pointer disagrees with the Gray decode");
+  end
+`endif
 
   // Judge the room from the last cycle's pointers. With at most one write
   // per cycle, two entries free then leave at least one now.
@@ -156,22 +197,13 @@ module rx_frame_fifo #(
     .q   (commit_gray_eth)
   );
 
-  // Decode the commit pointer in two registered steps, the upper half
-  // first, because the whole Gray decode in one clock was an eleven-LUT
-  // chain at 125 MHz. The pointer only lags by the extra clock.
-  localparam int SPLIT = (ADDR_BITS + 1) / 2;
-
-  logic [ADDR_BITS:SPLIT] commit_upper;
-  logic [SPLIT-1:0]       commit_lower_gray;
+  upper_t commit_upper;
+  lower_t commit_lower_gray;
 
   always_ff @(posedge clk_eth) begin
-    for (int k = SPLIT; k <= ADDR_BITS; k++)
-      commit_upper[k] <= ^(commit_gray_eth >> k);
+    commit_upper      <= upper_binary(commit_gray_eth);
     commit_lower_gray <= commit_gray_eth[SPLIT-1:0];
-
-    committed[ADDR_BITS:SPLIT] <= commit_upper;
-    for (int k = 0; k < SPLIT; k++)
-      committed[k] <= commit_upper[SPLIT] ^ (^(commit_lower_gray >> k));
+    committed         <= {commit_upper, lower_binary(commit_upper[SPLIT], commit_lower_gray)};
   end
 
 `ifndef SYNTHESIS
