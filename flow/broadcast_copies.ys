@@ -1,8 +1,11 @@
-# Keep every register of the grid broadcast tree. The four group registers
-# and each tile's two leaf registers share their inputs, so opt_merge would
-# fold them into one register set that drives all tiles across the die.
+# Keep the four group registers of the grid broadcast tree. They share one
+# input, so opt_merge would fold them into one set, and every stage behind
+# them (the tiles' bus registers and accumulator pipeline) would then be
+# merged too, into one set driving all tiles across the die. Each group
+# now feeds its own tiles only. Keeping every tile's own copy as well cost
+# 6,944 flip-flops and made routing converge less often.
 proc
-select -set tree w:grid.branch w:grid.branch_word w:grid.g_raster*.u_accumulator.bus_near w:grid.g_raster*.u_accumulator.bus
+select -set tree w:grid.branch w:grid.branch_word
 select -set copies @tree %ci1:+[Q] @tree %d
 select -assert-min 40 @copies
 setattr -set keep 1 @copies
