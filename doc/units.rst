@@ -164,9 +164,13 @@ while the queue holds entries.
 
 The broadcast bus reaches the tiles through a root register, one register
 per group of five tiles and two registers in each tile. These copies share
-their inputs, so synthesis would merge them into one set that drives every
-tile. ``flow/broadcast_copies.ys`` marks them ``keep`` before
-``synth_ecp5``.
+their inputs, so synthesis would merge them, and every identical stage of
+the tiles' accumulators behind them, into one set that drives every tile.
+``flow/broadcast_copies.ys`` marks the four group registers ``keep``
+before ``synth_ecp5``, so each group's tiles share one set of their own
+(1,296 flip-flops more than with none kept). The tiles' own two
+registers are still merged within each group, because keeping them
+as well cost 6,944 flip-flops and left routing to converge less often.
 
 The report builder reads the result buffers with one word address for all
 tiles. The address passes the group register of ``grid_array`` and one
