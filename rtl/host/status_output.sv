@@ -77,13 +77,15 @@ module status_output
   // A word is popped with its last byte. That byte is never the first of a
   // packet, so the pop needs neither the start rule nor the decode of the
   // byte index: a registered flag marks the last byte, and the FIFO's fetch
-  // sees only registers through one gate.
+  // sees only registers through one gate. The pop leaves out rst_eth, whose
+  // net spans the Ethernet side, because the FIFO's read-side reset follows
+  // rst_eth and clears word_valid.
   logic last_byte;
 
   assign started      = word_index != '0 || byte_index != '0;
   assign status_valid = !rst_eth && word_valid && (started || (whole && settled));
   assign accept       = status_valid && status_ready;
-  assign pop          = last_byte && !rst_eth && word_valid && status_ready;
+  assign pop          = last_byte && word_valid && status_ready;
   assign status_last  = word_index == 4'(PACKET_WORDS - 1) && byte_index == 2'd3;
 
   // send the most significant byte first
