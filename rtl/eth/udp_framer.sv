@@ -141,6 +141,14 @@ module udp_framer (
       if (32'(group) == g) group_bytes = header_groups[(GROUPS - 1 - g) * 64 +: 64];
   end
 
+  // Register the group select a clock ahead of its use. The group and the
+  // header stay still for at least seven clocks before each refill, and the
+  // six-way select with the ARP choice was seven logic levels at clk_eth.
+  logic [63:0] group_word;
+
+  always_ff @(posedge clk)
+    group_word <= group_bytes;
+
   // Keep a flag of the payload state, so the sources' readies are a single
   // gate from flops.
   always_ff @(posedge clk) begin
@@ -221,10 +229,16 @@ module udp_framer (
       window_next <= header_groups[GROUPS*64-65 -: 64];
       group       <= 3'd2;
     end else if (refill) begin
-      window_next <= group_bytes;
+      window_next <= group_word;
       group       <= group + 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && !loading && refill && group_word != group_bytes)
+      $error("udp_framer: the registered group select is stale at a refill");
+`endif
 
   assign busy          = (state != IDLE);
   assign frame_valid   = (state == HEADER) || (state == PAYLOAD && payload_valid);
