@@ -111,34 +111,35 @@ comparison only.
 
 Each item is open, with its cause. Work goes on with all of them.
 
-- **Timing on the full device.** Seed 2 of `e49195a` meets every clock
-  (`runs/release-04`), and `dc8ddb2` seed 4 reaches 105.49 MHz on clk_dp
-  and misses clk_eth only on the receive FIFO's commit decode, which
-  `9b64118` splits into two registered steps (`runs/pnr-15-grid-and-copies`);
-  no seed of `9b64118` finished routing in an hour (`runs/pnr-16-receive-decode`). Seeds 2 and 4 of `ce4ee18` meet every
-  clock (`runs/release-03`), with 0.39 and 0.50 ns of clk_dp slack left at
-  a scanner compare and, on seed 2, 0.23 ns of clk_eth slack at the echo
-  reader's reset. The committed seed 1 and seed 3 did not converge in routing:
-  after about 70 minutes 108,576 and 169,056 arcs were still queued, where
-  seeds 2 and 4 finished in 65 minutes. The router's congestion map puts
-  the overuse around the north-west corner of the Ethernet rectangle,
-  among the cells outside it that talk to the Ethernet side (dwell
-  control, report builder), on a router2 run of `ce4ee18` seed 1 that was
-  stopped after five iterations (`runs/release-03`). Since `e49195a` a seed that routes longer than
-  `PNR_LIMIT` (2.5 h) is stopped and failed. `tools/path_survey.py` lists
-  every failing endpoint of a routed seed, and each round fixed all of
-  them that it found (`runs/pnr-13-engine-slices`, `runs/release-02`,
-  `runs/release-03`). The static placer's estimates run 20 to 30 MHz below
-  the routed figures.
-- **Kept broadcast copies.** Synthesis merged the grid tiles' identical
-  broadcast registers into one set that drove all 20 accumulators across
-  the die (1.32 ns of slack left on `ce4ee18` seed 2, `runs/release-03`).
-  Since `1c5cc23` `flow/broadcast_copies.ys` keeps every copy, at a cost of
-  6,944 flip-flops. Only one of eight seeds with the kept copies finished
-  routing, and it shows no gain in clk_dp (`runs/pnr-15-grid-and-copies`,
-  `runs/pnr-16-receive-decode`); the copies may cost more in routing than
-  they save, and are next to be compared with and without on one netlist. The out-of-context grid runs
-  (`make ooc-grid-array`) synthesize without it.
+- **Timing on the full device.** Routing converges on about half of the
+  seeds, in 35 to 110 minutes, and the others still queue 50,000 to
+  200,000 arcs when stopped (`runs/pnr-17-broadcast-groups`). Every routed
+  seed that misses a clock misses it on one or two paths, each found by
+  `tools/path_survey.py` and fixed in the next netlist: the receive FIFO's
+  free pointer decode (`4be49df`), the dwell-status pop behind the
+  Ethernet reset (`a2c4de8`) and the framer's header group select
+  (`7b1afe7`, -0.056 ns on seed 1 of `a2c4de8`). Two paths are still
+  open. The sample stamp runs from the corrected 1PPS flag through the
+  timebase's second counter, in the timebase region, to the dwell
+  datapath's `end_held` across the die (-0.196 ns on one seed of
+  `9b64118`); the fix is to register the stamp at the timebase and delay
+  its capture strobes by one clock. The transmit arbiter's ARP flag
+  reaches the framer's state enable through six LUTs (-0.557 ns on one
+  seed of `9b64118` with a floorplan that is not kept, +0.034 ns on
+  another). A router2 congestion map of `ce4ee18` seed 1 puts the overuse
+  around the north-west corner of the Ethernet rectangle
+  (`runs/release-03`); keeping the multipliers out of that rectangle did
+  not help (`runs/pnr-17-broadcast-groups`). A seed still routing after
+  `PNR_LIMIT` (2.5 h) is stopped and failed. The static placer's estimates
+  run 20 to 30 MHz below the routed figures.
+- **Kept broadcast copies.** Synthesis merges the grid tiles' identical
+  broadcast registers, and every identical accumulator stage behind them,
+  into one set. Without any kept copy, the merged `s3_first` of raster 0
+  drove 1,081 pins in all 20 tiles; keeping every tile's copies cost 6,944
+  flip-flops and routing converged on one seed of eight. Since `3312a72`
+  `flow/broadcast_copies.ys` keeps only the four group registers (1,296
+  flip-flops), so each merged set serves the five tiles of one group. The
+  out-of-context grid runs (`make ooc-grid-array`) synthesize without it.
 - **Block RAM sites of the channelizer and the sample buffers.** The tile
   groups leave 28 sites outside the Ethernet rectangle at 20 rasters (14
   at 22) for the 33 (35) channelizer and sample-buffer RAMs. At 20 the
