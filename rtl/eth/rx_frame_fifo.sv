@@ -120,13 +120,12 @@ module rx_frame_fifo #(
 `endif
 
   // Judge the room from the last cycle's pointers. With at most one write
-  // per cycle, two entries free then leave at least one now.
-  pointer_t used;
-
+  // per cycle, two entries free then leave at least one now. The compare
+  // is registered too, because behind the subtraction it put two carry
+  // chains before the RAM's write enable at 125 MHz.
   always_ff @(posedge clk_rx)
-    used <= pointer_t'(write_ptr - free_rx);
+    room <= pointer_t'(write_ptr - free_rx) < pointer_t'(DEPTH - 1);
 
-  assign room  = used < pointer_t'(DEPTH - 1);
   assign write = in_valid && !dropping && room;
 
   // Read every cycle, so the reader's compares stay off the RAM's enable.
