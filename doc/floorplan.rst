@@ -41,7 +41,8 @@ tile fill is explained under Fill check.
      - X12 to X27, Y36 to Y51
      - names beginning ``pps_timebase.``, and the snapshot's retune
        toggle synchronizer (``snap.retune_sync.``), whose two flops the
-       placer otherwise pulled apart
+       placer otherwise pulled apart. Its output gate claims no region,
+       so it stays with the snapshot's retune flag that it feeds
      - 935 of 1,920 (49%)
      - 36 of 240 (15%)
      - the flops of each clk_ref to clk_dp handover synchronizer together,

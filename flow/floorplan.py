@@ -41,7 +41,16 @@ tile_rams = 7
 foreign_clock = re.compile(r"clk_sram")
 
 
+# The retune pulse's output gate is named after its synchronizer but
+# feeds the snapshot's retune flag. Claimed for the timebase, it pulled
+# that flag into the timebase region, and the snapshot's write strobe then
+# crossed the die to it (7.1 ns, the only failing clk_dp path of two seeds).
+flops_only = ("snap.retune_sync.",)
+
+
 def claimed_region(name, kind):
+    if kind != "TRELLIS_FF" and name.startswith(flops_only):
+        return None
     for prefix, region in units.items():
         if name.startswith(prefix):
             if region == "ethernet" and kind == "TRELLIS_FF" and foreign_clock.search(clocks.get(name, "")):
