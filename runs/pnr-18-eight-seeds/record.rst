@@ -51,11 +51,6 @@ stopped.
      - 118.71
      - 59.79
 
-Seeds 2 to 5 and 8 were still routing after 6,300 to 6,600 s, with
-24,000 (seed 3), 28,000 (seed 4), 15,000 (seed 8), 101,000 (seed 2) and
-143,000 (seed 5) arcs queued, and were left running when this record was
-written.
-
 Each routed seed misses its clock on one path (``tools/path_survey.py``,
 margin 0):
 
@@ -78,6 +73,12 @@ margin 0):
 Seed 6 reaches 105.26 MHz on clk_dp, the best of the complete image so
 far with the fixes since ``9b64118``. Placement picture and excerpts of
 seed 6: ``placement_seed6.png``, ``excerpt_seed6.txt``.
+
+Unfinished runs at the time of writing: seeds 3, 4 and 8 had 13,536,
+21,684 and 12,581 arcs queued after 7,150 to 7,340 s of routing, seeds 2
+and 5 98,329 and 134,762. Seeds 1 to 4 of ``c1fce06`` (with the two fixes
+above) had finished placement and had routed for two minutes. Neither
+set has routed figures here.
 
 ``make crossings`` passes 111 of 111 crossings on seeds 1, 6 and 7, with
 the assumed 0.600 ns clock-tree skew. Not run: hold and the release
