@@ -33,19 +33,13 @@ class Figures:
     """Least delays and largest hold times of the Trellis timing database."""
 
     def __init__(self, database):
-        self.pips = database.pips
+        self.database = database
         self.cells = database.cells
         self.memo = {}
 
     def pip_range(self, pip_class):
         """Least and largest delay of a pip class in ns, or None without a figure."""
-        if pip_class is None or pip_class not in self.pips:
-            return None
-        try:
-            delays = self.pips[pip_class]["delay"]
-            return min(delays) / 1000.0, max(delays) / 1000.0
-        except (KeyError, TypeError, ValueError):
-            raise CheckError("unparsed", f"pip class {pip_class} not understood")
+        return self.database.pip_range(pip_class)
 
     def pip(self, pip_class):
         figure = self.pip_range(pip_class)
@@ -94,49 +88,6 @@ class Figures:
         return value
 
 
-# Trellis pip class of a routing pip, or None where the database has no class
-def span(wire):
-    if wire[:1] in ("H", "V") and wire[1:3].isdigit():
-        return f"span{wire[2]}{wire[0].lower()}{wire[3].lower()}"
-    return None
-
-
-def pip_class(source, sink, rows, columns):
-    # H06 and V06 wires are named at their third tile, H02 and V02 at their first
-    for wire in (source, sink):
-        if wire.startswith(("H06", "V06")) and not wire.endswith("03"):
-            return None
-        if wire.startswith(("H02", "V02")) and not wire.endswith("01"):
-            return None
-    if source.endswith("_SLICE") or source.startswith("MUX") or sink.endswith("_SLICE"):
-        return "slice_internal"
-    if source.endswith("_EBR") or sink.endswith("_EBR"):
-        return "ebr_internal"
-    offset = ""
-    if rows:
-        offset += f"{'n' if rows < 0 else 's'}{abs(rows)}"
-    if columns:
-        offset += f"{'w' if columns < 0 else 'e'}{abs(columns)}"
-    offset = "_" + offset if offset else ""
-    source_span, sink_span = span(source), span(sink)
-    source_output = re.match(r"J?[FQ]\d", source) is not None
-    if re.match(r"(J?[ABCDM]|CLK|LSR|CE)\d", sink):
-        if source_output:
-            return f"{source[:-1].lower()}_to_{sink[:-1].lower()}"
-        if source_span:
-            return f"{source_span}_to_{sink[:-1].lower()}{offset}"
-        return None
-    if sink_span:
-        if source_output:
-            return f"{source[:-1].lower()}_to_{sink_span}{offset}"
-        if source_span:
-            return f"{source_span}_to_{sink_span}{offset}"
-        return None
-    if source.startswith("LSR") and sink.startswith("MUXLSR"):
-        return "lsr_to_muxlsr"
-    return None
-
-
 class Route:
     """Data route of one net from its ROUTING attribute."""
 
@@ -161,7 +112,7 @@ class Route:
                 raise CheckError("unparsed", f"pip {pip} of net {self.name} not understood")
             columns = int(match.group(4)) - int(match.group(1))
             rows = int(match.group(5)) - int(match.group(2))
-            self.pip_memo[pip] = self.figures.pip(pip_class(match.group(3), match.group(6), rows, columns))
+            self.pip_memo[pip] = self.figures.pip(crossings.fabric_pip_class(match.group(3), match.group(6), rows, columns))
         return self.pip_memo[pip]
 
     def arrival(self, wire):
