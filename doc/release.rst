@@ -23,7 +23,10 @@ and the pin check. Each chain keeps the order of the table below, and the
 bitstream is packed when both have ended. Plan on about two hours on 15
 cores. The logs go to ``build/release/<step>.log``, the step verdicts to
 ``build/release/checks.txt`` and the summary to
-``build/release/summary.txt``. The committed seed is 1. Set
+``build/release/summary.txt``. The seeds are 2, 5, 6 and 7, and the
+committed seed is 5, the seed of the netlist of ``c1fce06`` with the most
+clk_dp margin among those that met every clock when explored
+(``runs/pnr-19-ten-seeds``). Set
 ``COMMITTED_SEED`` and ``SEEDS`` on the command line to change the seed
 rule, for example ``make release COMMITTED_SEED=3``.
 
@@ -83,7 +86,7 @@ Steps
 The seed rule
 ~~~~~~~~~~~~~
 
-``release-pnr`` runs ``make pnr-seeds``, which routes seeds 1 to 4 without
+``release-pnr`` runs ``make pnr-seeds``, which routes the four seeds without
 ``--timing-allow-fail``. A seed meets timing when its log reports every
 clock at or above its target after routing, shows that routing finished,
 holds no error and passes the hold row described below. The summary lists
