@@ -242,8 +242,9 @@ exchange a request and a reply, as a level through ``sync_bits``.
      - dwell started, report committed and dwell ended events
      - held buses ``start_held``, ``report_held`` and ``end_held`` behind
        the ``pulse_sync`` toggles ``start_sync``, ``report_sync`` and
-       ``end_sync``
-     - 2 x 40 + 10.417 = 90.417 ns, toggle pair within 13.333 ns
+       ``end_sync``. The report stamp is written on the edge that moves the
+       ``report_sync`` toggle
+     - 2 x 40 = 80.000 ns, toggle pair within 13.333 ns
    * - clk_ref
      - clk_eth
      - dwell status payloads

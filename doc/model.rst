@@ -394,7 +394,8 @@ Unit testbench
 
 ``make timebase-test`` builds ``timebase`` (``rtl/top/timebase.sv`` with
 both counts and the crossing) in Verilator with a C++ harness and runs the
-cases below at the full second on two cores. The harness logs the stamp of
+cases below at the full second on two cores. The harness reads the stamp of
+each sample after the clk_dp edge that registers it, and logs the stamp of
 every sample where the stamp does not simply advance by one, the sample
 before it, and every sample within 20 of an edge. The checker compares each
 logged stamp with the model, which covers every sample, because between two

@@ -66,9 +66,12 @@ Subband stream
 
 ``channelizer`` emits, for every frame of 16 input samples, one
 ``subband_t`` per raster in raster order, with ``last`` set on the final
-raster of the frame. It also copies an opaque frame tag from the frame's
-first input sample to every output of that frame. The top level puts the
-timebase stamp of the frame's first sample in the tag.
+raster of the frame. It also copies an opaque frame tag to every output of
+that frame. The tag of a sample is presented on ``in_tag`` one clock after
+the sample, and the channelizer keeps that of the frame's first sample. The
+top level puts the timebase stamp in the tag, which ``timebase_dp``
+registers next to its 1PPS logic so that the route across the die starts
+from a flop.
 
 Dwell load
 ----------

@@ -49,6 +49,8 @@ HELD_BUSES = [
         "dest_edges": 2,
         "source_cycles": 1,
     },
+    # The report stamp is written on the same clk_dp edge that moves the
+    # report toggle, so the events have no source cycle of lead.
     {
         "name": "dwell start, report and end events",
         "dest_file": "dwell_control.sv",
@@ -56,7 +58,7 @@ HELD_BUSES = [
         "source_file": "dwell_datapath.sv",
         "source_cell": r"(start|report|end)_held",
         "dest_edges": 2,
-        "source_cycles": 1,
+        "source_cycles": 0,
     },
     {
         "name": "register requests",

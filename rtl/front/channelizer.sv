@@ -18,7 +18,7 @@ module channelizer
 
   localparam int TAG_DEPTH = 8;
 
-  // frame tags, taken with sample 16m and released with the frame's last raster
+  // frame tags, taken the clock after sample 16m and released with the frame's last raster
   logic [TAG_BITS-1:0] tag_mem [TAG_DEPTH];
   logic [3:0]          in_phase;
   logic [2:0]          tag_wr, tag_rd;
@@ -35,10 +35,10 @@ module channelizer
     end
   end
 
-  // register the tag write, so the queue can sit at the output end
-  logic                tag_we;
-  logic [2:0]          tag_addr;
-  logic [TAG_BITS-1:0] tag_data;
+  // Register the tag write, so the queue can sit at the output end. in_tag
+  // comes one clock after its sample, so it is written as it arrives.
+  logic       tag_we;
+  logic [2:0] tag_addr;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -46,12 +46,11 @@ module channelizer
     else
       tag_we <= in_valid && in_phase == 4'd0;
     tag_addr <= tag_wr;
-    tag_data <= in_tag;
   end
 
   always_ff @(posedge clk) begin
     if (tag_we)
-      tag_mem[tag_addr] <= tag_data;
+      tag_mem[tag_addr] <= in_tag;
   end
 
   // branch filters

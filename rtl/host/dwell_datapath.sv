@@ -37,9 +37,12 @@ module dwell_datapath
   input  logic [31:0]        record_data,
   input  logic               record_last,
   input  logic               record_ready,
+
+  // timebase stamp, one clock after its sample
   input  stamp_t             stamp,
 
-  // events, each a strobe one cycle behind its held bus
+  // Events, each a strobe one cycle behind its held bus. The report stamp
+  // is the exception and is written one cycle after report_send.
   output logic               start_send,
   output start_event_t       start_held,
   output logic               report_send,
@@ -186,9 +189,11 @@ module dwell_datapath
     if (dwell_ended) begin
       end_gap        <= end_sample - last_first;
       end_held.dwell <= end_dwell;
-      end_held.stamp <= stamp;
     end
-    if (end_step)   reached           <= end_gap >= 32'(last_length);
+    if (end_step) begin
+      end_held.stamp <= stamp;
+      reached        <= end_gap >= 32'(last_length);
+    end
     if (count_step) end_held.complete <= 32'(last_interval + 16'(reached));
   end
 
@@ -231,12 +236,18 @@ module dwell_datapath
     if (committed) begin
       report_held.dwell    <= record_dwell;
       report_held.interval <= record_interval;
-      report_held.stamp    <= stamp;
     end
 
   always_ff @(posedge clk)
     if (rst) report_send <= 1'b0;
     else     report_send <= committed;
+
+  // Take the stamp one clock after the commit, on the edge that moves the
+  // report_sync toggle, so its crossing has no spare clk_dp cycle. Delaying
+  // report_send instead would widen the window in which a datapath reset
+  // drops the event of a committed report.
+  always_ff @(posedge clk)
+    if (report_send) report_held.stamp <= stamp;
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin

@@ -341,7 +341,8 @@ module scanner_top
     .out_pps      (corrected_pps)
   );
 
-  // Stamp every corrected sample. The register file writes the seconds.
+  // Stamp every corrected sample. The stamp is registered and comes one
+  // clock after its sample. The register file writes the seconds.
   stamp_t      frame_tag;
   logic        seconds_write;
   logic [31:0] seconds_value;

@@ -62,14 +62,22 @@ module timebase_dp
   end
 
   // stamp the sample presented now
+  stamp_t stamp_now;
+
   always_comb begin
-    stamp = '0;
+    stamp_now = '0;
     if (locked_now && known_now) begin
-      stamp.seconds  = seconds_now;
-      stamp.valid    = 1'b1;
-      stamp.holdover = holdover_now;
-      stamp.offset   = offset_now;
+      stamp_now.seconds  = seconds_now;
+      stamp_now.valid    = 1'b1;
+      stamp_now.holdover = holdover_now;
+      stamp_now.offset   = offset_now;
     end
   end
+
+  // Register the stamp here, next to the pps logic, so the long routes to
+  // the channelizer and the dwell datapath start from a flop. Each user
+  // takes the stamp one clock after its sample.
+  always_ff @(posedge clk)
+    stamp <= stamp_now;
 
 endmodule

@@ -92,6 +92,16 @@ module tb_channelizer;
   int credit = 0, hold = 0, cycle = 0, longest_burst = 0, burst = 0;
   bit push_first = 0, release_reset = 0;
 
+  // Send each sample's tag one clock after the sample, as the registered
+  // stamp comes, and noise in every other clock.
+  logic [TAG_BITS-1:0] sample_tag;
+  bit                  tag_due = 0;
+
+  task automatic follow_tag();
+    in_tag  = tag_due ? sample_tag : $urandom;
+    tag_due = 0;
+  endtask
+
   task automatic send_run(input int id, input int count);
     int n = 0;
     logic [31:0] word;
@@ -99,6 +109,7 @@ module tb_channelizer;
       @(negedge clk);
       if (release_reset) rst = 1'b0;
       release_reset = 0;
+      follow_tag();
       cycle++;
       if (cycle % 3 == 0) credit++;
       if (hold > 0) hold--;
@@ -109,20 +120,21 @@ module tb_channelizer;
         credit--;
         burst++;
         if (burst > longest_burst) longest_burst = burst;
-        word   = id == 0 ? stim0[n] : stim1[n];
-        in_i   = word[31:16];
-        in_q   = word[15:0];
-        in_tag = n % 16 == 0 ? {16'(id), 16'(n / 16)} : $urandom;
+        word       = id == 0 ? stim0[n] : stim1[n];
+        in_i       = word[31:16];
+        in_q       = word[15:0];
+        sample_tag = n % 16 == 0 ? {16'(id), 16'(n / 16)} : $urandom;
+        tag_due    = 1;
         n++;
       end else begin
-        burst  = 0;
-        in_i   = 16'($urandom);
-        in_q   = 16'($urandom);
-        in_tag = $urandom;
+        burst = 0;
+        in_i  = 16'($urandom);
+        in_q  = 16'($urandom);
       end
     end
     @(negedge clk);
     in_valid = 1'b0;
+    follow_tag();
   endtask
 
   initial begin

@@ -105,15 +105,16 @@ module tb_channelizer_rate
   end
 
   // Tag each corrected sample with its number, so a frame's outputs carry
-  // the number of its first sample.
+  // the number of its first sample. The tag follows its sample by one
+  // clock, as the registered stamp does.
   int          corrected_seen = 0;
   logic [63:0] tag_count = '0;
 
-  assign corrected_tag = tag_count;
-
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (rst) tag_count <= '0;
     else if (corrected_valid) tag_count <= tag_count + 64'd1;
+    corrected_tag <= tag_count;
+  end
 
   always @(posedge clk) begin
     if (!rst && corrected_valid) begin

@@ -100,6 +100,12 @@ module tb_dwell_control
     frame_tag     = frame_stamp(epoch, frame_now < 0 ? 0 : frame_now);
   end
 
+  // The timebase registers its stamp, so dwell_control sees the stamp of
+  // each clock one clock later.
+  stamp_t sample_stamp;
+
+  always @(posedge clk_dp) sample_stamp <= frame_tag;
+
   // settings of the next new dwell
   logic [15:0] intervals = 16'd0;
   logic [31:0] seconds   = 32'd1000;
@@ -180,7 +186,7 @@ module tb_dwell_control
     .end_dwell       (end_dwell),
     .end_sample      (end_sample),
     .c0              (epoch_c0(epoch)),
-    .stamp           (frame_tag),
+    .stamp           (sample_stamp),
     .record_valid    (record_valid),
     .record_data     (record_data),
     .record_last     (record_last),

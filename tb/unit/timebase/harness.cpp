@@ -178,6 +178,20 @@ int main(int argc, char** argv) {
             in_life = false;
             ++life;
         }
+
+        // clk_ref edge due by this clk_dp edge
+        if (next_ref <= now) {
+            top->rst_ref = ref_cycle < ref_reset_cycles;
+            top->clk_ref = 1;
+            top->eval();
+            ++ref_cycle;
+            next_ref = ref_phase + static_cast<double>(ref_cycle) * ref_period;
+        }
+
+        top->clk_dp = 1;
+        top->eval();
+
+        // The stamp register takes this sample's stamp on the rising edge.
         if (sample_cycle && !reset) {
             if (!in_life) {
                 in_life = true;
@@ -207,18 +221,6 @@ int main(int argc, char** argv) {
                 std::fflush(stdout);
             }
         }
-
-        // clk_ref edge due by this clk_dp edge
-        if (next_ref <= now) {
-            top->rst_ref = ref_cycle < ref_reset_cycles;
-            top->clk_ref = 1;
-            top->eval();
-            ++ref_cycle;
-            next_ref = ref_phase + static_cast<double>(ref_cycle) * ref_period;
-        }
-
-        top->clk_dp = 1;
-        top->eval();
     }
     top->final();
     std::fclose(log);

@@ -18,15 +18,13 @@ module timebase_ooc
   output stamp_t      stamp
 );
 
-  // Register the sample inputs and the stamp, so the path from the pps bit
-  // to the stamp is timed as it is in front of the channelizer.
-  logic   valid_in, pps_in;
-  stamp_t stamp_out;
+  // Register the sample inputs, so the path from the pps bit to the stamp
+  // register is timed as it is behind dc_iq_correct.
+  logic valid_in, pps_in;
 
   always_ff @(posedge clk_dp) begin
     valid_in <= sample_valid;
     pps_in   <= sample_pps;
-    stamp    <= stamp_out;
   end
 
   timebase unit (
@@ -42,7 +40,7 @@ module timebase_ooc
     .rst_dp        (rst_dp),
     .sample_valid  (valid_in),
     .sample_pps    (pps_in),
-    .stamp         (stamp_out)
+    .stamp         (stamp)
   );
 
 endmodule

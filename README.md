@@ -121,12 +121,13 @@ Each item is open, with its cause. Work goes on with all of them.
   (`7b1afe7`, -0.056 ns on seed 1 of `a2c4de8`), and on `7b1afe7` the
   receive FIFO's room compare (`424223d`) and the snapshot's retune flag,
   which the floorplan had held in the timebase region (`c1fce06`,
-  `runs/pnr-18-eight-seeds`). These last two have no routed figures yet. Two
-  paths are still open. The sample stamp runs from the corrected 1PPS flag through the
-  timebase's second counter, in the timebase region, to the dwell
-  datapath's `end_held` across the die (-0.196 ns on one seed of
-  `9b64118`); the fix is to register the stamp at the timebase and delay
-  its capture strobes by one clock. The transmit arbiter's ARP flag
+  `runs/pnr-18-eight-seeds`). These last two have no routed figures yet.
+  The sample stamp ran from the corrected 1PPS flag through the timebase's
+  second counter, in the timebase region, to the dwell datapath's
+  `end_held` across the die (-0.196 ns on one seed of `9b64118`). It is
+  now registered at the timebase, and every capture of it comes one clock
+  later with the same value. That change has no routed figure yet either.
+  One path is still open. The transmit arbiter's ARP flag
   reaches the framer's state enable through six LUTs (-0.557 ns on one
   seed of `9b64118` with a floorplan that is not kept, +0.034 ns on
   another). A router2 congestion map of `ce4ee18` seed 1 puts the overuse
