@@ -17,7 +17,7 @@ Regions
 
 Each rectangle includes its edge tiles, and a site inside two rectangles
 belongs to the inner one. The fill counts logic cells (``TRELLIS_COMB``)
-against the logic sites of the region for the netlist of ``850adcf``. The
+against the logic sites of the region for the netlist of ``c1fce06``. The
 tile fill is explained under Fill check.
 
 .. list-table::
@@ -34,8 +34,8 @@ tile fill is explained under Fill check.
      - flip-flops of the Ethernet side whose names end in ``meta`` or
        ``settle``, and the clk_rx reset synchronizer (``reset_rx.``), whose
        first two flops were 2.71 ns apart on ``d855e92`` seed 1
-     - 121 of 1,008 flip-flops (12%)
-     - 19 of 126 (15%)
+     - 124 of 1,008 flip-flops (12%)
+     - 20 of 126 (16%)
      - both flops of each synchronizer within 14 by 10 tiles
    * - timebase
      - X12 to X27, Y36 to Y51
@@ -43,12 +43,12 @@ tile fill is explained under Fill check.
        toggle synchronizer (``snap.retune_sync.``), whose two flops the
        placer otherwise pulled apart. Its output gate claims no region,
        so it stays with the snapshot's retune flag that it feeds
-     - 935 of 1,920 (49%)
+     - 749 of 1,920 (39%)
      - 36 of 240 (15%)
      - the flops of each clk_ref to clk_dp handover synchronizer together,
        beside the channelizer's input
    * - ethernet
-     - X76 to X124, Y56 to Y93, less ethernet_sync
+     - X76 to X124, Y60 to Y93, less ethernet_sync
      - names beginning ``ethernet.``, ``receive.`` or ``commands.``
        (eth_tx, eth_rx and the command engine), the command engine's two
        stream registers (``command_register.``, ``answer_register.``), the
@@ -58,18 +58,23 @@ tile fill is explained under Fill check.
        ``snap.readback_fifo``) and the dwell status packets
        (``dwells.output_side``), whose write sides then sit there as well,
        except for the snapshot's clk_sram flops
-     - 8,526 of 12,712 (67%)
-     - 985 of 1,589 (62%)
+     - 8,917 of 11,536 (77%)
+     - 1,070 of 1,442 (74%)
      - short clk_eth and clk_rx paths to the RGMII pins and PLL B
    * - outside
      - every other logic site
      - every other logic cell
-     - 47,631 of 68,000 (70%)
-     - 5,215 of 8,500 (61%)
+     - 51,224 of 69,176 (74%)
+     - 5,574 of 8,647 (64%)
      - the other units, kept out of the three regions above
 
 The synchronizer rectangle lies inside the Ethernet rectangle, and its
-tiles are closed to the rest of the Ethernet side. Multipliers, I/O cells,
+tiles are closed to the rest of the Ethernet side. The Ethernet rectangle
+starts at row Y60, below the multiplier row Y58. In the router2 congestion
+map of ``c1fce06`` seed 3 the overused wires gathered just west of the
+rectangle's north-west corner and along its north edge, where the search
+lanes, the report builder, the search timer and the dwell datapath meet
+the Ethernet side, so the four rows above Y60 are left to them. Multipliers, I/O cells,
 PLLs and clock buffers are never constrained.
 
 Block RAM groups

@@ -11,7 +11,7 @@ logic = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 rectangles = {
     "ethernet_sync": (98, 70, 111, 79),
     "timebase": (12, 36, 27, 51),
-    "ethernet": (76, 56, 124, 93),
+    "ethernet": (76, 60, 124, 93),
 }
 units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "ethernet.": "ethernet", "receive.": "ethernet",
          "command_register.": "ethernet", "answer_register.": "ethernet",
