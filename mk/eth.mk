@@ -1,7 +1,8 @@
 # Ethernet transmit lint and out-of-context timing
 
 ETH_DIR     := $(BUILD)/eth
-ETH_FILES   := rtl/common/sync_bits.sv rtl/common/pulse_sync.sv rtl/common/dual_port_ram.sv $(shell cat rtl/eth/sources.f)
+ETH_FILES   := rtl/common/sync_bits.sv rtl/common/pulse_sync.sv rtl/common/dual_port_ram.sv rtl/common/stream_register.sv \
+               $(shell cat rtl/eth/sources.f)
 ETH_MODELS  := sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv sim/ecp5/DELAYG.sv
 ETH_DEVICE  := --85k --package CABGA554 --speed 7
 ETH_SEED    ?= 1
@@ -24,26 +25,30 @@ lint-eth:
 
 ooc-eth: ooc-eth-20 ooc-eth-22
 
+ETH_OOC_DIR = $(ETH_DIR)/ooc/seed$(ETH_SEED)
+
 # The record and answer buffers must map to one block RAM each, and the
 # status buffer to distributed RAM. nextpnr places
 # ODDRX1F only on a package pin, so the six cells are removed before the
-# out-of-context run. The paths into them start at flops in rgmii_tx.
+# out-of-context run. The paths into them start at flops in rgmii_tx. Each
+# seed gets a folder of its own, so seeds can run side by side, and keeps
+# its routed netlist and timing report for tools/path_survey.py.
 ooc-eth-%:
-	@mkdir -p $(ETH_DIR)/ooc
+	@mkdir -p $(ETH_OOC_DIR)
 	@echo "ooc: synth_ecp5 of eth_tx, $* rasters"
-	yosys -q -l $(ETH_DIR)/ooc/synth_$*.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	    read_slang -DSYNTHESIS $(ETH_FILES) --top eth_tx -G NUM_RASTERS=$*; \
-	    synth_ecp5 -top eth_tx; stat; delete t:ODDRX1F; write_json $(ETH_DIR)/ooc/eth_tx_$*.json" > /dev/null
-	python3 tools/synth_summary.py $(ETH_DIR)/ooc/synth_$*.log
-	@test "$$(awk '$$2 == "DP16KD" {wide = $$1} $$2 == "PDPW16KD" {pseudo = $$1} END {print wide + pseudo}' $(ETH_DIR)/ooc/synth_$*.log)" = 2 \
+	yosys -q -l $(ETH_OOC_DIR)/synth_$*.log -p "read_slang -DSYNTHESIS $(ETH_FILES) $(ECP5_CELLS) --top eth_tx -G NUM_RASTERS=$*; \
+	    synth_ecp5 -top eth_tx -nowidelut; stat; delete t:ODDRX1F; write_json $(ETH_OOC_DIR)/eth_tx_$*.json" > /dev/null
+	python3 tools/synth_summary.py $(ETH_OOC_DIR)/synth_$*.log
+	@test "$$(awk '$$2 == "DP16KD" {wide = $$1} $$2 == "PDPW16KD" {pseudo = $$1} END {print wide + pseudo}' $(ETH_OOC_DIR)/synth_$*.log)" = 2 \
 	    || { echo "ooc: the record and answer buffers do not map to two block RAMs"; exit 1; }
 	printf 'create_clock -period $(ETH_PERIOD_ETH) -name clk_eth [get_nets clk_eth]\ncreate_clock -period $(ETH_PERIOD_DP) -name clk_dp [get_nets clk_dp]\n' \
-	    > $(ETH_DIR)/ooc/clocks.sdc
+	    > $(ETH_OOC_DIR)/clocks.sdc
 	@echo "ooc: nextpnr-ecp5 of eth_tx, clk_eth $(ETH_PERIOD_ETH) ns, clk_dp $(ETH_PERIOD_DP) ns, seed $(ETH_SEED)"
 	nextpnr-ecp5 $(ETH_DEVICE) --out-of-context --threads 1 --seed $(ETH_SEED) \
-	    --json $(ETH_DIR)/ooc/eth_tx_$*.json --sdc $(ETH_DIR)/ooc/clocks.sdc \
-	    --log $(ETH_DIR)/ooc/pnr_$*.log > /dev/null 2>&1 || true
-	python3 tools/pnr_summary.py $(ETH_DIR)/ooc/pnr_$*.log
+	    --json $(ETH_OOC_DIR)/eth_tx_$*.json --sdc $(ETH_OOC_DIR)/clocks.sdc \
+	    --write $(ETH_OOC_DIR)/routed_$*.json --report $(ETH_OOC_DIR)/report_$*.json --detailed-timing-report \
+	    --log $(ETH_OOC_DIR)/pnr_$*.log > /dev/null 2>&1 || true
+	python3 tools/pnr_summary.py $(ETH_OOC_DIR)/pnr_$*.log
 
 # Smoke tests of the stream ports, the frame-pipeline resets and the receive
 # counter registers. Each runs once as it is and once with a planted wrong

@@ -465,7 +465,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--routed", required=True, help="routed netlist written by nextpnr --write")
     parser.add_argument("--report", required=True, help="report.json written with --detailed-timing-report")
-    parser.add_argument("--clock", required=True, help="clock net, for example '$glbnet$clk_eth'")
+    parser.add_argument("--clock", required=True, help="clock net, for example '$glbnet$clk_eth', or 'clk_eth' out of context")
     parser.add_argument("--period", type=float, help="clock period in ns (default: the report's constraint)")
     parser.add_argument("--margin", type=float, default=0.0, help="list endpoints with less slack than this (ns)")
     parser.add_argument("--log", help="nextpnr log whose critical path the survey must reproduce")
@@ -482,7 +482,13 @@ def main():
         report = load_json(args.report, "timing report")
         print(f"path_survey: reading {args.routed}", flush=True)
         routed = load_json(args.routed, "routed design")
-        clock = args.clock if args.clock.startswith("$") else "$glbnet$" + args.clock
+        # an out-of-context run keeps the clock port's own net name
+        clock = args.clock
+        modules = routed.get("modules") if isinstance(routed, dict) else None
+        top = next(iter(modules.values()), {}) if isinstance(modules, dict) and modules else {}
+        nets = top.get("netnames", {}) if isinstance(top, dict) else {}
+        if not clock.startswith("$") and clock not in nets:
+            clock = "$glbnet$" + clock
         survey = Survey(routed, report, figures, clock)
         del routed
         period = args.period
