@@ -561,6 +561,20 @@ module eth_tx #(
     else if (select == '0)  select <= first;
   end
 
+  // Start the framer on the select itself, which keeps the source valids and
+  // the ARP flag off its start. A source is picked only while it offers a
+  // payload and holds it until its frame is handed over, so the select
+  // stands for the selected valid.
+  logic frame_offer;
+
+  assign frame_offer = select != '0 && !framer_closed;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_eth)
+    if (!rst_framers && frame_offer && !framer_busy && (select & source_valid) == '0)
+      $error("eth_tx: the framer is offered select %b, whose source has no payload", select);
+`endif
+
   // Route the sent pulse to the source whose frame the framer handed over
   // last. No frame is granted before the one ahead of it has been sent.
   logic frame_done;
@@ -593,7 +607,8 @@ module eth_tx #(
     selected_data   = '0;
     selected_length = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      selected_valid  = selected_valid | (select[s] & source_valid[s]);
+      // the ARP reply is all header
+      if (s != ARP) selected_valid = selected_valid | (select[s] & source_valid[s]);
       selected_last   = selected_last | (select[s] & source_last[s]);
       selected_data   = selected_data | ({8{select[s]}} & source_data[s]);
       selected_length = selected_length | ({16{select[s]}} & source_length[s]);
@@ -623,7 +638,8 @@ module eth_tx #(
     .destination_port (selected_port),
     .payload_icmp     (select[ECHO]),
     .payload_arp      (select[ARP]),
-    .payload_valid    (selected_valid && !framer_closed),
+    .payload_offer    (frame_offer),
+    .payload_valid    (selected_valid),
     .payload_length   (selected_length),
     .payload_data     (selected_data),
     .payload_last     (selected_last),

@@ -10,14 +10,16 @@ module udp_framer (
   input  logic [15:0] source_port,
   output logic        busy,
 
-  // the offered payload's destination and kind, held with payload_valid
+  // the offered payload's destination and kind, held with payload_offer
   input  logic [47:0] host_mac,
   input  logic [31:0] host_ip,
   input  logic [15:0] destination_port,
   input  logic        payload_icmp,
   input  logic        payload_arp,
 
-  // payload, gapless once the first byte is taken
+  // A frame starts on the offer, and its payload, gapless once the first
+  // byte is taken, is read on payload_valid.
+  input  logic        payload_offer,
   input  logic        payload_valid,
   input  logic [15:0] payload_length,
   input  logic [7:0]  payload_data,
@@ -56,7 +58,7 @@ module udp_framer (
 
   initial ident = '0;
 
-  assign start = !rst && (state == IDLE) && payload_valid;
+  assign start = !rst && (state == IDLE) && payload_offer;
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
@@ -160,7 +162,7 @@ module udp_framer (
     end else begin
       case (state)
         IDLE:
-          if (payload_valid) begin
+          if (payload_offer) begin
             state <= PREPARE;
             step  <= '0;
           end
