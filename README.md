@@ -62,7 +62,7 @@ Runs outside CI:
 | `make crossings SEED=n` | bound every clock crossing of a routed seed |
 | `make io-budget SEED=n` | pin timing of every external interface of a routed seed (or `ROUTED=... REPORT=...`) |
 | `make model` | the Murphi model of the register protocol's replay rules (needs rumur) |
-| `make ooc-front`, `ooc-eth`, `ooc-grid-raster`, `ooc-timebase`, `ooc-snapshot`, `ooc-command` | time one unit out of context (`SNAP_SEED`, `COMMAND_SEED` pick the seed) |
+| `make ooc-front`, `ooc-eth`, `ooc-grid-raster`, `ooc-timebase`, `ooc-snapshot`, `ooc-command` | time one unit out of context (`SNAP_SEED`, `COMMAND_SEED`, `ETH_SEED` pick the seed) |
 | `make timebase-test` | the timebase against the model at real one-second spacing |
 | `make tb-full-length` | two whole 16-burst intervals at the product settings, with the rates |
 | `make tb-scenarios-22` | the 22-raster scenarios (`tests/cases/rasters22_*.toml`) on a 22-raster build |
@@ -98,7 +98,7 @@ comparison only.
 | Every clock met on the full device, on the committed seed and one of three others | not met | `7b1afe7` (eight seeds): seeds 1, 6 and 7 routed, each missing one clock on one path, clk_dp 95.66, 105.26 and 94.06 MHz, clk_eth 130.41, 127.55 and 137.48 MHz, rgmii_rxc 118.30 MHz on seed 6, seeds 2 to 5 and 8 unfinished; both paths changed in `424223d` and `c1fce06`, whose four seeds were still routing, unfinished (`runs/pnr-18-eight-seeds`); `9b64118` without kept copies, seed 4: every clock met (clk_dp 98.40, clk_eth 125.75 MHz), and with the multipliers kept out of the Ethernet rectangle, seed 1: every clock met (clk_dp 98.46, clk_eth 134.19 MHz) (`runs/pnr-17-broadcast-groups`); `e49195a` (release run): seed 2 meets every clock (clk_dp 96.53, clk_eth 129.62 MHz), seeds 1, 3 and 4 unrouted (`runs/release-04`); `dc8ddb2` seed 4: clk_dp 105.49, clk_eth 119.72 MHz on the receive FIFO's commit decode, fixed in `9b64118`, whose four seeds did not finish routing (`runs/pnr-15-grid-and-copies`, `runs/pnr-16-receive-decode`); `ce4ee18` (release run): seeds 2 and 4 meet every clock (clk_dp 99.78 and 100.82 MHz, clk_eth 128.73 and 127.99 MHz), but the committed seed 1 and seed 3 did not finish routing (`runs/release-03`); `f5f11c2` seed 3: clk_dp 87.60 and clk_eth 117.92 (`runs/release-02`) |
 | Every clock crossing bounded from the routed delays | met on every routed seed of the newest release run | `7b1afe7` seeds 1, 6 and 7: 111 of 111 each (`runs/pnr-18-eight-seeds`); `e49195a` seed 2: 111 of 111, seeds 1, 3 and 4 unrouted (`runs/release-04`); `dc8ddb2` seed 4 and `1c5cc23` seed 3: 111 of 111 (`runs/pnr-15-grid-and-copies`); `ce4ee18` seeds 2 and 4: 111 of 111 each, seeds 1 and 3 unrouted (`runs/release-03`); `f5f11c2` seed 3: 111 of 111 (`runs/release-02`); `d855e92` seed 1: 110 of 111, the clk_rx reset synchronizer, since held in the Ethernet synchronizer rectangle (`runs/release-01`); the clock-tree skew is an assumed 0.6 ns |
 | Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,402 to 12,719 of about 98,000 connections on `b5139e8` seeds 1, 2 and 8 (worst -0.425 ns) and passes all of them with no skew (`runs/hold-02`); `f5f11c2` seed 3: 12,400 of 98,941 fail with the skew (worst -0.425 ns), none without it (worst +0.175 ns, `runs/release-02`); `ce4ee18` seeds 2 and 4: 12,561 and 12,618 of 99,104 fail with the skew (worst -0.425 and -0.290 ns), none without it (`runs/release-03`); `e49195a` seed 2: 12,289 of 99,275 fail with the skew (worst -0.425 ns), none without it (`runs/release-04`) |
-| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`), eth_tx 184 to 190 MHz on three seeds (`runs/ooc-eth-01-shared-framer`); channelizer 147.7 to 151.1 MHz and eth_rx 161 to 176 MHz, each from its unit's run while it was built |
+| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`), eth_tx 160.6 to 178.5 MHz on six seeds against 160 MHz (`d913a5d`, `runs/ooc-eth-03-framer-start`); channelizer 147.7 to 151.1 MHz and eth_rx 161 to 176 MHz, each from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation, placed and routed, clocks not met | `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d`; `1be3d31` at 22 rasters fits in 202 of 208 block RAMs and routes on seed 1 with clk_dp 87.43 and clk_eth 111.59 MHz (`runs/pnr-12-rasters22`) |
@@ -121,15 +121,18 @@ Each item is open, with its cause. Work goes on with all of them.
   (`7b1afe7`, -0.056 ns on seed 1 of `a2c4de8`), and on `7b1afe7` the
   receive FIFO's room compare (`424223d`) and the snapshot's retune flag,
   which the floorplan had held in the timebase region (`c1fce06`,
-  `runs/pnr-18-eight-seeds`). These last two have no routed figures yet. Two
-  paths are still open. The sample stamp runs from the corrected 1PPS flag through the
+  `runs/pnr-18-eight-seeds`). The transmit arbiter's ARP flag reached the
+  framer's state enable through six LUTs (-0.557 ns on one seed of
+  `9b64118` with a floorplan that is not kept, +0.034 ns on another), and
+  the framer now starts on the select alone (`d913a5d`), so the flag
+  reaches only the select (`runs/ooc-eth-03-framer-start`). These last
+  three have no routed figures yet. The framer's state enable is still
+  five LUTs from the sources' slices through the payload's valid and last.
+  One path is still open. The sample stamp runs from the corrected 1PPS flag through the
   timebase's second counter, in the timebase region, to the dwell
   datapath's `end_held` across the die (-0.196 ns on one seed of
   `9b64118`); the fix is to register the stamp at the timebase and delay
-  its capture strobes by one clock. The transmit arbiter's ARP flag
-  reaches the framer's state enable through six LUTs (-0.557 ns on one
-  seed of `9b64118` with a floorplan that is not kept, +0.034 ns on
-  another). A router2 congestion map of `ce4ee18` seed 1 puts the overuse
+  its capture strobes by one clock. A router2 congestion map of `ce4ee18` seed 1 puts the overuse
   around the north-west corner of the Ethernet rectangle
   (`runs/release-03`); keeping the multipliers out of that rectangle did
   not help (`runs/pnr-17-broadcast-groups`). A seed still routing after
