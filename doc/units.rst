@@ -179,6 +179,12 @@ registers, so a word reaches ``result_data`` four clocks after it is
 issued. The builder picks the read raster's word within each group of five
 tiles as it arrives and registers that group word twice before it selects
 the group, because the tiles are spread over the die.
+It registers the limit ``T N_s`` of a peak word's sequence a clock before
+it compares ``32000 v`` with it, so the limit select and the 37-bit compare
+are timed apart. A word takes one of the 16 places of the output FIFO when
+it is issued and gives it back when it leaves the FIFO, so the extra clock
+needs no more room. A place is held for 14 clocks, and the builder still
+issues one word per clock while ``record_ready`` is high.
 
 The release clears ``result_full`` in the clock in which the builder's last
 read of the tile passes the RAM address register. A ranker writes its

@@ -326,6 +326,27 @@ module report_builder
     product_g <= product_f - (PRODUCT_BITS'(word_f[GRID_BITS-1:0]) << 8);
   end
 
+  // Select the peak's limit a clock ahead of its compare, because the
+  // select and the compare's carry chain together miss clk_dp. Sum words
+  // write the limits from tag_g, so a peak word in tag_h follows no write
+  // and limit_h equals the live limit.
+  logic [31:0]             word_h;
+  logic [PRODUCT_BITS-1:0] product_h;
+  logic [LIMIT_BITS-1:0]   limit_h;
+  // the word index is spent by the limit write
+  /* verilator lint_off UNUSEDSIGNAL */
+  stage_t                  tag_h;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    tag_h     <= tag_g;
+    word_h    <= word_g;
+    product_h <= product_g;
+    limit_h   <= limit[word_g[30:29]];
+    if (rst)
+      tag_h.kind <= WORD_NONE;
+  end
+
   // flag the peak words
   logic        push;
   logic [32:0] push_data;
@@ -334,12 +355,12 @@ module report_builder
     if (rst)
       push <= 1'b0;
     else
-      push <= tag_g.kind != WORD_NONE;
-    push_data[32] <= tag_g.last;
-    if (tag_g.kind == WORD_PEAK)
-      push_data[31:0] <= {LIMIT_BITS'(product_g) > limit[word_g[30:29]], word_g[30:0]};
+      push <= tag_h.kind != WORD_NONE;
+    push_data[32] <= tag_h.last;
+    if (tag_h.kind == WORD_PEAK)
+      push_data[31:0] <= {LIMIT_BITS'(product_h) > limit_h, word_h[30:0]};
     else
-      push_data[31:0] <= word_g;
+      push_data[31:0] <= word_h;
   end
 
   // buffer the record words
@@ -382,6 +403,8 @@ module report_builder
       $error("report_builder: interval descriptor queue overflow");
     if (!rst && push && fifo_count == (FIFO_BITS+1)'(FIFO_DEPTH) && !pop)
       $error("report_builder: output FIFO overflow");
+    if (!rst && tag_h.kind == WORD_PEAK && limit_h != limit[word_h[30:29]])
+      $error("report_builder: registered peak limit differs from the live limit");
   end
 `endif
 
