@@ -66,9 +66,12 @@ Subband stream
 
 ``channelizer`` emits, for every frame of 16 input samples, one
 ``subband_t`` per raster in raster order, with ``last`` set on the final
-raster of the frame. It also copies an opaque frame tag from the frame's
-first input sample to every output of that frame. The top level puts the
-timebase stamp of the frame's first sample in the tag.
+raster of the frame. It also copies an opaque frame tag to every output of
+that frame. The tag of a sample is presented on ``in_tag`` one clock after
+the sample, and the channelizer keeps that of the frame's first sample. The
+top level puts the timebase stamp in the tag, which ``timebase_dp``
+registers next to its 1PPS logic so that the route across the die starts
+from a flop.
 
 Dwell load
 ----------
@@ -179,6 +182,12 @@ registers, so a word reaches ``result_data`` four clocks after it is
 issued. The builder picks the read raster's word within each group of five
 tiles as it arrives and registers that group word twice before it selects
 the group, because the tiles are spread over the die.
+It registers the limit ``T N_s`` of a peak word's sequence a clock before
+it compares ``32000 v`` with it, so the limit select and the 37-bit compare
+are timed apart. A word takes one of the 16 places of the output FIFO when
+it is issued and gives it back when it leaves the FIFO, so the extra clock
+needs no more room. A place is held for 14 clocks, and the builder still
+issues one word per clock while ``record_ready`` is high.
 
 The release clears ``result_full`` in the clock in which the builder's last
 read of the tile passes the RAM address register. A ranker writes its
@@ -419,7 +428,11 @@ the framer is free and holds it until the framer has handed on the frame's
 last byte. That handover is registered before it releases the select, sets
 the ARP flag and passes the frame's owner on, so the sources' valid and
 last reach no enable; in that clock the framer is offered nothing, so it
-cannot start a second frame on the old select. The framer samples the destination, the payload length and the
+cannot start a second frame on the old select. The framer starts its
+frame on the select alone, and neither the sources' valids nor the ARP
+flag take part in the start. The select stands for the selected valid,
+because a source is picked only while it offers a payload and keeps
+offering it until its frame is handed over. The framer samples the destination, the payload length and the
 frame kind when it starts. It then forms the IPv4 header checksum in five
 cycles and shifts the 42-byte header (34 bytes for ICMP) out of an
 eight-byte window ahead of the payload. An ARP reply is a
