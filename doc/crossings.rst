@@ -439,8 +439,14 @@ fail with ``fabric_clock_pip``. The self-test then runs the check on each
 pair ``tests/cases/crossings_<case>_routed.json`` and ``_report.json``.
 ``tests/cases/crossings_cases.py`` cuts these down from the three routed
 FIFOs to their synchronizers, RAMs, read registers and the logic that
-feeds them, with the clock routes, in the format that nextpnr writes. ``make crossings-cases`` writes them again. Each bad case
-changes one thing:
+feeds them, with the clock routes, in the format that nextpnr writes,
+and adds a ``generator`` field that names the script.
+``make crossings-cases`` writes them again. The script finds the first and
+second flops, the RAM, its read registers and the two clocks by cell type
+and connection, because yosys and nextpnr rename the cells and nets of the
+FIFO between versions. A case that it cannot build keeps its committed
+files, is named in the log, and fails the target. Each bad case changes
+one thing:
 
 ==================================  ===================================================
 Case                                Change
