@@ -280,6 +280,28 @@ Each item is open, with its cause. Work goes on with all of them.
   (`runs/release-04`) passed every check outside the routes and met every
   clock on seed 2; seed 4 reached `PNR_LIMIT`, and seeds 1 and 3 were
   stopped by hand by mistake, seed 3 with only 391 arcs left.
+- **A datapath reset just after a report's commit.** `dwell_datapath`
+  raises `report_send` one clk_dp clock after a report's last word is
+  taken, and `report_sync` toggles one clock later. Both are held by the
+  datapath reset, so a reset in those two clocks drops the report's event
+  although the report itself is sent. The dwell's invalid packet then gives
+  one interval fewer in "intervals completed" than were committed, against
+  the specification (*Timing conventions*, section Dwell sequence and
+  restarts). Taking the
+  two flops out of the reset is not enough alone, because the event must
+  also reach clk_ref ahead of the reset's own notice. No scenario places a
+  reset in that window.
+- **Report builder latency.** The compare stage added in `e12bd24` holds
+  every record one clk_dp clock longer, so the commit of a dwell's last
+  report, and with it the dwell-ended event, can come one clk_dp clock
+  later than before. Every scenario still matches the model, which does
+  not time events to the clock.
+- **Duplicated code.** `from_gray` is written four times (`cdc_fifo`,
+  `rx_frame_fifo`, `packet_fifo`, `report_buffer`), and `rx_frame_fifo`
+  holds two near-identical simulation checks of its Gray pointers.
+  `flow/floorplan.py` has a special case that claims only the flops of
+  `snap.retune_sync`, where a general rule for output gates would need a
+  floorplan run of its own.
 - **Equivalent planted fault.** M03 (the phase of PLL A's outputs) survives
   every check and is listed as equivalent, because every crossing from
   adc_clk is a Gray-pointer FIFO.
