@@ -17,7 +17,7 @@ Regions
 
 Each rectangle includes its edge tiles, and a site inside two rectangles
 belongs to the inner one. The fill counts logic cells (``TRELLIS_COMB``)
-against the logic sites of the region for the netlist of ``c1fce06``. The
+against the logic sites of the region for the netlist of ``00a282a``. The
 tile fill is explained under Fill check.
 
 .. list-table::
@@ -43,8 +43,8 @@ tile fill is explained under Fill check.
        toggle synchronizer (``snap.retune_sync.``), whose two flops the
        placer otherwise pulled apart. Its output gate claims no region,
        so it stays with the snapshot's retune flag that it feeds
-     - 749 of 1,920 (39%)
-     - 36 of 240 (15%)
+     - 950 of 1,920 (49%)
+     - 45 of 240 (19%)
      - the flops of each clk_ref to clk_dp handover synchronizer together,
        beside the channelizer's input
    * - ethernet
@@ -58,14 +58,14 @@ tile fill is explained under Fill check.
        ``snap.readback_fifo``) and the dwell status packets
        (``dwells.output_side``), whose write sides then sit there as well,
        except for the snapshot's clk_sram flops
-     - 8,917 of 11,536 (77%)
-     - 1,070 of 1,442 (74%)
+     - 8,525 of 11,536 (74%)
+     - 1,065 of 1,442 (74%)
      - short clk_eth and clk_rx paths to the RGMII pins and PLL B
    * - outside
      - every other logic site
      - every other logic cell
-     - 51,224 of 69,176 (74%)
-     - 5,574 of 8,647 (64%)
+     - 51,277 of 69,176 (74%)
+     - 5,585 of 8,647 (65%)
      - the other units, kept out of the three regions above
 
 The synchronizer rectangle lies inside the Ethernet rectangle, and its
@@ -74,8 +74,8 @@ starts at row Y60, below the multiplier row Y58. In the router2 congestion
 map of ``c1fce06`` seed 3 the overused wires gathered just west of the
 rectangle's north-west corner and along its north edge, where the search
 lanes, the report builder, the search timer and the dwell datapath meet
-the Ethernet side, so the four rows above Y60 are left to them. Multipliers, I/O cells,
-PLLs and clock buffers are never constrained.
+the Ethernet side, so the four rows above Y60 are left to them.
+Multipliers, I/O cells, PLLs and clock buffers are never constrained.
 
 Block RAM groups
 ----------------
@@ -138,8 +138,7 @@ the timebase's seconds flops (``pps_timebase.reference.seconds``,
 ``handover_seconds``) through LUTs and a carry chain that are named after
 ``commands.registers.seconds_write``. These clusters are placed in the
 timebase region. Of the other clusters named in two regions, 32 are kept in
-the Ethernet region, one in its synchronizer rectangle and seven outside
-(the clk_sram flops above).
+the Ethernet region, one in its synchronizer rectangle and twelve outside.
 
 Why the regions must not overlap
 --------------------------------

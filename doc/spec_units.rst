@@ -381,9 +381,8 @@ accepted or counted second. Seconds are counted through missing edges and
 flagged as holdover, and edges outside the window are counted and ignored
 until two consecutive edges 1 s +- 100 us apart realign both counts. At each
 interval's first sample the stamp is frozen and travels with the interval.
-The clk_dp stamp is registered at the timebase, so the channelizer and the
-dwell events take it one clock after its sample, with the value that
-sample had.
+The clk_dp stamp is registered at the timebase, so every user takes it a
+clock after it is formed, with the same value.
 
 A write to ``SECONDS`` sets the number of the current second of the clk_ref
 count. In the middle of every second, clk_ref hands the number of the next

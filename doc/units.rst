@@ -428,11 +428,12 @@ the framer is free and holds it until the framer has handed on the frame's
 last byte. That handover is registered before it releases the select, sets
 the ARP flag and passes the frame's owner on, so the sources' valid and
 last reach no enable; in that clock the framer is offered nothing, so it
-cannot start a second frame on the old select. The framer starts its
-frame on the select alone, and neither the sources' valids nor the ARP
-flag take part in the start. The select stands for the selected valid,
-because a source is picked only while it offers a payload and keeps
-offering it until its frame is handed over. The framer samples the destination, the payload length and the
+cannot start a second frame on the old select. The framer starts a
+frame when a source is selected, except in the clock after a handover,
+and neither the sources' valids nor the ARP flag take part in the start.
+The select stands for the selected valid, because a source is picked only
+while it offers a payload and keeps offering it until its frame is handed
+over. The framer samples the destination, the payload length and the
 frame kind when it starts. It then forms the IPv4 header checksum in five
 cycles and shifts the 42-byte header (34 bytes for ICMP) out of an
 eight-byte window ahead of the payload. An ARP reply is a

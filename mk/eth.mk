@@ -8,7 +8,7 @@ ETH_DEVICE  := --85k --package CABGA554 --speed 7
 ETH_SEED    ?= 1
 
 # clk_eth runs at 125 MHz and is timed a third faster; clk_dp at the unit rule
-ETH_PERIOD_ETH := 6.25
+ETH_PERIOD_ETH := 6.0
 ETH_PERIOD_DP  := 7.8125
 
 .PHONY: lint-eth ooc-eth

@@ -9,7 +9,7 @@ ETH_RX_SEED   ?= 1
 
 # clk_rx and clk_eth run at 125 MHz and clk_ref at 25 MHz, each timed a
 # third faster
-ETH_RX_PERIOD     := 6.25
+ETH_RX_PERIOD     := 6.0
 ETH_RX_PERIOD_REF := 30.0
 
 .PHONY: eth-rx-tests ooc-eth-rx

@@ -482,12 +482,14 @@ def main():
         report = load_json(args.report, "timing report")
         print(f"path_survey: reading {args.routed}", flush=True)
         routed = load_json(args.routed, "routed design")
-        # an out-of-context run keeps the clock port's own net name
+        # Take the promoted global net where there is one. On the full device
+        # the plain name is still the clock buffer's input net, and only an
+        # out-of-context run keeps the clock on the port's own net.
         clock = args.clock
         modules = routed.get("modules") if isinstance(routed, dict) else None
         top = next(iter(modules.values()), {}) if isinstance(modules, dict) and modules else {}
         nets = top.get("netnames", {}) if isinstance(top, dict) else {}
-        if not clock.startswith("$") and clock not in nets:
+        if not clock.startswith("$") and ("$glbnet$" + clock in nets or clock not in nets):
             clock = "$glbnet$" + clock
         survey = Survey(routed, report, figures, clock)
         del routed

@@ -42,7 +42,7 @@ module dwell_datapath
   input  stamp_t             stamp,
 
   // Events, each a strobe one cycle behind its held bus. The report stamp
-  // is the exception and is written one cycle after report_send.
+  // is written on the edge that samples report_send, after the strobe.
   output logic               start_send,
   output start_event_t       start_held,
   output logic               report_send,
