@@ -17,7 +17,8 @@ Start from a fresh clone of the commit that you want to release, then run:
 
 After the clean-tree check and synthesis, two chains run side by side:
 the routes of the four seeds (side by side, two threads each) followed by
-the crossing and hold checks of each seed, and the CI checks followed by
+the crossing and hold checks of each seed and the I/O budgets of the
+committed seed, and the CI checks followed by
 coverage, the netlist smoke test, the four-state run, the full-length run
 and the pin check. Each chain keeps the order of the table below, and the
 bitstream is packed when both have ended. Plan on about two hours on 15
@@ -52,12 +53,15 @@ Steps
      - ``release-pnr``
      - judged in the summary, see the seed rule below
    * - Clock crossings
-     - ``release-crossings-1`` to ``-4``
+     - ``release-crossings-n`` for each seed
      - ``make crossings SEED=n`` passes on the routed design of each seed
    * - Hold
-     - ``release-hold-1`` to ``-4``
+     - ``release-hold-n`` for each seed
      - ``make hold SEED=n`` passes on the routed design of each seed, see
        below
+   * - I/O budgets
+     - ``release-io-budget``
+     - ``make io-budget`` passes on the routed design of the committed seed
    * - Line coverage
      - ``coverage``
      - every top-level scenario passes and the lines of ``rtl/`` are

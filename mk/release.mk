@@ -8,7 +8,7 @@ COMMITTED_SEED ?= 5
 COVERAGE_MIN   ?= 90
 COVERAGE_JOBS  ?= 2
 
-.PHONY: release release-selftest release-clean-tree release-pnr release-pack \
+.PHONY: release release-selftest release-clean-tree release-pnr release-io-budget release-pack \
         coverage coverage-selftest netlist-smoke netlist-selftest hold hold-selftest
 
 # line coverage
@@ -125,7 +125,8 @@ netlist-selftest:
 # After synthesis the routes and the checks run side by side, each chain
 # in its order, because one after the other they take about three hours.
 RELEASE_FIRST  := release-clean-tree synth
-RELEASE_ROUTES := release-pnr $(addprefix release-crossings-,$(SEEDS)) $(addprefix release-hold-,$(SEEDS))
+RELEASE_ROUTES := release-pnr $(addprefix release-crossings-,$(SEEDS)) $(addprefix release-hold-,$(SEEDS)) \
+                  release-io-budget
 RELEASE_RUNS   := test coverage netlist-smoke tb-icarus-smoke tb-full-length pins
 RELEASE_LAST   := release-pack
 RELEASE_STEPS  := $(RELEASE_FIRST) $(RELEASE_ROUTES) $(RELEASE_RUNS) $(RELEASE_LAST)
@@ -174,6 +175,9 @@ release-crossings-%:
 
 release-hold-%:
 	$(MAKE) --no-print-directory hold SEED=$*
+
+release-io-budget:
+	$(MAKE) --no-print-directory io-budget SEED=$(COMMITTED_SEED)
 
 # hold
 
