@@ -281,8 +281,10 @@ failing once on a corrupted expectation.
        a register access in the first cycle after the clk_ref reset
    * - ``make dwell-control-test``
      - dropouts in the middle of a dwell, just after a dwell ended (C1),
-       twice in a row and during the restart, with the status packets, the
-       new dwell number and ``n_dwell = 768``
+       twice in a row and during the restart, and a load while an endless
+       dwell runs, with the status packets, the new dwell number,
+       ``n_dwell = 768`` after a reset and the stamp of every packet to the
+       clock, at 20 and 22 rasters
    * - ``make timebase-test``
      - the timebase against the model at real one-second spacing (CI runs
        four of the seven cases through ``timebase-test-ci``)
@@ -291,8 +293,8 @@ failing once on a corrupted expectation.
        entry while the sequencer waits to read it, a dropout with the ADC
        programmed again and the cut dwell restarted with ``RESTART_UPDATE``
        within 1,674 us, a register reset, two open dwells, run set again
-       during an endless dwell (U7), and the correction switch against the
-       model
+       during an endless dwell (U7), the stamps of events 1 and 2 to the
+       clock, and the correction switch against the model
    * - ``make spi-smoke`` and ``make spi-test``
      - the ADC setup words in order, tuner frames, flash ID, read, erase,
        program with status polling, an erase and a program of a fallback
@@ -326,6 +328,50 @@ failing once on a corrupted expectation.
        pipeline reset, the PHY reset and a clk_eth reset in mid-frame with a
        transfer in the first cycle after each, and every report within 1 ms
        with all streams and an echo flood running
+
+Event stamps
+~~~~~~~~~~~~
+
+The dwell-control and sequencer testbenches stand in for ``timebase_dp``
+with a stamp whose offset counts clk_dp cycles from the release of the
+datapath reset, so it changes in every clock. The stand-in is registered
+once in front of ``dwell_control``, as the stamp is registered in the
+timebase, and a capture one clock early or late gives a stamp that is one
+off. The frame tag that the dwell timer puts in the interval descriptors
+stays the stamp of the frame's first sample (16 m in the dwell-control
+testbench, m in the sequencer testbench). Every packet is compared exactly
+with the stamp below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Expected stamp
+   * - 1, started
+     - the frame tag of frame ``n_dwell``
+   * - 2, after the commit of the last report
+     - the stand-in in the clock in which ``eth_tx`` accepts the last word
+       of that report (``record_valid``, ``record_ready`` and
+       ``record_last``)
+   * - 2, ended by a load after its last report
+     - the stand-in in the clock of the dwell timer's ``dwell_ended`` strobe
+       for the dwell
+   * - 3, invalid
+     - the clk_ref seconds when the reset began, offset 0 (dwell-control
+       testbench only)
+
+*Ports, registers and packets* (section Dwell status) gives the moment of a
+dwell that a load ends only as the new dwell's ``n_dwell``, and does not say
+at which stage of the datapath it is taken. The testbenches use the
+``dwell_ended`` strobe, which is where the RTL ends the dwell, so that row
+rests on the RTL and not on the specification.
+
+Both testbenches fail when the report stamp is taken on ``committed``
+instead of ``report_send`` or the end stamp on ``dwell_ended`` instead of
+``end_step``. That was shown once on a copy of ``dwell_datapath``, and the
+run is recorded in ``runs/stamp-timing-01``. The two faults are not in the
+mutant table, because its rows are drawn by ``tools/mutate.py`` from a
+fixed list of operators.
 
 Not covered
 -----------

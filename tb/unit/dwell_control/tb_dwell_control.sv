@@ -100,11 +100,24 @@ module tb_dwell_control
     frame_tag     = frame_stamp(epoch, frame_now < 0 ? 0 : frame_now);
   end
 
-  // The timebase registers its stamp, so dwell_control sees the stamp of
-  // each clock one clock later.
-  stamp_t sample_stamp;
+  // Stand in for the timebase with a stamp that moves every clock, so an
+  // event stamp taken one clock early or late shows in its packet.
+  stamp_t timebase_now, sample_stamp;
 
-  always @(posedge clk_dp) sample_stamp <= frame_tag;
+  always_comb begin
+    timebase_now         = '0;
+    timebase_now.seconds = 32'(100 + epoch);
+    timebase_now.valid   = 1'b1;
+    timebase_now.offset  = 25'(since);
+  end
+
+  // register the stamp as timebase_dp does
+  always @(posedge clk_dp) sample_stamp <= timebase_now;
+
+  // corrected samples every third clock, for the switch of a later load
+  logic sample_valid;
+
+  assign sample_valid = !rst_dp && since % 3 == 0;
 
   // settings of the next new dwell
   logic [15:0] intervals = 16'd0;
@@ -125,11 +138,17 @@ module tb_dwell_control
 
   // answer every restart at once with the settings of the next new dwell
   logic            load_accept, restart_wanted, restart_cut, restart_keep;
+  logic            load_request, load_wanted = 1'b0;
   logic            running_started, running_ended, dwell_started;
   logic [6:0]      restart_entry;
   dwell_settings_t next_settings;
   logic            dwell_ended;
   logic [31:0]     end_dwell, end_sample;
+
+  assign load_request = restart_wanted || load_wanted;
+
+  always @(posedge clk_ref)
+    if (load_accept) load_wanted <= 1'b0;
 
   always_comb begin
     next_settings               = '0;
@@ -147,7 +166,7 @@ module tb_dwell_control
   dwell_control dut (
     .clk_ref         (clk_ref),
     .rst_ref         (rst_ref),
-    .load_request    (restart_wanted),
+    .load_request    (load_request),
     .load_entry      (7'(ENTRY)),
     .load_plan       (PLAN),
     .load_settings   (next_settings),
@@ -170,7 +189,7 @@ module tb_dwell_control
     .status_dropped  (status_dropped),
     .clk_dp          (clk_dp),
     .rst_dp          (rst_dp),
-    .sample_valid    (1'b0),
+    .sample_valid    (sample_valid),
     .corr_a          (),
     .corr_b          (),
     .corr_c          (),
@@ -243,20 +262,31 @@ module tb_dwell_control
     end
   endfunction
 
-  // every load falls in frame 0 and carries the expected settings
+  // Every load after a reset falls in frame 0, and every load carries the
+  // expected settings. A load between resets gives its own n_dwell.
   int          expect_number = 0;
   logic [15:0] intervals_of_load = 16'd0;
   int       loads_in_epoch, load_epoch = -1;
   realtime  returned_at, started_at;
+  bit       load_running, load_seen;
+  int       start_sample = FIRST_SAMPLE;
 
   always @(posedge clk_dp)
     if (!rst_dp && dwell_load) begin
       if (load_epoch != epoch) loads_in_epoch = 0;
       load_epoch = epoch;
       loads_in_epoch++;
-      check(loads_in_epoch == 1, $sformatf("second load in epoch %0d", epoch));
-      check(frame_now == 0 && frame_slot >= 1 && frame_slot <= NUM_RASTERS,
-            $sformatf("load at frame %0d slot %0d, not during frame 0", frame_now, frame_slot));
+      if (load_running) begin
+        load_running = 1'b0;
+        load_seen    = 1'b1;
+        start_sample = (frame_now / 384 + 2) * 384;
+        $display("tb_dwell_control: dwell %0d loaded in frame %0d, n_dwell %0d expected", dwell_settings.dwell,
+                 frame_now, start_sample);
+      end else begin
+        check(loads_in_epoch == 1, $sformatf("second load in epoch %0d", epoch));
+        check(frame_now == 0 && frame_slot >= 1 && frame_slot <= NUM_RASTERS,
+              $sformatf("load at frame %0d slot %0d, not during frame 0", frame_now, frame_slot));
+      end
       check(expect_number < 0 || dwell_settings.dwell == 32'(expect_number),
             $sformatf("load of dwell %0d, expected %0d", dwell_settings.dwell, expect_number));
       check(dwell_settings.bursts == 5'(BURSTS) && dwell_settings.intervals == intervals_of_load &&
@@ -270,7 +300,10 @@ module tb_dwell_control
   int      started_dwell = -1, started_epoch = -1;
   realtime reset_at;
 
-  always @(posedge rst_dp) reset_at = $realtime;
+  always @(posedge rst_dp) begin
+    reset_at     = $realtime;
+    start_sample = FIRST_SAMPLE;
+  end
 
   always @(posedge clk_dp)
     if (!rst_dp && interval_valid && interval_desc.interval == '0) begin
@@ -282,7 +315,7 @@ module tb_dwell_control
         reset_on_start = 1'b0;
         $display("tb_dwell_control: datapath reset requested as dwell %0d starts", interval_desc.dwell);
       end
-      check(interval_desc.first_sample == FIRST_SAMPLE,
+      check(interval_desc.first_sample == 32'(start_sample),
             $sformatf("dwell %0d starts at %0d", interval_desc.dwell, interval_desc.first_sample));
     end
 
@@ -297,7 +330,17 @@ module tb_dwell_control
   report_t  sending;
   int       word_index = -1;
   int       committed[int];
-  stamp_t   commit_stamp;
+
+  // Event 2 carries the stamp of the later of the dwell's end and the
+  // commit of its last report.
+  stamp_t   closing_stamp[int];
+  int       ended_dwell = -1;
+
+  always @(posedge clk_dp)
+    if (!rst_dp && dwell_ended) begin
+      closing_stamp[int'(end_dwell)] = timebase_now;
+      ended_dwell                    = int'(end_dwell);
+    end
 
   always @(posedge clk_dp) begin
     if (rst_dp) begin
@@ -310,10 +353,16 @@ module tb_dwell_control
         reports.push_back('{int'(interval_desc.dwell), int'(interval_desc.interval),
                             int'(interval_desc.first_sample) + TIMINGS * int'(interval_desc.bursts) + REPORT_LATENCY});
 
+      // drop the report of an interval that a new dwell cuts short
+      if (dwell_ended)
+        for (int k = reports.size() - 1; k >= 0; k--)
+          if (reports[k].dwell == int'(end_dwell) && reports[k].due - REPORT_LATENCY > int'(end_sample))
+            reports.delete(k);
+
       if (record_valid && record_ready) begin
         if (record_last) begin
-          committed[sending.dwell] = sending.interval + 1;
-          commit_stamp = frame_tag;
+          committed[sending.dwell]     = sending.interval + 1;
+          closing_stamp[sending.dwell] = timebase_now;
           word_index = -1;
           if (reset_on_commit) begin
             request_now     = 1'b1;
@@ -426,9 +475,9 @@ module tb_dwell_control
     end
     data       = got.data;
     stamp_word = {want.stamp.valid, want.stamp.holdover, want.coarse, 4'd0, want.stamp.offset};
-    $display("tb_dwell_control: packet dwell %0d event %0d n_dwell %0d c0 %0d intervals %0d replacement %0d",
+    $display("tb_dwell_control: packet dwell %0d event %0d n_dwell %0d c0 %0d intervals %0d replacement %0d stamp %0d:%0d",
              word_at(data, 8), data[383 - 96 -: 8], word_at(data, 20), word_at(data, 24),
-             word_at(data, 28), word_at(data, 32));
+             word_at(data, 28), word_at(data, 32), word_at(data, 36), word_at(data, 40) & 32'h01ff_ffff);
     check(word_at(data, 0) == 32'h5353_0102, $sformatf("header %h", word_at(data, 0)));
     check(word_at(data, 4) == 32'd0, "sequence word is not zero");
     check(word_at(data, 8) == 32'(want.dwell),
@@ -478,6 +527,21 @@ module tb_dwell_control
     expected.push_back(want);
   endtask
 
+  // a dwell that starts in this epoch, after a load between resets
+  task automatic expect_started_now(input int dwell, input int first);
+    status_t want;
+    want.cut = 1'b0;
+    want.code        = 1;
+    want.dwell       = dwell;
+    want.first       = first;
+    want.c0          = int'(epoch_c0(epoch));
+    want.completed   = 0;
+    want.replacement = 0;
+    want.stamp       = frame_stamp(epoch, first);
+    want.coarse      = 1'b0;
+    expected.push_back(want);
+  endtask
+
   task automatic expect_invalid(input int dwell, input int completed);
     status_t want;
     want.cut = 1'b0;
@@ -504,7 +568,7 @@ module tb_dwell_control
     want.c0          = int'(epoch_c0(epoch));
     want.completed   = completed;
     want.replacement = 0;
-    want.stamp       = commit_stamp;
+    want.stamp       = closing_stamp.exists(dwell) ? closing_stamp[dwell] : '0;
     want.coarse      = 1'b0;
     expected.push_back(want);
   endtask
@@ -820,6 +884,27 @@ module tb_dwell_control
         current = next;
       end
       check(outcomes[0] != 0 && outcomes[1] != 0, "the sweep never crossed the dwell start");
+    end
+    end_scenario();
+
+    // A load cuts the running endless dwell at the new dwell's n_dwell,
+    // after the report of its first interval, so event 2 takes the stamp
+    // of the dwell's end.
+    begin_scenario("load while an endless dwell runs");
+    begin
+      int running;
+      running = int'(current_dwell);
+      wait_reports(running, 1, 3_000);
+      expect_number = running + 1;
+      load_running  = 1'b1;
+      load_wanted   = 1'b1;
+      $display("tb_dwell_control: dwell %0d loaded while dwell %0d runs", running + 1, running);
+      wait_until("load while the dwell runs", 1_000, load_seen);
+      wait_frame(start_sample + 1, 1_000);
+      check(ended_dwell == running, $sformatf("dwell %0d did not end at n_dwell of dwell %0d", running, running + 1));
+      expect_ended(running, 1);
+      expect_started_now(running + 1, start_sample);
+      drain(50);
     end
     end_scenario();
 

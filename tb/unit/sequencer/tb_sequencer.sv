@@ -82,6 +82,22 @@ module tb_sequencer
     frame_tag.offset = 25'(frame_now < 0 ? 0 : frame_now);
   end
 
+  // Stand in for the timebase with a stamp that moves every clock, and
+  // register it as timebase_dp does.
+  int     epoch = 0;
+  stamp_t timebase_now, sample_stamp;
+
+  always @(negedge rst_dp) epoch++;
+
+  always_comb begin
+    timebase_now         = '0;
+    timebase_now.seconds = 32'(epoch);
+    timebase_now.valid   = 1'b1;
+    timebase_now.offset  = 25'(since);
+  end
+
+  always @(posedge clk_dp) sample_stamp <= timebase_now;
+
   // register bus, decoded as the register slaves are
   logic        request_valid = 1'b0;
   bus_kind_t   request_kind = BUS_READ;
@@ -270,7 +286,7 @@ module tb_sequencer
     .end_dwell       (end_dwell),
     .end_sample      (end_sample),
     .c0              (32'd0),
-    .stamp           (frame_tag),
+    .stamp           (sample_stamp),
     .record_valid    (record_valid),
     .record_data     (record_data),
     .record_last     (record_last),
@@ -316,15 +332,32 @@ module tb_sequencer
 
   status_t sent_status[$];
 
+  // Event 1 carries the tag of the dwell's first frame, and event 2 the
+  // stamp of the later of the dwell's end and its last report's commit.
+  stamp_t opening_stamp[int], closing_stamp[int];
+
+  function automatic logic [63:0] stamp_words(input stamp_t stamp);
+    return {stamp.seconds, stamp.valid, stamp.holdover, 5'd0, stamp.offset};
+  endfunction
+
   always @(posedge clk_eth)
     if (!rst_eth && status_valid) begin
       packet.push_back(status_data);
       if (status_last) begin
-        $display("tb_sequencer: %0.1f us status: dwell %0d event %0d entry %0d intervals %0d",
-                 $realtime / 1000.0, {packet[8], packet[9], packet[10], packet[11]}, packet[12], packet[13],
-                 {packet[28], packet[29], packet[30], packet[31]});
-        sent_status.push_back('{int'({packet[8], packet[9], packet[10], packet[11]}), int'(packet[12]),
-                                int'(packet[13]), int'({packet[28], packet[29], packet[30], packet[31]}),
+        int          dwell, code;
+        logic [63:0] stamp, want;
+        dwell = int'({packet[8], packet[9], packet[10], packet[11]});
+        code  = int'(packet[12]);
+        stamp = {packet[36], packet[37], packet[38], packet[39], packet[40], packet[41], packet[42], packet[43]};
+        $display("tb_sequencer: %0.1f us status: dwell %0d event %0d entry %0d intervals %0d stamp %0d:%0d",
+                 $realtime / 1000.0, dwell, code, packet[13], {packet[28], packet[29], packet[30], packet[31]},
+                 stamp[63:32], stamp[24:0]);
+        if (code == 1 || code == 2) begin
+          want = code == 1 ? (opening_stamp.exists(dwell) ? stamp_words(opening_stamp[dwell]) : '1)
+                           : (closing_stamp.exists(dwell) ? stamp_words(closing_stamp[dwell]) : '1);
+          check(stamp == want, $sformatf("dwell %0d event %0d stamp %h, expected %h", dwell, code, stamp, want));
+        end
+        sent_status.push_back('{dwell, code, int'(packet[13]), int'({packet[28], packet[29], packet[30], packet[31]}),
                                 int'({packet[32], packet[33], packet[34], packet[35]})});
         packet.delete();
       end
@@ -377,6 +410,15 @@ module tb_sequencer
       if (interval_valid)
         reports.push_back('{int'(interval_desc.dwell), int'(interval_desc.interval),
                             int'(interval_desc.first_sample) + TIMINGS * int'(interval_desc.bursts) + report_latency});
+
+      // note the tag of the first frame and the stamps of the end moments
+      if (interval_valid && interval_desc.interval == '0) begin
+        opening_stamp[int'(interval_desc.dwell)]        = '0;
+        opening_stamp[int'(interval_desc.dwell)].offset = 25'(interval_desc.first_sample);
+      end
+      if (dwell_ended) closing_stamp[int'(end_dwell)] = timebase_now;
+      if (record_valid && record_ready && record_last) closing_stamp[sending.dwell] = timebase_now;
+
       // an interval that a new dwell cuts short gives no report
       if (dwell_ended)
         for (int k = reports.size() - 1; k >= 0; k--)
