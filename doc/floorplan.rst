@@ -48,7 +48,7 @@ tile fill is explained under Fill check.
      - the flops of each clk_ref to clk_dp handover synchronizer together,
        beside the channelizer's input
    * - ethernet
-     - X76 to X124, Y60 to Y93, less ethernet_sync
+     - X76 to X124, Y56 to Y93, less ethernet_sync
      - names beginning ``ethernet.``, ``receive.`` or ``commands.``
        (eth_tx, eth_rx and the command engine), the command engine's two
        stream registers (``command_register.``, ``answer_register.``), the
@@ -58,24 +58,26 @@ tile fill is explained under Fill check.
        ``snap.readback_fifo``) and the dwell status packets
        (``dwells.output_side``), whose write sides then sit there as well,
        except for the snapshot's clk_sram flops
-     - 8,525 of 11,536 (74%)
-     - 1,065 of 1,442 (74%)
+     - 8,525 of 12,712 (67%)
+     - 1,065 of 1,589 (67%)
      - short clk_eth and clk_rx paths to the RGMII pins and PLL B
    * - outside
      - every other logic site
      - every other logic cell
-     - 51,277 of 69,176 (74%)
-     - 5,585 of 8,647 (65%)
+     - 51,277 of 68,000 (75%)
+     - 5,585 of 8,500 (66%)
      - the other units, kept out of the three regions above
 
 The synchronizer rectangle lies inside the Ethernet rectangle, and its
-tiles are closed to the rest of the Ethernet side. The Ethernet rectangle
-starts at row Y60, below the multiplier row Y58. In the router2 congestion
-map of ``c1fce06`` seed 3 the overused wires gathered just west of the
-rectangle's north-west corner and along its north edge, where the search
-lanes, the report builder, the search timer and the dwell datapath meet
-the Ethernet side, so the four rows above Y60 are left to them.
-Multipliers, I/O cells, PLLs and clock buffers are never constrained.
+tiles are closed to the rest of the Ethernet side. In the router2
+congestion map of ``c1fce06`` seed 3 the overused wires gathered just west
+of the Ethernet rectangle's north-west corner and along its north edge,
+where the search lanes, the report builder, the search timer and the dwell
+datapath meet the Ethernet side. Starting the rectangle at row Y60 instead
+of Y56 would leave those four rows to them, but it raises the Ethernet
+side to 74% of its tiles, and strict legalisation then did not finish on
+five of eight seeds (see Fill check). Multipliers, I/O cells, PLLs and
+clock buffers are never constrained.
 
 Block RAM groups
 ----------------
@@ -176,11 +178,17 @@ All flip-flops of one tile share a clock and a set/reset net, so a region
 also needs whole tiles for each control set. The ``FF tiles`` line counts
 the tiles that the region's flip-flops need at eight to a tile for each
 control set, against the tiles of the region. The script stops nextpnr
-with an error when any count is above 85% of what its region offers
-(the block RAM regions may fill every site, because a block RAM is a
-cluster of its own and needs no control set), so an
-overfull floorplan fails within the first minute instead of hanging in
-legalisation. The last line counts the clusters that were kept whole
+with an error when a site count is above 85% or the tile count above 70%
+of what its region offers (the block RAM regions may fill every site,
+because a block RAM is a cluster of its own and needs no control set), so
+an overfull floorplan fails within the first minute instead of hanging in
+legalisation. The tile limit comes from the netlist of ``00a282a``. With
+the Ethernet rectangle from row Y60 its flip-flops needed 1,065 of 1,442
+tiles (74%), and strict legalisation was still running after 16 minutes
+on seeds 2, 3, 4, 5 and 8, while seeds 1, 6 and 7 placed. At 22 rasters
+it stalled on seeds 2 and 3 of three. From row Y56
+(1,065 of 1,589 tiles, 67%) seeds 2, 3, 4, 5 and 8 placed. At 22 rasters
+the rest of the die needs about 68% of its tiles. The last line counts the clusters that were kept whole
 across two claiming regions.
 
 Synchronizer pairs after placement

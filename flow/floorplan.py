@@ -11,7 +11,7 @@ logic = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 rectangles = {
     "ethernet_sync": (98, 70, 111, 79),
     "timebase": (12, 36, 27, 51),
-    "ethernet": (76, 60, 124, 93),
+    "ethernet": (76, 56, 124, 93),
 }
 units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "ethernet.": "ethernet", "receive.": "ethernet",
          "command_register.": "ethernet", "answer_register.": "ethernet",
@@ -20,8 +20,11 @@ units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "ethernet
          "pipe_eth_ready.": "ethernet"}
 synchronizer = re.compile(r"\.(meta|settle)(_TRELLIS_FF_Q(_\d+)?)?$")
 
-# largest share of the sites or tiles of one region that its cells may need
+# Largest share of the sites of one region that its cells may need, and of
+# its tiles that its flip-flops may need. Strict legalisation did not finish
+# on five of eight seeds with the Ethernet side at 74% of its tiles.
 fill_limit = 0.85
+tile_limit = 0.70
 
 # Each grid tile keeps its seven block RAMs on seven neighbouring sites of
 # one block RAM row, taken left to right and row by row, and skipping the
@@ -235,8 +238,9 @@ overfull = []
 def report(region, what, needed, available):
     fill = needed / max(available, 1)
     print("floorplan: region %-13s %-12s %6d of %6d (%3.0f%%)" % (region, what, needed, available, 100 * fill))
-    if fill > (1.0 if region.startswith("ram_") else fill_limit):
-        overfull.append("%s %s" % (region, what))
+    limit = 1.0 if region.startswith("ram_") else tile_limit if what == "FF tiles" else fill_limit
+    if fill > limit:
+        overfull.append("%s %s over %.0f%%" % (region, what, 100 * limit))
 
 
 for region in regions:
@@ -249,4 +253,4 @@ for region in regions:
 for region, count in sorted(split.items()):
     print("floorplan: %d clusters named in several regions kept whole in region %s" % (count, region))
 if overfull:
-    raise RuntimeError("floorplan: regions over %.0f%% full: %s" % (100 * fill_limit, ", ".join(overfull)))
+    raise RuntimeError("floorplan: regions too full: %s" % ", ".join(overfull))
