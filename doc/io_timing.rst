@@ -46,14 +46,15 @@ Command             ``make io-budget ROUTED=.../seed6/routed.json
 Result              201 passed, 0 failed
 ==================  ============================================================
 
-The committed seed of the release run (*First release run from a clean
-checkout*, ``d678469``, seed 1) was read with the same command and also
-gave 201 passed, 0 failed. Every pin registered in its I/O cell (ADC, RGMII
-and SRAM) has the figures below to the picosecond. The pins behind fabric
-flip-flops moved: tuner SPI 6.407 to 8.838 ns, ADC SPI 4.833 to 6.593 ns,
-flash 3.701 to 6.153 ns out and 3.304 to 3.828 ns in, 1PPS 6.389 to
-7.803 ns. The budgets below were not recomputed with them. The SPI
-margins below are some 50 ns, far more than these changes.
+The committed seed of the fifth release run (``fdee966``, seed 5) was read
+with the same command and also gave 201 passed, 0 failed. Every pin
+registered in its I/O cell (ADC, RGMII and SRAM) has the figures below to
+the picosecond. The pins behind fabric flip-flops moved: tuner SPI 4.374
+to 6.596 ns, ADC SPI 9.347 to 12.433 ns, flash 9.376 to 12.367 ns out and
+8.162 to 9.601 ns in, 1PPS 3.352 to 6.953 ns. The budgets below were not
+recomputed with them. The SPI margins below are some 50 ns, far more than
+these changes. ``make release`` now runs the same check on its committed
+seed.
 
 Reading the routed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -95,49 +95,42 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | not met | `7b1afe7` (eight seeds): seeds 1, 6 and 7 routed, each missing one clock on one path, clk_dp 95.66, 105.26 and 94.06 MHz, clk_eth 130.41, 127.55 and 137.48 MHz, rgmii_rxc 118.30 MHz on seed 6, seeds 2 to 5 and 8 unfinished; both paths changed in `424223d` and `c1fce06`, whose four seeds were still routing, unfinished (`runs/pnr-18-eight-seeds`); `9b64118` without kept copies, seed 4: every clock met (clk_dp 98.40, clk_eth 125.75 MHz), and with the multipliers kept out of the Ethernet rectangle, seed 1: every clock met (clk_dp 98.46, clk_eth 134.19 MHz) (`runs/pnr-17-broadcast-groups`); `e49195a` (release run): seed 2 meets every clock (clk_dp 96.53, clk_eth 129.62 MHz), seeds 1, 3 and 4 unrouted (`runs/release-04`); `dc8ddb2` seed 4: clk_dp 105.49, clk_eth 119.72 MHz on the receive FIFO's commit decode, fixed in `9b64118`, whose four seeds did not finish routing (`runs/pnr-15-grid-and-copies`, `runs/pnr-16-receive-decode`); `ce4ee18` (release run): seeds 2 and 4 meet every clock (clk_dp 99.78 and 100.82 MHz, clk_eth 128.73 and 127.99 MHz), but the committed seed 1 and seed 3 did not finish routing (`runs/release-03`); `f5f11c2` seed 3: clk_dp 87.60 and clk_eth 117.92 (`runs/release-02`) |
-| Every clock crossing bounded from the routed delays | met on every routed seed of the newest release run | `7b1afe7` seeds 1, 6 and 7: 111 of 111 each (`runs/pnr-18-eight-seeds`); `e49195a` seed 2: 111 of 111, seeds 1, 3 and 4 unrouted (`runs/release-04`); `dc8ddb2` seed 4 and `1c5cc23` seed 3: 111 of 111 (`runs/pnr-15-grid-and-copies`); `ce4ee18` seeds 2 and 4: 111 of 111 each, seeds 1 and 3 unrouted (`runs/release-03`); `f5f11c2` seed 3: 111 of 111 (`runs/release-02`); `d855e92` seed 1: 110 of 111, the clk_rx reset synchronizer, since held in the Ethernet synchronizer rectangle (`runs/release-01`); the clock-tree skew is an assumed 0.6 ns |
-| Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,402 to 12,719 of about 98,000 connections on `b5139e8` seeds 1, 2 and 8 (worst -0.425 ns) and passes all of them with no skew (`runs/hold-02`); `f5f11c2` seed 3: 12,400 of 98,941 fail with the skew (worst -0.425 ns), none without it (worst +0.175 ns, `runs/release-02`); `ce4ee18` seeds 2 and 4: 12,561 and 12,618 of 99,104 fail with the skew (worst -0.425 and -0.290 ns), none without it (`runs/release-03`); `e49195a` seed 2: 12,289 of 99,275 fail with the skew (worst -0.425 ns), none without it (`runs/release-04`) |
-| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`), eth_tx 160.6 to 178.5 MHz on six seeds against 160 MHz (`d913a5d`, `runs/ooc-eth-03-framer-start`); channelizer 147.7 to 151.1 MHz and eth_rx 161 to 176 MHz, each from its unit's run while it was built |
+| Every clock met on the full device, on the committed seed and one of three others | met at `fdee966`, hold aside | release run of `fdee966` (RTL of `c1fce06`): the committed seed 5 (clk_dp 107.60, clk_eth 128.11 MHz) and seed 2 (99.54, 130.16 MHz) meet every clock, seed 6 misses clk_dp (64.23 MHz) and seed 7 clk_eth (110.18 MHz), on the two paths changed since in `e12bd24` and `d913a5d` (`runs/release-05`, `runs/pnr-19-ten-seeds`); the RTL of `00a282a` and later is not closed yet (`runs/pnr-20-merged-paths`); hold is its own row below |
+| Every clock crossing bounded from the routed delays | met on every seed of the newest release run | `fdee966` seeds 2, 5, 6 and 7: 111 of 111 each (`runs/release-05`); `7b1afe7` seeds 1, 6 and 7: 111 of 111 each (`runs/pnr-18-eight-seeds`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
+| Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,637 to 13,274 of 102,268 connections on the four seeds of `fdee966` (worst -0.425 ns) and passes every one without the skew (worst +0.175 ns, `runs/release-05`); earlier seeds alike (`runs/hold-02`, `runs/release-02` to `runs/release-04`) |
+| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 160.6 to 178.5 MHz on six seeds, three of them below 166.7 MHz (`d913a5d`, `runs/ooc-eth-03-framer-start`, timed then at 160 MHz, now at 166.7 MHz); channelizer 147.7 to 151.1 MHz and eth_rx 161 to 176 MHz, each from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation, placed and routed, clocks not met | `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d`; `1be3d31` at 22 rasters fits in 202 of 208 block RAMs and routes on seed 1 with clk_dp 87.43 and clk_eth 111.59 MHz (`runs/pnr-12-rasters22`) |
-| Testbench line coverage 90% | met up to `e49195a` | 91.0% in the release run of `e49195a` (`runs/release-04`) and 90.9% in that of `ce4ee18` (`runs/release-03`); the later RTL of `f60e292` and `9b64118` has not been measured; 90.9% in the release run of `d678469`, 29 top-level and 4 reset scenarios (`runs/release-01`); 90.0% at `d43b31e` with the 29 alone |
-| Netlist smoke test | met up to `e49195a` | `make netlist-smoke` passed in the release runs of `e49195a` and `ce4ee18` (`runs/release-04`, `runs/release-03`) and of `d678469` (`runs/release-01`); not run on `f60e292` or later, nor with `flow/broadcast_copies.ys`; `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
-| Release from a clean checkout | not met | not run on `7b1afe7` or later, because none of its routed seeds met every clock to be the committed seed (`runs/pnr-18-eight-seeds`); `make release` at `d678469`: every check outside the routes passed; clk_eth 113.95 MHz on the committed seed 1 (113.22 and 114.60 on seeds 4 and 2, seed 3 stopped), hold fails with the assumed skew, crossings 110 of 111 on seed 1 (`runs/release-01`); `make release` at `f5f11c2` stopped with seeds 1, 2 and 4 still routing: every check outside the routes passed but `test`, whose `model-test` found no pytest on the new machine (CI of the same commit, which installs it, passed 32 of 32); seed 3 misses clk_dp and clk_eth, crossings 111 of 111, hold fails with the assumed skew (`runs/release-02`); `make release` at `ce4ee18`: every check outside the routes passed, seeds 2 and 4 meet every clock with crossings 111 of 111, hold fails with the assumed skew, and seeds 1 (committed) and 3 did not converge and were stopped, so `release-pack` failed (`runs/release-03`); `make release` at `e49195a`: every check outside the routes passed, seed 2 meets every clock with crossings 111 of 111, hold fails with the assumed skew, seed 4 reached `PNR_LIMIT` and seeds 1 (committed) and 3 were stopped by hand by mistake, seed 3 with 391 arcs left (`runs/release-04`) |
-| Four-state run | met up to `e49195a` | `make tb-icarus-smoke` passed in the release runs of `e49195a` and `ce4ee18` (`runs/release-04`, `runs/release-03`), not run on `f60e292` or later; in the release run of `d678469`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-01`) |
+| Testbench line coverage 90% | met at `fdee966` | 91.1% in the release run of `fdee966`, 29 top-level and 4 reset scenarios (`runs/release-05`); the RTL of `00a282a` and later has not been measured |
+| Netlist smoke test | met at `fdee966` | `make netlist-smoke` passed in the release run of `fdee966`, with `flow/broadcast_copies.ys` (`runs/release-05`); not run on `00a282a` or later; `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
+| Release from a clean checkout | every row but hold passes at `fdee966` | `make release` from a fresh clone of `fdee966`: synthesis, the CI checks (32 of 32), coverage, the netlist smoke test, the four-state run, the full-length run, the pin check, the committed seed 5 and seed 2 on every clock, the crossings of all four seeds and the packed bitstream pass; hold fails on all four seeds under the assumed skew (`runs/release-05`); `make io-budget` on its seed 5 passed 201 of 201 by hand; the I/O budget step of `make release` is newer (`1576ee5`); earlier release runs in `runs/release-01` to `runs/release-04` |
+| Four-state run | met at `fdee966` | `make tb-icarus-smoke` passed in the release run of `fdee966`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-05`); not run on `00a282a` or later |
 
 ## Known issues
 
 Each item is open, with its cause. Work goes on with all of them.
 
-- **Timing on the full device.** Routing converges on about half of the
-  seeds, in 35 to 110 minutes, and the others still queue 50,000 to
-  200,000 arcs when stopped (`runs/pnr-17-broadcast-groups`). Every routed
-  seed that misses a clock misses it on one or two paths, each found by
-  `tools/path_survey.py` and fixed in the next netlist: the receive FIFO's
-  free pointer decode (`4be49df`), the dwell-status pop behind the
-  Ethernet reset (`a2c4de8`) and the framer's header group select
-  (`7b1afe7`, -0.056 ns on seed 1 of `a2c4de8`), and on `7b1afe7` the
-  receive FIFO's room compare (`424223d`) and the snapshot's retune flag,
-  which the floorplan had held in the timebase region (`c1fce06`,
-  `runs/pnr-18-eight-seeds`). The sample stamp ran from the corrected
-  1PPS flag through the timebase's second counter, in the timebase region,
-  to the dwell datapath's `end_held` across the die (-0.815 ns on seed 6
-  of `c1fce06`, `runs/pnr-19-ten-seeds`). It is now registered at the
-  timebase, and every capture of it comes one clock later with the same
-  value. The transmit arbiter's ARP flag reached the framer's state enable
-  through six LUTs (-1.076 ns on seed 7 of `c1fce06`), and the framer now
-  starts on the select alone (`d913a5d`), so the flag reaches only the
-  select (`runs/ooc-eth-03-framer-start`). Neither change has a routed
-  figure on the full device yet. The framer's state enable is still five
-  LUTs from the sources' slices through the payload's valid and last.
-  A router2 congestion map of `ce4ee18` seed 1 puts the overuse
-  around the north-west corner of the Ethernet rectangle
-  (`runs/release-03`); keeping the multipliers out of that rectangle did
-  not help (`runs/pnr-17-broadcast-groups`). A seed still routing after
-  `PNR_LIMIT` (2.5 h) is stopped and failed. The static placer's estimates
-  run 20 to 30 MHz below the routed figures.
+- **Timing on the full device.** The release of `fdee966` meets every
+  clock on its committed seed 5 and on seed 2 (`runs/release-05`). Its
+  RTL is that of `c1fce06`, and every later change of the RTL needs
+  routes of its own. `00a282a` registers the sample stamp at the
+  timebase, starts the framer on the select and compares the report
+  builder's peak flag a clock later (the paths of seeds 6 and 7). Its
+  first floorplan (the Ethernet rectangle from row Y60) stalled strict
+  legalisation on five of eight seeds; from row Y56 seed 3 routed and
+  missed clk_dp by 0.957 ns on the channelizer's bin memory read and
+  clk_eth by 0.991 ns on six LUTs of the report reader's enables
+  (`runs/pnr-20-merged-paths`). Routing converges on about half of the
+  seeds, in 40 to 80 minutes, and the others still queue 50,000 to
+  200,000 arcs when stopped. Every routed seed that misses a clock misses
+  it on one to three paths, each found by `tools/path_survey.py` and
+  fixed in the next netlist. The framer's state enable is still reached
+  from the sources' slices through five LUTs (payload valid and last).
+  Router2 does not converge on this image either (`runs/release-03`,
+  `runs/pnr-19-ten-seeds`). A seed still routing after `PNR_LIMIT`
+  (2.5 h) is stopped and failed. The static placer's estimates run 20 to
+  30 MHz below the routed figures.
 - **Kept broadcast copies.** Synthesis merges the grid tiles' identical
   broadcast registers, and every identical accumulator stage behind them,
   into one set. Without any kept copy, the merged `s3_first` of raster 0
@@ -256,30 +249,12 @@ Each item is open, with its cause. Work goes on with all of them.
   at 22 rasters places and routes in 202 of 208 block RAMs, but misses
   clk_dp (87.43 MHz) and clk_eth (111.59 MHz) on its one seed, before the
   fixes of `3c022a5` and `d855e92` (`runs/pnr-12-rasters22`).
-- **Release run.** `make release` ran from a clean clone of `d678469`
-  (`runs/release-01`). Every check outside the routes passed (CI checks,
-  coverage 90.9%, netlist smoke test, four-state run, full-length run,
-  pins); the release fails on clk_eth of every seed (113.22 to 114.60
-  MHz), clk_dp on seeds 2 and 4, the hold check's assumed skew and the
-  crossing check, and its third seed was stopped unrouted after 82
-  minutes of routing with 74,000 arcs left. The crossing check failed once per seed, each time on a
-  synchronizer pair pulled apart: the clk_rx reset synchronizer on seed 1
-  (now held in the Ethernet synchronizer rectangle, `bd55002`), two stream
-  settings bits on seed 2 and the status FIFO's reset synchronizer on
-  seed 4. The release run of `f5f11c2` (`runs/release-02`) is unfinished:
-  its seeds 1, 2 and 4 were still routing after more than four hours when
-  it was stopped, so their crossings and hold, the summary and
-  `release-pack` did not run; its `test` step failed on `model-test`
-  because pytest was not installed on the new build machine when the run
-  started (CI of the same commit passed 32 of 32). The release run of
-  `ce4ee18` (`runs/release-03`) passed every check outside the routes and
-  met every clock on seeds 2 and 4, but its committed seed 1 and seed 3
-  were stopped after about 70 minutes of routing without converging, so
-  their crossings, hold and `release-pack` failed; hold fails on seeds 2
-  and 4 under the assumed skew. The release run of `e49195a`
-  (`runs/release-04`) passed every check outside the routes and met every
-  clock on seed 2; seed 4 reached `PNR_LIMIT`, and seeds 1 and 3 were
-  stopped by hand by mistake, seed 3 with only 391 arcs left.
+- **Release run.** The release of `fdee966` (`runs/release-05`) fails
+  only on hold, under the assumed clock-tree skew. The earlier release
+  runs (`runs/release-01` to `runs/release-04`) each lost the committed
+  seed to a missed clock or to routing that did not converge, so the
+  seeds of a release are now taken from an exploration of the same
+  netlist in the same folder, which places and routes alike.
 - **A datapath reset just after a report's commit.** `dwell_datapath`
   raises `report_send` one clk_dp clock after a report's last word is
   taken, and `report_sync` toggles one clock later. Both are held by the
