@@ -174,7 +174,7 @@ module report_buffer #(
   logic [31:0]          ram_word, word;
   logic [SLOT_BITS-1:0] word_addr, record_words, words_left;
   logic [1:0]           byte_index, word_index;
-  logic                 ahead, settled, single_word, long_record, final_word, more_words;
+  logic                 ahead, settled, single_word, long_record, final_word, more_words, byte_last;
 
   sync_bits #(.WIDTH(2)) sync_commit (
     .clk (clk_eth),
@@ -215,7 +215,7 @@ module report_buffer #(
       IDLE:    fetch = ahead && settled;
       WAIT:    fetch = 1'b1;
       FIRST:   fetch = !single_word;
-      STREAM:  fetch = payload_ready && (byte_index == 2'd3) && more_words;
+      STREAM:  fetch = payload_ready && byte_last && more_words;
       default: fetch = 1'b0;
     endcase
   end
@@ -235,45 +235,53 @@ module report_buffer #(
         WAIT:
           state <= LENGTH;
 
-        // compare the length with constants only, straight from the RAM
-        LENGTH: begin
-          record_words <= ram_word[SLOT_BITS-1:0];
-          single_word  <= ram_word[SLOT_BITS-1:0] == SLOT_BITS'(1);
-          long_record  <= ram_word[SLOT_BITS-1:0] > SLOT_BITS'(2);
-          state        <= FIRST;
-        end
+        LENGTH:
+          state <= FIRST;
 
-        FIRST: begin
-          word           <= ram_word;
-          word_index     <= '0;
-          byte_index     <= '0;
-          words_left     <= record_words - 1'b1;
-          final_word     <= single_word;
-          more_words     <= long_record;
-          payload_length <= 16'(record_words) << 2;
-          state          <= STREAM;
-        end
+        FIRST:
+          state <= STREAM;
 
         STREAM:
-          if (payload_ready) begin
-            byte_index <= byte_index + 1'b1;
-            if (byte_index == 2'd3) begin
-              if (final_word) begin
-                read_count <= read_count + 1'b1;
-                word_addr  <= '0;
-                state      <= IDLE;
-              end else begin
-                word       <= ram_word;
-                words_left <= words_left - 1'b1;
-                final_word <= words_left == 1;
-                more_words <= words_left > 2;
-                if (word_index != 2'd2) word_index <= word_index + 1'b1;
-              end
-            end
+          if (payload_ready && byte_last && final_word) begin
+            read_count <= read_count + 1'b1;
+            word_addr  <= '0;
+            state      <= IDLE;
           end
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // Keep the reset out of the word and byte counters, so their enables
+  // stay shallow. They are loaded again in FIRST before every record.
+  always_ff @(posedge clk_eth) begin
+    // compare the length with constants only, straight from the RAM
+    if (state == LENGTH) begin
+      record_words <= ram_word[SLOT_BITS-1:0];
+      single_word  <= ram_word[SLOT_BITS-1:0] == SLOT_BITS'(1);
+      long_record  <= ram_word[SLOT_BITS-1:0] > SLOT_BITS'(2);
+    end
+
+    if (state == FIRST) begin
+      word           <= ram_word;
+      word_index     <= '0;
+      byte_index     <= '0;
+      byte_last      <= 1'b0;
+      words_left     <= record_words - 1'b1;
+      final_word     <= single_word;
+      more_words     <= long_record;
+      payload_length <= 16'(record_words) << 2;
+    end else if (state == STREAM && payload_ready) begin
+      byte_index <= byte_index + 1'b1;
+      byte_last  <= byte_index == 2'd2;
+      if (byte_last && !final_word) begin
+        word       <= ram_word;
+        words_left <= words_left - 1'b1;
+        final_word <= words_left == 1;
+        more_words <= words_left > 2;
+        if (word_index != 2'd2) word_index <= word_index + 1'b1;
+      end
     end
   end
 
@@ -297,7 +305,7 @@ module report_buffer #(
 
   assign payload_data   = byte_index[1] ? (byte_index[0] ? out_word[7:0]   : out_word[15:8])
                                         : (byte_index[0] ? out_word[23:16] : out_word[31:24]);
-  assign payload_last   = (state == STREAM) && final_word && (byte_index == 2'd3);
+  assign payload_last   = (state == STREAM) && final_word && byte_last;
 
   assign reports_sent    = report_count;
   assign records_dropped = drop_count;

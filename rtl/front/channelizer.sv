@@ -235,7 +235,7 @@ module channelizer
   end
 
   // read the rasters out in order once the last bin of a frame is written
-  logic       emit, emit_half;
+  logic       emit, emit_half, word_valid;
   logic [4:0] emit_raster;
 
   assign tag_pop = emit && int'(emit_raster) == NUM_RASTERS - 1;
@@ -245,6 +245,7 @@ module channelizer
       emit        <= 1'b0;
       emit_raster <= '0;
       tag_rd      <= '0;
+      word_valid  <= 1'b0;
       out_valid   <= 1'b0;
     end else begin
       if (bin_done) begin
@@ -257,16 +258,29 @@ module channelizer
       end
       if (tag_pop)
         tag_rd <= tag_rd + 1'b1;
-      out_valid <= emit;
+      word_valid <= emit;
+      out_valid  <= word_valid;
     end
   end
 
+  // Register each word beside the bin memory before the output register.
+  // The memory's read mux and the consumers of the output lie far apart.
+  logic [31:0]         word;
+  logic [4:0]          word_raster;
+  logic                word_last;
+  logic [TAG_BITS-1:0] word_tag;
+
   always_ff @(posedge clk) begin
-    out.raster <= emit_raster;
-    out.last   <= tag_pop;
-    out.i      <= $signed(bin_mem[{emit_half, emit_raster}][31:16]);
-    out.q      <= $signed(bin_mem[{emit_half, emit_raster}][15:0]);
-    out_tag    <= tag_mem[tag_rd];
+    word        <= bin_mem[{emit_half, emit_raster}];
+    word_raster <= emit_raster;
+    word_last   <= tag_pop;
+    word_tag    <= tag_mem[tag_rd];
+
+    out.raster <= word_raster;
+    out.last   <= word_last;
+    out.i      <= $signed(word[31:16]);
+    out.q      <= $signed(word[15:0]);
+    out_tag    <= word_tag;
   end
 
 `ifndef SYNTHESIS
