@@ -266,11 +266,13 @@ Each item is open, with its cause. Work goes on with all of them.
   two flops out of the reset is not enough alone, because the event must
   also reach clk_ref ahead of the reset's own notice. No scenario places a
   reset in that window.
-- **Report builder latency.** The compare stage added in `e12bd24` holds
-  every record one clk_dp clock longer, so the commit of a dwell's last
-  report, and with it the dwell-ended event, can come one clk_dp clock
-  later than before. Every scenario still matches the model, which does
-  not time events to the clock.
+- **Added latency.** The compare stage added in `e12bd24` holds every
+  record one clk_dp clock longer, and the word register of `ca127d0`
+  delays the channelizer's output by one clk_dp clock. The commit of a
+  dwell's last report, and with it the stamp of its dwell-ended event, can
+  therefore come up to two clk_dp clocks later than at `c1fce06`. Every
+  scenario still matches the model, which does not time events to the
+  clock.
 - **Duplicated code.** `from_gray` is written four times (`cdc_fifo`,
   `rx_frame_fifo`, `packet_fifo`, `report_buffer`), and `rx_frame_fifo`
   holds two near-identical simulation checks of its Gray pointers.
