@@ -101,7 +101,7 @@ comparison only.
 | Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 160.6 to 178.5 MHz on six seeds, three of them below 166.7 MHz (`d913a5d`, `runs/ooc-eth-03-framer-start`, timed then at 160 MHz, now at 166.7 MHz); channelizer 147.7 to 151.1 MHz and eth_rx 161 to 176 MHz, each from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
-| 22 raster points | met in simulation, placed and routed, clocks not met | `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d`; `1be3d31` at 22 rasters fits in 202 of 208 block RAMs and routes on seed 1 with clk_dp 87.43 and clk_eth 111.59 MHz (`runs/pnr-12-rasters22`) |
+| 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d` |
 | Testbench line coverage 90% | met at `fdee966` | 91.1% in the release run of `fdee966`, 29 top-level and 4 reset scenarios (`runs/release-05`); the RTL of `00a282a` and later has not been measured |
 | Netlist smoke test | met at `fdee966` | `make netlist-smoke` passed in the release run of `fdee966`, with `flow/broadcast_copies.ys` (`runs/release-05`); not run on `00a282a` or later; `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
 | Release from a clean checkout | every row but hold passes at `fdee966` | `make release` from a fresh clone of `fdee966`: synthesis, the CI checks (32 of 32), coverage, the netlist smoke test, the four-state run, the full-length run, the pin check, the committed seed 5 and seed 2 on every clock, the crossings of all four seeds and the packed bitstream pass; hold fails on all four seeds under the assumed skew (`runs/release-05`); `make io-budget` on its seed 5 passed 201 of 201 by hand; the I/O budget step of `make release` is newer (`1576ee5`); earlier release runs in `runs/release-01` to `runs/release-04` |
