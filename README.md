@@ -245,10 +245,10 @@ Each item is open, with its cause. Work goes on with all of them.
   F4 replays frames of an old session after power-up instead of
   restarting the device.
 - **22 raster points.** The top level matches the model at 22 rasters in
-  one scenario (`make tb-scenarios-22`, outside CI). The image of `1be3d31`
-  at 22 rasters places and routes in 202 of 208 block RAMs, but misses
-  clk_dp (87.43 MHz) and clk_eth (111.59 MHz) on its one seed, before the
-  fixes of `3c022a5` and `d855e92` (`runs/pnr-12-rasters22`).
+  one scenario (`make tb-scenarios-22`, outside CI, last run at
+  `4bc456d`). The image of `94ab881` at 22 rasters meets every clock on
+  seed 1 of three (`runs/pnr-21-rasters22`), in 202 of 208 block RAMs,
+  and the second release has no release run of its own.
 - **Release run.** The release of `fdee966` (`runs/release-05`) fails
   only on hold, under the assumed clock-tree skew. The earlier release
   runs (`runs/release-01` to `runs/release-04`) each lost the committed
