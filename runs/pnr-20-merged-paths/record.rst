@@ -59,9 +59,17 @@ Routes with the rectangle from row Y56
      - 99.58
      - 127.63
      - 63.79
+   * - 4
+     - 5,158
+     - 92.28 (FAIL)
+     - 130.48
+     - 149.37
+     - 88.40
+     - 115.83
+     - 70.14
 
 Seeds 2 and 5 were stopped after about 2,930 s of routing with 159,243
-and 171,986 arcs queued. The rest of the table is in the section below.
+and 171,986 arcs queued, and seed 8 after 3,800 s with 68,563.
 
 ``tools/path_survey.py`` (margin 0) on seed 3 finds two clk_dp endpoints
 and three clk_eth endpoints below zero:
@@ -80,6 +88,17 @@ and three clk_eth endpoints below zero:
   ``byte_index``, ``final_word`` and ``word_index``, six LUTs in a chain
   that synthesis built from the shared enable terms. The status buffer's
   LUT RAM read missed by 0.103 ns.
+
+On seed 4 all twelve failing clk_dp endpoints lie in the search timer
+(``dwell_timer``), worst -0.421 ns: from ``position`` through its
+next-position carry and the ``start`` decode (seven LUTs) into the
+interval flags, with routes from row 92 to row 50 and back to row 74::
+
+    route~    2.859   9.125  search.u_timer.interval_last_LUT4_B_Z[2] (52,86) -> (56,50)
+    route~    2.203  11.536  search.u_timer.timing_TRELLIS_FF_Q_CE_LUT4_C_Z (56,50) -> (56,74)
+    setup     0.356  12.540  search.u_timer.interval_cancel_TRELLIS_FF_Q.LSR
+
+This path has no fix yet.
 
 ``ca127d0`` registers the bin memory's word (and its raster, last flag and
 tag) beside the memory, so the channelizer's output leaves one clk_dp
