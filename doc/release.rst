@@ -24,11 +24,11 @@ and the pin check. Each chain keeps the order of the table below, and the
 bitstream is packed when both have ended. Plan on about two hours on 15
 cores. The logs go to ``build/release/<step>.log``, the step verdicts to
 ``build/release/checks.txt`` and the summary to
-``build/release/summary.txt``. The seeds are 2, 5, 6 and 7, and the
-committed seed is 5, the seed of the netlist of ``c1fce06`` with the most
-clk_dp margin among those that met every clock when explored
-(``runs/pnr-19-ten-seeds``). Set
-``COMMITTED_SEED`` and ``SEEDS`` on the command line to change the seed
+``build/release/summary.txt``. The seeds are 4, 2, 3 and 7, and the
+committed seed is 4, the first seed of the netlist of ``ca127d0`` to meet
+every clock when explored (``runs/pnr-22-read-stages``). Seeds 2, 3 and 7
+queued the fewest arcs of the other seeds after 45 minutes of routing.
+Set ``COMMITTED_SEED`` and ``SEEDS`` on the command line to change the seed
 rule, for example ``make release COMMITTED_SEED=3``.
 
 Steps
