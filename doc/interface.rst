@@ -1591,7 +1591,8 @@ Transmit framer
      - The frame is finished, no new frame starts until the reset is over,
        and no report, status or stream packet is lost. Every sequence
        number goes on from where it was
-     - ``eth_tx.sv``, ``reset_pending`` and ``arbiter_idle``
+     - ``eth_tx.sv``, ``reset_pending`` and ``arbiter_idle``,
+       ``udp_framer.sv``, ``payload_open``
      - ``make eth-verify`` (each kind of frame on the wire),
        ``tests/cases/reset_tx_pipeline.toml`` (``make tb-resets``)
    * - Receive frame-pipeline reset (``RESET_CONTROL`` bit 2) while a frame

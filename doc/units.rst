@@ -439,6 +439,19 @@ cycles and shifts the 42-byte header (34 bytes for ICMP) out of an
 eight-byte window ahead of the payload. An ARP reply is a
 42-byte header alone, which the MAC pads to the minimum frame.
 
+The selected payload reaches the framer through a payload register of two
+entries, so the framer's state and every source's ready are driven from
+flops. The register takes bytes from the clock in which all but the last
+header byte have left the framer until it has taken the payload's last
+byte, and the next payload of the same source waits in its source. A
+payload byte therefore leaves its source one clock before the framer hands
+it on, and the first byte leaves together with the header's last byte.
+While the framer's output stalls, the register holds up to two bytes. The frames and their timing on the
+wire are the same as without the register. When the register opens, the
+framer's output slice holds at most two header bytes, so the arbiter has
+already granted the frame. A pipeline reset waits until the arbiter is
+idle, and it never finds a payload byte that a source has given up.
+
 The three stream types come from units outside the Ethernet side. Each
 enters ``eth_tx`` through a register
 slice of two entries that registers valid, data and ready and carries the

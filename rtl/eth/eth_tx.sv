@@ -469,7 +469,6 @@ module eth_tx #(
     if (!rst_streams && (stream_select & ~type_valid) != '0)
       $error("eth_tx: stream source %b dropped valid inside its payload", stream_select);
 `endif
-  assign type_ready  = stream_select & {TYPES{stream_ready && !hold_ready}};
 
   // The turn survives a pipeline reset, so resets never favour one type.
   always_ff @(posedge clk_eth) begin
@@ -625,6 +624,11 @@ module eth_tx #(
   // reset starts only while no frame is in flight, so rst_eth alone (here
   // its copy rst_ready) has to close the readies.
   assign source_ready = select & {SOURCES{payload_take_ready && !rst_ready}};
+
+  // Pop the type slices on the framer's ready alone. The ready is low
+  // whenever a pipeline reset can start, and rst_ready resets the slices
+  // themselves, so no reset term is needed here.
+  assign type_ready = stream_select & {TYPES{select[STREAMS] && payload_take_ready}};
 
   udp_framer framer (
     .clk              (clk_eth),

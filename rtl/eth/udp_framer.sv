@@ -17,8 +17,9 @@ module udp_framer (
   input  logic        payload_icmp,
   input  logic        payload_arp,
 
-  // A frame starts on the offer, and its payload, gapless once the first
-  // byte is taken, is read on payload_valid.
+  // A frame starts on the offer. The payload must be gapless once its
+  // first byte is taken, and the framer takes it from the header's last
+  // byte on.
   input  logic        payload_offer,
   input  logic        payload_valid,
   input  logic [15:0] payload_length,
@@ -38,7 +39,7 @@ module udp_framer (
   typedef enum logic [1:0] {IDLE, PREPARE, HEADER, PAYLOAD} state_t;
 
   state_t      state;
-  logic        in_payload;
+  logic        in_payload, payload_open;
   logic [2:0]  step;
   logic [5:0]  index;
 
@@ -151,7 +152,59 @@ module udp_framer (
   always_ff @(posedge clk)
     group_word <= group_bytes;
 
-  // Keep a flag of the payload state, so the sources' readies are a single
+  // Register the payload on its way in, so the state and the sources'
+  // readies depend on flops only. The register opens with the header's
+  // last byte, once the arbiter has granted the frame, because a pipeline
+  // reset can still drop a frame before its grant. It closes on the
+  // payload's last byte, which keeps the source's next payload out. Two
+  // entries with pointers put every byte straight into a flop, and the
+  // entry select merges with the header byte select.
+  logic [1:0][8:0] entry;
+  logic [1:0]      held, held_next;
+  logic            write_entry, read_entry, open_next, take, pop;
+  logic            register_valid, register_last, register_ready;
+  logic [7:0]      register_data;
+
+  assign take           = payload_valid && payload_ready;
+  assign pop            = register_valid && register_ready;
+  assign register_valid = held != '0;
+  assign register_ready = in_payload && frame_ready;
+
+  assign {register_last, register_data} = entry[read_entry];
+
+  always_comb begin
+    open_next = payload_open;
+    if (take && payload_last)
+      open_next = 1'b0;
+    else if (state == HEADER && frame_ready && !header_last && index == '0 && !frame_arp)
+      open_next = 1'b1;
+
+    held_next = held + 2'(take) - 2'(pop);
+  end
+
+  // keep the ready as a flop of its own
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      payload_open  <= 1'b0;
+      payload_ready <= 1'b0;
+      held          <= '0;
+      write_entry   <= 1'b0;
+      read_entry    <= 1'b0;
+    end else begin
+      payload_open  <= open_next;
+      payload_ready <= open_next && held_next != 2'd2;
+      held          <= held_next;
+      if (take) write_entry <= !write_entry;
+      if (pop)  read_entry  <= !read_entry;
+    end
+  end
+
+  // Write the free entry whenever the register is ready. A byte that is
+  // not taken is written over by the next one.
+  always_ff @(posedge clk)
+    if (payload_ready) entry[write_entry] <= {payload_last, payload_data};
+
+  // Keep a flag of the payload state, so the register's ready is a single
   // gate from flops.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -190,7 +243,7 @@ module udp_framer (
           end
 
         PAYLOAD:
-          if (payload_valid && payload_ready && payload_last) begin
+          if (register_valid && register_ready && register_last) begin
             state      <= IDLE;
             in_payload <= 1'b0;
           end
@@ -242,10 +295,19 @@ module udp_framer (
       $error("udp_framer: the registered group select is stale at a refill");
 `endif
 
-  assign busy          = (state != IDLE);
-  assign frame_valid   = (state == HEADER) || (state == PAYLOAD && payload_valid);
-  assign frame_data    = (state == PAYLOAD) ? payload_data : window[63:56];
-  assign frame_last    = (state == PAYLOAD) ? payload_last : (frame_arp && header_last);
-  assign payload_ready = in_payload && frame_ready;
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && state == PAYLOAD && !register_valid)
+      $error("udp_framer: the payload register ran empty inside a payload");
+
+  always @(posedge clk)
+    if (!rst && payload_valid && payload_ready && !(state == HEADER && header_last) && state != PAYLOAD)
+      $error("udp_framer: a payload byte was taken outside the payload of a granted frame");
+`endif
+
+  assign busy        = (state != IDLE);
+  assign frame_valid = (state == HEADER) || (state == PAYLOAD && register_valid);
+  assign frame_data  = (state == PAYLOAD) ? register_data : window[63:56];
+  assign frame_last  = (state == PAYLOAD) ? register_last : (frame_arp && header_last);
 
 endmodule
