@@ -98,7 +98,7 @@ comparison only.
 | Every clock met on the full device, on the committed seed and one of three others | not met | `7b1afe7` (eight seeds): seeds 1, 6 and 7 routed, each missing one clock on one path, clk_dp 95.66, 105.26 and 94.06 MHz, clk_eth 130.41, 127.55 and 137.48 MHz, rgmii_rxc 118.30 MHz on seed 6, seeds 2 to 5 and 8 unfinished; both paths changed in `424223d` and `c1fce06`, whose four seeds were still routing, unfinished (`runs/pnr-18-eight-seeds`); `9b64118` without kept copies, seed 4: every clock met (clk_dp 98.40, clk_eth 125.75 MHz), and with the multipliers kept out of the Ethernet rectangle, seed 1: every clock met (clk_dp 98.46, clk_eth 134.19 MHz) (`runs/pnr-17-broadcast-groups`); `e49195a` (release run): seed 2 meets every clock (clk_dp 96.53, clk_eth 129.62 MHz), seeds 1, 3 and 4 unrouted (`runs/release-04`); `dc8ddb2` seed 4: clk_dp 105.49, clk_eth 119.72 MHz on the receive FIFO's commit decode, fixed in `9b64118`, whose four seeds did not finish routing (`runs/pnr-15-grid-and-copies`, `runs/pnr-16-receive-decode`); `ce4ee18` (release run): seeds 2 and 4 meet every clock (clk_dp 99.78 and 100.82 MHz, clk_eth 128.73 and 127.99 MHz), but the committed seed 1 and seed 3 did not finish routing (`runs/release-03`); `f5f11c2` seed 3: clk_dp 87.60 and clk_eth 117.92 (`runs/release-02`) |
 | Every clock crossing bounded from the routed delays | met on every routed seed of the newest release run | `7b1afe7` seeds 1, 6 and 7: 111 of 111 each (`runs/pnr-18-eight-seeds`); `e49195a` seed 2: 111 of 111, seeds 1, 3 and 4 unrouted (`runs/release-04`); `dc8ddb2` seed 4 and `1c5cc23` seed 3: 111 of 111 (`runs/pnr-15-grid-and-copies`); `ce4ee18` seeds 2 and 4: 111 of 111 each, seeds 1 and 3 unrouted (`runs/release-03`); `f5f11c2` seed 3: 111 of 111 (`runs/release-02`); `d855e92` seed 1: 110 of 111, the clk_rx reset synchronizer, since held in the Ethernet synchronizer rectangle (`runs/release-01`); the clock-tree skew is an assumed 0.6 ns |
 | Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,402 to 12,719 of about 98,000 connections on `b5139e8` seeds 1, 2 and 8 (worst -0.425 ns) and passes all of them with no skew (`runs/hold-02`); `f5f11c2` seed 3: 12,400 of 98,941 fail with the skew (worst -0.425 ns), none without it (worst +0.175 ns, `runs/release-02`); `ce4ee18` seeds 2 and 4: 12,561 and 12,618 of 99,104 fail with the skew (worst -0.425 and -0.290 ns), none without it (`runs/release-03`); `e49195a` seed 2: 12,289 of 99,275 fail with the skew (worst -0.425 ns), none without it (`runs/release-04`) |
-| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`), eth_tx 160.6 to 178.5 MHz on six seeds against 160 MHz (`d913a5d`, `runs/ooc-eth-03-framer-start`); channelizer 147.7 to 151.1 MHz and eth_rx 161 to 176 MHz, each from its unit's run while it was built |
+| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`), eth_tx 172.6 to 177.9 MHz on six seeds against 166.7 MHz (`7813cf2`, `runs/ooc-eth-04-payload-register`); channelizer 147.7 to 151.1 MHz and eth_rx 161 to 176 MHz, each from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation, placed and routed, clocks not met | `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d`; `1be3d31` at 22 rasters fits in 202 of 208 block RAMs and routes on seed 1 with clk_dp 87.43 and clk_eth 111.59 MHz (`runs/pnr-12-rasters22`) |
@@ -129,9 +129,10 @@ Each item is open, with its cause. Work goes on with all of them.
   value. The transmit arbiter's ARP flag reached the framer's state enable
   through six LUTs (-1.076 ns on seed 7 of `c1fce06`), and the framer now
   starts on the select alone (`d913a5d`), so the flag reaches only the
-  select (`runs/ooc-eth-03-framer-start`). Neither change has a routed
-  figure on the full device yet. The framer's state enable is still five
-  LUTs from the sources' slices through the payload's valid and last.
+  select (`runs/ooc-eth-03-framer-start`). The payload now passes a
+  register ahead of the framer's state, so the sources' valid and last no
+  longer reach it (`7813cf2`, `runs/ooc-eth-04-payload-register`). None of
+  these changes has a routed figure on the full device yet.
   A router2 congestion map of `ce4ee18` seed 1 puts the overuse
   around the north-west corner of the Ethernet rectangle
   (`runs/release-03`); keeping the multipliers out of that rectangle did
