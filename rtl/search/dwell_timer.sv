@@ -68,15 +68,16 @@ module dwell_timer
   logic [3:0]         update_step;
   logic [15:0]        interval_step;
 
-  assign position_next = (position == 9'(BLOCK - 1)) ? 9'd0 : position + 9'd1;
-  assign boundary      = position_next == 9'd0;
-  assign start         = boundary && armed_now;
-
   // Compare one clock ahead of the step. The state changes only at a step,
   // and two steps are at least NUM_RASTERS clocks apart.
-  logic timing_last, update_last, interval_last;
+  logic position_last, timing_last, update_last, interval_last;
+
+  assign position_next = position_last ? 9'd0 : position + 9'd1;
+  assign boundary      = position_last;
+  assign start         = boundary && armed_now;
 
   always_ff @(posedge clk) begin
+    position_last <= position == 9'(BLOCK - 1);
     timing_last   <= timing == 11'(TIMINGS - 1);
     update_last   <= 5'(update) == running.bursts - 5'd1;
     interval_last <= running.intervals != 16'd0 && interval + 16'd1 == running.intervals;
@@ -91,7 +92,7 @@ module dwell_timer
 
   // outputs for the word being accepted
   assign write_address = frame[9:0];
-  assign block_end     = step && position == 9'(BLOCK - 1);
+  assign block_end     = step && position_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -191,5 +192,18 @@ module dwell_timer
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // the compares ahead of the step need a clock between two steps
+  logic stepped;
+
+  initial stepped = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && step && stepped)
+      $error("dwell_timer: frame steps in two consecutive clocks");
+    stepped <= step && !rst;
+  end
+`endif
 
 endmodule
