@@ -807,3 +807,70 @@ documents.
      - Open: hold the datapath reset until the pattern-off frame has
        ended, and list bit 14 among the kept items.
      - none yet
+
+Review of the timing fixes
+--------------------------
+
+The change from ``fdee966`` to ``00a282a`` (the registered sample stamp,
+the framer started on the select, the report builder's extra compare stage
+and the Ethernet rectangle from row Y60) was reviewed against the
+requirements, the specification and the Python model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - W1
+     - No test could see a report or end stamp taken one clock early or
+       late, because the benches' stand-in stamp changed once a frame.
+     - major
+     - The dwell-control and sequencer benches count the stamp in clk_dp
+       cycles through one register and compare every stamp exactly.
+     - ``make dwell-control-test``, ``make sequencer-smoke``, both
+       failing on the planted early captures (``runs/stamp-timing-01``)
+   * - W2
+     - ``tools/path_survey.py --clock clk_dp`` took the clock buffer's
+       input net on the full device.
+     - minor
+     - The survey prefers the promoted ``$glbnet$`` net.
+     - the surveys of ``runs/pnr-20-merged-paths`` and
+       ``runs/pnr-21-rasters22``
+   * - W3
+     - eth_tx was timed out of context at 160 MHz, not a third above
+       125 MHz.
+     - minor
+     - Both Ethernet units are timed at 6.0 ns.
+     - ``runs/ooc-eth-04-payload-register``
+   * - W4
+     - The documents said that the framer starts on the select alone,
+       although it is also masked in the clock after a handover.
+     - minor
+     - Corrected in the units document.
+     - none (text)
+   * - W5
+     - The new report builder assertion cannot fire in the present RTL,
+       because ``limit`` is written only for sum words.
+     - minor
+     - Open: compare the registered flag with a reference compare of the
+       same clock.
+     - none yet
+   * - W6
+     - The Ethernet rectangle from row Y60 was not routed before it was
+       kept, and the fill figures were of an older netlist.
+     - major
+     - The move stalled strict legalisation on five of eight seeds. The
+       rectangle is back at row Y56, and the floorplan script stops on a
+       region whose flip-flops need more than 70% of its tiles.
+     - ``runs/pnr-20-merged-paths``
+   * - W7
+     - ``eth_tx`` repeats one select argument three times and holds two
+       near-identical checks, and ``mk/eth.mk`` lists the common files by
+       hand.
+     - minor
+     - Open, listed in the known issues.
+     - none yet

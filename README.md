@@ -278,8 +278,11 @@ Each item is open, with its cause. Work goes on with all of them.
   scenario still matches the model, which does not time events to the
   clock.
 - **Duplicated code.** `from_gray` is written four times (`cdc_fifo`,
-  `rx_frame_fifo`, `packet_fifo`, `report_buffer`), and `rx_frame_fifo`
-  holds two near-identical simulation checks of its Gray pointers.
+  `rx_frame_fifo`, `packet_fifo`, `report_buffer`), `rx_frame_fifo`
+  holds two near-identical simulation checks of its Gray pointers, and
+  `eth_tx` repeats one select argument three times and holds two
+  near-identical checks (review row W7). The report builder's check of its
+  registered limit cannot fire in the present RTL (W5).
   `flow/floorplan.py` has a special case that claims only the flops of
   `snap.retune_sync`, where a general rule for output gates would need a
   floorplan run of its own.
