@@ -52,8 +52,7 @@ eth-rx-tests: $(ETH_RX_DIR)/obj20/tb $(ETH_RX_DIR)/obj22/tb
 ooc-eth-rx:
 	@mkdir -p $(ETH_RX_DIR)/ooc
 	@echo "ooc: synth_ecp5 of eth_rx"
-	yosys -q -l $(ETH_RX_DIR)/ooc/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	    read_slang -DSYNTHESIS $(ETH_FILES) --top eth_rx; \
+	yosys -q -l $(ETH_RX_DIR)/ooc/synth.log -p "read_slang -DSYNTHESIS $(ETH_FILES) $(ECP5_CELLS) --top eth_rx; \
 	    synth_ecp5 -top eth_rx; stat; delete t:IDDRX1F t:DELAYG; setundef -undriven -zero; \
 	    write_json $(ETH_RX_DIR)/ooc/eth_rx.json" > /dev/null
 	python3 tools/synth_summary.py $(ETH_RX_DIR)/ooc/synth.log
