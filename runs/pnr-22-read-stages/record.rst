@@ -37,7 +37,10 @@ Seed 4 finished routing in 2,721 s and meets every clock:
 After about 2,750 s of routing the other seeds still queued 97,502 (seed
 7), 111,886 (2), 119,637 (3), 122,122 (6), 128,469 (8), 144,414 (1) and
 147,143 (5) arcs. The release of the same netlist therefore takes seed 4
-as its committed seed and seeds 2, 3 and 7 beside it.
+as its committed seed and seeds 2, 3 and 7 beside it. Seeds 1, 5, 6 and 8
+were then stopped, to leave the machine to the release. Seeds 2, 3 and 7
+reached the 9,000 s limit of the run, with 74,366, 82,668 and 29,239
+arcs still queued at their last report, so none of them converged.
 
 Files: ``excerpt_seed4.txt`` and ``placement_seed4.png``
 (``tools/run_record.py``).
