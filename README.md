@@ -254,7 +254,11 @@ Each item is open, with its cause. Work goes on with all of them.
   seed 1 of three (`runs/pnr-21-rasters22`), in 202 of 208 block RAMs,
   and the second release has no release run of its own.
 - **Release run.** The release of `fdee966` (`runs/release-05`) fails
-  only on hold, under the assumed clock-tree skew. The earlier release
+  only on hold, under the assumed clock-tree skew. The release of
+  `220c587` (`runs/release-06`) also fails the seed rule, because only its
+  committed seed converged; seeds 1 to 4 of `e88c065` (framer payload
+  register and search timer boundary) were still routing when it ended,
+  seed 1 with 3,283 arcs queued after 5,213 s, and are not recorded. The earlier release
   runs (`runs/release-01` to `runs/release-04`) each lost the committed
   seed to a missed clock or to routing that did not converge, so the
   seeds of a release are now taken from an exploration of the same
