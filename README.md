@@ -57,7 +57,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr SEED=n` | place and route the whole image (about 80 minutes on a seed that converges; a seed still routing after `PNR_LIMIT` seconds, 6,000 by default, is stopped and fails) |
+| `make pnr SEED=n` | place and route the whole image (about 80 minutes on a seed that converges; a seed still routing after `PNR_LIMIT` seconds, 9,000 by default, is stopped and fails) |
 | `make pnr-seeds` | four seeds side by side |
 | `make crossings SEED=n` | bound every clock crossing of a routed seed |
 | `make io-budget SEED=n` | pin timing of every external interface of a routed seed (or `ROUTED=... REPORT=...`) |
@@ -133,8 +133,8 @@ Each item is open, with its cause. Work goes on with all of them.
   (`runs/pnr-23-framer-timer`).
   Router2 does not converge on this image either (`runs/release-03`,
   `runs/pnr-19-ten-seeds`). A seed still routing after `PNR_LIMIT`
-  (100 minutes) is stopped and failed, because every seed that converged
-  so far finished within 80 minutes. The static placer's estimates run 20 to
+  (150 minutes) is stopped and failed. Seeds 1 and 7 of `31c6291` took
+  96 and 124 minutes of routing in the exploration of that netlist. The static placer's estimates run 20 to
   30 MHz below the routed figures.
 - **Kept broadcast copies.** Synthesis merges the grid tiles' identical
   broadcast registers, and every identical accumulator stage behind them,
