@@ -337,10 +337,15 @@ with a stamp whose offset counts clk_dp cycles from the release of the
 datapath reset, so it changes in every clock. The stand-in is registered
 once in front of ``dwell_control``, as the stamp is registered in the
 timebase, and a capture one clock early or late gives a stamp that is one
-off. The frame tag that the dwell timer puts in the interval descriptors
-stays the stamp of the frame's first sample (16 m in the dwell-control
-testbench, m in the sequencer testbench). Every packet is compared exactly
-with the stamp below.
+off. The dwell-control testbench also builds ``rst_dp`` and the record
+stream as the top does. Its reset passes the two ``reset_pipe`` stages of
+``rst_dp_dwells`` behind the synchronizer, and ``dwell_control`` sees each
+word that the stand-in for ``eth_tx`` accepts one clock later, through a
+copy of the top's watch register. The sequencer testbench feeds the
+record stream to ``dwell_control`` directly. The frame tag that the dwell
+timer puts in the interval descriptors stays the stamp of the frame's first
+sample (16 m in the dwell-control testbench, m in the sequencer testbench).
+Every packet is compared exactly with the stamp below.
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +355,11 @@ with the stamp below.
    * - 1, started
      - the frame tag of frame ``n_dwell``
    * - 2, after the commit of the last report
-     - the stand-in in the clock in which ``eth_tx`` accepts the last word
-       of that report (``record_valid``, ``record_ready`` and
-       ``record_last``)
+     - the stand-in in the clock in which ``dwell_control`` sees the
+       report's last word accepted (``record_valid``, ``record_ready`` and
+       ``record_last`` at its port). In the dwell-control testbench, as in
+       the top, that is the clock after the one in which ``eth_tx`` accepts
+       the word, and in the sequencer testbench it is the same clock
    * - 2, ended by a load after its last report
      - the stand-in in the clock of the dwell timer's ``dwell_ended`` strobe
        for the dwell

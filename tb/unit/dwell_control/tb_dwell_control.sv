@@ -51,9 +51,13 @@ module tb_dwell_control
     request_now   = 1'b0;
   end
 
+  // reset the datapath as rst_dp_dwells
+  logic rst_dp_sync;
+
   reset_sync reset_ref (.clk(clk_ref), .rst_in(power_up),                .rst_out(rst_ref));
-  reset_sync reset_dp  (.clk(clk_dp),  .rst_in(datapath_hold),           .rst_out(rst_dp));
+  reset_sync reset_dp  (.clk(clk_dp),  .rst_in(datapath_hold),           .rst_out(rst_dp_sync));
   reset_sync reset_eth (.clk(clk_eth), .rst_in(power_up || eth_request), .rst_out(rst_eth));
+  reset_pipe pipe_dp   (.clk(clk_dp),  .rst_in(rst_dp_sync),             .rst_out(rst_dp));
 
   clock_supervisor supervisor (
     .clk_adc       (clk_adc),
@@ -130,6 +134,8 @@ module tb_dwell_control
   interval_desc_t  interval_desc;
   logic            record_valid = 1'b0, record_last = 1'b0, record_ready = 1'b0;
   logic [31:0]     record_data = '0;
+  logic            watch_valid = 1'b0, watch_last = 1'b0;
+  logic [31:0]     watch_data = '0;
   logic            status_valid, status_last, status_ready = 1'b0;
   logic [7:0]      status_data;
   logic [15:0]     status_length;
@@ -206,10 +212,10 @@ module tb_dwell_control
     .end_sample      (end_sample),
     .c0              (epoch_c0(epoch)),
     .stamp           (sample_stamp),
-    .record_valid    (record_valid),
-    .record_data     (record_data),
-    .record_last     (record_last),
-    .record_ready    (record_ready),
+    .record_valid    (watch_valid),
+    .record_data     (watch_data),
+    .record_last     (watch_last),
+    .record_ready    (1'b1),
     .clk_eth         (clk_eth),
     .rst_eth         (rst_eth),
     .status_valid    (status_valid),
@@ -361,8 +367,7 @@ module tb_dwell_control
 
       if (record_valid && record_ready) begin
         if (record_last) begin
-          committed[sending.dwell]     = sending.interval + 1;
-          closing_stamp[sending.dwell] = timebase_now;
+          committed[sending.dwell] = sending.interval + 1;
           word_index = -1;
           if (reset_on_commit) begin
             request_now     = 1'b1;
@@ -392,6 +397,18 @@ module tb_dwell_control
       endcase
     end
     record_ready <= $urandom_range(3) != 0;
+  end
+
+  // Show dwell control each taken word a clock later, as the top's watch
+  // register does. Event 2 takes the stand-in of that later clock.
+  int watch_dwell;
+
+  always @(posedge clk_dp) begin
+    if (watch_valid && watch_last) closing_stamp[watch_dwell] = timebase_now;
+    watch_valid <= !rst_dp && record_valid && record_ready;
+    watch_data  <= record_data;
+    watch_last  <= record_last;
+    watch_dwell = sending.dwell;
   end
 
   // expected status packets, in order
