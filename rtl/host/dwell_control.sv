@@ -74,6 +74,12 @@ module dwell_control
 
   // Wait this long after a datapath reset begins before judging the dwell,
   // so that events launched in clk_dp just before the reset have arrived.
+  // The last, the report_sync toggle of a word that eth_tx took just before
+  // the reset, moves at most 4 clk_dp cycles (41.7 ns) after datapath_hold
+  // rises (the edge that samples the hold, the second reset_pipe stage, the
+  // commit and report_send), so it is pending by clk_ref edge
+  // ceil(41.7 / 40) + 2 = 4 after the hold, and the cut, judged from edge
+  // DRAIN_CYCLES + 1, needs DRAIN_CYCLES >= 3 (4 keeps one clk_ref cycle).
   localparam int DRAIN_CYCLES = 4;
 
   // settings of the newest load, held for clk_dp
@@ -141,9 +147,10 @@ module dwell_control
     .dst_pulse (start_arrived)
   );
 
+  // move the report toggle in a reset too
   pulse_sync report_sync (
     .src_clk   (clk_dp),
-    .src_rst   (rst_dp),
+    .src_rst   (1'b0),
     .src_pulse (report_send),
     .dst_clk   (clk_ref),
     .dst_rst   (rst_ref),
@@ -498,6 +505,9 @@ module dwell_control
              arrived_start.dwell, newest.dwell);
     if (!rst_ref && load_step && phase == RUNNING && newest_open && older_open)
       $error("dwell_control: a load while two dwells are open");
+    // catch an event that outran the drain
+    if (!rst_ref && phase == CUTTING && (start_arrived || report_arrived || end_arrived))
+      $error("dwell_control: an event from clk_dp arrived while a datapath reset's cut was judged");
   end
 `endif
 

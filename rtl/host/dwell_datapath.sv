@@ -238,14 +238,18 @@ module dwell_datapath
       report_held.interval <= record_interval;
     end
 
+  // Keep report_send out of the reset. The port shows eth_tx's takes a
+  // clock late, so a take in the first clock of a reset is a report that
+  // was committed before it.
+  initial report_send = 1'b0;
+
   always_ff @(posedge clk)
-    if (rst) report_send <= 1'b0;
-    else     report_send <= committed;
+    report_send <= committed;
 
   // Take the stamp one clock after the commit, on the edge that moves the
   // report_sync toggle, so its crossing has no spare clk_dp cycle. Delaying
-  // report_send instead would widen the window in which a datapath reset
-  // drops the event of a committed report.
+  // report_send instead would lengthen the drain that dwell_control needs
+  // after a datapath reset.
   always_ff @(posedge clk)
     if (report_send) report_held.stamp <= stamp;
 

@@ -290,7 +290,7 @@ module tb_sequencer
     .record_valid    (record_valid),
     .record_data     (record_data),
     .record_last     (record_last),
-    .record_ready    (record_ready),
+    .record_ready    (record_ready && !rst_dp),  // eth_tx takes nothing in reset
     .clk_eth         (clk_eth),
     .rst_eth         (rst_eth),
     .status_valid    (status_valid),
