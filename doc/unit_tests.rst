@@ -284,7 +284,15 @@ failing once on a corrupted expectation.
        twice in a row and during the restart, and a load while an endless
        dwell runs, with the status packets, the new dwell number,
        ``n_dwell = 768`` after a reset and the stamp of every packet to the
-       clock, at 20 and 22 rasters
+       clock, at 20 and 22 rasters. A register reset is also placed so
+       that ``rst_dp`` is first sampled 0 to 5 clk_dp edges after the edge
+       on which ``eth_tx`` takes a report's last word. That covers the
+       accept itself (the word is then not taken), the commit clock, the
+       ``report_send`` clock, the clock after the ``report_sync`` toggle
+       and two more, each with the hold rising just after and just before
+       a clk_dp edge. Event 3 must count a report inside an endless dwell,
+       and the last report of a one-interval dwell must close it with
+       event 2 and no event 3
    * - ``make timebase-test``
      - the timebase against the model at real one-second spacing (CI runs
        four of the seven cases through ``timebase-test-ci``)

@@ -336,6 +336,22 @@ module tb_dwell_control
   report_t  sending;
   int       word_index = -1;
   int       committed[int];
+  bit       ready_pick;
+
+  // Hold every last word while aim_hold is set, and offer it for the edge
+  // at aim_edge only. Times are in ps.
+  localparam longint DP_PERIOD_PS = 10_416;
+
+  bit     aim_hold;
+  longint aim_edge = -1, accept_edge = -1, reset_edge = -1, last_dp_edge = -1;
+
+  // Read $realtime into a real first: inside a cast, this Verilator takes it
+  // as whole ns
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
 
   // Event 2 carries the stamp of the later of the dwell's end and the
   // commit of its last report.
@@ -368,6 +384,7 @@ module tb_dwell_control
       if (record_valid && record_ready) begin
         if (record_last) begin
           committed[sending.dwell] = sending.interval + 1;
+          accept_edge              = now_ps();
           word_index = -1;
           if (reset_on_commit) begin
             request_now     = 1'b1;
@@ -396,7 +413,9 @@ module tb_dwell_control
         default: record_data <= 32'(word_index * 1111);
       endcase
     end
-    record_ready <= $urandom_range(3) != 0;
+    ready_pick = $urandom_range(3) != 0;
+    if (aim_hold && word_index == 7) ready_pick = now_ps() + DP_PERIOD_PS == aim_edge;
+    record_ready <= ready_pick;
   end
 
   // Show dwell control each taken word a clock later, as the top's watch
@@ -409,6 +428,15 @@ module tb_dwell_control
     watch_data  <= record_data;
     watch_last  <= record_last;
     watch_dwell = sending.dwell;
+  end
+
+  // time each clk_dp edge and the first that samples the reset
+  bit rst_sampled;
+
+  always @(posedge clk_dp) begin
+    last_dp_edge = now_ps();
+    if (rst_dp && !rst_sampled) reset_edge = now_ps();
+    rst_sampled = rst_dp;
   end
 
   // expected status packets, in order
@@ -670,6 +698,54 @@ module tb_dwell_control
     end
   endtask
 
+  // Release a held last word so that rst_dp is first sampled `offset`
+  // clk_dp edges after the edge that takes it. A request reaches
+  // datapath_hold on the third clk_ref edge, and rst_dp follows two clk_dp
+  // edges after the first one behind the hold. With late set, the hold
+  // rises within 2 ns after a clk_dp edge, which delays the event most.
+  task automatic reset_after_commit(input int dwell, input int interval, input int offset, input bit late);
+    longint  hold_at, edge_after, first_edge;
+    realtime deadline;
+    bit      held;
+
+    deadline = $realtime + 5_000_000.0;
+    held     = 1'b0;
+    while (!held && $realtime < deadline) begin
+      @(posedge clk_dp);
+      #1;
+      held = record_valid && record_last && sending.dwell == dwell && sending.interval == interval;
+    end
+    check(held, $sformatf("dwell %0d: last word of report %0d never offered", dwell, interval));
+
+    // pick a clk_ref edge with the wanted phase
+    do begin
+      @(posedge clk_ref);
+      #1;
+      hold_at    = now_ps() - 1_000 + 3 * 40_000;
+      edge_after = last_dp_edge;
+      while (edge_after <= hold_at) edge_after += DP_PERIOD_PS;
+    end while (edge_after - hold_at < 200 || hold_at - (edge_after - DP_PERIOD_PS) < 200 ||
+               (late ? edge_after - hold_at < DP_PERIOD_PS - 2_000 : edge_after - hold_at > 2_000));
+    first_edge  = edge_after + 2 * DP_PERIOD_PS;
+    aim_edge    = first_edge - offset * DP_PERIOD_PS;
+    accept_edge = -1;
+    request_now = 1'b1;
+    $display("tb_dwell_control: reset sampled %0d clk_dp edges after the last word of dwell %0d report %0d (hold %0.3f ns before a clk_dp edge)",
+             offset, dwell, interval, real'(edge_after - hold_at) / 1000.0);
+
+    @(posedge rst_dp);
+    @(posedge clk_dp);
+    #1;
+    aim_hold = 1'b0;
+    check(reset_edge == first_edge, $sformatf("offset %0d: reset first sampled at %0d ps, aimed at %0d ps",
+                                              offset, reset_edge, first_edge));
+    if (offset == 0)
+      check(accept_edge < 0, $sformatf("offset 0: last word taken at %0d ps, in the reset", accept_edge));
+    else
+      check(accept_edge == aim_edge, $sformatf("offset %0d: last word taken at %0d ps, aimed at %0d ps",
+                                               offset, accept_edge, aim_edge));
+  endtask
+
   initial begin
     bad_input = $test$plusargs("bad_input");
     if ($value$plusargs("max_errors=%d", max_errors)) ;
@@ -901,6 +977,45 @@ module tb_dwell_control
         current = next;
       end
       check(outcomes[0] != 0 && outcomes[1] != 0, "the sweep never crossed the dwell start");
+    end
+    end_scenario();
+
+    // Offsets 0 to 5 put the reset's first clock on the accept itself (the
+    // word is not taken), the commit clock, the report_send clock, the
+    // clock after the toggle and two more. An endless dwell is cut after
+    // its first report, then a one-interval dwell after its only report.
+    begin_scenario("datapath reset in each clock after a report's commit");
+    begin
+      int dwell;
+      for (int last = 0; last <= 1; last++)
+        for (int round = 0; round < 12; round++) begin
+          int offset;
+          bit late;
+          offset = round % 6;
+          late   = round < 6;
+          dwell  = int'(current_dwell);
+          check(started_dwell == dwell && started_epoch == epoch,
+                $sformatf("dwell %0d not running before offset %0d", dwell, offset));
+
+          // change the kind of dwell after the last round
+          if (round == 11) intervals = last == 0 ? 16'd1 : 16'd0;
+
+          aim_hold = 1'b1;
+          reset_after_commit(dwell, 0, offset, late);
+          check(rst_dp, "reset released before its packets were expected");
+          if (offset == 0)
+            expect_invalid(dwell, 0);
+          else if (last == 0)
+            expect_invalid(dwell, 1);
+          else
+            expect_ended(dwell, 1);
+          expect_number     = dwell + 1;
+          intervals_of_load = intervals;
+          returned_at       = $realtime;
+          expect_started(dwell + 1);
+          check_restart(dwell + 1);
+          drain(50);
+        end
     end
     end_scenario();
 
