@@ -42,7 +42,8 @@ holds for that domain on its own as well.
        is dropped)
      - grid RAM contents (overwritten by the next ``u = 0`` update), the
        record buffer's commit pointer and the records already committed,
-       the toggles of the event synchronizers
+       the toggles of the event synchronizers, and the report event of a
+       record whose last word ``eth_tx`` took in the clock before the reset
      - eth_tx sends every committed record, ``dwell_control`` marks an open
        dwell invalid and holds the reset until it has judged it, a register
        access to a clk_dp register answers ``DOMAIN_IN_RESET``
@@ -121,8 +122,12 @@ step of a Gray-coded record count, which is kept outside the datapath reset
 together with the commit pointer. A datapath reset, or a stop of clk_dp at
 any moment, then leaves clk_eth with whole records only, and a report that
 was committed before the reset leaves within the 1 ms limit. A record counts
-as committed for ``dwell_control`` when ``eth_tx`` accepts its last word,
-and the count is published one clk_dp cycle later. A stop of clk_dp in that
-one cycle is the only case in which a record is counted in the dwell's
-intervals completed before clk_eth can see it. It is published when clk_dp
-returns, so that one report can leave later than the 1 ms limit.
+as committed for ``dwell_control`` when ``eth_tx`` accepts its last word.
+The record count is published to clk_eth one clk_dp cycle after the
+accept, and the report event leaves clk_dp two cycles after it. A datapath
+reset stops neither, so a report that ``eth_tx`` took just before the reset
+is sent and counted in the dwell's intervals completed. A stop of clk_dp
+within those two cycles holds both until clk_dp returns. The report then
+leaves later than the 1 ms limit, and its event reaches ``dwell_control``
+after the dwell has been judged, so the invalid packet counts one report
+fewer than are sent.
