@@ -284,7 +284,15 @@ failing once on a corrupted expectation.
        twice in a row and during the restart, and a load while an endless
        dwell runs, with the status packets, the new dwell number,
        ``n_dwell = 768`` after a reset and the stamp of every packet to the
-       clock, at 20 and 22 rasters
+       clock, at 20 and 22 rasters. A register reset is also placed so
+       that ``rst_dp`` is first sampled 0 to 5 clk_dp edges after the edge
+       on which ``eth_tx`` takes a report's last word. That covers the
+       accept itself (the word is then not taken), the commit clock, the
+       ``report_send`` clock, the clock after the ``report_sync`` toggle
+       and two more, each with the hold rising just after and just before
+       a clk_dp edge. Event 3 must count a report inside an endless dwell,
+       and the last report of a one-interval dwell must close it with
+       event 2 and no event 3
    * - ``make timebase-test``
      - the timebase against the model at real one-second spacing (CI runs
        four of the seven cases through ``timebase-test-ci``)
@@ -337,10 +345,15 @@ with a stamp whose offset counts clk_dp cycles from the release of the
 datapath reset, so it changes in every clock. The stand-in is registered
 once in front of ``dwell_control``, as the stamp is registered in the
 timebase, and a capture one clock early or late gives a stamp that is one
-off. The frame tag that the dwell timer puts in the interval descriptors
-stays the stamp of the frame's first sample (16 m in the dwell-control
-testbench, m in the sequencer testbench). Every packet is compared exactly
-with the stamp below.
+off. The dwell-control testbench also builds ``rst_dp`` and the record
+stream as the top does. Its reset passes the two ``reset_pipe`` stages of
+``rst_dp_dwells`` behind the synchronizer, and ``dwell_control`` sees each
+word that the stand-in for ``eth_tx`` accepts one clock later, through a
+copy of the top's watch register. The sequencer testbench feeds the
+record stream to ``dwell_control`` directly. The frame tag that the dwell
+timer puts in the interval descriptors stays the stamp of the frame's first
+sample (16 m in the dwell-control testbench, m in the sequencer testbench).
+Every packet is compared exactly with the stamp below.
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +363,11 @@ with the stamp below.
    * - 1, started
      - the frame tag of frame ``n_dwell``
    * - 2, after the commit of the last report
-     - the stand-in in the clock in which ``eth_tx`` accepts the last word
-       of that report (``record_valid``, ``record_ready`` and
-       ``record_last``)
+     - the stand-in in the clock in which ``dwell_control`` sees the
+       report's last word accepted (``record_valid``, ``record_ready`` and
+       ``record_last`` at its port). In the dwell-control testbench, as in
+       the top, that is the clock after the one in which ``eth_tx`` accepts
+       the word, and in the sequencer testbench it is the same clock
    * - 2, ended by a load after its last report
      - the stand-in in the clock of the dwell timer's ``dwell_ended`` strobe
        for the dwell

@@ -5,7 +5,7 @@ DWELL_TB    := tb/unit/dwell_control
 DWELL_FILES := rtl/common/scanner_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
                rtl/common/pulse_sync.sv rtl/common/cdc_fifo.sv $(shell cat rtl/host/dwell_sources.f)
 DWELL_BENCH := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/common/sync_bits.sv \
-               rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/cdc_fifo.sv \
+               rtl/common/reset_sync.sv rtl/common/reset_pipe.sv rtl/common/pulse_sync.sv rtl/common/cdc_fifo.sv \
                rtl/search/search_pkg.sv rtl/search/dwell_timer.sv rtl/top/clock_supervisor.sv \
                $(shell cat rtl/host/dwell_sources.f) $(DWELL_TB)/tb_dwell_control.sv
 DWELL_FREQ  := 128
@@ -49,7 +49,7 @@ dwell-control-runs: $(DWELL_BUILD)/tb20/tb $(DWELL_BUILD)/tb22/tb
 	    summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $$log); \
 	    echo "dwell-control: $$rasters rasters: $${summary:-no summary line}"; \
 	    if [ $$status -ne 0 ] || ! echo "$$summary" | grep -Eq "^[1-9][0-9]* passed, 0 failed$$" \
-	        || [ $$(grep -c "scenario .* ok$$" $$log) -ne 11 ]; then \
+	        || [ $$(grep -c "scenario .* ok$$" $$log) -ne 12 ]; then \
 	        echo "dwell-control: FAIL with $$rasters rasters, see $$log"; exit 1; fi; \
 	done
 
