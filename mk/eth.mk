@@ -1,8 +1,7 @@
 # Ethernet transmit lint and out-of-context timing
 
 ETH_DIR     := $(BUILD)/eth
-ETH_FILES   := rtl/common/sync_bits.sv rtl/common/pulse_sync.sv rtl/common/dual_port_ram.sv rtl/common/stream_register.sv \
-               $(shell cat rtl/eth/sources.f)
+ETH_FILES   := $(shell cat rtl/common/sources.f rtl/eth/sources.f)
 ETH_MODELS  := sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv sim/ecp5/DELAYG.sv
 ETH_DEVICE  := --85k --package CABGA554 --speed 7
 ETH_SEED    ?= 1
@@ -55,7 +54,7 @@ ooc-eth-%:
 # expectation, which must fail.
 ETH_SMOKE_DIR   := $(BUILD)/eth_smoke
 ETH_SMOKE_SIM   := verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2
-ETH_SMOKE_FILES  = $(shell cat rtl/common/sources.f rtl/eth/sources.f) $(ETH_MODELS)
+ETH_SMOKE_FILES := $(ETH_FILES) $(ETH_MODELS)
 ETH_SMOKE_TESTS := eth_streams eth_rx_registers
 
 .PHONY: eth-smoke
