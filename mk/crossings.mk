@@ -3,7 +3,7 @@
 CROSSINGS_DIR    := $(BUILD)/crossings
 CROSSINGS_CHECK  := python3 tools/check_crossings.py --lpf constraints/scanner.lpf
 CROSSINGS_DEVICE := --85k --package CABGA554 --speed 7
-CROSSINGS_COMMON := rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/common/pulse_sync.sv \
+CROSSINGS_COMMON := rtl/common/scanner_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/common/pulse_sync.sv \
                     rtl/common/cdc_fifo.sv
 
 .PHONY: crossings crossings-selftest crossings-io crossings-cases

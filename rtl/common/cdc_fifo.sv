@@ -1,6 +1,8 @@
 // Dual-clock FIFO
 
-module cdc_fifo #(
+module cdc_fifo
+  import scanner_pkg::*;
+#(
   parameter int DATA_BITS   = 32,
   parameter int ADDR_BITS   = 4,
   parameter bit FWFT        = 1'b1,
@@ -24,16 +26,9 @@ module cdc_fifo #(
 
   localparam int DEPTH = 1 << ADDR_BITS;
 
-  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] bin);
-    return bin ^ (bin >> 1);
-  endfunction
-
-  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] gray);
-    logic [ADDR_BITS:0] bin;
-    bin[ADDR_BITS] = gray[ADDR_BITS];
-    for (int k = ADDR_BITS - 1; k >= 0; k--) bin[k] = bin[k + 1] ^ gray[k];
-    return bin;
-  endfunction
+  if (ADDR_BITS + 1 > GRAY_BITS) begin : g_pointer_size
+    $error("cdc_fifo: a pointer of %0d bits is wider than the Gray functions", ADDR_BITS + 1);
+  end
 
   // Hold each side in reset while the other side's reset is asserted. Either
   // reset then empties the whole FIFO, the pointers restart together, and the
@@ -45,7 +40,10 @@ module cdc_fifo #(
   reset_sync rd_side_reset (.clk(rd_clk), .rst_in(rd_rst | wr_rst), .rst_out(rd_reset));
 
   // count in binary and Gray code
-  logic [ADDR_BITS:0] wr_bin, wr_gray, rd_bin, rd_gray;
+  logic [ADDR_BITS:0] wr_bin, wr_next, wr_gray, rd_bin, rd_next, rd_gray;
+
+  assign wr_next = wr_bin + 1'b1;
+  assign rd_next = rd_bin + 1'b1;
 
   // store the words
   (* ram_style = (ADDR_BITS >= 8) ? "block" : "distributed" *)
@@ -67,7 +65,7 @@ module cdc_fifo #(
   // late for the count, which can only overstate the words written.
   always_ff @(posedge wr_clk)
     if (wr_reset) rd_bin_at_wr <= '0;
-    else          rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+    else          rd_bin_at_wr <= (ADDR_BITS + 1)'(from_gray(gray_t'(rd_gray_at_wr)));
 
   assign wr_count       = wr_bin - rd_bin_at_wr;
   assign wr_full        = wr_gray == {~rd_gray_at_wr[ADDR_BITS -: 2], rd_gray_at_wr[ADDR_BITS-2:0]} || wr_reset;
@@ -82,8 +80,8 @@ module cdc_fifo #(
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (write) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+      wr_bin  <= wr_next;
+      wr_gray <= (ADDR_BITS + 1)'(to_gray(gray_t'(wr_next)));
     end
   end
 
@@ -102,7 +100,7 @@ module cdc_fifo #(
   // count's subtraction apart. The count only lags behind the writes.
   always_ff @(posedge rd_clk)
     if (rd_reset) wr_bin_at_rd <= '0;
-    else          wr_bin_at_rd <= from_gray(wr_gray_at_rd);
+    else          wr_bin_at_rd <= (ADDR_BITS + 1)'(from_gray(gray_t'(wr_gray_at_rd)));
 
   assign rd_count     = wr_bin_at_rd - rd_bin;
   // Compare the Gray pointers for empty, which keeps the subtraction out of
@@ -121,8 +119,8 @@ module cdc_fifo #(
       rd_bin  <= '0;
       rd_gray <= '0;
     end else if (fetch) begin
-      rd_bin  <= rd_bin + 1'b1;
-      rd_gray <= to_gray(rd_bin + 1'b1);
+      rd_bin  <= rd_next;
+      rd_gray <= (ADDR_BITS + 1)'(to_gray(gray_t'(rd_next)));
     end
   end
 

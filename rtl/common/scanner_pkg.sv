@@ -91,4 +91,23 @@ package scanner_pkg;
 
   /* verilator lint_on UNUSEDPARAM */
 
+  // Gray code of the clock-domain pointers
+  localparam int GRAY_BITS = 16;
+
+  typedef logic [GRAY_BITS-1:0] gray_t;
+
+  // Pass a pointer cut to its own width and zero-extended. The low bits of
+  // the result are then its own code, whereas a carry left above it, as in
+  // an uncast count + 1, would flip the top bit of the code.
+  function automatic gray_t to_gray(input gray_t binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic gray_t from_gray(input gray_t gray);
+    gray_t binary;
+    binary[GRAY_BITS-1] = gray[GRAY_BITS-1];
+    for (int k = GRAY_BITS - 2; k >= 0; k--) binary[k] = binary[k + 1] ^ gray[k];
+    return binary;
+  endfunction
+
 endpackage

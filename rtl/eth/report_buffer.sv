@@ -1,6 +1,8 @@
 // Report record buffer
 
-module report_buffer #(
+module report_buffer
+  import scanner_pkg::*;
+#(
   parameter int RECORD_WORDS = 251
 ) (
   // record stream
@@ -33,14 +35,6 @@ module report_buffer #(
     $error("report_buffer: a record of %0d words does not fit its slot", RECORD_WORDS);
   end
 
-  function automatic logic [1:0] to_gray(input logic [1:0] binary);
-    return binary ^ (binary >> 1);
-  endfunction
-
-  function automatic logic [1:0] from_gray(input logic [1:0] gray);
-    return {gray[1], gray[1] ^ gray[0]};
-  endfunction
-
   // crossings, each a two-bit Gray count of records
   logic [1:0] commit_gray, free_gray;
   logic       dropped;
@@ -50,7 +44,7 @@ module report_buffer #(
   // The record count, its Gray copy and the closing sequence are set only
   // at power-up. A clk_dp reset must never take back a record that clk_eth
   // may already be reading.
-  logic [1:0] commit_count;
+  logic [1:0] commit_count, commit_next;
   logic       closing, close_commit;
   logic [1:0] close_count;
 
@@ -75,7 +69,7 @@ module report_buffer #(
   );
 
   always_ff @(posedge clk_dp)
-    free_dp <= from_gray(free_gray_dp);
+    free_dp <= 2'(from_gray(gray_t'(free_gray_dp)));
 
   // Hold a new record back until its slot is free, so a short transmit
   // stall backs up into the report builder instead of losing a report. The
@@ -113,12 +107,14 @@ module report_buffer #(
   // length word and spaces the drop pulses for their synchronizer. The
   // record is published as one Gray step, so a reset or a stop of clk_dp at
   // any moment leaves clk_eth with whole records only.
+  assign commit_next = commit_count + 1'b1;
+
   always_ff @(posedge clk_dp) begin
     if (closing) begin
       close_count <= close_count + 1'b1;
       if (write_length) begin
-        commit_count <= commit_count + 1'b1;
-        commit_gray  <= to_gray(commit_count + 1'b1);
+        commit_count <= commit_next;
+        commit_gray  <= 2'(to_gray(gray_t'(commit_next)));
       end
       if (close_count == 2'd3) closing <= 1'b0;
     end else if (accept && record_last) begin
@@ -158,7 +154,7 @@ module report_buffer #(
   // The sent count and the counters are set only at power-up. A clk_eth
   // reset rewinds the reader to the oldest record not yet sent, which is
   // then sent again.
-  logic [1:0]  sent_count;
+  logic [1:0]  sent_count, sent_next;
   logic [31:0] report_count, drop_count;
 
   initial begin
@@ -184,7 +180,7 @@ module report_buffer #(
   );
 
   always_ff @(posedge clk_eth)
-    commit_eth <= from_gray(commit_gray_eth);
+    commit_eth <= 2'(from_gray(gray_t'(commit_gray_eth)));
 
   // The length word is written last, in the same edge that publishes the
   // record, and clk_eth reads it only after the count has crossed.
@@ -288,10 +284,12 @@ module report_buffer #(
   // Free a record only once the MAC has sent it. A clk_eth reset between
   // the last payload byte and the end of the gap sends the report again,
   // with the same sequence number, rather than lose it.
+  assign sent_next = sent_count + 1'b1;
+
   always_ff @(posedge clk_eth) begin
     if (payload_sent && !rst_eth) begin
-      sent_count   <= sent_count + 1'b1;
-      free_gray    <= to_gray(sent_count + 1'b1);
+      sent_count   <= sent_next;
+      free_gray    <= 2'(to_gray(gray_t'(sent_next)));
       report_count <= report_count + 1'b1;
     end
     if (dropped) drop_count <= drop_count + 1'b1;

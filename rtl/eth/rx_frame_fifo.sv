@@ -1,6 +1,8 @@
 // Receive frame FIFO
 
-module rx_frame_fifo #(
+module rx_frame_fifo
+  import scanner_pkg::*;
+#(
   parameter int ADDR_BITS = 11
 ) (
   // MAC receive
@@ -33,16 +35,9 @@ module rx_frame_fifo #(
 
   typedef logic [ADDR_BITS:0] pointer_t;
 
-  function automatic pointer_t to_gray(input pointer_t binary);
-    return binary ^ (binary >> 1);
-  endfunction
-
-  function automatic pointer_t from_gray(input pointer_t gray);
-    pointer_t binary;
-    binary[ADDR_BITS] = gray[ADDR_BITS];
-    for (int k = ADDR_BITS - 1; k >= 0; k--) binary[k] = binary[k + 1] ^ gray[k];
-    return binary;
-  endfunction
+  if (ADDR_BITS + 1 > GRAY_BITS) begin : g_pointer_size
+    $error("rx_frame_fifo: a pointer of %0d bits is wider than the Gray functions", ADDR_BITS + 1);
+  end
 
   // Decode a pointer in two registered steps, the upper half first,
   // because the whole Gray decode in one clock was an eleven-LUT chain at
@@ -114,7 +109,7 @@ module rx_frame_fifo #(
     free_gray_late  <= free_gray_rx;
     free_gray_later <= free_gray_late;
     if (free_history != 2'd3) free_history <= free_history + 2'd1;
-    if (free_history == 2'd3 && free_rx != from_gray(free_gray_later))
+    if (free_history == 2'd3 && free_rx != pointer_t'(from_gray(gray_t'(free_gray_later))))
       $error("rx_frame_fifo: the two-step decode of the free pointer disagrees with the Gray decode");
   end
 `endif
@@ -166,10 +161,14 @@ module rx_frame_fifo #(
   end
 
   // publish the commit pointer one step at a time
+  pointer_t commit_step;
+
+  assign commit_step = commit_walk + 1'b1;
+
   always_ff @(posedge clk_rx)
     if (commit_walk != commit_ptr) begin
-      commit_walk <= commit_walk + 1'b1;
-      commit_gray <= to_gray(commit_walk + 1'b1);
+      commit_walk <= commit_step;
+      commit_gray <= pointer_t'(to_gray(gray_t'(commit_step)));
     end
 
   pulse_sync lost_sync (
@@ -215,15 +214,20 @@ module rx_frame_fifo #(
     commit_gray_late  <= commit_gray_eth;
     commit_gray_later <= commit_gray_late;
     if (commit_history != 2'd3) commit_history <= commit_history + 2'd1;
-    if (commit_history == 2'd3 && committed != from_gray(commit_gray_later))
+    if (commit_history == 2'd3 && committed != pointer_t'(from_gray(gray_t'(commit_gray_later))))
       $error("rx_frame_fifo: the two-step decode of the commit pointer disagrees with the Gray decode");
   end
 `endif
 
+  // publish the free pointer one step at a time
+  pointer_t free_step;
+
+  assign free_step = free_walk + 1'b1;
+
   always_ff @(posedge clk_eth)
     if (free_walk != free_ptr) begin
-      free_walk <= free_walk + 1'b1;
-      free_gray <= to_gray(free_walk + 1'b1);
+      free_walk <= free_step;
+      free_gray <= pointer_t'(to_gray(gray_t'(free_step)));
     end
 
   // read port

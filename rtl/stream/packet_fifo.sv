@@ -1,6 +1,8 @@
 // Dual-clock packet FIFO
 
-module packet_fifo #(
+module packet_fifo
+  import scanner_pkg::*;
+#(
   parameter int LANES       = 1,
   parameter int LANE_BITS   = 32,
   parameter int OFFSET_BITS = 8,
@@ -33,14 +35,6 @@ module packet_fifo #(
   localparam int SLOTS = 2;
 
   typedef logic [1:0] count_t;
-
-  function automatic count_t to_gray(input count_t binary);
-    return binary ^ (binary >> 1);
-  endfunction
-
-  function automatic count_t from_gray(input count_t gray);
-    return {gray[1], gray[1] ^ gray[0]};
-  endfunction
 
   count_t commit_count, commit_gray, release_count, release_gray;
 
@@ -86,8 +80,8 @@ module packet_fifo #(
   always_ff @(posedge wr_clk) begin
     if (wr_commit) info_mem[commit_count[0]] <= wr_info;
     commit_count <= commit_next;
-    commit_gray  <= to_gray(commit_next);
-    wr_room      <= count_t'(commit_next - from_gray(release_gray_wr)) < count_t'(SLOTS);
+    commit_gray  <= count_t'(to_gray(gray_t'(commit_next)));
+    wr_room      <= count_t'(commit_next - count_t'(from_gray(gray_t'(release_gray_wr)))) < count_t'(SLOTS);
   end
 
   // release on the read side
@@ -104,8 +98,8 @@ module packet_fifo #(
 
   always_ff @(posedge rd_clk) begin
     release_count <= release_next;
-    release_gray  <= to_gray(release_next);
-    rd_available  <= from_gray(commit_gray_rd) != release_next;
+    release_gray  <= count_t'(to_gray(gray_t'(release_next)));
+    rd_available  <= count_t'(from_gray(gray_t'(commit_gray_rd))) != release_next;
     rd_info       <= info_mem[release_next[0]];
   end
 
