@@ -100,18 +100,11 @@ module rx_frame_fifo
   end
 
 `ifndef SYNTHESIS
-  pointer_t   free_gray_late, free_gray_later;
-  logic [1:0] free_history;
-
-  initial free_history = '0;
-
-  always @(posedge clk_rx) begin
-    free_gray_late  <= free_gray_rx;
-    free_gray_later <= free_gray_late;
-    if (free_history != 2'd3) free_history <= free_history + 2'd1;
-    if (free_history == 2'd3 && free_rx != pointer_t'(from_gray(gray_t'(free_gray_later))))
-      $error("rx_frame_fifo: the two-step decode of the free pointer disagrees with the Gray decode");
-  end
+  gray_decode_check #(.BITS(ADDR_BITS + 1)) free_check (
+    .clk    (clk_rx),
+    .gray   (free_gray_rx),
+    .binary (free_rx)
+  );
 `endif
 
   // Judge the room from the last cycle's pointers. With at most one write
@@ -205,18 +198,11 @@ module rx_frame_fifo
   end
 
 `ifndef SYNTHESIS
-  pointer_t   commit_gray_late, commit_gray_later;
-  logic [1:0] commit_history;
-
-  initial commit_history = '0;
-
-  always @(posedge clk_eth) begin
-    commit_gray_late  <= commit_gray_eth;
-    commit_gray_later <= commit_gray_late;
-    if (commit_history != 2'd3) commit_history <= commit_history + 2'd1;
-    if (commit_history == 2'd3 && committed != pointer_t'(from_gray(gray_t'(commit_gray_later))))
-      $error("rx_frame_fifo: the two-step decode of the commit pointer disagrees with the Gray decode");
-  end
+  gray_decode_check #(.BITS(ADDR_BITS + 1)) commit_check (
+    .clk    (clk_eth),
+    .gray   (commit_gray_eth),
+    .binary (committed)
+  );
 `endif
 
   // publish the free pointer one step at a time

@@ -12,6 +12,7 @@ rtl/eth/rgmii_tx.sv
 rtl/eth/eth_tx.sv
 rtl/eth/rgmii_rx.sv
 rtl/eth/mac_rx.sv
+rtl/eth/gray_decode_check.sv
 rtl/eth/rx_frame_fifo.sv
 rtl/eth/rx_parser.sv
 rtl/eth/eth_rx.sv
