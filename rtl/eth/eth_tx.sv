@@ -209,9 +209,14 @@ module eth_tx #(
 
   // Datagram sources, first served first. One framer builds the header of
   // every frame, so each source offers only its payload and destination.
-  logic [SOURCES-1:0]       source_valid, source_last, source_ready, source_sent;
-  logic [SOURCES-1:0][7:0]  source_data;
-  logic [SOURCES-1:0][15:0] source_length;
+  typedef struct packed {
+    logic        last;
+    logic [15:0] length;
+    logic [7:0]  data;
+  } payload_t;
+
+  logic [SOURCES-1:0]     source_valid, source_ready, source_sent;
+  payload_t [SOURCES-1:0] source_payload;
 
   assign payload_sent = source_sent[REPORTS];
 
@@ -389,6 +394,7 @@ module eth_tx #(
   logic [TYPES-1:0]       type_valid, type_last, type_ready;
   logic [TYPES-1:0][7:0]  type_data;
   logic [TYPES-1:0][15:0] type_length;
+  payload_t [TYPES-1:0]   type_payload;
   logic [TYPES-1:0]       offer_valid, offer_last, offer_ready;
   logic [TYPES-1:0][7:0]  offer_data;
   logic [TYPES-1:0][15:0] offer_length;
@@ -422,6 +428,8 @@ module eth_tx #(
       .out_last  (type_last[t]),
       .out_ready (type_ready[t])
     );
+
+    assign type_payload[t] = {type_last[t], type_length[t], type_data[t]};
   end
 
   // Per-type sequence numbers count sent packets from power-up, like the
@@ -448,14 +456,9 @@ module eth_tx #(
   logic [31:0] stream_word;
 
   always_comb begin
-    stream_last   = 1'b0;
-    stream_byte   = '0;
-    stream_length = '0;
-    for (int t = 0; t < TYPES; t++) begin
-      stream_last   = stream_last | (stream_select[t] & type_last[t]);
-      stream_byte   = stream_byte | ({8{stream_select[t]}} & type_data[t]);
-      stream_length = stream_length | ({16{stream_select[t]}} & type_length[t]);
-    end
+    {stream_last, stream_length, stream_byte} = '0;
+    for (int t = 0; t < TYPES; t++)
+      {stream_last, stream_length, stream_byte} |= {$bits(payload_t){stream_select[t]}} & type_payload[t];
   end
 
   // A type is selected only while it offers a payload, and its source holds
@@ -463,12 +466,6 @@ module eth_tx #(
   // the valid. This keeps the source's valid off the framer's start.
   assign stream_valid = stream_select != '0;
   assign stream_take  = stream_valid && stream_ready;
-
-`ifndef SYNTHESIS
-  always @(posedge clk_eth)
-    if (!rst_streams && (stream_select & ~type_valid) != '0)
-      $error("eth_tx: stream source %b dropped valid inside its payload", stream_select);
-`endif
 
   // The turn survives a pipeline reset, so resets never favour one type.
   always_ff @(posedge clk_eth) begin
@@ -510,14 +507,15 @@ module eth_tx #(
   end
 
   // gather the sources
-  assign source_valid  = {stream_valid, echo_in_valid, arp_valid && !arp_framed,
-                          answer_in_valid, status_payload_valid, report_valid};
-  assign source_data   = {stream_data, echo_in_data, 8'h00,
-                          answer_in_data, status_payload_data, report_data};
-  assign source_last   = {stream_last, echo_in_last, 1'b0,
-                          answer_in_last, status_payload_last, report_last};
-  assign source_length = {stream_length, echo_length, 16'h0000,
-                          answer_out_length, status_out_length, payload_length};
+  assign source_valid = {stream_valid, echo_in_valid, arp_valid && !arp_framed,
+                         answer_in_valid, status_payload_valid, report_valid};
+
+  assign source_payload[STREAMS] = {stream_last, stream_length, stream_data};
+  assign source_payload[ECHO]    = {echo_in_last, echo_length, echo_in_data};
+  assign source_payload[ARP]     = '0;
+  assign source_payload[ANSWERS] = {answer_in_last, answer_out_length, answer_in_data};
+  assign source_payload[STATUS]  = {status_payload_last, status_out_length, status_payload_data};
+  assign source_payload[REPORTS] = {report_last, payload_length, report_data};
 
   assign report_ready         = source_ready[REPORTS];
   assign status_payload_ready = source_ready[STATUS];
@@ -569,9 +567,19 @@ module eth_tx #(
   assign frame_offer = select != '0 && !framer_closed;
 
 `ifndef SYNTHESIS
-  always @(posedge clk_eth)
-    if (!rst_framers && frame_offer && !framer_busy && (select & source_valid) == '0)
-      $error("eth_tx: the framer is offered select %b, whose source has no payload", select);
+  // check that no registered select outlives its source's valid
+  task automatic check_select(input string name, input logic [SOURCES-1:0] picked,
+                              input logic [SOURCES-1:0] offered);
+    if ((picked & ~offered) != '0)
+      $error("eth_tx: %s select %b holds a source without payload", name, picked);
+  endtask
+
+  always @(posedge clk_eth) begin
+    if (!rst_streams)
+      check_select("stream", SOURCES'(stream_select), SOURCES'(type_valid));
+    if (!rst_framers && frame_offer && !framer_busy)
+      check_select("framer", select, source_valid);
+  end
 `endif
 
   // Route the sent pulse to the source whose frame the framer handed over
@@ -601,22 +609,18 @@ module eth_tx #(
   assign own_host = select[REPORTS] || select[STATUS] || select[STREAMS];
 
   always_comb begin
-    selected_valid  = 1'b0;
-    selected_last   = 1'b0;
-    selected_data   = '0;
-    selected_length = '0;
+    selected_valid = 1'b0;
+    {selected_last, selected_length, selected_data} = '0;
     for (int s = 0; s < SOURCES; s++) begin
       // the ARP reply is all header
       if (s != ARP) selected_valid = selected_valid | (select[s] & source_valid[s]);
-      selected_last   = selected_last | (select[s] & source_last[s]);
-      selected_data   = selected_data | ({8{select[s]}} & source_data[s]);
-      selected_length = selected_length | ({16{select[s]}} & source_length[s]);
+      {selected_last, selected_length, selected_data} |= {$bits(payload_t){select[s]}} & source_payload[s];
     end
 
-    selected_mac  = ({48{own_host}} & local_host_mac) | ({48{select[ANSWERS]}} & answer_to_mac)
-                  | ({48{select[ARP]}} & arp_mac) | ({48{select[ECHO]}} & echo_mac);
-    selected_ip   = ({32{own_host}} & local_host_ip) | ({32{select[ANSWERS]}} & answer_to_ip)
-                  | ({32{select[ARP]}} & arp_ip) | ({32{select[ECHO]}} & echo_ip);
+    {selected_mac, selected_ip} = ({80{own_host}} & {local_host_mac, local_host_ip})
+                                | ({80{select[ANSWERS]}} & {answer_to_mac, answer_to_ip})
+                                | ({80{select[ARP]}} & {arp_mac, arp_ip})
+                                | ({80{select[ECHO]}} & {echo_mac, echo_ip});
     selected_port = select[ANSWERS] ? answer_to_port : local_report_port;
   end
 
