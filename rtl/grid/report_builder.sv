@@ -403,8 +403,26 @@ module report_builder
       $error("report_builder: interval descriptor queue overflow");
     if (!rst && push && fifo_count == (FIFO_BITS+1)'(FIFO_DEPTH) && !pop)
       $error("report_builder: output FIFO overflow");
-    if (!rst && tag_h.kind == WORD_PEAK && limit_h != limit[word_h[30:29]])
-      $error("report_builder: registered peak limit differs from the live limit");
+  end
+
+  // Compare every peak flag with a reference compare of the same clock, which
+  // reads the live limit rather than one selected a clock ahead. The
+  // reference limits are whole products of the same threshold, stored from
+  // the sum words in the clock in which the limits are stored.
+  logic [LIMIT_BITS-1:0]                reference_f, reference_g;
+  logic [SEQUENCES-1:0][LIMIT_BITS-1:0] reference_limit;
+  logic                                 reference_flag, reference_peak;
+
+  always @(posedge clk) begin
+    reference_f <= LIMIT_BITS'(threshold) * LIMIT_BITS'(word_e[SUM_BITS-1:0]);
+    reference_g <= reference_f;
+    if (tag_g.kind == WORD_SUM)
+      reference_limit[tag_g.word[1:0]] <= reference_g;
+
+    reference_peak <= !rst && tag_h.kind == WORD_PEAK;
+    reference_flag <= 64'(word_h[GRID_BITS-1:0]) * 64'd32000 > 64'(reference_limit[word_h[30:29]]);
+    if (reference_peak && push_data[31] != reference_flag)
+      $error("report_builder: peak flag %0d differs from the reference compare", push_data[31]);
   end
 `endif
 
