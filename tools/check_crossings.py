@@ -288,16 +288,19 @@ def clock_pip_class(source, sink):
     return None
 
 
+def routing_uphill(routing):
+    """Each wire of a ROUTING attribute with the pip that drives it."""
+    fields = routing.split(";")
+    return {fields[index]: fields[index + 1] for index in range(0, len(fields) - 2, 3)}
+
+
 class ClockTree:
     """Route of one primary clock net, taken from its ROUTING attribute."""
 
     def __init__(self, name, routing, database):
         self.name = name
         self.database = database
-        self.uphill = {}
-        fields = routing.split(";")
-        for index in range(0, len(fields) - 2, 3):
-            self.uphill[fields[index]] = fields[index + 1]
+        self.uphill = routing_uphill(routing)
         self.by_base = defaultdict(list)
         for wire in self.uphill:
             x, y, base = parse_wire(wire)
@@ -434,10 +437,7 @@ class FabricRoute:
     def __init__(self, name, routing, database):
         self.name = name
         self.database = database
-        self.uphill = {}
-        fields = routing.split(";")
-        for index in range(0, len(fields) - 2, 3):
-            self.uphill[fields[index]] = fields[index + 1]
+        self.uphill = routing_uphill(routing)
         self.paths = {}
 
     def path(self, sink):
