@@ -856,9 +856,13 @@ requirements, the specification and the Python model.
      - The new report builder assertion cannot fire in the present RTL,
        because ``limit`` is written only for sum words.
      - minor
-     - Open: compare the registered flag with a reference compare of the
-       same clock.
-     - none yet
+     - Each registered peak flag is compared with a reference compare of
+       the same clock. The reference limits are whole products of the
+       threshold and the noise sum, and the compare reads the live one.
+     - ``make unit-tests`` (``interval_edge``, ``grid_reset``,
+       ``no_pending_write``), failing on a threshold term taken twice and,
+       in the last two, on a limit selected with the previous word's
+       sequence
    * - W6
      - The Ethernet rectangle from row Y60 was not routed before it was
        kept, and the fill figures were of an older netlist.
@@ -872,5 +876,11 @@ requirements, the specification and the Python model.
        near-identical checks, and ``mk/eth.mk`` lists the common files by
        hand.
      - minor
-     - Open, listed in the known issues.
-     - none yet
+     - Each source offers one payload word (last, length and byte), into
+       which its select is ANDed once, and the MAC and IP address are
+       steered as one word. One task checks the stream and framer selects.
+       ``mk/eth.mk`` reads ``rtl/common/sources.f`` and
+       ``rtl/eth/sources.f``.
+     - ``make eth-smoke``, failing on a framer offer without the close mask
+       and on a stream select not cleared after the last byte; ``make
+       lint-eth``; ``make ooc-eth`` on seed 1 (clk_eth 177.34 MHz)

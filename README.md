@@ -283,12 +283,15 @@ Each item is open, with its cause. Work goes on with all of them.
   therefore come up to two clk_dp clocks later than at `c1fce06`. Every
   scenario still matches the model, which does not time events to the
   clock.
-- **Duplicated code.** `from_gray` is written four times (`cdc_fifo`,
-  `rx_frame_fifo`, `packet_fifo`, `report_buffer`), `rx_frame_fifo`
-  holds two near-identical simulation checks of its Gray pointers, and
-  `eth_tx` repeats one select argument three times and holds two
-  near-identical checks (review row W7). The report builder's check of its
-  registered limit cannot fire in the present RTL (W5).
+- **Duplicated code.** `ranker` and `report_builder` hold the same
+  16-entry output FIFO, and `stream_slice` repeats `stream_register`
+  except that its ready stays high during reset. Both sit on paths that
+  were closed by out-of-context runs and full routes, and a shared module
+  would rename their cells in every grid tile or in the Ethernet side, so
+  they were left until those runs can be repeated. `rx_frame_fifo`
+  synchronizes and decodes its two pointers in two blocks of the same
+  shape. They were kept apart for the same reason, and because the
+  crossing list of the clock and reset plan names their synchronizers.
   `flow/floorplan.py` has a special case that claims only the flops of
   `snap.retune_sync`, where a general rule for output gates would need a
   floorplan run of its own.
