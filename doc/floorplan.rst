@@ -69,15 +69,22 @@ tile fill is explained under Fill check.
      - the other units, kept out of the three regions above
 
 The synchronizer rectangle lies inside the Ethernet rectangle, and its
-tiles are closed to the rest of the Ethernet side. In the router2
-congestion map of ``c1fce06`` seed 3 the overused wires gathered just west
-of the Ethernet rectangle's north-west corner and along its north edge,
-where the search lanes, the report builder, the search timer and the dwell
-datapath meet the Ethernet side. Starting the rectangle at row Y60 instead
-of Y56 would leave those four rows to them, but it raises the Ethernet
-side to 74% of its tiles, and strict legalisation then did not finish on
-five of eight seeds (see Fill check). Multipliers, I/O cells, PLLs and
-clock buffers are never constrained.
+tiles are closed to the rest of the Ethernet side. Multipliers, I/O cells,
+PLLs and clock buffers are never constrained.
+
+The Ethernet rectangle costs routing time. The static placer spreads
+every cell without regard to regions, so the cells of other units that it
+spreads into the rectangle are moved in legalisation to the nearest free
+sites outside, and a band of tiles along the rectangle's north and west
+edges fills to 90 to 100% of its logic sites while the rectangle's own
+tiles beside that edge stay nearly empty. ``make pnr`` routes such a
+placement in 1.5 to 2 hours on about one seed in four and does not
+converge on the others. Without the rectangle, seed 1 of ``31c6291``
+placed with no such band and routed in 20 minutes, but missed clk_eth on
+paths between Ethernet units that were then placed apart
+(``runs/pnr-24-rectangle-edge``). Starting the rectangle at row Y60
+instead of Y56 raised the Ethernet side to 74% of its tiles, and strict
+legalisation then did not finish on five of eight seeds (see Fill check).
 
 Block RAM groups
 ----------------
