@@ -22,6 +22,7 @@ UNITS = [
 OTHER = (128, 128, 128)
 EMPTY = (250, 250, 250)
 SCALE = 4
+BLOCK = 6
 
 
 def unit_colour(name):
@@ -54,6 +55,7 @@ def placement(routed, picture):
     tiles = {}
     counts = {}
     rams = {}
+    blocks = {}
     width = height = 0
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
@@ -69,6 +71,8 @@ def placement(routed, picture):
         if cell["type"] == "DP16KD" and not name.startswith("grid.g_raster["):
             owner = re.sub(r"\[\d+\]", "[]", ".".join(name.split(".")[:2]))
             rams.setdefault(owner, []).append((y, x))
+        if cell["type"] == "TRELLIS_COMB":
+            blocks[(x // BLOCK, y // BLOCK)] = blocks.get((x // BLOCK, y // BLOCK), 0) + 1
         tile = tiles.setdefault((x, y), {})
         tile[colour] = tile.get(colour, 0) + (8 if cell["type"] in ("DP16KD", "MULT18X18D") else 1)
     if not tiles:
@@ -83,7 +87,18 @@ def placement(routed, picture):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colour
     write_png(picture, width * SCALE, height * SCALE, pixels)
     print(f"run record: wrote {picture} ({width} x {height} tiles)")
-    return counts, rams
+    return counts, rams, occupancy_lines(blocks, width, height)
+
+
+def occupancy_lines(blocks, width, height):
+    sites = BLOCK * BLOCK * 8
+    lines = [f"Logic sites used per {BLOCK} by {BLOCK} tile block, percent (columns X0, X{BLOCK}, ...)"]
+    for row in range((height + BLOCK - 1) // BLOCK):
+        cells = [blocks.get((column, row), 0) * 100 // sites for column in range((width + BLOCK - 1) // BLOCK)]
+        lines.append(f"  Y{row * BLOCK:<3d}" + "".join(f"{value:4d}" for value in cells))
+    full = sum(1 for count in blocks.values() if count >= 0.9 * sites)
+    lines.append(f"  blocks at 90% or more: {full}")
+    return lines
 
 
 def ram_lines(rams):
@@ -151,9 +166,9 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     lines = excerpt(args.log, args.lines)
     if args.routed:
-        counts, rams = placement(args.routed, out / "placement.png")
+        counts, rams, occupancy = placement(args.routed, out / "placement.png")
         lines += ["Placed cells per unit"] + [f"  {unit:14s} {count}" for unit, count in sorted(counts.items())]
-        lines += [""] + ram_lines(rams)
+        lines += [""] + ram_lines(rams) + [""] + occupancy
     (out / "excerpt.txt").write_text("\n".join(lines) + "\n")
     print(f"run record: wrote {out / 'excerpt.txt'}")
 
