@@ -74,12 +74,15 @@ module dwell_control
 
   // Wait this long after a datapath reset begins before judging the dwell,
   // so that events launched in clk_dp just before the reset have arrived.
-  // The last, the report_sync toggle of a word that eth_tx took just before
-  // the reset, moves at most 4 clk_dp cycles (41.7 ns) after datapath_hold
-  // rises (the edge that samples the hold, the second reset_pipe stage, the
-  // commit and report_send), so it is pending by clk_ref edge
-  // ceil(41.7 / 40) + 2 = 4 after the hold, and the cut, judged from edge
-  // DRAIN_CYCLES + 1, needs DRAIN_CYCLES >= 3 (4 keeps one clk_ref cycle).
+  // The last is the end_sync toggle of a dwell_ended strobe raised on the
+  // second reset_pipe edge. It moves at most 6 clk_dp cycles (62.5 ns)
+  // after datapath_hold rises (the edge that samples the hold, the strobe,
+  // end_step, count_step, end_send and the toggle), while the start and
+  // report toggles move within 4 (41.7 ns). It is pending by clk_ref edge
+  // ceil(62.5 / 40) + 2 = 4 after the hold, and the cut, judged from edge
+  // DRAIN_CYCLES + 1, needs DRAIN_CYCLES >= 3. With 4, a toggle that routing
+  // or a late synchronizer delays by up to one more clk_ref cycle still
+  // arrives in time.
   localparam int DRAIN_CYCLES = 4;
 
   // settings of the newest load, held for clk_dp
@@ -135,19 +138,19 @@ module dwell_control
     .end_held       (end_held)
   );
 
-  // bring the events into clk_ref
+  // Bring the events into clk_ref. The toggles move in a datapath reset
+  // too, so an event raised just before it still arrives.
   logic start_arrived, report_arrived, end_arrived;
 
   pulse_sync start_sync (
     .src_clk   (clk_dp),
-    .src_rst   (rst_dp),
+    .src_rst   (1'b0),
     .src_pulse (start_send),
     .dst_clk   (clk_ref),
     .dst_rst   (rst_ref),
     .dst_pulse (start_arrived)
   );
 
-  // move the report toggle in a reset too
   pulse_sync report_sync (
     .src_clk   (clk_dp),
     .src_rst   (1'b0),
@@ -159,7 +162,7 @@ module dwell_control
 
   pulse_sync end_sync (
     .src_clk   (clk_dp),
-    .src_rst   (rst_dp),
+    .src_rst   (1'b0),
     .src_pulse (end_send),
     .dst_clk   (clk_ref),
     .dst_rst   (rst_ref),

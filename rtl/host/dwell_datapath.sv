@@ -163,9 +163,13 @@ module dwell_datapath
       start_held.stamp        <= interval_desc.stamp;
     end
 
+  // Keep start_send out of the reset. The dwell timer clears
+  // interval_valid on the first clock of the same reset, so a descriptor
+  // seen in that clock was issued before it and the dwell has started.
+  initial start_send = 1'b0;
+
   always_ff @(posedge clk)
-    if (rst) start_send <= 1'b0;
-    else     start_send <= starting;
+    start_send <= starting;
 
   // keep the newest interval of the running dwell
   logic [31:0] last_first;
@@ -181,7 +185,9 @@ module dwell_datapath
 
   // Count the complete intervals of an ending dwell in three steps, one
   // carry chain each. The last interval counts when it ran to its end
-  // before the dwell ended.
+  // before the dwell ended. The steps stay out of the reset, as start_send
+  // does, so a dwell_ended strobe from before a reset always sends its
+  // event.
   logic        end_step, count_step, reached;
   logic [31:0] end_gap;
 
@@ -197,16 +203,16 @@ module dwell_datapath
     if (count_step) end_held.complete <= 32'(last_interval + 16'(reached));
   end
 
+  initial begin
+    end_step   = 1'b0;
+    count_step = 1'b0;
+    end_send   = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      end_step   <= 1'b0;
-      count_step <= 1'b0;
-      end_send   <= 1'b0;
-    end else begin
-      end_step   <= dwell_ended;
-      count_step <= end_step;
-      end_send   <= count_step;
-    end
+    end_step   <= dwell_ended;
+    count_step <= end_step;
+    end_send   <= count_step;
   end
 
   // follow the record words to the dwell and interval fields
