@@ -49,7 +49,7 @@ dwell-control-runs: $(DWELL_BUILD)/tb20/tb $(DWELL_BUILD)/tb22/tb
 	    summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $$log); \
 	    echo "dwell-control: $$rasters rasters: $${summary:-no summary line}"; \
 	    if [ $$status -ne 0 ] || ! echo "$$summary" | grep -Eq "^[1-9][0-9]* passed, 0 failed$$" \
-	        || [ $$(grep -c "scenario .* ok$$" $$log) -ne 12 ]; then \
+	        || [ $$(grep -c "scenario .* ok$$" $$log) -ne 13 ]; then \
 	        echo "dwell-control: FAIL with $$rasters rasters, see $$log"; exit 1; fi; \
 	done
 

@@ -303,13 +303,9 @@ module tb_dwell_control
     end
 
   // the dwell starts at sample 768 of its epoch
-  int      started_dwell = -1, started_epoch = -1;
-  realtime reset_at;
+  int started_dwell = -1, started_epoch = -1;
 
-  always @(posedge rst_dp) begin
-    reset_at     = $realtime;
-    start_sample = FIRST_SAMPLE;
-  end
+  always @(posedge rst_dp) start_sample = FIRST_SAMPLE;
 
   always @(posedge clk_dp)
     if (!rst_dp && interval_valid && interval_desc.interval == '0) begin
@@ -358,11 +354,23 @@ module tb_dwell_control
   stamp_t   closing_stamp[int];
   int       ended_dwell = -1;
 
-  always @(posedge clk_dp)
-    if (!rst_dp && dwell_ended) begin
+  // A strobe seen in the first clock of a reset was issued before it, so it
+  // counts here whatever rst_dp reads. The edges are those that raised it.
+  longint   ended_edge = -1, issued_edge = -1;
+  int       issued_dwell = -1, issued_epoch = -1;
+
+  always @(posedge clk_dp) begin
+    if (dwell_ended) begin
       closing_stamp[int'(end_dwell)] = timebase_now;
       ended_dwell                    = int'(end_dwell);
+      ended_edge                     = now_ps() - DP_PERIOD_PS;
     end
+    if (interval_valid && interval_desc.interval == '0) begin
+      issued_dwell = int'(interval_desc.dwell);
+      issued_epoch = epoch;
+      issued_edge  = now_ps() - DP_PERIOD_PS;
+    end
+  end
 
   always @(posedge clk_dp) begin
     if (rst_dp) begin
@@ -438,6 +446,13 @@ module tb_dwell_control
     if (rst_dp && !rst_sampled) reset_edge = now_ps();
     rst_sampled = rst_dp;
   end
+
+  // time each clk_ref edge
+  localparam longint REF_PERIOD_PS = 40_000;
+
+  longint last_ref_edge = -1;
+
+  always @(posedge clk_ref) last_ref_edge = now_ps();
 
   // expected status packets, in order
   typedef struct {
@@ -746,6 +761,62 @@ module tb_dwell_control
                                                offset, accept_edge, aim_edge));
   endtask
 
+  // Plan a register reset for the epoch that has just begun, so that rst_dp
+  // is first sampled `offset` clk_dp edges after the edge on which since
+  // reads frame_delay + at. The clk_ref phase fixes the hold within a clk_dp
+  // cycle, and frame_delay, which has not been used yet, moves the event by
+  // whole cycles. With late set, the hold rises within 2 ns after a clk_dp
+  // edge, which delays the event most.
+  longint planned_request = -1, planned_reset = -1, planned_event = -1;
+
+  task automatic plan_reset(input int at, input int offset, input bit late);
+    longint base, request, hold_at, edge_after, first_edge;
+    int     delay;
+    bit     found;
+
+    // the edge on which since reads v is base + v periods
+    base    = last_dp_edge - longint'(since - 1) * DP_PERIOD_PS;
+    request = last_ref_edge;
+    found   = 1'b0;
+    delay   = 0;
+    while (!found) begin
+      request    += REF_PERIOD_PS;
+      hold_at    = request + 3 * REF_PERIOD_PS;
+      edge_after = base + ((hold_at - base) / DP_PERIOD_PS + 1) * DP_PERIOD_PS;
+      first_edge = edge_after + 2 * DP_PERIOD_PS;
+      delay      = int'((first_edge - base) / DP_PERIOD_PS) - at - offset;
+      found      = delay >= 40 && delay < 80 && edge_after - hold_at >= 200 &&
+                   hold_at - (edge_after - DP_PERIOD_PS) >= 200 &&
+                   (late ? edge_after - hold_at >= DP_PERIOD_PS - 2_000 : edge_after - hold_at <= 2_000);
+    end
+    check(since < delay, $sformatf("frames began before the plan (since %0d)", since));
+    frame_delay     = delay;
+    planned_request = request;
+    planned_reset   = first_edge;
+    planned_event   = base + longint'(delay + at) * DP_PERIOD_PS;
+    $display("tb_dwell_control: reset planned %0d clk_dp edges after the event (frame delay %0d, hold %0.3f ns before a clk_dp edge)",
+             offset, delay, real'(edge_after - hold_at) / 1000.0);
+  endtask
+
+  // request the planned reset on its clk_ref edge and wait for rst_dp
+  task automatic planned_reset_now();
+    real lead_ns;
+    lead_ns = real'(planned_request - now_ps()) / 1000.0 - 100.0;
+    if (lead_ns > 0.0) #(lead_ns);
+    while (last_ref_edge < planned_request) begin
+      @(posedge clk_ref);
+      #1;
+    end
+    check(last_ref_edge == planned_request, $sformatf("clk_ref edge %0d ps missed, now at %0d ps",
+                                                      planned_request, last_ref_edge));
+    request_now = 1'b1;
+    @(posedge rst_dp);
+    @(posedge clk_dp);
+    #1;
+    check(reset_edge == planned_reset, $sformatf("reset first sampled at %0d ps, planned at %0d ps",
+                                                 reset_edge, planned_reset));
+  endtask
+
   initial begin
     bad_input = $test$plusargs("bad_input");
     if ($value$plusargs("max_errors=%d", max_errors)) ;
@@ -920,63 +991,66 @@ module tb_dwell_control
     drain(50);
     end_scenario();
 
-    // Sweep a register reset across the start of dwell n. Either the start
-    // made it into clk_ref before the reset, and dwell n is started and
-    // marked invalid, or it did not, and dwell n is loaded again.
+    // Place reset B so that rst_dp is first sampled 1 clk_dp edge before to
+    // 4 edges after the edge that issues the first interval descriptor of
+    // dwell n + 1, which reset A has just restarted. From offset 1 on the
+    // descriptor was issued, so the dwell has started, gets events 1 and 3,
+    // and is restarted as n + 2. Before that it is loaded again as n + 1.
     begin_scenario("datapath reset swept across the dwell start");
     begin
-      int current, outcomes[2];
-      current       = 13;
-      expect_number = -1;
-      outcomes      = '{0, 0};
-      for (int lead = 0; lead <= 30; lead++) begin
-        int      next, target, start_gap;
-        bit      seen, sure;
-        packet_t got[$];
+      int current;
+      current = 13;
+      for (int round = 0; round < 12; round++) begin
+        int offset;
+        bit late, issued;
+        offset = round % 6 - 1;
+        late   = round < 6;
+        check(started_dwell == current && started_epoch == epoch,
+              $sformatf("dwell %0d not running before offset %0d", current, offset));
 
-        // reset A ends the running dwell, reset B meets the start of the next
+        // reset A ends the running dwell
         request_now = 1'b1;
+        @(posedge rst_dp);
+        #1;
+        expect_invalid(current, 0);
+        expect_number = current + 1;
         @(negedge rst_dp);
         #1;
-        target = frame_delay + FIRST_SAMPLE * FRAME_CYCLES - lead;
-        while (since < target) @(posedge clk_dp);
-        request_now = 1'b1;
-        @(negedge rst_dp);
-        #1;
-        seen      = started_epoch == epoch - 1;
-        start_gap = seen ? int'((reset_at - started_at) / 10.417) : -1;
-        sure      = !seen || start_gap >= 3;
-        wait_frame(FIRST_SAMPLE + 1, 1_000);
-        #20_000;
 
-        // check the packets of this round
-        got = received;
-        received.delete();
-        next = got.size() == 4 ? current + 2 : current + 1;
-        check(got.size() == 2 || got.size() == 4, $sformatf("lead %0d: %0d packets", lead, got.size()));
-        if (got.size() == 2 || got.size() == 4) begin
-          check(got[0].data[383 - 96 -: 8] == 8'd3 && word_at(got[0].data, 8) == 32'(current),
-                $sformatf("lead %0d: no invalid packet for dwell %0d", lead, current));
-          if (got.size() == 4) begin
-            check(got[1].data[383 - 96 -: 8] == 8'd1 && word_at(got[1].data, 8) == 32'(current + 1) &&
-                  got[2].data[383 - 96 -: 8] == 8'd3 && word_at(got[2].data, 8) == 32'(current + 1) &&
-                  word_at(got[2].data, 32) == 32'(current + 2),
-                  $sformatf("lead %0d: dwell %0d not started and marked invalid", lead, current + 1));
-          end
-          check(got[got.size() - 1].data[383 - 96 -: 8] == 8'd1 &&
-                word_at(got[got.size() - 1].data, 8) == 32'(next) &&
-                word_at(got[got.size() - 1].data, 20) == FIRST_SAMPLE,
-                $sformatf("lead %0d: dwell %0d did not start", lead, next));
-          check(!sure || (seen == (got.size() == 4)),
-                $sformatf("lead %0d: start %s before the reset, but %0d packets", lead,
-                          seen ? "seen" : "not seen", got.size()));
+        // reset B meets the start of the next
+        plan_reset(FIRST_SAMPLE * FRAME_CYCLES, offset, late);
+        planned_reset_now();
+        repeat (4) @(posedge clk_dp);
+        #1;
+        issued = issued_epoch == epoch && issued_dwell == current + 1;
+        check(issued == (offset >= 1), $sformatf("offset %0d: descriptor of dwell %0d %s", offset, current + 1,
+                                                  issued ? "was issued" : "not issued"));
+        if (issued)
+          check(issued_edge == planned_event, $sformatf("offset %0d: descriptor issued at %0d ps, planned at %0d ps",
+                                                        offset, issued_edge, planned_event));
+        if (offset >= 1) begin
+          expect_started_now(current + 1, FIRST_SAMPLE);
+          expect_invalid(current + 1, 0);
+          current += 2;
+        end else begin
+          current += 1;
         end
-        $display("tb_dwell_control: lead %0d cycles: dwell %0d %s (start %0d cycles before the reset)",
-                 lead, current + 1, got.size() == 4 ? "started and marked invalid" : "loaded again", start_gap);
-        outcomes[got.size() == 4]++;
-        current = next;
+        expect_number = current;
+        expect_started(current);
+        if (offset >= 1)
+          $display("tb_dwell_control: offset %0d: dwell %0d started, so marked invalid", offset, current - 1);
+        else
+          $display("tb_dwell_control: offset %0d: dwell %0d not started, so loaded again", offset, current);
+        @(negedge rst_dp);
+        #1;
+        frame_delay = 40;
+        returned_at = $realtime;
+        check_restart(current);
+        drain(50);
+
+        // follow the running dwell after a miss
+        if (started_dwell != current) current = started_dwell;
       end
-      check(outcomes[0] != 0 && outcomes[1] != 0, "the sweep never crossed the dwell start");
     end
     end_scenario();
 
@@ -1016,6 +1090,105 @@ module tb_dwell_control
           check_restart(dwell + 1);
           drain(50);
         end
+    end
+    end_scenario();
+
+    // Offsets 0 to 6 put the reset's first clock on the edge that would
+    // raise dwell_ended (the dwell then does not end), on end_step,
+    // count_step and end_send, on the end_sync toggle and two more. An
+    // endless dwell that a load ends after its first report must close with
+    // event 2, and a one-interval dwell that ends before its report is
+    // committed must get event 3 with no interval completed.
+    begin_scenario("datapath reset in each clock after a dwell's end");
+    begin
+      localparam int LOAD_FRAME = 5000;
+      localparam int LOAD_END   = (LOAD_FRAME / BLOCK + 2) * BLOCK;
+      localparam int OWN_END    = FIRST_SAMPLE + TIMINGS * BURSTS;
+      int dwell;
+
+      // start from a reset, so that the first epoch can be planned
+      dwell       = started_dwell;
+      request_now = 1'b1;
+      @(posedge rst_dp);
+      #1;
+      expect_invalid(dwell, 0);
+      dwell++;
+      expect_number = dwell;
+      expect_started(dwell);
+      @(negedge rst_dp);
+      #1;
+      plan_reset((LOAD_END - 1) * FRAME_CYCLES + NUM_RASTERS - 1, 0, 1'b1);
+      returned_at = $realtime;
+      check_restart(dwell);
+      drain(50);
+
+      // Rounds 0 to 13 end an endless dwell by a load, and 14 to 27 let a
+      // one-interval dwell end by itself. The first seven of each raise the
+      // hold just after a clk_dp edge.
+      for (int round = 0; round < 28; round++) begin
+        int    kind, offset, end_at;
+        bit    ended;
+        string outcome;
+        kind   = round / 14;
+        offset = round % 7;
+        end_at = kind == 0 ? LOAD_END : OWN_END;
+
+        // end the endless dwell by a load after its first report
+        if (kind == 0) begin
+          wait_reports(dwell, 1, 3_000);
+          wait_frame(LOAD_FRAME, 1_000);
+          if (round == 13) intervals = 16'd1;
+          intervals_of_load = intervals;
+          expect_number     = dwell + 1;
+          load_running      = 1'b1;
+          load_wanted       = 1'b1;
+          wait_until("load while the dwell runs", 1_000, load_seen);
+          load_seen = 1'b0;
+          check(start_sample == end_at, $sformatf("dwell %0d ends at %0d, planned at %0d", dwell, start_sample, end_at));
+        end else if (round == 27) begin
+          intervals = 16'd0;
+        end
+
+        planned_reset_now();
+        repeat (4) @(posedge clk_dp);
+        #1;
+        check(rst_dp, "reset released before its packets were expected");
+        ended = ended_dwell == dwell;
+        check(ended == (offset >= 1), $sformatf("offset %0d: dwell %0d %s", offset, dwell,
+                                                 ended ? "has ended" : "not ended"));
+        if (ended)
+          check(ended_edge == planned_event, $sformatf("offset %0d: dwell_ended at %0d ps, planned at %0d ps",
+                                                       offset, ended_edge, planned_event));
+        check(!committed.exists(dwell) || committed[dwell] == 1 - kind,
+              $sformatf("dwell %0d: %0d reports committed", dwell, committed.exists(dwell) ? committed[dwell] : 0));
+        if (kind == 0 && offset >= 1)
+          expect_ended(dwell, 1);
+        else
+          expect_invalid(dwell, 1 - kind);
+        if (offset == 0)
+          outcome = "did not end, event 3 expected";
+        else if (kind == 0)
+          outcome = "ended after its last report, event 2 expected";
+        else
+          outcome = "ended before its report, event 3 expected";
+        $display("tb_dwell_control: offset %0d: dwell %0d %s", offset, dwell, outcome);
+
+        // restart under the next number, and plan the next round
+        dwell++;
+        expect_number     = dwell;
+        intervals_of_load = intervals;
+        expect_started(dwell);
+        @(negedge rst_dp);
+        #1;
+        if (round < 27)
+          plan_reset(((round + 1) / 14 == 0 ? LOAD_END - 1 : OWN_END - 1) * FRAME_CYCLES + NUM_RASTERS - 1,
+                     (round + 1) % 7, (round + 1) % 14 < 7);
+        else
+          frame_delay = 40;
+        returned_at = $realtime;
+        check_restart(dwell);
+        drain(50);
+      end
     end
     end_scenario();
 
