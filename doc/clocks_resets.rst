@@ -124,11 +124,12 @@ These stay outside every reset but power-up: the clock detector divider in
 clk_adc (never reset), the ADC cycle counter (restarted only when the clock
 starts or returns), the register file with the deskew codes, the command
 engine with its session table and answer cache, the toggles of every
-``pulse_sync`` and the other handshakes between domains, the report strobe
-``report_send`` of ``dwell_control``, the commit pointer
-of the record buffer and the record positions on its clk_eth side, the
-report and status sequence counters, and the SRAM ring pointer, stop
-address, state and trigger cause. What a reset of one domain alone does is
+``pulse_sync`` and the other handshakes between domains, the event strobes
+of ``dwell_control`` (``start_send``, ``report_send`` and the three steps
+of the end event, ``end_step``, ``count_step`` and ``end_send``), the
+commit pointer of the record buffer and the record positions on its clk_eth
+side, the report and status sequence counters, and the SRAM ring pointer,
+stop address, state and trigger cause. What a reset of one domain alone does is
 given in the specification (section Resets of one domain).
 
 Dropout sequence
@@ -140,13 +141,16 @@ Dropout sequence
    post-trigger words.
 #. ``dwell_control`` waits four clk_ref cycles, so that events launched in
    clk_dp before the reset have arrived, and then sends event 3 for the open
-   dwell. The last event to arrive is that of a report whose last word
-   ``eth_tx`` took in the clock before the reset. Its ``report_send`` and
-   toggle are kept out of the reset, and the toggle moves at most four
-   clk_dp cycles (41.7 ns) after the hold rises. It is pending in clk_ref
-   four clk_ref edges after the hold, and the cut is judged from the fifth,
-   so three cycles of wait would be enough. Ethernet, the register bus and
-   the seconds count in clk_ref carry on.
+   dwell. The start, report and end strobes and their toggles are kept out
+   of the reset, so every event whose strobe was raised before the reset is
+   delivered. The last to arrive is the end of a dwell whose ``dwell_ended``
+   strobe came in the clock before the reset. Its toggle moves at most six
+   clk_dp cycles (62.5 ns) after the hold rises, and the toggle of a start
+   or a report within four (41.7 ns). It is pending in clk_ref four clk_ref
+   edges after the hold, and the cut is judged from the fifth, so three
+   cycles of wait would be enough. The bound holds because the dwell timer
+   and ``dwell_control`` take reset copies of the same depth. Ethernet, the
+   register bus and the seconds count in clk_ref carry on.
 #. The clock is seen present after 20 us of toggles at 32 MHz +-1%. The ADC
    cycle counter restarts at a fixed edge after the supervisor's
    ``clock_lost`` flag falls, so cycle 0 is the first returning edge. The

@@ -1306,16 +1306,20 @@ Dwell table, sequencer and dwell control
        load is in place, and a reset request during the hold extends it. A
        report whose last word ``eth_tx`` took before the reset is counted
        in intervals completed, and a dwell's last report closes the dwell
-       with event 2 instead
+       with event 2 instead. A dwell whose first interval descriptor was
+       issued before the reset has started, and one whose ``dwell_ended``
+       strobe came before it has ended, with event 2 if its last report
+       was committed (specification, section Dwell events)
      - ``dwell_control.sv``, ``phase``, ``cut_step``, ``restart_keep`` and
-       ``restart_busy``, ``dwell_datapath.sv``, ``report_send``,
-       ``clock_supervisor.sv``, ``request_hold``
+       ``restart_busy``, ``dwell_datapath.sv``, ``start_send``,
+       ``report_send`` and ``end_send``, ``clock_supervisor.sv``,
+       ``request_hold``
      - ``top_register_resets``, ``top_register_resets_second``,
        ``top_replay_partial_closed``, ``top_two_open_dwells``,
-       ``top_dropout_after_dwell``, ``make dwell-control-test`` (reset as a
-       dwell starts, as a report commits, in each clk_dp clock from a
-       report's accept to two clocks after its event leaves, and again in
-       the first cycle after the release)
+       ``top_dropout_after_dwell``, ``make dwell-control-test`` (reset in
+       each clk_dp clock around a dwell's first descriptor, from a report's
+       accept or a dwell's end to two clocks after its event leaves, as a
+       report commits, and again in the first cycle after the release)
    * - Dwell events that arrive in clk_ref together (a dwell end, a dwell
        start, a committed report, a reset cut and a load)
      - They are judged one at a time while the status writer is idle, in

@@ -42,8 +42,8 @@ holds for that domain on its own as well.
        is dropped)
      - grid RAM contents (overwritten by the next ``u = 0`` update), the
        record buffer's commit pointer and the records already committed,
-       the toggles of the event synchronizers, and the report event of a
-       record whose last word ``eth_tx`` took in the clock before the reset
+       the toggles of the event synchronizers, and every dwell event whose
+       strobe was raised before the reset (see Dwell events below)
      - eth_tx sends every committed record, ``dwell_control`` marks an open
        dwell invalid and holds the reset until it has judged it, a register
        access to a clk_dp register answers ``DOMAIN_IN_RESET``
@@ -112,6 +112,42 @@ clk_adc). A write that crosses into one of them leaves clk_ref one cycle
 after the hold ends at the earliest and is detected two destination edges
 later, so it always arrives after the release. A read returns the value that
 the domain has just after its reset.
+
+Dwell events
+~~~~~~~~~~~~
+
+A dwell has started once the dwell timer has issued its first interval
+descriptor, and it has ended once the timer has raised ``dwell_ended`` for
+it. The start and end events, like the event of a committed report, are
+kept out of the datapath reset, so a reset whose first clock comes after
+the descriptor or the strobe still delivers the event to ``dwell_control``
+before the dwells are judged. The dwell timer raises neither strobe while
+it is held in reset, so a reset first sampled on the edge that would issue
+the descriptor or raise the strobe stops it. The table gives the outcome
+for a reset first sampled ``k`` clk_dp edges after the edge that issues
+the descriptor or raises the strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dwell
+     - k <= 0
+     - k >= 1
+   * - Loaded, first descriptor due
+     - no packet, loaded again under the same number
+     - event 1, then event 3, restarted under the next number
+   * - Ended by a load after its last report was committed
+     - event 3 with the committed reports, and the sequence resumes from
+       this dwell's entry under the number that event 3 gives
+     - event 2 with the committed reports, and the new dwell, which has not
+       started, is loaded again under its own number
+   * - Ended with a report not yet committed
+     - event 3 with the committed reports
+     - event 3 with the committed reports
+
+A stop of clk_dp within the two edges after the descriptor, or the four
+after the strobe, holds the event in clk_dp until the clock returns, which
+is after the dwells have been judged.
 
 Record commit
 ~~~~~~~~~~~~~

@@ -292,7 +292,18 @@ failing once on a corrupted expectation.
        and two more, each with the hold rising just after and just before
        a clk_dp edge. Event 3 must count a report inside an endless dwell,
        and the last report of a one-interval dwell must close it with
-       event 2 and no event 3
+       event 2 and no event 3. Further register resets are planned to the
+       clk_dp edge. ``rst_dp`` is first sampled from one edge before to
+       four edges after the edge that issues a dwell's first interval
+       descriptor, and the dwell must be loaded again under its number up
+       to that edge and get events 1 and 3 after it. ``rst_dp`` is also
+       first sampled 0 to 6 edges after the edge that raises
+       ``dwell_ended`` (from the strobe itself to two clocks after the
+       ``end_sync`` toggle). An endless dwell that a load ends after its
+       first report must get event 2 with one interval completed from
+       offset 1 on, and event 3 at offset 0. A one-interval dwell that ends
+       before its report is committed must get event 3 with none. Both
+       phases of the hold are used in every sweep
    * - ``make timebase-test``
      - the timebase against the model at real one-second spacing (CI runs
        four of the seven cases through ``timebase-test-ci``)
