@@ -265,27 +265,25 @@ Each item is open, with its cause. Work goes on with all of them.
   seed to a missed clock or to routing that did not converge, so the
   seeds of a release are now taken from an exploration of the same
   netlist in the same folder, which places and routes alike.
-- **A clk_dp stop just after a report's commit.** A datapath reset in any
-  clock after `eth_tx` takes a report's last word now leaves the report
-  counted in its dwell's "intervals completed", and the last report of a
-  dwell still sends event 2 (`make dwell-control-test` places the reset in
-  each clock from the accept to two clocks after the `report_sync`
-  toggle). The event still needs two clk_dp edges after the accept, so if
-  clk_dp stops within them, the event reaches `dwell_control` only after
-  clk_dp returns, when the dwell has been judged. The invalid packet then
-  counts one report fewer than are sent, against the specification
-  (*Timing conventions*, section Dwell sequence and restarts). No test
-  stops clk_dp in that window.
-- **Dwell start and end events at a datapath reset.** `start_send` and
-  the three steps of the end event in `dwell_datapath` are still held by
-  the datapath reset. A reset first sampled in the clock after a dwell's
-  first interval descriptor drops the start, so the dwell is loaded again
-  under the same number although it started (the sweep across the dwell
-  start in `make dwell-control-test` accepts either outcome within three
-  clocks). A reset first sampled in the three clocks after the
-  `dwell_ended` strobe of a dwell that a load ended after its last report
-  gives that dwell event 3 instead of event 2. No test places a reset in
-  the second window.
+- **A clk_dp stop just after a dwell event.** A datapath reset in any
+  clock after a dwell's first interval descriptor, its `dwell_ended`
+  strobe or the accept of a report's last word by `eth_tx` now delivers
+  the event (`make dwell-control-test` places the reset in each of those
+  clocks). The start and report events still need two clk_dp edges after
+  their strobe, and the end event four, so if clk_dp stops within them
+  the event reaches `dwell_control` only after clk_dp returns, when the
+  dwells have been judged. A report is then missing from the invalid
+  packet's "intervals completed", and a dwell that a load ended after its
+  last report gets event 3 instead of event 2, both against the
+  specification (*Timing conventions*, section Dwell sequence and
+  restarts). A late start does more harm. The dwell, judged not
+  started, has been loaded again under the same number, so the late event
+  marks it started and sends event 1 with the `c0` and stamp of the old
+  epoch. Its real start is then refused, and it never gets event 3 or a
+  new number. A bench run that stopped clk_dp in the clock after a
+  descriptor gave exactly that, on the RTL before and after the start
+  event left the reset. No test in the suite stops clk_dp in these
+  windows.
 - **Added latency.** The compare stage added in `e12bd24` holds every
   record one clk_dp clock longer, and the word register of `ca127d0`
   delays the channelizer's output by one clk_dp clock. The commit of a
