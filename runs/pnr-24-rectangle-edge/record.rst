@@ -95,6 +95,47 @@ The command engine's path passes ten LUT levels within eight tiles, so it
 is short of margin wherever it is placed. The other two cross 40 tiles
 between eth_tx and eth_rx or the snapshot's packet source.
 
+The newer RTL without the rectangle
+-----------------------------------
+
+The netlist of ``f746140`` (with the shared Gray
+functions and the report event kept out of the datapath reset) was routed
+the same way on seeds 1 and 2, with the floorplan change that the branch
+``open-floorplan`` holds (``flow/floorplan.py`` without the Ethernet
+rectangle, its synchronizer rectangle kept). Both converged. Crossings are
+111 of 111 on both (``tools/check_crossings.py`` on the routed designs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Blocks at 90% or more
+     - Routing (s)
+     - clk_dp (MHz)
+     - clk_eth (MHz)
+     - Failing clk_eth endpoints
+   * - 1
+     - 1
+     - 1,712
+     - 111.01
+     - 124.15
+     - 2, worst -0.055 ns (readback FIFO fetch)
+   * - 2
+     - 3
+     - 3,017
+     - 104.54
+     - 112.40
+     - 60, worst -0.897 ns
+
+Every other clock is met on both. On seed 2 the clk_eth misses are the
+readback packets' pipeline reset (42 endpoints, -0.501 ns), the answer
+register's handshake into the command engine's fetch (15, -0.406 ns),
+the transmit reset into the report stream's slice, which the placer put
+at X42 beside the report buffer's source (-0.897 ns), and the readback
+FIFO's fetch (-0.020 ns) (``survey_open_f746140_seed2_clk_eth.txt``).
+These are of the same kind as those of ``31c6291`` seed 1: a reset or a
+handshake between Ethernet units that now sit apart.
+
 Next
 ----
 
