@@ -100,8 +100,8 @@ The newer RTL without the rectangle
 
 The netlist of ``f746140`` (with the shared Gray
 functions and the report event kept out of the datapath reset) was routed
-the same way on seeds 1 and 2, with the floorplan change that the branch
-``open-floorplan`` holds (``flow/floorplan.py`` without the Ethernet
+the same way on seeds 1 and 2, with the floorplan change of ``91e4659`` (branch
+``open-floorplan``) (``flow/floorplan.py`` without the Ethernet
 rectangle, its synchronizer rectangle kept). Both converged. Crossings are
 111 of 111 on both (``tools/check_crossings.py`` on the routed designs).
 
