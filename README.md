@@ -111,31 +111,30 @@ comparison only.
 
 Each item is open, with its cause. Work goes on with all of them.
 
-- **Timing on the full device.** The release of `fdee966` meets every
-  clock on its committed seed 5 and on seed 2 (`runs/release-05`). Its
-  RTL is that of `c1fce06`, and every later change of the RTL needs
-  routes of its own. `00a282a` registers the sample stamp at the
-  timebase, starts the framer on the select and compares the report
-  builder's peak flag a clock later (the paths of seeds 6 and 7). Its
-  first floorplan (the Ethernet rectangle from row Y60) stalled strict
-  legalisation on five of eight seeds; from row Y56 seed 3 routed and
-  missed clk_dp by 0.957 ns on the channelizer's bin memory read and
-  clk_eth by 0.991 ns on six LUTs of the report reader's enables
-  (`runs/pnr-20-merged-paths`). Routing converges on about half of the
-  seeds, in 40 to 80 minutes, and the others still queue 50,000 to
-  200,000 arcs when stopped. Every routed seed that misses a clock misses
-  it on one to three paths, each found by `tools/path_survey.py` and
-  fixed in the next netlist. The framer's payload register of `7813cf2`
-  keeps the sources' valid and last away from the framer's state
-  (`runs/ooc-eth-04-payload-register`), and the search timer's registered
-  block boundary of `d972cc5` shortens the path of seed 4 of `00a282a`;
-  neither has a finished route on the full device
-  (`runs/pnr-23-framer-timer`).
-  Router2 does not converge on this image either (`runs/release-03`,
-  `runs/pnr-19-ten-seeds`). A seed still routing after `PNR_LIMIT`
-  (150 minutes) is stopped and failed. Seeds 1 and 7 of `31c6291` took
-  96 and 124 minutes of routing in the exploration of that netlist. The static placer's estimates run 20 to
-  30 MHz below the routed figures.
+- **Routing time and the Ethernet rectangle.** With the Ethernet side
+  held in its floorplan rectangle, routing converges on about one seed in
+  four, in 1.5 to 2 hours, and the others still queue 20,000 to 120,000
+  arcs when `PNR_LIMIT` (150 minutes) stops them. Seeds 1 and 7 of ten
+  of `31c6291` converged, in 96 and 124 minutes, and both meet every clock
+  (`runs/pnr-24-rectangle-edge`). The cause is the rectangle's edge. The
+  static placer spreads cells without regard to regions, so the other
+  units' cells that it spreads into the rectangle are legalised onto the
+  nearest sites outside, and a band of tiles along its north and west
+  edges fills to 90 to 100% of its logic sites. Without the rectangle
+  (commit `91e4659`, branch `open-floorplan`) both routed seeds of
+  `f746140` converged in 29 and 50 minutes with 111 of 111 crossings and
+  met clk_dp (111.01 and 104.54 MHz), but missed clk_eth (124.15 and
+  112.40 MHz) on resets and handshakes between Ethernet units that were
+  then placed apart (readback packets, answer register into the command
+  engine, the report stream's slice, the echo reply). Those paths must be
+  registered before the rectangle can go. The heap placer, which spreads
+  within regions, needed its legalisation limit switched off, placed
+  25 blocks at 90% or more and routed slower still. Router2 does not
+  converge on this image either (`runs/release-03`,
+  `runs/pnr-19-ten-seeds`). Every routed seed that misses a clock misses
+  it on one to three paths, each found by `tools/path_survey.py` and fixed
+  in the next netlist. The static placer's estimates run 20 to 30 MHz
+  below the routed figures.
 - **Kept broadcast copies.** Synthesis merges the grid tiles' identical
   broadcast registers, and every identical accumulator stage behind them,
   into one set. Without any kept copy, the merged `s3_first` of raster 0
