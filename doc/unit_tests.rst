@@ -335,7 +335,12 @@ failing once on a corrupted expectation.
        16 points of a 229-word record (F1), each transmit and receive
        pipeline reset, the PHY reset and a clk_eth reset in mid-frame with a
        transfer in the first cycle after each, and every report within 1 ms
-       with all streams and an echo flood running
+       with all streams and an echo flood running. Twelve echo replies meet
+       a transmit pipeline reset that starts 5 clocks before to 6 clocks
+       after their first offer, so the first byte waits in the slice of
+       ``eth_rx`` through every clock of the reset and is also offered in
+       the first clock after it. ``echo_ready`` must then be high while
+       ``eth_tx`` has room, and every reply must arrive whole
 
 Event stamps
 ~~~~~~~~~~~~

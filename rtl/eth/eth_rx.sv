@@ -319,10 +319,11 @@ module eth_rx #(
   );
 
   // echo buffer, read every cycle as in the frame FIFO
-  logic                 echo_read, echo_out_valid, echo_stop;
+  logic                 echo_read, reader_out_valid, reader_valid, reader_ready, reader_last, reader_take;
+  logic                 echo_stop;
   logic [ECHO_BITS-1:0] echo_read_addr;
   logic [ECHO_BITS:0]   echo_out_addr;
-  logic [7:0]           echo_q;
+  logic [7:0]           echo_q, reader_data;
 
   // The copy never writes where the reader reads, so no collision logic.
   dual_port_ram #(.ADDR_BITS(ECHO_BITS), .DATA_BITS(8)) echo_ram (
@@ -351,11 +352,15 @@ module eth_rx #(
     .read_en    (echo_read),
     .read_addr  (echo_read_addr),
     .read_data  (echo_q),
-    .out_valid  (echo_out_valid),
-    .out_data   (echo_data),
+    .out_valid  (reader_out_valid),
+    .out_data   (reader_data),
     .out_addr   (echo_out_addr),
-    .out_ready  (echo_ready)
+    .out_ready  (reader_ready)
   );
+
+  assign reader_valid = reader_out_valid && echo_pending;
+  assign reader_take  = reader_valid && reader_ready;
+  assign echo_stop    = reader_take && reader_last;
 
   // Count the reply down instead of comparing the queue's address, so the
   // last flag comes straight from a register. The length is set two cycles
@@ -364,14 +369,27 @@ module eth_rx #(
 
   always_ff @(posedge clk_eth)
     if (echo_commit) begin
-      echo_left <= echo_length;
-      echo_last <= echo_length == 16'd1;
-    end else if (echo_valid && echo_ready) begin
-      echo_left <= echo_left - 1'b1;
-      echo_last <= echo_left == 16'd2;
+      echo_left   <= echo_length;
+      reader_last <= echo_length == 16'd1;
+    end else if (reader_take) begin
+      echo_left   <= echo_left - 1'b1;
+      reader_last <= echo_left == 16'd2;
     end
 
-  assign echo_valid = echo_out_valid && echo_pending;
-  assign echo_stop  = echo_valid && echo_ready && echo_last;
+  // Hand the reply to eth_tx through a register slice, because eth_tx sits
+  // far from the RGMII pins. Its ready then reaches only this slice, and
+  // the reader's take and stop come from flops of eth_rx.
+  stream_register #(.WIDTH(8)) reply_slice (
+    .clk       (clk_eth),
+    .rst       (rst_eth),
+    .in_valid  (reader_valid),
+    .in_data   (reader_data),
+    .in_last   (reader_last),
+    .in_ready  (reader_ready),
+    .out_valid (echo_valid),
+    .out_data  (echo_data),
+    .out_last  (echo_last),
+    .out_ready (echo_ready)
+  );
 
 endmodule

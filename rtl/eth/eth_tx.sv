@@ -348,9 +348,9 @@ module eth_tx #(
   // ICMP echo replies, whose message eth_rx has already written. The
   // addresses and length are held until echo_done. The reply passes a
   // register slice, so its reader's handshake never runs through the
-  // framer. Like the stream slices it takes only rst_eth (as rst_ready),
-  // keeps its bytes through a pipeline reset and takes none while a reset
-  // runs.
+  // framer, and eth_rx registers it once more on its own side. Like the
+  // stream slices it takes only rst_eth (as rst_ready), keeps its bytes
+  // through a pipeline reset and takes none while a reset runs.
   logic       echo_in_valid, echo_in_last, echo_slice_ready;
   logic [7:0] echo_in_data;
 

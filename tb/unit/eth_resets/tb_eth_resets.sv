@@ -822,6 +822,7 @@ module tb_eth_resets #(
   // byte that they offer into a buffer with room must be taken.
   logic tx_reset, tx_reset_before = 1'b0;
   int   first_cycle_checks = 0;
+  int   echo_first_cycle_checks = 0;
   int   tx_reset_length = 0;
   int   tx_resets_seen = 0;
 
@@ -847,6 +848,11 @@ module tb_eth_resets #(
         check(answer_ready, "first_cycle",
               $sformatf("answer byte %0d refused in the first cycle after the reset", answer_position));
         first_cycle_checks++;
+      end
+      if (echo_valid && !transmit.echo_slice.spare_valid) begin
+        check(echo_ready, "first_cycle", "echo reply byte refused in the first cycle after the reset");
+        first_cycle_checks++;
+        echo_first_cycle_checks++;
       end
     end
     tx_reset_before <= tx_reset;
@@ -1014,6 +1020,62 @@ module tb_eth_resets #(
     check(received[ECHO] >= 2 && received[ARP] >= 2, "order",
           $sformatf("%0d echo replies, %0d ARP replies", received[ECHO], received[ARP]));
     check_totals("after the transmit resets");
+  endtask
+
+  // parser state of the reply checksum
+  localparam logic [2:0] ECHO_SUM_STATE = 3'd4;
+
+  // A transmit frame-pipeline reset in each clock around the first offer
+  // of an echo reply. eth_rx offers the reply from a register slice of its
+  // own, which must hold its bytes while echo_ready is low and hand them
+  // over in the first cycle after the reset.
+  task automatic echo_offer_resets();
+    int    offsets [$];
+    int    replies, parse_wait, reset_start, first_offer;
+    string offset_list = "";
+    bit during = 1'b0, after = 1'b0;
+
+    $display("%s: phase transmit reset around the first offer of an echo reply", name);
+    settle();
+    replies = received[ECHO];
+    for (int delay = 0; delay < 12; delay++) begin
+      queue_echo(300 + delay);
+      rx_good_sent++;
+
+      // wait for the parser's checksum step, two clocks ahead of the commit
+      parse_wait = 0;
+      while (receive.parser.state != ECHO_SUM_STATE && parse_wait < 100000) begin
+        @(negedge clk_eth);
+        parse_wait++;
+      end
+      check(receive.parser.state == ECHO_SUM_STATE, "order", $sformatf("echo request %0d was not answered", 300 + delay));
+
+      // request the reset some clocks later and find where the offer falls
+      reset_start = -1;
+      first_offer = -1;
+      for (int c = 0; c < 80; c++) begin
+        if (c == delay)     tx_pipeline_reset = 1'b1;
+        if (c == delay + 1) tx_pipeline_reset = 1'b0;
+        @(negedge clk_eth);
+        if (transmit.pipeline_reset && reset_start < 0) reset_start = c;
+        if (echo_valid && first_offer < 0)              first_offer = c;
+      end
+      settle();
+      if (reset_start >= 0 && first_offer >= 0) begin
+        offsets.push_back(first_offer - reset_start);
+        during |= first_offer >= reset_start && first_offer < reset_start + 4;
+        after  |= first_offer == reset_start + 4;
+      end
+    end
+
+    foreach (offsets[k]) offset_list = {offset_list, $sformatf(" %0d", offsets[k])};
+    $display("%s: echo reply offered%s clocks after the start of the transmit reset", name, offset_list);
+    check(during && after, "first_cycle",
+          "no echo reply was offered both inside a transmit reset and in the first cycle after it");
+    check(echo_first_cycle_checks > 0, "first_cycle", "no echo reply byte was judged in the first cycle after a reset");
+    check(received[ECHO] == replies + 12, "order",
+          $sformatf("%0d echo replies to 12 requests around transmit resets", received[ECHO] - replies));
+    check_totals("after the resets around echo replies");
   endtask
 
   // Receive frame-pipeline resets inside a frame and between frames.
@@ -1212,6 +1274,7 @@ module tb_eth_resets #(
       load();
     end else begin
       transmit_resets();
+      echo_offer_resets();
       receive_resets();
       eth_reset();
       phy_reset();
