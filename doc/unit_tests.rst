@@ -270,7 +270,9 @@ failing once on a corrupted expectation.
        session counter wrapped, get ``CLOSED`` and run nothing (F4).
        Sequence number 65535 is followed by 1, the session counter goes
        from 2^32 - 1 to 1, and ``RESET_CONTROL`` bits 1 and 2 each give
-       one pulse of their own
+       one pulse of their own. Eight addresses that carry the index of a
+       clk_eth register with one of bits 7, 8, 9, 10, 11, 13, 14 or 15 set
+       must go over the bus and answer ``NO_REGISTER``
    * - ``make stream-smoke``
      - ``stream_settings``, ``live_stream`` and ``grid_stream`` on a
        generated subband stream and generated scanner reads of 20 rasters:

@@ -340,6 +340,14 @@ in another clock domain crosses into it itself and answers
      - out
      - operation status and read data, valid with the strobe
 
+The command engine serves the registers of clk_eth itself
+(``RESET_CONTROL``, the device and host addresses, ``RX_OVERFLOWS``,
+``TX_FRAMES``, ``REPORTS_SENT`` and ``REQUESTS_REFUSED``) and sends every
+other address over the bus. These registers must stay below 0x0080. The
+engine compares address bits 15 to 7 with zero as the operation word leaves
+its buffer and decodes only bits 6 to 0 in the next clock, so a register of
+clk_eth placed higher would never be reached.
+
 .. list-table::
    :header-rows: 1
 

@@ -382,8 +382,13 @@ module command_engine
     TARGET_REQUESTS_REFUSED
   } target_t;
 
-  function automatic target_t target(input logic [15:0] address);
-    case (address)
+  // Every register of clk_eth lies below 0x0080, so the engine compares the
+  // page of an address as it leaves the buffer and decodes only the index
+  // a clock later.
+  localparam int INDEX_BITS = 7;
+
+  function automatic target_t target(input logic [INDEX_BITS-1:0] index);
+    case ({(16 - INDEX_BITS)'(0), index})
       ADDRESS_RESET_CONTROL:    return TARGET_RESET_CONTROL;
       ADDRESS_DEVICE_MAC_HIGH:  return TARGET_DEVICE_MAC_HIGH;
       ADDRESS_DEVICE_MAC_LOW:   return TARGET_DEVICE_MAC_LOW;
@@ -402,7 +407,7 @@ module command_engine
   endfunction
 
   target_t          op_target;
-  logic             op_on_bus;
+  logic             op_on_bus, op_local_page;
   logic             op_kind;
   logic [15:0]      op_address;
   logic [31:0]      op_data, result_data;
@@ -668,25 +673,28 @@ module command_engine
         end
 
         // Run the operations in order. Each word is read a cycle ahead of
-        // its turn, so the block RAM output only feeds plain registers and
-        // the address is decoded from a register of its own.
+        // its turn, so the block RAM output feeds only plain registers and
+        // the page compare, and the index is decoded from a register of
+        // its own.
         ENGINE_OP_READ: state <= ENGINE_OP_FETCH;
 
         // load the bus fields whether or not the bus is used
         ENGINE_OP_FETCH: begin
-          op_kind     <= op_read_data[51];
-          op_address  <= op_read_data[47:32];
-          op_data     <= op_read_data[31:0];
-          bus_address <= op_read_data[47:32];
-          bus_data    <= op_read_data[31:0];
+          op_kind       <= op_read_data[51];
+          op_local_page <= op_read_data[47:32+INDEX_BITS] == '0;
+          op_address    <= op_read_data[47:32];
+          op_data       <= op_read_data[31:0];
+          bus_address   <= op_read_data[47:32];
+          bus_data      <= op_read_data[31:0];
           if (op_read_data[51]) bus_kind <= BUS_WRITE;
           else                  bus_kind <= BUS_READ;
-          state       <= ENGINE_OP_LATCH;
+          state         <= ENGINE_OP_LATCH;
         end
 
         ENGINE_OP_LATCH: begin
-          op_target <= target(op_address);
-          op_on_bus <= target(op_address) == TARGET_BUS;
+          if (op_local_page) op_target <= target(op_address[INDEX_BITS-1:0]);
+          else               op_target <= TARGET_BUS;
+          op_on_bus <= !op_local_page || target(op_address[INDEX_BITS-1:0]) == TARGET_BUS;
           state     <= ENGINE_OP_EXECUTE;
         end
 
@@ -863,6 +871,13 @@ module command_engine
     if (!reset && bus_answer)
       assert (state == ENGINE_OP_WAIT || state == ENGINE_FINISH_WAIT || state == ENGINE_RESET_WAIT)
         else $error("command_engine: register bus answer in state %s", state.name());
+  end
+
+  // check the page flag against the whole address
+  always @(posedge clk_eth) begin
+    if (!reset && state == ENGINE_OP_LATCH)
+      assert (op_local_page == (op_address[15:INDEX_BITS] == '0))
+        else $error("command_engine: page flag %0d for address %04h", op_local_page, op_address);
   end
 `endif
 

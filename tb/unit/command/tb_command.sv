@@ -456,14 +456,17 @@ module tb_command;
     check(answer.u8(16) == 0 && answer.u8(24) == 1 && answer.u16(26) == 16'h0051, "kind and address echoed");
     check(answer.ip == 32'hc0a83201 && answer.port == 16'd40000, "answer goes to the source of the request");
 
+    // The last eight addresses carry the index of an engine register with
+    // one page bit set each, so they must go over the bus.
     $display("command: registers outside the engine, and addresses with no register");
     slave_taken.delete();
     ops = '{read_op(16'h0002), read_op(16'h0060), read_op(16'h0070), write_op(ADDRESS_DEVICE_ID, 32'd5),
             read_op(16'h004e), read_op(16'h1200), read_op(16'h0023), read_op(16'h0021), read_op(16'h007a),
-            read_op(16'h0123)};
+            read_op(16'h0123), read_op(16'h00f6), read_op(16'h0172), read_op(16'h0201), read_op(16'h0410),
+            read_op(16'h0811), read_op(16'h2013), read_op(16'h4017), read_op(16'h8073)};
     transact(session_a, 16'd2, ops, answer);
-    expect_executed(answer, 10, "registers outside the engine");
-    for (int k = 0; k < 10; k++) check(op_status(answer, k) == OP_NO_REGISTER, $sformatf("no register, op %0d", k));
+    expect_executed(answer, 18, "registers outside the engine");
+    for (int k = 0; k < 18; k++) check(op_status(answer, k) == OP_NO_REGISTER, $sformatf("no register, op %0d", k));
     check(slave_taken.size() == 7 && slave_taken[0] == int'(register_map_pkg::SLAVE_SEQUENCER)
           && slave_taken[1] == int'(register_map_pkg::SLAVE_SNAPSHOT)
           && slave_taken[2] == int'(register_map_pkg::SLAVE_RECEIVE)
