@@ -367,7 +367,8 @@ exchange a request and a reply, as a level through ``sync_bits``.
      - pair within 13.333 ns
    * - clk_eth
      - clk_sram
-     - readback busy (``packets_busy``), a packet being filled or waiting
+     - readback busy (``packets_busy``), a packet being filled or waiting,
+       or its last bytes still in the output slice
      - ``sync_bits``, taken together with the FIFO count on two cycles
        running
      - pair within 5.208 ns

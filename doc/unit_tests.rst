@@ -327,7 +327,9 @@ failing once on a corrupted expectation.
        address, the pause on a clock loss and a datapath reset, readback bit
        for bit including across the ring's end and just before a clock-loss
        trigger, the register stop (U2), the dropout flag after a training
-       gap (U12), ``BUSY`` and ``DOMAIN_IN_RESET`` (R4)
+       gap (U12), ``BUSY`` and ``DOMAIN_IN_RESET`` (R4). The readback must
+       stay busy while its last bytes wait in the output slice of
+       ``readback_packets`` after both packet slots are free
    * - ``make eth-smoke``
      - the three stream payload ports taking turns after reports, a clk_dp
        stop inside a record, eight transmit pipeline resets, and the

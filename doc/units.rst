@@ -472,6 +472,20 @@ clk_eth's reset from a copy of their own (``rst_ready``, a second
 in every cycle), so the unit-wide reset net, which spans the Ethernet side,
 stays off the sources' handshakes.
 
+Every source that sits outside ``eth_tx`` registers its payload once more
+on its own side, in a two-entry ``stream_register``. The live subband and
+the grid stream have it at the output of ``payload_reader``, the snapshot
+readback at the output of ``readback_packets`` (``send_slice``), and the
+ICMP echo reply at the output of the echo buffer's reader in ``eth_rx``
+(``reply_slice``). The ready from ``eth_tx``, which is low while either of
+its resets runs, therefore reaches only that slice. The readback's shift
+register and slot flags and the echo reader's take and stop are driven from
+flops of their own unit. Each slice is reset with its source and not by a
+frame-pipeline reset, so the bytes it holds wait through that reset and can
+be taken in the first cycle after it. A slice delays the first byte of
+a payload by one clock and changes neither the bytes nor the rate. The
+readback counts as busy (``packets_busy``) until its slice is empty.
+
 The IPv4 identification is a single counter from power-up that the framer
 takes at the start of each UDP or ICMP datagram, so consecutive datagrams
 on the wire carry consecutive values. ARP replies take none, and a

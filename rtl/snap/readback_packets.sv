@@ -93,11 +93,12 @@ module readback_packets
   end
 
   // commit and free the slots
+  logic       send_valid, send_ready, send_last;
   logic       send_done, fill_slot_next, send_slot_next;
   logic [1:0] slot_full_next;
 
   assign fill_done = fill_store && fill_one;
-  assign send_done = snap_valid && snap_ready && snap_last;
+  assign send_done = send_valid && send_ready && send_last;
 
   always_comb begin
     slot_full_next = slot_full;
@@ -135,7 +136,7 @@ module readback_packets
   // filled to being full, so busy never drops between them.
   always_ff @(posedge clk_eth) begin
     if (rst_eth) busy <= 1'b0;
-    else         busy <= filling || slot_full != '0;
+    else         busy <= filling || slot_full != '0 || snap_valid;
   end
 
   // Send the header, then five bytes per word from a shift register. The
@@ -149,10 +150,10 @@ module readback_packets
   logic [7:0]           fetch_index;
   logic [WORD_BITS-1:0] fetched;
   logic                 fetch;
+  logic [15:0]          send_length;
 
   assign send_header = slot_header[send_slot];
-  assign snap_valid  = sending;
-  assign snap_data   = shift[127:120];
+  assign send_valid  = sending;
 
   // Read the two packet slots of 256 words through the block RAM's output
   // register, because the bare output takes about 5 ns from the clock. A
@@ -182,16 +183,16 @@ module readback_packets
         chunk_left  <= 4'(HEADER_BYTES);
         chunk_end   <= 1'b0;
         bytes_left  <= slot_bytes[send_slot];
-        snap_last   <= 1'b0;
-        snap_length <= 16'(slot_bytes[send_slot]);
+        send_last   <= 1'b0;
+        send_length <= 16'(slot_bytes[send_slot]);
         fetch_index <= '0;
         fetch       <= 1'b1;
       end
     end else begin
-      if (snap_ready) begin
+      if (send_ready) begin
         bytes_left <= bytes_left - 1'b1;
-        snap_last  <= bytes_left == 11'd2;
-        if (snap_last) begin
+        send_last  <= bytes_left == 11'd2;
+        if (send_last) begin
           sending <= 1'b0;
         end else if (chunk_end) begin
           shift       <= {4'd0, fetched, 88'd0};
@@ -207,5 +208,21 @@ module readback_packets
       end
     end
   end
+
+  // Register the payload, because eth_tx sits across the die. Its ready,
+  // which eth_tx holds low through a frame-pipeline reset, then reaches
+  // only this slice and not the shift register or the slot flags.
+  stream_register #(.WIDTH(24)) send_slice (
+    .clk       (clk_eth),
+    .rst       (rst_eth),
+    .in_valid  (send_valid),
+    .in_data   ({send_length, shift[127:120]}),
+    .in_last   (send_last),
+    .in_ready  (send_ready),
+    .out_valid (snap_valid),
+    .out_data  ({snap_length, snap_data}),
+    .out_last  (snap_last),
+    .out_ready (snap_ready)
+  );
 
 endmodule

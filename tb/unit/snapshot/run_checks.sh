@@ -104,6 +104,7 @@ bench_faults=(
     "trigger_window|FAIL at .*: trigger flag on sample [0-9]+, expected [0-9]+ to [0-9]+"
     "stopped_write|FAIL at .*: write to 0x[0-9a-f]+ while the ring is stopped"
     "first_access|FAIL at .*: status read in the first cycle after the hold"
+    "tail_busy|FAIL at .*: packet builder not busy while a readback byte waits for the transmitter"
 )
 for entry in "${bench_faults[@]}"; do
     planted_run "bench-plant-${entry%%|*}" "${entry#*|}" "$out/bench_${entry%%|*}.log" \

@@ -56,7 +56,7 @@ module tb_snapshot;
   string plant;
   bit    plant_word, plant_contention, plant_post, plant_stop, plant_cause, plant_busy;
   bit    plant_held, plant_pps, plant_dropout, plant_rate, plant_retune, plant_unwritten;
-  bit    plant_header, plant_address, plant_window, plant_stopped, plant_first;
+  bit    plant_header, plant_address, plant_window, plant_stopped, plant_first, plant_tail;
 
   initial begin
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
@@ -78,6 +78,7 @@ module tb_snapshot;
     plant_window     = plant == "trigger_window";
     plant_stopped    = plant == "stopped_write";
     plant_first      = plant == "first_access";
+    plant_tail       = plant == "tail_busy";
   end
 
   task automatic finish_run;
@@ -645,6 +646,21 @@ module tb_snapshot;
     snap_ready <= rst_eth || $urandom_range(3) != 0;
   end
 
+  // The last bytes of a readback wait in the output slice of the packet
+  // builder after both slots are free. The readback must stay busy until
+  // they have gone, so the next readback never starts behind them.
+  logic tail_before = 1'b0;
+  int   tail_checks = 0;
+
+  always @(posedge clk_eth) begin
+    if (!rst_eth && tail_before) begin
+      check(plant_tail ? !dut.packets.busy : dut.packets.busy,
+            "packet builder not busy while a readback byte waits for the transmitter");
+      tail_checks++;
+    end
+    tail_before = !rst_eth && snap_valid && dut.packets.slot_full == '0 && !dut.packets.filling;
+  end
+
   task automatic start_readback(input int start, input int count);
     op_status_t  status;
     logic [31:0] value;
@@ -1058,6 +1074,7 @@ module tb_snapshot;
 
     case_name = "end";
     check(sram.awake, "the SRAM model never saw the controller out of reset");
+    check(tail_checks > 0, "no readback byte waited in the output slice after its slot was freed");
     $display("tb_snapshot: %0d SRAM writes, %0d reads (%0d of unwritten words), %0d packets",
              sram.write_count, sram.read_count, sram.unwritten_reads, packets_seen);
     finish_run();
