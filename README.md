@@ -156,6 +156,19 @@ Each item is open, with its cause. Work goes on with all of them.
   inserts no I/O buffer, so the clk_eth and clk_ref port nets have no
   driver and no route, and there are no pips to bound their skew from
   (`runs/ooc-eth-02-snapshot-command`, `runs/crossings-01-fabric-clock`).
+- **Ethernet paths of the unconstrained route.** A route of the image
+  without the Ethernet rectangle missed clk_eth on the echo reply
+  handshake, the command engine's bus decode and the readback packets'
+  ready. `eth_rx` and `readback_packets` now hand their payloads over
+  through register slices of their own, and the command engine compares an
+  operation's page a clock ahead of its index decode. None of this has a
+  route on the full device yet. Out of context the changed paths have
+  margin, but the units' figures move with placement on paths that did not
+  change. At 6.0 ns the command engine meets clk_eth on four of seeds 1 to
+  6 (175.84, 172.68, 166.42, 171.20, 181.29 and 164.39 MHz, against five
+  of six before), missing on the answer header loads. `eth_rx` meets on
+  four of six (175.16, 174.00, 162.47, 165.15, 174.31 and 171.32 MHz, also
+  four of six before), missing in the parser's payload end.
 - **PLL lock time.** The data sheet's maximum lock time was not found, so the
   2 ms restart is shown only for the assumed 1,000 us lock of the
   testbench's PLL model. By the specification's arithmetic it holds for a
