@@ -270,7 +270,9 @@ failing once on a corrupted expectation.
        session counter wrapped, get ``CLOSED`` and run nothing (F4).
        Sequence number 65535 is followed by 1, the session counter goes
        from 2^32 - 1 to 1, and ``RESET_CONTROL`` bits 1 and 2 each give
-       one pulse of their own
+       one pulse of their own. Eight addresses that carry the index of a
+       clk_eth register with one of bits 7, 8, 9, 10, 11, 13, 14 or 15 set
+       must go over the bus and answer ``NO_REGISTER``
    * - ``make stream-smoke``
      - ``stream_settings``, ``live_stream`` and ``grid_stream`` on a
        generated subband stream and generated scanner reads of 20 rasters:
@@ -336,7 +338,9 @@ failing once on a corrupted expectation.
        address, the pause on a clock loss and a datapath reset, readback bit
        for bit including across the ring's end and just before a clock-loss
        trigger, the register stop (U2), the dropout flag after a training
-       gap (U12), ``BUSY`` and ``DOMAIN_IN_RESET`` (R4)
+       gap (U12), ``BUSY`` and ``DOMAIN_IN_RESET`` (R4). The readback must
+       stay busy while its last bytes wait in the output slice of
+       ``readback_packets`` after both packet slots are free
    * - ``make eth-smoke``
      - the three stream payload ports taking turns after reports, a clk_dp
        stop inside a record, eight transmit pipeline resets, and the
@@ -346,7 +350,12 @@ failing once on a corrupted expectation.
        16 points of a 229-word record (F1), each transmit and receive
        pipeline reset, the PHY reset and a clk_eth reset in mid-frame with a
        transfer in the first cycle after each, and every report within 1 ms
-       with all streams and an echo flood running
+       with all streams and an echo flood running. Twelve echo replies meet
+       a transmit pipeline reset that starts 5 clocks before to 6 clocks
+       after their first offer, so the first byte waits in the slice of
+       ``eth_rx`` through every clock of the reset and is also offered in
+       the first clock after it. ``echo_ready`` must then be high while
+       ``eth_tx`` has room, and every reply must arrive whole
 
 Event stamps
 ~~~~~~~~~~~~

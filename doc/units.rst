@@ -340,6 +340,14 @@ in another clock domain crosses into it itself and answers
      - out
      - operation status and read data, valid with the strobe
 
+The command engine serves the registers of clk_eth itself
+(``RESET_CONTROL``, the device and host addresses, ``RX_OVERFLOWS``,
+``TX_FRAMES``, ``REPORTS_SENT`` and ``REQUESTS_REFUSED``) and sends every
+other address over the bus. These registers must stay below 0x0080. The
+engine compares address bits 15 to 7 with zero as the operation word leaves
+its buffer and decodes only bits 6 to 0 in the next clock, so a register of
+clk_eth placed higher would never be reached.
+
 .. list-table::
    :header-rows: 1
 
@@ -463,6 +471,20 @@ clk_eth's reset from a copy of their own (``rst_ready``, a second
 ``reset_pipe`` in ``scanner_top`` beside the unit's ``rst_eth``, equal to it
 in every cycle), so the unit-wide reset net, which spans the Ethernet side,
 stays off the sources' handshakes.
+
+Every source that sits outside ``eth_tx`` registers its payload once more
+on its own side, in a two-entry ``stream_register``. The live subband and
+the grid stream have it at the output of ``payload_reader``, the snapshot
+readback at the output of ``readback_packets`` (``send_slice``), and the
+ICMP echo reply at the output of the echo buffer's reader in ``eth_rx``
+(``reply_slice``). The ready from ``eth_tx``, which is low while either of
+its resets runs, therefore reaches only that slice. The readback's shift
+register and slot flags and the echo reader's take and stop are driven from
+flops of their own unit. Each slice is reset with its source and not by a
+frame-pipeline reset, so the bytes it holds wait through that reset and can
+be taken in the first cycle after it. A slice delays the first byte of
+a payload by one clock and changes neither the bytes nor the rate. The
+readback counts as busy (``packets_busy``) until its slice is empty.
 
 The IPv4 identification is a single counter from power-up that the framer
 takes at the start of each UDP or ICMP datagram, so consecutive datagrams
