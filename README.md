@@ -126,8 +126,12 @@ Each item is open, with its cause. Work goes on with all of them.
   met clk_dp (111.01 and 104.54 MHz), but missed clk_eth (124.15 and
   112.40 MHz) on resets and handshakes between Ethernet units that were
   then placed apart (readback packets, answer register into the command
-  engine, the report stream's slice, the echo reply). Those paths must be
-  registered before the rectangle can go. The heap placer, which spreads
+  engine, the report stream's slice, the echo reply). The echo reply and
+  the readback payload now pass register slices and the command engine's
+  page compare is registered (next item), but the answer register's
+  handshake into the command engine's fetch and the transmit reset into
+  the report stream's slice are not yet, and the rectangle stays until a
+  route without it meets clk_eth. The heap placer, which spreads
   within regions, needed its legalisation limit switched off, placed
   25 blocks at 90% or more and routed slower still. Router2 does not
   converge on this image either (`runs/release-03`,
