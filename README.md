@@ -95,17 +95,17 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | met at `fdee966`, hold aside | release run of `fdee966` (RTL of `c1fce06`): the committed seed 5 (clk_dp 107.60, clk_eth 128.11 MHz) and seed 2 (99.54, 130.16 MHz) meet every clock, seed 6 misses clk_dp (64.23 MHz) and seed 7 clk_eth (110.18 MHz), on the two paths changed since in `e12bd24` and `d913a5d` (`runs/release-05`, `runs/pnr-19-ten-seeds`); release run of `220c587` (RTL of `ca127d0`): the committed seed 4 meets every clock (clk_dp 106.89, clk_eth 127.81 MHz), but seeds 2, 3 and 7 did not converge within `PNR_LIMIT`, so no second seed meets (`runs/release-06`); the RTL of `e91c0a6` and later (framer payload register, search timer boundary) did not finish routing on any of four seeds (`runs/pnr-23-framer-timer`); `00a282a` in `runs/pnr-20-merged-paths`; hold is its own row below |
-| Every clock crossing bounded from the routed delays | met on every routed seed; three seeds of the newest release run unrouted | `fdee966` seeds 2, 5, 6 and 7: 111 of 111 each (`runs/release-05`); `220c587` seed 4: 111 of 111, its other seeds unrouted (`runs/release-06`); `7b1afe7` seeds 1, 6 and 7: 111 of 111 each (`runs/pnr-18-eight-seeds`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
-| Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,637 to 13,274 of 102,268 connections on the four seeds of `fdee966` (worst -0.425 ns) and passes every one without the skew (worst +0.175 ns, `runs/release-05`); `220c587` seed 4: 12,835 of 102,527 fail (`runs/release-06`); `94ab881` at 22 rasters, seed 1: 13,273 of 106,223 fail (`runs/pnr-21-rasters22`); earlier seeds alike (`runs/hold-02`, `runs/release-02` to `runs/release-04`) |
+| Every clock met on the full device, on the committed seed and one of three others | met at `fdee966`, hold aside; not met at `3a5c5e3` | release run of `3a5c5e3` (RTL of `31c6291`): the committed seed 1 meets every clock (clk_dp 112.89, clk_eth 128.40 MHz), but seed 7, which met every clock in the exploration (clk_dp 105.14, clk_eth 134.64 MHz), was stopped by `PNR_LIMIT` with 81 arcs queued, and seeds 2 and 10 did not converge (`runs/release-07`, `runs/pnr-24-rectangle-edge`); release run of `fdee966` (RTL of `c1fce06`): the committed seed 5 (clk_dp 107.60, clk_eth 128.11 MHz) and seed 2 (99.54, 130.16 MHz) meet every clock (`runs/release-05`); the RTL merged after `3a5c5e3` (report, start and end events out of the datapath reset, shared Gray functions, echo and readback slices, command page compare) has no route with the Ethernet rectangle; hold is its own row below |
+| Every clock crossing bounded from the routed delays | not met on `3a5c5e3` seed 1 | `3a5c5e3` seed 1: 110 of 111, bit 8 of the stream settings synchronizer is 3.481 ns from flop to flop against 3.472 ns (`runs/release-07`); `fdee966` seeds 2, 5, 6 and 7: 111 of 111 each (`runs/release-05`); `f746140` without the Ethernet rectangle, seeds 1 and 2: 111 of 111 each (`runs/pnr-24-rectangle-edge`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
+| Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 13,278 of 102,578 connections on `3a5c5e3` seed 1 (worst -0.425 ns) and passes every one without the skew (worst +0.175 ns, `runs/release-07`); every earlier routed seed alike (`runs/release-05`, `runs/release-06`, `runs/pnr-21-rasters22`, `runs/hold-02`) |
 | Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 172.6 to 177.9 MHz on six seeds against 166.7 MHz (`7813cf2`, `runs/ooc-eth-04-payload-register`; 160.6 to 178.5 MHz at `d913a5d`, three seeds below); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d` |
-| Testbench line coverage 90% | met at `220c587` | 91.2% in the release run of `220c587` and 91.1% in that of `fdee966`, 29 top-level and 4 reset scenarios (`runs/release-06`, `runs/release-05`); the RTL of `e91c0a6` and later has not been measured |
-| Netlist smoke test | met at `fdee966` | `make netlist-smoke` passed in the release runs of `220c587` and `fdee966`, with `flow/broadcast_copies.ys` (`runs/release-06`, `runs/release-05`); not run on `e91c0a6` or later; `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
-| Release from a clean checkout | every row but hold passes at `fdee966` | `make release` from a fresh clone of `fdee966`: synthesis, the CI checks (32 of 32), coverage, the netlist smoke test, the four-state run, the full-length run, the pin check, the committed seed 5 and seed 2 on every clock, the crossings of all four seeds and the packed bitstream pass; hold fails on all four seeds under the assumed skew (`runs/release-05`); `make io-budget` at `1576ee5` on its seed 5 passed 201 of 201 (`runs/release-05`); `make release` of `220c587`: every check outside the routes, seed 4 on every clock with 111 of 111 crossings and 201 of 201 I/O budget checks, and the bitstream pass, but seeds 2, 3 and 7 did not converge within `PNR_LIMIT`, so the seed rule fails, and hold fails on seed 4 (`runs/release-06`); earlier release runs in `runs/release-01` to `runs/release-04` |
-| Four-state run | met at `fdee966` | `make tb-icarus-smoke` passed in the release runs of `220c587` and `fdee966`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-06`, `runs/release-05`); not run on `e91c0a6` or later |
+| Testbench line coverage 90% | met at `3a5c5e3` | 91.2% in the release run of `3a5c5e3` (`runs/release-07`), 91.2% at `220c587` and 91.1% at `fdee966`; the RTL merged after `3a5c5e3` has not been measured |
+| Netlist smoke test | met at `3a5c5e3` | `make netlist-smoke` passed in the release runs of `3a5c5e3`, `220c587` and `fdee966` (`runs/release-07`, `runs/release-06`, `runs/release-05`); not run on the RTL merged after `3a5c5e3`; `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
+| Release from a clean checkout | fails at `3a5c5e3` (seed rule, one crossing, hold) | `make release` from a fresh clone of `3a5c5e3`: synthesis, the CI checks (32 of 32), coverage, the netlist smoke test, the four-state run, the full-length run, the pin check, the committed seed 1 on every clock, its I/O budgets (201 of 201) and the packed bitstream pass; seed 7 was stopped 81 arcs short, so no second seed meets; seed 1 has 110 of 111 crossings and fails hold under the assumed skew (`runs/release-07`); at `fdee966` every row but hold passed (`runs/release-05`); earlier release runs in `runs/release-01` to `runs/release-06` |
+| Four-state run | met at `3a5c5e3` | `make tb-icarus-smoke` passed in the release runs of `3a5c5e3`, `220c587` and `fdee966`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-07`); not run on the RTL merged after `3a5c5e3` |
 
 ## Known issues
 
@@ -270,17 +270,17 @@ Each item is open, with its cause. Work goes on with all of them.
   `4bc456d`). The image of `94ab881` at 22 rasters meets every clock on
   seed 1 of three (`runs/pnr-21-rasters22`), in 202 of 208 block RAMs,
   and the second release has no release run of its own.
-- **Release run.** The release of `fdee966` (`runs/release-05`) fails
-  only on hold, under the assumed clock-tree skew. The release of
-  `220c587` (`runs/release-06`) also fails the seed rule, because only its
-  committed seed converged. Seeds 1 to 4 of `e88c065` (framer payload
-  register and search timer boundary) were all stopped by `PNR_LIMIT`,
-  seed 1 with 3,283 arcs still queued, so that netlist has no routed
-  figure (`runs/pnr-23-framer-timer`). The earlier release
-  runs (`runs/release-01` to `runs/release-04`) each lost the committed
-  seed to a missed clock or to routing that did not converge, so the
-  seeds of a release are now taken from an exploration of the same
-  netlist in the same folder, which places and routes alike.
+- **Release run.** The release of `3a5c5e3` (`runs/release-07`) has its
+  committed seed 1 on every clock, but seed 7, which met every clock in
+  the exploration of the same netlist in the same folder, was stopped by
+  `PNR_LIMIT` 81 arcs short, because the limit counts placement and the
+  machine was busier than in the exploration. One synchronizer pair of
+  seed 1 misses its settling bound by 9 ps: `flow/pair_synchronizers.py`
+  keeps each pair within one tile, not in one tile, and the route between
+  neighbouring tiles took 2.9 ns. The release of `fdee966`
+  (`runs/release-05`) fails only on hold. The seeds of a release are taken
+  from an exploration of the same netlist in the same folder, which places
+  and routes alike.
 - **A clk_dp stop just after a dwell event.** A datapath reset in any
   clock after a dwell's first interval descriptor, its `dwell_ended`
   strobe or the accept of a report's last word by `eth_tx` now delivers
