@@ -6,7 +6,8 @@ seeds 1 to 10 side by side with ``make pnr-seed-n`` and ``PNR_LIMIT`` at
 9,000 s, in the folder that the release of ``3a5c5e3`` later used. Seeds 1
 and 7 converged and meet every clock. The other seeds were far behind
 after 75 minutes of routing and were stopped to make room, except seed 2,
-which ran on.
+which ran on until the release of ``3a5c5e3`` took its place in the same
+folder.
 
 .. list-table::
    :header-rows: 1
