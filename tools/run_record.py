@@ -23,6 +23,8 @@ OTHER = (128, 128, 128)
 EMPTY = (250, 250, 250)
 SCALE = 4
 BLOCK = 6
+# logic tiles of the device, eight logic sites each
+TILEGRID = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/tilegrid.json"
 
 
 def unit_colour(name):
@@ -45,7 +47,24 @@ def write_png(path, width, height, pixels):
                            + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def placement(routed, picture):
+def logic_tiles(tilegrid):
+    """(x, y) of every logic tile, in nextpnr's coordinates (column, row)"""
+    try:
+        with open(tilegrid) as handle:
+            names = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"run record: cannot read the tile grid {tilegrid}: {error}")
+    tiles = set()
+    for name in names:
+        match = re.match(r"R(\d+)C(\d+):PLC2$", name)
+        if match:
+            tiles.add((int(match.group(2)), int(match.group(1))))
+    if not tiles:
+        sys.exit(f"run record: no logic tile in {tilegrid}")
+    return tiles
+
+
+def placement(routed, picture, tilegrid):
     print(f"run record: reading {routed}")
     with open(routed) as handle:
         design = json.load(handle)
@@ -87,16 +106,28 @@ def placement(routed, picture):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colour
     write_png(picture, width * SCALE, height * SCALE, pixels)
     print(f"run record: wrote {picture} ({width} x {height} tiles)")
-    return counts, rams, occupancy_lines(blocks, width, height)
+    return counts, rams, occupancy_lines(blocks, logic_tiles(tilegrid), width, height)
 
 
-def occupancy_lines(blocks, width, height):
-    sites = BLOCK * BLOCK * 8
-    lines = [f"Logic sites used per {BLOCK} by {BLOCK} tile block, percent (columns X0, X{BLOCK}, ...)"]
+def occupancy_lines(blocks, logic, width, height):
+    """Used logic sites of each block against the logic sites it has. Block
+    RAM, multiplier and I/O rows hold none, so a block that spans one has
+    fewer than eight per tile."""
+    sites = {}
+    for x, y in logic:
+        sites[(x // BLOCK, y // BLOCK)] = sites.get((x // BLOCK, y // BLOCK), 0) + 8
+    stray = sorted(block for block in blocks if block not in sites)
+    if stray:
+        sys.exit(f"run record: logic cells placed in blocks without logic tiles: {stray[:3]}")
+    lines = [f"Logic sites used per {BLOCK} by {BLOCK} tile block, percent of its logic sites "
+             f"(columns X0, X{BLOCK}, ...; '   -' holds none)"]
     for row in range((height + BLOCK - 1) // BLOCK):
-        cells = [blocks.get((column, row), 0) * 100 // sites for column in range((width + BLOCK - 1) // BLOCK)]
-        lines.append(f"  Y{row * BLOCK:<3d}" + "".join(f"{value:4d}" for value in cells))
-    full = sum(1 for count in blocks.values() if count >= 0.9 * sites)
+        cells = []
+        for column in range((width + BLOCK - 1) // BLOCK):
+            available = sites.get((column, row), 0)
+            cells.append(f"{blocks.get((column, row), 0) * 100 // available:4d}" if available else "   -")
+        lines.append(f"  Y{row * BLOCK:<3d}" + "".join(cells))
+    full = sum(1 for block, count in blocks.items() if count >= 0.9 * sites[block])
     lines.append(f"  blocks at 90% or more: {full}")
     return lines
 
@@ -160,13 +191,14 @@ def main():
     parser.add_argument("--routed")
     parser.add_argument("--out", required=True, help="run folder under runs/")
     parser.add_argument("--lines", type=int, default=16)
+    parser.add_argument("--tilegrid", default=TILEGRID, help="the device's tile grid in the Trellis database")
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     lines = excerpt(args.log, args.lines)
     if args.routed:
-        counts, rams, occupancy = placement(args.routed, out / "placement.png")
+        counts, rams, occupancy = placement(args.routed, out / "placement.png", args.tilegrid)
         lines += ["Placed cells per unit"] + [f"  {unit:14s} {count}" for unit, count in sorted(counts.items())]
         lines += [""] + ram_lines(rams) + [""] + occupancy
     (out / "excerpt.txt").write_text("\n".join(lines) + "\n")

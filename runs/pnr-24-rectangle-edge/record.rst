@@ -49,7 +49,10 @@ more, all along the rectangle's north edge (row Y48, 92 to 100%) and its
 west edge (rows Y60 and Y84). Seed 4 of ``ca127d0`` shows the same band
 along the west edge (X60 to X71, rows Y60 to Y89, 86 to 100%), beside
 3 to 9% in the rectangle's first column of blocks, and the routed wires of
-that seed are densest in the same blocks.
+that seed are densest in the same blocks. (These figures divide by eight
+logic sites for every tile of a block. A block that spans a block RAM row
+or the I/O ring has fewer, so it read low here, by up to a sixth; the tool
+now counts the logic tiles of each block from the device's tile grid.)
 
 The static placer spreads every cell without regard to regions, and
 applies the regions only in strict legalisation (see the floorplan
