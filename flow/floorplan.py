@@ -11,24 +11,30 @@ logic = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 rectangles = {
     "ethernet_sync": (98, 70, 111, 79),
     "timebase": (12, 36, 27, 51),
-    "ethernet": (76, 56, 124, 93),
 }
-units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "ethernet.": "ethernet", "receive.": "ethernet",
-         "command_register.": "ethernet", "answer_register.": "ethernet",
-         "commands.": "ethernet", "live.": "ethernet", "grids.": "ethernet", "snap.packets": "ethernet",
-         "snap.readback_fifo": "ethernet", "dwells.output_side": "ethernet", "reset_rx.": "ethernet_sync",
-         "pipe_eth_ready.": "ethernet"}
+units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "reset_rx.": "ethernet_sync"}
+
+# The Ethernet side has no rectangle of its own. The static placer spread
+# other cells into one, legalisation then moved them to the nearest sites
+# outside, and the band of full tiles along its edge took the router two
+# hours. Only its synchronizer flops are held, beside the RGMII pins.
+ethernet_side = ("ethernet.", "receive.", "command_register.", "answer_register.", "commands.", "live.", "grids.",
+                 "snap.packets", "snap.readback_fifo", "dwells.output_side", "pipe_eth_ready.")
+
+# The grid tiles' block RAM groups leave the rows at the lower right to the
+# Ethernet side's and the channelizer's block RAMs.
+ram_reserve = (76, 56, 124, 93)
 synchronizer = re.compile(r"\.(meta|settle)(_TRELLIS_FF_Q(_\d+)?)?$")
 
 # Largest share of the sites of one region that its cells may need, and of
 # its tiles that its flip-flops may need. Strict legalisation did not finish
-# on five of eight seeds with the Ethernet side at 74% of its tiles.
+# on five of eight seeds with a region's flip-flops at 74% of its tiles.
 fill_limit = 0.85
 tile_limit = 0.70
 
 # Each grid tile keeps its seven block RAMs on seven neighbouring sites of
 # one block RAM row, taken left to right and row by row, and skipping the
-# sites inside the Ethernet rectangle. Spread over a whole row, a tile's
+# sites of ram_reserve. Spread over a whole row, a tile's
 # read-modify-write paths crossed the die. The tile's block RAMs are bound
 # to their sites here, in name order, because the static placer legalises
 # block RAMs only once their overlap falls below 15%, and with 186 of 208
@@ -38,9 +44,9 @@ tile_ram = re.compile(r"^grid\.g_raster\[(\d+)\]\.")
 tile_rams = 7
 
 
-# The snapshot's clk_sram flops stay with the SRAM ring even where their
-# unit is claimed for the Ethernet region. The readback FIFO's write side
-# there stretched the ring's busy logic across the die at clk_sram.
+# The snapshot's clk_sram synchronizers stay with the SRAM ring, although
+# their names are of the Ethernet side. Held at the RGMII pins, they would
+# stretch the ring's busy logic across the die at clk_sram.
 foreign_clock = re.compile(r"clk_sram")
 
 
@@ -56,11 +62,10 @@ def claimed_region(name, kind):
         return None
     for prefix, region in units.items():
         if name.startswith(prefix):
-            if region == "ethernet" and kind == "TRELLIS_FF" and foreign_clock.search(clocks.get(name, "")):
-                return "outside"
-            if region == "ethernet" and kind == "TRELLIS_FF" and synchronizer.search(name):
-                return "ethernet_sync"
             return region
+    if name.startswith(ethernet_side) and kind == "TRELLIS_FF" and synchronizer.search(name):
+        if not foreign_clock.search(clocks.get(name, "")):
+            return "ethernet_sync"
     return None
 
 
@@ -155,7 +160,7 @@ ram_sites = defaultdict(list)
 for bel in ctx.getBels():
     if str(ctx.getBelType(bel)) == "DP16KD":
         location = ctx.getBelLocation(bel)
-        x0, y0, x1, y1 = rectangles["ethernet"]
+        x0, y0, x1, y1 = ram_reserve
         if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
             ram_sites[location.y].append((location.x, location.z))
 ram_groups = []
