@@ -17,9 +17,12 @@ units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "reset_rx
 # The Ethernet side has no rectangle of its own. The static placer spread
 # other cells into one, legalisation then moved them to the nearest sites
 # outside, and the band of full tiles along its edge took the router two
-# hours. Only its synchronizer flops are held, beside the RGMII pins.
-ethernet_side = ("ethernet.", "receive.", "command_register.", "answer_register.", "commands.", "live.", "grids.",
-                 "snap.packets", "snap.readback_fifo", "dwells.output_side", "pipe_eth_ready.")
+# hours. Only the synchronizers between the RGMII receive clock and clk_eth
+# are held, beside the receive pins. The other crossings of the Ethernet
+# side meet their logic wherever the placer puts it: held at the pins, the
+# readback FIFO's write pointer crossed the die to its reader (0.020 ns
+# short of clk_eth on seed 2 of f746140).
+receive_side = ("receive.",)
 
 # The grid tiles' block RAM groups leave the rows at the lower right to the
 # Ethernet side's and the channelizer's block RAMs.
@@ -44,12 +47,6 @@ tile_ram = re.compile(r"^grid\.g_raster\[(\d+)\]\.")
 tile_rams = 7
 
 
-# The snapshot's clk_sram synchronizers stay with the SRAM ring, although
-# their names are of the Ethernet side. Held at the RGMII pins, they would
-# stretch the ring's busy logic across the die at clk_sram.
-foreign_clock = re.compile(r"clk_sram")
-
-
 # The retune pulse's output gate is named after its synchronizer but
 # feeds the snapshot's retune flag. Claimed for the timebase, it pulled
 # that flag into the timebase region, and the snapshot's write strobe then
@@ -63,9 +60,8 @@ def claimed_region(name, kind):
     for prefix, region in units.items():
         if name.startswith(prefix):
             return region
-    if name.startswith(ethernet_side) and kind == "TRELLIS_FF" and synchronizer.search(name):
-        if not foreign_clock.search(clocks.get(name, "")):
-            return "ethernet_sync"
+    if name.startswith(receive_side) and kind == "TRELLIS_FF" and synchronizer.search(name):
+        return "ethernet_sync"
     return None
 
 
@@ -89,14 +85,9 @@ def join(first, second):
 
 
 kinds = {}
-clocks = {}
 for name, cell in ctx.cells:
     parent[name] = name
     kinds[name] = str(cell.type)
-    if kinds[name] == "TRELLIS_FF":
-        for port_name, info in cell.ports:
-            if str(port_name) == "CLK" and info.net is not None:
-                clocks[name] = str(info.net.name)
 
 # join cells tied by dedicated slice wiring (LUT to its flip-flop, carry
 # chain, wide-function multiplexers)

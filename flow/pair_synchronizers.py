@@ -4,14 +4,17 @@
 # flop of a synchronizer near the second: wirelength alone places it
 # between the source in the other clock domain and the second flop, and a
 # pair can end up far enough apart to eat the settling time that the
-# crossing check allows (a third of the destination period). This step
-# moves each earlier stage onto a free flip-flop site in or near the tile
-# of the stage after it, or else moves both stages into one tile near the
-# later one, and leaves every other cell where the placer put it. The
-# crossing path into the first flop gets longer, and the paths out of a
-# moved later stage by a few tiles; the crossing check and the timing
-# report bound both from the route. A pair left apart is listed here and
-# judged by the crossing check.
+# crossing check allows (a third of the destination period). Two flops in
+# neighbouring tiles are not enough: in a congested part of the die one
+# such pair took 3.481 ns with the assumed clock skew, against 3.472 ns
+# (seed 1 of runs/release-07). This step moves each earlier stage onto a
+# free flip-flop site in the tile of the stage after it, or else moves both
+# stages into one tile near the later one, and only where neither fits
+# onto a site near the later stage; every other cell stays where the placer
+# put it. The crossing path into the first flop gets longer, and the paths
+# out of a moved later stage by a few tiles; the crossing check and the
+# timing report bound both from the route. A pair left apart is listed here
+# and judged by the crossing check.
 #
 # Synchronizer stages are the registers `meta` and `settle` of sync_bits
 # and `chain` of reset_sync, which has an asynchronous set (reset_pipe's
@@ -133,19 +136,16 @@ def free_sites(tile, skip):
 # All the flip-flops of a tile share its clock and set/reset signals, so a
 # free site is of use only in a tile of the same control set, and in a
 # dense part of the die the nearest such site may be an empty tile. The
-# earlier stage goes beside the later one if a tile near it has room;
-# otherwise both go to the nearest tile that takes the two of them, unless
-# the later stage is itself paired with a stage after it.
-def pair(earlier, later):
+# earlier stage goes into the later one's tile if it has room. Otherwise
+# both go to the nearest tile within `furthest` tiles that takes the two of
+# them, unless the later stage is itself paired with a stage after it;
+# failing that, the earlier stage goes onto the nearest free site within
+# `furthest` tiles, and failing that too, both go to a tile within
+# `furthest_pair` tiles. A moved later stage lengthens its timed paths, so
+# it moves only as far as it must.
+def move_both(earlier, later, reaches):
     target = location(later)
-    for reach in range(furthest + 1):
-        for tile in ring(target, reach):
-            for bel in free_sites(tile, ctx.cells[earlier].bel):
-                if try_site(earlier, bel) is not None:
-                    return "beside"
-    if later in successor:
-        return None
-    for reach in range(furthest_pair + 1):
+    for reach in reaches:
         for tile in ring(target, reach):
             sites = free_sites(tile, None)
             if len(sites) < 2:
@@ -161,6 +161,26 @@ def pair(earlier, later):
     return None
 
 
+def pair(earlier, later):
+    target = location(later)
+    for bel in free_sites(target, ctx.cells[earlier].bel):
+        if try_site(earlier, bel) is not None:
+            return "beside"
+    free_later = later not in successor
+    if free_later:
+        reach = move_both(earlier, later, range(furthest + 1))
+        if reach is not None:
+            return reach
+    for reach in range(1, furthest + 1):
+        for tile in ring(target, reach):
+            for bel in free_sites(tile, ctx.cells[earlier].bel):
+                if try_site(earlier, bel) is not None:
+                    return "near"
+    if free_later:
+        return move_both(earlier, later, range(furthest + 1, furthest_pair + 1))
+    return None
+
+
 moved = Counter()
 kept = 0
 missed = []
@@ -171,19 +191,20 @@ for earlier in sorted(successor, key=lambda name: (depth(name), name)):
     later = successor[earlier]
     ex, ey = location(earlier)
     lx, ly = location(later)
-    if max(abs(ex - lx), abs(ey - ly)) <= 1:
+    if (ex, ey) == (lx, ly):
         kept += 1
         continue
     how = pair(earlier, later)
     if how is None:
         missed.append("%s (%d tiles from %s)" % (earlier, abs(ex - lx) + abs(ey - ly), later))
-    elif how == "beside":
-        moved["beside"] += 1
+    elif how in ("beside", "near"):
+        moved[how] += 1
     else:
         moved["both"] += 1
         shifted.append("%s and %s to a tile %d from the later one's place" % (earlier, later, how))
-print("pair_synchronizers: %d synchronizer stage pairs, %d already together, %d moved beside the later stage, "
-      "%d moved together, %d left apart" % (len(successor), kept, moved["beside"], moved["both"], len(missed)))
+print("pair_synchronizers: %d synchronizer stage pairs, %d already in one tile, %d moved into the later stage's tile, "
+      "%d moved together, %d moved near the later stage, %d left apart"
+      % (len(successor), kept, moved["beside"], moved["both"], moved["near"], len(missed)))
 for line in shifted:
     print("pair_synchronizers: moved together: %s" % line)
 for line in unpaired:
