@@ -192,17 +192,38 @@ module eth_tx #(
     .records_dropped (records_dropped)
   );
 
-  // Register the payload ahead of the framer, which keeps the framer's ready
-  // out of the buffer's fetch. The length is held for the whole record.
-  stream_slice report_slice (
+  // Register the payload twice ahead of the framer, which keeps the
+  // framer's ready out of the buffer's fetch. The first register can sit
+  // beside the buffer's block RAM and the second beside the framer, and only
+  // a registered ready crosses between them. Each byte carries the record's
+  // length, because the four entries can hold the end of one record while
+  // the buffer loads the length of the next.
+  logic        staged_valid, staged_last, staged_ready;
+  logic [7:0]  staged_data;
+  logic [15:0] staged_length, report_length;
+
+  stream_register #(.WIDTH(24)) report_slice (
     .clk       (clk_eth),
     .rst       (rst_report),
     .in_valid  (payload_valid),
-    .in_data   (payload_data),
+    .in_data   ({payload_length, payload_data}),
     .in_last   (payload_last),
     .in_ready  (payload_ready),
+    .out_valid (staged_valid),
+    .out_data  ({staged_length, staged_data}),
+    .out_last  (staged_last),
+    .out_ready (staged_ready)
+  );
+
+  stream_register #(.WIDTH(24)) report_stage (
+    .clk       (clk_eth),
+    .rst       (rst_report),
+    .in_valid  (staged_valid),
+    .in_data   ({staged_length, staged_data}),
+    .in_last   (staged_last),
+    .in_ready  (staged_ready),
     .out_valid (report_valid),
-    .out_data  (report_data),
+    .out_data  ({report_length, report_data}),
     .out_last  (report_last),
     .out_ready (report_ready)
   );
@@ -515,7 +536,7 @@ module eth_tx #(
   assign source_payload[ARP]     = '0;
   assign source_payload[ANSWERS] = {answer_in_last, answer_out_length, answer_in_data};
   assign source_payload[STATUS]  = {status_payload_last, status_out_length, status_payload_data};
-  assign source_payload[REPORTS] = {report_last, payload_length, report_data};
+  assign source_payload[REPORTS] = {report_last, report_length, report_data};
 
   assign report_ready         = source_ready[REPORTS];
   assign status_payload_ready = source_ready[STATUS];

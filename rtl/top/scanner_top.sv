@@ -998,9 +998,14 @@ module scanner_top
     .slave_answer_data     (slave_answer_data)
   );
 
-  // Register the answer bytes, so the answer buffer's ready, which follows
-  // the transmit resets, does not reach the engine's shift register. The
+  // Register the answer bytes twice, so the answer buffer's ready, which
+  // follows the transmit resets, does not reach the engine's shift register.
+  // The first register can sit beside the engine and the second beside the
+  // answer buffer, and only a registered ready crosses between them. The
   // engine holds the answer's addresses and length until it is sent.
+  logic       staged_answer_valid, staged_answer_last, staged_answer_ready;
+  logic [7:0] staged_answer_data;
+
   stream_register #(.WIDTH(8)) answer_register (
     .clk       (clk_eth),
     .rst       (rst_eth_ethernet),
@@ -1008,6 +1013,19 @@ module scanner_top
     .in_data   (engine_answer_data),
     .in_last   (engine_answer_last),
     .in_ready  (engine_answer_ready),
+    .out_valid (staged_answer_valid),
+    .out_data  (staged_answer_data),
+    .out_last  (staged_answer_last),
+    .out_ready (staged_answer_ready)
+  );
+
+  stream_register #(.WIDTH(8)) answer_stage (
+    .clk       (clk_eth),
+    .rst       (rst_eth_ethernet),
+    .in_valid  (staged_answer_valid),
+    .in_data   (staged_answer_data),
+    .in_last   (staged_answer_last),
+    .in_ready  (staged_answer_ready),
     .out_valid (answer_valid),
     .out_data  (answer_data),
     .out_last  (answer_last),
