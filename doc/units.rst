@@ -117,6 +117,15 @@ count must survive datapath resets.
 word has been written. A datapath reset in the middle of a record drops the
 partial record.
 
+The buffer's bytes reach the frame arbiter through two two-entry register
+slices in series (``report_slice`` and ``report_stage``), each carrying the
+record's length with every byte. The first can sit beside the buffer's
+block RAM and the second beside the framer, so the framer's ready, which
+follows the transmit resets, reaches only the second slice, and only that
+slice's registered ready crosses to the first. Four entries can hold the
+end of one record while the buffer loads the length of the next, so the
+length travels with the bytes.
+
 Grid tiles
 ----------
 
@@ -283,10 +292,12 @@ Answers
 held ``answer_length``, ``answer_mac``, ``answer_ip`` and ``answer_port``.
 ``eth_tx`` frames it from the device command port and pulses
 ``answer_sent`` when its last byte has left the port. Register-requested
-resets wait for that pulse. The answer bytes pass a register slice
-(``answer_register``, reset by clk_eth's reset only), so the answer
-buffer's ready, which follows the transmit resets, does not reach the
-engine. The held fields go direct, because the engine holds them until
+resets wait for that pulse. The answer bytes pass two register slices in
+series (``answer_register`` and ``answer_stage``, reset by clk_eth's reset
+only), so the answer buffer's ready, which follows the transmit resets,
+reaches only the second slice. The first can sit beside the engine and the
+second beside the answer buffer, with only a registered ready between
+them. The held fields go direct, because the engine holds them until
 ``answer_sent``.
 
 Status payloads
