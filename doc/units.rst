@@ -497,6 +497,13 @@ be taken in the first cycle after it. A slice delays the first byte of
 a payload by one clock and changes neither the bytes nor the rate. The
 readback counts as busy (``packets_busy``) until its slice is empty.
 
+``readback_packets`` fills its two packet slots from the readback FIFO and
+sends them from the slot RAM. Its fill side and its send side keep slot
+flags of their own and learn of each other's commit and free through one
+register each, so the send side can sit beside the slot RAM and ``eth_tx``
+and the fill side beside the FIFO. A committed slot is offered for sending
+one clock later, and a sent slot is free for filling one clock later.
+
 The IPv4 identification is a single counter from power-up that the framer
 takes at the start of each UDP or ICMP datagram, so consecutive datagrams
 on the wire carry consecutive values. ARP replies take none, and a

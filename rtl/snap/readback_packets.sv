@@ -92,47 +92,78 @@ module readback_packets
     store_word    <= entry[WORD_BITS-1:0];
   end
 
-  // commit and free the slots
+  // Commit and free the slots. Slots are filled and sent in turn. The fill
+  // side and the send side keep flags of their own, and each learns of the
+  // other's commit or free through one register, so the send side can sit
+  // beside the slot RAM and eth_tx and the fill side beside the readback
+  // FIFO, with only those two registers between them. slot_full, the fill
+  // side's flags, is set from the commit until the clock after the free,
+  // so it covers the send side's.
   logic       send_valid, send_ready, send_last;
-  logic       send_done, fill_slot_next, send_slot_next;
-  logic [1:0] slot_full_next;
+  logic       send_done, committed, freed, commit_slot, free_slot;
+  logic [1:0] sendable;
 
   assign fill_done = fill_store && fill_one;
   assign send_done = send_valid && send_ready && send_last;
 
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      committed <= 1'b0;
+      freed     <= 1'b0;
+    end else begin
+      committed <= fill_done;
+      freed     <= send_done;
+    end
+  end
+
+  // Each side keeps its flag of the slot that it uses next in a register
+  // of its own, so no slot select sits in front of the FIFO read or the
+  // shift load.
+  logic [1:0] slot_full_next, sendable_next;
+  logic       fill_slot_next, send_slot_next;
+
   always_comb begin
     slot_full_next = slot_full;
     fill_slot_next = fill_slot;
-    send_slot_next = send_slot;
     if (fill_done) begin
       slot_full_next[fill_slot] = 1'b1;
       fill_slot_next            = !fill_slot;
     end
+    if (freed) slot_full_next[free_slot] = 1'b0;
+
+    sendable_next  = sendable;
+    send_slot_next = send_slot;
+    if (committed) sendable_next[commit_slot] = 1'b1;
     if (send_done) begin
-      slot_full_next[send_slot] = 1'b0;
-      send_slot_next            = !send_slot;
+      sendable_next[send_slot] = 1'b0;
+      send_slot_next           = !send_slot;
     end
   end
 
-  // Keep the full flags of the fill and send slots in registers of their
-  // own, so no slot select sits in front of the FIFO read or the shift load.
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
-      slot_full <= '0;
-      fill_slot <= 1'b0;
-      send_slot <= 1'b0;
-      fill_full <= 1'b0;
-      send_full <= 1'b0;
+      slot_full   <= '0;
+      fill_slot   <= 1'b0;
+      free_slot   <= 1'b0;
+      fill_full   <= 1'b0;
+      sendable    <= '0;
+      send_slot   <= 1'b0;
+      commit_slot <= 1'b0;
+      send_full   <= 1'b0;
     end else begin
       slot_full <= slot_full_next;
       fill_slot <= fill_slot_next;
-      send_slot <= send_slot_next;
       fill_full <= slot_full_next[fill_slot_next];
-      send_full <= slot_full_next[send_slot_next];
+      if (freed) free_slot <= !free_slot;
+
+      sendable  <= sendable_next;
+      send_slot <= send_slot_next;
+      send_full <= sendable_next[send_slot_next];
+      if (committed) commit_slot <= !commit_slot;
     end
   end
 
-  // The OR of two registers holds steady while a slot changes from being
+  // The fill side's flags hold steady while a slot changes from being
   // filled to being full, so busy never drops between them.
   always_ff @(posedge clk_eth) begin
     if (rst_eth) busy <= 1'b0;
