@@ -2,22 +2,24 @@ Floorplan
 =========
 
 nextpnr runs ``flow/floorplan.py`` before placement, because ``make pnr``
-passes it with ``--pre-place``. The script places the Ethernet side beside
-its pins, holds the timebase and the Ethernet synchronizer flops in small
+passes it with ``--pre-place``. The script holds the timebase and the
+synchronizer flops between the RGMII receive clock and clk_eth in small
 regions, puts every other logic cell in a region of its own that covers
-the rest of the die, and gives the seven block RAMs of each grid tile
-seven neighbouring sites of one block RAM row. The regions split the logic sites between
-them, so no two regions share a site. Coordinates are nextpnr tiles, with
-X growing to the right and Y growing downwards. The Ethernet region
-therefore lies at the lower right of the die, next to bank 3 (RGMII, MDIO,
-PHY control and the 25 MHz reference) and PLL B (``X124/Y94``).
+the rest of the die, and gives the seven block RAMs of each grid tile seven
+neighbouring sites of one block RAM row. The regions split the logic sites
+between them, so no two regions share a site. Coordinates are nextpnr
+tiles, with X growing to the right and Y growing downwards. The receive
+synchronizers therefore lie at the lower right of the die, next to bank 3
+(RGMII, MDIO, PHY control and the 25 MHz reference) and PLL B
+(``X124/Y94``). The Ethernet side has no region of its own (see The
+Ethernet rectangle, removed).
 
 Regions
 -------
 
 Each rectangle includes its edge tiles, and a site inside two rectangles
 belongs to the inner one. The fill counts logic cells (``TRELLIS_COMB``)
-against the logic sites of the region for the netlist of ``00a282a``. The
+against the logic sites of the region for the netlist of ``9b4aea1``. The
 tile fill is explained under Fill check.
 
 .. list-table::
@@ -31,60 +33,65 @@ tile fill is explained under Fill check.
      - Purpose
    * - ethernet_sync
      - X98 to X111, Y70 to Y79
-     - flip-flops of the Ethernet side whose names end in ``meta`` or
+     - flip-flops of eth_rx (``receive.``) whose names end in ``meta`` or
        ``settle``, and the clk_rx reset synchronizer (``reset_rx.``), whose
        first two flops were 2.71 ns apart on ``d855e92`` seed 1
-     - 124 of 1,008 flip-flops (12%)
-     - 20 of 126 (16%)
-     - both flops of each synchronizer within 14 by 10 tiles
+     - 59 of 1,008 flip-flops (6%)
+     - 10 of 126 (8%)
+     - the crossings between clk_rx and clk_eth beside the RGMII receive
+       pins
    * - timebase
      - X12 to X27, Y36 to Y51
      - names beginning ``pps_timebase.``, and the snapshot's retune
        toggle synchronizer (``snap.retune_sync.``), whose two flops the
        placer otherwise pulled apart. Its output gate claims no region,
        so it stays with the snapshot's retune flag that it feeds
-     - 950 of 1,920 (49%)
-     - 45 of 240 (19%)
+     - 1,002 of 1,920 (52%)
+     - 49 of 240 (20%)
      - the flops of each clk_ref to clk_dp handover synchronizer together,
        beside the channelizer's input
-   * - ethernet
-     - X76 to X124, Y56 to Y93, less ethernet_sync
-     - names beginning ``ethernet.``, ``receive.`` or ``commands.``
-       (eth_tx, eth_rx and the command engine), the command engine's two
-       stream registers (``command_register.``, ``answer_register.``), the
-       live and grid stream
-       units whole (``live.``, ``grids.``), the snapshot's readback
-       packets with their dual-clock FIFO (``snap.packets``,
-       ``snap.readback_fifo``) and the dwell status packets
-       (``dwells.output_side``), whose write sides then sit there as well,
-       except for the snapshot's clk_sram flops
-     - 8,525 of 12,712 (67%)
-     - 1,065 of 1,589 (67%)
-     - short clk_eth and clk_rx paths to the RGMII pins and PLL B
    * - outside
      - every other logic site
      - every other logic cell
-     - 51,277 of 68,000 (75%)
-     - 5,585 of 8,500 (66%)
-     - the other units, kept out of the three regions above
+     - 59,876 of 80,712 (74%)
+     - 6,680 of 10,089 (66%)
+     - the other units, kept out of the two regions above
 
-The synchronizer rectangle lies inside the Ethernet rectangle, and its
-tiles are closed to the rest of the Ethernet side. Multipliers, I/O cells,
-PLLs and clock buffers are never constrained.
+Multipliers, I/O cells, PLLs and clock buffers are never constrained.
 
-The Ethernet rectangle costs routing time. The static placer spreads
-every cell without regard to regions, so the cells of other units that it
-spreads into the rectangle are moved in legalisation to the nearest free
-sites outside, and a band of tiles along the rectangle's north and west
-edges fills to 90 to 100% of its logic sites while the rectangle's own
-tiles beside that edge stay nearly empty. ``make pnr`` routes such a
-placement in 1.5 to 2 hours on about one seed in four and does not
-converge on the others. Without the rectangle, seed 1 of ``31c6291``
-placed with no such band and routed in 20 minutes, but missed clk_eth on
-paths between Ethernet units that were then placed apart
+The Ethernet rectangle, removed
+-------------------------------
+
+Earlier floorplans held the whole Ethernet side (eth_tx, eth_rx, the
+command engine and its stream registers, the live and grid stream units,
+the snapshot's readback packets and the dwell status packets) in a
+rectangle from X76 to X124 and Y56 to Y93, for short clk_eth and clk_rx
+paths to the RGMII pins and PLL B. The rectangle cost routing time. The
+static placer spreads every cell without regard to regions, so the cells
+of other units that it spreads into the rectangle are moved in
+legalisation to the nearest free sites outside, and a band of tiles along
+the rectangle's north and west edges filled to 90 to 100% of its logic
+sites while the rectangle's own tiles beside that edge stayed nearly
+empty. ``make pnr`` routed such a placement in 1.5 to 2 hours on about one
+seed in four and did not converge on the others
 (``runs/pnr-24-rectangle-edge``). Starting the rectangle at row Y60
 instead of Y56 raised the Ethernet side to 74% of its tiles, and strict
 legalisation then did not finish on five of eight seeds (see Fill check).
+The heap placer, which spreads cells within their regions, placed 25
+blocks of 6 by 6 tiles at 90% or more and routed slower still.
+
+Without the rectangle the Ethernet units are placed wherever their paths
+pull them. The routes of ``f746140`` converged in 29 and 50 minutes, but
+missed clk_eth on handshakes between Ethernet units that were then placed
+apart: the report stream's slice beside the report buffer, the answer
+register beside the answer buffer, the readback payload, the echo reply
+and the command engine's page compare. The report and answer streams now
+pass two register stages, so that one can sit at each end, the readback
+payload and the echo reply a register slice of their own, and the page
+compare is registered. The
+synchronizers of the Ethernet side's other crossings (clk_dp and clk_sram
+to clk_eth) are no longer held at the RGMII pins either: held there, the
+readback FIFO's write pointer crossed 50 tiles to its reader.
 
 Block RAM groups
 ----------------
@@ -94,15 +101,16 @@ Without a constraint the placer spread the seven block RAMs of one grid
 tile along a whole row, and the tile's logic followed them, so the
 accumulator and ranker paths of one tile crossed the die. The script
 therefore cuts the rows into groups of seven neighbouring sites, left to
-right and row by row, skipping the sites inside the Ethernet rectangle,
-and gives tile ``k`` (cells named ``grid.g_raster[k].``) group ``k``. That
+right and row by row, skipping the sites of ``ram_reserve`` (X76 to X124,
+Y56 to Y93, the lower right of the die), and gives tile ``k`` (cells named ``grid.g_raster[k].``) group ``k``. That
 gives seven groups each in Y22 and Y46 and four each in Y70 and Y82, 22 in
 all, so the second release's 22 tiles fit as well. Every other block RAM,
 the Ethernet side's among them, may use any site outside the groups: 68
-sites for 45 block RAMs at 20 rasters and 54 for 47 at 22. Because only 28
-of those sites (14 at 22 rasters) lie outside the Ethernet rectangle,
-some channelizer and sample-buffer RAMs must sit in its rows at the lower
-right. A tile's logic is not constrained; it follows its block RAMs.
+sites for 46 block RAMs at 20 rasters, and 54 sites at 22. The reserved
+sites at the lower right keep room for the Ethernet side's block RAMs near
+the RGMII pins; only 28 of the 68 sites (14 at 22 rasters) lie outside
+``ram_reserve``, so some channelizer and sample-buffer RAMs sit there as
+well. A tile's logic is not constrained; it follows its block RAMs.
 
 The script binds each tile's block RAMs to the sites of its group before
 placement, in name order, so the placer treats them as fixed. The static
@@ -129,25 +137,17 @@ from the packed netlist and gives each cluster exactly one region:
 2. otherwise the region claimed by its other cells,
 3. otherwise outside.
 
-A flip-flop on clk_sram never claims the Ethernet region, even where its
-name does, and claims outside instead. The readback FIFO's write side and
-its pointer synchronizer then sit with the SRAM ring: in the Ethernet region
-they stretched the ring's busy logic across the die, and the worst clk_sram
-path of ``runs/pnr-09-history-outreg`` (14.55 of 15.625 ns) ran through
-them.
-
 Where two regions still compete, the one listed first in ``rectangles``
 wins. Every cell of the cluster is then constrained to that region,
 including cells that carry no unit name, such as the feed-in cells of a
 carry chain.
 
-In this netlist 34 clusters are claimed by both the timebase and the
-Ethernet region. The command engine's write of the seconds register drives
-the timebase's seconds flops (``pps_timebase.reference.seconds``,
-``handover_seconds``) through LUTs and a carry chain that are named after
-``commands.registers.seconds_write``. These clusters are placed in the
-timebase region. Of the other clusters named in two regions, 32 are kept in
-the Ethernet region, one in its synchronizer rectangle and twelve outside.
+In this netlist no cluster is claimed by two regions. The command
+engine's write of the seconds register drives the timebase's seconds flops
+(``pps_timebase.reference.seconds``, ``handover_seconds``) through LUTs and
+a carry chain that are named after ``commands.registers.seconds_write``;
+these clusters are placed in the timebase region, because only the
+timebase's flip-flops claim them.
 
 Why the regions must not overlap
 --------------------------------
@@ -179,7 +179,7 @@ Fill check
 The script prints one line per region and site type at the start of the
 run, for example::
 
-   floorplan: region ethernet      TRELLIS_COMB   8590 of  12712 ( 68%)
+   floorplan: region outside       TRELLIS_COMB  59876 of  80712 ( 74%)
 
 All flip-flops of one tile share a clock and a set/reset net, so a region
 also needs whole tiles for each control set. The ``FF tiles`` line counts
@@ -193,10 +193,10 @@ legalisation. The tile limit comes from the netlist of ``00a282a``. With
 the Ethernet rectangle from row Y60 its flip-flops needed 1,065 of 1,442
 tiles (74%), and strict legalisation was still running after 16 minutes
 on seeds 2, 3, 4, 5 and 8, while seeds 1, 6 and 7 placed. At 22 rasters
-it stalled on seeds 2 and 3 of three. From row Y56
-(1,065 of 1,589 tiles, 67%) seeds 2, 3, 4, 5 and 8 placed. At 22 rasters
-the rest of the die needs about 68% of its tiles. The last line counts the clusters that were kept whole
-across two claiming regions.
+it stalled on seeds 2 and 3 of three. From row Y56 (1,065 of 1,589 tiles,
+67%) seeds 2, 3, 4, 5 and 8 placed. The last line, printed only when there
+are any, counts the clusters that were kept whole across two claiming
+regions.
 
 Synchronizer pairs after placement
 ----------------------------------
@@ -208,22 +208,33 @@ routed seed ended up far enough apart to fail the crossing check's
 settling bound (a third of the destination period): the clk_rx reset
 synchronizer on seed 1, two stream-settings bits on seed 2 and the status
 FIFO's reset synchronizer on seed 4 (``runs/release-01``). A rectangle
-cannot hold every pair together, because the pairs of the units outside
-the Ethernet side sit wherever their units do.
+cannot hold every pair together, because the pairs sit wherever their
+units do.
 
 ``make pnr`` therefore also passes ``flow/pair_synchronizers.py`` with
 ``--pre-route``. On the placed design it finds every synchronizer stage
 (the ``meta`` flop of ``sync_bits`` and the one flop that it feeds, and the
-``chain`` flops of ``reset_sync``, which have an asynchronous set) and moves
-each earlier stage that is more than one tile from the later one onto a
-free flip-flop site within four tiles of the later stage, nearest first.
+``chain`` flops of ``reset_sync``, which have an asynchronous set). A pair
+counts as together only in one tile: two flops in neighbouring tiles
+missed the settling bound by 9 ps on seed 1 of ``runs/release-07``, in a
+congested part of the die. For each earlier stage outside
+the later one's tile, nearest the destination first, the script tries in
+turn:
+
+1. a free flip-flop site in the later stage's tile,
+2. two free sites in one tile within four tiles of the later stage, for
+   both stages, unless the later stage is itself followed by another
+   stage,
+3. a free site within four tiles of the later stage, nearest first,
+4. two free sites in one tile within ten tiles, as in step 2.
+
 Because all the flip-flops of a tile share a clock and a set/reset net, a
-free site is of use only in a tile of the same control set; where no such
-site is free, both stages move to one tile within four tiles of the later
-stage that takes the two of them. Every other cell stays where the placer
-put it, and each move is kept only if nextpnr finds the tile legal. The
-script prints one line with the number of pairs, those already together,
-those moved and those left apart, and lists each pair left apart; the
+free site is of use only in a tile of the same control set. A moved later
+stage lengthens its timed paths to the logic it feeds, so it moves only
+when the earlier one cannot join it. Every other cell stays where the
+placer put it, and each move is kept only if nextpnr finds the tile legal.
+The script prints one line with the number of pairs, those already in one
+tile and those moved by each step, and lists each pair left apart; the
 crossing check judges every pair from the route either way.
 
 Changing the floorplan
