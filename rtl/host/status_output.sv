@@ -80,17 +80,40 @@ module status_output
   // sees only registers through one gate. The pop leaves out rst_eth, whose
   // net spans the Ethernet side, because the FIFO's read-side reset follows
   // rst_eth and clears word_valid.
-  logic last_byte;
+  logic       last_byte;
+  logic       offer_valid, offer_last, offer_ready;
+  logic [7:0] offer_data;
 
-  assign started      = word_index != '0 || byte_index != '0;
-  assign status_valid = !rst_eth && word_valid && (started || (whole && settled));
-  assign accept       = status_valid && status_ready;
-  assign pop          = last_byte && word_valid && status_ready;
-  assign status_last  = word_index == 4'(PACKET_WORDS - 1) && byte_index == 2'd3;
+  assign started     = word_index != '0 || byte_index != '0;
+  assign offer_valid = !rst_eth && word_valid && (started || (whole && settled));
+  assign accept      = offer_valid && offer_ready;
+  assign pop         = last_byte && word_valid && offer_ready;
+  assign offer_last  = word_index == 4'(PACKET_WORDS - 1) && byte_index == 2'd3;
 
   // send the most significant byte first
-  assign status_data   = word[{2'd3 - byte_index, 3'd0} +: 8];
+  assign offer_data    = word[{2'd3 - byte_index, 3'd0} +: 8];
   assign status_length = 16'(4 * PACKET_WORDS);
+
+  // Register the payload, because eth_tx may sit across the die. Its ready,
+  // which eth_tx holds low through its resets, then reaches only this
+  // register and not the FIFO's fetch. The valid falls with the reset, as
+  // eth_tx expects of every source.
+  logic slice_valid;
+
+  assign status_valid = slice_valid && !rst_eth;
+
+  stream_register #(.WIDTH(8)) send_slice (
+    .clk       (clk_eth),
+    .rst       (rst_eth),
+    .in_valid  (offer_valid),
+    .in_data   (offer_data),
+    .in_last   (offer_last),
+    .in_ready  (offer_ready),
+    .out_valid (slice_valid),
+    .out_data  (status_data),
+    .out_last  (status_last),
+    .out_ready (status_ready)
+  );
 
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
@@ -100,7 +123,7 @@ module status_output
     end else if (accept) begin
       byte_index <= byte_index + 2'd1;
       last_byte  <= byte_index == 2'd2;
-      if (status_last) word_index <= '0;
+      if (offer_last) word_index <= '0;
       else if (pop)    word_index <= word_index + 4'd1;
     end
   end
