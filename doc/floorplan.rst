@@ -9,18 +9,20 @@ the rest of the die, and gives the seven block RAMs of each grid tile seven
 neighbouring sites of one block RAM row. The regions split the logic sites
 between them, so no two regions share a site. Coordinates are nextpnr
 tiles, with X growing to the right and Y growing downwards. The receive
-synchronizers therefore lie at the lower right of the die, next to bank 3
-(RGMII, MDIO, PHY control and the 25 MHz reference) and PLL B
-(``X124/Y94``). The Ethernet side has no region of its own (see The
+synchronizers' rectangle lies in the lower right quarter of the die,
+toward bank 3 (RGMII, MDIO, PHY control and the 25 MHz reference) and
+PLL B (``X124/Y94``). The Ethernet side has no region of its own (see The
 Ethernet rectangle, removed).
 
 Regions
 -------
 
 Each rectangle includes its edge tiles, and a site inside two rectangles
-belongs to the inner one. The fill counts logic cells (``TRELLIS_COMB``)
-against the logic sites of the region for the netlist of ``9b4aea1``. The
-tile fill is explained under Fill check.
+belongs to the inner one. The fill counts the region's cells against its
+sites of the same kind, logic cells (``TRELLIS_COMB``) except in
+ethernet_sync, which holds flip-flops only. The figures are those of the
+netlist of ``9b4aea1``, which holds this floorplan and every RTL change
+named below. The tile fill is explained under Fill check.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +90,11 @@ register beside the answer buffer, the readback payload, the echo reply
 and the command engine's page compare. The report and answer streams now
 pass two register stages, so that one can sit at each end, the readback
 payload and the echo reply a register slice of their own, and the page
-compare is registered. The
+compare is registered. The command engine takes a reset copy of its own,
+and the readback packet builder keeps separate slot flags for its fill
+and send sides, each told of the other's commit or free through one
+register, because a route of main with this floorplan found the engine's
+reset and the builder's slot flags crossing between parts placed apart. The
 synchronizers of the Ethernet side's other crossings (clk_dp and clk_sram
 to clk_eth) are no longer held at the RGMII pins either: held there, the
 readback FIFO's write pointer crossed 50 tiles to its reader.
@@ -203,11 +209,11 @@ Synchronizer pairs after placement
 
 nextpnr does not time a clock-domain crossing, so wirelength alone places
 a synchronizer's first flop, somewhere between its source in the other
-domain and the second flop. In the release run of ``d678469`` one pair per
-routed seed ended up far enough apart to fail the crossing check's
-settling bound (a third of the destination period): the clk_rx reset
-synchronizer on seed 1, two stream-settings bits on seed 2 and the status
-FIFO's reset synchronizer on seed 4 (``runs/release-01``). A rectangle
+domain and the second flop. In the release run of ``d678469`` every routed
+seed had pairs far enough apart to fail the crossing check's settling
+bound (a third of the destination period): the clk_rx reset synchronizer
+on seed 1, two stream-settings bits on seed 2 and the status FIFO's reset
+synchronizer on seed 4 (``runs/release-01``). A rectangle
 cannot hold every pair together, because the pairs sit wherever their
 units do.
 
@@ -234,8 +240,11 @@ stage lengthens its timed paths to the logic it feeds, so it moves only
 when the earlier one cannot join it. Every other cell stays where the
 placer put it, and each move is kept only if nextpnr finds the tile legal.
 The script prints one line with the number of pairs, those already in one
-tile and those moved by each step, and lists each pair left apart; the
-crossing check judges every pair from the route either way.
+tile and those moved by each step. It lists each pair left in two tiles,
+by step 3 or because nothing fitted, and stops nextpnr when it finds no
+synchronizer stage at all. The crossing check judges every pair from the
+route either way, and bounds the skew between the bits of each Gray
+pointer from the routed delays after the moves.
 
 Changing the floorplan
 ----------------------
@@ -243,8 +252,10 @@ Changing the floorplan
 Rectangles are listed innermost first in ``rectangles``, and prefixes are
 mapped to regions in ``units``. To give another unit a region, add both.
 Note that a new region takes its sites away from every other unit, so
-check the outside lines of the fill report as well. After a change, run
-``make pnr`` on one seed and check in ``pnr.log`` that the ``Strict
-legalising`` line of the logic cells is followed by ``HPWL after
-legalise`` within a few minutes, that ``stdout.txt`` leaves no
-synchronizer pair apart, and then run ``make crossings`` on the same seed.
+check the outside lines of the fill report as well. The script stops
+nextpnr when a rectangle claims no cell, which catches a renamed unit.
+After a change, run ``make pnr-seeds`` (four seeds, because legalisation
+has passed on one seed and stalled on five others of the same floorplan)
+and check in each ``pnr.log`` that the ``Strict legalising`` line of the
+logic cells is followed by ``HPWL after legalise`` within a few minutes.
+Then run ``make crossings`` on every routed seed.

@@ -228,7 +228,7 @@ for name, cell in ctx.cells:
 # Report the fill of every region and stop on an overfull one. All the
 # flip-flops of one tile share a clock and a set/reset net, so each
 # control set needs tiles of its own.
-overfull = []
+faults = []
 
 
 def report(region, what, needed, available):
@@ -236,8 +236,13 @@ def report(region, what, needed, available):
     print("floorplan: region %-13s %-12s %6d of %6d (%3.0f%%)" % (region, what, needed, available, 100 * fill))
     limit = 1.0 if region.startswith("ram_") else tile_limit if what == "FF tiles" else fill_limit
     if fill > limit:
-        overfull.append("%s %s over %.0f%%" % (region, what, 100 * limit))
+        faults.append("%s %s over %.0f%%" % (region, what, 100 * limit))
 
+
+# A prefix that claims nothing names a unit that no longer exists.
+for region in rectangles:
+    if not demand[region]:
+        faults.append("%s claims no cell" % region)
 
 for region in regions:
     for kind in fabric:
@@ -248,5 +253,5 @@ for region in regions:
         report(region, "FF tiles", needed, len(tiles[region]))
 for region, count in sorted(split.items()):
     print("floorplan: %d clusters named in several regions kept whole in region %s" % (count, region))
-if overfull:
-    raise RuntimeError("floorplan: regions too full: %s" % ", ".join(overfull))
+if faults:
+    raise RuntimeError("floorplan: %s" % ", ".join(faults))

@@ -7,14 +7,13 @@
 # crossing check allows (a third of the destination period). Two flops in
 # neighbouring tiles are not enough: in a congested part of the die one
 # such pair took 3.481 ns with the assumed clock skew, against 3.472 ns
-# (seed 1 of runs/release-07). This step moves each earlier stage onto a
-# free flip-flop site in the tile of the stage after it, or else moves both
-# stages into one tile near the later one, and only where neither fits
-# onto a site near the later stage; every other cell stays where the placer
-# put it. The crossing path into the first flop gets longer, and the paths
-# out of a moved later stage by a few tiles; the crossing check and the
-# timing report bound both from the route. A pair left apart is listed here
-# and judged by the crossing check.
+# (seed 1 of runs/release-07). This step therefore moves each earlier
+# stage into the tile of the stage after it, and leaves every other cell
+# where the placer put it. Where that tile is full, `pair` below tries the
+# other places in turn. The crossing path into the first flop gets longer,
+# and the paths out of a moved later stage by a few tiles; the crossing
+# check and the timing report bound both from the route. A pair left in
+# two tiles is listed here and judged by the crossing check.
 #
 # Synchronizer stages are the registers `meta` and `settle` of sync_bits
 # and `chain` of reset_sync, which has an asynchronous set (reset_pipe's
@@ -184,6 +183,7 @@ def pair(earlier, later):
 moved = Counter()
 kept = 0
 missed = []
+apart = []
 shifted = []
 # move the stages nearest the destination first, so that every stage goes
 # beside the final place of the one after it
@@ -197,7 +197,11 @@ for earlier in sorted(successor, key=lambda name: (depth(name), name)):
     how = pair(earlier, later)
     if how is None:
         missed.append("%s (%d tiles from %s)" % (earlier, abs(ex - lx) + abs(ey - ly), later))
-    elif how in ("beside", "near"):
+    elif how == "near":
+        moved[how] += 1
+        nx, ny = location(earlier)
+        apart.append("%s (%d tiles from %s)" % (earlier, abs(nx - lx) + abs(ny - ly), later))
+    elif how == "beside":
         moved[how] += 1
     else:
         moved["both"] += 1
@@ -211,3 +215,9 @@ for line in unpaired:
     print("pair_synchronizers: left as placed: %s" % line)
 for line in missed:
     print("pair_synchronizers: no tile within %d tiles takes %s" % (furthest_pair, line))
+for line in apart:
+    print("pair_synchronizers: left in a neighbouring tile: %s" % line)
+
+# A netlist whose synchronizers lost their names would pair nothing.
+if not successor:
+    raise RuntimeError("pair_synchronizers: no synchronizer stage found")
