@@ -11,24 +11,33 @@ logic = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 rectangles = {
     "ethernet_sync": (98, 70, 111, 79),
     "timebase": (12, 36, 27, 51),
-    "ethernet": (76, 56, 124, 93),
 }
-units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "ethernet.": "ethernet", "receive.": "ethernet",
-         "command_register.": "ethernet", "answer_register.": "ethernet",
-         "commands.": "ethernet", "live.": "ethernet", "grids.": "ethernet", "snap.packets": "ethernet",
-         "snap.readback_fifo": "ethernet", "dwells.output_side": "ethernet", "reset_rx.": "ethernet_sync",
-         "pipe_eth_ready.": "ethernet"}
+units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "reset_rx.": "ethernet_sync"}
+
+# The Ethernet side has no rectangle of its own. The static placer spread
+# other cells into one, legalisation then moved them to the nearest sites
+# outside, and the band of full tiles along its edge took the router two
+# hours. Only the synchronizers between the RGMII receive clock and clk_eth
+# are held, beside the receive pins. The other crossings of the Ethernet
+# side meet their logic wherever the placer puts it: held at the pins, the
+# readback FIFO's write pointer crossed the die to its reader (0.020 ns
+# short of clk_eth on seed 2 of f746140).
+receive_side = ("receive.",)
+
+# The grid tiles' block RAM groups leave the rows at the lower right to the
+# Ethernet side's and the channelizer's block RAMs.
+ram_reserve = (76, 56, 124, 93)
 synchronizer = re.compile(r"\.(meta|settle)(_TRELLIS_FF_Q(_\d+)?)?$")
 
 # Largest share of the sites of one region that its cells may need, and of
 # its tiles that its flip-flops may need. Strict legalisation did not finish
-# on five of eight seeds with the Ethernet side at 74% of its tiles.
+# on five of eight seeds with a region's flip-flops at 74% of its tiles.
 fill_limit = 0.85
 tile_limit = 0.70
 
 # Each grid tile keeps its seven block RAMs on seven neighbouring sites of
 # one block RAM row, taken left to right and row by row, and skipping the
-# sites inside the Ethernet rectangle. Spread over a whole row, a tile's
+# sites of ram_reserve. Spread over a whole row, a tile's
 # read-modify-write paths crossed the die. The tile's block RAMs are bound
 # to their sites here, in name order, because the static placer legalises
 # block RAMs only once their overlap falls below 15%, and with 186 of 208
@@ -36,12 +45,6 @@ tile_limit = 0.70
 # RAM is placed by the placer on any site outside these groups.
 tile_ram = re.compile(r"^grid\.g_raster\[(\d+)\]\.")
 tile_rams = 7
-
-
-# The snapshot's clk_sram flops stay with the SRAM ring even where their
-# unit is claimed for the Ethernet region. The readback FIFO's write side
-# there stretched the ring's busy logic across the die at clk_sram.
-foreign_clock = re.compile(r"clk_sram")
 
 
 # The retune pulse's output gate is named after its synchronizer but
@@ -56,11 +59,9 @@ def claimed_region(name, kind):
         return None
     for prefix, region in units.items():
         if name.startswith(prefix):
-            if region == "ethernet" and kind == "TRELLIS_FF" and foreign_clock.search(clocks.get(name, "")):
-                return "outside"
-            if region == "ethernet" and kind == "TRELLIS_FF" and synchronizer.search(name):
-                return "ethernet_sync"
             return region
+    if name.startswith(receive_side) and kind == "TRELLIS_FF" and synchronizer.search(name):
+        return "ethernet_sync"
     return None
 
 
@@ -84,14 +85,9 @@ def join(first, second):
 
 
 kinds = {}
-clocks = {}
 for name, cell in ctx.cells:
     parent[name] = name
     kinds[name] = str(cell.type)
-    if kinds[name] == "TRELLIS_FF":
-        for port_name, info in cell.ports:
-            if str(port_name) == "CLK" and info.net is not None:
-                clocks[name] = str(info.net.name)
 
 # join cells tied by dedicated slice wiring (LUT to its flip-flop, carry
 # chain, wide-function multiplexers)
@@ -155,7 +151,7 @@ ram_sites = defaultdict(list)
 for bel in ctx.getBels():
     if str(ctx.getBelType(bel)) == "DP16KD":
         location = ctx.getBelLocation(bel)
-        x0, y0, x1, y1 = rectangles["ethernet"]
+        x0, y0, x1, y1 = ram_reserve
         if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
             ram_sites[location.y].append((location.x, location.z))
 ram_groups = []
@@ -232,7 +228,7 @@ for name, cell in ctx.cells:
 # Report the fill of every region and stop on an overfull one. All the
 # flip-flops of one tile share a clock and a set/reset net, so each
 # control set needs tiles of its own.
-overfull = []
+faults = []
 
 
 def report(region, what, needed, available):
@@ -240,8 +236,13 @@ def report(region, what, needed, available):
     print("floorplan: region %-13s %-12s %6d of %6d (%3.0f%%)" % (region, what, needed, available, 100 * fill))
     limit = 1.0 if region.startswith("ram_") else tile_limit if what == "FF tiles" else fill_limit
     if fill > limit:
-        overfull.append("%s %s over %.0f%%" % (region, what, 100 * limit))
+        faults.append("%s %s over %.0f%%" % (region, what, 100 * limit))
 
+
+# A prefix that claims nothing names a unit that no longer exists.
+for region in rectangles:
+    if not demand[region]:
+        faults.append("%s claims no cell" % region)
 
 for region in regions:
     for kind in fabric:
@@ -252,5 +253,5 @@ for region in regions:
         report(region, "FF tiles", needed, len(tiles[region]))
 for region, count in sorted(split.items()):
     print("floorplan: %d clusters named in several regions kept whole in region %s" % (count, region))
-if overfull:
-    raise RuntimeError("floorplan: regions too full: %s" % ", ".join(overfull))
+if faults:
+    raise RuntimeError("floorplan: %s" % ", ".join(faults))

@@ -231,7 +231,7 @@ module scanner_top
   logic rst_dp_capture, rst_dp_correct, rst_dp_timebase, rst_dp_channels;
   logic rst_dp_search, rst_dp_grid, rst_dp_ethernet, rst_dp_dwells;
   logic rst_dp_snapshot, rst_dp_streams;
-  logic rst_eth_ethernet, rst_eth_receive, rst_eth_dwells, rst_eth_snapshot, rst_eth_streams;
+  logic rst_eth_ethernet, rst_eth_receive, rst_eth_dwells, rst_eth_snapshot, rst_eth_streams, rst_eth_commands;
   logic rst_eth_ready;
 
   reset_pipe pipe_dp_capture   (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_capture));
@@ -250,6 +250,7 @@ module scanner_top
   reset_pipe pipe_eth_streams  (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_streams));
   reset_pipe pipe_eth_receive  (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_receive));
   reset_pipe pipe_eth_dwells   (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_dwells));
+  reset_pipe pipe_eth_commands (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_commands));
 
   // Register slaves beside the register file, served in clk_ref. Slave 0 is
   // the register file inside the command engine.
@@ -935,7 +936,7 @@ module scanner_top
   ) commands (
     .clk_eth             (clk_eth),
     .rst_eth             (rst_engine),
-    .eth_in_reset        (rst_eth),
+    .eth_in_reset        (rst_eth_commands),
     .command_valid       (command_valid),
     .command_data        (command_data),
     .command_last        (command_last),
@@ -998,9 +999,14 @@ module scanner_top
     .slave_answer_data     (slave_answer_data)
   );
 
-  // Register the answer bytes, so the answer buffer's ready, which follows
-  // the transmit resets, does not reach the engine's shift register. The
+  // Register the answer bytes twice, so the answer buffer's ready, which
+  // follows the transmit resets, does not reach the engine's shift register.
+  // The first register can sit beside the engine and the second beside the
+  // answer buffer, and only a registered ready crosses between them. The
   // engine holds the answer's addresses and length until it is sent.
+  logic       staged_answer_valid, staged_answer_last, staged_answer_ready;
+  logic [7:0] staged_answer_data;
+
   stream_register #(.WIDTH(8)) answer_register (
     .clk       (clk_eth),
     .rst       (rst_eth_ethernet),
@@ -1008,6 +1014,19 @@ module scanner_top
     .in_data   (engine_answer_data),
     .in_last   (engine_answer_last),
     .in_ready  (engine_answer_ready),
+    .out_valid (staged_answer_valid),
+    .out_data  (staged_answer_data),
+    .out_last  (staged_answer_last),
+    .out_ready (staged_answer_ready)
+  );
+
+  stream_register #(.WIDTH(8)) answer_stage (
+    .clk       (clk_eth),
+    .rst       (rst_eth_ethernet),
+    .in_valid  (staged_answer_valid),
+    .in_data   (staged_answer_data),
+    .in_last   (staged_answer_last),
+    .in_ready  (staged_answer_ready),
     .out_valid (answer_valid),
     .out_data  (answer_data),
     .out_last  (answer_last),
