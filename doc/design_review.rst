@@ -884,3 +884,105 @@ requirements, the specification and the Python model.
      - ``make eth-smoke``, failing on a framer offer without the close mask
        and on a stream select not cleared after the last byte; ``make
        lint-eth``; ``make ooc-eth`` on seed 1 (clk_eth 177.34 MHz)
+
+Review of the open floorplan
+----------------------------
+
+The change from ``c3543fb`` to ``9b4aea1`` (no Ethernet rectangle, only
+the receive synchronizers held at the RGMII pins, synchronizer pairs in
+one tile, two register stages in the report and answer streams, the
+command engine's reset copy and the readback packet builder's split slot
+flags) was reviewed against the requirements, the floorplan document and
+the change itself. The register slice of the dwell status payload came
+after the review and was not part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - P1
+     - The pairing step that moves a first flop to a neighbouring tile
+       counted the pair as moved, named no pair and reported none left
+       apart, although a pair in neighbouring tiles has missed the
+       settling bound.
+     - major
+     - Each pair left in two tiles is listed by name. The order of the
+       steps is kept, because the routes of this floorplan were placed
+       with it, and the crossing check bounds every pair from the route.
+     - ``make crossings`` on every routed seed (``runs/pnr-25-open-floorplan``)
+   * - P2
+     - The document credits the echo reply and readback payload slices
+       and the registered page compare to this change, and names no route
+       of it.
+     - major
+     - Those three are on main since ``5e1ec7d``, ahead of this change,
+       and the document says so. It now names the command engine's reset
+       copy and the split slot flags, and the routes are recorded.
+     - ``runs/pnr-25-open-floorplan``
+   * - P3
+     - At 22 rasters the rest of the die may pass the script's 70% tile
+       limit, and the block RAMs outside the tile groups fill 89% of their
+       sites.
+     - major
+     - Measured on the netlist of ``9b4aea1`` at 22 rasters: 6,870 of
+       10,089 flip-flop tiles (68%), 62,134 of 80,712 logic sites (77%),
+       48 of 54 block RAM sites. The limit is not reached, with a margin of
+       2 points.
+     - the floorplan lines of a 22-raster placement of ``9b4aea1``
+       (``runs/pnr-25-open-floorplan``)
+   * - P4
+     - The block RAM sites reserved at the lower right keep no Ethernet
+       logic near them any more, and at 22 rasters no spare site is left
+       west of about X65.
+     - minor
+     - Open, listed in the known issues.
+     - none yet
+   * - P5
+     - The receive synchronizer rectangle holds 126 tiles for 10 tiles of
+       flip-flops, and the placer could pile other cells along its edge.
+     - minor
+     - The routed block fill shows no pile-up there: 58 to 85% around it
+       on seed 10 of ``1e7eaf7``. The timebase rectangle shows one along
+       its east edge (94 and 98%). Both stay listed in the known issues.
+     - ``runs/pnr-25-open-floorplan``
+   * - P6
+     - The document's check after a floorplan change used one seed.
+     - minor
+     - Four seeds, and the crossing check on each.
+     - none (text)
+   * - P7
+     - A rectangle whose prefixes claim nothing, or a netlist without
+       synchronizer stages, passed silently.
+     - minor
+     - Both stop nextpnr.
+     - both seen to fail on a renamed prefix and a stage pattern that
+       matches nothing (``runs/pnr-25-open-floorplan``)
+   * - P8
+     - The document did not say that the skew between the bits of a Gray
+       pointer is bounded after the pairing moves.
+     - minor
+     - The crossing check bounds it from the routed delays, and the
+       document says so.
+     - ``make crossings``
+   * - P9
+     - Several sentences did not match the change (fill units, the count
+       of failing pairs per seed, the header of the pairing script, the
+       rectangle's position).
+     - minor
+     - Corrected.
+     - none (text)
+   * - P10
+     - No test was named for the new handshake and reset timing.
+     - minor
+     - The readback builder's flags fail ``make snapshot-test`` when either
+       pointer is held at slot 0; the status register slice failed ``make
+       dwell-control-test`` and ``make sequencer-smoke`` in a first version
+       that ended packets on the wrong flag; the report and answer stages
+       and the engine's reset copy run in every top-level scenario and in
+       ``make tb-resets``.
+     - ``make test``
