@@ -71,7 +71,14 @@ that frame. The tag of a sample is presented on ``in_tag`` one clock after
 the sample, and the channelizer keeps that of the frame's first sample. The
 top level puts the timebase stamp in the tag, which ``timebase_dp``
 registers next to its 1PPS logic so that the route across the die starts
-from a flop.
+from a flop. The channelizer also drives ``timer_valid`` and
+``timer_last``, a second register of ``out_valid`` and ``out.last`` that
+only the search engine's dwell timer reads, so that the timer's frame step
+starts from a flop placed beside it rather than from the channelizer's
+output register. In the same way ``adc_capture`` drives
+``dwell_sample_valid``, a second register of ``sample_valid`` for the
+dwell datapath's frame count. Both pairs hold the same value in every
+clock; ``flow/broadcast_copies.ys`` keeps synthesis from merging them.
 
 Dwell load
 ----------

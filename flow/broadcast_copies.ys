@@ -11,3 +11,15 @@ select -assert-min 40 @copies
 setattr -set keep 1 @copies
 select -count @copies
 select -clear
+
+# Keep the second registers that the channelizer and the capture hold for a
+# load placed far from the other loads of the same strobe (the dwell timer's
+# copies of the subband strobe and last flag, the dwell datapath's copy of
+# the sample strobe), and the registers they copy. opt_merge removes the
+# unkept one of two identical registers, so both of each pair are kept.
+select -set far w:channels.timer_valid w:channels.timer_last w:capture.dwell_sample_valid w:channels.out_valid w:channels.out w:capture.sample_valid
+select -set far_regs @far %ci1:+[Q] @far %d
+select -assert-min 6 @far_regs
+select -list @far_regs
+setattr -set keep 1 @far_regs
+select -clear

@@ -10,7 +10,7 @@ chains=(
     "model-test gen-check"
     "pins pins-selftest"
     "crossings-selftest io-budget-selftest hold-selftest"
-    "unit-tests"
+    "unit-tests front-unit"
     "eth-rx-tests eth-smoke eth-verify"
     "command-test"
     "dwell-control-test sequencer-smoke"

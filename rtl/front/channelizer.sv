@@ -13,7 +13,11 @@ module channelizer
   input  logic [TAG_BITS-1:0] in_tag,
   output logic                out_valid,
   output subband_t            out,
-  output logic [TAG_BITS-1:0] out_tag
+  output logic [TAG_BITS-1:0] out_tag,
+  // a second register of out_valid and out.last, for a load placed far
+  // from the other loads of out (synthesis keeps it apart)
+  output logic                timer_valid,
+  output logic                timer_last
 );
 
   localparam int TAG_DEPTH = 8;
@@ -247,6 +251,7 @@ module channelizer
       tag_rd      <= '0;
       word_valid  <= 1'b0;
       out_valid   <= 1'b0;
+      timer_valid <= 1'b0;
     end else begin
       if (bin_done) begin
         emit        <= 1'b1;
@@ -258,8 +263,9 @@ module channelizer
       end
       if (tag_pop)
         tag_rd <= tag_rd + 1'b1;
-      word_valid <= emit;
-      out_valid  <= word_valid;
+      word_valid  <= emit;
+      out_valid   <= word_valid;
+      timer_valid <= word_valid;
     end
   end
 
@@ -278,6 +284,7 @@ module channelizer
 
     out.raster <= word_raster;
     out.last   <= word_last;
+    timer_last <= word_last;
     out.i      <= $signed(word[31:16]);
     out.q      <= $signed(word[15:0]);
     out_tag    <= word_tag;

@@ -10,8 +10,14 @@ module search_engine
   input  logic              rst,
 
   input  logic              subband_valid,
+  // subband.last is read through its copy timer_last
+  /* verilator lint_off UNUSEDSIGNAL */
   input  subband_t          subband,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  stamp_t            subband_tag,
+  // copies of subband_valid and subband.last, registered beside the timer
+  input  logic              timer_valid,
+  input  logic              timer_last,
 
   input  logic              dwell_load,
   input  dwell_settings_t   dwell_settings,
@@ -39,8 +45,8 @@ module search_engine
   dwell_timer #(.FRAME_START(FRAME_START)) u_timer (
     .clk            (clk),
     .rst            (rst),
-    .word_valid     (subband_valid),
-    .word_last      (subband.last),
+    .word_valid     (timer_valid),
+    .word_last      (timer_last),
     .word_tag       (subband_tag),
     .dwell_load     (dwell_load),
     .dwell_settings (dwell_settings),

@@ -15,6 +15,9 @@ module adc_capture
   input  logic                  clk_dp,
   input  logic                  rst_dp,
   output logic                  sample_valid,
+  // a second register of sample_valid for the dwell datapath, which lies
+  // far from the other loads (synthesis keeps it apart)
+  output logic                  dwell_sample_valid,
   output adc_sample_t           sample,
   output logic                  sample_gap,
   output logic [31:0]           c0 /*verilator public_flat_rd*/,
@@ -196,8 +199,13 @@ module adc_capture
   logic c0_taken;
 
   always_ff @(posedge clk_dp) begin
-    if (rst_dp) sample_valid <= 1'b0;
-    else        sample_valid <= dp_valid;
+    if (rst_dp) begin
+      sample_valid       <= 1'b0;
+      dwell_sample_valid <= 1'b0;
+    end else begin
+      sample_valid       <= dp_valid;
+      dwell_sample_valid <= dp_valid;
+    end
   end
 
   always_ff @(posedge clk_dp)

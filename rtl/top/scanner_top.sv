@@ -284,7 +284,7 @@ module scanner_top
   logic [31:0] tuner_word;
 
   // capture the ADC
-  logic        sample_valid, sample_gap;
+  logic        sample_valid, sample_gap, dwell_sample_valid;
   adc_sample_t sample;
   logic [31:0] c0 /*verilator public_flat_rd*/;
 
@@ -297,6 +297,7 @@ module scanner_top
     .clk_dp              (clk_dp),
     .rst_dp              (rst_dp_capture),
     .sample_valid        (sample_valid),
+    .dwell_sample_valid  (dwell_sample_valid),
     .sample              (sample),
     .sample_gap          (sample_gap),
     .c0                  (c0),
@@ -372,7 +373,7 @@ module scanner_top
   /* verilator lint_on PINCONNECTEMPTY */
 
   // split into subbands, tagged with the stamp of each frame's first sample
-  logic     subband_valid;
+  logic     subband_valid, timer_valid, timer_last;
   subband_t subband;
   stamp_t   subband_tag;
 
@@ -388,7 +389,9 @@ module scanner_top
     .in_tag    (frame_tag),
     .out_valid (subband_valid),
     .out       (subband),
-    .out_tag   (subband_tag)
+    .out_tag   (subband_tag),
+    .timer_valid (timer_valid),
+    .timer_last  (timer_last)
   );
 
   // dwell loads, driven by dwell_control below
@@ -411,6 +414,8 @@ module scanner_top
     .subband_valid  (subband_valid),
     .subband        (subband),
     .subband_tag    (subband_tag),
+    .timer_valid    (timer_valid),
+    .timer_last     (timer_last),
     .dwell_load     (dwell_load),
     .dwell_settings (dwell_settings),
     .bcast          (bcast),
@@ -795,7 +800,7 @@ module scanner_top
     .status_dropped  (status_dropped),
     .clk_dp          (clk_dp),
     .rst_dp          (rst_dp_dwells),
-    .sample_valid    (sample_valid),
+    .sample_valid    (dwell_sample_valid),
     .corr_a          (dwell_a),
     .corr_b          (dwell_b),
     .corr_c          (dwell_c),

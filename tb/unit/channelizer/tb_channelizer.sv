@@ -15,6 +15,7 @@ module tb_channelizer;
   logic                out_valid;
   subband_t            out;
   logic [TAG_BITS-1:0] out_tag;
+  logic                timer_valid, timer_last;
 
   always #5 clk = !clk;
 
@@ -46,6 +47,15 @@ module tb_channelizer;
   int frame, raster;
   logic [31:0] want, got;
   logic rst_seen;
+
+  // the timer's copies follow out_valid and out.last in every clock
+  always @(posedge clk) begin
+    if (timer_valid !== out_valid || (out_valid && timer_last !== out.last)) begin
+      errors <= errors + 1;
+      $display("tb_channelizer: ERROR timer copy %b/%b differs from the output %b/%b",
+               timer_valid, timer_last, out_valid, out.last);
+    end
+  end
 
   always @(posedge clk) begin
     rst_seen <= rst;

@@ -53,7 +53,9 @@ module tb_channelizer_rate
     .in_tag    (corrected_tag),
     .out_valid (out_valid),
     .out       (out),
-    .out_tag   (out_tag)
+    .out_tag   (out_tag),
+    .timer_valid (),
+    .timer_last  ()
   );
 
   // results

@@ -103,7 +103,7 @@ module tb_deskew;
   logic [LANES-1:0][6:0] deskew_codes = '0;
   logic [LANES-1:0][6:0] deskew_trained;
   logic                  deskew_write;
-  logic                  sample_valid;
+  logic                  sample_valid, dwell_sample_valid;
   adc_sample_t           sample;
   logic [31:0]           c0;
 
@@ -116,6 +116,7 @@ module tb_deskew;
     .clk_dp              (clk_dp),
     .rst_dp              (rst_dp),
     .sample_valid        (sample_valid),
+    .dwell_sample_valid  (dwell_sample_valid),
     .sample              (sample),
     .c0                  (c0),
     .clk_ref             (clk_ref),
@@ -164,6 +165,12 @@ module tb_deskew;
       $display("deskew: FAIL %s", what);
     end
   endtask
+
+  // the dwell datapath's copy of the sample strobe follows it in every clock
+  int copy_mismatches = 0;
+
+  always @(posedge clk_dp)
+    if (dwell_sample_valid !== sample_valid) copy_mismatches++;
 
   // Compare every sample in clk_dp with what the lanes sent. The first
   // sample after a restart finds its cycle in the history, and each later
@@ -461,6 +468,8 @@ module tb_deskew;
     watch_samples(WATCH_DATA, 2000, "ordinary data after retraining");
 
     check(adc_violations == 0, "no ADC protocol violation");
+    check(copy_mismatches == 0, $sformatf("dwell_sample_valid differs from sample_valid in %0d clocks",
+                                          copy_mismatches));
     $display("deskew: %0d passed, %0d failed", passed, failed);
     if (failed == 0 && passed > 0) $display("deskew: PASS");
     else                           $display("deskew: FAIL");

@@ -146,6 +146,7 @@ module tb_deskew_smoke
     .clk_dp              (clk_dp),
     .rst_dp              (rst_dp),
     .sample_valid        (sample_valid),
+    .dwell_sample_valid  (),
     .sample              (sample),
     .sample_gap          (sample_gap),
     .c0                  (c0),

@@ -33,6 +33,8 @@ module tb_search_engine
     .subband_valid  (subband_valid),
     .subband        (subband),
     .subband_tag    (subband_tag),
+    .timer_valid    (subband_valid),
+    .timer_last     (subband.last),
     .dwell_load     (dwell_load),
     .dwell_settings (dwell_settings),
     .bcast          (bcast),
