@@ -492,16 +492,25 @@ stays off the sources' handshakes.
 
 Every source that sits outside ``eth_tx`` registers its payload once more
 on its own side, in a two-entry ``stream_register``. The live subband and
-the grid stream have it at the output of ``payload_reader``, the snapshot
-readback at the output of ``readback_packets`` (``send_slice``), and the
-ICMP echo reply at the output of the echo buffer's reader in ``eth_rx``
-(``reply_slice``). The ready from ``eth_tx``, which is low while either of
+the grid stream have two at the output of ``payload_reader``
+(``near_slice``, whose ready the reader's counters take, then
+``out_slice``), the snapshot
+readback at the output of ``readback_packets`` (``send_slice``), the ICMP
+echo reply two at the output of the echo buffer's reader in ``eth_rx``
+(``reply_near_slice``, then ``reply_slice``), and the dwell status packets
+two at the output of ``status_output`` (``near_slice``, then
+``send_slice``). Where there are two, the reader's counters take the ready
+of the inner slice, which can be placed beside them, and the outer one can
+be placed beside ``eth_tx``. The status output's outer slice takes its
+reset from a copy of its own (``rst_eth_status``, equal to ``rst_eth`` in
+every cycle), so that the unit's reset net stays beside its FIFO. The ready from ``eth_tx``, which is low while either of
 its resets runs, therefore reaches only that slice. The readback's shift
 register and slot flags and the echo reader's take and stop are driven from
 flops of their own unit. Each slice is reset with its source and not by a
 frame-pipeline reset, so the bytes it holds wait through that reset and can
 be taken in the first cycle after it. A slice delays the first byte of
-a payload by one clock and changes neither the bytes nor the rate. The
+a payload by one clock (two where there are two) and changes neither the
+bytes nor the rate. The
 readback counts as busy (``packets_busy``) until its slice is empty.
 
 ``readback_packets`` fills its two packet slots from the readback FIFO and

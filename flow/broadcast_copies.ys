@@ -15,11 +15,12 @@ select -clear
 # Keep the second registers that the channelizer and the capture hold for a
 # load placed far from the other loads of the same strobe (the dwell timer's
 # copies of the subband strobe and last flag, the dwell datapath's copy of
-# the sample strobe), and the registers they copy. opt_merge removes the
+# the sample strobe, the correction registers' copy of the switch flag), and
+# the registers they copy. opt_merge removes the
 # unkept one of two identical registers, so both of each pair are kept.
-select -set far w:channels.timer_valid w:channels.timer_last w:capture.dwell_sample_valid w:channels.out_valid w:channels.out w:capture.sample_valid
+select -set far w:channels.timer_valid w:channels.timer_last w:capture.dwell_sample_valid w:channels.out_valid w:channels.out w:capture.sample_valid w:dwells.datapath.switch_armed w:dwells.datapath.corr_armed
 select -set far_regs @far %ci1:+[Q] @far %d
-select -assert-min 6 @far_regs
+select -assert-min 8 @far_regs
 select -list @far_regs
 setattr -set keep 1 @far_regs
 select -clear

@@ -65,6 +65,9 @@ module dwell_control
   // status payloads
   input  logic               clk_eth,
   input  logic               rst_eth,
+  // a copy of rst_eth, equal to it in every cycle, for the status output's
+  // slice beside eth_tx
+  input  logic               rst_eth_send,
   output logic               status_valid,
   output logic [7:0]         status_data,
   output logic               status_last,
@@ -487,6 +490,7 @@ module dwell_control
     .room          (room),
     .clk_eth       (clk_eth),
     .rst_eth       (rst_eth),
+    .rst_send      (rst_eth_send),
     .status_valid  (status_valid),
     .status_data   (status_data),
     .status_last   (status_last),

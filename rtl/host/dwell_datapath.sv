@@ -52,19 +52,24 @@ module dwell_datapath
 );
 
   // count frames on both sides of the channelizer
-  logic [3:0]  in_position;
+  logic [3:0]  in_position, position_next;
   logic [15:0] in_frame, out_frame;
-  logic        frame_edge;
+  logic        frame_edge, at_last;
 
-  assign frame_edge = sample_valid && in_position == 4'd15;
+  // at_last holds in_position == 15, registered from the next position, so
+  // that sample_valid passes one gate to the frame edge
+  assign position_next = sample_valid ? in_position + 4'd1 : in_position;
+  assign frame_edge    = sample_valid && at_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_position <= '0;
+      at_last     <= 1'b0;
       in_frame    <= '0;
       out_frame   <= '0;
     end else begin
-      if (sample_valid) in_position <= in_position + 4'd1;
+      in_position <= position_next;
+      at_last     <= position_next == 4'd15;
       if (frame_edge) in_frame <= in_frame + 16'd1;
       if (subband_valid && subband_last) out_frame <= out_frame + 16'd1;
     end
@@ -81,15 +86,36 @@ module dwell_datapath
 
   // Switch the correction at the next input frame, frame m_load, and load
   // the search engine when that frame comes out of the channelizer.
+  // switch_armed and corr_armed both hold switch_waiting && in_position ==
+  // 15, registered from the next values. The correction registers lie
+  // beside dc_iq_correct, away from the rest of this unit, and switch on
+  // their own copy (flow/broadcast_copies.ys keeps the two apart).
+  logic switching, waiting_next, armed_next;
+  logic switch_armed, corr_armed, corr_switching;
+
+  assign switching      = sample_valid && switch_armed;
+  assign corr_switching = sample_valid && corr_armed;
+  assign waiting_next   = !switching && (switch_waiting || load_arrived);
+  assign armed_next     = waiting_next && position_next == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      switch_armed <= 1'b0;
+      corr_armed   <= 1'b0;
+    end else begin
+      switch_armed <= armed_next;
+      corr_armed   <= armed_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       switch_waiting <= 1'b0;
       load_waiting   <= 1'b0;
       load_due       <= 1'b0;
     end else begin
-      if (load_arrived) switch_waiting <= 1'b1;
-      if (switch_waiting && frame_edge) begin
-        switch_waiting <= 1'b0;
+      switch_waiting <= waiting_next;
+      if (switching) begin
         load_waiting   <= 1'b1;
         switch_frame   <= in_frame + 16'd1;
       end
@@ -110,7 +136,7 @@ module dwell_datapath
       corr_c    <= held_settings.corr_c;
       corr_d    <= held_settings.corr_d;
       dc_enable <= held_settings.dc_enable;
-    end else if (switch_waiting && frame_edge) begin
+    end else if (corr_switching) begin
       corr_a    <= pending.corr_a;
       corr_b    <= pending.corr_b;
       corr_c    <= pending.corr_c;
@@ -258,6 +284,15 @@ module dwell_datapath
   // after a datapath reset.
   always_ff @(posedge clk)
     if (report_send) report_held.stamp <= stamp;
+
+`ifndef SYNTHESIS
+  // the registered flags match the state they stand for in every clock
+  always @(posedge clk)
+    if (!rst && (at_last !== (in_position == 4'd15)
+                 || switch_armed !== (switch_waiting && in_position == 4'd15)
+                 || corr_armed !== switch_armed))
+      $error("dwell_datapath: frame edge flags differ from the frame position");
+`endif
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin

@@ -12,6 +12,9 @@ module status_output
   // payload bytes to eth_tx
   input  logic        clk_eth,
   input  logic        rst_eth,
+  // a copy of rst_eth, equal to it in every cycle, for the outer slice
+  // beside eth_tx, so that rst_eth stays within the read side
+  input  logic        rst_send,
   output logic        status_valid,
   output logic [7:0]  status_data,
   output logic        status_last,
@@ -98,17 +101,33 @@ module status_output
   // which eth_tx holds low through its resets, then reaches only this
   // register and not the FIFO's fetch. The valid falls with the reset, as
   // eth_tx expects of every source.
-  logic slice_valid;
+  // Two register slices: the inner one's ready feeds the byte counters
+  // beside the FIFO, the outer one's data and ready run to eth_tx.
+  logic       slice_valid, near_valid, near_last, near_ready;
+  logic [7:0] near_data;
 
-  assign status_valid = slice_valid && !rst_eth;
+  assign status_valid = slice_valid && !rst_send;
 
-  stream_register #(.WIDTH(8)) send_slice (
+  stream_register #(.WIDTH(8)) near_slice (
     .clk       (clk_eth),
     .rst       (rst_eth),
     .in_valid  (offer_valid),
     .in_data   (offer_data),
     .in_last   (offer_last),
     .in_ready  (offer_ready),
+    .out_valid (near_valid),
+    .out_data  (near_data),
+    .out_last  (near_last),
+    .out_ready (near_ready)
+  );
+
+  stream_register #(.WIDTH(8)) send_slice (
+    .clk       (clk_eth),
+    .rst       (rst_send),
+    .in_valid  (near_valid),
+    .in_data   (near_data),
+    .in_last   (near_last),
+    .in_ready  (near_ready),
     .out_valid (slice_valid),
     .out_data  (status_data),
     .out_last  (status_last),

@@ -232,6 +232,7 @@ module scanner_top
   logic rst_dp_search, rst_dp_grid, rst_dp_ethernet, rst_dp_dwells;
   logic rst_dp_snapshot, rst_dp_streams;
   logic rst_eth_ethernet, rst_eth_receive, rst_eth_dwells, rst_eth_snapshot, rst_eth_streams, rst_eth_commands;
+  logic rst_eth_status;
   logic rst_eth_ready;
 
   reset_pipe pipe_dp_capture   (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_capture));
@@ -250,6 +251,7 @@ module scanner_top
   reset_pipe pipe_eth_streams  (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_streams));
   reset_pipe pipe_eth_receive  (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_receive));
   reset_pipe pipe_eth_dwells   (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_dwells));
+  reset_pipe pipe_eth_status   (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_status));
   reset_pipe pipe_eth_commands (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_commands));
 
   // Register slaves beside the register file, served in clk_ref. Slave 0 is
@@ -823,6 +825,7 @@ module scanner_top
     .record_ready    (1'b1),
     .clk_eth         (clk_eth),
     .rst_eth         (rst_eth_dwells),
+    .rst_eth_send    (rst_eth_status),
     .status_valid    (status_valid),
     .status_data     (status_data),
     .status_last     (status_last),

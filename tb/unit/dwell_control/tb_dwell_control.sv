@@ -218,6 +218,7 @@ module tb_dwell_control
     .record_ready    (1'b1),
     .clk_eth         (clk_eth),
     .rst_eth         (rst_eth),
+    .rst_eth_send    (rst_eth),
     .status_valid    (status_valid),
     .status_data     (status_data),
     .status_last     (status_last),

@@ -293,6 +293,7 @@ module tb_sequencer
     .record_ready    (record_ready && !rst_dp),  // eth_tx takes nothing in reset
     .clk_eth         (clk_eth),
     .rst_eth         (rst_eth),
+    .rst_eth_send    (rst_eth),
     .status_valid    (status_valid),
     .status_data     (status_data),
     .status_last     (status_last),
