@@ -490,28 +490,26 @@ clk_eth's reset from a copy of their own (``rst_ready``, a second
 in every cycle), so the unit-wide reset net, which spans the Ethernet side,
 stays off the sources' handshakes.
 
-Every source that sits outside ``eth_tx`` registers its payload once more
-on its own side, in a two-entry ``stream_register``. The live subband and
-the grid stream have two at the output of ``payload_reader``
-(``near_slice``, whose ready the reader's counters take, then
-``out_slice``), the snapshot
-readback at the output of ``readback_packets`` (``send_slice``), the ICMP
-echo reply two at the output of the echo buffer's reader in ``eth_rx``
+Every source that sits outside ``eth_tx`` registers its payload twice more
+on its own side, in two two-entry ``stream_register`` slices: the live
+subband and the grid stream at the output of ``payload_reader``
+(``near_slice``, then ``out_slice``), the snapshot readback at the output
+of ``readback_packets`` (``near_slice``, then ``send_slice``), the ICMP
+echo reply at the output of the echo buffer's reader in ``eth_rx``
 (``reply_near_slice``, then ``reply_slice``), and the dwell status packets
-two at the output of ``status_output`` (``near_slice``, then
-``send_slice``). Where there are two, the reader's counters take the ready
-of the inner slice, which can be placed beside them, and the outer one can
-be placed beside ``eth_tx``. The status output's outer slice takes its
-reset from a copy of its own (``rst_eth_status``, equal to ``rst_eth`` in
-every cycle), so that the unit's reset net stays beside its FIFO. The ready from ``eth_tx``, which is low while either of
-its resets runs, therefore reaches only that slice. The readback's shift
-register and slot flags and the echo reader's take and stop are driven from
-flops of their own unit. Each slice is reset with its source and not by a
-frame-pipeline reset, so the bytes it holds wait through that reset and can
-be taken in the first cycle after it. A slice delays the first byte of
-a payload by one clock (two where there are two) and changes neither the
-bytes nor the rate. The
-readback counts as busy (``packets_busy``) until its slice is empty.
+at the output of ``status_output`` (``near_slice``, then ``send_slice``).
+The ready from ``eth_tx``, which is low while either of its resets runs,
+reaches only the outer slice, which can be placed beside ``eth_tx``. The
+source's counters, shift registers and slot flags take the ready of the
+inner slice, which can be placed beside them, so the handshake never
+crosses the die inside one clock. The status output's outer slice takes
+its reset from a copy of its own (``rst_eth_status``, equal to ``rst_eth``
+in every cycle), so that the unit's reset net stays beside its FIFO. Each
+slice is reset with its source and not by a frame-pipeline reset, so the
+bytes it holds wait through that reset and can be taken in the first
+cycle after it. The slices delay the first byte of a payload by two clocks
+and change neither the bytes nor the rate. The readback counts as busy
+(``packets_busy``) until both its slices are empty.
 
 ``readback_packets`` fills its two packet slots from the readback FIFO and
 sends them from the slot RAM. Its fill side and its send side keep slot

@@ -163,11 +163,15 @@ module readback_packets
     end
   end
 
+  // the inner of the two payload slices at the end
+  logic        near_valid, near_last, near_ready;
+  logic [23:0] near_data;
+
   // The fill side's flags hold steady while a slot changes from being
   // filled to being full, so busy never drops between them.
   always_ff @(posedge clk_eth) begin
     if (rst_eth) busy <= 1'b0;
-    else         busy <= filling || slot_full != '0 || snap_valid;
+    else         busy <= filling || slot_full != '0 || near_valid || snap_valid;
   end
 
   // Send the header, then five bytes per word from a shift register. The
@@ -240,16 +244,30 @@ module readback_packets
     end
   end
 
-  // Register the payload, because eth_tx sits across the die. Its ready,
-  // which eth_tx holds low through a frame-pipeline reset, then reaches
-  // only this slice and not the shift register or the slot flags.
-  stream_register #(.WIDTH(24)) send_slice (
+  // Register the payload twice, because eth_tx sits across the die. Its
+  // ready, which eth_tx holds low through a frame-pipeline reset, then
+  // reaches only the outer slice, and the shift register and the slot
+  // flags take the ready of the inner one, which can sit beside them.
+  stream_register #(.WIDTH(24)) near_slice (
     .clk       (clk_eth),
     .rst       (rst_eth),
     .in_valid  (send_valid),
     .in_data   ({send_length, shift[127:120]}),
     .in_last   (send_last),
     .in_ready  (send_ready),
+    .out_valid (near_valid),
+    .out_data  (near_data),
+    .out_last  (near_last),
+    .out_ready (near_ready)
+  );
+
+  stream_register #(.WIDTH(24)) send_slice (
+    .clk       (clk_eth),
+    .rst       (rst_eth),
+    .in_valid  (near_valid),
+    .in_data   (near_data),
+    .in_last   (near_last),
+    .in_ready  (near_ready),
     .out_valid (snap_valid),
     .out_data  ({snap_length, snap_data}),
     .out_last  (snap_last),

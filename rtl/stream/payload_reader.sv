@@ -44,9 +44,11 @@ module payload_reader #(
   logic [HEADER_BITS-1:0]        header_left;
   logic [LANE_BITS-1:0]          lane;
   logic [OFFSET_BITS:0]          fetches_left;
+  logic                          fetches_any;
   logic [1:0]                    byte_index;
   logic [15:0]                   remaining;
   logic                          accept, shift, fetch_now;
+  // fetches_left != 0, registered, so the fetch decision stays short
 
   // offer nothing in the first cycle of a reset
   assign reader_valid = busy && !rst;
@@ -62,11 +64,11 @@ module payload_reader #(
     queued    = entry[0];
     if (header_left != '0) begin
       queued    = header_rest[0];
-      fetch_now = header_left == 1 && fetches_left != '0;
+      fetch_now = header_left == 1 && fetches_any;
     end else begin
       for (int k = 0; k < LANES; k++)
         if (lane == LANE_BITS'(k)) queued = entry[k];
-      fetch_now = lane == LAST_LANE && fetches_left != '0;
+      fetch_now = lane == LAST_LANE && fetches_any;
     end
   end
 
@@ -86,6 +88,7 @@ module payload_reader #(
       header_left   <= HEADER_BITS'(HEADER_WORDS - 2);
       lane          <= '0;
       fetches_left  <= entries;
+      fetches_any   <= entries != '0;
       fetch_offset  <= first_offset;
       byte_index    <= '0;
       remaining     <= length;
@@ -111,6 +114,7 @@ module payload_reader #(
         if (fetch_now) begin
           fetch        <= 1'b1;
           fetches_left <= fetches_left - 1'b1;
+          fetches_any  <= fetches_left != (OFFSET_BITS + 1)'(1);
         end
       end else begin
         current <= {current[23:0], current[31:24]};
@@ -151,5 +155,12 @@ module payload_reader #(
   );
 
   assign out_valid = slice_valid && !rst;
+
+`ifndef SYNTHESIS
+  // fetches_any stands for fetches_left != 0 while a packet is read
+  always @(posedge clk)
+    if (!rst && busy && fetches_any != (fetches_left != '0))
+      $error("payload_reader: fetches_any disagrees with fetches_left");
+`endif
 
 endmodule
