@@ -947,7 +947,8 @@ after the review and was not part of it.
        flip-flops, and the placer could pile other cells along its edge.
      - minor
      - The routed block fill shows no pile-up there: 58 to 85% around it
-       on seed 10 of ``1e7eaf7``. The timebase rectangle shows one along
+       on seed 10 of the RTL of ``80f5fe0`` with the floorplan of
+       ``b2e5919``. The timebase rectangle shows one along
        its east edge (94 and 98%). Both stay listed in the known issues.
      - ``runs/pnr-25-open-floorplan``
    * - P6

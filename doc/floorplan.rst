@@ -21,7 +21,7 @@ Each rectangle includes its edge tiles, and a site inside two rectangles
 belongs to the inner one. The fill counts the region's cells against its
 sites of the same kind, logic cells (``TRELLIS_COMB``) except in
 ethernet_sync, which holds flip-flops only. The figures are those of the
-netlist of ``9b4aea1``, which holds this floorplan and every RTL change
+netlist of ``b3f4265``, which holds this floorplan and every RTL change
 named below. The tile fill is explained under Fill check.
 
 .. list-table::
@@ -48,15 +48,15 @@ named below. The tile fill is explained under Fill check.
        toggle synchronizer (``snap.retune_sync.``), whose two flops the
        placer otherwise pulled apart. Its output gate claims no region,
        so it stays with the snapshot's retune flag that it feeds
-     - 1,002 of 1,920 (52%)
+     - 985 of 1,920 (51%)
      - 49 of 240 (20%)
      - the flops of each clk_ref to clk_dp handover synchronizer together,
        beside the channelizer's input
    * - outside
      - every other logic site
      - every other logic cell
-     - 59,876 of 80,712 (74%)
-     - 6,680 of 10,089 (66%)
+     - 59,976 of 80,712 (74%)
+     - 6,708 of 10,089 (66%)
      - the other units, kept out of the two regions above
 
 Multipliers, I/O cells, PLLs and clock buffers are never constrained.
@@ -98,6 +98,16 @@ reset and the builder's slot flags crossing between parts placed apart. The
 synchronizers of the Ethernet side's other crossings (clk_dp and clk_sram
 to clk_eth) are no longer held at the RGMII pins either: held there, the
 readback FIFO's write pointer crossed 50 tiles to its reader.
+
+The routes of ``713ea53`` and ``1983cef`` (``runs/pnr-25-open-floorplan``)
+showed the same kind of path at every single slice between a source and
+``eth_tx``: the slice sat beside one end, and its ready or its data
+crossed the die to the other inside one clock (the grid, live and echo
+readers, the status output and the readback packets). Each of these
+streams now passes two slices, one for each end (*Units and their
+boundaries*, section Transmit frame path), and the status output's outer slice takes a reset copy of
+its own, because one load of the unit's reset net beside ``eth_tx`` had
+kept the net's driver in the east, 94 tiles from its other loads.
 
 Block RAM groups
 ----------------

@@ -24,10 +24,11 @@ and the pin check. Each chain keeps the order of the table below, and the
 bitstream is packed when both have ended. Plan on about two hours on 15
 cores. The logs go to ``build/release/<step>.log``, the step verdicts to
 ``build/release/checks.txt`` and the summary to
-``build/release/summary.txt``. The seeds are 4, 2, 3 and 7, and the
-committed seed is 4, the first seed of the netlist of ``ca127d0`` to meet
-every clock when explored (``runs/pnr-22-read-stages``). Seeds 2, 3 and 7
-queued the fewest arcs of the other seeds after 45 minutes of routing.
+``build/release/summary.txt``. The seeds are 7, 4, 3 and 1, and the
+committed seed is 7: of seven seeds of the netlist of ``b3f4265`` routed
+side by side, these four had the fewest arcs queued after about 40 minutes
+of routing, seed 7 the fewest (``runs/pnr-26-two-slices``). They were
+chosen before any of them had finished routing.
 Set ``COMMITTED_SEED`` and ``SEEDS`` on the command line to change the seed
 rule, for example ``make release COMMITTED_SEED=3``.
 

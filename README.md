@@ -43,7 +43,7 @@ make test
 (Verilator and slang), the model's tests, the check of the generated
 constants, the pin-plan check and its self-test, the self-tests of the
 crossing check and the I/O budget tool, the unit tests of the signal path,
-the Ethernet receive, stream,
+the channelizer's unit test, the Ethernet receive, stream,
 commit and reset tests, the command engine, dwell control and sequencer
 tests, a fast subset of the timebase cases, the SPI, deskew and snapshot
 tests against their device models, the 29 top-level scenarios against the
@@ -147,13 +147,34 @@ Each item is open, with its cause. Work goes on with all of them.
   `flow/broadcast_copies.ys` keeps only the four group registers (1,296
   flip-flops), so each merged set serves the five tiles of one group. The
   out-of-context grid runs (`make ooc-grid-array`) synthesize without it.
+  The same script keeps both registers of three pairs that hold the same
+  value for loads far apart: the channelizer's output strobe and last
+  flag and their copies for the dwell timer, the capture's sample strobe
+  and its copy for the dwell datapath, and the datapath's correction
+  switch flag and its copy beside `dc_iq_correct`. `tb_channelizer`,
+  `tb_deskew` and an assertion in `dwell_datapath` check each pair in
+  every clock.
 - **Block RAM sites of the channelizer and the sample buffers.** The tile
-  groups leave 28 sites outside the Ethernet rectangle at 20 rasters (14
+  groups leave 28 sites outside the reserved lower right (`ram_reserve`,
+  which the Ethernet rectangle once covered) at 20 rasters (14
   at 22) for the 33 (35) channelizer and sample-buffer RAMs. At 20 the
   sample buffers went to rows Y70 and Y82 inside the rectangle, away from
   the search lanes (`runs/pnr-11-bound-rams`), and their select now has two
   registered steps; at 22 six channelizer history RAMs went to the upper
-  right as well (`runs/pnr-12-rasters22`, review row V6).
+  right as well (`runs/pnr-12-rasters22`, review row V6). The Ethernet
+  side no longer has a rectangle, so the reservation keeps no Ethernet
+  logic near those sites, and at 22 rasters no spare block RAM site is
+  left west of about X65 (review row P4); it stays until a route shows
+  which way the sites are better used.
+- **Floorplan rectangles' edges.** The timebase rectangle's east edge has
+  two blocks of 6 by 6 tiles at 94 and 98% of their logic sites on seed 10
+  of the RTL of `80f5fe0` (review row P5), the same kind of pile-up that
+  the Ethernet rectangle caused on a larger scale; the receive
+  synchronizer rectangle shows none (58 to 85% around it). The
+  synchronizer pairing script still tries a neighbouring tile before two
+  sites in one tile further away (review row P1), because every route of
+  this floorplan was placed with that order; each pair left in two tiles
+  is named, and `make crossings` bounds it from the route.
 - **Command engine out of context.** `make ooc-command` meets its clocks,
   but its crossing step stops with `clock_unrouted`. Out of context nextpnr
   inserts no I/O buffer, so the clk_eth and clk_ref port nets have no
@@ -300,7 +321,11 @@ Each item is open, with its cause. Work goes on with all of them.
   descriptor gave exactly that, on the RTL before and after the start
   event left the reset. No test in the suite stops clk_dp in these
   windows.
-- **Added latency.** The compare stage added in `e12bd24` holds every
+- **Added latency.** Since `dda4854` and `b3f4265` every stream from a
+  source outside `eth_tx` (live subband, grid stream, snapshot readback,
+  echo reply, dwell status) passes two register slices on its own side
+  instead of one, so its first byte reaches `eth_tx` one clk_eth clock
+  (8 ns) later. The compare stage added in `e12bd24` holds every
   record one clk_dp clock longer, and the word register of `ca127d0`
   delays the channelizer's output by one clk_dp clock. The commit of a
   dwell's last report, and with it the stamp of its dwell-ended event, can
