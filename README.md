@@ -57,7 +57,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr SEED=n` | place and route the whole image (about 80 minutes on a seed that converges; a seed still routing after `PNR_LIMIT` seconds, 9,000 by default, is stopped and fails) |
+| `make pnr SEED=n` | place and route the whole image (about 60 to 100 minutes on a seed that converges, about half of them; a seed still routing after `PNR_LIMIT` seconds, 9,000 by default, is stopped and fails) |
 | `make pnr-seeds` | four seeds side by side |
 | `make crossings SEED=n` | bound every clock crossing of a routed seed |
 | `make io-budget SEED=n` | pin timing of every external interface of a routed seed (or `ROUTED=... REPORT=...`) |
@@ -74,7 +74,8 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Status
 
 Unit figures are from the synthesis of commit `1198c9b`; other rows name
-their run. Logic is LUT4 plus two for each CCU2C carry cell, counted per
+their run. The release rows come from `c8fc1c1`, whose RTL is that of
+`b3f4265`; the commits after it change documents and run records only. Logic is LUT4 plus two for each CCU2C carry cell, counted per
 unit by `make synth-units`. The customer's estimates are given for
 comparison only.
 
@@ -95,50 +96,40 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | met at `fdee966`, hold aside; not met at `3a5c5e3` | release run of `3a5c5e3` (RTL of `31c6291`): the committed seed 1 meets every clock (clk_dp 112.89, clk_eth 128.40 MHz), but seed 7, which met every clock in the exploration (clk_dp 105.14, clk_eth 134.64 MHz), was stopped by `PNR_LIMIT` with 81 arcs queued, and seeds 2 and 10 did not converge (`runs/release-07`, `runs/pnr-24-rectangle-edge`); release run of `fdee966` (RTL of `c1fce06`): the committed seed 5 (clk_dp 107.60, clk_eth 128.11 MHz) and seed 2 (99.54, 130.16 MHz) meet every clock (`runs/release-05`); the RTL merged after `3a5c5e3` (report, start and end events out of the datapath reset, shared Gray functions, echo and readback slices, command page compare) has no route with the Ethernet rectangle; hold is its own row below |
-| Every clock crossing bounded from the routed delays | not met on `3a5c5e3` seed 1 | `3a5c5e3` seed 1: 110 of 111, bit 8 of the stream settings synchronizer is 3.481 ns from flop to flop against 3.472 ns (`runs/release-07`); `fdee966` seeds 2, 5, 6 and 7: 111 of 111 each (`runs/release-05`); `f746140` without the Ethernet rectangle, seeds 1 and 2: 111 of 111 each (`runs/pnr-24-rectangle-edge`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
-| Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 13,278 of 102,578 connections on `3a5c5e3` seed 1 (worst -0.425 ns) and passes every one without the skew (worst +0.175 ns, `runs/release-07`); every earlier routed seed alike (`runs/release-05`, `runs/release-06`, `runs/pnr-21-rasters22`, `runs/hold-02`) |
+| Every clock met on the full device, on the committed seed and one of three others | not met at `c8fc1c1`: committed seed 7 meets every clock, no second seed does | release run of `c8fc1c1` (RTL of `b3f4265`, `runs/release-08`): the committed seed 7 meets every clock (clk_dp 105.15, clk_eth 127.05 MHz), seed 3 misses clk_eth at 122.46 MHz (readback packets' send side, -0.166 ns), seeds 4 and 1 were stopped by `PNR_LIMIT` (7,200 s) unrouted; earlier: the committed seed 5 and seed 2 of `fdee966` met every clock (`runs/release-05`); routes without the Ethernet rectangle in `runs/pnr-25-open-floorplan` and `runs/pnr-26-two-slices`; hold is its own row below |
+| Every clock crossing bounded from the routed delays | met on every routed seed of `c8fc1c1`, with the assumed skew | `c8fc1c1` seeds 7 and 3: 111 of 111 each (`runs/release-08`); `713ea53` seeds 2, 3 and 4 and `1983cef` seed 4: 111 of 111 each (`runs/pnr-25-open-floorplan`); `3a5c5e3` seed 1: 110 of 111 (`runs/release-07`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
+| Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 13,139 of 103,221 connections on `c8fc1c1` seed 7 and 13,551 on seed 3 (worst -0.425 ns) and passes every one without the skew (worst +0.175 ns, `runs/release-08`); every earlier routed seed alike |
 | Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 172.6 to 177.9 MHz on six seeds against 166.7 MHz (`7813cf2`, `runs/ooc-eth-04-payload-register`; 160.6 to 178.5 MHz at `d913a5d`, three seeds below); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d` |
-| Testbench line coverage 90% | met at `3a5c5e3` | 91.2% in the release run of `3a5c5e3` (`runs/release-07`), 91.2% at `220c587` and 91.1% at `fdee966`; the RTL merged after `3a5c5e3` has not been measured |
-| Netlist smoke test | met at `3a5c5e3` | `make netlist-smoke` passed in the release runs of `3a5c5e3`, `220c587` and `fdee966` (`runs/release-07`, `runs/release-06`, `runs/release-05`); not run on the RTL merged after `3a5c5e3`; `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
-| Release from a clean checkout | fails at `3a5c5e3` (seed rule, one crossing, hold) | `make release` from a fresh clone of `3a5c5e3`: synthesis, the CI checks (32 of 32), coverage, the netlist smoke test, the four-state run, the full-length run, the pin check, the committed seed 1 on every clock, its I/O budgets (201 of 201) and the packed bitstream pass; seed 7 was stopped 81 arcs short, so no second seed meets; seed 1 has 110 of 111 crossings and fails hold under the assumed skew (`runs/release-07`); at `fdee966` every row but hold passed (`runs/release-05`); earlier release runs in `runs/release-01` to `runs/release-06` |
-| Four-state run | met at `3a5c5e3` | `make tb-icarus-smoke` passed in the release runs of `3a5c5e3`, `220c587` and `fdee966`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-07`); not run on the RTL merged after `3a5c5e3` |
+| Testbench line coverage 90% | met at `c8fc1c1` | 91.2% in the release run of `c8fc1c1` (`runs/release-08`) and of `3a5c5e3` (`runs/release-07`) |
+| Netlist smoke test | met at `c8fc1c1` | `make netlist-smoke` passed in the release runs of `c8fc1c1` and `3a5c5e3` (`runs/release-08`, `runs/release-07`); `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
+| Release from a clean checkout | fails at `c8fc1c1` (seed rule, hold) | `make release PNR_LIMIT=7200` from a fresh clone of `c8fc1c1`: synthesis, the CI checks (33 of 33), coverage, the netlist smoke test, the four-state run, the full-length run, the pin check, the committed seed 7 on every clock with 111 of 111 crossings, its I/O budgets (201 of 201) and the packed bitstream pass; no second seed meets every clock and hold fails under the assumed skew (`runs/release-08`); at `fdee966` every row but hold passed (`runs/release-05`) |
+| Four-state run | met at `c8fc1c1` | `make tb-icarus-smoke` passed in the release run of `c8fc1c1`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-08`) |
 
 ## Known issues
 
 Each item is open, with its cause. Work goes on with all of them.
 
-- **Routing time and the Ethernet rectangle.** With the Ethernet side
-  held in its floorplan rectangle, routing converges on about one seed in
-  four, in 1.5 to 2 hours, and the others still queue 20,000 to 120,000
-  arcs when `PNR_LIMIT` (150 minutes) stops them. Seeds 1 and 7 of ten
-  of `31c6291` converged, in 96 and 124 minutes, and both meet every clock
-  (`runs/pnr-24-rectangle-edge`). The cause is the rectangle's edge. The
-  static placer spreads cells without regard to regions, so the other
-  units' cells that it spreads into the rectangle are legalised onto the
-  nearest sites outside, and a band of tiles along its north and west
-  edges fills to 90 to 100% of its logic sites. Without the rectangle
-  (commit `91e4659`, branch `open-floorplan`) both routed seeds of
-  `f746140` converged in 29 and 50 minutes with 111 of 111 crossings and
-  met clk_dp (111.01 and 104.54 MHz), but missed clk_eth (124.15 and
-  112.40 MHz) on resets and handshakes between Ethernet units that were
-  then placed apart (readback packets, answer register into the command
-  engine, the report stream's slice, the echo reply). The echo reply and
-  the readback payload now pass register slices and the command engine's
-  page compare is registered (next item), but the answer register's
-  handshake into the command engine's fetch and the transmit reset into
-  the report stream's slice are not yet, and the rectangle stays until a
-  route without it meets clk_eth. The heap placer, which spreads
-  within regions, needed its legalisation limit switched off, placed
-  25 blocks at 90% or more and routed slower still. Router2 does not
-  converge on this image either (`runs/release-03`,
-  `runs/pnr-19-ten-seeds`). Every routed seed that misses a clock misses
-  it on one to three paths, each found by `tools/path_survey.py` and fixed
-  in the next netlist. The static placer's estimates run 20 to 30 MHz
-  below the routed figures.
+- **Routing time and seeds that stall.** The floorplan has no Ethernet
+  rectangle since `8fbed08`. With it, the static placer, which spreads
+  cells without regard to regions, left a band of tiles along the
+  rectangle's edge full, and routing converged on about one seed in four,
+  in 1.5 to 2 hours (`runs/pnr-24-rectangle-edge`). Without it a seed that
+  converges routes in 38 to 81 minutes, but about half of the seeds still
+  stall: their queue of arcs stops shrinking at 15,000 to 160,000 after 40
+  to 60 minutes of routing. Of the netlist of `713ea53` seeds 2, 3 and 4
+  converged and 1, 7 and 10 stalled (`runs/pnr-25-open-floorplan`); of
+  `b3f4265` seeds 7 and 3 converged in 47 and 81 minutes, seed 4 was still
+  in the tail with 372 arcs after 108 minutes, and 1, 2, 5 and 6 fell far
+  behind (`runs/pnr-26-two-slices`, `runs/release-08`). Where the
+  stalled seeds congest was not measured. A release therefore takes its
+  seeds from an exploration of the same netlist, and `PNR_LIMIT`, which
+  counts placement too, must leave room for a loaded machine. The heap
+  placer and router2 did no better (`runs/pnr-24-rectangle-edge`,
+  `runs/release-03`, `runs/pnr-19-ten-seeds`). The static placer's
+  estimates run 20 to 30 MHz below the routed figures.
 - **Kept broadcast copies.** Synthesis merges the grid tiles' identical
   broadcast registers, and every identical accumulator stage behind them,
   into one set. Without any kept copy, the merged `s3_first` of raster 0
@@ -180,19 +171,22 @@ Each item is open, with its cause. Work goes on with all of them.
   inserts no I/O buffer, so the clk_eth and clk_ref port nets have no
   driver and no route, and there are no pips to bound their skew from
   (`runs/ooc-eth-02-snapshot-command`, `runs/crossings-01-fabric-clock`).
-- **Ethernet paths of the unconstrained route.** A route of the image
-  without the Ethernet rectangle missed clk_eth on the echo reply
-  handshake, the command engine's bus decode and the readback packets'
-  ready. `eth_rx` and `readback_packets` now hand their payloads over
-  through register slices of their own, and the command engine compares an
-  operation's page a clock ahead of its index decode. None of this has a
-  route on the full device yet. Out of context the changed paths have
-  margin, but the units' figures move with placement on paths that did not
-  change. At 6.0 ns the command engine meets clk_eth on four of seeds 1 to
-  6 (175.84, 172.68, 166.42, 171.20, 181.29 and 164.39 MHz, against five
-  of six before), missing on the answer header loads. `eth_rx` meets on
-  four of six (175.16, 174.00, 162.47, 165.15, 174.31 and 171.32 MHz, also
-  four of six before), missing in the parser's payload end.
+- **clk_eth between units placed apart.** Without the rectangle the
+  Ethernet units sit wherever their paths pull them, and every route of
+  `713ea53` and `1983cef` missed clk_eth on a stream between a source and
+  `eth_tx` that passed one register slice: the slice sat beside one end,
+  and its ready or data crossed the die to the other inside one clock
+  (grid, live and echo readers, status output, readback packets; worst
+  -1.680 ns, `runs/pnr-25-open-floorplan`). Since `dda4854` and `b3f4265`
+  each of these streams passes two slices, one beside each end. On
+  `b3f4265` seed 7 meets clk_eth with 0.129 ns to spare (127.05 MHz) and
+  seed 3 misses by 0.166 ns (122.46 MHz) on the readback packets' send
+  side, whose packet start and chunk step pass five LUT levels into the
+  fetch index's synchronous reset (`runs/pnr-26-two-slices`). The command engine
+  and the grid and live readers still hold fetch decisions several LUT
+  levels deep, which pass or fail with their placement; out of context
+  the command engine meets clk_eth at 6.0 ns on four of six seeds and
+  `eth_rx` on four of six.
 - **PLL lock time.** The data sheet's maximum lock time was not found, so the
   2 ms restart is shown only for the assumed 1,000 us lock of the
   testbench's PLL model. By the specification's arithmetic it holds for a
@@ -291,17 +285,15 @@ Each item is open, with its cause. Work goes on with all of them.
   `4bc456d`). The image of `94ab881` at 22 rasters meets every clock on
   seed 1 of three (`runs/pnr-21-rasters22`), in 202 of 208 block RAMs,
   and the second release has no release run of its own.
-- **Release run.** The release of `3a5c5e3` (`runs/release-07`) has its
-  committed seed 1 on every clock, but seed 7, which met every clock in
-  the exploration of the same netlist in the same folder, was stopped by
-  `PNR_LIMIT` 81 arcs short, because the limit counts placement and the
-  machine was busier than in the exploration. One synchronizer pair of
-  seed 1 misses its settling bound by 9 ps: `flow/pair_synchronizers.py`
-  keeps each pair within one tile, not in one tile, and the route between
-  neighbouring tiles took 2.9 ns. The release of `fdee966`
-  (`runs/release-05`) fails only on hold. The seeds of a release are taken
-  from an exploration of the same netlist in the same folder, which places
-  and routes alike.
+- **Release run.** The release of `c8fc1c1` (`runs/release-08`) has its
+  committed seed 7 on every clock, but seed 3 misses clk_eth by 0.166 ns
+  on the readback packets' send side and seeds 4 and 1 were stopped by
+  `PNR_LIMIT`, set to 7,200 s on the command line for that run; seed 4
+  was still in the router's tail after 99 minutes of routing in both the
+  exploration and the release. Hold fails as on every seed. The seeds of a
+  release are taken from an exploration of the same netlist, which places
+  and routes alike; a clone in another folder changes only the `src`
+  paths of the netlist, not the route.
 - **A clk_dp stop just after a dwell event.** A datapath reset in any
   clock after a dwell's first interval descriptor, its `dwell_ended`
   strobe or the accept of a report's last word by `eth_tx` now delivers
