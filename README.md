@@ -149,7 +149,7 @@ Each item is open, with its cause. Work goes on with all of them.
   groups leave 28 sites outside the reserved lower right (`ram_reserve`,
   which the Ethernet rectangle once covered) at 20 rasters (14
   at 22) for the 33 (35) channelizer and sample-buffer RAMs. At 20 the
-  sample buffers went to rows Y70 and Y82 inside the rectangle, away from
+  sample buffers went to rows Y70 and Y82 inside the Ethernet rectangle of that floorplan, away from
   the search lanes (`runs/pnr-11-bound-rams`), and their select now has two
   registered steps; at 22 six channelizer history RAMs went to the upper
   right as well (`runs/pnr-12-rasters22`, review row V6). The Ethernet
