@@ -97,12 +97,12 @@ module status_output
   assign offer_data    = word[{2'd3 - byte_index, 3'd0} +: 8];
   assign status_length = 16'(4 * PACKET_WORDS);
 
-  // Register the payload, because eth_tx may sit across the die. Its ready,
-  // which eth_tx holds low through its resets, then reaches only this
-  // register and not the FIFO's fetch. The valid falls with the reset, as
-  // eth_tx expects of every source.
-  // Two register slices: the inner one's ready feeds the byte counters
-  // beside the FIFO, the outer one's data and ready run to eth_tx.
+  // Register the payload twice, because eth_tx may sit across the die. Its
+  // ready, which eth_tx holds low through its resets, reaches only the outer
+  // slice; the byte counters and the FIFO's fetch beside the FIFO take the
+  // ready of the inner one. The valid falls with the reset, as eth_tx
+  // expects of every source; the outer slice and that gate take rst_send,
+  // a copy of rst_eth, so that rst_eth stays on the read side.
   logic       slice_valid, near_valid, near_last, near_ready;
   logic [7:0] near_data;
 

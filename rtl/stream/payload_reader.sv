@@ -44,11 +44,11 @@ module payload_reader #(
   logic [HEADER_BITS-1:0]        header_left;
   logic [LANE_BITS-1:0]          lane;
   logic [OFFSET_BITS:0]          fetches_left;
+  // fetches_left != 0, registered, so the fetch decision stays short
   logic                          fetches_any;
   logic [1:0]                    byte_index;
   logic [15:0]                   remaining;
   logic                          accept, shift, fetch_now;
-  // fetches_left != 0, registered, so the fetch decision stays short
 
   // offer nothing in the first cycle of a reset
   assign reader_valid = busy && !rst;
