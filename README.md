@@ -184,9 +184,10 @@ Each item is open, with its cause. Work goes on with all of them.
   side, whose packet start and chunk step pass five LUT levels into the
   fetch index's synchronous reset (`runs/pnr-26-two-slices`). The command engine
   and the grid and live readers still hold fetch decisions several LUT
-  levels deep, which pass or fail with their placement; out of context
-  the command engine meets clk_eth at 6.0 ns on four of six seeds and
-  `eth_rx` on four of six.
+  levels deep, which pass or fail with their placement; out of context,
+  on the RTL merged in `5e1ec7d` (before the two slices, with no record in
+  `runs/`), the command engine met clk_eth at 6.0 ns on four of six seeds
+  and `eth_rx` on four of six.
 - **PLL lock time.** The data sheet's maximum lock time was not found, so the
   2 ms restart is shown only for the assumed 1,000 us lock of the
   testbench's PLL model. By the specification's arithmetic it holds for a
@@ -335,7 +336,14 @@ Each item is open, with its cause. Work goes on with all of them.
   crossing list of the clock and reset plan names their synchronizers.
   `flow/floorplan.py` has a special case that claims only the flops of
   `snap.retune_sync`, where a general rule for output gates would need a
-  floorplan run of its own.
+  floorplan run of its own. The two register slices in front of `eth_tx` are written
+  out four times, as two `stream_register` instances and their connecting
+  wires each (`payload_reader`, the echo reply in `eth_rx`,
+  `status_output`, `readback_packets`); one module holding the pair, with
+  a reset input for each slice as `status_output` needs, should replace
+  them, but it would rename the slices' cells in the netlist whose seed 7
+  is the only route that meets every clock (`runs/release-08`), so it waits
+  for the next route.
 - **Equivalent planted fault.** M03 (the phase of PLL A's outputs) survives
   every check and is listed as equivalent, because every crossing from
   adc_clk is a Gray-pointer FIFO.
