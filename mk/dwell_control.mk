@@ -3,11 +3,11 @@
 DWELL_BUILD := $(BUILD)/dwell_control
 DWELL_TB    := tb/unit/dwell_control
 DWELL_FILES := rtl/common/scanner_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
-               rtl/common/pulse_sync.sv rtl/common/cdc_fifo.sv rtl/common/stream_register.sv \
+               rtl/common/pulse_sync.sv rtl/common/cdc_fifo.sv rtl/common/stream_register.sv rtl/common/stream_register_pair.sv \
                $(shell cat rtl/host/dwell_sources.f)
 DWELL_BENCH := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/common/sync_bits.sv \
                rtl/common/reset_sync.sv rtl/common/reset_pipe.sv rtl/common/pulse_sync.sv rtl/common/cdc_fifo.sv \
-               rtl/common/stream_register.sv \
+               rtl/common/stream_register.sv rtl/common/stream_register_pair.sv \
                rtl/search/search_pkg.sv rtl/search/dwell_timer.sv rtl/top/clock_supervisor.sv \
                $(shell cat rtl/host/dwell_sources.f) $(DWELL_TB)/tb_dwell_control.sv
 DWELL_FREQ  := 128

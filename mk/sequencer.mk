@@ -6,7 +6,7 @@ SEQ_FILES := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/host/co
              rtl/common/sync_bits.sv rtl/host/dwell_sequencer.sv rtl/host/restart_timer.sv
 SEQ_BENCH := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/host/command_pkg.sv \
              rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/cdc_fifo.sv \
-             rtl/common/stream_register.sv \
+             rtl/common/stream_register.sv rtl/common/stream_register_pair.sv \
              rtl/search/search_pkg.sv rtl/search/dwell_timer.sv rtl/top/clock_supervisor.sv \
              rtl/host/register_file.sv rtl/host/dwell_sequencer.sv rtl/host/restart_timer.sv \
              $(shell cat rtl/host/dwell_sources.f) $(SEQ_TB)/tb_sequencer.sv

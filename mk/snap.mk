@@ -4,7 +4,7 @@ SNAP_DIR    := $(BUILD)/snap
 SNAP_TB     := tb/unit/snapshot_smoke
 SNAP_FILES  := rtl/common/scanner_pkg.sv rtl/host/command_pkg.sv rtl/common/sync_bits.sv \
                rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/cdc_fifo.sv \
-               rtl/common/stream_register.sv rtl/eth/dp16kd_cell.sv rtl/common/dual_port_ram.sv \
+               rtl/common/stream_register.sv rtl/common/stream_register_pair.sv rtl/eth/dp16kd_cell.sv rtl/common/dual_port_ram.sv \
                $(shell cat rtl/snap/sources.f)
 SNAP_MODELS := sim/ecp5/ODDRX1F.sv
 SNAP_DEVICE := --85k --package CABGA554 --speed 7

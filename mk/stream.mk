@@ -2,7 +2,7 @@
 
 STREAM_DIR     := $(BUILD)/stream
 STREAM_FILES   := rtl/common/scanner_pkg.sv rtl/host/command_pkg.sv rtl/common/sync_bits.sv \
-                  rtl/eth/dp16kd_cell.sv rtl/common/dual_port_ram.sv rtl/eth/settings_sync.sv rtl/common/stream_register.sv \
+                  rtl/eth/dp16kd_cell.sv rtl/common/dual_port_ram.sv rtl/eth/settings_sync.sv rtl/common/stream_register.sv rtl/common/stream_register_pair.sv \
                   $(shell cat rtl/stream/sources.f)
 STREAM_TB      := rtl/common/reset_sync.sv tb/unit/stream_smoke/tb_stream_smoke.sv
 STREAM_TAP     := rtl/common/scanner_pkg.sv rtl/common/dual_port_ram.sv $(shell cat rtl/grid/sources.f) tb/unit/stream_smoke/tb_stream_tap.sv

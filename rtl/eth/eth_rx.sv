@@ -380,33 +380,21 @@ module eth_rx #(
   // sits far from the RGMII pins. Its ready then reaches only the outer
   // slice, and the reader's take and stop come from the ready of the inner
   // one, which can sit beside the reader.
-  logic       near_valid, near_last, near_ready;
-  logic [7:0] near_data;
-
-  stream_register #(.WIDTH(8)) reply_near_slice (
+  /* verilator lint_off PINCONNECTEMPTY */
+  stream_register_pair #(.WIDTH(8)) reply_slices (
     .clk       (clk_eth),
-    .rst       (rst_eth),
+    .rst_near  (rst_eth),
+    .rst_far   (rst_eth),
     .in_valid  (reader_valid),
     .in_data   (reader_data),
     .in_last   (reader_last),
     .in_ready  (reader_ready),
-    .out_valid (near_valid),
-    .out_data  (near_data),
-    .out_last  (near_last),
-    .out_ready (near_ready)
-  );
-
-  stream_register #(.WIDTH(8)) reply_slice (
-    .clk       (clk_eth),
-    .rst       (rst_eth),
-    .in_valid  (near_valid),
-    .in_data   (near_data),
-    .in_last   (near_last),
-    .in_ready  (near_ready),
     .out_valid (echo_valid),
     .out_data  (echo_data),
     .out_last  (echo_last),
-    .out_ready (echo_ready)
+    .out_ready (echo_ready),
+    .held      ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

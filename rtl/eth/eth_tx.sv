@@ -198,35 +198,24 @@ module eth_tx #(
   // a registered ready crosses between them. Each byte carries the record's
   // length, because the four entries can hold the end of one record while
   // the buffer loads the length of the next.
-  logic        staged_valid, staged_last, staged_ready;
-  logic [7:0]  staged_data;
-  logic [15:0] staged_length, report_length;
+  logic [15:0] report_length;
 
-  stream_register #(.WIDTH(24)) report_slice (
+  /* verilator lint_off PINCONNECTEMPTY */
+  stream_register_pair #(.WIDTH(24)) report_slices (
     .clk       (clk_eth),
-    .rst       (rst_report),
+    .rst_near  (rst_report),
+    .rst_far   (rst_report),
     .in_valid  (payload_valid),
     .in_data   ({payload_length, payload_data}),
     .in_last   (payload_last),
     .in_ready  (payload_ready),
-    .out_valid (staged_valid),
-    .out_data  ({staged_length, staged_data}),
-    .out_last  (staged_last),
-    .out_ready (staged_ready)
-  );
-
-  stream_register #(.WIDTH(24)) report_stage (
-    .clk       (clk_eth),
-    .rst       (rst_report),
-    .in_valid  (staged_valid),
-    .in_data   ({staged_length, staged_data}),
-    .in_last   (staged_last),
-    .in_ready  (staged_ready),
     .out_valid (report_valid),
     .out_data  ({report_length, report_data}),
     .out_last  (report_last),
-    .out_ready (report_ready)
+    .out_ready (report_ready),
+    .held      ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Datagram sources, first served first. One framer builds the header of
   // every frame, so each source offers only its payload and destination.

@@ -103,36 +103,26 @@ module status_output
   // ready of the inner one. The valid falls with the reset, as eth_tx
   // expects of every source; the outer slice and that gate take rst_send,
   // a copy of rst_eth, so that rst_eth stays on the read side.
-  logic       slice_valid, near_valid, near_last, near_ready;
-  logic [7:0] near_data;
+  logic slice_valid;
 
   assign status_valid = slice_valid && !rst_send;
 
-  stream_register #(.WIDTH(8)) near_slice (
+  /* verilator lint_off PINCONNECTEMPTY */
+  stream_register_pair #(.WIDTH(8)) send_slices (
     .clk       (clk_eth),
-    .rst       (rst_eth),
+    .rst_near  (rst_eth),
+    .rst_far   (rst_send),
     .in_valid  (offer_valid),
     .in_data   (offer_data),
     .in_last   (offer_last),
     .in_ready  (offer_ready),
-    .out_valid (near_valid),
-    .out_data  (near_data),
-    .out_last  (near_last),
-    .out_ready (near_ready)
-  );
-
-  stream_register #(.WIDTH(8)) send_slice (
-    .clk       (clk_eth),
-    .rst       (rst_send),
-    .in_valid  (near_valid),
-    .in_data   (near_data),
-    .in_last   (near_last),
-    .in_ready  (near_ready),
     .out_valid (slice_valid),
     .out_data  (status_data),
     .out_last  (status_last),
-    .out_ready (status_ready)
+    .out_ready (status_ready),
+    .held      ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin

@@ -163,15 +163,14 @@ module readback_packets
     end
   end
 
-  // the inner of the two payload slices at the end
-  logic        near_valid, near_last, near_ready;
-  logic [23:0] near_data;
+  // a byte waits in the payload slices
+  logic slices_held;
 
   // The fill side's flags hold steady while a slot changes from being
   // filled to being full, so busy never drops between them.
   always_ff @(posedge clk_eth) begin
     if (rst_eth) busy <= 1'b0;
-    else         busy <= filling || slot_full != '0 || near_valid || snap_valid;
+    else         busy <= filling || slot_full != '0 || slices_held;
   end
 
   // Send the header, then five bytes per word from a shift register. The
@@ -205,73 +204,76 @@ module readback_packets
     .read_data  (fetched)
   );
 
-  always_ff @(posedge clk_eth) begin
-    fetch <= 1'b0;
+  // Start a packet on start_armed, which holds !sending && send_full,
+  // registered from the next values. The data registers take no reset, so
+  // neither the reset nor the slot flags reach fetch_index and the shift
+  // register through more than their own enables.
+  logic sending_next, start_armed, step;
 
+  assign sending_next = start_armed || (sending && !(send_ready && send_last));
+  assign step         = sending && send_ready && !send_last && chunk_end;
+
+  always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
-      sending <= 1'b0;
-    end else if (!sending) begin
-      if (send_full) begin
-        sending     <= 1'b1;
-        shift       <= {MAGIC, VERSION, TYPE_SNAPSHOT, 32'd0, 11'd0, send_header.address,
-                        7'd0, send_header.words, 15'd0, send_header.last};
-        chunk_left  <= 4'(HEADER_BYTES);
-        chunk_end   <= 1'b0;
-        bytes_left  <= slot_bytes[send_slot];
-        send_last   <= 1'b0;
-        send_length <= 16'(slot_bytes[send_slot]);
-        fetch_index <= '0;
-        fetch       <= 1'b1;
-      end
+      sending     <= 1'b0;
+      start_armed <= 1'b0;
     end else begin
-      if (send_ready) begin
-        bytes_left <= bytes_left - 1'b1;
-        send_last  <= bytes_left == 11'd2;
-        if (send_last) begin
-          sending <= 1'b0;
-        end else if (chunk_end) begin
-          shift       <= {4'd0, fetched, 88'd0};
-          chunk_left  <= 4'd5;
-          chunk_end   <= 1'b0;
-          fetch_index <= fetch_index + 1'b1;
-          fetch       <= 1'b1;
-        end else begin
-          shift      <= shift << 8;
-          chunk_left <= chunk_left - 1'b1;
-          chunk_end  <= chunk_left == 4'd2;
-        end
+      sending     <= sending_next;
+      start_armed <= !sending_next && sendable_next[send_slot_next];
+    end
+  end
+
+  always_ff @(posedge clk_eth) begin
+    fetch <= start_armed || step;
+
+    if (start_armed) begin
+      shift       <= {MAGIC, VERSION, TYPE_SNAPSHOT, 32'd0, 11'd0, send_header.address,
+                      7'd0, send_header.words, 15'd0, send_header.last};
+      chunk_left  <= 4'(HEADER_BYTES);
+      chunk_end   <= 1'b0;
+      bytes_left  <= slot_bytes[send_slot];
+      send_last   <= 1'b0;
+      send_length <= 16'(slot_bytes[send_slot]);
+      fetch_index <= '0;
+    end else if (sending && send_ready) begin
+      bytes_left <= bytes_left - 1'b1;
+      send_last  <= bytes_left == 11'd2;
+      if (step) begin
+        shift       <= {4'd0, fetched, 88'd0};
+        chunk_left  <= 4'd5;
+        chunk_end   <= 1'b0;
+        fetch_index <= fetch_index + 1'b1;
+      end else if (!send_last) begin
+        shift      <= shift << 8;
+        chunk_left <= chunk_left - 1'b1;
+        chunk_end  <= chunk_left == 4'd2;
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_eth)
+    if (!rst_eth && start_armed !== (!sending && send_full))
+      $error("readback_packets: start_armed differs from a full slot waiting to be sent");
+`endif
 
   // Register the payload twice, because eth_tx sits across the die. Its
   // ready, which eth_tx holds low through a frame-pipeline reset, then
   // reaches only the outer slice, and the shift register and the slot
   // flags take the ready of the inner one, which can sit beside them.
-  stream_register #(.WIDTH(24)) near_slice (
+  stream_register_pair #(.WIDTH(24)) send_slices (
     .clk       (clk_eth),
-    .rst       (rst_eth),
+    .rst_near  (rst_eth),
+    .rst_far   (rst_eth),
     .in_valid  (send_valid),
     .in_data   ({send_length, shift[127:120]}),
     .in_last   (send_last),
     .in_ready  (send_ready),
-    .out_valid (near_valid),
-    .out_data  (near_data),
-    .out_last  (near_last),
-    .out_ready (near_ready)
-  );
-
-  stream_register #(.WIDTH(24)) send_slice (
-    .clk       (clk_eth),
-    .rst       (rst_eth),
-    .in_valid  (near_valid),
-    .in_data   (near_data),
-    .in_last   (near_last),
-    .in_ready  (near_ready),
     .out_valid (snap_valid),
     .out_data  ({snap_length, snap_data}),
     .out_last  (snap_last),
-    .out_ready (snap_ready)
+    .out_ready (snap_ready),
+    .held      (slices_held)
   );
 
 endmodule

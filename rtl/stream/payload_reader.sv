@@ -125,34 +125,24 @@ module payload_reader #(
   // Register the payload twice, so the stream's ready, which eth_tx closes
   // with its resets, reaches only the outer slice, and the ready that the
   // reader's counters take comes from a slice that can sit beside them.
-  logic        slice_valid, near_valid, near_last, near_ready;
-  logic [23:0] near_data;
+  logic slice_valid;
 
-  stream_register #(.WIDTH(24)) near_slice (
+  /* verilator lint_off PINCONNECTEMPTY */
+  stream_register_pair #(.WIDTH(24)) out_slices (
     .clk       (clk),
-    .rst       (rst),
+    .rst_near  (rst),
+    .rst_far   (rst),
     .in_valid  (reader_valid),
     .in_data   ({reader_length, current[31:24]}),
     .in_last   (reader_last),
     .in_ready  (reader_ready),
-    .out_valid (near_valid),
-    .out_data  (near_data),
-    .out_last  (near_last),
-    .out_ready (near_ready)
-  );
-
-  stream_register #(.WIDTH(24)) out_slice (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (near_valid),
-    .in_data   (near_data),
-    .in_last   (near_last),
-    .in_ready  (near_ready),
     .out_valid (slice_valid),
     .out_data  ({out_length, out_data}),
     .out_last  (out_last),
-    .out_ready (out_ready)
+    .out_ready (out_ready),
+    .held      ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign out_valid = slice_valid && !rst;
 

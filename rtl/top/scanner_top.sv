@@ -1012,33 +1012,19 @@ module scanner_top
   // The first register can sit beside the engine and the second beside the
   // answer buffer, and only a registered ready crosses between them. The
   // engine holds the answer's addresses and length until it is sent.
-  logic       staged_answer_valid, staged_answer_last, staged_answer_ready;
-  logic [7:0] staged_answer_data;
-
-  stream_register #(.WIDTH(8)) answer_register (
+  stream_register_pair #(.WIDTH(8)) answer_slices (
     .clk       (clk_eth),
-    .rst       (rst_eth_ethernet),
+    .rst_near  (rst_eth_ethernet),
+    .rst_far   (rst_eth_ethernet),
     .in_valid  (engine_answer_valid),
     .in_data   (engine_answer_data),
     .in_last   (engine_answer_last),
     .in_ready  (engine_answer_ready),
-    .out_valid (staged_answer_valid),
-    .out_data  (staged_answer_data),
-    .out_last  (staged_answer_last),
-    .out_ready (staged_answer_ready)
-  );
-
-  stream_register #(.WIDTH(8)) answer_stage (
-    .clk       (clk_eth),
-    .rst       (rst_eth_ethernet),
-    .in_valid  (staged_answer_valid),
-    .in_data   (staged_answer_data),
-    .in_last   (staged_answer_last),
-    .in_ready  (staged_answer_ready),
     .out_valid (answer_valid),
     .out_data  (answer_data),
     .out_last  (answer_last),
-    .out_ready (answer_ready)
+    .out_ready (answer_ready),
+    .held      ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
