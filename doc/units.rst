@@ -125,7 +125,7 @@ word has been written. A datapath reset in the middle of a record drops the
 partial record.
 
 The buffer's bytes reach the frame arbiter through two two-entry register
-slices in series (``report_slice`` and ``report_stage``), each carrying the
+slices in series (``report_slices``, a ``stream_register_pair``), each carrying the
 record's length with every byte. The first can sit beside the buffer's
 block RAM and the second beside the framer, so the framer's ready, which
 follows the transmit resets, reaches only the second slice, and only that
@@ -300,7 +300,7 @@ held ``answer_length``, ``answer_mac``, ``answer_ip`` and ``answer_port``.
 ``eth_tx`` frames it from the device command port and pulses
 ``answer_sent`` when its last byte has left the port. Register-requested
 resets wait for that pulse. The answer bytes pass two register slices in
-series (``answer_register`` and ``answer_stage``, reset by clk_eth's reset
+series (``answer_slices``, reset by clk_eth's reset
 only), so the answer buffer's ready, which follows the transmit resets,
 reaches only the second slice. The first can sit beside the engine and the
 second beside the answer buffer, with only a registered ready between
@@ -491,13 +491,13 @@ in every cycle), so the unit-wide reset net, which spans the Ethernet side,
 stays off the sources' handshakes.
 
 Every source that sits outside ``eth_tx`` registers its payload twice more
-on its own side, in two two-entry ``stream_register`` slices: the live
-subband and the grid stream at the output of ``payload_reader``
-(``near_slice``, then ``out_slice``), the snapshot readback at the output
-of ``readback_packets`` (``near_slice``, then ``send_slice``), the ICMP
-echo reply at the output of the echo buffer's reader in ``eth_rx``
-(``reply_near_slice``, then ``reply_slice``), and the dwell status packets
-at the output of ``status_output`` (``near_slice``, then ``send_slice``).
+on its own side, in a ``stream_register_pair`` (two two-entry
+``stream_register`` slices, ``near`` then ``far``): the live subband and
+the grid stream at the output of ``payload_reader`` (``out_slices``), the
+snapshot readback at the output of ``readback_packets``
+(``send_slices``), the ICMP echo reply at the output of the echo buffer's
+reader in ``eth_rx`` (``reply_slices``), and the dwell status packets at
+the output of ``status_output`` (``send_slices``).
 The ready from ``eth_tx``, which is low while either of its resets runs,
 reaches only the outer slice, which can be placed beside ``eth_tx``. The
 source's counters, shift registers and slot flags take the ready of the
@@ -516,7 +516,14 @@ sends them from the slot RAM. Its fill side and its send side keep slot
 flags of their own and learn of each other's commit and free through one
 register each, so the send side can sit beside the slot RAM and ``eth_tx``
 and the fill side beside the FIFO. A committed slot is offered for sending
-one clock later, and a sent slot is free for filling one clock later.
+one clock later, and a sent slot is free for filling one clock later. The
+send side starts a packet on a flag (``start_armed``) that is registered a
+clock ahead from the next values of its slot flags, and its shift register,
+byte counters and fetch address ignore the reset. Neither the reset nor
+the slot flags then reach the fetch address's synchronous clear through
+more than that flag. A start in the first cycle of a reset loads these
+registers, so the payload's data, length and last of the readback stream
+are undefined while its valid is low.
 
 The IPv4 identification is a single counter from power-up that the framer
 takes at the start of each UDP or ICMP datagram, so consecutive datagrams

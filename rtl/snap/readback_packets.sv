@@ -205,8 +205,8 @@ module readback_packets
   );
 
   // Start a packet on start_armed, which holds !sending && send_full,
-  // registered from the next values. The data registers take no reset, so
-  // neither the reset nor the slot flags reach fetch_index and the shift
+  // registered from the next values. The data registers ignore the reset,
+  // so neither the reset nor the slot flags reach fetch_index and the shift
   // register through more than their own enables.
   logic sending_next, start_armed, step;
 
