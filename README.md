@@ -336,14 +336,7 @@ Each item is open, with its cause. Work goes on with all of them.
   crossing list of the clock and reset plan names their synchronizers.
   `flow/floorplan.py` has a special case that claims only the flops of
   `snap.retune_sync`, where a general rule for output gates would need a
-  floorplan run of its own. The two register slices in front of `eth_tx` are written
-  out four times, as two `stream_register` instances and their connecting
-  wires each (`payload_reader`, the echo reply in `eth_rx`,
-  `status_output`, `readback_packets`); one module holding the pair, with
-  a reset input for each slice as `status_output` needs, should replace
-  them, but it would rename the slices' cells in the netlist whose seed 7
-  is the only route that meets every clock (`runs/release-08`), so it waits
-  for the next route.
+  floorplan run of its own.
 - **Equivalent planted fault.** M03 (the phase of PLL A's outputs) survives
   every check and is listed as equivalent, because every crossing from
   adc_clk is a Gray-pointer FIFO.
