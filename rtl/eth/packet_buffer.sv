@@ -27,34 +27,38 @@ module packet_buffer #(
 
   // The stored packet and the write position are set only at power-up. A
   // clk_eth reset stalls the writer and sends the stored packet again.
-  logic               full;
-  logic [ADDR_BITS:0] write_addr, length, last_index, before_last;
+  logic               full, single, full_next;
+  logic [ADDR_BITS:0] write_addr, length, before_last;
 
   initial begin
     full        = 1'b0;
+    single      = 1'b0;
     write_addr  = '0;
     length      = '0;
-    last_index  = '0;
     before_last = '0;
   end
 
   assign in_ready = !rst && !full;
 
+  always_comb begin
+    full_next = full;
+    if (in_valid && in_ready && in_last) full_next = 1'b1;
+    else if (sent && !rst)               full_next = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     stored <= 1'b0;
+    full   <= full_next;
     if (in_valid && in_ready) begin
       if (in_last) begin
-        full        <= 1'b1;
+        single      <= write_addr == '0;
         length      <= write_addr + 1'b1;
-        last_index  <= write_addr;
         before_last <= write_addr - 1'b1;
         write_addr  <= '0;
         stored      <= 1'b1;
       end else begin
         write_addr <= write_addr + 1'b1;
       end
-    end else if (sent && !rst) begin
-      full <= 1'b0;
     end
   end
 
@@ -65,7 +69,7 @@ module packet_buffer #(
 `endif
 
   // read the stored packet once per start
-  logic                 started, start, read_en, stop;
+  logic                 started, started_next, start_armed, start, read_en, stop;
   logic [ADDR_BITS-1:0] read_addr;
   logic [7:0]           read_q, word_data;
   logic                 word_valid, word_ready, word_last;
@@ -94,9 +98,16 @@ module packet_buffer #(
   assign unused = ^{read_en, word_addr, word_last};
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Start on start_armed, which holds full && !started, registered from the
+  // next values, so that the start reaches the reader and the last-byte flag
+  // from a flop beside them and not from the far end of the buffer.
+  initial start_armed = 1'b0;
+
+  assign started_next = !(rst || sent) && (started || full);
+
   always_ff @(posedge clk) begin
-    if (rst || sent) started <= 1'b0;
-    else if (full)   started <= 1'b1;
+    started     <= started_next;
+    start_armed <= full_next && !started_next;
   end
 
   ram_reader #(.ADDR_BITS(ADDR_BITS), .DATA_BITS(8)) reader (
@@ -117,11 +128,14 @@ module packet_buffer #(
 
   // Leave sent out of the start. It clears full in the same cycle, and no
   // packet can be sent while it is stored but not yet started.
-  assign start = full && !started && !rst;
+  assign start = start_armed && !rst;
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (sent && full && !started) $error("packet_buffer: packet sent before it was read");
+    if (start_armed !== (full && !started))
+      $error("packet_buffer: start_armed differs from a stored packet not yet started");
+  end
 `endif
 
   // Register the reader's output, so the consumer sees only flops.
@@ -149,7 +163,7 @@ module packet_buffer #(
   always_ff @(posedge clk) begin
     if (start) begin
       out_index <= '0;
-      out_last  <= (last_index == '0);
+      out_last  <= single;
     end else if (take) begin
       out_index <= out_index + 1'b1;
       out_last  <= (out_index == before_last);
