@@ -24,13 +24,11 @@ and the pin check. Each chain keeps the order of the table below, and the
 bitstream is packed when both have ended. Plan on about two hours on 15
 cores. The logs go to ``build/release/<step>.log``, the step verdicts to
 ``build/release/checks.txt`` and the summary to
-``build/release/summary.txt``. The seeds are 6, 7, 4 and 1, and the
-committed seed is 6. Of seven seeds of the netlist of ``440f799`` routed
-side by side, seed 6 met every clock, seed 4 finished routing and missed
-clk_eth by 0.215 ns, seed 7 was still in the router's tail, and seed 1 had
-the fewest arcs queued of the three that stalled
-(``runs/pnr-27-readback-start``). They were chosen before seed 7 had
-finished routing.
+``build/release/summary.txt``. The seeds are 1, 5, 3 and 6, and the
+committed seed is 1. Of the seeds of the netlist of ``f28d16e`` routed
+side by side, seeds 1, 5, 3 and 6 finished routing first, seeds 1 and 5
+met every clock, and seeds 3 and 6 missed clk_eth
+(``runs/pnr-28-buffer-start``).
 Set ``COMMITTED_SEED`` and ``SEEDS`` on the command line to change the seed
 rule, for example ``make release COMMITTED_SEED=3``.
 
