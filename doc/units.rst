@@ -449,6 +449,15 @@ three stream types share one source and take turns within it.
      - UDP
      - host MAC and IP address, report port
 
+The dwell status buffer and the answer buffer are one ``packet_buffer``
+each. It holds one whole packet and reads it out once the packet is
+stored, again after every clk_eth reset, through a block RAM reader and a
+register slice. The read starts on a flag (``start_armed``) that is
+registered a clock ahead from the next values of the buffer's ``full`` and
+``started`` flags, so the start reaches the reader and the last-byte flag
+from a flop that can sit beside them. The last-byte flag of a one-byte
+packet is a register set when the packet is stored.
+
 A registered one-hot select picks the lowest source with a payload while
 the framer is free and holds it until the framer has handed on the frame's
 last byte. That handover is registered before it releases the select, sets
