@@ -58,6 +58,11 @@ five more LUT levels, with the compare of ``last_index`` with zero, into
 ``out_last``. The answer buffer, the same module, has 0.104 ns on the same
 seed, at its reader's address compare.
 
+The readback's assertion that ``start_armed`` equals ``!sending &&
+send_full`` was seen to fail: on a copy with the flag registered from the
+present values instead of the next ones, ``make snapshot-smoke`` stops on
+it at 73.5 us.
+
 ``make hold`` with the assumed 0.6 ns clock skew fails 12,655 of 103,212
 connections on seed 6 and 13,067 on seed 4 (worst -0.425 ns, 0.175 ns
 without the skew), as on every earlier seed.

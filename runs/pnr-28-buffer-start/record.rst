@@ -69,6 +69,12 @@ tiles from the flop (3.4 ns of route on seed 3, 3.6 ns on seed 6,
 LUT of ``answer_toggle``'s clock enable sits 70 columns from its flop, and
 the loop through it takes 7.7 ns of route.
 
+The buffer's assertion that ``start_armed`` equals ``full && !started``
+was seen to fail: on a copy with the flag registered from the present
+values instead of the next ones, ``make eth-verify`` stops on it in
+``eth_resets`` and ``eth_load`` (13 of 22 runs fail), while ``make
+eth-smoke`` passes, because its streams never fill either buffer.
+
 Slack of the paths that the requirements call hardest
 -----------------------------------------------------
 
