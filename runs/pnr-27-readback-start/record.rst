@@ -34,10 +34,11 @@ minutes.
      - clk_eth misses on one endpoint of the status packet buffer
        (-0.215 ns); every other clock met; crossings 111 of 111
    * - 7
-     - still routing
+     - stopped after 6,474
      -
      -
-     - 14,096 arcs queued after 3,691 s
+     - in the router's tail, 14,096 arcs queued after 3,691 s and still
+       1,185 after 6,474 s; stopped to give the release run the core
    * - 1, 2, 3, 5
      - stopped after about 2,150
      -
@@ -66,6 +67,10 @@ it at 73.5 us.
 ``make hold`` with the assumed 0.6 ns clock skew fails 12,655 of 103,212
 connections on seed 6 and 13,067 on seed 4 (worst -0.425 ns, 0.175 ns
 without the skew), as on every earlier seed.
+
+A release run of ``7270705`` (this netlist, seeds 6, 7, 4 and 1) was
+started and stopped during its routes and its coverage step, once two
+seeds of ``f28d16e`` had met every clock (``runs/pnr-28-buffer-start``).
 
 Next
 ----
