@@ -123,7 +123,12 @@ Each item is open, with its cause. Work goes on with all of them.
   converged and 1, 7 and 10 stalled (`runs/pnr-25-open-floorplan`); of
   `b3f4265` seeds 7 and 3 converged in 47 and 81 minutes, seed 4 was still
   in the tail with 372 arcs after 108 minutes, and 1, 2, 5 and 6 fell far
-  behind (`runs/pnr-26-two-slices`, `runs/release-08`). Where the
+  behind (`runs/pnr-26-two-slices`, `runs/release-08`); of `440f799`
+  seeds 4 and 6 converged in 24 and 55 minutes, seed 7 was still in the
+  tail with 1,185 arcs after 108 minutes, and 1, 2, 3 and 5 stalled
+  (`runs/pnr-27-readback-start`); of `f28d16e` seeds 5, 1, 3, 6 and 4
+  converged in 29 to 43 minutes, and 2 and 7 were stopped early, the
+  slowest two (`runs/pnr-28-buffer-start`). Where the
   stalled seeds congest was not measured. A release therefore takes its
   seeds from an exploration of the same netlist, and `PNR_LIMIT`, which
   counts placement too, must leave room for a loaded machine. The heap
@@ -182,12 +187,22 @@ Each item is open, with its cause. Work goes on with all of them.
   `b3f4265` seed 7 meets clk_eth with 0.129 ns to spare (127.05 MHz) and
   seed 3 misses by 0.166 ns (122.46 MHz) on the readback packets' send
   side, whose packet start and chunk step pass five LUT levels into the
-  fetch index's synchronous reset (`runs/pnr-26-two-slices`). The command engine
+  fetch index's synchronous reset (`runs/pnr-26-two-slices`). That start
+  is registered a clock ahead since `440f799` and the transmit packet
+  buffer's since `f28d16e`; on `f28d16e` seeds 1 and 5 meet clk_eth with
+  0.674 and 0.298 ns to spare, and seeds 3 and 6 miss by 0.459 and
+  0.271 ns where a stream slice's `spare_valid` takes a synchronous
+  reset LUT that the placer put 30 to 70 tiles from its flop
+  (`runs/pnr-28-buffer-start`). The command engine
   and the grid and live readers still hold fetch decisions several LUT
   levels deep, which pass or fail with their placement; out of context,
   on the RTL merged in `5e1ec7d` (before the two slices, with no record in
   `runs/`), the command engine met clk_eth at 6.0 ns on four of six seeds
   and `eth_rx` on four of six.
+- **rgmii_rxc on seed 4 of `f28d16e`.** The receive counters' answer
+  toggle shared the clock enable of the 64 held counter bits, whose LUT
+  the placer put 70 columns from the toggle, and the loop through it
+  missed 125 MHz by 0.039 ns (`runs/pnr-28-buffer-start`).
 - **PLL lock time.** The data sheet's maximum lock time was not found, so the
   2 ms restart is shown only for the assumed 1,000 us lock of the
   testbench's PLL model. By the specification's arithmetic it holds for a
