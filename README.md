@@ -74,8 +74,8 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Status
 
 Unit figures are from the synthesis of commit `1198c9b`; other rows name
-their run. The release rows come from `c8fc1c1`, whose RTL is that of
-`b3f4265`; the commits after it change documents and run records only. Logic is LUT4 plus two for each CCU2C carry cell, counted per
+their run. The release rows come from `df7339e`, whose RTL is that of
+`525e1b2`; the commits after it change documents and run records only. Logic is LUT4 plus two for each CCU2C carry cell, counted per
 unit by `make synth-units`. The customer's estimates are given for
 comparison only.
 
@@ -96,17 +96,17 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | not met at `c8fc1c1`: committed seed 7 meets every clock, no second seed does | release run of `c8fc1c1` (RTL of `b3f4265`, `runs/release-08`): the committed seed 7 meets every clock (clk_dp 105.15, clk_eth 127.05 MHz), seed 3 misses clk_eth at 122.46 MHz (readback packets' send side, -0.166 ns), seeds 4 and 1 were stopped by `PNR_LIMIT` (7,200 s) unrouted; earlier: the committed seed 5 and seed 2 of `fdee966` met every clock (`runs/release-05`); routes without the Ethernet rectangle in `runs/pnr-25-open-floorplan` and `runs/pnr-26-two-slices`; hold is its own row below |
-| Every clock crossing bounded from the routed delays | met on every routed seed of `c8fc1c1`, with the assumed skew | `c8fc1c1` seeds 7 and 3: 111 of 111 each (`runs/release-08`); `713ea53` seeds 2, 3 and 4 and `1983cef` seed 4: 111 of 111 each (`runs/pnr-25-open-floorplan`); `3a5c5e3` seed 1: 110 of 111 (`runs/release-07`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
-| Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 13,139 of 103,221 connections on `c8fc1c1` seed 7 and 13,551 on seed 3 (worst -0.425 ns) and passes every one without the skew (worst +0.175 ns, `runs/release-08`); every earlier routed seed alike |
+| Every clock met on the full device, on the committed seed and one of three others | setup met at `df7339e` on the committed seed 1 and on seed 5; not met with hold | release run of `df7339e` (RTL of `525e1b2`, `runs/release-10`): the committed seed 1 (clk_dp 114.13, clk_eth 136.50 MHz) and seed 5 (clk_dp 111.68, clk_eth 129.84 MHz) meet the setup of every clock, seeds 3 and 6 miss clk_eth at 118.22 and 120.90 MHz (a stream slice's `spare_valid` reset, `runs/pnr-28-buffer-start`); the seed rule counts hold, which fails on every seed (row below); earlier: `c8fc1c1` met on its committed seed only (`runs/release-08`) |
+| Every clock crossing bounded from the routed delays | met on every routed seed of `df7339e`, with the assumed skew | `df7339e` seeds 1, 5, 3 and 6: 111 of 111 each (`runs/release-10`); `440f799` seeds 4 and 6 alike (`runs/pnr-27-readback-start`); `3a5c5e3` seed 1: 110 of 111 (`runs/release-07`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
+| Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,846 of 103,174 connections on `df7339e` seed 1 and 12,307 to 12,740 on seeds 5, 3 and 6 (worst -0.425 ns) and passes every one without the skew (worst +0.175 ns, `runs/release-10`); every earlier routed seed alike |
 | Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 172.6 to 177.9 MHz on six seeds against 166.7 MHz (`7813cf2`, `runs/ooc-eth-04-payload-register`; 160.6 to 178.5 MHz at `d913a5d`, three seeds below); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d` |
-| Testbench line coverage 90% | met at `c8fc1c1` | 91.2% in the release run of `c8fc1c1` (`runs/release-08`) and of `3a5c5e3` (`runs/release-07`) |
-| Netlist smoke test | met at `c8fc1c1` | `make netlist-smoke` passed in the release runs of `c8fc1c1` and `3a5c5e3` (`runs/release-08`, `runs/release-07`); `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
-| Release from a clean checkout | fails at `c8fc1c1` (seed rule, hold) | `make release PNR_LIMIT=7200` from a fresh clone of `c8fc1c1`: synthesis, the CI checks (33 of 33), coverage, the netlist smoke test, the four-state run, the full-length run, the pin check, the committed seed 7 on every clock with 111 of 111 crossings, its I/O budgets (201 of 201) and the packed bitstream pass; no second seed meets every clock and hold fails under the assumed skew (`runs/release-08`); at `fdee966` every row but hold passed (`runs/release-05`) |
-| Four-state run | met at `c8fc1c1` | `make tb-icarus-smoke` passed in the release run of `c8fc1c1`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-08`) |
+| Testbench line coverage 90% | met at `df7339e` | 91.2% in the release runs of `df7339e` (`runs/release-10`) and `c8fc1c1` (`runs/release-08`) |
+| Netlist smoke test | met at `df7339e` | `make netlist-smoke` passed in the release runs of `df7339e` and `c8fc1c1` (`runs/release-10`, `runs/release-08`); `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
+| Release from a clean checkout | fails at `df7339e` (hold) | `make release PNR_LIMIT=6000` from a fresh clone of `df7339e`: synthesis, the CI checks (33 of 33), coverage, the netlist smoke test, the four-state run, the full-length run, the pin check, the crossings of all four seeds (111 of 111 each), the committed seed's I/O budgets (201 of 201) and the packed bitstream pass; seeds 1 and 5 meet the setup of every clock, and hold fails on every seed under the assumed skew, so the seed rule fails (`runs/release-10`); at `fdee966` every row but hold passed (`runs/release-05`) |
+| Four-state run | met at `df7339e` | `make tb-icarus-smoke` passed in the release run of `df7339e`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-10`) |
 
 ## Known issues
 
@@ -301,15 +301,14 @@ Each item is open, with its cause. Work goes on with all of them.
   `4bc456d`). The image of `94ab881` at 22 rasters meets every clock on
   seed 1 of three (`runs/pnr-21-rasters22`), in 202 of 208 block RAMs,
   and the second release has no release run of its own.
-- **Release run.** The release of `c8fc1c1` (`runs/release-08`) has its
-  committed seed 7 on every clock, but seed 3 misses clk_eth by 0.166 ns
-  on the readback packets' send side and seeds 4 and 1 were stopped by
-  `PNR_LIMIT`, set to 7,200 s on the command line for that run; seed 4
-  was still in the router's tail after 99 minutes of routing in both the
-  exploration and the release. Hold fails as on every seed. The seeds of a
+- **Release run.** The release of `df7339e` (`runs/release-10`) has its
+  committed seed 1 and seed 5 on the setup of every clock, and seeds 3
+  and 6 miss clk_eth by 0.459 and 0.271 ns at a stream slice's
+  `spare_valid` reset. It fails only because hold fails on every seed
+  under the assumed skew, which the seed rule counts. The seeds of a
   release are taken from an exploration of the same netlist, which places
-  and routes alike; a clone in another folder changes only the `src`
-  paths of the netlist, not the route.
+  and routes alike; a clone in another folder changes only the source
+  paths recorded in the netlist, not the route.
 - **A clk_dp stop just after a dwell event.** A datapath reset in any
   clock after a dwell's first interval descriptor, its `dwell_ended`
   strobe or the accept of a report's last word by `eth_tx` now delivers
