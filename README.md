@@ -99,7 +99,7 @@ comparison only.
 | Every clock met on the full device, on the committed seed and one of three others | setup met at `df7339e` on the committed seed 1 and on seed 5; not met with hold | release run of `df7339e` (RTL of `525e1b2`, `runs/release-10`): the committed seed 1 (clk_dp 114.13, clk_eth 136.50 MHz) and seed 5 (clk_dp 111.68, clk_eth 129.84 MHz) meet the setup of every clock, seeds 3 and 6 miss clk_eth at 118.22 and 120.90 MHz (a stream slice's `spare_valid` reset, `runs/pnr-28-buffer-start`); the seed rule counts hold, which fails on every seed (row below); earlier: `c8fc1c1` met on its committed seed only (`runs/release-08`) |
 | Every clock crossing bounded from the routed delays | met on every routed seed of `df7339e`, with the assumed skew | `df7339e` seeds 1, 5, 3 and 6: 111 of 111 each (`runs/release-10`); `440f799` seeds 4 and 6 alike (`runs/pnr-27-readback-start`); `3a5c5e3` seed 1: 110 of 111 (`runs/release-07`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
 | Hold on the full device | not met under the assumed clock skew | nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,846 of 103,174 connections on `df7339e` seed 1 and 12,307 to 12,740 on seeds 5, 3 and 6 (worst -0.425 ns) and passes every one without the skew (worst +0.175 ns, `runs/release-10`); every earlier routed seed alike |
-| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 172.6 to 177.9 MHz on six seeds against 166.7 MHz (`7813cf2`, `runs/ooc-eth-04-payload-register`; 160.6 to 178.5 MHz at `d913a5d`, three seeds below); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
+| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 167.5 to 181.8 MHz on six seeds against 166.7 MHz (`34c189d`, `runs/ooc-eth-06-start-flags`; 172.6 to 177.9 MHz at `7813cf2`, `runs/ooc-eth-04-payload-register`); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d` |
