@@ -75,7 +75,7 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 Unit figures are from the synthesis of commit `1198c9b`; other rows name
 their run. The release rows come from `df7339e`, whose RTL is that of
-`525e1b2`; the commits after it change documents and run records only. Logic is LUT4 plus two for each CCU2C carry cell, counted per
+`525e1b2`; the commits after it change documents, run records and the CI script only. Logic is LUT4 plus two for each CCU2C carry cell, counted per
 unit by `make synth-units`. The customer's estimates are given for
 comparison only.
 
