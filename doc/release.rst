@@ -25,7 +25,7 @@ bitstream is packed when both have ended. Plan on about two hours on 15
 cores. The logs go to ``build/release/<step>.log``, the step verdicts to
 ``build/release/checks.txt`` and the summary to
 ``build/release/summary.txt``. The seeds are 1, 5, 3 and 6, and the
-committed seed is 1. Of the seeds of the netlist of ``f28d16e`` routed
+committed seed is 1. Of the seeds of the netlist of ``525e1b2`` routed
 side by side, seeds 1, 5, 3 and 6 finished routing first, seeds 1 and 5
 met every clock, and seeds 3 and 6 missed clk_eth
 (``runs/pnr-28-buffer-start``).

@@ -70,7 +70,7 @@ without the skew), as on every earlier seed.
 
 A release run of ``7270705`` (this netlist, seeds 6, 7, 4 and 1) was
 started and stopped during its routes and its coverage step, once two
-seeds of ``f28d16e`` had met every clock (``runs/pnr-28-buffer-start``).
+seeds of ``525e1b2`` had met every clock (``runs/pnr-28-buffer-start``).
 
 Next
 ----

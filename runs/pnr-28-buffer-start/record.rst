@@ -1,8 +1,8 @@
 Transmit packet buffer start on a registered flag
 =================================================
 
-The netlist of ``f28d16e`` (the RTL of ``525e1b2``) was placed and routed on
-seeds 1 to 7 side by side with ``make pnr SEED=n`` and the open floorplan.
+The netlist of ``525e1b2`` was placed and routed on seeds 1 to 7 side by
+side with ``make pnr SEED=n`` and the open floorplan.
 Against ``440f799`` (``runs/pnr-27-readback-start``) it changes the
 transmit packet buffer of the status and answer packets. The buffer starts
 reading on ``start_armed``, a flag registered a clock ahead from the next
@@ -10,7 +10,9 @@ values of ``full`` and ``started``, and a one-byte packet's last flag
 comes from a register set when the packet is stored. On seed 4 of
 ``440f799`` the status buffer's ``started`` flag, 36 tiles from the
 reader, passed the start and five LUT levels into ``out_last``
-(-0.215 ns). The CI checks ran during the first 15 minutes, and the routes
+(-0.215 ns). The netlist was synthesized from ``f28d16e``, the same RTL
+before its commit was rebased onto the run records as ``525e1b2``. The CI
+checks ran during the first 15 minutes, and the routes
 of ``440f799`` and a release run shared the machine throughout.
 
 .. list-table::

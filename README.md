@@ -126,7 +126,7 @@ Each item is open, with its cause. Work goes on with all of them.
   behind (`runs/pnr-26-two-slices`, `runs/release-08`); of `440f799`
   seeds 4 and 6 converged in 24 and 55 minutes, seed 7 was still in the
   tail with 1,185 arcs after 108 minutes, and 1, 2, 3 and 5 stalled
-  (`runs/pnr-27-readback-start`); of `f28d16e` seeds 5, 1, 3, 6 and 4
+  (`runs/pnr-27-readback-start`); of `525e1b2` seeds 5, 1, 3, 6 and 4
   converged in 29 to 43 minutes, and 2 and 7 were stopped early, the
   slowest two (`runs/pnr-28-buffer-start`). Where the
   stalled seeds congest was not measured. A release therefore takes its
@@ -189,7 +189,7 @@ Each item is open, with its cause. Work goes on with all of them.
   side, whose packet start and chunk step pass five LUT levels into the
   fetch index's synchronous reset (`runs/pnr-26-two-slices`). That start
   is registered a clock ahead since `440f799` and the transmit packet
-  buffer's since `f28d16e`; on `f28d16e` seeds 1 and 5 meet clk_eth with
+  buffer's since `525e1b2`; on `525e1b2` seeds 1 and 5 meet clk_eth with
   0.674 and 0.298 ns to spare, and seeds 3 and 6 miss by 0.459 and
   0.271 ns where a stream slice's `spare_valid` takes a synchronous
   reset LUT that the placer put 30 to 70 tiles from its flop
@@ -199,7 +199,7 @@ Each item is open, with its cause. Work goes on with all of them.
   on the RTL merged in `5e1ec7d` (before the two slices, with no record in
   `runs/`), the command engine met clk_eth at 6.0 ns on four of six seeds
   and `eth_rx` on four of six.
-- **rgmii_rxc on seed 4 of `f28d16e`.** The receive counters' answer
+- **rgmii_rxc on seed 4 of `525e1b2`.** The receive counters' answer
   toggle shared the clock enable of the 64 held counter bits, whose LUT
   the placer put 70 columns from the toggle, and the loop through it
   missed 125 MHz by 0.039 ns (`runs/pnr-28-buffer-start`).
