@@ -1354,8 +1354,8 @@ Dwell table, sequencer and dwell control
      - ``dwell_sequencer.sv``, ``first_pending`` and ``take_first``
      - ``top_endless_stop``, ``make sequencer-smoke`` (U7)
    * - ``SEQ_FIRST`` or ``SEQ_LAST`` written during the walk
-     - The walk reads ``SEQ_FIRST`` when bit 0 is set and ``SEQ_LAST`` at
-       every step. With ``SEQ_LAST`` set below the current entry, the walk
+     - The walk reads ``SEQ_FIRST`` when bit 0 is set and at every loop
+       back, and ``SEQ_LAST`` at every step. With ``SEQ_LAST`` set below the current entry, the walk
        steps on through entry 127 and 0 until it reaches ``SEQ_LAST``
      - ``dwell_sequencer.sv``, ``next_entry`` and ``walk_ends``
      - no test
