@@ -1475,10 +1475,12 @@ Snapshot
      - no test
    * - A retune and a snapshot trigger in one cycle
      - They are independent, and a retune is never a trigger. The retune
-       flag goes on the first word written after the tuner frame has
-       ended, and the trigger flag on the first post-trigger word, so one
-       word can carry both. A retune that reaches clk_dp in the cycle in
-       which a word is written marks the next word
+       flag goes on the first word that reaches the snapshot path in clk_dp
+       after the retune strobe of a tuner frame's end, and that word's
+       sample can be up to 2 ADC cycles older than the end. The trigger
+       flag goes on the first post-trigger word, so one word can carry
+       both. A strobe that reaches clk_dp in the cycle in which a word is
+       written marks the next word
      - ``snapshot.sv``, ``retune_pending``, and ``snapshot_ring.sv``,
        ``mark_next`` and ``pps_hit``
      - ``make snapshot-test`` (one retune flag near its pulse, 2,000

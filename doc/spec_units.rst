@@ -258,9 +258,15 @@ The dropout flag marks the first word after any gap in the samples: a
 datapath reset, a reset of clk_sram alone, a sample dropped at a full
 FIFO or the samples that the capture withholds during a deskew training.
 The capture marks the first sample after a training with ``sample_gap``,
-because a training resets nothing that the snapshot could see. The retune flag marks the first word captured after the tuner word
-frame has ended, also when the frame ended while the datapath was held in
-reset.
+because a training resets nothing that the snapshot could see.
+
+The end of a tuner word frame sends a retune strobe into clk_dp, also while
+the datapath is held in reset. The retune flag marks the first word that
+reaches the snapshot path in clk_dp after that strobe, and the word's sample
+can be up to 2 ADC cycles older than the end of the frame. A sample takes
+3 clk_adc cycles and at most 5 clk_dp cycles from the pins to the snapshot
+path, and the strobe at least 2 clk_ref cycles and 2 clk_dp cycles from the
+rise of chip select, so the difference is at most 45 ns before routing.
 
 A readback reads ``SNAP_READ_COUNT`` words from ``SNAP_READ_START`` on and
 sends them in packets of 256 words. It runs only while the ring is stopped,
