@@ -98,9 +98,11 @@ stopped reference.
 Reset synchronizers
 -------------------
 
-Every domain has its own ``reset_sync``: the reset is asserted
-asynchronously and released on two edges of the domain's own clock. The
-sources are listed below.
+Every domain has its own ``reset_sync`` of three stages, which asserts the
+reset asynchronously and releases it on the third edge of the domain's own
+clock. In clk_dp and clk_eth each unit takes its own copy of the reset
+through a ``reset_pipe`` of two registers, so those units leave reset two
+edges later, all on the same edge. The sources are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -107,11 +107,14 @@ A register of clk_adc, clk_dp or clk_sram answers ``DOMAIN_IN_RESET``
 exactly while clk_ref holds the datapath reset. The register file decides
 this from the hold itself, not from a synchronized copy of the domain's
 reset, so no access is refused after the hold has ended. The domains leave
-reset two of their own clock edges after the hold ends (at most 62.5 ns, in
-clk_adc). A write that crosses into one of them leaves clk_ref one cycle
-after the hold ends at the earliest and is detected two destination edges
-later, so it always arrives after the release. A read returns the value that
-the domain has just after its reset.
+reset on the third of their own clock edges after the hold ends (at most
+93.75 ns, in clk_adc), and the units of clk_dp, behind their own copies of
+the reset, two edges later (at most 52.1 ns). A write that crosses into one
+of them leaves clk_ref at least one cycle (40 ns) after the hold ends and is
+detected on the second destination edge after that. This edge is the
+release edge at the earliest, because 40 ns covers one clk_adc period and
+three clk_dp periods (31.25 ns each), so the write always takes effect
+after the release. A read returns the value that the domain has just after its reset.
 
 Dwell events
 ~~~~~~~~~~~~
