@@ -520,6 +520,11 @@ is answered ``DOMAIN_IN_RESET`` after 255 clk_ref cycles (10.2 us), and
 every later read gets the same answer at once until RXC runs again. A read
 in the first cycle after the PHY reset ends returns 0.
 
+A received frame reaches the command engine once RXC has run one cycle for
+each of its bytes after its end, plus one for each byte of earlier frames
+not yet published at that end. A frame that RXC stops before then waits
+until RXC runs again.
+
 Dwell table
 ~~~~~~~~~~~
 
