@@ -431,8 +431,9 @@ that the domain holds just after its reset.
      - clk_ref
      - for the last dropout, or for the first start of the clock after
        power-up, microseconds from the clock's return to the start (event
-       1) of the next dwell. The last raster's first update follows 326 us later (339 us with 22 rasters), so the 2 ms
-       restart limit is met when this reads at most 1,674 (1,661)
+       1) of the next dwell. The last raster's first update follows 326 us
+       later (339 us with 22 rasters), so the 2 ms restart limit is met
+       when this reads at most 1,674 (1,661)
    * - 0x0080
      - ``FLASH_ADDRESS``
      - 24
