@@ -904,13 +904,15 @@ and its nonce match. ``REQUESTS_REFUSED`` counts the ``CLOSED`` and
      - ``MALFORMED``
      - no, and no sequence number is used
      - ``make command-test`` (malformed requests use no number)
-   * - Request of one of the three earlier sessions in the table
+   * - Request of one of the three earlier sessions in the table, with
+       both its session number and its nonce matching that row
      - ``CLOSED`` with that session's final number and success bit
      - no
      - ``make command-test`` (two hosts, M1), ``top_replay_closed_failure``,
        ``top_replay_partial_closed``, ``top_replay_forgotten_nonce``
    * - Request of a session older than the table or never opened, or with
-       the current session number and another nonce
+       the number of the current session or of an earlier one and another
+       nonce
      - ``CLOSED`` with the final number unknown (byte 13 bit 1, ``last``
        0)
      - no
