@@ -798,13 +798,14 @@ A request holds 1 to 64 operations.
    * - 13
      - 1
      - nonce, bits 23:16
-     - bit 0 set when every operation of the final request succeeded
-       (``CLOSED`` only), bit 1 set when the final number is unknown
+     - bit 0 set when every operation of the final request succeeded, bit
+       1 set when the final number is unknown (``CLOSED`` only, 0 in every
+       other answer)
    * - 14
      - 2
      - nonce, bits 15:0
      - ``last``, the device's last sequence number of that session
-       (``CLOSED`` and ``RESYNC``)
+       (``CLOSED`` and ``RESYNC``, 0 in every other answer)
    * - 16
      - 8 per operation
      - byte 0 kind (0 read, 1 write), byte 1 zero, bytes 2 and 3 address,
