@@ -153,7 +153,7 @@ Dropout sequence
    cycles of wait would be enough. The bound holds because the dwell timer
    and ``dwell_control`` take reset copies of the same depth. Ethernet, the
    register bus and the seconds count in clk_ref carry on.
-#. The clock is seen present after 20 us of toggles at 32 MHz +-1%. The ADC
+#. The clock is seen present after 20 us of toggles with no 2 us gap. The ADC
    cycle counter restarts at a fixed edge after the supervisor's
    ``clock_lost`` flag falls, so cycle 0 is the first returning edge. The
    sequencer programs the ADC and the tuner over SPI and starts the settle

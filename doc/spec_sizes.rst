@@ -275,7 +275,7 @@ and the dwell starts at ``n_dwell = 768``.
    * - Step
      - 20 rasters
      - 22 rasters
-   * - Clock seen present (20 us at 32 MHz +-1%, with detection)
+   * - Clock seen present (20 us with no 2 us gap, with detection)
      - 30 us
      - 30 us
    * - SPI and settle (1,060 us), in parallel with lock and 50 us of

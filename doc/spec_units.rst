@@ -370,7 +370,8 @@ Clock supervisor
 
 A divider in clk_adc that is never reset toggles a bit that clk_ref
 samples. The ADC clock counts as lost after 2 us without a toggle and as
-present after 20 us of toggles at 32 MHz +-1%. The supervisor also watches
+present after 20 us of toggles with no 2 us gap. The frequency is not
+checked. The supervisor also watches
 the lock output of PLL A. Either loss asserts the datapath reset. The
 supervisor releases the reset only when PLL A has held lock for 50 us,
 ``dwell_control`` has judged the interrupted dwell and, after a dropout, the
