@@ -114,7 +114,8 @@ of them leaves clk_ref at least one cycle (40 ns) after the hold ends and is
 detected on the second destination edge after that. This edge is the
 release edge at the earliest, because 40 ns covers one clk_adc period and
 three clk_dp periods (31.25 ns each), so the write always takes effect
-after the release. A read returns the value that the domain has just after its reset.
+after the release. A read returns the value that the domain has just after
+its reset.
 
 Dwell events
 ~~~~~~~~~~~~
