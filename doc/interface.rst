@@ -1127,7 +1127,8 @@ the newest interval descriptor when the grid's first visit is read. The
 stream buffer holds two visits. A visit that finds no room is dropped whole
 (up to four packets), and the gap shows in the first timings of the packets
 that follow. A datapath reset drops the visit being read and waits for the
-next grid. A transmit frame-pipeline reset waits for the frame on the
+next grid. An interval cut in its final pass, by a datapath reset or a load,
+sends the visits read before the cut, so its grid is partial. A transmit frame-pipeline reset waits for the frame on the
 wire to end, so no packet is cut or sent twice.
 
 Snapshot readback
