@@ -706,9 +706,10 @@ finished write clears it. Read fills the whole buffer from
        outside 1 to 5
      - ``VALUE_REFUSED``, nothing is sent, and bit 1 of ``FLASH_STATUS`` is
        set until the next command
-   * - Erase or program after which the flash shows its write-enable latch
-       clear, or still set once the write-in-progress bit has cleared (a
-       protected block ignores the command)
+   * - Erase or program whose write enable leaves the latch clear (the
+       status read after 0x06), or whose latch is still set once the
+       write-in-progress bit has cleared (a protected block ignores the
+       command)
      - the command ends refused. Bits 1 and 2 of ``FLASH_STATUS`` are set
        until the next command, and it is not counted. A latch left set is
        cleared with write disable (0x04)
