@@ -1129,8 +1129,9 @@ stream buffer holds two visits. A visit that finds no room is dropped whole
 (up to four packets), and the gap shows in the first timings of the packets
 that follow. A datapath reset drops the visit being read and waits for the
 next grid. An interval cut in its final pass, by a datapath reset or a load,
-sends the visits read before the cut, so its grid is partial. A transmit frame-pipeline reset waits for the frame on the
-wire to end, so no packet is cut or sent twice.
+sends the visits read before the cut, so its grid is partial. A transmit
+frame-pipeline reset waits for the frame on the wire to end, so no packet
+is cut or sent twice.
 
 Snapshot readback
 ~~~~~~~~~~~~~~~~~
@@ -1367,8 +1368,9 @@ Dwell table, sequencer and dwell control
      - ``top_endless_stop``, ``make sequencer-smoke`` (U7)
    * - ``SEQ_FIRST`` or ``SEQ_LAST`` written during the walk
      - The walk reads ``SEQ_FIRST`` when bit 0 is set and at every loop
-       back, and ``SEQ_LAST`` at every step. With ``SEQ_LAST`` set below the current entry, the walk
-       steps on through entry 127 and 0 until it reaches ``SEQ_LAST``
+       back, and ``SEQ_LAST`` at every step. With ``SEQ_LAST`` set below
+       the current entry, the walk steps on through entry 127 and 0 until
+       it reaches ``SEQ_LAST``
      - ``dwell_sequencer.sv``, ``next_entry`` and ``walk_ends``
      - no test
 

@@ -371,8 +371,8 @@ Clock supervisor
 A divider in clk_adc that is never reset toggles a bit that clk_ref
 samples. The ADC clock counts as lost after 2 us without a toggle and as
 present after 20 us of toggles with no 2 us gap. The frequency is not
-checked. The supervisor also watches
-the lock output of PLL A. Either loss asserts the datapath reset. The
+checked. The supervisor also watches the lock output of PLL A. Either loss
+asserts the datapath reset. The
 supervisor releases the reset only when PLL A has held lock for 50 us,
 ``dwell_control`` has judged the interrupted dwell and, after a dropout, the
 ADC and tuner have been programmed again and the settle time has ended.
