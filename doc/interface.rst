@@ -420,18 +420,20 @@ that the domain holds just after its reset.
      - R
      - 0
      - clk_ref
-     - for the last dropout, microseconds from the clock's return (its
-       first toggle seen by the supervisor) to the lock of PLL A
+     - for the last dropout, or for the first start of the clock after
+       power-up, microseconds from the clock's return (its first toggle
+       seen by the supervisor) to the lock of PLL A
    * - 0x007a
      - ``RESTART_UPDATE``
      - 32
      - R
      - 0
      - clk_ref
-     - for the last dropout, microseconds from the clock's return to the
-       start (event 1) of the restarted dwell. The last raster's first
-       update follows 326 us later (339 us with 22 rasters), so the 2 ms
-       restart limit is met when this reads at most 1,674 (1,661)
+     - for the last dropout, or for the first start of the clock after
+       power-up, microseconds from the clock's return to the start (event
+       1) of the next dwell. The last raster's first update follows 326 us
+       later (339 us with 22 rasters), so the 2 ms restart limit is met
+       when this reads at most 1,674 (1,661)
    * - 0x0080
      - ``FLASH_ADDRESS``
      - 24
@@ -519,6 +521,11 @@ at once while the PHY reset is held. When the PHY holds RXC still, the read
 is answered ``DOMAIN_IN_RESET`` after 255 clk_ref cycles (10.2 us), and
 every later read gets the same answer at once until RXC runs again. A read
 in the first cycle after the PHY reset ends returns 0.
+
+A received frame reaches the command engine once RXC has run one cycle for
+each of its bytes after its end, plus one for each byte of earlier frames
+not yet published at that end. A frame that RXC stops before then waits
+until RXC runs again.
 
 Dwell table
 ~~~~~~~~~~~
@@ -699,9 +706,10 @@ finished write clears it. Read fills the whole buffer from
        outside 1 to 5
      - ``VALUE_REFUSED``, nothing is sent, and bit 1 of ``FLASH_STATUS`` is
        set until the next command
-   * - Erase or program after which the flash shows its write-enable latch
-       clear, or still set once the write-in-progress bit has cleared (a
-       protected block ignores the command)
+   * - Erase or program whose write enable leaves the latch clear (the
+       status read after 0x06), or whose latch is still set once the
+       write-in-progress bit has cleared (a protected block ignores the
+       command)
      - the command ends refused. Bits 1 and 2 of ``FLASH_STATUS`` are set
        until the next command, and it is not counted. A latch left set is
        cleared with write disable (0x04)
@@ -791,13 +799,14 @@ A request holds 1 to 64 operations.
    * - 13
      - 1
      - nonce, bits 23:16
-     - bit 0 set when every operation of the final request succeeded
-       (``CLOSED`` only), bit 1 set when the final number is unknown
+     - bit 0 set when every operation of the final request succeeded, bit
+       1 set when the final number is unknown (``CLOSED`` only, 0 in every
+       other answer)
    * - 14
      - 2
      - nonce, bits 15:0
      - ``last``, the device's last sequence number of that session
-       (``CLOSED`` and ``RESYNC``)
+       (``CLOSED`` and ``RESYNC``, 0 in every other answer)
    * - 16
      - 8 per operation
      - byte 0 kind (0 read, 1 write), byte 1 zero, bytes 2 and 3 address,
@@ -897,13 +906,15 @@ and its nonce match. ``REQUESTS_REFUSED`` counts the ``CLOSED`` and
      - ``MALFORMED``
      - no, and no sequence number is used
      - ``make command-test`` (malformed requests use no number)
-   * - Request of one of the three earlier sessions in the table
+   * - Request of one of the three earlier sessions in the table, with
+       both its session number and its nonce matching that row
      - ``CLOSED`` with that session's final number and success bit
      - no
      - ``make command-test`` (two hosts, M1), ``top_replay_closed_failure``,
        ``top_replay_partial_closed``, ``top_replay_forgotten_nonce``
    * - Request of a session older than the table or never opened, or with
-       the current session number and another nonce
+       the number of the current session or of an earlier one and another
+       nonce
      - ``CLOSED`` with the final number unknown (byte 13 bit 1, ``last``
        0)
      - no
@@ -1117,8 +1128,10 @@ the newest interval descriptor when the grid's first visit is read. The
 stream buffer holds two visits. A visit that finds no room is dropped whole
 (up to four packets), and the gap shows in the first timings of the packets
 that follow. A datapath reset drops the visit being read and waits for the
-next grid. A transmit frame-pipeline reset waits for the frame on the
-wire to end, so no packet is cut or sent twice.
+next grid. An interval cut in its final pass, by a datapath reset or a load,
+sends the visits read before the cut, so its grid is partial. A transmit
+frame-pipeline reset waits for the frame on the wire to end, so no packet
+is cut or sent twice.
 
 Snapshot readback
 ~~~~~~~~~~~~~~~~~
@@ -1354,9 +1367,10 @@ Dwell table, sequencer and dwell control
      - ``dwell_sequencer.sv``, ``first_pending`` and ``take_first``
      - ``top_endless_stop``, ``make sequencer-smoke`` (U7)
    * - ``SEQ_FIRST`` or ``SEQ_LAST`` written during the walk
-     - The walk reads ``SEQ_FIRST`` when bit 0 is set and ``SEQ_LAST`` at
-       every step. With ``SEQ_LAST`` set below the current entry, the walk
-       steps on through entry 127 and 0 until it reaches ``SEQ_LAST``
+     - The walk reads ``SEQ_FIRST`` when bit 0 is set and at every loop
+       back, and ``SEQ_LAST`` at every step. With ``SEQ_LAST`` set below
+       the current entry, the walk steps on through entry 127 and 0 until
+       it reaches ``SEQ_LAST``
      - ``dwell_sequencer.sv``, ``next_entry`` and ``walk_ends``
      - no test
 
@@ -1475,10 +1489,12 @@ Snapshot
      - no test
    * - A retune and a snapshot trigger in one cycle
      - They are independent, and a retune is never a trigger. The retune
-       flag goes on the first word written after the tuner frame has
-       ended, and the trigger flag on the first post-trigger word, so one
-       word can carry both. A retune that reaches clk_dp in the cycle in
-       which a word is written marks the next word
+       flag goes on the first word that reaches the snapshot path in clk_dp
+       after the retune strobe of a tuner frame's end, and that word's
+       sample can be up to 2 ADC cycles older than the end. The trigger
+       flag goes on the first post-trigger word, so one word can carry
+       both. A strobe that reaches clk_dp in the cycle in which a word is
+       written marks the next word
      - ``snapshot.sv``, ``retune_pending``, and ``snapshot_ring.sv``,
        ``mark_next`` and ``pps_hit``
      - ``make snapshot-test`` (one retune flag near its pulse, 2,000
