@@ -83,7 +83,7 @@ module dwell_sequencer
 
   state_t     state;
   logic       run, loop, first_pending, walk_done, restarting, load_pending;
-  logic       take_first;
+  logic       take_first, starting, start_again;
   logic [6:0] first, last, entry;
 
   // the walk takes SEQ_FIRST as it starts to prepare it
@@ -133,7 +133,8 @@ module dwell_sequencer
         end
       end
 
-      if (take_first) first_pending <= 1'b0;
+      if (take_first)       first_pending <= 1'b0;
+      else if (start_again) first_pending <= 1'b1;
     end
   end
 
@@ -207,6 +208,14 @@ module dwell_sequencer
     else if (!confirmed)      confirm <= confirm + 1'b1;
   end
 
+  // The walk is starting from take_first until it steps on from SEQ_FIRST.
+  // A restart in that time that resumes a cut dwell of another entry drops
+  // SEQ_FIRST, whether it was being prepared, loaded or running beside the
+  // older cut dwell. Arm the start again, because the walk never steps on
+  // from an endless restarted dwell.
+  assign start_again = state == PICK && confirmed && !clock_lost && restart_wanted && !restart_keep &&
+                       restart_cut && starting && restart_entry != entry;
+
   // the walk, and the restart after every datapath reset
   logic        keep, tuned;
   logic [31:0] tuned_word;
@@ -218,6 +227,7 @@ module dwell_sequencer
       keep                <= 1'b0;
       tuned               <= 1'b0;
       walk_done           <= 1'b0;
+      starting            <= 1'b0;
       entry               <= '0;
       entry_read          <= 1'b0;
       tuner_request       <= 1'b0;
@@ -339,12 +349,14 @@ module dwell_sequencer
               state      <= PICK;
             end else if (take_first) begin
               walk_done   <= 1'b0;
+              starting    <= 1'b1;
               keep        <= 1'b0;
               entry       <= first;
               entry_index <= first;
               entry_read  <= 1'b1;
               state       <= READ_ENTRY;
             end else if (run && !walk_done && running_started && running_ended) begin
+              starting <= 1'b0;
               if (walk_ends) begin
                 walk_done <= 1'b1;
               end else begin
