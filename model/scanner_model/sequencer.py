@@ -171,6 +171,7 @@ class Sequencer:
         self.control = sorted(registers.writes_to({SEQ_CONTROL, SEQ_FIRST, SEQ_LAST}), key=lambda w: w[0])
         self.position = 0
         self.run = self.loop = self.first_pending = self.walk_done = False
+        self.starting = False
         self.first = self.last = 0
         self.entry = 0
         self.tuned = None
@@ -208,6 +209,9 @@ class Sequencer:
         elif self.newest.kept_unstarted and not open_dwells:
             number, entry, kept = self.newest.number, self.newest.entry, self.newest
         else:
+            # A restart of another entry while the walk is starting from SEQ_FIRST arms the start again.
+            if open_dwells and self.starting and open_dwells[0].entry.index != self.entry:
+                self.first_pending = True
             self.entry = open_dwells[0].entry.index if open_dwells else self.entry
             number = self.newest.number + int(not self.newest.kept_unstarted)
             entry, kept = self.registers.entry(self.entry, time_us), None
@@ -250,11 +254,14 @@ class Sequencer:
             if self.first_pending:
                 self.first_pending = False
                 self.walk_done = False
+                self.starting = True
                 self.entry = self.first
             elif self.entry == self.last and not self.loop:
                 self.walk_done = True
+                self.starting = False
                 continue
             else:
+                self.starting = False
                 self.entry = self.first if self.entry == self.last else (self.entry + 1) & 0x7F
             entry = self.registers.entry(self.entry, now)
             number = newest.number + 1

@@ -108,6 +108,42 @@ last = 1
         plan_of(case(1))
 
 
+def walk_start_case(time_us, settle):
+    return scenario.parse(small_scenario(cycles=300_000) + f"""
+[[entry]]
+index = 1
+intervals = 0
+settle_us = {settle}
+
+[sequence]
+time_us = {time_us}
+first = 1
+last = 1
+""")
+
+
+@pytest.mark.parametrize("time_us, settle, where", [
+    (100.0, 600, "settle"), (100.0, 0, "load"), (3800.0, 50, "started")])
+def test_reset_during_a_walk_start_starts_the_walk_again(time_us, settle, where):
+    # reset inside the settle time, between the load and n_dwell, or after
+    # the start while the endless reset dwell still waits for its last report
+    case = walk_start_case(time_us, settle)
+    alone = plan_of(case)
+    clock, loaded = alone.epochs[0].clock, alone.epochs[0].dwells[1]
+    reset_us = {"settle": loaded.load_us - 200,
+                "load": (loaded.load_us + clock.frame_end_us(loaded.n_dwell)) / 2,
+                "started": clock.frame_end_us(loaded.n_dwell) + 20}[where]
+    end = round((reset_us - clock.start_us) * 32)
+    epochs = [run.EpochSpec(0, C0, 768, end), run.EpochSpec(0, end + 3000, 768)]
+    plan = run.plan_run(case, epochs, case.segment_lengths())
+    after = [(d.number, d.entry.index) for d in plan.epochs[1].dwells]
+    print(where, [(d.number, d.entry.index) for d in plan.epochs[0].dwells], after)
+
+    # the cut entry 0 restarts, and SEQ_FIRST loads under the number after it
+    restart = 2 if where == "started" else 1
+    assert after == [(restart, 0), (restart + 1, 1)]
+
+
 def test_requantizer_shift_changes_at_n_q():
     case = scenario.load(ROOT / "tests/cases/top_requant_shift.toml")
     plan = plan_of(case)
