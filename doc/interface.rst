@@ -1281,7 +1281,7 @@ Dwell table, sequencer and dwell control
        takes effect at the next read of the entry, which is a later load of
        it or the restart after a reset that cut a started dwell. A dwell
        that had not started when the reset came is loaded again with the
-       settings it had
+       settings it had, unless the reset also cut an older dwell
      - ``dwell_sequencer.sv``, ``entry_settings``, ``kept_settings`` and
        ``keep``
      - no test
@@ -1301,9 +1301,16 @@ Dwell table, sequencer and dwell control
      - Every open dwell gets event 3, the older one first, naming the
        number of the dwell that restarts, and the sequencer resumes from
        the entry of the oldest cut dwell. A reset between a load and the
-       dwell's start sends no packet and loads the same number and settings
-       again. The reset is held until the dwells are judged and the next
-       load is in place, and a reset request during the hold extends it. A
+       dwell's start sends no packet for that dwell. If no dwell is cut, it
+       loads the same number and settings again. If one is, the cut dwell's
+       entry restarts under the loaded dwell's number, and the loaded entry
+       is dropped (a walk step runs again after the restarted dwell ends).
+       A restart of a cut dwell of another entry during a walk start, from
+       the moment ``SEQ_FIRST`` is taken until the walk steps on from it,
+       arms the start again, so ``SEQ_FIRST`` loads under the next number
+       once the restarted dwell has started. The reset is held until the
+       dwells are judged and the next load is in place, and a reset request
+       during the hold extends it. A
        report whose last word ``eth_tx`` took before the reset is counted
        in intervals completed, and a dwell's last report closes the dwell
        with event 2 instead. A dwell whose first interval descriptor was
@@ -1311,7 +1318,8 @@ Dwell table, sequencer and dwell control
        strobe came before it has ended, with event 2 if its last report
        was committed (specification, section Dwell events)
      - ``dwell_control.sv``, ``phase``, ``cut_step``, ``restart_keep`` and
-       ``restart_busy``, ``dwell_datapath.sv``, ``start_send``,
+       ``restart_busy``, ``dwell_sequencer.sv``, ``starting`` and
+       ``start_again``, ``dwell_datapath.sv``, ``start_send``,
        ``report_send`` and ``end_send``, ``clock_supervisor.sv``,
        ``request_hold``
      - ``top_register_resets``, ``top_register_resets_second``,
@@ -1319,7 +1327,8 @@ Dwell table, sequencer and dwell control
        ``top_dropout_after_dwell``, ``make dwell-control-test`` (reset in
        each clk_dp clock around a dwell's first descriptor, from a report's
        accept or a dwell's end to two clocks after its event leaves, as a
-       report commits, and again in the first cycle after the release)
+       report commits, and again in the first cycle after the release),
+       ``make model-test`` (reset during a walk start, model only)
    * - Dwell events that arrive in clk_ref together (a dwell end, a dwell
        start, a committed report, a reset cut and a load)
      - They are judged one at a time while the status writer is idle, in

@@ -240,6 +240,9 @@ dwell that the reset cut, under the next number; the same dwell again, with
 the same settings, when it had not started; and with no open dwell the entry
 that the walk had reached, under the next number. The RTL keeps the walk's
 entry in that last case rather than stepping on, and the model follows it.
+A restart of another entry while the walk is starting from ``SEQ_FIRST``
+arms the start again, so ``SEQ_FIRST`` is prepared once more after the
+restarted dwell has started.
 
 The documents leave some timing open. The model takes it from the RTL of
 ``dwell_sequencer``, ``dwell_control``, ``dwell_datapath`` and

@@ -102,12 +102,13 @@ new dwell number.
 Every datapath reset (the register bit, a loss of lock in PLL A or a clock
 loss) marks the open dwell invalid. A dwell number is used only once its
 dwell has started. A reset that comes after the load but before the start
-sends no packet, and the same number and settings are loaded again. After a
-reset that cut a started dwell, the sequencer restarts from that dwell's
-table entry under the next number, which is the number that its invalid
-packet gives as replacement. A reset that finds no open dwell sends no
-packet, and the next dwell of the sequence loads at frame 0 under the next
-number.
+sends no packet for that dwell. If it cuts no other dwell, the same number
+and settings are loaded again, and otherwise the number goes to the cut
+dwell's entry (section Dwell sequencer). After a reset that cut a started
+dwell, the sequencer restarts from that dwell's table entry under the next
+number, which is the number that its invalid packet gives as replacement.
+A reset that finds no open dwell sends no packet, and the next dwell of
+the sequence loads at frame 0 under the next number.
 
 Two dwells can be open at once, when the next dwell starts before the last
 report of the previous one has been committed (about 400 us after its
