@@ -315,7 +315,15 @@ failing once on a corrupted expectation.
        programmed again and the cut dwell restarted with ``RESTART_UPDATE``
        within 1,674 us, a register reset, two open dwells, run set again
        during an endless dwell (U7), the stamps of events 1 and 2 to the
-       clock, and the correction switch against the model
+       clock, and the correction switch against the model. Run is also set
+       while an endless dwell runs, and a dropout or a register reset then
+       meets the walk's first entry in its settle time or after its load,
+       before the loaded dwell starts. The cut dwell must get event 3
+       naming the next number and restart from its own entry under that
+       number, and the walk must then send the first entry's tuner word
+       again, load it under the number after and start it within its
+       settle time plus 500 us, with ``SEQ_STATUS`` reading the walk
+       running at that entry
    * - ``make spi-smoke`` and ``make spi-test``
      - the ADC setup words in order, tuner frames, flash ID, read, erase,
        program with status polling, an erase and a program of a fallback

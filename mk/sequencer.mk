@@ -47,7 +47,7 @@ sequencer-run: $(SEQ_BUILD)/tb/tb
 	grep -E "scenario .* (ok|FAILED)$$|FAIL at|entries loaded|checks passed" $(SEQ_BUILD)/run.log; \
 	if [ $$status -ne 0 ] || ! grep -Eq "^tb_sequencer: [1-9][0-9]* checks passed, 0 failed$$" $(SEQ_BUILD)/run.log \
 	    || ! grep -q "^tb_sequencer: PASS$$" $(SEQ_BUILD)/run.log \
-	    || [ $$(grep -c "scenario .* ok$$" $(SEQ_BUILD)/run.log) -ne 8 ]; then \
+	    || [ $$(grep -c "scenario .* ok$$" $(SEQ_BUILD)/run.log) -ne 12 ]; then \
 	    echo "sequencer: FAIL, see $(SEQ_BUILD)/run.log"; exit 1; fi
 	@echo "sequencer: PASS"
 

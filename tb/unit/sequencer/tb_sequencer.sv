@@ -106,15 +106,12 @@ module tb_sequencer
   logic        file_answer, sequencer_answer;
   op_status_t  file_status, sequencer_status;
   logic [31:0] file_data, sequencer_data;
-  logic        to_sequencer;
+  logic        to_sequencer = 1'b0;
 
   logic        timer_answer;
   op_status_t  timer_status;
   logic [31:0] timer_data;
-  logic        to_timer;
-
-  assign to_sequencer = request_address >= 16'h0002 && request_address <= 16'h0005;
-  assign to_timer     = request_address == 16'h0079 || request_address == 16'h007a;
+  logic        to_timer = 1'b0;
 
   // dwell table and correction registers
   logic signed [15:0]     corr_a, corr_b, corr_c, corr_d;
@@ -329,9 +326,11 @@ module tb_sequencer
     int entry;
     int completed;
     int replacement;
+    real at;
   } status_t;
 
   status_t sent_status[$];
+  int      started_entry = -1;
 
   // Event 1 carries the tag of the dwell's first frame, and event 2 the
   // stamp of the later of the dwell's end and its last report's commit.
@@ -358,8 +357,9 @@ module tb_sequencer
                            : (closing_stamp.exists(dwell) ? stamp_words(closing_stamp[dwell]) : '1);
           check(stamp == want, $sformatf("dwell %0d event %0d stamp %h, expected %h", dwell, code, stamp, want));
         end
+        if (code == 1) started_entry = int'(packet[13]);
         sent_status.push_back('{dwell, code, int'(packet[13]), int'({packet[28], packet[29], packet[30], packet[31]}),
-                                int'({packet[32], packet[33], packet[34], packet[35]})});
+                                int'({packet[32], packet[33], packet[34], packet[35]}), $realtime});
         packet.delete();
       end
     end
@@ -502,6 +502,12 @@ module tb_sequencer
     request_kind    <= kind;
     request_address <= address;
     request_data    <= data;
+
+    // Decode the slave here with the address. In this simulator a
+    // continuous assignment from request_address lagged the task's write
+    // by a cycle, which sent a sequencer write to the register file.
+    to_sequencer <= address >= 16'h0002 && address <= 16'h0005;
+    to_timer     <= address == 16'h0079 || address == 16'h007a;
     @(posedge clk_ref);
     request_valid <= 1'b0;
     while (!(file_answer || sequencer_answer || timer_answer)) @(posedge clk_ref);
@@ -569,6 +575,146 @@ module tb_sequencer
     check(same, $sformatf("%s: entries loaded%s, expected%s", what, list(loaded), list(want)));
     $display("tb_sequencer: %s: entries loaded%s", what, list(loaded));
     loaded.delete();
+  endtask
+
+  // an endless entry with B = 2
+  task automatic write_endless_entry(input int entry, input int settle_us);
+    write_entry(entry, 32'h0000_0100 + 32'(entry), 32'h7000_0000 + 32'(entry), entry, settle_us);
+    write(16'h1000 + 16'(4 * entry) + 16'd2, word_2(0));
+    finish_request();
+  endtask
+
+  // the first status packet of a dwell with an event, or -1
+  function automatic int find_status(input int dwell, input int code);
+    foreach (sent_status[k])
+      if (sent_status[k].dwell == dwell && sent_status[k].code == code) return k;
+    return -1;
+  endfunction
+
+  task automatic wait_status(input int dwell, input int code, input real limit_us, output int index);
+    realtime deadline = $realtime + limit_us * 1000.0;
+    index = find_status(dwell, code);
+    while (index < 0 && $realtime < deadline) begin
+      #1000;
+      index = find_status(dwell, code);
+    end
+  endtask
+
+  function automatic bit same_words(input logic [31:0] got[$], input logic [31:0] want[$]);
+    if (got.size() != want.size()) return 1'b0;
+    foreach (want[k])
+      if (got[k] != want[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string word_list(input logic [31:0] words[$]);
+    string text = "";
+    foreach (words[k]) text = {text, $sformatf(" %h", words[k])};
+    return text;
+  endfunction
+
+  // Set run while an endless dwell runs, so that the walk prepares its
+  // first entry, and reset the datapath in that entry's settle time or
+  // after its load, before the loaded dwell starts. The cut dwell must
+  // restart from its own entry under the next number, and the walk must
+  // then load its first entry as it would have without the reset.
+  task automatic reset_at_walk_start(input int walk, input int settle_us, input bit after_load, input bit dropout,
+                                     input int off_us);
+    int          number, cut, runs_before, index;
+    real         limit_us;
+    logic [31:0] status, control, tuner_words[$];
+    realtime     deadline;
+
+    check(running_started && !running_ended, "no endless dwell runs before the walk start");
+    number = int'(current_dwell);
+    cut    = started_entry;
+    $display("tb_sequencer: dwell %0d runs entry %0d, walk from entry %0d (settle time %0d us)", number, cut, walk,
+             settle_us);
+    write_one(16'h0003, 32'(walk));
+    write_one(16'h0004, 32'(walk));
+    tuner_sent.delete();
+    loaded.delete();
+    write_one(16'h0002, 32'd1);
+    deadline = $realtime + 100_000.0;
+    while (tuner_sent.size() == 0 && $realtime < deadline) #1000;
+    check(tuner_sent.size() == 1 && tuner_sent[0] == 32'h7000_0000 + 32'(walk),
+          $sformatf("tuner word of entry %0d not sent as run was set", walk));
+
+    // meet the settle time, or the loaded dwell before its n_dwell
+    if (after_load) begin
+      wait_loads(1, 1_000);
+      #20_000;
+      check(loaded.size() == 1 && loaded[0] == walk && !running_started && current_dwell == 32'(number + 1),
+            $sformatf("entry %0d not loaded as dwell %0d ahead of its start", walk, number + 1));
+    end else begin
+      #200_000;
+      read_one(16'h0005, status);
+      check(status[9] && loaded.size() == 0, $sformatf("SEQ_STATUS %h, entry %0d not in its settle time", status, walk));
+    end
+
+    tuner_sent.delete();
+    loaded.delete();
+    sent_status.delete();
+    runs_before = adc_runs;
+    if (dropout) begin
+      $display("tb_sequencer: %0.1f us ADC clock stopped for %0d us", $realtime / 1000.0, off_us);
+      adc_on = 1'b0;
+      #(off_us * 1000.0);
+      adc_on = 1'b1;
+    end else begin
+      $display("tb_sequencer: %0.1f us register reset", $realtime / 1000.0);
+      @(posedge clk_ref) reset_request <= 1'b1;
+      @(posedge clk_ref) reset_request <= 1'b0;
+    end
+
+    // the cut dwell restarts from its entry under the next number
+    wait_status(number + 1, 1, 3_000, index);
+    check(index >= 0 && sent_status[index].entry == cut,
+          $sformatf("dwell %0d did not restart entry %0d", number + 1, cut));
+    check(sent_status.size() != 0 && sent_status[0].code == 3 && sent_status[0].dwell == number &&
+          sent_status[0].entry == cut && sent_status[0].replacement == number + 1,
+          $sformatf("no event 3 of dwell %0d naming dwell %0d first after the reset", number, number + 1));
+
+    // The walk's load follows the restart's start by the tuner frame, the
+    // settle time and at most two blocks to its n_dwell. The limit allows
+    // 500 us for all but the settle time, so it fixes no mend's timing.
+    limit_us = real'(settle_us) + 500.0;
+    if (index >= 0) begin
+      realtime restarted_at;
+      restarted_at = sent_status[index].at;
+      wait_status(number + 2, 1, limit_us, index);
+      check(index >= 0 && sent_status[index].entry == walk,
+            $sformatf("walk start lost: no dwell %0d of entry %0d within %0.0f us of the start of dwell %0d",
+                      number + 2, walk, limit_us, number + 1));
+      if (index >= 0)
+        $display("tb_sequencer: dwell %0d of entry %0d started %0.1f us after dwell %0d", number + 2,
+                 sent_status[index].entry, (sent_status[index].at - restarted_at) / 1000.0, number + 1);
+    end
+    #20_000;
+
+    // every started dwell gets exactly one of events 2 and 3
+    foreach (sent_status[k])
+      $display("tb_sequencer: after the reset: dwell %0d event %0d entry %0d replacement %0d", sent_status[k].dwell,
+               sent_status[k].code, sent_status[k].entry, sent_status[k].replacement);
+    check(find_status(number, 2) < 0 && find_status(number, 1) < 0,
+          $sformatf("dwell %0d has events besides event 3", number));
+    check(find_status(number + 1, 2) >= 0 && find_status(number + 1, 3) < 0,
+          $sformatf("dwell %0d not ended by event 2 at the walk's load", number + 1));
+
+    expect_loads("walk start after the reset", '{cut, walk});
+    tuner_words = dropout ? tuner_since_adc : tuner_sent;
+    check(same_words(tuner_words, '{32'h7000_0000 + 32'(cut), 32'h7000_0000 + 32'(walk)}),
+          $sformatf("tuner words after the reset:%s, expected those of entries %0d and %0d", word_list(tuner_words),
+                    cut, walk));
+    if (dropout)
+      check(adc_runs == runs_before + 1, $sformatf("%0d ADC programming runs after the dropout", adc_runs - runs_before));
+    read_one(16'h0005, status);
+    read_one(16'h0002, control);
+    check(status == 32'h0100 + 32'(walk), $sformatf("SEQ_STATUS %h, expected %h", status, 32'h0100 + 32'(walk)));
+    check(control == 32'd1, $sformatf("SEQ_CONTROL %h", control));
+
+    // leave the walk's endless dwell running with run clear
+    write_one(16'h0002, 32'd0);
   endtask
 
   // scenario helpers
@@ -839,6 +985,40 @@ module tb_sequencer
               $sformatf("tuner word in frame %0d, dwell %0d ended at %0d", tuner_frame, number, ended_at));
     end
     write_one(16'h0002, 32'd0);
+    end_scenario();
+
+    // Start from an endless dwell of entry 5 with run clear. A reset then
+    // meets the walk start at an endless entry, in its settle time or after
+    // its load (settle time 0), with a dropout and with a register reset.
+    begin_scenario("walk start met by a dropout in the settle time");
+    write_endless_entry(7, 500);
+    write_endless_entry(8, 0);
+    write_endless_entry(9, 800);
+    write_endless_entry(10, 0);
+    write_one(16'h0003, 32'd5);
+    write_one(16'h0004, 32'd5);
+    write_one(16'h0002, 32'd1);
+    wait_loads(1, 3_000);
+    begin
+      realtime deadline;
+      deadline = $realtime + 1_000_000.0;
+      while (!(started_entry == 5 && running_started) && $realtime < deadline) #1000;
+    end
+    write_one(16'h0002, 32'd0);
+    expect_loads("endless entry 5", '{5});
+    reset_at_walk_start(7, 500, 1'b0, 1'b1, 60);
+    end_scenario();
+
+    begin_scenario("walk start met by a register reset in the settle time");
+    reset_at_walk_start(9, 800, 1'b0, 1'b0, 0);
+    end_scenario();
+
+    begin_scenario("walk start met by a dropout before the loaded dwell starts");
+    reset_at_walk_start(8, 0, 1'b1, 1'b1, 30);
+    end_scenario();
+
+    begin_scenario("walk start met by a register reset before the loaded dwell starts");
+    reset_at_walk_start(10, 0, 1'b1, 1'b0, 0);
     end_scenario();
 
     $display("tb_sequencer: %0d checks passed, %0d failed", passed, failed);
