@@ -305,7 +305,19 @@ failing once on a corrupted expectation.
        first report must get event 2 with one interval completed from
        offset 1 on, and event 3 at offset 0. A one-interval dwell that ends
        before its report is committed must get event 3 with none. Both
-       phases of the hold are used in every sweep
+       phases of the hold are used in every sweep. The ADC clock, and
+       clk_dp with it, is also stopped for 5 to 30 us just after each clk_dp
+       edge from three before to three after the one that issues a
+       restarted dwell's first descriptor, from two before to three after
+       the one on which ``eth_tx`` takes an endless dwell's first report
+       (one before to two after for a one-interval dwell), and from three
+       before to five after the one that raises ``dwell_ended`` for an
+       endless dwell that a load ends after its first report. Each
+       outcome must follow the table of dwell events for the strobe as the
+       testbench sees it, including a strobe raised on the two edges after
+       the clock returns, before the reset reaches the datapath. The run
+       counts RTL assertions instead of stopping at the first, and any
+       assertion fails it
    * - ``make timebase-test``
      - the timebase against the model at real one-second spacing (CI runs
        four of the seven cases through ``timebase-test-ci``)

@@ -41,17 +41,20 @@ endef
 $(eval $(call dwell_bench,20))
 $(eval $(call dwell_bench,22))
 
-# A run passes only with its summary line, every scenario ok and no failure.
+# A run passes only with its summary line, every scenario ok, no failure
+# and no RTL assertion. Assertions are counted instead of ending the run, so
+# the later scenarios still report.
 dwell-control-runs: $(DWELL_BUILD)/tb20/tb $(DWELL_BUILD)/tb22/tb
 	@for rasters in 20 22; do \
 	    log=$(DWELL_BUILD)/run_$$rasters.log; \
 	    echo "dwell-control: run with $$rasters rasters"; \
-	    timeout 600 $(DWELL_BUILD)/tb$$rasters/tb > $$log 2>&1; status=$$?; \
-	    grep -E "scenario .* (ok|FAILED)$$|FAIL at|started .* after" $$log; \
+	    timeout 600 $(DWELL_BUILD)/tb$$rasters/tb +verilator+error+limit+1000 > $$log 2>&1; status=$$?; \
+	    grep -E "scenario .* (ok|FAILED)$$|FAIL at|started .* after|%Error" $$log; \
 	    summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $$log); \
-	    echo "dwell-control: $$rasters rasters: $${summary:-no summary line}"; \
+	    assertions=$$(grep -c "%Error" $$log); \
+	    echo "dwell-control: $$rasters rasters: $${summary:-no summary line}, $$assertions assertions"; \
 	    if [ $$status -ne 0 ] || ! echo "$$summary" | grep -Eq "^[1-9][0-9]* passed, 0 failed$$" \
-	        || [ $$(grep -c "scenario .* ok$$" $$log) -ne 13 ]; then \
+	        || [ $$assertions -ne 0 ] || [ $$(grep -c "scenario .* ok$$" $$log) -ne 16 ]; then \
 	        echo "dwell-control: FAIL with $$rasters rasters, see $$log"; exit 1; fi; \
 	done
 

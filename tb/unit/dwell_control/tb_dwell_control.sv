@@ -466,6 +466,7 @@ module tb_dwell_control
     int     replacement;
     stamp_t stamp;
     bit     coarse;
+    int     slack;
   } status_t;
 
   status_t expected[$];
@@ -529,6 +530,7 @@ module tb_dwell_control
   function automatic void compare(input status_t want, input packet_t got);
     logic [31:0]  stamp_word;
     logic [383:0] data;
+    int           stamp_gap;
     if (want.cut || got.cut) begin
       check(want.cut && got.cut, $sformatf("dwell %0d event %0d: %s", want.dwell, want.code,
                                            got.cut ? "cut, expected whole" : "whole, expected cut"));
@@ -554,10 +556,88 @@ module tb_dwell_control
           $sformatf("dwell %0d intervals %0d, expected %0d", want.dwell, word_at(data, 28), want.completed));
     check(word_at(data, 32) == 32'(want.replacement),
           $sformatf("dwell %0d replacement %0d, expected %0d", want.dwell, word_at(data, 32), want.replacement));
-    check(word_at(data, 36) == want.stamp.seconds && word_at(data, 40) == stamp_word,
+    stamp_gap = int'(word_at(data, 40) & 32'h01ff_ffff) - int'(want.stamp.offset);
+    check(word_at(data, 36) == want.stamp.seconds && word_at(data, 40) - 32'(stamp_gap) == stamp_word &&
+          stamp_gap >= -want.slack && stamp_gap <= want.slack,
           $sformatf("dwell %0d stamp %h %h, expected %h %h", want.dwell, word_at(data, 36),
                     word_at(data, 40), want.stamp.seconds, stamp_word));
     check(word_at(data, 44) == 32'd0, "last word is not zero");
+  endfunction
+
+  // Note each strobe on the falling clk_dp edge after the edge that raised
+  // it. That falling edge also comes when the clock stops just after.
+  longint start_raised = -1, end_raised = -1;
+  int     start_raised_dwell = -1, start_raised_epoch = -1, end_raised_dwell = -1, end_raised_epoch = -1;
+
+  always @(negedge clk_dp) begin
+    if (interval_valid && interval_desc.interval == '0) begin
+      start_raised       = last_dp_edge;
+      start_raised_dwell = int'(interval_desc.dwell);
+      start_raised_epoch = epoch;
+    end
+    if (dwell_ended) begin
+      end_raised       = last_dp_edge;
+      end_raised_dwell = int'(end_dwell);
+      end_raised_epoch = epoch;
+    end
+  end
+
+  // Stop the ADC clock, and clk_dp with it, just after the clk_dp edge on
+  // which since becomes count.
+  longint stop_edge = -1;
+
+  task automatic stop_after(input int count);
+    while (!rst_dp && since < count - 100) #500;
+    while (!rst_dp && since < count) begin
+      @(posedge clk_dp);
+      #1;
+    end
+    check(!rst_dp && since == count, $sformatf("clock stop planned after since %0d, came at %0d", count, since));
+    stop_edge = last_dp_edge;
+    clock_off();
+  endtask
+
+  // Hold the last word of a dwell's first report, offer it for the second
+  // edge from here, and stop the clock `offset` edges after that edge.
+  task automatic stop_after_commit(input int dwell, input int offset);
+    realtime deadline;
+    bit      held;
+    aim_hold = 1'b1;
+    aim_edge = -1;
+    deadline = $realtime + 4_000_000.0;
+    held     = 1'b0;
+    while (!held && $realtime < deadline) begin
+      @(posedge clk_dp);
+      #1;
+      held = record_valid && record_last && sending.dwell == dwell && sending.interval == 0;
+    end
+    check(held, $sformatf("dwell %0d: last word of its first report never offered", dwell));
+    accept_edge = -1;
+    aim_edge    = last_dp_edge + 2 * DP_PERIOD_PS;
+    repeat (offset + 2) begin
+      @(posedge clk_dp);
+      #1;
+    end
+    stop_edge = last_dp_edge;
+    clock_off();
+  endtask
+
+  // Bring the clock back, and wait for the first edge that samples the
+  // reset. reset_pipe passes it on the second edge after the return, so
+  // the datapath runs for two edges first.
+  task automatic return_and_reset(input real off_us);
+    #(off_us * 1000.0);
+    clock_on();
+    if (!rst_dp) @(posedge rst_dp);
+    @(posedge clk_dp);
+    #1;
+  endtask
+
+  // where a strobe fell against the clock stop
+  function automatic string strobe_place(input bit raised, input longint edge_ps);
+    if (!raised)             return "not raised before the reset";
+    if (edge_ps > stop_edge) return "raised on the returned clock before the reset";
+    return $sformatf("raised %0d clk_dp edges before the stop", (stop_edge - edge_ps) / DP_PERIOD_PS);
   endfunction
 
   // scenario helpers
@@ -1211,6 +1291,180 @@ module tb_dwell_control
       expect_ended(running, 1);
       expect_started_now(running + 1, start_sample);
       drain(50);
+    end
+    end_scenario();
+
+    // Stop the ADC clock for 5 to 29 us just after each clk_dp edge from
+    // three before to three after the one that issues the first interval
+    // descriptor of a restarted dwell. A register reset before each round
+    // gives the dwell a new epoch. The descriptor, if the timer issues it
+    // before the reset reaches it, must bring event 1 and then event 3,
+    // and the restart under the next number. Otherwise no packet is sent
+    // and the dwell is loaded again under its number. The outcome follows
+    // the strobe as seen, because a stop one or two edges early lets the
+    // timer issue the descriptor on the returned clock before reset_pipe
+    // passes the reset on, and a design may also keep it from doing so.
+    begin_scenario("clock stop in each clk_dp clock after a dwell's first descriptor");
+    begin
+      for (int round = 0; round < 7; round++) begin
+        int    offset, dwell, next, first;
+        bit    issued;
+        string place;
+        offset = round - 3;
+        dwell  = started_dwell;
+        first  = start_sample;
+        check(started_epoch == epoch, $sformatf("dwell %0d not running before offset %0d", dwell, offset));
+
+        // end the running dwell with a register reset
+        frame_delay = 40;
+        request_now = 1'b1;
+        @(posedge rst_dp);
+        #1;
+        expect_invalid(dwell, committed.exists(dwell) ? committed[dwell] : 0);
+        expected[expected.size() - 1].first = first;
+        dwell++;
+        expect_number = dwell;
+        @(negedge rst_dp);
+        #1;
+        drain(50);
+
+        // stop the clock near the restarted dwell's start
+        stop_after(frame_delay + FIRST_SAMPLE * FRAME_CYCLES + 1 + offset);
+        return_and_reset(5.0 + 4.0 * round);
+        issued = start_raised_epoch == epoch && start_raised_dwell == dwell;
+        place  = strobe_place(issued, start_raised);
+        $display("tb_dwell_control: stop %0d edges after the descriptor: dwell %0d descriptor %s", offset, dwell, place);
+        if (offset >= 0)
+          check(issued && start_raised == stop_edge - offset * DP_PERIOD_PS,
+                $sformatf("offset %0d: descriptor of dwell %0d %s", offset, dwell, place));
+        else if (offset < -2)
+          check(!issued, $sformatf("offset %0d: descriptor of dwell %0d %s", offset, dwell, place));
+
+        if (issued) begin
+          expect_started_now(dwell, FIRST_SAMPLE);
+          expect_invalid(dwell, 0);
+          next = dwell + 1;
+        end else begin
+          next = dwell;
+        end
+        expect_number = next;
+        expect_started(next);
+        @(negedge rst_dp);
+        #1;
+        check_restart(next);
+        drain(50);
+      end
+    end
+    end_scenario();
+
+    // Stop the clock just after each clk_dp edge from two before to three
+    // after the one on which eth_tx takes the last word of an endless
+    // dwell's first report, and from one before to two after for the only
+    // report of a one-interval dwell. Event 3 must count every report taken
+    // before the reset, and the one-interval dwell closes with event 2
+    // instead once its report is taken.
+    begin_scenario("clock stop in each clk_dp clock after a report's commit");
+    begin
+      for (int round = 0; round < 10; round++) begin
+        int    offset, dwell, count;
+        bit    last;
+        string place;
+        last   = round >= 6;
+        offset = last ? round - 7 : round - 2;
+        dwell  = started_dwell;
+        check(started_epoch == epoch, $sformatf("dwell %0d not running before offset %0d", dwell, offset));
+
+        // change the kind of dwell with the restart after the last round
+        if (round == 5) intervals = 16'd1;
+        if (round == 9) intervals = 16'd0;
+
+        stop_after_commit(dwell, offset);
+        return_and_reset(5.0 + 2.5 * round);
+        aim_hold = 1'b0;
+        count    = committed.exists(dwell) ? committed[dwell] : 0;
+        place    = strobe_place(accept_edge >= 0, accept_edge);
+        $display("tb_dwell_control: stop %0d edges after the commit: dwell %0d report 0 %s, %0d committed", offset,
+                 dwell, place, count);
+        if (offset >= 0)
+          check(accept_edge == stop_edge - offset * DP_PERIOD_PS && count == 1,
+                $sformatf("offset %0d: last word of dwell %0d %s", offset, dwell, place));
+        else if (offset < -1)
+          check(accept_edge < 0 && count == 0, $sformatf("offset %0d: last word of dwell %0d %s", offset, dwell, place));
+
+        // The stamp of event 2 may come from an edge or two either side of
+        // the commit, depending on where the event leaves clk_dp.
+        if (last && count == 1) begin
+          expect_ended(dwell, 1);
+          expected[expected.size() - 1].slack = 2;
+        end else begin
+          expect_invalid(dwell, count);
+        end
+        expect_number     = dwell + 1;
+        intervals_of_load = intervals;
+        expect_started(dwell + 1);
+        @(negedge rst_dp);
+        #1;
+        check_restart(dwell + 1);
+        drain(50);
+      end
+    end
+    end_scenario();
+
+    // A load ends an endless dwell after its first report. Stop the clock
+    // just after each clk_dp edge from three before to five after the one
+    // that raises dwell_ended. Once the strobe comes before the reset, the
+    // dwell must close with event 2 and the loaded dwell, not yet started,
+    // is loaded again under its number. Before that, event 3.
+    begin_scenario("clock stop in each clk_dp clock after a dwell's end");
+    begin
+      localparam int LOAD_FRAME = 5000;
+      localparam int LOAD_END   = (LOAD_FRAME / BLOCK + 2) * BLOCK;
+      for (int round = 0; round < 9; round++) begin
+        int    offset, dwell;
+        bit    ended;
+        string place;
+        offset = round - 3;
+        dwell  = started_dwell;
+        check(started_epoch == epoch, $sformatf("dwell %0d not running before offset %0d", dwell, offset));
+
+        // load the next dwell after the first report
+        wait_reports(dwell, 1, 4_000);
+        wait_frame(LOAD_FRAME, 1_000);
+        intervals_of_load = intervals;
+        expect_number     = dwell + 1;
+        load_seen         = 1'b0;
+        load_running      = 1'b1;
+        load_wanted       = 1'b1;
+        wait_until("load while the dwell runs", 1_000, load_seen);
+        load_seen = 1'b0;
+        check(start_sample == LOAD_END, $sformatf("dwell %0d ends at %0d, planned at %0d", dwell, start_sample, LOAD_END));
+
+        stop_after(frame_delay + (LOAD_END - 1) * FRAME_CYCLES + NUM_RASTERS + offset);
+        return_and_reset(5.0 + 3.0 * round);
+        ended = end_raised_epoch == epoch && end_raised_dwell == dwell;
+        place = strobe_place(ended, end_raised);
+        $display("tb_dwell_control: stop %0d edges after the end: dwell %0d dwell_ended %s", offset, dwell, place);
+        if (offset >= 0)
+          check(ended && end_raised == stop_edge - offset * DP_PERIOD_PS,
+                $sformatf("offset %0d: end of dwell %0d %s", offset, dwell, place));
+        else if (offset < -2)
+          check(!ended, $sformatf("offset %0d: end of dwell %0d %s", offset, dwell, place));
+        check(committed.exists(dwell) && committed[dwell] == 1, $sformatf("dwell %0d: first report not committed", dwell));
+
+        // the stamp of event 2 as after a commit
+        if (ended) begin
+          expect_ended(dwell, 1);
+          expected[expected.size() - 1].slack = 2;
+        end else begin
+          expect_invalid(dwell, 1);
+        end
+        expect_number = dwell + 1;
+        expect_started(dwell + 1);
+        @(negedge rst_dp);
+        #1;
+        check_restart(dwell + 1);
+        drain(50);
+      end
     end
     end_scenario();
 
