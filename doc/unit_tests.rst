@@ -305,7 +305,19 @@ failing once on a corrupted expectation.
        first report must get event 2 with one interval completed from
        offset 1 on, and event 3 at offset 0. A one-interval dwell that ends
        before its report is committed must get event 3 with none. Both
-       phases of the hold are used in every sweep
+       phases of the hold are used in every sweep. The ADC clock, and
+       clk_dp with it, is also stopped for 5 to 30 us just after each clk_dp
+       edge from three before to three after the one that issues a
+       restarted dwell's first descriptor, from two before to three after
+       the one on which ``eth_tx`` takes an endless dwell's first report
+       (one before to two after for a one-interval dwell), and from three
+       before to five after the one that raises ``dwell_ended`` for an
+       endless dwell that a load ends after its first report. Each
+       outcome must follow the table of dwell events for the strobe as the
+       testbench sees it, including a strobe raised on the two edges after
+       the clock returns, before the reset reaches the datapath. The run
+       counts RTL assertions instead of stopping at the first, and any
+       assertion fails it
    * - ``make timebase-test``
      - the timebase against the model at real one-second spacing (CI runs
        four of the seven cases through ``timebase-test-ci``)
@@ -315,7 +327,15 @@ failing once on a corrupted expectation.
        programmed again and the cut dwell restarted with ``RESTART_UPDATE``
        within 1,674 us, a register reset, two open dwells, run set again
        during an endless dwell (U7), the stamps of events 1 and 2 to the
-       clock, and the correction switch against the model
+       clock, and the correction switch against the model. Run is also set
+       while an endless dwell runs, and a dropout or a register reset then
+       meets the walk's first entry in its settle time or after its load,
+       before the loaded dwell starts. The cut dwell must get event 3
+       naming the next number and restart from its own entry under that
+       number, and the walk must then send the first entry's tuner word
+       again, load it under the number after and start it within its
+       settle time plus 500 us, with ``SEQ_STATUS`` reading the walk
+       running at that entry
    * - ``make spi-smoke`` and ``make spi-test``
      - the ADC setup words in order, tuner frames, flash ID, read, erase,
        program with status polling, an erase and a program of a fallback
