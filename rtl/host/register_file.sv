@@ -229,6 +229,13 @@ module register_file
     if (write_now && request_address == ADDRESS_SECONDS) seconds_value <= request_data;
   end
 
+  // Start both strobes at 0 at configuration, so the first edge writes
+  // nothing over the reset dwell in the table.
+  initial begin
+    table_write   = 1'b0;
+    seconds_write = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       table_write   <= 1'b0;

@@ -142,6 +142,7 @@ module snapshot_ring
     bus_data         = '0;
     readback_write   = 1'b0;
     readback_entry   = '0;
+    reads_in_flight  = '0;
   end
 
   // run the ring

@@ -75,6 +75,7 @@ module sram_port
   initial begin
     drive_delay = '0;
     read_delay  = '0;
+    write_done  = 1'b0;
   end
 
   always_ff @(posedge clk_sram) begin

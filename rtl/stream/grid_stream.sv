@@ -103,6 +103,10 @@ module grid_stream
   logic [8:0]           write_offset;
   logic [GRID_BITS-1:0] write_value;
 
+  // Start the commit at 0 at configuration, because the FIFO's commit count
+  // takes it at every edge and is set only at power-up.
+  initial commit = 1'b0;
+
   always_ff @(posedge clk_dp) begin
     write  <= '0;
     commit <= 1'b0;

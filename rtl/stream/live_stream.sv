@@ -68,6 +68,10 @@ module live_stream
   assign take    = sample_valid && active_on && sample.raster == active_raster;
   assign changed = frame_end && (live_on != active_on || live_raster != active_raster);
 
+  // Start the commit at 0 at configuration, because the FIFO's commit count
+  // takes it at every edge and is set only at power-up.
+  initial commit = 1'b0;
+
   always_ff @(posedge clk_dp) begin
     write  <= 1'b0;
     commit <= 1'b0;

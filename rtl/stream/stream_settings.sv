@@ -30,6 +30,14 @@ module stream_settings
   logic [1:0]             control;
   logic [RASTER_BITS-1:0] live_select, grid_select;
 
+  // Start the settings at 0 at configuration. The clk_dp copy is set only
+  // at power-up and may run before the first clk_ref edge clears them.
+  initial begin
+    control     = '0;
+    live_select = '0;
+    grid_select = '0;
+  end
+
   // answer every request in the next cycle
   always_ff @(posedge clk_ref) begin
     reg_answer_valid  <= 1'b0;

@@ -480,6 +480,10 @@ module scanner_top
     .out_ready (record_ready)
   );
 
+  // Start the copy's valid at 0 at configuration, because the report event
+  // crossing takes it outside the reset.
+  initial watch_valid = 1'b0;
+
   always_ff @(posedge clk_dp) begin
     watch_valid <= !rst_dp_dwells && record_valid && record_ready;
     watch_data  <= record_data;
