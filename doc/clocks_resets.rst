@@ -132,6 +132,15 @@ side, the report and status sequence counters, and the SRAM ring pointer,
 stop address, state and trigger cause. What a reset of one domain alone does is
 given in the specification (section Resets of one domain).
 
+These registers take their initial values at configuration, through the
+global set/reset of the device. So does every strobe that one of them takes
+at each edge, because a strobe with only a synchronous reset is undefined
+until its first clock edge. The stream FIFO commits, the SRAM port's
+``write_done``, the dwell timer's ``interval_valid`` and ``dwell_ended``,
+the register file's table write and the stream settings in clk_ref start
+at 0, so the first edge adds nothing to a count, a toggle or the dwell
+table.
+
 Dropout sequence
 ----------------
 
