@@ -132,8 +132,9 @@ side, the report and status sequence counters, and the SRAM ring pointer,
 stop address, state and trigger cause. What a reset of one domain alone does is
 given in the specification (section Resets of one domain).
 
-These registers take their initial values at configuration, through the
-global set/reset of the device. So does every strobe that one of them takes
+These registers take their initial values at configuration, when the device
+loads every flip-flop with its set/reset value (``REGSET``), which synthesis
+takes from the initial value. So does every strobe that one of them takes
 at each edge, because a strobe with only a synchronous reset is undefined
 until its first clock edge. The stream FIFO commits, the SRAM port's
 ``write_done``, the dwell timer's ``interval_valid`` and ``dwell_ended``,
