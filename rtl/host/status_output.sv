@@ -11,6 +11,8 @@ module status_output
 
   // payload bytes to eth_tx
   input  logic        clk_eth,
+  // power-up reset only, so the read side keeps its words through the
+  // resets of eth_tx
   input  logic        rst_eth,
   // a copy of rst_eth, equal to it in every cycle, for the outer slice
   // beside eth_tx, so that rst_eth stays within the read side
@@ -25,8 +27,9 @@ module status_output
   localparam int ADDR_BITS = 5;
   localparam int DEPTH     = 1 << ADDR_BITS;
 
-  // Either reset empties the buffer. A MAC pipeline reset therefore drops
-  // the waiting packets, as it drops those inside eth_tx.
+  // Either reset empties the buffer, and both come only at power-up. A
+  // reset of eth_tx holds status_ready low, so the words, the byte position
+  // and the bytes in the slices wait and the packet goes on after it.
   logic                 full, word_valid, pop;
   logic [ADDR_BITS:0]   write_count, waiting;
   logic [31:0]          word;

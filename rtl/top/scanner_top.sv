@@ -76,6 +76,7 @@ module scanner_top
   logic clk_ref, clk_adc, clk_dp, clk_sram, clk_eth, clk_eth90, clk_rx;
   logic rst_ref, rst_adc, rst_dp, rst_sram, rst_eth, rst_rx;
   logic pll_a_locked, pll_b_locked;
+  logic pll_a_locked_ref, pll_b_locked_ref;
 
   assign clk_ref = clk_ref25;
   assign clk_adc = adc_clk;
@@ -180,7 +181,12 @@ module scanner_top
 
   // power-up reset from the GSR state
   logic [7:0] power_up_count;
-  logic       power_up;
+
+  // The reset synchronizers take power_up as their asynchronous assert, and
+  // the receive counters' hold reads it in clk_ref.
+  /* verilator lint_off SYNCASYNCNET */
+  logic power_up;
+  /* verilator lint_on SYNCASYNCNET */
 
   initial begin
     power_up_count = '0;
@@ -225,15 +231,30 @@ module scanner_top
   reset_sync reset_eth  (.clk(clk_eth),  .rst_in(power_up || !pll_b_locked), .rst_out(rst_eth));
   reset_sync reset_rx   (.clk(clk_rx),   .rst_in(power_up || !phy_reset_n),  .rst_out(rst_rx));
 
+  // Hold the command engine and the status output's read side in reset
+  // until PLL B first locks. The hold then stays clear until the next
+  // power-up, so a later loss of lock keeps the sessions and the waiting
+  // status packets. The lock comes through the LED synchronizer, because
+  // clk_ref runs from power-up and clk_eth is not valid before the lock.
+  logic first_lock_hold, rst_engine;
+
+  initial first_lock_hold = 1'b1;
+
+  always_ff @(posedge clk_ref)
+    if (rst_ref)               first_lock_hold <= 1'b1;
+    else if (pll_b_locked_ref) first_lock_hold <= 1'b0;
+
+  reset_sync reset_engine (.clk(clk_eth), .rst_in(first_lock_hold), .rst_out(rst_engine));
+
   // Give each unit its own copy of its domain's reset, two registers behind
   // the synchronizer, so one reset net never spans the die. Every copy has
   // the same depth, so the units of a domain still leave reset together.
   logic rst_dp_capture, rst_dp_correct, rst_dp_timebase, rst_dp_channels;
   logic rst_dp_search, rst_dp_grid, rst_dp_ethernet, rst_dp_dwells;
   logic rst_dp_snapshot, rst_dp_streams;
-  logic rst_eth_ethernet, rst_eth_receive, rst_eth_dwells, rst_eth_snapshot, rst_eth_streams, rst_eth_commands;
-  logic rst_eth_status;
+  logic rst_eth_ethernet, rst_eth_receive, rst_eth_snapshot, rst_eth_streams, rst_eth_commands;
   logic rst_eth_ready;
+  logic rst_status_read, rst_status_send;
 
   reset_pipe pipe_dp_capture   (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_capture));
   reset_pipe pipe_dp_correct   (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_correct));
@@ -250,9 +271,11 @@ module scanner_top
   reset_pipe pipe_eth_snapshot (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_snapshot));
   reset_pipe pipe_eth_streams  (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_streams));
   reset_pipe pipe_eth_receive  (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_receive));
-  reset_pipe pipe_eth_dwells   (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_dwells));
-  reset_pipe pipe_eth_status   (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_status));
   reset_pipe pipe_eth_commands (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_commands));
+
+  // copies of the engine's reset for the status output
+  reset_pipe pipe_status_read  (.clk(clk_eth), .rst_in(rst_engine), .rst_out(rst_status_read));
+  reset_pipe pipe_status_send  (.clk(clk_eth), .rst_in(rst_engine), .rst_out(rst_status_send));
 
   // Register slaves beside the register file, served in clk_ref. Slave 0 is
   // the register file inside the command engine.
@@ -824,8 +847,8 @@ module scanner_top
     .record_last     (watch_last),
     .record_ready    (1'b1),
     .clk_eth         (clk_eth),
-    .rst_eth         (rst_eth_dwells),
-    .rst_eth_send    (rst_eth_status),
+    .rst_eth         (rst_status_read),
+    .rst_eth_send    (rst_status_send),
     .status_valid    (status_valid),
     .status_data     (status_data),
     .status_last     (status_last),
@@ -927,13 +950,9 @@ module scanner_top
     .snap_ready          (snap_ready)
   );
 
-  // Serve the host protocol. The engine keeps its sessions through MAC
-  // resets, so it takes its own power-up reset in clk_eth. The MAC reset
-  // pulse stays open until eth_tx and eth_rx take one.
-  logic rst_engine;
-
-  reset_sync reset_engine (.clk(clk_eth), .rst_in(power_up), .rst_out(rst_engine));
-
+  // Serve the host protocol. The engine keeps its sessions through every
+  // clk_eth reset after PLL B's first lock, so it takes rst_engine. The MAC
+  // reset pulse stays open until eth_tx and eth_rx take one.
   /* verilator lint_off PINCONNECTEMPTY */
   command_engine #(
     .RESET_REQUANT_SHIFT (RESET_REQUANT_SHIFT),
@@ -1058,7 +1077,7 @@ module scanner_top
   end
 
   // show clocks and resets on the LEDs
-  logic        pll_a_locked_ref, pll_b_locked_ref, datapath_reset_ref;
+  logic        datapath_reset_ref;
   logic [23:0] heartbeat;
 
   sync_bits #(.WIDTH(3)) sync_leds (
