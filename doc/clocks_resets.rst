@@ -114,6 +114,11 @@ sources are listed below.
    * - clk_eth
      - power-up, PLL B unlocked, MAC frame-pipeline reset bit (transmit
        pipeline only)
+   * - clk_eth, command engine and dwell status output
+     - power-up, held until PLL B has locked for the first time. A flag in
+       clk_ref (``first_lock_hold``) is cleared by the synchronized lock and
+       stays clear until the next power-up, so a later loss of lock does
+       not reset them
    * - clk_rx
      - power-up, PHY reset, MAC frame-pipeline reset bit (receive pipeline
        only)
@@ -123,7 +128,8 @@ sources are listed below.
 These stay outside every reset but power-up: the clock detector divider in
 clk_adc (never reset), the ADC cycle counter (restarted only when the clock
 starts or returns), the register file with the deskew codes, the command
-engine with its session table and answer cache, the toggles of every
+engine with its session table and answer cache, the dwell status buffer
+with its output slices, the toggles of every
 ``pulse_sync`` and the other handshakes between domains, the event strobes
 of ``dwell_control`` (``start_send``, ``report_send`` and the three steps
 of the end event, ``end_step``, ``count_step`` and ``end_send``), the
@@ -211,7 +217,8 @@ exchange a request and a reply, as a level through ``sync_bits``.
      - pair within 13.333 ns
    * - PLL lock outputs
      - clk_ref
-     - lock of PLL A and B
+     - lock of PLL A and B for the LEDs, and of PLL B to clear
+       ``first_lock_hold``
      - ``sync_bits``
      - pair within 13.333 ns
    * - pins

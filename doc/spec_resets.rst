@@ -59,13 +59,15 @@ holds for that domain on its own as well.
    * - clk_eth
      - power-up, PLL B unlocked, MAC frame-pipeline reset bit (transmit
        side)
-     - transmit arbiter, source select, framer, MAC, the read side of the dwell status
-       buffer, stream and readback FIFO read sides (power-up and PLL B only)
+     - transmit arbiter, source select, framer, MAC, stream and readback
+       FIFO read sides (power-up and PLL B only)
      - command engine, session table and answer cache, report, status and
        stream sequence counters, committed report records (the read side
        returns to the oldest record not yet sent, which is sent again with
-       the same sequence number), a whole status packet in its buffer (sent
-       again), network settings
+       the same sequence number), every dwell status packet already written
+       into the status buffer (each is sent after the reset, and one whose
+       frame had started but had not been counted as sent is sent again
+       whole with the same sequence number), network settings
      - the record buffer fills and then holds ``record_ready`` low, so the
        report builder waits. The stream FIFOs drop packets once full.
        ``dwell_control`` drops a status packet that finds no room and counts
@@ -98,6 +100,15 @@ the pipeline up to the FIFO for four clk_rx cycles. The register file, the
 command engine, the answer cache and every handshake reset only at
 power-up, so a retry of a reset request is answered from the cache and
 never resets twice.
+
+A loss of lock in PLL B resets clk_eth at once, also inside a frame. The
+frame on the wire then ends without its FCS, so the host's MAC discards it.
+A report or status frame counts as sent only after the inter-frame gap that
+follows its FCS, so a frame that had just left whole before the reset is
+sent a second time with the same sequence number. The status output takes
+only the power-up reset of the command engine, so the reset stalls it, and
+``dwell_control`` goes on writing status packets into the buffer while
+they fit.
 
 The first cycle after a reset ends is an ordinary cycle. A transfer offered
 in that cycle is accepted, because every port's ready is driven from the

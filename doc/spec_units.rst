@@ -201,7 +201,7 @@ requests.
 Dwell status packets cross into clk_eth through a FIFO that holds two
 packets. A packet that finds no room is dropped and counted in ``STATUS_DROPPED``. A
 transmit frame-pipeline reset waits for the frame on the wire to end and
-loses no waiting packet. The grid stream FIFO holds the
+loses no waiting packet, and a loss of lock in PLL B loses none either. The grid stream FIFO holds the
 grid data of a whole final-pass visit (section Grid stream FIFO), because
 higher-priority frames can hold the wire for the whole scan.
 

@@ -511,12 +511,15 @@ The ready from ``eth_tx``, which is low while either of its resets runs,
 reaches only the outer slice, which can be placed beside ``eth_tx``. The
 source's counters, shift registers and slot flags take the ready of the
 inner slice, which can be placed beside them, so the handshake never
-crosses the die inside one clock. The status output's outer slice takes
-its reset from a copy of its own (``rst_eth_status``, equal to ``rst_eth``
-in every cycle), so that the unit's reset net stays beside its FIFO. Each
-slice is reset with its source and not by a frame-pipeline reset, so the
-bytes it holds wait through that reset and can be taken in the first
-cycle after it. The slices delay the first byte of a payload by two clocks
+crosses the die inside one clock. Each slice is reset with its source and
+not by a frame-pipeline reset, so the bytes it holds wait through that
+reset and can be taken in the first cycle after it. The status output and
+both its slices take only the command engine's power-up reset, through two
+copies of their own (``rst_status_read`` beside the FIFO and
+``rst_status_send`` for the outer slice). A loss of lock in PLL B
+therefore only stalls them. The packet that they were handing over goes on
+after the reset into the ``packet_buffer`` of ``eth_tx``, whose write
+position is kept as well. The slices delay the first byte of a payload by two clocks
 and change neither the bytes nor the rate. The readback counts as busy
 (``packets_busy``) until both its slices are empty.
 
