@@ -21,6 +21,14 @@ TB_SOURCES      += tb/coverage/coverage_writer.sv
 TB_COVERAGE_CPP := $(abspath tb/coverage/coverage_writer.cpp)
 endif
 
+# Build with every flop that has no initial value started at random
+# (RANDOM_INIT=1), in a folder of its own. The seed is given at run time.
+ifeq ($(RANDOM_INIT),1)
+TB_DIR     := $(BUILD)/tb-random
+TB_INIT    := --x-initial unique +define+RANDOM_INIT
+TB_SOURCES += tb/top/sram_write_monitor.sv
+endif
+
 .PHONY: tb-build tb-scenarios tb-icarus-smoke tb-force tb-selftest
 
 tb-build: $(TB_DIR)/Vtb_top
@@ -36,7 +44,7 @@ $(TB_DIR)/params.txt: tb-force
 $(TB_DIR)/Vtb_top: $(TB_SOURCES) tb/top/harness.cpp mk/tb.mk $(TB_DIR)/params.txt
 	@echo "tb-build: verilating tb_top with $(TB_PARAMS)"
 	verilator --cc --exe --build --timing -O3 --timescale 1ns/1ps \
-	    --top-module tb_top -GNUM_RASTERS=$(NUM_RASTERS) $(TB_PARAMS) $(TB_COVERAGE) \
+	    --top-module tb_top -GNUM_RASTERS=$(NUM_RASTERS) $(TB_PARAMS) $(TB_COVERAGE) $(TB_INIT) \
 	    --build-jobs 2 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
 	    -Mdir $(TB_DIR)/obj -o $(abspath $(TB_DIR))/Vtb_top \
 	    $(TB_SOURCES) $(abspath tb/top/harness.cpp) $(TB_COVERAGE_CPP)

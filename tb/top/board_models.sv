@@ -66,6 +66,15 @@ module board_models (
     end
   end
 
+  // A build that starts the flops at random (RANDOM_INIT) drives random
+  // SPI pins until the resets are in, so there the models only print their
+  // violations, for the script of that run to judge by time.
+`ifdef RANDOM_INIT
+  localparam bit MODELS_FATAL = 1'b0;
+`else
+  localparam bit MODELS_FATAL = 1'b1;
+`endif
+
   // SRAM on its pins. The planted fault raises CKE#, which the model refuses.
   logic sram_cke_seen;
 
@@ -103,7 +112,7 @@ module board_models (
 
   assign tuner_cs_seen = tuner_spi_cs_n | (plant_tuner_frame && tuner_spi_sclk);
 
-  adc_spi_model adc_spi (
+  adc_spi_model #(.FATAL(MODELS_FATAL)) adc_spi (
     .sclk         (adc_spi_sclk),
     .mosi         (adc_spi_mosi),
     .cs_n         (adc_spi_cs_n),
@@ -112,7 +121,7 @@ module board_models (
     .violations   (adc_violations)
   );
 
-  tuner_model tuner (
+  tuner_model #(.FATAL(MODELS_FATAL)) tuner (
     .sclk       (tuner_spi_sclk),
     .mosi       (tuner_spi_mosi),
     .cs_n       (tuner_cs_seen),
@@ -121,7 +130,7 @@ module board_models (
     .violations (tuner_violations)
   );
 
-  spi_flash_model flash (
+  spi_flash_model #(.FATAL(MODELS_FATAL)) flash (
     .sclk       (flash_clock),
     .cs_n       (flash_cs_n),
     .d0         (flash_d0),

@@ -37,6 +37,7 @@ struct Options {
     double ref_ppm = 0.0;
     double phy_ppm = 0.0;
     double ref_phase_ns = 13.0;  // first clk_ref edge, against the ADC clock's at 100 ns
+    double adc_start_us = 0.1;   // first ADC clock edge
     uint64_t adc_cycles = 0;
     std::vector<int64_t> c0_expect;
     double probe_until_us = 0.0;
@@ -102,6 +103,7 @@ Options parse_options(int argc, char** argv) {
         else if (key == "ref_ppm") options.ref_ppm = parse_number(key, value);
         else if (key == "phy_ppm") options.phy_ppm = parse_number(key, value);
         else if (key == "ref_phase_ns") options.ref_phase_ns = parse_number(key, value);
+        else if (key == "adc_start_us") options.adc_start_us = parse_number(key, value);
         else if (key == "adc_cycles") options.adc_cycles = static_cast<uint64_t>(parse_number(key, value));
         else if (key == "clock") options.clock_file = value;
         else if (key == "host") options.host_file = value;
@@ -1205,7 +1207,8 @@ int main(int argc, char** argv) {
     rx.start_late = options.plant == "held_late";
 
     // clock sources, started at unrelated phases
-    AdcClock adc(100e-9, options.adc_ppm, options.adc_drift_period_us);
+    if (options.adc_start_us <= 0.0) fail_setup("+adc_start_us must be above 0");
+    AdcClock adc(options.adc_start_us * 1e-6, options.adc_ppm, options.adc_drift_period_us);
     PlainClock ref(reference_start(options), 25e6, options.ref_ppm);
     PlainClock rxc(3e-9, 125e6, options.phy_ppm);
     const uint64_t rx_quarter_ps = to_ps(rxc.half / 2);
