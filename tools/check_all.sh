@@ -19,6 +19,7 @@ chains=(
     "snapshot-smoke snapshot-test"
     "deskew-smoke stream-smoke"
     "tb-scenarios tb-selftest tb-resets"
+    "tb-power-up"
     "coverage-selftest release-selftest netlist-cell-test"
     "synth memory-init pack"
     "mutants"
