@@ -1220,6 +1220,46 @@ wait for a frame in flight, a first-cycle offer expected before any
 transmit reset, the hold turned around for the register answers
 (``reset_status``) and the timed read moved 1.7 us later.
 
+Random power-up values
+~~~~~~~~~~~~~~~~~~~~~~
+
+The device starts every flop at its reset value or at 0, but the RTL
+states only the initial values that it gives. ``make tb-power-up`` checks
+that no kept state depends on a flop that has neither. It builds the
+testbench again in ``build/tb-random`` with ``RANDOM_INIT=1``, where
+Verilator starts every such flop at a random value
+(``--x-initial unique``), and runs ``tb/top/power_up_test.py`` on twelve
+seeds (``+verilator+rand+reset+2 +verilator+seed+N``). That build adds
+``tb/top/sram_write_monitor.sv``, which prints the address of the last
+word of every stretch of SRAM writes at the pins, and turns the
+violations of the SPI models into printed lines.
+
+Each seed powers up with the ADC clock from 20 us (``+adc_start_us=20``)
+and nothing else for 2.5 ms. The host then opens session 1, arms the ring
+with the register trigger alone and the seed's post count (1 to 400),
+triggers it, reads ``SNAP_STATUS`` and ``SNAP_STOP_ADDRESS``, arms the ring
+again, stops it with ``SNAP_CONTROL`` bit 2 and reads both again. The run
+ends at 3 ms. A seed fails on any of these:
+
+* a live or grid stream packet, because ``STREAM_CONTROL`` is never set
+* a request that is not executed with status ``OK`` for every operation
+* ``SNAP_STATUS`` other than stopped with the register trigger (0x08) or
+  the stop (0x40) as its cause
+* ``SNAP_STOP_ADDRESS`` other than one past the last word written at the
+  pins before the read
+* a failed harness check, a model violation or an RTL assertion first seen
+  after PLL A has locked (80 us)
+
+Faults first seen before PLL A locks are printed as notes, because there
+the random start also reaches flops that the power-up resets clear on
+their first clock edges. The ``c0``, ``ADC samples`` and ``deskew codes``
+checks need a full run, and their taps record the random state of the first
+clock edges, so they are printed as notes too. A run with every flop at 0
+(``+verilator+rand+reset+0``) must pass, and two planted runs must fail: one
+that also writes 1 to ``STREAM_CONTROL`` at 2,600 us, and one that expects
+the stop address one word further. The runs take about 45 s on four jobs
+after a build of about 70 s.
+
 Full-length run
 ~~~~~~~~~~~~~~~
 

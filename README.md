@@ -48,7 +48,8 @@ commit and reset tests, the command engine, dwell control and sequencer
 tests, a fast subset of the timebase cases, the SPI, deskew and snapshot
 tests against their device models, the 29 top-level scenarios against the
 model, the harness's self-test, the four reset scenarios (`make tb-resets`)
-with their planted faults, synthesis of the whole image, packing for
+with their planted faults, the power-up runs with random flop values
+(`make tb-power-up`), synthesis of the whole image, packing for
 the device, and the planted faults of `tests/cases/mutants/table.toml`. It
 prints progress and ends with a line `N passed, M failed`. A clean CI run
 takes about 20 minutes on 15 cores.
@@ -346,6 +347,15 @@ Each item is open, with its cause. Work goes on with all of them.
   descriptor gave exactly that, on the RTL before and after the start
   event left the reset. No test in the suite stops clk_dp in these
   windows.
+- **Undefined power-up values.** `make tb-power-up` fails on 10 of its 12
+  seeds. The commit strobes of `live_stream` and `grid_stream` feed the
+  commit counts of their `packet_fifo`, and `write_done` of `sram_port`
+  feeds the stop address, and none of the three has a reset or an initial
+  value. Their first clk_dp or clk_sram edge adds whatever they start
+  with, so a live packet and up to six grid packets of garbage leave from
+  69 us with `STREAM_CONTROL` at 0 (10 seeds), and `SNAP_STOP_ADDRESS`
+  reads one past the address after the last word written (4 seeds). The
+  device starts the three at 0, but the RTL does not say so.
 - **Added latency.** Since `dda4854` and `b3f4265` every stream from a
   source outside `eth_tx` (live subband, grid stream, snapshot readback,
   echo reply, dwell status) passes two register slices on its own side
