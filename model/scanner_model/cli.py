@@ -450,8 +450,10 @@ def match_stream(tally, what, expected, received, key, compare):
             tally.record(False, f"{label}: not sent")
 
 
-def match_keyed(tally, what, expected, received, key, compare):
-    """Compare received items with the expected ones that carry their keys, in any order."""
+def match_keyed(tally, what, expected, received, key, compare, counted=0):
+    """Compare received items with the expected ones that carry their keys, in any order.
+
+    Up to `counted` required items may be missing, because the image counted them as lost."""
     used = {}
     for index, got in enumerate(received):
         found = next((n for n, item in enumerate(expected) if n not in used and key(item[0], got, index)), None)
@@ -461,7 +463,10 @@ def match_keyed(tally, what, expected, received, key, compare):
         used[found] = index
         compare(tally, index, expected[found], got)
     for n, (item, required, label) in enumerate(expected):
-        if n not in used and required:
+        if n not in used and required and counted > 0:
+            counted -= 1
+            say(f"{label}: not sent, counted in STATUS_DROPPED")
+        elif n not in used and required:
             tally.record(False, f"{label}: not sent")
     return used
 
@@ -489,7 +494,9 @@ def check_reports(tally, results, reports):
     match_stream(tally, "report", expected, reports, report_key, compare)
 
 
-def check_status(tally, results, packets, skip_stamp):
+def check_status(tally, results, packets, skip_stamp, counted=0):
+    """Status packets against the model. The harness has found `counted` packets missing and counted in
+    STATUS_DROPPED, so that many may be missing here, and the sequence numbers are then its to judge."""
     expected = [(status, status.required, status.label) for result in results for status in result.status]
 
     def key(status, payload, index):
@@ -500,6 +507,8 @@ def check_status(tally, results, packets, skip_stamp):
         status.packet.sequence = index
         want = bytearray(status.packet.to_bytes())
         got = bytearray(payload)
+        if counted and len(got) == len(want):
+            want[4:8] = got[4:8]
         if len(got) == len(want):
             # accept any intervals-completed value that the reset's timing allows
             seen = int.from_bytes(got[28:32], "big")
@@ -523,7 +532,7 @@ def check_status(tally, results, packets, skip_stamp):
             tally.record(True, name)
 
     # Packets of different dwells may leave in either order, but a dwell starts before it ends.
-    used = match_keyed(tally, "status", expected, packets, key, compare)
+    used = match_keyed(tally, "status", expected, packets, key, compare, counted)
     started = {expected[n][0].packet.dwell: index for n, index in used.items()
                if expected[n][0].packet.event == 1}
     for n, index in used.items():
@@ -692,7 +701,11 @@ def command_check(args):
         f"{len(datagrams) - len(reports) - len(status)} other datagrams")
     check_reports(tally, results, reports)
     if busy or status:
-        check_status(tally, results, status, skip_stamp=bool(scenario.pps or scenario.pps_samples))
+        counted = record.get("status_counted", 0)
+        if not isinstance(counted, int) or counted < 0:
+            raise InputError(f"{sim / 'run.toml'}: status_counted is not a non-negative integer")
+        check_status(tally, results, status, skip_stamp=bool(scenario.pps or scenario.pps_samples),
+                     counted=counted)
     if scenario.host:
         check_host(tally, host_plan, frames)
     payloads = [payload for destination, source, payload in datagrams]

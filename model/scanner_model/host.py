@@ -161,6 +161,7 @@ class Session:
     last: int = 0
     answer: bytes = None
     success: bool = False
+    unchecked: tuple = ()
 
 
 @dataclass
@@ -356,6 +357,7 @@ class Device:
             return header(0, CLOSED, int(old.success), old.last), f"CLOSED, final {old.last}"
         following = self.current.last % 65535 + 1
         if sequence == self.current.last and self.current.answer is not None:
+            self.unchecked = list(self.current.unchecked)
             return self.current.answer, "replayed"
         if sequence != following:
             self.refused += 1
@@ -378,6 +380,7 @@ class Device:
         self.current.last = sequence
         self.current.answer = answer
         self.current.success = success
+        self.current.unchecked = tuple(self.unchecked)
         return answer, "executed"
 
 
@@ -471,7 +474,10 @@ def plan(scenario):
             identification[entry.host] = ident + 1
             device.plan.expected.append(Expected(
                 "udp", f"{label}: {note}", answer, source_mac, source_ip, device_mac, device_ip, device_port,
-                source_port, unchecked=tuple(device.unchecked) if note == "executed" else ()))
+                source_port, unchecked=tuple(device.unchecked) if note in ("executed", "replayed") else ()))
+            # an answer that a clk_eth reset drops leaves the request executed and its answer cached
+            if entry.answer_lost:
+                del device.plan.expected[expected_before:]
 
         # a frame lost in a clk_rx reset has no answer
         if entry.lost:

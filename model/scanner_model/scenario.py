@@ -51,6 +51,7 @@ class HostEntry:
     operations: list = field(default_factory=list)
     lost: bool = False            # sent while clk_rx is in reset, so it has no answer and no effect
     after_rx_reset: bool = False  # held for the first clk_rx cycle after the next receive reset ends
+    answer_lost: bool = False     # executed, but a clk_eth reset drops its answer before it leaves
 
 
 @dataclass
@@ -147,7 +148,7 @@ HOST_KINDS = {
     "open": {"nonce"},
     "request": {"session", "sequence", "operations", "nonce"},
 }
-HOST_COMMON = {"time_us", "kind", "host", "copies", "gap_us", "lost", "after_rx_reset"}
+HOST_COMMON = {"time_us", "kind", "host", "copies", "gap_us", "lost", "after_rx_reset", "answer_lost"}
 # the shortest dropout that the supervisor must see (2 us without an edge)
 MIN_DROPOUT_US = 10.0
 CELL_KEYS = {"raster", "sequence", "timing", "freq_hz", "snr_db", "amplitude", "first_burst", "last_burst", "dwell"}
@@ -280,9 +281,11 @@ def parse(text, name="scenario"):
         _checked(f"{name}: host {index} copies", host.copies, 1, 16)
         _checked(f"{name}: host {index} count", host.count, 1, 100_000)
         _checked(f"{name}: host {index} data_bytes", host.data_bytes, 0, 1400)
-        for flag in ("lost", "after_rx_reset"):
+        for flag in ("lost", "after_rx_reset", "answer_lost"):
             if not isinstance(getattr(host, flag), bool):
                 raise ScenarioError(f"{name}: host {index} {flag} must be true or false")
+        if host.answer_lost and (kind != "request" or host.copies != 1 or host.lost):
+            raise ScenarioError(f"{name}: host {index} answer_lost needs a single request that is received")
         if host.after_rx_reset and (host.copies != 1 or host.count != 1):
             raise ScenarioError(f"{name}: host {index} is held for a receive reset, so it must be a single frame")
         if kind == "open" or kind == "request" and "nonce" in entry:

@@ -6,7 +6,9 @@
 // exact number of cycles per reference period and follows a drifting
 // reference with no slip. Edges are placed to the build's time precision,
 // which must be 1 ps or finer. The lock time comes from +pll_lock_us
-// (default 50). A testbench can drop lock with the task drop_lock.
+// (default 50), and a testbench can give one PLL its own lock time with the
+// task set_lock_us before the first window opens. A testbench can drop lock
+// with the task drop_lock.
 // Dynamic phase stepping, the ENCLK enables and CLKFB are not modelled.
 
 // The model is written as ordered behavioural code, so blocking assignments
@@ -205,6 +207,10 @@ module EHXPLLL #(
   task automatic drop_lock(input real unlocked_us);
     locked  = 1'b0;
     lock_at = now_ns() + (unlocked_us + lock_us) * 1000.0;
+  endtask
+
+  task automatic set_lock_us(input real new_lock_us);
+    lock_us = new_lock_us;
   endtask
 
   always @(posedge hold) begin

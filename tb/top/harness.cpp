@@ -53,6 +53,11 @@ struct Options {
     bool tx_first_offer = false;
     int tx_waits = -1;  // transmit resets that must wait for a frame in flight
     int first_access_cycles = -1;  // latest clk_ref cycle after a hold for the first datapath register access
+    double pll_b_lock_us = -1.0;   // first lock of PLL B of its own, which the command engine must wait for
+    double pll_b_unlock_us = -1.0;
+    int eth_resets = -1;           // clk_eth resets after power-up
+    int eth_first_access_cycles = -1;  // latest clk_eth cycle after the reset for the first counter access
+    bool status_accounting = false;    // two reads of STATUS_DROPPED must account for every status packet
 };
 
 [[noreturn]] void fail_setup(const std::string& message) {
@@ -114,6 +119,13 @@ Options parse_options(int argc, char** argv) {
         else if (key == "setup_us") options.setup_us = parse_number(key, value);
         else if (key == "pll_lock_us") parse_number(key, value);  // read by the PLL model
         else if (key == "pll_a_unlock_us" || key == "pll_a_unlock_for_us") parse_number(key, value);  // wrapper
+        else if (key == "pll_b_lock_us") options.pll_b_lock_us = parse_number(key, value);  // also the wrapper
+        else if (key == "pll_b_unlock_us") options.pll_b_unlock_us = parse_number(key, value);  // also the wrapper
+        else if (key == "pll_b_unlock_for_us") parse_number(key, value);  // wrapper
+        else if (key == "eth_resets") options.eth_resets = static_cast<int>(parse_number(key, value));
+        else if (key == "eth_first_access_cycles")
+            options.eth_first_access_cycles = static_cast<int>(parse_number(key, value));
+        else if (key == "status_accounting") options.status_accounting = parse_number(key, value) != 0.0;
         else if (key == "tx_resets") options.tx_resets = static_cast<int>(parse_number(key, value));
         else if (key == "rx_resets") options.rx_resets = static_cast<int>(parse_number(key, value));
         else if (key == "rx_domain_resets") options.rx_domain_resets = static_cast<int>(parse_number(key, value));
@@ -647,14 +659,14 @@ FILE* spi_log = nullptr;
 uint64_t spi_frames[2] = {0, 0};
 
 // resets of single domains, from the wrapper's monitors
-const char* const DOMAIN_NAMES[4] = {"transmit frame pipeline", "receive frame pipeline", "clk_rx",
-                                     "datapath hold"};
+const char* const DOMAIN_NAMES[5] = {"transmit frame pipeline", "receive frame pipeline", "clk_rx",
+                                     "datapath hold", "clk_eth"};
 const char* const TX_PORT_NAMES[6] = {"status", "answer", "echo", "live", "grid", "snapshot"};
 constexpr int IN_RESET = 1;
 
 struct DomainResets {
-    int started[4] = {0, 0, 0, 0};
-    int ended[4] = {0, 0, 0, 0};
+    int started[5] = {0, 0, 0, 0, 0};
+    int ended[5] = {0, 0, 0, 0, 0};
     int requests = 0;
     int waited = 0;
     uint64_t frames_at_request = 0;
@@ -678,6 +690,45 @@ struct DomainResets {
 };
 
 DomainResets domain_resets;
+
+// PLL B, the command engine's reset, the clk_eth counters and the status packets
+constexpr int STATUS_WORDS = 12;
+constexpr uint32_t STATUS_DROPPED_ADDRESS = 0x0078;
+
+struct EthDomain {
+    bool lock_given = false;
+    int64_t first_lock_ps = -1;
+    int64_t engine_release_ps = -1;
+    bool released_before_lock = false;
+    int64_t cut_from_ps = -1;  // a frame may be cut from the loss of lock of PLL B
+    int cut_frames = 0;
+    bool access_after_reset = true;
+    std::vector<int64_t> first_access_cycles;  // per clk_eth reset, -1 until a counter access follows it
+    uint64_t register_answers = 0;
+    uint64_t register_refused = 0;
+    std::vector<std::string> engine_faults;
+    std::vector<uint64_t> engine_fault_ps;
+
+    uint64_t status_words = 0;
+    uint64_t status_received = 0;
+    std::vector<uint32_t> status_sequences;
+    struct DroppedRead {
+        uint32_t value;
+        uint64_t written;
+        uint64_t received;
+        uint64_t at_ps;
+    };
+    std::vector<DroppedRead> dropped_reads;
+
+    void engine_fault(const std::string& text) {
+        engine_faults.push_back(text);
+        engine_fault_ps.push_back(Verilated::threadContextp()->time());
+        if (engine_faults.size() <= 5)
+            std::printf("[tb] engine reset fault at %.3f us: %s\n", engine_fault_ps.back() / 1e6, text.c_str());
+    }
+};
+
+EthDomain eth_domain;
 RxPhy* receive_phy = nullptr;
 std::string planted = "none";
 bool tx_frame_on_wire = false;
@@ -769,7 +820,7 @@ void tb_last_raster_update() {
 void tb_reset_edge(int domain, int asserted, int cycles) {
     const uint64_t now = Verilated::threadContextp()->time();
     DomainResets& resets = domain_resets;
-    if (domain < 0 || domain > 3) return;
+    if (domain < 0 || domain > 4) return;
     if (asserted) {
         ++resets.started[domain];
         std::string note;
@@ -789,6 +840,10 @@ void tb_reset_edge(int domain, int asserted, int cycles) {
         resets.fault(std::string(DOMAIN_NAMES[domain]) + " reset lasted " + std::to_string(cycles) + " cycles, " +
                      std::to_string(wanted_cycles) + " expected");
     if (domain == 1 || domain == 2) release_held_frame(now);
+    if (domain == 4) {
+        eth_domain.access_after_reset = false;
+        eth_domain.first_access_cycles.push_back(-1);
+    }
     if (domain == 3) {
         resets.hold_end_ps = static_cast<int64_t>(now);
         resets.access_after_hold = false;
@@ -819,6 +874,10 @@ void tb_port_in_reset(int domain, int ports) {
             if (ports >> k & 1) names += std::string(names.empty() ? "" : ", ") + TX_PORT_NAMES[k + 2];
         domain_resets.fault(names.empty() ? "every port closed in the transmit frame-pipeline reset"
                                           : "ready of the " + names + " port high in the transmit frame-pipeline reset");
+    } else if (domain == 4) {
+        for (int k = 0; k < 6; ++k)
+            if (ports >> k & 1) names += std::string(names.empty() ? "" : ", ") + TX_PORT_NAMES[k];
+        domain_resets.fault("the " + names + " port took a byte while clk_eth was in reset");
     } else {
         domain_resets.fault("a byte entered the receive frame FIFO while its writer was in reset");
     }
@@ -886,6 +945,61 @@ void tb_register_request(int slave, int held) {
     std::printf("[tb] %11.3f us  first %s register request in clk_ref cycle %lld after the datapath hold\n",
                 now / 1e6, slave == 3 ? "clk_adc" : "clk_sram", static_cast<long long>(cycles));
 }
+
+// The command engine's reset against the lock of PLL B: 0 the first lock,
+// 1 the engine released, 2 the engine in reset again after its release.
+void tb_engine_reset(int event_kind, int locked) {
+    const uint64_t now = Verilated::threadContextp()->time();
+    EthDomain& eth = eth_domain;
+    if (event_kind == 0) {
+        eth.first_lock_ps = static_cast<int64_t>(now);
+        std::printf("[tb] %11.3f us  PLL B locks for the first time\n", now / 1e6);
+        return;
+    }
+    if (event_kind == 1) {
+        eth.engine_release_ps = static_cast<int64_t>(now);
+        eth.released_before_lock = !locked;
+        std::printf("[tb] %11.3f us  command engine leaves reset, %s\n", now / 1e6,
+                    locked ? "PLL B has locked" : "PLL B has not locked yet");
+        // +plant=engine_early expects the release before the lock
+        const bool early = planted == "engine_early" ? locked : !locked;
+        if (early && eth.lock_given)
+            eth.engine_fault(std::string("command engine left reset ") +
+                             (locked ? "after" : "before") + " the first lock of PLL B");
+        if (locked && eth.first_lock_ps >= 0 && now - eth.first_lock_ps > PS_PER_US)
+            eth.engine_fault("command engine left reset " + std::to_string((now - eth.first_lock_ps) / 1000) +
+                             " ns after the first lock of PLL B, 1 us allowed");
+        return;
+    }
+    eth.engine_fault(std::string("command engine in reset again after its release, PLL B ") +
+                     (locked ? "locked" : "unlocked"));
+}
+
+// the engine's answer to a clk_eth counter, held when the engine saw the
+// clk_eth reset as it executed the operation, cycles counted from its end
+void tb_eth_register(int address, int status, int held, int cycles) {
+    const uint64_t now = Verilated::threadContextp()->time();
+    EthDomain& eth = eth_domain;
+    // +plant=eth_status expects the answers of the other side of the reset
+    if (planted == "eth_status") held = !held;
+    ++eth.register_answers;
+    if (status == IN_RESET) ++eth.register_refused;
+    char name[32];
+    std::snprintf(name, sizeof name, "clk_eth counter 0x%04x", address);
+    if (held && status != IN_RESET)
+        domain_resets.fault(std::string(name) + " answered status " + std::to_string(status) +
+                            " while the clk_eth reset was held");
+    if (!held && status == IN_RESET)
+        domain_resets.fault(std::string(name) + " answered DOMAIN_IN_RESET with the clk_eth reset clear");
+    if (held || eth.access_after_reset || eth.first_access_cycles.empty()) return;
+    eth.access_after_reset = true;
+    eth.first_access_cycles.back() = cycles;
+    std::printf("[tb] %11.3f us  first %s access in clk_eth cycle %d after the clk_eth reset, status %d\n",
+                now / 1e6, name, cycles, status);
+}
+
+// one word that dwell_control writes into the status buffer
+void tb_status_word() { ++eth_domain.status_words; }
 
 namespace {
 
@@ -1004,7 +1118,14 @@ struct Phy {
         const std::string fault = frame_error ? "TX_ER during the frame" : parse(now, c0);
         ++tx_frames_finished;
         tx_last_kind = kind_of();
-        if (fault.empty()) {
+        // A loss of lock of PLL B may cut the frame on the wire once.
+        EthDomain& eth = eth_domain;
+        if (!fault.empty() && eth.cut_from_ps >= 0 && now >= static_cast<uint64_t>(eth.cut_from_ps) &&
+            now < static_cast<uint64_t>(eth.cut_from_ps) + 2 * PS_PER_US && eth.cut_frames == 0) {
+            ++eth.cut_frames;
+            std::printf("[tb] %11.3f us  %s frame cut by the loss of lock of PLL B (%s)\n", now / 1e6,
+                        tx_last_kind.c_str(), fault.c_str());
+        } else if (fault.empty()) {
             ++good;
         } else {
             ++bad;
@@ -1079,11 +1200,18 @@ struct Phy {
         for (size_t i = 0; i < payload_length; ++i) std::fprintf(udp, "%02x", payload[i]);
         std::fprintf(udp, "\n");
 
-        if (be16(udp_header + 2) == 6000) answers.emplace_back(payload, payload + payload_length);
+        if (be16(udp_header + 2) == 6000) {
+            answers.emplace_back(payload, payload + payload_length);
+            note_dropped_reads(now, payload, payload_length);
+        }
         if (be16(udp_header) == 5000 && be16(udp_header + 2) != 5001) ++domain_resets.answers_on_wire;
         const bool ours = payload_length >= 16 && be16(payload) == 0x5353 && payload[2] == 1;
         const unsigned type = ours && payload[3] >= 1 && payload[3] <= 5 ? payload[3] : 0;
         ++by_type[type];
+        if (type == 2) {
+            ++eth_domain.status_received;
+            eth_domain.status_sequences.push_back(be32(payload + 4));
+        }
         if (type == 3) {
             if (live_samples == 0) live_first_ps = last_byte;
             live_samples += be16(payload + 14);
@@ -1091,6 +1219,24 @@ struct Phy {
         }
         if (payload_length >= 36 && type == 1) check_report(now, payload, c0);
         return "";
+    }
+
+    // Keep every STATUS_DROPPED value that an answer reads, with the status
+    // packets written and received by then.
+    static void note_dropped_reads(uint64_t now, const uint8_t* payload, size_t length) {
+        if (length < 16 || be16(payload) != 0x5353 || payload[3] != 0x13) return;
+        for (size_t at = 16; at + 8 <= length; at += 8) {
+            const uint8_t* record = payload + at;
+            if (record[0] == 0 && record[1] == 0 && be16(record + 2) == STATUS_DROPPED_ADDRESS) {
+                EthDomain& eth = eth_domain;
+                eth.dropped_reads.push_back({be32(record + 4), eth.status_words / STATUS_WORDS, eth.status_received,
+                                             now});
+                std::printf("[tb] %11.3f us  STATUS_DROPPED reads %u, %llu status packets written, %llu received\n",
+                            now / 1e6, be32(record + 4),
+                            static_cast<unsigned long long>(eth.status_words / STATUS_WORDS),
+                            static_cast<unsigned long long>(eth.status_received));
+            }
+        }
     }
 
     // A report must leave within 1 ms of its interval's last sample at the ADC pins.
@@ -1162,7 +1308,7 @@ int main(int argc, char** argv) {
     spi_log = std::fopen((out + "spi.txt").c_str(), "w");
     if (!udp || !frame_log || !spi_log) fail_setup("cannot write to " + options.out_dir);
 
-    std::vector<Check> checks(16);
+    std::vector<Check> checks(18);
     Check& frames = checks[0];
     Check& gap = checks[1];
     Check& timing = checks[2];
@@ -1179,6 +1325,8 @@ int main(int argc, char** argv) {
     Check& deskew = checks[13];
     Check& setup = checks[14];
     Check& resets = checks[15];
+    Check& engine = checks[16];
+    Check& status_kept = checks[17];
     frames.name = "frames";
     gap.name = "inter-frame gap";
     timing.name = "RGMII setup and hold";
@@ -1195,6 +1343,10 @@ int main(int argc, char** argv) {
     deskew.name = "deskew codes";
     setup.name = "bench requests";
     resets.name = "domain resets";
+    engine.name = "engine reset";
+    status_kept.name = "status packets kept or counted";
+    eth_domain.lock_given = options.pll_b_lock_us >= 0.0;
+    if (options.pll_b_unlock_us >= 0.0) eth_domain.cut_from_ps = static_cast<int64_t>(options.pll_b_unlock_us * PS_PER_US);
 
     std::vector<uint64_t> adc_rise;
     std::vector<uint64_t> adc_fall;
@@ -1566,7 +1718,8 @@ int main(int argc, char** argv) {
     } counts[] = {{"transmit frame-pipeline resets", options.tx_resets, 0, 0},
                   {"receive frame-pipeline resets", options.rx_resets, 1, 0},
                   {"clk_rx resets after power-up", options.rx_domain_resets, 2, 1},
-                  {"datapath holds after power-up", options.datapath_holds, 3, 1}};
+                  {"datapath holds after power-up", options.datapath_holds, 3, 1},
+                  {"clk_eth resets after power-up", options.eth_resets, 4, 1}};
     for (const auto& count : counts) {
         const int got = seen.ended[count.domain] - count.power_up;
         if (!probe && count.wanted >= 0 && got != count.wanted)
@@ -1600,6 +1753,93 @@ int main(int argc, char** argv) {
                     std::to_string(seen.answer_offers) + " answers); " + std::to_string(seen.slave_answers) +
                     " datapath register answers, " + std::to_string(seen.slave_refused) +
                     " DOMAIN_IN_RESET, first access after the latest hold in " + nearest;
+
+    // clk_eth counters after the clk_eth reset
+    const EthDomain& eth = eth_domain;
+    std::string eth_nearest = "none";
+    if (!eth.first_access_cycles.empty() && eth.first_access_cycles.back() >= 0) {
+        const int64_t best = eth.first_access_cycles.back();
+        eth_nearest = "cycle " + std::to_string(best);
+        if (!probe && options.eth_first_access_cycles >= 0 && best > options.eth_first_access_cycles)
+            resets.fail(now, "the first clk_eth counter access after the clk_eth reset came in clk_eth cycle " +
+                                 std::to_string(best) + ", the scenario needs cycle " +
+                                 std::to_string(options.eth_first_access_cycles) + " or earlier");
+    } else if (!probe && options.eth_first_access_cycles >= 0) {
+        resets.fail(now, "no clk_eth counter access followed the latest clk_eth reset");
+    }
+    resets.detail += "; clk_eth " + std::to_string(seen.ended[4]) + " ended, " +
+                     std::to_string(eth.register_answers) + " clk_eth counter answers, " +
+                     std::to_string(eth.register_refused) + " DOMAIN_IN_RESET, first after the latest reset in " +
+                     eth_nearest + ", " + std::to_string(eth.cut_frames) + " frame cut by PLL B";
+
+    // The command engine waits for the first lock of PLL B and is never
+    // reset again.
+    for (size_t k = 0; k < eth.engine_faults.size(); ++k) engine.fail(eth.engine_fault_ps[k], eth.engine_faults[k]);
+    if (eth.lock_given && eth.first_lock_ps < 0) engine.fail(now, "PLL B never locked");
+    if (eth.lock_given && eth.engine_release_ps < 0) engine.fail(now, "the command engine never left reset");
+    {
+        char text[160];
+        std::snprintf(text, sizeof text, "PLL B first locked at %.3f us, engine released at %.3f us%s",
+                      eth.first_lock_ps / 1e6, eth.engine_release_ps / 1e6,
+                      eth.lock_given ? "" : " (the order is judged only with pll_b_lock_us)");
+        engine.detail = text;
+    }
+
+    // Every status packet written into the buffer is received, or counted
+    // in STATUS_DROPPED. The growth between the first and each later read
+    // must equal the packets missing by then, none may go missing after the
+    // last read, and the sequence numbers must rise with gaps only where
+    // packets are missing.
+    const uint64_t status_written = eth.status_words / STATUS_WORDS;
+    const uint64_t missing = status_written >= eth.status_received ? status_written - eth.status_received : 0;
+    if (eth.status_received > status_written)
+        status_kept.fail(now, std::to_string(eth.status_received) + " status packets received, only " +
+                                  std::to_string(status_written) + " written");
+    if (eth.status_words % STATUS_WORDS != 0)
+        status_kept.fail(now, std::to_string(eth.status_words) + " status words written, not whole packets");
+    uint64_t gaps = eth.status_sequences.empty() ? 0 : eth.status_sequences.front();
+    for (size_t k = 1; k < eth.status_sequences.size(); ++k) {
+        const uint32_t step = eth.status_sequences[k] - eth.status_sequences[k - 1];
+        if (step == 0 || step > 0x80000000u) {
+            status_kept.fail(now, "status sequence " + std::to_string(eth.status_sequences[k]) + " follows " +
+                                      std::to_string(eth.status_sequences[k - 1]));
+            break;
+        }
+        gaps += step - 1;
+    }
+    if (gaps > missing)
+        status_kept.fail(now, "the status sequence numbers skip " + std::to_string(gaps) + " packets, " +
+                                  std::to_string(missing) + " missing");
+    if (options.status_accounting && !probe && eth.dropped_reads.size() < 2)
+        status_kept.fail(now, std::to_string(eth.dropped_reads.size()) +
+                                  " reads of STATUS_DROPPED answered, two or more needed");
+    if (eth.dropped_reads.size() >= 2) {
+        const EthDomain::DroppedRead& first = eth.dropped_reads.front();
+        const int64_t lost_first = static_cast<int64_t>(first.written) - static_cast<int64_t>(first.received);
+        for (size_t k = 1; k < eth.dropped_reads.size(); ++k) {
+            const EthDomain::DroppedRead& read = eth.dropped_reads[k];
+            const int64_t lost = static_cast<int64_t>(read.written) - static_cast<int64_t>(read.received);
+            const int64_t growth = static_cast<int64_t>(read.value - first.value);
+            if (growth != lost - lost_first)
+                status_kept.fail(read.at_ps, "STATUS_DROPPED grew by " + std::to_string(growth) + ", but " +
+                                                 std::to_string(lost - lost_first) +
+                                                 " status packets written since the first read are missing");
+        }
+        const EthDomain::DroppedRead& last = eth.dropped_reads.back();
+        const int64_t lost_last = static_cast<int64_t>(last.written) - static_cast<int64_t>(last.received);
+        if (!probe && static_cast<int64_t>(missing) != lost_last)
+            status_kept.fail(now, std::to_string(static_cast<int64_t>(missing) - lost_last) +
+                                      " status packets went missing after the last read of STATUS_DROPPED");
+    }
+    // packets that the model may miss, because STATUS_DROPPED counts them
+    uint64_t status_counted = 0;
+    if (eth.dropped_reads.size() >= 2 && status_kept.failures == 0)
+        status_counted = eth.dropped_reads.back().value - eth.dropped_reads.front().value;
+    status_kept.detail = std::to_string(status_written) + " written, " + std::to_string(eth.status_received) +
+                         " received, " + std::to_string(eth.dropped_reads.size()) + " reads of STATUS_DROPPED";
+    if (eth.dropped_reads.size() >= 2)
+        status_kept.detail += " growing by " + std::to_string(eth.dropped_reads.back().value -
+                                                               eth.dropped_reads.front().value);
 
     // rates of the whole run
     const double live_span = (phy.live_last_ps - phy.live_first_ps) / 1e12;
@@ -1681,7 +1921,7 @@ int main(int argc, char** argv) {
         const uint64_t end = segment + 1 < segment_base.size() ? segment_base[segment + 1] : adc_fall.size();
         std::fprintf(run, "%s%llu", segment ? ", " : "", static_cast<unsigned long long>(end - segment_base[segment]));
     }
-    std::fprintf(run, "]\n");
+    std::fprintf(run, "]\nstatus_counted = %llu\n", static_cast<unsigned long long>(status_counted));
     for (const Epoch& epoch : epochs) {
         std::fprintf(run, "\n[[epoch]]\nsegment = %zu\nc0 = %u\n", epoch.segment, epoch.c0);
         if (epoch.end_cycles >= 0)

@@ -187,6 +187,33 @@ module tb_top #(
     end
   end
 
+  // Give PLL B a first lock time of its own (+pll_b_lock_us). The call waits
+  // 1 ns so that it follows the model's own reading of +pll_lock_us, and
+  // the first window opens only at the second clk_ref edge.
+  initial begin
+    real lock_us;
+    if ($value$plusargs("pll_b_lock_us=%f", lock_us)) begin
+      /* verilator lint_off ZERODLY */
+      #1ns;
+      /* verilator lint_on ZERODLY */
+      dut.pll_b.set_lock_us(lock_us);
+    end
+  end
+
+  // Drop the lock of PLL B for +pll_b_unlock_for_us at +pll_b_unlock_us,
+  // with clk_ref running on.
+  initial begin
+    real unlock_us, unlocked_us;
+    if ($value$plusargs("pll_b_unlock_us=%f", unlock_us)) begin
+      if (!$value$plusargs("pll_b_unlock_for_us=%f", unlocked_us)) unlocked_us = 10.0;
+      /* verilator lint_off ZERODLY */
+      #(unlock_us * 1us);
+      /* verilator lint_on ZERODLY */
+      $display("[tb] %0.1f us  PLL B loses lock for %0.1f us", $realtime / 1us, unlocked_us);
+      dut.pll_b.drop_lock(unlocked_us);
+    end
+  end
+
   // taps: bit 0 ADC samples, bit 1 SPI frames, bit 2 deskew codes
 `ifdef __ICARUS__
   assign bench_taps = 8'b0000_0000;
@@ -395,6 +422,81 @@ module tb_top #(
         tb_register_answer(s, int'(dut.slave_answer_status[s]), int'(held), int'(dut.datapath_hold));
     end
   end
+
+  // Watch the command engine's reset at its port against the lock of PLL B.
+  // Events are 0 the first lock, 1 the engine released, 2 the engine in
+  // reset again after its release.
+  import "DPI-C" function void tb_engine_reset(input int event_kind, input int locked);
+
+  bit pll_b_seen, engine_released;
+
+  initial begin
+    pll_b_seen      = 1'b0;
+    engine_released = 1'b0;
+  end
+
+  always @(posedge dut.pll_b.LOCK)
+    if (!pll_b_seen) begin
+      pll_b_seen <= 1'b1;
+      tb_engine_reset(0, 1);
+    end
+
+  always @(posedge dut.clk_eth) begin
+    if (!dut.commands.rst_eth && !engine_released) begin
+      engine_released <= 1'b1;
+      tb_engine_reset(1, int'(pll_b_seen));
+    end
+    if (dut.commands.rst_eth && engine_released) tb_engine_reset(2, int'(dut.pll_b.LOCK));
+  end
+
+  // clk_eth reset (domain 4) as eth_tx takes it: its length, no source
+  // port taking a byte while it is held, and the engine's answers to the
+  // clk_eth counters. The engine samples eth_in_reset in the cycle that
+  // executes the operation, and its answer word is written two edges later.
+  import "DPI-C" function void tb_eth_register(input int address, input int status, input int held,
+                                               input int cycles);
+
+  bit eth_reset_seen;
+  int eth_reset_cycles;
+  bit [1:0] engine_held;
+  int engine_free [2];
+  int eth_free;
+
+  initial begin
+    eth_reset_seen   = 1'b1;
+    eth_reset_cycles = 0;
+    engine_held      = 2'b11;
+    engine_free      = '{-1, -1};
+    eth_free         = -1;
+  end
+
+  always @(posedge dut.clk_eth) begin
+    if (dut.ethernet.rst_eth) begin
+      if (!eth_reset_seen) tb_reset_edge(4, 1, 0);
+      eth_reset_cycles <= eth_reset_seen ? eth_reset_cycles + 1 : 1;
+      if (tx_taken != 0) tb_port_in_reset(4, int'(tx_taken));
+    end else if (eth_reset_seen) begin
+      tb_reset_edge(4, 0, eth_reset_cycles);
+    end
+    eth_reset_seen <= dut.ethernet.rst_eth;
+
+    // count the cycles since the engine saw the clk_eth reset end
+    eth_free       <= dut.commands.eth_in_reset ? -1 : eth_free + 1;
+    engine_held    <= {engine_held[0], dut.commands.eth_in_reset};
+    engine_free[1] <= engine_free[0];
+    engine_free[0] <= dut.commands.eth_in_reset ? -1 : eth_free + 1;
+    if (dut.commands.op_write && !dut.commands.op_write_data[51] &&
+        dut.commands.op_write_data[47:32] inside {16'h0072, 16'h0073, 16'h0074, 16'h0076})
+      tb_eth_register(int'(dut.commands.op_write_data[47:32]), int'(dut.commands.op_write_data[50:48]),
+                      int'(engine_held[1]), engine_free[1]);
+  end
+
+  // Count the dwell status words that dwell_control writes into the status
+  // buffer, twelve to a packet.
+  import "DPI-C" function void tb_status_word();
+
+  always @(posedge dut.clk_ref)
+    if (dut.dwells.output_side.write) tb_status_word();
 
   always @(posedge dut.clk_dp) begin
     for (int r = 0; r < NUM_RASTERS; r++) begin
