@@ -1174,9 +1174,36 @@ clk_adc and clk_sram register slaves with the hold at its request. Cycle 0
 after a hold is the first clk_ref cycle in which the hold is clear. For a
 loss of lock the wrapper calls ``drop_lock`` of the PLL model, which clears
 ``LOCK`` and locks again ``pll_lock_us`` after the given time while the
-outputs run on. Run the scenarios with ``make tb-resets``, which CI runs
-after the other scenarios on the same build. The four take about 5.5
-minutes of CPU.
+outputs run on. The same keys exist for PLL B (``pll_b_unlock_us`` and
+``pll_b_unlock_for_us``), and ``pll_b_lock_us`` gives PLL B a lock time of
+its own, which also sets how long it takes to lock again.
+
+The wrapper also watches the clk_eth reset as ``eth_tx`` takes it (no
+source port may take a byte while it is held, and ``eth_resets`` counts
+it), the command engine's reset at the engine's port against the first
+lock of PLL B, the engine's answers to ``RX_OVERFLOWS``, ``TX_FRAMES``,
+``REPORTS_SENT`` and ``REQUESTS_REFUSED`` with ``eth_in_reset`` as the
+engine saw it, and the status words that ``dwell_control`` writes. The
+harness then checks the following:
+
+* With ``pll_b_lock_us`` set, the engine leaves reset only after the first
+  lock and within 1 us of the end of the clk_eth power-up reset. In every
+  run the engine is never reset again once released.
+* A clk_eth counter answers ``DOMAIN_IN_RESET`` exactly while the engine
+  sees the clk_eth reset. ``eth_first_access_cycles`` bounds the clk_eth
+  cycle of the first counter access after the reset.
+* Status packets arrive with rising sequence numbers, and a gap only where
+  packets are missing. With two or more answered reads of
+  ``STATUS_DROPPED`` (required by ``status_accounting``), its growth from
+  the first read equals the packets written since then and not received,
+  and none may go missing after the last read. The model check then
+  accepts that many status packets missing.
+* One frame cut within 2 us of the loss of lock of PLL B is not a frame
+  fault.
+
+Run the scenarios with ``make tb-resets``, which CI runs after the other
+scenarios on the same build, with the listed misses of
+``tests/cases/known_misses.toml``. The six take about 7 minutes of CPU.
 
 .. list-table::
    :header-rows: 1
@@ -1202,6 +1229,16 @@ minutes of CPU.
        before, during and after the hold, one of them timed to reach the
        register file in cycle 0 after the hold, and a dwell table word read
        back
+   * - ``reset_pll_b_first_lock``
+     - PLL B locking at 150 us, long after the power-up reset, with the
+       command engine held in reset until the lock, then an open and a
+       request
+   * - ``reset_pll_b_unlock``
+     - the two event 3 packets of ``top_two_open_dwells`` waiting behind an
+       echo reply when PLL B loses lock for about 2 us, ``STATUS_DROPPED``
+       read before and after, a 64-read request of ``DEVICE_ID`` and
+       ``TX_FRAMES`` run after the reset, its retry answered from the
+       stored answer, and the next request of the session
 
 The image drives ``phy_reset_n`` low only during its power-up reset, so
 the PHY reset cannot be asserted later in a run. ``reset_phy`` therefore
@@ -1210,7 +1247,7 @@ not reset again. A read during the PHY reset cannot be made, because
 clk_eth and clk_ref are still in reset then.
 
 ``tb/top/reset_selftest.py --binary BINARY --build DIR`` shows that the
-reset checks fail on bad inputs. It takes the stimulus of three of the
+reset checks fail on bad inputs. It takes the stimulus of four of the
 scenarios from the model and runs the harness on them, once as a control
 that must pass and then with five cycles expected per frame-pipeline
 reset, the port rules turned around (``+plant=reset_ports`` and
@@ -1218,7 +1255,12 @@ reset, the port rules turned around (``+plant=reset_ports`` and
 the reset, two receive resets expected, both transmit resets expected to
 wait for a frame in flight, a first-cycle offer expected before any
 transmit reset, the hold turned around for the register answers
-(``reset_status``) and the timed read moved 1.7 us later.
+(``reset_status``), the timed read moved 1.7 us later, the engine's
+release after the first lock of PLL B counted as a fault
+(``engine_early``), the clk_eth reset turned around for the counter
+answers (``eth_status``), ``status_accounting`` without reads of
+``STATUS_DROPPED``, and one status packet received but left uncounted
+(``status_lost``).
 
 Full-length run
 ~~~~~~~~~~~~~~~

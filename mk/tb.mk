@@ -46,16 +46,16 @@ tb-scenarios: tb-build
 	$(PYTHON) tools/run_scenario.py --binary $(TB_DIR)/Vtb_top --build $(TB_DIR)/scenarios \
 	    --jobs $(TB_JOBS) --misses tests/cases/known_misses.toml $(TB_CASES)
 
-# Resets of single domains in mid-traffic (tests/cases/reset_*.toml), outside
-# CI because together they take about 5.5 minutes of CPU, then the reset
-# checks of the harness on bad inputs.
+# Resets of single domains in mid-traffic (tests/cases/reset_*.toml), run in
+# CI after the other scenarios, then the reset checks of the harness on bad
+# inputs. A listed miss of known_misses.toml is reported, not counted.
 RESET_CASES := $(sort $(wildcard tests/cases/reset_*.toml))
 
 .PHONY: tb-resets
 
 tb-resets: tb-build
 	$(PYTHON) tools/run_scenario.py --binary $(TB_DIR)/Vtb_top --build $(TB_DIR)/resets \
-	    --jobs $(TB_JOBS) $(RESET_CASES)
+	    --jobs $(TB_JOBS) --misses tests/cases/known_misses.toml $(RESET_CASES)
 	$(PYTHON) tb/top/reset_selftest.py --binary $(TB_DIR)/Vtb_top --build $(TB_DIR)/reset-selftest \
 	    --jobs $(TB_JOBS)
 

@@ -699,6 +699,7 @@ struct EthDomain {
     bool lock_given = false;
     int64_t first_lock_ps = -1;
     int64_t engine_release_ps = -1;
+    int64_t first_reset_end_ps = -1;  // end of the power-up reset of clk_eth
     bool released_before_lock = false;
     int64_t cut_from_ps = -1;  // a frame may be cut from the loss of lock of PLL B
     int cut_frames = 0;
@@ -711,6 +712,7 @@ struct EthDomain {
 
     uint64_t status_words = 0;
     uint64_t status_received = 0;
+    bool status_hidden = false;
     std::vector<uint32_t> status_sequences;
     struct DroppedRead {
         uint32_t value;
@@ -841,6 +843,7 @@ void tb_reset_edge(int domain, int asserted, int cycles) {
                      std::to_string(wanted_cycles) + " expected");
     if (domain == 1 || domain == 2) release_held_frame(now);
     if (domain == 4) {
+        if (eth_domain.first_reset_end_ps < 0) eth_domain.first_reset_end_ps = static_cast<int64_t>(now);
         eth_domain.access_after_reset = false;
         eth_domain.first_access_cycles.push_back(-1);
     }
@@ -966,9 +969,6 @@ void tb_engine_reset(int event_kind, int locked) {
         if (early && eth.lock_given)
             eth.engine_fault(std::string("command engine left reset ") +
                              (locked ? "after" : "before") + " the first lock of PLL B");
-        if (locked && eth.first_lock_ps >= 0 && now - eth.first_lock_ps > PS_PER_US)
-            eth.engine_fault("command engine left reset " + std::to_string((now - eth.first_lock_ps) / 1000) +
-                             " ns after the first lock of PLL B, 1 us allowed");
         return;
     }
     eth.engine_fault(std::string("command engine in reset again after its release, PLL B ") +
@@ -999,7 +999,12 @@ void tb_eth_register(int address, int status, int held, int cycles) {
 }
 
 // one word that dwell_control writes into the status buffer
-void tb_status_word() { ++eth_domain.status_words; }
+void tb_status_word() {
+    if (eth_domain.status_words++ % STATUS_WORDS == 0)
+        std::printf("[tb] %11.3f us  dwell_control writes status packet %llu\n",
+                    Verilated::threadContextp()->time() / 1e6,
+                    static_cast<unsigned long long>(eth_domain.status_words / STATUS_WORDS));
+}
 
 namespace {
 
@@ -1208,7 +1213,11 @@ struct Phy {
         const bool ours = payload_length >= 16 && be16(payload) == 0x5353 && payload[2] == 1;
         const unsigned type = ours && payload[3] >= 1 && payload[3] <= 5 ? payload[3] : 0;
         ++by_type[type];
-        if (type == 2) {
+        // +plant=status_lost leaves the first status packet after a loss of lock of PLL B uncounted
+        const bool hidden = planted == "status_lost" && type == 2 && eth_domain.cut_from_ps >= 0 &&
+                            now > static_cast<uint64_t>(eth_domain.cut_from_ps) && !eth_domain.status_hidden;
+        if (hidden) eth_domain.status_hidden = true;
+        if (type == 2 && !hidden) {
             ++eth_domain.status_received;
             eth_domain.status_sequences.push_back(be32(payload + 4));
         }
@@ -1777,6 +1786,12 @@ int main(int argc, char** argv) {
     for (size_t k = 0; k < eth.engine_faults.size(); ++k) engine.fail(eth.engine_fault_ps[k], eth.engine_faults[k]);
     if (eth.lock_given && eth.first_lock_ps < 0) engine.fail(now, "PLL B never locked");
     if (eth.lock_given && eth.engine_release_ps < 0) engine.fail(now, "the command engine never left reset");
+    if (eth.lock_given && eth.engine_release_ps >= 0 && eth.first_reset_end_ps >= 0 &&
+        eth.engine_release_ps > eth.first_reset_end_ps + static_cast<int64_t>(PS_PER_US))
+        engine.fail(static_cast<uint64_t>(eth.engine_release_ps),
+                    "command engine left reset " +
+                        std::to_string((eth.engine_release_ps - eth.first_reset_end_ps) / 1000) +
+                        " ns after the clk_eth power-up reset ended, 1 us allowed");
     {
         char text[160];
         std::snprintf(text, sizeof text, "PLL B first locked at %.3f us, engine released at %.3f us%s",

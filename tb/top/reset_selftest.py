@@ -14,7 +14,9 @@ sys.path.insert(0, str(ROOT / "tools"))
 from run_scenario import bench_arguments  # noqa: E402
 
 SUMMARY = re.compile(r"^harness: (\d+) passed, (\d+) failed(?:, \d+ skipped)?$")
-SCENARIOS = {"receive": "reset_rx_pipeline", "transmit": "reset_tx_pipeline", "lock": "reset_pll_a_unlock"}
+SCENARIOS = {"receive": "reset_rx_pipeline", "transmit": "reset_tx_pipeline", "lock": "reset_pll_a_unlock",
+             "eth": "reset_pll_b_unlock"}
+CHECKS = ("FAIL domain resets", "FAIL engine reset", "FAIL status packets kept or counted")
 
 # the held frame of reset_rx_pipeline, and the request of reset_pll_a_unlock
 # that reaches the register file in the first clk_ref cycle after the hold
@@ -113,6 +115,14 @@ def main():
         ("register answers of the other side of the hold", probe("lock", 3040.0) + ["+plant=reset_status"],
          "while the datapath hold was set"),
         ("first access late after the hold", full("lock", 98_000, early_read), "the scenario needs cycle 0"),
+        ("engine released after the first lock of PLL B counted as a fault",
+         probe("lock", 100.0) + ["+pll_b_lock_us=1", "+plant=engine_early"], "left reset after the first lock"),
+        ("clk_eth counter answers of the other side of the reset", probe("eth", 4300.0) + ["+plant=eth_status"],
+         "the clk_eth reset"),
+        ("STATUS_DROPPED reads required", full("lock", 98_000) + ["+status_accounting=1"],
+         "two or more needed"),
+        ("status packet received but left uncounted", full("eth", 172_000) + ["+plant=status_lost"],
+         "status packets written since the first read are missing"),
     ]
 
     def one(case):
@@ -124,7 +134,8 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         for name, failed, failures, wanted in pool.map(one, cases):
             ok = failed is not None and (failed == 0) == (wanted is None) and \
-                (wanted is None or any("FAIL domain resets" in line and wanted in line for line in failures))
+                (wanted is None or any(line.startswith(CHECKS) and wanted in line
+                                      for line in (failure.removeprefix("[tb] ") for failure in failures)))
             print(f"reset-selftest: {'PASS' if ok else 'FAIL'} {name}", flush=True)
             results.append(ok)
 

@@ -453,6 +453,7 @@ module tb_top #(
   // port taking a byte while it is held, and the engine's answers to the
   // clk_eth counters. The engine samples eth_in_reset in the cycle that
   // executes the operation, and its answer word is written two edges later.
+  // Operation words written while the engine takes a request are skipped.
   import "DPI-C" function void tb_eth_register(input int address, input int status, input int held,
                                                input int cycles);
 
@@ -461,6 +462,7 @@ module tb_top #(
   bit [1:0] engine_held;
   int engine_free [2];
   int eth_free;
+  bit engine_taking;
 
   initial begin
     eth_reset_seen   = 1'b1;
@@ -468,6 +470,7 @@ module tb_top #(
     engine_held      = 2'b11;
     engine_free      = '{-1, -1};
     eth_free         = -1;
+    engine_taking    = 1'b1;
   end
 
   always @(posedge dut.clk_eth) begin
@@ -485,7 +488,8 @@ module tb_top #(
     engine_held    <= {engine_held[0], dut.commands.eth_in_reset};
     engine_free[1] <= engine_free[0];
     engine_free[0] <= dut.commands.eth_in_reset ? -1 : eth_free + 1;
-    if (dut.commands.op_write && !dut.commands.op_write_data[51] &&
+    engine_taking  <= dut.commands.command_ready;
+    if (dut.commands.op_write && !engine_taking && !dut.commands.op_write_data[51] &&
         dut.commands.op_write_data[47:32] inside {16'h0072, 16'h0073, 16'h0074, 16'h0076})
       tb_eth_register(int'(dut.commands.op_write_data[47:32]), int'(dut.commands.op_write_data[50:48]),
                       int'(engine_held[1]), engine_free[1]);
