@@ -50,11 +50,11 @@ module dwell_control
   input  logic               subband_last,
   output logic               dwell_load,
   output dwell_settings_t    dwell_settings,
-  input  logic               interval_valid,
+  input  logic               first_issue,
   input  interval_desc_t     interval_desc,
-  input  logic               dwell_ended,
+  input  logic               end_issue,
   input  logic [31:0]        end_dwell,
-  input  logic [31:0]        end_sample,
+  input  logic [15:0]        end_complete,
   input  logic [31:0]        c0,
   input  stamp_t             stamp,
   input  logic               record_valid,
@@ -77,15 +77,14 @@ module dwell_control
 
   // Wait this long after a datapath reset begins before judging the dwell,
   // so that events launched in clk_dp just before the reset have arrived.
-  // The last is the end_sync toggle of a dwell_ended strobe raised on the
-  // second reset_pipe edge. It moves at most 6 clk_dp cycles (62.5 ns)
-  // after datapath_hold rises (the edge that samples the hold, the strobe,
-  // end_step, count_step, end_send and the toggle), while the start and
-  // report toggles move within 4 (41.7 ns). It is pending by clk_ref edge
-  // ceil(62.5 / 40) + 2 = 4 after the hold, and the cut, judged from edge
-  // DRAIN_CYCLES + 1, needs DRAIN_CYCLES >= 3. With 4, a toggle that routing
-  // or a late synchronizer delays by up to one more clk_ref cycle still
-  // arrives in time.
+  // Each event toggle moves on the edge that raises its strobe, and the
+  // last strobe the dwell timer can raise is on the second reset_pipe edge,
+  // at most 2 clk_dp cycles (20.8 ns) after datapath_hold rises. The toggle
+  // is pending by clk_ref edge ceil(20.8 / 40) + 2 = 3 after the hold, and
+  // the cut, judged from edge DRAIN_CYCLES + 1, needs DRAIN_CYCLES >= 2.
+  // With 4, a toggle that routing or a late synchronizer delays by up to
+  // two more clk_ref cycles still arrives in time. A stop of clk_dp holds
+  // no event back, because nothing of an event waits for a later edge.
   localparam int DRAIN_CYCLES = 4;
 
   // settings of the newest load, held for clk_dp
@@ -122,12 +121,12 @@ module dwell_control
     .subband_last   (subband_last),
     .dwell_load     (dwell_load),
     .dwell_settings (dwell_settings),
-    .interval_valid (interval_valid),
+    .first_issue    (first_issue),
     .interval_desc  (interval_desc),
     .c0             (c0),
-    .dwell_ended    (dwell_ended),
+    .end_issue      (end_issue),
     .end_dwell      (end_dwell),
-    .end_sample     (end_sample),
+    .end_complete   (end_complete),
     .record_valid   (record_valid),
     .record_data    (record_data),
     .record_last    (record_last),

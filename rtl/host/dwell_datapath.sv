@@ -24,13 +24,13 @@ module dwell_datapath
   output logic               dwell_load,
   output dwell_settings_t    dwell_settings,
 
-  // dwell start and end
-  input  logic               interval_valid,
+  // dwell start and end, from the dwell timer
+  input  logic               first_issue,
   input  interval_desc_t     interval_desc,
   input  logic [31:0]        c0,
-  input  logic               dwell_ended,
+  input  logic               end_issue,
   input  logic [31:0]        end_dwell,
-  input  logic [31:0]        end_sample,
+  input  logic [15:0]        end_complete,
 
   // report records into eth_tx
   input  logic               record_valid,
@@ -41,8 +41,8 @@ module dwell_datapath
   // timebase stamp, one clock after its sample
   input  stamp_t             stamp,
 
-  // Events, each a strobe one cycle behind its held bus. The report stamp
-  // is written on the edge that samples report_send, after the strobe.
+  // Events, each a strobe in the clock before the edge that moves its
+  // toggle and writes the last of its held bus
   output logic               start_send,
   output start_event_t       start_held,
   output logic               report_send,
@@ -169,77 +169,39 @@ module dwell_datapath
 
   assign dwell_settings = loaded_settings;
 
-  // report the start at the first interval's descriptor
-  logic starting;
+  // The start event reads the dwell timer's descriptor, which stays still
+  // for a whole interval after the first descriptor. Only c0 is taken here,
+  // on the edge that issues the descriptor.
+  logic [31:0] start_held_c0;
 
-  assign starting = interval_valid && interval_desc.interval == '0;
+  always_ff @(posedge clk)
+    if (first_issue) start_held_c0 <= c0;
 
-  // the interval's threshold belongs to the report only
+  assign start_send              = first_issue;
+  assign start_held.dwell        = interval_desc.dwell;
+  assign start_held.first_sample = interval_desc.first_sample;
+  assign start_held.c0           = start_held_c0;
+  assign start_held.stamp        = interval_desc.stamp;
+
+  // the other descriptor fields belong to the grid and the report
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
 
-  assign unused = ^{interval_desc.threshold};
+  assign unused = ^{interval_desc.interval, interval_desc.bursts, interval_desc.threshold};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk)
-    if (starting) begin
-      start_held.dwell        <= interval_desc.dwell;
-      start_held.first_sample <= interval_desc.first_sample;
-      start_held.c0           <= c0;
-      start_held.stamp        <= interval_desc.stamp;
-    end
-
-  // Keep start_send out of the reset. The dwell timer clears
-  // interval_valid on the first clock of the same reset, so a descriptor
-  // seen in that clock was issued before it and the dwell has started.
-  initial start_send = 1'b0;
+  // The end event reads the dwell timer's end registers, which stay still
+  // until the next dwell ends, and takes its stamp on the edge that raises
+  // dwell_ended.
+  stamp_t end_held_stamp;
 
   always_ff @(posedge clk)
-    start_send <= starting;
+    if (end_issue) end_held_stamp <= stamp;
 
-  // keep the newest interval of the running dwell
-  logic [31:0] last_first;
-  logic [15:0] last_interval;
-  logic [14:0] last_length;
-
-  always_ff @(posedge clk)
-    if (interval_valid) begin
-      last_interval <= interval_desc.interval;
-      last_first    <= interval_desc.first_sample;
-      last_length   <= 15'(TIMINGS) * 15'(interval_desc.bursts);
-    end
-
-  // Count the complete intervals of an ending dwell in three steps, one
-  // carry chain each. The last interval counts when it ran to its end
-  // before the dwell ended. The steps stay out of the reset, as start_send
-  // does, so a dwell_ended strobe from before a reset always sends its
-  // event.
-  logic        end_step, count_step, reached;
-  logic [31:0] end_gap;
-
-  always_ff @(posedge clk) begin
-    if (dwell_ended) begin
-      end_gap        <= end_sample - last_first;
-      end_held.dwell <= end_dwell;
-    end
-    if (end_step) begin
-      end_held.stamp <= stamp;
-      reached        <= end_gap >= 32'(last_length);
-    end
-    if (count_step) end_held.complete <= 32'(last_interval + 16'(reached));
-  end
-
-  initial begin
-    end_step   = 1'b0;
-    count_step = 1'b0;
-    end_send   = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    end_step   <= dwell_ended;
-    count_step <= end_step;
-    end_send   <= count_step;
-  end
+  assign end_send          = end_issue;
+  assign end_held.dwell    = end_dwell;
+  assign end_held.complete = 32'(end_complete);
+  assign end_held.stamp    = end_held_stamp;
 
   // follow the record words to the dwell and interval fields
   logic        take;
@@ -259,31 +221,19 @@ module dwell_datapath
     if (take && word == 3'd3) record_interval <= record_data;
   end
 
-  // report each record once eth_tx has its last word
+  // Report each record on the edge that eth_tx takes its last word. The
+  // commit stays out of the reset, because eth_tx takes no word in reset.
   logic committed;
 
-  assign committed = take && record_last;
+  assign committed   = take && record_last;
+  assign report_send = committed;
 
   always_ff @(posedge clk)
     if (committed) begin
       report_held.dwell    <= record_dwell;
       report_held.interval <= record_interval;
+      report_held.stamp    <= stamp;
     end
-
-  // Keep report_send out of the reset. The port shows eth_tx's takes a
-  // clock late, so a take in the first clock of a reset is a report that
-  // was committed before it.
-  initial report_send = 1'b0;
-
-  always_ff @(posedge clk)
-    report_send <= committed;
-
-  // Take the stamp one clock after the commit, on the edge that moves the
-  // report_sync toggle, so its crossing has no spare clk_dp cycle. Delaying
-  // report_send instead would lengthen the drain that dwell_control needs
-  // after a datapath reset.
-  always_ff @(posedge clk)
-    if (report_send) report_held.stamp <= stamp;
 
 `ifndef SYNTHESIS
   // the registered flags match the state they stand for in every clock

@@ -29,7 +29,13 @@ module dwell_timer
   output logic [31:0]         start_sample,
   output logic                dwell_ended,
   output logic [31:0]         end_dwell,
-  output logic [31:0]         end_sample
+  output logic [31:0]         end_sample,
+  output logic [15:0]         end_complete,
+
+  // high in the clock before the edge that issues a dwell's first
+  // descriptor or raises dwell_ended
+  output logic                first_issue,
+  output logic                end_issue
 );
 
   // state of the frame whose words are arriving
@@ -83,6 +89,19 @@ module dwell_timer
     interval_last <= running.intervals != 16'd0 && interval + 16'd1 == running.intervals;
   end
 
+  // Announce the first descriptor and the end a clock early, for the event
+  // toggles in dwell_control, which move on the edge that raises the
+  // strobe. Flags kept ahead of the word (opening: the next first word
+  // issues a new dwell's first descriptor, ending: the next step reaches
+  // n_end) keep that logic shallow.
+  logic opening, ending;
+
+  always_ff @(posedge clk)
+    ending <= in_dwell && timing_last && update_last && interval_last;
+
+  assign first_issue = !rst && word_valid && first_word && opening;
+  assign end_issue   = !rst && step && (ending || (in_dwell && start));
+
   assign timing_wrap   = timing_last;
   assign update_wrap   = timing_last && update_last;
   assign timing_step   = timing_wrap ? 11'd0 : timing + 11'd1;
@@ -105,6 +124,7 @@ module dwell_timer
       requant_shift  <= 4'(scanner_consts_pkg::RESET_REQUANT_SHIFT);
       building       <= '0;
       block_desc     <= '0;
+      opening        <= 1'b0;
       dwell_started  <= 1'b0;
       dwell_ended    <= 1'b0;
       interval_valid <= 1'b0;
@@ -139,6 +159,7 @@ module dwell_timer
       if (step) begin
         frame    <= frame + 32'd1;
         position <= position_next;
+        opening  <= start;
 
         if (start) begin
           // new dwell, cutting short a running one
@@ -152,9 +173,10 @@ module dwell_timer
           start_dwell   <= next_now.dwell;
           start_sample  <= frame + 32'd1;
           if (in_dwell) begin
-            dwell_ended <= 1'b1;
-            end_dwell   <= running.dwell;
-            end_sample  <= frame + 32'd1;
+            dwell_ended  <= 1'b1;
+            end_dwell    <= running.dwell;
+            end_sample   <= frame + 32'd1;
+            end_complete <= interval_step;
           end
           // withdraw the descriptor of an interval that the new dwell cuts
           if (in_dwell && !update_wrap) interval_cancel <= 1'b1;
@@ -163,10 +185,11 @@ module dwell_timer
           update   <= update_step;
           interval <= interval_step;
           if (finish) begin
-            in_dwell    <= 1'b0;
-            dwell_ended <= 1'b1;
-            end_dwell   <= running.dwell;
-            end_sample  <= frame + 32'd1;
+            in_dwell     <= 1'b0;
+            dwell_ended  <= 1'b1;
+            end_dwell    <= running.dwell;
+            end_sample   <= frame + 32'd1;
+            end_complete <= interval_step;
           end
           // the requantizer takes the new shift one block before the dwell
           if (boundary && pending_now) begin
@@ -203,6 +226,27 @@ module dwell_timer
     if (!rst && step && stepped)
       $error("dwell_timer: frame steps in two consecutive clocks");
     stepped <= step && !rst;
+  end
+
+  // the early strobes match the strobes they announce
+  logic first_issued, end_issued;
+  logic [31:0] opened_dwell;
+
+  initial begin
+    first_issued = 1'b0;
+    end_issued   = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && end_issued !== dwell_ended)
+      $error("dwell_timer: end_issue differs from dwell_ended");
+    if (!rst && first_issued && !(interval_valid && interval_desc.interval == '0))
+      $error("dwell_timer: first_issue without a first descriptor");
+    if (!rst && interval_valid && interval_desc.interval == '0 && !first_issued && interval_desc.dwell != opened_dwell)
+      $error("dwell_timer: a dwell's first descriptor without first_issue");
+    if (first_issued) opened_dwell <= interval_desc.dwell;
+    first_issued <= first_issue;
+    end_issued   <= end_issue;
   end
 `endif
 

@@ -33,7 +33,10 @@ module search_engine
   output logic [31:0]       start_sample,
   output logic              dwell_ended,
   output logic [31:0]       end_dwell,
-  output logic [31:0]       end_sample
+  output logic [31:0]       end_sample,
+  output logic [15:0]       end_complete,
+  output logic              first_issue,
+  output logic              end_issue
 );
 
   // dwell timer
@@ -62,7 +65,10 @@ module search_engine
     .start_sample   (start_sample),
     .dwell_ended    (dwell_ended),
     .end_dwell      (end_dwell),
-    .end_sample     (end_sample)
+    .end_sample     (end_sample),
+    .end_complete   (end_complete),
+    .first_issue    (first_issue),
+    .end_issue      (end_issue)
   );
 
   // requantizer

@@ -405,8 +405,9 @@ module scanner_top
   bcast_t         bcast;
   logic           interval_valid, interval_cancel;
   interval_desc_t interval_desc;
-  logic           dwell_ended;
-  logic [31:0]    end_dwell, end_sample;
+  logic           first_issue, end_issue;
+  logic [31:0]    end_dwell;
+  logic [15:0]    end_complete;
 
   search_engine #(
     .NUM_RASTERS (NUM_RASTERS)
@@ -427,9 +428,12 @@ module scanner_top
     .dwell_started  (),
     .start_dwell    (),
     .start_sample   (),
-    .dwell_ended    (dwell_ended),
+    .dwell_ended    (),
     .end_dwell      (end_dwell),
-    .end_sample     (end_sample)
+    .end_sample     (),
+    .end_complete   (end_complete),
+    .first_issue    (first_issue),
+    .end_issue      (end_issue)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -462,10 +466,8 @@ module scanner_top
   );
 
   // Register the record stream both ways between the grid array and the
-  // record buffer, which the placer can put far apart, and show dwell
-  // control each accepted word one cycle later.
-  logic        watch_valid, watch_last;
-  logic [31:0] watch_data;
+  // record buffer, which the placer can put far apart. Dwell control sees
+  // the handshake itself, so it reports a record on the edge of its commit.
 
   stream_register #(.WIDTH(32)) record_register (
     .clk       (clk_dp),
@@ -479,12 +481,6 @@ module scanner_top
     .out_last  (record_last),
     .out_ready (record_ready)
   );
-
-  always_ff @(posedge clk_dp) begin
-    watch_valid <= !rst_dp_dwells && record_valid && record_ready;
-    watch_data  <= record_data;
-    watch_last  <= record_last;
-  end
 
   // stream one subband and the grid of one raster
   logic        live_on, grid_on;
@@ -812,17 +808,17 @@ module scanner_top
     .subband_last    (subband.last),
     .dwell_load      (dwell_load),
     .dwell_settings  (dwell_settings),
-    .interval_valid  (interval_valid),
+    .first_issue     (first_issue),
     .interval_desc   (interval_desc),
-    .dwell_ended     (dwell_ended),
+    .end_issue       (end_issue),
     .end_dwell       (end_dwell),
-    .end_sample      (end_sample),
+    .end_complete    (end_complete),
     .c0              (c0),
     .stamp           (frame_tag),
-    .record_valid    (watch_valid),
-    .record_data     (watch_data),
-    .record_last     (watch_last),
-    .record_ready    (1'b1),
+    .record_valid    (record_valid),
+    .record_data     (record_data),
+    .record_last     (record_last),
+    .record_ready    (record_ready),
     .clk_eth         (clk_eth),
     .rst_eth         (rst_eth_dwells),
     .rst_eth_send    (rst_eth_status),

@@ -83,7 +83,10 @@ module search_engine
   output logic [31:0]     start_sample,
   output logic            dwell_ended,
   output logic [31:0]     end_dwell,
-  output logic [31:0]     end_sample
+  output logic [31:0]     end_sample,
+  output logic [15:0]     end_complete,
+  output logic            first_issue,
+  output logic            end_issue
 );
 
   // fold the inputs into one energy
@@ -102,6 +105,9 @@ module search_engine
   assign dwell_ended     = 1'b0;
   assign end_dwell       = '0;
   assign end_sample      = '0;
+  assign end_complete    = '0;
+  assign first_issue     = 1'b0;
+  assign end_issue       = 1'b0;
 
 endmodule
 

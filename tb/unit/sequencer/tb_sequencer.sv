@@ -98,6 +98,11 @@ module tb_sequencer
 
   always @(posedge clk_dp) sample_stamp <= timebase_now;
 
+  // keep the stamp that dwell control sees one clock back
+  stamp_t last_sample_stamp;
+
+  always @(posedge clk_dp) last_sample_stamp <= sample_stamp;
+
   // register bus, decoded as the register slaves are
   logic        request_valid = 1'b0;
   bus_kind_t   request_kind = BUS_READ;
@@ -234,10 +239,11 @@ module tb_sequencer
     .sequencer_busy      (sequencer_busy)
   );
 
-  logic            dwell_load, interval_valid, dwell_ended;
+  logic            dwell_load, interval_valid, dwell_ended, first_issue, end_issue;
   dwell_settings_t dwell_settings;
   interval_desc_t  interval_desc;
   logic [31:0]     end_dwell, end_sample;
+  logic [15:0]     end_complete;
   logic            record_valid = 1'b0, record_last = 1'b0, record_ready = 1'b1;
   logic [31:0]     record_data = '0;
   logic            dwell_open;
@@ -280,11 +286,11 @@ module tb_sequencer
     .subband_last    (word_last),
     .dwell_load      (dwell_load),
     .dwell_settings  (dwell_settings),
-    .interval_valid  (interval_valid),
+    .first_issue     (first_issue),
     .interval_desc   (interval_desc),
-    .dwell_ended     (dwell_ended),
+    .end_issue       (end_issue),
     .end_dwell       (end_dwell),
-    .end_sample      (end_sample),
+    .end_complete    (end_complete),
     .c0              (32'd0),
     .stamp           (sample_stamp),
     .record_valid    (record_valid),
@@ -384,7 +390,10 @@ module tb_sequencer
     .start_sample   (),
     .dwell_ended    (dwell_ended),
     .end_dwell      (end_dwell),
-    .end_sample     (end_sample)
+    .end_sample     (end_sample),
+    .end_complete   (end_complete),
+    .first_issue    (first_issue),
+    .end_issue      (end_issue)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -417,8 +426,10 @@ module tb_sequencer
         opening_stamp[int'(interval_desc.dwell)]        = '0;
         opening_stamp[int'(interval_desc.dwell)].offset = 25'(interval_desc.first_sample);
       end
-      if (dwell_ended) closing_stamp[int'(end_dwell)] = timebase_now;
-      if (record_valid && record_ready && record_last) closing_stamp[sending.dwell] = timebase_now;
+      // Event 2 takes the stamp that dwell control sees on the edge that
+      // raises dwell_ended, or on the edge that takes the last word.
+      if (dwell_ended) closing_stamp[int'(end_dwell)] = last_sample_stamp;
+      if (record_valid && record_ready && record_last) closing_stamp[sending.dwell] = sample_stamp;
 
       // an interval that a new dwell cuts short gives no report
       if (dwell_ended)
