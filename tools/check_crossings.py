@@ -49,14 +49,24 @@ HELD_BUSES = [
         "dest_edges": 2,
         "source_cycles": 1,
     },
-    # The report stamp is written on the same clk_dp edge that moves the
-    # report toggle, so the events have no source cycle of lead.
+    # Every register of a dwell event is written on the clk_dp edge that
+    # moves its toggle, so the events have no source cycle of lead. The
+    # dwell timer's descriptor and end registers are read directly.
     {
         "name": "dwell start, report and end events",
         "dest_file": "dwell_control.sv",
         "dest_cell": r"arrived_(start|report|end)",
         "source_file": "dwell_datapath.sv",
         "source_cell": r"(start|report|end)_held",
+        "dest_edges": 2,
+        "source_cycles": 0,
+    },
+    {
+        "name": "dwell start and end from the dwell timer",
+        "dest_file": "dwell_control.sv",
+        "dest_cell": r"arrived_(start|end)",
+        "source_file": "dwell_timer.sv",
+        "source_cell": r"(interval_desc|end_dwell|end_complete)",
         "dest_edges": 2,
         "source_cycles": 0,
     },
