@@ -124,10 +124,10 @@ These stay outside every reset but power-up: the clock detector divider in
 clk_adc (never reset), the ADC cycle counter (restarted only when the clock
 starts or returns), the register file with the deskew codes, the command
 engine with its session table and answer cache, the toggles of every
-``pulse_sync`` and the other handshakes between domains, the event strobes
-of ``dwell_control`` (``start_send``, ``report_send`` and the three steps
-of the end event, ``end_step``, ``count_step`` and ``end_send``), the
-commit pointer of the record buffer and the record positions on its clk_eth
+``pulse_sync`` and the other handshakes between domains, the registers that
+carry the dwell events into ``dwell_control`` (the dwell timer's descriptor
+and end registers, ``start_held_c0``, ``end_held_stamp`` and
+``report_held``), the commit pointer of the record buffer and the record positions on its clk_eth
 side, the report and status sequence counters, and the SRAM ring pointer,
 stop address, state and trigger cause. What a reset of one domain alone does is
 given in the specification (section Resets of one domain).
@@ -141,16 +141,17 @@ Dropout sequence
    post-trigger words.
 #. ``dwell_control`` waits four clk_ref cycles, so that events launched in
    clk_dp before the reset have arrived, and then sends event 3 for the open
-   dwell. The start, report and end strobes and their toggles are kept out
-   of the reset, so every event whose strobe was raised before the reset is
-   delivered. The last to arrive is the end of a dwell whose ``dwell_ended``
-   strobe came in the clock before the reset. Its toggle moves at most six
-   clk_dp cycles (62.5 ns) after the hold rises, and the toggle of a start
-   or a report within four (41.7 ns). It is pending in clk_ref four clk_ref
-   edges after the hold, and the cut is judged from the fifth, so three
-   cycles of wait would be enough. The bound holds because the dwell timer
-   and ``dwell_control`` take reset copies of the same depth. Ethernet, the
-   register bus and the seconds count in clk_ref carry on.
+   dwell. Each event's toggle and every register it carries are written on
+   the clk_dp edge that raises its strobe, and none of them is reset, so
+   every event whose strobe was raised before the reset is delivered, also
+   when clk_dp stops just after the strobe. The last strobe that the dwell
+   timer can raise comes on the second ``reset_pipe`` edge, at most two
+   clk_dp cycles (20.8 ns) after the hold rises. Its toggle is pending in
+   clk_ref three clk_ref edges after the hold, and the cut is judged from
+   the fifth, so two cycles of wait would be enough. The bound holds
+   because the dwell timer and ``dwell_control`` take reset copies of the
+   same depth. Ethernet, the register bus and the seconds count in clk_ref
+   carry on.
 #. The clock is seen present after 20 us of toggles at 32 MHz +-1%. The ADC
    cycle counter restarts at a fixed edge after the supervisor's
    ``clock_lost`` flag falls, so cycle 0 is the first returning edge. The
@@ -250,10 +251,12 @@ exchange a request and a reply, as a level through ``sync_bits``.
    * - clk_dp
      - clk_ref
      - dwell started, report committed and dwell ended events
-     - held buses ``start_held``, ``report_held`` and ``end_held`` behind
-       the ``pulse_sync`` toggles ``start_sync``, ``report_sync`` and
-       ``end_sync``. The report stamp is written on the edge that moves the
-       ``report_sync`` toggle
+     - held buses behind the ``pulse_sync`` toggles ``start_sync``,
+       ``report_sync`` and ``end_sync``: the dwell timer's
+       ``interval_desc``, ``end_dwell`` and ``end_complete``, and
+       ``start_held_c0``, ``end_held_stamp`` and ``report_held`` in
+       ``dwell_datapath``. Every register of an event is written on the
+       edge that moves its toggle
      - 2 x 40 = 80.000 ns, toggle pair within 13.333 ns
    * - clk_ref
      - clk_eth

@@ -233,9 +233,9 @@ Held bus and FIFO read port
    (:math:`N_d = 2`), which gives 2 x 10.417 + 40 = 60.833 ns. The receive
    counters of ``eth_rx`` are copied on the same clk_rx edge that flips the
    answer toggle, so their entry has :math:`N_s = 0` and a bound of 80 ns.
-   The dwell events have the same bound, because ``dwell_datapath`` writes
-   the report stamp on the clk_dp edge that moves the ``report_sync``
-   toggle.
+   The dwell events have the same bound, because every register of an
+   event, in ``dwell_datapath`` or in the dwell timer, is written on the
+   clk_dp edge that moves its toggle.
 
    In ``cdc_fifo`` a word is written on the same write edge that moves the
    Gray write pointer (:math:`N_s = 0`), and the read register takes it on

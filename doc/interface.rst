@@ -1309,11 +1309,13 @@ Dwell table, sequencer and dwell control
        with event 2 instead. A dwell whose first interval descriptor was
        issued before the reset has started, and one whose ``dwell_ended``
        strobe came before it has ended, with event 2 if its last report
-       was committed (specification, section Dwell events)
+       was committed. The same holds when clk_dp stops at any moment after
+       the descriptor, the strobe or the accept (specification, section
+       Dwell events)
      - ``dwell_control.sv``, ``phase``, ``cut_step``, ``restart_keep`` and
-       ``restart_busy``, ``dwell_datapath.sv``, ``start_send``,
-       ``report_send`` and ``end_send``, ``clock_supervisor.sv``,
-       ``request_hold``
+       ``restart_busy``, ``dwell_timer.sv``, ``first_issue`` and
+       ``end_issue``, ``dwell_datapath.sv``, ``report_send``,
+       ``clock_supervisor.sv``, ``request_hold``
      - ``top_register_resets``, ``top_register_resets_second``,
        ``top_replay_partial_closed``, ``top_two_open_dwells``,
        ``top_dropout_after_dwell``, ``make dwell-control-test`` (reset in

@@ -145,9 +145,14 @@ the descriptor or raises the strobe.
      - event 3 with the committed reports
      - event 3 with the committed reports
 
-A stop of clk_dp within the two edges after the descriptor, or the four
-after the strobe, holds the event in clk_dp until the clock returns, which
-is after the dwells have been judged.
+Each event moves its toggle towards ``dwell_control`` on the clk_dp edge
+that issues the descriptor, raises ``dwell_ended`` or takes a report's last
+word, and every register that the event carries is written on that same
+edge. No part of an event waits for a later clk_dp edge, so a stop of
+clk_dp at any moment after that edge gives the outcome of the column
+``k >= 1``, and a stop before it that of ``k <= 0``. The stamp of event 2
+is the clk_dp stamp register on that edge, which holds the stamp of the
+sample presented one clock earlier.
 
 Record commit
 ~~~~~~~~~~~~~
@@ -159,11 +164,12 @@ together with the commit pointer. A datapath reset, or a stop of clk_dp at
 any moment, then leaves clk_eth with whole records only, and a report that
 was committed before the reset leaves within the 1 ms limit. A record counts
 as committed for ``dwell_control`` when ``eth_tx`` accepts its last word.
-The record count is published to clk_eth one clk_dp cycle after the
-accept, and the report event leaves clk_dp two cycles after it. A datapath
-reset stops neither, so a report that ``eth_tx`` took just before the reset
-is sent and counted in the dwell's intervals completed. A stop of clk_dp
-within those two cycles holds both until clk_dp returns. The report then
-leaves later than the 1 ms limit, and its event reaches ``dwell_control``
-after the dwell has been judged, so the invalid packet counts one report
-fewer than are sent.
+The report event leaves clk_dp on the edge of that accept, and the record
+count is published to clk_eth one clk_dp cycle later, after the record's
+length word has been written. A datapath reset stops neither, so a report
+that ``eth_tx`` took just before the reset is sent and counted in the
+dwell's intervals completed. A stop of clk_dp at any moment after the
+accept still counts the report in the invalid packet. A stop in the cycle
+after the accept holds the record count until clk_dp returns, so that
+report leaves only then, and within the 1 ms limit only if clk_dp returns
+in time.

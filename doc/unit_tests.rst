@@ -369,8 +369,8 @@ off. The dwell-control testbench also builds ``rst_dp`` and the record
 stream as the top does. Its reset passes the two ``reset_pipe`` stages of
 ``rst_dp_dwells`` behind the synchronizer, and ``dwell_control`` sees each
 word that the stand-in for ``eth_tx`` accepts one clock later, through a
-copy of the top's watch register. The sequencer testbench feeds the
-record stream to ``dwell_control`` directly. The frame tag that the dwell
+watch register. The sequencer testbench, like the top, feeds the record
+stream to ``dwell_control`` directly. The frame tag that the dwell
 timer puts in the interval descriptors stays the stamp of the frame's first
 sample (16 m in the dwell-control testbench, m in the sequencer testbench).
 Every packet is compared exactly with the stamp below.
@@ -383,14 +383,17 @@ Every packet is compared exactly with the stamp below.
    * - 1, started
      - the frame tag of frame ``n_dwell``
    * - 2, after the commit of the last report
-     - the stand-in in the clock in which ``dwell_control`` sees the
-       report's last word accepted (``record_valid``, ``record_ready`` and
-       ``record_last`` at its port). In the dwell-control testbench, as in
-       the top, that is the clock after the one in which ``eth_tx`` accepts
-       the word, and in the sequencer testbench it is the same clock
+     - the registered stand-in on the edge that ends the clock in which
+       ``dwell_control`` sees the report's last word accepted
+       (``record_valid``, ``record_ready`` and ``record_last`` at its
+       port), which is the stand-in of the clock before. In the sequencer
+       testbench, as in the top, that is the clock in which ``eth_tx``
+       accepts the word, and in the dwell-control testbench it is the clock
+       after
    * - 2, ended by a load after its last report
-     - the stand-in in the clock of the dwell timer's ``dwell_ended`` strobe
-       for the dwell
+     - the registered stand-in on the edge that raises the dwell timer's
+       ``dwell_ended`` strobe for the dwell, which is the stand-in of the
+       clock before that edge
    * - 3, invalid
      - the clk_ref seconds when the reset began, offset 0 (dwell-control
        testbench only)
@@ -401,11 +404,11 @@ at which stage of the datapath it is taken. The testbenches use the
 ``dwell_ended`` strobe, which is where the RTL ends the dwell, so that row
 rests on the RTL and not on the specification.
 
-Both testbenches fail when the report stamp is taken on ``committed``
-instead of ``report_send`` or the end stamp on ``dwell_ended`` instead of
-``end_step``. That was shown once on a copy of ``dwell_datapath``, and the
-run is recorded in ``runs/stamp-timing-01``. The two faults are not in the
-mutant table, because its rows are drawn by ``tools/mutate.py`` from a
+Both testbenches fail when a stamp is expected one clock off. With the end
+stamp expected two clocks later and the report stamp one clock later, the
+sequencer testbench fails 11 checks in 5 of its 8 scenarios and the
+dwell-control testbench 24 checks in 4 of its 13. These faults are not in
+the mutant table, because its rows are drawn by ``tools/mutate.py`` from a
 fixed list of operators.
 
 Not covered
