@@ -101,8 +101,10 @@ Reset synchronizers
 Every domain has its own ``reset_sync`` of three stages, which asserts the
 reset asynchronously and releases it on the third edge of the domain's own
 clock. In clk_dp and clk_eth each unit takes its own copy of the reset
-through a ``reset_pipe`` of two registers, so those units leave reset two
-edges later, all on the same edge. The sources are listed below.
+through a ``reset_pipe`` of two registers, which asserts it at once and
+releases it two edges later, so those units leave reset together. Because
+the copies assert without a clock edge, a clock that stops before its reset
+arrives finds every unit in reset on its first edge back. The sources are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +164,12 @@ Dropout sequence
    dwell. Each event's toggle and every register it carries are written on
    the clk_dp edge that raises its strobe, and none of them is reset, so
    every event whose strobe was raised before the reset is delivered, also
-   when clk_dp stops just after the strobe. The last strobe that the dwell
-   timer can raise comes on the second ``reset_pipe`` edge, at most two
-   clk_dp cycles (20.8 ns) after the hold rises. Its toggle is pending in
-   clk_ref three clk_ref edges after the hold, and the cut is judged from
-   the fifth, so two cycles of wait would be enough. The bound holds
-   because the dwell timer and ``dwell_control`` take reset copies of the
-   same depth. Ethernet, the register bus and the seconds count in clk_ref
-   carry on.
+   when clk_dp stops just after the strobe. The reset copies assert at
+   once, so the last strobe that the dwell timer can raise comes on the
+   last clk_dp edge before the hold rises. Its toggle is pending in clk_ref
+   two clk_ref edges after the hold, and the cut is judged from the fifth,
+   so one cycle of wait would be enough. Ethernet, the register bus and the
+   seconds count in clk_ref carry on.
 #. The clock is seen present after 20 us of toggles with no 2 us gap. The ADC
    cycle counter restarts at a fixed edge after the supervisor's
    ``clock_lost`` flag falls, so cycle 0 is the first returning edge. The

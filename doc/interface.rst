@@ -1342,8 +1342,10 @@ Dwell table, sequencer and dwell control
        ``top_dropout_after_dwell``, ``make dwell-control-test`` (reset in
        each clk_dp clock around a dwell's first descriptor, from a report's
        accept or a dwell's end to two clocks after its event leaves, as a
-       report commits, and again in the first cycle after the release),
-       ``make model-test`` (reset during a walk start, model only)
+       report commits, and again in the first cycle after the release;
+       a clock stop in each clk_dp clock around each of the three strobes),
+       ``make sequencer-smoke`` (a dropout or a register reset during a walk
+       start), ``make model-test`` (reset during a walk start)
    * - Dwell events that arrive in clk_ref together (a dwell end, a dwell
        start, a committed report, a reset cut and a load)
      - They are judged one at a time while the status writer is idle, in

@@ -386,11 +386,11 @@ datapath reset, so it changes in every clock. The stand-in is registered
 once in front of ``dwell_control``, as the stamp is registered in the
 timebase, and a capture one clock early or late gives a stamp that is one
 off. The dwell-control testbench also builds ``rst_dp`` and the record
-stream as the top does. Its reset passes the two ``reset_pipe`` stages of
-``rst_dp_dwells`` behind the synchronizer, and ``dwell_control`` sees each
-word that the stand-in for ``eth_tx`` accepts one clock later, through a
-watch register. The sequencer testbench, like the top, feeds the record
-stream to ``dwell_control`` directly. The frame tag that the dwell
+stream as the top does. Its reset passes a ``reset_pipe`` behind the
+synchronizer, as ``rst_dp_dwells`` does, and ``dwell_control`` sees the
+handshake of the stand-in for ``eth_tx`` directly, with the ready held low
+in reset as the record buffer holds it. The sequencer testbench, like the
+top, feeds the record stream to ``dwell_control`` directly. The frame tag that the dwell
 timer puts in the interval descriptors stays the stamp of the frame's first
 sample (16 m in the dwell-control testbench, m in the sequencer testbench).
 Every packet is compared exactly with the stamp below.

@@ -11,9 +11,14 @@ module reset_pipe #(
 
   initial chain = '1;
 
-  // Keep every copy, or synthesis merges the identical copies of all units
-  // back into one register whose output spans the die.
-  (* keep *) always_ff @(posedge clk) chain <= {chain[STAGES-2:0], rst_in};
+  // Assert at once and release on clk. A clock that stops before its
+  // domain's reset arrives then finds the unit in reset on its first edge
+  // back, so no unit runs unreset edges after a dropout. Keep every copy,
+  // or synthesis merges the identical copies of all units back into one
+  // register whose output spans the die.
+  (* keep *) always_ff @(posedge clk or posedge rst_in)
+    if (rst_in) chain <= '1;
+    else        chain <= {chain[STAGES-2:0], 1'b0};
 
   assign rst_out = chain[STAGES-1];
 

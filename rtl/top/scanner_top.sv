@@ -236,7 +236,12 @@ module scanner_top
   // power-up, so a later loss of lock keeps the sessions and the waiting
   // status packets. The lock comes through the LED synchronizer, because
   // clk_ref runs from power-up and clk_eth is not valid before the lock.
-  logic first_lock_hold, rst_engine;
+  logic first_lock_hold;
+
+  // the engine takes its reset in clk_eth, the status output's copies at once
+  /* verilator lint_off SYNCASYNCNET */
+  logic rst_engine;
+  /* verilator lint_on SYNCASYNCNET */
 
   initial first_lock_hold = 1'b1;
 

@@ -118,6 +118,10 @@ module tb_dwell_control
   // register the stamp as timebase_dp does
   always @(posedge clk_dp) sample_stamp <= timebase_now;
 
+  stamp_t last_sample_stamp;
+
+  always @(posedge clk_dp) last_sample_stamp <= sample_stamp;
+
   // corrected samples every third clock, for the switch of a later load
   logic sample_valid;
 
@@ -148,8 +152,9 @@ module tb_dwell_control
   logic            running_started, running_ended, dwell_started;
   logic [6:0]      restart_entry;
   dwell_settings_t next_settings;
-  logic            dwell_ended;
+  logic            dwell_ended, first_issue, end_issue;
   logic [31:0]     end_dwell, end_sample;
+  logic [15:0]     end_complete;
 
   assign load_request = restart_wanted || load_wanted;
 
@@ -205,17 +210,17 @@ module tb_dwell_control
     .subband_last    (word_last),
     .dwell_load      (dwell_load),
     .dwell_settings  (dwell_settings),
-    .interval_valid  (interval_valid),
+    .first_issue     (first_issue),
     .interval_desc   (interval_desc),
-    .dwell_ended     (dwell_ended),
+    .end_issue       (end_issue),
     .end_dwell       (end_dwell),
-    .end_sample      (end_sample),
+    .end_complete    (end_complete),
     .c0              (epoch_c0(epoch)),
     .stamp           (sample_stamp),
-    .record_valid    (watch_valid),
-    .record_data     (watch_data),
-    .record_last     (watch_last),
-    .record_ready    (1'b1),
+    .record_valid    (record_valid),
+    .record_data     (record_data),
+    .record_last     (record_last),
+    .record_ready    (record_ready && !rst_dp),
     .clk_eth         (clk_eth),
     .rst_eth         (rst_eth),
     .rst_eth_send    (rst_eth),
@@ -248,7 +253,10 @@ module tb_dwell_control
     .start_sample   (),
     .dwell_ended    (dwell_ended),
     .end_dwell      (end_dwell),
-    .end_sample     (end_sample)
+    .end_sample     (end_sample),
+    .end_complete   (end_complete),
+    .first_issue    (first_issue),
+    .end_issue      (end_issue)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -362,7 +370,7 @@ module tb_dwell_control
 
   always @(posedge clk_dp) begin
     if (dwell_ended) begin
-      closing_stamp[int'(end_dwell)] = timebase_now;
+      closing_stamp[int'(end_dwell)] = last_sample_stamp;
       ended_dwell                    = int'(end_dwell);
       ended_edge                     = now_ps() - DP_PERIOD_PS;
     end
@@ -427,12 +435,12 @@ module tb_dwell_control
     record_ready <= ready_pick;
   end
 
-  // Show dwell control each taken word a clock later, as the top's watch
-  // register does. Event 2 takes the stand-in of that later clock.
+  // Follow each taken word a clock later. Event 2 takes the stamp of the
+  // edge that took the last word.
   int watch_dwell;
 
   always @(posedge clk_dp) begin
-    if (watch_valid && watch_last) closing_stamp[watch_dwell] = timebase_now;
+    if (watch_valid && watch_last) closing_stamp[watch_dwell] = last_sample_stamp;
     watch_valid <= !rst_dp && record_valid && record_ready;
     watch_data  <= record_data;
     watch_last  <= record_last;
@@ -623,8 +631,7 @@ module tb_dwell_control
   endtask
 
   // Bring the clock back, and wait for the first edge that samples the
-  // reset. reset_pipe passes it on the second edge after the return, so
-  // the datapath runs for two edges first.
+  // reset.
   task automatic return_and_reset(input real off_us);
     #(off_us * 1000.0);
     clock_on();
@@ -796,8 +803,8 @@ module tb_dwell_control
 
   // Release a held last word so that rst_dp is first sampled `offset`
   // clk_dp edges after the edge that takes it. A request reaches
-  // datapath_hold on the third clk_ref edge, and rst_dp follows two clk_dp
-  // edges after the first one behind the hold. With late set, the hold
+  // datapath_hold on the third clk_ref edge, and the first clk_dp edge
+  // behind the hold samples rst_dp. With late set, the hold
   // rises within 2 ns after a clk_dp edge, which delays the event most.
   task automatic reset_after_commit(input int dwell, input int interval, input int offset, input bit late);
     longint  hold_at, edge_after, first_edge;
@@ -822,7 +829,7 @@ module tb_dwell_control
       while (edge_after <= hold_at) edge_after += DP_PERIOD_PS;
     end while (edge_after - hold_at < 200 || hold_at - (edge_after - DP_PERIOD_PS) < 200 ||
                (late ? edge_after - hold_at < DP_PERIOD_PS - 2_000 : edge_after - hold_at > 2_000));
-    first_edge  = edge_after + 2 * DP_PERIOD_PS;
+    first_edge  = edge_after;
     aim_edge    = first_edge - offset * DP_PERIOD_PS;
     accept_edge = -1;
     request_now = 1'b1;
@@ -864,7 +871,7 @@ module tb_dwell_control
       request    += REF_PERIOD_PS;
       hold_at    = request + 3 * REF_PERIOD_PS;
       edge_after = base + ((hold_at - base) / DP_PERIOD_PS + 1) * DP_PERIOD_PS;
-      first_edge = edge_after + 2 * DP_PERIOD_PS;
+      first_edge = edge_after;
       delay      = int'((first_edge - base) / DP_PERIOD_PS) - at - offset;
       found      = delay >= 40 && delay < 80 && edge_after - hold_at >= 200 &&
                    hold_at - (edge_after - DP_PERIOD_PS) >= 200 &&
@@ -1300,10 +1307,9 @@ module tb_dwell_control
     // gives the dwell a new epoch. The descriptor, if the timer issues it
     // before the reset reaches it, must bring event 1 and then event 3,
     // and the restart under the next number. Otherwise no packet is sent
-    // and the dwell is loaded again under its number. The outcome follows
-    // the strobe as seen, because a stop one or two edges early lets the
-    // timer issue the descriptor on the returned clock before reset_pipe
-    // passes the reset on, and a design may also keep it from doing so.
+    // and the dwell is loaded again under its number. The reset reaches
+    // every unit while the clock is stopped, so no strobe may be raised on
+    // the returned clock.
     begin_scenario("clock stop in each clk_dp clock after a dwell's first descriptor");
     begin
       for (int round = 0; round < 7; round++) begin
@@ -1337,7 +1343,7 @@ module tb_dwell_control
         if (offset >= 0)
           check(issued && start_raised == stop_edge - offset * DP_PERIOD_PS,
                 $sformatf("offset %0d: descriptor of dwell %0d %s", offset, dwell, place));
-        else if (offset < -2)
+        else
           check(!issued, $sformatf("offset %0d: descriptor of dwell %0d %s", offset, dwell, place));
 
         if (issued) begin
@@ -1388,7 +1394,7 @@ module tb_dwell_control
         if (offset >= 0)
           check(accept_edge == stop_edge - offset * DP_PERIOD_PS && count == 1,
                 $sformatf("offset %0d: last word of dwell %0d %s", offset, dwell, place));
-        else if (offset < -1)
+        else
           check(accept_edge < 0 && count == 0, $sformatf("offset %0d: last word of dwell %0d %s", offset, dwell, place));
 
         // The stamp of event 2 may come from an edge or two either side of
@@ -1447,7 +1453,7 @@ module tb_dwell_control
         if (offset >= 0)
           check(ended && end_raised == stop_edge - offset * DP_PERIOD_PS,
                 $sformatf("offset %0d: end of dwell %0d %s", offset, dwell, place));
-        else if (offset < -2)
+        else
           check(!ended, $sformatf("offset %0d: end of dwell %0d %s", offset, dwell, place));
         check(committed.exists(dwell) && committed[dwell] == 1, $sformatf("dwell %0d: first report not committed", dwell));
 
