@@ -101,10 +101,17 @@ Reset synchronizers
 Every domain has its own ``reset_sync`` of three stages, which asserts the
 reset asynchronously and releases it on the third edge of the domain's own
 clock. In clk_dp and clk_eth each unit takes its own copy of the reset
-through a ``reset_pipe`` of two registers, which asserts it at once and
-releases it two edges later, so those units leave reset together. Because
-the copies assert without a clock edge, a clock that stops before its reset
-arrives finds every unit in reset on its first edge back. The sources are listed below.
+through a ``reset_pipe`` of two registers, so those units enter and leave
+reset two edges after the synchronizer, all on the same edge. The clk_dp
+copies are also set without a clock edge by ``dp_stopped``, a
+``reset_sync`` in clk_dp of ``clock_lost`` registered once in clk_ref.
+``clock_lost`` holds PLL A in reset, so clk_dp has stopped when the copies
+are set, and they are still set when it returns. A clock that stopped
+before the datapath reset arrived therefore finds every unit in reset on
+its first edge back. While clk_dp runs, the copies change only on its
+edges, so no logic kept outside the reset sees an asynchronous edge. A
+simulation assertion in ``scanner_top`` checks that clk_dp has had no edge
+for 20 ns when ``datapath_stopped`` rises. The sources are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -164,12 +171,15 @@ Dropout sequence
    dwell. Each event's toggle and every register it carries are written on
    the clk_dp edge that raises its strobe, and none of them is reset, so
    every event whose strobe was raised before the reset is delivered, also
-   when clk_dp stops just after the strobe. The reset copies assert at
-   once, so the last strobe that the dwell timer can raise comes on the
-   last clk_dp edge before the hold rises. Its toggle is pending in clk_ref
-   two clk_ref edges after the hold, and the cut is judged from the fifth,
-   so one cycle of wait would be enough. Ethernet, the register bus and the
-   seconds count in clk_ref carry on.
+   when clk_dp stops just after the strobe. With clk_dp running, the last
+   strobe that the dwell timer can raise comes on the second ``reset_pipe``
+   edge, at most two clk_dp cycles (20.8 ns) after the hold rises. Its
+   toggle is pending in clk_ref three clk_ref edges after the hold, and the
+   cut is judged from the fifth, so two cycles of wait would be enough. The bound
+   holds because the dwell timer and ``dwell_control`` take reset copies of
+   the same depth. A clock that stopped before the hold finds the copies
+   set when it returns, so no strobe follows the judgement. Ethernet, the
+   register bus and the seconds count in clk_ref carry on.
 #. The clock is seen present after 20 us of toggles with no 2 us gap. The ADC
    cycle counter restarts at a fixed edge after the supervisor's
    ``clock_lost`` flag falls, so cycle 0 is the first returning edge. The

@@ -4,22 +4,24 @@ module reset_pipe #(
 ) (
   input  logic clk,
   input  logic rst_in,
+  input  logic stop,
   output logic rst_out
 );
 
-  logic [STAGES-1:0] chain;
+  logic [STAGES-1:0] copy;
 
-  initial chain = '1;
+  initial copy = '1;
 
-  // Assert at once and release on clk. A clock that stops before its
-  // domain's reset arrives then finds the unit in reset on its first edge
-  // back, so no unit runs unreset edges after a dropout. Keep every copy,
-  // or synthesis merges the identical copies of all units back into one
+  // Set the copy at once on stop, which asserts only while the clock is
+  // stopped, so a clock that returns finds the unit in reset on its first
+  // edge. Otherwise the reset passes through on clock edges, so that no
+  // logic kept outside it sees an asynchronous edge. Keep every copy, or
+  // synthesis merges the identical copies of all units back into one
   // register whose output spans the die.
-  (* keep *) always_ff @(posedge clk or posedge rst_in)
-    if (rst_in) chain <= '1;
-    else        chain <= {chain[STAGES-2:0], 1'b0};
+  (* keep *) always_ff @(posedge clk or posedge stop)
+    if (stop) copy <= '1;
+    else      copy <= {copy[STAGES-2:0], rst_in};
 
-  assign rst_out = chain[STAGES-1];
+  assign rst_out = copy[STAGES-1];
 
 endmodule

@@ -231,17 +231,40 @@ module scanner_top
   reset_sync reset_eth  (.clk(clk_eth),  .rst_in(power_up || !pll_b_locked), .rst_out(rst_eth));
   reset_sync reset_rx   (.clk(clk_rx),   .rst_in(power_up || !phy_reset_n),  .rst_out(rst_rx));
 
+  // Flag a stopped clk_dp for its units' reset copies. clock_lost holds
+  // PLL A in reset, and the flag follows one clk_ref cycle later, so clk_dp
+  // has stopped before the copies are set without an edge. They are still
+  // set when the clock returns, so the units never run an edge unreset
+  // after a dropout.
+  logic datapath_stopped, dp_stopped;
+
+  initial datapath_stopped = 1'b1;
+
+  always_ff @(posedge clk_ref)
+    datapath_stopped <= clock_lost;
+
+  reset_sync reset_stopped (.clk(clk_dp), .rst_in(datapath_stopped), .rst_out(dp_stopped));
+
+`ifndef SYNTHESIS
+  // the copies are set without an edge only while clk_dp is stopped
+  realtime dp_edge_at;
+
+  initial dp_edge_at = 0;
+
+  always @(posedge clk_dp) dp_edge_at <= $realtime;
+
+  always @(posedge datapath_stopped)
+    if ($realtime > 0 && $realtime - dp_edge_at < 20.0)
+      $error("scanner_top: clk_dp ran %0.3f ns before its reset copies were set without an edge",
+             $realtime - dp_edge_at);
+`endif
+
   // Hold the command engine and the status output's read side in reset
   // until PLL B first locks. The hold then stays clear until the next
   // power-up, so a later loss of lock keeps the sessions and the waiting
   // status packets. The lock comes through the LED synchronizer, because
   // clk_ref runs from power-up and clk_eth is not valid before the lock.
-  logic first_lock_hold;
-
-  // the engine takes its reset in clk_eth, the status output's copies at once
-  /* verilator lint_off SYNCASYNCNET */
-  logic rst_engine;
-  /* verilator lint_on SYNCASYNCNET */
+  logic first_lock_hold, rst_engine;
 
   initial first_lock_hold = 1'b1;
 
@@ -261,26 +284,26 @@ module scanner_top
   logic rst_eth_ready;
   logic rst_status_read, rst_status_send;
 
-  reset_pipe pipe_dp_capture   (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_capture));
-  reset_pipe pipe_dp_correct   (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_correct));
-  reset_pipe pipe_dp_timebase  (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_timebase));
-  reset_pipe pipe_dp_channels  (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_channels));
-  reset_pipe pipe_dp_search    (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_search));
-  reset_pipe pipe_dp_grid      (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_grid));
-  reset_pipe pipe_dp_ethernet  (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_ethernet));
-  reset_pipe pipe_dp_dwells    (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_dwells));
-  reset_pipe pipe_dp_snapshot  (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_snapshot));
-  reset_pipe pipe_dp_streams   (.clk(clk_dp),  .rst_in(rst_dp),  .rst_out(rst_dp_streams));
-  reset_pipe pipe_eth_ethernet (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_ethernet));
-  reset_pipe pipe_eth_ready    (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_ready));
-  reset_pipe pipe_eth_snapshot (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_snapshot));
-  reset_pipe pipe_eth_streams  (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_streams));
-  reset_pipe pipe_eth_receive  (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_receive));
-  reset_pipe pipe_eth_commands (.clk(clk_eth), .rst_in(rst_eth), .rst_out(rst_eth_commands));
+  reset_pipe pipe_dp_capture   (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_capture));
+  reset_pipe pipe_dp_correct   (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_correct));
+  reset_pipe pipe_dp_timebase  (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_timebase));
+  reset_pipe pipe_dp_channels  (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_channels));
+  reset_pipe pipe_dp_search    (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_search));
+  reset_pipe pipe_dp_grid      (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_grid));
+  reset_pipe pipe_dp_ethernet  (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_ethernet));
+  reset_pipe pipe_dp_dwells    (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_dwells));
+  reset_pipe pipe_dp_snapshot  (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_snapshot));
+  reset_pipe pipe_dp_streams   (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_streams));
+  reset_pipe pipe_eth_ethernet (.clk(clk_eth), .rst_in(rst_eth), .stop(1'b0), .rst_out(rst_eth_ethernet));
+  reset_pipe pipe_eth_ready    (.clk(clk_eth), .rst_in(rst_eth), .stop(1'b0), .rst_out(rst_eth_ready));
+  reset_pipe pipe_eth_snapshot (.clk(clk_eth), .rst_in(rst_eth), .stop(1'b0), .rst_out(rst_eth_snapshot));
+  reset_pipe pipe_eth_streams  (.clk(clk_eth), .rst_in(rst_eth), .stop(1'b0), .rst_out(rst_eth_streams));
+  reset_pipe pipe_eth_receive  (.clk(clk_eth), .rst_in(rst_eth), .stop(1'b0), .rst_out(rst_eth_receive));
+  reset_pipe pipe_eth_commands (.clk(clk_eth), .rst_in(rst_eth), .stop(1'b0), .rst_out(rst_eth_commands));
 
   // copies of the engine's reset for the status output
-  reset_pipe pipe_status_read  (.clk(clk_eth), .rst_in(rst_engine), .rst_out(rst_status_read));
-  reset_pipe pipe_status_send  (.clk(clk_eth), .rst_in(rst_engine), .rst_out(rst_status_send));
+  reset_pipe pipe_status_read  (.clk(clk_eth), .rst_in(rst_engine), .stop(1'b0), .rst_out(rst_status_read));
+  reset_pipe pipe_status_send  (.clk(clk_eth), .rst_in(rst_engine), .stop(1'b0), .rst_out(rst_status_send));
 
   // Register slaves beside the register file, served in clk_ref. Slave 0 is
   // the register file inside the command engine.

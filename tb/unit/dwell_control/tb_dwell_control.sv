@@ -57,7 +57,14 @@ module tb_dwell_control
   reset_sync reset_ref (.clk(clk_ref), .rst_in(power_up),                .rst_out(rst_ref));
   reset_sync reset_dp  (.clk(clk_dp),  .rst_in(datapath_hold),           .rst_out(rst_dp_sync));
   reset_sync reset_eth (.clk(clk_eth), .rst_in(power_up || eth_request), .rst_out(rst_eth));
-  reset_pipe pipe_dp   (.clk(clk_dp),  .rst_in(rst_dp_sync),             .rst_out(rst_dp));
+  reset_pipe pipe_dp   (.clk(clk_dp),  .rst_in(rst_dp_sync), .stop(dp_stopped), .rst_out(rst_dp));
+
+  // flag the stopped clock as the top does
+  logic datapath_stopped = 1'b1, dp_stopped;
+
+  always @(posedge clk_ref) datapath_stopped <= clock_lost;
+
+  reset_sync reset_stopped (.clk(clk_dp), .rst_in(datapath_stopped), .rst_out(dp_stopped));
 
   clock_supervisor supervisor (
     .clk_adc       (clk_adc),
@@ -803,8 +810,8 @@ module tb_dwell_control
 
   // Release a held last word so that rst_dp is first sampled `offset`
   // clk_dp edges after the edge that takes it. A request reaches
-  // datapath_hold on the third clk_ref edge, and the first clk_dp edge
-  // behind the hold samples rst_dp. With late set, the hold
+  // datapath_hold on the third clk_ref edge, and rst_dp follows two clk_dp
+  // edges after the first one behind the hold. With late set, the hold
   // rises within 2 ns after a clk_dp edge, which delays the event most.
   task automatic reset_after_commit(input int dwell, input int interval, input int offset, input bit late);
     longint  hold_at, edge_after, first_edge;
@@ -829,7 +836,7 @@ module tb_dwell_control
       while (edge_after <= hold_at) edge_after += DP_PERIOD_PS;
     end while (edge_after - hold_at < 200 || hold_at - (edge_after - DP_PERIOD_PS) < 200 ||
                (late ? edge_after - hold_at < DP_PERIOD_PS - 2_000 : edge_after - hold_at > 2_000));
-    first_edge  = edge_after;
+    first_edge  = edge_after + 2 * DP_PERIOD_PS;
     aim_edge    = first_edge - offset * DP_PERIOD_PS;
     accept_edge = -1;
     request_now = 1'b1;
@@ -871,7 +878,7 @@ module tb_dwell_control
       request    += REF_PERIOD_PS;
       hold_at    = request + 3 * REF_PERIOD_PS;
       edge_after = base + ((hold_at - base) / DP_PERIOD_PS + 1) * DP_PERIOD_PS;
-      first_edge = edge_after;
+      first_edge = edge_after + 2 * DP_PERIOD_PS;
       delay      = int'((first_edge - base) / DP_PERIOD_PS) - at - offset;
       found      = delay >= 40 && delay < 80 && edge_after - hold_at >= 200 &&
                    hold_at - (edge_after - DP_PERIOD_PS) >= 200 &&
