@@ -240,8 +240,8 @@ exchange a request and a reply, as a level through ``sync_bits``.
      - pair within 13.333 ns
    * - PLL lock outputs
      - clk_ref
-     - lock of PLL A and B for the LEDs, and of PLL B to clear
-       ``first_lock_hold``
+     - lock of PLL A for the supervisor's stable-lock count and the LEDs,
+       of PLL B for the LEDs and to clear ``first_lock_hold``
      - ``sync_bits``
      - pair within 13.333 ns
    * - pins

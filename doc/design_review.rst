@@ -630,9 +630,11 @@ work goes on with it.
        events 2 and 1 while a long frame is on the wire, and a loss of
        lock follows.
      - minor
-     - Open: a deeper status buffer. A dropped packet is counted in
+     - A loss of lock no longer empties the buffer, so only a third
+       packet queued behind two waiting ones is dropped. Open for that
+       case: a deeper status buffer. A dropped packet is counted in
        ``STATUS_DROPPED``.
-     - none yet
+     - ``reset_pll_b_unlock``
    * - U11
      - A dropout stops clk_sram with up to two addressed writes pending,
        and a ring that resumes after a dropout may keep up to two
@@ -987,3 +989,136 @@ after the review and was not part of it.
        and the engine's reset copy run in every top-level scenario and in
        ``make tb-resets``.
      - ``make test``
+
+Review of the reset and event changes
+-------------------------------------
+
+The plan as changed for the dwell events, the reset copies, the command
+engine's first reset, the status output and the walk start after a reset
+was reviewed with only the requirements and the changed plan documents.
+The review saw a first version in which every clk_dp reset copy asserted
+without a clock edge (row E1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - E1
+     - Reset copies that assert without a clock edge feed event strobes
+       and handshakes kept outside the reset, so a register reset near a
+       clk_dp edge can tear an event between its toggle and its registers.
+     - serious
+     - The copies follow their synchronizer on clock edges again. Only
+       ``dp_stopped``, raised one clk_ref cycle after ``clock_lost`` has put
+       PLL A in reset, sets them without an edge, so they are set while
+       clk_dp is stopped and when it returns.
+     - ``make dwell-control-test`` (clock stop in each clk_dp clock around
+       each event strobe, no strobe on the returned clock; register resets
+       planned two edges behind the hold); the simulation assertion in
+       ``scanner_top`` failed on a planted flag raised from the hold
+   * - E2
+     - After a PLL B reset the kept output slices would start the resent
+       status frame in mid-packet.
+     - moderate
+     - No fault. ``eth_tx`` keeps every word it has taken in its packet
+       buffer until the frame counts as sent and frames the packet again
+       from there, and the slices hold only words it has not taken yet.
+     - ``reset_pll_b_unlock`` (status packets kept or counted)
+   * - E3
+     - A report counted at the accept is published to clk_eth one clk_dp
+       edge later, so a clock stop in that cycle sends it only when the
+       clock returns, possibly after 1 ms.
+     - moderate
+     - Open, stated in the specification (Record commit) and in the known
+       issues. Writing the length word with the last word would remove it.
+     - none yet
+   * - E4
+     - The length-word write and count step after the accept are not kept,
+       so a reset would publish a stale length.
+     - moderate
+     - No fault. The closing sequence of the record buffer takes no reset
+       and runs before the reset is looked at.
+     - ``make dwell-control-test``, ``top_register_resets``
+   * - E5
+     - A walk start armed again after a reset retunes inside a restarted
+       finite dwell.
+     - moderate
+     - As specified for every walk start, which cuts the running dwell,
+       finite or endless, at the new dwell's ``n_dwell``. The sequencer
+       section says so for the restarted dwell.
+     - ``make sequencer-smoke`` (walk start met by a reset)
+   * - E6
+     - The sequencer section gave two times for a dropped ``SEQ_FIRST``.
+     - moderate
+     - The text now separates a later step of the walk, which runs after
+       the restarted dwell, from a walk start, which is armed again.
+     - none (text)
+   * - E7
+     - ``first_lock_hold`` clears on the first synchronized lock sample, so
+       a lock that chatters at power-up releases the engine on an unsettled
+       clk_eth.
+     - moderate
+     - Open, in the known issues. A held-lock count like that of PLL A
+       would remove it.
+     - none yet
+   * - E8
+     - A write that crosses into a domain leaving reset has 8.75 ns of
+       slack between the reset removal and the write path, which no check
+       bounds as a difference.
+     - moderate
+     - Open, in the known issues.
+     - none yet
+   * - E9
+     - The 2 ms restart figure is not derived in the reviewed documents.
+     - moderate
+     - No fault of the change. The specification derives it (Sizes and
+       budgets, restart budget).
+     - ``top_dropout``, ``top_dropout_long_settle``
+   * - E10
+     - The drain text of the dropout sequence gave a wrong last strobe and
+       a one-cycle wait.
+     - minor
+     - Rewritten for copies that follow their synchronizer.
+     - none (text)
+   * - E11
+     - The dwell event table defined ``k`` by a sampled reset that the
+       first version no longer had.
+     - minor
+     - The copies are sampled again, so the definition holds.
+     - ``make dwell-control-test``
+   * - E12
+     - The list of initial values leaves out the flags that now form the
+       event strobes.
+     - minor
+     - No fault. The strobes are gated by the timer's reset copy, which
+       starts set, and the flags are reset while it is held.
+     - ``make tb-power-up`` (twelve random power-up states)
+   * - E13
+     - "Cycle 0 is the first returning edge" cannot hold for every phase of
+       the never-reset detector divider.
+     - minor
+     - Open, to be checked against the harness's ``c0`` check.
+     - none yet
+   * - E14
+     - The crossing list named the PLL A lock for the LEDs only.
+     - minor
+     - Corrected.
+     - none (text)
+   * - E15
+     - "Each row holds for that domain on its own" cannot be tested for
+       clk_adc, clk_dp and clk_sram.
+     - minor
+     - Reworded: each row gives that domain's part of the common reset.
+     - none (text)
+   * - E16
+     - The status buffer's room while PLL B is unlocked is not derived, and
+       event 3 can be the packet dropped.
+     - minor
+     - Open, as row U10. A dropped packet is counted in
+       ``STATUS_DROPPED``.
+     - ``reset_pll_b_unlock`` (count)

@@ -7,8 +7,8 @@ not committed, and answers a request into the domain in reset at once. A
 register access to a domain in reset completes with the status
 ``DOMAIN_IN_RESET`` and has no effect. The table says what a reset of each
 domain alone does. clk_adc, clk_dp and clk_sram reset together on a
-dropout, a loss of lock in PLL A and the datapath reset bit, but each row
-holds for that domain on its own as well.
+dropout, a loss of lock in PLL A and the datapath reset bit, and each of
+their rows gives that domain's part of the common reset.
 
 .. list-table::
    :header-rows: 1

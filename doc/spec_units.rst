@@ -324,16 +324,18 @@ word.
 
 A reset that finds a cut dwell and a loaded dwell that has not started
 restarts the cut dwell's entry under the loaded dwell's number. The loaded
-entry sends no packet and is dropped with its settings. If it was a step
-of the walk, it runs again as a new dwell after the restarted dwell has
-ended, because the walk steps on from the restarted entry. The walk is
+entry sends no packet and is dropped with its settings. If it was a later
+step of the walk, it runs again as a new dwell after the restarted dwell
+has ended, because the walk steps on from the restarted entry. The walk is
 starting from the moment it takes ``SEQ_FIRST`` until it steps on from
 that entry. A restart in that time that resumes a cut dwell of an entry
 other than the one taken arms the start again, whether ``SEQ_FIRST`` was
 settling, loaded, or running beside an older dwell that waited for its
 last report. ``SEQ_FIRST`` is then prepared again once the restarted dwell
 has started and loads under the next number, as it would have without the
-reset.
+reset. Like any walk start, it cuts the restarted dwell at its own
+``n_dwell``, finite or endless, and the restarted dwell takes retuned
+samples from its tuner word on.
 
 Before it chooses the entry, the sequencer waits 64 clk_ref cycles
 (2.56 us), longer than the supervisor takes to find the ADC clock missing
