@@ -132,6 +132,7 @@ class EpochResult:
     dwells: list = field(default_factory=list)
     subbands: tuple = None       # channelizer output (yi, yq) over the epoch, when asked for
     withdrawn: list = field(default_factory=list)
+    unreported: list = field(default_factory=list)  # with the subbands, final passes that no report follows
 
 
 @dataclass
@@ -326,7 +327,7 @@ def simulate_epochs(scenario, epochs, segment_cycles, progress=None, run_plan=No
             values = timebase.stamps([consts.DECIMATION * n for n, _, _ in starts])
             stamps = {(k, j): stamp for (_, k, j), stamp in zip(starts, values)}
 
-        intervals, status, withdrawn = [], [], []
+        intervals, status, withdrawn, unreported = [], [], [], []
         for k, (dwell, states) in enumerate(zip(dwells, outcomes)):
             settings = dwell.entry
             if dwell in cut:
@@ -339,6 +340,11 @@ def simulate_epochs(scenario, epochs, segment_cycles, progress=None, run_plan=No
                                                < end, cells))
             per_raster = [grid.final_grids(energy[:, r], dwell.grid, dwell.grid.interval_start(len(states)))
                           for r in range(scenario.num_rasters)] if states else []
+            listed = any(w.dwell == dwell.number and w.index == len(states) for w in withdrawn)
+            if subbands and energy is not None and not listed:
+                cells = unreported_cells(energy, dwell, len(states), scenario.num_rasters)
+                if cells is not None:
+                    unreported.append(Withdrawn(len(states), dwell.number, False, cells))
             for j, state in enumerate(states):
                 first_sample = dwell.grid.interval_start(j)
                 last_cycle = spec.c0 + consts.DECIMATION * dwell.grid.interval_start(j + 1) - 1
@@ -373,5 +379,27 @@ def simulate_epochs(scenario, epochs, segment_cycles, progress=None, run_plan=No
                                  replacement=resume, stamp=Stamp(reference=True), **fields),
                     intervals=tuple(range(committed, len(states) + 1)), label=f"dwell {dwell.number} invalid"))
         results.append(EpochResult(index, spec, dwells[0].number, dwells[0].grid, intervals, status, dwells,
-                                   subband if subbands else None, withdrawn))
+                                   subband if subbands else None, withdrawn, unreported))
     return results
+
+
+def unreported_cells(energy, dwell, j, num_rasters):
+    """Per raster, cells [3, count] of the final pass of interval j that the epoch's samples finish, or None.
+
+    The grid stream reads a final pass as it runs, so a reset or a load
+    after it has begun leaves a grid that no report follows."""
+    if dwell.entry.intervals and j >= dwell.entry.intervals:
+        return None
+    bursts = dwell.grid.bursts
+    start = dwell.grid.interval_start(j)
+    final = start + consts.TIMINGS * (bursts - 1)
+    limit = len(energy) if dwell.stop is None else min(len(energy), dwell.stop)
+    count = min(limit - final, consts.TIMINGS)
+    if count <= 0:
+        return None
+    cells = []
+    for r in range(num_rasters):
+        totals = sum(energy[start + consts.TIMINGS * u:start + consts.TIMINGS * u + count, r]
+                     for u in range(bursts))
+        cells.append(np.minimum(totals, consts.GRID_MAX).T.copy())
+    return cells

@@ -19,6 +19,10 @@ STREAM_CONTROL, LIVE_RASTER, GRID_RASTER = 0x0020, 0x0021, 0x0022
 # A stream packet leaves within this many frames (100 us) of its last sample.
 LEAVE_FRAMES = 200
 
+# The image keeps the channelizer history through a datapath reset, so the
+# frames that still read it may differ after every reset but the first.
+HISTORY_FRAMES = 32
+
 
 def kind(payload):
     if len(payload) >= 4 and struct.unpack(">HB", payload[:3]) == (MAGIC, VERSION):
@@ -146,13 +150,17 @@ def check_live(tally, run_plan, results, payloads):
                 tally.record(False, f"{label}: starts at sample {first}, {step} samples after the packet before")
         previous = (first, raster)
         got = struct.unpack(f">{2 * LIVE_SAMPLES}h", payload[16:])
-        differ = [n for n in range(LIVE_SAMPLES) if got[2 * n] != yi[first + n, raster]
+        kept_history = HISTORY_FRAMES - first if k > 0 else 0
+        differ = [n for n in range(max(0, kept_history), LIVE_SAMPLES) if got[2 * n] != yi[first + n, raster]
                   or got[2 * n + 1] != yq[first + n, raster]]
         if differ:
             n = differ[0]
             tally.record(False, f"{label} (epoch {k} sample {first} raster {raster}): {len(differ)} samples "
                                 f"differ, first sample {first + n}: ({got[2 * n]}, {got[2 * n + 1]}), model "
                                 f"({yi[first + n, raster]}, {yq[first + n, raster]})")
+        elif kept_history > 0:
+            tally.record(True, f"{label} (epoch {k}): samples {HISTORY_FRAMES} on, the history before them kept "
+                               "from the last epoch")
         else:
             tally.record(True, label)
         seen.setdefault(k, []).append(first)
@@ -218,6 +226,9 @@ def check_grid(tally, run_plan, results, payloads):
         tally.record(not packets, f"grid stream: {len(packets)} packets, but the stream is never on")
         return
     by_key = {(interval.dwell, interval.index): (result, interval, required) for result, interval, required in wanted}
+    # an interval cut in its final pass, or whose report never leaves, sends the visits read before the cut
+    cut = {(withdrawn.dwell, withdrawn.index): (result, withdrawn) for result in results
+           for withdrawn in result.withdrawn + result.unreported}
     covered = {}
     for index, payload in enumerate(packets):
         label = f"grid packet {index}"
@@ -227,6 +238,9 @@ def check_grid(tally, run_plan, results, payloads):
         _, _, _, _, dwell, interval_index, raster, _, first, count, _ = struct.unpack(
             ">HBBIIIBBHHH", payload[:GRID_HEADER_BYTES])
         found = by_key.get((dwell, interval_index))
+        if found is None and (dwell, interval_index) in cut:
+            check_cut_grid(tally, run_plan, label, payload, *cut[(dwell, interval_index)])
+            continue
         if found is None:
             tally.record(False, f"{label}: dwell {dwell} interval {interval_index} is not one the model streams")
             continue
@@ -261,6 +275,33 @@ def check_grid(tally, run_plan, results, payloads):
         whole = sorted(timings) == list(range(consts.TIMINGS))
         tally.record(whole, f"grid stream: dwell {dwell} interval {interval_index}: {len(set(timings))} of "
                             f"{consts.TIMINGS} timings, {len(timings) - len(set(timings))} sent twice")
+
+
+def check_cut_grid(tally, run_plan, label, payload, result, withdrawn):
+    """A grid packet of an interval that no report follows against the timings finalised before the cut."""
+    _, _, _, _, dwell, interval_index, raster, _, first, count, _ = struct.unpack(">HBBIIIBBHHH",
+                                                                                 payload[:GRID_HEADER_BYTES])
+    epoch = run_plan.epochs[result.index]
+    owner = next(d for d in result.dwells if d.number == withdrawn.dwell)
+    start = owner.grid.interval_start(withdrawn.index)
+    allowed = raster_values(run_plan, GRID_RASTER, epoch, start, start + consts.TIMINGS * owner.grid.bursts)
+    where = f"{label} (dwell {dwell} interval {interval_index}, not reported)"
+    if raster not in allowed or raster >= len(withdrawn.cells):
+        tally.record(False, f"{where}: raster {raster}, GRID_RASTER holds {sorted(allowed)}")
+        return
+    v = withdrawn.cells[raster]
+    if len(payload) != GRID_HEADER_BYTES + 12 * count or count == 0 or first + count > v.shape[1]:
+        tally.record(False, f"{where}: {count} timings from {first}, but the cut left timings 0 to "
+                            f"{v.shape[1] - 1} final")
+        return
+    words = struct.unpack(f">{3 * count}I", payload[GRID_HEADER_BYTES:])
+    differ = [(t, s) for t in range(count) for s in range(consts.SEQUENCES) if words[3 * t + s] != v[s, first + t]]
+    if differ:
+        t, s = differ[0]
+        tally.record(False, f"{where}: {len(differ)} values differ, first sequence {s} timing {first + t}: "
+                            f"{words[3 * t + s]}, model {int(v[s, first + t])}")
+    else:
+        tally.record(True, where)
 
 
 def expected_payloads(scenario, run_plan, results):

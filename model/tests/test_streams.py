@@ -143,3 +143,33 @@ def test_flagged_snapshot_word_fails(snapshot_run, tmp_path, capsys):
     status, out = check(*damaged(snapshot_run, tmp_path, nth_of(snapshot.TYPE_SNAPSHOT, 2, flip_byte(16 + 5 * 7 + 4))),
                         capsys)
     assert status == 1 and "word 519 carries flags 0x01" in out
+
+
+def test_unreported_final_pass_cells():
+    from types import SimpleNamespace
+
+    import numpy as np
+
+    from scanner_model import consts, grid, run
+
+    shape = grid.Dwell(bursts=2)
+    dwell = SimpleNamespace(grid=shape, entry=SimpleNamespace(intervals=0), stop=None)
+    start = shape.n_dwell
+    energy = np.ones((start + 2 * consts.TIMINGS + 700, 2, consts.SEQUENCES), dtype=np.int64)
+    energy[start + consts.TIMINGS + 3, 1, 2] = 40
+    cells = run.unreported_cells(energy, dwell, 0, 2)
+    assert cells[1].shape == (consts.SEQUENCES, 2000) and cells[1][2, 3] == 41 and cells[0][0, 0] == 2
+
+    # a reset 700 samples into the next final pass leaves 700 timings final
+    cells = run.unreported_cells(energy, dwell, 1, 2)
+    assert cells is None
+    energy = np.ones((start + 3 * consts.TIMINGS + 700, 1, consts.SEQUENCES), dtype=np.int64)
+    assert run.unreported_cells(energy, dwell, 1, 1)[0].shape == (consts.SEQUENCES, 700)
+
+    # a finite dwell has no interval past its last
+    dwell.entry.intervals = 1
+    assert run.unreported_cells(energy, dwell, 1, 1) is None
+
+
+def test_history_frames_cover_the_prototype():
+    assert streams.HISTORY_FRAMES * 16 == 512
