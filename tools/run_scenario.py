@@ -20,7 +20,8 @@ BENCH_KEYS = ("pll_lock_us", "adc_ppm", "adc_drift_period_us", "ref_ppm", "phy_p
 # resets of single domains and the status packets that the harness counts
 RESET_KEYS = ("pll_a_unlock_us", "pll_a_unlock_for_us", "pll_b_lock_us", "pll_b_unlock_us", "pll_b_unlock_for_us",
               "tx_resets", "rx_resets", "rx_domain_resets", "datapath_holds", "eth_resets", "tx_first_offer",
-              "tx_waits", "first_access_cycles", "eth_first_access_cycles", "status_accounting")
+              "tx_waits", "first_access_cycles", "eth_first_access_cycles", "status_accounting",
+              "eth_refused_answers", "eth_cut_type")
 # optional [bench] key: the phase of the first clk_ref edge, in ns
 PHASE_KEYS = ("ref_phase_ns",)
 DWELL_PARAMETERS = ("RESET_REQUANT_SHIFT", "RESET_ENERGY_SHIFT", "RESET_BURSTS", "RESET_INTERVALS",

@@ -12,6 +12,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <limits>
+#include <map>
 #include <memory>
 #include <string>
 #include <vector>
@@ -59,6 +60,8 @@ struct Options {
     int eth_resets = -1;           // clk_eth resets after power-up
     int eth_first_access_cycles = -1;  // latest clk_eth cycle after the reset for the first counter access
     bool status_accounting = false;    // two reads of STATUS_DROPPED must account for every status packet
+    int eth_refused_answers = -1;      // least clk_eth counter answers DOMAIN_IN_RESET
+    int eth_cut_type = -1;             // payload type of the frame that PLL B's loss of lock must cut
 };
 
 [[noreturn]] void fail_setup(const std::string& message) {
@@ -128,6 +131,9 @@ Options parse_options(int argc, char** argv) {
         else if (key == "eth_first_access_cycles")
             options.eth_first_access_cycles = static_cast<int>(parse_number(key, value));
         else if (key == "status_accounting") options.status_accounting = parse_number(key, value) != 0.0;
+        else if (key == "eth_refused_answers")
+            options.eth_refused_answers = static_cast<int>(parse_number(key, value));
+        else if (key == "eth_cut_type") options.eth_cut_type = static_cast<int>(parse_number(key, value));
         else if (key == "tx_resets") options.tx_resets = static_cast<int>(parse_number(key, value));
         else if (key == "rx_resets") options.rx_resets = static_cast<int>(parse_number(key, value));
         else if (key == "rx_domain_resets") options.rx_domain_resets = static_cast<int>(parse_number(key, value));
@@ -698,13 +704,29 @@ constexpr int STATUS_WORDS = 12;
 constexpr uint32_t STATUS_DROPPED_ADDRESS = 0x0078;
 
 struct EthDomain {
-    bool lock_given = false;
     int64_t first_lock_ps = -1;
     int64_t engine_release_ps = -1;
     int64_t first_reset_end_ps = -1;  // end of the power-up reset of clk_eth
     bool released_before_lock = false;
     int64_t cut_from_ps = -1;  // a frame may be cut from the loss of lock of PLL B
     int cut_frames = 0;
+    int64_t reset_start_ps = -1;  // latest clk_eth reset after power-up
+
+    // The frame cut by PLL B, its payload type 0 when it is not one of ours
+    // or ends before its sequence number, and what followed it.
+    unsigned cut_type = 0;
+    uint32_t cut_sequence = 0;
+    bool cut_followed = false;
+    std::string cut_outcome = "no frame cut";
+    struct Sent {
+        uint64_t end_ps;
+        std::vector<uint8_t> payload;
+        bool again;
+    };
+    std::map<std::pair<unsigned, uint32_t>, Sent> sent;  // our datagrams by type and sequence number
+    uint64_t sent_twice = 0;
+    std::vector<std::string> resend_faults;
+    std::vector<uint64_t> resend_fault_ps;
     bool access_after_reset = true;
     std::vector<int64_t> first_access_cycles;  // per clk_eth reset, -1 until a counter access follows it
     uint64_t register_answers = 0;
@@ -723,6 +745,12 @@ struct EthDomain {
         uint64_t at_ps;
     };
     std::vector<DroppedRead> dropped_reads;
+
+    void resend_fault(uint64_t now, const std::string& text) {
+        resend_faults.push_back(text);
+        resend_fault_ps.push_back(now);
+        if (resend_faults.size() <= 5) std::printf("[tb] resend fault at %.3f us: %s\n", now / 1e6, text.c_str());
+    }
 
     void engine_fault(const std::string& text) {
         engine_faults.push_back(text);
@@ -833,6 +861,7 @@ void tb_reset_edge(int domain, int asserted, int cycles) {
             note = ", after the " + tx_last_kind + " frame in flight at the request";
         }
         if (domain == 0 && tx_frame_on_wire) note += ", a frame still on the pins";
+        if (domain == 4) eth_domain.reset_start_ps = static_cast<int64_t>(now);
         std::printf("[tb] %11.3f us  %s reset starts%s\n", now / 1e6, DOMAIN_NAMES[domain], note.c_str());
         return;
     }
@@ -968,7 +997,7 @@ void tb_engine_reset(int event_kind, int locked) {
                     locked ? "PLL B has locked" : "PLL B has not locked yet");
         // +plant=engine_early expects the release before the lock
         const bool early = planted == "engine_early" ? locked : !locked;
-        if (early && eth.lock_given)
+        if (early)
             eth.engine_fault(std::string("command engine left reset ") +
                              (locked ? "after" : "before") + " the first lock of PLL B");
         return;
@@ -1132,12 +1161,84 @@ struct Phy {
             ++eth.cut_frames;
             std::printf("[tb] %11.3f us  %s frame cut by the loss of lock of PLL B (%s)\n", now / 1e6,
                         tx_last_kind.c_str(), fault.c_str());
+            note_cut(now);
         } else if (fault.empty()) {
             ++good;
         } else {
             ++bad;
             frames.fail(now, "frame " + std::to_string(good + bad) + ": " + fault);
         }
+    }
+
+    // Keep the payload type and sequence number of the frame that PLL B's
+    // loss of lock cut, when the cut came after them.
+    void note_cut(uint64_t now) {
+        EthDomain& eth = eth_domain;
+        const uint8_t* f = bytes.data() + 8;
+        const bool udp_frame = bytes.size() >= 8 + 42 + 8 && be16(f + 12) == 0x0800 && f[23] == 17;
+        const uint8_t* payload = f + 42;
+        if (udp_frame && be16(payload) == 0x5353 && payload[2] == 1 && payload[3] >= 1 && payload[3] <= 5) {
+            eth.cut_type = payload[3];
+            eth.cut_sequence = be32(payload + 4);
+            // +plant=resent_sequence expects the next sequence number instead
+            if (planted == "resent_sequence") ++eth.cut_sequence;
+            eth.cut_outcome = tx_last_kind + " " + std::to_string(be32(payload + 4)) + " cut, not sent again";
+            std::printf("[tb] %11.3f us  the cut frame carries %s %u\n", now / 1e6, tx_last_kind.c_str(),
+                        be32(payload + 4));
+        } else {
+            eth.cut_outcome = tx_last_kind + " frame cut before a sequence number";
+        }
+    }
+
+    // Judge a datagram of ours against those sent before. Only a report or
+    // status frame that ended just before the clk_eth reset may come again,
+    // once and whole with its sequence number, because it counts as sent
+    // only after the inter-frame gap. Returns true for such a second copy,
+    // which the model must not see.
+    static bool sent_again(uint64_t now, unsigned type, const uint8_t* payload, size_t length) {
+        static const char* const TYPES[6] = {"", "report", "status", "live", "grid", "snapshot"};
+        EthDomain& eth = eth_domain;
+        const uint32_t sequence = be32(payload + 4);
+        const std::string name = std::string(TYPES[type]) + " " + std::to_string(sequence);
+        if (eth.cut_type == type && !eth.cut_followed) {
+            eth.cut_followed = true;
+            eth.cut_outcome = name + " sent again after the cut";
+            if (sequence != eth.cut_sequence)
+                eth.resend_fault(now, std::string("the ") + TYPES[type] + " cut by the loss of lock of PLL B had "
+                                      "sequence number " + std::to_string(eth.cut_sequence) + ", the next " +
+                                      TYPES[type] + " has " + std::to_string(sequence));
+        }
+        const auto key = std::make_pair(type, sequence);
+        auto found = eth.sent.find(key);
+        // +plant=frame_twice takes the first report or status after the loss of lock for a copy
+        if (found == eth.sent.end() && planted == "frame_twice" && (type == 1 || type == 2) &&
+            eth.cut_from_ps >= 0 && now > static_cast<uint64_t>(eth.cut_from_ps) && eth.sent_twice == 0) {
+            eth.sent[key] = {0, std::vector<uint8_t>(payload, payload + length), false};
+            found = eth.sent.find(key);
+        }
+        if (found == eth.sent.end()) {
+            eth.sent[key] = {now, std::vector<uint8_t>(payload, payload + length), false};
+            return false;
+        }
+        ++eth.sent_twice;
+        EthDomain::Sent& first = found->second;
+        constexpr int64_t EARLY_PS = 64000;   // the frame's last bytes in the transmit registers
+        constexpr int64_t LATE_PS = 160000;   // the 96 ns gap and the reset synchronizer
+        const int64_t reset_after = eth.reset_start_ps - static_cast<int64_t>(first.end_ps);
+        const bool allowed = (type == 1 || type == 2) && !first.again && eth.reset_start_ps >= 0 &&
+                             reset_after >= -EARLY_PS && reset_after <= LATE_PS;
+        const bool whole = first.payload == std::vector<uint8_t>(payload, payload + length);
+        if (!allowed) {
+            eth.resend_fault(now, name + " sent twice, the first copy " + std::to_string(reset_after / 1000) +
+                                      " ns before the latest clk_eth reset");
+        } else if (!whole) {
+            eth.resend_fault(now, name + " sent again with other contents");
+        } else {
+            std::printf("[tb] %11.3f us  %s sent again, the clk_eth reset came %lld ns after its first copy\n",
+                        now / 1e6, name.c_str(), static_cast<long long>(reset_after / 1000));
+        }
+        first.again = true;
+        return true;
     }
 
     // what a finished frame carried, for the reset log
@@ -1202,6 +1303,9 @@ struct Phy {
         }
         const uint8_t* payload = udp_header + 8;
         const size_t payload_length = udp_length - 8;
+        const bool ours = payload_length >= 16 && be16(payload) == 0x5353 && payload[2] == 1;
+        const unsigned type = ours && payload[3] >= 1 && payload[3] <= 5 ? payload[3] : 0;
+        if (type && be16(udp_header) == 5000 && sent_again(now, type, payload, payload_length)) return "";
 
         std::fprintf(udp, "%u %u ", be16(udp_header + 2), be16(udp_header));
         for (size_t i = 0; i < payload_length; ++i) std::fprintf(udp, "%02x", payload[i]);
@@ -1212,8 +1316,6 @@ struct Phy {
             note_dropped_reads(now, payload, payload_length);
         }
         if (be16(udp_header) == 5000 && be16(udp_header + 2) != 5001) ++domain_resets.answers_on_wire;
-        const bool ours = payload_length >= 16 && be16(payload) == 0x5353 && payload[2] == 1;
-        const unsigned type = ours && payload[3] >= 1 && payload[3] <= 5 ? payload[3] : 0;
         ++by_type[type];
         // +plant=status_lost leaves the first status packet after a loss of lock of PLL B uncounted
         const bool hidden = planted == "status_lost" && type == 2 && eth_domain.cut_from_ps >= 0 &&
@@ -1319,7 +1421,7 @@ int main(int argc, char** argv) {
     spi_log = std::fopen((out + "spi.txt").c_str(), "w");
     if (!udp || !frame_log || !spi_log) fail_setup("cannot write to " + options.out_dir);
 
-    std::vector<Check> checks(18);
+    std::vector<Check> checks(19);
     Check& frames = checks[0];
     Check& gap = checks[1];
     Check& timing = checks[2];
@@ -1338,6 +1440,7 @@ int main(int argc, char** argv) {
     Check& resets = checks[15];
     Check& engine = checks[16];
     Check& status_kept = checks[17];
+    Check& resent = checks[18];
     frames.name = "frames";
     gap.name = "inter-frame gap";
     timing.name = "RGMII setup and hold";
@@ -1356,7 +1459,7 @@ int main(int argc, char** argv) {
     resets.name = "domain resets";
     engine.name = "engine reset";
     status_kept.name = "status packets kept or counted";
-    eth_domain.lock_given = options.pll_b_lock_us >= 0.0;
+    resent.name = "frames sent again";
     if (options.pll_b_unlock_us >= 0.0) eth_domain.cut_from_ps = static_cast<int64_t>(options.pll_b_unlock_us * PS_PER_US);
 
     std::vector<uint64_t> adc_rise;
@@ -1779,6 +1882,10 @@ int main(int argc, char** argv) {
     } else if (!probe && options.eth_first_access_cycles >= 0) {
         resets.fail(now, "no clk_eth counter access followed the latest clk_eth reset");
     }
+    if (!probe && options.eth_refused_answers >= 0 &&
+        eth.register_refused < static_cast<uint64_t>(options.eth_refused_answers))
+        resets.fail(now, std::to_string(eth.register_refused) + " clk_eth counter answers DOMAIN_IN_RESET, the "
+                         "scenario needs " + std::to_string(options.eth_refused_answers) + " or more");
     resets.detail += "; clk_eth " + std::to_string(seen.ended[4]) + " ended, " +
                      std::to_string(eth.register_answers) + " clk_eth counter answers, " +
                      std::to_string(eth.register_refused) + " DOMAIN_IN_RESET, first after the latest reset in " +
@@ -1787,9 +1894,9 @@ int main(int argc, char** argv) {
     // The command engine waits for the first lock of PLL B and is never
     // reset again.
     for (size_t k = 0; k < eth.engine_faults.size(); ++k) engine.fail(eth.engine_fault_ps[k], eth.engine_faults[k]);
-    if (eth.lock_given && eth.first_lock_ps < 0) engine.fail(now, "PLL B never locked");
-    if (eth.lock_given && eth.engine_release_ps < 0) engine.fail(now, "the command engine never left reset");
-    if (eth.lock_given && eth.engine_release_ps >= 0 && eth.first_reset_end_ps >= 0 &&
+    if (eth.first_lock_ps < 0) engine.fail(now, "PLL B never locked");
+    if (eth.engine_release_ps < 0) engine.fail(now, "the command engine never left reset");
+    if (eth.engine_release_ps >= 0 && eth.first_reset_end_ps >= 0 &&
         eth.engine_release_ps > eth.first_reset_end_ps + static_cast<int64_t>(PS_PER_US))
         engine.fail(static_cast<uint64_t>(eth.engine_release_ps),
                     "command engine left reset " +
@@ -1797,11 +1904,21 @@ int main(int argc, char** argv) {
                         " ns after the clk_eth power-up reset ended, 1 us allowed");
     {
         char text[160];
-        std::snprintf(text, sizeof text, "PLL B first locked at %.3f us, engine released at %.3f us%s",
-                      eth.first_lock_ps / 1e6, eth.engine_release_ps / 1e6,
-                      eth.lock_given ? "" : " (the order is judged only with pll_b_lock_us)");
+        std::snprintf(text, sizeof text, "PLL B first locked at %.3f us, engine released at %.3f us",
+                      eth.first_lock_ps / 1e6, eth.engine_release_ps / 1e6);
         engine.detail = text;
     }
+
+    // The frame that PLL B's loss of lock cut is sent again with its
+    // sequence number, and no other datagram comes twice.
+    for (size_t k = 0; k < eth.resend_faults.size(); ++k) resent.fail(eth.resend_fault_ps[k], eth.resend_faults[k]);
+    if (!probe && options.eth_cut_type >= 0 && eth.cut_type != static_cast<unsigned>(options.eth_cut_type))
+        resent.fail(now, "the loss of lock of PLL B cut no frame of payload type " +
+                             std::to_string(options.eth_cut_type) + " after its sequence number (" +
+                             eth.cut_outcome + ")");
+    if (!probe && eth.cut_type && !eth.cut_followed)
+        resent.fail(now, "the frame cut by the loss of lock of PLL B was never sent again");
+    resent.detail = eth.cut_outcome + ", " + std::to_string(eth.sent_twice) + " datagrams sent twice";
 
     // Every status packet written into the buffer is received, or counted
     // in STATUS_DROPPED. The growth between the first and each later read

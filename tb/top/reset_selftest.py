@@ -15,13 +15,18 @@ from run_scenario import bench_arguments  # noqa: E402
 
 SUMMARY = re.compile(r"^harness: (\d+) passed, (\d+) failed(?:, \d+ skipped)?$")
 SCENARIOS = {"receive": "reset_rx_pipeline", "transmit": "reset_tx_pipeline", "lock": "reset_pll_a_unlock",
-             "eth": "reset_pll_b_unlock"}
-CHECKS = ("FAIL domain resets", "FAIL engine reset", "FAIL status packets kept or counted")
+             "eth": "reset_pll_b_unlock", "report": "reset_pll_b_report"}
+CHECKS = ("FAIL domain resets", "FAIL engine reset", "FAIL status packets kept or counted", "FAIL frames sent again")
 
 # the held frame of reset_rx_pipeline, and the request of reset_pll_a_unlock
 # that reaches the register file in the first clk_ref cycle after the hold
 HELD_US = 2004.2
 TIMED_US = 3028.3
+
+# Loss of lock of PLL B 26 ns after the report frame of reset_pll_b_report
+# has left, inside its inter-frame gap, so the report is sent a second time.
+GAP_UNLOCK_US = 5096.69
+REPORT_CYCLES = 165_000
 
 
 def stimulus(name, folder, python):
@@ -35,7 +40,7 @@ def stimulus(name, folder, python):
         raise SystemExit(f"reset-selftest: the model's stimulus for {name} failed:\n{done.stdout}{done.stderr}")
     with open(folder / "bench.toml", "rb") as handle:
         bench = tomllib.load(handle)["bench"]
-    return bench_arguments(bench)
+    return bench
 
 
 def moved(source, target, from_us, to_us):
@@ -75,19 +80,29 @@ def main():
     build = Path(args.build)
 
     # stimulus of the three scenarios
-    bench, folders = {}, {}
+    bench, folders, settings = {}, {}, {}
     for key, name in SCENARIOS.items():
         folders[key] = build / "stimulus" / name
-        bench[key] = stimulus(name, folders[key], args.python)
+        settings[key] = stimulus(name, folders[key], args.python)
+        bench[key] = bench_arguments(settings[key])
 
     def probe(key, until_us, host=None):
         return ["+mode=probe", f"+probe_until_us={until_us}", f"+host={host or folders[key] / 'host.txt'}",
                 f"+clock={folders[key] / 'clock.txt'}"] + bench[key]
 
-    def full(key, cycles, host=None):
+    def full(key, cycles, host=None, c0=1, arguments=None):
         return ["+mode=full", f"+adc={folders[key] / 'adc.bin'}", f"+pps={folders[key] / 'pps.txt'}",
-                f"+adc_cycles={cycles}", "+c0=1", f"+host={host or folders[key] / 'host.txt'}",
-                f"+clock={folders[key] / 'clock.txt'}"] + bench[key]
+                f"+adc_cycles={cycles}", f"+c0={c0}", f"+host={host or folders[key] / 'host.txt'}",
+                f"+clock={folders[key] / 'clock.txt'}"] + (arguments or bench[key])
+
+    # the report scenario with the loss of lock in the report's gap, and no
+    # cut, timed access or refused answers required
+    with open(ROOT / "tests/cases" / f"{SCENARIOS['report']}.toml", "rb") as handle:
+        report = tomllib.load(handle)
+    report_c0, report_cycles = report["check"]["c0"], report["run"]["adc_cycles"]
+    in_gap = dict(settings["report"], pll_b_unlock_us=GAP_UNLOCK_US)
+    for key in ("eth_cut_type", "eth_first_access_cycles", "eth_refused_answers"):
+        in_gap.pop(key)
 
     late_held = moved(folders["receive"] / "host.txt", build / "host_held_late.txt", HELD_US, HELD_US + 5.0)
     early_read = moved(folders["lock"] / "host.txt", build / "host_read_early.txt", TIMED_US, TIMED_US + 1.7)
@@ -123,6 +138,15 @@ def main():
          "two or more needed"),
         ("status packet received but left uncounted", full("eth", 172_000) + ["+plant=status_lost"],
          "status packets written since the first read are missing"),
+        ("report that had left whole sent again in its gap",
+         full("report", report_cycles, c0=report_c0, arguments=bench_arguments(in_gap)), None),
+        ("cut report expected with the next sequence number",
+         full("report", REPORT_CYCLES) + ["+plant=resent_sequence"], "had sequence number 1, the next report has 0"),
+        ("a report sent twice", full("report", REPORT_CYCLES) + ["+plant=frame_twice"], "sent twice"),
+        ("cut status frame expected", full("report", REPORT_CYCLES) + ["+eth_cut_type=2"],
+         "cut no frame of payload type 2"),
+        ("more DOMAIN_IN_RESET answers expected", full("report", REPORT_CYCLES) + ["+eth_refused_answers=60"],
+         "the scenario needs 60 or more"),
     ]
 
     def one(case):
