@@ -632,6 +632,13 @@ has a default, and an unknown table or key is an error.
        ``tx_waits``, ``tx_first_offer``, ``first_access_cycles``
      - not checked
      - the resets that the harness must see (see *Testbench harness*)
+   * -
+     - ``pll_b_lock_us``, ``pll_b_unlock_us``, ``pll_b_unlock_for_us``,
+       ``eth_resets``, ``eth_first_access_cycles``, ``eth_refused_answers``,
+       ``eth_cut_type``, ``status_accounting``
+     - none, not checked
+     - PLL B's first lock and loss of lock, and what the harness must see
+       of the clk_eth reset (see *Resets of one domain*)
 
 ``[sequence]`` sends two frames as host 0: an open with the nonce
 0x53455131 at ``time_us`` and, 30 us later, request 1 of that session with
@@ -931,13 +938,18 @@ has its stream off fails.
        at most the packet being filled. The first packet must start within
        16 frames of the frame after the write that set bit 0 (frame 0 when
        the stream was on at the release), and the packets must run to
-       within 100 us of the end of the run or of the clear
+       within 100 us of the end of the run or of the clear. After every
+       datapath reset but the first, samples 0 to 31 are not compared,
+       because the image keeps the channelizer history through the reset
    * - grid stream (0x04)
      - Each packet's timings must equal the final grid of its dwell,
        interval and raster, where the raster must be one that
        ``GRID_RASTER`` held during the interval. Every interval that
        starts a block or more after the stream was set, and whose report is
-       required, must be sent whole, every timing once
+       required, must be sent whole, every timing once. The final pass of a
+       dwell's first interval without a report (cut by a load or a reset,
+       or reset before its report) may send the timings that the epoch's
+       samples finish, and each must equal the model's cells
    * - snapshot readback (0x05)
      - Every readback must come as packets of 256 words with the right
        addresses and last flag. The first eight words must match eight
@@ -1189,12 +1201,14 @@ lock of PLL B, the engine's answers to ``RX_OVERFLOWS``, ``TX_FRAMES``,
 engine saw it, and the status words that ``dwell_control`` writes. The
 harness then checks the following:
 
-* With ``pll_b_lock_us`` set, the engine leaves reset only after the first
-  lock and within 1 us of the end of the clk_eth power-up reset. In every
-  run the engine is never reset again once released.
+* The engine leaves reset only after the first lock of PLL B and within
+  1 us of the end of the clk_eth power-up reset, and it is never reset
+  again once released.
 * A clk_eth counter answers ``DOMAIN_IN_RESET`` exactly while the engine
   sees the clk_eth reset. ``eth_first_access_cycles`` bounds the clk_eth
-  cycle of the first counter access after the reset.
+  cycle of the first counter access after the reset, and
+  ``eth_refused_answers`` is the least number of ``DOMAIN_IN_RESET``
+  answers.
 * Status packets arrive with rising sequence numbers, and a gap only where
   packets are missing. With two or more answered reads of
   ``STATUS_DROPPED`` (required by ``status_accounting``), its growth from
@@ -1202,11 +1216,16 @@ harness then checks the following:
   and none may go missing after the last read. The model check then
   accepts that many status packets missing.
 * One frame cut within 2 us of the loss of lock of PLL B is not a frame
-  fault.
+  fault. When the cut came after the payload's sequence number, the next
+  datagram of that type must carry the same number, and ``eth_cut_type``
+  names the payload type that must be cut (1 for a report).
+* No datagram of ours comes twice, except a report or status packet whose
+  first copy left between 64 ns before and 160 ns after the start of a
+  clk_eth reset. That copy must be whole and is kept out of ``udp.txt``.
 
 Run the scenarios with ``make tb-resets``, which CI runs after the other
 scenarios on the same build, with the listed misses of
-``tests/cases/known_misses.toml``. The six take about 7 minutes of CPU.
+``tests/cases/known_misses.toml``. The seven take about 8 minutes of CPU.
 
 .. list-table::
    :header-rows: 1
@@ -1242,6 +1261,13 @@ scenarios on the same build, with the listed misses of
        read before and after, a 64-read request of ``DEVICE_ID`` and
        ``TX_FRAMES`` run after the reset, its retry answered from the
        stored answer, and the next request of the session
+   * - ``reset_pll_b_report``
+     - PLL B unlocked for 0.5 us inside the report frame of a one-interval
+       dwell, with its event 2 packet waiting and both streams on. The
+       report is sent again with its sequence number, then the status
+       packet. 64 reads of the clk_eth counters run through the reset, one
+       of them in clk_eth cycle 0 after it, and ``STATUS_DROPPED`` is read
+       before and after
 
 The image drives ``phy_reset_n`` low only during its power-up reset, so
 the PHY reset cannot be asserted later in a run. ``reset_phy`` therefore
@@ -1250,7 +1276,7 @@ not reset again. A read during the PHY reset cannot be made, because
 clk_eth and clk_ref are still in reset then.
 
 ``tb/top/reset_selftest.py --binary BINARY --build DIR`` shows that the
-reset checks fail on bad inputs. It takes the stimulus of four of the
+reset checks fail on bad inputs. It takes the stimulus of five of the
 scenarios from the model and runs the harness on them, once as a control
 that must pass and then with five cycles expected per frame-pipeline
 reset, the port rules turned around (``+plant=reset_ports`` and
@@ -1262,8 +1288,13 @@ transmit reset, the hold turned around for the register answers
 release after the first lock of PLL B counted as a fault
 (``engine_early``), the clk_eth reset turned around for the counter
 answers (``eth_status``), ``status_accounting`` without reads of
-``STATUS_DROPPED``, and one status packet received but left uncounted
-(``status_lost``).
+``STATUS_DROPPED``, one status packet received but left uncounted
+(``status_lost``), the cut report expected with the next sequence number
+(``resent_sequence``), a report taken for a copy (``frame_twice``), a
+status frame expected cut, and 60 ``DOMAIN_IN_RESET`` answers expected. A
+second control moves the loss of lock of ``reset_pll_b_report`` into the
+report's inter-frame gap, where the report must come a second time and
+pass.
 
 Random power-up values
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -160,8 +160,9 @@ def test_reset_scenarios_plan():
               plan.pipeline_resets)
         assert plan.expected and not plan.resets_us
         held[path.stem] = sum(1 for _, _, after in plan.frames if after)
-    assert held == {"reset_phy": 1, "reset_pll_a_unlock": 0, "reset_pll_b_first_lock": 0, "reset_pll_b_unlock": 0,
-                    "reset_rx_pipeline": 1, "reset_tx_pipeline": 0}
+    assert held == {"reset_phy": 1, "reset_pll_a_unlock": 0, "reset_pll_b_answer": 0, "reset_pll_b_first_lock": 0,
+                    "reset_pll_b_report": 0, "reset_pll_b_unlock": 0, "reset_rx_pipeline": 1,
+                    "reset_tx_pipeline": 0}
 
 
 def test_requests_carry_the_session_nonce():

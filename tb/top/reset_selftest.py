@@ -29,10 +29,10 @@ GAP_UNLOCK_US = 5096.69
 REPORT_CYCLES = 165_000
 
 
-def stimulus(name, folder, python):
+def stimulus(name, folder, python, c0=0):
     """Host frames, bench settings and ADC samples of one scenario from the model."""
     folder.mkdir(parents=True, exist_ok=True)
-    command = [python, "-m", "scanner_model", "stimulus", str(ROOT / "tests/cases" / f"{name}.toml"), "--c0", "0",
+    command = [python, "-m", "scanner_model", "stimulus", str(ROOT / "tests/cases" / f"{name}.toml"), "--c0", str(c0),
                "--out", str(folder)]
     print(f"reset-selftest: model stimulus for {name}", flush=True)
     done = subprocess.run(command, capture_output=True, text=True, timeout=600, cwd=ROOT)
@@ -80,10 +80,15 @@ def main():
     build = Path(args.build)
 
     # stimulus of the three scenarios
+    # The report scenario's ADC samples are placed for its own c0, because the
+    # time at which its report leaves depends on them.
+    with open(ROOT / "tests/cases" / f"{SCENARIOS['report']}.toml", "rb") as handle:
+        report = tomllib.load(handle)
+    report_c0, report_cycles = report["check"]["c0"], report["run"]["adc_cycles"]
     bench, folders, settings = {}, {}, {}
     for key, name in SCENARIOS.items():
         folders[key] = build / "stimulus" / name
-        settings[key] = stimulus(name, folders[key], args.python)
+        settings[key] = stimulus(name, folders[key], args.python, report_c0 if key == "report" else 0)
         bench[key] = bench_arguments(settings[key])
 
     def probe(key, until_us, host=None):
@@ -97,9 +102,6 @@ def main():
 
     # the report scenario with the loss of lock in the report's gap, and no
     # cut, timed access or refused answers required
-    with open(ROOT / "tests/cases" / f"{SCENARIOS['report']}.toml", "rb") as handle:
-        report = tomllib.load(handle)
-    report_c0, report_cycles = report["check"]["c0"], report["run"]["adc_cycles"]
     in_gap = dict(settings["report"], pll_b_unlock_us=GAP_UNLOCK_US)
     for key in ("eth_cut_type", "eth_first_access_cycles", "eth_refused_answers"):
         in_gap.pop(key)
