@@ -1225,7 +1225,7 @@ harness then checks the following:
 
 Run the scenarios with ``make tb-resets``, which CI runs after the other
 scenarios on the same build, with the listed misses of
-``tests/cases/known_misses.toml``. The seven take about 8 minutes of CPU.
+``tests/cases/known_misses.toml``. The eight take about 8 minutes of CPU.
 
 .. list-table::
    :header-rows: 1
@@ -1268,6 +1268,11 @@ scenarios on the same build, with the listed misses of
        packet. 64 reads of the clk_eth counters run through the reset, one
        of them in clk_eth cycle 0 after it, and ``STATUS_DROPPED`` is read
        before and after
+   * - ``reset_pll_b_answer``
+     - the setup of ``reset_pll_b_report`` with PLL B unlocked at
+       5,095.0 us, while the engine writes the answer of the 64 reads into
+       ``eth_tx``. The answer may be lost, its retry must get the stored
+       answer, and the next request an answer of its own
 
 The image drives ``phy_reset_n`` low only during its power-up reset, so
 the PHY reset cannot be asserted later in a run. ``reset_phy`` therefore

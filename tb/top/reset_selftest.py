@@ -23,9 +23,11 @@ CHECKS = ("FAIL domain resets", "FAIL engine reset", "FAIL status packets kept o
 HELD_US = 2004.2
 TIMED_US = 3028.3
 
-# Loss of lock of PLL B 26 ns after the report frame of reset_pll_b_report
+# Loss of lock of PLL B just after the report frame of reset_pll_b_report
 # has left, inside its inter-frame gap, so the report is sent a second time.
-GAP_UNLOCK_US = 5096.69
+# The 64 reads move to 5,000 us, so no answer is being written then.
+GAP_UNLOCK_US = 5096.29
+READS_US = 5077.492
 REPORT_CYCLES = 165_000
 
 
@@ -67,7 +69,7 @@ def run(binary, folder, arguments, name):
     for line in failures:
         print(f"reset-selftest: {name}| {line}", flush=True)
     summary = [match for match in map(SUMMARY.match, done.stdout.splitlines()) if match]
-    return (int(summary[-1].group(2)) if summary else None), failures
+    return (int(summary[-1].group(2)) if summary else None), failures, done.stdout.splitlines()
 
 
 def main():
@@ -108,6 +110,7 @@ def main():
 
     late_held = moved(folders["receive"] / "host.txt", build / "host_held_late.txt", HELD_US, HELD_US + 5.0)
     early_read = moved(folders["lock"] / "host.txt", build / "host_read_early.txt", TIMED_US, TIMED_US + 1.7)
+    early_reads = moved(folders["report"] / "host.txt", build / "host_reads_early.txt", READS_US, 5000.0)
 
     # Each case is a name, the harness arguments and the failure it must
     # print, or None for a run that must pass.
@@ -141,7 +144,7 @@ def main():
         ("status packet received but left uncounted", full("eth", 172_000) + ["+plant=status_lost"],
          "status packets written since the first read are missing"),
         ("report that had left whole sent again in its gap",
-         full("report", report_cycles, c0=report_c0, arguments=bench_arguments(in_gap)), None),
+         full("report", report_cycles, early_reads, c0=report_c0, arguments=bench_arguments(in_gap)), None),
         ("cut report expected with the next sequence number",
          full("report", REPORT_CYCLES) + ["+plant=resent_sequence"], "had sequence number 1, the next report has 0"),
         ("a report sent twice", full("report", REPORT_CYCLES) + ["+plant=frame_twice"], "sent twice"),
@@ -151,17 +154,21 @@ def main():
          "the scenario needs 60 or more"),
     ]
 
+    # the gap control must see the report come twice
+    needed = {"report that had left whole sent again in its gap": "1 datagrams sent twice"}
+
     def one(case):
         name, arguments, wanted = case
-        failed, failures = run(args.binary, build / re.sub(r"\W+", "_", name), arguments, name)
-        return name, failed, failures, wanted
+        failed, failures, lines = run(args.binary, build / re.sub(r"\W+", "_", name), arguments, name)
+        return name, failed, failures, wanted, lines
 
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        for name, failed, failures, wanted in pool.map(one, cases):
+        for name, failed, failures, wanted, lines in pool.map(one, cases):
             ok = failed is not None and (failed == 0) == (wanted is None) and \
                 (wanted is None or any(line.startswith(CHECKS) and wanted in line
-                                      for line in (failure.removeprefix("[tb] ") for failure in failures)))
+                                      for line in (failure.removeprefix("[tb] ") for failure in failures))) and \
+                (name not in needed or any(needed[name] in line for line in lines))
             print(f"reset-selftest: {'PASS' if ok else 'FAIL'} {name}", flush=True)
             results.append(ok)
 
