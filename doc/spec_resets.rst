@@ -60,14 +60,18 @@ their rows gives that domain's part of the common reset.
      - power-up, PLL B unlocked, MAC frame-pipeline reset bit (transmit
        side)
      - transmit arbiter, source select, framer, MAC, stream and readback
-       FIFO read sides (power-up and PLL B only)
+       FIFO read sides (power-up and PLL B only), a waiting or cut echo or
+       ARP reply (power-up and PLL B only, the host's next request is
+       answered)
      - command engine, session table and answer cache, report, status and
        stream sequence counters, committed report records (the read side
        returns to the oldest record not yet sent, which is sent again with
        the same sequence number), every dwell status packet already written
        into the status buffer (each is sent after the reset, and one whose
        frame had started but had not been counted as sent is sent again
-       whole with the same sequence number), network settings
+       whole with the same sequence number), an answer that the engine is
+       writing into ``eth_tx`` (completed after the reset and sent),
+       network settings
      - the record buffer fills and then holds ``record_ready`` low, so the
        report builder waits. The stream FIFOs drop packets once full.
        ``dwell_control`` drops a status packet that finds no room and counts
@@ -105,10 +109,12 @@ A loss of lock in PLL B resets clk_eth at once, also inside a frame. The
 frame on the wire then ends without its FCS, so the host's MAC discards it.
 A report or status frame counts as sent only after the inter-frame gap that
 follows its FCS, so a frame that had just left whole before the reset is
-sent a second time with the same sequence number. The status output takes
-only the power-up reset of the command engine, so the reset stalls it, and
+sent a second time with the same sequence number. The status output and
+the two slices between the command engine and ``eth_tx`` take only the
+power-up reset of the engine, so the reset stalls them, and
 ``dwell_control`` goes on writing status packets into the buffer while
-they fit.
+they fit. The echo reply and the ARP reply are cleared with the receive
+side in clk_eth, so the host has to ping or ask again.
 
 The first cycle after a reset ends is an ordinary cycle. A transfer offered
 in that cycle is accepted, because every port's ready is driven from the

@@ -441,9 +441,11 @@ def plan(scenario):
             identification[entry.host] = ident + 1
             if entry.data_bytes <= ICMP_DATA_MAX:
                 alone = not any(time_us - PING_SPACING_US < other < time_us for other in ping_times)
-                device.plan.expected.append(Expected(
-                    "icmp", label, icmp_echo(0, entry.identifier, sequence, data), source_mac, source_ip,
-                    device.mac, device.ip, required=alone and copy == 0))
+                # a clk_eth reset drops a waiting or cut echo reply
+                if not entry.answer_lost:
+                    device.plan.expected.append(Expected(
+                        "icmp", label, icmp_echo(0, entry.identifier, sequence, data), source_mac, source_ip,
+                        device.mac, device.ip, required=alone and copy == 0))
         else:
             # address writes apply once the answer has left, so both use the old ones
             device_mac, device_ip, device_port = device.mac, device.ip, device.port

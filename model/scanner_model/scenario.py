@@ -51,7 +51,7 @@ class HostEntry:
     operations: list = field(default_factory=list)
     lost: bool = False            # sent while clk_rx is in reset, so it has no answer and no effect
     after_rx_reset: bool = False  # held for the first clk_rx cycle after the next receive reset ends
-    answer_lost: bool = False     # executed, but a clk_eth reset drops its answer before it leaves
+    answer_lost: bool = False     # answered, but a clk_eth reset drops the echo reply before it leaves
 
 
 @dataclass
@@ -284,8 +284,8 @@ def parse(text, name="scenario"):
         for flag in ("lost", "after_rx_reset", "answer_lost"):
             if not isinstance(getattr(host, flag), bool):
                 raise ScenarioError(f"{name}: host {index} {flag} must be true or false")
-        if host.answer_lost and (kind != "request" or host.copies != 1 or host.lost):
-            raise ScenarioError(f"{name}: host {index} answer_lost needs a single request that is received")
+        if host.answer_lost and (kind not in ("request", "ping") or host.copies != 1 or host.lost):
+            raise ScenarioError(f"{name}: host {index} answer_lost needs a single request or ping that is received")
         if host.after_rx_reset and (host.copies != 1 or host.count != 1):
             raise ScenarioError(f"{name}: host {index} is held for a receive reset, so it must be a single frame")
         if kind == "open" or kind == "request" and "nonce" in entry:

@@ -461,7 +461,7 @@ module command_engine
   always_ff @(posedge clk_eth) begin
     if (state != ENGINE_SEND) begin
       send_word <= {MAGIC, VERSION, is_open && !drop ? TYPE_OPENED : TYPE_ANSWER, word};
-    end else if (answer_ready && !eth_in_reset) begin
+    end else if (answer_ready) begin
       if (!word_end)         send_word <= send_word << 8;
       else if (!send_in_ops) send_word <= answer_header_low;
       else                   send_word <= {7'd0, op_read_data[51], 5'd0, op_read_data[50:48], op_read_data[47:0]};
@@ -809,10 +809,10 @@ module command_engine
           start_answer(request_answer(REQUEST_EXECUTED, count, 8'd0, 16'd0), executed_length);
         end
 
+        // A clk_eth reset stalls the answer without cutting it, because the
+        // answer buffer keeps the bytes already written.
         ENGINE_SEND: begin
-          if (eth_in_reset) begin
-            state <= ENGINE_RESET;
-          end else if (answer_ready) begin
+          if (answer_ready) begin
             send_remaining <= send_remaining - 16'd1;
             send_byte      <= send_byte + 3'd1;
             word_end       <= send_byte == 3'd6;
@@ -825,7 +825,7 @@ module command_engine
           end
         end
 
-        // An answer lost in a MAC reset is never sent, so stop waiting for it.
+        // A clk_eth reset sends the stored answer after it, so stop waiting.
         ENGINE_SENT: if (answer_sent || eth_in_reset) state <= ENGINE_RESET;
 
         // issue what waited for the answer

@@ -260,17 +260,24 @@ module scanner_top
 `endif
 
   // Hold the command engine and the status output's read side in reset
-  // until PLL B first locks. The hold then stays clear until the next
-  // power-up, so a later loss of lock keeps the sessions and the waiting
-  // status packets. The lock comes through the LED synchronizer, because
-  // clk_ref runs from power-up and clk_eth is not valid before the lock.
-  logic first_lock_hold, rst_engine;
+  // until PLL B has first held its lock for 50 us. The hold then stays
+  // clear until the next power-up, so a later loss of lock keeps the
+  // sessions and the waiting status packets. The lock comes through the LED
+  // synchronizer, because clk_ref runs from power-up and clk_eth is not
+  // valid before the lock.
+  logic        first_lock_hold, rst_engine;
+  logic [10:0] pll_b_locked_for;
 
   initial first_lock_hold = 1'b1;
 
+  // count 50 us of steady lock, as the supervisor does for PLL A
   always_ff @(posedge clk_ref)
-    if (rst_ref)               first_lock_hold <= 1'b1;
-    else if (pll_b_locked_ref) first_lock_hold <= 1'b0;
+    if (rst_ref || !pll_b_locked_ref) pll_b_locked_for <= '0;
+    else if (first_lock_hold)         pll_b_locked_for <= pll_b_locked_for + 1'b1;
+
+  always_ff @(posedge clk_ref)
+    if (rst_ref)                           first_lock_hold <= 1'b1;
+    else if (pll_b_locked_for == 11'd1249) first_lock_hold <= 1'b0;
 
   reset_sync reset_engine (.clk(clk_eth), .rst_in(first_lock_hold), .rst_out(rst_engine));
 
@@ -282,7 +289,7 @@ module scanner_top
   logic rst_dp_snapshot, rst_dp_streams;
   logic rst_eth_ethernet, rst_eth_receive, rst_eth_snapshot, rst_eth_streams, rst_eth_commands;
   logic rst_eth_ready;
-  logic rst_status_read, rst_status_send;
+  logic rst_status_read, rst_status_send, rst_answer_near, rst_answer_far;
 
   reset_pipe pipe_dp_capture   (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_capture));
   reset_pipe pipe_dp_correct   (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_correct));
@@ -301,9 +308,11 @@ module scanner_top
   reset_pipe pipe_eth_receive  (.clk(clk_eth), .rst_in(rst_eth), .stop(1'b0), .rst_out(rst_eth_receive));
   reset_pipe pipe_eth_commands (.clk(clk_eth), .rst_in(rst_eth), .stop(1'b0), .rst_out(rst_eth_commands));
 
-  // copies of the engine's reset for the status output
+  // copies of the engine's reset for the status and answer slices
   reset_pipe pipe_status_read  (.clk(clk_eth), .rst_in(rst_engine), .stop(1'b0), .rst_out(rst_status_read));
   reset_pipe pipe_status_send  (.clk(clk_eth), .rst_in(rst_engine), .stop(1'b0), .rst_out(rst_status_send));
+  reset_pipe pipe_answer_near  (.clk(clk_eth), .rst_in(rst_engine), .stop(1'b0), .rst_out(rst_answer_near));
+  reset_pipe pipe_answer_far   (.clk(clk_eth), .rst_in(rst_engine), .stop(1'b0), .rst_out(rst_answer_far));
 
   // Register slaves beside the register file, served in clk_ref. Slave 0 is
   // the register file inside the command engine.
@@ -1053,12 +1062,13 @@ module scanner_top
   // Register the answer bytes twice, so the answer buffer's ready, which
   // follows the transmit resets, does not reach the engine's shift register.
   // The first register can sit beside the engine and the second beside the
-  // answer buffer, and only a registered ready crosses between them. The
+  // answer buffer, and only a registered ready crosses between them. They
+  // take the engine's reset, so a clk_eth reset keeps their bytes. The
   // engine holds the answer's addresses and length until it is sent.
   stream_register_pair #(.WIDTH(8)) answer_slices (
     .clk       (clk_eth),
-    .rst_near  (rst_eth_ethernet),
-    .rst_far   (rst_eth_ethernet),
+    .rst_near  (rst_answer_near),
+    .rst_far   (rst_answer_far),
     .in_valid  (engine_answer_valid),
     .in_data   (engine_answer_data),
     .in_last   (engine_answer_last),

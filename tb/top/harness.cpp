@@ -706,7 +706,6 @@ constexpr uint32_t STATUS_DROPPED_ADDRESS = 0x0078;
 struct EthDomain {
     int64_t first_lock_ps = -1;
     int64_t engine_release_ps = -1;
-    int64_t first_reset_end_ps = -1;  // end of the power-up reset of clk_eth
     bool released_before_lock = false;
     int64_t cut_from_ps = -1;  // a frame may be cut from the loss of lock of PLL B
     int cut_frames = 0;
@@ -874,7 +873,6 @@ void tb_reset_edge(int domain, int asserted, int cycles) {
                      std::to_string(wanted_cycles) + " expected");
     if (domain == 1 || domain == 2) release_held_frame(now);
     if (domain == 4) {
-        if (eth_domain.first_reset_end_ps < 0) eth_domain.first_reset_end_ps = static_cast<int64_t>(now);
         eth_domain.access_after_reset = false;
         eth_domain.first_access_cycles.push_back(-1);
     }
@@ -1891,17 +1889,18 @@ int main(int argc, char** argv) {
                      std::to_string(eth.register_refused) + " DOMAIN_IN_RESET, first after the latest reset in " +
                      eth_nearest + ", " + std::to_string(eth.cut_frames) + " frame cut by PLL B";
 
-    // The command engine waits for the first lock of PLL B and is never
-    // reset again.
+    // The command engine waits until PLL B has held its first lock for
+    // 50 us, leaves reset within 1 us after that, and is never reset again.
     for (size_t k = 0; k < eth.engine_faults.size(); ++k) engine.fail(eth.engine_fault_ps[k], eth.engine_faults[k]);
     if (eth.first_lock_ps < 0) engine.fail(now, "PLL B never locked");
     if (eth.engine_release_ps < 0) engine.fail(now, "the command engine never left reset");
-    if (eth.engine_release_ps >= 0 && eth.first_reset_end_ps >= 0 &&
-        eth.engine_release_ps > eth.first_reset_end_ps + static_cast<int64_t>(PS_PER_US))
-        engine.fail(static_cast<uint64_t>(eth.engine_release_ps),
-                    "command engine left reset " +
-                        std::to_string((eth.engine_release_ps - eth.first_reset_end_ps) / 1000) +
-                        " ns after the clk_eth power-up reset ended, 1 us allowed");
+    if (eth.engine_release_ps >= 0 && eth.first_lock_ps >= 0) {
+        const int64_t held_ns = (eth.engine_release_ps - eth.first_lock_ps) / 1000;
+        if (held_ns < 50000 || held_ns > 51000)
+            engine.fail(static_cast<uint64_t>(eth.engine_release_ps),
+                        "command engine left reset " + std::to_string(held_ns) +
+                            " ns after the first lock of PLL B, 50,000 to 51,000 ns expected");
+    }
     {
         char text[160];
         std::snprintf(text, sizeof text, "PLL B first locked at %.3f us, engine released at %.3f us",

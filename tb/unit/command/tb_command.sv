@@ -698,18 +698,22 @@ module tb_command;
     check(request_status(answer) == REQUEST_CLOSED && answer.u16(14) == 2, "old incarnation closed");
     count_before = answer_started;
 
-    $display("command: an answer lost in a MAC reset, then its retry");
+    $display("command: an answer held through a clk_eth reset, then its retry");
     ops = '{read_op(ADDRESS_REPORTS_SENT), read_op(ADDRESS_DEVICE_ID)};
     wait (!answer_open);
     eth_in_reset = 1'b1;
     send(request_datagram(session_a, 16'd2, ops));
     wait_eth(600);
-    check(answers.size() == 0 && answer_started == count_before, "no answer leaves during the MAC reset");
+    check(answers.size() == 0 && answer_started == count_before, "no answer leaves during the clk_eth reset");
     eth_in_reset = 1'b0;
-    transact(session_a, 16'd2, ops, answer);
-    expect_executed(answer, 2, "retry after the MAC reset");
+    receive(answer);
+    expect_executed(answer, 2, "answer after the clk_eth reset");
     check(op_status(answer, 0) == OP_DOMAIN_IN_RESET && op_status(answer, 1) == OP_OK,
-          "clk_eth counter refused during the MAC reset");
+          "clk_eth counter refused during the clk_eth reset");
+    transact(session_a, 16'd2, ops, answer);
+    expect_executed(answer, 2, "retry after the clk_eth reset");
+    check(op_status(answer, 0) == OP_DOMAIN_IN_RESET && op_status(answer, 1) == OP_OK,
+          "retry answered from the cache");
 
     $display("command: sessions older than the table");
     for (int k = 0; k < 4; k++) open_session(32'h3333_0000 + k, session_old, refused);
