@@ -125,11 +125,11 @@ for 20 ns when ``datapath_stopped`` rises. The sources are listed below.
    * - clk_eth
      - power-up, PLL B unlocked, MAC frame-pipeline reset bit (transmit
        pipeline only)
-   * - clk_eth, command engine and dwell status output
-     - power-up, held until PLL B has locked for the first time. A flag in
-       clk_ref (``first_lock_hold``) is cleared by the synchronized lock and
-       stays clear until the next power-up, so a later loss of lock does
-       not reset them
+   * - clk_eth, command engine, dwell status output and answer slices
+     - power-up, held until PLL B has first held its lock for 50 us. A flag
+       in clk_ref (``first_lock_hold``) is cleared once the synchronized
+       lock has been high for 1,250 clk_ref cycles and stays clear until
+       the next power-up, so a later loss of lock does not reset them
    * - clk_rx
      - power-up, PHY reset, MAC frame-pipeline reset bit (receive pipeline
        only)

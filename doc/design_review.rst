@@ -1063,9 +1063,10 @@ without a clock edge (row E1).
        a lock that chatters at power-up releases the engine on an unsettled
        clk_eth.
      - moderate
-     - Open, in the known issues. A held-lock count like that of PLL A
-       would remove it.
-     - none yet
+     - The flag clears only after the lock has been held for 50 us, as the
+       supervisor requires of PLL A.
+     - ``reset_pll_b_first_lock`` (release 50 to 51 us after the first
+       lock, checked in every top-level scenario)
    * - E8
      - A write that crosses into a domain leaving reset has 8.75 ns of
        slack between the reset removal and the write path, which no check

@@ -1201,9 +1201,8 @@ lock of PLL B, the engine's answers to ``RX_OVERFLOWS``, ``TX_FRAMES``,
 engine saw it, and the status words that ``dwell_control`` writes. The
 harness then checks the following:
 
-* The engine leaves reset only after the first lock of PLL B and within
-  1 us of the end of the clk_eth power-up reset, and it is never reset
-  again once released.
+* The engine leaves reset 50 to 51 us after the first lock of PLL B, and
+  it is never reset again once released.
 * A clk_eth counter answers ``DOMAIN_IN_RESET`` exactly while the engine
   sees the clk_eth reset. ``eth_first_access_cycles`` bounds the clk_eth
   cycle of the first counter access after the reset, and

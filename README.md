@@ -47,7 +47,7 @@ the channelizer's unit test, the Ethernet receive, stream,
 commit and reset tests, the command engine, dwell control and sequencer
 tests, a fast subset of the timebase cases, the SPI, deskew and snapshot
 tests against their device models, the 29 top-level scenarios against the
-model, the harness's self-test, the four reset scenarios (`make tb-resets`)
+model, the harness's self-test, the eight reset scenarios (`make tb-resets`)
 with their planted faults, the power-up runs with random flop values
 (`make tb-power-up`), synthesis of the whole image, packing for
 the device, and the planted faults of `tests/cases/mutants/table.toml`. It
@@ -80,7 +80,11 @@ their run. The release rows come from `df7339e`, whose RTL is that of
 `525e1b2`. The commits after it change documents, run records and the CI script, and
 add the hold pass at the end of `make pnr` (same netlist and first routes), whose figures
 come from running it on the release's routes (`runs/hold-03-detour`); no release has been
-run with the hold pass yet. Logic is LUT4 plus two for each CCU2C carry cell, counted per
+run with the hold pass yet. The RTL changed after `84db01a` (dwell events sent on their strobe's
+edge, reset copies set while clk_dp is stopped, the command engine's first reset, the status
+output and answer slices kept through a PLL B reset, the walk start after a reset, power-up
+values); its layout is recorded in `runs/pnr-29-reset-changes`, and no release has been run
+on it. Logic is LUT4 plus two for each CCU2C carry cell, counted per
 unit by `make synth-units`. The customer's estimates are given for
 comparison only.
 
@@ -97,7 +101,7 @@ comparison only.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Grid and every report bit for bit against the model | met in simulation | 29 top-level scenarios in CI, among them three dwells with retunes, a corrected gain and phase imbalance, both streams, a snapshot readback, a cut inside an interval's final pass and the replay cases of the review; 4 reset scenarios (`make tb-resets`); see the CI row of the run that lands this commit |
+| Grid and every report bit for bit against the model | met in simulation | 29 top-level scenarios in CI, among them three dwells with retunes, a corrected gain and phase imbalance, both streams, a snapshot readback, a cut inside an interval's final pass and the replay cases of the review; 8 reset scenarios in CI (`make tb-resets`): losses of lock of PLL A and PLL B in mid-traffic, PLL B's first lock, the PHY reset and the two frame-pipeline resets, with accesses in the first cycle after the reset; twelve power-ups with random flop values (`make tb-power-up`); see the CI row of the run that lands this commit |
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
@@ -212,7 +216,8 @@ Each item is open, with its cause. Work goes on with all of them.
   2 ms restart is shown only for the assumed 1,000 us lock of the
   testbench's PLL model. By the specification's arithmetic it holds for a
   lock time up to 1,195 us (1,182 us with 22 rasters). `RESTART_LOCK` and
-  `RESTART_UPDATE` report the real figures of the last dropout.
+  `RESTART_UPDATE` report the real figures of the last dropout, or of the
+  first start of the clock after power-up.
 - **Restart budget with a long ADC setup.** All 16 `ADC_SETUP` words and the
   tuner word take about 71 us of SPI, over the 60 us that the restart
   arithmetic allows; the two default words take about 14 us.
@@ -328,34 +333,50 @@ Each item is open, with its cause. Work goes on with all of them.
   release are taken from an exploration of the same netlist, which places
   and routes alike; a clone in another folder changes only the source
   paths recorded in the netlist, not the route.
-- **A clk_dp stop just after a dwell event.** A datapath reset in any
-  clock after a dwell's first interval descriptor, its `dwell_ended`
-  strobe or the accept of a report's last word by `eth_tx` now delivers
-  the event (`make dwell-control-test` places the reset in each of those
-  clocks). The start and report events still need two clk_dp edges after
-  their strobe, and the end event four, so if clk_dp stops within them
-  the event reaches `dwell_control` only after clk_dp returns, when the
-  dwells have been judged. A report is then missing from the invalid
-  packet's "intervals completed", and a dwell that a load ended after its
-  last report gets event 3 instead of event 2, both against the
-  specification (*Timing conventions*, section Dwell sequence and
-  restarts). A late start does more harm. The dwell, judged not
-  started, has been loaded again under the same number, so the late event
-  marks it started and sends event 1 with the `c0` and stamp of the old
-  epoch. Its real start is then refused, and it never gets event 3 or a
-  new number. A bench run that stopped clk_dp in the clock after a
-  descriptor gave exactly that, on the RTL before and after the start
-  event left the reset. No test in the suite stops clk_dp in these
-  windows.
-- **Undefined power-up values.** `make tb-power-up` fails on 10 of its 12
-  seeds. The commit strobes of `live_stream` and `grid_stream` feed the
-  commit counts of their `packet_fifo`, and `write_done` of `sram_port`
-  feeds the stop address, and none of the three has a reset or an initial
-  value. Their first clk_dp or clk_sram edge adds whatever they start
-  with, so a live packet and up to six grid packets of garbage leave from
-  69 us with `STREAM_CONTROL` at 0 (10 seeds), and `SNAP_STOP_ADDRESS`
-  reads one past the address after the last word written (4 seeds). The
-  device starts the three at 0, but the RTL does not say so.
+- **Report published one clk_dp edge after its accept.** Each dwell event
+  moves its toggle, and writes what it carries, on the clk_dp edge of its
+  strobe, and the clk_dp reset copies are set while a dropout holds PLL A
+  in reset, so a stop of clk_dp at any moment delivers exactly the events
+  whose strobes came before it (`make dwell-control-test` stops the clock
+  in each clk_dp clock around each strobe). The record itself is
+  published to clk_eth one clk_dp edge after `eth_tx` takes its last word,
+  so a stop in that one cycle sends the report only when clk_dp returns,
+  later than 1 ms if the clock stays away that long (review row E3).
+  Writing the length word with the last word would remove it.
+- **Before the resets take hold at power-up.** With random flop values
+  (`make tb-power-up`), the first 0.1 us show notes that no later check
+  sees: an `eth_tx` assertion that is not gated by its reset, garbage on
+  the RGMII transmit pins, a byte entering the receive frame FIFO while
+  its writer is in reset, and a register-bus write of random deskew codes
+  at the first clk_ref edge, which the start-up training overwrites.
+  None of them reaches state kept outside the resets in these runs, but
+  the deskew write and the receive FIFO byte were judged from the runs
+  only.
+- **Write into a domain leaving reset.** A register write that crosses
+  into clk_adc or a clk_dp unit right after the datapath hold ends is
+  detected on the release edge at the earliest, with 8.75 ns between the
+  40 ns clk_ref cycle and the destination periods to cover the difference
+  between the reset-removal path and the write path. The crossing check
+  bounds each path on its own, not that difference (review row E8).
+- **ADC cycle 0 after a dropout.** The specification calls the first
+  returning ADC clock edge cycle 0, but the detector divider is never
+  reset, so the edge count to the restart of the cycle counter can vary
+  by a few edges with the clock's phase (review row E13). Whether the
+  harness's `c0` check would see that was not examined.
+- **Walk start with the same entry.** A reset whose oldest cut dwell has
+  the entry of `SEQ_FIRST` does not arm the walk start again, so that
+  restarted dwell stands as the walk's first dwell, one dwell fewer than
+  without the reset.
+- **Retune flag bound.** The flagged snapshot word's sample is at most two
+  ADC cycles older than the end of the tuner frame only while the routed
+  delay of the sample FIFO's Gray pointer stays under about 17 ns, which
+  the crossing check does not bound as a total.
+- **State kept through a PLL B loss of lock.** The command engine, the
+  status output, the answer slices and the transmit packet buffers keep
+  running on PLL B's output while it is unlocked, which the data sheet
+  does not specify. A PLL B reset also drops a waiting or cut echo or ARP
+  reply, and a report or status frame that had just left whole is sent a
+  second time with the same sequence number.
 - **Added latency.** Since `dda4854` and `b3f4265` every stream from a
   source outside `eth_tx` (live subband, grid stream, snapshot readback,
   echo reply, dwell status) passes two register slices on its own side
