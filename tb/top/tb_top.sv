@@ -495,12 +495,13 @@ module tb_top #(
                       int'(engine_held[1]), engine_free[1]);
   end
 
-  // Count the dwell status words that dwell_control writes into the status
-  // buffer, twelve to a packet.
+  // Count the dwell status words that the status buffer takes from
+  // dwell_control, twelve to a packet. A write strobe that the buffer's
+  // reset refuses, as at the first clk_ref edge after power-up, is no word.
   import "DPI-C" function void tb_status_word();
 
   always @(posedge dut.clk_ref)
-    if (dut.dwells.output_side.write) tb_status_word();
+    if (dut.dwells.output_side.write && !dut.dwells.output_side.full) tb_status_word();
 
   always @(posedge dut.clk_dp) begin
     for (int r = 0; r < NUM_RASTERS; r++) begin
