@@ -1201,7 +1201,8 @@ lock of PLL B, the engine's answers to ``RX_OVERFLOWS``, ``TX_FRAMES``,
 engine saw it, and the status words that ``dwell_control`` writes. The
 harness then checks the following:
 
-* The engine leaves reset 50 to 51 us after the first lock of PLL B, and
+* The engine leaves reset 50 to 51 us after the first lock of PLL B (or
+  after the end of the clk_ref power-up reset, if that is later), and
   it is never reset again once released.
 * A clk_eth counter answers ``DOMAIN_IN_RESET`` exactly while the engine
   sees the clk_eth reset. ``eth_first_access_cycles`` bounds the clk_eth

@@ -706,6 +706,7 @@ constexpr uint32_t STATUS_DROPPED_ADDRESS = 0x0078;
 struct EthDomain {
     int64_t first_lock_ps = -1;
     int64_t engine_release_ps = -1;
+    int64_t ref_release_ps = -1;
     bool released_before_lock = false;
     int64_t cut_from_ps = -1;  // a frame may be cut from the loss of lock of PLL B
     int cut_frames = 0;
@@ -979,10 +980,15 @@ void tb_register_request(int slave, int held) {
 }
 
 // The command engine's reset against the lock of PLL B: 0 the first lock,
-// 1 the engine released, 2 the engine in reset again after its release.
+// 1 the engine released, 2 the engine in reset again after its release,
+// 3 the end of the clk_ref power-up reset.
 void tb_engine_reset(int event_kind, int locked) {
     const uint64_t now = Verilated::threadContextp()->time();
     EthDomain& eth = eth_domain;
+    if (event_kind == 3) {
+        if (eth.ref_release_ps < 0) eth.ref_release_ps = static_cast<int64_t>(now);
+        return;
+    }
     if (event_kind == 0) {
         eth.first_lock_ps = static_cast<int64_t>(now);
         std::printf("[tb] %11.3f us  PLL B locks for the first time\n", now / 1e6);
@@ -1890,16 +1896,20 @@ int main(int argc, char** argv) {
                      eth_nearest + ", " + std::to_string(eth.cut_frames) + " frame cut by PLL B";
 
     // The command engine waits until PLL B has held its first lock for
-    // 50 us, leaves reset within 1 us after that, and is never reset again.
+    // 50 us of clk_ref counting, which starts at the later of the lock and
+    // the end of the clk_ref power-up reset, leaves reset within 1 us after
+    // that, and is never reset again.
     for (size_t k = 0; k < eth.engine_faults.size(); ++k) engine.fail(eth.engine_fault_ps[k], eth.engine_faults[k]);
     if (eth.first_lock_ps < 0) engine.fail(now, "PLL B never locked");
     if (eth.engine_release_ps < 0) engine.fail(now, "the command engine never left reset");
-    if (eth.engine_release_ps >= 0 && eth.first_lock_ps >= 0) {
-        const int64_t held_ns = (eth.engine_release_ps - eth.first_lock_ps) / 1000;
+    if (eth.ref_release_ps < 0) engine.fail(now, "the clk_ref power-up reset never ended");
+    if (eth.engine_release_ps >= 0 && eth.first_lock_ps >= 0 && eth.ref_release_ps >= 0) {
+        const int64_t counted_from = std::max(eth.first_lock_ps, eth.ref_release_ps);
+        const int64_t held_ns = (eth.engine_release_ps - counted_from) / 1000;
         if (held_ns < 50000 || held_ns > 51000)
             engine.fail(static_cast<uint64_t>(eth.engine_release_ps),
                         "command engine left reset " + std::to_string(held_ns) +
-                            " ns after the first lock of PLL B, 50,000 to 51,000 ns expected");
+                            " ns after PLL B's first lock counted in clk_ref, 50,000 to 51,000 ns expected");
     }
     {
         char text[160];

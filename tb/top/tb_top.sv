@@ -425,7 +425,7 @@ module tb_top #(
 
   // Watch the command engine's reset at its port against the lock of PLL B.
   // Events are 0 the first lock, 1 the engine released, 2 the engine in
-  // reset again after its release.
+  // reset again after its release, 3 the end of the clk_ref power-up reset.
   import "DPI-C" function void tb_engine_reset(input int event_kind, input int locked);
 
   bit pll_b_seen, engine_released;
@@ -434,6 +434,8 @@ module tb_top #(
     pll_b_seen      = 1'b0;
     engine_released = 1'b0;
   end
+
+  always @(negedge dut.rst_ref) tb_engine_reset(3, int'(dut.pll_b.LOCK));
 
   always @(posedge dut.pll_b.LOCK)
     if (!pll_b_seen) begin
