@@ -175,9 +175,8 @@ clk_dp at any moment after that edge gives the outcome of the column
 the clk_dp units are set while a dropout holds PLL A in reset, so a clock
 that stopped before the reset arrived finds the dwell timer and the record
 buffer in reset on its first edge back, and no strobe is raised on the
-returned clock. The stamp of event 2
-is the clk_dp stamp register on that edge, which holds the stamp of the
-sample presented one clock earlier.
+returned clock. The stamp of event 2 is the clk_dp stamp register on that
+edge, which holds the stamp of the sample presented one clock earlier.
 
 Record commit
 ~~~~~~~~~~~~~
@@ -187,7 +186,8 @@ buffer keeps two slots of 256 words and publishes a record to clk_eth as one
 step of a Gray-coded record count, which is kept outside the datapath reset
 together with the commit pointer. A datapath reset, or a stop of clk_dp at
 any moment, then leaves clk_eth with whole records only, and a report that
-was committed before the reset leaves within the 1 ms limit. A record counts
+was committed before a reset with clk_dp running leaves within the 1 ms
+limit. A record counts
 as committed for ``dwell_control`` when ``eth_tx`` accepts its last word.
 The report event leaves clk_dp on the edge of that accept, and the record
 count is published to clk_eth one clk_dp cycle later, after the record's
