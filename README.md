@@ -137,7 +137,9 @@ Each item is open, with its cause. Work goes on with all of them.
   tail with 1,185 arcs after 108 minutes, and 1, 2, 3 and 5 stalled
   (`runs/pnr-27-readback-start`); of `525e1b2` seeds 5, 1, 3, 6 and 4
   converged in 29 to 43 minutes, and 2 and 7 were stopped early, the
-  slowest two (`runs/pnr-28-buffer-start`). Where the
+  slowest two (`runs/pnr-28-buffer-start`); of `777feda` seed 1
+  converged in 63 minutes, seed 2 was still in the tail after 150
+  minutes, and 3 to 7 stalled (`runs/pnr-29-reset-changes`). Where the
   stalled seeds congest was not measured. A release therefore takes its
   seeds from an exploration of the same netlist, and `PNR_LIMIT`, which
   counts placement too, must leave room for a loaded machine. The heap
