@@ -84,9 +84,10 @@ module dwell_control
   // is pending by clk_ref edge ceil(20.8 / 40) + 2 = 3 after the hold, and
   // the cut, judged from edge DRAIN_CYCLES + 1, needs DRAIN_CYCLES >= 2.
   // With 4, a toggle that routing or a late synchronizer delays by up to
-  // two more clk_ref cycles still arrives in time. A stop of clk_dp holds no event
-  // back, because nothing of an event waits for a later edge, and raises
-  // none on its return, because the reset copies are set while it stops.
+  // two more clk_ref cycles still arrives in time. A stop of clk_dp holds
+  // no event back, because nothing of an event waits for a later edge, and
+  // raises none on its return, because the reset copies are set while it
+  // stops.
   localparam int DRAIN_CYCLES = 4;
 
   // settings of the newest load, held for clk_dp
