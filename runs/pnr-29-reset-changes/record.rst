@@ -29,11 +29,11 @@ and routing.
      - every clock met: clk_sram 98.83, rgmii_rxc 156.08, clk_ref 77.80,
        adc_clk 91.31 MHz; crossings 113 of 113; I/O budgets 201 of 201
    * - 2
-     - still routing after 9,083
+     - stopped unfinished after 9,083
      -
      -
      - in the tail with 51 arcs queued, about 900 s per 1,000 router
-       iterations, when recorded
+       iterations, stopped by hand after the hold pass of seed 1
    * - 5, 3, 6
      - stopped after about 1,400, 1,400 and 3,850
      -
@@ -88,6 +88,7 @@ design after the pass as well.
 
 Routing converged on one seed of seven. Seed 2 passed the time limit with
 1,294 arcs queued, so its ``timeout`` was stopped by hand to let the
-router go on, and it was still in the tail when this was recorded. This is
+router go on, and it was stopped unfinished, still in the tail, once the
+hold pass of seed 1 had ended. This is
 the known stall of about half of the seeds, here worse, and where the
 stalled seeds congest was not measured. No release was run on this RTL.
