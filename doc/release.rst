@@ -23,14 +23,16 @@ coverage, the netlist smoke test, the four-state run, the full-length run
 and the pin check. Each chain keeps the order of the table below, and the
 bitstream is packed when both have ended. Each route ends with the hold
 pass (section Hold pass), which takes about 85 minutes and 7 GB per
-seed with four side by side, so plan on about four hours on 15 cores.
+seed with four side by side. A seed still routing after ``PNR_LIMIT``
+seconds (12,600 by default) is stopped and fails, so plan on about five
+hours on 15 cores.
 The logs go to ``build/release/<step>.log``, the step verdicts to
 ``build/release/checks.txt`` and the summary to
-``build/release/summary.txt``. The seeds are 1, 5, 3 and 6, and the
-committed seed is 1. Of the seeds of the netlist of ``525e1b2`` routed
-side by side, seeds 1, 5, 3 and 6 finished routing first, seeds 1 and 5
-met every clock, and seeds 3 and 6 missed clk_eth
-(``runs/pnr-28-buffer-start``).
+``build/release/summary.txt``. The seeds are 1, 2, 6 and 3, and the
+committed seed is 1. Of the seeds of the netlist of ``777feda``, seeds 1
+and 2 finished routing, in 3,786 and 9,087 s, and met every clock; seeds 6
+and 3 were stopped early in routing and were not run to the end
+(``runs/pnr-29-reset-changes``).
 Set ``COMMITTED_SEED`` and ``SEEDS`` on the command line to change the seed
 rule, for example ``make release COMMITTED_SEED=3``.
 

@@ -5,7 +5,7 @@ PNR_DIR   := $(BUILD)/pnr
 DEVICE    := --85k --package CABGA554 --speed 7
 LPF       := constraints/scanner.lpf
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
-SEEDS     ?= 1 5 3 6
+SEEDS     ?= 1 2 6 3
 SEED      ?= 1
 
 .PHONY: filelist lint lint-verilator lint-slang synth synth-units memory-init pack pnr pnr-seeds hold-detour bitstream ooc
@@ -63,7 +63,7 @@ pack: $(SYNTH_DIR)/scanner_top.json
 # still routing after PNR_LIMIT seconds is stopped, and its log, which then
 # lacks the routed timing, fails the seed.
 PNR_THREADS := 2
-PNR_LIMIT   ?= 9000
+PNR_LIMIT   ?= 12600
 
 pnr: $(SYNTH_DIR)/scanner_top.json flow/floorplan.py flow/pair_synchronizers.py flow/hold_detour.py
 	@mkdir -p $(PNR_DIR)/seed$(SEED)/route

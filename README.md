@@ -58,7 +58,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr SEED=n` | place and route the whole image (about 60 to 100 minutes on a seed that converges, about half of them; a seed still routing after `PNR_LIMIT` seconds, 9,000 by default, is stopped and fails), then the hold pass |
+| `make pnr SEED=n` | place and route the whole image (about 60 to 100 minutes on a seed that converges, about half of them; a seed still routing after `PNR_LIMIT` seconds, 12,600 by default, is stopped and fails), then the hold pass |
 | `make hold-detour SEED=n` | the hold pass alone on `seed<n>/route/` (about 7 GB and 85 minutes): reroute the connections that fail the hold check on longer paths, see *Release checks*, section Hold pass |
 | `make pnr-seeds` | four seeds side by side |
 | `make crossings SEED=n` | bound every clock crossing of a routed seed |
