@@ -29,11 +29,11 @@ and routing.
      - every clock met: clk_sram 98.83, rgmii_rxc 156.08, clk_ref 77.80,
        adc_clk 91.31 MHz; crossings 113 of 113; I/O budgets 201 of 201
    * - 2
-     - stopped unfinished after 9,083
-     -
-     -
-     - in the tail with 51 arcs queued, about 900 s per 1,000 router
-       iterations, stopped by hand after the hold pass of seed 1
+     - 9,087
+     - 110.40
+     - 134.30
+     - every clock met: clk_sram 89.49, rgmii_rxc 155.79, clk_ref 76.55,
+       adc_clk 98.35 MHz; the hold pass and the checks were not run on it
    * - 5, 3, 6
      - stopped after about 1,400, 1,400 and 3,850
      -
@@ -86,9 +86,14 @@ design after the pass as well.
      - 201 of 201
      - 201 of 201
 
-Routing converged on one seed of seven. Seed 2 passed the time limit with
-1,294 arcs queued, so its ``timeout`` was stopped by hand to let the
-router go on, and it was stopped unfinished, still in the tail, once the
-hold pass of seed 1 had ended. This is
-the known stall of about half of the seeds, here worse, and where the
-stalled seeds congest was not measured. No release was run on this RTL.
+Routing converged on two seeds of seven. Seed 2 passed the time limit
+with 1,294 arcs queued, so its ``timeout`` was stopped by hand to let the
+router go on. It finished routing after 9,087 s (router time 9,086.51 s,
+653,403 router iterations, the last 1,000 of them taking about 900 s)
+and meets every clock. Seeds 3, 4, 5 and 7 were stopped after 1,200 to
+1,400 s of routing with 200,000 to 242,000 arcs queued and a queue that
+had stopped shrinking, while batches of 1,000 router iterations took 30
+to 170 s instead of 1 to 7 s. Seed 6 was stopped after 3,620 s with
+142,365 arcs queued, shrinking again after such a slow stretch. Where
+the slow stretches congest was not measured. No release was run on this
+RTL; the release seeds 1, 2, 6 and 3 come from this run.
