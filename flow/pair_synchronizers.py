@@ -16,8 +16,9 @@
 # two tiles is listed here and judged by the crossing check.
 #
 # Synchronizer stages are the registers `meta` and `settle` of sync_bits
-# and `chain` of reset_sync, which has an asynchronous set (reset_pipe's
-# `chain` has none and is a timed pipeline that stays where it is).
+# and `chain` of reset_sync, which has an asynchronous set. reset_pipe's
+# `copy` is a timed pipeline that stays where it is, because its
+# asynchronous set comes only while its clock is stopped.
 import re
 from collections import Counter
 

@@ -77,17 +77,9 @@ module dwell_control
 );
 
   // Wait this long after a datapath reset begins before judging the dwell,
-  // so that events launched in clk_dp just before the reset have arrived.
-  // Each event toggle moves on the edge that raises its strobe, and the
-  // last strobe the dwell timer can raise is on the second reset_pipe edge,
-  // at most 2 clk_dp cycles (20.8 ns) after datapath_hold rises. The toggle
-  // is pending by clk_ref edge ceil(20.8 / 40) + 2 = 3 after the hold, and
-  // the cut, judged from edge DRAIN_CYCLES + 1, needs DRAIN_CYCLES >= 2.
-  // With 4, a toggle that routing or a late synchronizer delays by up to
-  // two more clk_ref cycles still arrives in time. A stop of clk_dp holds
-  // no event back, because nothing of an event waits for a later edge, and
-  // raises none on its return, because the reset copies are set while it
-  // stops.
+  // so that every event launched in clk_dp before the reset reached the
+  // dwell timer has arrived. Two cycles would do, and the other two cover a
+  // toggle that routing or a late synchronizer holds back.
   localparam int DRAIN_CYCLES = 4;
 
   // settings of the newest load, held for clk_dp

@@ -113,8 +113,7 @@ module dwell_timer
   assign write_address = frame[9:0];
   assign block_end     = step && position_last;
 
-  // Start both strobes at 0 at configuration. The dwell event crossings take
-  // them outside the reset, so a power-up value would send a false event.
+  // start both strobes at their reset values
   initial begin
     interval_valid = 1'b0;
     dwell_ended    = 1'b0;

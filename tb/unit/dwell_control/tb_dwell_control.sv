@@ -1150,9 +1150,9 @@ module tb_dwell_control
     end_scenario();
 
     // Offsets 0 to 5 put the reset's first clock on the accept itself (the
-    // word is not taken), the commit clock, the report_send clock, the
-    // clock after the toggle and two more. An endless dwell is cut after
-    // its first report, then a one-interval dwell after its only report.
+    // word is not taken) and on each of the five clk_dp edges after it. An
+    // endless dwell is cut after its first report, then a one-interval
+    // dwell after its only report.
     begin_scenario("datapath reset in each clock after a report's commit");
     begin
       int dwell;
@@ -1189,11 +1189,11 @@ module tb_dwell_control
     end_scenario();
 
     // Offsets 0 to 6 put the reset's first clock on the edge that would
-    // raise dwell_ended (the dwell then does not end), on end_step,
-    // count_step and end_send, on the end_sync toggle and two more. An
-    // endless dwell that a load ends after its first report must close with
-    // event 2, and a one-interval dwell that ends before its report is
-    // committed must get event 3 with no interval completed.
+    // raise dwell_ended (the dwell then does not end) and on each of the six
+    // clk_dp edges after it. An endless dwell that a load ends after its
+    // first report must close with event 2, and a one-interval dwell that
+    // ends before its report is committed must get event 3 with no interval
+    // completed.
     begin_scenario("datapath reset in each clock after a dwell's end");
     begin
       localparam int LOAD_FRAME = 5000;
