@@ -128,7 +128,8 @@ for 20 ns when ``datapath_stopped`` rises. The sources are listed below.
    * - clk_eth, command engine, dwell status output and answer slices
      - power-up, held until PLL B has first held its lock for 50 us. A flag
        in clk_ref (``first_lock_hold``) is cleared once the synchronized
-       lock has been high for 1,250 clk_ref cycles and stays clear until
+       lock has been high for 1,250 clk_ref cycles, counted from the end of
+       the clk_ref power-up reset at the earliest, and stays clear until
        the next power-up, so a later loss of lock does not reset them
    * - clk_rx
      - power-up, PHY reset, MAC frame-pipeline reset bit (receive pipeline
@@ -139,8 +140,8 @@ for 20 ns when ``datapath_stopped`` rises. The sources are listed below.
 These stay outside every reset but power-up: the clock detector divider in
 clk_adc (never reset), the ADC cycle counter (restarted only when the clock
 starts or returns), the register file with the deskew codes, the command
-engine with its session table and answer cache, the dwell status buffer
-with its output slices, the toggles of every
+engine with its session table and answer cache, the answer slices, the
+dwell status buffer with its output slices, the toggles of every
 ``pulse_sync`` and the other handshakes between domains, the registers that
 carry the dwell events into ``dwell_control`` (the dwell timer's descriptor
 and end registers, ``start_held_c0``, ``end_held_stamp`` and
@@ -154,10 +155,13 @@ loads every flip-flop with its set/reset value (``REGSET``), which synthesis
 takes from the initial value. So does every strobe that one of them takes
 at each edge, because a strobe with only a synchronous reset is undefined
 until its first clock edge. The stream FIFO commits, the SRAM port's
-``write_done``, the dwell timer's ``interval_valid`` and ``dwell_ended``,
-the register file's table write and the stream settings in clk_ref start
-at 0, so the first edge adds nothing to a count, a toggle or the dwell
-table.
+``write_done``, the register file's table and seconds writes and the
+stream settings in clk_ref start at 0, so the first edge adds nothing to a
+count or the stop address and writes nothing into the dwell table. The
+dwell event strobes (``first_issue`` and ``end_issue``) need no initial
+value, because the dwell timer's reset copy, which starts set, gates them.
+``make tb-power-up`` checks that no kept state depends on a flop without an
+initial value (*Bit-exact model*, section Random power-up values).
 
 Dropout sequence
 ----------------
@@ -166,20 +170,18 @@ Dropout sequence
    asserts the datapath reset and the reset of PLL A. With
    ``SNAP_TRIGGER_SOURCE`` bit 2 set, the SRAM ring stops with no
    post-trigger words.
-#. ``dwell_control`` waits four clk_ref cycles, so that events launched in
-   clk_dp before the reset have arrived, and then sends event 3 for the open
-   dwell. Each event's toggle and every register it carries are written on
-   the clk_dp edge that raises its strobe, and none of them is reset, so
-   every event whose strobe was raised before the reset is delivered, also
-   when clk_dp stops just after the strobe. With clk_dp running, the last
+#. ``dwell_control`` waits four clk_ref cycles (``DRAIN_CYCLES``), so that
+   every event launched in clk_dp before the reset has arrived, and then
+   sends event 3 for the open dwell. The specification (section Dwell
+   events) gives which events are delivered. With clk_dp running, the last
    strobe that the dwell timer can raise comes on the second ``reset_pipe``
-   edge, at most two clk_dp cycles (20.8 ns) after the hold rises. Its
-   toggle is pending in clk_ref three clk_ref edges after the hold, and the
-   cut is judged from the fifth, so two cycles of wait would be enough. The bound
-   holds because the dwell timer and ``dwell_control`` take reset copies of
-   the same depth. A clock that stopped before the hold finds the copies
-   set when it returns, so no strobe follows the judgement. Ethernet, the
-   register bus and the seconds count in clk_ref carry on.
+   edge, at most two clk_dp cycles (20.8 ns) after the hold rises, because
+   the dwell timer and ``dwell_control`` take reset copies of the same
+   depth. Its toggle is pending in clk_ref by the third clk_ref edge after
+   the hold (ceil(20.8 / 40) + 2), and the cut is judged from the fifth, so
+   two cycles of wait would be enough. The other two cover a toggle that
+   routing or a late synchronizer holds back. Ethernet, the register bus and
+   the seconds count in clk_ref carry on.
 #. The clock is seen present after 20 us of toggles with no 2 us gap. The ADC
    cycle counter restarts at a fixed edge after the supervisor's
    ``clock_lost`` flag falls, so cycle 0 is the first returning edge. The

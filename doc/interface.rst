@@ -71,7 +71,8 @@ that the domain holds just after its reset.
    * - engine
      - ``RESET_CONTROL`` and the address fields, held by the command engine
        in clk_eth
-     - never, because the command engine resets only at power-up
+     - never, because the command engine leaves its reset only once, after
+       power-up
    * - clk_eth
      - ``RX_OVERFLOWS``, ``TX_FRAMES``, ``REPORTS_SENT``,
        ``REQUESTS_REFUSED``
@@ -1245,14 +1246,17 @@ Register bus
        retry of that request
      - The bits are combined, and each reset is issued once after the
        answer has left. The retry gets the stored answer and resets
-       nothing. If a clk_eth reset cuts the answer, the resets are issued
-       when the engine gives the answer up
+       nothing. A clk_eth reset while the engine writes the answer stalls
+       it, and the resets are issued once it has left after the reset. A
+       clk_eth reset after the whole answer has been written into
+       ``eth_tx`` issues the resets during that reset, and the answer is
+       sent after it
      - ``command_engine.sv``, ``reset_request`` in states ``ENGINE_SENT``
        and ``ENGINE_RESET``
      - ``make command-test`` (a retried reset gives one reset of each kind,
        bits 1 and 2 alone), ``top_register_resets``,
-       ``top_register_resets_second``. The cut answer with a reset bit: no
-       test
+       ``top_register_resets_second``. A clk_eth reset before the answer
+       of a reset request has left: no test
    * - Access to a register whose domain is in reset
      - ``DOMAIN_IN_RESET`` at once, as the domain table of the register map
        gives. A snapshot request that is already on its way to clk_sram
@@ -1317,21 +1321,13 @@ Dwell table, sequencer and dwell control
        dwell's start sends no packet for that dwell. If no dwell is cut, it
        loads the same number and settings again. If one is, the cut dwell's
        entry restarts under the loaded dwell's number, and the loaded entry
-       is dropped (a walk step runs again after the restarted dwell ends).
-       A restart of a cut dwell of another entry during a walk start, from
-       the moment ``SEQ_FIRST`` is taken until the walk steps on from it,
-       arms the start again, so ``SEQ_FIRST`` loads under the next number
-       once the restarted dwell has started. The reset is held until the
-       dwells are judged and the next load is in place, and a reset request
-       during the hold extends it. A
-       report whose last word ``eth_tx`` took before the reset is counted
-       in intervals completed, and a dwell's last report closes the dwell
-       with event 2 instead. A dwell whose first interval descriptor was
-       issued before the reset has started, and one whose ``dwell_ended``
-       strobe came before it has ended, with event 2 if its last report
-       was committed. The same holds when clk_dp stops at any moment after
-       the descriptor, the strobe or the accept (specification, section
-       Dwell events)
+       is dropped. A later walk step then runs after the restarted dwell
+       ends, and a walk start is armed again (specification, section Dwell
+       sequencer). The reset is held until the dwells are judged and the
+       next load is in place, and a reset request during the hold extends
+       it. Which dwell events and committed reports a reset or a stop of
+       clk_dp still delivers is given in the specification (sections Dwell
+       events and Record commit)
      - ``dwell_control.sv``, ``phase``, ``cut_step``, ``restart_keep`` and
        ``restart_busy``, ``dwell_sequencer.sv``, ``starting`` and
        ``start_again``, ``dwell_timer.sv``, ``first_issue`` and

@@ -61,8 +61,8 @@ their rows gives that domain's part of the common reset.
        side)
      - transmit arbiter, source select, framer, MAC, stream and readback
        FIFO read sides (power-up and PLL B only), a waiting or cut echo or
-       ARP reply (power-up and PLL B only, the host's next request is
-       answered)
+       ARP reply with the receive side in clk_eth (power-up and PLL B only,
+       so the host has to ping or ask again)
      - command engine, session table and answer cache, report, status and
        stream sequence counters, committed report records (the read side
        returns to the oldest record not yet sent, which is sent again with
@@ -70,8 +70,8 @@ their rows gives that domain's part of the common reset.
        into the status buffer (each is sent after the reset, and one whose
        frame had started but had not been counted as sent is sent again
        whole with the same sequence number), an answer that the engine is
-       writing into ``eth_tx`` (completed after the reset and sent),
-       network settings
+       writing or has written into ``eth_tx`` (completed and sent after the
+       reset), network settings
      - the record buffer fills and then holds ``record_ready`` low, so the
        report builder waits. The stream FIFOs drop packets once full.
        ``dwell_control`` drops a status packet that finds no room and counts
@@ -89,7 +89,8 @@ their rows gives that domain's part of the common reset.
      - the image waits for clk_ref, which is always on
 
 A register-requested reset takes effect only after the answer to its request
-has left the port. The MAC frame-pipeline reset also waits for the end of
+has left the port, except after a clk_eth reset (*Ports, registers and
+packets*, section Requests that meet). The MAC frame-pipeline reset also waits for the end of
 the frame on the wire, so no frame is cut. On the transmit side no new
 frame starts once the request has arrived, and ``eth_tx`` resets its frame
 pipeline for four clk_eth cycles after the last frame has left. The shared
@@ -113,8 +114,7 @@ sent a second time with the same sequence number. The status output and
 the two slices between the command engine and ``eth_tx`` take only the
 power-up reset of the engine, so the reset stalls them, and
 ``dwell_control`` goes on writing status packets into the buffer while
-they fit. The echo reply and the ARP reply are cleared with the receive
-side in clk_eth, so the host has to ping or ask again.
+they fit.
 
 The first cycle after a reset ends is an ordinary cycle. A transfer offered
 in that cycle is accepted, because every port's ready is driven from the
@@ -190,8 +190,8 @@ was committed before a reset with clk_dp running leaves within the 1 ms
 limit. A record counts
 as committed for ``dwell_control`` when ``eth_tx`` accepts its last word.
 The report event leaves clk_dp on the edge of that accept, and the record
-count is published to clk_eth one clk_dp cycle later, after the record's
-length word has been written. A datapath reset stops neither, so a report
+count is published to clk_eth one clk_dp cycle later, on the edge that
+writes the record's length word. A datapath reset stops neither, so a report
 that ``eth_tx`` took just before the reset is sent and counted in the
 dwell's intervals completed. A stop of clk_dp at any moment after the
 accept still counts the report in the invalid packet. A stop in the cycle

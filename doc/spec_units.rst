@@ -208,11 +208,14 @@ higher-priority frames can hold the wire for the whole scan.
 Register bus and command engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The command engine sits in clk_eth with its own power-up reset. It checks
-the session and sequence number of each register request (see the register
-protocol below), runs the request's reads and writes in order against the
-register file in clk_ref through a request and acknowledge handshake, and
-keeps the answer to the last request of the current session for replay.
+The command engine sits in clk_eth with a reset of its own, which ends
+only once after power-up, when PLL B's first lock has settled (*Clocks and
+resets*, section Reset synchronizers). A later loss of lock therefore keeps
+its sessions and its stored answer. It checks the session and sequence
+number of each register request (see the register protocol below), runs
+the request's reads and writes in order against the register file in
+clk_ref through a request and acknowledge handshake, and keeps the answer
+to the last request of the current session for replay.
 
 SRAM snapshot controller and trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,12 +305,13 @@ the correction registers as they stand, and offers the load to
 It moves on from a finite dwell when the search engine reports the dwell's
 end (``n_end``), and only then sends the next tuner word, so a retune never
 falls inside a dwell. Setting ``SEQ_CONTROL`` bit 0 after it was clear
-prepares ``SEQ_FIRST`` at once, which cuts a running dwell at the new
-dwell's ``n_dwell``. Its tuner word is sent at once as well, so a running
-endless dwell takes retuned samples from the end of that frame to the new
-``n_dwell``, which comes after the settle time and the load. The sequencer cannot
-end a dwell without a load, so this is a stated limit (section Requests
-that meet of *Ports, registers and packets*). Without bit 1 the walk stops after ``SEQ_LAST`` and
+prepares ``SEQ_FIRST`` at once, or once the newest dwell has started, which
+cuts a running dwell at the new dwell's ``n_dwell``. Its tuner word is sent
+at once as well, so a running endless dwell takes retuned samples from the
+end of that frame to the new ``n_dwell``, which comes after the settle time
+and the load. The sequencer cannot end a dwell without a load, so this is a
+stated limit (section Requests that meet of *Ports, registers and
+packets*). Without bit 1 the walk stops after ``SEQ_LAST`` and
 ``SEQ_STATUS`` bit 8 clears. Clearing bit 0 while an entry is being
 prepared cancels its load, but a tuner word that was already sent stays in
 the tuner.
