@@ -240,9 +240,8 @@ dwell that the reset cut, under the next number; the same dwell again, with
 the same settings, when it had not started; and with no open dwell the entry
 that the walk had reached, under the next number. The RTL keeps the walk's
 entry in that last case rather than stepping on, and the model follows it.
-A restart of another entry while the walk is starting from ``SEQ_FIRST``
-arms the start again, so ``SEQ_FIRST`` is prepared once more after the
-restarted dwell has started.
+A walk start that such a restart meets is armed again, as the
+specification gives (section Dwell sequencer).
 
 The documents leave some timing open. The model takes it from the RTL of
 ``dwell_sequencer``, ``dwell_control``, ``dwell_datapath`` and
@@ -552,6 +551,12 @@ has a default, and an unknown table or key is an error.
      - the harness holds the frame from ``time_us`` on and sends it in the
        first clk_rx cycle after the next receive reset ends (a single frame
        only)
+   * -
+     - ``answer_lost``
+     - false
+     - ``ping`` or ``request`` of one copy that is not ``lost``: a clk_eth
+       reset drops the answer, so none is expected. A request still runs,
+       and its answer is stored for a retry
    * -
      - ``target_ip``
      - device address
@@ -1253,12 +1258,13 @@ scenarios on the same build, with the listed misses of
        back
    * - ``reset_pll_b_first_lock``
      - PLL B locking at 150 us, long after the power-up reset, with the
-       command engine held in reset until the lock, then an open and a
-       request
+       command engine held in reset until PLL B has held that lock for
+       50 us, then an open and a request
    * - ``reset_pll_b_unlock``
      - the two event 3 packets of ``top_two_open_dwells`` waiting behind an
-       echo reply when PLL B loses lock for about 2 us, ``STATUS_DROPPED``
-       read before and after, a 64-read request of ``DEVICE_ID`` and
+       echo reply when PLL B loses lock for about 2 us, the cut echo reply
+       never sent (``answer_lost``), ``STATUS_DROPPED`` read before and
+       after, a 64-read request of ``DEVICE_ID`` and
        ``TX_FRAMES`` run after the reset, its retry answered from the
        stored answer, and the next request of the session
    * - ``reset_pll_b_report``
@@ -1271,8 +1277,9 @@ scenarios on the same build, with the listed misses of
    * - ``reset_pll_b_answer``
      - the setup of ``reset_pll_b_report`` with PLL B unlocked at
        5,095.0 us, while the engine writes the answer of the 64 reads into
-       ``eth_tx``. The answer may be lost, its retry must get the stored
-       answer, and the next request an answer of its own
+       ``eth_tx``. The answer must arrive whole after the reset, its retry
+       must get the stored answer, and the next request an answer of its
+       own
 
 The image drives ``phy_reset_n`` low only during its power-up reset, so
 the PHY reset cannot be asserted later in a run. ``reset_phy`` therefore

@@ -288,11 +288,9 @@ failing once on a corrupted expectation.
        ``n_dwell = 768`` after a reset and the stamp of every packet to the
        clock, at 20 and 22 rasters. A register reset is also placed so
        that ``rst_dp`` is first sampled 0 to 5 clk_dp edges after the edge
-       on which ``eth_tx`` takes a report's last word. That covers the
-       accept itself (the word is then not taken), the commit clock, the
-       ``report_send`` clock, the clock after the ``report_sync`` toggle
-       and two more, each with the hold rising just after and just before
-       a clk_dp edge. Event 3 must count a report inside an endless dwell,
+       on which ``eth_tx`` takes a report's last word (at 0 the word is not
+       taken), each with the hold rising just after and just before a
+       clk_dp edge. Event 3 must count a report inside an endless dwell,
        and the last report of a one-interval dwell must close it with
        event 2 and no event 3. Further register resets are planned to the
        clk_dp edge. ``rst_dp`` is first sampled from one edge before to
@@ -300,13 +298,12 @@ failing once on a corrupted expectation.
        descriptor, and the dwell must be loaded again under its number up
        to that edge and get events 1 and 3 after it. ``rst_dp`` is also
        first sampled 0 to 6 edges after the edge that raises
-       ``dwell_ended`` (from the strobe itself to two clocks after the
-       ``end_sync`` toggle). An endless dwell that a load ends after its
-       first report must get event 2 with one interval completed from
-       offset 1 on, and event 3 at offset 0. A one-interval dwell that ends
+       ``dwell_ended`` (at 0 the dwell does not end). An endless dwell
+       that a load ends after its first report must get event 2 with one
+       interval completed from offset 1 on, and event 3 at offset 0. A one-interval dwell that ends
        before its report is committed must get event 3 with none. Both
        phases of the hold are used in every sweep. The ADC clock, and
-       clk_dp with it, is also stopped for 5 to 30 us just after each clk_dp
+       clk_dp with it, is also stopped for 5 to 29 us just after each clk_dp
        edge from three before to three after the one that issues a
        restarted dwell's first descriptor, from two before to three after
        the one on which ``eth_tx`` takes an endless dwell's first report
@@ -314,10 +311,9 @@ failing once on a corrupted expectation.
        before to five after the one that raises ``dwell_ended`` for an
        endless dwell that a load ends after its first report. Each
        outcome must follow the table of dwell events for the strobe as the
-       testbench sees it, including a strobe raised on the two edges after
-       the clock returns, before the reset reaches the datapath. The run
-       counts RTL assertions instead of stopping at the first, and any
-       assertion fails it
+       testbench sees it, and no strobe may be raised on the returned
+       clock. The run counts RTL assertions instead of stopping at the
+       first, and any assertion fails it
    * - ``make timebase-test``
      - the timebase against the model at real one-second spacing (CI runs
        four of the seven cases through ``timebase-test-ci``)

@@ -85,9 +85,15 @@ Dwell load
 
 ``search_engine`` takes a ``dwell_settings_t`` with a one-cycle
 ``dwell_load`` strobe. It keeps two banks, so a load may arrive while the
-previous dwell's last blocks are still in flight. It reports
-``dwell_started`` (with ``n_dwell``) and ``dwell_ended`` (with ``n_end``)
-as one-cycle strobes for the sequencer.
+previous dwell's last blocks are still in flight. ``dwell_control`` learns
+of a dwell's start and end from ``first_issue`` and ``end_issue``, which
+are high in the clock before the edge that issues the dwell's first
+interval descriptor or ends the dwell. ``dwell_control`` reads the
+descriptor, which stays still for a whole interval, and ``end_dwell`` and
+``end_complete`` (the ended dwell's number and intervals completed), which
+stay still until the next end, across the clock boundary. The strobes
+``dwell_started`` and ``dwell_ended`` of the same events are left
+unconnected in ``scanner_top``.
 
 Broadcast bus
 -------------
