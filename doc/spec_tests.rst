@@ -105,12 +105,15 @@ one of these rows.
    * - ``tests/cases/top_register_resets_second.toml``
      - the same with the reset as the second request
      - written
-   * - ``tests/cases/top_domain_resets.toml``
-     - each domain reset alone in mid-traffic, register accesses during it
-       answering ``DOMAIN_IN_RESET`` and in the first cycle after it
-       executed, a datapath reset and a clock stop inside the commit of a
-       record, and the MAC frame-pipeline reset bit
-     - not written yet
+   * - ``tests/cases/reset_*.toml``
+     - each domain reset alone in mid-traffic (the two frame-pipeline
+       resets, the PHY reset, a loss of lock in PLL A and in PLL B, and
+       PLL B's first lock), register accesses during it answering
+       ``DOMAIN_IN_RESET`` and in the first cycle after it executed. The
+       eight scenarios are listed in *Bit-exact model* (section Resets of
+       one domain), and a datapath reset and a clock stop around a record's
+       commit are covered by ``make dwell-control-test``
+     - written
    * - ``tests/cases/top_mac_reset_counters.toml``
      - the MAC frame-pipeline reset between received frames, with
        ``RX_FRAMES`` and ``RX_ERRORS`` read back unchanged
