@@ -305,13 +305,15 @@ Answers
 held ``answer_length``, ``answer_mac``, ``answer_ip`` and ``answer_port``.
 ``eth_tx`` frames it from the device command port and pulses
 ``answer_sent`` when its last byte has left the port. Register-requested
-resets wait for that pulse. The answer bytes pass two register slices in
-series (``answer_slices``, reset by clk_eth's reset
-only), so the answer buffer's ready, which follows the transmit resets,
-reaches only the second slice. The first can sit beside the engine and the
-second beside the answer buffer, with only a registered ready between
-them. The held fields go direct, because the engine holds them until
-``answer_sent``.
+resets wait for that pulse, or for a clk_eth reset once the whole answer
+has been written. The answer bytes pass two register slices in series
+(``answer_slices``), so the answer buffer's ready, which follows the
+transmit resets, reaches only the second slice. The first can sit beside
+the engine and the second beside the answer buffer, with only a registered
+ready between them. The slices take the command engine's reset through
+copies of their own (``rst_answer_near`` and ``rst_answer_far``), so a
+clk_eth reset only stalls them and keeps their bytes. The held fields go
+direct, because the engine holds them until ``answer_sent``.
 
 Status payloads
 ~~~~~~~~~~~~~~~
@@ -520,7 +522,7 @@ inner slice, which can be placed beside them, so the handshake never
 crosses the die inside one clock. Each slice is reset with its source and
 not by a frame-pipeline reset, so the bytes it holds wait through that
 reset and can be taken in the first cycle after it. The status output and
-both its slices take only the command engine's power-up reset, through two
+both its slices take only the command engine's reset, through two
 copies of their own (``rst_status_read`` beside the FIFO and
 ``rst_status_send`` for the outer slice). A loss of lock in PLL B
 therefore only stalls them. The packet that they were handing over goes on
