@@ -64,7 +64,8 @@ module dwell_control
 
   // status payloads
   input  logic               clk_eth,
-  // power-up reset of the status output, which a reset of eth_tx only stalls
+  // the command engine's reset for the status output, which a reset of
+  // eth_tx only stalls
   input  logic               rst_eth,
   // a copy of rst_eth, equal to it in every cycle, for the status output's
   // slice beside eth_tx
