@@ -402,10 +402,9 @@ Every packet is compared exactly with the stamp below.
      - the registered stand-in on the edge that ends the clock in which
        ``dwell_control`` sees the report's last word accepted
        (``record_valid``, ``record_ready`` and ``record_last`` at its
-       port), which is the stand-in of the clock before. In the sequencer
-       testbench, as in the top, that is the clock in which ``eth_tx``
-       accepts the word, and in the dwell-control testbench it is the clock
-       after
+       port), which is the stand-in of the clock before. In both
+       testbenches, as in the top, that is the clock in which ``eth_tx``
+       or its stand-in accepts the word
    * - 2, ended by a load after its last report
      - the registered stand-in on the edge that raises the dwell timer's
        ``dwell_ended`` strobe for the dwell, which is the stand-in of the
@@ -422,8 +421,10 @@ rests on the RTL and not on the specification.
 
 Both testbenches fail when a stamp is expected one clock off. With the end
 stamp expected two clocks later and the report stamp one clock later, the
-sequencer testbench fails 11 checks in 5 of its 8 scenarios and the
-dwell-control testbench 24 checks in 4 of its 13. These faults are not in
+sequencer testbench failed 11 checks in 5 of its first 8 scenarios and the
+dwell-control testbench 24 checks in 4 of its first 13. That run came
+before the walk-start and clock-stop scenarios were added and has not been
+repeated on them. These faults are not in
 the mutant table, because its rows are drawn by ``tools/mutate.py`` from a
 fixed list of operators.
 
