@@ -337,16 +337,13 @@ Each item is open, with its cause. Work goes on with all of them.
   release are taken from an exploration of the same netlist, which places
   and routes alike; a clone in another folder changes only the source
   paths recorded in the netlist, not the route.
-- **Report published one clk_dp edge after its accept.** Each dwell event
-  moves its toggle, and writes what it carries, on the clk_dp edge of its
-  strobe, and the clk_dp reset copies are set while a dropout holds PLL A
-  in reset, so a stop of clk_dp at any moment delivers exactly the events
-  whose strobes came before it (`make dwell-control-test` stops the clock
-  in each clk_dp clock around each strobe). The record itself is
-  published to clk_eth one clk_dp edge after `eth_tx` takes its last word,
-  so a stop in that one cycle sends the report only when clk_dp returns,
-  later than 1 ms if the clock stays away that long (review row E3).
-  Writing the length word with the last word would remove it.
+- **Report published one clk_dp edge after its accept.** A report counts
+  as committed, and its event leaves clk_dp, on the edge on which `eth_tx`
+  takes its last word, but the record is published to clk_eth one clk_dp
+  edge later, with its length word. A stop of clk_dp in that one cycle
+  sends the report only when clk_dp returns, later than 1 ms if the clock
+  stays away that long (review row E3). Writing the length word with the
+  last word would remove it.
 - **Before the resets take hold at power-up.** With random flop values
   (`make tb-power-up`), the first 0.1 us show notes that no later check
   sees: an `eth_tx` assertion that is not gated by its reset, garbage on
