@@ -171,12 +171,12 @@ that issues the descriptor, raises ``dwell_ended`` or takes a report's last
 word, and every register that the event carries is written on that same
 edge. No part of an event waits for a later clk_dp edge, so a stop of
 clk_dp at any moment after that edge gives the outcome of the column
-``k >= 1``, and a stop before it that of ``k <= 0``. The reset copies of
-the clk_dp units are set while a dropout holds PLL A in reset, so a clock
-that stopped before the reset arrived finds the dwell timer and the record
-buffer in reset on its first edge back, and no strobe is raised on the
-returned clock. The stamp of event 2 is the clk_dp stamp register on that
-edge, which holds the stamp of the sample presented one clock earlier.
+``k >= 1``, and a stop before it that of ``k <= 0``. A clock that stopped
+before the reset arrived raises no strobe and takes no record word when it
+returns, because the dwell timer and the record buffer find their reset
+copies set (*Clocks and resets*, section Reset synchronizers). The stamp
+of event 2 is the clk_dp stamp register on the edge of its strobe, which
+holds the stamp of the sample presented one clock earlier.
 
 Record commit
 ~~~~~~~~~~~~~
