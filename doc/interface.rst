@@ -1336,8 +1336,8 @@ Dwell table, sequencer and dwell control
      - ``top_register_resets``, ``top_register_resets_second``,
        ``top_replay_partial_closed``, ``top_two_open_dwells``,
        ``top_dropout_after_dwell``, ``make dwell-control-test`` (reset in
-       each clk_dp clock around a dwell's first descriptor, from a report's
-       accept or a dwell's end to two clocks after its event leaves, as a
+       each clk_dp clock around a dwell's first descriptor and in each of
+       the first clocks after a report's accept or a dwell's end, as a
        report commits, and again in the first cycle after the release;
        a clock stop in each clk_dp clock around each of the three strobes),
        ``make sequencer-smoke`` (a dropout or a register reset during a walk
