@@ -49,6 +49,27 @@ one of these rows.
      - an endless dwell with run cleared, which runs on, then ended by a new
        load, with no report for the cut interval
      - written
+   * - ``tests/cases/top_retunes.toml``
+     - three entries of the table at different tuner words, shifts,
+       thresholds and matrices, one interval each, with cells of their own
+     - written
+   * - ``tests/cases/top_correction.toml``
+     - a gain and phase imbalance with a DC offset, corrected by the matrix
+       of an entry, and the DC removal applied from a datapath reset
+     - written
+   * - ``tests/cases/top_cut_final_pass.toml``
+     - a load that cuts an interval inside its final pass, the cut interval
+       withdrawn and the cells ranked before the cut kept out of the next
+       dwell's report
+     - written
+   * - ``tests/cases/top_streams.toml``
+     - the live subband and the grid stream of one raster each, bit for
+       bit, both moved to other rasters in mid-run
+     - written
+   * - ``tests/cases/top_snapshot_clock_loss.toml``
+     - the ring stopped by a clock loss and the words before the stop read
+       back
+     - written
    * - ``tests/cases/top_snapshot_dropout.toml``
      - the ring on a planted ramp, a 5 ms dropout, the stop address and the
        65 ms before it read back word for word, once with the clock-loss
@@ -59,29 +80,32 @@ one of these rows.
        written from an undriven bus, and the ring going on after it
      - not written yet
    * - ``tests/cases/top_pps_missing.toml``
-     - edges at 0, 1 and 3 s, a glitch at 3.4 s, then edges 1 s apart at a
-       new phase, checking seconds, holdover and realignment
-     - not written yet
+     - one 1PPS edge left out just before an interval start, so that
+       interval is stamped in holdover with the right second, and the next
+       edge accepted again. Edges at a new phase and realignment: not
+       written
+     - written
    * - ``tests/cases/top_seconds_write.toml``
-     - seconds values written early and late in a second, each read back at
-       once and seen in the stamps from the next second of the clk_dp count,
-       with no datapath reset
-     - not written yet
+     - a seconds value written while the timebase is locked, taken by the
+       clk_ref count at once and seen in the stamps from the next edge of
+       the clk_dp count, with no datapath reset. A write late in a second:
+       not written
+     - written
    * - ``tests/cases/top_holdover_drift.toml``
      - short seconds and clk_ref far enough off that the counts drift apart
        by more than half a second, the stamps following the stated limit
      - not written, because the drift takes about 10 s of simulated time
    * - ``tests/cases/top_back_to_back.toml``
      - dwells with zero settle and different shifts and ``B``
-     - not written yet
+     - written
    * - ``tests/cases/top_ref_phase.toml``
      - a capture with clk_ref at another phase matches the model once it is
        aligned to ``c0`` and ``n_dwell`` of the status packet
      - written
    * - ``tests/cases/top_requant_shift.toml``
-     - two noise-only dwells with shifts 2 then 5, no peaks clustered at
-       ``t < 254``
-     - not written yet
+     - a retune from shift 5 to shift 3, with cells at timings 0, 127 and
+       253 of the new dwell, whose history was scaled with the new shift
+     - written
    * - ``tests/cases/top_echo_flood.toml``
      - an ICMP echo flood across three interval ends, each report within 1 ms
      - written
@@ -119,17 +143,17 @@ one of these rows.
        ``RX_FRAMES`` and ``RX_ERRORS`` read back unchanged
      - not written yet
    * - ``tests/cases/top_replay_early_retry.toml``
-     - a write retried before its answer, then a read, then the delayed
-       retry, which must get ``RESYNC`` and not run
-     - not written yet
+     - a write, the next write, and then a delayed copy of the first, which
+       must get ``RESYNC`` and not run, so a read returns the second value
+     - written
    * - ``tests/cases/top_replay_restart.toml``
-     - a host restart with the old answer of number 1 still in flight, which
-       the new session must not take as its own
-     - not written yet
+     - a host restart in a new session, whose request 1 runs afresh, and a
+       delayed copy of the old request 1, which gets ``CLOSED``
+     - written
    * - ``tests/cases/top_replay_closed_failure.toml``
-     - a status read in a datapath reset, its answer lost, the session
-       replaced, and the retry's ``CLOSED`` answer reporting the failure
-     - not written yet
+     - a request with a refused write, the session replaced, and the
+       retry's ``CLOSED`` answer reporting the failure
+     - written
    * - ``tests/cases/top_replay_partial_closed.toml``
      - a datapath reset and a refused write in one request, its answer lost,
        the session replaced, the retry's ``CLOSED`` answer with the final
