@@ -51,7 +51,7 @@ class HostEntry:
     operations: list = field(default_factory=list)
     lost: bool = False            # sent while clk_rx is in reset, so it has no answer and no effect
     after_rx_reset: bool = False  # held for the first clk_rx cycle after the next receive reset ends
-    answer_lost: bool = False     # answered, but a clk_eth reset drops the echo reply before it leaves
+    answer_lost: bool = False     # a clk_eth reset drops the answer or echo reply before it leaves
 
 
 @dataclass
