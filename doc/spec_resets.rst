@@ -89,10 +89,11 @@ their rows gives that domain's part of the common reset.
      - the image waits for clk_ref, which is always on
 
 A register-requested reset takes effect only after the answer to its request
-has left the port, except after a clk_eth reset (*Ports, registers and
-packets*, section Requests that meet). The MAC frame-pipeline reset also waits for the end of
-the frame on the wire, so no frame is cut. On the transmit side no new
-frame starts once the request has arrived, and ``eth_tx`` resets its frame
+has left the port. *Ports, registers and packets* (section Requests that
+meet) gives the case of a clk_eth reset before the answer has left. The
+MAC frame-pipeline reset also waits for the end of the frame on the wire,
+so no frame is cut. On the transmit side no new frame starts once the
+request has arrived, and ``eth_tx`` resets its frame
 pipeline for four clk_eth cycles after the last frame has left. The shared
 framer takes no payload byte before its frame is granted, a reset clears
 the source select and the ARP flag, so an echo or ARP reply whose frame it
