@@ -305,12 +305,13 @@ Answers
 held ``answer_length``, ``answer_mac``, ``answer_ip`` and ``answer_port``.
 ``eth_tx`` frames it from the device command port and pulses
 ``answer_sent`` when its last byte has left the port. Register-requested
-resets wait for that pulse, or for a clk_eth reset once the whole answer
-has been written. The answer bytes pass two register slices in series
-(``answer_slices``), so the answer buffer's ready, which follows the
-transmit resets, reaches only the second slice. The first can sit beside
-the engine and the second beside the answer buffer, with only a registered
-ready between them. The slices take the command engine's reset through
+resets wait for that pulse, except after a clk_eth reset (*Ports, registers
+and packets*, section Requests that meet). The answer bytes pass two
+register slices in series (``answer_slices``), so the answer buffer's
+ready, which follows the transmit resets, reaches only the second slice.
+The first can sit beside the engine and the second beside the answer
+buffer, with only a registered ready between them. The slices take the
+command engine's reset through
 copies of their own (``rst_answer_near`` and ``rst_answer_far``), so a
 clk_eth reset only stalls them and keeps their bytes. The held fields go
 direct, because the engine holds them until ``answer_sent``.
