@@ -113,7 +113,7 @@ A report or status frame counts as sent only after the inter-frame gap that
 follows its FCS, so a frame that had just left whole before the reset is
 sent a second time with the same sequence number. The status output and
 the two slices between the command engine and ``eth_tx`` take only the
-power-up reset of the engine, so the reset stalls them, and
+command engine's reset, so the clk_eth reset stalls them, and
 ``dwell_control`` goes on writing status packets into the buffer while
 they fit.
 
