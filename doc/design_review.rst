@@ -754,8 +754,10 @@ documents.
        buffers sit in rows Y70 and Y82, 14 of them inside the Ethernet
        rectangle, so their select now takes two registered steps
        (``d855e92``); at 22 rasters six channelizer history RAMs also move
-       to the upper right. Open: clk_dp is not yet met at 22 rasters.
-     - ``runs/pnr-11-bound-rams``, ``runs/pnr-12-rasters22``
+       to the upper right. At 22 rasters clk_dp is met on seed 1 of
+       ``94ab881``, the only one of three seeds routed to the end.
+     - ``runs/pnr-11-bound-rams``, ``runs/pnr-12-rasters22``,
+       ``runs/pnr-21-rasters22``
    * - V7
      - The reset documents still described separate framers, and nothing
        stated that an ARP or echo reply whose prepared frame a transmit
