@@ -258,10 +258,9 @@ Block RAM
    that is nearest to the RAM in the hierarchy (the commit pointer of
    ``report_buffer`` and ``rx_frame_fifo``, the write pointer of
    ``cdc_fifo``, the commit count of ``packet_fifo``). The pointer leaves
-   :math:`N_s` source cycles after the word is written. The length word of
-   a record is written one clk_dp cycle before the commit pointer of the
-   report buffer moves, so :math:`N_s = 1` there, and the other buffers
-   write on the edge that moves the pointer (:math:`N_s = 0`). Its first
+   :math:`N_s` source cycles after the word is written. Every buffer,
+   the report buffer with a record's length word included, writes its last
+   word on the edge that moves the pointer (:math:`N_s = 0`). Its first
    synchronizer flop takes the pointer at the earliest :math:`a_{min}`
    after it leaves, the earliest routed arrival of any pointer bit. The RAM
    then takes a read address or enable :math:`N_d` destination edges
@@ -282,10 +281,8 @@ Block RAM
    RAM's write clock against the pointer flops and of the first flops
    against the RAM's read clock. A read port that the search does not reach
    from the pointer fails with ``ram_data``, because its reads need not wait
-   for the word. The report buffer walks the commit pointer one word per
-   clk_dp cycle, which a stop of clk_dp can cut. The specification requires
-   one step per record (section Record commit), and the bound stays the
-   same.
+   for the word. The report buffer moves its commit pointer one step per
+   record.
 
 Crossings of the image
 ----------------------

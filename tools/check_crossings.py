@@ -137,7 +137,7 @@ HELD_BUSES = [
 # source cycles by which a word is written before the pointer that
 # announces it moves
 BUFFER_FILES = ("cdc_fifo.sv", "report_buffer.sv", "rx_frame_fifo.sv", "packet_fifo.sv")
-BUFFER_LEAD = {"cdc_fifo.sv": 0, "report_buffer.sv": 1, "rx_frame_fifo.sv": 0, "packet_fifo.sv": 0}
+BUFFER_LEAD = {"cdc_fifo.sv": 0, "report_buffer.sv": 0, "rx_frame_fifo.sv": 0, "packet_fifo.sv": 0}
 FIFO_DATA = {"dest_edges": 2, "source_cycles": 0}
 
 # Trellis timing database of the speed grade, read where it is installed

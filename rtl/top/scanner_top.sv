@@ -262,9 +262,9 @@ module scanner_top
   // Hold the command engine, the status output and the answer slices in
   // reset until PLL B has first held its lock for 50 us. The hold then
   // stays clear until the next power-up, so a later loss of lock keeps the
-  // sessions, the waiting status packets and the answer. The lock comes through the LED
-  // synchronizer, because clk_ref runs from power-up and clk_eth is not
-  // valid before the lock.
+  // sessions, the waiting status packets and the answer. The lock comes
+  // through the LED synchronizer, because clk_ref runs from power-up and
+  // clk_eth is not valid before the lock.
   logic        first_lock_hold, rst_engine;
   logic [10:0] pll_b_locked_for;
 

@@ -378,6 +378,20 @@ Each item is open, with its cause. Work goes on with all of them.
   does not specify. A PLL B reset also drops a waiting or cut echo or ARP
   reply, and a report or status frame that had just left whole is sent a
   second time with the same sequence number.
+- **Receive-pipeline reset during a clk_eth reset.** When a clk_eth reset
+  comes after the command engine has written a whole answer into `eth_tx`
+  and before the answer has left, the engine issues the requested resets
+  during that reset. `rx_pipeline_reset` then reaches `eth_rx`'s
+  `pipeline_sync` while it is held in reset, so `RESET_CONTROL` bit 2 has
+  no effect although the answer reports the request as executed. Found by
+  reading the RTL; no test covers it.
+- **Request cut by a clk_eth reset.** The command engine keeps its receive
+  position (`received`, `header`) through a clk_eth reset, while
+  `rx_parser` parses the cut frame again from its start and
+  `command_register` is cleared. A datagram cut while the engine takes it
+  arrives once in part and then whole, so the engine can answer it
+  `MALFORMED` or drop an open. The reset table does not state this case.
+  Found by reading the RTL; no test covers it.
 - **Added latency.** Since `dda4854` and `b3f4265` every stream from a
   source outside `eth_tx` (live subband, grid stream, snapshot readback,
   echo reply, dwell status) passes two register slices on its own side
