@@ -61,13 +61,15 @@ coverage-selftest:
 # The smoke netlist takes the testbench's reset values (two-burst intervals),
 # so one interval and its report fit in a few milliseconds of simulated
 # time. The commands are those of flow/synth.tcl, with the reset values set
-# and the nets that the harness watches kept, the grid tap among them.
+# and the nets that the harness watches kept, the grid tap and the status
+# buffer's write strobe among them.
 NETLIST_CELLS  = $(shell yosys-config --datdir)/ecp5
 NETLIST_MODELS := $(sort $(wildcard sim/ecp5/*.sv)) tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v \
                   tb/models/zbt_sram.sv tb/models/spi_timing_checks.sv tb/models/adc_spi_model.sv \
                   tb/models/tuner_model.sv tb/models/spi_flash_model.sv tb/top/board_models.sv
 NETLIST_CASE   ?= tests/cases/netlist_smoke.toml
-NETLIST_WATCH  := c0 clk_dp clk_sram pll_a_locked grid_tap
+NETLIST_WATCH  := c0 clk_dp clk_sram clk_eth clk_ref rst_ref rst_engine pll_a_locked pll_b_locked grid_tap
+NETLIST_INNER  := scanner_top/dwells.output_side.write scanner_top/dwells.output_side.full
 
 $(NETLIST_DIR)/params.txt: tb-force
 	@mkdir -p $(@D)
@@ -75,13 +77,20 @@ $(NETLIST_DIR)/params.txt: tb-force
 	@cmp -s $@.tmp $@ || mv $@.tmp $@
 	@rm -f $@.tmp
 
+# write the kept nets, so that a change to them synthesizes again
+$(NETLIST_DIR)/keep.txt: tb-force
+	@mkdir -p $(@D)
+	@echo "$(NETLIST_WATCH) $(NETLIST_INNER)" > $@.tmp
+	@cmp -s $@.tmp $@ || mv $@.tmp $@
+	@rm -f $@.tmp
+
 $(NETLIST_DIR)/synth/scanner_top.json: $(BUILD)/rtl.f $(shell cat $(RTL_LISTS) 2>/dev/null) $(NETLIST_DIR)/params.txt \
-                                      flow/broadcast_copies.ys
+                                      $(NETLIST_DIR)/keep.txt flow/broadcast_copies.ys
 	@mkdir -p $(@D)
 	@echo "netlist-smoke: synth_ecp5 of scanner_top with $$(cat $(NETLIST_DIR)/params.txt)"
 	cd $(@D) && yosys -l synth.log -p "read_slang -DSYNTHESIS -f $(CURDIR)/$(BUILD)/rtl.f $(NETLIST_CELLS)/cells_bb.v \
 	    --top scanner_top $$(sed 's/-G/-G /g' $(CURDIR)/$(NETLIST_DIR)/params.txt); hierarchy -top scanner_top; \
-	    script $(CURDIR)/flow/broadcast_copies.ys; setattr -set keep 1 $(addprefix scanner_top/,$(NETLIST_WATCH)); \
+	    script $(CURDIR)/flow/broadcast_copies.ys; setattr -set keep 1 $(addprefix scanner_top/,$(NETLIST_WATCH)) $(NETLIST_INNER); \
 	    synth_ecp5 -top scanner_top -nowidelut -json scanner_top.json; tee -o stat.txt stat" > /dev/null
 	python3 tools/synth_summary.py $(@D)/synth.log
 

@@ -179,6 +179,40 @@ module tb_top #(
     sram_seen <= sram_count;
   end
 
+  // Watch the command engine's reset against the lock of PLL B, with the
+  // events of the RTL wrapper. The netlist keeps the engine's reset as
+  // rst_engine and the lock as pll_b_locked.
+  import "DPI-C" function void tb_engine_reset(input int event_kind, input int locked);
+
+  bit pll_b_seen, engine_released;
+
+  initial begin
+    pll_b_seen      = 1'b0;
+    engine_released = 1'b0;
+  end
+
+  always @(negedge dut.rst_ref) tb_engine_reset(3, int'(dut.pll_b_locked));
+
+  always @(posedge dut.pll_b_locked)
+    if (!pll_b_seen) begin
+      pll_b_seen <= 1'b1;
+      tb_engine_reset(0, 1);
+    end
+
+  always @(posedge dut.clk_eth) begin
+    if (!dut.rst_engine && !engine_released) begin
+      engine_released <= 1'b1;
+      tb_engine_reset(1, int'(pll_b_seen));
+    end
+    if (dut.rst_engine && engine_released) tb_engine_reset(2, int'(dut.pll_b_locked));
+  end
+
+  // count the status words the status buffer takes
+  import "DPI-C" function void tb_status_word();
+
+  always @(posedge dut.clk_ref)
+    if (dut.\dwells.output_side.write  && !dut.\dwells.output_side.full ) tb_status_word();
+
   always @(posedge dut.clk_dp) begin
     for (int r = 0; r < NUM_RASTERS; r++) begin
       if (dut.grid_tap[TAP_BITS*r + 47]) begin
