@@ -12,7 +12,16 @@ rectangles = {
     "ethernet_sync": (98, 70, 111, 79),
     "timebase": (12, 36, 27, 51),
 }
-units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "reset_rx.": "ethernet_sync"}
+units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "reset_ref.": "timebase",
+         "reset_rx.": "ethernet_sync"}
+
+# The clk_ref reset synchronizer is held in the timebase region, west of
+# centre, because most of the 1,673 loads of rst_ref are west of X64. Left
+# free, it sat beside power_up at the clk_ref25 pin in the east, rst_ref
+# crossed the die, and router1 spent nearly all of its search on rerouting
+# that net's arcs on the seeds that stalled. The last stage is named after
+# the net it drives, so it is claimed through that net.
+net_drivers = {"rst_ref": "timebase"}
 
 # The Ethernet side has no rectangle of its own. The static placer spread
 # other cells into one, legalisation then moved them to the nearest sites
@@ -55,6 +64,8 @@ flops_only = ("snap.retune_sync.",)
 
 
 def claimed_region(name, kind):
+    if name in driver_regions:
+        return driver_regions[name]
     if kind != "TRELLIS_FF" and name.startswith(flops_only):
         return None
     for prefix, region in units.items():
@@ -83,6 +94,13 @@ def join(first, second):
     if first != second:
         parent[second] = first
 
+
+driver_regions = {}
+for net_name, region in net_drivers.items():
+    driver = ctx.nets[net_name].driver.cell
+    if driver is None:
+        raise RuntimeError("floorplan: net %s has no driver" % net_name)
+    driver_regions[str(driver.name)] = region
 
 kinds = {}
 for name, cell in ctx.cells:
