@@ -331,24 +331,31 @@ def analyse(args):
     print(f"Hottest {block} x {block} tile blocks (estimated wire per tile)")
     print("\n".join(lines))
 
-    # nets of high fanout in fabric routing
+    # nets of high fanout in fabric routing, by the summed length of their
+    # arcs, because router1 searches every arc from the driver again
     wide = []
     for net in nets:
         if net["global"] or len(net["users"]) <= args.fanout:
             continue
-        xs = [where[net["driver"]][0]] + [where[cell][0] for cell, _ in net["users"]]
-        ys = [where[net["driver"]][1]] + [where[cell][1] for cell, _ in net["users"]]
-        area = (max(xs) - min(xs) + 1) * (max(ys) - min(ys) + 1) / (width * height)
+        dx, dy = where[net["driver"]]
+        xs = np.array([where[cell][0] for cell, _ in net["users"]])
+        ys = np.array([where[cell][1] for cell, _ in net["users"]])
+        box = [int(min(xs.min(), dx)), int(min(ys.min(), dy)), int(max(xs.max(), dx)), int(max(ys.max(), dy))]
+        area = (box[2] - box[0] + 1) * (box[3] - box[1] + 1) / (width * height)
+        arcs = int((np.abs(xs - dx) + np.abs(ys - dy)).sum())
+        offset = int(abs(np.median(xs) - dx) + abs(np.median(ys) - dy))
         pins = Counter(pin for _, pin in net["users"]).most_common(2)
-        wide.append({"name": net["name"], "sinks": len(net["users"]), "box": [min(xs), min(ys), max(xs), max(ys)],
-                     "area": round(area, 3), "pins": [pin for pin, _ in pins], "driver": list(where[net["driver"]])})
-    wide.sort(key=lambda item: -item["sinks"] * item["area"])
+        wide.append({"name": net["name"], "sinks": len(net["users"]), "box": box, "area": round(area, 3),
+                     "arcs": arcs, "offset": offset, "pins": [pin for pin, _ in pins],
+                     "driver": list(where[net["driver"]])})
+    wide.sort(key=lambda item: -item["arcs"])
     print(f"Nets over {args.fanout} sinks in fabric routing: {len(wide)}, "
           f"{sum(1 for item in wide if item['area'] >= 0.25)} of them spanning a quarter of the die or more")
+    print("  sinks  arc tiles  driver   to median  box")
     for item in wide[:args.top]:
         x0, y0, x1, y1 = item["box"]
-        print(f"  {item['sinks']:5d} sinks  X{x0}-{x1} Y{y0}-{y1} ({100 * item['area']:3.0f}% of the die)  "
-              f"driver X{item['driver'][0]}/Y{item['driver'][1]}  {'/'.join(item['pins'])}  {item['name']}")
+        print(f"  {item['sinks']:5d} {item['arcs']:10d}  X{item['driver'][0]}/Y{item['driver'][1]} {item['offset']:5d}  "
+              f"X{x0}-{x1} Y{y0}-{y1} ({100 * item['area']:3.0f}%)  {'/'.join(item['pins'])}  {item['name']}")
     print(f"Global nets: {len(globals_)}")
     for net in sorted(globals_, key=lambda net: -len(net["users"])):
         print(f"  {len(net['users']):5d} sinks  {net['name']}")
