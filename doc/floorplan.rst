@@ -47,11 +47,14 @@ named below. The tile fill is explained under Fill check.
      - names beginning ``pps_timebase.``, and the snapshot's retune
        toggle synchronizer (``snap.retune_sync.``), whose two flops the
        placer otherwise pulled apart. Its output gate claims no region,
-       so it stays with the snapshot's retune flag that it feeds
+       so it stays with the snapshot's retune flag that it feeds. Also
+       the clk_ref reset synchronizer (``reset_ref.`` and the flop that
+       drives ``rst_ref``)
      - 985 of 1,920 (51%)
      - 49 of 240 (20%)
      - the flops of each clk_ref to clk_dp handover synchronizer together,
-       beside the channelizer's input
+       beside the channelizer's input, and the driver of ``rst_ref`` near
+       its loads
    * - outside
      - every other logic site
      - every other logic cell
@@ -60,6 +63,25 @@ named below. The tile fill is explained under Fill check.
      - the other units, kept out of the two regions above
 
 Multipliers, I/O cells, PLLs and clock buffers are never constrained.
+
+The clk_ref reset
+-----------------
+
+``rst_ref`` loads 1,673 pins, 1,554 of them flip-flop ``LSR`` inputs,
+and 1,555 to 1,633 of them lie west of X64 on seeds 1 and 2 of
+``777feda`` (the SPI masters, the register file, the deskew training, the
+snapshot registers and the timebase). Its synchronizer takes
+``power_up``, which sits beside the clk_ref25 input in the lower right,
+and the static placer left the synchronizer there. The net then ran 89 to
+107 tiles from its driver to the median of its loads. Router1 searches
+every arc again from the driver, and in the slow batches of seed 3 it
+spent 99% of its search on the arcs of ``rst_ref``
+(``runs/pnr-30-congestion``). The script therefore claims the three
+flops of ``reset_ref`` for the timebase region. The last of them is named
+after the net ``rst_ref``, so it is found as that net's driver, and the
+script stops nextpnr when the net is missing. The assert from
+``power_up`` is asynchronous and the release comes from the chain itself,
+so only the assert path gets longer.
 
 The Ethernet rectangle, removed
 -------------------------------

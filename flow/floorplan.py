@@ -18,9 +18,9 @@ units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "reset_re
 # The clk_ref reset synchronizer is held in the timebase region, west of
 # centre, because most of the 1,673 loads of rst_ref are west of X64. Left
 # free, it sat beside power_up at the clk_ref25 pin in the east, rst_ref
-# crossed the die, and router1 spent nearly all of its search on rerouting
-# that net's arcs on the seeds that stalled. The last stage is named after
-# the net it drives, so it is claimed through that net.
+# crossed the die, and on a seed that stalled router1 spent 99% of its
+# search on rerouting that net's arcs. The last stage is named after the
+# net it drives, so it is claimed through that net.
 net_drivers = {"rst_ref": "timebase"}
 
 # The Ethernet side has no rectangle of its own. The static placer spread
