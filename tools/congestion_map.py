@@ -28,6 +28,8 @@ BEL = re.compile(r"^X(\d+)/Y(\d+)/")
 GLOBAL_WIRE = re.compile(r"/(G_|R_HPBX|L_HPBX|[A-Z]*PCLK)")
 
 HOT = (200, 30, 30)
+SINK = (40, 40, 40)
+DRIVER = (0, 90, 230)
 COLD = (255, 255, 255)
 NO_LOGIC = (225, 225, 235)
 SCALE = 4
@@ -210,8 +212,9 @@ def ranks(values):
     return result
 
 
-def picture(path, panels, logic_mask, scale):
-    """Tiles shaded white to red from a floor to a top value, one panel per map."""
+def picture(path, panels, logic_mask, scale, marks=None):
+    """Tiles shaded white to red from a floor to a top value, one panel per
+    map, with the sinks and the driver of marked nets drawn over them."""
     height, width = logic_mask.shape
     gap = 4
     total = len(panels) * width * SCALE + (len(panels) - 1) * gap
@@ -228,6 +231,17 @@ def picture(path, panels, logic_mask, scale):
                     row = pixels[y * SCALE + dy]
                     for dx in range(SCALE):
                         row[left + x * SCALE + dx] = colour
+
+        # draw the marked nets, the driver as a larger square
+        for sinks, driver in marks or []:
+            for x, y in sinks:
+                for dy in range(1, SCALE - 1):
+                    for dx in range(1, SCALE - 1):
+                        pixels[y * SCALE + dy][left + x * SCALE + dx] = SINK
+            x, y = driver
+            for py in range(max(0, (y - 1) * SCALE), min(height, y + 2) * SCALE):
+                for px in range(max(0, (x - 1) * SCALE), min(width, x + 2) * SCALE):
+                    pixels[py][left + px] = DRIVER
     write_png(path, total, height * SCALE, pixels)
     print(f"congestion map: wrote {path}")
 
@@ -377,7 +391,13 @@ def analyse(args):
         if routed:
             scale.append(args.pip_scale or [float(np.percentile(real[logic_mask], p)) for p in (25, 99.5)])
         print("congestion map: shading " + ", ".join(f"{floor:.1f} to {top:.1f}" for floor, top in scale))
-        picture(args.png, panels, logic_mask, scale)
+        marks = []
+        for name in args.mark or []:
+            found = [net for net in nets if net["name"] == name]
+            if not found:
+                sys.exit(f"congestion map: no net {name} to mark")
+            marks.append(({where[cell] for cell, _ in found[0]["users"]}, where[found[0]["driver"]]))
+        picture(args.png, panels, logic_mask, scale, marks)
     if args.summary:
         summary = dict(figures, demand=np.round(demand, 2).tolist(), lut_fill=np.round(lut_fill, 3).tolist(),
                        hot=hot, wide=wide[:50])
@@ -435,13 +455,14 @@ def main():
     parser.add_argument("--top", type=int, default=12, help="blocks and nets listed")
     parser.add_argument("--nets", type=int, default=6, help="nets listed per block")
     parser.add_argument("--fanout", type=int, default=64, help="sinks above which a net is cut into tree edges")
-    parser.add_argument("--levels", type=float, nargs="+", default=[12.0, 14.0, 16.0])
+    parser.add_argument("--levels", type=float, nargs="+", default=[120.0, 140.0, 160.0], help="demand levels counted")
     parser.add_argument("--png")
     parser.add_argument("--scale", type=float, nargs=2, help="estimate shaded white and fully red")
     parser.add_argument("--pip-scale", type=float, nargs=2, help="routed pips per tile shaded white and fully red")
+    parser.add_argument("--mark", nargs="+", help="nets whose sinks and driver are drawn on the picture")
     parser.add_argument("--summary", help="write the figures as JSON")
     parser.add_argument("--compare", nargs="+", help="summaries to set side by side")
-    parser.add_argument("--level", type=float, default=14.0, help="hot level for --compare")
+    parser.add_argument("--level", type=float, default=140.0, help="hot level for --compare")
     parser.add_argument("--same-placement", metavar="OTHER", help="check that OTHER has every cell on the same site")
     parser.add_argument("--tilegrid", default=TILEGRID)
     args = parser.parse_args()
