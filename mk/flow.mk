@@ -8,7 +8,8 @@ ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SEEDS     ?= 1 2 6 3
 SEED      ?= 1
 
-.PHONY: filelist lint lint-verilator lint-slang synth synth-units memory-init pack pnr pnr-seeds hold-detour bitstream ooc
+.PHONY: filelist lint lint-verilator lint-slang synth synth-units memory-init pack pnr pnr-seeds hold-detour bitstream ooc \
+        place congestion
 
 $(BUILD)/rtl.f: $(RTL_LISTS) FORCE
 	@mkdir -p $(BUILD)
@@ -75,6 +76,30 @@ pnr: $(SYNTH_DIR)/scanner_top.json flow/floorplan.py flow/pair_synchronizers.py 
 	    --log $(PNR_DIR)/seed$(SEED)/route/pnr.log > $(PNR_DIR)/seed$(SEED)/route/stdout.txt 2>&1 || true
 	-python3 tools/pnr_summary.py $(PNR_DIR)/seed$(SEED)/route/pnr.log
 	$(MAKE) --no-print-directory hold-detour SEED=$(SEED)
+
+# Placement of one seed without routing, as pnr places it. nextpnr runs no
+# --pre-route script when it does not route, so the synchronizer pairing
+# runs on the written design, and its sites are written apart, because a
+# design written without routing keeps the sites of the placer.
+place: $(SYNTH_DIR)/scanner_top.json flow/floorplan.py flow/pair_synchronizers.py flow/write_sites.py
+	@mkdir -p $(PNR_DIR)/seed$(SEED)/place
+	@echo "place: seed $(SEED)"
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --seed $(SEED) --placer static --threads $(PNR_THREADS) \
+	    --pre-place $(CURDIR)/flow/floorplan.py --no-route --write $(PNR_DIR)/seed$(SEED)/place/placed.json \
+	    --log $(PNR_DIR)/seed$(SEED)/place/place.log > $(PNR_DIR)/seed$(SEED)/place/stdout.txt 2>&1
+	@echo "place: pairing the synchronizers of seed $(SEED)"
+	SITES_OUT=$(PNR_DIR)/seed$(SEED)/place/sites.json nextpnr-ecp5 $(DEVICE) --lpf $(LPF) \
+	    --json $(PNR_DIR)/seed$(SEED)/place/placed.json --threads $(PNR_THREADS) \
+	    --run $(CURDIR)/flow/pair_synchronizers.py --run $(CURDIR)/flow/write_sites.py \
+	    --log $(PNR_DIR)/seed$(SEED)/place/pairs.log > $(PNR_DIR)/seed$(SEED)/place/pairs.txt 2>&1
+	@grep "pair_synchronizers: [0-9]" $(PNR_DIR)/seed$(SEED)/place/pairs.txt
+
+# routing demand of a placed seed, with the loads of rst_ref drawn
+congestion:
+	@test -s $(PNR_DIR)/seed$(SEED)/place/sites.json || { echo "congestion: no placed seed $(SEED); run make place SEED=$(SEED)"; exit 1; }
+	python3 tools/congestion_map.py $(PNR_DIR)/seed$(SEED)/place/placed.json --sites $(PNR_DIR)/seed$(SEED)/place/sites.json \
+	    --summary $(PNR_DIR)/seed$(SEED)/place/congestion.json --png $(PNR_DIR)/seed$(SEED)/place/congestion.png \
+	    --scale 60 200 --mark rst_ref | tee $(PNR_DIR)/seed$(SEED)/place/congestion.txt
 
 # The hold pass: the connections that fail the hold check of the routed seed
 # are rerouted on longer paths (tools/hold_targets.py names them,

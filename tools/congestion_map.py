@@ -58,6 +58,24 @@ def load(path):
         sys.exit(f"congestion map: cannot read a design from {path}: {error}")
 
 
+def apply_sites(cells, path):
+    """Take the sites written by flow/write_sites.py over those of the design."""
+    try:
+        sites = json.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        sys.exit(f"congestion map: cannot read sites from {path}: {error}")
+    unknown = [name for name in sites if name not in cells]
+    if unknown:
+        sys.exit(f"congestion map: {len(unknown)} cells of {path} are not in the design, for example {unknown[0]}")
+    moved = 0
+    for name, site in sites.items():
+        attributes = cells[name].setdefault("attributes", {})
+        if attributes.get("NEXTPNR_BEL") != site:
+            attributes["NEXTPNR_BEL"] = site
+            moved += 1
+    print(f"congestion map: {moved} of {len(sites)} cells take another site from {path}")
+
+
 def placement(cells):
     """Tile of every cell; stops when any fabric cell has no site."""
     where = {}
@@ -248,6 +266,8 @@ def picture(path, panels, logic_mask, scale, marks=None):
 
 def analyse(args):
     cells, netnames = load(args.design)
+    if args.sites:
+        apply_sites(cells, args.sites)
     where = placement(cells)
     width = max(x for x, _ in where.values()) + 1
     height = max(y for _, y in where.values()) + 1
@@ -407,11 +427,13 @@ def analyse(args):
         print(f"congestion map: wrote {args.summary}")
 
 
-def same_placement(first, second):
+def same_placement(first, second, first_sites=None):
     """Cells whose site differs between two designs of one netlist."""
     sites = []
-    for path in (first, second):
+    for path, override in ((first, first_sites), (second, None)):
         cells, _ = load(path)
+        if override:
+            apply_sites(cells, override)
         sites.append({name: cell.get("attributes", {}).get("NEXTPNR_BEL") for name, cell in cells.items()})
     names = set(sites[0]) | set(sites[1])
     moved = sorted(name for name in names if sites[0].get(name) != sites[1].get(name))
@@ -459,6 +481,7 @@ def main():
     parser.add_argument("--png")
     parser.add_argument("--scale", type=float, nargs=2, help="estimate shaded white and fully red")
     parser.add_argument("--pip-scale", type=float, nargs=2, help="routed pips per tile shaded white and fully red")
+    parser.add_argument("--sites", help="sites of the cells after the pre-route step, from flow/write_sites.py")
     parser.add_argument("--mark", nargs="+", help="nets whose sinks and driver are drawn on the picture")
     parser.add_argument("--summary", help="write the figures as JSON")
     parser.add_argument("--compare", nargs="+", help="summaries to set side by side")
@@ -469,7 +492,7 @@ def main():
     if args.same_placement:
         if not args.design:
             parser.error("--same-placement needs a design")
-        same_placement(args.design, args.same_placement)
+        same_placement(args.design, args.same_placement, args.sites)
     elif args.compare:
         compare(args.compare, args.level)
     elif args.design:

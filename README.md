@@ -59,6 +59,8 @@ Runs outside CI:
 | Command | What it does |
 |---|---|
 | `make pnr SEED=n` | place and route the whole image (about 60 to 100 minutes on a seed that converges, about half of them; a seed still routing after `PNR_LIMIT` seconds, 12,600 by default, is stopped and fails), then the hold pass |
+| `make place SEED=n` | place one seed as `make pnr` does, with the synchronizer pairing, without routing (about 15 minutes) |
+| `make congestion SEED=n` | routing demand of a placed seed (`tools/congestion_map.py`): the hottest 6 by 6 tile blocks with their units and nets, the high-fanout nets by arc length, and a picture with the loads of `rst_ref` |
 | `make hold-detour SEED=n` | the hold pass alone on `seed<n>/route/` (about 7 GB and 85 minutes): reroute the connections that fail the hold check on longer paths, see *Release checks*, section Hold pass |
 | `make pnr-seeds` | four seeds side by side |
 | `make crossings SEED=n` | bound every clock crossing of a routed seed |
