@@ -95,6 +95,8 @@ def join(first, second):
         parent[second] = first
 
 
+# look up the cells claimed through the nets they drive (a missing net
+# stops nextpnr)
 driver_regions = {}
 for net_name, region in net_drivers.items():
     driver = ctx.nets[net_name].driver.cell

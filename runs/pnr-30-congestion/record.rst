@@ -110,9 +110,11 @@ stalled seeds from the converging ones:
      - X122/Y79, 116
      - 193,815
 
-No block is full on any seed, and the west, where the loads of ``rst_ref``
-lie (X0 to X35, Y48 to Y95), is no denser on the stalled seeds (mean block
-demand 76 to 86) than on the converging ones (77 and 89). Every seed has
+Every seed has 41 to 47 blocks with LUTs on 90% or more of their sites
+and one to five full blocks, converging or not. The west, where the loads
+of ``rst_ref`` lie (X0 to X35, Y48 to Y95), is no denser on the stalled
+seeds (mean block demand 76 to 86) than on the converging ones (77 and
+89). Every seed has
 the same high-fanout nets in fabric routing: ``$PACKER_GND_NET`` (3,310
 sinks, 230,023 to 285,118 arc tiles), ``rst_ref`` (1,673), ``rst_dp_grid``
 (1,446, driver 18 to 44 tiles from its median load) and
@@ -255,5 +257,6 @@ below. The hold pass and the I/O budgets were not run, and ``make place``
 and ``make congestion`` were not run through make, because make would
 synthesize the netlist again. The constant nets (``$PACKER_GND_NET`` from
 one LUT at X105 to X123, ``$PACKER_VCC_NET`` from the lower left corner)
-have the same shape as ``rst_ref`` but took under 0.1% of the search on
-seed 3, and were left as they are.
+have the same shape as ``rst_ref``, but neither is among the 25 nets with
+the most search in either trace (each under 0.2%), and they were left as
+they are.
