@@ -238,13 +238,29 @@ over 20 s apart from three on seed 3 in its last 1,000 arcs.
      - 138,550
      - 111.67
      - 130.40
+   * - 1
+     - ``4310db3``
+     - 3,786
+     - 102,753
+     - 114.94
+     - 133.82
+   * - 1
+     - reset synchronizer held
+     - 1,005
+     - 29
+     - 113.53
+     - 126.21
 
-Both routes meet every clock (seed 3: clk_sram 77.98, rgmii_rxc 165.15,
+Seed 1, which converged before, was routed with the held synchronizer as
+well, to see that it does not slow a good seed. Every route with the held
+synchronizer meets every clock (seed 3: clk_sram 77.98, rgmii_rxc 165.15,
 clk_ref 71.33, adc_clk 110.71 MHz; seed 4: clk_sram 111.31, rgmii_rxc
-159.80, clk_ref 76.64, adc_clk 97.86 MHz), and the crossing check passes
-113 of 113 on each. Hold on these first routes fails as on every route
-under the assumed skew: 13,363 and 12,862 of 102,649 connections, worst
--0.425 ns, +0.175 ns without the skew.
+159.80, clk_ref 76.64, adc_clk 97.86 MHz; seed 1: clk_sram 101.70,
+rgmii_rxc 156.59, clk_ref 75.76, adc_clk 109.24 MHz), and the crossing
+check passes 113 of 113 on each. Note that clk_eth on seed 1 keeps only
+0.08 ns of its 8 ns (126.21 MHz). Hold on the first routes of seeds 3 and
+4 fails as on every route under the assumed skew: 13,363 and 12,862 of
+102,649 connections, worst -0.425 ns, +0.175 ns without the skew.
 
 Not checked
 -----------
@@ -252,8 +268,7 @@ Not checked
 Seed 2 was not traced, and the trace of seed 1 covers its first 1,579 s
 of routing only. The new floorplan changes the whole placement,
 so part of the gain on seeds 3 and 4 can come from a different placement.
-Seeds 2, 5, 6 and 7 were not routed with it, and seed 1 only as noted
-below. The hold pass and the I/O budgets were not run, and ``make place``
+Seeds 2, 5, 6 and 7 were not routed with it. The hold pass and the I/O budgets were not run, and ``make place``
 and ``make congestion`` were not run through make, because make would
 synthesize the netlist again. The constant nets (``$PACKER_GND_NET`` from
 one LUT at X105 to X123, ``$PACKER_VCC_NET`` from the lower left corner)
