@@ -16,7 +16,7 @@ commands that ``make place`` holds (the pnr recipe's command line with
 ``--no-route``, then the synchronizer pairing and ``flow/write_sites.py``
 on the written design) and the floorplan of ``4310db3``. nextpnr runs no
 ``--pre-route`` script when it does not route, hence the second command.
-Placement took 14.4 to 15.4 minutes per seed and the pairing 10 to 15 s.
+Placement took 13.8 to 15.4 minutes per seed and the pairing 10 to 15 s.
 The placements of seeds 1 and 2 put every one of the 113,866 cells on the
 site it has in the routed design of ``runs/pnr-29-reset-changes``
 (``congestion_map.py --same-placement``), and the pairing prints the same
@@ -25,6 +25,9 @@ another seed (112,796 cells on other sites) and on the synthesized
 netlist, which has no placement::
 
    congestion map: no cell has a placement (NEXTPNR_BEL); write the design after placement
+
+You can repeat a placement with ``make place SEED=n`` and map it with
+``make congestion SEED=n``.
 
 Demand estimate
 ---------------
@@ -180,7 +183,7 @@ Cause
 pins and 119 LUT inputs), and nearly all of its loads lie west of X64. Its
 synchronizer takes ``power_up``, which sits beside the clk_ref25 input in
 the lower right, and the static placer leaves the synchronizer there on
-every seed (picture, the loads in black and the driver in blue). Router1
+every seed placed here (picture, the loads in black and the driver in blue). Router1
 searches each arc from the driver, and ripping one wire of the net's trunk
 queues again every arc behind it, so each rip-up sends hundreds of
 searches about 100 tiles across the die. On seed 3 this loop holds the
