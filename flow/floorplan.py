@@ -15,12 +15,10 @@ rectangles = {
 units = {"pps_timebase.": "timebase", "snap.retune_sync.": "timebase", "reset_ref.": "timebase",
          "reset_rx.": "ethernet_sync"}
 
-# The clk_ref reset synchronizer is held in the timebase region, west of
-# centre, because most of the 1,673 loads of rst_ref are west of X64. Left
-# free, it sat beside power_up at the clk_ref25 pin in the east, rst_ref
-# crossed the die, and on a seed that stalled router1 spent 99% of its
-# search on rerouting that net's arcs. The last stage is named after the
-# net it drives, so it is claimed through that net.
+# Hold the clk_ref reset synchronizer near the loads of rst_ref, most of
+# them west of X64, because router1 stalls on that net's arcs when the
+# driver sits at the clk_ref25 pin in the east. Its last stage is named
+# after the net, so it is claimed through the net's driver.
 net_drivers = {"rst_ref": "timebase"}
 
 # The Ethernet side has no rectangle of its own. The static placer spread
