@@ -1125,3 +1125,87 @@ without a clock edge (row E1).
      - Open, as row U10. A dropped packet is counted in
        ``STATUS_DROPPED``.
      - ``reset_pll_b_unlock`` (count)
+
+Review of the held clk_ref reset synchronizer
+---------------------------------------------
+
+The floorplan change that claims the clk_ref reset synchronizer for the
+timebase region was reviewed against the requirements and the floorplan
+document alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - S1
+     - The document said only the assert path gets longer, but the nets
+       from ``power_up`` to the chain and from the chain to the loads east
+       of X64 get longer too, and nextpnr times ``LSR`` as one clk_ref
+       path.
+     - minor
+     - Corrected. Every load is clocked by clk_ref, and clk_ref reaches
+       71.33 to 76.64 MHz against 25 MHz on the three routed seeds.
+     - ``runs/pnr-30-congestion`` (seeds 1, 3 and 4)
+   * - S2
+     - The net's driver was claimed whatever its kind, so a LUT driving
+       ``rst_ref`` after an RTL change would pull the flip-flop of its
+       slice into the region.
+     - major
+     - The script stops nextpnr unless a flip-flop drives the net from
+       ``Q``.
+     - ``make floorplan-selftest`` (``driver_not_flop``)
+   * - S3
+     - A missing net stopped nextpnr with a lookup error that did not name
+       it.
+     - minor
+     - The script names the missing net. The check runs on the packed
+       netlist in CI.
+     - ``make floorplan-selftest`` (``missing_net``)
+   * - S4
+     - A renamed ``reset_ref`` instance would claim nothing and raise
+       nothing, because the timebase rectangle still claims other cells.
+     - major
+     - Every prefix of ``units`` must claim a cell, and ``net_drivers`` is
+       described under How cells are assigned and Changing the floorplan.
+     - ``make floorplan-selftest`` (``prefix_claims_nothing``)
+   * - S5
+     - The region fill figures were those of an older netlist.
+     - minor
+     - Updated from ``make floorplan-check`` on the netlist of ``777feda``
+       (timebase 50 of 240 flip-flop tiles).
+     - ``make floorplan-check``
+   * - S6
+     - The plan gives no routed evidence that the change shortens routing.
+     - minor
+     - Seeds 3 and 4, which stalled, routed in 1,096 and 3,281 s and seed
+       1 in 1,005 s instead of 3,786 s. Seeds 2, 5, 6 and 7 were not
+       routed with it, which stays open.
+     - ``runs/pnr-30-congestion``
+   * - S7
+     - The chain's last stage might not be paired or judged as a
+       synchronizer stage.
+     - minor
+     - No fault. ``power_up`` is a clk_ref register, so ``reset_ref`` is
+       no clock crossing, and its stages are timed by nextpnr as clk_ref
+       paths.
+     - clk_ref in every routed seed
+   * - S8
+     - Loads of ``rst_ref`` that are not asynchronous resets see its
+       assert at any time.
+     - minor
+     - No fault. ``power_up`` asserts only from configuration until its
+       count ends, while every clk_ref register still holds its
+       configuration value. The change leaves this as it was.
+     - ``make tb-power-up``
+   * - S9
+     - A load of ``rst_ref`` in another clock domain would be an untimed
+       crossing that the move changes.
+     - minor
+     - No fault. All 1,555 flip-flops on ``rst_ref`` are clocked by
+       clk_ref in the packed netlist of ``777feda``.
+     - none (read from the packed netlist)

@@ -21,8 +21,8 @@ Each rectangle includes its edge tiles, and a site inside two rectangles
 belongs to the inner one. The fill counts the region's cells against its
 sites of the same kind, logic cells (``TRELLIS_COMB``) except in
 ethernet_sync, which holds flip-flops only. The figures are those of the
-netlist of ``b3f4265``, which holds this floorplan and every RTL change
-named below. The tile fill is explained under Fill check.
+netlist of ``777feda`` with this floorplan (``make floorplan-check``).
+The tile fill is explained under Fill check.
 
 .. list-table::
    :header-rows: 1
@@ -50,16 +50,16 @@ named below. The tile fill is explained under Fill check.
        so it stays with the snapshot's retune flag that it feeds. Also
        the clk_ref reset synchronizer (``reset_ref.`` and the flop that
        drives ``rst_ref``)
-     - 985 of 1,920 (51%)
-     - 49 of 240 (20%)
+     - 979 of 1,920 (51%)
+     - 50 of 240 (21%)
      - the flops of each clk_ref to clk_dp handover synchronizer together,
        beside the channelizer's input, and the driver of ``rst_ref`` near
        its loads
    * - outside
      - every other logic site
      - every other logic cell
-     - 59,976 of 80,712 (74%)
-     - 6,708 of 10,089 (66%)
+     - 60,223 of 80,712 (75%)
+     - 6,669 of 10,089 (66%)
      - the other units, kept out of the two regions above
 
 Multipliers, I/O cells, PLLs and clock buffers are never constrained.
@@ -78,10 +78,11 @@ every arc again from the driver, and in the slow batches of seed 3 it
 spent 99% of its search on the arcs of ``rst_ref``
 (``runs/pnr-30-congestion``). The script therefore claims the three
 flops of ``reset_ref`` for the timebase region. The last of them is named
-after the net ``rst_ref``, so it is found as that net's driver, and the
-script stops nextpnr when the net is missing. The assert from
-``power_up`` is asynchronous and the release comes from the chain itself,
-so only the assert path gets longer.
+after the net ``rst_ref``, so it is found as that net's driver. Every
+load of ``rst_ref`` is clocked by clk_ref, and ``power_up`` is a clk_ref
+register, so nextpnr times the longer nets from ``power_up`` to the chain
+and from the chain to the east loads as clk_ref paths. On seeds 1, 3 and
+4 with this floorplan clk_ref reaches 71.33 to 76.64 MHz against 25 MHz.
 
 The Ethernet rectangle, removed
 -------------------------------
@@ -179,6 +180,11 @@ Where two regions still compete, the one listed first in ``rectangles``
 wins. Every cell of the cluster is then constrained to that region,
 including cells that carry no unit name, such as the feed-in cells of a
 carry chain.
+
+A cell can also be claimed through the net it drives (``net_drivers``),
+which the clk_ref reset synchronizer's last stage needs. The driver must
+be a flip-flop driving the net from ``Q``, because a claimed LUT would
+pull the flip-flop of its slice, whatever its unit, into the region.
 
 In this netlist no cluster is claimed by two regions. The command
 engine's write of the seconds register drives the timebase's seconds flops
@@ -285,7 +291,12 @@ Rectangles are listed innermost first in ``rectangles``, and prefixes are
 mapped to regions in ``units``. To give another unit a region, add both.
 Note that a new region takes its sites away from every other unit, so
 check the outside lines of the fill report as well. The script stops
-nextpnr when a rectangle claims no cell, which catches a renamed unit.
+nextpnr when a rectangle or a prefix claims no cell, which catches a
+renamed unit, and when a net of ``net_drivers`` is missing or is not
+driven by a flip-flop. ``make floorplan-check`` applies the script to the
+packed netlist without placing it and prints the fill, and ``make
+floorplan-selftest`` (in CI) shows that each of these faults stops
+nextpnr.
 After a change, run ``make pnr-seeds`` (four seeds, because legalisation
 has passed on one seed and stalled on five others of the same floorplan)
 and check in each ``pnr.log`` that the ``Strict legalising`` line of the

@@ -93,14 +93,23 @@ def join(first, second):
         parent[second] = first
 
 
-# look up the cells claimed through the nets they drive (a missing net
-# stops nextpnr)
+# Look up the cells claimed through the nets they drive. Only a flip-flop
+# driving the net from Q is taken, because a LUT claimed here would pull the
+# flip-flop of its slice, of any unit, into the region.
+net_names = set()
+for name, net in ctx.nets:
+    net_names.add(str(name))
 driver_regions = {}
 for net_name, region in net_drivers.items():
-    driver = ctx.nets[net_name].driver.cell
-    if driver is None:
+    if net_name not in net_names:
+        raise RuntimeError("floorplan: net %s not found" % net_name)
+    driver = ctx.nets[net_name].driver
+    if driver.cell is None:
         raise RuntimeError("floorplan: net %s has no driver" % net_name)
-    driver_regions[str(driver.name)] = region
+    if str(driver.cell.type) != "TRELLIS_FF" or str(driver.port) != "Q":
+        raise RuntimeError("floorplan: net %s is driven by %s of %s, not by a flip-flop" %
+                           (net_name, driver.port, driver.cell.type))
+    driver_regions[str(driver.cell.name)] = region
 
 kinds = {}
 for name, cell in ctx.cells:
@@ -257,10 +266,14 @@ def report(region, what, needed, available):
         faults.append("%s %s over %.0f%%" % (region, what, 100 * limit))
 
 
-# A prefix that claims nothing names a unit that no longer exists.
+# A region, prefix or net that claims nothing names a unit that no longer
+# exists.
 for region in rectangles:
     if not demand[region]:
         faults.append("%s claims no cell" % region)
+for prefix, region in units.items():
+    if not any(name.startswith(prefix) and assignment.get(name) == region for name in kinds):
+        faults.append("prefix %s claims no cell" % prefix)
 
 for region in regions:
     for kind in fabric:

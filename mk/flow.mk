@@ -9,7 +9,7 @@ SEEDS     ?= 1 2 6 3
 SEED      ?= 1
 
 .PHONY: filelist lint lint-verilator lint-slang synth synth-units memory-init pack pnr pnr-seeds hold-detour bitstream ooc \
-        place congestion
+        place congestion floorplan-check floorplan-selftest
 
 $(BUILD)/rtl.f: $(RTL_LISTS) FORCE
 	@mkdir -p $(BUILD)
@@ -58,6 +58,19 @@ pack: $(SYNTH_DIR)/scanner_top.json
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< --pack-only \
 	    --log $(SYNTH_DIR)/pack.log > /dev/null 2>&1 || { tail -30 $(SYNTH_DIR)/pack.log; exit 1; }
 	python3 tools/pnr_summary.py --pack $(SYNTH_DIR)/pack.log
+
+# the floorplan script's checks and fill on the packed netlist, without
+# placing it
+floorplan-check: $(SYNTH_DIR)/scanner_top.json flow/floorplan.py flow/floorplan_check.py
+	@echo "floorplan-check: packing and applying flow/floorplan.py"
+	FLOORPLAN=$(CURDIR)/flow/floorplan.py nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $< \
+	    --run $(CURDIR)/flow/floorplan_check.py > $(SYNTH_DIR)/floorplan.txt 2>&1 \
+	    || { grep -h "Error\|floorplan:" $(SYNTH_DIR)/floorplan.txt | tail -5; exit 1; }
+	@grep "floorplan: region" $(SYNTH_DIR)/floorplan.txt
+
+# every planted fault of the floorplan script must stop nextpnr with its message
+floorplan-selftest: $(SYNTH_DIR)/scanner_top.json flow/floorplan.py flow/floorplan_check.py
+	python3 tools/floorplan_selftest.py --netlist $< --lpf $(LPF) --work $(SYNTH_DIR)/floorplan-selftest
 
 # full place and route, one seed; run outside CI
 # The thread count is fixed, so that a rerun of a seed places alike. A seed

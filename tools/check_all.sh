@@ -21,7 +21,7 @@ chains=(
     "tb-scenarios tb-selftest tb-resets"
     "tb-power-up"
     "coverage-selftest release-selftest netlist-cell-test"
-    "synth memory-init pack"
+    "synth memory-init pack floorplan-selftest"
     "mutants"
 )
 if [[ -n ${CHECKS:-} ]]; then
