@@ -50,7 +50,8 @@ tests against their device models, the 29 top-level scenarios against the
 model, the harness's self-test, the eight reset scenarios (`make tb-resets`)
 with their planted faults, the power-up runs with random flop values
 (`make tb-power-up`), synthesis of the whole image, packing for
-the device, and the planted faults of `tests/cases/mutants/table.toml`. It
+the device, the floorplan script on the packed netlist with its planted
+faults (`make floorplan-selftest`), and the planted faults of `tests/cases/mutants/table.toml`. It
 prints progress and ends with a line `N passed, M failed`. A clean CI run
 takes about 20 minutes on 15 cores.
 
@@ -60,6 +61,7 @@ Runs outside CI:
 |---|---|
 | `make pnr SEED=n` | place and route the whole image (about 60 to 100 minutes on a seed that converges, about half of them; a seed still routing after `PNR_LIMIT` seconds, 12,600 by default, is stopped and fails), then the hold pass |
 | `make place SEED=n` | place one seed as `make pnr` does, with the synchronizer pairing, without routing (about 15 minutes) |
+| `make floorplan-check` | apply the floorplan script to the packed netlist without placing it, and print each region's fill |
 | `make congestion SEED=n` | routing demand of a placed seed (`tools/congestion_map.py`): the hottest 6 by 6 tile blocks with their units and nets, the high-fanout nets by arc length, and a picture with the loads of `rst_ref` |
 | `make hold-detour SEED=n` | the hold pass alone on `seed<n>/route/` (about 7 GB and 85 minutes): reroute the connections that fail the hold check on longer paths, see *Release checks*, section Hold pass |
 | `make pnr-seeds` | four seeds side by side |
