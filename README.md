@@ -80,15 +80,14 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Status
 
 Unit figures are from the synthesis of commit `1198c9b`; other rows name
-their run. The release rows come from `df7339e`, whose RTL is that of
-`525e1b2`. The commits after it change documents, run records and the CI script, and
-add the hold pass at the end of `make pnr` (same netlist and first routes), whose figures
-come from running it on the release's routes (`runs/hold-03-detour`); no release has been
-run with the hold pass yet. The RTL changed after `84db01a` (dwell events sent on their strobe's
-edge, reset copies set while clk_dp is stopped, the command engine's first reset, the status
-output and answer slices kept through a PLL B reset, the walk start after a reset, power-up
-values); its layout is recorded in `runs/pnr-29-reset-changes`, and no release has been run
-on it. Logic is LUT4 plus two for each CCU2C carry cell, counted per
+their run. The release rows come from the release run of `2d40afc`, whose
+RTL is that of `777feda` (`runs/release-11`). After it, up to the commit
+of this README, the RTL changed only in comments; the netlist testbench
+watches the engine reset and the status writes (`8b8543c`), the crossing
+check takes no lead for the report buffer (`e44cedd`), and the floorplan
+holds the clk_ref reset synchronizer in the timebase region
+(`runs/pnr-30-congestion`), which changes every placement, so the routes
+of the release are those of the earlier floorplan. Logic is LUT4 plus two for each CCU2C carry cell, counted per
 unit by `make synth-units`. The customer's estimates are given for
 comparison only.
 
@@ -109,17 +108,17 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | setup met at `df7339e` on the committed seed 1 and on seed 5; not met with hold; on the RTL of `777feda` setup met on seeds 1 and 2, the two seeds of seven routed to the end | `777feda` (`runs/pnr-29-reset-changes`): seed 1 meets the setup of every clock (clk_dp 114.94, clk_eth 133.82, clk_sram 98.83, rgmii_rxc 156.08, clk_ref 77.80, adc_clk 91.31 MHz), and after the hold pass still does (clk_dp 103.77 MHz); seed 2 also meets the setup of every clock (clk_dp 110.40, clk_eth 134.30 MHz; its hold pass and checks not run), and seeds 3 to 7 were stopped early in routing; with the clk_ref reset synchronizer held in the timebase region (`runs/pnr-30-congestion`) seeds 3, 4 and 1 meet the setup of every clock (clk_dp 112.08, 111.67 and 113.53, clk_eth 128.82, 130.40 and 126.21 MHz); release run of `df7339e` (RTL of `525e1b2`, `runs/release-10`): the committed seed 1 (clk_dp 114.13, clk_eth 136.50 MHz) and seed 5 (clk_dp 111.68, clk_eth 129.84 MHz) meet the setup of every clock, seeds 3 and 6 miss clk_eth at 118.22 and 120.90 MHz (a stream slice's `spare_valid` reset, `runs/pnr-28-buffer-start`); after the hold pass seeds 1 and 5 still meet every clock (seed 5 clk_dp 110.38 MHz) and seeds 3 and 6 still miss clk_eth (`runs/hold-03-detour`); the seed rule counts hold, which fails on every seed (row below); earlier: `c8fc1c1` met on its committed seed only (`runs/release-08`) |
-| Every clock crossing bounded from the routed delays | met on every routed seed of `df7339e` and on seed 1 of `777feda`, with the assumed skew | `777feda` seed 1: 113 of 113 (`runs/pnr-29-reset-changes`); `df7339e` seeds 1, 5, 3 and 6: 111 of 111 each (`runs/release-10`), and again after the hold pass (`runs/hold-03-detour`); `440f799` seeds 4 and 6 alike (`runs/pnr-27-readback-start`); `3a5c5e3` seed 1: 110 of 111 (`runs/release-07`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
-| Hold on the full device | not met under the assumed clock skew; 81 to 82% of the failing connections fixed by the hold pass | `777feda` seed 1: 12,697 failing on the first route, 2,287 after the hold pass, worst -0.425 ns, +0.175 ns without the skew (`runs/pnr-29-reset-changes`); nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,846 of 103,174 connections on the first route of `df7339e` seed 1 and 12,307 to 12,740 on seeds 5, 3 and 6 (worst -0.425 ns, `runs/release-10`). The hold pass that `make pnr` now ends with (flow of `c17e455` on those routes, `runs/hold-03-detour`) leaves 2,443, 2,192, 2,275 and 2,446 failing (worst -0.425 ns): 751 LUT RAM reads into a flop of the RAM's own slice and connections into about 700 sinks without a free longer path; every one passes without the skew (worst +0.175 ns) |
+| Every clock met on the full device, on the committed seed and one of three others | setup met at `2d40afc` on the committed seed 1 and on seed 2; not met with hold | release run of `2d40afc` (RTL of `777feda`, `runs/release-11`), after the hold pass: the committed seed 1 (clk_dp 103.77, clk_eth 133.82, clk_sram 98.83, rgmii_rxc 156.08, clk_ref 77.85, adc_clk 91.31 MHz) and seed 2 (clk_dp 110.40, clk_eth 134.30, clk_sram 89.35, rgmii_rxc 147.54, clk_ref 76.55, adc_clk 98.35 MHz) meet the setup of every clock, seed 6 misses clk_eth at 115.25 MHz (the framer slice's `spare_valid` reset), and seed 3 was stopped by the routing limit with 57 arcs queued; the seed rule counts hold, which fails on every seed (row below); with the clk_ref reset synchronizer held in the timebase region (`runs/pnr-30-congestion`, first routes, no hold pass) seeds 3, 4 and 1 meet the setup of every clock (clk_dp 112.08, 111.67 and 113.53, clk_eth 128.82, 130.40 and 126.21 MHz); earlier: `df7339e` met on seeds 1 and 5 (`runs/release-10`), `c8fc1c1` on its committed seed only (`runs/release-08`) |
+| Every clock crossing bounded from the routed delays | met on every routed seed of `2d40afc`, with the assumed skew | release of `2d40afc` seeds 1, 2 and 6: 113 of 113 each after the hold pass, and again with the report buffer's bound of `e44cedd` (`runs/release-11`); the held reset synchronizer's routes of seeds 3, 4 and 1: 113 of 113 (`runs/pnr-30-congestion`); `df7339e` seeds 1, 5, 3 and 6: 111 of 111 each (`runs/release-10`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
+| Hold on the full device | not met under the assumed clock skew; 81 to 82% of the failing connections fixed by the hold pass | release of `2d40afc` after the hold pass: 2,288, 2,641 and 2,242 of 102,649 connections fail on seeds 1, 2 and 6 (worst -0.425, -0.236 and -0.425 ns; +0.175, +0.364 and +0.175 ns without the skew, `runs/release-11`); `777feda` seed 1: 12,697 failing on the first route, 2,287 after the hold pass, worst -0.425 ns, +0.175 ns without the skew (`runs/pnr-29-reset-changes`); nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,846 of 103,174 connections on the first route of `df7339e` seed 1 and 12,307 to 12,740 on seeds 5, 3 and 6 (worst -0.425 ns, `runs/release-10`). The hold pass that `make pnr` now ends with (flow of `c17e455` on those routes, `runs/hold-03-detour`) leaves 2,443, 2,192, 2,275 and 2,446 failing (worst -0.425 ns): 751 LUT RAM reads into a flop of the RAM's own slice and connections into about 700 sinks without a free longer path; every one passes without the skew (worst +0.175 ns) |
 | Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 167.5 to 181.8 MHz on six seeds against 166.7 MHz (`34c189d`, `runs/ooc-eth-06-start-flags`; 172.6 to 177.9 MHz at `7813cf2`, `runs/ooc-eth-04-payload-register`); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d` |
-| Testbench line coverage 90% | met at `df7339e` | 91.2% in the release runs of `df7339e` (`runs/release-10`) and `c8fc1c1` (`runs/release-08`) |
-| Netlist smoke test | met at `df7339e` | `make netlist-smoke` passed in the release runs of `df7339e` and `c8fc1c1` (`runs/release-10`, `runs/release-08`); `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
-| Release from a clean checkout | fails at `df7339e` (hold) | `make release PNR_LIMIT=6000` from a fresh clone of `df7339e`: synthesis, the CI checks (33 of 33), coverage, the netlist smoke test, the four-state run, the full-length run, the pin check, the crossings of all four seeds (111 of 111 each), the committed seed's I/O budgets (201 of 201) and the packed bitstream pass; seeds 1 and 5 meet the setup of every clock, and hold fails on every seed under the assumed skew, so the seed rule fails (`runs/release-10`); at `fdee966` every row but hold passed (`runs/release-05`) |
-| Four-state run | met at `df7339e` | `make tb-icarus-smoke` passed in the release run of `df7339e`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-10`) |
+| Testbench line coverage 90% | met at `2d40afc` | 91.4% in the release run of `2d40afc` (`runs/release-11`), 91.2% in those of `df7339e` (`runs/release-10`) and `c8fc1c1` (`runs/release-08`) |
+| Netlist smoke test | met at `8b8543c`, failed in the release of `2d40afc` | the release run of `2d40afc` failed it because the netlist testbench did not report the engine reset and the status writes that the harness now checks (`runs/release-11`); with them, `make netlist-smoke` passed on the same RTL at `8b8543c` (643 s), and its engine check fails with `+plant=engine_early`; passed in the release runs of `df7339e` and `c8fc1c1`; `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
+| Release from a clean checkout | fails at `2d40afc` (hold, netlist smoke test, seed rule) | `make release` from a fresh clone of `2d40afc`: synthesis, the CI checks (35 of 35), coverage (91.4%), the four-state run, the full-length run, the pin check, the crossings of the three routed seeds (113 of 113 each), the committed seed's I/O budgets (201 of 201) and the packed bitstream pass; seeds 1 and 2 meet the setup of every clock, seed 6 misses clk_eth, seed 3 was stopped by the routing limit, hold fails on every seed under the assumed skew, and the netlist smoke test failed in its testbench (`runs/release-11`); at `df7339e` every row but hold passed (`runs/release-10`) |
+| Four-state run | met at `2d40afc` | `make tb-icarus-smoke` passed in the release runs of `2d40afc` (`runs/release-11`) and `df7339e`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-10`) |
 
 ## Known issues
 
@@ -154,7 +153,9 @@ Each item is open, with its cause. Work goes on with all of them.
   floorplan now holds that synchronizer in the timebase region. With it
   seeds 3 and 4 routed in 18 and 55 minutes and seed 1 in 17 instead of
   63, and all three meet every clock. Seeds 2, 5, 6 and 7 and other
-  netlists have not been routed with it. A release therefore takes its
+  netlists have not been routed with it. In the release of `2d40afc`,
+  on the earlier floorplan, seed 6 routed in 6,750 s and seed 3 was
+  stopped by the 12,600 s limit with 57 arcs queued (`runs/release-11`). A release therefore takes its
   seeds from an exploration of the same netlist, and `PNR_LIMIT`, which
   counts placement too, must leave room for a loaded machine. The heap
   placer and router2 did no better (`runs/pnr-24-rectangle-edge`,
@@ -341,14 +342,17 @@ Each item is open, with its cause. Work goes on with all of them.
   `4bc456d`). The image of `94ab881` at 22 rasters meets every clock on
   seed 1 of three (`runs/pnr-21-rasters22`), in 202 of 208 block RAMs,
   and the second release has no release run of its own.
-- **Release run.** The release of `df7339e` (`runs/release-10`) has its
-  committed seed 1 and seed 5 on the setup of every clock, and seeds 3
-  and 6 miss clk_eth by 0.459 and 0.271 ns at a stream slice's
-  `spare_valid` reset. It fails only because hold fails on every seed
-  under the assumed skew, which the seed rule counts. The seeds of a
-  release are taken from an exploration of the same netlist, which places
-  and routes alike; a clone in another folder changes only the source
-  paths recorded in the netlist, not the route.
+- **Release run.** The release of `2d40afc` (`runs/release-11`) has its
+  committed seed 1 and seed 2 on the setup of every clock. Seed 6 misses
+  clk_eth by 0.68 ns at the framer slice's `spare_valid` reset, as seeds 3
+  and 6 of `df7339e` did, and seed 3 was stopped by the routing limit in
+  the tail of `rst_ref`'s arcs. It fails because hold fails on every seed
+  under the assumed skew, which the seed rule counts, and because its
+  netlist smoke test ran a testbench without the engine and status taps.
+  The seeds of a release are taken from an exploration of the same
+  netlist, which places and routes alike; a clone in another folder
+  changes only the source paths recorded in the netlist, not the clock
+  figures.
 - **Report published one clk_dp edge after its accept.** A report counts
   as committed, and its event leaves clk_dp, on the edge on which `eth_tx`
   takes its last word, but the record is published to clk_eth one clk_dp
