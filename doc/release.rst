@@ -28,11 +28,12 @@ seconds (12,600 by default) is stopped and fails, so plan on about five
 hours on 15 cores.
 The logs go to ``build/release/<step>.log``, the step verdicts to
 ``build/release/checks.txt`` and the summary to
-``build/release/summary.txt``. The seeds are 1, 2, 6 and 3, and the
-committed seed is 1. Of the seeds of the netlist of ``777feda``, seeds 1
-and 2 finished routing, in 3,786 and 9,087 s, and met every clock; seeds 6
-and 3 were stopped early in routing and were not run to the end
-(``runs/pnr-29-reset-changes``).
+``build/release/summary.txt``. The seeds are 3, 4, 1 and 2, and the
+committed seed is 3. With the clk_ref reset synchronizer held in the
+timebase region, seeds 3, 4 and 1 of the netlist of ``777feda`` routed in
+1,096, 3,281 and 1,005 s and met every clock, seed 3 with the most
+clk_eth margin (128.82 MHz), while seed 2 was not routed with that
+floorplan (``runs/pnr-30-congestion``).
 Set ``COMMITTED_SEED`` and ``SEEDS`` on the command line to change the seed
 rule, for example ``make release COMMITTED_SEED=3``.
 
