@@ -32,8 +32,9 @@ The logs go to ``build/release/<step>.log``, the step verdicts to
 committed seed is 3. With the clk_ref reset synchronizer held in the
 timebase region, seeds 3, 4 and 1 of the netlist of ``777feda`` routed in
 1,096, 3,281 and 1,005 s and met every clock, seed 3 with the most
-clk_eth margin (128.82 MHz), while seed 2 was not routed with that
-floorplan (``runs/pnr-30-congestion``).
+clk_eth margin (128.82 MHz). Seed 2 routed in 1,852 s and missed clk_eth
+at 119.99 MHz, and seed 5 was stopped in the router's tail
+(``runs/pnr-30-congestion``).
 Set ``COMMITTED_SEED`` and ``SEEDS`` on the command line to change the seed
 rule, for example ``make release COMMITTED_SEED=3``.
 

@@ -265,13 +265,29 @@ check passes 113 of 113 on each. Note that clk_eth on seed 1 keeps only
 4 fails as on every route under the assumed skew: 13,363 and 12,862 of
 102,649 connections, worst -0.425 ns, +0.175 ns without the skew.
 
+Seeds 2 and 5 with the held synchronizer
+----------------------------------------
+
+Seeds 2 and 5 were then placed and routed with the held synchronizer on
+the netlist of ``727e54f`` (RTL equal to ``777feda`` up to comments), by
+the pnr recipe's nextpnr command line without the hold pass. Seed 2
+routed in 1,852 s (8,041 s on the earlier floorplan) and meets every
+clock but clk_eth, 119.99 MHz, at the framer's payload byte select
+(``stream_index`` through five LUTs into ``framer.entry``, 8.33 ns);
+clk_dp 111.14, clk_sram 84.80, rgmii_rxc 150.69, clk_ref 75.06, adc_clk
+110.17 MHz, crossings 113 of 113. Seed 5 was still in the router's tail
+with 170 arcs queued after 2,895 s, 368 s per 1,000 router iterations,
+when it was stopped, and it was not traced. Of five seeds routed with the
+held synchronizer, four finished within 3,300 s and three meet every
+clock.
+
 Not checked
 -----------
 
 Seed 2 was not traced, and the trace of seed 1 covers its first 1,579 s
 of routing only. The new floorplan changes the whole placement,
 so part of the gain on seeds 3 and 4 can come from a different placement.
-Seeds 2, 5, 6 and 7 were not routed with it. The hold pass and the I/O budgets were not run, and ``make place``
+Seeds 6 and 7 were not routed with it. The hold pass and the I/O budgets were not run, and ``make place``
 and ``make congestion`` were not run through make, because make would
 synthesize the netlist again. The constant nets (``$PACKER_GND_NET`` from
 one LUT at X105 to X123, ``$PACKER_VCC_NET`` from the lower left corner)

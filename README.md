@@ -108,7 +108,7 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | setup met at `2d40afc` on the committed seed 1 and on seed 2; not met with hold | release run of `2d40afc` (RTL of `777feda`, `runs/release-11`), after the hold pass: the committed seed 1 (clk_dp 103.77, clk_eth 133.82, clk_sram 98.83, rgmii_rxc 156.08, clk_ref 77.85, adc_clk 91.31 MHz) and seed 2 (clk_dp 110.40, clk_eth 134.30, clk_sram 89.35, rgmii_rxc 147.54, clk_ref 76.55, adc_clk 98.35 MHz) meet the setup of every clock, seed 6 misses clk_eth at 115.25 MHz (the framer slice's `spare_valid` reset), and seed 3 was stopped by the routing limit with 57 arcs queued; the seed rule counts hold, which fails on every seed (row below); with the clk_ref reset synchronizer held in the timebase region (`runs/pnr-30-congestion`, first routes, no hold pass) seeds 3, 4 and 1 meet the setup of every clock (clk_dp 112.08, 111.67 and 113.53, clk_eth 128.82, 130.40 and 126.21 MHz); earlier: `df7339e` met on seeds 1 and 5 (`runs/release-10`), `c8fc1c1` on its committed seed only (`runs/release-08`) |
+| Every clock met on the full device, on the committed seed and one of three others | setup met at `2d40afc` on the committed seed 1 and on seed 2; not met with hold | release run of `2d40afc` (RTL of `777feda`, `runs/release-11`), after the hold pass: the committed seed 1 (clk_dp 103.77, clk_eth 133.82, clk_sram 98.83, rgmii_rxc 156.08, clk_ref 77.85, adc_clk 91.31 MHz) and seed 2 (clk_dp 110.40, clk_eth 134.30, clk_sram 89.35, rgmii_rxc 147.54, clk_ref 76.55, adc_clk 98.35 MHz) meet the setup of every clock, seed 6 misses clk_eth at 115.25 MHz (the framer slice's `spare_valid` reset), and seed 3 was stopped by the routing limit with 57 arcs queued; the seed rule counts hold, which fails on every seed (row below); with the clk_ref reset synchronizer held in the timebase region (`runs/pnr-30-congestion`, first routes, no hold pass) seeds 3, 4 and 1 meet the setup of every clock (clk_dp 112.08, 111.67 and 113.53, clk_eth 128.82, 130.40 and 126.21 MHz), seed 2 misses clk_eth at 119.99 MHz and seed 5 was stopped in the router's tail; earlier: `df7339e` met on seeds 1 and 5 (`runs/release-10`), `c8fc1c1` on its committed seed only (`runs/release-08`) |
 | Every clock crossing bounded from the routed delays | met on every routed seed of `2d40afc`, with the assumed skew | release of `2d40afc` seeds 1, 2 and 6: 113 of 113 each after the hold pass, and again with the report buffer's bound of `e44cedd` (`runs/release-11`); the held reset synchronizer's routes of seeds 3, 4 and 1: 113 of 113 (`runs/pnr-30-congestion`); `df7339e` seeds 1, 5, 3 and 6: 111 of 111 each (`runs/release-10`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
 | Hold on the full device | not met under the assumed clock skew; 81 to 82% of the failing connections fixed by the hold pass | release of `2d40afc` after the hold pass: 2,288, 2,641 and 2,242 of 102,649 connections fail on seeds 1, 2 and 6 (worst -0.425, -0.236 and -0.425 ns; +0.175, +0.364 and +0.175 ns without the skew, `runs/release-11`); `777feda` seed 1: 12,697 failing on the first route, 2,287 after the hold pass, worst -0.425 ns, +0.175 ns without the skew (`runs/pnr-29-reset-changes`); nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,846 of 103,174 connections on the first route of `df7339e` seed 1 and 12,307 to 12,740 on seeds 5, 3 and 6 (worst -0.425 ns, `runs/release-10`). The hold pass that `make pnr` now ends with (flow of `c17e455` on those routes, `runs/hold-03-detour`) leaves 2,443, 2,192, 2,275 and 2,446 failing (worst -0.425 ns): 751 LUT RAM reads into a flop of the RAM's own slice and connections into about 700 sinks without a free longer path; every one passes without the skew (worst +0.175 ns) |
 | Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 167.5 to 181.8 MHz on six seeds against 166.7 MHz (`34c189d`, `runs/ooc-eth-06-start-flags`; 172.6 to 177.9 MHz at `7813cf2`, `runs/ooc-eth-04-payload-register`); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
@@ -152,8 +152,11 @@ Each item is open, with its cause. Work goes on with all of them.
   to 116 tiles from the median load (`runs/pnr-30-congestion`). The
   floorplan now holds that synchronizer in the timebase region. With it
   seeds 3 and 4 routed in 18 and 55 minutes and seed 1 in 17 instead of
-  63, and all three meet every clock. Seeds 2, 5, 6 and 7 and other
-  netlists have not been routed with it. In the release of `2d40afc`,
+  63, and all three meet every clock. Seed 2 then routed in 31 minutes
+  (134 before) but missed clk_eth at 119.99 MHz at the framer's payload
+  byte select, and seed 5 was still in the tail with 170 arcs after 48
+  minutes when it was stopped. Seeds 6 and 7 and other netlists have not
+  been routed with it. In the release of `2d40afc`,
   on the earlier floorplan, seed 6 routed in 6,750 s and seed 3 was
   stopped by the 12,600 s limit with 57 arcs queued (`runs/release-11`). A release therefore takes its
   seeds from an exploration of the same netlist, and `PNR_LIMIT`, which
