@@ -96,14 +96,12 @@ def join(first, second):
 # Look up the cells claimed through the nets they drive. Only a flip-flop
 # driving the net from Q is taken, because a LUT claimed here would pull the
 # flip-flop of its slice, of any unit, into the region.
-net_names = set()
-for name, net in ctx.nets:
-    net_names.add(str(name))
 driver_regions = {}
 for net_name, region in net_drivers.items():
-    if net_name not in net_names:
-        raise RuntimeError("floorplan: net %s not found" % net_name)
-    driver = ctx.nets[net_name].driver
+    try:
+        driver = ctx.nets[net_name].driver
+    except KeyError:
+        raise RuntimeError("floorplan: net %s not found" % net_name) from None
     if driver.cell is None:
         raise RuntimeError("floorplan: net %s has no driver" % net_name)
     if str(driver.cell.type) != "TRELLIS_FF" or str(driver.port) != "Q":

@@ -70,7 +70,7 @@ floorplan-check: $(SYNTH_DIR)/scanner_top.json flow/floorplan.py flow/floorplan_
 
 # every planted fault of the floorplan script must stop nextpnr with its message
 floorplan-selftest: $(SYNTH_DIR)/scanner_top.json flow/floorplan.py flow/floorplan_check.py
-	python3 tools/floorplan_selftest.py --netlist $< --lpf $(LPF) --work $(SYNTH_DIR)/floorplan-selftest
+	python3 tools/floorplan_selftest.py --netlist $< --device "$(DEVICE)" --lpf $(LPF) --work $(SYNTH_DIR)/floorplan-selftest
 
 # full place and route, one seed; run outside CI
 # The thread count is fixed, so that a rerun of a seed places alike. A seed

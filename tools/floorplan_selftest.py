@@ -19,11 +19,11 @@ FAULTS = {
 }
 
 
-def run(name, script, work, netlist, lpf):
+def run(name, script, work, netlist, device, lpf):
     log = work / f"{name}.txt"
     env = dict(os.environ, FLOORPLAN=str(script))
-    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--lpf", lpf, "--json", netlist,
-               "--run", str(Path("flow/floorplan_check.py").resolve())]
+    command = ["nextpnr-ecp5"] + device.split() + ["--lpf", lpf, "--json", netlist,
+                                                   "--run", str(Path("flow/floorplan_check.py").resolve())]
     with open(log, "w") as out:
         code = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=env, timeout=1800).returncode
     return code, log.read_text()
@@ -32,6 +32,7 @@ def run(name, script, work, netlist, lpf):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--device", required=True, help="nextpnr-ecp5 device options")
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -50,7 +51,7 @@ def main():
 
     print(f"floorplan-selftest: running {len(scripts)} checks side by side")
     with ThreadPoolExecutor(max_workers=len(scripts)) as pool:
-        results = dict(zip(scripts, pool.map(lambda name: run(name, scripts[name], work, args.netlist, args.lpf),
+        results = dict(zip(scripts, pool.map(lambda name: run(name, scripts[name], work, args.netlist, args.device, args.lpf),
                                              scripts)))
 
     # judge each run
