@@ -299,9 +299,10 @@ exchange a request and a reply, as a level through ``sync_bits``.
      - clk_eth
      - report records
      - dual-clock block RAM with a two-bit Gray record count, one step per
-       record (``sync_commit``, specification, section Record commit)
-     - record count below 10.417 ns. The RAM ports are timed in their own
-       domains
+       record (``sync_commit``, specification, section Record commit), and
+       a length register per slot, held behind the count
+     - record count below 10.417 ns, lengths within 6 x 8 = 48.000 ns. The
+       RAM ports are timed in their own domains
    * - clk_eth
      - clk_dp
      - free space of the record buffer

@@ -258,9 +258,11 @@ Block RAM
    that is nearest to the RAM in the hierarchy (the commit pointer of
    ``report_buffer`` and ``rx_frame_fifo``, the write pointer of
    ``cdc_fifo``, the commit count of ``packet_fifo``). The pointer leaves
-   :math:`N_s` source cycles after the word is written. Every buffer,
-   the report buffer with a record's length word included, writes its last
-   word on the edge that moves the pointer (:math:`N_s = 0`). Its first
+   :math:`N_s` source cycles after the word is written. Every buffer
+   writes its last word on the edge that moves the pointer
+   (:math:`N_s = 0`). The report buffer keeps each record's length in a
+   register beside the RAM, written on that edge too and checked as a held
+   bus (``report record lengths``). The pointer's first
    synchronizer flop takes the pointer at the earliest :math:`a_{min}`
    after it leaves, the earliest routed arrival of any pointer bit. The RAM
    then takes a read address or enable :math:`N_d` destination edges

@@ -1043,9 +1043,9 @@ without a clock edge (row E1).
      - The length-word write and count step after the accept are not kept,
        so a reset would publish a stale length.
      - moderate
-     - No fault. The closing sequence of the record buffer takes no reset
-       and runs before the reset is looked at.
-     - ``make dwell-control-test``, ``top_register_resets``
+     - No fault. The length register and the count step are written on the
+       edge that takes the last word, and neither takes the reset.
+     - ``make dwell-control-test``, ``top_register_resets``, ``make eth-verify``
    * - E5
      - A walk start armed again after a reset retunes inside a restarted
        finite dwell.

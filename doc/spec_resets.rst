@@ -185,17 +185,10 @@ Record commit
 A record must become visible to clk_eth whole or not at all. The record
 buffer keeps two slots of 256 words and publishes a record to clk_eth as one
 step of a Gray-coded record count, which is kept outside the datapath reset
-together with the commit pointer. A datapath reset, or a stop of clk_dp at
-any moment, then leaves clk_eth with whole records only, and a report that
-was committed before a reset with clk_dp running leaves within the 1 ms
-limit. A record counts
-as committed for ``dwell_control`` when ``eth_tx`` accepts its last word.
-The report event leaves clk_dp on the edge of that accept, and the record
-count is published to clk_eth one clk_dp cycle later, on the edge that
-writes the record's length word. A datapath reset stops neither, so a report
-that ``eth_tx`` took just before the reset is sent and counted in the
-dwell's intervals completed. A stop of clk_dp at any moment after the
-accept still counts the report in the invalid packet. A stop in the cycle
-after the accept holds the record count until clk_dp returns, so that
-report leaves only then, and within the 1 ms limit only if clk_dp returns
-in time.
+together with the commit pointer. A record counts as committed for
+``dwell_control`` when ``eth_tx`` accepts its last word. That clk_dp edge
+writes the last word and the record's length, steps the record count and
+moves the report event, so a datapath reset or a stop of clk_dp at any
+moment after it still sends the report within the 1 ms limit and counts it
+in the dwell's intervals completed. A stop before that edge may drop the
+report, and a dropped report is not counted.

@@ -240,8 +240,7 @@ Fault found and fixed
 while its buffer of two records was full and then dropped the record that
 did not fit, and because the report sequence number counts only the reports
 that are sent, the host could not see the loss. The record buffer now holds
-``record_ready`` low until a whole record and its length word fit, and the
-test passes.
+``record_ready`` low until a whole record fits, and the test passes.
 
 Tests of the host side
 ----------------------

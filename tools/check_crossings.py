@@ -70,6 +70,19 @@ HELD_BUSES = [
         "dest_edges": 2,
         "source_cycles": 0,
     },
+    # A record's length is written on the clk_dp edge that steps the record
+    # count, and read six clk_eth edges after the count's first synchronizer
+    # flop at the earliest (two flops, the binary count, the compare, the
+    # fetch and the wait state).
+    {
+        "name": "report record lengths",
+        "dest_file": "report_buffer.sv",
+        "dest_cell": r"(record_words|single_word|long_record)",
+        "source_file": "report_buffer.sv",
+        "source_cell": r"slot[01]_length",
+        "dest_edges": 6,
+        "source_cycles": 0,
+    },
     {
         "name": "register requests",
         "dest_file": "register_bus.sv",

@@ -28,7 +28,8 @@ module report_buffer
   output logic [31:0] records_dropped
 );
 
-  // Two slots of 256 words, each holding a length word and the record
+  // Two slots of 256 words. A record takes words 1 to 255 of its slot, so
+  // its length fits in eight bits.
   localparam int SLOT_BITS = 8;
 
   if (RECORD_WORDS + 1 > (1 << SLOT_BITS)) begin : g_size
@@ -45,14 +46,13 @@ module report_buffer
   // at power-up. A clk_dp reset must never take back a record that clk_eth
   // may already be reading.
   logic [1:0] commit_count, commit_next;
-  logic       closing, close_commit;
+  logic       closing;
   logic [1:0] close_count;
 
   initial begin
     commit_count = '0;
     commit_gray  = '0;
     closing      = 1'b0;
-    close_commit = 1'b0;
     close_count  = '0;
   end
 
@@ -93,34 +93,31 @@ module report_buffer
   assign store  = accept && !overflow && room;
   assign drop   = accept && record_last && !store;
 
-  // write port, shared by data and length words
-  logic                 write_length, write_en;
-  logic [SLOT_BITS-1:0] write_offset;
-  logic [31:0]          write_data;
+  // Keep each slot's length in a register, written with the record's last
+  // word. The same edge steps the Gray count, so the edge on which eth_tx
+  // takes a report's last word also publishes it, and a reset or a stop of
+  // clk_dp at any moment leaves clk_eth with whole records only.
+  logic [SLOT_BITS-1:0] slot0_length, slot1_length;
 
-  assign write_length = closing && close_count == 2'd0 && close_commit;
-  assign write_en     = store || write_length;
-  assign write_offset = write_length ? '0 : offset[SLOT_BITS-1:0];
-  assign write_data   = write_length ? 32'(offset - 1'b1) : record_data;
-
-  // Close every record with four cycles of ready low, which writes the
-  // length word and spaces the drop pulses for their synchronizer. The
-  // record is published as one Gray step, so a reset or a stop of clk_dp at
-  // any moment leaves clk_eth with whole records only.
   assign commit_next = commit_count + 1'b1;
 
+  always_ff @(posedge clk_dp)
+    if (store && record_last) begin
+      if (commit_count[0]) slot1_length <= offset[SLOT_BITS-1:0];
+      else                 slot0_length <= offset[SLOT_BITS-1:0];
+      commit_count <= commit_next;
+      commit_gray  <= 2'(to_gray(gray_t'(commit_next)));
+    end
+
+  // Close every record with four cycles of ready low, which spaces the drop
+  // pulses for their synchronizer.
   always_ff @(posedge clk_dp) begin
     if (closing) begin
       close_count <= close_count + 1'b1;
-      if (write_length) begin
-        commit_count <= commit_next;
-        commit_gray  <= 2'(to_gray(gray_t'(commit_next)));
-      end
       if (close_count == 2'd3) closing <= 1'b0;
     end else if (accept && record_last) begin
-      closing      <= 1'b1;
-      close_commit <= store;
-      close_count  <= '0;
+      closing     <= 1'b1;
+      close_count <= '0;
     end
   end
 
@@ -170,6 +167,7 @@ module report_buffer
   logic [31:0]          ram_word, word;
   logic [SLOT_BITS-1:0] word_addr, record_words, words_left;
   logic [1:0]           byte_index, word_index;
+  logic [SLOT_BITS-1:0] read_length;
   logic                 ahead, settled, single_word, long_record, final_word, more_words, byte_last;
 
   sync_bits #(.WIDTH(2)) sync_commit (
@@ -182,13 +180,13 @@ module report_buffer
   always_ff @(posedge clk_eth)
     commit_eth <= 2'(from_gray(gray_t'(commit_gray_eth)));
 
-  // The length word is written last, in the same edge that publishes the
-  // record, and clk_eth reads it only after the count has crossed.
+  // The last word and the length are written on the edge that publishes
+  // the record, and clk_eth reads them only after the count has crossed.
   dual_port_ram #(.ADDR_BITS(SLOT_BITS + 1), .DATA_BITS(32)) ram (
     .write_clk  (clk_dp),
-    .write_en   (write_en),
-    .write_addr ({commit_count[0], write_offset}),
-    .write_data (write_data),
+    .write_en   (store),
+    .write_addr ({commit_count[0], offset[SLOT_BITS-1:0]}),
+    .write_data (record_data),
     .read_clk   (clk_eth),
     .read_en    (fetch),
     .read_addr  ({read_count[0], word_addr}),
@@ -209,7 +207,6 @@ module report_buffer
     fetch = 1'b0;
     case (state)
       IDLE:    fetch = ahead && settled;
-      WAIT:    fetch = 1'b1;
       FIRST:   fetch = !single_word;
       STREAM:  fetch = payload_ready && byte_last && more_words;
       default: fetch = 1'b0;
@@ -220,7 +217,7 @@ module report_buffer
     if (rst_eth) begin
       state      <= IDLE;
       read_count <= sent_count;
-      word_addr  <= '0;
+      word_addr  <= SLOT_BITS'(1);
     end else begin
       if (fetch) word_addr <= word_addr + 1'b1;
 
@@ -240,7 +237,7 @@ module report_buffer
         STREAM:
           if (payload_ready && byte_last && final_word) begin
             read_count <= read_count + 1'b1;
-            word_addr  <= '0;
+            word_addr  <= SLOT_BITS'(1);
             state      <= IDLE;
           end
 
@@ -249,14 +246,16 @@ module report_buffer
     end
   end
 
+  assign read_length = read_count[0] ? slot1_length : slot0_length;
+
   // Keep the reset out of the word and byte counters, so their enables
   // stay shallow. They are loaded again in FIRST before every record.
   always_ff @(posedge clk_eth) begin
-    // compare the length with constants only, straight from the RAM
+    // compare the length with constants only, straight from its register
     if (state == LENGTH) begin
-      record_words <= ram_word[SLOT_BITS-1:0];
-      single_word  <= ram_word[SLOT_BITS-1:0] == SLOT_BITS'(1);
-      long_record  <= ram_word[SLOT_BITS-1:0] > SLOT_BITS'(2);
+      record_words <= read_length;
+      single_word  <= read_length == SLOT_BITS'(1);
+      long_record  <= read_length > SLOT_BITS'(2);
     end
 
     if (state == FIRST) begin

@@ -356,13 +356,6 @@ Each item is open, with its cause. Work goes on with all of them.
   netlist, which places and routes alike; a clone in another folder
   changes only the source paths recorded in the netlist, not the clock
   figures.
-- **Report published one clk_dp edge after its accept.** A report counts
-  as committed, and its event leaves clk_dp, on the edge on which `eth_tx`
-  takes its last word, but the record is published to clk_eth one clk_dp
-  edge later, with its length word. A stop of clk_dp in that one cycle
-  sends the report only when clk_dp returns, later than 1 ms if the clock
-  stays away that long (review row E3). Writing the length word with the
-  last word would remove it.
 - **Before the resets take hold at power-up.** With random flop values
   (`make tb-power-up`), the first 0.1 us show notes that no later check
   sees: an `eth_tx` assertion that is not gated by its reset, garbage on
