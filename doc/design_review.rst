@@ -1036,9 +1036,12 @@ without a clock edge (row E1).
        edge later, so a clock stop in that cycle sends it only when the
        clock returns, possibly after 1 ms.
      - moderate
-     - Open, stated in the specification (Record commit) and in the known
-       issues. Writing the length word with the last word would remove it.
-     - none yet
+     - Fixed. The length register and the record count step are written on
+       the edge that takes the last word (specification, section Record
+       commit).
+     - ``make eth-verify`` (a clk_dp stop and a pause of 1,100 us and of
+       800 us right after the last word, with the report required to leave
+       while clk_dp is stopped)
    * - E4
      - The length-word write and count step after the accept are not kept,
        so a reset would publish a stale length.

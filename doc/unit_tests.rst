@@ -362,10 +362,13 @@ failing once on a corrupted expectation.
        ``RX_FRAMES`` and ``RX_ERRORS`` registers
    * - ``make eth-verify``
      - the record commit cut by a datapath reset and by a stopped clk_dp at
-       16 points of a 229-word record (F1), each transmit and receive
-       pipeline reset, the PHY reset and a clk_eth reset in mid-frame with a
-       transfer in the first cycle after each, and every report within 1 ms
-       with all streams and an echo flood running. Twelve echo replies meet
+       16 points of a 229-word record (F1). A record whose last word was
+       accepted before a stop or pause of clk_dp, also one of 800 us, must
+       leave whole within 1 ms and while clk_dp is still stopped (E3). Each
+       transmit and receive pipeline reset, the PHY reset and a clk_eth
+       reset in mid-frame with a transfer in the first cycle after each, and
+       every report within 1 ms with all streams and an echo flood running.
+       Twelve echo replies meet
        a transmit pipeline reset that starts 5 clocks before to 6 clocks
        after their first offer, so the first byte waits in the slice of
        ``eth_rx`` through every clock of the reset and is also offered in

@@ -11,7 +11,7 @@ ETH_VERIFY_RUNS := eth_commit eth_resets eth_load
 
 eth_verify_tb_eth_commit     := eth_commit
 eth_verify_args_eth_commit   :=
-eth_verify_plants_eth_commit := whole content sequence order latency reset_ready first_cycle dropped
+eth_verify_plants_eth_commit := whole content sequence order latency reset_ready first_cycle dropped stopped
 eth_verify_tb_eth_resets     := eth_resets
 eth_verify_args_eth_resets   := +scenario=resets
 eth_verify_plants_eth_resets := whole content sequence order latency reset_ready first_cycle wait_frame counters

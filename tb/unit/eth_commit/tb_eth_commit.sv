@@ -15,9 +15,13 @@ module tb_eth_commit #(
   // Report limit of the specification, from the last word to the last byte
   // on TXD. A dropout stops clk_dp for longer than the limit, so a record
   // committed before the stop must leave while the clock is still stopped.
+  // The short stop ends inside the limit, and a record that waited for
+  // clk_dp would still be on time, so a record committed before any stop
+  // must also leave before the clock returns.
   localparam real REPORT_LIMIT_NS = 1.0e6;
-  localparam real STOP_NS         = 1.1e6;
-  localparam real LOSS_NS         = 2000.0;
+  localparam int  STOP_US         = 1100;
+  localparam int  SHORT_STOP_US   = 800;
+  localparam int  LOSS_US         = 2;
 
   localparam logic [47:0] HOST_MAC    = 48'h001122334455;
   localparam logic [31:0] HOST_IP     = 32'hc0a83201;
@@ -180,24 +184,24 @@ module tb_eth_commit #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // accepted records, in order, with the time of their last word. A record
-  // whose commit cycle was cut by a clock stop is optional.
+  // accepted records, in order, with the time of their last word
   typedef struct {
     int  id;
     real accepted;
-    bit  optional;
+    bit  before_stop;
   } expected_t;
 
   expected_t expected [$];
   int        accepted_records = 0;
   int        cut_records = 0;
+  int        stops_after_commit = 0;
 
   real last_accept = -1.0e9;
 
   always @(posedge clk_dp)
     if (record_valid && record_ready && record_last) begin
       last_accept = $realtime;
-      expected.push_back('{id: int'(record_data[31:16]), accepted: $realtime, optional: 1'b0});
+      expected.push_back('{id: int'(record_data[31:16]), accepted: $realtime, before_stop: 1'b0});
       accepted_records++;
     end
 
@@ -230,8 +234,7 @@ module tb_eth_commit #(
   real latency_max = 0.0;
   real report_end [$];
 
-  // Match a whole report against the oldest accepted record. Optional
-  // records may be skipped.
+  // match a whole report against the oldest accepted record
   function automatic void check_frame(byte unsigned data [$], real done);
     int length, sum, payload, size, id, differ;
     logic [31:0] fcs, want;
@@ -270,20 +273,22 @@ module tb_eth_commit #(
     check(field32(data, payload + 4) == want, "sequence",
           $sformatf("report %0d carries sequence number %0d", reports_received, field32(data, payload + 4)));
 
-    while (expected.size() != 0 && expected[0].optional && expected[0].id != id) void'(expected.pop_front());
     if (planted("order") && reports_received == 4) id = -1;
     if (expected.size() == 0 || expected[0].id != id) begin
       check(0, "order", $sformatf("record %0d sent, but the oldest accepted record is %0d", id,
                                   expected.size() != 0 ? expected[0].id : -1));
     end else begin
       limit = planted("latency") ? 1000.0 : REPORT_LIMIT_NS;
-      if (!expected[0].optional) begin
-        check(done - expected[0].accepted <= limit, "latency",
-              $sformatf("record %0d left %.0f ns after its last word", id, done - expected[0].accepted));
-        if (done - expected[0].accepted > latency_max) latency_max = done - expected[0].accepted;
-      end else begin
-        $display("%s: record %0d, cut in its commit cycle, left %.0f ns after its last word", name, id,
-                 done - expected[0].accepted);
+      check(done - expected[0].accepted <= limit, "latency",
+            $sformatf("record %0d left %.0f ns after its last word", id, done - expected[0].accepted));
+      if (done - expected[0].accepted > latency_max) latency_max = done - expected[0].accepted;
+
+      // a record committed before a stop needs no further clk_dp edge
+      if (expected[0].before_stop) begin
+        check(planted("stopped") ? dp_clock_on : !dp_clock_on, "stopped",
+              $sformatf("record %0d, committed before a clk_dp stop, left only after the clock returned", id));
+        $display("%s: record %0d, committed before a clk_dp stop, left %.0f ns after its last word%s", name, id,
+                 done - expected[0].accepted, dp_clock_on ? " with clk_dp running" : " with clk_dp stopped");
       end
       void'(expected.pop_front());
     end
@@ -337,23 +342,24 @@ module tb_eth_commit #(
 
   // Write one record. With cut_after >= -1, the record is cut after that
   // clk_dp edge, counted from the edge that takes word 0: a datapath reset
-  // held for hold edges, or a dropout (clk_dp stopped for STOP_NS, the
+  // held for hold edges, or a dropout (clk_dp stopped for stop_us, the
   // reset asserted 2 us into the stop and released 16 edges after the
   // clock returns). Edges 0 to RECORD_WORDS - 1 take the words, and the
-  // next edge is the commit cycle. A pause stops clk_dp for STOP_NS with no
-  // reset, and the record goes on when the clock returns.
+  // last of them commits the record. A pause stops clk_dp for stop_us with
+  // no reset, and the record goes on when the clock returns.
   localparam int NO_CUT = -2;
   localparam int RESET  = 0;
   localparam int STOP   = 1;
   localparam int PAUSE  = 2;
 
-  // The documents do not say when the length word of a record is written,
-  // so the first-cycle offer is judged only with a free slot and no record
-  // closed in the eight edges before the release.
+  // Judge the first-cycle offer only with a free slot and no record
+  // accepted in the eight edges before the release. record_ready stays low
+  // for a few edges after every last word, with or without a reset.
   int first_cycle_checks = 0;
   int first_cycle_skipped = 0;
 
-  task automatic write_record(int id, int cut_after = NO_CUT, int kind = RESET, int hold = 4);
+  task automatic write_record(int id, int cut_after = NO_CUT, int kind = RESET, int hold = 4,
+                              int stop_us = STOP_US);
     int  last_edge;
     bit  ready_now, room;
 
@@ -371,10 +377,15 @@ module tb_eth_commit #(
         record_last  = 1'b0;
       end
 
+      // mark a committed record that the stop follows
+      if (e == cut_after && kind != RESET && e >= RECORD_WORDS - 1) begin
+        stops_after_commit++;
+        if (expected.size() != 0 && expected[$].id == id) expected[$].before_stop = 1'b1;
+      end
+
       if (e == cut_after && kind == PAUSE) begin
-        if (e == RECORD_WORDS - 1 && expected.size() != 0) expected[$].optional = 1'b1;
         dp_clock_on = 1'b0;
-        #(STOP_NS);
+        repeat (stop_us) #1000;
         dp_clock_on = 1'b1;
       end else if (e == cut_after) begin
         cut_records++;
@@ -386,14 +397,12 @@ module tb_eth_commit #(
           record_last  = 1'b0;
           repeat (hold - 1) @(posedge clk_dp);
         end else begin
-          // the commit cycle of a record is the one a stop may cut
-          if (e == RECORD_WORDS - 1 && expected.size() != 0) expected[$].optional = 1'b1;
           dp_clock_on = 1'b0;
-          #(LOSS_NS);
+          repeat (LOSS_US) #1000;
           rst_dp       = 1'b1;
           record_valid = 1'b0;
           record_last  = 1'b0;
-          #(STOP_NS - LOSS_NS);
+          repeat (stop_us - LOSS_US) #1000;
           dp_clock_on = 1'b1;
           repeat (16) @(posedge clk_dp);
         end
@@ -451,14 +460,13 @@ module tb_eth_commit #(
       #100;
       waited++;
     end
-    while (expected.size() != 0 && expected[0].optional) void'(expected.pop_front());
     check(expected.size() == 0, "order", $sformatf("%0d accepted records never left", expected.size()));
     expected.delete();
   endtask
 
   // Cut points after edge e: before word 0, words 0, 1, 2 and some between,
-  // the last word offered, the cycle it is accepted, the commit cycle and
-  // the closing cycles after it.
+  // the last word offered, the edge that accepts and commits it, and the
+  // cycles after it.
   localparam int CUTS = 16;
   localparam int CUT_POINTS [CUTS] = '{-1, 0, 1, 2, 57, 114, 171, 200, 225, 226, 227, 228, 229, 230, 231, 232};
 
@@ -466,16 +474,17 @@ module tb_eth_commit #(
 
   int next_id = 1;
 
-  task automatic run_case(int cut_after, int kind, int hold, bit behind = 1'b1);
+  task automatic run_case(int cut_after, int kind, int hold, bit behind = 1'b1, int stop_us = STOP_US);
     int    reports_before;
     string what;
     reports_before = reports_received;
     if (behind) write_record(next_id);
-    write_record(next_id + 1, cut_after, kind, hold);
+    write_record(next_id + 1, cut_after, kind, hold, stop_us);
     write_record(next_id + 3);
     drain();
     what = (kind == RESET) ? $sformatf("datapath reset held %0d edges", hold) :
-           (kind == STOP) ? "clk_dp stop with a dropout reset" : "clk_dp pause without a reset";
+           (kind == STOP) ? $sformatf("clk_dp stop of %0d us with a dropout reset", stop_us) :
+           $sformatf("clk_dp pause of %0d us without a reset", stop_us);
     if (behind) what = {what, " behind a record on the wire"};
     $display("%s: %s, cut after edge %0d, %0d reports left, %0d in all", name, what, cut_after,
              reports_received - reports_before, reports_received);
@@ -509,6 +518,10 @@ module tb_eth_commit #(
     $display("%s: phase clk_dp pause inside a record and its commit", name);
     foreach (PAUSE_POINTS[c]) run_case(PAUSE_POINTS[c], PAUSE, 0);
 
+    $display("%s: phase short clk_dp stop on the commit edge", name);
+    run_case(RECORD_WORDS - 1, PAUSE, 0, 1'b1, SHORT_STOP_US);
+    run_case(RECORD_WORDS - 1, STOP, 0, 1'b0, SHORT_STOP_US);
+
     $display("%s: phase end", name);
     drain();
     #2000;
@@ -518,6 +531,8 @@ module tb_eth_commit #(
           $sformatf("reports_sent %0d, %0d reports seen", reports_sent, reports_received));
     check(frames_seen == reports_received && int'(tx_frames) == frames_seen, "whole",
           $sformatf("%0d frames, %0d reports, tx_frames %0d", frames_seen, reports_received, tx_frames));
+    check(tag_passed.exists("stopped") && tag_passed["stopped"] + tag_failed["stopped"] == stops_after_commit,
+          "stopped", $sformatf("%0d stops after a commit", stops_after_commit));
     check(first_cycle_checks >= CUTS, "first_cycle", $sformatf("only %0d first-cycle offers had room", first_cycle_checks));
     $display("%s: %0d records accepted, %0d cut, %0d reports sent, longest wait %.0f ns", name,
              accepted_records, cut_records, reports_received, latency_max);
