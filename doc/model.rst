@@ -764,6 +764,10 @@ keeps the third report required for any ``c0`` up to 56,000.
    * - ``top_ref_phase``
      - clk_ref started at 33 ns instead of 13 ns, two cells and one report
        (R10)
+   * - ``top_dropout_on_commit``
+     - an endless dwell restarted by a 30 us dropout, then an 800 us
+       dropout whose last clk_dp edge takes the last word of the restarted
+       dwell's first report, on a zero signal
 
 ``top_dropout_after_dwell`` sets ``intervals = 2``, so the runner builds a
 testbench variant with ``RESET_INTERVALS = 2``. A 1,000 us lock stands in
@@ -806,6 +810,18 @@ before it:
 
 Within a segment the signal never restarts, so the capture runs on through a
 register-requested reset.
+
+With ``on_commit = true`` the dropout is only armed at ``cycle``. The
+harness then stops the clock after the first ADC cycle whose last clk_dp
+edge takes the last word of a report record (the record buffer's
+``record_valid``, ``record_ready`` and ``record_last`` all high), and later
+dropouts move with it. PLL A places three clk_dp edges in every ADC cycle,
+and at the falling edge only the third is still to come, so the stop is
+made there when the word is due. A commit on the first or second edge of its
+cycle cannot be reached, and the stop waits for the next one. The stop
+cycle is not known in advance, so the model refuses the key with cells,
+noise or a DC offset, and takes the segment lengths from the run record.
+In ``clock.txt`` such a stop carries a third word, ``commit``.
 
 Without the sequencer, the dwell of epoch ``e`` has the number of epoch 0
 plus ``e`` (see *Dwell sequence between resets* for the general rule). Its
@@ -1128,6 +1144,14 @@ the deskew codes.
    * - ``report latency``, ``report c0``
      - a report leaves more than 1 ms after its interval's last sample, or
        carries a ``c0`` of no epoch
+   * - ``reports counted``
+     - a dwell status packet of event 2 or 3 counts a report of its dwell
+       that has not arrived by the end of the run (packets within 1 ms of
+       the end are left out), or a report of the dwell arrives that its
+       intervals completed leave out
+   * - ``clock stop on a report commit``
+     - a stop with ``on_commit`` never comes, or the last clk_dp edge before
+       the clock returns did not take a report record's last word
    * - ``c0``, ``PLL A ratio``, ``restart limit``, ``host frames``
      - see *Dropouts and datapath epochs* and *Host traffic*
    * - ``run``
@@ -1179,9 +1203,13 @@ the end of the run, an unparsed ``clock.txt``, and the faults planted with
 ``+plant=NAME`` (``sram_cke`` raises the SRAM clock enable, ``tuner_frame``
 cuts a tuner frame short, ``sample_skip`` hides one sample from the tap,
 ``eye_centre`` expects every eye two codes higher, ``setup_session`` sends
-the request in a session that was never opened, and ``sram_rate`` expects
-two SRAM words per sample). It runs four cases at a time and prints ``N
-passed, M failed``.
+the request in a session that was never opened, ``sram_rate`` expects
+two SRAM words per sample, ``commit_late`` stops the clock one ADC cycle
+after the commit that it was armed for, and ``report_unsent`` keeps the
+first report from the harness's count of reports received). The last two
+run on a 100 us stop armed for the first report commit, which must pass
+without them. It runs four cases at a time and prints ``N passed, M
+failed``.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~

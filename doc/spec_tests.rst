@@ -37,6 +37,11 @@ one of these rows.
      - a dropout in the first block after a dwell ends, its last report marked
        invalid and the dwell restarted
      - written
+   * - ``tests/cases/top_dropout_on_commit.toml``
+     - an 800 us dropout whose last clk_dp edge commits a report, which
+       must leave within 1 ms of its interval's end or go uncounted in the
+       invalid packet
+     - written
    * - ``tests/cases/top_dropout_long_settle.toml``
      - a dropout with the entry's settle time at the limit of 1,190 us, the
        restart within 2 ms

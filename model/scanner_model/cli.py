@@ -93,7 +93,7 @@ def command_stimulus(args):
     lines = []
     for dropout in scenario.dropouts:
         delivered += dropout.cycle
-        lines.append(f"{delivered} {float(dropout.duration_us)!r}\n")
+        lines.append(f"{delivered} {float(dropout.duration_us)!r}{' commit' if dropout.on_commit else ''}\n")
     (out / "clock.txt").write_text("".join(lines))
     say(f"wrote {out / 'clock.txt'} ({len(lines)} clock stops)")
     host_plan = hosts.plan(scenario)

@@ -31,6 +31,7 @@ class Dropout:
     cycle: int
     duration_us: float
     signal: str = "restart"
+    on_commit: bool = False     # armed at cycle, the clock stops on the next report commit
 
 
 @dataclass
@@ -140,7 +141,7 @@ TABLES = {
 # The correction is held in registers (CORR_A to CORR_D, DC_CONTROL), not in
 # reset-value parameters, so bench_text leaves it out.
 CORRECTION_KEYS = {"correction": "correction", "dc_enable": "dc_enable"}
-DROPOUT_KEYS = {"cycle", "duration_us", "signal"}
+DROPOUT_KEYS = {"cycle", "duration_us", "signal", "on_commit"}
 SIGNALS = ("restart", "continue")
 HOST_KINDS = {
     "arp": {"target_ip"},
@@ -253,13 +254,19 @@ def parse(text, name="scenario"):
     for index, entry in enumerate(data.get("dropout", [])):
         extra = set(entry) - DROPOUT_KEYS
         if extra or not {"cycle", "duration_us"} <= set(entry):
-            raise ScenarioError(f"{name}: dropout {index} needs cycle and duration_us and may add signal")
+            raise ScenarioError(f"{name}: dropout {index} needs cycle and duration_us and may add signal and "
+                                "on_commit")
         dropout = Dropout(**entry)
         _checked(f"{name}: dropout {index} cycle", dropout.cycle, 1, 1 << 31)
         if not isinstance(dropout.duration_us, (int, float)) or dropout.duration_us < MIN_DROPOUT_US:
             raise ScenarioError(f"{name}: dropout {index} lasts less than {MIN_DROPOUT_US} us")
         if dropout.signal not in SIGNALS:
             raise ScenarioError(f"{name}: dropout {index} signal must be one of {SIGNALS}")
+        if not isinstance(dropout.on_commit, bool):
+            raise ScenarioError(f"{name}: dropout {index} on_commit must be true or false")
+        # The clock stops some cycles after the planned one, so no later sample can be placed.
+        if dropout.on_commit and (scenario.cells or scenario.noise_rms or scenario.dc_i or scenario.dc_q):
+            raise ScenarioError(f"{name}: dropout {index} stops on a report commit, which needs a zero signal")
         scenario.dropouts.append(dropout)
     if scenario.dropouts and scenario.segment_lengths()[-1] < 1:
         raise ScenarioError(f"{name}: the dropouts take more than the run's {scenario.adc_cycles} ADC cycles")

@@ -131,6 +131,8 @@ def test_dropout_near_an_interval_end_makes_its_report_optional():
     "[[dropout]]\ncycle = 100\nduration_us = 50.0\nsignal = \"pause\"\n",
     "[[dropout]]\ncycle = 999999999\nduration_us = 50.0\n",
     "[[pps]]\ncycle = 10\n[[dropout]]\ncycle = 100\nduration_us = 50.0\n",
+    "[[dropout]]\ncycle = 100\nduration_us = 50.0\non_commit = 1\n",
+    CELL + "[[dropout]]\ncycle = 100\nduration_us = 50.0\non_commit = true\n",
 ])
 def test_bad_dropouts_are_refused(text):
     with pytest.raises(scenario.ScenarioError):
@@ -147,6 +149,16 @@ def test_stimulus_writes_the_clock_stops(tmp_path):
     assert (out / "clock.txt").read_text() == f"{STOP} 100.0\n{STOP + 1000} 20.0\n"
     samples = np.fromfile(out / "adc.bin", dtype="<i2")
     assert len(samples) == 2 * (STOP + TAIL)
+
+
+def test_a_stop_on_a_commit_is_marked_in_the_clock_file(tmp_path):
+    path = tmp_path / "case.toml"
+    path.write_text("[run]\nnum_rasters = 4\nadc_cycles = 200000\n[dwell]\nbursts = 2\n"
+                    "[[dropout]]\ncycle = 1000\nduration_us = 20.0\n"
+                    "[[dropout]]\ncycle = 90000\nduration_us = 800.0\non_commit = true\n")
+    out = tmp_path / "stimulus"
+    assert cli.main(["stimulus", str(path), "--c0", str(C0), "--out", str(out)]) == 0
+    assert (out / "clock.txt").read_text() == "1000 20.0\n91000 800.0 commit\n"
 
 
 @pytest.mark.parametrize("c0, n_dwell", [(33_609, 768), (33_000, 1152)])

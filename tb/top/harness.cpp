@@ -166,6 +166,7 @@ double reference_start(const Options& options) {
 struct ClockStop {
     uint64_t cycles_before;  // ADC cycles delivered since power-up when the clock stops
     double duration_us;
+    bool on_commit = false;  // armed at cycles_before, stops on the next report commit
 };
 
 struct HostFrame {
@@ -189,12 +190,16 @@ struct Stimulus {
             while (std::fgets(line, sizeof line, file)) {
                 unsigned long long cycles = 0;
                 double duration = 0.0;
+                char word[16] = "";
                 char tail = 0;
-                if (std::sscanf(line, "%llu %lf %c", &cycles, &duration, &tail) != 2 || duration <= 0.0)
+                // a third word "commit" arms the stop for the next report commit
+                const int fields = std::sscanf(line, "%llu %lf %15s %c", &cycles, &duration, word, &tail);
+                const bool on_commit = fields == 3 && std::strcmp(word, "commit") == 0;
+                if ((fields != 2 && !on_commit) || duration <= 0.0)
                     fail_setup("unparsed line in " + options.clock_file + ": " + line);
                 if (!stops.empty() && cycles <= stops.back().cycles_before)
                     fail_setup("clock stops out of order in " + options.clock_file);
-                stops.push_back({cycles, duration});
+                stops.push_back({cycles, duration, on_commit});
             }
             std::fclose(file);
         }
@@ -777,6 +782,12 @@ void release_held_frame(uint64_t now) {
     rx->released_ps = now;
 }
 
+// the record buffer's handshake on a report record's last word
+bool commit_due = false;
+bool commit_taken = false;
+uint64_t commits = 0;
+uint64_t adc_rise_ps = 0;
+
 uint64_t ratio_cycles = 0;
 uint64_t ratio_faults = 0;
 int ratio_first_dp = 0;
@@ -1041,6 +1052,19 @@ void tb_status_word() {
                     static_cast<unsigned long long>(eth_domain.status_words / STATUS_WORDS));
 }
 
+// the record buffer's last word of a report record, due for the next clk_dp
+// edge or taken on the latest one
+void tb_record_commit(int due, int taken) {
+    const uint64_t now = Verilated::threadContextp()->time();
+    if (taken && !commit_taken) {
+        ++commits;
+        std::printf("[tb] %11.3f us  report record %llu committed on the clk_dp edge %.1f ns after the ADC clock "
+                    "rose\n", now / 1e6, static_cast<unsigned long long>(commits), (now - adc_rise_ps) / 1e3);
+    }
+    commit_due = due;
+    commit_taken = taken;
+}
+
 namespace {
 
 // PHY model on the RGMII transmit pins
@@ -1090,6 +1114,17 @@ struct Phy {
     uint64_t live_samples = 0;
     uint64_t live_first_ps = 0;
     uint64_t live_last_ps = 0;
+
+    // reports by dwell and interval, and the intervals completed of every dwell end
+    struct DwellEnd {
+        uint32_t dwell;
+        unsigned event;
+        uint32_t intervals;
+        uint64_t at_ps;
+    };
+    std::map<std::pair<uint32_t, uint32_t>, uint64_t> report_times;
+    std::vector<DwellEnd> dwell_ends;
+    bool report_hidden = false;
 
     Phy(Check& frames_, Check& gap_, Check& timing_, Check& clock_, Check& latency_, Check& report_c0_, FILE* udp_,
         FILE* frame_log_, const std::vector<uint64_t>& adc_fall_, double ref_ppm_)
@@ -1329,6 +1364,13 @@ struct Phy {
             ++eth_domain.status_received;
             eth_domain.status_sequences.push_back(be32(payload + 4));
         }
+        if (type == 2 && payload_length >= 32 && (payload[12] == 2 || payload[12] == 3))
+            dwell_ends.push_back({be32(payload + 8), payload[12], be32(payload + 28), now});
+        // +plant=report_unsent keeps the first report from the count of those received
+        if (type == 1 && planted == "report_unsent" && !report_hidden)
+            report_hidden = true;
+        else if (type == 1)
+            report_times.emplace(std::make_pair(be32(payload + 8), be32(payload + 12)), now);
         if (type == 3) {
             if (live_samples == 0) live_first_ps = last_byte;
             live_samples += be16(payload + 14);
@@ -1425,7 +1467,7 @@ int main(int argc, char** argv) {
     spi_log = std::fopen((out + "spi.txt").c_str(), "w");
     if (!udp || !frame_log || !spi_log) fail_setup("cannot write to " + options.out_dir);
 
-    std::vector<Check> checks(19);
+    std::vector<Check> checks(21);
     Check& frames = checks[0];
     Check& gap = checks[1];
     Check& timing = checks[2];
@@ -1445,6 +1487,8 @@ int main(int argc, char** argv) {
     Check& engine = checks[16];
     Check& status_kept = checks[17];
     Check& resent = checks[18];
+    Check& commit_stop = checks[19];
+    Check& counted = checks[20];
     frames.name = "frames";
     gap.name = "inter-frame gap";
     timing.name = "RGMII setup and hold";
@@ -1464,6 +1508,8 @@ int main(int argc, char** argv) {
     engine.name = "engine reset";
     status_kept.name = "status packets kept or counted";
     resent.name = "frames sent again";
+    commit_stop.name = "clock stop on a report commit";
+    counted.name = "reports counted";
     if (options.pll_b_unlock_us >= 0.0) eth_domain.cut_from_ps = static_cast<int64_t>(options.pll_b_unlock_us * PS_PER_US);
 
     std::vector<uint64_t> adc_rise;
@@ -1513,6 +1559,14 @@ int main(int argc, char** argv) {
     uint32_t c0 = 0;
     uint64_t c0_since = 0;
     size_t next_stop = 0;
+    // clock stops on a report commit, and whether the last clk_dp edge took the record's last word
+    struct CommitStop {
+        size_t index;
+        uint64_t stop_ps;
+        int landed = -1;
+    };
+    std::vector<CommitStop> commit_stops;
+    bool commit_seen = false;
     bool segment_started = false;
     bool done = false;
     bool timed_out = false;
@@ -1542,8 +1596,12 @@ int main(int argc, char** argv) {
                     top->gps_pps = probe ? 0 : stimulus.pps_high(cycle);
                     break;
                 case 0:
+                    // the clock returns with no clk_dp edge since the stop
+                    if (!segment_started && !commit_stops.empty() && commit_stops.back().landed < 0)
+                        commit_stops.back().landed = commit_taken;
                     top->adc_clk = 1;
                     adc_rise.push_back(now);
+                    adc_rise_ps = now;
                     if (!segment_started) {
                         segment_start_ps.push_back(now);
                         segment_started = true;
@@ -1556,7 +1614,18 @@ int main(int argc, char** argv) {
                     top->adc_clk = 0;
                     adc_fall.push_back(now);
                     if (!probe && adc_fall.size() == options.adc_cycles) done = true;
-                    stop = next_stop < stimulus.stops.size() && adc_fall.size() == stimulus.stops[next_stop].cycles_before;
+                    if (next_stop < stimulus.stops.size()) {
+                        const ClockStop& planned = stimulus.stops[next_stop];
+                        if (!planned.on_commit) {
+                            stop = adc_fall.size() == planned.cycles_before;
+                        } else if (adc_fall.size() >= planned.cycles_before) {
+                            // Only the third clk_dp edge of this ADC cycle is still to come, so a word
+                            // due now is taken on PLL A's last edge. +plant=commit_late stops a cycle
+                            // after it.
+                            stop = options.plant == "commit_late" ? commit_seen : commit_due;
+                            commit_seen = commit_due;
+                        }
+                    }
                     break;
             }
             adc.advance();
@@ -1568,6 +1637,16 @@ int main(int argc, char** argv) {
                 const double pause = stimulus.stops[next_stop].duration_us * 1e-6;
                 std::printf("[tb] %9.1f us  ADC clock stops after %zu cycles for %.1f us\n", now / 1e6,
                             adc_fall.size(), pause * 1e6);
+                if (stimulus.stops[next_stop].on_commit) {
+                    // move the later stops with this one, so every segment keeps its length
+                    const uint64_t late = adc_fall.size() - stimulus.stops[next_stop].cycles_before;
+                    for (size_t k = next_stop + 1; k < stimulus.stops.size(); ++k)
+                        stimulus.stops[k].cycles_before += late;
+                    std::printf("[tb] %9.1f us  the stop was armed after %llu cycles, for report record %llu\n", now / 1e6,
+                                static_cast<unsigned long long>(stimulus.stops[next_stop].cycles_before),
+                                static_cast<unsigned long long>(commits + 1));
+                    commit_stops.push_back({next_stop, now});
+                }
                 adc.pause(pause);
                 segment_base.push_back(adc_fall.size());
                 segment_started = false;
@@ -1984,6 +2063,50 @@ int main(int argc, char** argv) {
     if (eth.dropped_reads.size() >= 2)
         status_kept.detail += " growing by " + std::to_string(eth.dropped_reads.back().value -
                                                                eth.dropped_reads.front().value);
+
+    // A stop armed for a report commit must come, and PLL A's last clk_dp
+    // edge before the clock returns must be the edge that took the record's
+    // last word.
+    for (size_t k = 0; k < stimulus.stops.size(); ++k) {
+        const ClockStop& planned = stimulus.stops[k];
+        if (!planned.on_commit || k < next_stop) continue;
+        commit_stop.fail(now, "the clock stop armed at ADC cycle " + std::to_string(planned.cycles_before) +
+                                  " met no report commit on the last clk_dp edge of an ADC cycle");
+    }
+    for (const CommitStop& stopped : commit_stops) {
+        char at[64];
+        std::snprintf(at, sizeof at, "%.3f us", stopped.stop_ps / 1e6);
+        if (stopped.landed < 0)
+            commit_stop.fail(now, std::string("the clock stopped at ") + at + " never returned");
+        else if (!stopped.landed)
+            commit_stop.fail(now, std::string("the last clk_dp edge before the clock stop at ") + at +
+                                      " took no report record's last word");
+        commit_stop.detail += std::string(commit_stop.detail.empty() ? "" : ", ") + "stop at " + at +
+                              (stopped.landed > 0 ? " on the commit edge" : " off the commit edge");
+    }
+    if (commit_stops.empty()) commit_stop.detail = "no stop on a report commit";
+
+    // Every report counted in a dwell's intervals completed must arrive, and
+    // no other report of that dwell. A dwell end less than 1 ms before the
+    // end of the run may still have its last reports on the way.
+    uint64_t reports_counted = 0;
+    for (const Phy::DwellEnd& end : phy.dwell_ends) {
+        const std::string dwell = "dwell " + std::to_string(end.dwell) + " (event " + std::to_string(end.event) +
+                                  ", " + std::to_string(end.intervals) + " intervals completed)";
+        for (uint32_t j = 0; j < end.intervals; ++j) {
+            ++reports_counted;
+            if (end.at_ps + 1000 * PS_PER_US <= now && !phy.report_times.count({end.dwell, j}))
+                counted.fail(now, dwell + " counts the report of interval " + std::to_string(j) +
+                                      ", which never arrived");
+        }
+        for (const auto& [key, at_ps] : phy.report_times)
+            if (key.first == end.dwell && key.second >= end.intervals)
+                counted.fail(at_ps, dwell + " leaves out the report of interval " + std::to_string(key.second) +
+                                        ", which arrived");
+    }
+    counted.detail = std::to_string(phy.dwell_ends.size()) + " dwell ends counting " +
+                     std::to_string(reports_counted) + " reports, " + std::to_string(phy.report_times.size()) +
+                     " reports received";
 
     // rates of the whole run
     const double live_span = (phy.live_last_ps - phy.live_first_ps) / 1e12;

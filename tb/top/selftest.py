@@ -17,6 +17,10 @@ PROBE_US = 4500.0
 # c0 comes about 1,670 us after power-up, once deskew training has ended
 AFTER_C0_US = 2100.0
 SETUP_US = 1800.0
+# Armed after interval 0 ends near cycle 129,800, a 100 us stop lands on the
+# commit of its report near cycle 138,000, and the restart ends by 6,200 us.
+COMMIT_ARM_CYCLES = 120_000
+COMMIT_PROBE_US = 6500.0
 
 
 def run(binary, folder, arguments, name):
@@ -65,6 +69,9 @@ def main():
     pps.write_text("")
     events = [f"+clock={clock}"]
     after_c0 = ["+mode=probe", f"+probe_until_us={AFTER_C0_US}", f"+host={no_host}"]
+    commit_clock = build / "clock_commit.txt"
+    commit_clock.write_text(f"{COMMIT_ARM_CYCLES} 100.0 commit\n")
+    on_commit = ["+mode=probe", f"+probe_until_us={COMMIT_PROBE_US}", f"+host={no_host}", f"+clock={commit_clock}"]
 
     # a dropout that restarts within the limit
     failed, failures = run(args.binary, build / "good", ["+mode=probe", f"+probe_until_us={PROBE_US}",
@@ -92,6 +99,10 @@ def main():
          "FAIL bench requests"),
         ("two SRAM words expected per sample", ["+mode=probe", "+probe_until_us=3000", f"+host={no_host}",
                                                 f"+setup_us={SETUP_US}", "+plant=sram_rate"], "FAIL SRAM writes"),
+        ("stop on a report commit", on_commit, None),
+        ("stop one ADC cycle after the commit", on_commit + ["+plant=commit_late"],
+         "FAIL clock stop on a report commit"),
+        ("counted report kept from the host", on_commit + ["+plant=report_unsent"], "FAIL reports counted"),
     ]
 
     def one(case):

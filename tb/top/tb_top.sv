@@ -505,6 +505,24 @@ module tb_top #(
   always @(posedge dut.clk_ref)
     if (dut.dwells.output_side.write && !dut.dwells.output_side.full) tb_status_word();
 
+  // Pass the record buffer's handshake on a record's last word, which
+  // commits the report for dwell_control. It is due while the next clk_dp
+  // edge will take the word, and taken while the latest edge took it, so the
+  // harness can stop the ADC clock on that edge and see that it did.
+  import "DPI-C" function void tb_record_commit(input int due, input int taken);
+
+  logic commit_due;
+  bit   commit_taken;
+
+  assign commit_due = dut.ethernet.buffer.record_valid && dut.ethernet.buffer.record_ready &&
+                      dut.ethernet.buffer.record_last;
+
+  initial commit_taken = 1'b0;
+
+  always @(posedge dut.clk_dp) commit_taken <= commit_due;
+
+  always @(commit_due or commit_taken) tb_record_commit(int'(commit_due), int'(commit_taken));
+
   always @(posedge dut.clk_dp) begin
     for (int r = 0; r < NUM_RASTERS; r++) begin
       if (dut.grid_tap[TAP_BITS*r + 47]) begin

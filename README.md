@@ -46,7 +46,7 @@ crossing check, the I/O budget tool and the hold check, the hold pass test, the 
 the channelizer's unit test, the Ethernet receive, stream,
 commit and reset tests, the command engine, dwell control and sequencer
 tests, a fast subset of the timebase cases, the SPI, deskew and snapshot
-tests against their device models, the 29 top-level scenarios against the
+tests against their device models, the 30 top-level scenarios against the
 model, the harness's self-test, the eight reset scenarios (`make tb-resets`)
 with their planted faults, the power-up runs with random flop values
 (`make tb-power-up`), synthesis of the whole image, packing for
@@ -104,7 +104,7 @@ comparison only.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Grid and every report bit for bit against the model | met in simulation | 29 top-level scenarios in CI, among them three dwells with retunes, a corrected gain and phase imbalance, both streams, a snapshot readback, a cut inside an interval's final pass and the replay cases of the review; 8 reset scenarios in CI (`make tb-resets`): losses of lock of PLL A and PLL B in mid-traffic, PLL B's first lock, the PHY reset and the two frame-pipeline resets, with accesses in the first cycle after the reset; twelve power-ups with random flop values (`make tb-power-up`); see the CI row of the run that lands this commit |
+| Grid and every report bit for bit against the model | met in simulation | 30 top-level scenarios in CI, among them three dwells with retunes, a corrected gain and phase imbalance, both streams, a snapshot readback, a cut inside an interval's final pass and the replay cases of the review; 8 reset scenarios in CI (`make tb-resets`): losses of lock of PLL A and PLL B in mid-traffic, PLL B's first lock, the PHY reset and the two frame-pipeline resets, with accesses in the first cycle after the reset; twelve power-ups with random flop values (`make tb-power-up`); see the CI row of the run that lands this commit |
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
