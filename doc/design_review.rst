@@ -1041,7 +1041,8 @@ without a clock edge (row E1).
        commit).
      - ``make eth-verify`` (a clk_dp stop and a pause of 1,100 us and of
        800 us right after the last word, with the report required to leave
-       while clk_dp is stopped)
+       while clk_dp is stopped), ``top_dropout_on_commit`` (an ADC clock
+       stop of 800 us on the edge that takes a report's last word)
    * - E4
      - The length-word write and count step after the accept are not kept,
        so a reset would publish a stale length.
@@ -1212,3 +1213,144 @@ document alone.
      - No fault. All 1,555 flip-flops on ``rst_ref`` are clocked by
        clk_ref in the packed netlist of ``777feda``.
      - none (read from the packed netlist)
+
+Review of the record published on its last word
+-----------------------------------------------
+
+The change that writes each record's length into a register of its slot
+and steps the record count on the edge that takes the last word was
+reviewed against the requirements and the changed plan alone (the Record
+commit section, the report buffer's reader and the crossing bound of the
+lengths).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - B1
+     - ``ahead`` is loaded from the read count of the cycle before, so an
+       idle reader could fetch an unpublished slot right after a record.
+     - high
+     - No fault. The reader also needs ``settled``, registered from its
+       idle state, so it idles for one cycle after every record and every
+       reset, in which ``ahead`` is loaded with the new read count.
+     - ``make eth-verify`` (order and sequence checks, one record at a
+       time and back to back)
+   * - B2
+     - A clk_eth reset that cleared the counts or the synchronizers would
+       send old records again or jump the Gray free count by two bits.
+     - high
+     - No fault. The sent and free counts are set only at power-up, the
+       synchronizers take no reset, the reset loads the read count from
+       the sent count and ``settled`` holds the fetch for a cycle after it.
+     - ``make eth-verify`` (``eth_resets``), ``reset_pll_b_report``
+   * - B3
+     - A clk_eth reset between a report's last byte and the step of the
+       free count sends the report a second time.
+     - moderate
+     - As specified. The reader rewinds to the oldest record not yet sent,
+       which is sent again with the same sequence number (specification,
+       section Resets of single domains).
+     - ``make eth-verify`` (``eth_resets``)
+   * - B4
+     - A datapath reset that cleared the clk_dp copy of the free count
+       would let a record overwrite an unsent one.
+     - moderate
+     - No fault. That synchronizer and its binary copy take no reset.
+     - ``make eth-verify`` (first-cycle offers after every reset)
+   * - B5
+     - The outcome of a datapath reset first sampled on the accept edge
+       was not given.
+     - moderate
+     - ``record_ready`` is low in reset, so no word is taken on that edge
+       and the record is lost and not counted. The count step, the length
+       write and the report event all follow the same accept. The Record
+       commit section now says so.
+     - ``make eth-verify`` (resets cut after every edge from word 225 to
+       the closing cycles)
+   * - B6
+     - A record longer than a slot would be counted as committed but not
+       sent, and its length would wrap.
+     - moderate
+     - No fault in this design. Elaboration checks the record size against
+       the slot (255 words), and writes stop at the slot's end. The report
+       builder section states the outcome.
+     - none (elaboration check)
+   * - B7
+     - The six-edge count depends on which edge loads the length.
+     - moderate
+     - The length registers load on the edge that leaves ``LENGTH``: two
+       synchronizer flops, the binary count, ``ahead``, the fetch that
+       leaves idle, the wait state and ``LENGTH`` give six edges after the
+       first flop.
+     - ``make crossings`` (``report record lengths``)
+   * - B8
+     - The 48 ns bound leaves out setup and jitter.
+     - low
+     - As for every held bus, the figure is the routed arrival with the
+       clock skew. The margin (3.50 ns out of context against 48 ns)
+       covers setup and jitter many times over.
+     - ``make crossings``
+   * - B9
+     - A runt clk_dp edge as PLL A loses its reference could split the
+       record count from its Gray copy, which no reset repairs.
+     - moderate
+     - Open. The image assumes that PLL A's output edges stay whole while
+       its reference stops, as every clk_dp register kept outside the
+       reset does. The data sheet gives no figure for it.
+     - none
+   * - B10
+     - A transmit stall longer than the builder can hold has no stated
+       outcome.
+     - moderate
+     - Outside this change, which leaves the back-pressure path as it
+       was. Open.
+     - none
+   * - B11
+     - The RAM word bound has no figure.
+     - low
+     - The crossing check computes it from the routed pointer chain
+       (section Block RAM of *Clock-domain crossings*).
+     - ``make crossings``
+   * - B12
+     - The crossing row of the record buffer did not list the free count.
+     - low
+     - No fault. The free count has its own row in *Clocks and resets*.
+     - ``make crossings``
+   * - B13
+     - The text called two different counts "counted", used an undefined
+       commit pointer and gave a reason for the closing cycles that did not
+       hold.
+     - low
+     - The Record commit and report builder sections and the RTL comment
+       now say that the closing cycles let the registered slot check see
+       the new count.
+     - none (text)
+   * - B14
+     - Registers set only at power-up need initial values for the
+       four-state run.
+     - low
+     - No fault. They have initial values, and the length registers are
+       read only after their slot is published.
+     - ``make tb-icarus-smoke``
+   * - B15
+     - A clk_dp stop in the middle of a record without a datapath reset
+       delays the report by the stop.
+     - low
+     - No fault. A stop long enough to matter sets ``clock_lost``, which
+       resets the datapath before the clock returns (*Clocks and resets*,
+       section Reset synchronizers).
+     - ``top_dropout``, ``top_dropout_on_commit``
+   * - B16
+     - The length register of the other slot changes while the reader
+       loads from the selected one.
+     - low
+     - No fault. The selected length does not depend on the other slot,
+       as a LUT RAM read does not depend on the entry being written. The
+       netlist was not inspected for it.
+     - none

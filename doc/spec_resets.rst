@@ -184,11 +184,13 @@ Record commit
 
 A record must become visible to clk_eth whole or not at all. The record
 buffer keeps two slots of 256 words and publishes a record to clk_eth as one
-step of a Gray-coded record count, which is kept outside the datapath reset
-together with the commit pointer. A record counts as committed for
-``dwell_control`` when ``eth_tx`` accepts its last word. That clk_dp edge
-writes the last word and the record's length, steps the record count and
-moves the report event, so a datapath reset or a stop of clk_dp at any
-moment after it still sends the report within the 1 ms limit and counts it
-in the dwell's intervals completed. A stop before that edge may drop the
-report, and a dropped report is not counted.
+step of a Gray-coded record count. The count and its Gray copy are set only
+at power-up, so no reset takes back a published record. A record counts as
+committed for ``dwell_control`` when ``eth_tx`` accepts its last word. That
+clk_dp edge writes the last word and the record's length, steps the record
+count and moves the report event, so a datapath reset or a stop of clk_dp at
+any moment after it still sends the report within the 1 ms limit and counts
+it in the dwell's intervals completed. A stop before that edge may lose the
+report, which is then not counted. A reset first sampled on that edge takes
+no word, because ``record_ready`` is low in reset, so the record is lost
+and not counted.

@@ -182,10 +182,12 @@ When every ranker has finished an interval, the builder pairs the rankers'
 results with the interval descriptor and writes the report record of the
 arithmetic document into the dual-clock record buffer of ``eth_tx``. A
 record is committed when ``eth_tx`` accepts its last word. ``eth_tx`` holds
-``record_ready`` low until a whole record fits (the
-buffer holds two records), so a short transmit stall backs up into the
-builder and no report is lost. A record longer than planned is dropped and
-counted, which never happens with the record sizes of this design.
+``record_ready`` low until a whole record fits (the buffer holds two
+records) and for four clk_dp cycles after every last word, so a short
+transmit stall backs up into the builder and no report is lost. A record
+longer than a slot (255 words) would be dropped and counted in the drop
+count, while ``dwell_control`` still counted it as committed. Elaboration
+checks the record size against the slot, so the design never builds one.
 
 MAC, UDP/IP, ARP and ICMP
 ~~~~~~~~~~~~~~~~~~~~~~~~~

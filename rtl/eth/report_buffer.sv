@@ -109,8 +109,9 @@ module report_buffer
       commit_gray  <= 2'(to_gray(gray_t'(commit_next)));
     end
 
-  // Close every record with four cycles of ready low, which spaces the drop
-  // pulses for their synchronizer.
+  // Close every record with four cycles of ready low, so the registered
+  // slot check sees the new record count before the next record, and the
+  // drop pulses are spaced for their synchronizer.
   always_ff @(posedge clk_dp) begin
     if (closing) begin
       close_count <= close_count + 1'b1;
