@@ -34,7 +34,9 @@ timebase region, seeds 3, 4 and 1 of the netlist of ``777feda`` routed in
 1,096, 3,281 and 1,005 s and met every clock, seed 3 with the most
 clk_eth margin (128.82 MHz). Seed 2 routed in 1,852 s and missed clk_eth
 at 119.99 MHz, and seed 5 was stopped in the router's tail
-(``runs/pnr-30-congestion``).
+(``runs/pnr-30-congestion``). On the netlist of ``54673e4`` the same four seeds
+routed in 945 to 3,224 s, and each missed one clock
+(``runs/release-12``). That release took 2.5 hours.
 Set ``COMMITTED_SEED`` and ``SEEDS`` on the command line to change the seed
 rule, for example ``make release COMMITTED_SEED=3``.
 

@@ -80,15 +80,15 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Status
 
 Unit figures are from the synthesis of commit `1198c9b`; other rows name
-their run. The release rows come from the release run of `2d40afc`, whose
-RTL is that of `777feda` (`runs/release-11`). After it, up to the commit
-of this README, the RTL changed only in comments; the netlist testbench
-watches the engine reset and the status writes (`8b8543c`), the crossing
-check takes no lead for the report buffer (`e44cedd`), and the floorplan
-holds the clk_ref reset synchronizer in the timebase region
-(`runs/pnr-30-congestion`), which changes every placement, so the routes
-of the release are those of the earlier floorplan. Logic is LUT4 plus two for each CCU2C carry cell, counted per
-unit by `make synth-units`. The customer's estimates are given for
+their run. The release rows come from the release run of `54673e4`, the
+first with the record published on the edge that takes its last word and
+with the clk_ref reset synchronizer held in the timebase region
+(`runs/release-12`). After it, up to the commit of this README, the RTL
+changed only in one comment; the scenario `top_dropout_on_commit`, the
+tighter record-commit checks of `make eth-verify` and the harness's
+reports-counted check were added (`runs/tb-report-commit-01`). Logic is
+LUT4 plus two for each CCU2C carry cell, counted per unit by
+`make synth-units`. The customer's estimates are given for
 comparison only.
 
 | Unit | Estimate (logic / RAM / mult) | Measured (logic / RAM / mult) | State |
@@ -107,18 +107,18 @@ comparison only.
 | Grid and every report bit for bit against the model | met in simulation | 30 top-level scenarios in CI, among them three dwells with retunes, a corrected gain and phase imbalance, both streams, a snapshot readback, a cut inside an interval's final pass and the replay cases of the review; 8 reset scenarios in CI (`make tb-resets`): losses of lock of PLL A and PLL B in mid-traffic, PLL B's first lock, the PHY reset and the two frame-pipeline resets, with accesses in the first cycle after the reset; twelve power-ups with random flop values (`make tb-power-up`); see the CI row of the run that lands this commit |
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
-| Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`) |
-| Every clock met on the full device, on the committed seed and one of three others | setup met at `2d40afc` on the committed seed 1 and on seed 2; not met with hold | release run of `2d40afc` (RTL of `777feda`, `runs/release-11`), after the hold pass: the committed seed 1 (clk_dp 103.77, clk_eth 133.82, clk_sram 98.83, rgmii_rxc 156.08, clk_ref 77.85, adc_clk 91.31 MHz) and seed 2 (clk_dp 110.40, clk_eth 134.30, clk_sram 89.35, rgmii_rxc 147.54, clk_ref 76.55, adc_clk 98.35 MHz) meet the setup of every clock, seed 6 misses clk_eth at 115.25 MHz (the framer slice's `spare_valid` reset), and seed 3 was stopped by the routing limit with 57 arcs queued; the seed rule counts hold, which fails on every seed (row below); with the clk_ref reset synchronizer held in the timebase region (`runs/pnr-30-congestion`, first routes, no hold pass) seeds 3, 4 and 1 meet the setup of every clock (clk_dp 112.08, 111.67 and 113.53, clk_eth 128.82, 130.40 and 126.21 MHz), seed 2 misses clk_eth at 119.99 MHz and seed 5 was stopped in the router's tail; earlier: `df7339e` met on seeds 1 and 5 (`runs/release-10`), `c8fc1c1` on its committed seed only (`runs/release-08`) |
-| Every clock crossing bounded from the routed delays | met on every routed seed of `2d40afc`, with the assumed skew | release of `2d40afc` seeds 1, 2 and 6: 113 of 113 each after the hold pass, and again with the report buffer's bound of `e44cedd` (`runs/release-11`); the held reset synchronizer's routes of seeds 3, 4 and 1: 113 of 113 (`runs/pnr-30-congestion`); `df7339e` seeds 1, 5, 3 and 6: 111 of 111 each (`runs/release-10`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
-| Hold on the full device | not met under the assumed clock skew; 81 to 82% of the failing connections fixed by the hold pass | release of `2d40afc` after the hold pass: 2,288, 2,641 and 2,242 of 102,649 connections fail on seeds 1, 2 and 6 (worst -0.425, -0.236 and -0.425 ns; +0.175, +0.364 and +0.175 ns without the skew, `runs/release-11`); `777feda` seed 1: 12,697 failing on the first route, 2,287 after the hold pass, worst -0.425 ns, +0.175 ns without the skew (`runs/pnr-29-reset-changes`); nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,846 of 103,174 connections on the first route of `df7339e` seed 1 and 12,307 to 12,740 on seeds 5, 3 and 6 (worst -0.425 ns, `runs/release-10`). The hold pass that `make pnr` now ends with (flow of `c17e455` on those routes, `runs/hold-03-detour`) leaves 2,443, 2,192, 2,275 and 2,446 failing (worst -0.425 ns): 751 LUT RAM reads into a flop of the RAM's own slice and connections into about 700 sinks without a free longer path; every one passes without the skew (worst +0.175 ns) |
-| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 167.5 to 181.8 MHz on six seeds against 166.7 MHz (`34c189d`, `runs/ooc-eth-06-start-flags`; 172.6 to 177.9 MHz at `7813cf2`, `runs/ooc-eth-04-payload-register`); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
+| Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`); a report committed on the last clk_dp edge before an 800 us dropout leaves 263.8 us after its interval (`top_dropout_on_commit`, 1,084.0 us before `54673e4`, `runs/tb-report-commit-01`), and `make eth-verify` requires a record taken before a clk_dp stop of up to 1,100 us to leave while the clock is stopped |
+| Every clock met on the full device, on the committed seed and one of three others | not met at `54673e4` | release run of `54673e4` (`runs/release-12`), after the hold pass: the committed seed 3 misses clk_dp at 95.76 MHz (the report event's enable LUT, shared by loads about 30 columns apart), seed 4 misses clk_eth at 115.98 and rgmii_rxc at 113.84 MHz (the receive counters' answer toggle), seed 1 misses clk_eth at 112.55 MHz (the command engine's receive enables) and seed 2 at 124.02 MHz (the framer slice's `spare_valid` reset); every other clock is met on every seed; the seed rule also counts hold, which fails on every seed (row below); earlier: `2d40afc` met the setup of every clock on its committed seed 1 and on seed 2 (`runs/release-11`), `df7339e` on seeds 1 and 5 (`runs/release-10`) |
+| Every clock crossing bounded from the routed delays | met on every routed seed of `54673e4`, with the assumed skew | release of `54673e4` seeds 3, 4, 1 and 2: 114 of 114 each after the hold pass, among them the record lengths as a held bus (4.940 ns against 48.000 ns on seed 3, `runs/release-12`); `2d40afc` seeds 1, 2 and 6: 113 of 113 each (`runs/release-11`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
+| Hold on the full device | not met under the assumed clock skew | release of `54673e4` after the hold pass: 2,711, 2,321, 2,367 and 2,492 of 102,679 connections fail on seeds 3, 4, 1 and 2 (worst -0.425, -0.266, -0.425 and -0.425 ns; +0.175, +0.334, +0.175 and +0.175 ns without the skew, `runs/release-12`); `2d40afc`: 2,288, 2,641 and 2,242 of 102,649 on seeds 1, 2 and 6 (`runs/release-11`); `777feda` seed 1: 12,697 failing on the first route, 2,287 after the hold pass, worst -0.425 ns, +0.175 ns without the skew (`runs/pnr-29-reset-changes`); nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,846 of 103,174 connections on the first route of `df7339e` seed 1 and 12,307 to 12,740 on seeds 5, 3 and 6 (worst -0.425 ns, `runs/release-10`). The hold pass that `make pnr` now ends with (flow of `c17e455` on those routes, `runs/hold-03-detour`) leaves 2,443, 2,192, 2,275 and 2,446 failing (worst -0.425 ns): 751 LUT RAM reads into a flop of the RAM's own slice and connections into about 700 sinks without a free longer path; every one passes without the skew (worst +0.175 ns) |
+| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 161.7 to 183.8 MHz on six seeds against 166.7 MHz, seed 3 short at the framer slice's `spare_valid` reset (`54673e4`, `runs/ooc-eth-07-record-commit`; 167.5 to 181.8 MHz at `34c189d`, `runs/ooc-eth-06-start-flags`); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d` |
-| Testbench line coverage 90% | met at `2d40afc` | 91.4% in the release run of `2d40afc` (`runs/release-11`), 91.2% in those of `df7339e` (`runs/release-10`) and `c8fc1c1` (`runs/release-08`) |
-| Netlist smoke test | met at `8b8543c`, failed in the release of `2d40afc` | the release run of `2d40afc` failed it because the netlist testbench did not report the engine reset and the status writes that the harness now checks (`runs/release-11`); with them, `make netlist-smoke` passed on the same RTL at `8b8543c` (643 s), and its engine check fails with `+plant=engine_early`; passed in the release runs of `df7339e` and `c8fc1c1`; `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
-| Release from a clean checkout | fails at `2d40afc` (hold, netlist smoke test, seed rule) | `make release` from a fresh clone of `2d40afc`: synthesis, the CI checks (35 of 35), coverage (91.4%), the four-state run, the full-length run, the pin check, the crossings of the three routed seeds (113 of 113 each), the committed seed's I/O budgets (201 of 201) and the packed bitstream pass; seeds 1 and 2 meet the setup of every clock, seed 6 misses clk_eth, seed 3 was stopped by the routing limit, hold fails on every seed under the assumed skew, and the netlist smoke test failed in its testbench (`runs/release-11`); at `df7339e` every row but hold passed (`runs/release-10`) |
-| Four-state run | met at `2d40afc` | `make tb-icarus-smoke` passed in the release runs of `2d40afc` (`runs/release-11`) and `df7339e`: 3 passed, no unknown output or driven bidirectional pin for 200 us after reset (`runs/release-10`) |
+| Testbench line coverage 90% | met at `54673e4` | 91.4% in the release runs of `54673e4` (`runs/release-12`) and `2d40afc` (`runs/release-11`), 91.2% in that of `df7339e` (`runs/release-10`) |
+| Netlist smoke test | met at `54673e4` | passed in the release run of `54673e4` (1,533 s, `runs/release-12`) and on `0261806` with the harness's new checks (537 s); the release run of `2d40afc` failed it in its testbench, mended in `8b8543c` (`runs/release-11`); `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
+| Release from a clean checkout | fails at `54673e4` (setup on every seed, hold, seed rule) | `make release` from a fresh clone of `54673e4`: synthesis, the CI checks (36 of 36), coverage (91.4%), the netlist smoke test, the four-state run, the full-length run (worst report latency 289.0 us), the pin check, the crossings of all four seeds (114 of 114 each), the committed seed's I/O budgets (201 of 201) and the packed bitstream pass; every seed routed (945 to 3,224 s) and every seed misses one clock, and hold fails on every seed under the assumed skew (`runs/release-12`); at `2d40afc` two seeds met the setup of every clock (`runs/release-11`) |
+| Four-state run | met at `54673e4` | `make tb-icarus-smoke` passed in the release runs of `54673e4` (`runs/release-12`) and `2d40afc` (`runs/release-11`): 3 passed, no unknown output or driven bidirectional pin for 200 us after reset |
 
 ## Known issues
 
@@ -227,11 +227,18 @@ Each item is open, with its cause. Work goes on with all of them.
   levels deep, which pass or fail with their placement; out of context,
   on the RTL merged in `5e1ec7d` (before the two slices, with no record in
   `runs/`), the command engine met clk_eth at 6.0 ns on four of six seeds
-  and `eth_rx` on four of six.
-- **rgmii_rxc on seed 4 of `525e1b2`.** The receive counters' answer
-  toggle shared the clock enable of the 64 held counter bits, whose LUT
-  the placer put 70 columns from the toggle, and the loop through it
-  missed 125 MHz by 0.039 ns (`runs/pnr-28-buffer-start`).
+  and `eth_rx` on four of six. In the release of `54673e4` seed 2 misses clk_eth by
+  0.06 ns at the framer slice's `spare_valid` reset, and seeds 1 and 4
+  miss it in the command engine's receive enables (8.89 and 8.62 ns,
+  `runs/release-12`). Out of context `eth_tx` misses on seed 3 of six at
+  the same framer slice path (161.73 MHz against 166.67 MHz,
+  `runs/ooc-eth-07-record-commit`).
+- **rgmii_rxc on seed 4 of `525e1b2` and of `54673e4`.** The receive
+  counters' answer toggle shares the clock enable of the 64 held counter
+  bits, whose LUT the placer put 70 columns from the toggle, and the loop
+  through it missed 125 MHz by 0.039 ns (`runs/pnr-28-buffer-start`). On
+  seed 4 of `54673e4` the LUT sits 42 columns away and rgmii_rxc reaches
+  113.84 MHz (`runs/release-12`).
 - **PLL lock time.** The data sheet's maximum lock time was not found, so the
   2 ms restart is shown only for the assumed 1,000 us lock of the
   testbench's PLL model. By the specification's arithmetic it holds for a
@@ -333,6 +340,11 @@ Each item is open, with its cause. Work goes on with all of them.
   event 1 (U6), and restarting the walk during an endless dwell retunes
   inside it (U7). A flash that clears its write-enable latch when it
   ignores a protected command is still counted as done (U13).
+- **Open rows of the review of the record published on its last word**
+  (`doc/design_review.rst`, B1 to B16): a runt clk_dp edge while PLL A
+  loses its reference could split the record count from its Gray copy,
+  which no reset repairs (B9), and a transmit stall longer than the
+  report builder can hold has no stated outcome (B10).
 - **Review rows without their top-level test.** F14 and F20 of
   `doc/design_review.rst` have no top-level scenario. Half a second of
   holdover drift (F14) takes about 10 s of simulated time at 50 ppm, and
@@ -345,17 +357,22 @@ Each item is open, with its cause. Work goes on with all of them.
   `4bc456d`). The image of `94ab881` at 22 rasters meets every clock on
   seed 1 of three (`runs/pnr-21-rasters22`), in 202 of 208 block RAMs,
   and the second release has no release run of its own.
-- **Release run.** The release of `2d40afc` (`runs/release-11`) has its
-  committed seed 1 and seed 2 on the setup of every clock. Seed 6 misses
-  clk_eth by 0.68 ns at the framer slice's `spare_valid` reset, as seeds 3
-  and 6 of `df7339e` did, and seed 3 was stopped by the routing limit in
-  the tail of `rst_ref`'s arcs. It fails because hold fails on every seed
-  under the assumed skew, which the seed rule counts, and because its
-  netlist smoke test ran a testbench without the engine and status taps.
-  The seeds of a release are taken from an exploration of the same
-  netlist, which places and routes alike; a clone in another folder
-  changes only the source paths recorded in the netlist, not the clock
-  figures.
+- **Release run.** The release of `54673e4` (`runs/release-12`) misses
+  one clock on every seed: the committed seed 3 misses clk_dp by 0.03 ns,
+  seed 4 misses clk_eth and rgmii_rxc, and seeds 1 and 2 miss clk_eth,
+  each on a path of the items below. Its seeds are those that met every
+  clock in the exploration of `777feda` with the same floorplan
+  (`runs/pnr-30-congestion`). The netlist of `54673e4` places
+  differently, and it was not explored before the release. Hold fails on
+  every seed under the assumed skew, which the seed rule counts.
+- **Event enables shared across the die.** Synthesis gives the LUT that
+  enables the report event (`dwells.report_send`) the 123 held registers
+  and the toggle of the event, which sit near `dwell_control`, and also
+  the dwell datapath's word counter and the record buffer's closing logic
+  beside `eth_tx`. The placer puts the LUT between them, and the path from
+  `record_ready` to the LUT and back misses clk_dp on seed 3 of `54673e4`
+  (95.76 MHz) and leaves seed 4 at 97.66 MHz (`runs/release-12`). The end
+  event's enable is shared the same way with the dwell timer's control.
 - **Before the resets take hold at power-up.** With random flop values
   (`make tb-power-up`), the first 0.1 us show notes that no later check
   sees: an `eth_tx` assertion that is not gated by its reset, garbage on
