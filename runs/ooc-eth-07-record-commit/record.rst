@@ -71,4 +71,6 @@ reset, the path that seed 6 of ``runs/release-11`` missed on the device::
 No seed has a report buffer path as its clk_eth critical path. The worst
 path through the new registers on seed 3 is the clk_dp to clk_eth length
 read into ``single_word``, 3.50 ns, which the crossing check bounds
-against 48 ns. The 22-raster build was not run.
+against 48 ns. The 22-raster build (``make ooc-eth-22``) was run on seed 1
+only, at ``c092cc7`` with the same RTL: clk_eth 176.30 MHz and clk_dp
+209.73 MHz, the figures of the 20-raster build.

@@ -114,7 +114,7 @@ comparison only.
 | Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 161.7 to 183.8 MHz on six seeds against 166.7 MHz, seed 3 short at the framer slice's `spare_valid` reset (`54673e4`, `runs/ooc-eth-07-record-commit`; 167.5 to 181.8 MHz at `34c189d`, `runs/ooc-eth-06-start-flags`); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
-| 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `4bc456d` |
+| 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `c092cc7` |
 | Testbench line coverage 90% | met at `54673e4` | 91.4% in the release runs of `54673e4` (`runs/release-12`) and `2d40afc` (`runs/release-11`), 91.2% in that of `df7339e` (`runs/release-10`) |
 | Netlist smoke test | met at `54673e4` | passed in the release run of `54673e4` (1,533 s, `runs/release-12`) and on `0261806` with the harness's new checks (537 s); the release run of `2d40afc` failed it in its testbench, mended in `8b8543c` (`runs/release-11`); `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
 | Release from a clean checkout | fails at `54673e4` (setup on every seed, hold, seed rule) | `make release` from a fresh clone of `54673e4`: synthesis, the CI checks (36 of 36), coverage (91.4%), the netlist smoke test, the four-state run, the full-length run (worst report latency 289.0 us), the pin check, the crossings of all four seeds (114 of 114 each), the committed seed's I/O budgets (201 of 201) and the packed bitstream pass; every seed routed (945 to 3,224 s) and every seed misses one clock, and hold fails on every seed under the assumed skew (`runs/release-12`); at `2d40afc` two seeds met the setup of every clock (`runs/release-11`) |
@@ -354,7 +354,7 @@ Each item is open, with its cause. Work goes on with all of them.
   restarting the device.
 - **22 raster points.** The top level matches the model at 22 rasters in
   one scenario (`make tb-scenarios-22`, outside CI, last run at
-  `4bc456d`). The image of `94ab881` at 22 rasters meets every clock on
+  `c092cc7`, whose RTL is that of the release of `54673e4`). The image of `94ab881` at 22 rasters meets every clock on
   seed 1 of three (`runs/pnr-21-rasters22`), in 202 of 208 block RAMs,
   and the second release has no release run of its own.
 - **Release run.** The release of `54673e4` (`runs/release-12`) misses
