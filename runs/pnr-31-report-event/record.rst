@@ -46,10 +46,10 @@ release's floorplan and settings.
      - 149.52
      - 97.66
    * - 3
-     - not finished, in the router's tail with 577 arcs after 6,538 s
-     -
-     -
-     -
+     - 6,943
+     - 112.71
+     - 115.18
+     - 136.26
      - 95.76
 
 On seed 4 no path through the report event's enable is critical. clk_dp
@@ -64,7 +64,21 @@ control (``dwells.end_sync.src_pulse``, 10.33 ns, 8.89 ns of routing)::
   setup     0.36  10.33  search.u_timer.interval_cancel_TRELLIS_FF_Q.LSR
 
 clk_eth misses by 0.06 ns at the framer slice's ``spare_valid`` reset, the
-path of seed 2 of the release. The start event's enable was not looked
-at. The change removes one shared enable but leaves the others, so it
-alone does not close clk_dp. A fix for every event would keep each
-event's enable apart from the logic beside its source.
+path of seed 2 of the release.
+
+On seed 3, whose release route missed clk_dp at this enable, clk_dp rises
+from 95.76 to 112.71 MHz and its critical path is a search lane's
+combiner (8.87 ns). Seed 3 spent 6,943 s in the router, most of it in the
+tail. It misses clk_eth at 115.18 MHz in the grid reader's accept, which
+passes four LUT levels with 7.39 ns of routing into the enable of
+``header_rest``::
+
+  clk-to-q  0.46   0.46  grids.reader.out_slices.near.spare_valid_TRELLIS_FF_Q.Q
+  routing   2.88   3.35  grids.reader.out_slices.near.spare_valid  (75,93) -> (99,66)
+  routing   1.78   5.96  grids.reader.accept_LUT4_D_Z[2]           (99,66) -> (79,75)
+  setup     0.00   8.68  grids.reader.header_rest_TRELLIS_FF_Q_64.CE
+
+The start event's enable was not looked at. The change removes one shared
+enable but leaves the end event's, and clk_eth still fails on stream fetch
+decisions placed apart. A fix for every event would keep each event's
+enable apart from the logic beside its source.

@@ -374,8 +374,9 @@ Each item is open, with its cause. Work goes on with all of them.
   (95.76 MHz) and leaves seed 4 at 97.66 MHz (`runs/release-12`). The end
   event's enable is shared the same way with the dwell timer's control.
   Giving the report event an enable of its own (`runs/pnr-31-report-event`,
-  not merged) removes that path on seed 4, where the end event's shared
-  enable then limits clk_dp at 96.79 MHz.
+  not merged) raises clk_dp on seed 3 from 95.76 to 112.71 MHz. On seed 4
+  the end event's shared enable then limits clk_dp at 96.79 MHz, and both
+  seeds still miss clk_eth (framer slice, grid reader).
 - **Before the resets take hold at power-up.** With random flop values
   (`make tb-power-up`), the first 0.1 us show notes that no later check
   sees: an `eth_tx` assertion that is not gated by its reset, garbage on
