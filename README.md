@@ -376,7 +376,13 @@ Each item is open, with its cause. Work goes on with all of them.
   Giving the report event an enable of its own (`runs/pnr-31-report-event`,
   not merged) raises clk_dp on seed 3 from 95.76 to 112.71 MHz. On seed 4
   the end event's shared enable then limits clk_dp at 96.79 MHz, and both
-  seeds still miss clk_eth (framer slice, grid reader).
+  seeds still miss clk_eth (framer slice, grid reader). The start event's
+  enable was not examined.
+- **Clock stop on a report commit.** The harness lands the stop of
+  `top_dropout_on_commit` only on the third clk_dp edge of an ADC cycle,
+  because it stops the ADC clock after a falling edge. A commit on the
+  first or second edge of its cycle cannot be reached, and the scenario
+  then fails its landing check rather than pass.
 - **Before the resets take hold at power-up.** With random flop values
   (`make tb-power-up`), the first 0.1 us show notes that no later check
   sees: an `eth_tx` assertion that is not gated by its reset, garbage on
