@@ -312,7 +312,12 @@ failing once on a corrupted expectation.
        outcome must follow the table of dwell events for the strobe as the
        testbench sees it, and no strobe may be raised on the returned
        clock. The run counts RTL assertions instead of stopping at the
-       first, and any assertion fails it
+       first, and any assertion fails it. Two self-tests at 20 rasters
+       must fail. ``dwell-control-selftest`` expects ``n_dwell = 769``
+       for dwell 0 (``+bad_input``), and
+       ``dwell-control-record-selftest`` sends records of four words
+       (``+short_records``) and must stop on the ``dwell_datapath``
+       assertion that a record ended before its interval word was taken
    * - ``make timebase-test``
      - the timebase against the model at real one-second spacing (CI runs
        four of the seven cases through ``timebase-test-ci``)

@@ -12,9 +12,10 @@ DWELL_BENCH := rtl/common/scanner_pkg.sv rtl/gen/scanner_consts_pkg.sv rtl/commo
                $(shell cat rtl/host/dwell_sources.f) $(DWELL_TB)/tb_dwell_control.sv
 DWELL_FREQ  := 128
 
-.PHONY: dwell-control-test dwell-control-lint dwell-control-runs dwell-control-selftest ooc-dwell-control
+.PHONY: dwell-control-test dwell-control-lint dwell-control-runs dwell-control-selftest dwell-control-record-selftest \
+        ooc-dwell-control
 
-dwell-control-test: dwell-control-lint dwell-control-runs dwell-control-selftest
+dwell-control-test: dwell-control-lint dwell-control-runs dwell-control-selftest dwell-control-record-selftest
 
 dwell-control-lint:
 	@mkdir -p $(DWELL_BUILD)
@@ -68,6 +69,20 @@ dwell-control-selftest: $(DWELL_BUILD)/tb20/tb
 	grep -q "FAIL at .*dwell 0 n_dwell 768, expected 769" $(DWELL_BUILD)/selftest.log \
 	    || { echo "dwell-control-selftest: failed for another reason"; exit 1; }
 	@echo "dwell-control-selftest: the bad input was caught"
+
+# Records of four words must raise the record-length assertion of
+# dwell_datapath. The error limit is left at one, so the run stops at the
+# first assertion and that one must be it.
+dwell-control-record-selftest: $(DWELL_BUILD)/tb20/tb
+	@echo "dwell-control-record-selftest: expecting the record-length assertion for records of 4 words"
+	@timeout 600 $(DWELL_BUILD)/tb20/tb +short_records > $(DWELL_BUILD)/record_selftest.log 2>&1; \
+	grep -E "%Error|passed" $(DWELL_BUILD)/record_selftest.log; \
+	first=$$(grep -m 1 "%Error" $(DWELL_BUILD)/record_selftest.log); \
+	if [ -z "$$first" ]; then \
+	    echo "dwell-control-record-selftest: no assertion, so the check is blind"; exit 1; fi; \
+	echo "$$first" | grep -q "dwell_datapath: a record ended before its interval word was taken" \
+	    || { echo "dwell-control-record-selftest: stopped by another assertion"; exit 1; }
+	@echo "dwell-control-record-selftest: the short record was caught"
 
 ooc-dwell-control: $(DWELL_BUILD)/ooc/dwell_control.pass
 

@@ -172,13 +172,16 @@ module eth_rx #(
   );
 
   // The copy is answered even during a clk_rx reset, so a read just after
-  // the hold ends returns the counts as they are after the reset.
-  always_ff @(posedge clk_rx)
+  // the hold ends returns the counts as they are after the reset. The
+  // answer follows the request without an enable, so the copy's enable
+  // LUT can sit beside the held counts, away from the synchronizer.
+  always_ff @(posedge clk_rx) begin
+    answer_toggle <= request_rx;
     if (request_rx != answer_toggle) begin
-      held_frames   <= rx_frames;
-      held_errors   <= rx_errors;
-      answer_toggle <= request_rx;
+      held_frames <= rx_frames;
+      held_errors <= rx_errors;
     end
+  end
 
   sync_bits #(.WIDTH(1)) sync_answer (
     .clk (clk_ref),

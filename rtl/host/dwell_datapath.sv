@@ -223,17 +223,28 @@ module dwell_datapath
 
   // Report each record on the edge that eth_tx takes its last word. The
   // commit stays out of the reset, because eth_tx takes no word in reset.
+  // The event also takes word[2], which every record has set by its last
+  // word. Without it synthesis gives the held registers and the record
+  // buffer's close logic one enable LUT, placed between loads 30 columns
+  // apart, and the path there and back misses clk_dp on some seeds.
   logic committed;
 
   assign committed   = take && record_last;
-  assign report_send = committed;
+  assign report_send = committed && word[2];
 
   always_ff @(posedge clk)
-    if (committed) begin
+    if (report_send) begin
       report_held.dwell    <= record_dwell;
       report_held.interval <= record_interval;
       report_held.stamp    <= stamp;
     end
+
+`ifndef SYNTHESIS
+  // every record is longer than its dwell and interval words
+  always @(posedge clk)
+    if (!rst && committed && !word[2])
+      $error("dwell_datapath: a record ended before its interval word was taken");
+`endif
 
 `ifndef SYNTHESIS
   // the registered flags match the state they stand for in every clock

@@ -100,7 +100,19 @@ module dwell_timer
     ending <= in_dwell && timing_last && update_last && interval_last;
 
   assign first_issue = !rst && word_valid && first_word && opening;
-  assign end_issue   = !rst && step && (ending || (in_dwell && start));
+
+  // Take the end by a new dwell from a flag of its own. Shared with the
+  // end registers' enable here, the event's enable LUT was placed between
+  // them and the event's registers in dwell_control, and the path there
+  // and back missed clk_dp. The flag holds in_dwell && start in every
+  // step, because a step never follows a step and only a load moves armed
+  // between steps.
+  logic cut_due;
+
+  always_ff @(posedge clk)
+    cut_due <= !rst && in_dwell && position_last && armed && !dwell_load;
+
+  assign end_issue = !rst && step && (ending || (cut_due && !dwell_load));
 
   assign timing_wrap   = timing_last;
   assign update_wrap   = timing_last && update_last;
@@ -244,6 +256,8 @@ module dwell_timer
   end
 
   always @(posedge clk) begin
+    if (!rst && end_issue !== (step && (ending || (in_dwell && start))))
+      $error("dwell_timer: the end flag differs from the dwell state");
     if (!rst && end_issued !== dwell_ended)
       $error("dwell_timer: end_issue differs from dwell_ended");
     if (!rst && first_issued && !(interval_valid && interval_desc.interval == '0))

@@ -347,6 +347,7 @@ module tb_dwell_control
   report_t  reports[$];
   report_t  sending;
   int       word_index = -1;
+  int       last_word = 7;
   int       committed[int];
   bit       ready_pick;
 
@@ -428,7 +429,7 @@ module tb_dwell_control
       end
 
       record_valid <= word_index >= 0;
-      record_last  <= word_index == 7;
+      record_last  <= word_index == last_word;
       case (word_index)
         0:       record_data <= 32'h5353_0101;
         1:       record_data <= 32'd0;
@@ -438,7 +439,7 @@ module tb_dwell_control
       endcase
     end
     ready_pick = $urandom_range(3) != 0;
-    if (aim_hold && word_index == 7) ready_pick = now_ps() + DP_PERIOD_PS == aim_edge;
+    if (aim_hold && word_index == last_word) ready_pick = now_ps() + DP_PERIOD_PS == aim_edge;
     record_ready <= ready_pick;
   end
 
@@ -916,6 +917,14 @@ module tb_dwell_control
     bad_input = $test$plusargs("bad_input");
     if ($value$plusargs("max_errors=%d", max_errors)) ;
     if (bad_input) $display("tb_dwell_control: bad input, n_dwell of dwell 0 expected at %0d", FIRST_SAMPLE + 1);
+
+    // End every record on its interval word, one word short of what
+    // dwell_datapath needs, to raise its record-length assertion.
+    if ($test$plusargs("short_records")) begin
+      last_word = 3;
+      $display("tb_dwell_control: bad input, records of %0d words", last_word + 1);
+    end
+
     $display("tb_dwell_control: %0d rasters per frame", NUM_RASTERS);
 
     // power up with an endless dwell
