@@ -8,6 +8,8 @@ module search_engine
 ) (
   input  logic              clk,
   input  logic              rst,
+  // the dwell timer's own copy of rst, equal to it in every clock
+  input  logic              rst_timer,
 
   input  logic              subband_valid,
   // subband.last is read through its copy timer_last
@@ -47,7 +49,7 @@ module search_engine
 
   dwell_timer #(.FRAME_START(FRAME_START)) u_timer (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_timer),
     .word_valid     (timer_valid),
     .word_last      (timer_last),
     .word_tag       (subband_tag),

@@ -285,7 +285,7 @@ module scanner_top
   // the synchronizer, so one reset net never spans the die. Every copy has
   // the same depth, so the units of a domain still leave reset together.
   logic rst_dp_capture, rst_dp_correct, rst_dp_timebase, rst_dp_channels;
-  logic rst_dp_search, rst_dp_grid, rst_dp_ethernet, rst_dp_dwells;
+  logic rst_dp_search, rst_dp_timer, rst_dp_grid, rst_dp_ethernet, rst_dp_dwells;
   logic rst_dp_snapshot, rst_dp_streams;
   logic rst_eth_ethernet, rst_eth_receive, rst_eth_snapshot, rst_eth_streams, rst_eth_commands;
   logic rst_eth_ready;
@@ -296,6 +296,7 @@ module scanner_top
   reset_pipe pipe_dp_timebase  (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_timebase));
   reset_pipe pipe_dp_channels  (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_channels));
   reset_pipe pipe_dp_search    (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_search));
+  reset_pipe pipe_dp_timer     (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_timer));
   reset_pipe pipe_dp_grid      (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_grid));
   reset_pipe pipe_dp_ethernet  (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_ethernet));
   reset_pipe pipe_dp_dwells    (.clk(clk_dp),  .rst_in(rst_dp),  .stop(dp_stopped), .rst_out(rst_dp_dwells));
@@ -474,6 +475,7 @@ module scanner_top
   ) search (
     .clk            (clk_dp),
     .rst            (rst_dp_search),
+    .rst_timer      (rst_dp_timer),
     .subband_valid  (subband_valid),
     .subband        (subband),
     .subband_tag    (subband_tag),

@@ -69,6 +69,7 @@ module search_engine
 ) (
   input  logic            clk,
   input  logic            rst,
+  input  logic            rst_timer,
   input  logic            subband_valid,
   input  subband_t        subband,
   input  stamp_t          subband_tag,

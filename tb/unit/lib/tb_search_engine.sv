@@ -30,6 +30,7 @@ module tb_search_engine
   ) dut (
     .clk            (clk),
     .rst            (rst),
+    .rst_timer      (rst),
     .subband_valid  (subband_valid),
     .subband        (subband),
     .subband_tag    (subband_tag),
