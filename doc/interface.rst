@@ -1226,7 +1226,7 @@ Register bus
      - It waits in the receive FIFO and runs when the answer has left and
        the reset has been issued. ARP and echo requests behind it wait as
        well. A full FIFO drops frames and counts them in ``RX_OVERFLOWS``
-     - ``command_engine.sv``, ``receiving`` (``command_ready``), and
+     - ``command_engine.sv``, ``receive_ready`` (``command_ready``), and
        ``rx_parser.sv``, state ``STREAM``
      - ``make command-test`` (no request taken while an answer is on its
        way). ARP and echo behind a waiting request: no test

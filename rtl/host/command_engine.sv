@@ -291,12 +291,16 @@ module command_engine
   assign count    = {header[10], header[11]};
   assign request_nonce = {header[12], header[13], header[14], header[15]};
 
-  // Mirror the receive state in one register, because ready gates every
-  // register that takes a byte.
-  logic receiving;
+  // Mirror the receive state and the local reset in one register, because
+  // ready gates every register that takes a byte. It is cleared from
+  // rst_eth itself, a clock ahead of the local reset copy, so ready still
+  // drops in the first reset cycle.
+  logic receive_ready;
 
-  assign command_ready = receiving && !reset;
-  assign accept        = command_valid && command_ready;
+  initial receive_ready = 1'b0;
+
+  assign command_ready = receive_ready;
+  assign accept        = command_valid && receive_ready;
 
   // Keep the newest four sessions, newest first. A nonce that has left the
   // table opens a new session again.
@@ -472,20 +476,79 @@ module command_engine
   always_ff @(posedge clk_eth)
     next_session <= sessions == 32'hffff_ffff ? 32'd1 : sessions + 32'd1;
 
+  // Load the restart and clear terms a clock ahead from rst_eth and the
+  // state, so the registers that take a byte see only flops and
+  // command_valid in their enables. The header is cleared after a dropped
+  // datagram and after every answer, and the position flags before every
+  // datagram.
+  logic receive_restart, header_clear;
+
+  initial begin
+    receive_restart = 1'b1;
+    header_clear    = 1'b1;
+  end
+
+  always_ff @(posedge clk_eth) begin
+    receive_restart <= rst_eth || !reset && state == ENGINE_CLASSIFY;
+    header_clear    <= rst_eth || !reset && (state == ENGINE_CLASSIFY && drop
+                                             || state == ENGINE_SENT && (answer_sent || eth_in_reset));
+  end
+
+  // take the addresses of the sender with the first byte
+  always_ff @(posedge clk_eth) begin
+    if (accept && first_byte) begin
+      length      <= command_length;
+      answer_mac  <= command_source_mac;
+      answer_ip   <= command_source_ip;
+      answer_port <= command_source_port;
+    end
+  end
+
+  // Keep the position flags one byte ahead, so no wide compare sits in
+  // front of the registers that take the byte.
+  always_ff @(posedge clk_eth) begin
+    if (receive_restart) begin
+      received     <= '0;
+      first_byte   <= 1'b1;
+      header_slot  <= 16'd1;
+      payload_byte <= 1'b0;
+      op_byte      <= 1'b0;
+      bad_kind     <= 1'b0;
+    end else if (accept) begin
+      if (received != 16'hffff) received <= received + 16'd1;
+      first_byte   <= 1'b0;
+      header_slot  <= header_slot << 1;
+      payload_byte <= received >= 16'd15;
+      op_byte      <= received >= 16'd15 && received < 16'd15 + 16'(8 * MAX_OPERATIONS);
+      if (received[2:0] == 3'd0 && payload_byte && command_data > 8'd1) bad_kind <= 1'b1;
+    end
+  end
+
+  // collect the bytes of each operation word
+  always_ff @(posedge clk_eth) begin
+    if (accept) begin
+      previous_bytes <= {previous_bytes[31:0], command_data};
+      if (received[2:0] == 3'd0) received_kind <= command_data[0];
+    end
+  end
+
+  // Steer the first 16 bytes by a one-hot slot. Each header register is
+  // enabled by its slot, ready and command_valid alone, because the bytes
+  // are placed beside their far loads and must not share a deeper enable.
+  always_ff @(posedge clk_eth) begin
+    for (int slot = 0; slot < 16; slot++) begin
+      if (header_clear)                                              header[slot] <= '0;
+      else if (header_slot[slot] && command_valid && receive_ready) header[slot] <= command_data;
+    end
+  end
+
   always_ff @(posedge clk_eth) begin
     if (reset) begin
       state              <= ENGINE_RECEIVE;
-      receiving          <= 1'b1;
+      receive_ready      <= 1'b1;
       send_remaining     <= '0;
       final_byte         <= 1'b0;
       answer_length      <= '0;
-      received           <= '0;
-      first_byte         <= 1'b1;
-      header_slot        <= 16'd1;
-      payload_byte       <= 1'b0;
-      op_byte            <= 1'b0;
-      header             <= '0;
-      bad_kind           <= 1'b0;
       sessions           <= '0;
       table_valid        <= '0;
       table_last         <= '0;
@@ -518,45 +581,18 @@ module command_engine
       rx_pipeline_reset <= 1'b0;
 
       case (state)
-        // take the datagram, header bytes into registers and operations into
-        // the free half
+        // Write each operation word into the free half as its last byte
+        // arrives, and leave on the last byte of the datagram.
         ENGINE_RECEIVE: begin
-          if (accept) begin
-            if (first_byte) begin
-              length      <= command_length;
-              answer_mac  <= command_source_mac;
-              answer_ip   <= command_source_ip;
-              answer_port <= command_source_port;
-            end
-            // Keep the position flags one byte ahead, so no wide compare
-            // sits in front of the registers that take the byte.
-            if (received != 16'hffff) received <= received + 16'd1;
-            first_byte   <= 1'b0;
-            header_slot  <= header_slot << 1;
-            payload_byte <= received >= 16'd15;
-            op_byte      <= received >= 16'd15 && received < 16'd15 + 16'(8 * MAX_OPERATIONS);
+          if (accept && op_byte && received[2:0] == 3'd7) begin
+            op_write         <= 1'b1;
+            op_write_address <= {!cache_half, 6'(received[8:3] - 6'd2)};
+            op_write_data    <= {received_kind, 3'd0, previous_bytes[39:24], previous_bytes[23:0], command_data};
+          end
 
-            // Steer the first 16 bytes by a one-hot slot, so each header
-            // register is enabled by two terms.
-            for (int slot = 0; slot < 16; slot++)
-              if (header_slot[slot]) header[slot] <= command_data;
-            previous_bytes <= {previous_bytes[31:0], command_data};
-
-            if (received[2:0] == 3'd0) begin
-              received_kind <= command_data[0];
-              if (payload_byte && command_data > 8'd1) bad_kind <= 1'b1;
-            end
-
-            if (op_byte && received[2:0] == 3'd7) begin
-              op_write         <= 1'b1;
-              op_write_address <= {!cache_half, 6'(received[8:3] - 6'd2)};
-              op_write_data    <= {received_kind, 3'd0, previous_bytes[39:24], previous_bytes[23:0], command_data};
-            end
-
-            if (command_last) begin
-              receiving <= 1'b0;
-              state     <= ENGINE_CHECK;
-            end
+          if (accept && command_last) begin
+            receive_ready <= 1'b0;
+            state         <= ENGINE_CHECK;
           end
         end
 
@@ -613,21 +649,14 @@ module command_engine
 
         // answer at once, or execute
         ENGINE_DECIDE: begin
-          received     <= '0;
-          first_byte   <= 1'b1;
-          header_slot  <= 16'd1;
-          payload_byte <= 1'b0;
-          op_byte      <= 1'b0;
-          bad_kind     <= 1'b0;
-          op_index     <= '0;
-          all_ok       <= 1'b1;
-          bus_used     <= 1'b0;
+          op_index <= '0;
+          all_ok   <= 1'b1;
+          bus_used <= 1'b0;
 
           case (outcome)
             OUTCOME_DROP: begin
-              header    <= '0;
-              receiving <= 1'b1;
-              state     <= ENGINE_RECEIVE;
+              receive_ready <= 1'b1;
+              state         <= ENGINE_RECEIVE;
             end
 
             // a repeated open of the current session changes nothing
@@ -838,34 +867,46 @@ module command_engine
           host_port         <= staged_host_port;
           tx_pipeline_reset <= reset_request[1];
           rx_pipeline_reset <= reset_request[2];
-          header            <= '0;
           reset_request     <= '0;
           if (reset_request[0]) begin
             bus_request <= 1'b1;
             bus_kind    <= BUS_RESET;
             state       <= ENGINE_RESET_WAIT;
           end else begin
-            receiving <= 1'b1;
-            state     <= ENGINE_RECEIVE;
+            receive_ready <= 1'b1;
+            state         <= ENGINE_RECEIVE;
           end
         end
 
         ENGINE_RESET_WAIT: begin
           if (bus_answer) begin
-            receiving <= 1'b1;
-            state     <= ENGINE_RECEIVE;
+            receive_ready <= 1'b1;
+            state         <= ENGINE_RECEIVE;
           end
         end
 
         default: begin
-          receiving <= 1'b1;
-          state     <= ENGINE_RECEIVE;
+          receive_ready <= 1'b1;
+          state         <= ENGINE_RECEIVE;
         end
       endcase
     end
+
+    // close the port in the first reset cycle
+    if (rst_eth) receive_ready <= 1'b0;
   end
 
 `ifndef SYNTHESIS
+  // the registered receive terms match the state they stand for in every clock
+  always @(posedge clk_eth) begin
+    assert (receive_ready === (!reset && state == ENGINE_RECEIVE))
+      else $error("command_engine: ready %0b in state %s, reset %0b", receive_ready, state.name(), reset);
+    assert (receive_restart === (reset || state == ENGINE_DECIDE))
+      else $error("command_engine: restart %0b in state %s, reset %0b", receive_restart, state.name(), reset);
+    assert (header_clear === (reset || state == ENGINE_DECIDE && outcome == OUTCOME_DROP || state == ENGINE_RESET))
+      else $error("command_engine: header clear %0b in state %s, reset %0b", header_clear, state.name(), reset);
+  end
+
   // the register file answers only what was asked
   always @(posedge clk_eth) begin
     if (!reset && bus_answer)

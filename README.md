@@ -230,7 +230,11 @@ Each item is open, with its cause. Work goes on with all of them.
   and `eth_rx` on four of six. In the release of `54673e4` seed 2 misses clk_eth by
   0.06 ns at the framer slice's `spare_valid` reset, and seeds 1 and 4
   miss it in the command engine's receive enables (8.89 and 8.62 ns,
-  `runs/release-12`). Out of context `eth_tx` misses on seed 3 of six at
+  `runs/release-12`). The engine's receive registers now take their
+  enables from registers loaded a clock ahead, at most two LUT levels for
+  a header byte, and no out-of-context critical path passes them
+  (`runs/ooc-command-01-receive-enables`). The full device has not been
+  routed with that change. Out of context `eth_tx` misses on seed 3 of six at
   the same framer slice path (161.73 MHz against 166.67 MHz,
   `runs/ooc-eth-07-record-commit`).
 - **rgmii_rxc on seed 4 of `525e1b2` and of `54673e4`.** The receive
