@@ -318,6 +318,26 @@ failing once on a corrupted expectation.
        ``dwell-control-record-selftest`` sends records of four words
        (``+short_records``) and must stop on the ``dwell_datapath``
        assertion that a record ended before its interval word was taken
+   * - ``make dwell-timer-test``
+     - ``first_issue`` and ``end_issue`` of ``dwell_timer`` against the
+       first interval descriptor and ``dwell_ended`` on the next edge, in
+       every clock, and both events against the start and end frames that
+       follow from each load, with frames of 20 words as the channelizer
+       sends them. A load is placed in every clock from 22 before to 22
+       after the frame step into a block boundary at which a loaded dwell
+       is armed to start, with and without another dwell running and with
+       idle gaps of 0, 1 and 28 clocks around that step. The armed dwell
+       must start only when the load comes after the step. About 300
+       further dwells (B = 1 or 2, with one or two intervals or endless)
+       are loaded at random, half of them close to a boundary step, with
+       resets in mid-frame, loads during a reset and in the first clock
+       after it. Any RTL assertion
+       fails the run. ``dwell-timer-selftest`` builds the testbench on a
+       copy of ``dwell_timer.sv`` whose cut flag ignores a load in the
+       clock before the step (``&& !dwell_load`` dropped), and passes only
+       when the checks of the testbench fail on it. Both run with
+       ``make dwell-control-test`` and take about a minute from a clean
+       build folder
    * - ``make timebase-test``
      - the timebase against the model at real one-second spacing (CI runs
        four of the seven cases through ``timebase-test-ci``)
