@@ -48,13 +48,19 @@ module payload_reader #(
   logic                          fetches_any;
   logic [1:0]                    byte_index;
   logic [15:0]                   remaining;
-  logic                          accept, shift, fetch_now;
+  logic                          accept, fetch_now;
+
+  // The last byte of a word is flagged a clock ahead, so the ready reaches
+  // the wide enables of current, upcoming and header_rest through one
+  // shallow LUT and not through the byte and header counts.
+  logic                          word_end, header_due, fetch_due;
+  logic                          load;
 
   // offer nothing in the first cycle of a reset
   assign reader_valid = busy && !rst;
   assign accept       = reader_valid && reader_ready;
-  assign shift        = accept && byte_index == 2'd3;
   assign done         = accept && reader_last;
+  assign load         = start && !busy;
 
   // choose the word to queue at a shift, and fetch the next entry
   logic [31:0] queued;
@@ -80,7 +86,11 @@ module payload_reader #(
       busy          <= 1'b0;
       reader_last   <= 1'b0;
       reader_length <= '0;
-    end else if (start && !busy) begin
+      byte_index    <= '0;
+      word_end      <= 1'b0;
+      header_due    <= 1'b0;
+      fetch_due     <= 1'b0;
+    end else if (load) begin
       busy          <= 1'b1;
       current       <= header[0];
       upcoming      <= header[1];
@@ -91,6 +101,9 @@ module payload_reader #(
       fetches_any   <= entries != '0;
       fetch_offset  <= first_offset;
       byte_index    <= '0;
+      word_end      <= 1'b0;
+      header_due    <= 1'b0;
+      fetch_due     <= 1'b0;
       remaining     <= length;
       reader_last   <= length == 16'd1;
       reader_length <= length;
@@ -100,24 +113,33 @@ module payload_reader #(
       reader_last <= remaining == 16'd2;
       if (reader_last) busy <= 1'b0;
 
-      if (shift) begin
+      // Look ahead to the last byte of the word. The header count, the lane
+      // and the fetch count move only at a shift, so they already hold the
+      // values that the next shift will see.
+      word_end   <= byte_index == 2'd2;
+      header_due <= byte_index == 2'd2 && header_left != '0;
+      fetch_due  <= byte_index == 2'd2 && fetch_now;
+
+      if (word_end) begin
         current  <= upcoming;
         upcoming <= queued;
-        // Rotate rather than shift in zeros, which yosys would map to the
-        // flops' set/reset input, with its longer setup, on the ready path.
-        if (header_left != '0) begin
-          header_left <= header_left - 1'b1;
-          header_rest <= ((HEADER_WORDS - 2) * 32)'({header_rest[0], header_rest} >> 32);
-        end else begin
-          lane <= lane == LAST_LANE ? '0 : lane + 1'b1;
-        end
-        if (fetch_now) begin
-          fetch        <= 1'b1;
-          fetches_left <= fetches_left - 1'b1;
-          fetches_any  <= fetches_left != (OFFSET_BITS + 1)'(1);
-        end
       end else begin
         current <= {current[23:0], current[31:24]};
+      end
+
+      // Rotate rather than shift in zeros, which yosys would map to the
+      // flops' set/reset input, with its longer setup, on the ready path.
+      if (header_due) begin
+        header_left <= header_left - 1'b1;
+        header_rest <= ((HEADER_WORDS - 2) * 32)'({header_rest[0], header_rest} >> 32);
+      end else if (word_end) begin
+        lane <= lane == LAST_LANE ? '0 : lane + 1'b1;
+      end
+
+      if (fetch_due) begin
+        fetch        <= 1'b1;
+        fetches_left <= fetches_left - 1'b1;
+        fetches_any  <= fetches_left != (OFFSET_BITS + 1)'(1);
       end
     end
   end
@@ -151,6 +173,13 @@ module payload_reader #(
   always @(posedge clk)
     if (!rst && busy && fetches_any != (fetches_left != '0))
       $error("payload_reader: fetches_any disagrees with fetches_left");
+
+  // the registered flags match the counts they stand for in every clock
+  always @(posedge clk)
+    if (!rst && (word_end !== (byte_index == 2'd3)
+                 || header_due !== (byte_index == 2'd3 && header_left != '0)
+                 || fetch_due !== (byte_index == 2'd3 && fetch_now)))
+      $error("payload_reader: word end flags differ from the byte index");
 `endif
 
 endmodule

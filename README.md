@@ -378,6 +378,14 @@ Each item is open, with its cause. Work goes on with all of them.
   the end event's shared enable then limits clk_dp at 96.79 MHz, and both
   seeds still miss clk_eth (framer slice, grid reader). The start event's
   enable was not examined.
+- **Grid reader's accept.** Seed 3 of `runs/pnr-31-report-event` misses
+  clk_eth at 115.18 MHz on the path from the grid reader's output slice
+  ready through `accept` into the enable of `header_rest`. With the last
+  byte of each word flagged a clock ahead
+  (`runs/ooc-stream-01-reader-flags`), that ready no longer starts the
+  critical path out of context, and `grid_stream` meets clk_eth on seeds
+  1 to 4 at 180.5 to 198.3 MHz against 166.7 MHz (156.7 to 178.1 before).
+  The full-device route has not been repeated with the change.
 - **Clock stop on a report commit.** The harness lands the stop of
   `top_dropout_on_commit` only on the third clk_dp edge of an ADC cycle,
   because it stops the ADC clock after a falling edge. A commit on the
