@@ -28,8 +28,8 @@ index and the flags are now cleared by the reset. Nothing changes at the
 ports.
 
 ``make ooc-stream STREAM_SEED=n`` ran on seeds 1 to 4 side by side, each
-in a build folder of its own, at ``2bf0b1a`` (before) and with the change
-(after). clk_eth is timed at 6.0 ns and clk_dp at 7.8 ns.
+in a build folder of its own (``STREAM_DIR``), at ``2bf0b1a`` (before) and
+with the change (after). clk_eth is timed at 6.0 ns and clk_dp at 7.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +92,35 @@ The old and new readers were also run in lockstep on random traffic, with
 random resets and stalls, for two million cycles in each of three
 configurations (the grid and live parameters and a small one). Valid,
 done, busy and fetch never differed, nor did the data, last and length
-while valid or the fetch address after the first load. The lockstep harness was not committed. It and
-the new assertion each failed on a copy in which ``fetch_due`` followed
-``fetches_any`` instead of the fetch decision.
+while valid or the fetch address after the first load. The lockstep
+harness was not committed. It and the new assertion each failed on a copy
+in which ``fetch_due`` followed ``fetches_any`` instead of the fetch
+decision.
+
+Seeds 1 and 3 were routed again with ``--write`` for ``tools/path_survey.py``
+at a margin of 1.5 ns, and each reproduced its figures above. The survey
+names the launch of the worst path into each endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Endpoints below 1.5 ns, launched in ``out_slices``, before
+     - Endpoints below 1.5 ns, launched in ``out_slices``, after
+     - Endpoints below 1.5 ns, launched elsewhere in the reader, after
+   * - 1
+     - 120 (worst slack 0.082 ns)
+     - 0
+     - 107 (worst slack 0.461 ns)
+   * - 3
+     - 198 (worst slack -0.382 ns)
+     - 0
+     - 7 (worst slack 0.885 ns)
+
+The survey does not bound a path from the ready into an endpoint whose
+worst path starts elsewhere, so a ready path with less than 1.5 ns of
+slack could still hide behind one from ``start``.
 
 The full-device route was not repeated, so whether clk_eth now closes in
-the grid reader on seed 3 is not known. The depth of the paths that still
-start at the slice's ready was not measured, because the out-of-context
-report lists only the worst path of each clock.
+the grid reader on seed 3 is not known. The path from ``start`` into the
+synchronous resets was left as it is.
