@@ -82,7 +82,7 @@ ooc-stream:
 	@mkdir -p $(STREAM_DIR)/ooc
 	printf 'create_clock -period $(STREAM_PERIOD_DP) -name clk_dp [get_nets clk_dp]\ncreate_clock -period $(STREAM_PERIOD_ETH) -name clk_eth [get_nets clk_eth]\n' \
 	    > $(STREAM_DIR)/ooc/clocks.sdc
-	@for top in live_stream grid_stream; do \
+	@status=0; for top in live_stream grid_stream; do \
 	    echo "ooc-stream: synth_ecp5 of $$top"; \
 	    yosys -q -l $(STREAM_DIR)/ooc/$$top.synth.log -p "read_slang -DSYNTHESIS $(STREAM_FILES) --top $$top; \
 	        synth_ecp5 -top $$top; stat; write_json $(STREAM_DIR)/ooc/$$top.json" > /dev/null || exit 1; \
@@ -92,5 +92,6 @@ ooc-stream:
 	        --json $(STREAM_DIR)/ooc/$$top.json --sdc $(STREAM_DIR)/ooc/clocks.sdc \
 	        --report $(STREAM_DIR)/ooc/$$top.report.json --detailed-timing-report \
 	        --log $(STREAM_DIR)/ooc/$$top.pnr.log > /dev/null 2>&1 || true; \
-	    python3 tools/pnr_summary.py $(STREAM_DIR)/ooc/$$top.pnr.log; \
-	done
+	    python3 tools/pnr_summary.py $(STREAM_DIR)/ooc/$$top.pnr.log || status=1; \
+	done; \
+	exit $$status
