@@ -556,9 +556,12 @@ The framer's output passes a register slice and the frame arbiter, which
 grants no new frame before the MAC reports the previous one sent. The
 framer therefore picks and prepares the next frame while the previous one
 is still leaving, and frames follow each other with the minimum gap. The
-sent pulse goes to the source that owned the frame. A source that becomes
-ready after the pick waits for that frame, which adds at most one largest
-frame (12.3 us) to its latency. An ARP request is framed once and then
+arbiter's grant (``granted``) is registered a clock ahead from the next
+values of its select, its busy and wait flags and the pipeline-reset hold,
+so the ready of the MAC's slice reaches the framer's slice through one
+gate. The sent pulse goes to the source that owned the frame. A source
+that becomes ready after the pick waits for that frame, which adds at most
+one largest frame (12.3 us) to its latency. An ARP request is framed once and then
 waits for its sent pulse rather than for ``arp_valid`` to fall.
 
 The device and host addresses come from the command engine, which holds

@@ -110,23 +110,49 @@ module eth_tx #(
   // off new frames, and the reset starts once the arbiter has none in
   // flight, so no frame is cut and no source has given up a payload byte.
   logic       reset_pending, pipeline_reset, arbiter_idle;
+  logic       reset_pending_next, pipeline_reset_next, hold_next;
   logic [1:0] reset_count;
 
-  always_ff @(posedge clk_eth) begin
+  // Form the next state apart, because the arbiter takes its hold a clock
+  // ahead to register its grant.
+  always_comb begin
+    reset_pending_next  = reset_pending;
+    pipeline_reset_next = pipeline_reset;
     if (rst_eth) begin
-      reset_pending  <= 1'b0;
-      pipeline_reset <= 1'b0;
+      reset_pending_next  = 1'b0;
+      pipeline_reset_next = 1'b0;
     end else if (pipeline_reset) begin
-      reset_count <= reset_count + 1'b1;
-      if (reset_count == 2'd3) pipeline_reset <= 1'b0;
+      if (reset_count == 2'd3) pipeline_reset_next = 1'b0;
     end else if (reset_pending && arbiter_idle) begin
-      reset_pending  <= 1'b0;
-      pipeline_reset <= 1'b1;
-      reset_count    <= '0;
+      reset_pending_next  = 1'b0;
+      pipeline_reset_next = 1'b1;
     end else if (tx_pipeline_reset) begin
-      reset_pending <= 1'b1;
+      reset_pending_next = 1'b1;
     end
   end
+
+  always_ff @(posedge clk_eth) begin
+    reset_pending  <= reset_pending_next;
+    pipeline_reset <= pipeline_reset_next;
+
+    if (!rst_eth) begin
+      if (pipeline_reset)                     reset_count <= reset_count + 1'b1;
+      else if (reset_pending && arbiter_idle) reset_count <= '0;
+    end
+  end
+
+  assign hold_next = reset_pending_next || pipeline_reset_next;
+
+`ifndef SYNTHESIS
+  // the hold taken a clock ahead matches the hold of the next clock
+  logic hold_ahead;
+
+  always @(posedge clk_eth) begin
+    if (!rst_eth && hold_ahead !== (reset_pending || pipeline_reset))
+      $error("eth_tx: hold %b, taken a clock ahead as %b", reset_pending || pipeline_reset, hold_ahead);
+    hold_ahead <= hold_next;
+  end
+`endif
 
   // Register the pipeline reset for the record reader and the MAC, so no
   // reset net spans the unit. The logic behind the payload ports takes the
@@ -693,6 +719,7 @@ module eth_tx #(
     .clk          (clk_eth),
     .rst          (rst_mac),
     .hold         (reset_pending || pipeline_reset),
+    .hold_next    (hold_next),
     .idle         (arbiter_idle),
     .source_valid (sliced_valid),
     .source_data  (sliced_data),

@@ -6,8 +6,11 @@ module tx_arbiter #(
   input  logic                    clk,
   input  logic                    rst,
 
-  // start no new frame while hold is set, and report when none is in flight
+  // Start no new frame while hold is set, and report when none is in
+  // flight. The grant is formed from hold_next, the hold of the next clock,
+  // and hold itself only checks it in simulation.
   input  logic                    hold,
+  input  logic                    hold_next,
   output logic                    idle,
 
   // sources, index 0 first, each from a register slice
@@ -25,8 +28,9 @@ module tx_arbiter #(
   input  logic                    frame_sent
 );
 
-  logic               busy, waiting, blocked, transfer;
-  logic [SOURCES-1:0] select, owner, first;
+  logic               busy, waiting, transfer;
+  logic               busy_next, waiting_next;
+  logic [SOURCES-1:0] select, select_next, granted, owner, first;
 
   // pick the lowest valid source
   always_comb begin
@@ -43,39 +47,56 @@ module tx_arbiter #(
     frame_data  = '0;
     frame_last  = 1'b0;
     for (int s = 0; s < SOURCES; s++) begin
-      frame_valid = frame_valid | (select[s] & source_valid[s]);
+      frame_valid = frame_valid | (granted[s] & source_valid[s]);
       frame_data  = frame_data | ({8{select[s]}} & source_data[s]);
       frame_last  = frame_last | (select[s] & source_last[s]);
     end
-    frame_valid = frame_valid && !blocked;
   end
 
-  assign blocked      = waiting || (hold && !busy);
   assign transfer     = frame_valid && frame_ready;
-  assign source_ready = select & {SOURCES{frame_ready && !blocked}};
+  assign source_ready = granted & {SOURCES{frame_ready}};
   assign idle         = !busy && !waiting;
   assign source_sent  = owner & {SOURCES{frame_sent}};
 
   // Grant no new frame until the MAC reports the last one sent, because a
   // register slice before the MAC can take bytes of the next frame early and
-  // the sent pulse must reach the source that owned the frame.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      busy    <= 1'b0;
-      waiting <= 1'b0;
-      owner   <= '0;
-    end else if (transfer) begin
-      busy    <= !frame_last;
-      waiting <= frame_last;
-      owner   <= select;
-    end else if (frame_sent) begin
-      waiting <= 1'b0;
+  // the sent pulse must reach the source that owned the frame. The select is
+  // held from the first byte to the last.
+  always_comb begin
+    busy_next    = busy;
+    waiting_next = waiting && !frame_sent;
+    select_next  = select;
+    if (transfer) begin
+      busy_next    = !frame_last;
+      waiting_next = frame_last;
     end
+    if (!busy && !transfer) select_next = first;
+    if (rst) {busy_next, waiting_next, select_next} = '0;
   end
 
-  // hold the select from the first byte to the last
+  // Register the grant a clock ahead from the next state and the next hold,
+  // so the ready toward the sources is one gate of two flops and the MAC
+  // slice's ready reaches no hold or wait logic.
+  always_ff @(posedge clk) begin
+    busy    <= busy_next;
+    waiting <= waiting_next;
+    select  <= select_next;
+    granted <= select_next & ~{SOURCES{waiting_next || (hold_next && !busy_next)}};
+  end
+
   always_ff @(posedge clk)
-    if (rst)                     select <= '0;
-    else if (!busy && !transfer) select <= first;
+    if (rst)           owner <= '0;
+    else if (transfer) owner <= select;
+
+`ifndef SYNTHESIS
+  // the registered grant matches the select and the blocking terms in every clock
+  logic blocked;
+
+  assign blocked = waiting || (hold && !busy);
+
+  always @(posedge clk)
+    if (!rst && granted !== (select & ~{SOURCES{blocked}}))
+      $error("tx_arbiter: grant %b differs from select %b with blocked %b", granted, select, blocked);
+`endif
 
 endmodule
