@@ -28,15 +28,14 @@ seconds (12,600 by default) is stopped and fails, so plan on about five
 hours on 15 cores.
 The logs go to ``build/release/<step>.log``, the step verdicts to
 ``build/release/checks.txt`` and the summary to
-``build/release/summary.txt``. The seeds are 3, 4, 1 and 2, and the
-committed seed is 3. With the clk_ref reset synchronizer held in the
-timebase region, seeds 3, 4 and 1 of the netlist of ``777feda`` routed in
-1,096, 3,281 and 1,005 s and met every clock, seed 3 with the most
-clk_eth margin (128.82 MHz). Seed 2 routed in 1,852 s and missed clk_eth
-at 119.99 MHz, and seed 5 was stopped in the router's tail
-(``runs/pnr-30-congestion``). On the netlist of ``54673e4`` the same four seeds
-routed in 945 to 3,224 s, and each missed one clock
-(``runs/release-12``). That release took 2.5 hours.
+``build/release/summary.txt``. The seeds are 4, 3, 2 and 5, and the
+committed seed is 4. They come from an exploration of the netlist of
+``83035df`` (``runs/pnr-32-event-enables``), where seeds 4 and 3 routed
+in 1,956 and 2,831 s and met every clock, seed 4 with the most margin
+(clk_dp 106.53 MHz, clk_eth 138.91 MHz). Seeds 2 and 5 routed in 2,565
+and 2,996 s and missed clk_eth at 119.46 and 122.04 MHz in the echo
+reply path of ``eth_rx``, and seeds 1 and 6 were still in the router's
+tail after about 40 minutes.
 Set ``COMMITTED_SEED`` and ``SEEDS`` on the command line to change the seed
 rule, for example ``make release COMMITTED_SEED=3``.
 

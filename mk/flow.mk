@@ -5,7 +5,7 @@ PNR_DIR   := $(BUILD)/pnr
 DEVICE    := --85k --package CABGA554 --speed 7
 LPF       := constraints/scanner.lpf
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
-SEEDS     ?= 3 4 1 2
+SEEDS     ?= 4 3 2 5
 SEED      ?= 1
 
 .PHONY: filelist lint lint-verilator lint-slang synth synth-units memory-init pack pnr pnr-seeds hold-detour bitstream ooc \

@@ -4,7 +4,7 @@ RELEASE_DIR    := $(BUILD)/release
 COVERAGE_DIR   := $(BUILD)/coverage
 NETLIST_DIR    := $(BUILD)/netlist
 HOLD_DIR       := $(BUILD)/hold
-COMMITTED_SEED ?= 3
+COMMITTED_SEED ?= 4
 COVERAGE_MIN   ?= 90
 COVERAGE_JOBS  ?= 2
 
