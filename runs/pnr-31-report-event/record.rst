@@ -82,3 +82,6 @@ The start event's enable was not looked at. The change removes one shared
 enable but leaves the end event's, and clk_eth still fails on stream fetch
 decisions placed apart. A fix for every event would keep each event's
 enable apart from the logic beside its source.
+
+The change was merged in ``6648df4`` together with an end event enable of
+its own, and routed with the other changes in ``runs/pnr-32-event-enables``.

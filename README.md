@@ -111,7 +111,7 @@ comparison only.
 | Every clock met on the full device, on the committed seed and one of three others | not met at `54673e4` | release run of `54673e4` (`runs/release-12`), after the hold pass: the committed seed 3 misses clk_dp at 95.76 MHz (the report event's enable LUT, shared by loads about 30 columns apart), seed 4 misses clk_eth at 115.98 and rgmii_rxc at 113.84 MHz (the receive counters' answer toggle), seed 1 misses clk_eth at 112.55 MHz (the command engine's receive enables) and seed 2 at 124.02 MHz (the framer slice's `spare_valid` reset); every other clock is met on every seed; the seed rule also counts hold, which fails on every seed (row below); earlier: `2d40afc` met the setup of every clock on its committed seed 1 and on seed 2 (`runs/release-11`), `df7339e` on seeds 1 and 5 (`runs/release-10`) |
 | Every clock crossing bounded from the routed delays | met on every routed seed of `54673e4`, with the assumed skew | release of `54673e4` seeds 3, 4, 1 and 2: 114 of 114 each after the hold pass, among them the record lengths as a held bus (4.940 ns against 48.000 ns on seed 3, `runs/release-12`); `2d40afc` seeds 1, 2 and 6: 113 of 113 each (`runs/release-11`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
 | Hold on the full device | not met under the assumed clock skew | release of `54673e4` after the hold pass: 2,711, 2,321, 2,367 and 2,492 of 102,679 connections fail on seeds 3, 4, 1 and 2 (worst -0.425, -0.266, -0.425 and -0.425 ns; +0.175, +0.334, +0.175 and +0.175 ns without the skew, `runs/release-12`); `2d40afc`: 2,288, 2,641 and 2,242 of 102,649 on seeds 1, 2 and 6 (`runs/release-11`); `777feda` seed 1: 12,697 failing on the first route, 2,287 after the hold pass, worst -0.425 ns, +0.175 ns without the skew (`runs/pnr-29-reset-changes`); nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,846 of 103,174 connections on the first route of `df7339e` seed 1 and 12,307 to 12,740 on seeds 5, 3 and 6 (worst -0.425 ns, `runs/release-10`). The hold pass that `make pnr` now ends with (flow of `c17e455` on those routes, `runs/hold-03-detour`) leaves 2,443, 2,192, 2,275 and 2,446 failing (worst -0.425 ns): 751 LUT RAM reads into a flop of the RAM's own slice and connections into about 700 sinks without a free longer path; every one passes without the skew (worst +0.175 ns) |
-| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz and command engine 176 to 180 MHz on three seeds against 167 MHz (`473209b`, `a500544`, `runs/ooc-eth-02-snapshot-command`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 161.7 to 183.8 MHz on six seeds against 166.7 MHz, seed 3 short at the framer slice's `spare_valid` reset (`54673e4`, `runs/ooc-eth-07-record-commit`; 167.5 to 181.8 MHz at `34c189d`, `runs/ooc-eth-06-start-flags`); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
+| Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz on three seeds (`473209b`, `runs/ooc-eth-02-snapshot-command`), command engine 166.75 to 180.25 MHz on four seeds against 166.67 MHz with its receive enables registered (`runs/ooc-command-01-receive-enables`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 175.1 to 190.7 MHz on seeds 1 to 4 and 170.1 to 183.6 MHz on five more placements against 166.7 MHz with the arbiter's grant registered (`runs/ooc-eth-08-registered-grant`; 161.7 to 183.8 MHz before, seed 3 short at the framer slice's `spare_valid` reset); grid stream clk_eth 180.5 to 198.3 MHz on seeds 1 to 4 (`runs/ooc-stream-01-reader-flags`); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
 | Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
 | 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `c092cc7` |
@@ -206,43 +206,44 @@ Each item is open, with its cause. Work goes on with all of them.
   driver and no route, and there are no pips to bound their skew from
   (`runs/ooc-eth-02-snapshot-command`, `runs/crossings-01-fabric-clock`).
 - **clk_eth between units placed apart.** Without the rectangle the
-  Ethernet units sit wherever their paths pull them, and every route of
-  `713ea53` and `1983cef` missed clk_eth on a stream between a source and
-  `eth_tx` that passed one register slice: the slice sat beside one end,
-  and its ready or data crossed the die to the other inside one clock
-  (grid, live and echo readers, status output, readback packets; worst
-  -1.680 ns, `runs/pnr-25-open-floorplan`). Since `dda4854` and `b3f4265`
-  each of these streams passes two slices, one beside each end. On
-  `b3f4265` seed 7 meets clk_eth with 0.129 ns to spare (127.05 MHz) and
-  seed 3 misses by 0.166 ns (122.46 MHz) on the readback packets' send
-  side, whose packet start and chunk step pass five LUT levels into the
-  fetch index's synchronous reset (`runs/pnr-26-two-slices`). That start
-  is registered a clock ahead since `440f799` and the transmit packet
-  buffer's since `525e1b2`; on `525e1b2` seeds 1 and 5 meet clk_eth with
-  0.674 and 0.298 ns to spare, and seeds 3 and 6 miss by 0.459 and
-  0.271 ns where a stream slice's `spare_valid` takes a synchronous
-  reset LUT that the placer put 30 to 70 tiles from its flop
-  (`runs/pnr-28-buffer-start`). The command engine
-  and the grid and live readers still hold fetch decisions several LUT
-  levels deep, which pass or fail with their placement; out of context,
-  on the RTL merged in `5e1ec7d` (before the two slices, with no record in
-  `runs/`), the command engine met clk_eth at 6.0 ns on four of six seeds
-  and `eth_rx` on four of six. In the release of `54673e4` seed 2 misses clk_eth by
-  0.06 ns at the framer slice's `spare_valid` reset, and seeds 1 and 4
-  miss it in the command engine's receive enables (8.89 and 8.62 ns,
-  `runs/release-12`). The engine's receive registers now take their
-  enables from registers loaded a clock ahead, at most two LUT levels for
-  a header byte, and no out-of-context critical path passes them
-  (`runs/ooc-command-01-receive-enables`). The full device has not been
-  routed with that change. Out of context `eth_tx` misses on seed 3 of six at
-  the same framer slice path (161.73 MHz against 166.67 MHz,
-  `runs/ooc-eth-07-record-commit`).
-- **rgmii_rxc on seed 4 of `525e1b2` and of `54673e4`.** The receive
-  counters' answer toggle shares the clock enable of the 64 held counter
-  bits, whose LUT the placer put 70 columns from the toggle, and the loop
-  through it missed 125 MHz by 0.039 ns (`runs/pnr-28-buffer-start`). On
-  seed 4 of `54673e4` the LUT sits 42 columns away and rgmii_rxc reaches
-  113.84 MHz (`runs/release-12`).
+  Ethernet units sit wherever their paths pull them. A stream between a
+  source and `eth_tx` passes two register slices, one beside each end
+  (since `dda4854` and `b3f4265`), and the decisions behind a slice's ready
+  that passed four or five LUT levels into wide enables or synchronous
+  resets are now registered a clock ahead: the readback packets' start
+  (`440f799`), the transmit packet buffer's start (`525e1b2`), the
+  arbiter's grant before the framer slice
+  (`runs/ooc-eth-08-registered-grant`), the command engine's receive
+  enables (`runs/ooc-command-01-receive-enables`) and the grid reader's
+  word end (`runs/ooc-stream-01-reader-flags`). On the netlist of
+  `83035df` seeds 2 and 5 still miss clk_eth (119.46 and 122.04 MHz) in
+  the echo reply path of `eth_rx`: the reader's stop, taken from the reply
+  slice's ready, fans out into the synchronous clears of `ram_reader`, and
+  on seed 5 a slice's synchronous reset LUT sits 40 rows from its flop
+  (`runs/pnr-32-event-enables`). A synchronous reset or enable LUT that
+  the placer puts far from its flops can still appear on any stream
+  slice, because yosys maps the slice's next state into the flop's `LSR`.
+- **Report event across the die.** The report event's enable LUT drives
+  only the event's held registers and toggle since `6648df4`, but those
+  lie near `dwell_control`, about 30 columns west of the record buffer
+  whose `record_ready` enables them. On seed 3 of `83035df` that path is
+  clk_dp's critical one (9.88 ns of 10.42 ns, 8.59 ns of routing,
+  `runs/pnr-32-event-enables`). The end event's LUT still takes the term
+  `!rst && step` from a LUT shared with the dwell timer's counters.
+- **Registered enables and what tests them.** Each register that stands
+  for an expression a clock ahead has a simulation assertion that it
+  equals that expression in every clock, seen to fire on a planted fault.
+  The corners behind them are reached unevenly. No testbench raises a
+  frame-pipeline reset request in the clock in which the arbiter grants a
+  waiting frame, so only the assertion in `eth_tx` would see a hold taken
+  a clock late. `make dwell-timer-test` runs at 20 rasters only, does not
+  reach a natural end on a load's boundary, and does not check
+  `end_sample`, `end_complete`, `interval_cancel` or `dwell_started`. The
+  command engine's `receive_ready` takes `rst_eth` itself on its reset
+  input, one more load on the net that its local reset copy was added to
+  keep short. Out of context the grid reader is now limited by a path of
+  four LUT levels from `start` into the synchronous resets of `upcoming`
+  and `lane` (5.54 ns of 6.0 ns).
 - **PLL lock time.** The data sheet's maximum lock time was not found, so the
   2 ms restart is shown only for the assumed 1,000 us lock of the
   testbench's PLL model. By the specification's arithmetic it holds for a
@@ -369,27 +370,6 @@ Each item is open, with its cause. Work goes on with all of them.
   (`runs/pnr-30-congestion`). The netlist of `54673e4` places
   differently, and it was not explored before the release. Hold fails on
   every seed under the assumed skew, which the seed rule counts.
-- **Event enables shared across the die.** Synthesis gives the LUT that
-  enables the report event (`dwells.report_send`) the 123 held registers
-  and the toggle of the event, which sit near `dwell_control`, and also
-  the dwell datapath's word counter and the record buffer's closing logic
-  beside `eth_tx`. The placer puts the LUT between them, and the path from
-  `record_ready` to the LUT and back misses clk_dp on seed 3 of `54673e4`
-  (95.76 MHz) and leaves seed 4 at 97.66 MHz (`runs/release-12`). The end
-  event's enable is shared the same way with the dwell timer's control.
-  Giving the report event an enable of its own (`runs/pnr-31-report-event`,
-  not merged) raises clk_dp on seed 3 from 95.76 to 112.71 MHz. On seed 4
-  the end event's shared enable then limits clk_dp at 96.79 MHz, and both
-  seeds still miss clk_eth (framer slice, grid reader). The start event's
-  enable was not examined.
-- **Grid reader's accept.** Seed 3 of `runs/pnr-31-report-event` misses
-  clk_eth at 115.18 MHz on the path from the grid reader's output slice
-  ready through `accept` into the enable of `header_rest`. With the last
-  byte of each word flagged a clock ahead
-  (`runs/ooc-stream-01-reader-flags`), that ready no longer starts the
-  critical path out of context, and `grid_stream` meets clk_eth on seeds
-  1 to 4 at 180.5 to 198.3 MHz against 166.7 MHz (156.7 to 178.1 before).
-  The full-device route has not been repeated with the change.
 - **Clock stop on a report commit.** The harness lands the stop of
   `top_dropout_on_commit` only on the third clk_dp edge of an ADC cycle,
   because it stops the ADC clock after a falling edge. A commit on the
