@@ -220,9 +220,15 @@ Each item is open, with its cause. Work goes on with all of them.
   the echo reply path of `eth_rx`: the reader's stop, taken from the reply
   slice's ready, fans out into the synchronous clears of `ram_reader`, and
   on seed 5 a slice's synchronous reset LUT sits 40 rows from its flop
-  (`runs/pnr-32-event-enables`). A synchronous reset or enable LUT that
-  the placer puts far from its flops can still appear on any stream
-  slice, because yosys maps the slice's next state into the flop's `LSR`.
+  (`runs/pnr-32-event-enables`). Registering the reader's stop
+  (`runs/ooc-eth-09-echo-stop`, not merged, its diff kept there) removes
+  that path out of context, but seeds 4 and 3 of its netlist then miss
+  clk_eth at 117.30 and 123.37 MHz, at the command engine's answer send
+  state and the framer's payload byte select. A slice's ready that passes
+  several LUT levels into a synchronous reset or enable placed far away
+  can appear on any stream, because yosys maps such next-state terms into
+  the flops' `LSR` and `CE`, whose LUTs the placer is free to put
+  anywhere.
 - **Report event across the die.** The report event's enable LUT drives
   only the event's held registers and toggle since `6648df4`, but those
   lie near `dwell_control`, about 30 columns west of the record buffer
