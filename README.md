@@ -80,13 +80,11 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Status
 
 Unit figures are from the synthesis of commit `1198c9b`; other rows name
-their run. The release rows come from the release run of `54673e4`, the
-first with the record published on the edge that takes its last word and
-with the clk_ref reset synchronizer held in the timebase region
-(`runs/release-12`). After it, up to the commit of this README, the RTL
-changed only in one comment; the scenario `top_dropout_on_commit`, the
-tighter record-commit checks of `make eth-verify` and the harness's
-reports-counted check were added (`runs/tb-report-commit-01`). Logic is
+their run. The release rows come from the release run of `b5af6f5`, whose
+RTL is that of `83035df`: the dwell events with enables of their own and
+the Ethernet decisions behind a slice's ready registered a clock ahead
+(`runs/release-13`). After it, up to the commit of this README, only run
+records and documents changed. Logic is
 LUT4 plus two for each CCU2C carry cell, counted per unit by
 `make synth-units`. The customer's estimates are given for
 comparison only.
@@ -108,17 +106,17 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`); a report committed on the last clk_dp edge before an 800 us dropout leaves 263.8 us after its interval (`top_dropout_on_commit`, 1,084.0 us before `54673e4`, `runs/tb-report-commit-01`), and `make eth-verify` requires a record taken before a clk_dp stop of up to 1,100 us to leave while the clock is stopped |
-| Every clock met on the full device, on the committed seed and one of three others | not met at `54673e4` | release run of `54673e4` (`runs/release-12`), after the hold pass: the committed seed 3 misses clk_dp at 95.76 MHz (the report event's enable LUT, shared by loads about 30 columns apart), seed 4 misses clk_eth at 115.98 and rgmii_rxc at 113.84 MHz (the receive counters' answer toggle), seed 1 misses clk_eth at 112.55 MHz (the command engine's receive enables) and seed 2 at 124.02 MHz (the framer slice's `spare_valid` reset); every other clock is met on every seed; the seed rule also counts hold, which fails on every seed (row below); earlier: `2d40afc` met the setup of every clock on its committed seed 1 and on seed 2 (`runs/release-11`), `df7339e` on seeds 1 and 5 (`runs/release-10`) |
-| Every clock crossing bounded from the routed delays | met on every routed seed of `54673e4`, with the assumed skew | release of `54673e4` seeds 3, 4, 1 and 2: 114 of 114 each after the hold pass, among them the record lengths as a held bus (4.940 ns against 48.000 ns on seed 3, `runs/release-12`); `2d40afc` seeds 1, 2 and 6: 113 of 113 each (`runs/release-11`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
-| Hold on the full device | not met under the assumed clock skew | release of `54673e4` after the hold pass: 2,711, 2,321, 2,367 and 2,492 of 102,679 connections fail on seeds 3, 4, 1 and 2 (worst -0.425, -0.266, -0.425 and -0.425 ns; +0.175, +0.334, +0.175 and +0.175 ns without the skew, `runs/release-12`); `2d40afc`: 2,288, 2,641 and 2,242 of 102,649 on seeds 1, 2 and 6 (`runs/release-11`); `777feda` seed 1: 12,697 failing on the first route, 2,287 after the hold pass, worst -0.425 ns, +0.175 ns without the skew (`runs/pnr-29-reset-changes`); nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,846 of 103,174 connections on the first route of `df7339e` seed 1 and 12,307 to 12,740 on seeds 5, 3 and 6 (worst -0.425 ns, `runs/release-10`). The hold pass that `make pnr` now ends with (flow of `c17e455` on those routes, `runs/hold-03-detour`) leaves 2,443, 2,192, 2,275 and 2,446 failing (worst -0.425 ns): 751 LUT RAM reads into a flop of the RAM's own slice and connections into about 700 sinks without a free longer path; every one passes without the skew (worst +0.175 ns) |
+| Every clock met on the full device, on the committed seed and one of three others | setup met at `b5af6f5`; not met with hold counted | release run of `b5af6f5` (`runs/release-13`), after the hold pass: the committed seed 4 meets every clock (clk_dp 105.09, clk_eth 137.48, rgmii_rxc 157.60 MHz) and so does seed 3 (101.25, 135.19 and 137.36 MHz); seeds 2 and 5 miss clk_eth at 119.46 and 122.04 MHz in the echo reply path of `eth_rx`; the seed rule also counts hold, which fails on every seed (row below); of six seeds explored on this netlist, 4 and 3 met every clock, 2 and 5 missed clk_eth and 1 and 6 were stopped in the router's tail (`runs/pnr-32-event-enables`); before: no seed of `54673e4` met every clock (`runs/release-12`) |
+| Every clock crossing bounded from the routed delays | met on every routed seed of `b5af6f5`, with the assumed skew | release of `b5af6f5` seeds 4, 3, 2 and 5: 114 of 114 each after the hold pass, the dwell events at 3.472 to 4.082 ns against 80 ns and the record lengths at 5.352 to 5.599 ns against 48 ns (`runs/release-13`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
+| Hold on the full device | not met under the assumed clock skew | release of `b5af6f5` after the hold pass: 2,566, 2,210, 2,672 and 2,038 of 102,693 connections fail on seeds 4, 3, 2 and 5 (worst -0.266, -0.425, -0.236 and -0.425 ns; +0.334, +0.175, +0.364 and +0.175 ns without the skew, `runs/release-13`); `54673e4`: 2,321 to 2,711 of 102,679 on its four seeds (`runs/release-12`); `2d40afc`: 2,288, 2,641 and 2,242 of 102,649 on seeds 1, 2 and 6 (`runs/release-11`); `777feda` seed 1: 12,697 failing on the first route, 2,287 after the hold pass, worst -0.425 ns, +0.175 ns without the skew (`runs/pnr-29-reset-changes`); nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,846 of 103,174 connections on the first route of `df7339e` seed 1 and 12,307 to 12,740 on seeds 5, 3 and 6 (worst -0.425 ns, `runs/release-10`). The hold pass that `make pnr` now ends with (flow of `c17e455` on those routes, `runs/hold-03-detour`) leaves 2,443, 2,192, 2,275 and 2,446 failing (worst -0.425 ns): 751 LUT RAM reads into a flop of the RAM's own slice and connections into about 700 sinks without a free longer path; every one passes without the skew (worst +0.175 ns) |
 | Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz on three seeds (`473209b`, `runs/ooc-eth-02-snapshot-command`), command engine 166.75 to 180.25 MHz on four seeds against 166.67 MHz with its receive enables registered (`runs/ooc-command-01-receive-enables`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 175.1 to 190.7 MHz on seeds 1 to 4 and 170.1 to 183.6 MHz on five more placements against 166.7 MHz with the arbiter's grant registered (`runs/ooc-eth-08-registered-grant`; 161.7 to 183.8 MHz before, seed 3 short at the framer slice's `spare_valid` reset); grid stream clk_eth 180.5 to 198.3 MHz on seeds 1 to 4 (`runs/ooc-stream-01-reader-flags`); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
 | Every port on its frozen pin with its I/O standard | met | `make pins`, 127 port bits on 142 pins |
-| Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), CI-style run of `da596c2` |
-| 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `c092cc7` |
-| Testbench line coverage 90% | met at `54673e4` | 91.4% in the release runs of `54673e4` (`runs/release-12`) and `2d40afc` (`runs/release-11`), 91.2% in that of `df7339e` (`runs/release-10`) |
-| Netlist smoke test | met at `54673e4` | passed in the release run of `54673e4` (1,533 s, `runs/release-12`) and on `0261806` with the harness's new checks (537 s); the release run of `2d40afc` failed it in its testbench, mended in `8b8543c` (`runs/release-11`); `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
-| Release from a clean checkout | fails at `54673e4` (setup on every seed, hold, seed rule) | `make release` from a fresh clone of `54673e4`: synthesis, the CI checks (36 of 36), coverage (91.4%), the netlist smoke test, the four-state run, the full-length run (worst report latency 289.0 us), the pin check, the crossings of all four seeds (114 of 114 each), the committed seed's I/O budgets (201 of 201) and the packed bitstream pass; every seed routed (945 to 3,224 s) and every seed misses one clock, and hold fails on every seed under the assumed skew (`runs/release-12`); at `2d40afc` two seeds met the setup of every clock (`runs/release-11`) |
-| Four-state run | met at `54673e4` | `make tb-icarus-smoke` passed in the release runs of `54673e4` (`runs/release-12`) and `2d40afc` (`runs/release-11`): 3 passed, no unknown output or driven bidirectional pin for 200 us after reset |
+| Planted faults killed by CI | met | 4 killed, 1 listed as equivalent, 1 retired (did not build), in the CI checks of the release of `b5af6f5` (`runs/release-13`) |
+| 22 raster points | met in simulation; every clock met on one seed, hold aside | `94ab881` at 22 rasters, seed 1: clk_dp 101.36, clk_eth 135.91 MHz, every other clock met, crossings 111 of 111, hold fails under the assumed skew like every seed, 202 of 208 block RAMs (`runs/pnr-21-rasters22`); `make tb-scenarios-22` (`rasters22_basic`) matched the model at `83035df` |
+| Testbench line coverage 90% | met at `b5af6f5` | 91.5% in the release run of `b5af6f5` (`runs/release-13`), 91.4% in those of `54673e4` (`runs/release-12`) and `2d40afc` (`runs/release-11`) |
+| Netlist smoke test | met at `b5af6f5` | passed in the release run of `b5af6f5` (1,627 s, `runs/release-13`) and in that of `54673e4` (`runs/release-12`); `make netlist-selftest` judged every tampered copy as it must at `9fa4fb8` (`runs/netlist-smoke-01`) |
+| Release from a clean checkout | fails at `b5af6f5` (hold, and with it the seed rule) | `make release` from a fresh clone of `b5af6f5`, 2 hours 14 minutes: synthesis, the CI checks (36 of 36), coverage (91.5%), the netlist smoke test, the four-state run, the full-length run (worst report latency 289.0 us), the pin check, the crossings of all four seeds (114 of 114 each), the committed seed's I/O budgets (201 of 201) and the packed bitstream pass; every seed routed, seeds 4 and 3 meet the setup of every clock and 2 and 5 miss clk_eth, and hold fails on every seed under the assumed skew (`runs/release-13`) |
+| Four-state run | met at `b5af6f5` | `make tb-icarus-smoke` passed in the release runs of `b5af6f5` (`runs/release-13`) and `54673e4` (`runs/release-12`): 3 passed, no unknown output or driven bidirectional pin for 200 us after reset |
 
 ## Known issues
 
@@ -245,9 +243,9 @@ Each item is open, with its cause. Work goes on with all of them.
   a clock late. `make dwell-timer-test` runs at 20 rasters only, does not
   reach a natural end on a load's boundary, and does not check
   `end_sample`, `end_complete`, `interval_cancel` or `dwell_started`. The
-  command engine's `receive_ready` takes `rst_eth` itself on its reset
-  input, one more load on the net that its local reset copy was added to
-  keep short. Out of context the grid reader is now limited by a path of
+  command engine's `receive_ready` takes the engine's reset input
+  (`rst_engine` at the top level) on its reset, one more load on the net
+  that the engine's local reset copy was added to keep short. Out of context the grid reader is now limited by a path of
   four LUT levels from `start` into the synchronous resets of `upcoming`
   and `lane` (5.54 ns of 6.0 ns).
 - **PLL lock time.** The data sheet's maximum lock time was not found, so the
@@ -365,17 +363,15 @@ Each item is open, with its cause. Work goes on with all of them.
   restarting the device.
 - **22 raster points.** The top level matches the model at 22 rasters in
   one scenario (`make tb-scenarios-22`, outside CI, last run at
-  `c092cc7`, whose RTL is that of the release of `54673e4`). The image of `94ab881` at 22 rasters meets every clock on
-  seed 1 of three (`runs/pnr-21-rasters22`), in 202 of 208 block RAMs,
-  and the second release has no release run of its own.
-- **Release run.** The release of `54673e4` (`runs/release-12`) misses
-  one clock on every seed: the committed seed 3 misses clk_dp by 0.03 ns,
-  seed 4 misses clk_eth and rgmii_rxc, and seeds 1 and 2 miss clk_eth,
-  each on a path of the items below. Its seeds are those that met every
-  clock in the exploration of `777feda` with the same floorplan
-  (`runs/pnr-30-congestion`). The netlist of `54673e4` places
-  differently, and it was not explored before the release. Hold fails on
-  every seed under the assumed skew, which the seed rule counts.
+  `83035df`, the RTL of the release of `b5af6f5`). The image of `94ab881`
+  at 22 rasters meets every clock on seed 1 of three
+  (`runs/pnr-21-rasters22`), in 202 of 208 block RAMs, and the second
+  release has no release run of its own.
+- **Release run.** In the release of `b5af6f5` (`runs/release-13`) the
+  committed seed 4 and seed 3 meet the setup of every clock, and seeds 2
+  and 5 miss clk_eth on the paths of the clk_eth item above. Two seeds of four, and two of
+  the six explored, is still a closure that depends on the seed. Hold
+  fails on every seed under the assumed skew, which the seed rule counts.
 - **Clock stop on a report commit.** The harness lands the stop of
   `top_dropout_on_commit` only on the third clk_dp edge of an ADC cycle,
   because it stops the ADC clock after a falling edge. A commit on the
