@@ -377,43 +377,33 @@ also checks that a scenario with three bursts is refused.
 Results
 -------
 
-``make release`` has not been run end to end, because no seed of the
-complete image meets every clock yet. The targets below were run on their
-own.
+The latest release run is that of ``b5af6f5`` (``runs/release-13``, 2
+hours 14 minutes).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - Line coverage
-     - 90.1 % at ``ed29341`` with the 29 top-level scenarios, against the
-       required 90 % (``runs/coverage-01``)
-   * - Coverage and summary self-tests
-     - PASS in CI, every bad input failed for the reason in its name
-   * - Netlist smoke test
-     - PASS at ``9fa4fb8`` (22 passed, 0 failed, and the self-test judged
-       every tampered copy as it must). FAIL at ``03b92c2``: no grid cells
-       or reports, because
-       ``read_slang`` takes the ``default`` item of the ``case`` that fills
-       the dwell table in an ``initial`` block, so the table is all zero in
-       the netlist and the reset dwell has no settle time, bursts or
-       threshold. With that ``case`` written as ``if`` and ``else`` the
-       netlist matches the RTL byte for byte (22 passed, 0 failed), see
-       ``runs/netlist-smoke-01``
-   * - Four-state run
-     - 3 passed, 0 failed at ``1d5381c`` (datapath out of reset at
-       1,662.6 us with c0 = 53,191, 200 us checked with no unknown output
-       or driven bidirectional pin)
-   * - Full-length run
-     - PASS, ``runs/full-length-01``
+   * - Setup of every clock
+     - the committed seed 4 (clk_dp 105.09 MHz, clk_eth 137.48 MHz) and
+       seed 3 (101.25 MHz, 135.19 MHz) meet every clock; seeds 2 and 5 miss
+       clk_eth at 119.46 and 122.04 MHz
    * - Hold
-     - FAIL at ``1198c9b`` seed 6: 12,411 of 97,930 connections fail with
-       the clock skew of each pair, worst slack -0.425 ns, all with the
-       assumed 0.600 ns. Every connection passes without the skew, worst
-       0.175 ns. Seeds 1, 2 and 8 of ``b5139e8`` fail in the same way
-       with 12,402 to 12,719 connections (``runs/hold-01``,
-       ``runs/hold-02``)
+     - FAIL on every seed under the assumed 0.600 ns skew, 2,038 to 2,672
+       of 102,693 connections after the hold pass; every connection passes
+       without the skew
+   * - Seed rule
+     - FAIL, because it counts hold
+   * - Crossings
+     - 114 of 114 on every seed
+   * - I/O budgets
+     - 201 of 201 on the committed seed
+   * - CI checks, coverage, netlist smoke test, four-state run, full-length
+       run, pins
+     - PASS, line coverage 91.5 %, worst report latency 289.0 us
+   * - Bitstream
+     - packed from seed 4, 1,772,558 bytes
 
 What the release does not check
 -------------------------------
