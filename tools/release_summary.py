@@ -95,7 +95,7 @@ def summarize(pnr_dir, seeds, committed, checks_path, expected, hold_dir=None, o
     # clocks per seed, with the hold slack in ns as its own row
     out("release: place and route, every clock after routing")
     out(f"release: {'seed':<6} {'clock':<24} {'Fmax MHz':>9} {'target':>8}  verdict")
-    met = {}
+    met, setup_met = {}, {}
     for seed in seeds:
         hold_log = Path(hold_dir) / f"seed{seed}.log" if hold_dir else None
         clocks, hold, hold_problems, problems = read_seed(Path(pnr_dir) / f"seed{seed}" / "pnr.log", hold_log)
@@ -105,6 +105,7 @@ def summarize(pnr_dir, seeds, committed, checks_path, expected, hold_dir=None, o
         out(f"release: {seed:<6} {'hold slack ns':<24} {slack} {'0.000':>8}  "
             f"{'FAIL' if hold_problems else 'PASS'}")
         met[seed] = not problems
+        setup_met[seed] = not [problem for problem in problems if problem not in hold_problems]
         note = "" if met[seed] else ": " + "; ".join(problems)
         mark = " (committed)" if seed == committed else ""
         out(f"release: seed {seed}{mark} {'meets every clock' if met[seed] else 'FAILS'}{note}")
@@ -115,6 +116,13 @@ def summarize(pnr_dir, seeds, committed, checks_path, expected, hold_dir=None, o
     out(f"release: rule, committed seed {committed} and at least one other meet every clock: "
         f"{'PASS' if rule else 'FAIL'} (others meeting: {', '.join(others) if others else 'none'})")
     failed |= not rule
+
+    # Report the rule on setup alone as well, without a vote in the verdict,
+    # because hold rests on an assumed clock-tree skew.
+    setup_others = [seed for seed in seeds if seed != committed and setup_met.get(seed)]
+    setup_rule = setup_met.get(committed, False) and bool(setup_others)
+    out(f"release: rule on setup alone, hold not counted: {'PASS' if setup_rule else 'FAIL'} "
+        f"(others meeting: {', '.join(setup_others) if setup_others else 'none'})")
 
     # checks
     rows = read_checks(Path(checks_path), expected)
@@ -159,6 +167,10 @@ def selftest(cases):
                               "no nextpnr timing analysis after routing"),
         "hold_check_fails": ([good] * 4, [hold_log(-0.226, 36)] + passing[1:], False,
                              "36 of 96652 connections fail"),
+        "hold_fails_setup_met": ([good] * 4, [hold_log(-0.226, 36)] * 4, False,
+                                 "rule on setup alone, hold not counted: PASS (others meeting: 2, 3, 4)"),
+        "only_committed_setup": ([good, slow, slow, slow], [hold_log(-0.226, 36)] * 4, False,
+                                 "rule on setup alone, hold not counted: FAIL"),
         "hold_check_missing": ([good] * 4, [None] + passing[1:], False, "hold check not run"),
         "hold_check_unfinished": ([good] * 4, ["FAIL [unparsed] cut short\nhold: FAIL, not analysed\n"] + passing[1:],
                                   False, "hold check did not finish"),
