@@ -104,7 +104,9 @@ clock at or above its target after routing, shows that routing finished,
 holds no error and passes the hold row described below. The summary lists
 every clock of every seed and then applies the rule: the committed seed and
 at least one other seed must meet timing. A missing or unreadable log fails
-its seed.
+its seed. A second line applies the same rule to setup alone, with the
+hold rows left out. It has no vote in the verdict and is there because hold
+rests on an assumed clock-tree skew.
 
 Hold
 ~~~~
@@ -394,7 +396,9 @@ hours 14 minutes).
        of 102,693 connections after the hold pass; every connection passes
        without the skew
    * - Seed rule
-     - FAIL, because it counts hold
+     - FAIL, because it counts hold; on setup alone it passes with seed 3
+       (``tools/release_summary.py`` of ``e37fa6f`` run again on the
+       release's logs)
    * - Crossings
      - 114 of 114 on every seed
    * - I/O budgets
