@@ -16,6 +16,11 @@ in the attributes differ). It took 2 hours 14 minutes. Summary in
 The committed seed 4 and seed 3 meet the setup of every clock after the
 hold pass. Seeds 2 and 5 miss clk_eth, and hold fails on every seed under
 the assumed skew, so the release's seed rule, which counts hold, fails.
+The summary tool of ``e37fa6f``, run again on this release's logs, adds
+the rule on setup alone::
+
+  release: rule, committed seed 4 and at least one other meet every clock: FAIL (others meeting: none)
+  release: rule on setup alone, hold not counted: PASS (others meeting: 3)
 
 .. list-table::
    :header-rows: 1

@@ -106,7 +106,7 @@ comparison only.
 | Full-length run at the product settings | met in simulation | `runs/full-length-01`: two 16-burst intervals bit for bit, 32.0000 Msps with none dropped, 32.0000 Mwords/s into the SRAM, live stream 2.0000 Msps, worst report latency 289.6 us |
 | Dropout: dwell marked invalid, resumes within 2 ms | met in simulation with a 1,000 us PLL lock | `top_dropout`; with a 1,190 us settle the restart takes 1,935.3 us (`top_dropout_long_settle` at `850adcf`, PLL A held in reset while the clock is missing) |
 | Report on the wire within 1 ms of its interval | met in simulation | worst 289.6 us (`runs/full-length-01`); 18.8 us from the last word with every stream and an echo flood running (`make eth-verify`); a report committed on the last clk_dp edge before an 800 us dropout leaves 263.8 us after its interval (`top_dropout_on_commit`, 1,084.0 us before `54673e4`, `runs/tb-report-commit-01`), and `make eth-verify` requires a record taken before a clk_dp stop of up to 1,100 us to leave while the clock is stopped |
-| Every clock met on the full device, on the committed seed and one of three others | setup met at `b5af6f5`; not met with hold counted | release run of `b5af6f5` (`runs/release-13`), after the hold pass: the committed seed 4 meets every clock (clk_dp 105.09, clk_eth 137.48, rgmii_rxc 157.60 MHz) and so does seed 3 (101.25, 135.19 and 137.36 MHz); seeds 2 and 5 miss clk_eth at 119.46 and 122.04 MHz in the echo reply path of `eth_rx`; the seed rule also counts hold, which fails on every seed (row below); of six seeds explored on this netlist, 4 and 3 met every clock, 2 and 5 missed clk_eth and 1 and 6 were stopped in the router's tail (`runs/pnr-32-event-enables`); before: no seed of `54673e4` met every clock (`runs/release-12`) |
+| Every clock met on the full device, on the committed seed and one of three others | setup met at `b5af6f5`; not met with hold counted | release run of `b5af6f5` (`runs/release-13`), after the hold pass: the committed seed 4 meets every clock (clk_dp 105.09, clk_eth 137.48, rgmii_rxc 157.60 MHz) and so does seed 3 (101.25, 135.19 and 137.36 MHz); seeds 2 and 5 miss clk_eth at 119.46 and 122.04 MHz in the echo reply path of `eth_rx`; the seed rule also counts hold, which fails on every seed (row below); of six seeds explored on this netlist, 4 and 3 met every clock, 2 and 5 missed clk_eth and 1 and 6 were stopped in the router's tail (`runs/pnr-32-event-enables`); the summary of `e37fa6f` on the release's logs prints the rule on setup alone as PASS with seed 3; before: no seed of `54673e4` met every clock (`runs/release-12`) |
 | Every clock crossing bounded from the routed delays | met on every routed seed of `b5af6f5`, with the assumed skew | release of `b5af6f5` seeds 4, 3, 2 and 5: 114 of 114 each after the hold pass, the dwell events at 3.472 to 4.082 ns against 80 ns and the record lengths at 5.352 to 5.599 ns against 48 ns (`runs/release-13`); the clock-tree skew is an assumed 0.6 ns, so these bounds hold only with that figure |
 | Hold on the full device | not met under the assumed clock skew | release of `b5af6f5` after the hold pass: 2,566, 2,210, 2,672 and 2,038 of 102,693 connections fail on seeds 4, 3, 2 and 5 (worst -0.266, -0.425, -0.236 and -0.425 ns; +0.334, +0.175, +0.364 and +0.175 ns without the skew, `runs/release-13`); `54673e4`: 2,321 to 2,711 of 102,679 on its four seeds (`runs/release-12`); `2d40afc`: 2,288, 2,641 and 2,242 of 102,649 on seeds 1, 2 and 6 (`runs/release-11`); `777feda` seed 1: 12,697 failing on the first route, 2,287 after the hold pass, worst -0.425 ns, +0.175 ns without the skew (`runs/pnr-29-reset-changes`); nextpnr reports no hold violation on any routed seed, but it takes the clock tree as ideal; `make hold` with the assumed 0.6 ns skew of the primary tree, less the common clock path, fails 12,846 of 103,174 connections on the first route of `df7339e` seed 1 and 12,307 to 12,740 on seeds 5, 3 and 6 (worst -0.425 ns, `runs/release-10`). The hold pass that `make pnr` now ends with (flow of `c17e455` on those routes, `runs/hold-03-detour`) leaves 2,443, 2,192, 2,275 and 2,446 failing (worst -0.425 ns): 751 LUT RAM reads into a flop of the RAM's own slice and connections into about 700 sinks without a free longer path; every one passes without the skew (worst +0.175 ns) |
 | Every unit out of context about a third above its clock | partly met | the whole grid array 132.5 to 137.0 MHz on three seeds against 128 MHz, one raster tile 156.1 MHz (`f60e292`, `runs/synth-02-grid-ranker`); snapshot clk_eth 198 to 213 MHz on three seeds (`473209b`, `runs/ooc-eth-02-snapshot-command`), command engine 166.75 to 180.25 MHz on four seeds against 166.67 MHz with its receive enables registered (`runs/ooc-command-01-receive-enables`), but the command engine's run fails its crossing step out of context (see known issues); search lane 170.7 MHz (`ffd70c0`); eth_tx 175.1 to 190.7 MHz on seeds 1 to 4 and 170.1 to 183.6 MHz on five more placements against 166.7 MHz with the arbiter's grant registered (`runs/ooc-eth-08-registered-grant`; 161.7 to 183.8 MHz before, seed 3 short at the framer slice's `spare_valid` reset); grid stream clk_eth 180.5 to 198.3 MHz on seeds 1 to 4 (`runs/ooc-stream-01-reader-flags`); eth_rx clk_eth 179.1 to 183.3 and clk_rx 173.3 to 182.8 MHz on three seeds against 166.7 MHz (`1027c81`, `runs/ooc-eth-05-receive`); channelizer 147.7 to 151.1 MHz from its unit's run while it was built |
