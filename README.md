@@ -44,8 +44,8 @@ make test
 constants, the pin-plan check and its self-test, the self-tests of the
 crossing check, the I/O budget tool and the hold check, the hold pass test, the unit tests of the signal path,
 the channelizer's unit test, the Ethernet receive, stream,
-commit and reset tests, the command engine, dwell control and sequencer
-tests, a fast subset of the timebase cases, the SPI, deskew and snapshot
+commit and reset tests, the command engine, dwell timer, dwell control
+and sequencer tests, a fast subset of the timebase cases, the SPI, deskew and snapshot
 tests against their device models, the 30 top-level scenarios against the
 model, the harness's self-test, the eight reset scenarios (`make tb-resets`)
 with their planted faults, the power-up runs with random flop values
@@ -68,7 +68,7 @@ Runs outside CI:
 | `make crossings SEED=n` | bound every clock crossing of a routed seed |
 | `make io-budget SEED=n` | pin timing of every external interface of a routed seed (or `ROUTED=... REPORT=...`) |
 | `make model` | the Murphi model of the register protocol's replay rules (needs rumur) |
-| `make ooc-front`, `ooc-eth`, `ooc-grid-raster`, `ooc-timebase`, `ooc-snapshot`, `ooc-command` | time one unit out of context (`SNAP_SEED`, `COMMAND_SEED`, `ETH_SEED` pick the seed) |
+| `make ooc-front`, `ooc-eth`, `ooc-eth-rx`, `ooc-stream`, `ooc-grid-raster`, `ooc-timebase`, `ooc-snapshot`, `ooc-command` | time one unit out of context (`SNAP_SEED`, `COMMAND_SEED`, `ETH_SEED` pick the seed) |
 | `make timebase-test` | the timebase against the model at real one-second spacing |
 | `make tb-full-length` | two whole 16-burst intervals at the product settings, with the rates |
 | `make tb-scenarios-22` | the 22-raster scenarios (`tests/cases/rasters22_*.toml`) on a 22-raster build |
