@@ -83,8 +83,9 @@ Unit figures are from the synthesis of commit `1198c9b`; other rows name
 their run. The release rows come from the release run of `b5af6f5`, whose
 RTL is that of `83035df`: the dwell events with enables of their own and
 the Ethernet decisions behind a slice's ready registered a clock ahead
-(`runs/release-13`). After it, up to the commit of this README, only run
-records and documents changed. Logic is
+(`runs/release-13`). After it, up to the commit of this README, the RTL
+and the flow did not change; run records, documents and the release
+summary's report of the rule on setup alone (`e37fa6f`) did. Logic is
 LUT4 plus two for each CCU2C carry cell, counted per unit by
 `make synth-units`. The customer's estimates are given for
 comparison only.
