@@ -109,6 +109,13 @@ out into the synchronous resets of ``ram_reader``. The second is a slice's
 synchronous reset LUT placed 40 rows from its flop, the pattern of the
 stream slices in ``runs/pnr-28-buffer-start``.
 
+An earlier exploration of ``6648df4`` (the event enables and the answer
+toggle only, before the timer's reset copy and the Ethernet changes) was
+stopped unfinished when that netlist was replaced, and gave no timing
+figures. Seeds 1, 2, 4 and 5 were stopped after 1,216 to 1,480 s of
+routing with 20,321 to 122,757 arcs queued, and seed 3 after 1,780 s in
+the router's tail with 1,569 arcs queued at 78 s per 1,000 iterations.
+
 The release takes seeds 4, 3, 2 and 5 with seed 4 committed
 (``runs/release-13``). ``placement.png`` and ``excerpt.txt`` are from
 seed 4. Not checked here: hold, the crossings, and the 22-raster build.
